@@ -1,0 +1,99 @@
+# isoe functional mode
+
+# Clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -setup 150 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# Derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The regfiles and the SRAM have a typical view only, so their arcs carry 10% at every corner.
+set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Scan controls
+# Functional mode: the scan flops take D and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchronizers drive the logic, not the reset ports.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+# Delays count from the mean clock arrival at the registers, which is the clock itself before
+# the tree is built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+
+# command queue and completions
+set inputs [get_ports -filter "direction == input" {cmd_* cpl_*}]
+set outputs [get_ports -filter "direction == output" {cmd_* cpl_*}]
+set_input_delay {*}$core_clock -max 500 $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
+set_output_delay {*}$core_clock -max 500 $outputs
+set_output_delay {*}$core_clock -min 0 $outputs
+
+# host DMA
+set inputs [get_ports -filter "direction == input" dma_*]
+set outputs [get_ports -filter "direction == output" dma_*]
+set_input_delay {*}$core_clock -max 425 $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
+set_output_delay {*}$core_clock -max 425 $outputs
+set_output_delay {*}$core_clock -min 0 $outputs
+
+# TOE streams
+set inputs [get_ports -filter "direction == input" tcp_*]
+set outputs [get_ports -filter "direction == output" tcp_*]
+set_input_delay {*}$core_clock -max 380 $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
+set_output_delay {*}$core_clock -max 380 $outputs
+set_output_delay {*}$core_clock -min 0 $outputs
+
+# APB
+set inputs [get_ports -filter "direction == input" apb_*]
+set outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_clock -max 2000 $inputs
+set_input_delay {*}$apb_clock -min 0 $inputs
+set_output_delay {*}$apb_clock -max 2000 $outputs
+set_output_delay {*}$apb_clock -min 0 $outputs
+
+# scan, chains 0 to 15 in clk and chain 16 in pclk
+set inputs [get_ports {scan_en scan_mode scan_in[15:0]}]
+set outputs [get_ports {scan_out[15:0]}]
+set_input_delay {*}$core_clock -max 500 $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
+set_output_delay {*}$core_clock -max 500 $outputs
+set_output_delay {*}$core_clock -min 0 $outputs
+set_input_delay {*}$apb_clock -max 500 [get_ports {scan_in[16]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb_clock -max 500 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[16]}]
+
+# Resets
+# rst_n and presetn are asserted asynchronously and released through the reset synchronizers,
+# so they have no input delay.
+# Each reset must reach its synchronizer, and the scan-mode bypass, within one core period.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# A release that misses removal at the first stage is resolved by the second.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Clock crossings
+# clk and pclk are asynchronous, and every crossing ends at an isoe_sync first stage or on data
+# held stable behind one. Each direction is bounded to the faster period, with no hold check.
+# core to APB, bounded to one core period
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# core to APB, no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# APB to core, bounded to one core period
+set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# APB to core, no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
