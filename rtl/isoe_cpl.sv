@@ -1,0 +1,430 @@
+// We post completions from placement, the transmit side and the command manager on cpl_* in the order
+// they are accepted, and queue every live task that ends for freeing. The free engine walks the task's SG
+// list, returning each SG index and then the tag. A connection sweep waits until both paths and this unit
+// are idle, then scans all allocated tags and posts an aborted completion for every task of the connection,
+// freeing each one. No new completion is accepted during a sweep, so a task is never ended twice.
+module isoe_cpl
+  import isoe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         cplq_valid,
+  output logic         cplq_ready,
+  input  logic [127:0] cplq_data,
+  input  logic [7:0]   cplq_first_sg,
+  input  logic         cplq_free,
+  input  logic         cplq_single,
+
+  input  logic         txexc_valid,
+  output logic         txexc_ready,
+  input  logic [127:0] txexc_data,
+
+  input  logic         rej_valid,
+  output logic         rej_ready,
+  input  logic [127:0] rej_data,
+
+  input  logic         sweep_req,
+  input  logic [5:0]   sweep_conn,
+  output logic         sweep_busy,
+  input  logic         rx_idle,
+  input  logic         tx_idle,
+  input  logic [255:0] tag_allocated,
+
+  output logic         desc_req_valid,
+  input  logic         desc_req_ready,
+  output logic [7:0]   desc_req_addr,
+  input  logic         desc_rsp_valid,
+  input  logic [255:0] desc_rsp_data,
+
+  output logic         sg_req_valid,
+  input  logic         sg_req_ready,
+  output logic [7:0]   sg_req_addr,
+  input  logic         sg_rsp_valid,
+  input  logic [127:0] sg_rsp_data,
+
+  output logic         free_sg_valid,
+  output logic [7:0]   free_sg,
+  output logic         free_tag_valid,
+  output logic [7:0]   free_tag,
+
+  output logic         cpl_valid,
+  input  logic         cpl_ready,
+  output logic [127:0] cpl_data
+);
+
+  // The command manager's tag_allocated must drop within this many cycles of a free_tag pulse, and the
+  // sweep scan starts no earlier, so a task freed just before a sweep is not found again.
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+
+  typedef enum logic [3:0] {
+    FREE_IDLE,
+    FREE_DESC_REQ,
+    FREE_DESC_WAIT,
+    FREE_SG_REQ,
+    FREE_SG_WAIT,
+    FREE_INDEX,
+    FREE_TAG,
+    SWEEP_SCAN,
+    SWEEP_POST,
+    SWEEP_NEXT
+  } free_state_t;
+
+  free_state_t free_state;
+
+  // acceptance
+  logic         accept_open;
+  logic         take_place;
+  logic         take_tx;
+  logic         take_rej;
+  logic         take_any;
+  logic         abort_post;
+  logic         port_load;
+  logic [127:0] port_word;
+  logic         port_clk;
+  logic         cpl_valid_q;
+
+  // free queue, fields {tag, first SG index, index known, single entry}
+  logic [17:0]  queue0;
+  logic [17:0]  queue1;
+  logic [17:0]  queue_push_word;
+  logic [17:0]  queue_head;
+  logic [1:0]   queue_count;
+  logic         queue_write_ptr;
+  logic         queue_read_ptr;
+  logic         queue_push;
+  logic         queue_pop;
+
+  // free engine
+  logic [7:0]   task_tag;
+  logic [7:0]   task_sg;
+  logic [7:0]   task_next;
+  logic         task_last;
+  logic         task_abort;
+  logic         sweeping;
+
+  // sweep
+  logic         sweep_busy_q;
+  logic         sweep_start;
+  logic [5:0]   sweep_conn_q;
+  logic [7:0]   scan_index;
+  logic [1:0]   settle;
+  logic [31:0]  abort_bytes;
+  logic [15:0]  abort_host;
+  logic [127:0] abort_word;
+  logic         desc_built;
+  logic         desc_read;
+  logic         desc_write;
+
+  logic         free_sg_valid_q;
+  logic [7:0]   free_sg_q;
+  logic         free_tag_valid_q;
+  logic [7:0]   free_tag_q;
+
+  // -------------------------------------------------------------------------------------------------
+  // acceptance, fixed priority placement, transmit, rejected
+
+  assign sweep_start = sweep_busy_q
+                    && !sweeping
+                    && rx_idle
+                    && tx_idle
+                    && (free_state == FREE_IDLE)
+                    && (queue_count == 2'd0)
+                    && (settle == SETTLE_CYCLES);
+
+  assign accept_open = !cpl_valid_q && (queue_count != 2'd2) && !sweeping && !sweep_start;
+
+  assign cplq_ready = !rst && accept_open;
+  assign txexc_ready = !rst && accept_open && !cplq_valid;
+  assign rej_ready = !rst && accept_open && !cplq_valid && !txexc_valid;
+
+  assign take_place = cplq_valid && cplq_ready;
+  assign take_tx = txexc_valid && txexc_ready;
+  assign take_rej = rej_valid && rej_ready;
+  assign take_any = take_place || take_tx || take_rej;
+
+  // -------------------------------------------------------------------------------------------------
+  // completion port register
+
+  assign abort_post = (free_state == SWEEP_POST) && !cpl_valid_q;
+  assign port_load = take_any || abort_post;
+
+  assign abort_word = {abort_bytes, 32'd0, 8'd0, EXC_CONN_DISABLED, 8'd0, 8'd0,
+                       CPL_ABORTED, sweep_conn_q, task_tag, abort_host};
+
+  // The select follows the valids alone, because the register loads only when one of them is taken
+  // and the priority is the same.
+  always_comb begin
+    port_word = rej_data;
+    if (free_state == SWEEP_POST) begin
+      port_word = abort_word;
+    end else if (cplq_valid) begin
+      port_word = cplq_data;
+    end else if (txexc_valid) begin
+      port_word = txexc_data;
+    end
+  end
+
+  isoe_clock_gate u_port_gate (
+    .clk(clk),
+    .en(port_load || rst),
+    .test_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    cpl_data <= port_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_valid_q <= 1'b0;
+    end else if (port_load) begin
+      cpl_valid_q <= 1'b1;
+    end else if (cpl_ready) begin
+      cpl_valid_q <= 1'b0;
+    end
+  end
+
+  assign cpl_valid = cpl_valid_q && !rst;
+
+  // -------------------------------------------------------------------------------------------------
+  // free queue, two entries
+
+  assign queue_push = (take_place && cplq_free) || take_tx;
+  assign queue_push_word = take_place ? {cplq_data[23:16], cplq_first_sg, 1'b1, cplq_single}
+                                      : {txexc_data[23:16], 8'd0, 1'b0, 1'b0};
+  assign queue_head = queue_read_ptr ? queue1 : queue0;
+  assign queue_pop = (free_state == FREE_IDLE) && !sweep_start && (queue_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (queue_push && !queue_write_ptr) begin
+      queue0 <= queue_push_word;
+    end
+    if (queue_push && queue_write_ptr) begin
+      queue1 <= queue_push_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+      queue_write_ptr <= 1'b0;
+      queue_read_ptr <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_write_ptr <= !queue_write_ptr;
+      end
+      if (queue_pop) begin
+        queue_read_ptr <= !queue_read_ptr;
+      end
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // free engine and sweep
+
+  assign desc_built = desc_rsp_data[DESC_BUILT_BIT];
+  assign desc_read = desc_rsp_data[DESC_READ_BIT];
+  assign desc_write = desc_rsp_data[DESC_WRITE_BIT];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_state <= FREE_IDLE;
+      sweeping <= 1'b0;
+      sweep_busy_q <= 1'b0;
+      task_abort <= 1'b0;
+      free_sg_valid_q <= 1'b0;
+      free_tag_valid_q <= 1'b0;
+      settle <= 2'd0;
+    end else begin
+      free_sg_valid_q <= 1'b0;
+      free_tag_valid_q <= 1'b0;
+      if (settle != SETTLE_CYCLES) begin
+        settle <= settle + 2'd1;
+      end
+      if (sweep_req && !sweep_busy_q) begin
+        sweep_busy_q <= 1'b1;
+      end
+
+      case (free_state)
+        FREE_IDLE: begin
+          if (sweep_start) begin
+            sweeping <= 1'b1;
+            free_state <= SWEEP_SCAN;
+          end else if (queue_count != 2'd0) begin
+            if (!queue_head[1]) begin
+              free_state <= FREE_DESC_REQ;
+            end else if (queue_head[0]) begin
+              free_state <= FREE_INDEX;
+            end else begin
+              free_state <= FREE_SG_REQ;
+            end
+          end
+        end
+
+        FREE_DESC_REQ: begin
+          if (desc_req_ready) begin
+            free_state <= FREE_DESC_WAIT;
+          end
+        end
+
+        FREE_DESC_WAIT: begin
+          if (desc_rsp_valid) begin
+            if (!sweeping) begin
+              free_state <= FREE_SG_REQ;
+            end else if (desc_rsp_data[DESC_CONN_LSB +: 6] == sweep_conn_q) begin
+              task_abort <= 1'b1;
+              free_state <= FREE_SG_REQ;
+            end else begin
+              free_state <= SWEEP_NEXT;
+            end
+          end
+        end
+
+        FREE_SG_REQ: begin
+          if (sg_req_ready) begin
+            free_state <= FREE_SG_WAIT;
+          end
+        end
+
+        FREE_SG_WAIT: begin
+          if (sg_rsp_valid && task_abort) begin
+            free_state <= SWEEP_POST;
+          end else if (sg_rsp_valid) begin
+            free_state <= FREE_INDEX;
+          end
+        end
+
+        SWEEP_POST: begin
+          if (!cpl_valid_q) begin
+            task_abort <= 1'b0;
+            free_state <= FREE_INDEX;
+          end
+        end
+
+        FREE_INDEX: begin
+          free_sg_valid_q <= 1'b1;
+          if (task_last) begin
+            free_state <= FREE_TAG;
+          end else begin
+            free_state <= FREE_SG_REQ;
+          end
+        end
+
+        FREE_TAG: begin
+          free_tag_valid_q <= 1'b1;
+          settle <= 2'd0;
+          if (sweeping) begin
+            free_state <= SWEEP_NEXT;
+          end else begin
+            free_state <= FREE_IDLE;
+          end
+        end
+
+        SWEEP_SCAN: begin
+          if (tag_allocated[scan_index]) begin
+            free_state <= FREE_DESC_REQ;
+          end else begin
+            free_state <= SWEEP_NEXT;
+          end
+        end
+
+        SWEEP_NEXT: begin
+          if (scan_index == 8'd255) begin
+            sweeping <= 1'b0;
+            sweep_busy_q <= 1'b0;
+            free_state <= FREE_IDLE;
+          end else begin
+            free_state <= SWEEP_SCAN;
+          end
+        end
+
+        default: begin
+          free_state <= FREE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // task being freed
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      task_tag <= queue_head[17:10];
+      task_sg <= queue_head[9:2];
+      task_last <= queue_head[0];
+    end
+    if ((free_state == SWEEP_SCAN) && tag_allocated[scan_index]) begin
+      task_tag <= scan_index;
+    end
+    if ((free_state == FREE_DESC_WAIT) && desc_rsp_valid) begin
+      task_sg <= desc_rsp_data[DESC_FIRST_SG_LSB +: 8];
+    end
+    if ((free_state == FREE_SG_WAIT) && sg_rsp_valid) begin
+      task_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
+      task_last <= sg_rsp_data[SG_LAST_BIT];
+    end
+    if ((free_state == FREE_INDEX) && !task_last) begin
+      task_sg <= task_next;
+    end
+  end
+
+  // fields of the aborted completion
+  always_ff @(posedge clk) begin
+    if ((free_state == FREE_DESC_WAIT) && desc_rsp_valid) begin
+      abort_bytes <= 32'd0;
+      if (desc_built && desc_read) begin
+        abort_bytes <= desc_rsp_data[DESC_RECEIVED_LSB +: 32];
+      end else if (desc_built && desc_write) begin
+        abort_bytes <= desc_rsp_data[DESC_SENT_LSB +: 32];
+      end
+    end
+    if ((free_state == FREE_SG_WAIT) && sg_rsp_valid) begin
+      abort_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    end
+  end
+
+  // sweep request and scan position
+  always_ff @(posedge clk) begin
+    if (sweep_req && !sweep_busy_q) begin
+      sweep_conn_q <= sweep_conn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_index <= 8'd0;
+    end else if (sweep_start) begin
+      scan_index <= 8'd0;
+    end else if ((free_state == SWEEP_NEXT) && (scan_index != 8'd255)) begin
+      scan_index <= scan_index + 8'd1;
+    end
+  end
+
+  assign sweep_busy = sweep_busy_q;
+
+  // -------------------------------------------------------------------------------------------------
+  // memory requests and free pulses
+
+  assign desc_req_valid = (free_state == FREE_DESC_REQ) && !rst;
+  assign desc_req_addr = task_tag;
+  assign sg_req_valid = (free_state == FREE_SG_REQ) && !rst;
+  assign sg_req_addr = task_sg;
+
+  always_ff @(posedge clk) begin
+    if (free_state == FREE_INDEX) begin
+      free_sg_q <= task_sg;
+    end
+    if (free_state == FREE_TAG) begin
+      free_tag_q <= task_tag;
+    end
+  end
+
+  assign free_sg_valid = free_sg_valid_q && !rst;
+  assign free_sg = free_sg_q;
+  assign free_tag_valid = free_tag_valid_q && !rst;
+  assign free_tag = free_tag_q;
+
+endmodule

@@ -1,0 +1,521 @@
+// Unit bench for isoe_cpl. Inputs change at the falling edge so they never race the gated clocks.
+module isoe_cpl_tb;
+  import isoe_pkg::*;
+
+  logic         clk = 1'b0;
+  logic         rst;
+  logic         scan_en = 1'b0;
+
+  logic         cplq_valid;
+  logic         cplq_ready;
+  logic [127:0] cplq_data;
+  logic [7:0]   cplq_first_sg;
+  logic         cplq_free;
+  logic         cplq_single;
+  logic         txexc_valid;
+  logic         txexc_ready;
+  logic [127:0] txexc_data;
+  logic         rej_valid;
+  logic         rej_ready;
+  logic [127:0] rej_data;
+  logic         sweep_req;
+  logic [5:0]   sweep_conn;
+  logic         sweep_busy;
+  logic         rx_idle;
+  logic         tx_idle;
+  logic [255:0] tag_allocated;
+  logic         desc_req_valid;
+  logic         desc_req_ready;
+  logic [7:0]   desc_req_addr;
+  logic         desc_rsp_valid;
+  logic [255:0] desc_rsp_data;
+  logic         sg_req_valid;
+  logic         sg_req_ready;
+  logic [7:0]   sg_req_addr;
+  logic         sg_rsp_valid;
+  logic [127:0] sg_rsp_data;
+  logic         free_sg_valid;
+  logic [7:0]   free_sg;
+  logic         free_tag_valid;
+  logic [7:0]   free_tag;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [127:0] cpl_data;
+
+  isoe_cpl dut (.*);
+
+  always #1 clk = !clk;
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // -------------------------------------------------------------------------------------------------
+  // tasks and memories
+
+  logic [255:0] desc_mem [256];
+  logic [127:0] sg_mem [256];
+  logic         live [256];
+  int           ended [256];
+  logic         shown [256];
+  int           sweep_target = -1;
+
+  // a task with a chain of SG entries from first, count entries long
+  task automatic make_task(input int tag, input int conn, input int first, input int count,
+                           input logic [15:0] host, input logic read, input logic built,
+                           input int bytes);
+    logic [255:0] row;
+    row = '0;
+    row[DESC_SENT_LSB +: 32] = 32'(bytes + 1);
+    row[DESC_RECEIVED_LSB +: 32] = 32'(bytes);
+    row[DESC_CONN_LSB +: 6] = 6'(conn);
+    row[DESC_READ_BIT] = read;
+    row[DESC_WRITE_BIT] = !read;
+    row[DESC_FIRST_SG_LSB +: 8] = 8'(first);
+    row[DESC_BUILT_BIT] = built;
+    desc_mem[tag] = row;
+    for (int i = 0; i < count; i++) begin
+      sg_mem[first + i] = {host, 7'd0, i == count - 1, 8'(first + i + 1), 32'(100 + i), 64'(i)};
+    end
+    live[tag] = 1'b1;
+    ended[tag] = 0;
+    shown[tag] = 1'b0;
+  endtask
+
+  function automatic logic [127:0] word(input int tag, input int conn, input logic [1:0] kind,
+                                        input logic [7:0] code, input logic [15:0] host);
+    logic [127:0] w;
+    w = '0;
+    w[15:0] = host;
+    w[23:16] = 8'(tag);
+    w[29:24] = 6'(conn);
+    w[31:30] = kind;
+    w[39:32] = 8'h11;
+    w[47:40] = 8'h22;
+    w[55:48] = code;
+    w[95:64] = 32'(tag * 3);
+    w[127:96] = 32'(tag * 7);
+    return w;
+  endfunction
+
+  // -------------------------------------------------------------------------------------------------
+  // sources: placement, transmit side, command manager rejects
+
+  logic [127:0] p_word [$];
+  logic [7:0]   p_first [$];
+  logic         p_free [$];
+  logic         p_single [$];
+  logic [127:0] t_word [$];
+  logic [127:0] r_word [$];
+  logic [127:0] expect_post [$];
+  logic         hold_rx_idle = 1'b0;
+  logic         hold_tx_idle = 1'b0;
+
+  always @(posedge clk) begin
+    if (cplq_valid && cplq_ready) begin
+      expect_post.push_back(p_word[0]);
+      void'(p_word.pop_front());
+      void'(p_first.pop_front());
+      void'(p_free.pop_front());
+      void'(p_single.pop_front());
+    end
+    if (txexc_valid && txexc_ready) begin
+      expect_post.push_back(t_word[0]);
+      void'(t_word.pop_front());
+    end
+    if (rej_valid && rej_ready) begin
+      expect_post.push_back(r_word[0]);
+      void'(r_word.pop_front());
+    end
+    if (int'(cplq_valid && cplq_ready) + int'(txexc_valid && txexc_ready) + int'(rej_valid && rej_ready) > 1) begin
+      fail("two causes accepted in one cycle");
+    end
+    if ((cplq_ready || txexc_ready || rej_ready) && dut.sweeping) begin
+      fail("a cause could be accepted during a sweep");
+    end
+  end
+
+  always @(negedge clk) begin
+    cplq_valid <= (p_word.size() != 0);
+    if (p_word.size() != 0) begin
+      cplq_data <= p_word[0];
+      cplq_first_sg <= p_first[0];
+      cplq_free <= p_free[0];
+      cplq_single <= p_single[0];
+    end
+    txexc_valid <= (t_word.size() != 0);
+    if (t_word.size() != 0) begin
+      txexc_data <= t_word[0];
+    end
+    rej_valid <= (r_word.size() != 0);
+    if (r_word.size() != 0) begin
+      rej_data <= r_word[0];
+    end
+    rx_idle <= (p_word.size() == 0) && !hold_rx_idle;
+    tx_idle <= (t_word.size() == 0) && !hold_tx_idle;
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // DAU stand-ins, five cycles from the taking edge, in order
+
+  int d_addr [$];
+  int d_due [$];
+  int s_addr [$];
+  int s_due [$];
+  int dau_ready_percent = 70;
+
+  always @(posedge clk) begin
+    if (desc_req_valid && desc_req_ready) begin
+      d_addr.push_back(int'(desc_req_addr));
+      d_due.push_back(cycle + 5);
+    end
+    if (sg_req_valid && sg_req_ready) begin
+      s_addr.push_back(int'(sg_req_addr));
+      s_due.push_back(cycle + 5);
+    end
+  end
+
+  always @(negedge clk) begin
+    desc_req_ready <= ($urandom_range(99) < dau_ready_percent);
+    sg_req_ready <= ($urandom_range(99) < dau_ready_percent);
+    desc_rsp_valid <= 1'b0;
+    sg_rsp_valid <= 1'b0;
+    if (d_due.size() != 0 && d_due[0] <= cycle) begin
+      desc_rsp_valid <= 1'b1;
+      desc_rsp_data <= desc_mem[d_addr[0]];
+      void'(d_addr.pop_front());
+      void'(d_due.pop_front());
+    end
+    if (s_due.size() != 0 && s_due[0] <= cycle) begin
+      sg_rsp_valid <= 1'b1;
+      sg_rsp_data <= sg_mem[s_addr[0]];
+      void'(s_addr.pop_front());
+      void'(s_due.pop_front());
+    end
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // command manager stand-in: tag_allocated drops two cycles after free_tag, frees checked in list order
+
+  logic [255:0] allocated;
+  int           freed_sg [$];
+  int           clear_tag [$];
+  int           clear_due [$];
+  int           frees = 0;
+
+  always @(negedge clk) begin
+    if (clear_due.size() != 0 && clear_due[0] <= cycle) begin
+      allocated[clear_tag[0]] = 1'b0;
+      void'(clear_tag.pop_front());
+      void'(clear_due.pop_front());
+    end
+    tag_allocated <= allocated;
+  end
+
+  always @(posedge clk) begin
+    if (free_sg_valid) begin
+      freed_sg.push_back(int'(free_sg));
+    end
+    if (free_tag_valid) begin
+      int first;
+      int index;
+      int count;
+      frees++;
+      if (!live[free_tag]) begin
+        fail($sformatf("tag %0d freed but not live", free_tag));
+      end
+      if (!shown[free_tag]) begin
+        fail($sformatf("tag %0d freed before its completion was posted", free_tag));
+      end
+      first = int'(desc_mem[free_tag][DESC_FIRST_SG_LSB +: 8]);
+      index = first;
+      count = 0;
+      forever begin
+        if (freed_sg.size() <= count || freed_sg[count] != index) begin
+          fail($sformatf("tag %0d: SG index %0d not freed in list order", free_tag, index));
+          break;
+        end
+        count++;
+        if (sg_mem[index][SG_LAST_BIT]) begin
+          break;
+        end
+        index = int'(sg_mem[index][SG_NEXT_LSB +: 8]);
+      end
+      if (freed_sg.size() != count) begin
+        fail($sformatf("tag %0d: %0d SG indexes freed, list has %0d", free_tag, freed_sg.size(), count));
+      end
+      freed_sg.delete();
+      live[free_tag] = 1'b0;
+      clear_tag.push_back(int'(free_tag));
+      clear_due.push_back(cycle + 2);
+    end
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // host stand-in and checks of what is posted
+
+  int cpl_ready_percent = 60;
+  int posted = 0;
+  int aborts = 0;
+  int aborts_expected = 0;
+
+  always @(negedge clk) begin
+    cpl_ready <= ($urandom_range(99) < cpl_ready_percent);
+  end
+
+  always @(posedge clk) begin
+    if (cpl_valid) begin
+      shown[cpl_data[23:16]] = 1'b1;
+    end
+    if (cpl_valid && cpl_ready) begin
+      int tag;
+      posted++;
+      tag = int'(cpl_data[23:16]);
+      if (cpl_data[31:30] == CPL_ABORTED) begin
+        logic [127:0] want;
+        logic [255:0] row;
+        int bytes;
+        aborts++;
+        row = desc_mem[tag];
+        bytes = 0;
+        if (row[DESC_BUILT_BIT]) begin
+          bytes = row[DESC_READ_BIT] ? int'(row[DESC_RECEIVED_LSB +: 32]) : int'(row[DESC_SENT_LSB +: 32]);
+        end
+        want = '0;
+        want[15:0] = sg_mem[row[DESC_FIRST_SG_LSB +: 8]][SG_HOST_ID_LSB +: 16];
+        want[23:16] = 8'(tag);
+        want[29:24] = 6'(sweep_target);
+        want[31:30] = CPL_ABORTED;
+        want[55:48] = EXC_CONN_DISABLED;
+        want[127:96] = 32'(bytes);
+        if (cpl_data != want) begin
+          fail($sformatf("aborted completion %h, expected %h", cpl_data, want));
+        end
+        if (!live[tag] || row[DESC_CONN_LSB +: 6] != 6'(sweep_target)) begin
+          fail($sformatf("abort of tag %0d that is not a live task of connection %0d", tag, sweep_target));
+        end
+        ended[tag]++;
+      end else begin
+        if (expect_post.size() == 0) begin
+          fail($sformatf("unexpected completion %h", cpl_data));
+        end else begin
+          if (cpl_data != expect_post[0]) begin
+            fail($sformatf("completion %h, expected %h (order of acceptance)", cpl_data, expect_post[0]));
+          end
+          void'(expect_post.pop_front());
+        end
+        if (cpl_data[31:30] != CPL_REJECTED && live[tag]) begin
+          ended[tag]++;
+        end
+      end
+      if (ended[tag] > 1) begin
+        fail($sformatf("tag %0d completed %0d times", tag, ended[tag]));
+      end
+    end
+  end
+
+  // sweep_busy from the cycle after sweep_req until the sweep is over
+  logic sweep_req_seen;
+
+  always @(posedge clk) begin
+    sweep_req_seen <= sweep_req;
+    if (sweep_req_seen && !sweep_busy) begin
+      fail("sweep_busy low in the cycle after sweep_req");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst && (cplq_ready || txexc_ready || rej_ready || desc_req_valid || sg_req_valid || cpl_valid
+                || free_sg_valid || free_tag_valid)) begin
+      fail("ready or valid output high during reset");
+    end
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // helpers
+
+  task automatic post_place(input int tag, input int conn, input logic [1:0] kind, input logic [7:0] code,
+                            input logic free, input logic single);
+    p_word.push_back(word(tag, conn, kind, code, free ? sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]
+                                                     : 16'd0));
+    p_first.push_back(desc_mem[tag][DESC_FIRST_SG_LSB +: 8]);
+    p_free.push_back(free);
+    p_single.push_back(single);
+  endtask
+
+  task automatic post_tx(input int tag, input int conn);
+    t_word.push_back(word(tag, conn, CPL_EXCEPTION, EXC_SG_END,
+                          sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]));
+  endtask
+
+  task automatic post_rej(input int id);
+    logic [127:0] w;
+    w = word(0, 0, CPL_REJECTED, EXC_BAD_COMMAND, 16'(id));
+    r_word.push_back(w);
+  endtask
+
+  task automatic drain(input string phase);
+    int start;
+    start = cycle;
+    while ((p_word.size() != 0 || t_word.size() != 0 || r_word.size() != 0 || expect_post.size() != 0
+            || cpl_valid || sweep_busy || dut.free_state != 0 || dut.queue_count != 0)
+           && (cycle - start) < 20000) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    if (p_word.size() != 0 || t_word.size() != 0 || r_word.size() != 0 || expect_post.size() != 0
+        || cpl_valid || sweep_busy) begin
+      fail($sformatf("%s did not finish: %0d %0d %0d causes, %0d completions left", phase, p_word.size(),
+                     t_word.size(), r_word.size(), expect_post.size()));
+    end else begin
+      $display("PASS %s (cycle %0d)", phase, cycle);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------------------------------
+  // test sequence
+
+  initial begin
+    int sweep_start;
+    int sweep_end;
+    rst = 1'b1;
+    sweep_req = 1'b0;
+    sweep_conn = 6'd0;
+    allocated = '0;
+    for (int i = 0; i < 256; i++) begin
+      desc_mem[i] = '0;
+      sg_mem[i] = '0;
+      live[i] = 1'b0;
+      ended[i] = 0;
+      shown[i] = 1'b0;
+    end
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+
+    // status with one SG entry, with three, a transmit exception, rejects, a connection-level exception
+    make_task(1, 2, 10, 1, 16'h0101, 1'b1, 1'b1, 500);
+    make_task(2, 2, 20, 3, 16'h0202, 1'b1, 1'b1, 700);
+    make_task(3, 5, 30, 2, 16'h0303, 1'b0, 1'b1, 900);
+    allocated[1] = 1'b1;
+    allocated[2] = 1'b1;
+    allocated[3] = 1'b1;
+    post_rej(7001);
+    post_place(1, 2, CPL_STATUS, 8'd0, 1'b1, 1'b1);
+    post_place(2, 2, CPL_STATUS, 8'd0, 1'b1, 1'b0);
+    post_tx(3, 5);
+    post_rej(7002);
+    post_place(77, 9, CPL_EXCEPTION, EXC_STATSN, 1'b0, 1'b0);
+    drain("status, transmit exception, rejects, freeing order");
+    if (frees != 3) begin
+      fail($sformatf("%0d tasks freed, expected 3", frees));
+    end
+
+    // many causes at once with every ready random
+    for (int i = 0; i < 12; i++) begin
+      make_task(40 + i, 1, 100 + 4 * i, 1 + (i % 4), 16'(16'h4000 + i), 1'b1, 1'b1, i);
+      allocated[40 + i] = 1'b1;
+      if (i % 3 == 0) begin
+        post_tx(40 + i, 1);
+      end else begin
+        post_place(40 + i, 1, (i % 3 == 1) ? CPL_STATUS : CPL_EXCEPTION, (i % 3 == 1) ? 8'd0 : EXC_DATASN,
+                   1'b1, (i % 4) == 0);
+      end
+      post_rej(8000 + i);
+    end
+    drain("simultaneous causes in acceptance order");
+
+    // Sweep of connection 3 while a status of one of its tasks waits at placement behind a full port.
+    // The task has tag 0, so the scan reaches it within a few cycles of its free.
+    dau_ready_percent = 60;
+    make_task(60, 3, 160, 2, 16'h6000, 1'b1, 1'b1, 4096);
+    make_task(0, 3, 170, 1, 16'h7000, 1'b0, 1'b1, 512);
+    make_task(80, 3, 180, 3, 16'h8000, 1'b1, 1'b0, 0);
+    make_task(90, 4, 190, 1, 16'h9000, 1'b1, 1'b1, 64);
+    make_task(200, 3, 210, 2, 16'hc800, 1'b1, 1'b1, 1);
+    allocated[60] = 1'b1;
+    allocated[0] = 1'b1;
+    allocated[80] = 1'b1;
+    allocated[90] = 1'b1;
+    allocated[200] = 1'b1;
+    aborts_expected = 3;
+    cpl_ready_percent = 0;
+    post_rej(9000);
+    repeat (3) @(negedge clk);
+    post_place(0, 3, CPL_STATUS, 8'd0, 1'b1, 1'b1);
+    @(negedge clk);
+    hold_tx_idle = 1'b1;
+    sweep_target = 3;
+    sweep_conn = 6'd3;
+    sweep_req = 1'b1;
+    @(negedge clk);
+    sweep_req = 1'b0;
+    sweep_start = cycle;
+    repeat (20) @(negedge clk);
+    if (aborts != 0 || dut.sweeping) begin
+      fail("sweep started before the transmit side was idle");
+    end
+    hold_tx_idle = 1'b0;
+    cpl_ready_percent = 60;
+    repeat (20) @(negedge clk);
+    post_rej(9001);
+    while (sweep_busy) begin
+      @(negedge clk);
+    end
+    sweep_end = cycle;
+    drain("sweep with a queued status of a swept task");
+    if (aborts != aborts_expected) begin
+      fail($sformatf("%0d aborted completions, expected %0d", aborts, aborts_expected));
+    end
+    if (!live[90] || live[60] || live[0] || live[80] || live[200]) begin
+      fail("sweep freed the wrong tasks");
+    end
+    $display("FIGURE cpl_sweep_cycles %0d", sweep_end - sweep_start);
+
+    // reset during a free walk, then a cause in the first cycle after reset
+    make_task(100, 6, 230, 4, 16'ha000, 1'b1, 1'b1, 10);
+    allocated[100] = 1'b1;
+    dau_ready_percent = 100;
+    cpl_ready_percent = 100;
+    post_place(100, 6, CPL_STATUS, 8'd0, 1'b1, 1'b0);
+    while (!free_sg_valid) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    d_addr.delete();
+    d_due.delete();
+    s_addr.delete();
+    s_due.delete();
+    freed_sg.delete();
+    live[100] = 1'b0;
+    allocated[100] = 1'b0;
+    make_task(101, 6, 240, 1, 16'ha100, 1'b1, 1'b1, 10);
+    allocated[101] = 1'b1;
+    post_place(101, 6, CPL_STATUS, 8'd0, 1'b1, 1'b1);
+    rst = 1'b0;
+    drain("reset during freeing, cause in the first cycle after reset");
+
+    if (errors == 0) begin
+      $display("TEST PASSED");
+    end else begin
+      $display("TEST FAILED with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("TEST FAILED: time-out");
+    $finish;
+  end
+
+endmodule
