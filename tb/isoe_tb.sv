@@ -1,0 +1,1667 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of isoe, checked against the reference model on every port
+module isoe_tb;
+  import isoe_model::*;
+  import isoe_target_pkg::*;
+
+  // APB register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_CONN_ENABLE_LO = 12'h010;
+  localparam logic [11:0] REG_CONN_ENABLE_HI = 12'h014;
+  localparam logic [11:0] REG_CONN_CTRL = 12'h018;
+  localparam logic [11:0] REG_SWEEP = 12'h01C;
+  localparam logic [11:0] REG_ERR_RX = 12'h020;
+  localparam logic [11:0] REG_ERR_TX = 12'h024;
+  localparam logic [11:0] REG_ERR_CMD = 12'h028;
+  localparam logic [11:0] REG_WIN_CMD = 12'h040;
+  localparam logic [11:0] REG_WIN_STATUS = 12'h044;
+  localparam logic [11:0] REG_WIN_DATA = 12'h080;
+  localparam logic [11:0] REG_WIN_MASK = 12'h0A0;
+
+  localparam int TABLE_D = 0;
+  localparam int TABLE_C = 1;
+  localparam int TABLE_R = 2;
+  localparam int TABLE_S = 3;
+
+  localparam int APB_OKAY = 0;
+  localparam int APB_ERROR = 1;
+  localparam int APB_ABORTED = 2;
+
+  localparam int KIND_NONE = 0;
+  localparam int KIND_READ = 1;
+  localparam int KIND_WRITE = 2;
+
+  // clocks, resets and ports
+  real period_ns = 0.943;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic cmd_last = 1'b0;
+  logic [255:0] cmd_data = '0;
+  logic cpl_valid;
+  logic cpl_ready = 1'b0;
+  logic [127:0] cpl_data;
+  logic dma_rd_req_valid;
+  logic dma_rd_req_ready = 1'b0;
+  logic [63:0] dma_rd_req_addr;
+  logic [23:0] dma_rd_req_len;
+  logic dma_rd_valid = 1'b0;
+  logic dma_rd_ready;
+  logic dma_rd_last = 1'b0;
+  logic [127:0] dma_rd_data = '0;
+  logic dma_wr_req_valid;
+  logic dma_wr_req_ready = 1'b0;
+  logic [63:0] dma_wr_req_addr;
+  logic [23:0] dma_wr_req_len;
+  logic dma_wr_valid;
+  logic dma_wr_ready = 1'b0;
+  logic dma_wr_last;
+  logic [127:0] dma_wr_data;
+  logic dma_flush;
+  logic tcp_tx_tvalid;
+  logic tcp_tx_tready = 1'b0;
+  logic tcp_tx_tlast;
+  logic [127:0] tcp_tx_tdata;
+  logic [15:0] tcp_tx_tkeep;
+  logic [5:0] tcp_tx_tid;
+  logic tcp_rx_tvalid = 1'b0;
+  logic tcp_rx_tready;
+  logic tcp_rx_tlast = 1'b0;
+  logic [127:0] tcp_rx_tdata = '0;
+  logic [15:0] tcp_rx_tkeep = '0;
+  logic [5:0] tcp_rx_tid = '0;
+  logic tcp_flush;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  isoe dut (.*);
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  always #2.5 pclk = ~pclk;
+
+  // bench state
+  isoe_host_memory memory;
+  isoe_model model;
+  isoe_target target;
+  isoe_random random;
+  string test_name = "workload";
+  int seed = 1;
+  bit started = 1'b0;
+  bit released_once = 1'b0;
+  longint unsigned watchdog_limit = 200000;
+  int next_host_id = 1;
+  longint unsigned next_buffer = 64'h0000_0002_0000_0000;
+
+  // port knobs, percent of cycles with ready or valid offered
+  int cpl_ready_percent = 100;
+  int cmd_valid_percent = 100;
+  int rd_req_ready_percent = 100;
+  int rd_latency_min = 4;
+  int rd_latency_max = 8;
+  int rd_valid_percent = 100;
+  int wr_req_ready_percent = 100;
+  int wr_ready_percent = 100;
+  bit wr_hold = 1'b0;
+  bit wr_req_hold = 1'b0;
+  int tx_ready_percent = 100;
+  int rx_valid_percent = 100;
+
+  // host command queue
+  isoe_task cmd_queue[$];
+  int cmd_beat = 0;
+  int cmd_gap = 0;
+  bit cmd_offered = 1'b0;
+
+  // host read responder, in request order
+  longint unsigned rd_address[$];
+  int rd_length[$];
+  longint unsigned rd_ready_at[$];
+  int rd_beat = 0;
+  bit rd_offered = 1'b0;
+
+  // TOE transmit monitor
+  bytes_t tx_bytes;
+  int tx_tid = 0;
+  bit tx_open = 1'b0;
+  bit measure_tx = 1'b0;
+  longint unsigned tx_header_cycles[$];
+
+  // TOE receive driver
+  isoe_pdu rx_raw[$];
+  isoe_pdu rx_pdu;
+  bytes_t rx_bytes;
+  int rx_position = 0;
+  bit rx_busy = 1'b0;
+  bit rx_offered = 1'b0;
+  bit measure_rx = 1'b0;
+  longint unsigned rx_header_cycles[$];
+
+  // reset tracking
+  int reset_cycles = 0;
+  int run_cycles = 0;
+  bit dma_flush_seen = 1'b0;
+  bit tcp_flush_seen = 1'b0;
+
+  // previous cycle of each output stream, for the hold rule
+  bit previous_ok = 1'b0;
+  logic previous_cpl_wait = 1'b0;
+  logic [127:0] previous_cpl_data = '0;
+  logic previous_rd_req_wait = 1'b0;
+  logic [87:0] previous_rd_req = '0;
+  logic previous_wr_req_wait = 1'b0;
+  logic [87:0] previous_wr_req = '0;
+  logic previous_wr_wait = 1'b0;
+  logic [128:0] previous_wr = '0;
+  logic previous_tx_wait = 1'b0;
+  logic [150:0] previous_tx = '0;
+
+  // APB results
+  logic [31:0] apb_rdata_last = '0;
+  int apb_result_last = APB_OKAY;
+
+  // sampling at the rising edge
+
+  function automatic void check_reset_outputs();
+    if (!rst_n) begin
+      reset_cycles++;
+      run_cycles = 0;
+      if (cmd_ready !== 1'b0 || cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_rd_ready !== 1'b0 ||
+          dma_wr_req_valid !== 1'b0 || dma_wr_valid !== 1'b0 || tcp_tx_tvalid !== 1'b0 || tcp_rx_tready !== 1'b0)
+        fail($sformatf("ready or valid high during core reset: cmd_ready %b cpl_valid %b rd_req %b rd_ready %b wr_req %b wr %b tx %b rx_ready %b",
+                       cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
+                       tcp_tx_tvalid, tcp_rx_tready));
+      if (reset_cycles >= 2 && released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
+        fail($sformatf("dma_flush %b tcp_flush %b during core reset", dma_flush, tcp_flush));
+    end else begin
+      reset_cycles = 0;
+      run_cycles++;
+      if (run_cycles > 8) begin
+        released_once = 1'b1;
+        if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
+                        tcp_tx_tvalid, tcp_rx_tready, dma_flush, tcp_flush}))
+          fail("control output unknown after reset");
+        if (dma_flush !== 1'b0 || tcp_flush !== 1'b0)
+          fail($sformatf("dma_flush %b tcp_flush %b 8 cycles after core reset", dma_flush, tcp_flush));
+        if ((dma_wr_valid && $isunknown(dma_wr_last)) || (tcp_tx_tvalid && $isunknown({tcp_tx_tlast, tcp_tx_tkeep, tcp_tx_tid})))
+          fail("stream control unknown with valid high");
+      end
+    end
+  endfunction
+
+  // a valid that was not taken stays up with the same payload
+  function automatic void check_hold();
+    if (previous_ok && rst_n && run_cycles > 1) begin
+      if (previous_cpl_wait && (cpl_valid !== 1'b1 || cpl_data !== previous_cpl_data))
+        fail("cpl_valid dropped or cpl_data changed before cpl_ready");
+      if (previous_rd_req_wait && (dma_rd_req_valid !== 1'b1 || {dma_rd_req_addr, dma_rd_req_len} !== previous_rd_req))
+        fail("dma_rd_req dropped or changed before dma_rd_req_ready");
+      if (previous_wr_req_wait && (dma_wr_req_valid !== 1'b1 || {dma_wr_req_addr, dma_wr_req_len} !== previous_wr_req))
+        fail("dma_wr_req dropped or changed before dma_wr_req_ready");
+      if (previous_wr_wait && (dma_wr_valid !== 1'b1 || {dma_wr_last, dma_wr_data} !== previous_wr))
+        fail("dma_wr beat dropped or changed before dma_wr_ready");
+      if (previous_tx_wait && (tcp_tx_tvalid !== 1'b1 || {tcp_tx_tlast, tcp_tx_tid, tcp_tx_tkeep, tcp_tx_tdata} !== previous_tx))
+        fail("tcp_tx beat dropped or changed before tcp_tx_tready");
+    end
+    previous_ok = rst_n;
+    previous_cpl_wait = cpl_valid && !cpl_ready;
+    previous_cpl_data = cpl_data;
+    previous_rd_req_wait = dma_rd_req_valid && !dma_rd_req_ready;
+    previous_rd_req = {dma_rd_req_addr, dma_rd_req_len};
+    previous_wr_req_wait = dma_wr_req_valid && !dma_wr_req_ready;
+    previous_wr_req = {dma_wr_req_addr, dma_wr_req_len};
+    previous_wr_wait = dma_wr_valid && !dma_wr_ready;
+    previous_wr = {dma_wr_last, dma_wr_data};
+    previous_tx_wait = tcp_tx_tvalid && !tcp_tx_tready;
+    previous_tx = {tcp_tx_tlast, tcp_tx_tid, tcp_tx_tkeep, tcp_tx_tdata};
+  endfunction
+
+  function automatic void monitor_rx();
+    if (!(tcp_rx_tvalid && tcp_rx_tready)) return;
+    if (!rx_busy) begin
+      fail("tcp_rx beat taken with nothing offered");
+      return;
+    end
+    rx_offered = 1'b0;
+    if (rx_position == 0) begin
+      model.rx_started(rx_pdu);
+      if (measure_rx && rx_pdu.opcode() == OP_DATA_IN) rx_header_cycles.push_back(cycle);
+    end
+    rx_position += 16;
+    if (tcp_rx_tlast) begin
+      model.rx_finished(rx_pdu);
+      rx_busy = 1'b0;
+      rx_position = 0;
+    end
+  endfunction
+
+  function automatic void monitor_tx();
+    int count;
+    isoe_pdu p;
+    if (!(tcp_tx_tvalid && tcp_tx_tready)) return;
+    count = 0;
+    while (count < 16 && tcp_tx_tkeep[count]) count++;
+    for (int i = count; i < 16; i++)
+      if (tcp_tx_tkeep[i]) fail($sformatf("tcp_tx_tkeep %04x not contiguous", tcp_tx_tkeep));
+    if (count == 0) fail("tcp_tx beat with empty tkeep");
+    if (!tcp_tx_tlast && count != 16) fail($sformatf("tcp_tx_tkeep %04x before the last beat", tcp_tx_tkeep));
+    if (!tx_open) begin
+      tx_open = 1'b1;
+      tx_tid = tcp_tx_tid;
+      tx_bytes.delete();
+      if (measure_tx && tcp_tx_tdata[5:0] == OP_DATA_OUT) tx_header_cycles.push_back(cycle);
+    end else if (tcp_tx_tid != tx_tid) fail($sformatf("tcp_tx_tid changed from %0d to %0d inside a packet", tx_tid, tcp_tx_tid));
+    for (int i = 0; i < count; i++) tx_bytes.push_back(tcp_tx_tdata[8 * i +: 8]);
+    if (tcp_tx_tlast) begin
+      tx_open = 1'b0;
+      p = model.tx_packet(tx_bytes, tx_tid);
+      if (!failed) target.on_transmit(p);
+    end
+  endfunction
+
+  function automatic void monitor_cmd();
+    if (!(cmd_valid && cmd_ready)) return;
+    cmd_offered = 1'b0;
+    // the engine may reject on the header beat, so the model takes the command there
+    if (cmd_beat == 0) model.command_accepted(cmd_queue[0]);
+    if (cmd_last) begin
+      void'(cmd_queue.pop_front());
+      cmd_beat = 0;
+      cmd_gap = 0;
+    end else cmd_beat++;
+  endfunction
+
+  function automatic void monitor_reads();
+    if (dma_rd_req_valid && dma_rd_req_ready) begin
+      model.read_request(dma_rd_req_addr, dma_rd_req_len);
+      rd_address.push_back(dma_rd_req_addr);
+      rd_length.push_back(dma_rd_req_len);
+      rd_ready_at.push_back(cycle + longint'(random.range(rd_latency_min, rd_latency_max)));
+    end
+    if (dma_rd_valid && dma_rd_ready) begin
+      rd_offered = 1'b0;
+      if (dma_rd_last) begin
+        void'(rd_address.pop_front());
+        void'(rd_length.pop_front());
+        void'(rd_ready_at.pop_front());
+        rd_beat = 0;
+      end else rd_beat++;
+    end
+  endfunction
+
+  function automatic void monitor_writes();
+    if (dma_wr_req_valid && dma_wr_req_ready) model.write_request(dma_wr_req_addr, dma_wr_req_len);
+    if (dma_wr_valid && dma_wr_ready) model.write_beat(dma_wr_data, dma_wr_last);
+  endfunction
+
+  function automatic void monitor_completions();
+    if (cpl_valid && cpl_ready) model.completion(cpl_data);
+  endfunction
+
+  // flush rules: the partners drop what the engine had open when the flush rises
+  function automatic void obey_flush();
+    if (!rst_n && reset_cycles == 1) begin
+      model.core_reset();
+      cmd_queue.delete();
+      cmd_beat = 0;
+      cmd_gap = 0;
+      cmd_offered = 1'b0;
+    end
+    if (dma_flush === 1'b1 && !dma_flush_seen) begin
+      rd_address.delete();
+      rd_length.delete();
+      rd_ready_at.delete();
+      rd_beat = 0;
+      rd_offered = 1'b0;
+    end
+    if (tcp_flush === 1'b1 && !tcp_flush_seen) begin
+      tx_open = 1'b0;
+      tx_bytes.delete();
+      rx_busy = 1'b0;
+      rx_position = 0;
+      rx_offered = 1'b0;
+      target.reset_all();
+    end
+    dma_flush_seen = dma_flush === 1'b1;
+    tcp_flush_seen = tcp_flush === 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (started && !failed) begin
+      check_reset_outputs();
+      check_hold();
+      if (rst_n) begin
+        monitor_rx();
+        monitor_tx();
+        monitor_cmd();
+        monitor_reads();
+        monitor_writes();
+        monitor_completions();
+      end
+      obey_flush();
+      if (cycle > watchdog_limit) fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_limit));
+    end
+  end
+
+  // driving at the falling edge
+
+  function automatic void drive_command();
+    isoe_task t;
+    if (cmd_offered) return;
+    cmd_valid = 1'b0;
+    cmd_last = 1'b0;
+    if (cmd_queue.size() == 0) return;
+    t = cmd_queue[0];
+    if (cmd_beat == 0 && cmd_gap < t.host_gap) begin
+      cmd_gap++;
+      return;
+    end
+    if (!random.chance(cmd_valid_percent)) return;
+    cmd_valid = 1'b1;
+    cmd_data = t.beat(cmd_beat);
+    cmd_last = cmd_beat == t.sg_beats();
+    cmd_offered = 1'b1;
+  endfunction
+
+  function automatic void drive_read_data();
+    int beats;
+    if (rd_offered) return;
+    dma_rd_valid = 1'b0;
+    dma_rd_last = 1'b0;
+    if (rd_address.size() == 0 || rd_ready_at[0] > cycle) return;
+    if (!random.chance(rd_valid_percent)) return;
+    beats = (rd_length[0] + 15) / 16;
+    for (int i = 0; i < 16; i++) dma_rd_data[8 * i +: 8] = memory.read(rd_address[0] + longint'(16 * rd_beat + i));
+    dma_rd_valid = 1'b1;
+    dma_rd_last = rd_beat == beats - 1;
+    rd_offered = 1'b1;
+  endfunction
+
+  function automatic void drive_receive();
+    int count;
+    if (rx_offered) return;
+    tcp_rx_tvalid = 1'b0;
+    if (!rx_busy) begin
+      if (rx_raw.size() != 0) rx_pdu = rx_raw.pop_front();
+      else if (target.out.size() != 0) rx_pdu = target.out.pop_front();
+      else return;
+      rx_bytes = rx_pdu.packet_bytes(model.conns[rx_pdu.conn].header_digest, model.conns[rx_pdu.conn].data_digest);
+      rx_position = 0;
+      rx_busy = 1'b1;
+    end
+    if (!random.chance(rx_valid_percent)) return;
+    count = rx_bytes.size() - rx_position;
+    if (count > 16) count = 16;
+    tcp_rx_tdata = '0;
+    for (int i = 0; i < count; i++) tcp_rx_tdata[8 * i +: 8] = rx_bytes[rx_position + i];
+    tcp_rx_tkeep = 16'hffff >> (16 - count);
+    tcp_rx_tlast = rx_position + 16 >= rx_bytes.size();
+    tcp_rx_tid = rx_pdu.conn[5:0];
+    tcp_rx_tvalid = 1'b1;
+    rx_offered = 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (started && !failed) begin
+      drive_command();
+      drive_read_data();
+      drive_receive();
+      cpl_ready = random.chance(cpl_ready_percent);
+      dma_rd_req_ready = random.chance(rd_req_ready_percent);
+      dma_wr_req_ready = !wr_req_hold && random.chance(wr_req_ready_percent);
+      dma_wr_ready = !wr_hold && random.chance(wr_ready_percent);
+      tcp_tx_tready = random.chance(tx_ready_percent);
+    end
+  end
+
+  // APB checks in the pclk domain
+  int apb_reset_cycles = 0;
+  always @(posedge pclk) begin
+    if (started && !failed) begin
+      if (!presetn) begin
+        apb_reset_cycles++;
+        if (apb_reset_cycles >= 2 && (apb_pready !== 1'b0 || apb_irq !== 1'b0))
+          fail($sformatf("apb_pready %b apb_irq %b during APB reset", apb_pready, apb_irq));
+      end else begin
+        apb_reset_cycles = 0;
+        if (released_once && $isunknown({apb_pready, apb_irq})) fail("APB control output unknown after reset");
+        if (apb_psel && apb_penable && apb_pready && $isunknown(apb_pslverr)) fail("apb_pslverr unknown");
+      end
+    end
+  end
+
+  // APB master: requests queue here and are served one at a time. A request queued during an APB
+  // reset enters its setup phase at the release itself, so the first cycle after the reset is its
+  // setup cycle.
+  bit apb_request_write[$];
+  logic [11:0] apb_request_address[$];
+  logic [31:0] apb_request_data[$];
+  int apb_requested = 0;
+  int apb_served = 0;
+  int apb_state = 0;
+  int apb_wait = 0;
+  int apb_result[int];
+  logic [31:0] apb_rdata[int];
+
+  always @(negedge pclk) begin
+    if (started && !failed) begin
+      case (apb_state)
+        0: if (apb_request_write.size() != 0 && presetn) begin
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite = apb_request_write[0];
+          apb_paddr = apb_request_address[0];
+          apb_pwdata = apb_request_data[0];
+          apb_state = 1;
+        end
+        1: begin
+          apb_penable = 1'b1;
+          apb_wait = 0;
+          apb_state = 2;
+        end
+        3: begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          void'(apb_request_write.pop_front());
+          void'(apb_request_address.pop_front());
+          void'(apb_request_data.pop_front());
+          apb_served++;
+          apb_state = 0;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always @(negedge presetn) begin
+    if (started && !failed && (apb_state == 1 || apb_state == 2)) begin
+      apb_result[apb_served + 1] = APB_ABORTED;
+      apb_state = 3;
+    end
+  end
+
+  always @(posedge presetn) begin
+    if (started && !failed && apb_state == 0 && apb_request_write.size() != 0) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write[0];
+      apb_paddr = apb_request_address[0];
+      apb_pwdata = apb_request_data[0];
+      apb_state = 1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (started && !failed && apb_state == 2) begin
+      if (!presetn) begin
+        apb_result[apb_served + 1] = APB_ABORTED;
+        apb_state = 3;
+      end else if (apb_pready === 1'b1) begin
+        apb_rdata[apb_served + 1] = apb_prdata;
+        apb_result[apb_served + 1] = (apb_pslverr === 1'b1) ? APB_ERROR : APB_OKAY;
+        apb_state = 3;
+      end else begin
+        apb_wait++;
+        if (apb_wait > 400) fail($sformatf("APB access to %03x not answered in 400 pclk cycles", apb_paddr));
+      end
+    end
+  end
+
+  function automatic int apb_post(input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_request_write.push_back(write);
+    apb_request_address.push_back(address);
+    apb_request_data.push_back(data);
+    apb_requested++;
+    return apb_requested;
+  endfunction
+
+  task automatic apb_collect(input int ticket);
+    while (apb_served < ticket && !failed) @(posedge pclk);
+    apb_result_last = apb_result.exists(ticket) ? apb_result[ticket] : APB_ABORTED;
+    apb_rdata_last = apb_rdata.exists(ticket) ? apb_rdata[ticket] : 32'd0;
+    apb_result.delete(ticket);
+    apb_rdata.delete(ticket);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_collect(apb_post(write, address, data));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    apb_access(1'b1, address, data);
+    if (apb_result_last != APB_OKAY)
+      fail($sformatf("APB write of %08x to %03x answered %0d", data, address, apb_result_last));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, 32'd0);
+    if (apb_result_last != APB_OKAY) fail($sformatf("APB read of %03x answered %0d", address, apb_result_last));
+    data = apb_rdata_last;
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                           input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (((value ^ expected) & mask) != 0)
+      fail($sformatf("%s: register %03x reads %08x, expected %08x under mask %08x", what, address, value, expected, mask));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data, input string what);
+    apb_access(write, address, data);
+    if (apb_result_last != APB_ERROR) fail($sformatf("%s: access to %03x answered %0d, expected pslverr", what, address, apb_result_last));
+  endtask
+
+  // indirect window
+
+  task automatic window_command(input int op, input int table_id, input int row);
+    logic [31:0] status;
+    int polls;
+    apb_write(REG_WIN_CMD, op | (table_id << 4) | (row << 8));
+    polls = 0;
+    do begin
+      apb_read(REG_WIN_STATUS, status);
+      polls++;
+      if (polls > 50) fail($sformatf("window command op %0d table %0d row %0d never done", op, table_id, row));
+    end while (status[0] && !failed);
+    if (status[2:1] != 2'b01)
+      fail($sformatf("window command op %0d table %0d row %0d ended with status %0h", op, table_id, row, status));
+  endtask
+
+  task automatic window_write(input int table_id, input int row, input logic [255:0] value);
+    int words;
+    words = (table_id == TABLE_R || table_id == TABLE_S) ? 4 : 8;
+    for (int k = 0; k < words; k++) apb_write(REG_WIN_DATA + 12'(4 * k), value[32 * k +: 32]);
+    window_command(1, table_id, row);
+  endtask
+
+  task automatic window_read_body(input int table_id, input int row, output logic [255:0] value);
+    logic [31:0] word;
+    window_command(0, table_id, row);
+    for (int k = 0; k < 8; k++) begin
+      apb_read(REG_WIN_DATA + 12'(4 * k), word);
+      value[32 * k +: 32] = word;
+    end
+    if ((table_id == TABLE_R || table_id == TABLE_S) && value[255:128] != '0)
+      fail($sformatf("window read of table %0d row %0d left words 4 to 7 at %h", table_id, row, value[255:128]));
+  endtask
+
+  // connections
+
+  function automatic void configure(int conn, bit header_digest, bit data_digest, bit initial_r2t, bit immediate,
+                                    int mrdsl, int max_burst, int first_burst, bit [31:0] cmdsn, bit [31:0] statsn,
+                                    int window);
+    isoe_connection c;
+    c = model.conns[conn];
+    c.header_digest = header_digest;
+    c.data_digest = data_digest;
+    c.initial_r2t = initial_r2t;
+    c.immediate_data = immediate;
+    c.mrdsl = mrdsl;
+    c.max_burst = max_burst;
+    c.first_burst = first_burst;
+    c.first_cmdsn = cmdsn;
+    c.first_exp_cmdsn = cmdsn;
+    c.first_max_cmdsn = cmdsn + window - 1;
+    c.first_statsn = statsn;
+  endfunction
+
+  task automatic enable_connection_body(input int conn);
+    logic [31:0] status;
+    int polls;
+    window_write(TABLE_C, conn, model.conns[conn].row());
+    model.enable(conn);
+    target.login(conn);
+    apb_write(REG_CONN_CTRL, conn | 32'h100);
+    polls = 0;
+    do begin
+      apb_read(REG_WIN_STATUS, status);
+      polls++;
+      if (polls > 50) fail($sformatf("enable of conn %0d never done", conn));
+    end while (status[0] && !failed);
+    if (status[2:1] != 2'b01) fail($sformatf("enable of conn %0d ended with window status %0h", conn, status));
+    apb_check(REG_WIN_CMD, 32'h13 | (conn << 8), 32'h0000_ff33, "WIN_CMD after a connection enable");
+    check_enables_body();
+  endtask
+
+  task automatic check_enables_body();
+    logic [63:0] expected;
+    for (int i = 0; i < 64; i++) expected[i] = model.conns[i].enabled;
+    apb_check(REG_CONN_ENABLE_LO, expected[31:0], 32'hffff_ffff, "CONN_ENABLE_LO");
+    apb_check(REG_CONN_ENABLE_HI, expected[63:32], 32'hffff_ffff, "CONN_ENABLE_HI");
+  endtask
+
+  task automatic disable_connection_body(input int conn);
+    apb_write(REG_CONN_CTRL, conn);
+    model.disable_conn(conn);
+    target.close(conn);
+    check_enables_body();
+  endtask
+
+  // the engine disables a connection by itself after a receive error
+  task automatic wait_engine_disable_body(input int conn);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
+      polls++;
+      if (polls > 40) fail($sformatf("conn %0d still enabled after a receive error", conn));
+    end while (value[conn % 32] && !failed);
+    model.disable_conn(conn);
+    target.close(conn);
+  endtask
+
+  task automatic sweep_connection_body(input int conn);
+    logic [31:0] value;
+    int polls;
+    // aborts are allowed from the moment the write can reach the core
+    model.sweep_started(conn);
+    apb_write(REG_SWEEP, conn);
+    polls = 0;
+    do begin
+      apb_read(REG_IRQ_STATUS, value);
+      polls++;
+      if (polls > 100) fail($sformatf("sweep of conn %0d never done", conn));
+    end while (!value[1] && !failed);
+    apb_check(REG_SWEEP, conn, 32'h0000_013f, "SWEEP after the sweep");
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    polls = 0;
+    while (conn_live(conn) && polls < 4000) begin
+      @(posedge clk);
+      polls++;
+    end
+    model.sweep_done(conn);
+  endtask
+
+  function automatic bit conn_live(int conn);
+    foreach (model.by_host[id]) if (model.by_host[id].conn == conn) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // error counters and the interrupt
+  // Counters marked in skip have no rule in the specification for the case at hand, so they are
+  // printed and cleared without a check.
+  task automatic check_errors_body(input bit [2:0] skip);
+    logic [11:0] address[3];
+    logic [31:0] value;
+    bit any;
+    address[SOURCE_RX] = REG_ERR_RX;
+    address[SOURCE_TX] = REG_ERR_TX;
+    address[SOURCE_CMD] = REG_ERR_CMD;
+    any = 1'b0;
+    for (int source = 0; source < 3; source++) begin
+      apb_read(address[source], value);
+      if (skip[source]) begin
+        if (value != 0) $display("%0d: note: error counter %03x reads %08x", cycle, address[source], value);
+        any |= value[15:0] != 0;
+      end else if (value != {8'd0, 8'(model.err_code[source]), 16'(model.err_count[source])})
+        fail($sformatf("error counter %03x reads %08x, expected count %0d code %0d", address[source], value,
+                       model.err_count[source], model.err_code[source]));
+      else any |= model.err_count[source] != 0;
+      if (value != 0) begin
+        apb_write(address[source], 32'd0);
+        model.clear_errors(source);
+      end
+    end
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[0] != any) fail($sformatf("IRQ_STATUS reads %08x with %0s error counted", value, any ? "an" : "no"));
+    if (any) begin
+      repeat (6) @(posedge pclk);
+      if (apb_irq !== 1'b1) fail("apb_irq low with an exception pending and enabled");
+      apb_write(REG_IRQ_STATUS, 32'h1);
+      repeat (4) @(posedge pclk);
+      if (apb_irq !== 1'b0) fail("apb_irq still high 4 pclk cycles after the clear");
+      apb_check(REG_IRQ_STATUS, 32'h0, 32'h1, "IRQ_STATUS after the clear");
+    end
+  endtask
+
+  // connection row against the model once the connection is quiet
+  task automatic check_connection_row_body(input int conn);
+    logic [255:0] row;
+    logic [255:0] written;
+    isoe_connection c;
+    c = model.conns[conn];
+    written = c.row();
+    window_read_body(TABLE_C, conn, row);
+    if (row[95:0] != written[95:0]) fail($sformatf("conn %0d row words 0 to 2 read %h, written %h", conn, row[95:0], written[95:0]));
+    if (row[127:96] != c.next_cmdsn) fail($sformatf("conn %0d next CmdSN %0d, expected %0d", conn, row[127:96], c.next_cmdsn));
+    if (row[159:128] != c.exp_cmdsn_seen) fail($sformatf("conn %0d ExpCmdSN %0d, expected %0d", conn, row[159:128], c.exp_cmdsn_seen));
+    if (row[191:160] != c.max_cmdsn_seen) fail($sformatf("conn %0d MaxCmdSN %0d, expected %0d", conn, row[191:160], c.max_cmdsn_seen));
+    if (row[223:192] != c.exp_statsn) fail($sformatf("conn %0d ExpStatSN %0d, expected %0d", conn, row[223:192], c.exp_statsn));
+    if (row[248:240] != 0) fail($sformatf("conn %0d pending count %0d when idle", conn, row[248:240]));
+  endtask
+
+
+  // Longer APB sequences run in this one service process, so that each is generated once.
+  localparam int SERVICE_ENABLE = 1;
+  localparam int SERVICE_DISABLE = 2;
+  localparam int SERVICE_ENGINE_DISABLE = 3;
+  localparam int SERVICE_SWEEP = 4;
+  localparam int SERVICE_ERRORS = 5;
+  localparam int SERVICE_ROW = 6;
+  localparam int SERVICE_WINDOW_READ = 7;
+  localparam int SERVICE_ENABLES = 8;
+  int service_op = 0;
+  int service_arg = 0;
+  int service_row = 0;
+  logic [255:0] service_value = '0;
+  bit service_busy = 1'b0;
+
+  initial forever begin
+    wait (service_busy);
+    case (service_op)
+      SERVICE_ENABLE: enable_connection_body(service_arg);
+      SERVICE_DISABLE: disable_connection_body(service_arg);
+      SERVICE_ENGINE_DISABLE: wait_engine_disable_body(service_arg);
+      SERVICE_SWEEP: sweep_connection_body(service_arg);
+      SERVICE_ERRORS: check_errors_body(service_arg[2:0]);
+      SERVICE_ROW: check_connection_row_body(service_arg);
+      SERVICE_WINDOW_READ: window_read_body(service_arg, service_row, service_value);
+      SERVICE_ENABLES: check_enables_body();
+      default: fail($sformatf("service %0d", service_op));
+    endcase
+    service_busy = 1'b0;
+  end
+
+  task automatic service(input int op, input int arg, input int row);
+    wait (!service_busy);
+    service_op = op;
+    service_arg = arg;
+    service_row = row;
+    service_busy = 1'b1;
+    wait (!service_busy || failed);
+  endtask
+
+  task automatic enable_connection(input int conn);
+    service(SERVICE_ENABLE, conn, 0);
+  endtask
+
+  task automatic disable_connection(input int conn);
+    service(SERVICE_DISABLE, conn, 0);
+  endtask
+
+  task automatic wait_engine_disable(input int conn);
+    service(SERVICE_ENGINE_DISABLE, conn, 0);
+  endtask
+
+  task automatic sweep_connection(input int conn);
+    service(SERVICE_SWEEP, conn, 0);
+  endtask
+
+  task automatic check_errors(input bit [2:0] skip);
+    service(SERVICE_ERRORS, skip, 0);
+  endtask
+
+  task automatic check_connection_row(input int conn);
+    service(SERVICE_ROW, conn, 0);
+  endtask
+
+  task automatic check_enables();
+    service(SERVICE_ENABLES, 0, 0);
+  endtask
+
+  task automatic window_read(input int table_id, input int row, output logic [255:0] value);
+    service(SERVICE_WINDOW_READ, table_id, row);
+    value = service_value;
+  endtask
+
+  // host commands
+
+  function automatic int new_host_id();
+    while (model.by_host.exists(next_host_id) || next_host_id == 0) next_host_id = (next_host_id + 1) % 65536;
+    new_host_id = next_host_id;
+    next_host_id = (next_host_id + 1) % 65536;
+  endfunction
+
+  function automatic isoe_task make_task(int conn, int kind, int edtl, int entries, int slack);
+    isoe_task t;
+    int total;
+    int remaining;
+    t = new();
+    t.host_id = new_host_id();
+    t.conn = conn;
+    t.read = kind == KIND_READ;
+    t.write = kind == KIND_WRITE;
+    t.edtl = (kind == KIND_NONE) ? 0 : edtl;
+    t.attr = random.range(0, 4);
+    t.lun = {random.next(), random.next()};
+    for (int i = 0; i < 16; i++) t.cdb[i] = byte'(random.next());
+    if (t.edtl == 0) begin
+      t.sg_address.push_back(64'd0);
+      t.sg_length.push_back(0);
+      return t;
+    end
+    total = t.edtl + slack;
+    if (entries > total) entries = total;
+    if (entries < 1) entries = 1;
+    remaining = total;
+    for (int i = 0; i < entries; i++) begin
+      int length;
+      longint unsigned address;
+      if (i == entries - 1) length = remaining;
+      else begin
+        length = random.range(1, 2 * remaining / (entries - i));
+        if (length > remaining - (entries - 1 - i)) length = remaining - (entries - 1 - i);
+      end
+      remaining -= length;
+      address = next_buffer + longint'(random.range(0, 15));
+      next_buffer += longint'((length + 96) / 64 * 64);
+      t.sg_address.push_back(address);
+      t.sg_length.push_back(length);
+      if (t.write) for (int k = 0; k < length; k++) memory.write(address + longint'(k), byte'(random.next()));
+    end
+    return t;
+  endfunction
+
+  function automatic void submit(isoe_task t, int gap);
+    t.host_gap = gap;
+    cmd_queue.push_back(t);
+  endfunction
+
+  function automatic bit quiet();
+    return model.idle() && target.quiet() && cmd_queue.size() == 0 && rx_raw.size() == 0 && !rx_busy && !tx_open &&
+           rd_address.size() == 0;
+  endfunction
+
+  task automatic wait_quiet(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (!quiet() && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("watchdog: %s not finished after %0d cycles: %s", what, limit, model.owed()));
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_commands_seen(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (target.commands_seen < count && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("watchdog: %0d of %0d SCSI Command PDUs after %0d cycles: %s",
+                                         target.commands_seen, count, limit, model.owed()));
+    end
+  endtask
+
+  // resets
+
+  task automatic bring_up();
+    logic [31:0] value;
+    int polls;
+    #0.2;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    started = 1'b1;
+    repeat (8) @(negedge clk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge pclk);
+    apb_check(REG_ID, 32'h4953_4F45, 32'hffff_ffff, "ID");
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+      if (polls > 20) fail("STATUS.core_in_reset stays high");
+    end while (value[0] && !failed);
+    apb_check(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff, "IRQ_ENABLE after reset");
+    apb_check(REG_IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS after reset");
+    apb_check(REG_WIN_STATUS, 32'h0, 32'hffff_ffff, "WIN_STATUS after reset");
+    check_enables();
+    apb_write(REG_IRQ_ENABLE, 32'h3);
+    apb_check(REG_IRQ_ENABLE, 32'h3, 32'hffff_ffff, "IRQ_ENABLE");
+  endtask
+
+  task automatic wait_core_up();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+      if (polls > 20) fail("STATUS.core_in_reset stays high after a core reset");
+    end while (value[0] && !failed);
+  endtask
+
+  // A command, a PDU and an APB access wait at the ports for the first cycle after the release.
+  task automatic core_reset_pulse(input int length, input int rx_conn);
+    isoe_pdu p;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    submit(make_task(rx_conn, KIND_READ, 64, 1, 0), 0);
+    p = new();
+    p.conn = rx_conn;
+    p.header[0] = OP_NOP_IN;
+    p.header[1] = 8'h80;
+    p.set(16, RESERVED_TAG);
+    p.set(20, RESERVED_TAG);
+    rx_raw.push_back(p);
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_access(1'b0, REG_CONN_ENABLE_LO, 32'd0);
+    if (apb_result_last == APB_OKAY && apb_rdata_last != 0)
+      fail($sformatf("CONN_ENABLE_LO reads %08x right after a core reset", apb_rdata_last));
+    if (apb_result_last == APB_ABORTED) fail("APB access aborted after a core reset");
+    $display("%0d: first APB access after the core reset answered %0s", cycle,
+             apb_result_last == APB_OKAY ? "OKAY" : "pslverr");
+    wait_core_up();
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    real tx_mean;
+    real rx_mean;
+    configure(0, 1, 1, 1, 0, 72, 65536, 65536, 32'd100, 32'd500, 128);
+    enable_connection(0);
+    target.conns[0].data_in_min = 72;
+    target.conns[0].data_in_max = 72;
+    target.conns[0].status_in_data_percent = 100;
+
+    // transmit: eight writes of eight Data-Out PDUs each, R2Ts released together
+    target.hold = 1'b1;
+    target.commands_seen = 0;
+    for (int i = 0; i < 8; i++) submit(make_task(0, KIND_WRITE, 576, 2, 0), 0);
+    wait_commands_seen(8, 4000);
+    tx_header_cycles.delete();
+    measure_tx = 1'b1;
+    target.release_held();
+    wait_quiet("workload writes", 8000);
+    measure_tx = 1'b0;
+
+    // receive: eight reads of eight Data-In PDUs each, sent back to back
+    target.hold = 1'b1;
+    target.commands_seen = 0;
+    for (int i = 0; i < 8; i++) submit(make_task(0, KIND_READ, 576, 3, 0), 0);
+    wait_commands_seen(8, 4000);
+    rx_header_cycles.delete();
+    measure_rx = 1'b1;
+    target.release_held();
+    wait_quiet("workload reads", 8000);
+    measure_rx = 1'b0;
+
+    if (tx_header_cycles.size() < 64) fail($sformatf("only %0d Data-Out PDUs measured", tx_header_cycles.size()));
+    if (rx_header_cycles.size() < 64) fail($sformatf("only %0d Data-In PDUs measured", rx_header_cycles.size()));
+    tx_mean = real'(tx_header_cycles[$] - tx_header_cycles[0]) / real'(tx_header_cycles.size() - 1);
+    rx_mean = real'(rx_header_cycles[$] - rx_header_cycles[0]) / real'(rx_header_cycles.size() - 1);
+    $display("FIGURE tx_header_cycles %0.2f", tx_mean);
+    $display("FIGURE rx_header_cycles %0.2f", rx_mean);
+    check_connection_row(0);
+  endtask
+
+  task automatic test_read_sg();
+    int lengths[9] = '{1, 15, 16, 17, 100, 257, 777, 1500, 4000};
+    int conns[3] = '{1, 2, 3};
+    isoe_task t;
+
+    configure(1, 1, 1, 1, 0, 8192, 65536, 65536, 32'd7, 32'd70, 32);
+    configure(2, 0, 0, 1, 0, 8192, 4096, 4096, 32'hffff_fff0, 32'hffff_fffa, 16);
+    configure(3, 1, 0, 1, 0, 8192, 65536, 65536, 32'd900, 32'd12, 64);
+    for (int i = 0; i < 3; i++) enable_connection(conns[i]);
+    target.conns[1].data_in_min = 1;
+    target.conns[1].data_in_max = 700;
+    target.conns[2].data_in_min = 16;
+    target.conns[2].data_in_max = 64;
+    target.conns[3].data_in_min = 200;
+    target.conns[3].data_in_max = 2000;
+    for (int i = 1; i <= 3; i++) begin
+      target.conns[i].status_in_data_percent = 50;
+      target.conns[i].residual_percent = 20;
+    end
+    wr_req_ready_percent = 70;
+    wr_ready_percent = 50;
+    cpl_ready_percent = 60;
+    rx_valid_percent = 90;
+    tx_ready_percent = 80;
+
+    // odd SG lists and lengths, with write backpressure
+    foreach (lengths[i]) foreach (conns[k]) begin
+      int entries;
+      entries = random.range(1, 16);
+      submit(make_task(conns[k], KIND_READ, lengths[i], entries, random.range(0, 40)), random.range(0, 3));
+    end
+    wait_quiet("reads through SG lists", 40000);
+
+    // write port held off across the last Data-In and the status, once with a SCSI Response and once
+    // with status in the last Data-In
+    for (int mode = 0; mode < 4; mode++) begin
+      target.conns[1].status_in_data_percent = mode[0] ? 100 : 0;
+      target.conns[1].residual_percent = 0;
+      target.conns[1].data_in_min = 300;
+      target.conns[1].data_in_max = 300;
+      if (mode[1]) wr_req_hold = 1'b1;
+      else wr_hold = 1'b1;
+      t = make_task(1, KIND_READ, 1000, 5, 0);
+      submit(t, 0);
+      submit(make_task(1, KIND_READ, 100, 2, 0), 0);
+      wait_commands_seen(target.commands_seen + 2, 4000);
+      wait_cycles(400);
+      if (!model.by_host.exists(t.host_id)) fail("read completed while its host writes were held off");
+      wr_hold = 1'b0;
+      wr_req_hold = 1'b0;
+      wait_quiet("reads behind held host writes", 6000);
+    end
+    for (int i = 0; i < 3; i++) check_connection_row(conns[i]);
+  endtask
+
+  task automatic test_write_r2t();
+    int lengths[11] = '{1, 72, 100, 128, 255, 256, 257, 300, 301, 1000, 2500};
+    int conns[4] = '{4, 5, 6, 7};
+
+    configure(4, 1, 1, 1, 0, 100, 256, 128, 32'd1, 32'd1, 32);
+    configure(5, 0, 1, 0, 1, 128, 512, 300, 32'h7fff_fffe, 32'd44, 32);
+    configure(6, 1, 0, 1, 1, 256, 1024, 200, 32'd5000, 32'hfffffff0, 32);
+    configure(7, 0, 0, 0, 0, 72, 4096, 500, 32'd300, 32'd301, 32);
+    for (int i = 0; i < 4; i++) enable_connection(conns[i]);
+    target.conns[4].r2t_all_at_once = 1'b1;
+    target.conns[5].r2t_all_at_once = 1'b0;
+    target.conns[6].r2t_all_at_once = 1'b1;
+    target.conns[6].r2t_burst = 300;
+    target.conns[7].r2t_all_at_once = 1'b0;
+    target.conns[7].r2t_burst = 700;
+    rd_latency_min = 1;
+    rd_latency_max = 40;
+    rd_req_ready_percent = 70;
+    rd_valid_percent = 80;
+    tx_ready_percent = 70;
+    cpl_ready_percent = 80;
+
+    // two tasks whose R2Ts arrive back to back, with host read latency varied per request
+    submit(make_task(4, KIND_WRITE, 1024, 7, 0), 0);
+    submit(make_task(4, KIND_WRITE, 1024, 3, 0), 0);
+    wait_quiet("writes with back-to-back R2Ts", 20000);
+
+    foreach (lengths[i]) foreach (conns[k])
+      submit(make_task(conns[k], KIND_WRITE, lengths[i], random.range(1, 16), random.range(0, 30)), random.range(0, 4));
+    wait_quiet("writes against R2T and burst limits", 60000);
+    for (int i = 0; i < 4; i++) check_connection_row(conns[i]);
+
+    // long PDUs: 4 KB of immediate data, then 8 KB Data-Out PDUs
+    configure(8, 1, 1, 0, 1, 8192, 16384, 4096, 32'd11, 32'd22, 8);
+    enable_connection(8);
+    submit(make_task(8, KIND_WRITE, 20000, 16, 0), 0);
+    submit(make_task(8, KIND_READ, 20000, 16, 0), 0);
+    wait_quiet("long PDUs", 30000);
+    check_connection_row(8);
+  endtask
+
+  task automatic test_core_reset();
+    int waited;
+    bit found;
+    configure(0, 1, 1, 1, 0, 512, 4096, 1024, 32'd10, 32'd20, 32);
+    configure(1, 0, 0, 0, 1, 256, 1024, 512, 32'hffff_fff8, 32'd3, 32);
+    enable_connection(0);
+    enable_connection(1);
+    target.conns[0].data_in_min = 100;
+    target.conns[0].data_in_max = 500;
+    target.conns[1].data_in_min = 100;
+    target.conns[1].data_in_max = 500;
+    rd_latency_min = 20;
+    rd_latency_max = 60;
+    wr_ready_percent = 25;
+    tx_ready_percent = 40;
+    rx_valid_percent = 60;
+    cmd_valid_percent = 50;
+    cpl_ready_percent = 50;
+    for (int i = 0; i < 24; i++)
+      submit(make_task(i % 2, (i % 3 == 0) ? KIND_READ : KIND_WRITE, 2000, random.range(1, 16), 0), 0);
+
+    // wait until a host read, a transmit packet, a receive packet and a host write are all open
+    found = 1'b0;
+    waited = 0;
+    while (!found && waited < 20000 && !failed) begin
+      @(negedge clk);
+      waited++;
+      found = tx_open && rd_address.size() != 0 && rx_busy && rx_position != 0 && model.writes.size() != 0 &&
+              model.writes[0].beats_done != 0;
+    end
+    if (!found) fail("core reset run: could not reach a cycle with every kind of transfer open");
+    $display("%0d: core reset with %0d host reads, a transmit packet, a receive packet and a host write open",
+             cycle, rd_address.size());
+    core_reset_pulse(12, 0);
+    wait_quiet("command after the core reset", 4000);
+    check_errors(3'b001);
+
+    // a fresh login on both connections, then traffic again
+    configure(0, 1, 1, 1, 0, 512, 4096, 1024, 32'd1000, 32'd2000, 32);
+    configure(1, 0, 0, 0, 1, 256, 1024, 512, 32'd77, 32'd88, 32);
+    enable_connection(0);
+    enable_connection(1);
+    for (int i = 0; i < 12; i++)
+      submit(make_task(i % 2, (i % 3 == 0) ? KIND_READ : KIND_WRITE, 700, random.range(1, 16), 0), 0);
+
+    // second pulse in the middle of a command on the command port
+    waited = 0;
+    while (!(cmd_beat != 0 && cmd_queue.size() != 0) && waited < 20000 && !failed) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (cmd_beat == 0) fail("core reset run: no command in the middle of its beats");
+    core_reset_pulse(5, 1);
+    wait_quiet("command after the second core reset", 4000);
+    check_errors(3'b001);
+    enable_connection(0);
+    cmd_valid_percent = 100;
+    for (int i = 0; i < 8; i++) submit(make_task(0, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 300, random.range(1, 4), 0), 0);
+    wait_quiet("traffic after the second core reset", 20000);
+    check_connection_row(0);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [255:0] row;
+    logic [255:0] value;
+    int ticket;
+    int next_ticket;
+    configure(0, 1, 1, 1, 0, 1024, 4096, 1024, 32'd50, 32'd60, 32);
+    enable_connection(0);
+    target.conns[0].data_in_min = 200;
+    target.conns[0].data_in_max = 600;
+
+    // register map corners
+    apb_expect_error(1'b0, 12'h0FC, 32'd0, "unmapped read");
+    apb_expect_error(1'b1, 12'h300, 32'd5, "unmapped write");
+    apb_write(REG_ID, 32'd0);
+    apb_check(REG_ID, 32'h4953_4F45, 32'hffff_ffff, "ID after a write");
+    apb_expect_error(1'b1, REG_SWEEP, 32'd0, "sweep of an enabled connection");
+    apb_write(REG_WIN_CMD, 32'h3 | (TABLE_D << 4));
+    apb_check(REG_WIN_STATUS, 32'h4, 32'h7, "window op 3");
+    apb_write(REG_WIN_CMD, 32'h2 | (TABLE_S << 4));
+    apb_check(REG_WIN_STATUS, 32'h4, 32'h7, "masked write to the SG table");
+    apb_write(REG_WIN_CMD, 32'h0 | (TABLE_C << 4) | (64 << 8));
+    apb_check(REG_WIN_STATUS, 32'h4, 32'h7, "connection row 64");
+    apb_write(REG_WIN_CMD, 32'h0 | (TABLE_R << 4) | (200 << 8));
+    apb_check(REG_WIN_STATUS, 32'h4, 32'h7, "R2T row 200");
+
+    // masked write of one word of an idle connection row
+    window_read(TABLE_C, 0, row);
+    for (int k = 0; k < 8; k++) apb_write(REG_WIN_MASK + 12'(4 * k), (k == 2) ? 32'h00ff_ffff : 32'h0);
+    for (int k = 0; k < 8; k++) apb_write(REG_WIN_DATA + 12'(4 * k), 32'h5a5a_5a5a);
+    window_command(2, TABLE_C, 0);
+    window_read(TABLE_C, 0, value);
+    row[87:64] = 24'h5a5a5a;
+    if (value != row) fail($sformatf("masked window write gave row %h, expected %h", value, row));
+    model.conns[0].first_burst = 24'h5a5a5a;
+
+    // SG table round trip through the window
+    window_write(TABLE_S, 255, {128'd0, 128'h0123_4567_89ab_cdef_fedc_ba98_7654_3210});
+    window_read(TABLE_S, 255, value);
+    if (value[127:0] != 128'h0123_4567_89ab_cdef_fedc_ba98_7654_3210) fail($sformatf("SG row 255 reads %h", value[127:0]));
+
+    // core reset during an indirect access, before the core can have seen the request
+    ticket = apb_post(1'b0, REG_CONN_ENABLE_LO, 32'd0);
+    wait (apb_psel && apb_penable);
+    #0.5;
+    rst_n = 1'b0;
+    apb_collect(ticket);
+    if (apb_result_last != APB_ERROR)
+      fail($sformatf("access cut by a core reset answered %0d with %08x, expected pslverr", apb_result_last, apb_rdata_last));
+    apb_expect_error(1'b1, REG_IRQ_STATUS, 32'h3, "core register access during a core reset");
+    apb_check(REG_STATUS, 32'h1, 32'hffff_ffff, "STATUS during a core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_up();
+    configure(0, 1, 1, 1, 0, 1024, 4096, 1024, 32'd9, 32'd19, 32);
+    enable_connection(0);
+    for (int i = 0; i < 10; i++) submit(make_task(0, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 1500, 4, 0), 0);
+
+    // APB reset alone, with traffic running, while an access to a core register waits for its
+    // acknowledge; the next access has its setup cycle in the first cycle after the release
+    ticket = apb_post(1'b0, REG_ERR_TX, 32'd0);
+    wait (apb_psel && apb_penable);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    next_ticket = apb_post(1'b0, REG_CONN_ENABLE_LO, 32'd0);
+    apb_collect(ticket);
+    if (apb_result_last != APB_ABORTED) fail("APB reset run: the access ended before the APB reset");
+    repeat (3) @(negedge pclk);
+    #1;
+    presetn = 1'b1;
+    apb_collect(next_ticket);
+    if (apb_result_last != APB_OKAY || apb_rdata_last != 32'h1)
+      fail($sformatf("first access after the APB reset answered %0d with %08x, expected OKAY with 00000001",
+                     apb_result_last, apb_rdata_last));
+    apb_check(REG_IRQ_ENABLE, 32'h0, 32'hffff_ffff, "IRQ_ENABLE after the APB reset");
+    apb_write(REG_IRQ_ENABLE, 32'h3);
+
+    // the same during a window command, with a reset of about one pclk cycle
+    ticket = apb_post(1'b1, REG_WIN_CMD, 32'h0000_0010);
+    wait (apb_psel && apb_penable);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    next_ticket = apb_post(1'b0, REG_ERR_RX, 32'd0);
+    apb_collect(ticket);
+    if (apb_result_last != APB_ABORTED) fail("APB reset run: the window command ended before the APB reset");
+    #1;
+    presetn = 1'b1;
+    apb_collect(next_ticket);
+    if (apb_result_last != APB_OKAY || apb_rdata_last != 32'h0)
+      fail($sformatf("first access after the second APB reset answered %0d with %08x", apb_result_last, apb_rdata_last));
+    apb_write(REG_IRQ_ENABLE, 32'h3);
+    wait_quiet("traffic across the APB resets", 30000);
+    check_connection_row(0);
+  endtask
+
+  task automatic test_errors();
+    int codes[13] = '{EXC_HEADER_DIGEST, EXC_DATA_DIGEST, EXC_STATSN, EXC_DATASN, EXC_R2TSN, EXC_RANGE, EXC_RANGE,
+                      EXC_OPCODE, EXC_AHS, EXC_REJECT_PDU, EXC_ITT, EXC_SG_END, EXC_SG_END};
+    int kinds[13] = '{KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_WRITE, KIND_READ, KIND_WRITE, KIND_READ,
+                      KIND_READ, KIND_READ, KIND_READ, KIND_WRITE, KIND_READ};
+    int lengths[13] = '{768, 768, 300, 768, 400, 400, 300, 300, 300, 300, 300, 512, 512};
+    int skips[13] = '{1, 1, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 1};
+    isoe_task t;
+    int conn;
+    conn = 9;
+    configure(conn, 1, 1, 1, 0, 256, 512, 256, 32'd20, 32'd40, 16);
+    enable_connection(conn);
+    target.conns[conn].data_in_min = 256;
+    target.conns[conn].data_in_max = 256;
+    target.conns[conn].r2t_all_at_once = 1'b1;
+    cpl_ready_percent = 70;
+    wr_ready_percent = 70;
+
+    // Each case breaks one rule. The last two give the host an SG list that ends on a PDU boundary
+    // before the expected length, once for a write and once for a read.
+    foreach (codes[i]) begin
+      $display("%0d: error case %0d, exception code %0d", cycle, i, codes[i]);
+      t = make_task(conn, kinds[i], lengths[i], 2, 0);
+      if (codes[i] == EXC_SG_END) begin
+        t.sg_length[0] = 100;
+        t.sg_length[1] = 156;
+      end
+      if (codes[i] != EXC_SG_END || kinds[i] == KIND_READ) begin
+        target.conns[conn].inject_code = codes[i];
+        target.conns[conn].inject_skip = skips[i];
+      end
+      submit(t, 0);
+      if (codes[i] == EXC_SG_END) begin
+        logic [31:0] value;
+        wait_quiet("task with a short SG list", 6000);
+        apb_read(REG_CONN_ENABLE_LO, value);
+        $display("%0d: note: conn %0d enable bit after the SG exception: %0d", cycle, conn, value[conn]);
+        disable_connection(conn);
+      end else wait_engine_disable(conn);
+      sweep_connection(conn);
+      wait_quiet("error case", 6000);
+      check_errors((codes[i] == EXC_SG_END && kinds[i] == KIND_READ) ? 3'b011 : 3'b000);
+      model.conns[conn].first_cmdsn += 1000;
+      model.conns[conn].first_exp_cmdsn += 1000;
+      model.conns[conn].first_max_cmdsn += 1000;
+      model.conns[conn].first_statsn += 1000;
+      enable_connection(conn);
+    end
+
+    // clean traffic on the new login
+    for (int i = 0; i < 4; i++) submit(make_task(conn, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 600, 3, 0), 0);
+    wait_quiet("traffic after the errors", 10000);
+    check_connection_row(conn);
+  endtask
+
+  task automatic test_nop();
+    configure(5, 1, 1, 1, 0, 512, 4096, 1024, 32'd3, 32'd4, 32);
+    configure(6, 0, 0, 0, 1, 512, 4096, 1024, 32'hffff_ffff, 32'd7, 32);
+    enable_connection(5);
+    enable_connection(6);
+    target.ping(5, 32'h0000_1111, 64'h0001_0002_0003_0004);
+    target.ping(6, 32'h8000_2222, 64'hffee_ddcc_bbaa_9988);
+    wait_quiet("NOP-Out answers", 3000);
+    target.ping(5, 32'h0000_0001, 64'd1);
+    target.ping(5, 32'h0000_0002, 64'd2);
+    target.ping(6, RESERVED_TAG, 64'd0);
+    wait_quiet("back-to-back pings", 3000);
+
+    // pings in the middle of traffic
+    target.conns[5].data_in_min = 100;
+    target.conns[5].data_in_max = 400;
+    tx_ready_percent = 70;
+    for (int i = 0; i < 12; i++) submit(make_task(5 + i % 2, (i % 3 == 0) ? KIND_WRITE : KIND_READ, 800, 4, 0), 0);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(150);
+      target.ping(5 + i % 2, 32'h4000_0000 + i, {random.next(), random.next()});
+    end
+    wait_quiet("pings during traffic", 20000);
+    check_connection_row(5);
+    check_connection_row(6);
+  endtask
+
+  task automatic test_back_to_back();
+    configure(0, 1, 0, 1, 0, 1024, 4096, 1024, 32'd1, 32'd1, 64);
+    configure(1, 0, 1, 0, 1, 1024, 4096, 1024, 32'hffff_ff00, 32'd9, 64);
+    enable_connection(0);
+    enable_connection(1);
+
+    // commands on an idle connection, appended at spacings of 2 to 7 cycles
+    for (int gap = 0; gap < 6; gap++) for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      int conn;
+      conn = repeat_index % 2;
+      wait_quiet("idle before a group", 3000);
+      submit(make_task(conn, KIND_NONE, 0, 1, 0), 0);
+      submit(make_task(conn, KIND_READ, 20 + gap, 2, 0), gap);
+      submit(make_task(conn, KIND_WRITE, 30 + gap, 2, 0), gap);
+      submit(make_task(conn, KIND_NONE, 0, 1, 0), gap);
+    end
+    wait_quiet("groups on idle connections", 3000);
+
+    // more commands than tags, so every tag comes back into use
+    for (int i = 0; i < 300; i++) submit(make_task(random.range(0, 1), KIND_NONE, 0, 1, 0), random.range(0, 5));
+    wait_quiet("tag reuse", 20000);
+    check_connection_row(0);
+    check_connection_row(1);
+  endtask
+
+  task automatic test_cmdsn_window();
+    int conn;
+    isoe_task waiting[$];
+    logic [255:0] row;
+    logic [255:0] descriptor;
+    logic [255:0] entry;
+    int tag;
+    conn = 2;
+    configure(conn, 1, 1, 0, 1, 256, 1024, 512, 32'hffff_fffe, 32'd30, 2);
+    enable_connection(conn);
+    target.conns[conn].hold_window = 1'b1;
+    target.conns[conn].max_cmdsn = 32'hffff_ffff;
+    target.conns[conn].data_in_min = 128;
+    target.conns[conn].data_in_max = 128;
+
+    // six commands against a window of two
+    for (int i = 0; i < 6; i++) submit(make_task(conn, i % 3, 200 + i, (i % 4) + 1, 0), 1);
+    wait_commands_seen(2, 4000);
+    wait_cycles(600);
+    if (target.commands_seen != 2) fail($sformatf("%0d commands sent with MaxCmdSN held", target.commands_seen));
+    if (model.conns[conn].pending.size() != 4) fail("window run: four commands should be waiting");
+
+    // the waiting list as the pending list, descriptor and SG rows hold it
+    foreach (model.conns[conn].pending[i]) waiting.push_back(model.conns[conn].pending[i]);
+    window_read(TABLE_C, conn, row);
+    if (row[127:96] != 32'h0000_0004) fail($sformatf("window run: next CmdSN %h", row[127:96]));
+    if (row[248:240] != 4) fail($sformatf("window run: pending count %0d", row[248:240]));
+    tag = row[231:224];
+    foreach (waiting[i]) begin
+      isoe_task t;
+      int index;
+      t = waiting[i];
+      t.tag_hint = tag;
+      window_read(TABLE_D, tag, descriptor);
+      for (int b = 0; b < 16; b++)
+        if (descriptor[8 * b +: 8] != t.cdb[b]) fail($sformatf("descriptor %0d CDB byte %0d reads %02x", tag, b, descriptor[8 * b +: 8]));
+      if (descriptor[191:128] != t.lun) fail($sformatf("descriptor %0d LUN %h", tag, descriptor[191:128]));
+      if (descriptor[223:192] != t.edtl) fail($sformatf("descriptor %0d expected length %0d", tag, descriptor[223:192]));
+      if (descriptor[229:224] != conn || descriptor[230] != t.read || descriptor[231] != t.write ||
+          descriptor[234:232] != t.attr || descriptor[252] != 1'b0)
+        fail($sformatf("descriptor %0d word 7 reads %08x", tag, descriptor[255:224]));
+      if (descriptor[251] != (i < waiting.size() - 1)) fail($sformatf("descriptor %0d link valid %0d", tag, descriptor[251]));
+      if (i == waiting.size() - 1 && row[239:232] != tag) fail($sformatf("window run: tail %0d, last tag %0d", row[239:232], tag));
+      index = descriptor[242:235];
+      foreach (t.sg_length[e]) begin
+        window_read(TABLE_S, index, entry);
+        if (entry[63:0] != t.sg_address[e] || entry[95:64] != t.sg_length[e] || entry[104] != (e == t.sg_length.size() - 1) ||
+            entry[127:112] != t.host_id[15:0])
+          fail($sformatf("SG row %0d for %s entry %0d reads %h", index, t.name(), e, entry[127:0]));
+        index = entry[103:96];
+      end
+      tag = descriptor[250:243];
+    end
+
+    // open by two, then all the way
+    target.set_window(conn, 32'd1, 1'b1);
+    wait_commands_seen(4, 4000);
+    wait_cycles(600);
+    if (target.commands_seen != 4) fail($sformatf("%0d commands sent with MaxCmdSN at 1", target.commands_seen));
+    target.open_window(conn, 16);
+    wait_quiet("commands after the window opened", 10000);
+
+    // a window of one in ordinary traffic
+    target.conns[conn].window = 1;
+    for (int i = 0; i < 10; i++) submit(make_task(conn, i % 3, 150, 2, 0), 0);
+    wait_quiet("window of one", 20000);
+    check_connection_row(conn);
+  endtask
+
+  task automatic test_sweep();
+    isoe_task bad;
+    int conn;
+    conn = 3;
+    configure(conn, 1, 1, 1, 0, 512, 2048, 512, 32'd100, 32'd200, 5);
+    configure(0, 0, 0, 1, 0, 512, 2048, 512, 32'd1, 32'd1, 16);
+    enable_connection(conn);
+    enable_connection(0);
+
+    // five commands sent and never answered, two more held back by the window
+    target.conns[conn].silent = 1'b1;
+    target.conns[conn].hold_window = 1'b1;
+    target.conns[conn].max_cmdsn = 32'd104;
+    for (int i = 0; i < 7; i++) submit(make_task(conn, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 300, 2, 0), 0);
+    wait_commands_seen(5, 4000);
+    wait_cycles(300);
+    apb_expect_error(1'b1, REG_SWEEP, conn, "sweep of an enabled connection");
+    disable_connection(conn);
+
+    // commands the engine must reject
+    submit(make_task(conn, KIND_READ, 100, 1, 0), 0);
+    bad = make_task(0, KIND_READ, 100, 1, 0);
+    bad.write = 1'b1;
+    submit(bad, 0);
+    bad = make_task(0, KIND_NONE, 0, 1, 0);
+    bad.edtl = 64;
+    submit(bad, 0);
+    bad = make_task(0, KIND_READ, 200, 16, 0);
+    bad.sg_extra_beat = 1'b1;
+    submit(bad, 0);
+    wait_cycles(500);
+
+    sweep_connection(conn);
+    wait_quiet("rejects and the sweep", 6000);
+    check_errors(3'b000);
+
+    // a fresh login must start from an empty list
+    target.conns[conn].silent = 1'b0;
+    target.conns[conn].hold_window = 1'b0;
+    model.conns[conn].first_cmdsn = 32'd5000;
+    model.conns[conn].first_exp_cmdsn = 32'd5000;
+    model.conns[conn].first_max_cmdsn = 32'd5031;
+    enable_connection(conn);
+    for (int i = 0; i < 6; i++) submit(make_task(i % 2 == 0 ? conn : 0, i % 3, 400, 3, 0), 0);
+    wait_quiet("traffic after the sweep", 20000);
+    check_connection_row(conn);
+    check_connection_row(0);
+  endtask
+
+  task automatic test_random();
+    int conns[4] = '{0, 21, 42, 63};
+    int sizes[6] = '{64, 72, 100, 256, 512, 1000};
+    foreach (conns[i]) begin
+      int max_burst;
+      int first_burst;
+      max_burst = 256 << random.range(0, 4);
+      first_burst = 64 << random.range(0, 3);
+      if (first_burst > max_burst) first_burst = max_burst;
+      configure(conns[i], random.chance(50), random.chance(50), random.chance(50), random.chance(50),
+                sizes[random.range(0, 5)], max_burst, first_burst, random.next(), random.next(), random.range(1, 8));
+      enable_connection(conns[i]);
+      target.conns[conns[i]].data_in_min = random.range(1, 300);
+      target.conns[conns[i]].data_in_max = target.conns[conns[i]].data_in_min + random.range(0, 1200);
+      target.conns[conns[i]].status_in_data_percent = random.range(0, 100);
+      target.conns[conns[i]].residual_percent = random.range(0, 30);
+      target.conns[conns[i]].r2t_all_at_once = random.chance(50);
+      target.conns[conns[i]].r2t_burst = random.range(100, 2000);
+    end
+    cpl_ready_percent = random.range(30, 100);
+    cmd_valid_percent = random.range(50, 100);
+    rd_req_ready_percent = random.range(30, 100);
+    rd_latency_min = random.range(1, 10);
+    rd_latency_max = rd_latency_min + random.range(0, 40);
+    rd_valid_percent = random.range(50, 100);
+    wr_req_ready_percent = random.range(30, 100);
+    wr_ready_percent = random.range(30, 100);
+    tx_ready_percent = random.range(30, 100);
+    rx_valid_percent = random.range(50, 100);
+    for (int i = 0; i < 70; i++) begin
+      int kind;
+      int length;
+      kind = random.range(0, 9) < 1 ? KIND_NONE : (random.chance(50) ? KIND_READ : KIND_WRITE);
+      length = random.chance(20) ? random.range(1, 64) : random.range(1, 3000);
+      submit(make_task(conns[random.range(0, 3)], kind, length, random.range(1, 16), random.chance(30) ? random.range(1, 50) : 0),
+             random.range(0, 6));
+      if (random.chance(10)) target.ping(conns[random.range(0, 3)], random.next() & 32'h7fff_ffff, {random.next(), random.next()});
+      if (random.chance(25)) wait_cycles(random.range(1, 200));
+    end
+    wait_quiet("random mix", 80000);
+    foreach (conns[i]) check_connection_row(conns[i]);
+  endtask
+
+  // run selection: each run is its own process, which keeps every generated coroutine small
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    memory = new();
+    model = new(memory);
+    random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    target = new(model, random);
+    rx_pdu = new();
+    crc32c_self_test();
+    if (!(test_name inside {"workload", "read_sg", "write_r2t", "core_reset", "apb_reset", "errors", "nop",
+                            "back_to_back", "cmdsn_window", "sweep", "random"}))
+      fail($sformatf("unknown run %s", test_name));
+    bring_up();
+    run_go = 1'b1;
+    wait (run_done || failed);
+    wait_quiet("end of run", 20000);
+    check_errors(3'b000);
+    check_enables();
+    if (!failed) begin
+      $display("%0d: %s: %0d commands, %0d Data-Out, %0d NOP-Out, %0d completions, %0d host write beats", cycle,
+               test_name, model.command_pdus, model.data_out_pdus, model.nop_out_pdus, model.completions, model.write_beats);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "read_sg") begin
+      test_read_sg();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "write_r2t") begin
+      test_write_r2t();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "errors") begin
+      test_errors();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "nop") begin
+      test_nop();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "back_to_back") begin
+      test_back_to_back();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "cmdsn_window") begin
+      test_cmdsn_window();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "sweep") begin
+      test_sweep();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "random") begin
+      test_random();
+      run_done = 1'b1;
+    end
+  end
+
+endmodule
