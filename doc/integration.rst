@@ -1,0 +1,143 @@
+==============================
+Guanaco-ISOE integration notes
+==============================
+
+``isoe`` is one flat hard block, the iSCSI initiator offload engine of one 100GbE port. The NIC
+places two instances, each between the host DMA engine and the TCP offload engine (TOE) of its
+port, with the command queue manager and an APB bridge as its other partners. Ports and registers
+are specified in *Guanaco-ISOE interface*. This note gives what the chip must provide around the
+block.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Expected
+   * - ``clk``
+     - 1.0604 GHz (0.943 ns), the clock of the host DMA, TOE, command and completion interfaces
+   * - ``pclk``
+     - 200 MHz (5.0 ns), asynchronous to ``clk``
+   * - ``rst_n``
+     - Active low, may be asserted and released at any time
+   * - ``presetn``
+     - Active low, may be asserted and released at any time, together with the APB master's reset
+
+Both resets are synchronized inside the block, so they need no timing relation to their clocks.
+The block's partners on the ``clk`` interfaces must share ``clk`` itself, or its phase at the
+boundary, because all ports are timed as a synchronous interface. Each reset may be applied alone.
+A core reset keeps the APB side answering, and an APB reset leaves core traffic running. The APB
+master must be reset with ``presetn``, because an access open at an APB reset gets no answer.
+
+In ``shift`` mode both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1, and the tester
+holds ``rst_n`` and ``presetn`` high. There are 17 chains, 0 to 15 in ``clk`` and 16 in ``pclk``.
+
+Flush rules
+===========
+
+``dma_flush`` and ``tcp_flush`` are high while the core is in reset. The partners must follow these
+rules, or stale data from before the reset will be taken as new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Partner
+     - Rule while the flush is high
+   * - Host DMA engine (``dma_flush``)
+     - Drop all outstanding reads of this engine, including beats not yet returned. Discard a
+       write request whose beats are incomplete.
+   * - TOE (``tcp_flush``)
+     - Abort an open transmit packet. Discard the rest of an open receive packet and offer the next
+       receive beat as the start of a packet. Close the engine's TCP connections.
+   * - Command queue manager
+     - No flush pin. A command cut by the reset is lost, and the first beat accepted after the
+       reset is a header beat, so the queue manager must restart the interrupted command from its
+       header or drop it.
+
+Every task is lost at a core reset without a completion, and host software logs in again before it
+enables a connection.
+
+Write visibility
+================
+
+An accepted write (the request and all its beats) must be visible to the host before any completion
+that is posted after it. The engine posts a task's completion only after the host DMA engine has
+taken every earlier write request and beat, and relies on this rule for the host to read the data
+once it sees the completion.
+
+Pins and routing
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - West, upper half
+     - ``cmd_``, ``cpl_``
+     - M4 and M6
+   * - West, lower half
+     - ``dma_``, ``dma_flush``
+     - M4 and M6
+   * - East
+     - ``tcp_tx_``, ``tcp_rx_``, ``tcp_flush``
+     - M4 and M6
+   * - South
+     - ``apb_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_``
+     - M5
+
+The north edge has no pins. Exact pin positions are in the LEF.
+
+The block routes signals on M1 to M7. A third of its M7 tracks is kept free for chip buses that
+cross it, as eight vertical obstruction bands of whole tracks, evenly spaced across the width and
+running the full height. Chip buses may cross on M7 inside the bands only. Between the bands M7
+carries the block's power pairs and signals. M8 and M9 inside the block carry only power.
+
+The port budgets in *Guanaco-ISOE interface* are the part of the cycle left to the chip side,
+with the partners' registers at the far end. They assume each input driven by a cell no weaker than
+``BUFx4_ASAP7_75t_L`` and no more than 5 fF on each pin.
+
+Power
+=====
+
+The supply pins are the block's M9 straps, VDD and VSS, one pair per band period across the width.
+The chip grid must land on them. The M8 and M9 mesh inside the block feeds sparse M7 pairs between
+the reserved bands, and from there the M6 and M5 straps and the M1 and M2 rails. Macros are fed by
+M5 straps over their M4 supply bars.
+
+The specification limits static IR drop to 2.5% on each rail, and in a hierarchy that limit is
+shared between the levels because their drops add. The block is one level and is signed off with the
+whole 2.5% measured from its M9 pins, with the macro power given in *Guanaco-ISOE specification*,
+section IR drop. The drop in the chip's grid up to those pins comes on top, so the chip must take
+its share out of its total, and if that leaves the block less than 2.5% the block must be signed off
+again at the smaller share.
+
+Hand-off views
+==============
+
+The views are written from the final routed and extracted database. The make target that builds
+them is planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of the block. The regfile and SRAM macros are abstract in the kit and appear as empty
+       cells where the kit has no layout for them.
+   * - LEF
+     - Abstract with pins, the M7 reservation bands as obstructions, and the power pins on M9
+   * - Liberty
+     - Timing model of the block at the sign-off corners. It rests on typical-only macro models, so
+       its figures are estimates.
+   * - Netlist
+     - Verilog of the final block, with scan inserted
+   * - SPEF
+     - Parasitics from OpenRCX extraction of the routed block
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes

@@ -1,0 +1,1036 @@
+======================
+Guanaco-ISOE interface
+======================
+
+The engine is seen through five interfaces on the core clock ``clk`` (command queue, completions,
+host DMA, TOE transmit and TOE receive), an APB slave on ``pclk``, and the scan ports. The host
+posts commands and receives completions, the engine moves data between host memory and the TOE,
+and software configures connections and reads status over APB. How the engine works inside is
+described in *Guanaco-ISOE specification*.
+
+Conventions
+===========
+
+A transfer on a valid and ready pair happens at a rising edge where both are high. Once the engine
+raises a valid it keeps it high, with the same payload, until the transfer, except when a core
+reset intervenes. Partners are expected to do the same on the inputs. On ``tcp_tx_`` the engine may
+drop ``tcp_tx_tvalid`` between beats of a packet when host data is late, which AXI4-Stream allows.
+
+A 128-bit beat carries byte 0 in bits [7:0] and byte 15 in bits [127:120]. An iSCSI BHS is sent in
+wire order, so BHS byte 0 (the opcode) is byte 0 of the packet's first beat. Fields of the command
+and completion words are numbers. A CRC32C digest is sent with the low byte of the number first, as
+in RFC 3720 appendix B.4 (32 zero bytes give 0x8A9136AA, sent as ``aa 36 91 8a``).
+
+Ports
+=====
+
+The budget is the input and output delay from the clock, with a ``BUFx4_ASAP7_75t_L`` driving each
+input and 5 fF on each port. The column "In reset" gives an output's value while the reset of its
+domain is asserted. Outputs given as "not specified" carry no meaning while their valid is low.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 0.943 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 5.0 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously
+
+Command queue
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 8 10 14 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - In reset
+     - Meaning
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk``
+     - 500 ps
+     - n/a
+     - Command beat offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk``
+     - 500 ps
+     - 0
+     - Beat accepted
+   * - ``cmd_data``
+     - in
+     - 256
+     - ``clk``
+     - 500 ps
+     - n/a
+     - Command beat
+   * - ``cmd_last``
+     - in
+     - 1
+     - ``clk``
+     - 500 ps
+     - n/a
+     - Last beat of a command
+
+Completions
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 8 10 14 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - In reset
+     - Meaning
+   * - ``cpl_valid``
+     - out
+     - 1
+     - ``clk``
+     - 500 ps
+     - 0
+     - Completion offered
+   * - ``cpl_ready``
+     - in
+     - 1
+     - ``clk``
+     - 500 ps
+     - n/a
+     - Completion taken
+   * - ``cpl_data``
+     - out
+     - 128
+     - ``clk``
+     - 500 ps
+     - not specified
+     - Completion word
+
+Host DMA
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 8 10 14 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - In reset
+     - Meaning
+   * - ``dma_rd_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - 425 ps
+     - 0
+     - Host read request offered
+   * - ``dma_rd_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - 425 ps
+     - n/a
+     - Read request taken
+   * - ``dma_rd_req_addr``
+     - out
+     - 64
+     - ``clk``
+     - 425 ps
+     - not specified
+     - Host byte address
+   * - ``dma_rd_req_len``
+     - out
+     - 24
+     - ``clk``
+     - 425 ps
+     - not specified
+     - Length in bytes, 1 to 2\ :sup:`24` - 1
+   * - ``dma_rd_valid``
+     - in
+     - 1
+     - ``clk``
+     - 425 ps
+     - n/a
+     - Read data beat offered
+   * - ``dma_rd_ready``
+     - out
+     - 1
+     - ``clk``
+     - 425 ps
+     - 0
+     - Read data beat taken
+   * - ``dma_rd_data``
+     - in
+     - 128
+     - ``clk``
+     - 425 ps
+     - n/a
+     - Read data, packed from the request address
+   * - ``dma_rd_last``
+     - in
+     - 1
+     - ``clk``
+     - 425 ps
+     - n/a
+     - Last beat of a request
+   * - ``dma_wr_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - 425 ps
+     - 0
+     - Host write request offered
+   * - ``dma_wr_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - 425 ps
+     - n/a
+     - Write request taken
+   * - ``dma_wr_req_addr``
+     - out
+     - 64
+     - ``clk``
+     - 425 ps
+     - not specified
+     - Host byte address
+   * - ``dma_wr_req_len``
+     - out
+     - 24
+     - ``clk``
+     - 425 ps
+     - not specified
+     - Length in bytes
+   * - ``dma_wr_valid``
+     - out
+     - 1
+     - ``clk``
+     - 425 ps
+     - 0
+     - Write data beat offered
+   * - ``dma_wr_ready``
+     - in
+     - 1
+     - ``clk``
+     - 425 ps
+     - n/a
+     - Write data beat taken
+   * - ``dma_wr_data``
+     - out
+     - 128
+     - ``clk``
+     - 425 ps
+     - not specified
+     - Write data, packed from the request address
+   * - ``dma_wr_last``
+     - out
+     - 1
+     - ``clk``
+     - 425 ps
+     - not specified
+     - Last beat of a request
+   * - ``dma_flush``
+     - out
+     - 1
+     - ``clk``
+     - 425 ps
+     - 1
+     - Core in reset, see Host DMA rules
+
+TOE streams
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 8 10 14 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - In reset
+     - Meaning
+   * - ``tcp_tx_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - 380 ps
+     - 0
+     - Transmit beat offered
+   * - ``tcp_tx_tready``
+     - in
+     - 1
+     - ``clk``
+     - 380 ps
+     - n/a
+     - Transmit beat taken
+   * - ``tcp_tx_tdata``
+     - out
+     - 128
+     - ``clk``
+     - 380 ps
+     - not specified
+     - Packet bytes
+   * - ``tcp_tx_tkeep``
+     - out
+     - 16
+     - ``clk``
+     - 380 ps
+     - 0
+     - Valid bytes, contiguous from byte 0
+   * - ``tcp_tx_tlast``
+     - out
+     - 1
+     - ``clk``
+     - 380 ps
+     - 0
+     - Last beat of a packet (one PDU)
+   * - ``tcp_tx_tid``
+     - out
+     - 6
+     - ``clk``
+     - 380 ps
+     - 0
+     - Connection id
+   * - ``tcp_rx_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - 380 ps
+     - n/a
+     - Receive beat offered
+   * - ``tcp_rx_tready``
+     - out
+     - 1
+     - ``clk``
+     - 380 ps
+     - 0
+     - Receive beat taken
+   * - ``tcp_rx_tdata``
+     - in
+     - 128
+     - ``clk``
+     - 380 ps
+     - n/a
+     - Packet bytes
+   * - ``tcp_rx_tkeep``
+     - in
+     - 16
+     - ``clk``
+     - 380 ps
+     - n/a
+     - Valid bytes, contiguous from byte 0
+   * - ``tcp_rx_tlast``
+     - in
+     - 1
+     - ``clk``
+     - 380 ps
+     - n/a
+     - Last beat of a packet (one PDU)
+   * - ``tcp_rx_tid``
+     - in
+     - 6
+     - ``clk``
+     - 380 ps
+     - n/a
+     - Connection id
+   * - ``tcp_flush``
+     - out
+     - 1
+     - ``clk``
+     - 380 ps
+     - 1
+     - Core in reset, see TOE stream rules
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 8 10 14 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - In reset
+     - Meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - n/a
+     - APB3 select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - n/a
+     - APB3 enable
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - n/a
+     - Write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - 2.0 ns
+     - n/a
+     - Byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - 2.0 ns
+     - n/a
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - 2.0 ns
+     - 0
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - 0
+     - Access complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - 0
+     - Access refused or cut short
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - 2.0 ns
+     - 0
+     - Interrupt, level
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 16 16 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 4.0 ns in ``shift``
+     - Shift enable, 0 in functional use
+   * - ``scan_mode``
+     - in
+     - 1
+     - ``clk``
+     - 4.0 ns in ``shift``
+     - Test mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 17
+     - bits 15:0 ``clk``, bit 16 ``pclk``
+     - 4.0 ns in ``shift``
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 17
+     - bits 15:0 ``clk``, bit 16 ``pclk``
+     - 4.0 ns in ``shift``
+     - Chain outputs, no functional meaning
+
+Command format
+==============
+
+A command is one header beat followed by one to eight SG beats, with ``cmd_last`` on the final
+beat. Commands to one connection get consecutive CmdSN in the order their header beats are
+accepted, and are sent in that order.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 127:0
+     - CDB bytes 0 to 15 (byte *i* in [8i+7:8i])
+   * - 191:128
+     - LUN as a 64-bit number (byte 0 of the wire LUN in bits [191:184])
+   * - 223:192
+     - Expected data transfer length in bytes
+   * - 229:224
+     - Connection id
+   * - 231:230
+     - Reserved, 0
+   * - 232
+     - R (read)
+   * - 233
+     - W (write)
+   * - 236:234
+     - ATTR (task attribute)
+   * - 239:237
+     - Reserved, 0
+   * - 255:240
+     - Host command id, returned in the completion
+
+An SG beat carries entry 0 in bits [127:0] and entry 1 in bits [255:128].
+
+.. list-table:: SG entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 63:0
+     - Host address
+   * - 95:64
+     - Length in bytes
+   * - 96
+     - Entry present
+   * - 127:97
+     - Reserved, 0
+
+A command has 1 to 16 entries. A command without data has R and W clear, an expected length of 0
+and one entry of length 0. The data of a task is laid out over its entries in order. When the
+lengths add up to less than the expected length, the command is accepted and the task ends with
+an exception (code 10) when its SG walk runs out.
+
+The engine answers these commands with a rejected completion (kind 2) and does not send them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Code
+   * - Connection not enabled when the header beat is accepted
+     - 12
+   * - R and W both set, or both clear with a non-zero expected length
+     - 13
+   * - No SG beat, more than 16 entries, entry 0 absent in an SG beat, or entry 1 absent in an SG
+       beat other than the last
+     - 13
+
+``cmd_ready`` may stay low before a header beat while no task tag is free or fewer than 16 SG
+entries are free.
+
+Completion format
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Host command id
+   * - 23:16
+     - Task tag (ITT), 0 for a rejected command
+   * - 29:24
+     - Connection id
+   * - 31:30
+     - Kind: 0 status, 1 exception, 2 rejected, 3 aborted
+   * - 39:32
+     - iSCSI response (byte 2 of the SCSI Response, 0 for status in a Data-In)
+   * - 47:40
+     - SCSI status
+   * - 55:48
+     - Exception code, 0 for kind 0
+   * - 56
+     - Residual overflow (O)
+   * - 57
+     - Residual underflow (U)
+   * - 63:58
+     - Reserved, 0
+   * - 95:64
+     - Residual count
+   * - 127:96
+     - Bytes written to the host (read) or sent (write) for the task
+
+Unless a core reset intervenes, every accepted command gets one completion of kind 0, 1 or 3, and
+every refused command one of kind 2. A connection-level exception adds a completion with host
+command id 0 that ends no task, and the tasks of that connection are then ended by the sweep. For
+kinds 1 and 2 only the host command id, tag, connection, kind and code are specified. An aborted
+completion carries code 12, a residual of 0, and the bytes received (read) or sent (write) if the
+SCSI Command was sent, else 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Code
+     - Cause
+     - Completion
+   * - 1
+     - Header digest error
+     - Connection-level
+   * - 2
+     - Data digest error (the data is still written)
+     - Task exception
+   * - 3
+     - Opcode not handled
+     - Connection-level
+   * - 4
+     - AHS present
+     - Connection-level
+   * - 5
+     - ITT names no live task
+     - Connection-level
+   * - 6
+     - StatSN out of sequence
+     - Connection-level
+   * - 7
+     - DataSN out of sequence
+     - Task exception
+   * - 8
+     - R2TSN out of sequence
+     - Task exception
+   * - 9
+     - Buffer offset plus length beyond the expected length
+     - Task exception
+   * - 10
+     - SG list ended before the data
+     - Task exception
+   * - 11
+     - Reject PDU received
+     - Connection-level
+   * - 12
+     - Connection disabled
+     - Rejected or aborted
+   * - 13
+     - Malformed command
+     - Rejected
+   * - 14
+     - Not used
+     -
+
+Every exception found on the receive side also clears the connection's enable bit and counts as an
+error.
+
+Host DMA rules
+==============
+
+A read request asks for ``dma_rd_req_len`` bytes from ``dma_rd_req_addr``. The host returns
+ceil(len/16) beats for it, packed from the address (byte 0 of the request in bits [7:0] of the
+first beat), with ``dma_rd_last`` on the last beat, and returns the requests' data in request
+order. Bytes past the length in the last beat are ignored. The engine issues reads in job order,
+splits them at SG entry and PDU boundaries, and may hold ``dma_rd_ready`` low.
+
+A write request asks the host to store ``dma_wr_req_len`` bytes at ``dma_wr_req_addr``. Its data
+beats follow in request order, packed the same way, with ``dma_wr_last`` on the last beat of each
+request. A request is offered no later than its first beat, and the host may take the request and
+its beats in separate cycles. Each request is one contiguous piece
+of a Data-In segment between SG entry boundaries, and requests go out in PDU order and in offset
+order within a PDU.
+
+The engine posts a completion only after the host has taken every earlier write request and beat.
+It relies on the host DMA engine to make those writes visible to the host first, as set out in
+*Guanaco-ISOE integration notes*, section Write visibility.
+
+``dma_flush`` is high while the core is in reset, and the host DMA engine then follows the flush
+rules in *Guanaco-ISOE integration notes*. Read data offered after the reset ends must belong to
+requests made after it.
+
+TOE stream rules
+================
+
+Each stream carries one PDU per packet, starting at a beat boundary, with ``tlast`` on its last
+beat, ``tkeep`` contiguous from byte 0 and all ones except possibly on the last beat, and ``tid``
+naming the connection. A packet is laid out as below, with the digests present when the
+connection's row enables them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+   * - BHS
+     - 48
+   * - Header digest
+     - 4, when HeaderDigest is CRC32C
+   * - Data segment
+     - DataSegmentLength
+   * - Pad
+     - 0 to 3 zero bytes, to a multiple of 4
+   * - Data digest
+     - 4, when DataDigest is CRC32C and the segment is not empty
+
+The engine sends three kinds of PDU. Fields not listed are zero, and ExpStatSN is the connection's
+value when the PDU is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - PDU
+     - Fields
+   * - SCSI Command
+     - Byte 0 0x01. Byte 1 holds F (set when no unsolicited Data-Out follows), R, W and ATTR.
+       DataSegmentLength is the immediate data. LUN and CDB from the command, ITT the task tag
+       (0 to 255), expected length, CmdSN and ExpStatSN.
+   * - Data-Out
+     - Byte 0 0x05. F on the last PDU of a sequence. DataSegmentLength at most
+       MaxRecvDataSegmentLength. LUN of the task, ITT, TTT (the R2T's, or 0xFFFFFFFF for
+       unsolicited data), ExpStatSN, DataSN from 0 in each sequence and buffer offset.
+   * - NOP-Out
+     - Byte 0 0x40 (immediate). Byte 1 0x80. LUN and TTT of the NOP-In, ITT 0xFFFFFFFF, CmdSN of
+       the head of the pending list (next CmdSN minus count), ExpStatSN. No data.
+
+The amounts of immediate, unsolicited and solicited data are given in *Guanaco-ISOE
+specification*, section Transmit path.
+
+On ``tcp_rx_`` the engine accepts Data-In, R2T, SCSI Response, NOP-In and Reject. It holds
+``tcp_rx_tready`` high for back-to-back 128-byte Data-In PDUs. Every NOP-In whose TTT is not
+0xFFFFFFFF is answered by one NOP-Out, in arrival order. Any other PDU, or a PDU that fails a check,
+ends in an exception completion with the code above.
+
+``tcp_flush`` is high while the core is in reset, and the TOE then follows the flush rules in
+*Guanaco-ISOE integration notes*.
+
+Registers
+=========
+
+The APB slave is APB3 with 12-bit byte addresses. ``apb_pprot`` and ``apb_pstrb`` do not exist.
+Registers in the ``pclk`` column answer with one wait state. Registers in the ``clk`` column live in
+the core and are reached through a request and acknowledge handshake, which takes about 6 to 8
+``pclk`` cycles at the nominal clocks and works at any clock ratio. An access with
+``apb_paddr[1:0]`` not zero, or to an address not in the table, completes with ``apb_pslverr`` and
+no effect. A write to a read-only register is ignored and completes without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 7 11 44 12
+
+   * - Address
+     - Name
+     - Clock
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ID
+     - ``pclk``
+     - RO
+     - [31:0] 0x49534F45 ("ISOE")
+     - constant
+   * - 0x004
+     - STATUS
+     - ``pclk``
+     - RO
+     - [0] core in reset, as seen through a two-stage synchronizer
+     - 0x1
+   * - 0x008
+     - IRQ_ENABLE
+     - ``pclk``
+     - RW
+     - [0] exception, [1] sweep done
+     - 0x0
+   * - 0x00C
+     - IRQ_STATUS
+     - ``clk``
+     - R, W1C
+     - [0] exception (any counted error), [1] sweep done
+     - 0x0
+   * - 0x010
+     - CONN_ENABLE_LO
+     - ``clk``
+     - RO
+     - [31:0] enable bits of connections 31 to 0
+     - 0x0
+   * - 0x014
+     - CONN_ENABLE_HI
+     - ``clk``
+     - RO
+     - [31:0] enable bits of connections 63 to 32
+     - 0x0
+   * - 0x018
+     - CONN_CTRL
+     - ``clk``
+     - WO, reads 0
+     - [5:0] connection, [8] 1 enable, 0 disable
+     - n/a
+   * - 0x01C
+     - SWEEP
+     - ``clk``
+     - RW
+     - Write [5:0] starts a sweep of that connection. Read [5:0] last connection written, [8]
+       sweep busy.
+     - 0x0
+   * - 0x020
+     - ERR_RX
+     - ``clk``
+     - R, write clears
+     - [15:0] receive-side error count (saturates at 0xFFFF), [23:16] code of the last error
+     - 0x0
+   * - 0x024
+     - ERR_TX
+     - ``clk``
+     - R, write clears
+     - Same, transmit side
+     - 0x0
+   * - 0x028
+     - ERR_CMD
+     - ``clk``
+     - R, write clears
+     - Same, command manager
+     - 0x0
+   * - 0x040
+     - WIN_CMD
+     - ``clk``
+     - RW
+     - Write starts a window command: [1:0] op (0 read, 1 write, 2 masked write), [5:4] table
+       (0 descriptors, 1 connections, 2 R2Ts, 3 SG), [15:8] row. Read returns the last command.
+     - 0x0
+   * - 0x044
+     - WIN_STATUS
+     - ``clk``
+     - RO
+     - [0] busy, [1] done, [2] error (last command refused, nothing issued)
+     - 0x0
+   * - 0x080 + 4k
+     - WIN_DATA[k], k = 0 to 7
+     - ``clk``
+     - RW
+     - Row bits [32k+31:32k]
+     - none
+   * - 0x0A0 + 4k
+     - WIN_MASK[k], k = 0 to 7
+     - ``clk``
+     - RW
+     - Write mask for row bits [32k+31:32k], 1 writes the bit
+     - none
+
+Unused bits read 0. WIN_DATA and WIN_MASK have no reset and keep their contents over a core reset.
+
+Memory window
+-------------
+
+Software fills WIN_DATA (and WIN_MASK for a masked write), writes WIN_CMD and polls WIN_STATUS until
+busy is clear. A new command clears done and error. The engine issues one memory request per
+command and answers in a few core cycles, so the first poll normally finds it done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Effect
+   * - 0 read
+     - The row is copied to WIN_DATA. For the R2T and SG tables words 4 to 7 read 0.
+   * - 1 write
+     - WIN_DATA is written to the row, all bits (words 0 to 3 for the R2T and SG tables)
+   * - 2 masked write
+     - Only the bits set in WIN_MASK are written
+
+A command is refused (error set, busy not set, nothing issued) for op 3, for a masked write to the
+SG table, and for a row of 64 or more in the connection or R2T table. While busy is set, a write to
+WIN_CMD, CONN_CTRL or any WIN_DATA or WIN_MASK word, and a read of WIN_DATA or WIN_MASK, completes
+with ``apb_pslverr`` and no effect. The row layouts are in *Guanaco-ISOE specification*, section
+Memories.
+
+Connections
+-----------
+
+To enable a connection, software first writes its connection row through the window with the
+negotiated values, next CmdSN, ExpCmdSN, MaxCmdSN and ExpStatSN. It then writes CONN_CTRL with bit 8
+set. The engine writes the row's pending count as zero (bits 248:240 only) and sets WIN_STATUS busy.
+When that write has been answered, the enable bit is set, WIN_STATUS reads done, and WIN_CMD reads
+op 3, table 1 and the connection's row. Commands for the connection are accepted from then on.
+
+CONN_CTRL with bit 8 clear clears the enable bit at once, without a memory access and without
+ending any task. The parser clears the bit on a receive-side exception.
+
+A sweep ends all tasks of a disabled connection. Software writes SWEEP with the connection. The
+engine waits until no command sits between acceptance and its append, then posts an aborted
+completion for each remaining task of the connection and frees it. When it has finished,
+IRQ_STATUS bit 1 is set and SWEEP bit 8 reads 0. A write to SWEEP while a sweep is busy, or for a
+connection whose enable bit is set, completes with ``apb_pslverr`` and no effect.
+
+Interrupt and error counters
+----------------------------
+
+``apb_irq`` is a registered OR over both bits of IRQ_STATUS (brought into ``pclk`` through a
+synchronizer) ANDed with IRQ_ENABLE. It is a level and may stay high for up to three ``pclk`` cycles
+after a W1C write completes. Each of the three error sources (receive parser, transmit side,
+command manager) counts one per cycle in which it reports an error, stores the code, and sets
+IRQ_STATUS bit 0.
+
+Resets
+======
+
+The core reset ends when its synchronized copy falls, on the second or third rising edge of ``clk``
+after ``rst_n`` rises, and the same holds for the APB reset and ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Core reset in mid-traffic
+     - From the edge at which the reset is seen, ``cmd_ready``, ``cpl_valid``, both request valids,
+       ``dma_rd_ready``, ``dma_wr_valid``, ``tcp_tx_tvalid`` and ``tcp_rx_tready`` are low, and
+       ``dma_flush`` and ``tcp_flush`` are high. No core port takes a transfer. All tasks and
+       queued completions are lost, all connections are disabled, and the core registers
+       return to their reset values. The APB side keeps running.
+   * - First cycle after the core reset ends
+     - Ready and valid outputs may rise from this cycle, and the flush outputs are low. The first
+       command beat taken is a header beat, and the first ``tcp_rx_`` beat taken starts a PDU.
+       Commands are rejected with code 12 until a connection is enabled again.
+   * - APB access to a ``clk`` register while the core is in reset
+     - Completes with ``apb_pslverr`` and no effect. ``pclk`` registers answer normally, and STATUS
+       bit 0 reads 1.
+   * - Core reset while an access waits for the core
+     - Completes with ``apb_pslverr`` as soon as the reset is seen in ``pclk``. The access may have
+       taken effect before the reset, and any effect on state that the reset clears is cleared.
+   * - Core reset too short to be seen in ``pclk``
+     - The core answers a request that it sees after the reset with ``apb_pslverr`` and no effect.
+       A request that reaches it only later is performed normally.
+   * - APB access in the first ``pclk`` cycle after the core reset ends
+     - Either ``apb_pslverr`` with no effect, while STATUS bit 0 still reads 1, or a normal access.
+       Software polls STATUS until bit 0 reads 0.
+   * - APB reset
+     - ``pclk`` registers return to their reset values (IRQ_ENABLE 0, ``apb_irq`` 0) and
+       ``apb_pready`` is low. An open access is dropped without an answer, so the APB master must be
+       reset with ``presetn``. The core finishes or drops the old request by itself, so a write cut
+       short this way may or may not have taken effect. Core traffic is not affected.
+   * - APB access in the first ``pclk`` cycle after the APB reset ends
+     - Taken. A ``pclk`` register answers at once. A ``clk`` register access waits until the core
+       has been seen idle, at least two ``pclk`` cycles after the reset ends, and then completes
+       normally. A late acknowledge of an access from before the reset cannot complete the new one.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Connection row
+     - Two commands to one connection, at any spacing
+     - Appended in header order with consecutive CmdSN and sent in that order. Each append sees the
+       one before it.
+   * - Connection row
+     - Commands to different connections
+     - Independent. The order in which the connections are served is free.
+   * - Connection row
+     - Window read of an enabled connection's row
+     - Returns the whole row as of one point, with every engine update granted before it.
+   * - Connection or descriptor row
+     - Window write or masked write to a row in use
+     - Lands between two engine updates and changes only its written bits. Which comes first is
+       free. Writing the list fields, next CmdSN or a live task's descriptor leaves that connection
+       undefined until it is disabled, swept and enabled again.
+   * - SG rows
+     - Command manager writes, builder, placement and completion reads, window accesses
+     - One access a cycle in grant order, and a read returns every write granted before it. The
+       engine writes a task's SG rows only before the task is appended, so the engine's reads do
+       not meet those writes. A window write to a live task's entry is seen by walks that read it
+       later.
+   * - R2T rows
+     - Parser write at the tail, scheduler read at the head, window
+     - The scheduler reads a slot only after its write has been granted. Window accesses as above.
+   * - Host read request port
+     - Several builders with data to read
+     - Requests in job order. The builder with the oldest job keeps the port until it has requested
+       the data of every PDU of its job. Data is taken in request order.
+   * - Host write port
+     - Data of several PDUs and tasks
+     - Requests in PDU order, and in offset order within a PDU.
+   * - Completion port
+     - Completions from placement, from the transmit side and for rejected commands waiting in one
+       cycle
+     - Taken in that priority and posted in the order taken.
+   * - Completion port
+     - Completions and a sweep
+     - A completion taken before the sweep's scan is posted first. No other completion is taken
+       during the scan. Each task gets one completion, status, exception or aborted. Data or status
+       that reaches placement for a disabled connection is dropped and its task is aborted by the
+       sweep.
+   * - Connection enable bit
+     - The end of a CONN_CTRL enable and a disable by the parser in the same cycle
+     - The disable wins and the connection stays disabled, while WIN_STATUS still reads done.
+   * - Connection enable bit
+     - CONN_CTRL write while a window command or an enable is in progress
+     - ``apb_pslverr``, no effect.
+   * - Connection enable bit
+     - A command whose header is accepted around a disable
+     - Accepted before the disable, it is appended and later ended by the sweep or by its
+       status. Accepted after, it is rejected with code 12.
+   * - Connection enable bit
+     - Enable of a connection that is already enabled
+     - The pending count is written as zero and the queued tasks are lost. Software must disable and
+       sweep first.
+   * - IRQ_STATUS
+     - W1C write and a new event in one cycle
+     - The bit stays set.
+   * - ERR_RX, ERR_TX, ERR_CMD
+     - Write and a new error in one cycle
+     - Count 1, with the new code.
+   * - Task tag
+     - A new command and a tag just completed
+     - A tag is reused only after its completion has been posted and its last descriptor update is
+       done.
+
+Open points
+===========
+
+- The error counter that takes an SG-list end found by placement is not yet fixed.
+- Whether a transmit-side SG-list end also clears the connection's enable bit is not yet fixed.
+- The code of a receive packet whose length does not match its BHS is not yet fixed.
+- Unsolicited Data-Out carries the task's LUN, in a field that RFC 7143 reserves. Whether it should
+  carry zero is not yet fixed.

@@ -1,0 +1,1018 @@
+==========================
+Guanaco-ISOE specification
+==========================
+
+Design
+======
+
+Guanaco-ISOE is the iSCSI initiator offload engine of one 100GbE port on our storage NIC. It sits
+between the host DMA engine and the TCP offload engine (TOE), and the NIC carries two of them, one
+per port. The host posts SCSI commands on a 256-bit command queue. The engine turns each command
+into a task, sends the SCSI Command and Data-Out PDUs to the TOE, writes Data-In into host memory
+and posts a 128-bit completion when the task ends.
+
+The engine handles the full-feature phase of RFC 7143. It sends SCSI Command, Data-Out and NOP-Out
+PDUs and receives Data-In (with status when the S bit is set), R2T, SCSI Response, NOP-In and
+Reject. Login and text negotiation stay in host software, which writes the negotiated values into
+the connection table through the APB window and then enables the connection. From the accelerator
+in "Design of a Giga-bit Hardware Accelerator for the iSCSI Initiator" we keep the descriptor
+memory with base-plus-offset addressing, the pending-command, R2T and scatter-gather tables and the
+on-the-fly CRC32C, at 128-bit width.
+
+The block is flat, with top module ``isoe``, in ASAP7 at 1.06 GHz. It has about 50,000 standard
+cells and 16 macros. There is one level and no hardened partition, because a block of this size
+routes flat in less time than a partition would save. Ports, formats and registers are specified in
+*Guanaco-ISOE interface*, and the chip-level rules in *Guanaco-ISOE integration notes*.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Module
+     - Job
+   * - Command manager
+     - ``isoe_cmd_mgr``
+     - Takes command beats, allocates a task tag and SG entries, writes the descriptor and SG rows
+       and appends the task to its connection's pending list
+   * - Transmit scheduler
+     - ``isoe_tx_sched``
+     - Pops tasks in CmdSN order inside the MaxCmdSN window, takes R2Ts and NOP-Out requests, and
+       hands jobs to the builders in turn
+   * - Transmit PDU builder (``BUILDERS`` of them)
+     - ``isoe_tx_builder``
+     - Builds the 48-byte BHS of each PDU of a job, walks the SG list and issues host reads
+   * - Host read arbiter
+     - ``isoe_tx_read_arbiter``
+     - Passes the ``dma_rd_req_`` port between builders in job order and queues the segment lengths
+   * - PDU merge
+     - ``isoe_tx_pdu_merge``
+     - Merges the builders' PDUs into one queue in job order
+   * - Transmit stream
+     - ``isoe_tx_stream`` (with ``isoe_tx_stream_align`` and ``isoe_tx_stream_fifo``)
+     - Sends header, header digest, data, pad and data digest on ``tcp_tx_`` at one beat a cycle
+   * - CRC32C (four instances)
+     - ``isoe_crc32c``
+     - 16 bytes a cycle with any first and last byte, one-cycle state loop, digest two cycles after
+       the last beat
+   * - Receive parser
+     - ``isoe_rx_parser`` (with ``isoe_rx_parser_port``, ``_fifo`` and ``_data``)
+     - Checks each received PDU, updates descriptor and connection rows, stores R2Ts and requests
+       NOP-Out answers
+   * - Receive placement
+     - ``isoe_rx_place``
+     - Walks the SG list from the buffer offset and writes Data-In to the host on ``dma_wr_``
+   * - Completion
+     - ``isoe_cpl``
+     - Posts completions on ``cpl_``, frees tags and SG entries, and sweeps disabled connections
+   * - Descriptor access unit (DAU)
+     - ``isoe_dau``
+     - Four memory groups, each with an arbiter and a read-modify-write pipeline
+   * - APB registers
+     - ``isoe_apb_regs``
+     - APB slave in ``pclk``, core registers, connection enables and the indirect memory window
+
+Memories, clock gates and synchronizers sit behind the wrappers ``isoe_rf128x64``,
+``isoe_rf64x64``, ``isoe_sp256x64``, ``isoe_clock_gate``, ``isoe_sync`` and ``isoe_reset_sync``.
+Shared constants (DAU operation codes, client slices, row field positions, exception codes) are in
+``isoe_pkg``.
+
+The transmit pipeline runs from the command manager through the pending list, the scheduler, the
+builders and the PDU merge to the transmit stream. The receive pipeline runs from the parser through
+placement to completion. The two pipelines meet only in the memories, and all memory accesses go
+through the DAU.
+
+The parameter ``BUILDERS`` (1 to 3, planned 2) is the one sizing parameter. It is set once, from
+the cell count of the first synthesis, to come nearest 50,000 cells.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reset
+     - Domain
+   * - ``clk``
+     - 0.943 ns (1.0604 GHz)
+     - ``rst_n``
+     - Everything except the APB half of ``isoe_apb_regs``
+   * - ``pclk``
+     - 5.0 ns
+     - ``presetn``
+     - APB slave and the APB-side registers
+
+The clocks are asynchronous. Each reset is asserted asynchronously and released through a
+two-stage ``isoe_reset_sync`` in its domain, so the synchronized reset falls on the second or
+third rising edge after the reset pin rises. Only the synchronizer flops have an asynchronous
+reset. Every other flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. Each clock-gate enable is ORed with its domain's synchronized reset, so that gated registers
+see the reset edge.
+
+Every state that a reset must clear is kept in flops: the 256-bit task tag free map, the 256-bit
+SG free map, the R2T FIFO pointers and the 64-bit connection-enable vector. Rows in the regfiles
+and SRAMs are not cleared. A connection's row is trusted only while its enable bit is set, and
+the enable writes the connection's pending count as zero. A descriptor row is rewritten in full
+when its tag is allocated.
+
+A core reset alone clears all core flops and leaves the APB half running. While the synchronized
+core reset is high, the ready and valid outputs of the core ports are forced low after their port
+registers, so no port accepts a transfer from the edge at which the reset is first seen until the
+reset has ended. ``dma_flush`` and ``tcp_flush`` are high over the same interval, and the host
+DMA engine and the TOE then drop what was open with this engine, as set out in *Guanaco-ISOE
+integration notes*. Every task is lost without a completion, and software logs in again before it
+enables a connection.
+
+An APB reset alone restores the APB-side registers and drops an open APB access, while the core
+keeps running. APB accesses to core registers cross by a request level, an acknowledge level and a
+busy level, each through ``isoe_sync``. The APB copy of busy resets to busy, so after an APB reset
+no request is raised until the core has been seen idle, and a late acknowledge of an access from
+before the reset cannot complete a new one. An access that finds the core in reset, or that the
+core reset cuts short, completes with ``apb_pslverr``. The exact outcomes are tabled in
+*Guanaco-ISOE interface*, section Resets.
+
+Modes and scan
+==============
+
+Two modes are signed off. In ``func``, ``clk`` runs at 0.943 ns and ``pclk`` at 5.0 ns with
+``scan_en`` and ``scan_mode`` held at 0. In ``shift``, both clocks run at 10.0 ns with
+``scan_en``, ``scan_mode``, ``rst_n`` and ``presetn`` held at 1. The flow's constraints leave
+``scan_en`` and ``scan_mode`` free, so that repair sees the shift paths through the clock gates,
+and only the sign-off modes fix them by case analysis.
+
+Every flop is a scan flop except the stages of ``isoe_sync`` and ``isoe_reset_sync``. Sixteen
+chains run in ``clk`` and one (chain 16) in ``pclk``, balanced to within 10% and stitched after
+placement in vertical strips that start and end near the scan pins on the south edge. No chain
+crosses a domain, so no lockup latch is needed. Clock gates are ``ICGx*_ASAP7_75t_L`` behind
+``isoe_clock_gate`` with their test enable on ``scan_en``. In ``scan_mode`` the reset pins drive
+the synchronized resets directly, so that reset is controllable from the tester.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Rows x bits
+     - Macros
+     - Row address
+     - Organisation
+   * - Descriptors
+     - 256 x 256
+     - 8 x ``fakeregfile_128x64`` (1R1W, bit mask)
+     - task tag
+     - two banks by tag bit 7, four 64-bit lanes
+   * - Connections
+     - 64 x 256
+     - 4 x ``fakeregfile_64x64``
+     - connection id
+     - four 64-bit lanes
+   * - R2Ts
+     - 64 x 128
+     - 2 x ``fakeregfile_64x64``
+     - R2T slot
+     - two 64-bit lanes
+   * - Scatter-gather (SG)
+     - 256 x 128
+     - 2 x ``fakeram_256x64`` (single port, no mask)
+     - SG index
+     - two 64-bit lanes
+
+Lane *k* holds row bits [64k+63:64k]. A row is a string of 32-bit words, word *k* at bits
+[32k+31:32k], and multi-byte fields are stored as little-endian numbers. The builders and the
+parser convert them to and from the big-endian wire order. The kit's regfile model has other
+ports, so the project keeps a simulation model for each macro (``macros/``). A read samples
+its address at the clock edge that ends DAU stage A, a write lands at the edge that ends stage W,
+and a read and a write of one row at the same edge return the old row.
+
+Descriptor row
+--------------
+
+A descriptor holds the command as the host gave it. CmdSN is not stored, because the pop returns
+it. Once the SCSI Command PDU is built, the CDB words are no longer needed and hold the transfer
+state instead, and bit 252 says which of the two the words hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Row bits
+     - Word
+     - Field
+   * - 127:0
+     - 0 to 3
+     - CDB bytes 0 to 15 (byte *i* at bits [8i+7:8i]), until the command PDU is built
+   * - 31:0
+     - 0
+     - After build: bytes sent, immediate and Data-Out together
+   * - 63:32
+     - 1
+     - After build: Data-In bytes received
+   * - 95:64
+     - 2
+     - After build: next expected DataSN
+   * - 111:96
+     - 3
+     - After build: next expected R2TSN
+   * - 119:112
+     - 3
+     - After build: outstanding R2T count
+   * - 191:128
+     - 4, 5
+     - LUN
+   * - 223:192
+     - 6
+     - Expected data transfer length in bytes
+   * - 229:224
+     - 7
+     - Connection id
+   * - 230
+     - 7
+     - R (read)
+   * - 231
+     - 7
+     - W (write)
+   * - 234:232
+     - 7
+     - ATTR (task attribute)
+   * - 242:235
+     - 7
+     - First SG index
+   * - 250:243
+     - 7
+     - Next-pending link (task tag)
+   * - 251
+     - 7
+     - Link valid
+   * - 252
+     - 7
+     - Command PDU built (words 0 to 3 hold the transfer state)
+   * - 255:253, 127:120
+     - 7, 3
+     - Reserved (bits 127:120 only after build)
+
+Connection row
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Row bits
+     - Word
+     - Field
+   * - 0
+     - 0
+     - HeaderDigest is CRC32C
+   * - 1
+     - 0
+     - DataDigest is CRC32C
+   * - 2
+     - 0
+     - InitialR2T
+   * - 3
+     - 0
+     - ImmediateData
+   * - 31:8
+     - 0
+     - MaxRecvDataSegmentLength declared by the target (the limit on PDUs we send)
+   * - 55:32
+     - 1
+     - MaxBurstLength
+   * - 87:64
+     - 2
+     - FirstBurstLength
+   * - 127:96
+     - 3
+     - Next CmdSN (the CmdSN of the next appended task)
+   * - 159:128
+     - 4
+     - ExpCmdSN from the target
+   * - 191:160
+     - 5
+     - MaxCmdSN from the target
+   * - 223:192
+     - 6
+     - ExpStatSN (the next StatSN we expect, sent in each PDU)
+   * - 231:224
+     - 7
+     - Pending list head (tag)
+   * - 239:232
+     - 7
+     - Pending list tail (tag)
+   * - 248:240
+     - 7
+     - Pending count (0 to 256)
+   * - 7:4, 63:56, 95:88, 255:249
+     - 0, 1, 2, 7
+     - Reserved
+
+R2T row
+-------
+
+The R2T table is a circular FIFO of 64 slots. The parser writes at the tail and the scheduler takes
+from the head, and both 7-bit pointers are flops cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Row bits
+     - Word
+     - Field
+   * - 31:0
+     - 0
+     - Target Transfer Tag
+   * - 63:32
+     - 1
+     - Buffer offset
+   * - 95:64
+     - 2
+     - Desired data transfer length
+   * - 103:96
+     - 3
+     - Task tag
+   * - 127:104
+     - 3
+     - Reserved
+
+SG row
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Row bits
+     - Word
+     - Field
+   * - 63:0
+     - 0, 1
+     - Host address
+   * - 95:64
+     - 2
+     - Length in bytes
+   * - 103:96
+     - 3
+     - Next SG index
+   * - 104
+     - 3
+     - Last entry of the task's list
+   * - 111:105
+     - 3
+     - Reserved
+   * - 127:112
+     - 3
+     - Host command id, the same in all entries of a task
+
+Descriptor access unit
+======================
+
+The DAU has four groups, one per table (D descriptors, C connections, R R2Ts, S scatter-gather).
+Each group has one round-robin arbiter over its clients' port registers and a five-stage pipeline,
+and grants one request a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - P
+     - Request held in the client's port register at the DAU
+   * - 2
+     - A
+     - Grant, read address and enable to the macros
+   * - 3
+     - R
+     - Read data registered, with forwarding from M, W and the previous-edge write
+   * - 4
+     - M
+     - Operation applied, result registered
+   * - 5
+     - W
+     - Write data and mask into the write port, response to the client
+
+A request is taken at an edge where the client's valid and the port register's ready are both
+high, and its response (``rsp_valid``) is high in cycle 5, the fifth cycle after that edge, when
+there is no contention. The response carries the row as it was read, before the operation. A client
+that issues a dependent update on the response therefore completes one read-modify-write every
+five cycles from issue, which meets the specification's bound of five cycles for a dependent
+descriptor update. Every request gets one response, in grant order.
+
+The ordering rule is that a read, and the read of a read-modify-write, sees every write granted
+before it. Because the macro read samples at the end of A and the write lands at the end of W, a
+row read in R can miss up to three earlier writes, and R merges them in from three sources, oldest
+first and each under its mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grant of the earlier write
+     - Where it is when the later request is in R
+     - Source
+   * - 1 cycle earlier
+     - M, result being computed
+     - M result
+   * - 2 cycles earlier
+     - W, on the write port
+     - W register
+   * - 3 cycles earlier
+     - Written at the edge at which the later read sampled, so the macro returned the old row
+     - Register of the previous edge's row, data and mask
+   * - 4 or more cycles earlier
+     - In the macro
+     - Macro data
+
+For example, two appends to one connection granted three cycles apart would, without the third
+source, both read the old next CmdSN, and two tasks would share a CmdSN. With it, read-modify-writes
+to one row can be granted on consecutive cycles or at any spacing, and a group sustains one update a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 58 20
+
+   * - Code
+     - Operation
+     - Effect on the row
+     - Groups
+   * - 0
+     - ``DAU_READ``
+     - None
+     - All
+   * - 1
+     - ``DAU_WRITE``
+     - Masked write straight to the macros' bit mask. The SG group writes the whole row.
+     - All
+   * - 2
+     - ``DAU_MERGE``
+     - Masked write computed in M, returns the old row
+     - D, C, R
+   * - 3
+     - ``DAU_ADD``
+     - Adds data bits 31:0 to word ``req_word``
+     - D, C, R
+   * - 4
+     - ``DAU_SET``
+     - Sets the bits set in data
+     - D, C, R
+   * - 5
+     - ``DAU_CLR``
+     - Clears the bits set in data
+     - D, C, R
+   * - 6
+     - ``DAU_MAXSN``
+     - Word ``req_word`` becomes the serial maximum (RFC 1982, 32 bits) of itself and data bits 31:0
+     - D, C, R
+   * - 7
+     - ``DAU_APPEND``
+     - Pending-list append, see Pending list
+     - C
+   * - 8
+     - ``DAU_POP``
+     - Pending-list pop, see Pending list
+     - C
+
+Every read-modify-write writes the whole row in W, with the result of M. The clients, in slice
+order, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clients
+   * - D
+     - command manager, scheduler, parser, completion, APB
+   * - C
+     - command manager, scheduler, parser, APB
+   * - R
+     - parser, scheduler, APB
+   * - S
+     - command manager, placement, completion, APB, then one per builder
+
+The SG group sits on single-port SRAMs without a mask. It has no read-modify-write and uses its one
+port in stage A for both reads and whole-row writes, so it serves one access a cycle in grant order
+and a read always sees the writes granted before it. Its response still comes in cycle 5.
+
+Pending list
+============
+
+Each connection keeps a singly linked list of tasks waiting to be sent, with head, tail and count in
+its connection row and the links in the descriptor rows.
+
+Append
+------
+
+The command manager allocates a tag from the free map and writes the whole descriptor row, with the
+link-valid and built bits clear, and the task's SG rows. Only when those writes have left their port
+registers, and so are granted ahead of anything that follows, does it issue ``DAU_APPEND`` with the
+tag. The append is one connection-row update. It gives the task the row's next CmdSN and advances it
+by one, sets the tail to the tag and adds one to the count, and when the old count was zero it also
+sets the head. The response returns the old row. When the old count was not zero, the command
+manager then writes the old tail's link and link-valid bit with a masked write. It signals the
+scheduler (``append_valid``) after the append's response.
+
+Pop
+---
+
+The scheduler reads the connection row, reads the head's descriptor for its link and link-valid
+bit, and issues ``DAU_POP`` carrying the expected head, its link and the link-valid bit. The pop
+succeeds when the count is not zero, the head is the expected one, the count is one or the link is
+valid, and the head's CmdSN (next CmdSN minus count) is serially at most MaxCmdSN. It then moves the
+head to the link and subtracts one from the count, leaving head and tail as they are when the count
+reaches zero. The response carries the old row, from which the scheduler takes the task's CmdSN.
+A failed pop leaves the row unchanged and is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure seen in the old row
+     - What the scheduler does
+   * - Count zero or another head
+     - Drops the attempt and looks at the connection again later
+   * - Head outside the window
+     - Parks the connection until the parser reports a window change (``win_valid``)
+   * - Count two or more and link not yet valid
+     - Reads the head descriptor again and retries the pop
+
+The last case occurs when a pop falls between an append and the link write that follows it, so it
+clears within a few cycles.
+
+Tag reuse
+---------
+
+A tag returns to the free map only after its completion has been posted and its last descriptor
+update from the parser has left the port register, so the next allocation's write is granted after
+it. Allocation rewrites the whole row with the link-valid bit clear, so a stale link from an earlier
+task is never followed, and an append to an empty list writes no link at all. Without that rule a
+link written into a stale tail, possibly a tag now used on another connection, would duplicate one
+task and lose another.
+
+Protocol models
+===============
+
+Two Murphi models check the protocols. ``make model`` runs them with Rumur (C compiled with ``-O2
+-mcx16``, four threads, five-minute limit) outside CI.
+
+``model/iscsi_exchange.m`` covers the iSCSI exchange between the engine and a free target on one
+connection. It has two reusable tags, reads and writes of two or three units, MaxBurstLength and
+FirstBurstLength of two units and MaxRecvDataSegmentLength of one, all four InitialR2T and
+ImmediateData settings, TCP queues of depth two each way, two builders, and R2T, placement and read
+queues of depth two. The target may send R2Ts of one or two units, Data-In with or without status,
+SCSI Response, NOP-In with or without a ping, and window openings. Any PDU that the engine does not
+expect in its state is an error. The model checks data placement, task and tag ownership, CmdSN and
+StatSN order, the window, and liveness. Its recorded run passed with 5,001,418 states in 141 s on
+four threads.
+
+``model/dau_pipeline.m`` covers the DAU cycle by cycle, one rule firing per clock edge, with all
+four groups, two rows per table, two tags and two connections. It holds the three forwarding
+sources, the SG port in stage A, and the pending-list protocol as the command manager, scheduler,
+builder and parser drive it, including MaxCmdSN updates, R2T posts and tag reuse across two
+connection rows from descriptor rows that start with stale valid links. It checks that every read
+sees the writes granted before it, that a tag is on at most one list and only while allocated, that
+no task is lost, that rows match the append order, and that pops return tasks in append order with
+consecutive CmdSN. In place of a liveness property it checks that a listed task always has the
+scheduler's attention or a notice on its way, and that a parked connection always has a window
+update on its way. Its state count and run time are planned, to be taken from its first run that
+finishes within the five-minute limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Left out
+   * - iSCSI exchange
+     - Digests, AHS, Reject, residuals, the Data-In F bit, MaxOutstandingR2T above one, the target's
+       ExpStatSN check, silent window opening, host latency, resets, disable and sweep, the SG walk,
+       and sequence numbers beyond modulus 8 (CmdSN) and 4 (StatSN)
+   * - DAU pipeline
+     - The completion and APB clients, ``DAU_MERGE``, ``DAU_SET`` and ``DAU_CLR``, field values
+       beyond two bits and sequence numbers beyond modulus 2, more than one outstanding R2T, SG
+       lists of more than one entry, resets and sweeps
+
+Each fault switch in the models reproduces a failure of an earlier plan, and the counterexamples
+are listed with their bench coverage in *Guanaco-ISOE design review*.
+
+The models forced these decisions:
+
+- A Data-In with the S bit is data followed by status. The parser checks that it carries the last
+  data of the task and that its StatSN equals ExpStatSN, and advances ExpStatSN.
+- Every status passes through placement in PDU order, and the completion is posted only after the
+  host has accepted the task's last write. The tag is freed with the completion.
+- A task is popped only when its CmdSN is serially at most MaxCmdSN. Commands are accepted and
+  given a CmdSN at append regardless of the window.
+- ExpCmdSN and MaxCmdSN are replaced only by serially greater values. A PDU whose MaxCmdSN is below
+  ExpCmdSN minus one has both fields ignored, as RFC 7143 requires, and is not an exception.
+- The builder with the oldest job keeps the host read request port until it has requested the data
+  of all PDUs of its job (see Transmit path).
+- A NOP-Out that answers a ping is immediate and is not held by the window.
+- The rule for unsolicited data is fixed as in Transmit path.
+- Any PDU that the engine does not expect is an exception and disables the connection.
+- The append waits until the descriptor and SG writes are granted, the R2T tail advances only after
+  the R2T write is granted, and a pop that fails on the window parks the connection until the
+  window update that follows it has been answered.
+
+Transmit path
+=============
+
+The scheduler takes work from three sources: connections with tasks on their pending list, the R2T
+FIFO, and NOP-Out requests from the parser. It serves connections in round-robin order and pops
+each connection's tasks in CmdSN order inside the window. Each job (a SCSI Command with its
+unsolicited data, a Data-Out burst for one R2T, or a NOP-Out) goes to the builders in turn, and the
+order in which jobs are handed out is the job order.
+
+A builder takes one job at a time. It cuts the job's data into PDUs of at most
+MaxRecvDataSegmentLength, builds each BHS from the descriptor, connection and R2T fields and its PDU
+counters, and walks the task's SG list from the job's buffer offset. Host reads are split at SG
+entry and PDU boundaries, so no read straddles two PDUs. A PDU's reads start only after the SG list
+has been seen to cover all of its data, and its header is offered only after its last read has been
+taken, so a list that ends early stops the job cleanly and raises an exception completion
+(``EXC_SG_END``). ExpStatSN is read from the connection row when the PDU is built.
+
+Host reads go out in job order. The builder that holds the oldest unfinished job owns the
+``dma_rd_req_`` port until it has requested the data of every PDU of its job, and the port then
+passes to the next job, also past jobs without data. A builder retires its job only after it has
+handed over all its PDUs and passed the port. An earlier plan released the port after each PDU, and
+the exchange model found that a command with immediate data followed by unsolicited Data-Out then
+sent another job's data under a valid digest. Host read data returns in request order, so the
+transmit stream can take the bytes of each PDU from the front of the read-data queue.
+
+The PDU merge passes the builders' PDUs to the transmit stream in job order, all PDUs of one job
+before the next. The transmit stream sends each PDU as one packet: BHS (three beats), header
+digest when enabled, data segment, zero pad to a multiple of 4 bytes, and data digest when enabled
+and data is present. The data digest is computed on the realigned beats as they enter the transmit
+data FIFO, so it is ready when the last data beat leaves and adds no bubble. Each data CRC takes a
+first and last valid byte on each beat, because SG boundaries leave short beats in the middle of a
+PDU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data
+     - Rule
+   * - Immediate data
+     - With ImmediateData Yes, a write's SCSI Command always carries the first
+       min(MaxRecvDataSegmentLength, FirstBurstLength, expected length) bytes
+   * - Unsolicited Data-Out
+     - With InitialR2T No, exactly min(FirstBurstLength, expected length) bytes go unsolicited,
+       immediate data included, in Data-Out PDUs with TTT 0xFFFFFFFF, DataSN from 0 and F on the
+       last
+   * - Solicited Data-Out
+     - Each R2T gives one burst from its buffer offset for its desired length, in PDUs of at most
+       MaxRecvDataSegmentLength with the R2T's TTT, DataSN from 0 and F on the last
+   * - NOP-Out
+     - Immediate (I bit), F set, ITT 0xFFFFFFFF, TTT and LUN of the NOP-In, CmdSN of the list head
+       (next CmdSN minus count) without advancing it, no data
+
+Receive path
+============
+
+The parser takes one PDU per packet. It captures the BHS from the first three beats and holds the
+beats that follow in a FIFO while it reads the connection and descriptor rows. The check stage
+compares the header with those rows, updates them through the DAU and hands each PDU to the data
+stage, which checks the data digest and realigns placed data so that segment byte 0 is in byte 0
+of the first beat. The data segment starts at byte 4 of a beat when header digests are on. Results
+leave in PDU order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failing PDU
+     - Exception code
+   * - Header digest
+     - Digest mismatch
+     - 1
+   * - Data digest
+     - Digest mismatch (the data is still written)
+     - 2
+   * - Opcode
+     - Anything but Data-In, R2T, SCSI Response, NOP-In or Reject
+     - 3
+   * - AHS
+     - TotalAHSLength not zero
+     - 4
+   * - ITT
+     - Names no live task of the connection
+     - 5
+   * - StatSN
+     - StatSN of an R2T, a status PDU or a NOP-In not equal to ExpStatSN
+     - 6
+   * - DataSN
+     - Data-In DataSN not the next expected
+     - 7
+   * - R2TSN
+     - R2T R2TSN not the next expected
+     - 8
+   * - Range
+     - Buffer offset plus length beyond the expected length
+     - 9
+   * - Reject
+     - A Reject PDU
+     - 11
+
+Every failing PDU ends as an exception completion, counts an error and clears the connection's
+enable bit. ExpCmdSN and MaxCmdSN are taken from each accepted PDU under the rule in Protocol
+models, and a change is reported to the scheduler. An R2T is written at the FIFO tail and posted to
+the scheduler once the write is granted. A NOP-In with a TTT other than 0xFFFFFFFF queues one
+NOP-Out answer.
+
+Placement takes the parser's entries in PDU order. It walks the task's SG list from the buffer
+offset and writes each contiguous piece to the host as one ``dma_wr_`` request, starting the walk
+while the data still arrives. It keeps its last SG position, so a Data-In that continues where the
+previous one ended needs no SG read, and it prefetches the next entry and the first entry of a
+waiting task. Data past the end of the list is discarded and the task ends with ``EXC_SG_END``.
+Status (a SCSI Response, or a Data-In with S) passes through placement behind the task's data, and
+a completion leaves placement only once the host has accepted every earlier write request and beat.
+
+The completion unit posts completions from placement, the transmit side and the command manager's
+rejects in the order it accepts them, at most one every two cycles. It then frees the task by
+walking its SG list, returning each SG index and then the tag.
+
+A sweep ends all tasks of a disabled connection. Software disables the connection and writes the
+SWEEP register. The sweep waits until the command manager holds no command between acceptance and
+append, both paths are idle and no free is in progress. It then scans the allocated tags and posts
+an aborted completion for each task of the connection, freeing each. No other completion is
+accepted while the scan runs, so a task never ends twice. Entries that reach placement for a
+disabled connection are discarded without a completion and left to the sweep.
+
+Throughput
+==========
+
+The stream moves one 16-byte beat a cycle in each direction, 135.7 Gb/s at 1.0604 GHz. A builder
+takes at most 16 cycles from taking one job to taking the next, so the engine emits a header every
+16/``BUILDERS`` cycles. A 128-byte PDU (48-byte BHS, 4-byte header digest, 72 bytes of data and a
+4-byte data digest) is eight beats, so at two builders one such PDU every 8 cycles fills the stream
+with 135 Gb/s of PDU traffic, above the 100 Gb/s line rate. The smallest PDU that still carries
+100 Gb/s follows from the header period *T* as 100 Gb/s x *T* x 0.943 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BUILDERS``
+     - Cycles per header
+     - Smallest PDU for 100 Gb/s
+   * - 1
+     - 16
+     - 192 bytes
+   * - 2
+     - 8
+     - 96 bytes
+   * - 3
+     - 5.3
+     - 64 bytes
+
+The receive path takes one beat a cycle with ``tcp_rx_tready`` held high for back-to-back 128-byte
+Data-In PDUs. At a PDU every 8 cycles the DAU groups are loaded as follows (an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used per 8 cycles
+     - Available
+   * - Descriptors
+     - about 3 reads and 4 writes
+     - 8
+   * - Connections
+     - 3 updates
+     - 8
+   * - SG
+     - 2 reads
+     - 8
+
+The testbench's ``workload`` run measures the mean cycles between headers over at least 64
+back-to-back PDUs in each direction and prints ``FIGURE tx_header_cycles`` and
+``FIGURE rx_header_cycles``. Both must be at most 16/``BUILDERS``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.6 times as tall as wide at 52% starting utilization of the synthesized
+cells and macros. From the estimate of about 9,000 um\ :sup:`2` of cells (50,000 cells) and the
+macros' LEF areas, the size works out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Descriptor regfiles, 8 x 8.36 x 33.6 um
+     - 2,247 um\ :sup:`2`
+   * - Connection and R2T regfiles, 6 x 8.36 x 28.0 um
+     - 1,404 um\ :sup:`2`
+   * - SG SRAMs, 2 x 16.72 x 42.0 um
+     - 1,404 um\ :sup:`2`
+   * - Macros
+     - 5,056 um\ :sup:`2`
+   * - Core area, (9,000 + 5,056) / 0.52
+     - 27,030 um\ :sup:`2`
+   * - Width, sqrt(27,030 / 1.6)
+     - 130 um
+   * - Height, 1.6 x 130
+     - 208 um
+
+``flow/floorplan.tcl`` recomputes this from the synthesized netlist. It rounds the height to whole
+2.16 um steps (eight rows, so that macros flush with the top or bottom edge have their M4 pins on
+tracks) and the width to whole 0.432 um steps, and picks the nearby pair with the smallest error in
+utilization or aspect. With the estimate that gives a core of 129.6 by 207.36 um at 52.3%, and a
+die 2.16 um larger on each side. The outline is fixed at RTL freeze from the measured area.
+
+Macro rows
+----------
+
+The macros stand in two rows along the short edges, so that the middle band is free of macros and
+carries the east-west streams on M2, M4 and M6 rather than over macro blockages. Every macro has its
+signal pins on M4 along one side. In a facing pair the west macro is mirrored (MY) and the east one
+is in R0, so both pin edges face the channel between them. Pairs stand back to back, the outer
+macros are flush with the core edges, and the remaining width is shared evenly by the channels.
+Each macro has a 2.16 um placement halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+     - Channels (estimate)
+   * - North
+     - Four descriptor pairs, one per 64-bit lane, bank 0 west of the channel and bank 1 east
+     - 4 x 15.7 um
+   * - South
+     - SG pair, two connection pairs, R2T pair
+     - 4 x 11.5 um
+
+Each north channel holds its lane's read mux, merge and write registers, so the five-cycle loop
+stays inside the channel, and the descriptor arbiter sits in the middle just south of the row. The
+SG pair is at the west end near the host DMA pins, and the R2T pair at the east end near the parser
+and the scheduler. The middle band holds, west to east, the command manager and completion beside
+the ``cmd_`` and ``cpl_`` pins, the host read arbiter and placement beside the ``dma_`` pins, the
+scheduler and builders in the centre, and the transmit stream and parser with their CRC units beside
+the TOE pins. The south channels leave no room for logic, so the APB registers and the scan ends sit
+in the middle band just north of the south row, and their pins use the gaps between south macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - West, upper half
+     - ``cmd_``, ``cpl_``
+     - 389
+     - M4 and M6, alternating
+   * - West, lower half
+     - ``dma_`` and ``dma_flush``
+     - 443
+     - M4 and M6, alternating
+   * - East
+     - ``tcp_tx_``, ``tcp_rx_`` and ``tcp_flush``
+     - 307
+     - M4 and M6, alternating
+   * - South
+     - ``apb_``, clocks, resets and scan
+     - 122
+     - M5
+
+Pins are spread evenly over the free spans of each edge in interface and bit order, and spans
+beside a macro and its halo are left free. The lower west half is the tightest. With the estimated
+outline it has about 60 um free above the SG macros, or one pin every 0.13 um, so pins on one layer
+are 0.27 um (between five and six M4 tracks) apart.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. A third of the M7 tracks is reserved for
+chip buses crossing the block, as eight vertical obstruction bands of whole tracks, evenly spaced
+and running the full die height. With the estimated outline the core has 2,025 M7 tracks (0.064 um
+pitch), so each band is 85 tracks (5.44 um) and the bands together take 680 tracks. The CRC32C cones
+are wide XOR trees fed by streams that cross the block under the reserved tracks, so M5 and M6 carry
+unusual congestion in the middle band.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - Rails along the rows
+     - 0.018 um
+     - row
+   * - M5
+     - Core straps
+     - 0.12 um
+     - 5.4 um
+   * - M5 over macros
+     - Straps across the macros' M4 supply bars
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - Core straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - One VDD and VSS pair in each gap between reserved bands
+     - 0.544 um
+     - band period
+   * - M8
+     - Mesh
+     - 1.6 um
+     - two band periods
+   * - M9
+     - Mesh, the block's supply pins
+     - 1.6 um
+     - band period
+
+The M7 pairs stay out of the reserved bands, and the M8 and M9 mesh lands its vias on them only.
+
+Clock trees
+-----------
+
+``clk`` and ``pclk`` enter on the south edge and have separate trees. The ``clk`` tree reaches all
+core flops, the clock gates and the macros' clock pins, and the ``pclk`` tree reaches the APB half
+of ``isoe_apb_regs`` and chain 16. Port delays are counted from the mean clock arrival at the
+registers, so tree latency does not eat the port budgets, while skew at the port registers is
+checked in sign-off. The clock tree stage script is planned, and its latency and skew figures will
+be recorded with its run.
+
+Port budgets
+============
+
+Every data port has a register at the port, so the path inside the block is one wire, the port
+buffer and the register. After the setup uncertainty, the cycle leaves this much for them, with a
+``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - External delay
+     - Uncertainty
+     - Left for wire and register
+   * - ``cmd_``, ``cpl_``
+     - 943 ps
+     - 500 ps
+     - 28 ps
+     - 415 ps
+   * - ``dma_``
+     - 943 ps
+     - 425 ps
+     - 28 ps
+     - 490 ps
+   * - ``tcp_``
+     - 943 ps
+     - 380 ps
+     - 28 ps
+     - 535 ps
+   * - ``apb_``
+     - 5,000 ps
+     - 2,000 ps
+     - 150 ps
+     - 2,850 ps
+
+The command and completion ports are the tightest because the queue manager sits across the die.
+Their pins share the upper west edge with the command manager and completion unit, so their port
+registers are placed next to the pins.
+
+IR drop
+=======
+
+Static IR drop must stay within 2.5% on each rail, 17.5 mV of the 0.7 V typical supply, from the M9
+pins to any cell. At full rate each regfile takes 3 mW and each SG SRAM 4 mW, 50 mW for the 16
+macros. Cell power comes from the ``workload`` run's activity, and the figure is planned. In a
+hierarchy the limit is shared out between the levels because their drops add. This block has one
+level, so the whole 2.5% belongs to the block, measured from its M9 pins, and the chip's drop to
+those pins must come out of the chip's share (see *Guanaco-ISOE integration notes*).
+
+Threshold voltage
+=================
+
+Synthesis maps to LVT first and SLVT second, and the other flavours are on the do-not-use list.
+SLVT may be at most 35% of the cells, and LVT is unrestricted. Sign-off measures the share on the
+final netlist, and the figure is planned.
+
+RTL freeze
+==========
+
+The outline is fixed at RTL freeze from the measured area of the first full synthesis and joins the
+locked targets then. RTL freeze has not been declared yet.
