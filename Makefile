@@ -9,6 +9,10 @@ export TMPDIR := /tmp
 
 all: place
 
+# the landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
 # unit testbenches
 unit:
 	bash tests/unit/run_all.sh
@@ -26,3 +30,6 @@ signoff-function:
 
 clean:
 	rm -rf build/*
+
+include flow/synth.mk
+include flow/stages.mk

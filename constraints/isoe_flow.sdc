@@ -76,6 +76,14 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_clock -max 500 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[16]}]
 
+# scan_en changes only between shift cycles of the 100 MHz scan clock, and the sign-off shift
+# mode times it against that period. Here it gets ten core cycles for setup (9.43 ns, inside the
+# 10 ns shift period) and keeps its hold check at the launch edge, so repair sizes its tree
+# without chasing a one-cycle budget that no mode has.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+# hold stays at the launch edge
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+
 # Resets
 # rst_n and presetn are asserted asynchronously and released through the reset synchronizers,
 # so they have no input delay.

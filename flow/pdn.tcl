@@ -1,0 +1,119 @@
+# isoe power grid
+
+set flow_dir $::env(FLOW_DIR)
+set design_input $flow_dir/scan_swap.odb
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $::env(THREADS)
+read_sdc $project_dir/constraints/isoe_flow.sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 straps between the reserved bands
+# The floorplan leaves M7 obstructions for chip buses, evenly spaced at one band period. One
+# VDD and VSS pair is centred in every gap between two bands, so the straps never enter a
+# band, and the M8 and M9 mesh above lands its vias on these pairs only.
+set core [$block getCoreArea]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [um [$box xMin]] [um [$box xMax]]]
+  }
+}
+set bands [lsort -real -index 0 $bands]
+if {[llength $bands] < 2} {
+  error "pdn: the floorplan has [llength $bands] M7 bands, expected several"
+}
+set band_period [expr {[lindex $bands 1 0] - [lindex $bands 0 0]}]
+set strap_width 0.544
+set strap_spacing 0.544
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set first_gap [expr {([lindex $bands 0 1] + [lindex $bands 1 0]) / 2}]
+set strap_offset [expr {$first_gap - $pair_width / 2 - [um [$core xMin]]}]
+foreach band [lrange $bands 1 end] previous [lrange $bands 0 end-1] {
+  set gap [expr {[lindex $band 0] - [lindex $previous 1]}]
+  if {$gap < $pair_width + 2 * $strap_spacing} {
+    error "pdn: the gap of $gap um between M7 bands is too narrow for a strap pair"
+  }
+}
+puts [format "pdn: %d M7 bands, period %.3f um, strap pairs from %.3f um" \
+  [llength $bands] $band_period [expr {[um [$core xMin]] + $strap_offset}]]
+
+# Core grid
+# M1 and M2 rails follow the rows, M5 and M6 carry the supply across the rows, and the M8
+# and M9 mesh feeds them through the sparse M7 pairs. The M9 straps are the block's pins.
+# M8 and M9 straps stay below 1.805 um, the width from which their vias need two cuts.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing \
+  -pitch $band_period -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {2 * $band_period}] \
+  -offset [expr {$band_period / 2}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $band_period \
+  -offset [expr {$strap_offset + $pair_width / 2 - 2.4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 arrays at the default 34 nm spacing break the deck's 45 nm rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 arrays at the default pitch break the GDS wire check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+# The macros' supply pins are M4 bars across their whole width. M5 straps over each macro
+# cross every bar and meet the core grid's M6 straps above.
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
+  -voltage_domains CORE -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# Checks
+# check_power_grid stops the stage on a supply shape that doesn't reach the pins.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $flow_dir/pdn_$net.rpt
+}
+puts "pdn: check_power_grid clean on VDD and VSS"
+
+set m7_straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+      incr m7_straps
+      foreach band $bands {
+        if {[um [$wire xMin]] < [lindex $band 1] && [um [$wire xMax]] > [lindex $band 0]} {
+          error "pdn: an M7 $net strap at x [um [$wire xMin]] enters the band $band"
+        }
+      }
+    }
+  }
+}
+puts "pdn: $m7_straps M7 strap pieces, none in a reserved band"
+
+write_db $flow_dir/pdn.odb
+write_sdc $flow_dir/pdn.sdc
