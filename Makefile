@@ -5,7 +5,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all ci lint unit model signoff-function early check-floorplan clean
+.PHONY: all ci lint unit unit-broken reset-check reset-check-broken scan-flush scan-flush-broken model signoff-function clean
 
 all: place
 
@@ -17,8 +17,29 @@ ci:
 unit:
 	bash tests/unit/run_all.sh
 
+unit-broken:
+	bash tests/unit/run_all.sh --broken
+
+# four-state reset simulation of the RTL in Icarus
+reset-check:
+	bash scripts/reset_check.sh
+
+reset-check-broken:
+	bash scripts/reset_check.sh --broken
+
+# scan shift through every chain of the placed netlist
+SCAN_NETLIST ?= $(FLOW_DIR)/place.v
+
+scan-flush:
+	bash scripts/scan_flush.sh --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/scan_chains.txt
+
+scan-flush-broken:
+	bash scripts/scan_flush.sh --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/scan_chains.txt --broken cut
+	bash scripts/scan_flush.sh --netlist $(SCAN_NETLIST) --report $(FLOW_DIR)/scan_chains.txt --broken swap
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module isoe $(shell python3 scripts/rtl_files.py)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module isoe \
+	  $(RTL_FILES) macros/*.v tests/unit/icg_model.v
 
 # protocol models, outside CI
 model:

@@ -206,3 +206,4 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
 
 write_db $flow_dir/place.odb
 write_sdc $flow_dir/place.sdc
+write_verilog $flow_dir/place.v
