@@ -226,11 +226,13 @@ module isoe
   logic [127:0] pd_data;
   logic pd_last;
   logic pd_error;
+  logic hint_valid;
+  logic [7:0] hint_tag;
+  logic [7:0] hint_first_sg;
   logic cplq_valid;
   logic cplq_ready;
   logic [127:0] cplq_data;
   logic [7:0] cplq_first_sg;
-  logic cplq_free;
   logic cplq_single;
 
   // command manager
@@ -448,6 +450,9 @@ module isoe
     .pd_data(pd_data),
     .pd_last(pd_last),
     .pd_error(pd_error),
+    .hint_valid(hint_valid),
+    .hint_tag(hint_tag),
+    .hint_first_sg(hint_first_sg),
     .win_valid(win_valid),
     .win_conn(win_conn),
     .r2t_post_valid(r2t_post_valid),
@@ -492,6 +497,9 @@ module isoe
     .pd_data(pd_data),
     .pd_last(pd_last),
     .pd_error(pd_error),
+    .hint_valid(hint_valid),
+    .hint_tag(hint_tag),
+    .hint_first_sg(hint_first_sg),
     .conn_enable(conn_enable),
     .sg_req_valid(s_req_valid[S_PLACE]),
     .sg_req_ready(s_req_ready[S_PLACE]),
@@ -512,7 +520,6 @@ module isoe
     .cplq_ready(cplq_ready),
     .cplq_data(cplq_data),
     .cplq_first_sg(cplq_first_sg),
-    .cplq_free(cplq_free),
     .cplq_single(cplq_single),
     .sg_end_valid(sg_end_valid),
     .sg_end_conn(sg_end_conn),
@@ -533,7 +540,6 @@ module isoe
     .cplq_ready(cplq_ready),
     .cplq_data(cplq_data),
     .cplq_first_sg(cplq_first_sg),
-    .cplq_free(cplq_free),
     .cplq_single(cplq_single),
     .txexc_valid(txexc_valid),
     .txexc_ready(txexc_ready),

@@ -14,7 +14,6 @@ module isoe_cpl
   output logic         cplq_ready,
   input  logic [127:0] cplq_data,
   input  logic [7:0]   cplq_first_sg,
-  input  logic         cplq_free,
   input  logic         cplq_single,
 
   input  logic         txexc_valid,
@@ -192,7 +191,7 @@ module isoe_cpl
   // -------------------------------------------------------------------------------------------------
   // free queue, two entries
 
-  assign queue_push = (take_place && cplq_free) || take_tx;
+  assign queue_push = take_place || take_tx;
   assign queue_push_word = take_place ? {cplq_data[23:16], cplq_first_sg, 1'b1, cplq_single}
                                       : {txexc_data[23:16], 8'd0, 1'b0, 1'b0};
   assign queue_head = queue_read_ptr ? queue1 : queue0;

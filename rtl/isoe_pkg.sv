@@ -55,6 +55,9 @@ package isoe_pkg;
   localparam int DESC_LINK_LSB = 243;
   localparam int DESC_LINK_VALID_BIT = 251;
   localparam int DESC_BUILT_BIT = 252;
+  // Set once a status is accepted, so that a later PDU naming the task cannot end it again.
+  // Allocation rewrites the row and clears it.
+  localparam int DESC_STATUS_TAKEN_BIT = 253;
 
   // connection row
   localparam int CONN_HDIGEST_BIT = 0;

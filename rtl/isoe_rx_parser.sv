@@ -69,6 +69,10 @@ module isoe_rx_parser
   output logic         pd_last,
   output logic         pd_error,
 
+  output logic         hint_valid,
+  output logic [7:0]   hint_tag,
+  output logic [7:0]   hint_first_sg,
+
   output logic         win_valid,
   output logic [5:0]   win_conn,
   output logic         r2t_post_valid,
@@ -114,8 +118,9 @@ module isoe_rx_parser
     return {bhs[8*index +: 8], bhs[8*index + 8 +: 8], bhs[8*index + 16 +: 8], bhs[8*index + 24 +: 8]};
   endfunction
 
+  // every PDU but a NOP-In may name a live task, which an exception then ends
   function automatic logic row_opcode(input logic [5:0] opcode);
-    return (opcode == OP_DATA_IN) | (opcode == OP_R2T) | (opcode == OP_SCSI_RSP);
+    return opcode != OP_NOP_IN;
   endfunction
 
   // port register
@@ -188,8 +193,6 @@ module isoe_rx_parser
   logic         beat1_d_skip;
   logic         c_read_new;
   logic         d_read_new;
-  logic [5:0]   c_read_conn_now;
-  logic [7:0]   d_read_tag_now;
   logic         c_read_pending;
   logic [5:0]   c_read_conn;
   logic         c_read_owner_h;
@@ -223,7 +226,7 @@ module isoe_rx_parser
   logic         c_row_empty;
   logic         c_row_full;
   logic         d_row_push;
-  logic [128:0] d_row;
+  logic [161:0] d_row;
   logic         d_row_empty;
   logic         d_row_full;
 
@@ -272,6 +275,7 @@ module isoe_rx_parser
   logic [31:0]  row_expcmdsn;
   logic [31:0]  row_maxcmdsn;
   logic [31:0]  row_expstatsn;
+  logic [31:0]  row_sent;
   logic [31:0]  row_received;
   logic [31:0]  row_datasn;
   logic [15:0]  row_r2tsn;
@@ -281,11 +285,13 @@ module isoe_rx_parser
   logic         row_write;
   logic [7:0]   row_first_sg;
   logic         row_built;
+  logic         row_taken;
   logic         current_hdigest;
   logic         current_ddigest;
   logic [31:0]  current_expcmdsn;
   logic [31:0]  current_maxcmdsn;
   logic [31:0]  current_expstatsn;
+  logic [31:0]  current_sent;
   logic [31:0]  current_received;
   logic [31:0]  current_datasn;
   logic [15:0]  current_r2tsn;
@@ -295,6 +301,12 @@ module isoe_rx_parser
   logic         current_write;
   logic [7:0]   current_first_sg;
   logic         current_built;
+  logic         current_taken;
+  logic         live_task;
+  logic         h_hint_valid;
+  logic [7:0]   h_hint_tag;
+  logic [7:0]   h_hint_first_sg;
+  logic         k_hint;
   logic         exp_moves;
   logic         max_moves;
   logic         ddigest_present;
@@ -358,6 +370,9 @@ module isoe_rx_parser
   logic         k_row_write;
   logic [7:0]   k_first_sg;
   logic         k_built;
+  logic         k_live;
+  logic         k_taken;
+  logic [31:0]  k_sent;
   logic [31:0]  k_expcmdsn;
   logic [31:0]  k_maxcmdsn;
   logic [31:0]  k_expstatsn;
@@ -535,7 +550,7 @@ module isoe_rx_parser
   assign fifo_push = beat_take & ~header_beat;
 
   isoe_rx_parser_fifo #(
-    .DEPTH(8),
+    .DEPTH(10),
     .WIDTH(133)
   ) u_fifo (
     .clk(clk),
@@ -564,11 +579,9 @@ module isoe_rx_parser
   assign c_skip = previous_valid & previous_c_row & (previous_conn == beat_conn);
   assign d_skip = previous_valid & previous_d_row & (previous_tag == beat_data[31:24]);
 
-  // A read goes to the DAU port in the cycle of its beat, or waits in a request register.
+  // A read request waits in a register, which keeps the skip decision off the paths to the DAU.
   assign c_read_new = beat_take & (position == 3'd0) & ~beat_last & ~c_skip;
   assign d_read_new = beat_take & (position == 3'd1) & ~beat_last & beat0_row & ~d_skip;
-  assign c_read_conn_now = c_read_pending ? c_read_conn : beat_conn;
-  assign d_read_tag_now = d_read_pending ? d_read_tag : beat_data[31:24];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -578,7 +591,7 @@ module isoe_rx_parser
       d_read_owner_h <= 1'b0;
     end else begin
       if (c_read_new) begin
-        c_read_pending <= ~c_read_taken;
+        c_read_pending <= 1'b1;
         c_read_owner_h <= 1'b0;
       end else if (c_read_taken) begin
         c_read_pending <= 1'b0;
@@ -586,7 +599,7 @@ module isoe_rx_parser
         c_read_owner_h <= 1'b1;
       end
       if (d_read_new) begin
-        d_read_pending <= ~d_read_taken;
+        d_read_pending <= 1'b1;
         d_read_owner_h <= 1'b0;
       end else if (d_read_taken) begin
         d_read_pending <= 1'b0;
@@ -609,10 +622,10 @@ module isoe_rx_parser
 
   // A read waits while an older PDU sits in H and K still has updates to issue, so that it sees the
   // updates of every PDU but the one just before, whose row it does not read.
-  assign c_read_allowed = ~(h_valid & ~(c_read_pending & c_read_owner_h) & k_c_busy);
-  assign d_read_allowed = ~(h_valid & ~(d_read_pending & d_read_owner_h) & k_d_busy);
-  assign c_pick_read = (c_read_pending | c_read_new) & c_read_allowed;
-  assign d_pick_read = (d_read_pending | d_read_new) & d_read_allowed;
+  assign c_read_allowed = ~(h_valid & ~c_read_owner_h & k_c_busy);
+  assign d_read_allowed = ~(h_valid & ~d_read_owner_h & k_d_busy);
+  assign c_pick_read = c_read_pending & c_read_allowed;
+  assign d_pick_read = d_read_pending & d_read_allowed;
 
   // connection group port
   always_comb begin
@@ -630,7 +643,7 @@ module isoe_rx_parser
   assign k_c_update = k_decided & (k_c_ops != '0);
   assign c_req_valid = (c_pick_read | k_c_update) & (c_kind_count != 4'd8);
   assign c_req_op = c_pick_read ? DAU_READ : c_update_op;
-  assign c_req_addr = c_pick_read ? c_read_conn_now : k_conn;
+  assign c_req_addr = c_pick_read ? c_read_conn : k_conn;
   assign c_req_word = c_update_word;
   assign c_req_data = {32'd0, k_expstatsn, 160'd0, k_c_ops[C_EXP] ? k_expcmdsn : k_maxcmdsn};
   assign c_req_mask = {32'd0, 32'hffff_ffff, 192'd0};
@@ -642,18 +655,20 @@ module isoe_rx_parser
   always_comb begin
     d_update_op = DAU_WRITE;
     d_update_mask = {128'd0, 32'h0000_ffff, 96'd0};
-    if (k_d_ops[D_TRANSFER])
-      d_update_mask = {128'd0, 32'd0, 64'hffff_ffff_ffff_ffff, 32'd0};
-    else if (~k_d_ops[D_R2TSN])
+    if (k_d_ops[D_TRANSFER]) begin
+      d_update_mask = '0;
+      d_update_mask[DESC_RECEIVED_LSB +: 64] = {64{k_data_in}};
+      d_update_mask[DESC_STATUS_TAKEN_BIT] = k_status_pdu;
+    end else if (~k_d_ops[D_R2TSN])
       d_update_op = DAU_ADD;
   end
 
   assign k_d_update = k_decided & (k_d_ops != '0);
   assign d_req_valid = (d_pick_read | k_d_update) & (d_kind_count != 4'd8);
   assign d_req_op = d_pick_read ? DAU_READ : d_update_op;
-  assign d_req_addr = d_pick_read ? d_read_tag_now : k_tag;
+  assign d_req_addr = d_pick_read ? d_read_tag : k_tag;
   assign d_req_word = 3'd3;
-  assign d_req_data = {128'd0, 16'd0, k_r2tsn, k_datasn, k_received, 32'h0001_0000};
+  assign d_req_data = {128'd0, 16'd0, k_r2tsn, k_datasn, k_received, 32'h0001_0000} | (256'd1 << DESC_STATUS_TAKEN_BIT);
   assign d_req_mask = d_update_mask;
   assign d_taken = d_req_valid & d_req_ready;
   assign d_read_taken = d_taken & d_pick_read;
@@ -728,16 +743,17 @@ module isoe_rx_parser
 
   isoe_rx_parser_fifo #(
     .DEPTH(2),
-    .WIDTH(129)
+    .WIDTH(162)
   ) u_d_rows (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .push(d_row_push),
-    .push_data({d_rsp_data[DESC_RECEIVED_LSB +: 32], d_rsp_data[DESC_DATASN_LSB +: 32],
+    .push_data({d_rsp_data[DESC_SENT_LSB +: 32], d_rsp_data[DESC_RECEIVED_LSB +: 32],
+                d_rsp_data[DESC_DATASN_LSB +: 32],
                 d_rsp_data[DESC_R2TSN_LSB +: 16], d_rsp_data[DESC_EXPLEN_LSB +: 32], d_rsp_data[DESC_CONN_LSB +: 6],
                 d_rsp_data[DESC_READ_BIT], d_rsp_data[DESC_WRITE_BIT], d_rsp_data[DESC_FIRST_SG_LSB +: 8],
-                d_rsp_data[DESC_BUILT_BIT]}),
+                d_rsp_data[DESC_BUILT_BIT], d_rsp_data[DESC_STATUS_TAKEN_BIT]}),
     .pop(h_go & h_d_issued),
     .head(d_row),
     .empty(d_row_empty),
@@ -890,8 +906,8 @@ module isoe_rx_parser
   // header checks, from H and the row FIFOs into K
 
   assign {row_hdigest, row_ddigest, row_expcmdsn, row_maxcmdsn, row_expstatsn} = c_row;
-  assign {row_received, row_datasn, row_r2tsn, row_explen, row_conn, row_read, row_write, row_first_sg,
-          row_built} = d_row;
+  assign {row_sent, row_received, row_datasn, row_r2tsn, row_explen, row_conn, row_read, row_write,
+          row_first_sg, row_built, row_taken} = d_row;
 
   assign h_go = h_valid & (~k_valid | k_retire) & h_crc_valid
               & (~h_c_issued | ~c_row_empty) & (~h_d_issued | ~d_row_empty)
@@ -903,6 +919,7 @@ module isoe_rx_parser
   assign current_expcmdsn = h_c_skip ? k_expcmdsn : row_expcmdsn;
   assign current_maxcmdsn = h_c_skip ? k_maxcmdsn : row_maxcmdsn;
   assign current_expstatsn = h_c_skip ? k_expstatsn : row_expstatsn;
+  assign current_sent = h_d_skip ? k_sent : row_sent;
   assign current_received = h_d_skip ? k_received : row_received;
   assign current_datasn = h_d_skip ? k_datasn : row_datasn;
   assign current_r2tsn = h_d_skip ? k_r2tsn : row_r2tsn;
@@ -912,6 +929,9 @@ module isoe_rx_parser
   assign current_write = h_d_skip ? k_row_write : row_write;
   assign current_first_sg = h_d_skip ? k_first_sg : row_first_sg;
   assign current_built = (h_d_skip & k_built) | (h_d_issued & row_built);
+  assign current_taken = h_d_skip ? k_taken : row_taken;
+  assign live_task = (itt[31:8] == 24'd0) & tag_allocated[tag] & current_built & ~current_taken
+                   & (current_conn == h_conn);
   assign ddigest_present = current_ddigest & (dsl != '0);
   assign exp_moves = ~serial_le(expcmdsn, current_expcmdsn);
   assign max_moves = ~serial_le(maxcmdsn, current_maxcmdsn);
@@ -921,8 +941,7 @@ module isoe_rx_parser
   assign check_ahs = h_bhs[39:32] != 8'd0;
   assign check_hdigest = current_hdigest & (~h_hdigest_valid | (h_hdigest != h_crc));
   assign check_unknown = ~task_pdu & ~is_nop & ~is_reject;
-  assign check_itt = (task_pdu & ((itt[31:8] != 24'd0) | ~tag_allocated[tag] | ~current_built | (current_conn != h_conn)))
-                   | (is_nop & (itt != 32'hffff_ffff));
+  assign check_itt = (task_pdu & ~live_task) | (is_nop & (itt != 32'hffff_ffff));
   assign check_statsn = (is_response | (is_data_in & h_bhs[8]) | is_r2t | is_nop) & (statsn != current_expstatsn);
   assign check_sequence = (is_data_in & ((sn != current_datasn) | (offset != current_received)))
                         | (is_r2t & (sn[15:0] != current_r2tsn));
@@ -983,6 +1002,7 @@ module isoe_rx_parser
     k_row_write <= current_write;
     k_first_sg <= current_first_sg;
     k_built <= current_built;
+    k_live <= live_task;
   end
 
   // -------------------------------------------------------------------------------------------------
@@ -1039,11 +1059,14 @@ module isoe_rx_parser
       k_received <= current_received;
       k_datasn <= current_datasn;
       k_r2tsn <= current_r2tsn;
+      k_sent <= current_sent;
+      k_taken <= current_taken;
     end else begin
       k_expstatsn <= k_expstatsn + 32'(k_status_pdu);
       k_received <= k_received + (k_data_in ? 32'(k_dsl) : 32'd0);
       k_datasn <= k_datasn + 32'(k_data_in);
       k_r2tsn <= k_r2tsn + 16'(k_r2t);
+      k_taken <= k_taken | k_status_pdu;
     end
   end
 
@@ -1072,7 +1095,7 @@ module isoe_rx_parser
         k_c_ops[C_EXP] <= decide_accept & k_exp_moves & k_window_ok;
         k_c_ops[C_MAX] <= decide_accept & k_max_moves & k_window_ok;
         k_c_ops[C_STATSN] <= decide_accept & k_status_pdu;
-        k_d_ops[D_TRANSFER] <= decide_accept & k_data_in;
+        k_d_ops[D_TRANSFER] <= decide_accept & (k_data_in | k_status_pdu);
         k_d_ops[D_R2TSN] <= decide_accept & k_r2t;
         k_d_ops[D_COUNT] <= decide_accept & k_r2t;
       end else begin
@@ -1099,7 +1122,9 @@ module isoe_rx_parser
       k_accept <= decide_accept;
       k_code <= decide_code;
       k_event <= decide_event;
-      k_entry <= (decide_code == EXC_DATASN) | (decide_code == EXC_R2TSN) | (decide_code == EXC_RANGE);
+      // any exception of a PDU that names a live task ends the task, unless the header is not trusted
+      k_entry <= k_live & (decide_code != EXC_CONN_DISABLED) & (decide_code != EXC_HEADER_DIGEST)
+               & (decide_code != EXC_ITT);
     end
     if (own_take)
       k_result_ok <= result_ok;
@@ -1177,10 +1202,28 @@ module isoe_rx_parser
     pc_overflow <= place_status & k_overflow;
     pc_underflow <= place_status & k_underflow;
     pc_residual <= place_status ? k_word44 : 32'd0;
-    pc_total <= k_received;
+    pc_total <= k_row_write ? k_sent : k_received;
   end
 
   assign pc_valid = place_valid & d_granted;
+
+  // Placement reads the first SG entry of the task ahead. H names it earlier than K, once its row is in,
+  // and only a live read task of an enabled connection is named, so that the SG entry cannot be freed
+  // and rewritten behind the read.
+  always_ff @(posedge clk) begin
+    if (rst)
+      h_hint_valid <= 1'b0;
+    else
+      h_hint_valid <= h_valid & is_data_in & (dsl != '0) & h_d_issued & ~d_row_empty & row_read & live_task
+                    & ~check_disabled;
+    h_hint_tag <= tag;
+    h_hint_first_sg <= row_first_sg;
+  end
+
+  assign k_hint = k_valid & ~k_committed & (k_mode == MODE_PLACE) & k_enabled;
+  assign hint_valid = h_hint_valid | k_hint;
+  assign hint_tag = h_hint_valid ? h_hint_tag : k_tag;
+  assign hint_first_sg = h_hint_valid ? h_hint_first_sg : k_first_sg;
 
   assign nop_valid = nop_pending;
   assign nop_conn = k_conn;

@@ -16,7 +16,7 @@ module isoe_rx_parser_fifo #(
 );
 
   // The head register keeps the read select off the paths that start at the head, because the select
-  // fans out to every bit of every entry.
+  // fans out to every bit of every entry. The select is one-hot for the same reason.
   localparam int STORE = DEPTH - 1;
   localparam int POINTER = (STORE > 1) ? $clog2(STORE) : 1;
 
@@ -27,7 +27,8 @@ module isoe_rx_parser_fifo #(
   logic               store_push;
   logic               store_pop;
   logic [POINTER-1:0] write_pointer;
-  logic [POINTER-1:0] read_pointer;
+  logic [STORE-1:0]   read_select;
+  logic [WIDTH-1:0]   selected;
   logic [POINTER:0]   stored;
   logic [STORE-1:0]   entry_clock;
   logic [WIDTH-1:0]   entry [STORE];
@@ -61,22 +62,30 @@ module isoe_rx_parser_fifo #(
     .gclk(head_clock)
   );
 
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < STORE; i++) begin
+      if (read_select[i])
+        selected = selected | entry[i];
+    end
+  end
+
   always_ff @(posedge head_clock) begin
-    head <= (stored != '0) ? entry[read_pointer] : push_data;
+    head <= (stored != '0) ? selected : push_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= STORE'(1);
       stored <= '0;
     end else begin
       head_valid <= head_load | (head_valid & ~pop);
       if (store_push)
         write_pointer <= (write_pointer == POINTER'(STORE - 1)) ? '0 : write_pointer + 1'b1;
       if (store_pop)
-        read_pointer <= (read_pointer == POINTER'(STORE - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= STORE'(read_select << 1) | STORE'(read_select[STORE-1]);
       stored <= stored + (POINTER + 1)'(store_push) - (POINTER + 1)'(store_pop);
     end
   end

@@ -32,6 +32,10 @@ module isoe_rx_place
   input  logic         pd_last,
   input  logic         pd_error,
 
+  input  logic         hint_valid,
+  input  logic [7:0]   hint_tag,
+  input  logic [7:0]   hint_first_sg,
+
   input  logic [63:0]  conn_enable,
 
   output logic         sg_req_valid,
@@ -56,7 +60,6 @@ module isoe_rx_place
   input  logic         cplq_ready,
   output logic [127:0] cplq_data,
   output logic [7:0]   cplq_first_sg,
-  output logic         cplq_free,
   output logic         cplq_single,
 
   output logic         sg_end_valid,
@@ -64,16 +67,6 @@ module isoe_rx_place
 
   output logic         place_idle
 );
-
-  // Exceptions that name a live task end it and free it. The others (header digest, opcode, AHS, ITT,
-  // StatSN, reject, window) carry no trusted task, so the sweep of the disabled connection ends its tasks.
-  function automatic logic task_exception(input logic [7:0] code);
-    return (code == EXC_DATA_DIGEST)
-        || (code == EXC_DATASN)
-        || (code == EXC_R2TSN)
-        || (code == EXC_RANGE)
-        || (code == EXC_SG_END);
-  endfunction
 
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_STATUS = 2'd2;
@@ -117,7 +110,6 @@ module isoe_rx_place
   logic         walk_clk;
   logic         mode_place;
   logic         mode_post;
-  logic         mode_live;
   logic         mode_cond;
   logic         mode_sg_end;
 
@@ -172,6 +164,12 @@ module isoe_rx_place
   logic         sg_req_valid_q;
   logic         read_demand;
   logic         read_lookahead;
+  logic         pc_new_task;
+  logic         pc_lookahead;
+  logic         hint_new_task;
+  logic         hint_lookahead;
+  logic         read_after_ahead;
+  logic         read_beyond;
   logic         read_prefetch;
   logic         read_issue;
   logic         read_issue_ahead;
@@ -217,7 +215,6 @@ module isoe_rx_place
   logic         token_valid;
   logic [127:0] token_word;
   logic [7:0]   token_first_sg;
-  logic         token_live;
   logic         token_single;
   logic         token_cond;
   logic         token_load;
@@ -295,7 +292,6 @@ module isoe_rx_place
   logic         hold_valid;
   logic [127:0] hold_word;
   logic [7:0]   hold_first_sg;
-  logic         hold_live;
   logic         hold_single;
   logic [1:0]   hold_beats;
   logic         hold_request;
@@ -376,7 +372,6 @@ module isoe_rx_place
       entry_held <= 1'b0;
       mode_place <= 1'b0;
       mode_post <= 1'b0;
-      mode_live <= 1'b0;
       mode_cond <= 1'b0;
       mode_sg_end <= 1'b0;
       sg_end_valid_q <= 1'b0;
@@ -396,22 +391,20 @@ module isoe_rx_place
             mode_sg_end <= 1'b0;
             mode_place <= 1'b0;
             mode_post <= 1'b0;
-            mode_live <= 1'b0;
             mode_cond <= 1'b0;
             walk_state <= WALK_TAIL;
 
-            // data of a disabled connection is dropped and its status is left to the sweep
+            // Data of a disabled connection is dropped and its status is left to the sweep. An exception
+            // always names a live task and is posted, because it disabled the connection itself.
             if (entry_kind == KIND_EXCEPTION) begin
               mode_post <= 1'b1;
-              mode_live <= task_exception(entry_exc);
-              if (task_exception(entry_exc) && !(cur_valid && (cur_tag == entry_tag))) begin
+              if (!(cur_valid && (cur_tag == entry_tag))) begin
                 walk_state <= WALK_FETCH;
               end
             end else if (enabled) begin
               if ((entry_kind != KIND_STATUS) && (walk_remain != 24'd0)) begin
                 mode_place <= 1'b1;
                 mode_post <= 1'b1;
-                mode_live <= 1'b1;
                 mode_cond <= (entry_kind == KIND_DATA);
                 if (cur_valid && (cur_tag == entry_tag) && (walk_offset >= cur_base)) begin
                   walk_state <= WALK_CUT;
@@ -420,7 +413,6 @@ module isoe_rx_place
                 end
               end else if (entry_kind != KIND_DATA) begin
                 mode_post <= 1'b1;
-                mode_live <= 1'b1;
                 if (!(cur_valid && (cur_tag == entry_tag))) begin
                   walk_state <= WALK_FETCH;
                 end
@@ -543,17 +535,39 @@ module isoe_rx_place
 
   // -------------------------------------------------------------------------------------------------
   // SG reads, one outstanding: demand reads for the walker first, then the first entry of a new task
-  // waiting at the input, then the entry after the current one
+  // waiting at the input or still in the parser, then the entries after the current one
 
   assign read_demand = (walk_state == WALK_FETCH) && !fetch_hit;
-  assign read_lookahead = pc_valid
-                       && ((pc_kind != KIND_EXCEPTION) || task_exception(pc_exc))
-                       && !(cur_valid && (cur_tag == pc_tag))
-                       && !(entry_held && (entry_tag == pc_tag))
-                       && !(ahead_valid && (ahead_index == pc_first_sg))
-                       && !(stage_valid && (stage_index == pc_first_sg));
+  assign pc_new_task = pc_valid
+                    && !(cur_valid && (cur_tag == pc_tag))
+                    && !(entry_held && (entry_tag == pc_tag));
+  assign pc_lookahead = pc_new_task
+                     && !(ahead_valid && (ahead_index == pc_first_sg))
+                     && !(stage_valid && (stage_index == pc_first_sg));
+
+  // The parser names the task of a Data-In in its header or check stage several cycles before the entry
+  // arrives, which hides the SG read at a change of task. A waiting new task keeps the ahead register.
+  assign hint_new_task = hint_valid
+                      && !(cur_valid && (cur_tag == hint_tag))
+                      && !(entry_held && (entry_tag == hint_tag));
+  assign hint_lookahead = hint_new_task
+                       && !pc_new_task
+                       && !(ahead_valid && (ahead_index == hint_first_sg))
+                       && !(stage_valid && (stage_index == hint_first_sg));
+  assign read_lookahead = pc_lookahead || hint_lookahead;
   assign read_prefetch = cur_valid && !cur_last && (walk_state != WALK_FETCH)
                       && !(stage_valid && (stage_index == cur_next));
+
+  // Once the current list has no entry left to fetch, the staging register takes the second entry of
+  // the waiting task, which a first PDU that crosses an entry boundary needs at once.
+  assign read_after_ahead = ahead_valid && !ahead_last && (!cur_valid || cur_last) && (walk_state != WALK_FETCH)
+                         && !(stage_valid && (stage_index == ahead_next));
+
+  // With no new task waiting, the ahead register takes the entry after the staged one, so that a short
+  // entry does not stall the walk.
+  assign read_beyond = cur_valid && !cur_last && stage_valid && (stage_index == cur_next) && !stage_last
+                    && !pc_new_task && !hint_new_task
+                    && !(ahead_valid && (ahead_index == stage_next));
 
   always_comb begin
     read_issue = 1'b0;
@@ -566,9 +580,16 @@ module isoe_rx_place
       end else if (read_lookahead) begin
         read_issue = 1'b1;
         read_issue_ahead = 1'b1;
-        read_issue_index = pc_first_sg;
+        read_issue_index = pc_lookahead ? pc_first_sg : hint_first_sg;
       end else if (read_prefetch) begin
         read_issue = 1'b1;
+      end else if (read_after_ahead) begin
+        read_issue = 1'b1;
+        read_issue_index = ahead_next;
+      end else if (read_beyond) begin
+        read_issue = 1'b1;
+        read_issue_ahead = 1'b1;
+        read_issue_index = stage_next;
       end
     end
   end
@@ -748,7 +769,7 @@ module isoe_rx_place
 
   always_comb begin
     token_build = '0;
-    token_build[15:0] = mode_live ? cur_host : 16'd0;
+    token_build[15:0] = cur_host;
     token_build[23:16] = entry_tag;
     token_build[29:24] = entry_conn;
     token_build[31:30] = CPL_STATUS;
@@ -779,7 +800,6 @@ module isoe_rx_place
   always_ff @(posedge token_clk) begin
     token_word <= token_build;
     token_first_sg <= entry_first_sg;
-    token_live <= mode_live;
     token_single <= cur_valid && (cur_index == entry_first_sg) && cur_last;
     token_cond <= mode_cond;
   end
@@ -946,13 +966,20 @@ module isoe_rx_place
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
+    if (skid_valid)
       out_data <= skid_data;
-      out_last <= skid_last;
-    end else begin
+    else
       out_data <= shifted;
+  end
+
+  // dma_wr_last is a control output, so it gets a reset although the port qualifies it by valid
+  always_ff @(posedge out_clk) begin
+    if (rst)
+      out_last <= 1'b0;
+    else if (skid_valid)
+      out_last <= skid_last;
+    else
       out_last <= last_beat;
-    end
   end
 
   isoe_clock_gate u_skid_gate (
@@ -1018,7 +1045,6 @@ module isoe_rx_place
       hold_word[55:48] <= EXC_DATA_DIGEST;
     end
     hold_first_sg <= token_first_sg;
-    hold_live <= token_live;
     hold_single <= token_single;
   end
 
@@ -1049,7 +1075,6 @@ module isoe_rx_place
   assign cplq_valid = hold_valid && (hold_beats == 2'd0) && !hold_request && !rst;
   assign cplq_data = hold_word;
   assign cplq_first_sg = hold_first_sg;
-  assign cplq_free = hold_live;
   assign cplq_single = hold_single;
 
   // -------------------------------------------------------------------------------------------------

@@ -10,7 +10,6 @@ module isoe_cpl_tb;
   logic         cplq_ready;
   logic [127:0] cplq_data;
   logic [7:0]   cplq_first_sg;
-  logic         cplq_free;
   logic         cplq_single;
   logic         txexc_valid;
   logic         txexc_ready;
@@ -111,7 +110,6 @@ module isoe_cpl_tb;
 
   logic [127:0] p_word [$];
   logic [7:0]   p_first [$];
-  logic         p_free [$];
   logic         p_single [$];
   logic [127:0] t_word [$];
   logic [127:0] r_word [$];
@@ -124,7 +122,6 @@ module isoe_cpl_tb;
       expect_post.push_back(p_word[0]);
       void'(p_word.pop_front());
       void'(p_first.pop_front());
-      void'(p_free.pop_front());
       void'(p_single.pop_front());
     end
     if (txexc_valid && txexc_ready) begin
@@ -148,7 +145,6 @@ module isoe_cpl_tb;
     if (p_word.size() != 0) begin
       cplq_data <= p_word[0];
       cplq_first_sg <= p_first[0];
-      cplq_free <= p_free[0];
       cplq_single <= p_single[0];
     end
     txexc_valid <= (t_word.size() != 0);
@@ -343,11 +339,9 @@ module isoe_cpl_tb;
   // helpers
 
   task automatic post_place(input int tag, input int conn, input logic [1:0] kind, input logic [7:0] code,
-                            input logic free, input logic single);
-    p_word.push_back(word(tag, conn, kind, code, free ? sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]
-                                                     : 16'd0));
+                            input logic single);
+    p_word.push_back(word(tag, conn, kind, code, sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]));
     p_first.push_back(desc_mem[tag][DESC_FIRST_SG_LSB +: 8]);
-    p_free.push_back(free);
     p_single.push_back(single);
   endtask
 
@@ -400,22 +394,24 @@ module isoe_cpl_tb;
     repeat (4) @(negedge clk);
     rst = 1'b0;
 
-    // status with one SG entry, with three, a transmit exception, rejects, a connection-level exception
+    // status with one SG entry, with three, a transmit exception, rejects, a receive exception
     make_task(1, 2, 10, 1, 16'h0101, 1'b1, 1'b1, 500);
     make_task(2, 2, 20, 3, 16'h0202, 1'b1, 1'b1, 700);
     make_task(3, 5, 30, 2, 16'h0303, 1'b0, 1'b1, 900);
     allocated[1] = 1'b1;
     allocated[2] = 1'b1;
+    make_task(77, 9, 50, 2, 16'h0777, 1'b1, 1'b1, 300);
     allocated[3] = 1'b1;
+    allocated[77] = 1'b1;
     post_rej(7001);
-    post_place(1, 2, CPL_STATUS, 8'd0, 1'b1, 1'b1);
-    post_place(2, 2, CPL_STATUS, 8'd0, 1'b1, 1'b0);
+    post_place(1, 2, CPL_STATUS, 8'd0, 1'b1);
+    post_place(2, 2, CPL_STATUS, 8'd0, 1'b0);
     post_tx(3, 5);
     post_rej(7002);
-    post_place(77, 9, CPL_EXCEPTION, EXC_STATSN, 1'b0, 1'b0);
+    post_place(77, 9, CPL_EXCEPTION, EXC_STATSN, 1'b0);
     drain("status, transmit exception, rejects, freeing order");
-    if (frees != 3) begin
-      fail($sformatf("%0d tasks freed, expected 3", frees));
+    if (frees != 4) begin
+      fail($sformatf("%0d tasks freed, expected 4", frees));
     end
 
     // many causes at once with every ready random
@@ -426,7 +422,7 @@ module isoe_cpl_tb;
         post_tx(40 + i, 1);
       end else begin
         post_place(40 + i, 1, (i % 3 == 1) ? CPL_STATUS : CPL_EXCEPTION, (i % 3 == 1) ? 8'd0 : EXC_DATASN,
-                   1'b1, (i % 4) == 0);
+                   (i % 4) == 0);
       end
       post_rej(8000 + i);
     end
@@ -449,7 +445,7 @@ module isoe_cpl_tb;
     cpl_ready_percent = 0;
     post_rej(9000);
     repeat (3) @(negedge clk);
-    post_place(0, 3, CPL_STATUS, 8'd0, 1'b1, 1'b1);
+    post_place(0, 3, CPL_STATUS, 8'd0, 1'b1);
     @(negedge clk);
     hold_tx_idle = 1'b1;
     sweep_target = 3;
@@ -484,7 +480,7 @@ module isoe_cpl_tb;
     allocated[100] = 1'b1;
     dau_ready_percent = 100;
     cpl_ready_percent = 100;
-    post_place(100, 6, CPL_STATUS, 8'd0, 1'b1, 1'b0);
+    post_place(100, 6, CPL_STATUS, 8'd0, 1'b0);
     while (!free_sg_valid) begin
       @(negedge clk);
     end
@@ -500,7 +496,7 @@ module isoe_cpl_tb;
     allocated[100] = 1'b0;
     make_task(101, 6, 240, 1, 16'ha100, 1'b1, 1'b1, 10);
     allocated[101] = 1'b1;
-    post_place(101, 6, CPL_STATUS, 8'd0, 1'b1, 1'b1);
+    post_place(101, 6, CPL_STATUS, 8'd0, 1'b1);
     rst = 1'b0;
     drain("reset during freeing, cause in the first cycle after reset");
 

@@ -1,4 +1,4 @@
-// Unit testbench for isoe_rx_parser with a behavioural stand-in for the D, C and R groups of the DAU.
+// Unit testbench for isoe_rx_parser with a behavioral stand-in for the D, C and R groups of the DAU.
 // Inputs are driven at the falling edge and outputs sampled at the rising edge.
 module isoe_rx_parser_tb;
   import isoe_pkg::*;
@@ -79,6 +79,9 @@ module isoe_rx_parser_tb;
   logic [127:0] pd_data;
   logic         pd_last;
   logic         pd_error;
+  logic         hint_valid;
+  logic [7:0]   hint_tag;
+  logic [7:0]   hint_first_sg;
 
   logic         win_valid;
   logic [5:0]   win_conn;
@@ -179,7 +182,8 @@ module isoe_rx_parser_tb;
       c_port.valid = 1'b0;
     end
     if (r_port.valid && r_port.grant <= cycle) begin
-      rmem[r_port.addr[5:0]] = (rmem[r_port.addr[5:0]] & ~r_port.mask[127:0]) | (r_port.data[127:0] & r_port.mask[127:0]);
+      rmem[r_port.addr[5:0]] = (rmem[r_port.addr[5:0]] & ~r_port.mask[127:0])
+                             | (r_port.data[127:0] & r_port.mask[127:0]);
       r_port.valid = 1'b0;
     end
 
@@ -189,13 +193,15 @@ module isoe_rx_parser_tb;
       d_takes++;
     end
     if (!rst && c_req_valid && c_req_ready) begin
-      c_port = '{1'b1, cycle + grant_delay(C_CLIENTS - 1), c_req_op, {2'b0, c_req_addr}, c_req_word, c_req_data, c_req_mask};
+      c_port = '{1'b1, cycle + grant_delay(C_CLIENTS - 1), c_req_op, {2'b0, c_req_addr}, c_req_word, c_req_data,
+                 c_req_mask};
       c_takes++;
     end
     if (!rst && r_req_valid && r_req_ready) begin
       if (r_req_op != DAU_WRITE)
         fail("R2T request is not a write");
-      r_port = '{1'b1, cycle + grant_delay(R_CLIENTS - 1), r_req_op, {2'b0, r_req_addr}, 3'd0, {128'd0, r_req_data}, {128'd0, r_req_mask}};
+      r_port = '{1'b1, cycle + grant_delay(R_CLIENTS - 1), r_req_op, {2'b0, r_req_addr}, 3'd0, {128'd0, r_req_data},
+                 {128'd0, r_req_mask}};
       r_takes++;
     end
   end
@@ -454,7 +460,8 @@ module isoe_rx_parser_tb;
             || pc_offset !== e.offset || pc_len !== e.len || pc_response !== e.response || pc_status !== e.status
             || pc_exc !== e.exc || pc_overflow !== e.overflow || pc_underflow !== e.underflow
             || pc_residual !== e.residual || pc_total !== e.total)
-          fail($sformatf("place entry %0d/%0d/%0d/%0h/%0d/%0d/%0h/%0h/%0d/%0b%0b/%0d/%0d, expected %0d/%0d/%0d/%0h/%0d/%0d/%0h/%0h/%0d/%0b%0b/%0d/%0d",
+          fail($sformatf({"place entry %0d/%0d/%0d/%0h/%0d/%0d/%0h/%0h/%0d/%0b%0b/%0d/%0d, ",
+                          "expected %0d/%0d/%0d/%0h/%0d/%0d/%0h/%0h/%0d/%0b%0b/%0d/%0d"},
                          pc_kind, pc_tag, pc_conn, pc_first_sg, pc_offset, pc_len, pc_response, pc_status, pc_exc,
                          pc_overflow, pc_underflow, pc_residual, pc_total, e.kind, e.tag, e.conn, e.first_sg, e.offset,
                          e.len, e.response, e.status, e.exc, e.overflow, e.underflow, e.residual, e.total));
@@ -468,7 +475,8 @@ module isoe_rx_parser_tb;
           break;
         end
         if (expect_data[0] >= 0 && pd_data[8*k +: 8] !== 8'(expect_data[0]))
-          fail($sformatf("place data beat %0d byte %0d is %h, expected %h", pd_beat, k, pd_data[8*k +: 8], expect_data[0]));
+          fail($sformatf("place data beat %0d byte %0d is %h, expected %h", pd_beat, k, pd_data[8*k +: 8],
+                         expect_data[0]));
         void'(expect_data.pop_front());
       end
       pd_beat++;
@@ -526,13 +534,13 @@ module isoe_rx_parser_tb;
     expect_error.push_back(error);
   endtask
 
-  function automatic entry_t entry(input logic [1:0] kind, input int tag, input int conn, input int first_sg);
+  function automatic entry_t entry(input logic [1:0] kind, input int tag, input int conn, input logic [7:0] first_sg);
     entry_t e;
     e = '{default: '0};
     e.kind = kind;
     e.tag = 8'(tag);
     e.conn = 6'(conn);
-    e.first_sg = 8'(first_sg);
+    e.first_sg = first_sg;
     return e;
   endfunction
 
@@ -660,7 +668,8 @@ module isoe_rx_parser_tb;
     burst(READ_TAG, 101);
     contention = 0;
 
-    // R2T for the write task, then its SCSI Response
+    // R2T for the write task, then its SCSI Response, which reports the bytes sent
+    dmem[WRITE_TAG][DESC_SENT_LSB +: 32] = 32'd4096;
     contention = 60;
     h = header(OP_R2T, WRITE_TAG);
     h.ttt = 32'h0000_0055;
@@ -683,6 +692,7 @@ module isoe_rx_parser_tb;
     send_pdu(FAST_CONN, h, random_data(0), 1, 1);
     e = entry(2'd2, WRITE_TAG, FAST_CONN, 8'h30);
     e.status = 8'h02;
+    e.total = 4096;
     expect_entry.push_back(e);
     drain();
     contention = 0;
@@ -778,15 +788,24 @@ module isoe_rx_parser_tb;
     expect_event.push_back(EXC_CONN_DISABLED);
     drain();
 
-    // DataSN error, then an unknown opcode
+    // a bad Data-In for a task whose status was taken names no live task, so it ends nothing
     set_conn(PLAIN_CONN, 0, 0, 32'd40, 32'd50, 32'd201);
     h = header(OP_DATA_IN, PLAIN_TAG);
     h.sn = 5;
     h.offset = 202;
     send_pdu(PLAIN_CONN, h, random_data(16), 0, 0);
+    expect_event.push_back(EXC_ITT);
+    expect_disable.push_back(6'(PLAIN_CONN));
+    drain();
+
+    // DataSN error, then unknown opcodes with and without a live task
+    set_conn(PLAIN_CONN, 0, 0, 32'd40, 32'd50, 32'd201);
+    set_task(PLAIN_TAG, PLAIN_CONN, 1, 1000, 8'h40);
+    h = header(OP_DATA_IN, PLAIN_TAG);
+    h.sn = 5;
+    send_pdu(PLAIN_CONN, h, random_data(16), 0, 0);
     e = entry(2'd3, PLAIN_TAG, PLAIN_CONN, 8'h40);
     e.exc = EXC_DATASN;
-    e.total = 202;
     expect_entry.push_back(e);
     expect_event.push_back(EXC_DATASN);
     expect_disable.push_back(6'(PLAIN_CONN));
@@ -794,6 +813,16 @@ module isoe_rx_parser_tb;
     set_conn(DIGEST_CONN, 0, 0, 32'd1, 32'd9, 32'd7);
     h = header(6'h3c, 32'hffff_ffff);
     send_pdu(DIGEST_CONN, h, random_data(20), 0, 0);
+    expect_event.push_back(EXC_OPCODE);
+    expect_disable.push_back(6'(DIGEST_CONN));
+    drain();
+    set_conn(DIGEST_CONN, 0, 0, 32'd1, 32'd9, 32'd7);
+    set_task(DIGEST_TAG, DIGEST_CONN, 1, 300, 8'h50);
+    h = header(6'h3c, DIGEST_TAG);
+    send_pdu(DIGEST_CONN, h, random_data(20), 0, 0);
+    e = entry(2'd3, DIGEST_TAG, DIGEST_CONN, 8'h50);
+    e.exc = EXC_OPCODE;
+    expect_entry.push_back(e);
     expect_event.push_back(EXC_OPCODE);
     expect_disable.push_back(6'(DIGEST_CONN));
     drain();
@@ -813,12 +842,14 @@ module isoe_rx_parser_tb;
       int sn [3];
       logic [31:0] statsn [2];
       int tags [3];
-      int firsts [3];
+      int response_tag;
+      logic [7:0] firsts [3];
       firsts = '{8'h40, 8'h60, 8'h50};
       sent = '{0, 0, 0};
       sn = '{0, 0, 0};
       statsn = '{32'd300, 32'd7};
       tags = '{PLAIN_TAG, EXTRA_TAG, DIGEST_TAG};
+      response_tag = 64;
       for (int i = 0; i < 160; i++) begin
         int which;
         int length;
@@ -829,8 +860,9 @@ module isoe_rx_parser_tb;
         digests = which == 2;
         length = $urandom_range(1, 200);
         if ($urandom_range(0, 9) == 0) begin
-          // a SCSI Response that keeps the task open for this test
-          h = header(OP_SCSI_RSP, tags[which]);
+          // a SCSI Response ends its task, so it goes to a task of its own
+          set_task(response_tag, conn, 0, 100, 8'h90);
+          h = header(OP_SCSI_RSP, response_tag);
           h.flags = 8'h80;
           h.status = 8'h00;
           h.statsn = statsn[digests];
@@ -838,9 +870,9 @@ module isoe_rx_parser_tb;
           h.maxcmdsn = digests ? 9 + i : 50;
           statsn[digests]++;
           send_pdu(conn, h, random_data(0), digests, digests);
-          e = entry(2'd2, tags[which], conn, firsts[which]);
-          e.total = sent[which];
+          e = entry(2'd2, response_tag, conn, 8'h90);
           expect_entry.push_back(e);
+          response_tag++;
         end else begin
           h = header(OP_DATA_IN, tags[which]);
           h.expcmdsn = digests ? 1 : 40;
@@ -891,7 +923,7 @@ module isoe_rx_parser_tb;
       h.offset = (i / 2) * 8;
       data = random_data(8);
       send_pdu(19, h, data, 0, 0);
-      e = entry(2'd0, task_tag, 19, (i % 2) ? 8'h6b : 8'h6a);
+      e = entry(2'd0, task_tag, 19, (i % 2 != 0) ? 8'h6b : 8'h6a);
       e.offset = (i / 2) * 8;
       e.len = 8;
       e.total = (i / 2 + 1) * 8;
@@ -906,15 +938,14 @@ module isoe_rx_parser_tb;
     // the same for connection rows: SCSI Responses of two connections taking turns
     set_conn(17, 0, 0, 32'd1, 32'd9, 32'd500);
     set_conn(18, 0, 0, 32'd1, 32'd9, 32'd600);
-    set_task(26, 17, 0, 64, 8'h68);
-    set_task(27, 18, 0, 64, 8'h69);
     contention = 60;
     for (int i = 0; i < 64; i++) begin
-      h = header(OP_SCSI_RSP, 26 + (i % 2));
+      set_task(100 + i, 17 + (i % 2), 0, 64, (i % 2 != 0) ? 8'h69 : 8'h68);
+      h = header(OP_SCSI_RSP, 100 + i);
       h.flags = 8'h80;
-      h.statsn = ((i % 2) ? 600 : 500) + i / 2;
+      h.statsn = ((i % 2 != 0) ? 600 : 500) + i / 2;
       send_pdu(17 + (i % 2), h, random_data(0), 0, 0);
-      e = entry(2'd2, 26 + (i % 2), 17 + (i % 2), (i % 2) ? 8'h69 : 8'h68);
+      e = entry(2'd2, 100 + i, 17 + (i % 2), (i % 2 != 0) ? 8'h69 : 8'h68);
       expect_entry.push_back(e);
     end
     drain();
@@ -922,7 +953,7 @@ module isoe_rx_parser_tb;
     check_word("ExpStatSN", cmem[17][CONN_EXP_STATSN_LSB +: 32], 532);
     check_word("ExpStatSN", cmem[18][CONN_EXP_STATSN_LSB +: 32], 632);
 
-    // header errors that name no task: AHS, Reject, unknown ITT, runt packet
+    // header errors: AHS of a live task, Reject, unknown ITT, runt packet
     set_conn(20, 0, 0, 32'd1, 32'd9, 32'd50);
     set_conn(21, 1, 0, 32'd1, 32'd9, 32'd50);
     set_conn(22, 0, 0, 32'd1, 32'd9, 32'd50);
@@ -931,6 +962,9 @@ module isoe_rx_parser_tb;
     h = header(OP_DATA_IN, 30);
     h.ahs = 8'd1;
     send_pdu(20, h, random_data(8), 0, 0);
+    e = entry(2'd3, 30, 20, 8'h70);
+    e.exc = EXC_AHS;
+    expect_entry.push_back(e);
     expect_event.push_back(EXC_AHS);
     expect_disable.push_back(6'd20);
     h = header(OP_REJECT, 32'hffff_ffff);
@@ -957,6 +991,9 @@ module isoe_rx_parser_tb;
     h = header(OP_SCSI_RSP, 32);
     h.statsn = 51;
     send_pdu(24, h, random_data(0), 0, 1);
+    e = entry(2'd3, 32, 24, 8'h72);
+    e.exc = EXC_STATSN;
+    expect_entry.push_back(e);
     expect_event.push_back(EXC_STATSN);
     expect_disable.push_back(6'd24);
     h = header(OP_SCSI_RSP, 33);
@@ -1060,13 +1097,29 @@ module isoe_rx_parser_tb;
       h.statsn = 10 + pass;
       data = random_data(64);
       send_pdu(30, h, data, 1, 1);
-      e = entry(2'd1, 40, 30, pass ? 8'h78 : 8'h77);
+      e = entry(2'd1, 40, 30, (pass != 0) ? 8'h78 : 8'h77);
       e.len = 64;
       e.total = 64;
       expect_entry.push_back(e);
       expect_place_data(data);
     end
     drain();
+
+    // a Data-In right behind the SCSI Response of its task cannot end the task again
+    set_conn(33, 0, 0, 32'd1, 32'd9, 32'd90);
+    set_task(43, 33, 1, 100, 8'h7b);
+    h = header(OP_SCSI_RSP, 43);
+    h.statsn = 90;
+    send_pdu(33, h, random_data(0), 0, 0);
+    e = entry(2'd2, 43, 33, 8'h7b);
+    expect_entry.push_back(e);
+    h = header(OP_DATA_IN, 43);
+    send_pdu(33, h, random_data(16), 0, 0);
+    expect_event.push_back(EXC_ITT);
+    expect_disable.push_back(6'd33);
+    drain();
+    if (!dmem[43][253])
+      fail("status taken bit not set in the descriptor");
 
     // core reset in the middle of a packet, and a PDU offered in the first cycle after it
     set_conn(31, 1, 1, 32'd1, 32'd9, 32'd20);

@@ -26,6 +26,9 @@ module isoe_rx_place_tb;
   logic [127:0] pd_data;
   logic         pd_last;
   logic         pd_error;
+  logic         hint_valid = 1'b0;
+  logic [7:0]   hint_tag = '0;
+  logic [7:0]   hint_first_sg = '0;
   logic [63:0]  conn_enable;
   logic         sg_req_valid;
   logic         sg_req_ready;
@@ -46,7 +49,6 @@ module isoe_rx_place_tb;
   logic         cplq_ready;
   logic [127:0] cplq_data;
   logic [7:0]   cplq_first_sg;
-  logic         cplq_free;
   logic         cplq_single;
   logic         sg_end_valid;
   logic [5:0]   sg_end_conn;
@@ -101,7 +103,6 @@ module isoe_rx_place_tb;
   logic [7:0]   e_bytes [$];
   logic [127:0] e_cpl_word [$];
   logic [7:0]   e_cpl_first [$];
-  logic         e_cpl_free [$];
   logic         e_cpl_single [$];
   int           e_cpl_beats [$];
   int           e_cpl_reqs [$];
@@ -176,11 +177,6 @@ module isoe_rx_place_tb;
     end
   endtask
 
-  function automatic logic task_level(input logic [7:0] code);
-    return (code == EXC_DATA_DIGEST) || (code == EXC_DATASN) || (code == EXC_R2TSN)
-        || (code == EXC_RANGE) || (code == EXC_SG_END);
-  endfunction
-
   // queue one PDU and everything the placement unit should do with it
   task automatic send(input logic [1:0] kind, input int tag, input int conn, input int first,
                       input int offset, input int length, input logic [7:0] exc, input logic digest_bad,
@@ -190,7 +186,6 @@ module isoe_rx_place_tb;
     logic enabled;
     logic placed;
     logic post;
-    logic live;
     logic [127:0] word;
     pdu = pdu_count;
     pdu_count++;
@@ -227,14 +222,13 @@ module isoe_rx_place_tb;
     if (placed) begin
       expect_pieces(pdu, first, offset, length, dropped);
     end
-    live = (kind == 2'd3) ? task_level(exc) : (enabled && (placed || (kind != 2'd0)));
     post = (kind == 2'd3) || (enabled && (kind != 2'd0)) || (placed && (digest_bad || dropped != 0));
     if (placed && dropped != 0) begin
       e_sg_end++;
     end
     if (post) begin
       word = '0;
-      word[15:0] = live ? sg_mem[first][127:112] : 16'd0;
+      word[15:0] = sg_mem[first][127:112];
       word[23:16] = 8'(tag);
       word[29:24] = 6'(conn);
       word[31:30] = CPL_STATUS;
@@ -256,7 +250,6 @@ module isoe_rx_place_tb;
       end
       e_cpl_word.push_back(word);
       e_cpl_first.push_back(8'(first));
-      e_cpl_free.push_back(live);
       e_cpl_single.push_back(sg_mem[first][104]);
       e_cpl_beats.push_back(e_beats_total);
       e_cpl_reqs.push_back(e_reqs_total);
@@ -274,7 +267,11 @@ module isoe_rx_place_tb;
     pd_taken <= pd_valid && pd_ready;
   end
 
+  bit hinting = 0;
+  int hint_index;
+
   // The parser keeps offering during reset, so the first cycle after reset sees a valid entry.
+  // With hinting on, it names the task of the oldest entry not yet offered, as its header stage does.
   always @(negedge clk) begin
     if (pc_taken) begin
       void'(q_kind.pop_front());
@@ -292,6 +289,12 @@ module isoe_rx_place_tb;
       void'(q_time.pop_front());
     end
     pc_valid <= (q_kind.size() != 0) && (q_time[0] <= cycle);
+    hint_index = ((q_kind.size() != 0) && (q_time[0] <= cycle)) ? 1 : 0;
+    hint_valid <= hinting && (q_kind.size() > hint_index);
+    if (q_kind.size() > hint_index) begin
+      hint_tag <= q_tag[hint_index];
+      hint_first_sg <= q_first[hint_index];
+    end
     if (q_kind.size() != 0) begin
       pc_kind <= q_kind[0];
       pc_tag <= q_tag[0];
@@ -324,6 +327,7 @@ module isoe_rx_place_tb;
 
   // worst lateness of a data beat against its schedule in a paced run
   int pd_lag = 0;
+  int unhinted_lag = 0;
 
   always @(posedge clk) begin
     if (pd_valid && pd_ready && q_beat_time[0] != 0 && (cycle - q_beat_time[0]) > pd_lag) begin
@@ -446,10 +450,9 @@ module isoe_rx_place_tb;
         if (cplq_data != e_cpl_word[0]) begin
           fail($sformatf("completion %h, expected %h", cplq_data, e_cpl_word[0]));
         end
-        if (cplq_free != e_cpl_free[0] || (cplq_free && cplq_first_sg != e_cpl_first[0])
-            || (cplq_free && cplq_single != e_cpl_single[0])) begin
-          fail($sformatf("completion free %b first %0d single %b, expected %b %0d %b", cplq_free,
-                         cplq_first_sg, cplq_single, e_cpl_free[0], e_cpl_first[0], e_cpl_single[0]));
+        if (cplq_first_sg != e_cpl_first[0] || cplq_single != e_cpl_single[0]) begin
+          fail($sformatf("completion first %0d single %b, expected %0d %b", cplq_first_sg, cplq_single,
+                         e_cpl_first[0], e_cpl_single[0]));
         end
         if (host_beats < e_cpl_beats[0] || host_reqs < e_cpl_reqs[0]) begin
           fail($sformatf("completion before its data: host took %0d beats %0d requests, needs %0d %0d",
@@ -457,7 +460,6 @@ module isoe_rx_place_tb;
         end
         void'(e_cpl_word.pop_front());
         void'(e_cpl_first.pop_front());
-        void'(e_cpl_free.pop_front());
         void'(e_cpl_single.pop_front());
         void'(e_cpl_beats.pop_front());
         void'(e_cpl_reqs.pop_front());
@@ -609,12 +611,13 @@ module isoe_rx_place_tb;
     send(2'd1, 70, 8, 70, 80, 33, 8'd0, 1'b1, 113);
     drain("data digest errors");
 
-    // disabled connection, connection-level and task-level exceptions, sense data on a response
+    // disabled connection, exceptions of its tasks, sense data on a response
     conn_enable[9] = 1'b0;
     set_sg(80, 64'h0000_0070_0000_0000, 1000, 0, 1'b1, 16'h8000);
+    set_sg(81, 64'h0000_0071_0000_0000, 1000, 0, 1'b1, 16'h8100);
     send(2'd0, 80, 9, 80, 0, 64, 8'd0, 1'b0, 64);
     send(2'd1, 80, 9, 80, 64, 64, 8'd0, 1'b0, 128);
-    send(2'd3, 81, 9, 0, 0, 0, EXC_STATSN, 1'b0, 0);
+    send(2'd3, 81, 9, 81, 0, 0, EXC_STATSN, 1'b0, 0);
     send(2'd3, 80, 9, 80, 0, 48, EXC_DATASN, 1'b0, 128);
     send(2'd2, 70, 8, 70, 0, 18, 8'd0, 1'b0, 113);
     drain("disabled connection and exceptions");
@@ -635,20 +638,22 @@ module isoe_rx_place_tb;
     $display("FIGURE place_cycles_per_72_byte_segment %0.2f", real'(last_beat_cycle - start) / 64.0);
 
     // line rate, one 128-byte PDU in 8 cycles: one task crossing an SG entry every 5 PDUs, then
-    // 64 reads of one PDU each with their commands early and late against the data
+    // 64 reads of one PDU each with their commands early and late against the data, the late ones
+    // again with the next task named ahead
     for (int i = 0; i < 20; i++) begin
       set_sg(100 + i, 64'h0000_00a0_0000_0000 + 64'(i * 4096 + 3), 350, 101 + i, i == 19, 16'ha0a0);
     end
     for (int i = 0; i < 64; i++) begin
       set_sg(128 + i, 64'h0000_00b0_0000_0000 + 64'(i * 4096 + i), 72, 0, 1'b1, 16'(16'hb000 + i));
     end
-    for (int run = 0; run < 3; run++) begin
+    for (int run = 0; run < 4; run++) begin
       string name;
       @(negedge clk);
       pace = 1'b1;
       pace_start = cycle;
       pace_count = 0;
-      pace_delay = (run == 2) ? 9 : 2;
+      pace_delay = (run >= 2) ? 9 : 2;
+      hinting = run == 3;
       pd_lag = 0;
       total = 0;
       for (int pdu = 0; pdu < 64; pdu++) begin
@@ -660,8 +665,16 @@ module isoe_rx_place_tb;
         end
       end
       pace = 1'b0;
-      name = (run == 0) ? "crossings" : ((run == 1) ? "single_pdu_reads" : "single_pdu_reads_late_command");
+      name = (run == 0) ? "crossings" : ((run == 1) ? "single_pdu_reads"
+           : ((run == 2) ? "single_pdu_reads_late_command" : "single_pdu_reads_late_command_hinted"));
       drain($sformatf("line rate, %s", name));
+      hinting = 0;
+      if (run == 2) begin
+        unhinted_lag = pd_lag;
+      end
+      if (run == 3 && pd_lag >= unhinted_lag) begin
+        fail($sformatf("data lag %0d cycles with the next task named ahead, %0d without", pd_lag, unhinted_lag));
+      end
       $display("FIGURE place_cycles_per_pdu_%s %0.2f", name, real'(last_beat_cycle - pace_start) / 64.0);
       $display("FIGURE place_worst_data_lag_cycles_%s %0d", name, pd_lag);
     end
@@ -698,7 +711,6 @@ module isoe_rx_place_tb;
     e_bytes.delete();
     e_cpl_word.delete();
     e_cpl_first.delete();
-    e_cpl_free.delete();
     e_cpl_single.delete();
     e_cpl_beats.delete();
     e_cpl_reqs.delete();
