@@ -191,6 +191,8 @@ module isoe
   logic parser_idle;
   logic place_idle;
   logic sched_idle;
+  logic [8*BUILDERS+39:0] flight_tags;
+  logic [BUILDERS+4:0] flight_valid;
   logic stream_idle;
 
   // transmit queues
@@ -362,6 +364,8 @@ module isoe
     .exc_event_code(tx_event_code),
     .conn_disable_valid(tx_disable_valid),
     .conn_disable_conn(tx_disable_conn),
+    .flight_tags(flight_tags),
+    .flight_valid(flight_valid),
     .tx_idle(sched_idle)
   );
 
@@ -532,7 +536,9 @@ module isoe
   assign s_req_mask[128*S_PLACE +: 128] = '0;
 
   // completions
-  isoe_cpl u_cpl (
+  isoe_cpl #(
+    .TX_JOBS(BUILDERS + 5)
+  ) u_cpl (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -553,6 +559,8 @@ module isoe
     .rx_idle(parser_idle & place_idle),
     .tx_idle(sched_idle & stream_idle),
     .tag_allocated(tag_allocated),
+    .flight_tags(flight_tags),
+    .flight_valid(flight_valid),
     .desc_req_valid(d_req_valid[D_CPL]),
     .desc_req_ready(d_req_ready[D_CPL]),
     .desc_req_addr(d_req_addr[8*D_CPL +: 8]),

@@ -5,7 +5,9 @@
 // freeing each one. No new completion is accepted during a sweep, so a task is never ended twice.
 module isoe_cpl
   import isoe_pkg::*;
-(
+#(
+  parameter int TX_JOBS = 6
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -30,6 +32,8 @@ module isoe_cpl
   input  logic         rx_idle,
   input  logic         tx_idle,
   input  logic [255:0] tag_allocated,
+  input  logic [8*TX_JOBS-1:0] flight_tags,
+  input  logic [TX_JOBS-1:0]   flight_valid,
 
   output logic         desc_req_valid,
   input  logic         desc_req_ready,
@@ -59,6 +63,7 @@ module isoe_cpl
 
   typedef enum logic [3:0] {
     FREE_IDLE,
+    FREE_HOLD,
     FREE_DESC_REQ,
     FREE_DESC_WAIT,
     FREE_SG_REQ,
@@ -78,6 +83,7 @@ module isoe_cpl
   logic         take_tx;
   logic         take_rej;
   logic         take_any;
+  logic         txexc_queued;
   logic         abort_post;
   logic         port_load;
   logic [127:0] port_word;
@@ -94,6 +100,9 @@ module isoe_cpl
   logic         queue_read_ptr;
   logic         queue_push;
   logic         queue_pop;
+  logic         queue0_valid;
+  logic         queue1_valid;
+  logic         head_in_flight;
 
   // free engine
   logic [7:0]   task_tag;
@@ -134,12 +143,18 @@ module isoe_cpl
 
   assign accept_open = !cpl_valid_q && (queue_count != 2'd2) && !sweeping && !sweep_start;
 
+  // A transmit exception for a task that is already queued for freeing was ended by the receive side
+  // while its job was held in flight. We take it at once and drop it, so the task gets one completion
+  // and the held free cannot wait on a full queue behind it.
+  assign txexc_queued = (queue0_valid && (txexc_data[23:16] == queue0[17:10]))
+                     || (queue1_valid && (txexc_data[23:16] == queue1[17:10]));
+
   assign cplq_ready = !rst && accept_open;
-  assign txexc_ready = !rst && accept_open && !cplq_valid;
+  assign txexc_ready = !rst && (txexc_queued || (accept_open && !cplq_valid));
   assign rej_ready = !rst && accept_open && !cplq_valid && !txexc_valid;
 
   assign take_place = cplq_valid && cplq_ready;
-  assign take_tx = txexc_valid && txexc_ready;
+  assign take_tx = txexc_valid && txexc_ready && !txexc_queued;
   assign take_rej = rej_valid && rej_ready;
   assign take_any = take_place || take_tx || take_rej;
 
@@ -195,7 +210,9 @@ module isoe_cpl
   assign queue_push_word = take_place ? {cplq_data[23:16], cplq_first_sg, 1'b1, cplq_single}
                                       : {txexc_data[23:16], 8'd0, 1'b0, 1'b0};
   assign queue_head = queue_read_ptr ? queue1 : queue0;
-  assign queue_pop = (free_state == FREE_IDLE) && !sweep_start && (queue_count != 2'd0);
+  assign queue_pop = (free_state == FREE_HOLD) && !head_in_flight;
+  assign queue0_valid = (queue_count == 2'd2) || ((queue_count == 2'd1) && !queue_read_ptr);
+  assign queue1_valid = (queue_count == 2'd2) || ((queue_count == 2'd1) && queue_read_ptr);
 
   always_ff @(posedge clk) begin
     if (queue_push && !queue_write_ptr) begin
@@ -219,6 +236,25 @@ module isoe_cpl
         queue_read_ptr <= !queue_read_ptr;
       end
       queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // hold for transmit jobs
+
+  // The queue head waits in FREE_HOLD while a transmit job still names its tag. The compare is
+  // registered for timing, which is safe because the head does not change before the pop, and a job
+  // of an ended task only moves between the listed stages.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_in_flight <= 1'b0;
+    end else begin
+      head_in_flight <= 1'b0;
+      for (int job = 0; job < TX_JOBS; job++) begin
+        if (flight_valid[job] && (flight_tags[8*job +: 8] == queue_head[17:10])) begin
+          head_in_flight <= 1'b1;
+        end
+      end
     end
   end
 
@@ -254,6 +290,12 @@ module isoe_cpl
             sweeping <= 1'b1;
             free_state <= SWEEP_SCAN;
           end else if (queue_count != 2'd0) begin
+            free_state <= FREE_HOLD;
+          end
+        end
+
+        FREE_HOLD: begin
+          if (!head_in_flight) begin
             if (!queue_head[1]) begin
               free_state <= FREE_DESC_REQ;
             end else if (queue_head[0]) begin

@@ -19,28 +19,22 @@ module isoe_crc32c (
   // reflected Castagnoli polynomial
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;
 
-  // Row r holds the window bits that feed bit r of the CRC after 16 bytes from a zero state. Bit 8q+b
-  // is bit b of window byte q, sent least significant bit first.
-  function automatic logic [31:0][127:0] crc_rows();
-    logic [31:0][127:0] rows;
+  // Mask of the window bits that feed bit row of the CRC after 16 bytes from a zero state. Bit 8q+b
+  // is bit b of window byte q, sent least significant bit first. A one in bit 127 alone leaves the
+  // polynomial, and every earlier bit is one more shift of that, so we walk the columns downwards.
+  function automatic logic [127:0] crc_row(logic [4:0] row);
+    logic [127:0] mask;
     logic [31:0] register;
-    logic feedback;
-    rows = '0;
-    for (int column = 0; column < 128; column++) begin
-      register = '0;
-      for (int position = 0; position < 128; position++) begin
-        feedback = register[0] ^ (position == column);
+    register = POLYNOMIAL;
+    for (int column = 127; column >= 0; column--) begin
+      mask[column] = register[row];
+      if (register[0])
+        register = (register >> 1) ^ POLYNOMIAL;
+      else
         register = register >> 1;
-        if (feedback)
-          register = register ^ POLYNOMIAL;
-      end
-      for (int row = 0; row < 32; row++)
-        rows[row][column] = register[row];
     end
-    return rows;
+    return mask;
   endfunction
-
-  localparam logic [31:0][127:0] CRC_ROWS = crc_rows();
 
   // stage 1 window and placement
   logic [3:0]   lead;
@@ -121,10 +115,9 @@ module isoe_crc32c (
   end
 
   // 16-byte CRC matrix plus the bytes that pass through
-  always_comb begin
-    for (int row = 0; row < 32; row++) begin
-      state_next[row] = ^(combined[127:0] & CRC_ROWS[row]) ^ combined[128 + row];
-    end
+  for (genvar row = 0; row < 32; row++) begin : matrix
+    localparam logic [127:0] MASK = crc_row(5'(row));
+    assign state_next[row] = ^(combined[127:0] & MASK) ^ combined[128 + row];
   end
 
   always_ff @(posedge clk) begin

@@ -91,6 +91,8 @@ module isoe_tx_sched
   output logic [7:0]              exc_event_code,
   output logic                    conn_disable_valid,
   output logic [5:0]              conn_disable_conn,
+  output logic [8*BUILDERS+39:0]  flight_tags,
+  output logic [BUILDERS+4:0]     flight_valid,
   output logic                    tx_idle
 );
 
@@ -1299,6 +1301,17 @@ module isoe_tx_sched
   assign r_req_word = '0;
   assign r_req_data = '0;
   assign r_req_mask = '0;
+
+  // Tags of the jobs from the R2T and command stages to the end of their descriptor ADD. The
+  // completion unit holds the free of a tag listed here, so a job never walks the SG list or adds to
+  // word 0 of a task that was freed and allocated again.
+  assign flight_tags[39:0] = {done_tag, data_tag, task_tag, fetch_tag, cmd_tag};
+  assign flight_valid[4:0] = {done_state != DONE_IDLE, data_full, task_full, fetch_full, ~cmd_empty};
+
+  for (genvar k = 0; k < BUILDERS; k++) begin : g_flight
+    assign flight_tags[40 + 8*k +: 8] = builder_done_tag[8*k +: 8];
+    assign flight_valid[5 + k] = ~builder_idle[k];
+  end
 
   // idle when no job is between the lists, the R2T table or a ping and the stream
   always_ff @(posedge clk) begin

@@ -288,14 +288,18 @@ module isoe_tx_stream (
         beat_keep = packet_has_data ? fifo_keep : 16'h000F;
         beat_last = ~packet_has_data | fifo_end;
         fifo_pop = packet_has_data & beat_ready & ~skid_valid;
-        phase_next = beat_last ? OUT_IDLE : OUT_DATA;
+        if (beat_last)
+          phase_next = OUT_IDLE;
+        else
+          phase_next = OUT_DATA;
       end
       OUT_DATA: begin
         beat_ready = ~fifo_empty;
         beat_keep = fifo_keep;
         beat_last = fifo_end;
         fifo_pop = beat_ready & ~skid_valid;
-        phase_next = beat_last ? OUT_IDLE : OUT_DATA;
+        if (beat_last)
+          phase_next = OUT_IDLE;
       end
       default: begin
         phase_next = OUT_IDLE;

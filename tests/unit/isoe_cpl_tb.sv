@@ -23,6 +23,8 @@ module isoe_cpl_tb;
   logic         rx_idle;
   logic         tx_idle;
   logic [255:0] tag_allocated;
+  logic [47:0]  flight_tags = '0;
+  logic [5:0]   flight_valid = '0;
   logic         desc_req_valid;
   logic         desc_req_ready;
   logic [7:0]   desc_req_addr;
@@ -116,6 +118,7 @@ module isoe_cpl_tb;
   logic [127:0] expect_post [$];
   logic         hold_rx_idle = 1'b0;
   logic         hold_tx_idle = 1'b0;
+  logic         drop_tx = 1'b0;
 
   always @(posedge clk) begin
     if (cplq_valid && cplq_ready) begin
@@ -125,7 +128,9 @@ module isoe_cpl_tb;
       void'(p_single.pop_front());
     end
     if (txexc_valid && txexc_ready) begin
-      expect_post.push_back(t_word[0]);
+      if (!drop_tx) begin
+        expect_post.push_back(t_word[0]);
+      end
       void'(t_word.pop_front());
     end
     if (rej_valid && rej_ready) begin
@@ -474,6 +479,45 @@ module isoe_cpl_tb;
       fail("sweep freed the wrong tasks");
     end
     $display("FIGURE cpl_sweep_cycles %0d", sweep_end - sweep_start);
+
+    // A receive exception ends a task whose Data-Out job waits in the scheduler. The free waits until
+    // the job has left every listed stage, and the job's own SG end is taken and dropped.
+    make_task(120, 7, 60, 2, 16'h1200, 1'b1, 1'b1, 2048);
+    allocated[120] = 1'b1;
+    flight_tags[16 +: 8] = 8'd120;
+    flight_valid[2] = 1'b1;
+    flight_tags[8 +: 8] = 8'd121;
+    flight_valid[1] = 1'b1;
+    post_place(120, 7, CPL_EXCEPTION, EXC_R2TSN, 1'b0);
+    repeat (30) @(negedge clk);
+    post_rej(9100);
+    repeat (30) @(negedge clk);
+    if (!live[120] || expect_post.size() != 0 || dut.free_state != 1) begin
+      fail("task freed, or its completion held, while its job was in flight");
+    end
+    flight_tags[40 +: 8] = 8'd120;
+    flight_valid[5] = 1'b1;
+    flight_valid[2] = 1'b0;
+    repeat (10) @(negedge clk);
+    flight_valid[5] = 1'b0;
+    flight_tags[32 +: 8] = 8'd120;
+    flight_valid[4] = 1'b1;
+    drop_tx = 1'b1;
+    post_tx(120, 7);
+    while (t_word.size() != 0) begin
+      @(negedge clk);
+    end
+    drop_tx = 1'b0;
+    repeat (10) @(negedge clk);
+    if (!live[120]) begin
+      fail("task freed while its descriptor ADD was pending");
+    end
+    flight_valid[4] = 1'b0;
+    drain("free held for a transmit job in flight, its SG end dropped");
+    if (live[120]) begin
+      fail("task 120 not freed after its job left");
+    end
+    flight_valid = '0;
 
     // reset during a free walk, then a cause in the first cycle after reset
     make_task(100, 6, 230, 4, 16'ha000, 1'b1, 1'b1, 10);

@@ -96,6 +96,8 @@ module isoe_tx_sched_tb;
   logic [7:0]   exc_event_code;
   logic         conn_disable_valid;
   logic [5:0]   conn_disable_conn;
+  logic [8*BUILDERS+39:0] flight_tags;
+  logic [BUILDERS+4:0]    flight_valid;
   logic         tx_idle;
 
   isoe_tx_sched #(
@@ -174,6 +176,8 @@ module isoe_tx_sched_tb;
     .exc_event_code(exc_event_code),
     .conn_disable_valid(conn_disable_valid),
     .conn_disable_conn(conn_disable_conn),
+    .flight_tags(flight_tags),
+    .flight_valid(flight_valid),
     .tx_idle(tx_idle)
   );
 
@@ -187,6 +191,16 @@ module isoe_tx_sched_tb;
 
   logic         random_ready = 1'b0;
   int           errors = 0;
+
+  // The completion unit relies on this list to hold the free of a task with a job in flight.
+  function automatic logic tag_in_flight(input logic [7:0] tag);
+    for (int job = 0; job < BUILDERS + 5; job++) begin
+      if (flight_valid[job] && flight_tags[8*job +: 8] == tag) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   logic [255:0] d_pipe [LATENCY];
   logic         d_pipe_valid [LATENCY];
@@ -255,6 +269,10 @@ module isoe_tx_sched_tb;
         end
         DAU_ADD: begin
           d_ops[2]++;
+          if (!tag_in_flight(d_req_addr)) begin
+            $display("ERROR: descriptor ADD for tag %0d, which no job in flight names", d_req_addr);
+            errors++;
+          end
           desc_mem[d_req_addr][32 * d_req_word +: 32] = row[32 * d_req_word +: 32] + d_req_data[31:0];
         end
         default: begin
