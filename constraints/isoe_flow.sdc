@@ -93,9 +93,10 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan mode
-# scan_mode is static in both sign-off modes, and its path through the reset bypass to an
-# output can't meet two 500 ps port budgets in one cycle.
-set_false_path -from [get_ports scan_mode] -to [all_outputs]
+# scan_mode is a constant in each sign-off mode (0 in func, 1 in shift) and is never switched
+# while the clocks run, so none of its paths is timed here. Its fan-out through the reset
+# bypass would otherwise reach every register through the reset tree.
+set_false_path -from [get_ports scan_mode]
 
 # Clock crossings
 # clk and pclk are asynchronous, and every crossing ends at an isoe_sync first stage or on data

@@ -70,31 +70,56 @@ module isoe
 
   // resets
   logic rst;
+  logic rst_port;
   logic prst;
+  logic prst_port;
 
-  isoe_reset_sync u_core_reset (
+  isoe_reset_sync #(
+    .PORT_COPY(1'b1)
+  ) u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
-    .rst(rst)
+    .rst(rst),
+    .rst_port(rst_port)
   );
 
   isoe_reset_sync u_apb_reset (
     .clk(pclk),
     .rst_n(presetn),
     .scan_mode(scan_mode),
-    .rst(prst)
+    .rst(prst),
+    .rst_port(prst_port)
   );
 
   // partner flush, held one cycle past the release
   logic flush_q;
 
   always_ff @(posedge clk) begin
-    flush_q <= rst;
+    flush_q <= rst_port;
   end
 
-  assign dma_flush = rst | flush_q;
-  assign tcp_flush = rst | flush_q;
+  assign dma_flush = rst_port | flush_q;
+  assign tcp_flush = rst_port | flush_q;
+
+  // port handshakes from the units, forced low while the core is in reset
+  logic cmd_ready_unit;
+  logic cpl_valid_unit;
+  logic dma_rd_req_valid_unit;
+  logic dma_rd_ready_unit;
+  logic dma_wr_req_valid_unit;
+  logic dma_wr_valid_unit;
+  logic tcp_tx_tvalid_unit;
+  logic tcp_rx_tready_unit;
+
+  assign cmd_ready = cmd_ready_unit & ~rst_port;
+  assign cpl_valid = cpl_valid_unit & ~rst_port;
+  assign dma_rd_req_valid = dma_rd_req_valid_unit & ~rst_port;
+  assign dma_rd_ready = dma_rd_ready_unit & ~rst_port;
+  assign dma_wr_req_valid = dma_wr_req_valid_unit & ~rst_port;
+  assign dma_wr_valid = dma_wr_valid_unit & ~rst_port;
+  assign tcp_tx_tvalid = tcp_tx_tvalid_unit & ~rst_port;
+  assign tcp_rx_tready = tcp_rx_tready_unit & ~rst_port;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
@@ -243,7 +268,7 @@ module isoe
     .rst(rst),
     .scan_en(scan_en),
     .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
+    .cmd_ready(cmd_ready_unit),
     .cmd_data(cmd_data),
     .cmd_last(cmd_last),
     .conn_enable(conn_enable),
@@ -343,7 +368,7 @@ module isoe
     .s_req_mask(s_req_mask[128*S_CLIENTS-1:128*S_BUILDER]),
     .s_rsp_valid(s_rsp_valid[S_CLIENTS-1:S_BUILDER]),
     .s_rsp_data(s_rsp_data),
-    .dma_rd_req_valid(dma_rd_req_valid),
+    .dma_rd_req_valid(dma_rd_req_valid_unit),
     .dma_rd_req_ready(dma_rd_req_ready),
     .dma_rd_req_addr(dma_rd_req_addr),
     .dma_rd_req_len(dma_rd_req_len),
@@ -385,10 +410,10 @@ module isoe
     .seg_ready(seg_ready),
     .seg_len(seg_len),
     .dma_rd_valid(dma_rd_valid),
-    .dma_rd_ready(dma_rd_ready),
+    .dma_rd_ready(dma_rd_ready_unit),
     .dma_rd_data(dma_rd_data),
     .dma_rd_last(dma_rd_last),
-    .tcp_tx_tvalid(tcp_tx_tvalid),
+    .tcp_tx_tvalid(tcp_tx_tvalid_unit),
     .tcp_tx_tready(tcp_tx_tready),
     .tcp_tx_tdata(tcp_tx_tdata),
     .tcp_tx_tkeep(tcp_tx_tkeep),
@@ -403,7 +428,7 @@ module isoe
     .rst(rst),
     .scan_en(scan_en),
     .tcp_rx_tvalid(tcp_rx_tvalid),
-    .tcp_rx_tready(tcp_rx_tready),
+    .tcp_rx_tready(tcp_rx_tready_unit),
     .tcp_rx_tdata(tcp_rx_tdata),
     .tcp_rx_tkeep(tcp_rx_tkeep),
     .tcp_rx_tlast(tcp_rx_tlast),
@@ -512,11 +537,11 @@ module isoe
     .sg_rsp_data(s_rsp_data),
     .free_sg_valid(free_sg_valid),
     .free_sg(free_sg),
-    .dma_wr_req_valid(dma_wr_req_valid),
+    .dma_wr_req_valid(dma_wr_req_valid_unit),
     .dma_wr_req_ready(dma_wr_req_ready),
     .dma_wr_req_addr(dma_wr_req_addr),
     .dma_wr_req_len(dma_wr_req_len),
-    .dma_wr_valid(dma_wr_valid),
+    .dma_wr_valid(dma_wr_valid_unit),
     .dma_wr_ready(dma_wr_ready),
     .dma_wr_data(dma_wr_data),
     .dma_wr_last(dma_wr_last),
@@ -575,7 +600,7 @@ module isoe
     .free_sg(free_sg),
     .free_tag_valid(free_tag_valid),
     .free_tag(free_tag),
-    .cpl_valid(cpl_valid),
+    .cpl_valid(cpl_valid_unit),
     .cpl_ready(cpl_ready),
     .cpl_data(cpl_data)
   );

@@ -285,7 +285,7 @@ module isoe_apb_regs
   end
 
   assign apb_prdata = prdata_q;
-  assign apb_pready = pready_q & ~prst;
+  assign apb_pready = pready_q;
   assign apb_pslverr = pslverr_q;
   assign apb_irq = irq_q;
 

@@ -121,7 +121,7 @@ module isoe_cmd_mgr
   logic beat_clock;
 
   assign take = cmd_valid && cmd_ready;
-  assign cmd_ready = ready_q & ~rst;
+  assign cmd_ready = ready_q;
 
   isoe_clock_gate u_beat_gate (
     .clk(clk),

@@ -201,7 +201,7 @@ module isoe_cpl
     end
   end
 
-  assign cpl_valid = cpl_valid_q && !rst;
+  assign cpl_valid = cpl_valid_q;
 
   // -------------------------------------------------------------------------------------------------
   // free queue, two entries

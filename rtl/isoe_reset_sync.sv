@@ -1,8 +1,11 @@
-module isoe_reset_sync (
+module isoe_reset_sync #(
+  parameter bit PORT_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_port
 );
 
   logic stage1;
@@ -21,5 +24,23 @@ module isoe_reset_sync (
 
   // in scan mode the reset port drives the logic directly, so reset is controllable
   assign rst = scan_mode ? ~rst_n : stage2;
+
+  // A second copy of the last stage drives only the port gating, so that the ports don't wait
+  // for the end of the reset tree that reaches every register.
+  if (PORT_COPY) begin : g_port_copy
+    (* keep *) logic stage2_port;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage2_port <= 1'b1;
+      end else begin
+        stage2_port <= stage1;
+      end
+    end
+
+    assign rst_port = scan_mode ? ~rst_n : stage2_port;
+  end else begin : g_no_port_copy
+    assign rst_port = rst;
+  end
 
 endmodule

@@ -29,7 +29,7 @@ module isoe_rx_parser_port (
   logic [150:0] slot [2];
   logic [150:0] head;
 
-  assign tcp_rx_tready = ready_q & ~rst;
+  assign tcp_rx_tready = ready_q;
   assign accept = tcp_rx_tvalid & tcp_rx_tready;
   assign count_next = count + {1'b0, accept} - {1'b0, beat_take};
 

@@ -994,7 +994,7 @@ module isoe_rx_place
     skid_last <= last_beat;
   end
 
-  assign dma_wr_valid = out_valid && !rst;
+  assign dma_wr_valid = out_valid;
   assign dma_wr_data = out_data;
   assign dma_wr_last = out_last;
 
@@ -1023,7 +1023,7 @@ module isoe_rx_place
     dma_wr_req_len <= head_len;
   end
 
-  assign dma_wr_req_valid = req_valid && !rst;
+  assign dma_wr_req_valid = req_valid;
 
   // -------------------------------------------------------------------------------------------------
   // completion hold: counts the requests and beats still ahead of it at the host ports

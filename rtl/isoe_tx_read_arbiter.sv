@@ -105,7 +105,7 @@ module isoe_tx_read_arbiter #(
     port_len <= select_len;
   end
 
-  assign dma_rd_req_valid = port_valid & ~rst;
+  assign dma_rd_req_valid = port_valid;
   assign dma_rd_req_addr = port_addr;
   assign dma_rd_req_len = port_len;
 

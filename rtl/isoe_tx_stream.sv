@@ -385,7 +385,7 @@ module isoe_tx_stream (
     skid_tid <= beat_tid;
   end
 
-  assign tcp_tx_tvalid = out_valid & ~rst;
+  assign tcp_tx_tvalid = out_valid;
   assign tcp_tx_tdata = out_data;
   assign tcp_tx_tkeep = out_keep;
   assign tcp_tx_tlast = out_last;

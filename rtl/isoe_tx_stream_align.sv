@@ -216,7 +216,7 @@ module isoe_tx_stream_align (
     skid_last <= port_last;
   end
 
-  assign dma_rd_ready = ready_q & ~rst;
+  assign dma_rd_ready = ready_q;
   assign head_valid = skid_valid | port_valid;
   assign head_data = skid_valid ? skid_data : port_data;
   assign head_last = skid_valid ? skid_last : port_last;
@@ -457,10 +457,14 @@ module isoe_tx_stream_align (
   // FIFO entry: end flag, keep words less one, data
   logic [127:0] digest_lane;
 
+  // The lane is picked by a compare per word, not by a variable part-select. Yosys writes that select
+  // as a negative-offset read of the digest, which Verilator evaluates as offset zero.
   always_comb begin
-    digest_lane = '0;
-    if (w_wait) begin
-      digest_lane[32*w_words +: 32] = digest;
+    for (int k = 0; k < 4; k++) begin
+      if (w_wait && (w_words == 2'(k)))
+        digest_lane[32*k +: 32] = digest;
+      else
+        digest_lane[32*k +: 32] = '0;
     end
   end
 
