@@ -6,14 +6,18 @@ The plan was reviewed before design work by reviewers who had no part in it. The
 the requirements and the plan, worked concrete cases through it, and reported each fault with its
 failing case. Every finding was checked against the plan, and the plan was fixed as below.
 
-Bench runs are runs of the top-level testbench, selected with ``+test=NAME``. Unit benches are in
-``tests/unit``, and the model runs are the fault switches of the two Murphi models, each named by
-its counterexample. The top level is not yet assembled, so no bench run has been made on the RTL
-yet, and the table names where each case is checked rather than a result.
+Bench runs are the twelve runs of the top-level testbench, selected with ``+test=NAME``:
+``workload``, ``read_sg``, ``write_r2t``, ``core_reset``, ``apb_reset``, ``errors``, ``nop``,
+``back_to_back``, ``cmdsn_window``, ``sweep``, and ``random`` with seeds 1 and 2. All twelve pass
+under ``signoff run --only design,bench`` on the integrated RTL at one builder, which also gives
+``bench_tx_header_cycles`` 9.51 and ``bench_rx_header_cycles`` 8.0. Unit benches are in
+``tests/unit`` and run with ``make unit``. Every unit bench named below passed in the last full
+``make unit`` run, which predates the latest changes to the completion unit and the scheduler.
+Model runs are those of ``make model``. A check marked "not run" has no result yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 8 28 30
+   :widths: 5 27 7 26 35
 
    * - ID
      - Failing case
@@ -27,9 +31,11 @@ yet, and the table names where each case is checked rather than a result.
      - serious
      - A third forwarding source holds the row, data and mask written at the previous edge. A read
        sees every write granted before it.
-     - DAU model with ``R1_FORWARD_BUG``. Unit bench ``isoe_dau_tb``, same-row read-modify-writes
-       granted 1 to 6 cycles apart. Bench run ``back_to_back`` (appends at spacings of 2 to 7
-       cycles).
+     - DAU model: passes, and fails with ``R1_FORWARD_BUG`` (counterexamples
+       ``DAU_R1_MAXSN_READ_3`` and ``DAU_R1_MAXSN_POP_3``). Unit bench ``isoe_dau_tb``: same-row
+       read-modify-write pairs granted 1 to 6 cycles apart, ``DAU_MAXSN`` among them. Bench run
+       ``back_to_back``: appends at spacings of 2 to 7 cycles. No bench sets up a pop exactly three
+       cycles after a ``DAU_MAXSN``.
    * - R2
      - A SCSI Response overtook placement while ``dma_wr_`` was held off. The completion freed the
        tag and SG entries, a new command reused them, and the old data landed in the new buffer.
@@ -37,14 +43,15 @@ yet, and the table names where each case is checked rather than a result.
      - Status passes through placement in PDU order. The completion and the free wait until the
        host has taken the task's last write. The host DMA engine makes accepted writes visible
        before later completions.
-     - Model counterexample ``r2_status_in_data_in_overtakes_placement``. Bench run ``read_sg``
-       (write port held off across the last Data-In and its status). Unit bench
+     - Exchange model counterexample ``r2_status_in_data_in_overtakes_placement``. Bench run
+       ``read_sg``: write requests or write data held off across the last Data-In and its status,
+       once with a SCSI Response and once with status in the Data-In. Unit bench
        ``isoe_rx_place_tb``.
    * - R3
      - A Data-In with the S bit never completed its task and left ExpStatSN behind.
      - serious
      - A Data-In with S is data followed by status.
-     - Model counterexample ``r3_status_in_data_in_ignored``. Bench runs ``read_sg`` and
+     - Exchange model counterexample ``r3_status_in_data_in_ignored``. Bench runs ``read_sg`` and
        ``workload`` (status in every last Data-In).
    * - R4
      - The pending lists lived only in the connection regfile, which a core reset does not clear.
@@ -52,24 +59,27 @@ yet, and the table names where each case is checked rather than a result.
      - serious
      - Connection enables and all reset-cleared valid bits are flops. Enabling a connection writes
        its list empty.
-     - Bench run ``core_reset`` (reset in mid-traffic, command in the first cycle after it).
-       Four-state reset simulation, planned.
+     - Bench run ``core_reset``: reset in mid-traffic, with a command and a NOP-In offered during
+       the reset and taken in the first cycle after it. Four-state reset simulation
+       (``make reset-check``): passes on the integrated RTL, 5,235 samples with no control output
+       unknown.
    * - R5
      - A core reset alone left a host read, a transmit packet and a receive packet open at the
        partners, and stale data was taken as new after release.
      - serious
      - ``dma_flush`` and ``tcp_flush`` with partner rules in the integration notes.
-     - Bench run ``core_reset`` (reset with a host read, a transmit packet, a receive packet and a
-       host write open, bench partners obeying the flush rules).
+     - Bench run ``core_reset``: reset with a host read, a transmit packet, a receive packet and a
+       host write open, the bench partners obeying the flush rules.
    * - R6
      - On an APB reset alone, a late acknowledge of the old access completed the first new one. On
        a core reset alone, zeros could be returned with OKAY.
      - serious
      - Busy level back through a synchronizer, reset to busy. A cut access returns
        ``apb_pslverr``. The read-data holding register has no reset.
-     - Bench runs ``apb_reset`` (APB reset during a core access and during a window command, core
-       reset during an indirect access) and ``core_reset`` (APB access in the first cycle after the
-       reset). Unit bench ``isoe_apb_regs_tb``.
+     - Bench run ``apb_reset``: core reset during an indirect access, APB reset during a core
+       register access and during a window command, each followed by an access whose setup phase
+       falls inside the APB reset. Bench run ``core_reset``: an APB access in the first cycle after
+       each core reset. Unit bench ``isoe_apb_regs_tb``.
    * - R7
      - Two builders issued host reads out of job order, so data went out under the wrong Data-Out
        header with a valid digest.
@@ -77,16 +87,19 @@ yet, and the table names where each case is checked rather than a result.
      - Host reads in job order, read data in request order. The builder with the oldest job keeps
        the read port until it has requested the data of every PDU of its job (widened after the
        model found the per-PDU hand-over still failing).
-     - Model counterexamples ``r7_host_reads_out_of_job_order`` and
-       ``r7_read_port_released_per_pdu``. Bench run ``write_r2t`` (two R2Ts back to back, host read
-       latency varied per request).
+     - Exchange model counterexamples ``r7_host_reads_out_of_job_order`` and
+       ``r7_read_port_released_per_pdu``. Bench run ``write_r2t``: two R2Ts back to back, host read
+       latency of 1 to 40 cycles per request, and immediate data followed by unsolicited Data-Out.
+       With one builder the top level cannot show two builders' reads, so unit bench
+       ``isoe_tx_sched_tb`` covers them at two builders.
    * - R8
      - A pop could be built before the command manager's descriptor write was granted, and a stale
        CmdSN and CDB were sent.
      - serious
      - CmdSN is not stored and comes from the pop. The append is issued only after the descriptor
        and SG writes are granted.
-     - DAU model. Bench run ``back_to_back`` (commands on an idle connection, tag reuse).
+     - DAU model. Bench run ``back_to_back``: commands on an idle connection, then 300 commands so
+       that every tag is reused.
    * - R9
      - An append to an empty list wrote a link into the stale tail, possibly a tag reused on another
        connection, so tasks were duplicated and lost.
@@ -100,25 +113,28 @@ yet, and the table names where each case is checked rather than a result.
      - serious
      - CmdSN is not stored, and the transfer state reuses the CDB words once the command PDU is
        built. The specification gives the bit map.
-     - Bench run ``cmdsn_window`` (descriptor, connection and SG rows read through the window and
-       checked field by field).
+     - Bench run ``cmdsn_window``: pending list, descriptor and SG rows of four waiting tasks read
+       through the window and checked field by field. The status-taken bit (253), added during
+       integration, is not checked there.
    * - R11
      - A NOP-In asking for a reply could not be answered, so the target drops the connection.
      - serious
      - NOP-Out job kind in the builders.
-     - Model counterexample ``r11_nop_in_ping_unanswered``. Bench run ``nop``.
+     - Exchange model counterexample ``r11_nop_in_ping_unanswered``. Bench run ``nop``.
    * - R12
      - Gated register groups missed the synchronous reset.
      - minor
      - Clock-gate enables are ORed with the synchronized reset.
-     - Bench runs ``core_reset`` and ``apb_reset``. Four-state reset simulation, planned.
+     - Bench runs ``core_reset`` and ``apb_reset``. Four-state reset simulation: passes, as for
+       R4.
    * - R13
      - An R2T or Data-In beyond the expected length or the SG list sent another task's memory or
        hung the transmit stream.
      - minor
      - Range check against the expected length. An early end of the SG walk is an exception.
-     - Bench run ``errors`` (Data-In and R2T beyond the expected length, SG list shorter than the
-       data).
+     - Bench run ``errors``: Data-In and R2T beyond the expected length, and an SG list shorter than
+       the data for a read and for a write. The run notes, but does not check, that the SG-list end
+       clears the connection's enable bit.
    * - R14
      - A beat could be accepted at the edge at which reset is first seen.
      - minor
@@ -129,7 +145,8 @@ yet, and the table names where each case is checked rather than a result.
        and hold was not repaired.
      - minor
      - The flow's constraints leave the scan controls free, and only the sign-off modes hold them.
-     - Sign-off ``shift`` mode hold at FF, planned.
+       They give ``scan_en`` a multicycle to the shift period instead.
+     - Sign-off ``shift`` mode hold at FF: not run, since no sign-off timing has been run.
    * - R16
      - The single-port SG group read in A and wrote in W, so one access could be lost.
      - minor
@@ -147,22 +164,76 @@ yet, and the table names where each case is checked rather than a result.
      - A port figure of about 500 ps was wrong for three of the interfaces.
      - minor
      - 415 ps on ``cmd_`` and ``cpl_``, 490 ps on ``dma_`` and 535 ps on ``tcp_``.
-     - Port timing in sign-off, planned.
+     - Port timing in sign-off: not run.
    * - R19
      - A bar of 8.0 cycles between headers fails at one builder and has no margin at two.
      - minor
      - The bar is 16/``BUILDERS`` cycles, with the builder period counted from one job to the
        next.
-     - Bench run ``workload`` (``FIGURE tx_header_cycles`` and ``FIGURE rx_header_cycles``).
+     - Bench run ``workload``: 9.51 cycles for transmit and 8.0 for receive, against a bar of 16 at
+       one builder. The locked goal of 8.0, set for two builders, is missed on transmit and stands
+       as a pending item.
    * - R20
      - The south macro row left no room for the APB registers.
      - minor
      - APB registers and scan logic placed in the middle band just north of the row.
-     - Placement picture from ``flow/place.tcl``, and the floorplan check
-       (``scripts/check_floorplan.tcl``) of macro rows and keep-outs in the placed database.
+     - The placed database of the full design exists (``make place``). The floorplan check
+       (``scripts/check_floorplan.tcl``) and a placement picture on it have not been recorded yet.
 
-The exchange model has one more counterexample, ``window_gate_off``, in which a command is sent
-outside the CmdSN window. It is covered by the bench run ``cmdsn_window``.
+Model counterexamples
+=====================
 
-Each model counterexample is to become a bench run of the same name. Those runs are planned, and
-until they exist the bench runs named above cover the same cases.
+Each fault switch of the two models reproduces a failure of an earlier plan. The sign-off bench
+check allows at most twelve runs, so no bench run carries a counterexample's name, and each is
+covered inside the run named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Counterexample
+     - Finding
+     - Covered by
+   * - ``DAU_R1_MAXSN_READ_3``
+     - R1
+     - Unit bench ``isoe_dau_tb``, same-row pairs at spacings 1 to 6
+   * - ``DAU_R1_MAXSN_POP_3``
+     - R1
+     - Unit bench ``isoe_dau_tb`` sets up a pop one cycle after a ``DAU_MAXSN`` only. Bench run
+       ``cmdsn_window`` opens the window while pops are under way, at spacings it does not control.
+   * - ``r2_status_in_data_in_overtakes_placement``
+     - R2
+     - Bench run ``read_sg``
+   * - ``r3_status_in_data_in_ignored``
+     - R3
+     - Bench runs ``read_sg`` and ``workload``
+   * - ``r7_host_reads_out_of_job_order``
+     - R7
+     - Bench run ``write_r2t``, unit bench ``isoe_tx_sched_tb``
+   * - ``r7_read_port_released_per_pdu``
+     - R7
+     - Bench run ``write_r2t`` (command with immediate data, then unsolicited Data-Out)
+   * - ``r11_nop_in_ping_unanswered``
+     - R11
+     - Bench run ``nop``
+   * - ``window_gate_off``
+     - a command sent outside the CmdSN window
+     - Bench run ``cmdsn_window``
+
+Changes after integration
+=========================
+
+Integration changed the design in ways that reach the ports: one builder instead of two, the
+exception rules (a live task named by a failing PDU now ends with an exception completion for codes
+3, 4, 6 and 11 as well), the status-taken bit, placement's prefetch hint, SG-list ends that disable
+the connection, and the completion unit's hold on freeing a tag that a transmit job still names.
+These changes have not had a review of their own. The bench runs above exercise them, except the
+hold, which is set up only in the unit benches of the completion unit and the scheduler
+(``isoe_cpl_tb``, ``isoe_tx_sched_tb``) in cases added after the last full ``make unit`` run.
+
+The ``errors`` run injects each receive-side code from 1 to 11 and checks that codes 3, 4 and 6 end
+the named task. For a header digest error and a Reject it accepts either an
+exception completion or the sweep's abort. For the SG-list end of a read it prints ERR_RX and
+ERR_TX without checking them, so the rule that placement counts it in ERR_RX is not checked. Nor
+does any run, as far as they were read, send a PDU to a connection that is already disabled, which
+the receive side drops and counts with code 12.

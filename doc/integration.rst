@@ -68,34 +68,46 @@ that is posted after it. The engine posts a task's completion only after the hos
 taken every earlier write request and beat, and relies on this rule for the host to read the data
 once it sees the completion.
 
-Pins and routing
-================
+Outline, pins and routing
+=========================
+
+The die is 169.344 by 267.840 um, with the core 2.16 um inside each edge. That outline comes from
+the first full synthesis and becomes fixed at RTL freeze, which has not been declared yet, so it
+can still move with the size of the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Count
      - Layers
    * - West, upper half
      - ``cmd_``, ``cpl_``
+     - 389
      - M4 and M6
    * - West, lower half
      - ``dma_``, ``dma_flush``
+     - 443
      - M4 and M6
    * - East
      - ``tcp_tx_``, ``tcp_rx_``, ``tcp_flush``
+     - 307
      - M4 and M6
    * - South
      - ``apb_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_``
+     - 122
      - M5
 
-The north edge has no pins. Exact pin positions are in the LEF.
+The north edge has no pins. Pins are kept clear of the spans beside the corner macros, so on the
+west edge they sit between 46.3 and 229.9 um from the bottom. Exact positions will be in the LEF.
 
 The block routes signals on M1 to M7. A third of its M7 tracks is kept free for chip buses that
-cross it, as eight vertical obstruction bands of whole tracks, evenly spaced across the width and
-running the full height. Chip buses may cross on M7 inside the bands only. Between the bands M7
-carries the block's power pairs and signals. M8 and M9 inside the block carry only power.
+cross it, as eight vertical obstruction bands, evenly spaced across the width and running the full
+height. Each band is 108 tracks (6.912 um) wide and the bands repeat every 20.628 um, so they take
+864 of the core's 2,579 M7 tracks (33.5%). Chip buses may cross on M7 inside the bands only.
+Between the bands M7 carries the block's power pairs and signals. M8 and M9 inside the block carry
+only power.
 
 The port budgets in *Guanaco-ISOE interface* are the part of the cycle left to the chip side,
 with the partners' registers at the far end. They assume each input driven by a cell no weaker than
@@ -104,10 +116,10 @@ with the partners' registers at the far end. They assume each input driven by a 
 Power
 =====
 
-The supply pins are the block's M9 straps, VDD and VSS, one pair per band period across the width.
-The chip grid must land on them. The M8 and M9 mesh inside the block feeds sparse M7 pairs between
-the reserved bands, and from there the M6 and M5 straps and the M1 and M2 rails. Macros are fed by
-M5 straps over their M4 supply bars.
+The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide, one pair in each 20.628 um
+band period across the width. The chip grid must land on them. The M8 and M9 mesh inside the block
+feeds sparse M7 pairs between the reserved bands, and from there the M6 and M5 straps and the M1
+and M2 rails. Macros are fed by M5 straps over their M4 supply bars.
 
 The specification limits static IR drop to 2.5% on each rail, and in a hierarchy that limit is
 shared between the levels because their drops add. The block is one level and is signed off with the
@@ -119,8 +131,9 @@ again at the smaller share.
 Hand-off views
 ==============
 
-The views are written from the final routed and extracted database. The make target that builds
-them is planned.
+The views are to be written from the final routed and extracted database. The flow reaches
+placement so far, and the make target that builds the views has not been written, so none of them
+exists yet.
 
 .. list-table::
    :header-rows: 1

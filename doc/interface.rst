@@ -495,8 +495,7 @@ Command format
 ==============
 
 A command is one header beat followed by one to eight SG beats, with ``cmd_last`` on the final
-beat. Commands to one connection get consecutive CmdSN in the order their header beats are
-accepted, and are sent in that order.
+beat.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -547,23 +546,33 @@ and one entry of length 0. The data of a task is laid out over its entries in or
 lengths add up to less than the expected length, the command is accepted and the task ends with
 an exception (code 10) when its SG walk runs out.
 
+The command port takes at most one beat every two cycles, because ``cmd_ready`` is never high in
+two cycles running. Before a header beat the engine also waits until a task tag and 16 SG entries
+are free.
+
 The engine answers these commands with a rejected completion (kind 2) and does not send them:
 
 .. list-table::
    :header-rows: 1
+   :widths: 80 20
 
    * - Command
      - Code
-   * - Connection not enabled when the header beat is accepted
+   * - Connection not enabled when the header beat is taken
      - 12
    * - R and W both set, or both clear with a non-zero expected length
      - 13
-   * - No SG beat, more than 16 entries, entry 0 absent in an SG beat, or entry 1 absent in an SG
-       beat other than the last
+   * - Header beat with ``cmd_last`` (no SG beat)
+     - 13
+   * - Entry 0 absent in an SG beat, entry 1 absent in an SG beat other than the last, or an eighth
+       SG beat without ``cmd_last`` (more than 16 entries)
      - 13
 
-``cmd_ready`` may stay low before a header beat while no task tag is free or fewer than 16 SG
-entries are free.
+Code 12 wins when a header is bad in both ways. A bad header is rejected at once, and the beats
+after it up to ``cmd_last`` are taken and dropped. A command found bad in an SG beat has already
+been given a tag and SG entries. They are returned first, one a cycle, and then the rest of its
+beats are taken and dropped. Each rejected command gets one completion and one count in ERR_CMD
+with its code, in command order.
 
 Completion format
 =================
@@ -599,65 +608,104 @@ Completion format
    * - 127:96
      - Bytes written to the host (read) or sent (write) for the task
 
-Unless a core reset intervenes, every accepted command gets one completion of kind 0, 1 or 3, and
-every refused command one of kind 2. A connection-level exception adds a completion with host
-command id 0 that ends no task, and the tasks of that connection are then ended by the sweep. For
-kinds 1 and 2 only the host command id, tag, connection, kind and code are specified. An aborted
-completion carries code 12, a residual of 0, and the bytes received (read) or sent (write) if the
-SCSI Command was sent, else 0.
+Unless a core reset intervenes, every accepted command gets exactly one completion of kind 0, 1 or
+3, provided software sweeps each connection that has been disabled, and every refused command gets
+one of kind 2. For kinds 1 and 2 only the host command id, tag, connection, kind and code are
+specified. A status completion of a write carries the bytes sent. An aborted completion carries
+code 12, a residual of 0, and the bytes received (read) or sent (write) if the SCSI Command was
+sent, else 0.
+
+Exceptions
+----------
+
+The engine checks every received PDU in the order below, and the first check that fails gives the
+code. The data digest, and the length of the packet after the BHS, are checked last and only on a
+PDU that passed all the others. A length that does not match the header (header digest,
+DataSegmentLength, pad and data digest) counts as a data digest error.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 8 62 30
 
    * - Code
-     - Cause
-     - Completion
+     - Failing PDU
+     - Task ended
+   * - 12
+     - Any PDU for a connection whose enable bit is clear. It is dropped.
+     - No
    * - 1
-     - Header digest error
-     - Connection-level
-   * - 2
-     - Data digest error (the data is still written)
-     - Task exception
-   * - 3
-     - Opcode not handled
-     - Connection-level
+     - A packet shorter than 48 bytes
+     - No
    * - 4
-     - AHS present
-     - Connection-level
-   * - 5
-     - ITT names no live task
-     - Connection-level
-   * - 6
-     - StatSN out of sequence
-     - Connection-level
-   * - 7
-     - DataSN out of sequence
-     - Task exception
-   * - 8
-     - R2TSN out of sequence
-     - Task exception
-   * - 9
-     - Buffer offset plus length beyond the expected length
-     - Task exception
-   * - 10
-     - SG list ended before the data
-     - Task exception
+     - TotalAHSLength not zero
+     - If live
+   * - 1
+     - Header digest mismatch, when HeaderDigest is CRC32C
+     - No
    * - 11
-     - Reject PDU received
-     - Connection-level
+     - A Reject PDU
+     - If its own ITT field names a live task
+   * - 3
+     - Any opcode but Data-In, R2T, SCSI Response, NOP-In or Reject
+     - If live
+   * - 5
+     - A Data-In, R2T or SCSI Response that names no live task, or a NOP-In whose ITT is not
+       0xFFFFFFFF
+     - No
+   * - 6
+     - StatSN of a SCSI Response, a Data-In with S, an R2T or a NOP-In not equal to ExpStatSN
+     - If live
+   * - 7
+     - Data-In whose DataSN is not the next expected, or whose buffer offset is not the number of
+       bytes received so far
+     - Yes
+   * - 8
+     - R2T whose R2TSN is not the next expected
+     - Yes
+   * - 9
+     - Data-In for a task without R, R2T for a task without W or with a desired length of 0, or
+       buffer offset plus length beyond the expected length
+     - Yes
+   * - 2
+     - Data digest mismatch, when DataDigest is CRC32C, or a packet length that does not match the
+       header. A Data-In's data is still written.
+     - If live
+
+A PDU names a live task when its ITT bits 31:8 are zero and bits 7:0 name a tag that is allocated,
+whose SCSI Command PDU has been built, that belongs to the PDU's connection (``tcp_rx_tid``), and
+whose status (a SCSI Response, or a Data-In with S) has not yet been taken. A NOP-In never names a
+task. A Reject is judged by the ITT in its own header, and the refused PDU's ITT in its data segment
+is not read. Targets put 0xFFFFFFFF in the Reject's own ITT field, so a Reject normally leaves its
+task to the sweep.
+
+Every failing PDU counts one error in ERR_RX, and every failure except code 12 also clears the
+connection's enable bit. Where the table gives "Yes" or "If live" and the task is live, the task
+ends with an exception completion (kind 1) with the code, and its tag and SG entries are freed. No
+completion is posted otherwise, and the connection's tasks are ended later by the sweep (kind 3).
+Since a task stops being live once its status has been taken, a PDU that names it after that fails
+with code 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Code
+     - Other causes
+     - Outcome
+   * - 10
+     - SG list ended before the data. Found by placement for Data-In (the data past the list is not
+       written), or by the transmit side for a write (the PDUs that the list covers are sent and the
+       rest are not, and when the SCSI Command itself runs past the list nothing is sent).
+     - Task exception, connection disabled. Counted in ERR_RX (placement) or ERR_TX (transmit).
    * - 12
      - Connection disabled
-     - Rejected or aborted
+     - Rejected command (kind 2) or aborted task (kind 3)
    * - 13
      - Malformed command
-     - Rejected
+     - Rejected command (kind 2)
    * - 14
      - Not used
      -
-
-Every exception found on the receive side also clears the connection's enable bit and counts as an
-error.
 
 Host DMA rules
 ==============
@@ -731,10 +779,14 @@ value when the PDU is built.
 The amounts of immediate, unsolicited and solicited data are given in *Guanaco-ISOE
 specification*, section Transmit path.
 
+A SCSI Command is sent only while its CmdSN is serially at most MaxCmdSN, and a NOP-Out is not
+held by the window. The rules by which ExpCmdSN and MaxCmdSN are taken from received PDUs are in
+*Guanaco-ISOE specification*, section Protocol models.
+
 On ``tcp_rx_`` the engine accepts Data-In, R2T, SCSI Response, NOP-In and Reject. It holds
 ``tcp_rx_tready`` high for back-to-back 128-byte Data-In PDUs. Every NOP-In whose TTT is not
 0xFFFFFFFF is answered by one NOP-Out, in arrival order. Any other PDU, or a PDU that fails a check,
-ends in an exception completion with the code above.
+is handled as in Completion format, section Exceptions.
 
 ``tcp_flush`` is high while the core is in reset, and the TOE then follows the flush rules in
 *Guanaco-ISOE integration notes*.
@@ -812,13 +864,14 @@ no effect. A write to a read-only register is ignored and completes without erro
      - ERR_RX
      - ``clk``
      - R, write clears
-     - [15:0] receive-side error count (saturates at 0xFFFF), [23:16] code of the last error
+     - [15:0] receive-side error count, parser and placement (saturates at 0xFFFF), [23:16] code of
+       the last error
      - 0x0
    * - 0x024
      - ERR_TX
      - ``clk``
      - R, write clears
-     - Same, transmit side
+     - Same, transmit side (SG-list ends)
      - 0x0
    * - 0x028
      - ERR_CMD
@@ -889,7 +942,9 @@ When that write has been answered, the enable bit is set, WIN_STATUS reads done,
 op 3, table 1 and the connection's row. Commands for the connection are accepted from then on.
 
 CONN_CTRL with bit 8 clear clears the enable bit at once, without a memory access and without
-ending any task. The parser clears the bit on a receive-side exception.
+ending any task. The engine clears the bit itself on every receive-side error except code 12, and
+on an SG-list end found by placement or by the transmit side. A connection disabled by the engine
+keeps its remaining tasks until software sweeps it.
 
 A sweep ends all tasks of a disabled connection. Software writes SWEEP with the connection. The
 engine waits until no command sits between acceptance and its append, then posts an aborted
@@ -902,9 +957,10 @@ Interrupt and error counters
 
 ``apb_irq`` is a registered OR over both bits of IRQ_STATUS (brought into ``pclk`` through a
 synchronizer) ANDed with IRQ_ENABLE. It is a level and may stay high for up to three ``pclk`` cycles
-after a W1C write completes. Each of the three error sources (receive parser, transmit side,
-command manager) counts one per cycle in which it reports an error, stores the code, and sets
-IRQ_STATUS bit 0.
+after a W1C write completes. Each of the three error counters (receive side, transmit side,
+command manager) counts one per error, stores the code, and sets IRQ_STATUS bit 0. The receive side
+has two sources, the parser and placement's SG-list end (code 10). When both report in one cycle,
+ERR_RX goes up by two and stores the parser's code.
 
 Resets
 ======
@@ -949,6 +1005,8 @@ after ``rst_n`` rises, and the same holds for the APB reset and ``pclk``.
      - Taken. A ``pclk`` register answers at once. A ``clk`` register access waits until the core
        has been seen idle, at least two ``pclk`` cycles after the reset ends, and then completes
        normally. A late acknowledge of an access from before the reset cannot complete the new one.
+   * - APB access whose setup phase falls inside the APB reset
+     - Taken from its access phase once the reset ends, and completed as in the row above.
 
 Shared resources
 ================
@@ -1002,19 +1060,22 @@ Shared resources
        that reaches placement for a disabled connection is dropped and its task is aborted by the
        sweep.
    * - Connection enable bit
-     - The end of a CONN_CTRL enable and a disable by the parser in the same cycle
+     - The end of a CONN_CTRL enable and a disable by the engine in the same cycle
      - The disable wins and the connection stays disabled, while WIN_STATUS still reads done.
    * - Connection enable bit
      - CONN_CTRL write while a window command or an enable is in progress
      - ``apb_pslverr``, no effect.
    * - Connection enable bit
      - A command whose header is accepted around a disable
-     - Accepted before the disable, it is appended and later ended by the sweep or by its
-       status. Accepted after, it is rejected with code 12.
+     - Accepted before the disable, it is appended and later ended by its status, an exception or
+       the sweep. Accepted after, it is rejected with code 12.
    * - Connection enable bit
      - Enable of a connection that is already enabled
      - The pending count is written as zero and the queued tasks are lost. Software must disable and
        sweep first.
+   * - Connection enable bit
+     - Disables from the parser, placement and the transmit side in one cycle
+     - All take effect. Each error is counted as in Interrupt and error counters.
    * - IRQ_STATUS
      - W1C write and a new event in one cycle
      - The bit stays set.
@@ -1025,12 +1086,20 @@ Shared resources
      - A new command and a tag just completed
      - A tag is reused only after its completion has been posted and its last descriptor update is
        done.
+   * - Task
+     - A status taken for a task, and a later PDU naming the same task
+     - The later PDU fails with code 5 and the task gets no second completion.
+   * - Task
+     - A PDU for a task after an exception has ended it
+     - Dropped and counted with code 12, because the exception disabled the connection.
+   * - Task
+     - A receive-side exception for a write task whose Data-Out job is still on the transmit side
+     - The task ends with the receive-side exception. Its tag and SG entries are freed only after
+       the job has left the transmit side, so they are not reused under it. An SG-list end that the
+       job finds afterwards gives no second completion, but it is still counted in ERR_TX.
 
 Open points
 ===========
 
-- The error counter that takes an SG-list end found by placement is not yet fixed.
-- Whether a transmit-side SG-list end also clears the connection's enable bit is not yet fixed.
-- The code of a receive packet whose length does not match its BHS is not yet fixed.
 - Unsolicited Data-Out carries the task's LUN, in a field that RFC 7143 reserves. Whether it should
   carry zero is not yet fixed.

@@ -19,10 +19,12 @@ in "Design of a Giga-bit Hardware Accelerator for the iSCSI Initiator" we keep t
 memory with base-plus-offset addressing, the pending-command, R2T and scatter-gather tables and the
 on-the-fly CRC32C, at 128-bit width.
 
-The block is flat, with top module ``isoe``, in ASAP7 at 1.06 GHz. It has about 50,000 standard
-cells and 16 macros. There is one level and no hardened partition, because a block of this size
-routes flat in less time than a partition would save. Ports, formats and registers are specified in
-*Guanaco-ISOE interface*, and the chip-level rules in *Guanaco-ISOE integration notes*.
+The block is flat, with top module ``isoe``, in ASAP7 at 1.06 GHz. It was sized at about 50,000
+standard cells and 16 macros, and it synthesizes to 123,120 cells with the one builder that the
+sizing rule chose (see Size and builder count). There is one level and no hardened partition, because a block of
+this size still routes flat in less time than a partition would save. Ports, formats and registers
+are specified in *Guanaco-ISOE interface*, and the chip-level rules in *Guanaco-ISOE integration
+notes*.
 
 Units
 =====
@@ -86,7 +88,8 @@ placement to completion. The two pipelines meet only in the memories, and all me
 through the DAU.
 
 The parameter ``BUILDERS`` (1 to 3, planned 2) is the one sizing parameter. It is set once, from
-the cell count of the first synthesis, to come nearest 50,000 cells.
+the cell count of the first synthesis, to the value that comes nearest 50,000 cells. That rule gave
+``BUILDERS = 1``, which is the top level's default.
 
 Clocks and resets
 =================
@@ -151,6 +154,44 @@ placement in vertical strips that start and end near the scan pins on the south 
 crosses a domain, so no lockup latch is needed. Clock gates are ``ICGx*_ASAP7_75t_L`` behind
 ``isoe_clock_gate`` with their test enable on ``scan_en``. In ``scan_mode`` the reset pins drive
 the synchronized resets directly, so that reset is controllable from the tester.
+The scan shift simulation through every chain (``make scan-flush``) has not yet been run on the
+placed netlist of the full design.
+
+Timing exceptions
+-----------------
+
+Because the flow's constraints time ``scan_en`` against ``clk``, a plain one-cycle check would ask
+for its whole tree, which reaches every scan flop and clock gate, in one 0.943 ns cycle after a
+500 ps input delay, a budget that no mode has. ``scan_en`` only changes between shift cycles, and
+the sign-off ``shift`` mode times it against the 10 ns shift clock. The flow's constraints
+therefore give paths from ``scan_en`` a setup multicycle of 10 core cycles (9.43 ns, inside the
+shift period) and a hold multicycle of 9, which keeps the hold check at the launch edge. The
+sign-off constraints have no such exception. Every timing exception is listed below with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Exception
+     - Constraints
+     - Reason
+   * - Setup multicycle 10 and hold multicycle 9 from ``scan_en``
+     - flow only
+     - As above
+   * - False path from ``scan_mode`` to the outputs
+     - flow only
+     - ``scan_mode`` is static in both sign-off modes, and its path through the reset bypass to an
+       output cannot meet two 500 ps port budgets in one cycle
+   * - Maximum delay of 0.943 ns from ``rst_n`` and ``presetn``, no hold check
+     - flow, ``func``
+     - The resets are asserted asynchronously and must reach their synchronizer and the scan-mode
+       bypass within one core period. A release that misses removal at the first stage is resolved
+       by the second.
+   * - Maximum delay of 0.943 ns between ``clk`` and ``pclk`` each way, no hold check
+     - all
+     - The clocks are asynchronous and every crossing ends at an ``isoe_sync`` first stage or on
+       data held stable behind one
 
 Memories
 ========
@@ -196,7 +237,9 @@ Descriptor row
 
 A descriptor holds the command as the host gave it. CmdSN is not stored, because the pop returns
 it. Once the SCSI Command PDU is built, the CDB words are no longer needed and hold the transfer
-state instead, and bit 252 says which of the two the words hold.
+state instead, and bit 252 says which of the two the words hold. Bit 253 is set when the parser
+accepts the task's status, so that a later PDU naming the same task fails the ITT check (see
+Receive path).
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +296,11 @@ state instead, and bit 252 says which of the two the words hold.
    * - 252
      - 7
      - Command PDU built (words 0 to 3 hold the transfer state)
-   * - 255:253, 127:120
+   * - 253
+     - 7
+     - Status taken (word 7 bit 29). Set in the update that accepts a Data-In with S or a SCSI
+       Response, cleared when the tag is allocated again.
+   * - 255:254, 127:120
      - 7, 3
      - Reserved (bits 127:120 only after build)
 
@@ -405,7 +452,9 @@ high, and its response (``rsp_valid``) is high in cycle 5, the fifth cycle after
 there is no contention. The response carries the row as it was read, before the operation. A client
 that issues a dependent update on the response therefore completes one read-modify-write every
 five cycles from issue, which meets the specification's bound of five cycles for a dependent
-descriptor update. Every request gets one response, in grant order.
+descriptor update. Every request gets one response, in grant order. The ready of a port register
+is a flop that is high while the register is empty, so one client issues at most every other
+cycle, and the group reaches one grant a cycle only with requests from two or more clients.
 
 The ordering rule is that a read, and the read of a read-modify-write, sees every write granted
 before it. Because the macro read samples at the end of A and the write lands at the end of W, a
@@ -481,7 +530,10 @@ cycle.
      - Pending-list pop, see Pending list
      - C
 
-Every read-modify-write writes the whole row in W, with the result of M. The clients, in slice
+Every read-modify-write writes the whole row in W with the result of M, even a pop that fails and
+leaves the row as it was. Forwarding must therefore cover failed pops as well. Without the third
+source, a pop granted three cycles after a ``DAU_MAXSN`` of the same row reads the old MaxCmdSN,
+fails on the window and writes the old row back, which erases the update. The clients, in slice
 order, are:
 
 .. list-table::
@@ -546,6 +598,15 @@ A failed pop leaves the row unchanged and is handled as follows.
 The last case occurs when a pop falls between an append and the link write that follows it, so it
 clears within a few cycles.
 
+The scheduler keeps two bits for each connection. The work bit is set by ``append_valid`` and
+cleared when the scheduler starts on the connection, and a successful pop whose old count was two or
+more sets it again. The blocked bit is set when a pop fails on the window and cleared by the
+parser's ``win_valid``, which follows the response of the MaxCmdSN update. Responses come in grant
+order, so an update granted after the failed pop always has its pulse still to come and no wake-up
+is lost. A connection is served only while its work bit is set, its blocked bit is clear and it is
+enabled. Disabling a connection also clears its blocked bit, so a connection that is disabled,
+swept and enabled again starts cleanly.
+
 Tag reuse
 ---------
 
@@ -581,11 +642,32 @@ sees the writes granted before it, that a tag is on at most one list and only wh
 no task is lost, that rows match the append order, and that pops return tasks in append order with
 consecutive CmdSN. In place of a liveness property it checks that a listed task always has the
 scheduler's attention or a notice on its way, and that a parked connection always has a window
-update on its way. Its state count and run time are planned, to be taken from its first run that
-finishes within the five-minute limit.
+update on its way. Its recorded run under ``make model`` passed with 10,709,635 states in 201 s on
+four threads, with state packing off.
+
+Both models keep a switch for the fault of an earlier plan. In the DAU model, ``R1_FORWARD_BUG``
+removes the third forwarding source. The model then fails after 256 states with "read misses a
+granted write", and with ``CHECK_READS`` also off it fails after 1,504 states because a pop result
+no longer matches the lists. The two counterexamples below came out of these runs, and the benches
+that cover them are named in *Guanaco-ISOE design review*, together with those of the exchange
+model.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
+
+   * - Counterexample
+     - Case
+   * - ``DAU_R1_MAXSN_READ_3``
+     - A ``DAU_MAXSN`` on a connection row is granted, and a scheduler read of the same row granted
+       three cycles later returns the old MaxCmdSN
+   * - ``DAU_R1_MAXSN_POP_3``
+     - A pop granted three cycles after a ``DAU_MAXSN`` of the same row fails on the old window and
+       writes the old row back, which erases the update
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
    * - Model
      - Left out
@@ -594,14 +676,14 @@ finishes within the five-minute limit.
        ExpStatSN check, silent window opening, host latency, resets, disable and sweep, the SG walk,
        and sequence numbers beyond modulus 8 (CmdSN) and 4 (StatSN)
    * - DAU pipeline
-     - The completion and APB clients, ``DAU_MERGE``, ``DAU_SET`` and ``DAU_CLR``, field values
-       beyond two bits and sequence numbers beyond modulus 2, more than one outstanding R2T, SG
-       lists of more than one entry, resets and sweeps
+     - Liveness as such (its proof did not finish, and the two properties above stand in for it),
+       more than two tags, connections or rows per table, field values beyond two bits, CmdSN
+       beyond modulus 2, a window that opens by more than one command at a time, the APB clients,
+       the completion unit's descriptor reads and placement's SG reads, more than one builder,
+       ``DAU_MERGE``, ``DAU_SET`` and ``DAU_CLR``, more than one outstanding R2T and a full R2T
+       FIFO, SG lists of more than one entry, resets, connection enable and sweeps
 
-Each fault switch in the models reproduces a failure of an earlier plan, and the counterexamples
-are listed with their bench coverage in *Guanaco-ISOE design review*.
-
-The models forced these decisions:
+The exchange model forced these decisions:
 
 - A Data-In with the S bit is data followed by status. The parser checks that it carries the last
   data of the task and that its StatSN equals ExpStatSN, and advances ExpStatSN.
@@ -616,26 +698,44 @@ The models forced these decisions:
 - A NOP-Out that answers a ping is immediate and is not held by the window.
 - The rule for unsolicited data is fixed as in Transmit path.
 - Any PDU that the engine does not expect is an exception and disables the connection.
-- The append waits until the descriptor and SG writes are granted, the R2T tail advances only after
-  the R2T write is granted, and a pop that fails on the window parks the connection until the
-  window update that follows it has been answered.
+
+The DAU model fixed the stage timing, the three forwarding sources and the whole-row write-back of
+failed pops (see Descriptor access unit), and the append and pop protocol with its two scheduler
+bits (see Pending list). It also settled these points:
+
+- The append is issued only once the descriptor and SG port registers are empty, and the R2T tail
+  advances only after the R2T write is granted.
+- Allocation writes the whole descriptor with the link-valid bit clear, because rows left from
+  before a reset may have it set.
+- Pops and appends to one row at any spacing give the result of their grant order, and the link
+  write always lands on a task that is still on its list. No pop needed more than three retries.
+- A tag is freed only after its last descriptor update has left its port register. The model takes
+  this as given, and the parser holds each place entry until its descriptor update has left the
+  port register.
+- The SG group has no forwarding. A read granted one cycle after a write of the same row sees it,
+  because both use the port in stage A.
 
 Transmit path
 =============
 
 The scheduler takes work from three sources: connections with tasks on their pending list, the R2T
-FIFO, and NOP-Out requests from the parser. It serves connections in round-robin order and pops
-each connection's tasks in CmdSN order inside the window. Each job (a SCSI Command with its
-unsolicited data, a Data-Out burst for one R2T, or a NOP-Out) goes to the builders in turn, and the
-order in which jobs are handed out is the job order.
+FIFO, and NOP-Out requests from the parser. NOP-Out requests go first, then R2Ts, then new
+commands. It serves connections in round-robin order and pops each connection's tasks in CmdSN
+order inside the window. Each job (a SCSI Command with its unsolicited data, a Data-Out burst for
+one R2T, or a NOP-Out) goes to the builders in turn, and the order in which jobs are handed out is
+the job order. A job of a connection that is no longer enabled is dropped at hand-out.
 
 A builder takes one job at a time. It cuts the job's data into PDUs of at most
 MaxRecvDataSegmentLength, builds each BHS from the descriptor, connection and R2T fields and its PDU
 counters, and walks the task's SG list from the job's buffer offset. Host reads are split at SG
 entry and PDU boundaries, so no read straddles two PDUs. A PDU's reads start only after the SG list
 has been seen to cover all of its data, and its header is offered only after its last read has been
-taken, so a list that ends early stops the job cleanly and raises an exception completion
-(``EXC_SG_END``). ExpStatSN is read from the connection row when the PDU is built.
+taken, so a list that ends early stops the job cleanly. The PDUs that the list covers are sent,
+and the short PDU and those after it are not. When the short PDU is the SCSI Command itself (its
+immediate data runs past the list), nothing of the task is sent. The task then ends with an
+exception completion (``EXC_SG_END``, code 10) that carries the bytes sent so far, the error counts
+in ERR_TX, and the connection's enable bit is cleared. ExpStatSN is read from the connection row
+when the PDU is built.
 
 Host reads go out in job order. The builder that holds the oldest unfinished job owns the
 ``dma_rd_req_`` port until it has requested the data of every PDU of its job, and the port then
@@ -682,85 +782,152 @@ stage, which checks the data digest and realigns placed data so that segment byt
 of the first beat. The data segment starts at byte 4 of a beat when header digests are on. Results
 leave in PDU order.
 
-.. list-table::
-   :header-rows: 1
+The parser reads the descriptor named by the ITT for every PDU except a NOP-In, and decides with
+one test whether the PDU names a live task. The task is live when ITT bits 31:8 are zero, the tag is
+allocated, its SCSI Command PDU has been built (bit 252), it belongs to the PDU's connection, and no
+status has been taken for it yet (bit 253). A Data-In, R2T or SCSI Response that fails this test is
+an ITT error. The status-taken bit closes the gap between an accepted status and the free of the
+tag. Without it, a Data-In arriving while the completion waits for the host's writes would pass
+the test and be placed for a task whose status has already been taken.
 
-   * - Check
-     - Failing PDU
-     - Exception code
-   * - Header digest
-     - Digest mismatch
-     - 1
-   * - Data digest
-     - Digest mismatch (the data is still written)
-     - 2
-   * - Opcode
-     - Anything but Data-In, R2T, SCSI Response, NOP-In or Reject
-     - 3
-   * - AHS
-     - TotalAHSLength not zero
-     - 4
-   * - ITT
-     - Names no live task of the connection
-     - 5
-   * - StatSN
-     - StatSN of an R2T, a status PDU or a NOP-In not equal to ExpStatSN
-     - 6
-   * - DataSN
-     - Data-In DataSN not the next expected
-     - 7
-   * - R2TSN
-     - R2T R2TSN not the next expected
-     - 8
-   * - Range
-     - Buffer offset plus length beyond the expected length
-     - 9
-   * - Reject
-     - A Reject PDU
-     - 11
+The checks and their codes, in the order that decides the code when several fail, are tabled in
+*Guanaco-ISOE interface*, section Completion format. Every failure counts an error in ERR_RX and
+clears the connection's enable bit. What happens to the task depends on whether the header can be
+trusted. After a header digest error or a packet shorter than a BHS the ITT cannot be trusted, and
+after an ITT error it names no live task. No task is ended then, and the sweep aborts the
+connection's tasks later. After any other failure, the task named by the ITT is ended with an
+exception completion if it is live. A Reject is judged by the ITT in its own header, not by the
+refused PDU's ITT in its data segment. Targets put 0xFFFFFFFF in that header field, so a Reject
+normally leaves its task to the sweep. A PDU that arrives
+for a connection that is not enabled is dropped and counted (code 12).
 
-Every failing PDU ends as an exception completion, counts an error and clears the connection's
-enable bit. ExpCmdSN and MaxCmdSN are taken from each accepted PDU under the rule in Protocol
-models, and a change is reported to the scheduler. An R2T is written at the FIFO tail and posted to
-the scheduler once the write is granted. A NOP-In with a TTT other than 0xFFFFFFFF queues one
-NOP-Out answer.
+The data stage takes exactly the beats of the length given by the header. A short packet is padded
+with zero beats, and a long one is drained to ``tlast``, so one bad packet never shifts the next.
+Either is reported as a failed data digest (code 2).
+
+ExpCmdSN and MaxCmdSN are taken from each accepted PDU under the rule in Protocol models, and a
+change is reported to the scheduler. An R2T is written at the FIFO tail and posted to the scheduler
+once the write is granted. A NOP-In with a TTT other than 0xFFFFFFFF queues one NOP-Out answer.
 
 Placement takes the parser's entries in PDU order. It walks the task's SG list from the buffer
 offset and writes each contiguous piece to the host as one ``dma_wr_`` request, starting the walk
 while the data still arrives. It keeps its last SG position, so a Data-In that continues where the
-previous one ended needs no SG read, and it prefetches the next entry and the first entry of a
-waiting task. Data past the end of the list is discarded and the task ends with ``EXC_SG_END``.
+previous one ended needs no SG read, and it prefetches the next entry. A new task would otherwise
+cost an SG read at the head of its first Data-In, so the parser hints it to placement as soon as it
+has the descriptor (``hint_valid``, ``hint_tag``, ``hint_first_sg``). The hint names only a live
+read task on an enabled connection, so its SG entries cannot be freed and rewritten behind the read.
+Placement reads the first entry into its look-ahead register and the entry after it into staging,
+so the new task's walk starts with two entries in hand.
+
+Data past the end of the SG list is discarded and the task ends with ``EXC_SG_END`` (code 10). That
+error is counted in ERR_RX and clears the connection's enable bit, as for the parser's own errors.
+A data digest failure on placed data still writes the data and then ends the task with code 2.
 Status (a SCSI Response, or a Data-In with S) passes through placement behind the task's data, and
 a completion leaves placement only once the host has accepted every earlier write request and beat.
+Every completion from placement, exceptions included, carries the host command id from the task's
+SG entries and frees the task. Entries of a connection that is no longer enabled are discarded
+without a completion and left to the sweep.
 
 The completion unit posts completions from placement, the transmit side and the command manager's
 rejects in the order it accepts them, at most one every two cycles. It then frees the task by
-walking its SG list, returning each SG index and then the tag.
+walking its SG list, returning each SG index and then the tag. A receive-side exception can end a
+write task while one of its Data-Out jobs is still in the scheduler or the builder, and that job
+would then walk SG entries or add to descriptor word 0 of a tag that has been freed and given to a
+new command. To avoid this, the scheduler lists the tags of its jobs from the R2T and command stages
+to the end of their descriptor update, and the completion unit holds a free while the tag is on
+that list. If such a job then ends at an SG-list end, its exception is taken and dropped, so the
+task still gets one completion.
 
 A sweep ends all tasks of a disabled connection. Software disables the connection and writes the
 SWEEP register. The sweep waits until the command manager holds no command between acceptance and
 append, both paths are idle and no free is in progress. It then scans the allocated tags and posts
 an aborted completion for each task of the connection, freeing each. No other completion is
-accepted while the scan runs, so a task never ends twice. Entries that reach placement for a
-disabled connection are discarded without a completion and left to the sweep.
+accepted while the scan runs, so a task never ends twice.
+
+Size and builder count
+======================
+
+The block was sized at about 50,000 cells before any RTL existed, and this specification first
+estimated 9,000 um\ :sup:`2` of cells from that. The first synthesis (runs/01-first-synthesis.rst)
+counted 129,315 cells and 23,262 um\ :sup:`2`, macros included, at the planned two builders. One
+builder is about 5,300 cells, so no legal builder count comes near 50,000. The sizing rule takes the
+nearest, ``BUILDERS = 1``, and the second synthesis at one builder gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+     - Macros
+   * - DAU
+     - 40,010
+     - 13,819
+     - 16
+   * - Receive parser (two CRC32C units)
+     - 24,402
+     - 5,258
+     -
+   * - Transmit stream (two CRC32C units)
+     - 17,187
+     - 3,112
+     -
+   * - Scheduler, builder, PDU merge and read arbiter
+     - 16,528
+     - 3,094
+     -
+   * - Command manager
+     - 8,871
+     - 1,204
+     -
+   * - Placement
+     - 8,070
+     - 1,856
+     -
+   * - APB registers
+     - 5,689
+     - 860
+     -
+   * - Completion
+     - 2,323
+     - 289
+     -
+   * - Top level and reset synchronizers
+     - 40
+     - 5
+     -
+   * - Total
+     - 123,120
+     - 29,497
+     - 16
+
+The cells take 17,612 um\ :sup:`2` and the macros 5,056 um\ :sup:`2`. The estimate was low by a
+factor of about 2.5 in cells and 2 in area. Most of the difference is flops, and nearly half of them
+are in the DAU. Every client of the descriptor and connection groups has a port register with 256
+bits of data and 256 bits of mask, and every 64-bit lane holds the R, M, W and previous-write
+registers. Of the cells, 17,082 are inverters on flop outputs and 10,295 are buffers from
+technology mapping. Carrying the write mask as word enables rather than 256 bits would be the main
+lever on size before RTL freeze.
 
 Throughput
 ==========
 
 The stream moves one 16-byte beat a cycle in each direction, 135.7 Gb/s at 1.0604 GHz. A builder
 takes at most 16 cycles from taking one job to taking the next, so the engine emits a header every
-16/``BUILDERS`` cycles. A 128-byte PDU (48-byte BHS, 4-byte header digest, 72 bytes of data and a
-4-byte data digest) is eight beats, so at two builders one such PDU every 8 cycles fills the stream
-with 135 Gb/s of PDU traffic, above the 100 Gb/s line rate. The smallest PDU that still carries
-100 Gb/s follows from the header period *T* as 100 Gb/s x *T* x 0.943 ns.
+16/``BUILDERS`` cycles at worst. A 128-byte PDU (48-byte BHS, 4-byte header digest, 72 bytes of
+data and a 4-byte data digest) is eight beats, so one such PDU every 8 cycles fills the stream with
+135 Gb/s of PDU traffic, above the 100 Gb/s line rate. The smallest PDU that still carries
+100 Gb/s follows from the header period *T* as 100 Gb/s x *T* x 0.943 ns, rounded up to whole
+beats.
 
 .. list-table::
    :header-rows: 1
 
    * - ``BUILDERS``
-     - Cycles per header
+     - Cycles per header, worst case
      - Smallest PDU for 100 Gb/s
-   * - 1
+   * - 1 (as built)
      - 16
      - 192 bytes
    * - 2
@@ -770,8 +937,9 @@ with 135 Gb/s of PDU traffic, above the 100 Gb/s line rate. The smallest PDU tha
      - 5.3
      - 64 bytes
 
-The receive path takes one beat a cycle with ``tcp_rx_tready`` held high for back-to-back 128-byte
-Data-In PDUs. At a PDU every 8 cycles the DAU groups are loaded as follows (an estimate):
+The receive path does not depend on the builder count. It takes one beat a cycle with
+``tcp_rx_tready`` held high for back-to-back 128-byte Data-In PDUs. At a PDU every 8 cycles the DAU
+groups are loaded as follows (an estimate):
 
 .. list-table::
    :header-rows: 1
@@ -789,9 +957,44 @@ Data-In PDUs. At a PDU every 8 cycles the DAU groups are loaded as follows (an e
      - 2 reads
      - 8
 
-The testbench's ``workload`` run measures the mean cycles between headers over at least 64
-back-to-back PDUs in each direction and prints ``FIGURE tx_header_cycles`` and
-``FIGURE rx_header_cycles``. Both must be at most 16/``BUILDERS``.
+The testbench's ``workload`` run measures the mean cycles between headers over 64 back-to-back
+128-byte PDUs in each direction (eight writes and then eight reads of 576 bytes, with both digests
+on) and prints ``FIGURE tx_header_cycles`` and ``FIGURE rx_header_cycles``. The bar is
+16/``BUILDERS`` cycles, so 16 at one builder. The locked sign-off goals ask for 8.0 in each
+direction, a figure set for two builders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar at one builder
+     - Locked goal
+     - Measured
+     - PDU traffic at 128 bytes
+   * - ``bench_tx_header_cycles``
+     - 16
+     - 8.0
+     - 9.51
+     - 114 Gb/s
+   * - ``bench_rx_header_cycles``
+     - 16
+     - 8.0
+     - 8.0
+     - 136 Gb/s
+
+The measured figures come from ``signoff run --only design,bench``, the top-level testbench's
+``workload`` run. Both directions carry line rate at 128-byte PDUs. Transmit is well inside the bar
+at one builder, but it misses the locked goal of 8.0, and that miss stands as a pending item of the
+sign-off configuration with its figure. The scheduler's unit bench (``make unit``,
+``isoe_tx_sched_tb`` at two builders) reaches 7.00 cycles between Data-Out headers, so a second
+builder, at about 5,300 more cells, is the way to meet it.
+
+On the transmit side the workload measures Data-Out only. New commands are slower, because the
+scheduler issues the connection-row read, the head's descriptor read and the pop one after another
+for each task. The same unit bench gives 20.00 cycles between SCSI Command headers, which misses
+the bar even at one builder. Chaining
+pops would shorten this, but it changes the pending-list protocol and needs the DAU model to be run
+again first.
 
 Floorplan
 =========
@@ -800,8 +1003,8 @@ Outline
 -------
 
 The core is a rectangle 1.6 times as tall as wide at 52% starting utilization of the synthesized
-cells and macros. From the estimate of about 9,000 um\ :sup:`2` of cells (50,000 cells) and the
-macros' LEF areas, the size works out as follows.
+cells and macros. The floorplan stage (``make place``) measures the areas from the netlist of
+runs/01-first-synthesis.rst, and the size works out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -816,18 +1019,37 @@ macros' LEF areas, the size works out as follows.
      - 1,404 um\ :sup:`2`
    * - Macros
      - 5,056 um\ :sup:`2`
-   * - Core area, (9,000 + 5,056) / 0.52
-     - 27,030 um\ :sup:`2`
-   * - Width, sqrt(27,030 / 1.6)
-     - 130 um
-   * - Height, 1.6 x 130
-     - 208 um
+   * - Standard cells
+     - 17,612 um\ :sup:`2`
+   * - Core area, (17,612 + 5,056) / 0.52
+     - 43,593 um\ :sup:`2`
+   * - Width, sqrt(43,593 / 1.6)
+     - 165.06 um
+   * - Height, 1.6 x 165.06
+     - 264.10 um
 
-``flow/floorplan.tcl`` recomputes this from the synthesized netlist. It rounds the height to whole
-2.16 um steps (eight rows, so that macros flush with the top or bottom edge have their M4 pins on
-tracks) and the width to whole 0.432 um steps, and picks the nearby pair with the smallest error in
-utilization or aspect. With the estimate that gives a core of 129.6 by 207.36 um at 52.3%, and a
-die 2.16 um larger on each side. The outline is fixed at RTL freeze from the measured area.
+``flow/floorplan.tcl`` then rounds the height to whole 2.16 um steps (eight rows, so that macros
+flush with the top or bottom edge have their M4 pins on tracks) and the width to whole 0.432 um
+steps. Of the nearby pairs it takes the one whose worse error, counted against one point of
+utilization or 1% of aspect, is smallest. That is 122 steps of height and 382 of width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 165.024 x 263.520 um, at (2.16, 2.16)
+   * - Die, 2.16 um margin on each side
+     - 169.344 x 267.840 um
+   * - Utilization, 22,668 / 43,487
+     - 52.13%
+   * - Aspect, 263.520 / 165.024
+     - 1.597
+
+The next narrower core (164.592 um) would give 52.26% and 1.601, a worse utilization error than the
+0.19% of aspect here. This outline is fixed at RTL freeze, so it moves with any change in the
+size of the RTL before then.
 
 Macro rows
 ----------
@@ -837,20 +1059,21 @@ carries the east-west streams on M2, M4 and M6 rather than over macro blockages.
 signal pins on M4 along one side. In a facing pair the west macro is mirrored (MY) and the east one
 is in R0, so both pin edges face the channel between them. Pairs stand back to back, the outer
 macros are flush with the core edges, and the remaining width is shared evenly by the channels.
-Each macro has a 2.16 um placement halo.
+Each macro has a 2.16 um placement halo. The channel widths are what the floorplan stage gives on
+the outline above, floored to 0.054 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Macros, west to east
-     - Channels (estimate)
+     - Channels
    * - North
      - Four descriptor pairs, one per 64-bit lane, bank 0 west of the channel and bank 1 east
-     - 4 x 15.7 um
+     - 4 x 24.516 um
    * - South
      - SG pair, two connection pairs, R2T pair
-     - 4 x 11.5 um
+     - 4 x 20.304 um
 
 Each north channel holds its lane's read mux, merge and write registers, so the five-cycle loop
 stays inside the channel, and the descriptor arbiter sits in the middle just south of the row. The
@@ -889,17 +1112,21 @@ Pins
      - M5
 
 Pins are spread evenly over the free spans of each edge in interface and bit order, and spans
-beside a macro and its halo are left free. The lower west half is the tightest. With the estimated
-outline it has about 60 um free above the SG macros, or one pin every 0.13 um, so pins on one layer
-are 0.27 um (between five and six M4 tracks) apart.
+beside a macro and its halo are left free. The north edge has none. The lower west half is the
+tightest. It has 87.6 um free between the SG macros' halo (46.32 um) and the middle of the edge
+(133.92 um), or one pin every 0.198 um, so pins on one layer are 0.396 um (about eight M4 tracks)
+apart. The upper west half has 96 um free below the descriptor row for 389 pins, one every
+0.247 um, and the east edge 197.6 um for 307 pins. The counts are those of the floorplan stage on
+the full netlist.
 
 Routing layers
 --------------
 
 Signals route on M1 to M7, and M8 and M9 carry only power. A third of the M7 tracks is reserved for
 chip buses crossing the block, as eight vertical obstruction bands of whole tracks, evenly spaced
-and running the full die height. With the estimated outline the core has 2,025 M7 tracks (0.064 um
-pitch), so each band is 85 tracks (5.44 um) and the bands together take 680 tracks. The CRC32C cones
+and running the full die height. The core has 2,579 M7 tracks (0.064 um pitch). Each band is
+ceil(2,579 / 3 / 8) = 108 tracks (6.912 um) wide, centred in its eighth of the core width, so the
+band period is 20.628 um and the bands take 864 tracks (33.5%). The CRC32C cones
 are wide XOR trees fed by streams that cross the block under the reserved tracks, so M5 and M6 carry
 unusual congestion in the middle band.
 
@@ -951,8 +1178,8 @@ Clock trees
 core flops, the clock gates and the macros' clock pins, and the ``pclk`` tree reaches the APB half
 of ``isoe_apb_regs`` and chain 16. Port delays are counted from the mean clock arrival at the
 registers, so tree latency does not eat the port budgets, while skew at the port registers is
-checked in sign-off. The clock tree stage script is planned, and its latency and skew figures will
-be recorded with its run.
+checked in sign-off. The clock tree stage has not completed a run yet, so there is no latency or
+skew figure.
 
 Port budgets
 ============
@@ -992,14 +1219,15 @@ buffer and the register. After the setup uncertainty, the cycle leaves this much
 
 The command and completion ports are the tightest because the queue manager sits across the die.
 Their pins share the upper west edge with the command manager and completion unit, so their port
-registers are placed next to the pins.
+registers are placed next to the pins. Port timing has not been run in sign-off yet.
 
 IR drop
 =======
 
 Static IR drop must stay within 2.5% on each rail, 17.5 mV of the 0.7 V typical supply, from the M9
 pins to any cell. At full rate each regfile takes 3 mW and each SG SRAM 4 mW, 50 mW for the 16
-macros. Cell power comes from the ``workload`` run's activity, and the figure is planned. In a
+macros. Cell power comes from the ``workload`` run's activity. Power and IR drop have not been run
+yet, so there is no figure. In a
 hierarchy the limit is shared out between the levels because their drops add. This block has one
 level, so the whole 2.5% belongs to the block, measured from its M9 pins, and the chip's drop to
 those pins must come out of the chip's share (see *Guanaco-ISOE integration notes*).
@@ -1009,10 +1237,11 @@ Threshold voltage
 
 Synthesis maps to LVT first and SLVT second, and the other flavours are on the do-not-use list.
 SLVT may be at most 35% of the cells, and LVT is unrestricted. Sign-off measures the share on the
-final netlist, and the figure is planned.
+final netlist, which does not exist yet, so the share has not been measured.
 
 RTL freeze
 ==========
 
-The outline is fixed at RTL freeze from the measured area of the first full synthesis and joins the
-locked targets then. RTL freeze has not been declared yet.
+The outline is fixed at RTL freeze from the measured area of the synthesis then current, and joins
+the locked targets. RTL freeze has not been declared yet. The outline in Floorplan is the one that
+the netlist of runs/01-first-synthesis.rst gives, and a change in size before freeze moves it.

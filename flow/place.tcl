@@ -4,8 +4,9 @@ set flow_dir $::env(FLOW_DIR)
 
 # Picture
 # save_image draws only in a GUI session, so the stage reruns this file in an offscreen GUI
-# with PLACE_PICTURE set, and the picture is all that such a run makes. It shows the cells,
-# the macros and M7, where the reserved bands stand between the supply straps.
+# with PLACE_PICTURE set, and the picture is all that such a run makes. It shows the placement
+# density (cells are below a pixel at this scale), the macros and M7, where the reserved bands
+# stand between the supply straps.
 if {[info exists ::env(PLACE_PICTURE)]} {
   read_db $flow_dir/place.odb
   set block [ord::get_db_block]
@@ -16,6 +17,7 @@ if {[info exists ::env(PLACE_PICTURE)]} {
   gui::set_display_controls "Layers/M7" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/names" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -area $area -resolution [expr {([lindex $area 3] - [lindex $area 1]) / 800.0}] \
     $::env(PLACE_PICTURE)
   exit

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner with the
+flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 01
+     - synthesis, BUILDERS 2 then 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 123,120
+     - 01-first-synthesis.rst
+   * - 02
+     - global placement
+     - -2525.8 (scan_en tree)
+     - -32.9e6
+     - not run
+     - n/a
+     - n/a
+     - 123,120 before repair
+     - 02-first-placement.rst
