@@ -998,7 +998,8 @@ after ``rst_n`` rises, and the same holds for the APB reset and ``pclk``.
        Software polls STATUS until bit 0 reads 0.
    * - APB reset
      - ``pclk`` registers return to their reset values (IRQ_ENABLE 0, ``apb_irq`` 0) and
-       ``apb_pready`` is low. An open access is dropped without an answer, so the APB master must be
+       ``apb_pready`` is low from the first ``pclk`` edge at which the reset is seen (it comes
+       straight from its flop, with no gate on the asynchronous reset). An open access is dropped without an answer, so the APB master must be
        reset with ``presetn``. The core finishes or drops the old request by itself, so a write cut
        short this way may or may not have taken effect. Core traffic is not affected.
    * - APB access in the first ``pclk`` cycle after the APB reset ends

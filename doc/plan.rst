@@ -126,7 +126,10 @@ when its tag is allocated.
 A core reset alone clears all core flops and leaves the APB half running. While the synchronized
 core reset is high, the ready and valid outputs of the core ports are forced low after their port
 registers, so no port accepts a transfer from the edge at which the reset is first seen until the
-reset has ended. ``dma_flush`` and ``tcp_flush`` are high over the same interval, and the host
+reset has ended. The forcing and the two flushes are driven at the top by a second copy of the
+reset synchronizer's last stage, which loads only those few gates. The first placement showed why
+(runs/02-first-placement.rst): behind the end of the reset tree, which reaches every register,
+the handshakes missed their port budgets by up to 248 ps. ``dma_flush`` and ``tcp_flush`` are high over the same interval, and the host
 DMA engine and the TOE then drop what was open with this engine, as set out in *Guanaco-ISOE
 integration notes*. Every task is lost without a completion, and software logs in again before it
 enables a connection.

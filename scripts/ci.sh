@@ -24,7 +24,7 @@ step() {
 }
 
 # SIGNOFF OPEN (every miss listed in signoff/pending) exits 0; a miss not listed exits 1.
-step function signoff run signoff/isoe.toml --only lock,design,bench -j "$threads" --out build/ci/function
+step function signoff run signoff/isoe.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/function
 step place make place THREADS="$threads"
 step check-constraints make check-constraints THREADS="$threads"
 step check-constraints-damaged make check-constraints-damaged THREADS="$threads"

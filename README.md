@@ -59,7 +59,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/isoe.toml --only lock,design,bench`, the unit testbenches, the flow
+It runs `signoff run signoff/isoe.toml --only lock,design,bench,mutants`, the flow
 through global placement, the constraint and floorplan checks (each also on a damaged copy, where it
 must fail) and `signoff run --early` on the placed database. Other targets:
 
