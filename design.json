@@ -13,6 +13,7 @@
     "rtl/isoe_dau_group.sv",
     "rtl/isoe_dau_lane.sv",
     "rtl/isoe_dau_sg.sv",
+    "rtl/isoe_reset_stage.sv",
     "rtl/isoe_reset_sync.sv",
     "rtl/isoe_rf128x64.sv",
     "rtl/isoe_rf64x64.sv",

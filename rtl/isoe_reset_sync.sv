@@ -26,17 +26,17 @@ module isoe_reset_sync #(
   assign rst = scan_mode ? ~rst_n : stage2;
 
   // A second copy of the last stage drives only the port gating, so that the ports don't wait
-  // for the end of the reset tree that reaches every register.
+  // for the end of the reset tree that reaches every register. It sits in its own module
+  // because synthesis would otherwise merge it with stage2.
   if (PORT_COPY) begin : g_port_copy
-    (* keep *) logic stage2_port;
+    logic stage2_port;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage2_port <= 1'b1;
-      end else begin
-        stage2_port <= stage1;
-      end
-    end
+    isoe_reset_stage u_port_stage (
+      .clk(clk),
+      .rst_n(rst_n),
+      .d(stage1),
+      .q(stage2_port)
+    );
 
     assign rst_port = scan_mode ? ~rst_n : stage2_port;
   end else begin : g_no_port_copy

@@ -34,3 +34,30 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - n/a
      - 123,120 before repair
      - 02-first-placement.rst
+   * - 03
+     - top-level testbench on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 03-first-bench.rst
+   * - 04
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 04-mutants.rst
+   * - 05
+     - global placement
+     - -9.8
+     - -18.9
+     - not run
+     - n/a
+     - n/a
+     - 122,887 placed
+     - 05-second-placement.rst

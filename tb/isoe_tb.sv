@@ -187,20 +187,32 @@ module isoe_tb;
 
   // sampling at the rising edge
 
+  function automatic void check_in_reset(string when);
+    if (cmd_ready !== 1'b0 || cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_rd_ready !== 1'b0 ||
+        dma_wr_req_valid !== 1'b0 || dma_wr_valid !== 1'b0 || tcp_tx_tvalid !== 1'b0 || tcp_rx_tready !== 1'b0)
+      fail($sformatf("ready or valid high %s: cmd_ready %b cpl_valid %b rd_req %b rd_ready %b wr_req %b wr %b tx %b rx_ready %b",
+                     when, cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
+                     tcp_tx_tvalid, tcp_rx_tready));
+  endfunction
+
   function automatic void check_reset_outputs();
     if (!rst_n) begin
       reset_cycles++;
       run_cycles = 0;
-      if (cmd_ready !== 1'b0 || cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_rd_ready !== 1'b0 ||
-          dma_wr_req_valid !== 1'b0 || dma_wr_valid !== 1'b0 || tcp_tx_tvalid !== 1'b0 || tcp_rx_tready !== 1'b0)
-        fail($sformatf("ready or valid high during core reset: cmd_ready %b cpl_valid %b rd_req %b rd_ready %b wr_req %b wr %b tx %b rx_ready %b",
-                       cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
-                       tcp_tx_tvalid, tcp_rx_tready));
+      check_in_reset("during core reset");
       if (reset_cycles >= 2 && released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
         fail($sformatf("dma_flush %b tcp_flush %b during core reset", dma_flush, tcp_flush));
     end else begin
       reset_cycles = 0;
       run_cycles++;
+
+      // The reset ends at the second or third edge after rst_n rises, which is released between
+      // edges, so the ports are still in reset when sampled at the first two.
+      if (run_cycles <= 2) begin
+        check_in_reset($sformatf("at edge %0d after rst_n rose", run_cycles));
+        if (released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
+          fail($sformatf("dma_flush %b tcp_flush %b at edge %0d after rst_n rose", dma_flush, tcp_flush, run_cycles));
+      end
       if (run_cycles > 8) begin
         released_once = 1'b1;
         if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
@@ -1020,6 +1032,7 @@ module isoe_tb;
     rx_mean = real'(rx_header_cycles[$] - rx_header_cycles[0]) / real'(rx_header_cycles.size() - 1);
     $display("FIGURE tx_header_cycles %0.2f", tx_mean);
     $display("FIGURE rx_header_cycles %0.2f", rx_mean);
+    if (rx_mean > 8.0) fail($sformatf("tcp_rx_tready dropped during back-to-back 128-byte Data-In PDUs: %0.2f cycles a header", rx_mean));
     check_connection_row(0);
   endtask
 
@@ -1355,6 +1368,16 @@ module isoe_tb;
       target.ping(5 + i % 2, 32'h4000_0000 + i, {random.next(), random.next()});
     end
     wait_quiet("pings during traffic", 20000);
+
+    // header-only PDUs alternating between the connections, each raising MaxCmdSN, so that a
+    // connection row read is still waiting when the next header arrives
+    target.conns[5].hold_window = 1'b1;
+    target.conns[6].hold_window = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      target.conns[5 + i % 2].max_cmdsn += 1;
+      target.ping(5 + i % 2, (i % 3 == 0) ? 32'h5000_0000 + i : RESERVED_TAG, {random.next(), random.next()});
+    end
+    wait_quiet("alternating pings", 3000);
     check_connection_row(5);
     check_connection_row(6);
   endtask
@@ -1566,6 +1589,15 @@ module isoe_tb;
     run_go = 1'b1;
     wait (run_done || failed);
     wait_quiet("end of run", 20000);
+    check_errors(3'b000);
+
+    // every connection is logged out, and a sweep of a quiet connection must finish
+    for (int conn = 0; conn < 64; conn++)
+      if (model.conns[conn].enabled && !failed) begin
+        disable_connection(conn);
+        sweep_connection(conn);
+      end
+    wait_quiet("logout", 4000);
     check_errors(3'b000);
     check_enables();
     if (!failed) begin

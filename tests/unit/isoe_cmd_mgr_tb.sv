@@ -205,8 +205,14 @@ module isoe_cmd_mgr_tb;
     end
   endtask
 
+  // cmd_ready can be high in the cycle where rst rises, because only the top forces it low there, so
+  // the bench counts no beat taken while rst is high.
+  logic cmd_take;
+
+  assign cmd_take = cmd_valid && cmd_ready && !rst;
+
   always @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
+    if (cmd_take) begin
       if (expect_header) begin
         headers_taken++;
         header_cycle.push_back(cycle);
@@ -220,7 +226,7 @@ module isoe_cmd_mgr_tb;
   bit beat_taken = 1'b0;
 
   always @(posedge clk) begin
-    beat_taken <= cmd_valid && cmd_ready;
+    beat_taken <= cmd_take;
   end
 
   always @(negedge clk) begin
@@ -526,11 +532,14 @@ module isoe_cmd_mgr_tb;
     rej_ready <= int'($urandom_range(99)) < rej_percent;
   end
 
-  // cmd_ready is low while the core reset is asserted
+  // cmd_ready is low in every cycle after an edge that saw rst high
+  bit reset_edge = 1'b0;
+
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset_edge) begin
       check(!cmd_ready, "cmd_ready high during reset");
     end
+    reset_edge = rst;
   end
 
   // tag bookkeeping: a tag is live from allocation until it is freed

@@ -272,11 +272,12 @@ module isoe_cpl_tb;
     cpl_ready <= ($urandom_range(99) < cpl_ready_percent);
   end
 
+  // The top forces cpl_valid low in the cycle where rst rises, so the host sees nothing while rst is high.
   always @(posedge clk) begin
-    if (cpl_valid) begin
+    if (cpl_valid && !rst) begin
       shown[cpl_data[23:16]] = 1'b1;
     end
-    if (cpl_valid && cpl_ready) begin
+    if (cpl_valid && cpl_ready && !rst) begin
       int tag;
       posted++;
       tag = int'(cpl_data[23:16]);
@@ -333,11 +334,20 @@ module isoe_cpl_tb;
     end
   end
 
+  bit reset_edge = 1'b0;
+
   always @(posedge clk) begin
-    if (rst && (cplq_ready || txexc_ready || rej_ready || desc_req_valid || sg_req_valid || cpl_valid
-                || free_sg_valid || free_tag_valid)) begin
+    if (rst && (cplq_ready || txexc_ready || rej_ready || desc_req_valid || sg_req_valid || free_sg_valid
+                || free_tag_valid)) begin
       fail("ready or valid output high during reset");
     end
+
+    // The top forces cpl_valid low in the cycle where rst rises, so the unit's own flop is checked
+    // in every cycle after an edge that saw rst high.
+    if (reset_edge && cpl_valid) begin
+      fail("cpl_valid high during reset");
+    end
+    reset_edge = rst;
   end
 
   // -------------------------------------------------------------------------------------------------

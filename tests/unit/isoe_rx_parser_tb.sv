@@ -222,9 +222,14 @@ module isoe_rx_parser_tb;
     end
   end
 
+  // The top forces tcp_rx_tready low in the cycle where rst rises, so the unit's own flop is checked
+  // in every cycle after an edge that saw rst high.
+  bit reset_edge = 1'b0;
+
   always @(posedge clk) begin
-    if (rst && tcp_rx_tready)
+    if (reset_edge && tcp_rx_tready)
       fail("tcp_rx_tready high during reset");
+    reset_edge = rst;
   end
 
   // connection enable, as the register block handles a disable pulse

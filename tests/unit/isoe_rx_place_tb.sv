@@ -380,13 +380,15 @@ module isoe_rx_place_tb;
     dma_wr_req_ready <= ($urandom_range(99) < host_req_ready_percent);
   end
 
+  // The top forces both valids low in the cycle where rst rises, so the host takes nothing while rst
+  // is high.
   always @(posedge clk) begin
-    if (dma_wr_req_valid && dma_wr_req_ready) begin
+    if (dma_wr_req_valid && dma_wr_req_ready && !rst) begin
       h_req_addr.push_back(dma_wr_req_addr);
       h_req_len.push_back(int'(dma_wr_req_len));
       host_reqs++;
     end
-    if (dma_wr_valid && dma_wr_ready) begin
+    if (dma_wr_valid && dma_wr_ready && !rst) begin
       h_beat.push_back(dma_wr_data);
       h_beat_last.push_back(dma_wr_last);
       host_beats++;
@@ -468,11 +470,19 @@ module isoe_rx_place_tb;
   end
 
   // reset behaviour of every ready and valid output
+  bit reset_edge = 1'b0;
+
   always @(posedge clk) begin
-    if (rst && (pc_ready || pd_ready || sg_req_valid || dma_wr_req_valid || dma_wr_valid || cplq_valid
-                || sg_end_valid)) begin
+    if (rst && (pc_ready || pd_ready || sg_req_valid || cplq_valid || sg_end_valid)) begin
       fail("ready or valid output high during reset");
     end
+
+    // The host write ports come straight from flops that rst clears, and the top forces them low in
+    // the cycle where rst rises. They are checked in every cycle after an edge that saw rst high.
+    if (reset_edge && (dma_wr_req_valid || dma_wr_valid)) begin
+      fail("dma_wr_req_valid or dma_wr_valid high during reset");
+    end
+    reset_edge = rst;
   end
 
   // -------------------------------------------------------------------------------------------------

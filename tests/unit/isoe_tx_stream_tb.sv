@@ -313,14 +313,21 @@ module isoe_tx_stream_tb;
   int         count_from = -1;
   int         count_to = -1;
   int         idle_cycles = 0;
+  bit         reset_edge = 1'b0;
 
   always @(posedge clk) begin
     Pdu pdu;
     int keep_count;
     cycle++;
 
+    // The port outputs come straight from flops that rst clears, and the top forces them low in the
+    // cycle where rst rises. They are checked in every cycle after an edge that saw rst high.
+    if (reset_edge && (tcp_tx_tvalid !== 1'b0 || dma_rd_ready !== 1'b0))
+      reset_outputs_bad = 1'b1;
+    reset_edge = rst;
+
     if (rst) begin
-      if (tcp_tx_tvalid !== 1'b0 || dma_rd_ready !== 1'b0 || pdu_ready !== 1'b0 || seg_ready !== 1'b0)
+      if (pdu_ready !== 1'b0 || seg_ready !== 1'b0)
         reset_outputs_bad = 1'b1;
       received = {};
       packet_bad = 1'b0;
@@ -473,8 +480,8 @@ module isoe_tx_stream_tb;
     shape(100, 100, 100, 100, 0, 4);
     while (rst === 1'b1)
       @(posedge clk);
-    check(!reset_outputs_bad, "ready and valid outputs low while reset is high");
     @(posedge clk);
+    check(!reset_outputs_bad, "ready and valid outputs low while reset is high");
     check(first_pdu_taken, "PDU taken in the first cycle after reset");
     run_until_empty(3000, "after reset");
   endtask

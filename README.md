@@ -8,7 +8,7 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Placement density of isoe with the macros and the M7 bands, run 02](runs/place.png)
+![Placement density of isoe with the macros and the M7 bands, run 05](runs/place.png)
 
 The block is **not signed off**. The RTL is complete and its top-level testbench passes; the flow
 reaches global placement. Routing, extraction and the full `signoff` run come next.
@@ -17,14 +17,14 @@ reaches global placement. Routing, extraction and the full `signoff` run come ne
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.943 ns at SS, 0.63 V, 100 C | placement: register paths +54 ps, port handshakes -248 ps before the fix | runs/02-first-placement.rst |
+| Core clock | 0.943 ns at SS, 0.63 V, 100 C | placed WNS -9.8 ps, TNS -18.9 ps (two handshake outputs); not yet routed or extracted | runs/05-second-placement.rst |
 | Transmit header rate | 8.0 cycles or less (16 at one builder) | 9.51 cycles | bench workload, runs/03-first-bench.rst |
 | Receive header rate | 8.0 cycles or less | 8.00 cycles | bench workload, runs/03-first-bench.rst |
 | Size | about 50,000 cells, 16 macros | 123,120 cells, 16 macros | runs/01-first-synthesis.rst |
-| Outline | 1.6:1 at 52% | 165.0 x 263.5 um core, 1.597, 52.13% | runs/02-first-placement.rst |
-| Pin edges | host, command, completion west; TOE east; APB, scan south | west 832, east 307, south 122 | runs/02-first-placement.rst |
-| M7 reservation | a third of the tracks | 864 of 2,579 tracks (33.5%) | runs/02-first-placement.rst |
-| SLVT share | 35% or less | not yet measured after repair | |
+| Outline | 1.6:1 at 52% | 165.0 x 263.5 um core, 1.597, 52.25% | runs/05-second-placement.rst |
+| Pin edges | host, command, completion west; TOE east; APB, scan south | west 832, east 307, south 122 | runs/05-second-placement.rst |
+| M7 reservation | a third of the tracks | 864 of 2,579 tracks (33.5%) | runs/05-second-placement.rst |
+| SLVT share | 35% or less | 15.4% of cells at placement | runs/05-second-placement.rst |
 | Static IR drop | 2.5% per rail | not yet run | |
 | Setup margins and RC fit | by stage, within 10% on 90% of nets | not yet run | |
 
