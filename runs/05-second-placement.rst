@@ -35,8 +35,18 @@ chains of 1,844 to 1,845 flops in ``clk`` and 89 in ``pclk``, 29,761 scan and te
 
 The synthesized netlist of this run still has the port copy of the reset stage merged into the
 main stage by Yosys (``rst_port`` is a buffer of ``rst``); the copy now sits in a module of its
-own (``isoe_reset_stage``), which the next synthesis keeps. The timing above is from the merged
-form.
+own (``isoe_reset_stage``). A synthesis of the changed RTL into a scratch folder keeps it (one
+``DFFASRHQNx1`` in ``isoe_reset_stage``, 123,392 cells in all); it has not been placed yet, so the
+timing above is from the merged form.
+
+``signoff run signoff/isoe.toml --early build/flow/place.odb -j 4`` gave SIGNOFF PARTIAL with
+lock, placement (taps), exceptions, constrained and sdc passing in every mode and corner, in
+about six and a half minutes::
+
+  PASS  constrained  19 of 19 items passed, 376 s
+        note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+  PASS  sdc          23 of 23 items passed, 379 s
+  figures: timed_endpoints=1.1704e+05 exceptions=16 excepted_endpoints=340 max_delays_ns=0.943
 
 Not run at this stage: hold (no clock tree yet), the fast corner, congestion. The picture
 ``runs/place.png`` shows this run's placement density, the macros and the M7 bands.
