@@ -48,5 +48,13 @@ about six and a half minutes::
   PASS  sdc          23 of 23 items passed, 379 s
   figures: timed_endpoints=1.1704e+05 exceptions=16 excepted_endpoints=340 max_delays_ns=0.943
 
+``scripts/scan_flush.sh`` on this run's placed netlist (``place.v``, 128,604 instances, 29,595
+scan flops, 166 clock gates) shifted a 1,877-bit pattern through every chain in Icarus, about 20
+minutes::
+
+  PASS chain  0 clk  length 1844 as reported, arrives true, 0 inverters on the path
+  PASS chain 16 pclk length 89 as reported, arrives inverted, 0 inverters on the path
+  17 chains passed, 0 failed
+
 Not run at this stage: hold (no clock tree yet), the fast corner, congestion. The picture
 ``runs/place.png`` shows this run's placement density, the macros and the M7 bands.

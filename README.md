@@ -26,6 +26,7 @@ reaches global placement. Routing, extraction and the full `signoff` run come ne
 | M7 reservation | a third of the tracks | 864 of 2,579 tracks (33.5%) | runs/05-second-placement.rst |
 | SLVT share | 35% or less | 15.4% of cells at placement | runs/05-second-placement.rst |
 | Static IR drop | 2.5% per rail | not yet run | |
+| Scan | 16 chains in clk and one in pclk, balanced | 16 x 1,844 or 1,845 flops and 89; all 17 shift in simulation | runs/05-second-placement.rst |
 | Setup margins and RC fit | by stage, within 10% on 90% of nets | not yet run | |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
