@@ -34,3 +34,30 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
+
+# Unreachable case arms. Each state register is loaded with values of its own enum only, so no
+# input reaches the default arm of a case that lists every value.
+[[coverage.exclude]]
+module = "isoe_cpl"
+text = ["default: begin"]
+reason = "free_state case lists all eleven states; the register never holds another code"
+
+[[coverage.exclude]]
+module = "isoe_rx_place"
+text = ["default: begin"]
+reason = "walk_state case lists all six states; the register never holds another code"
+
+[[coverage.exclude]]
+module = "isoe_tx_builder"
+text = ["default: begin"]
+reason = "builder state case lists all fourteen states; the register never holds another code"
+
+[[coverage.exclude]]
+module = "isoe_tx_sched"
+text = ["default: begin"]
+reason = "pop_state, cmd_state and done_state cases list all their states; the registers never hold another code"
+
+[[coverage.exclude]]
+module = "isoe_tx_stream"
+text = ["default: begin"]
+reason = "phase case lists all five phases; the register never holds another code"

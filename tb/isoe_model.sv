@@ -37,6 +37,12 @@ package isoe_model;
   localparam int EXC_CONN_DISABLED = 12;
   localparam int EXC_BAD_COMMAND = 13;
 
+  // packet length faults, which the engine reports as data digest errors
+  localparam int INJECT_LONG = 100;
+  localparam int INJECT_CUT_BYTE = 101;
+  localparam int INJECT_CUT_BEAT = 102;
+  localparam int INJECT_SENSE_DIGEST = 103;
+
   // error counter sources
   localparam int SOURCE_RX = 0;
   localparam int SOURCE_TX = 1;
@@ -210,6 +216,7 @@ package isoe_model;
     int error;
     bit header_digest_bad;
     bit data_digest_bad;
+    int trim;
 
     function new();
       for (int i = 0; i < 48; i++) header[i] = 8'h00;
@@ -217,6 +224,7 @@ package isoe_model;
       error = 0;
       header_digest_bad = 1'b0;
       data_digest_bad = 1'b0;
+      trim = 0;
     endfunction
 
     function byte unsigned opcode();
@@ -256,6 +264,10 @@ package isoe_model;
         if (data_digest_bad) crc ^= 32'h0001_0000;
         for (int i = 0; i < 4; i++) packet.push_back(crc[8 * i +: 8]);
       end
+
+      // a positive trim cuts bytes off the end, a negative one appends zero bytes
+      for (int i = 0; i < trim && packet.size() > 1; i++) void'(packet.pop_back());
+      for (int i = 0; i < -trim; i++) packet.push_back(8'h00);
       return packet;
     endfunction
   endclass
@@ -350,6 +362,8 @@ package isoe_model;
     int sg_length[$];
     bit sg_extra_beat;
     int host_gap;
+    int beat_gap;
+    int absent_entry;
     int tag_hint;
 
     int tag;
@@ -384,6 +398,8 @@ package isoe_model;
       edtl = 0;
       sg_extra_beat = 1'b0;
       host_gap = 0;
+      beat_gap = 0;
+      absent_entry = -1;
       tag_hint = -1;
       tag = -1;
       accepted = 1'b0;
@@ -436,7 +452,7 @@ package isoe_model;
           if (entry < sg_length.size()) begin
             value[128 * half +: 64] = sg_address[entry];
             value[128 * half + 64 +: 32] = sg_length[entry];
-            value[128 * half + 96] = 1'b1;
+            value[128 * half + 96] = entry != absent_entry;
           end
         end
       end
@@ -475,6 +491,7 @@ package isoe_model;
     longint unsigned address;
     int length;
     bytes_t data;
+    bit unknown[$];
     isoe_task owner;
     bit optional_write;
     bit requested;
@@ -629,7 +646,8 @@ package isoe_model;
       if (by_host.exists(t.host_id)) fail($sformatf("bench reused live host id %0d", t.host_id));
       by_host[t.host_id] = t;
       t.accepted = 1'b1;
-      bad = (t.read && t.write) || (!t.read && !t.write && t.edtl != 0) || t.sg_length.size() > 16 || t.sg_extra_beat;
+      bad = (t.read && t.write) || (!t.read && !t.write && t.edtl != 0) || t.sg_length.size() > 16 || t.sg_extra_beat ||
+            t.absent_entry >= 0;
       if (bad || !c.enabled) begin
         int code;
         code = bad ? EXC_BAD_COMMAND : EXC_CONN_DISABLED;
@@ -921,11 +939,13 @@ package isoe_model;
 
     // receive stream: a target PDU whose first beat was just accepted
 
-    function void predict_writes(isoe_task t, isoe_pdu p, input bit optional_write);
+    // Bytes from data position "known" on were cut from the packet, so their value is not checked.
+    function void predict_writes(isoe_task t, isoe_pdu p, input bit optional_write, input int known = -1);
       longint unsigned addresses[$];
       int lengths[$];
       int position;
       int offset;
+      if (known < 0) known = p.data.size();
       offset = p.field(40);
       if (!t.pieces(offset, p.data.size(), addresses, lengths))
         fail($sformatf("bench sent Data-In past the SG list of %s", t.name()));
@@ -935,7 +955,10 @@ package isoe_model;
         w = new();
         w.address = addresses[i];
         w.length = lengths[i];
-        for (int k = 0; k < lengths[i]; k++) w.data.push_back(p.data[position + k]);
+        for (int k = 0; k < lengths[i]; k++) begin
+          w.data.push_back(p.data[position + k]);
+          w.unknown.push_back(position + k >= known);
+        end
         w.owner = t;
         w.optional_write = optional_write;
         w.requested = 1'b0;
@@ -952,7 +975,10 @@ package isoe_model;
       bit [31:0] itt;
 
       c = conns[p.conn];
-      if (!c.enabled) return;
+      if (!c.enabled) begin
+        if (p.error == EXC_CONN_DISABLED) count_error(SOURCE_RX, EXC_CONN_DISABLED);
+        return;
+      end
       itt = p.field(16);
       t = null;
       if (itt <= 255 && by_tag.exists(int'(itt))) t = by_tag[int'(itt)];
@@ -976,6 +1002,7 @@ package isoe_model;
           end
           if (!t.pieces(p.field(40), p.data.size(), addresses, lengths)) begin
             // the SG list ends before this PDU, which starts on an entry boundary
+            count_error(SOURCE_RX, EXC_SG_END);
             expect_exception(t, EXC_SG_END, 1'b1);
             t.cpl_allowed = 1'b1;
             c.dead = 1'b1;
@@ -1057,8 +1084,11 @@ package isoe_model;
           t.cpl_allowed = 1'b1;
         end
         EXC_DATA_DIGEST: begin
-          predict_writes(t, p, 1'b0);
-          t.bytes_received += p.data.size();
+          // only a Data-In segment goes to the host, sense data does not
+          if (p.opcode() == OP_DATA_IN) begin
+            predict_writes(t, p, 1'b0, p.trim > 0 ? p.data.size() - p.trim : p.data.size());
+            t.bytes_received += p.data.size();
+          end
           expect_exception(t, p.error, 1'b1);
         end
         EXC_DATASN: begin
@@ -1124,7 +1154,8 @@ package isoe_model;
       for (int i = 0; i < 16; i++) begin
         int position;
         position = 16 * w.beats_done + i;
-        if (position < w.length && data[8 * i +: 8] != w.data[position])
+        if (position < w.length && w.unknown[position]) w.data[position] = data[8 * i +: 8];
+        else if (position < w.length && data[8 * i +: 8] != w.data[position])
           fail($sformatf("host write to %h byte %0d is %02x, expected %02x for %s", w.address, position,
                          data[8 * i +: 8], w.data[position], w.owner.name()));
       end

@@ -29,6 +29,7 @@ package isoe_target_pkg;
     int data_in_max;
     int status_in_data_percent;
     int residual_percent;
+    int sense_percent;
     int inject_code;
     int inject_skip;
 
@@ -43,6 +44,7 @@ package isoe_target_pkg;
       data_in_max = 8192;
       status_in_data_percent = 0;
       residual_percent = 0;
+      sense_percent = 0;
       inject_code = 0;
       inject_skip = 0;
     endfunction
@@ -344,6 +346,15 @@ package isoe_target_pkg;
         set_data(p, 8);
         set_length(p, p.data.size());
         p.error = EXC_RANGE;
+      end else if (take_injection(t.conn, INJECT_LONG)) begin
+        p.trim = -16;
+        p.error = EXC_DATA_DIGEST;
+      end else if (take_injection(t.conn, INJECT_CUT_BYTE)) begin
+        p.trim = 1;
+        p.error = EXC_DATA_DIGEST;
+      end else if (take_injection(t.conn, INJECT_CUT_BEAT)) begin
+        p.trim = 20;
+        p.error = EXC_DATA_DIGEST;
       end else if (take_injection(t.conn, EXC_OPCODE)) begin
         p.header[0] = 8'h2a;
         p.error = EXC_OPCODE;
@@ -376,6 +387,17 @@ package isoe_target_pkg;
       emit(p);
     endfunction
 
+    // CHECK CONDITION with a SenseLength field and 18 bytes of fixed-format sense data
+    function void add_sense(isoe_pdu p);
+      p.header[3] = 8'h02;
+      p.data.delete();
+      p.data.push_back(8'h00);
+      p.data.push_back(8'd18);
+      p.data.push_back(8'h70);
+      for (int i = 1; i < 18; i++) p.data.push_back(byte'(random.next()));
+      set_length(p, p.data.size());
+    endfunction
+
     // SCSI Response with an underflow residual
     function void send_response(isoe_target_task t, int residual);
       isoe_pdu p;
@@ -390,7 +412,12 @@ package isoe_target_pkg;
       p.header[3] = 8'h00;
       p.set(24, c.statsn);
       c.statsn++;
-      if (take_injection(t.conn, EXC_STATSN)) begin
+      if (c.sense_percent != 0 && random.chance(c.sense_percent)) add_sense(p);
+      if (take_injection(t.conn, INJECT_SENSE_DIGEST)) begin
+        add_sense(p);
+        p.data_digest_bad = 1'b1;
+        p.error = EXC_DATA_DIGEST;
+      end else if (take_injection(t.conn, EXC_STATSN)) begin
         p.set(24, c.statsn + 5);
         p.error = EXC_STATSN;
       end

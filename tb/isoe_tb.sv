@@ -163,6 +163,7 @@ module isoe_tb;
   longint unsigned rx_header_cycles[$];
 
   // reset tracking
+  bit scan_reset = 1'b0;
   int reset_cycles = 0;
   int run_cycles = 0;
   bit dma_flush_seen = 1'b0;
@@ -208,11 +209,13 @@ module isoe_tb;
 
       // The reset ends at the second or third edge after rst_n rises, which is released between
       // edges, so the ports are still in reset when sampled at the first two.
-      if (run_cycles <= 2) begin
+      if (run_cycles <= 2 && !scan_reset) begin
         check_in_reset($sformatf("at edge %0d after rst_n rose", run_cycles));
         if (released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
           fail($sformatf("dma_flush %b tcp_flush %b at edge %0d after rst_n rose", dma_flush, tcp_flush, run_cycles));
       end
+      if (run_cycles == 2 && scan_reset && (dma_flush !== 1'b0 || tcp_flush !== 1'b0))
+        fail($sformatf("dma_flush %b tcp_flush %b at edge 2 after rst_n rose in test mode", dma_flush, tcp_flush));
       if (run_cycles > 8) begin
         released_once = 1'b1;
         if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
@@ -305,7 +308,10 @@ module isoe_tb;
       void'(cmd_queue.pop_front());
       cmd_beat = 0;
       cmd_gap = 0;
-    end else cmd_beat++;
+    end else begin
+      cmd_beat++;
+      cmd_gap = 0;
+    end
   endfunction
 
   function automatic void monitor_reads();
@@ -390,7 +396,7 @@ module isoe_tb;
     cmd_last = 1'b0;
     if (cmd_queue.size() == 0) return;
     t = cmd_queue[0];
-    if (cmd_beat == 0 && cmd_gap < t.host_gap) begin
+    if (cmd_gap < ((cmd_beat == 0) ? t.host_gap : t.beat_gap)) begin
       cmd_gap++;
       return;
     end
@@ -1088,10 +1094,16 @@ module isoe_tb;
       wr_req_hold = 1'b0;
       wait_quiet("reads behind held host writes", 6000);
     end
+
+    // status with sense data, which never goes to the host
+    for (int i = 1; i <= 3; i++) target.conns[i].sense_percent = 60;
+    foreach (conns[k]) for (int i = 0; i < 4; i++) submit(make_task(conns[k], (i == 3) ? KIND_NONE : KIND_READ, 500, 3, 0), 0);
+    wait_quiet("status with sense data", 20000);
     for (int i = 0; i < 3; i++) check_connection_row(conns[i]);
   endtask
 
   task automatic test_write_r2t();
+    int seen;
     int lengths[11] = '{1, 72, 100, 128, 255, 256, 257, 300, 301, 1000, 2500};
     int conns[4] = '{4, 5, 6, 7};
 
@@ -1130,6 +1142,20 @@ module isoe_tb;
     submit(make_task(8, KIND_READ, 20000, 16, 0), 0);
     wait_quiet("long PDUs", 30000);
     check_connection_row(8);
+
+    // More R2Ts than the R2T table holds, sent while the TOE takes nothing, so the receive side
+    // must stop at a full table and go on as Data-Out frees it
+    configure(10, 0, 0, 1, 0, 64, 64, 64, 32'd900, 32'd800, 8);
+    enable_connection(10);
+    target.conns[10].r2t_all_at_once = 1'b1;
+    seen = target.commands_seen;
+    submit(make_task(10, KIND_WRITE, 6000, 16, 0), 0);
+    wait_commands_seen(seen + 1, 4000);
+    tx_ready_percent = 0;
+    wait_cycles(800);
+    tx_ready_percent = 70;
+    wait_quiet("more R2Ts than the table holds", 30000);
+    check_connection_row(10);
   endtask
 
   task automatic test_core_reset();
@@ -1191,6 +1217,27 @@ module isoe_tb;
     cmd_valid_percent = 100;
     for (int i = 0; i < 8; i++) submit(make_task(0, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 300, random.range(1, 4), 0), 0);
     wait_quiet("traffic after the second core reset", 20000);
+    check_connection_row(0);
+
+    // In test mode rst_n drives the synchronized reset directly, so the core leaves reset as rst_n
+    // rises and the flushes are low by the second edge. scan_mode returns to 0 only once the
+    // synchronizer has flushed its ones out.
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_reset = 1'b1;
+    wait_cycles(3);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    scan_mode = 1'b0;
+    scan_reset = 1'b0;
+    wait_core_up();
+    configure(0, 1, 1, 1, 0, 512, 4096, 1024, 32'd3000, 32'd4000, 32);
+    enable_connection(0);
+    for (int i = 0; i < 4; i++) submit(make_task(0, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 300, 2, 0), 0);
+    wait_quiet("traffic after the reset in test mode", 20000);
     check_connection_row(0);
   endtask
 
@@ -1288,15 +1335,147 @@ module isoe_tb;
     apb_write(REG_IRQ_ENABLE, 32'h3);
     wait_quiet("traffic across the APB resets", 30000);
     check_connection_row(0);
+
+    window_while_busy();
+  endtask
+
+  // At the nominal clocks a window command is answered long before the next APB access reaches the
+  // core. With the core clock at 40 ns the two take about the same number of core cycles, so while
+  // commands keep the connection group busy some accesses find the window busy. Each outcome is
+  // checked against the answer that the access got.
+  task automatic window_while_busy();
+    real nominal;
+    int rounds;
+    int words_hit;
+    logic [31:0] value;
+    logic [31:0] status;
+    int mask_result;
+    int data_result;
+    int command_result;
+    int polls;
+
+    nominal = period_ns;
+    @(negedge clk);
+    period_ns = 40.0;
+
+    // each WIN_MASK word is tried until one write to it finds the window busy
+    rounds = 0;
+    words_hit = 0;
+    for (int k = 0; k < 8; k++) begin
+      mask_result = APB_OKAY;
+      for (int attempt = 0; attempt < 24 && mask_result != APB_ERROR && !failed; attempt++) begin
+        int table_id;
+        int row;
+        logic [31:0] old_mask;
+        logic [31:0] new_mask;
+        for (int i = 0; i < 6; i++) submit(make_task(0, (i == 0) ? KIND_READ : KIND_NONE, 300, 2, 0), 0);
+        table_id = (attempt % 4 == 3) ? TABLE_D : TABLE_C;
+        row = attempt % 4;
+        old_mask = 32'h1111_0000 | (k << 8) | attempt;
+        new_mask = 32'h2222_0000 | (k << 8) | attempt;
+        apb_write(REG_WIN_MASK + 12'(4 * k), old_mask);
+        apb_write(REG_WIN_CMD, 32'h0 | (table_id << 4) | (row << 8));
+        apb_access(1'b1, REG_WIN_MASK + 12'(4 * k), new_mask);
+        mask_result = apb_result_last;
+        apb_access(1'b0, REG_WIN_DATA + 12'(4 * k), 32'd0);
+        data_result = apb_result_last;
+        apb_access(1'b1, REG_WIN_CMD, 32'h3);
+        command_result = apb_result_last;
+        polls = 0;
+        do begin
+          apb_read(REG_WIN_STATUS, status);
+          polls++;
+          if (polls > 50) fail("window command never done with the core clock at 40 ns");
+        end while (status[0] && !failed);
+        rounds++;
+
+        // an access refused while busy has no effect, and one taken while idle has its usual one
+        if (mask_result == APB_ABORTED || data_result == APB_ABORTED || command_result == APB_ABORTED)
+          fail("APB access aborted with the core clock at 40 ns");
+        apb_read(REG_WIN_MASK + 12'(4 * k), value);
+        if (value != ((mask_result == APB_OKAY) ? new_mask : old_mask))
+          fail($sformatf("WIN_MASK[%0d] reads %08x after a write answered %0d", k, value, mask_result));
+        if (command_result == APB_ERROR) begin
+          if (status[2:1] != 2'b01) fail($sformatf("window status %0h after a refused WIN_CMD write while busy", status));
+          apb_check(REG_WIN_CMD, 32'h0 | (table_id << 4) | (row << 8), 32'h0000_ff33, "WIN_CMD after a write while busy");
+        end else if (status[2:1] != 2'b10) fail($sformatf("window status %0h after WIN_CMD op 3", status));
+        if (data_result == APB_ERROR && mask_result != APB_ERROR)
+          fail("WIN_DATA read refused after the window was seen idle");
+      end
+      if (mask_result == APB_ERROR) words_hit++;
+    end
+    $display("%0d: %0d of 8 WIN_MASK words found the window busy in %0d rounds with the core clock at 40 ns", cycle,
+             words_hit, rounds);
+
+    wait_quiet("traffic with the core clock at 40 ns", 20000);
+    @(negedge clk);
+    period_ns = nominal;
+    check_connection_row(0);
+  endtask
+
+  // Every PDU for a disabled connection is dropped and counted with code 12. One-beat packets reach
+  // the parser every cycle, so they also load the error counter on every cycle.
+  function automatic void queue_dropped(int conn, int count, bit behind_target);
+    model.conns[conn].header_digest = 1'b0;
+    model.conns[conn].data_digest = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      isoe_pdu p;
+      p = new();
+      p.conn = conn;
+      p.header[0] = OP_NOP_IN;
+      p.header[1] = 8'h80;
+      p.set(16, RESERVED_TAG);
+      p.set(20, RESERVED_TAG);
+      p.trim = 32;
+      p.error = EXC_CONN_DISABLED;
+      if (behind_target) target.out.push_back(p);
+      else rx_raw.push_back(p);
+    end
+  endfunction
+
+  task automatic dropped_pdus();
+    int conn;
+    logic [31:0] value;
+    conn = 40;
+
+    // a plain burst, counted once the last packets have left the parser
+    queue_dropped(conn, 2000, 1'b0);
+    wait_quiet("PDUs of a disabled connection", 20000);
+    $display("%0d: 2000 PDUs of a disabled connection taken", cycle);
+    wait_cycles(100);
+    check_errors(3'b000);
+
+    // Clears written while errors arrive. A clear in the cycle of an error leaves a count of one, so
+    // all that is known at the end is a count from 1 to the burst and the code of the last error.
+    queue_dropped(conn, 3000, 1'b0);
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(700);
+      apb_write(REG_ERR_RX, 32'd0);
+    end
+    wait_quiet("PDUs of a disabled connection, with clears", 20000);
+    wait_cycles(100);
+    apb_read(REG_ERR_RX, value);
+    if (value[23:16] != EXC_CONN_DISABLED || value[15:0] == 0 || value[15:0] > 3000)
+      fail($sformatf("ERR_RX reads %08x after clears during a burst of 3000 dropped PDUs", value));
+    apb_write(REG_ERR_RX, 32'd0);
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    model.clear_errors(SOURCE_RX);
+    check_errors(3'b000);
   endtask
 
   task automatic test_errors();
-    int codes[13] = '{EXC_HEADER_DIGEST, EXC_DATA_DIGEST, EXC_STATSN, EXC_DATASN, EXC_R2TSN, EXC_RANGE, EXC_RANGE,
-                      EXC_OPCODE, EXC_AHS, EXC_REJECT_PDU, EXC_ITT, EXC_SG_END, EXC_SG_END};
-    int kinds[13] = '{KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_WRITE, KIND_READ, KIND_WRITE, KIND_READ,
-                      KIND_READ, KIND_READ, KIND_READ, KIND_WRITE, KIND_READ};
-    int lengths[13] = '{768, 768, 300, 768, 400, 400, 300, 300, 300, 300, 300, 512, 512};
-    int skips[13] = '{1, 1, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 1};
+    int codes[19] = '{EXC_HEADER_DIGEST, EXC_DATA_DIGEST, EXC_STATSN, EXC_DATASN, EXC_R2TSN, EXC_RANGE, EXC_RANGE,
+                      EXC_OPCODE, EXC_AHS, EXC_REJECT_PDU, EXC_ITT, INJECT_LONG, INJECT_CUT_BYTE, INJECT_CUT_BEAT,
+                      INJECT_SENSE_DIGEST, EXC_SG_END, EXC_SG_END, EXC_SG_END, EXC_SG_END};
+    int kinds[19] = '{KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_WRITE, KIND_READ, KIND_WRITE, KIND_READ,
+                      KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_READ, KIND_WRITE,
+                      KIND_WRITE, KIND_WRITE, KIND_READ};
+    int lengths[19] = '{768, 768, 300, 768, 400, 400, 300, 300, 300, 300, 300, 768, 768, 768, 300, 512, 512, 512, 512};
+    int skips[19] = '{1, 1, 0, 1, 0, 1, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 1};
+    // SG lists of the SG-end cases: 100 + 156 bytes, 100 + 60 bytes (short inside the first PDU), and
+    // 100 + 156 bytes with an R2T per 256 bytes, so that the second Data-Out sequence starts at the list end
+    int second_entry[19] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 156, 60, 156, 156};
+    int r2t_bursts[19] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 256, 0};
     isoe_task t;
     int conn;
     conn = 9;
@@ -1315,13 +1494,22 @@ module isoe_tb;
       t = make_task(conn, kinds[i], lengths[i], 2, 0);
       if (codes[i] == EXC_SG_END) begin
         t.sg_length[0] = 100;
-        t.sg_length[1] = 156;
+        t.sg_length[1] = second_entry[i];
       end
+      target.conns[conn].r2t_burst = (r2t_bursts[i] != 0) ? r2t_bursts[i] : 1 << 24;
       if (codes[i] != EXC_SG_END || kinds[i] == KIND_READ) begin
         target.conns[conn].inject_code = codes[i];
         target.conns[conn].inject_skip = skips[i];
       end
-      submit(t, 0);
+      if (codes[i] == EXC_SG_END && kinds[i] == KIND_READ) begin
+        // PDUs of a disabled connection right behind the Data-In that runs past the list, so that
+        // the parser and placement report errors around the same cycle
+        int seen;
+        seen = target.commands_seen;
+        submit(t, 0);
+        wait_commands_seen(seen + 1, 4000);
+        queue_dropped(40, 300, 1'b1);
+      end else submit(t, 0);
       if (codes[i] == EXC_SG_END) begin
         logic [31:0] value;
         wait_quiet("task with a short SG list", 6000);
@@ -1331,13 +1519,16 @@ module isoe_tb;
       end else wait_engine_disable(conn);
       sweep_connection(conn);
       wait_quiet("error case", 6000);
-      check_errors((codes[i] == EXC_SG_END && kinds[i] == KIND_READ) ? 3'b011 : 3'b000);
+      check_errors(3'b000);
       model.conns[conn].first_cmdsn += 1000;
       model.conns[conn].first_exp_cmdsn += 1000;
       model.conns[conn].first_max_cmdsn += 1000;
       model.conns[conn].first_statsn += 1000;
       enable_connection(conn);
     end
+    target.conns[conn].r2t_burst = 1 << 24;
+
+    dropped_pdus();
 
     // clean traffic on the new login
     for (int i = 0; i < 4; i++) submit(make_task(conn, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 600, 3, 0), 0);
@@ -1383,6 +1574,7 @@ module isoe_tb;
   endtask
 
   task automatic test_back_to_back();
+    int seen;
     configure(0, 1, 0, 1, 0, 1024, 4096, 1024, 32'd1, 32'd1, 64);
     configure(1, 0, 1, 0, 1, 1024, 4096, 1024, 32'hffff_ff00, 32'd9, 64);
     enable_connection(0);
@@ -1403,6 +1595,21 @@ module isoe_tb;
     // more commands than tags, so every tag comes back into use
     for (int i = 0; i < 300; i++) submit(make_task(random.range(0, 1), KIND_NONE, 0, 1, 0), random.range(0, 5));
     wait_quiet("tag reuse", 20000);
+
+    // Responses and R2Ts released together, alternating between the connections, while new
+    // commands keep the command manager and the scheduler at the same memories. Each PDU moves
+    // ExpCmdSN and MaxCmdSN, so the parser's row reads and updates queue up behind each other while
+    // the headers arrive back to back.
+    for (int round = 0; round < 3; round++) begin
+      target.hold = 1'b1;
+      seen = target.commands_seen;
+      for (int i = 0; i < 48; i++) submit(make_task(i % 2, (i % 6 == 4) ? KIND_WRITE : KIND_NONE, 64, 1, 0), 0);
+      wait_commands_seen(seen + 48, 8000);
+      for (int i = 0; i < 40; i++) submit(make_task(i % 2, (i % 4 == 3) ? KIND_READ : KIND_NONE, 48, 1, 0), 0);
+      wait_cycles(8 * round);
+      target.release_held();
+      wait_quiet("responses released together", 20000);
+    end
     check_connection_row(0);
     check_connection_row(1);
   endtask
@@ -1478,6 +1685,9 @@ module isoe_tb;
 
   task automatic test_sweep();
     isoe_task bad;
+    isoe_task slow;
+    logic [31:0] value;
+    int waited;
     int conn;
     conn = 3;
     configure(conn, 1, 1, 1, 0, 512, 2048, 512, 32'd100, 32'd200, 5);
@@ -1506,10 +1716,22 @@ module isoe_tb;
     bad = make_task(0, KIND_READ, 200, 16, 0);
     bad.sg_extra_beat = 1'b1;
     submit(bad, 0);
+    bad = make_task(0, KIND_WRITE, 200, 3, 0);
+    bad.absent_entry = 2;
+    submit(bad, 0);
+    bad = make_task(0, KIND_READ, 200, 6, 0);
+    bad.absent_entry = 1;
+    submit(bad, 0);
     wait_cycles(500);
 
+    // the scan passes the tags of conn 0, which has traffic of its own, and posts its aborts
+    // while the host is slow to take completions
+    for (int i = 0; i < 8; i++) submit(make_task(0, (i % 2 == 0) ? KIND_READ : KIND_WRITE, 700, 4, 0), 0);
+    wait_cycles(150);
+    cpl_ready_percent = 3;
     sweep_connection(conn);
     wait_quiet("rejects and the sweep", 6000);
+    cpl_ready_percent = 100;
     check_errors(3'b000);
 
     // a fresh login must start from an empty list
@@ -1523,6 +1745,54 @@ module isoe_tb;
     wait_quiet("traffic after the sweep", 20000);
     check_connection_row(conn);
     check_connection_row(0);
+
+    // A command whose header was taken before the disable is still arriving when the sweep is
+    // written. The sweep waits for its append and then aborts it.
+    slow = make_task(conn, KIND_READ, 400, 6, 0);
+    slow.beat_gap = 300;
+    submit(slow, 0);
+    waited = 0;
+    while (cmd_beat == 0 && waited < 2000 && !failed) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (cmd_beat == 0) fail("sweep run: the slow command's header was not taken");
+    disable_connection(conn);
+    sweep_connection(conn);
+    wait_quiet("sweep behind a slow command", 6000);
+    check_errors(3'b000);
+
+    // disable in the middle of Data-In traffic, then sweep
+    model.conns[conn].first_cmdsn = 32'd6000;
+    model.conns[conn].first_exp_cmdsn = 32'd6000;
+    model.conns[conn].first_max_cmdsn = 32'd6031;
+    enable_connection(conn);
+    target.conns[conn].data_in_min = 128;
+    target.conns[conn].data_in_max = 512;
+    wr_ready_percent = 10;
+    for (int i = 0; i < 6; i++) submit(make_task(conn, KIND_READ, 3000, 4, 0), 0);
+    waited = 0;
+    while (!(model.writes.size() != 0 && rx_busy && rx_pdu.conn == conn && model.conns[conn].pending.size() == 0) &&
+           waited < 4000 && !failed) begin
+      @(negedge clk);
+      waited++;
+    end
+    disable_connection(conn);
+    wr_ready_percent = 100;
+    sweep_connection(conn);
+    wait_quiet("disable in the middle of Data-In traffic", 20000);
+
+    // PDUs that reach the parser after the disable are dropped and counted with code 12, and how
+    // many do so depends on where the disable fell
+    apb_read(REG_ERR_RX, value);
+    $display("%0d: ERR_RX reads %08x after the disable in mid-traffic", cycle, value);
+    if (value[15:0] != 0 && value[23:16] != EXC_CONN_DISABLED)
+      fail($sformatf("ERR_RX reads %08x after a disable in mid-traffic", value));
+    if (value[15:0] != 0) begin
+      apb_write(REG_ERR_RX, 32'd0);
+      apb_write(REG_IRQ_STATUS, 32'h1);
+    end
+    check_errors(3'b000);
   endtask
 
   task automatic test_random();
