@@ -512,14 +512,6 @@ cycle.
      - ``DAU_ADD``
      - Adds data bits 31:0 to word ``req_word``
      - D, C, R
-   * - 4
-     - ``DAU_SET``
-     - Sets the bits set in data
-     - D, C, R
-   * - 5
-     - ``DAU_CLR``
-     - Clears the bits set in data
-     - D, C, R
    * - 6
      - ``DAU_MAXSN``
      - Word ``req_word`` becomes the serial maximum (RFC 1982, 32 bits) of itself and data bits 31:0
@@ -683,7 +675,7 @@ model.
        more than two tags, connections or rows per table, field values beyond two bits, CmdSN
        beyond modulus 2, a window that opens by more than one command at a time, the APB clients,
        the completion unit's descriptor reads and placement's SG reads, more than one builder,
-       ``DAU_MERGE``, ``DAU_SET`` and ``DAU_CLR``, more than one outstanding R2T and a full R2T
+       ``DAU_MERGE``, more than one outstanding R2T and a full R2T
        FIFO, SG lists of more than one entry, resets, connection enable and sweeps
 
 The exchange model forced these decisions:

@@ -44,7 +44,8 @@ module isoe_dau_group
 
   // operation classes
   function automatic logic writes(input logic [3:0] op);
-    return (op >= DAU_WRITE && op <= DAU_MAXSN) || (LIST && (op == DAU_APPEND || op == DAU_POP));
+    return op == DAU_WRITE || op == DAU_MERGE || op == DAU_ADD || op == DAU_MAXSN ||
+      (LIST && (op == DAU_APPEND || op == DAU_POP));
   endfunction
 
   function automatic logic whole_word(input logic [3:0] op);
@@ -79,7 +80,6 @@ module isoe_dau_group
   logic [2:0]                 a_word;
   logic [WIDTH-1:0]           selected_data;
   logic [WIDTH-1:0]           selected_mask;
-  logic [WIDTH-1:0]           static_data;
   logic [WIDTH-1:0]           static_mask;
 
   logic                       r_valid;
@@ -215,23 +215,7 @@ module isoe_dau_group
     end
   end
 
-  always_comb begin
-    static_data = selected_data;
-    static_mask = '0;
-    case (a_op)
-      DAU_WRITE,
-      DAU_MERGE: static_mask = selected_mask;
-      DAU_SET: begin
-        static_data = '1;
-        static_mask = selected_data;
-      end
-      DAU_CLR: begin
-        static_data = '0;
-        static_mask = selected_data;
-      end
-      default: ;
-    endcase
-  end
+  assign static_mask = (a_op == DAU_WRITE || a_op == DAU_MERGE) ? selected_mask : '0;
 
   // stage R
   // Row matches are found one stage early, against the requests that will sit in M and W and
@@ -405,7 +389,7 @@ module isoe_dau_group
       .rst(rst),
       .scan_en(scan_en),
       .a_valid(a_valid),
-      .static_data(static_data[64*index +: 64]),
+      .static_data(selected_data[64*index +: 64]),
       .static_mask(static_mask[64*index +: 64]),
       .r_valid(r_valid),
       .r_bank(r_bank),

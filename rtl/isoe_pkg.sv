@@ -5,8 +5,6 @@ package isoe_pkg;
   localparam logic [3:0] DAU_WRITE = 4'd1;
   localparam logic [3:0] DAU_MERGE = 4'd2;
   localparam logic [3:0] DAU_ADD = 4'd3;
-  localparam logic [3:0] DAU_SET = 4'd4;
-  localparam logic [3:0] DAU_CLR = 4'd5;
   localparam logic [3:0] DAU_MAXSN = 4'd6;
   localparam logic [3:0] DAU_APPEND = 4'd7;
   localparam logic [3:0] DAU_POP = 4'd8;

@@ -220,8 +220,6 @@ module isoe_dau_tb;
       case (request.op)
         DAU_WRITE, DAU_MERGE: next = (row & ~request.mask) | (request.data & request.mask);
         DAU_ADD: next[32*word +: 32] = value + request.data[31:0];
-        DAU_SET: next = row | request.data;
-        DAU_CLR: next = row & ~request.data;
         DAU_MAXSN:
           if (serial_le(value, request.data[31:0]))
             next[32*word +: 32] = request.data[31:0];
@@ -550,9 +548,9 @@ module isoe_dau_tb;
           address = (group == GROUP_D && spacing % 2 == 0) ? 200 : 30;
           push(group, 2, DAU_WRITE, address, 0, {8{32'd1000}}, '1);
           drain();
-          first_op = (pattern == 0) ? DAU_ADD : (pattern == 1) ? DAU_MERGE : (pattern == 2) ? DAU_SET
+          first_op = (pattern == 0) ? DAU_ADD : (pattern == 1) ? DAU_MERGE : (pattern == 2) ? DAU_MERGE
                    : (pattern == 3) ? DAU_ADD : (pattern == 4) ? DAU_MAXSN : DAU_WRITE;
-          second_op = (pattern == 0) ? DAU_ADD : (pattern == 1) ? DAU_ADD : (pattern == 2) ? DAU_CLR
+          second_op = (pattern == 0) ? DAU_ADD : (pattern == 1) ? DAU_ADD : (pattern == 2) ? DAU_MAXSN
                     : (pattern == 3) ? DAU_MAXSN : (pattern == 4) ? DAU_ADD : DAU_ADD;
           push(group, 0, first_op, address, 1, {8{32'h0000_0f0f + 32'(spacing)}}, {8{32'h00ff_00ff}});
           push(group, 1, second_op, address, (pattern == 3) ? 2 : 1, {8{32'h0000_3000}}, '0, spacing);

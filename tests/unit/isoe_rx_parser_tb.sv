@@ -148,8 +148,6 @@ module isoe_rx_parser_tb;
     case (p.op)
       DAU_WRITE, DAU_MERGE: result = (row & ~p.mask) | (p.data & p.mask);
       DAU_ADD: result[32*p.word +: 32] = value + p.data[31:0];
-      DAU_SET: result = row | p.data;
-      DAU_CLR: result = row & ~p.data;
       DAU_MAXSN: if (serial_less(value, p.data[31:0])) result[32*p.word +: 32] = p.data[31:0];
       default: ;
     endcase
