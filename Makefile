@@ -2,16 +2,20 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-THREADS ?= 4
+THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci lint unit unit-broken reset-check reset-check-broken scan-flush scan-flush-broken model signoff-function clean
+.PHONY: all ci signoff lint unit unit-broken reset-check reset-check-broken scan-flush scan-flush-broken model signoff-function clean
 
 all: place
 
 # the landing checks, as CI runs them
 ci:
 	bash scripts/ci.sh
+
+# the whole design to GDS, the signoff command and the project's own checks, outside CI
+signoff:
+	bash scripts/signoff.sh
 
 # unit testbenches
 unit:
@@ -54,3 +58,4 @@ clean:
 
 include flow/synth.mk
 include flow/stages.mk
+include flow/back.mk

@@ -6,7 +6,7 @@ include $(dir $(STAGES_MAKEFILE))synth.mk
 endif
 
 FLOW_DIR ?= build/flow
-THREADS ?= 4
+THREADS ?= 8
 NETLIST := $(SYNTH_DIR)/isoe.v
 
 # Settings

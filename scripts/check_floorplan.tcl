@@ -1,7 +1,13 @@
-# Floorplan and scan targets of the placed isoe database and the flow's settings
+# Floorplan, scan and threshold-voltage targets of a placed or routed isoe database
 
 set flow_dir $::env(FLOW_DIR)
-read_db $flow_dir/place.odb
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+} else {
+  set database $flow_dir/place.odb
+}
+read_db $database
+puts "check_floorplan: reading $database"
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -364,6 +370,25 @@ if {3 * $reserved < $tracks} {
   violation "M7 reservation covers $reserved of $tracks core tracks, less than a third"
 } else {
   pass [format "M7 reservation %d of %d core tracks (%.1f%%)" $reserved $tracks [expr {100.0 * $reserved / $tracks}]]
+}
+
+# SLVT share
+# Standard cells only: macros, taps, fill and decaps are left out of both counts.
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isBlock] || [$master getType] ne "CORE"} continue
+  incr standard_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $standard_cells}]
+if {$slvt_share > 35.0} {
+  violation [format "SLVT share %.1f%% of %d cells, limit 35%%" $slvt_share $standard_cells]
+} else {
+  pass [format "SLVT share %.1f%% (%d of %d cells)" $slvt_share $slvt_cells $standard_cells]
 }
 
 if {$violations} {

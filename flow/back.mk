@@ -1,0 +1,142 @@
+# isoe stages from the clock tree to the final views, included after flow/stages.mk
+
+BACK_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+ifndef STAGES_MAKEFILE
+$(error flow/back.mk needs flow/stages.mk included first)
+endif
+
+# Settings
+# These stages always run on eight threads, whatever THREADS says, so that a rerun gives the
+# same database.
+BACK_THREADS := 8
+# The clock tree is estimated on M5 and routed from M4 up.
+MIN_CLOCK_LAYER := M4
+# Setup margins in ps for repair at the tree and at global route. Each is to cover the worst
+# endpoint's loss from its stage to extracted timing, which scripts/stage_margins.py reports.
+CTS_SETUP_MARGIN := 20
+GROUTE_SETUP_MARGIN := 10
+# Hold margin in ps, since flat timing at the chip level reads hold a few ps worse than the
+# block alone.
+HOLD_MARGIN := 10
+# Extra options of setup repair. The tool's own limits stand unless a database whose timing
+# means nothing needs a bound, such as "-repair_tns 0 -max_passes 20", to end in minutes.
+SETUP_REPAIR_EFFORT :=
+# Antenna ratio margin in percent
+ANTENNA_MARGIN := 20
+
+BACK_SETTINGS := FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) THREADS=$(BACK_THREADS) \
+  MIN_SIGNAL_LAYER=$(MIN_SIGNAL_LAYER) MAX_SIGNAL_LAYER=$(MAX_SIGNAL_LAYER) MACRO_HALO=$(MACRO_HALO) \
+  MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) \
+  GROUTE_SETUP_MARGIN=$(GROUTE_SETUP_MARGIN) SETUP_REPAIR_EFFORT="$(SETUP_REPAIR_EFFORT)" \
+  HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN)
+BACK_ENV := TMPDIR=/tmp $(BACK_SETTINGS)
+# The settings above go into each stamp as text, so edits elsewhere in this file rerun nothing.
+BACK_INPUTS := $(STAGE_INPUTS)
+
+.PHONY: cts groute droute final margins views check-final
+
+# Content stamps, as for the stages up to placement
+define back_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo $(BACK_SETTINGS); openroad -version; klayout -v; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+define back_stage
+rm -f $@
+$(BACK_ENV) openroad -no_init -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+grep '^$(1):' $(FLOW_DIR)/$(1).log
+endef
+
+# Clock tree
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.odb FORCE
+	$(call back_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(BACK_INPUTS))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
+	$(call back_stage,cts)
+
+# Global route
+groute: $(FLOW_DIR)/groute.odb
+
+$(FLOW_DIR)/groute.sha256: $(FLOW_DIR)/cts.odb FORCE
+	$(call back_stamp,$(FLOW_DIR)/cts.odb flow/groute.tcl $(BACK_INPUTS))
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.sha256
+	$(call back_stage,groute)
+
+# Detailed route
+droute: $(FLOW_DIR)/droute.odb
+
+$(FLOW_DIR)/droute.sha256: $(FLOW_DIR)/groute.odb FORCE
+	$(call back_stamp,$(FLOW_DIR)/groute.odb flow/droute.tcl $(BACK_INPUTS))
+
+$(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sha256
+	$(call back_stage,droute)
+
+# Extraction, final timing and views
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/droute.odb FORCE
+	$(call back_stamp,$(FLOW_DIR)/droute.odb flow/final.tcl constraints/isoe_func.sdc $(BACK_INPUTS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
+	$(call back_stage,final)
+
+# The picture is drawn as for placement, in an offscreen GUI with a time limit.
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb
+	rm -f $@
+	$(BACK_ENV) FINAL_PICTURE=$@ QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -exit \
+	  flow/final.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+	test -s $@
+
+# Stage margins
+# Setup margins of placement, clock tree and global route against extracted timing
+margins: $(FLOW_DIR)/final.odb
+	python3 scripts/stage_margins.py --final $(FLOW_DIR)/final_slack.tsv \
+	  $(addprefix $(FLOW_DIR)/,place_slack.tsv cts_slack.tsv groute_slack.tsv) \
+	  --set cts=$(CTS_SETUP_MARGIN) --set groute=$(GROUTE_SETUP_MARGIN) | tee $(FLOW_DIR)/stage_margins.txt
+
+# Hand-off views
+# GDS, netlist, SPEF and the flattened SDC come from the final stage; LEF and Liberty are
+# written here, one corner a session.
+VIEWS_DIR := build/views
+
+views: $(FLOW_DIR)/final.odb
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  $(BACK_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner openroad -no_init -exit flow/views.tcl \
+	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef \
+	  $(FLOW_DIR)/final.sdc $(VIEWS_DIR)/
+	cp constraints/isoe_func.sdc constraints/isoe_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# Floorplan, scan and SLVT targets held on the routed database
+check-final: $(FLOW_DIR)/final.odb
+	$(STAGE_ENV) DATABASE=$(FLOW_DIR)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_final.log 2>&1 || { grep -v '^check_floorplan: pass' $(FLOW_DIR)/check_final.log | tail -40; exit 1; }
+	grep '^check_floorplan:' $(FLOW_DIR)/check_final.log
+
+# RC fit
+# Layer and wire RC fitted to the extraction of the routed block, and the share of wire delays
+# that placement estimates with it to within 10%. A passing table is copied to flow/tech, from
+# where the estimation stages can source it after rc.tcl.
+.PHONY: rc-fit rc-fit-damaged
+
+rc-fit: $(FLOW_DIR)/final.odb
+	$(BACK_ENV) openroad -no_init -exit scripts/rc_fit.tcl > $(FLOW_DIR)/rc_fit.log 2>&1 \
+	  || { grep '^rc_fit:' $(FLOW_DIR)/rc_fit.log | tail -20; exit 1; }
+	grep '^rc_fit:' $(FLOW_DIR)/rc_fit.log
+	cp $(FLOW_DIR)/rc_fit/rc_fit.tcl flow/tech/rc_fit.tcl
+
+# The check must fail with every fitted capacitance doubled.
+rc-fit-damaged: $(FLOW_DIR)/final.odb
+	if $(BACK_ENV) DAMAGE=1 openroad -no_init -exit scripts/rc_fit.tcl > $(FLOW_DIR)/rc_fit_damaged.log 2>&1; then \
+	  echo "rc-fit-damaged: the check passed a damaged table"; exit 1; fi
+	grep '^rc_fit: FAIL .* signal arcs above' $(FLOW_DIR)/rc_fit_damaged.log

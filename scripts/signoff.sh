@@ -1,0 +1,41 @@
+#!/bin/bash
+# Full sign-off: the design rebuilt to GDS, the signoff command in every mode, then the
+# project's own checks on the final database and netlist. Each step runs even when an
+# earlier one failed, and the verdict lines are collected at the end.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+mkdir -p build/signoff-steps
+
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name"
+  if "$@" > "build/signoff-steps/$name.log" 2>&1; then
+    echo "signoff: $name passed"
+    passed=$((passed + 1))
+  else
+    echo "signoff: $name FAILED"
+    tail -25 "build/signoff-steps/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+step build make final THREADS="$threads"
+# SIGNOFF OPEN (every miss listed in signoff/pending) exits 0.
+step signoff signoff run signoff/isoe.toml -j "$threads" --out build/signoff/isoe
+step scan-flush make scan-flush SCAN_NETLIST=build/flow/final.v
+step scan-flush-broken make scan-flush-broken SCAN_NETLIST=build/flow/final.v
+step reset-check make reset-check
+step reset-check-broken make reset-check-broken
+step check-final make check-final THREADS="$threads"
+step margins make margins
+step views make views
+
+grep -h '^SIGNOFF' build/signoff/isoe/report.txt 2>/dev/null || echo "signoff: no verdict"
+grep -h '^check_floorplan: \(clean\|.*violations\)' build/flow/check_final.log 2>/dev/null || true
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
