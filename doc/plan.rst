@@ -152,8 +152,12 @@ Two modes are signed off. In ``func``, ``clk`` runs at 0.943 ns and ``pclk`` at 
 and only the sign-off modes fix them by case analysis.
 
 Every flop is a scan flop except the stages of ``isoe_sync`` and ``isoe_reset_sync``. Sixteen
-chains run in ``clk`` and one (chain 16) in ``pclk``, balanced to within 10% and stitched after
-placement in vertical strips that start and end near the scan pins on the south edge. No chain
+chains run in ``clk`` and one (chain 16) in ``pclk``, balanced to within 10%. They are first
+stitched after placement in vertical strips that start and end near the scan pins on the south
+edge, and cut again from the same flops once the clock tree stands, leaf by leaf, so that two
+neighbours in a chain share a clock leaf except where a leaf ends. A step between leaves is a
+hold path with almost no data delay, and the first tree showed that stitching by location alone
+costs about 20,000 of them (runs/06-first-clock-tree.rst). No chain
 crosses a domain, so no lockup latch is needed. Clock gates are ``ICGx*_ASAP7_75t_L`` behind
 ``isoe_clock_gate`` with their test enable on ``scan_en``. In ``scan_mode`` the reset pins drive
 the synchronized resets directly, so that reset is controllable from the tester.
@@ -1173,8 +1177,21 @@ Clock trees
 core flops, the clock gates and the macros' clock pins, and the ``pclk`` tree reaches the APB half
 of ``isoe_apb_regs`` and chain 16. Port delays are counted from the mean clock arrival at the
 registers, so tree latency does not eat the port budgets, while skew at the port registers is
-checked in sign-off. The clock tree stage has not completed a run yet, so there is no latency or
-skew figure.
+checked in sign-off.
+
+The tree builder would give the 16 macros a tree of their own, balanced apart from the registers
+that exchange data with them, so their clock pins are taken off before the tree is built. The
+register trees use BUFx12 below a BUFx24 root. They are sized for wires on M5 (19 ohm/um, where
+the platform assumes 51) because clock nets route on M4 and above, and the trunk nets get double
+width and spacing. Each macro then gets a BUFx24 of its own just outside its pin edge, fed from the
+ungated tree net nearby whose arrival brings the macro nearest the registers' mean. A gated net is
+never used, because a macro's clock must not stop.
+
+In run 07 the ``clk`` tree had latencies of 323 to 474 ps at SS around a register mean of 411 ps
+(102 ps of skew at FF), and the macros' clocks arrived 21 ps before to 43 ps after that mean. The
+``pclk`` tree had 26 ps of skew at SS. Registers behind a clock gate arrive a little earlier than
+the rest (median 441 against 446 ps before repair), and the spread inside each group is what hold repair pays
+for: 12,055 hold buffers at 6,797 endpoints.
 
 Port budgets
 ============

@@ -18,8 +18,9 @@ check_placement -verbose
 global_connect
 
 # Route
-detailed_route -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) -top_routing_layer $::env(MAX_SIGNAL_LAYER) \
-  -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log -verbose 1
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log -verbose 1
 if {![design_is_routed -verbose]} {
   error "droute: nets are left unrouted"
 }

@@ -61,3 +61,21 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - n/a
      - 122,887 placed
      - 05-second-placement.rst
+   * - 06
+     - clock tree
+     - -232.4 (scan_en into pclk)
+     - -19736.0
+     - -53.6 at FF after 23,601 buffers
+     - n/a
+     - n/a
+     - not counted
+     - 06-first-clock-tree.rst
+   * - 07
+     - global route
+     - -179.8 (scan_en into pclk); registers met
+     - -14672.5
+     - +9.1 at FF, +18.6 at SS
+     - 0
+     - n/a
+     - 146,538 instances
+     - 07-clock-tree-and-global-route.rst
