@@ -83,6 +83,10 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[16]}]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 # hold stays at the launch edge
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+# scan_en also reaches the SE pins of the pclk registers. That is no data crossing, since it
+# changes only between shift cycles, so it gets the same ten core cycles there in place of the
+# crossing bound below, which its input delay alone would exceed.
+set_max_delay 9430 -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Resets
 # rst_n and presetn are asserted asynchronously and released through the reset synchronizers,

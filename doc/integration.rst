@@ -37,8 +37,9 @@ holds ``rst_n`` and ``presetn`` high. There are 17 chains, 0 to 15 in ``clk`` an
 Flush rules
 ===========
 
-``dma_flush`` and ``tcp_flush`` are high while the core is in reset. The partners must follow these
-rules, or stale data from before the reset will be taken as new.
+``dma_flush`` and ``tcp_flush`` are high while the core is in reset, and fall one edge after the
+core ports open, as tabled in *Guanaco-ISOE interface*, section Resets. The partners must follow
+these rules, or stale data from before the reset will be taken as new.
 
 .. list-table::
    :header-rows: 1

@@ -727,9 +727,9 @@ The engine posts a completion only after the host has taken every earlier write 
 It relies on the host DMA engine to make those writes visible to the host first, as set out in
 *Guanaco-ISOE integration notes*, section Write visibility.
 
-``dma_flush`` is high while the core is in reset, and the host DMA engine then follows the flush
-rules in *Guanaco-ISOE integration notes*. Read data offered after the reset ends must belong to
-requests made after it.
+``dma_flush`` is high while the core is in reset and until edge 4 or 5 after ``rst_n`` rises
+(section Resets). While it is high the host DMA engine follows the flush rules in *Guanaco-ISOE
+integration notes*. Read data offered after it falls must belong to requests made after the reset.
 
 TOE stream rules
 ================
@@ -788,8 +788,9 @@ On ``tcp_rx_`` the engine accepts Data-In, R2T, SCSI Response, NOP-In and Reject
 0xFFFFFFFF is answered by one NOP-Out, in arrival order. Any other PDU, or a PDU that fails a check,
 is handled as in Completion format, section Exceptions.
 
-``tcp_flush`` is high while the core is in reset, and the TOE then follows the flush rules in
-*Guanaco-ISOE integration notes*.
+``tcp_flush`` is high while the core is in reset and until edge 4 or 5 after ``rst_n`` rises
+(section Resets). While it is high the TOE follows the flush rules in *Guanaco-ISOE integration
+notes*.
 
 Registers
 =========
@@ -965,8 +966,31 @@ ERR_RX goes up by two and stores the parser's code.
 Resets
 ======
 
-The core reset ends when its synchronized copy falls, on the second or third rising edge of ``clk``
-after ``rst_n`` rises, and the same holds for the APB reset and ``pclk``.
+Each reset is released through a synchronizer in its own domain. The table counts rising edges of
+``clk`` after ``rst_n`` rises. The first figure of each row holds when the first synchronizer stage
+settles at edge 1, and the second when it settles one edge late. The rows always move together, so
+the ports never open before the logic behind them leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Core reset release
+   * - 2 or 3
+     - The synchronized core reset falls, and the core registers run from the next edge. Every
+       ready and valid output is still low, and ``dma_flush`` and ``tcp_flush`` are high.
+   * - 3 or 4
+     - The gating of the core ports is released. Ready and valid outputs may rise from this edge
+       on, so the first transfer can be taken at the next edge.
+   * - 4 or 5
+     - ``dma_flush`` and ``tcp_flush`` fall.
+
+The valid outputs stay low until the flushes have fallen, because the engine has nothing to send
+before it has taken a command or a PDU. In the last cycle of the flushes only ``cmd_ready``,
+``dma_rd_ready`` and ``tcp_rx_tready`` can be high, and a beat that the TOE offers then is taken as
+the start of a packet. The APB reset ends on the second or third rising edge of ``pclk`` after
+``presetn`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -980,10 +1004,10 @@ after ``rst_n`` rises, and the same holds for the APB reset and ``pclk``.
        ``dma_flush`` and ``tcp_flush`` are high. No core port takes a transfer. All tasks and
        queued completions are lost, all connections are disabled, and the core registers
        return to their reset values. The APB side keeps running.
-   * - First cycle after the core reset ends
-     - Ready and valid outputs may rise from this cycle, and the flush outputs are low. The first
-       command beat taken is a header beat, and the first ``tcp_rx_`` beat taken starts a PDU.
-       Commands are rejected with code 12 until a connection is enabled again.
+   * - First cycle after the core reset ends at the ports
+     - Ready and valid outputs may rise from edge 3 or 4, as tabled above. The first command beat
+       taken is a header beat, and the first ``tcp_rx_`` beat taken starts a PDU. Commands are
+       rejected with code 12 until a connection is enabled again.
    * - APB access to a ``clk`` register while the core is in reset
      - Completes with ``apb_pslverr`` and no effect. ``pclk`` registers answer normally, and STATUS
        bit 0 reads 1.

@@ -123,16 +123,20 @@ and SRAMs are not cleared. A connection's row is trusted only while its enable b
 the enable writes the connection's pending count as zero. A descriptor row is rewritten in full
 when its tag is allocated.
 
-A core reset alone clears all core flops and leaves the APB half running. While the synchronized
-core reset is high, the ready and valid outputs of the core ports are forced low after their port
-registers, so no port accepts a transfer from the edge at which the reset is first seen until the
-reset has ended. The forcing and the two flushes are driven at the top by a second copy of the
-reset synchronizer's last stage, which loads only those few gates. The first placement showed why
-(runs/02-first-placement.rst): behind the end of the reset tree, which reaches every register,
-the handshakes missed their port budgets by up to 248 ps. ``dma_flush`` and ``tcp_flush`` are high over the same interval, and the host
-DMA engine and the TOE then drop what was open with this engine, as set out in *Guanaco-ISOE
-integration notes*. Every task is lost without a completion, and software logs in again before it
-enables a connection.
+A core reset alone clears all core flops and leaves the APB half running. From the edge at which the
+reset is first seen, the ready and valid outputs of the core ports are forced low after their port
+registers, so no port accepts a transfer while the logic behind it is in reset. The forcing and the
+two flushes are driven at the top by a third synchronizer stage (``u_port_stage``), which takes
+``stage2`` and loads only those few gates. It must stay off the reset tree, which reaches every
+register, because behind the end of that tree the handshakes missed their port budgets by up to
+248 ps (run record *First placement of the full design*). The stage releases the ports exactly one
+edge after the core registers leave reset (the edges are tabled in *Guanaco-ISOE interface*,
+section Resets). It cannot take ``stage1`` in parallel with ``stage2``, because a first stage that
+settles late could then let the ports open one edge before the logic behind them. ``dma_flush`` and
+``tcp_flush`` are high while the ports are forced and for one cycle more, and the host DMA engine
+and the TOE then drop what was open with this engine, as set out in *Guanaco-ISOE integration
+notes*. Every task is lost without a completion, and software logs in again before it enables a
+connection.
 
 An APB reset alone restores the APB-side registers and drops an open APB access, while the core
 keeps running. APB accesses to core registers cross by a request level, an acknowledge level and a

@@ -25,20 +25,21 @@ module isoe_reset_sync #(
   // in scan mode the reset port drives the logic directly, so reset is controllable
   assign rst = scan_mode ? ~rst_n : stage2;
 
-  // A second copy of the last stage drives only the port gating, so that the ports don't wait
-  // for the end of the reset tree that reaches every register. It sits in its own module
-  // because synthesis would otherwise merge it with stage2.
+  // The port gating has a third stage of its own behind stage2, away from the reset tree that
+  // reaches every register. Stage1 must load only stage2, and the ports then open one edge after
+  // the logic leaves reset, never before. The stage sits in its own module so that synthesis
+  // keeps it.
   if (PORT_COPY) begin : g_port_copy
-    logic stage2_port;
+    logic stage3;
 
     isoe_reset_stage u_port_stage (
       .clk(clk),
       .rst_n(rst_n),
-      .d(stage1),
-      .q(stage2_port)
+      .d(stage2),
+      .q(stage3)
     );
 
-    assign rst_port = scan_mode ? ~rst_n : stage2_port;
+    assign rst_port = scan_mode ? ~rst_n : stage3;
   end else begin : g_no_port_copy
     assign rst_port = rst;
   end

@@ -39,14 +39,37 @@ mask-word mutant. The rerun at four jobs::
 
   PASS  mutants      2 of 2 items passed, 528 s
 
-=========================================  ==========  ==========  =====
-Draw                                       First run   After       Bar
-=========================================  ==========  ==========  =====
-30 over all modules (one proved equal)     26 of 30    26 of 30    85%
-20 more in control logic                   17 of 20    18 of 20    70%
-=========================================  ==========  ==========  =====
+The specification then gained a table of the edges of a core reset release (*Guanaco-ISOE
+interface*, section Resets), and the reset checks of the testbench were brought up to it. They had
+held the ports closed and the flushes high only at the samples taken on the first two edges after
+``rst_n`` rises. A sample shows what the edge before it left. The ports may open on edge 3 at the
+earliest and the flushes fall on edge 4 at the earliest, so the bench now holds every ready and
+valid output low up to the sample on edge 3 and both flushes high up to the sample on edge 4. A
+valid output that is high while a flush is high also fails, because the valid outputs stay low
+until the flushes have fallen. The checks apply at every release outside test mode, which is the
+bring-up of every run and the core resets of the ``core_reset`` and ``apb_reset`` runs.
 
-Six survivors remain. What each needs:
+A first stage that is never reset lets the ports open one edge early, and the mutant now fails at
+bring-up in the ``workload`` run::
+
+  BENCH FAIL ready or valid high at edge 3 after rst_n rose: cmd_ready 1 cpl_valid 0 rd_req 0 rd_ready 1 wr_req 0 wr 0 tx 0 rx_ready 1
+
+These runs use the RTL in which the port gating stage takes ``stage2``. All 12 runs pass
+(7.5 s of simulation together), coverage is unchanged at 99.4% of lines and 98.5% of branches,
+and the mutant check at four jobs gave::
+
+  PASS  mutants      2 of 2 items passed, 450 s
+
+=========================================  ==========  ==========  ===========  =====
+Draw                                       First run   Mask word   Reset edges  Bar
+=========================================  ==========  ==========  ===========  =====
+30 over all modules (one proved equal)     26 of 30    26 of 30    27 of 30     85%
+20 more in control logic                   17 of 20    18 of 20    18 of 20     70%
+=========================================  ==========  ==========  ===========  =====
+
+The gate-level runs of the testbench were not repeated with the new checks.
+
+Five survivors remain. What each needs:
 
 * ``isoe_rx_parser`` beat take (``~c_read_pending`` stuck at 1) and ungranted descriptor request
   (``~d_req_ready`` inverted in ``d_ungranted``): both need a connection-row read or a descriptor
@@ -58,7 +81,6 @@ Six survivors remain. What each needs:
 * ``isoe_dau_lane`` bypass stuck at 1 on R2T lane 1: it shows only when an R2T row is read in the
   cycle its write lands with another R2T write right behind it. The parser writes one row per R2T
   PDU and the APB window can't be timed to the cycle, so no run reaches it.
-* ``isoe_dau_arbiter`` rotate constant, ``isoe_reset_sync`` first stage never reset and
-  ``isoe_tx_stream`` port register reloading while ``tcp_tx_tvalid`` is low: each changes only
-  what the specification leaves free (grant order among clients, a reset that ends one edge
-  earlier, ``tcp_tx_tdata`` while not valid), so no port-level test can tell.
+* ``isoe_dau_arbiter`` rotate constant and ``isoe_tx_stream`` port register reloading while
+  ``tcp_tx_tvalid`` is low: each changes only what the specification leaves free (grant order
+  among clients, ``tcp_tx_tdata`` while not valid), so no port-level test can tell.

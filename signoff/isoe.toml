@@ -61,3 +61,39 @@ reason = "pop_state, cmd_state and done_state cases list all their states; the r
 module = "isoe_tx_stream"
 text = ["default: begin"]
 reason = "phase case lists all five phases; the register never holds another code"
+
+# Reserved fields of the command beat, which the interface specifies as 0
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[230]", "cmd_data[231]", "cmd_data[237]", "cmd_data[238]", "cmd_data[239]"]
+reason = "reserved bits 231:230 and 239:237 of the command beat are specified as 0 and not read"
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_port_copy.u_port_stage.q"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer; the port copy is a second last stage that gates the port handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_p", "u_apb_regs.ack_c", "u_apb_regs.busy_c", "u_apb_regs.core_reset_c", "u_apb_regs.irq_status"]
+reason = "request, acknowledge and busy levels of the APB handshake, the core reset level and the interrupt status, each through isoe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.paddr_q", "u_apb_regs.pwdata_q", "u_apb_regs.pwrite_q"]
+reason = "APB address, data and direction are held from the request until the acknowledge returns, and the core takes them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_data_c", "u_apb_regs.error_c"]
+reason = "core read data and error are held until the next request, and the APB side takes them when the synchronized acknowledge arrives"

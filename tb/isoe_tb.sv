@@ -207,12 +207,20 @@ module isoe_tb;
       reset_cycles = 0;
       run_cycles++;
 
-      // The reset ends at the second or third edge after rst_n rises, which is released between
-      // edges, so the ports are still in reset when sampled at the first two.
-      if (run_cycles <= 2 && !scan_reset) begin
-        check_in_reset($sformatf("at edge %0d after rst_n rose", run_cycles));
-        if (released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
+      // A sample at edge N sees what edge N-1 left. The ports may open on edge 3 and the flushes
+      // fall on edge 4 at the earliest, so the ports stay closed up to the sample at edge 3 and
+      // the flushes high up to the sample at edge 4.
+      if (!scan_reset) begin
+        if (run_cycles <= 3) check_in_reset($sformatf("at edge %0d after rst_n rose", run_cycles));
+        if (run_cycles <= 4 && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
           fail($sformatf("dma_flush %b tcp_flush %b at edge %0d after rst_n rose", dma_flush, tcp_flush, run_cycles));
+
+        // no valid while a flush is high
+        if ((dma_flush === 1'b1 || tcp_flush === 1'b1) &&
+            (cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_wr_req_valid !== 1'b0 || dma_wr_valid !== 1'b0 ||
+             tcp_tx_tvalid !== 1'b0))
+          fail($sformatf("valid high with a flush high at edge %0d after rst_n rose: cpl_valid %b rd_req %b wr_req %b wr %b tx %b",
+                         run_cycles, cpl_valid, dma_rd_req_valid, dma_wr_req_valid, dma_wr_valid, tcp_tx_tvalid));
       end
       if (run_cycles == 2 && scan_reset && (dma_flush !== 1'b0 || tcp_flush !== 1'b0))
         fail($sformatf("dma_flush %b tcp_flush %b at edge 2 after rst_n rose in test mode", dma_flush, tcp_flush));
