@@ -72,9 +72,9 @@ once it sees the completion.
 Outline, pins and routing
 =========================
 
-The die is 169.344 by 267.840 um, with the core 2.16 um inside each edge. That outline comes from
-the first full synthesis and becomes fixed at RTL freeze, which has not been declared yet, so it
-can still move with the size of the RTL.
+The die is 168.912 by 267.840 um, with the core 2.16 um inside each edge. The outline was fixed
+at RTL freeze from the synthesized area of the frozen RTL (see *Guanaco-ISOE specification*,
+section RTL freeze).
 
 .. list-table::
    :header-rows: 1

@@ -1006,8 +1006,8 @@ Outline
 -------
 
 The core is a rectangle 1.6 times as tall as wide at 52% starting utilization of the synthesized
-cells and macros. The floorplan stage (``make place``) measures the areas from the netlist of
-runs/01-first-synthesis.rst, and the size works out as follows.
+cells and macros. The floorplan stage (``make place``) measures the areas from the synthesized
+netlist, and at RTL freeze the size works out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1023,18 +1023,18 @@ runs/01-first-synthesis.rst, and the size works out as follows.
    * - Macros
      - 5,056 um\ :sup:`2`
    * - Standard cells
-     - 17,612 um\ :sup:`2`
-   * - Core area, (17,612 + 5,056) / 0.52
-     - 43,593 um\ :sup:`2`
-   * - Width, sqrt(43,593 / 1.6)
-     - 165.06 um
-   * - Height, 1.6 x 165.06
-     - 264.10 um
+     - 17,530 um\ :sup:`2`
+   * - Core area, (17,530 + 5,056) / 0.52
+     - 43,435 um\ :sup:`2`
+   * - Width, sqrt(43,435 / 1.6)
+     - 164.76 um
+   * - Height, 1.6 x 164.76
+     - 263.62 um
 
 ``flow/floorplan.tcl`` then rounds the height to whole 2.16 um steps (eight rows, so that macros
 flush with the top or bottom edge have their M4 pins on tracks) and the width to whole 0.432 um
 steps. Of the nearby pairs it takes the one whose worse error, counted against one point of
-utilization or 1% of aspect, is smallest. That is 122 steps of height and 382 of width:
+utilization or 1% of aspect, is smallest. That is 122 steps of height and 381 of width:
 
 .. list-table::
    :header-rows: 1
@@ -1042,17 +1042,15 @@ utilization or 1% of aspect, is smallest. That is 122 steps of height and 382 of
    * - Item
      - Value
    * - Core
-     - 165.024 x 263.520 um, at (2.16, 2.16)
+     - 164.592 x 263.520 um, at (2.16, 2.16)
    * - Die, 2.16 um margin on each side
-     - 169.344 x 267.840 um
-   * - Utilization, 22,668 / 43,487
-     - 52.13%
-   * - Aspect, 263.520 / 165.024
-     - 1.597
+     - 168.912 x 267.840 um
+   * - Utilization, 22,586 / 43,373
+     - 52.07%
+   * - Aspect, 263.520 / 164.592
+     - 1.601
 
-The next narrower core (164.592 um) would give 52.26% and 1.601, a worse utilization error than the
-0.19% of aspect here. This outline is fixed at RTL freeze, so it moves with any change in the
-size of the RTL before then.
+This outline is fixed at RTL freeze (see RTL freeze).
 
 Macro rows
 ----------
@@ -1252,12 +1250,19 @@ Threshold voltage
 =================
 
 Synthesis maps to LVT first and SLVT second, and the other flavours are on the do-not-use list.
-SLVT may be at most 35% of the cells, and LVT is unrestricted. Sign-off measures the share on the
-final netlist, which does not exist yet, so the share has not been measured.
+SLVT may be at most 35% of the cells, and LVT is unrestricted. ``scripts/check_floorplan.tcl``
+counts the share of standard cells (macros, taps, fill and decaps left out). It was 15.4% at
+placement in run 05 and 14.1% after global route in run 07 (19,853 of 140,820 cells).
 
 RTL freeze
 ==========
 
-The outline is fixed at RTL freeze from the measured area of the synthesis then current, and joins
-the locked targets. RTL freeze has not been declared yet. The outline in Floorplan is the one that
-the netlist of runs/01-first-synthesis.rst gives, and a change in size before freeze moves it.
+The RTL is frozen at commit 29f1817, the last commit that changes ``rtl/``. Its synthesized
+netlist has 17,530 um\ :sup:`2` of standard cells and 5,056 um\ :sup:`2` of macros, which at 52%
+and 1.6:1 give the outline in section Outline: core 164.592 x 263.520 um, die 168.912 x
+267.840 um. From here on, a change of function is made as an ECO on the frozen design, and CI
+measures coverage on every landing.
+
+The routed runs 07 and 08 were built from the RTL one commit earlier, whose port stage of the
+core reset sampled the first synchronizer stage. The frozen RTL differs from it in that one
+flop's input, and its synthesized area is the same to the 0.1 um\ :sup:`2`.

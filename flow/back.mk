@@ -23,12 +23,17 @@ HOLD_MARGIN := 10
 SETUP_REPAIR_EFFORT :=
 # Antenna ratio margin in percent
 ANTENNA_MARGIN := 20
+# Last detailed-route iteration. In run 08 the markers (Rect Only on M4 and M5) fell by about 15
+# an iteration to 157 after 18 iterations, then rose to 299 when the router widened its search,
+# so the stage stops at 24 and leaves the rest in droute_drc.rpt for a repair on the routed
+# database.
+DROUTE_END_ITER := 24
 
 BACK_SETTINGS := FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) THREADS=$(BACK_THREADS) \
   MIN_SIGNAL_LAYER=$(MIN_SIGNAL_LAYER) MAX_SIGNAL_LAYER=$(MAX_SIGNAL_LAYER) MACRO_HALO=$(MACRO_HALO) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) \
   GROUTE_SETUP_MARGIN=$(GROUTE_SETUP_MARGIN) SETUP_REPAIR_EFFORT="$(SETUP_REPAIR_EFFORT)" \
-  HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN)
+  HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) DROUTE_END_ITER=$(DROUTE_END_ITER)
 BACK_ENV := TMPDIR=/tmp $(BACK_SETTINGS)
 # The settings above go into each stamp as text, so edits elsewhere in this file rerun nothing.
 BACK_INPUTS := $(STAGE_INPUTS)

@@ -20,7 +20,7 @@ global_connect
 # Route
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
-detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log -verbose 1
+detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log -verbose 1
 if {![design_is_routed -verbose]} {
   error "droute: nets are left unrouted"
 }

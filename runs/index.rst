@@ -79,3 +79,12 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - n/a
      - 146,538 instances
      - 07-clock-tree-and-global-route.rst
+   * - 08
+     - detailed route, iteration 19 when recorded
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 192 router markers (Rect Only, M4 and M5)
+     - 146,538 instances
+     - 08-first-detailed-route.rst

@@ -24,7 +24,8 @@ step() {
 }
 
 # SIGNOFF OPEN (every miss listed in signoff/pending) exits 0; a miss not listed exits 1.
-step function signoff run signoff/isoe.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/function
+# Coverage runs on every landing from RTL freeze on.
+step function signoff run signoff/isoe.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step place make place THREADS="$threads"
 step check-constraints make check-constraints THREADS="$threads"
 step check-constraints-damaged make check-constraints-damaged THREADS="$threads"
