@@ -145,11 +145,11 @@ proc tree_nets {net} {
 }
 
 # Trunk rule
-# Trunk nets are long and few, so they get double width and double spacing on every layer
-# they can use, against coupling and resistance.
+# Trunk nets are long and few, so they get double spacing on every layer they can use,
+# against coupling. They keep the default width: M2 to M7 accept only plain rectangles, and a
+# double-width wire joined to a default via left 189 Rect Only markers on M4 and M5 in run 08.
 set source_clock {}
-create_ndr -name clock_trunk -width "$::env(MIN_CLOCK_LAYER):$::env(MAX_SIGNAL_LAYER) *2" \
-  -spacing "$::env(MIN_CLOCK_LAYER):$::env(MAX_SIGNAL_LAYER) *2"
+create_ndr -name clock_trunk -spacing "$::env(MIN_CLOCK_LAYER):$::env(MAX_SIGNAL_LAYER) *2"
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set net [[$block findBTerm [get_full_name $source]] getNet]
