@@ -37,7 +37,7 @@ holds ``rst_n`` and ``presetn`` high. There are 17 chains, 0 to 15 in ``clk`` an
 Flush rules
 ===========
 
-``dma_flush`` and ``tcp_flush`` are high while the core is in reset, and fall one edge after the
+``cmd_flush``, ``dma_flush`` and ``tcp_flush`` are high while the core is in reset, and fall one edge after the
 core ports open, as tabled in *Guanaco-ISOE interface*, section Resets. The partners must follow
 these rules, or stale data from before the reset will be taken as new.
 
@@ -53,10 +53,11 @@ these rules, or stale data from before the reset will be taken as new.
    * - TOE (``tcp_flush``)
      - Abort an open transmit packet. Discard the rest of an open receive packet and offer the next
        receive beat as the start of a packet. Close the engine's TCP connections.
-   * - Command queue manager
-     - No flush pin. A command cut by the reset is lost, and the first beat accepted after the
-       reset is a header beat, so the queue manager must restart the interrupted command from its
-       header or drop it.
+   * - Command queue manager (``cmd_flush``)
+     - Abandon a command of which some beats have been taken. After a clock edge at which the flush
+       is high, the next beat offered must be a header beat, of that command restarted or of the
+       next one. ``cmd_ready`` stays low for at least two edges after the flush rises, so the queue
+       manager sees the flush before any beat can be taken.
 
 Every task is lost at a core reset without a completion, and host software logs in again before it
 enables a connection.

@@ -98,6 +98,13 @@ Command queue
      - 500 ps
      - n/a
      - Last beat of a command
+   * - ``cmd_flush``
+     - out
+     - 1
+     - ``clk``
+     - 500 ps
+     - 1
+     - Core in reset, see Command format
 
 Completions
 -----------
@@ -574,6 +581,12 @@ been given a tag and SG entries. They are returned first, one a cycle, and then 
 beats are taken and dropped. Each rejected command gets one completion and one count in ERR_CMD
 with its code, in command order.
 
+A core reset abandons a command of which some beats have been taken. ``cmd_flush`` is high while
+the core is in reset and until edge 4 or 5 after ``rst_n`` rises (section Resets), and after an
+edge at which it is high the next beat offered must be a header beat. Without it the queue manager
+could not tell that the engine had lost the open command, and the engine would take the next SG
+beat as the start of a command.
+
 Completion format
 =================
 
@@ -979,12 +992,12 @@ the ports never open before the logic behind them leaves reset.
      - Core reset release
    * - 2 or 3
      - The synchronized core reset falls, and the core registers run from the next edge. Every
-       ready and valid output is still low, and ``dma_flush`` and ``tcp_flush`` are high.
+       ready and valid output is still low, and the three flushes are high.
    * - 3 or 4
      - The gating of the core ports is released. Ready and valid outputs may rise from this edge
        on, so the first transfer can be taken at the next edge.
    * - 4 or 5
-     - ``dma_flush`` and ``tcp_flush`` fall.
+     - ``cmd_flush``, ``dma_flush`` and ``tcp_flush`` fall.
 
 The valid outputs stay low until the flushes have fallen, because the engine has nothing to send
 before it has taken a command or a PDU. In the last cycle of the flushes only ``cmd_ready``,

@@ -314,7 +314,7 @@ proc place_edge {edge names from to layers} {
 }
 
 set die_middle [expr {$die_height / 2}]
-place_edge left [pins {cmd_valid cmd_ready cmd_last cmd_data* cpl_*}] $die_middle $die_height {M4 M6}
+place_edge left [pins {cmd_valid cmd_ready cmd_last cmd_flush cmd_data* cpl_*}] $die_middle $die_height {M4 M6}
 place_edge left [pins {dma_rd_req_* dma_rd_* dma_wr_req_* dma_wr_* dma_flush}] 0 $die_middle {M4 M6}
 place_edge right [pins {tcp_tx_* tcp_flush tcp_rx_*}] 0 $die_height {M4 M6}
 set scan_pins {scan_en scan_mode}

@@ -13,6 +13,7 @@ module isoe
   output logic         cmd_ready,
   input  logic [255:0] cmd_data,
   input  logic         cmd_last,
+  output logic         cmd_flush,
 
   output logic         cpl_valid,
   input  logic         cpl_ready,
@@ -99,6 +100,7 @@ module isoe
     flush_q <= rst_port;
   end
 
+  assign cmd_flush = rst_port | flush_q;
   assign dma_flush = rst_port | flush_q;
   assign tcp_flush = rst_port | flush_q;
 
