@@ -401,6 +401,12 @@ package isoe_model;
       beat_gap = 0;
       absent_entry = -1;
       tag_hint = -1;
+      restart();
+      for (int i = 0; i < 16; i++) cdb[i] = 8'h00;
+    endfunction
+
+    // what the engine owes for the task, cleared again when the host offers it anew
+    function void restart();
       tag = -1;
       accepted = 1'b0;
       rejected = 1'b0;
@@ -418,7 +424,10 @@ package isoe_model;
       status_seen = 1'b0;
       statsn_floor = 32'd0;
       status_statsn = 32'd0;
-      for (int i = 0; i < 16; i++) cdb[i] = 8'h00;
+      sequences.delete();
+      cpl_value.delete();
+      cpl_mask.delete();
+      cpl_kind.delete();
     endfunction
 
     function int sg_total();

@@ -46,6 +46,7 @@ module isoe_tb;
   logic cmd_ready;
   logic cmd_last = 1'b0;
   logic [255:0] cmd_data = '0;
+  logic cmd_flush;
   logic cpl_valid;
   logic cpl_ready = 1'b0;
   logic [127:0] cpl_data;
@@ -168,6 +169,7 @@ module isoe_tb;
   int run_cycles = 0;
   bit dma_flush_seen = 1'b0;
   bit tcp_flush_seen = 1'b0;
+  int cmd_flush_edges = 0;
 
   // previous cycle of each output stream, for the hold rule
   bit previous_ok = 1'b0;
@@ -201,8 +203,8 @@ module isoe_tb;
       reset_cycles++;
       run_cycles = 0;
       check_in_reset("during core reset");
-      if (reset_cycles >= 2 && released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
-        fail($sformatf("dma_flush %b tcp_flush %b during core reset", dma_flush, tcp_flush));
+      if (reset_cycles >= 2 && released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1 || cmd_flush !== 1'b1))
+        fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b during core reset", dma_flush, tcp_flush, cmd_flush));
     end else begin
       reset_cycles = 0;
       run_cycles++;
@@ -212,29 +214,40 @@ module isoe_tb;
       // the flushes high up to the sample at edge 4.
       if (!scan_reset) begin
         if (run_cycles <= 3) check_in_reset($sformatf("at edge %0d after rst_n rose", run_cycles));
-        if (run_cycles <= 4 && (dma_flush !== 1'b1 || tcp_flush !== 1'b1))
-          fail($sformatf("dma_flush %b tcp_flush %b at edge %0d after rst_n rose", dma_flush, tcp_flush, run_cycles));
+        if (run_cycles <= 4 && (dma_flush !== 1'b1 || tcp_flush !== 1'b1 || cmd_flush !== 1'b1))
+          fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b at edge %0d after rst_n rose", dma_flush, tcp_flush,
+                         cmd_flush, run_cycles));
 
         // no valid while a flush is high
-        if ((dma_flush === 1'b1 || tcp_flush === 1'b1) &&
+        if ((dma_flush === 1'b1 || tcp_flush === 1'b1 || cmd_flush === 1'b1) &&
             (cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_wr_req_valid !== 1'b0 || dma_wr_valid !== 1'b0 ||
              tcp_tx_tvalid !== 1'b0))
           fail($sformatf("valid high with a flush high at edge %0d after rst_n rose: cpl_valid %b rd_req %b wr_req %b wr %b tx %b",
                          run_cycles, cpl_valid, dma_rd_req_valid, dma_wr_req_valid, dma_wr_valid, tcp_tx_tvalid));
       end
-      if (run_cycles == 2 && scan_reset && (dma_flush !== 1'b0 || tcp_flush !== 1'b0))
-        fail($sformatf("dma_flush %b tcp_flush %b at edge 2 after rst_n rose in test mode", dma_flush, tcp_flush));
+      if (run_cycles == 2 && scan_reset && (dma_flush !== 1'b0 || tcp_flush !== 1'b0 || cmd_flush !== 1'b0))
+        fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b at edge 2 after rst_n rose in test mode", dma_flush,
+                       tcp_flush, cmd_flush));
       if (run_cycles > 8) begin
         released_once = 1'b1;
         if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
-                        tcp_tx_tvalid, tcp_rx_tready, dma_flush, tcp_flush}))
+                        tcp_tx_tvalid, tcp_rx_tready, dma_flush, tcp_flush, cmd_flush}))
           fail("control output unknown after reset");
-        if (dma_flush !== 1'b0 || tcp_flush !== 1'b0)
-          fail($sformatf("dma_flush %b tcp_flush %b 8 cycles after core reset", dma_flush, tcp_flush));
+        if (dma_flush !== 1'b0 || tcp_flush !== 1'b0 || cmd_flush !== 1'b0)
+          fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b 8 cycles after core reset", dma_flush, tcp_flush,
+                         cmd_flush));
         if ((dma_wr_valid && $isunknown(dma_wr_last)) || (tcp_tx_tvalid && $isunknown({tcp_tx_tlast, tcp_tx_tkeep, tcp_tx_tid})))
           fail("stream control unknown with valid high");
       end
     end
+  endfunction
+
+  // the queue manager sees the flush at the first of these edges, before a beat can be taken
+  function automatic void check_cmd_flush();
+    if (cmd_flush === 1'b1) cmd_flush_edges++;
+    else cmd_flush_edges = 0;
+    if (cmd_flush_edges >= 1 && cmd_flush_edges <= 2 && cmd_ready !== 1'b0)
+      fail($sformatf("cmd_ready high at edge %0d after cmd_flush rose", cmd_flush_edges));
   endfunction
 
   // a valid that was not taken stays up with the same payload
@@ -358,6 +371,15 @@ module isoe_tb;
       cmd_gap = 0;
       cmd_offered = 1'b0;
     end
+
+    // An open command starts again at its header. A beat taken at a flush edge is already that header.
+    if (cmd_flush === 1'b1 && cmd_beat != 0 && !(cmd_valid && cmd_ready)) begin
+      cmd_queue[0].restart();
+      cmd_beat = 0;
+      cmd_gap = 0;
+      cmd_offered = 1'b0;
+    end
+
     if (dma_flush === 1'b1 && !dma_flush_seen) begin
       rd_address.delete();
       rd_length.delete();
@@ -381,6 +403,7 @@ module isoe_tb;
     cycle++;
     if (started && !failed) begin
       check_reset_outputs();
+      check_cmd_flush();
       check_hold();
       if (rst_n) begin
         monitor_rx();
