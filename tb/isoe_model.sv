@@ -217,6 +217,8 @@ package isoe_model;
     bit header_digest_bad;
     bit data_digest_bad;
     int trim;
+    int pause_last;
+    bit after_error;
 
     function new();
       for (int i = 0; i < 48; i++) header[i] = 8'h00;
@@ -225,6 +227,8 @@ package isoe_model;
       header_digest_bad = 1'b0;
       data_digest_bad = 1'b0;
       trim = 0;
+      pause_last = 0;
+      after_error = 1'b0;
     endfunction
 
     function byte unsigned opcode();
@@ -291,6 +295,7 @@ package isoe_model;
 
     bit enabled;
     bit dead;
+    int login;
     bit [31:0] next_cmdsn;
     bit [31:0] sent_cmdsn;
     bit [31:0] exp_cmdsn_seen;
@@ -318,6 +323,7 @@ package isoe_model;
       first_statsn = 32'd1;
       enabled = 1'b0;
       dead = 1'b0;
+      login = 0;
     endfunction
 
     // connection row as written through the window
@@ -367,6 +373,8 @@ package isoe_model;
     int tag_hint;
 
     int tag;
+    int login;
+    bit completed;
     bit accepted;
     bit rejected;
     bit [31:0] cmdsn;
@@ -408,6 +416,8 @@ package isoe_model;
     // what the engine owes for the task, cleared again when the host offers it anew
     function void restart();
       tag = -1;
+      login = 0;
+      completed = 1'b0;
       accepted = 1'b0;
       rejected = 1'b0;
       cmdsn = 32'd0;
@@ -491,6 +501,12 @@ package isoe_model;
       return length == 0;
     endfunction
 
+    function bit holds(longint unsigned address);
+      foreach (sg_length[i])
+        if (address >= sg_address[i] && address < sg_address[i] + longint'(sg_length[i])) return 1'b1;
+      return 1'b0;
+    endfunction
+
     function string name();
       return $sformatf("task host_id %0d (tag %0d, conn %0d)", host_id, tag, conn);
     endfunction
@@ -510,6 +526,7 @@ package isoe_model;
   class isoe_read_request;
     longint unsigned address;
     int length;
+    isoe_task owner;
   endclass
 
   // the scoreboard
@@ -521,6 +538,8 @@ package isoe_model;
     isoe_task ended[int];
     isoe_read_request reads[$];
     isoe_expected_write writes[$];
+    longint unsigned addresses_scratch[$];
+    int lengths_scratch[$];
     int status_order[$];
     int err_count[3];
     int err_code[3];
@@ -529,6 +548,11 @@ package isoe_model;
     longint unsigned nop_out_pdus;
     longint unsigned completions;
     longint unsigned write_beats;
+
+    // Strict task end: once a task's completion is posted, the engine neither sends a PDU for it nor
+    // reads its buffers, and a connection enabled again serves nothing of its earlier login.
+    bit strict_task_end;
+    isoe_task finished[$];
 
     function new(isoe_host_memory host_memory);
       memory = host_memory;
@@ -542,6 +566,7 @@ package isoe_model;
       nop_out_pdus = 0;
       completions = 0;
       write_beats = 0;
+      strict_task_end = 1'b0;
     endfunction
 
     // configuration seen by the engine
@@ -551,6 +576,7 @@ package isoe_model;
       c = conns[conn];
       c.enabled = 1'b1;
       c.dead = 1'b0;
+      c.login++;
       c.next_cmdsn = c.first_cmdsn;
       c.sent_cmdsn = c.first_cmdsn;
       c.exp_cmdsn_seen = c.first_exp_cmdsn;
@@ -587,6 +613,7 @@ package isoe_model;
       reads.delete();
       writes.delete();
       status_order.delete();
+      finished.delete();
       for (int i = 0; i < 64; i++) begin
         conns[i].enabled = 1'b0;
         conns[i].dead = 1'b0;
@@ -655,6 +682,7 @@ package isoe_model;
       if (by_host.exists(t.host_id)) fail($sformatf("bench reused live host id %0d", t.host_id));
       by_host[t.host_id] = t;
       t.accepted = 1'b1;
+      t.login = c.login;
       bad = (t.read && t.write) || (!t.read && !t.write && t.edtl != 0) || t.sg_length.size() > 16 || t.sg_extra_beat ||
             t.absent_entry >= 0;
       if (bad || !c.enabled) begin
@@ -703,7 +731,28 @@ package isoe_model;
       r = new();
       r.address = address;
       r.length = length;
+      r.owner = null;
+      foreach (by_host[id]) if (r.owner == null && by_host[id].holds(address)) r.owner = by_host[id];
+      if (strict_task_end && r.owner == null)
+        foreach (finished[i])
+          if (finished[i].holds(address)) begin
+            fail($sformatf("host read of %h, %0d bytes, for %s after its completion", address, length,
+                           finished[i].name()));
+            break;
+          end
       reads.push_back(r);
+    endfunction
+
+    // a task that an exception, a disable or a new login ends, whose PDUs may be dropped
+    function bit ending(isoe_task t);
+      if (t == null) return 1'b0;
+      return t.completed || t.exception_mandatory || conns[t.conn].dead || t.login != conns[t.conn].login;
+    endfunction
+
+    // Reads of a task that ended while they were out have no PDU to match.
+    function void drop_orphan_reads();
+      for (int i = reads.size() - 1; i >= 0; i--)
+        if (reads[i].owner != null && reads[i].owner.completed) reads.delete(i);
     endfunction
 
     // the reads behind the data of one transmitted PDU, in request order
@@ -711,6 +760,8 @@ package isoe_model;
       longint unsigned addresses[$];
       int lengths[$];
       void'(t.pieces(offset, length, addresses, lengths));
+      if (strict_task_end)
+        while (reads.size() != 0 && reads[0].owner != t && ending(reads[0].owner)) void'(reads.pop_front());
       foreach (addresses[i]) begin
         isoe_read_request r;
         if (reads.size() == 0) begin
@@ -873,15 +924,23 @@ package isoe_model;
 
       itt = p.field(16);
       ttt = p.field(20);
-      // a task ended by an exception may still have PDUs in flight until its tag is reused
+      // a task ended by an exception may still have PDUs in flight until its tag is reused, unless the
+      // task end is strict
       if (itt <= 255 && by_tag.exists(int'(itt))) t = by_tag[int'(itt)];
-      else if (itt <= 255 && ended.exists(int'(itt))) t = ended[int'(itt)];
-      else begin
+      else if (itt <= 255 && ended.exists(int'(itt))) begin
+        t = ended[int'(itt)];
+        if (strict_task_end) begin
+          fail($sformatf("Data-Out on conn %0d for %s after its exception completion", c.id, t.name()));
+          return;
+        end
+      end else begin
         fail($sformatf("Data-Out on conn %0d for ITT %h, which is no live task", c.id, itt));
         return;
       end
       what = $sformatf("Data-Out for %s TTT %h offset %0d", t.name(), ttt, p.field(40));
       if (t.conn != c.id) fail($sformatf("%s sent on conn %0d", what, c.id));
+      if (strict_task_end && t.login != c.login)
+        fail($sformatf("%s from login %0d sent after conn %0d was enabled again", what, t.login, c.id));
       if (t.sequences.size() == 0) begin
         fail($sformatf("%s with no data solicited", what));
         return;
@@ -998,6 +1057,14 @@ package isoe_model;
 
       if (p.error != 0) begin
         rx_error(c, t, p);
+        return;
+      end
+
+      // The engine may drop a PDU behind an error or still check it before the disable lands, so its
+      // data may be written but its status never counts.
+      if (p.after_error) begin
+        if (t != null && p.opcode() == OP_DATA_IN && t.pieces(p.field(40), p.data.size(), addresses_scratch, lengths_scratch))
+          predict_writes(t, p, 1'b1);
         return;
       end
 
@@ -1230,6 +1297,8 @@ package isoe_model;
       if (t.tag < 0 && kind != KIND_REJECTED && by_tag.exists(int'(word[23:16])))
         fail($sformatf("completion %h gives %s the tag of live %s", word, t.name(), by_tag[int'(word[23:16])].name()));
       retire(t);
+      t.completed = 1'b1;
+      if (strict_task_end) finished.push_back(t);
       if (kind == KIND_EXCEPTION && t.tag >= 0) ended[t.tag] = t;
       note($sformatf("completion %h", word));
     endfunction
@@ -1278,6 +1347,7 @@ package isoe_model;
 
     // nothing owed on any port
     function bit idle();
+      if (strict_task_end) drop_orphan_reads();
       if (by_host.size() != 0 || reads.size() != 0) return 1'b0;
       foreach (writes[i]) if (!writes[i].optional_write || writes[i].requested || writes[i].beats_done != 0) return 1'b0;
       for (int i = 0; i < 64; i++) if (conns[i].enabled && conns[i].nop_ttt.size() != 0) return 1'b0;

@@ -32,6 +32,8 @@ package isoe_target_pkg;
     int sense_percent;
     int inject_code;
     int inject_skip;
+    bit keep_open_on_error;
+    bit errored;
 
     function new();
       open = 1'b0;
@@ -47,6 +49,8 @@ package isoe_target_pkg;
       sense_percent = 0;
       inject_code = 0;
       inject_skip = 0;
+      keep_open_on_error = 1'b0;
+      errored = 1'b0;
     endfunction
   endclass
 
@@ -80,6 +84,7 @@ package isoe_target_pkg;
       c.max_cmdsn = model.conns[conn].first_max_cmdsn;
       c.window = int'(c.max_cmdsn - c.exp_cmdsn) + 1;
       c.inject_code = 0;
+      c.errored = 1'b0;
       foreach (tasks[key]) if (tasks[key].conn == conn) tasks.delete(key);
     endfunction
 
@@ -145,9 +150,16 @@ package isoe_target_pkg;
       return 1'b1;
     endfunction
 
+    // A target that keeps sending after a bad PDU marks what follows, which the engine may drop.
     function void emit(isoe_pdu p);
-      if (!conns[p.conn].open) return;
-      if (p.error != 0) conns[p.conn].open = 1'b0;
+      isoe_target_conn c;
+      c = conns[p.conn];
+      if (!c.open) return;
+      if (c.errored) p.after_error = 1'b1;
+      if (p.error != 0) begin
+        if (c.keep_open_on_error) c.errored = 1'b1;
+        else c.open = 1'b0;
+      end
       if (hold) held.push_back(p);
       else out.push_back(p);
     endfunction

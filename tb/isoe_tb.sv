@@ -130,6 +130,9 @@ module isoe_tb;
   int wr_ready_percent = 100;
   bit wr_hold = 1'b0;
   bit wr_req_hold = 1'b0;
+  int wr_beat_budget = -1;
+  bit cmd_hold = 1'b0;
+  bit keep_commands_at_reset = 1'b0;
   int tx_ready_percent = 100;
   int rx_valid_percent = 100;
 
@@ -152,6 +155,12 @@ module isoe_tb;
   bit tx_open = 1'b0;
   bit measure_tx = 1'b0;
   longint unsigned tx_header_cycles[$];
+  longint unsigned tx_packet_start = 0;
+  int tx_packet_beats = 0;
+  int timed_offset = -1;
+  longint unsigned timed_start[$];
+  longint unsigned timed_end[$];
+  int timed_beats[$];
 
   // TOE receive driver
   isoe_pdu rx_raw[$];
@@ -162,6 +171,7 @@ module isoe_tb;
   bit rx_offered = 1'b0;
   bit measure_rx = 1'b0;
   longint unsigned rx_header_cycles[$];
+  int rx_header_beats[$];
 
   // reset tracking
   bit scan_reset = 1'b0;
@@ -286,7 +296,10 @@ module isoe_tb;
     rx_offered = 1'b0;
     if (rx_position == 0) begin
       model.rx_started(rx_pdu);
-      if (measure_rx && rx_pdu.opcode() == OP_DATA_IN) rx_header_cycles.push_back(cycle);
+      if (measure_rx && rx_pdu.opcode() == OP_DATA_IN) begin
+        rx_header_cycles.push_back(cycle);
+        rx_header_beats.push_back((rx_bytes.size() + 15) / 16);
+      end
     end
     rx_position += 16;
     if (tcp_rx_tlast) begin
@@ -310,12 +323,20 @@ module isoe_tb;
       tx_open = 1'b1;
       tx_tid = tcp_tx_tid;
       tx_bytes.delete();
+      tx_packet_start = cycle;
+      tx_packet_beats = 0;
       if (measure_tx && tcp_tx_tdata[5:0] == OP_DATA_OUT) tx_header_cycles.push_back(cycle);
     end else if (tcp_tx_tid != tx_tid) fail($sformatf("tcp_tx_tid changed from %0d to %0d inside a packet", tx_tid, tcp_tx_tid));
+    tx_packet_beats++;
     for (int i = 0; i < count; i++) tx_bytes.push_back(tcp_tx_tdata[8 * i +: 8]);
     if (tcp_tx_tlast) begin
       tx_open = 1'b0;
       p = model.tx_packet(tx_bytes, tx_tid);
+      if (timed_offset >= 0 && p.opcode() == OP_DATA_OUT && p.field(40) >= timed_offset) begin
+        timed_start.push_back(tx_packet_start);
+        timed_end.push_back(cycle);
+        timed_beats.push_back(tx_packet_beats);
+      end
       if (!failed) target.on_transmit(p);
     end
   endfunction
@@ -355,7 +376,10 @@ module isoe_tb;
 
   function automatic void monitor_writes();
     if (dma_wr_req_valid && dma_wr_req_ready) model.write_request(dma_wr_req_addr, dma_wr_req_len);
-    if (dma_wr_valid && dma_wr_ready) model.write_beat(dma_wr_data, dma_wr_last);
+    if (dma_wr_valid && dma_wr_ready) begin
+      model.write_beat(dma_wr_data, dma_wr_last);
+      if (wr_beat_budget > 0) wr_beat_budget--;
+    end
   endfunction
 
   function automatic void monitor_completions();
@@ -366,10 +390,12 @@ module isoe_tb;
   function automatic void obey_flush();
     if (!rst_n && reset_cycles == 1) begin
       model.core_reset();
-      cmd_queue.delete();
-      cmd_beat = 0;
-      cmd_gap = 0;
-      cmd_offered = 1'b0;
+      if (!keep_commands_at_reset) begin
+        cmd_queue.delete();
+        cmd_beat = 0;
+        cmd_gap = 0;
+        cmd_offered = 1'b0;
+      end
     end
 
     // An open command starts again at its header. A beat taken at a flush edge is already that header.
@@ -381,6 +407,7 @@ module isoe_tb;
     end
 
     if (dma_flush === 1'b1 && !dma_flush_seen) begin
+      model.writes.delete();
       rd_address.delete();
       rd_length.delete();
       rd_ready_at.delete();
@@ -426,6 +453,7 @@ module isoe_tb;
     cmd_valid = 1'b0;
     cmd_last = 1'b0;
     if (cmd_queue.size() == 0) return;
+    if (cmd_hold) return;
     t = cmd_queue[0];
     if (cmd_gap < ((cmd_beat == 0) ? t.host_gap : t.beat_gap)) begin
       cmd_gap++;
@@ -464,6 +492,10 @@ module isoe_tb;
       rx_position = 0;
       rx_busy = 1'b1;
     end
+    if (rx_position + 16 >= rx_bytes.size() && rx_pdu.pause_last > 0) begin
+      rx_pdu.pause_last--;
+      return;
+    end
     if (!random.chance(rx_valid_percent)) return;
     count = rx_bytes.size() - rx_position;
     if (count > 16) count = 16;
@@ -484,7 +516,7 @@ module isoe_tb;
       cpl_ready = random.chance(cpl_ready_percent);
       dma_rd_req_ready = random.chance(rd_req_ready_percent);
       dma_wr_req_ready = !wr_req_hold && random.chance(wr_req_ready_percent);
-      dma_wr_ready = !wr_hold && random.chance(wr_ready_percent);
+      dma_wr_ready = !wr_hold && wr_beat_budget != 0 && random.chance(wr_ready_percent);
       tcp_tx_tready = random.chance(tx_ready_percent);
     end
   end
@@ -504,6 +536,54 @@ module isoe_tb;
       end
     end
   end
+
+  // Output edges: a core output may change only at a rising edge of clk, an APB output only at one of
+  // pclk, wherever a reset pin moves.
+  bit edge_check = 1'b0;
+  realtime clk_rise = 0.0;
+  realtime pclk_rise = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge pclk) pclk_rise = $realtime;
+
+  function automatic void output_changed(string name, bit apb_side);
+    realtime offset;
+    string clock;
+    if (!edge_check || failed) return;
+    offset = $realtime - (apb_side ? pclk_rise : clk_rise);
+    clock = apb_side ? "pclk" : "clk";
+    if (offset > 0.0005 || offset < -0.0005)
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of %s", name, $realtime, offset, clock));
+  endfunction
+
+  always @(cmd_ready) output_changed("cmd_ready", 1'b0);
+  always @(cmd_flush) output_changed("cmd_flush", 1'b0);
+  always @(cpl_valid) output_changed("cpl_valid", 1'b0);
+  always @(cpl_data) output_changed("cpl_data", 1'b0);
+  always @(dma_rd_req_valid) output_changed("dma_rd_req_valid", 1'b0);
+  always @(dma_rd_req_addr) output_changed("dma_rd_req_addr", 1'b0);
+  always @(dma_rd_req_len) output_changed("dma_rd_req_len", 1'b0);
+  always @(dma_rd_ready) output_changed("dma_rd_ready", 1'b0);
+  always @(dma_wr_req_valid) output_changed("dma_wr_req_valid", 1'b0);
+  always @(dma_wr_req_addr) output_changed("dma_wr_req_addr", 1'b0);
+  always @(dma_wr_req_len) output_changed("dma_wr_req_len", 1'b0);
+  always @(dma_wr_valid) output_changed("dma_wr_valid", 1'b0);
+  always @(dma_wr_data) output_changed("dma_wr_data", 1'b0);
+  always @(dma_wr_last) output_changed("dma_wr_last", 1'b0);
+  always @(dma_flush) output_changed("dma_flush", 1'b0);
+  always @(tcp_tx_tvalid) output_changed("tcp_tx_tvalid", 1'b0);
+  always @(tcp_tx_tdata) output_changed("tcp_tx_tdata", 1'b0);
+  always @(tcp_tx_tkeep) output_changed("tcp_tx_tkeep", 1'b0);
+  always @(tcp_tx_tlast) output_changed("tcp_tx_tlast", 1'b0);
+  always @(tcp_tx_tid) output_changed("tcp_tx_tid", 1'b0);
+  always @(tcp_rx_tready) output_changed("tcp_rx_tready", 1'b0);
+  always @(tcp_flush) output_changed("tcp_flush", 1'b0);
+  always @(scan_out[15:0]) output_changed("scan_out[15:0]", 1'b0);
+  always @(scan_out[16]) output_changed("scan_out[16]", 1'b1);
+  always @(apb_prdata) output_changed("apb_prdata", 1'b1);
+  always @(apb_pready) output_changed("apb_pready", 1'b1);
+  always @(apb_pslverr) output_changed("apb_pslverr", 1'b1);
+  always @(apb_irq) output_changed("apb_irq", 1'b1);
 
   // APB master: requests queue here and are served one at a time. A request queued during an APB
   // reset enters its setup phase at the release itself, so the first cycle after the reset is its
