@@ -1949,6 +1949,651 @@ module isoe_tb;
     foreach (conns[i]) check_connection_row(conns[i]);
   endtask
 
+  // review runs
+
+  // next login of a connection, with sequence numbers that no PDU of the last one fits
+  function automatic void next_login(int conn);
+    model.conns[conn].first_cmdsn += 1000;
+    model.conns[conn].first_exp_cmdsn += 1000;
+    model.conns[conn].first_max_cmdsn += 1000;
+    model.conns[conn].first_statsn += 1000;
+  endfunction
+
+  // a task whose SG list is equal entries, each in a buffer of its own
+  function automatic isoe_task even_task(int conn, int kind, int entries, int entry_length);
+    isoe_task t;
+    t = make_task(conn, kind, entry_length, 1, 0);
+    t.edtl = entries * entry_length;
+    t.sg_address.delete();
+    t.sg_length.delete();
+    for (int i = 0; i < entries; i++) begin
+      longint unsigned address;
+      address = next_buffer + longint'(random.range(0, 15));
+      next_buffer += longint'((entry_length + 96) / 64 * 64);
+      t.sg_address.push_back(address);
+      t.sg_length.push_back(entry_length);
+      if (t.write) for (int k = 0; k < entry_length; k++) memory.write(address + longint'(k), byte'(random.next()));
+    end
+    return t;
+  endfunction
+
+  // the PDUs of two tasks held at the target, put in turn
+  function automatic void interleave_held();
+    isoe_pdu first[$];
+    isoe_pdu second[$];
+    bit [31:0] itt;
+    itt = target.held[0].field(16);
+    foreach (target.held[i])
+      if (target.held[i].field(16) == itt) first.push_back(target.held[i]);
+      else second.push_back(target.held[i]);
+    target.held.delete();
+    while (first.size() != 0 || second.size() != 0) begin
+      if (first.size() != 0) target.held.push_back(first.pop_front());
+      if (second.size() != 0) target.held.push_back(second.pop_front());
+    end
+  endfunction
+
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_up();
+  endtask
+
+  // One read answered by a single Data-In with status whose data ends at byte 128, so that the data
+  // digest is alone in beat 9, which the TOE holds back for 300 cycles.
+  task automatic digest_alone(input int conn, input int length, input bit bad);
+    isoe_task t;
+    isoe_pdu p;
+    int seen;
+    int waited;
+    target.hold = 1'b1;
+    if (bad) target.conns[conn].inject_code = EXC_DATA_DIGEST;
+    seen = target.commands_seen;
+    t = make_task(conn, KIND_READ, length, 1, 0);
+    submit(t, 0);
+    wait_commands_seen(seen + 1, 4000);
+    p = target.held[0];
+    if (target.held.size() != 1 || p.opcode() != OP_DATA_IN || !p.header[1][0] || p.data.size() != length)
+      fail($sformatf("digest run: the target did not answer with one %0d-byte Data-In carrying status", length));
+    p.pause_last = 300;
+    target.release_held();
+
+    waited = 0;
+    while (!(rx_busy && rx_pdu == p && rx_position == 128 && t.writes_open == 0) && waited < 300 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < 300) $display("%0d: digest beat of %s held back, all its data taken by the host", cycle, t.name());
+    else if (model.writes.size() != 0)
+      $display("%0d: digest beat of %s held back, %0d of its %0d data beats taken by the host", cycle, t.name(),
+               model.writes[0].beats_done, (length + 15) / 16);
+  endtask
+
+  // A read whose first Data-In fails its data digest, with the digest beat held back, while the
+  // target goes on to the last Data-In and good status.
+  task automatic digest_then_status(input int conn, input int status_percent);
+    isoe_task t;
+    logic [31:0] value;
+    int seen;
+    int pdus;
+    target.conns[conn].keep_open_on_error = 1'b1;
+    target.conns[conn].status_in_data_percent = status_percent;
+    target.conns[conn].inject_code = EXC_DATA_DIGEST;
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    t = make_task(conn, KIND_READ, 228, 2, 0);
+    submit(t, 0);
+    wait_commands_seen(seen + 1, 4000);
+    pdus = (status_percent == 100) ? 3 : 4;
+    if (target.held.size() != pdus) fail($sformatf("digest run: %0d PDUs held for a read of three Data-In", target.held.size()));
+    target.held[0].pause_last = 100;
+    target.release_held();
+    wait_engine_disable(conn);
+    sweep_connection(conn);
+    wait_quiet("read whose first Data-In failed its digest", 6000);
+
+    // the PDUs behind the bad one are dropped (code 12) or taken before the disable
+    apb_read(REG_ERR_RX, value);
+    if (value[15:0] < 1 || value[15:0] > pdus || !(value[23:16] inside {EXC_DATA_DIGEST, EXC_CONN_DISABLED}))
+      fail($sformatf("digest run: ERR_RX reads %08x after a digest error and %0d more PDUs", value, pdus - 1));
+    check_errors(3'b001);
+    target.conns[conn].keep_open_on_error = 1'b0;
+    next_login(conn);
+    enable_connection(conn);
+  endtask
+
+  task automatic test_review_digest_status();
+    int conns[2] = '{17, 18};
+    int lengths[2] = '{76, 80};
+    int conn;
+
+    // both digests with 52 + 76 bytes, and the data digest alone with 48 + 80 bytes
+    configure(17, 1, 1, 1, 0, 8192, 65536, 65536, 32'd10, 32'd100, 16);
+    configure(18, 0, 1, 1, 0, 8192, 65536, 65536, 32'd20, 32'd200, 16);
+    foreach (conns[k]) begin
+      conn = conns[k];
+      enable_connection(conn);
+      target.conns[conn].data_in_min = lengths[k];
+      target.conns[conn].data_in_max = lengths[k];
+      target.conns[conn].status_in_data_percent = 100;
+
+      // good status only after the digest beat, then an exception for a bad digest
+      digest_alone(conn, lengths[k], 1'b0);
+      wait_quiet("read with a good digest held back", 4000);
+      digest_alone(conn, lengths[k], 1'b1);
+      wait_engine_disable(conn);
+      sweep_connection(conn);
+      wait_quiet("read with a bad digest held back", 4000);
+      check_errors(3'b000);
+      next_login(conn);
+      enable_connection(conn);
+    end
+
+    // earlier Data-In bad, then status in the last Data-In or in a SCSI Response
+    conn = 17;
+    digest_then_status(conn, 100);
+    digest_then_status(conn, 0);
+
+    target.conns[conn].status_in_data_percent = 50;
+    for (int i = 0; i < 4; i++) submit(make_task(conn, KIND_READ, 76 * (i + 1), 2, 0), 0);
+    wait_quiet("reads after the digest errors", 8000);
+    check_connection_row(conn);
+  endtask
+
+  // A write whose burst is under way with slow host reads is ended by an R2T with a wrong R2TSN,
+  // while another connection takes new commands that reuse its tag.
+  task automatic test_review_error_free();
+    isoe_task victim;
+    isoe_task later[$];
+    longint unsigned sent;
+    int seen;
+    int waited;
+    bit reused;
+    configure(11, 1, 1, 1, 0, 512, 2048, 512, 32'd300, 32'd3000, 32);
+    configure(12, 1, 1, 1, 0, 512, 2048, 512, 32'd600, 32'd6000, 32);
+    enable_connection(11);
+    enable_connection(12);
+    model.strict_task_end = 1'b1;
+    target.conns[11].r2t_burst = 2048;
+    target.conns[12].r2t_burst = 2048;
+    rd_latency_min = 80;
+    rd_latency_max = 160;
+
+    // the third R2T of an 8 KB write carries a wrong R2TSN
+    target.conns[11].inject_code = EXC_R2TSN;
+    target.conns[11].inject_skip = 2;
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    victim = make_task(11, KIND_WRITE, 8192, 8, 0);
+    submit(victim, 0);
+    wait_commands_seen(seen + 1, 4000);
+    if (target.held.size() != 3) fail($sformatf("error-free run: %0d R2Ts held, expected 3", target.held.size()));
+
+    // the first two go at once, the bad one when the first Data-Out has left
+    sent = model.data_out_pdus;
+    target.out.push_back(target.held.pop_front());
+    target.out.push_back(target.held.pop_front());
+    waited = 0;
+    while (model.data_out_pdus == sent && waited < 4000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.data_out_pdus == sent) fail("error-free run: the first burst never started");
+    target.release_held();
+
+    // new writes on conn 12 from the cycle the exception completion is posted
+    waited = 0;
+    while (!victim.completed && waited < 4000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!victim.completed) fail("error-free run: no completion after the R2TSN error");
+    $display("%0d: %s ended after %0d bytes of Data-Out", cycle, victim.name(), victim.bytes_sent);
+    for (int i = 0; i < 6; i++) begin
+      isoe_task t;
+      t = make_task(12, KIND_WRITE, 3000, 6, 0);
+      later.push_back(t);
+      submit(t, 0);
+      wait_cycles(120);
+    end
+    wait_engine_disable(11);
+    wait_quiet("writes on another connection after the exception", 40000);
+    reused = 1'b0;
+    foreach (later[i]) reused |= later[i].tag == victim.tag;
+    if (!reused) fail($sformatf("error-free run: tag %0d was never given to a later command", victim.tag));
+    sweep_connection(11);
+    check_errors(3'b000);
+  endtask
+
+  function automatic bit earlier_login_live(int conn);
+    foreach (model.by_host[id]) begin
+      isoe_task t;
+      t = model.by_host[id];
+      if (t.conn == conn && !t.rejected && (!model.conns[conn].enabled || t.login != model.conns[conn].login))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic start_sweep(input int conn);
+    model.sweep_started(conn);
+    apb_write(REG_SWEEP, conn);
+  endtask
+
+  // The specification does not say what an enable does while the connection's sweep is busy, so
+  // both answers are taken: refused with no effect, or taken with the new login's tasks left alone.
+  task automatic enable_in_sweep(input int conn, output bit taken);
+    logic [31:0] value;
+    taken = 1'b0;
+    apb_read(REG_SWEEP, value);
+    if (!value[8]) fail("disable run: the sweep was over before the enable was tried");
+    next_login(conn);
+    window_write(TABLE_C, conn, model.conns[conn].row());
+    apb_access(1'b1, REG_CONN_CTRL, conn | 32'h100);
+    if (apb_result_last == APB_ERROR) begin
+      apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
+      if (value[conn % 32]) fail("disable run: an enable refused during the sweep enabled the connection");
+      $display("%0d: enable of conn %0d during its sweep refused", cycle, conn);
+    end else if (apb_result_last == APB_OKAY) begin
+      taken = 1'b1;
+      $display("%0d: enable of conn %0d during its sweep taken", cycle, conn);
+    end else fail("disable run: enable during the sweep dropped");
+  endtask
+
+  task automatic enable_done(input int conn);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_WIN_STATUS, value);
+      polls++;
+      if (polls > 200) fail($sformatf("enable of conn %0d never done", conn));
+    end while (value[0] && !failed);
+    model.enable(conn);
+    target.login(conn);
+  endtask
+
+  task automatic finish_sweep(input int conn, input bit enabled);
+    logic [31:0] value;
+    int polls;
+    int waited;
+    polls = 0;
+    do begin
+      apb_read(REG_IRQ_STATUS, value);
+      polls++;
+      if (polls > 400) fail($sformatf("disable run: sweep of conn %0d never done", conn));
+    end while (!value[1] && !failed);
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    waited = 0;
+    while (earlier_login_live(conn) && waited < 8000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (earlier_login_live(conn)) fail($sformatf("disable run: tasks of conn %0d live after its sweep: %s", conn, model.owed()));
+    if (!enabled) model.sweep_done(conn);
+  endtask
+
+  // Fills the engine with tasks of a silent target: one more than fit is offered and must wait.
+  task automatic fill_resources(input int conn, input int count, input int entries);
+    int seen;
+    int waited;
+    next_login(conn);
+    model.conns[conn].first_max_cmdsn = model.conns[conn].first_exp_cmdsn + 255;
+    enable_connection(conn);
+    target.conns[conn].silent = 1'b1;
+    seen = target.commands_seen;
+    for (int i = 0; i <= count; i++)
+      submit(make_task(conn, (entries == 1) ? KIND_NONE : KIND_READ, 64 * entries, entries, 0), 0);
+    waited = 0;
+    while (cmd_queue.size() > 1 && waited < 8000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (cmd_queue.size() > 1)
+      fail($sformatf("disable run: %0d of %0d commands with %0d SG entries each taken", count + 1 - cmd_queue.size(), count,
+                     entries));
+    wait_cycles(400);
+    if (cmd_queue.size() != 1 || cmd_beat != 0)
+      fail($sformatf("disable run: more than %0d commands with %0d SG entries each taken", count, entries));
+    wait_commands_seen(seen + count, 4000);
+    $display("%0d: %0d tasks with %0d SG entries each allocated at once", cycle, count, entries);
+    disable_connection(conn);
+    start_sweep(conn);
+    finish_sweep(conn, 1'b0);
+    wait_quiet("sweep of a full engine", 20000);
+    check_errors(3'b000);
+    target.conns[conn].silent = 1'b0;
+  endtask
+
+  // Eight rounds in which a connection with 40 tasks, some sent and some pending, gets a sequence
+  // error and is swept, with its R2Ts held in the engine by a TOE that takes nothing.
+  task automatic test_review_disable();
+    int conn;
+    int codes[3] = '{EXC_DATASN, EXC_R2TSN, EXC_STATSN};
+    int skips[3] = '{12, 6, 5};
+    longint unsigned sent;
+    int waited;
+    bit enabled;
+    conn = 13;
+    model.strict_task_end = 1'b1;
+    configure(conn, 1, 1, 1, 0, 512, 2048, 512, 32'd7, 32'd3, 30);
+
+    for (int round = 0; round < 8; round++) begin
+      if (!model.conns[conn].enabled) begin
+        next_login(conn);
+        enable_connection(conn);
+      end
+      target.conns[conn].data_in_min = 200;
+      target.conns[conn].data_in_max = 700;
+      target.conns[conn].status_in_data_percent = 50;
+      target.conns[conn].r2t_burst = 1024;
+      target.conns[conn].inject_code = codes[round % 3];
+      target.conns[conn].inject_skip = skips[round % 3];
+
+      // 30 commands sent inside the window and 10 pending, the answers held
+      target.hold = 1'b1;
+      sent = model.command_pdus;
+      for (int i = 0; i < 40; i++)
+        submit(make_task(conn, (i % 3 == 0) ? KIND_WRITE : ((i % 3 == 1) ? KIND_READ : KIND_NONE), random.range(300, 2500),
+                         random.range(1, 6), 0), 0);
+      waited = 0;
+      while (model.command_pdus < sent + 30 && waited < 8000 && !failed) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (model.command_pdus < sent + 30) fail($sformatf("disable run: %0d of 30 commands sent", model.command_pdus - sent));
+      wait_cycles(100);
+
+      // answers up to the bad PDU, with the TOE taking nothing so that R2Ts stay stored
+      tx_ready_percent = 0;
+      target.release_held();
+      wait_engine_disable(conn);
+      cpl_ready_percent = 20;
+      start_sweep(conn);
+      enabled = 1'b0;
+      if (round % 2 == 1) enable_in_sweep(conn, enabled);
+      wait_cycles(300);
+      tx_ready_percent = 100;
+
+      // tasks of the new login go in while the sweep runs
+      if (enabled) begin
+        enable_done(conn);
+        for (int i = 0; i < 4; i++) submit(make_task(conn, i % 3, 800, 3, 0), 0);
+      end
+      finish_sweep(conn, enabled);
+      cpl_ready_percent = 100;
+      wait_quiet("tasks of the new login", 20000);
+      check_errors(3'b000);
+      $display("%0d: round %0d: exception code %0d, sweep done, %0d completions so far", cycle, round, codes[round % 3],
+               model.completions);
+    end
+    if (model.conns[conn].enabled) begin
+      disable_connection(conn);
+      start_sweep(conn);
+      finish_sweep(conn, 1'b0);
+    end
+
+    // every tag and SG entry is free again: 241 one-entry tasks, the most that the reserve of
+    // 16 SG entries lets in, and then sixteen tasks of sixteen entries
+    fill_resources(conn, 241, 1);
+    fill_resources(conn, 16, 16);
+
+    next_login(conn);
+    model.conns[conn].first_max_cmdsn = model.conns[conn].first_exp_cmdsn + 29;
+    enable_connection(conn);
+    for (int i = 0; i < 8; i++) submit(make_task(conn, i % 3, 900, 4, 0), 0);
+    wait_quiet("traffic after the fills", 20000);
+    check_connection_row(conn);
+  endtask
+
+  task automatic wait_header_taken(input isoe_task t);
+    int waited;
+    waited = 0;
+    while (!(cmd_beat == 1 && cmd_queue.size() != 0 && cmd_queue[0] == t) && waited < 4000 && !failed) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 4000) fail("core reset run: the header beat was not taken");
+  endtask
+
+  task automatic test_review_core_reset_open();
+    isoe_task t;
+    isoe_task next;
+    int waited;
+    configure(0, 1, 1, 1, 0, 512, 4096, 1024, 32'd10, 32'd20, 32);
+    enable_connection(0);
+    target.conns[0].data_in_min = 100;
+    target.conns[0].data_in_max = 300;
+    keep_commands_at_reset = 1'b1;
+
+    // reset after the first of three beats: offered again from its header as the port opens, and
+    // rejected because no connection is enabled
+    t = make_task(0, KIND_READ, 600, 4, 0);
+    t.beat_gap = 40;
+    submit(t, 0);
+    wait_header_taken(t);
+    pulse_core_reset(6);
+    wait_quiet("command restarted after a core reset", 4000);
+    check_errors(3'b000);
+
+    // the same, held until a new login, then run to good status with a command behind it
+    next_login(0);
+    enable_connection(0);
+    t = make_task(0, KIND_READ, 600, 4, 0);
+    t.beat_gap = 40;
+    next = make_task(0, KIND_WRITE, 500, 3, 0);
+    submit(t, 0);
+    submit(next, 0);
+    wait_header_taken(t);
+    cmd_hold = 1'b1;
+    pulse_core_reset(6);
+    if (cmd_queue.size() != 2 || cmd_queue[0] != t || cmd_beat != 0)
+      fail("core reset run: the open command was not restarted at its header");
+    next_login(0);
+    enable_connection(0);
+    cmd_hold = 1'b0;
+    wait_quiet("restarted command after a new login", 8000);
+    check_errors(3'b000);
+
+    // a 256-byte host write cut after 4 of its 16 beats; the host drops it with the flush
+    target.conns[0].data_in_min = 256;
+    target.conns[0].data_in_max = 256;
+    target.conns[0].status_in_data_percent = 0;
+    t = make_task(0, KIND_READ, 256, 1, 0);
+    t.sg_address[0] = t.sg_address[0] & ~64'hf;
+    wr_hold = 1'b1;
+    submit(t, 0);
+    waited = 0;
+    while (!(model.writes.size() != 0 && model.writes[0].requested) && waited < 4000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.writes.size() == 0 || model.writes[0].length != 256) fail("core reset run: no 256-byte host write request taken");
+    wr_beat_budget = 4;
+    wr_hold = 1'b0;
+    waited = 0;
+    while (model.writes[0].beats_done < 4 && waited < 400 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    if (model.writes[0].beats_done != 4 || dma_wr_valid !== 1'b1)
+      fail("core reset run: the host write did not stop after 4 beats with the fifth offered");
+    $display("%0d: core reset with a 256-byte host write at beat 4 of 16", cycle);
+    pulse_core_reset(6);
+    wr_beat_budget = -1;
+
+    // the next Data-In land at their own addresses
+    next_login(0);
+    enable_connection(0);
+    target.conns[0].data_in_min = 100;
+    target.conns[0].data_in_max = 400;
+    for (int i = 0; i < 6; i++) submit(make_task(0, KIND_READ, random.range(200, 1000), random.range(1, 4), 0), 0);
+    wait_quiet("Data-In after the cut host write", 20000);
+    check_errors(3'b000);
+    check_connection_row(0);
+  endtask
+
+  // Two 64 KB reads and then two 64 KB writes, each over sixteen 4 KB SG entries, with the PDUs of
+  // the two tasks in turn. The figures leave out the first and last 32 Data-In PDUs, and time the
+  // Data-Out PDUs from 32 KB on.
+  task automatic test_review_sg_resume();
+    real rx_rate;
+    real tx_rate;
+    int seen;
+    int first;
+    int last;
+    int beats;
+    int gap;
+    configure(15, 1, 1, 1, 0, 8192, 65536, 65536, 32'd40, 32'd400, 16);
+    configure(16, 1, 1, 1, 0, 512, 65536, 65536, 32'd80, 32'd800, 16);
+    enable_connection(15);
+    enable_connection(16);
+    rd_latency_min = 4;
+    rd_latency_max = 4;
+
+    // receive: 512-byte Data-In, 36 beats each with both digests
+    target.conns[15].data_in_min = 512;
+    target.conns[15].data_in_max = 512;
+    target.conns[15].status_in_data_percent = 100;
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    submit(even_task(15, KIND_READ, 16, 4096), 0);
+    submit(even_task(15, KIND_READ, 16, 4096), 0);
+    wait_commands_seen(seen + 2, 4000);
+    interleave_held();
+    rx_header_cycles.delete();
+    rx_header_beats.delete();
+    measure_rx = 1'b1;
+    target.release_held();
+    wait_quiet("two interleaved 64 KB reads", 40000);
+    measure_rx = 1'b0;
+    if (rx_header_cycles.size() != 256) fail($sformatf("SG run: %0d Data-In PDUs, expected 256", rx_header_cycles.size()));
+    first = 32;
+    last = rx_header_cycles.size() - 32;
+    beats = 0;
+    gap = 0;
+    for (int i = first; i < last; i++) begin
+      beats += rx_header_beats[i];
+      if (int'(rx_header_cycles[i + 1] - rx_header_cycles[i]) - rx_header_beats[i] > gap)
+        gap = int'(rx_header_cycles[i + 1] - rx_header_cycles[i]) - rx_header_beats[i];
+    end
+    rx_rate = real'(beats) / real'(rx_header_cycles[last] - rx_header_cycles[first]);
+    $display("%0d: longest pause between Data-In PDUs %0d cycles", cycle, gap);
+    $display("FIGURE rx_beats_per_cycle %0.3f", rx_rate);
+
+    // transmit: an R2T of 4 KB at each entry, Data-Out of 512 bytes
+    target.conns[16].r2t_burst = 4096;
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    submit(even_task(16, KIND_WRITE, 16, 4096), 0);
+    submit(even_task(16, KIND_WRITE, 16, 4096), 0);
+    wait_commands_seen(seen + 2, 4000);
+    interleave_held();
+    timed_start.delete();
+    timed_end.delete();
+    timed_beats.delete();
+    timed_offset = 32768;
+    target.release_held();
+    wait_quiet("two interleaved 64 KB writes", 40000);
+    timed_offset = -1;
+    if (timed_beats.size() != 128) fail($sformatf("SG run: %0d Data-Out PDUs from 32 KB on, expected 128", timed_beats.size()));
+    beats = 0;
+    gap = 0;
+    foreach (timed_beats[i]) begin
+      beats += timed_beats[i];
+      if (i != 0 && int'(timed_start[i] - timed_end[i - 1]) - 1 > gap) gap = int'(timed_start[i] - timed_end[i - 1]) - 1;
+    end
+    tx_rate = real'(beats) / real'(timed_end[timed_end.size() - 1] - timed_start[0] + 1);
+    $display("%0d: longest pause between Data-Out PDUs %0d cycles", cycle, gap);
+    $display("FIGURE tx_beats_per_cycle %0.3f", tx_rate);
+
+    if (rx_rate < 0.98) fail($sformatf("SG run: receive took %0.3f beats a cycle at interleaved SG offsets", rx_rate));
+    if (tx_rate < 0.98) fail($sformatf("SG run: transmit sent %0.3f beats a cycle at high SG offsets", tx_rate));
+    check_connection_row(15);
+    check_connection_row(16);
+  endtask
+
+  // traffic open on every stream, for a reset to land in
+  task automatic wait_traffic_open();
+    int waited;
+    waited = 0;
+    while (!(tx_open && rx_busy && rx_position != 0) && waited < 20000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail("async reset run: no cycle with a transmit and a receive packet open");
+  endtask
+
+  task automatic async_traffic();
+    for (int i = 0; i < 16; i++)
+      submit(make_task(i % 2, (i % 3 == 0) ? KIND_READ : KIND_WRITE, 1500, random.range(1, 8), 0), 0);
+  endtask
+
+  // Resets asserted away from their clock's edges while traffic runs: rst_n 300 ps after a clk
+  // edge and 20 ps before one, presetn 300 ps after a pclk edge with an access open.
+  task automatic test_review_async_reset();
+    int ticket;
+    configure(0, 1, 1, 1, 0, 512, 4096, 1024, 32'd10, 32'd20, 32);
+    configure(1, 0, 0, 0, 1, 256, 1024, 512, 32'd50, 32'd60, 32);
+    enable_connection(0);
+    enable_connection(1);
+    for (int i = 0; i < 2; i++) begin
+      target.conns[i].data_in_min = 100;
+      target.conns[i].data_in_max = 500;
+    end
+    tx_ready_percent = 70;
+    rx_valid_percent = 80;
+    wr_ready_percent = 70;
+    cpl_ready_percent = 70;
+    edge_check = 1'b1;
+
+    async_traffic();
+    wait_traffic_open();
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    wait_core_up();
+    for (int i = 0; i < 2; i++) begin
+      next_login(i);
+      enable_connection(i);
+    end
+
+    async_traffic();
+    wait_traffic_open();
+    @(posedge clk);
+    #(period_ns - 0.02);
+    rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    #(period_ns - 0.02);
+    rst_n = 1'b1;
+    wait_core_up();
+    for (int i = 0; i < 2; i++) begin
+      next_login(i);
+      enable_connection(i);
+    end
+
+    async_traffic();
+    wait_traffic_open();
+    ticket = apb_post(1'b0, REG_ERR_TX, 32'd0);
+    wait (apb_psel && apb_penable);
+    @(posedge pclk);
+    #0.3;
+    presetn = 1'b0;
+    apb_collect(ticket);
+    repeat (3) @(posedge pclk);
+    #0.3;
+    presetn = 1'b1;
+    apb_write(REG_IRQ_ENABLE, 32'h3);
+    wait_quiet("traffic across the resets", 30000);
+    for (int i = 0; i < 2; i++) check_connection_row(i);
+  endtask
+
   // run selection: each run is its own process, which keeps every generated coroutine small
   bit run_go = 1'b0;
   bit run_done = 1'b0;
@@ -1964,7 +2609,9 @@ module isoe_tb;
     rx_pdu = new();
     crc32c_self_test();
     if (!(test_name inside {"workload", "read_sg", "write_r2t", "core_reset", "apb_reset", "errors", "nop",
-                            "back_to_back", "cmdsn_window", "sweep", "random"}))
+                            "back_to_back", "cmdsn_window", "sweep", "random", "review_digest_status",
+                            "review_error_free", "review_disable", "review_core_reset_open", "review_sg_resume",
+                            "review_async_reset"}))
       fail($sformatf("unknown run %s", test_name));
     bring_up();
     run_go = 1'b1;
@@ -2073,6 +2720,54 @@ module isoe_tb;
     wait (run_go);
     if (test_name == "random") begin
       test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "review_digest_status") begin
+      test_review_digest_status();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "review_error_free") begin
+      test_review_error_free();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "review_disable") begin
+      test_review_disable();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "review_core_reset_open") begin
+      test_review_core_reset_open();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "review_sg_resume") begin
+      test_review_sg_resume();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "review_async_reset") begin
+      test_review_async_reset();
       run_done = 1'b1;
     end
   end
