@@ -79,13 +79,7 @@
       "+test=cmdsn_window",
       "+test=sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=review_digest_status",
-      "+test=review_error_free",
-      "+test=review_disable",
-      "+test=review_core_reset_open",
-      "+test=review_sg_resume",
-      "+test=review_async_reset"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

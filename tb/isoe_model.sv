@@ -51,12 +51,16 @@ package isoe_model;
   longint unsigned cycle = 0;
   bit failed = 1'b0;
   int verbose = 0;
+  string phase_name = "";
 
+  // a failure names the phase of the run that it fell in
   function automatic void fail(string reason);
+    string where;
+    where = (phase_name == "") ? "" : {"phase ", phase_name, ": "};
     if (!failed) begin
       failed = 1'b1;
-      $display("%0d: ERROR %s", cycle, reason);
-      $display("BENCH FAIL %s", reason);
+      $display("%0d: ERROR %s%s", cycle, where, reason);
+      $display("BENCH FAIL %s%s", where, reason);
     end
     $finish;
   endfunction

@@ -120,21 +120,40 @@ module isoe_tb;
   longint unsigned next_buffer = 64'h0000_0002_0000_0000;
 
   // port knobs, percent of cycles with ready or valid offered
-  int cpl_ready_percent = 100;
-  int cmd_valid_percent = 100;
-  int rd_req_ready_percent = 100;
-  int rd_latency_min = 4;
-  int rd_latency_max = 8;
-  int rd_valid_percent = 100;
-  int wr_req_ready_percent = 100;
-  int wr_ready_percent = 100;
-  bit wr_hold = 1'b0;
-  bit wr_req_hold = 1'b0;
-  int wr_beat_budget = -1;
-  bit cmd_hold = 1'b0;
-  bit keep_commands_at_reset = 1'b0;
-  int tx_ready_percent = 100;
-  int rx_valid_percent = 100;
+  int cpl_ready_percent;
+  int cmd_valid_percent;
+  int rd_req_ready_percent;
+  int rd_latency_min;
+  int rd_latency_max;
+  int rd_valid_percent;
+  int wr_req_ready_percent;
+  int wr_ready_percent;
+  bit wr_hold;
+  bit wr_req_hold;
+  int wr_beat_budget;
+  bit cmd_hold;
+  bit keep_commands_at_reset;
+  int tx_ready_percent;
+  int rx_valid_percent;
+
+  // each phase of a run starts from these
+  function automatic void port_defaults();
+    cpl_ready_percent = 100;
+    cmd_valid_percent = 100;
+    rd_req_ready_percent = 100;
+    rd_latency_min = 4;
+    rd_latency_max = 8;
+    rd_valid_percent = 100;
+    wr_req_ready_percent = 100;
+    wr_ready_percent = 100;
+    wr_hold = 1'b0;
+    wr_req_hold = 1'b0;
+    wr_beat_budget = -1;
+    cmd_hold = 1'b0;
+    keep_commands_at_reset = 1'b0;
+    tx_ready_percent = 100;
+    rx_valid_percent = 100;
+  endfunction
 
   // host command queue
   isoe_task cmd_queue[$];
@@ -537,11 +556,36 @@ module isoe_tb;
     end
   end
 
+  // A miss leaves the engine and the models in step, so it is only recorded and fails the run at
+  // its end. The phases behind it still run and report.
+  int miss_count = 0;
+  string first_miss = "";
+  string miss_phases = "";
+  string last_miss_phase = "";
+
+  function automatic void miss(string reason);
+    miss_count++;
+    if (miss_count == 1) first_miss = {"phase ", phase_name, ": ", reason};
+    if (miss_count == 1 || phase_name != last_miss_phase) begin
+      $display("%0d: MISS phase %s: %s", cycle, phase_name, reason);
+      miss_phases = (miss_phases == "") ? phase_name : {miss_phases, ", ", phase_name};
+      last_miss_phase = phase_name;
+    end
+  endfunction
+
+  function automatic void fail_on_misses();
+    if (miss_count == 0) return;
+    phase_name = "";
+    fail($sformatf("%s (%0d misses, in phases %s)", first_miss, miss_count, miss_phases));
+  endfunction
+
   // Output edges: a core output may change only at a rising edge of clk, an APB output only at one of
-  // pclk, wherever a reset pin moves.
+  // pclk, wherever a reset pin moves. The check starts once the power-on reset is over. It is off in
+  // scan_mode, where both reset pins drive the logic directly, and as scan_mode falls.
   bit edge_check = 1'b0;
   realtime clk_rise = 0.0;
   realtime pclk_rise = 0.0;
+  realtime scan_mode_fall = -1.0;
 
   always @(posedge clk) clk_rise = $realtime;
   always @(posedge pclk) pclk_rise = $realtime;
@@ -549,11 +593,11 @@ module isoe_tb;
   function automatic void output_changed(string name, bit apb_side);
     realtime offset;
     string clock;
-    if (!edge_check || failed) return;
+    if (!edge_check || failed || scan_mode || $realtime == scan_mode_fall) return;
     offset = $realtime - (apb_side ? pclk_rise : clk_rise);
     clock = apb_side ? "pclk" : "clk";
     if (offset > 0.0005 || offset < -0.0005)
-      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of %s", name, $realtime, offset, clock));
+      miss($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of %s", name, $realtime, offset, clock));
   endfunction
 
   always @(cmd_ready) output_changed("cmd_ready", 1'b0);
@@ -1110,6 +1154,34 @@ module isoe_tb;
     wait_core_up();
   endtask
 
+  // phases
+
+  function automatic void begin_phase(string name);
+    phase_name = name;
+    $display("%0d: phase %s", cycle, name);
+  endfunction
+
+  // every connection is logged out, and a sweep of a quiet connection must finish
+  task automatic log_out(input string what);
+    wait_quiet(what, 20000);
+    check_errors(3'b000);
+    for (int conn = 0; conn < 64; conn++)
+      if (model.conns[conn].enabled && !failed) begin
+        disable_connection(conn);
+        sweep_connection(conn);
+      end
+    wait_quiet("logout", 4000);
+    check_errors(3'b000);
+    check_enables();
+  endtask
+
+  // a later phase starts as a run does after bring-up, with every connection logged out
+  task automatic next_phase(input string name);
+    log_out({"end of phase ", phase_name});
+    port_defaults();
+    begin_phase(name);
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -1342,6 +1414,7 @@ module isoe_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
+    scan_mode_fall = $realtime;
     scan_mode = 1'b0;
     scan_reset = 1'b0;
     wait_core_up();
@@ -1949,7 +2022,7 @@ module isoe_tb;
     foreach (conns[i]) check_connection_row(conns[i]);
   endtask
 
-  // review runs
+  // later phases of the runs
 
   // next login of a connection, with sequence numbers that no PDU of the last one fits
   function automatic void next_login(int conn);
@@ -2016,7 +2089,7 @@ module isoe_tb;
     wait_commands_seen(seen + 1, 4000);
     p = target.held[0];
     if (target.held.size() != 1 || p.opcode() != OP_DATA_IN || !p.header[1][0] || p.data.size() != length)
-      fail($sformatf("digest run: the target did not answer with one %0d-byte Data-In carrying status", length));
+      fail($sformatf("the target did not answer with one %0d-byte Data-In carrying status", length));
     p.pause_last = 300;
     target.release_held();
 
@@ -2047,7 +2120,7 @@ module isoe_tb;
     submit(t, 0);
     wait_commands_seen(seen + 1, 4000);
     pdus = (status_percent == 100) ? 3 : 4;
-    if (target.held.size() != pdus) fail($sformatf("digest run: %0d PDUs held for a read of three Data-In", target.held.size()));
+    if (target.held.size() != pdus) fail($sformatf("%0d PDUs held for a read of three Data-In", target.held.size()));
     target.held[0].pause_last = 100;
     target.release_held();
     wait_engine_disable(conn);
@@ -2057,14 +2130,14 @@ module isoe_tb;
     // the PDUs behind the bad one are dropped (code 12) or taken before the disable
     apb_read(REG_ERR_RX, value);
     if (value[15:0] < 1 || value[15:0] > pdus || !(value[23:16] inside {EXC_DATA_DIGEST, EXC_CONN_DISABLED}))
-      fail($sformatf("digest run: ERR_RX reads %08x after a digest error and %0d more PDUs", value, pdus - 1));
+      fail($sformatf("ERR_RX reads %08x after a digest error and %0d more PDUs", value, pdus - 1));
     check_errors(3'b001);
     target.conns[conn].keep_open_on_error = 1'b0;
     next_login(conn);
     enable_connection(conn);
   endtask
 
-  task automatic test_review_digest_status();
+  task automatic test_digest_status();
     int conns[2] = '{17, 18};
     int lengths[2] = '{76, 80};
     int conn;
@@ -2104,7 +2177,7 @@ module isoe_tb;
 
   // A write whose burst is under way with slow host reads is ended by an R2T with a wrong R2TSN,
   // while another connection takes new commands that reuse its tag.
-  task automatic test_review_error_free();
+  task automatic test_error_free();
     isoe_task victim;
     isoe_task later[$];
     longint unsigned sent;
@@ -2129,7 +2202,7 @@ module isoe_tb;
     victim = make_task(11, KIND_WRITE, 8192, 8, 0);
     submit(victim, 0);
     wait_commands_seen(seen + 1, 4000);
-    if (target.held.size() != 3) fail($sformatf("error-free run: %0d R2Ts held, expected 3", target.held.size()));
+    if (target.held.size() != 3) fail($sformatf("%0d R2Ts held, expected 3", target.held.size()));
 
     // the first two go at once, the bad one when the first Data-Out has left
     sent = model.data_out_pdus;
@@ -2140,7 +2213,7 @@ module isoe_tb;
       @(posedge clk);
       waited++;
     end
-    if (model.data_out_pdus == sent) fail("error-free run: the first burst never started");
+    if (model.data_out_pdus == sent) fail("the first burst never started");
     target.release_held();
 
     // new writes on conn 12 from the cycle the exception completion is posted
@@ -2149,7 +2222,7 @@ module isoe_tb;
       @(posedge clk);
       waited++;
     end
-    if (!victim.completed) fail("error-free run: no completion after the R2TSN error");
+    if (!victim.completed) fail("no completion after the R2TSN error");
     $display("%0d: %s ended after %0d bytes of Data-Out", cycle, victim.name(), victim.bytes_sent);
     for (int i = 0; i < 6; i++) begin
       isoe_task t;
@@ -2162,7 +2235,7 @@ module isoe_tb;
     wait_quiet("writes on another connection after the exception", 40000);
     reused = 1'b0;
     foreach (later[i]) reused |= later[i].tag == victim.tag;
-    if (!reused) fail($sformatf("error-free run: tag %0d was never given to a later command", victim.tag));
+    if (!reused) fail($sformatf("tag %0d was never given to a later command", victim.tag));
     sweep_connection(11);
     check_errors(3'b000);
   endtask
@@ -2188,18 +2261,18 @@ module isoe_tb;
     logic [31:0] value;
     taken = 1'b0;
     apb_read(REG_SWEEP, value);
-    if (!value[8]) fail("disable run: the sweep was over before the enable was tried");
+    if (!value[8]) fail("the sweep was over before the enable was tried");
     next_login(conn);
     window_write(TABLE_C, conn, model.conns[conn].row());
     apb_access(1'b1, REG_CONN_CTRL, conn | 32'h100);
     if (apb_result_last == APB_ERROR) begin
       apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
-      if (value[conn % 32]) fail("disable run: an enable refused during the sweep enabled the connection");
+      if (value[conn % 32]) fail("an enable refused during the sweep enabled the connection");
       $display("%0d: enable of conn %0d during its sweep refused", cycle, conn);
     end else if (apb_result_last == APB_OKAY) begin
       taken = 1'b1;
       $display("%0d: enable of conn %0d during its sweep taken", cycle, conn);
-    end else fail("disable run: enable during the sweep dropped");
+    end else fail("enable during the sweep dropped");
   endtask
 
   task automatic enable_done(input int conn);
@@ -2223,7 +2296,7 @@ module isoe_tb;
     do begin
       apb_read(REG_IRQ_STATUS, value);
       polls++;
-      if (polls > 400) fail($sformatf("disable run: sweep of conn %0d never done", conn));
+      if (polls > 400) fail($sformatf("sweep of conn %0d never done", conn));
     end while (!value[1] && !failed);
     apb_write(REG_IRQ_STATUS, 32'h2);
     waited = 0;
@@ -2231,7 +2304,7 @@ module isoe_tb;
       @(posedge clk);
       waited++;
     end
-    if (earlier_login_live(conn)) fail($sformatf("disable run: tasks of conn %0d live after its sweep: %s", conn, model.owed()));
+    if (earlier_login_live(conn)) fail($sformatf("tasks of conn %0d live after its sweep: %s", conn, model.owed()));
     if (!enabled) model.sweep_done(conn);
   endtask
 
@@ -2252,11 +2325,11 @@ module isoe_tb;
       waited++;
     end
     if (cmd_queue.size() > 1)
-      fail($sformatf("disable run: %0d of %0d commands with %0d SG entries each taken", count + 1 - cmd_queue.size(), count,
+      fail($sformatf("%0d of %0d commands with %0d SG entries each taken", count + 1 - cmd_queue.size(), count,
                      entries));
     wait_cycles(400);
     if (cmd_queue.size() != 1 || cmd_beat != 0)
-      fail($sformatf("disable run: more than %0d commands with %0d SG entries each taken", count, entries));
+      fail($sformatf("more than %0d commands with %0d SG entries each taken", count, entries));
     wait_commands_seen(seen + count, 4000);
     $display("%0d: %0d tasks with %0d SG entries each allocated at once", cycle, count, entries);
     disable_connection(conn);
@@ -2269,7 +2342,7 @@ module isoe_tb;
 
   // Eight rounds in which a connection with 40 tasks, some sent and some pending, gets a sequence
   // error and is swept, with its R2Ts held in the engine by a TOE that takes nothing.
-  task automatic test_review_disable();
+  task automatic test_disable();
     int conn;
     int codes[3] = '{EXC_DATASN, EXC_R2TSN, EXC_STATSN};
     int skips[3] = '{12, 6, 5};
@@ -2303,7 +2376,7 @@ module isoe_tb;
         @(posedge clk);
         waited++;
       end
-      if (model.command_pdus < sent + 30) fail($sformatf("disable run: %0d of 30 commands sent", model.command_pdus - sent));
+      if (model.command_pdus < sent + 30) fail($sformatf("%0d of 30 commands sent", model.command_pdus - sent));
       wait_cycles(100);
 
       // answers up to the bad PDU, with the TOE taking nothing so that R2Ts stay stored
@@ -2358,7 +2431,7 @@ module isoe_tb;
     if (waited >= 4000) fail("core reset run: the header beat was not taken");
   endtask
 
-  task automatic test_review_core_reset_open();
+  task automatic test_open_transfers();
     isoe_task t;
     isoe_task next;
     int waited;
@@ -2436,25 +2509,21 @@ module isoe_tb;
     check_connection_row(0);
   endtask
 
-  // Two 64 KB reads and then two 64 KB writes, each over sixteen 4 KB SG entries, with the PDUs of
-  // the two tasks in turn. The figures leave out the first and last 32 Data-In PDUs, and time the
-  // Data-Out PDUs from 32 KB on.
-  task automatic test_review_sg_resume();
+  // Two 64 KB reads, each over sixteen 4 KB SG entries, answered by 512-byte Data-In PDUs of the two
+  // tasks in turn. The figure leaves out the first and last 32 PDUs.
+  task automatic test_sg_resume_rx();
     real rx_rate;
-    real tx_rate;
     int seen;
     int first;
     int last;
     int beats;
     int gap;
     configure(15, 1, 1, 1, 0, 8192, 65536, 65536, 32'd40, 32'd400, 16);
-    configure(16, 1, 1, 1, 0, 512, 65536, 65536, 32'd80, 32'd800, 16);
     enable_connection(15);
-    enable_connection(16);
     rd_latency_min = 4;
     rd_latency_max = 4;
 
-    // receive: 512-byte Data-In, 36 beats each with both digests
+    // 36 beats a PDU with both digests
     target.conns[15].data_in_min = 512;
     target.conns[15].data_in_max = 512;
     target.conns[15].status_in_data_percent = 100;
@@ -2470,7 +2539,7 @@ module isoe_tb;
     target.release_held();
     wait_quiet("two interleaved 64 KB reads", 40000);
     measure_rx = 1'b0;
-    if (rx_header_cycles.size() != 256) fail($sformatf("SG run: %0d Data-In PDUs, expected 256", rx_header_cycles.size()));
+    if (rx_header_cycles.size() != 256) fail($sformatf("%0d Data-In PDUs, expected 256", rx_header_cycles.size()));
     first = 32;
     last = rx_header_cycles.size() - 32;
     beats = 0;
@@ -2483,8 +2552,22 @@ module isoe_tb;
     rx_rate = real'(beats) / real'(rx_header_cycles[last] - rx_header_cycles[first]);
     $display("%0d: longest pause between Data-In PDUs %0d cycles", cycle, gap);
     $display("FIGURE rx_beats_per_cycle %0.3f", rx_rate);
+    if (rx_rate < 0.98) miss($sformatf("receive took %0.3f beats a cycle at interleaved SG offsets", rx_rate));
+    check_connection_row(15);
+  endtask
 
-    // transmit: an R2T of 4 KB at each entry, Data-Out of 512 bytes
+  // Two 64 KB writes over sixteen 4 KB SG entries, an R2T of 4 KB at each entry and Data-Out PDUs
+  // of 512 bytes of the two tasks in turn. The figure times the Data-Out PDUs from 32 KB on.
+  task automatic test_sg_resume_tx();
+    real tx_rate;
+    int seen;
+    int beats;
+    int gap;
+    configure(16, 1, 1, 1, 0, 512, 65536, 65536, 32'd80, 32'd800, 16);
+    enable_connection(16);
+    rd_latency_min = 4;
+    rd_latency_max = 4;
+
     target.conns[16].r2t_burst = 4096;
     target.hold = 1'b1;
     seen = target.commands_seen;
@@ -2499,7 +2582,7 @@ module isoe_tb;
     target.release_held();
     wait_quiet("two interleaved 64 KB writes", 40000);
     timed_offset = -1;
-    if (timed_beats.size() != 128) fail($sformatf("SG run: %0d Data-Out PDUs from 32 KB on, expected 128", timed_beats.size()));
+    if (timed_beats.size() != 128) fail($sformatf("%0d Data-Out PDUs from 32 KB on, expected 128", timed_beats.size()));
     beats = 0;
     gap = 0;
     foreach (timed_beats[i]) begin
@@ -2509,10 +2592,7 @@ module isoe_tb;
     tx_rate = real'(beats) / real'(timed_end[timed_end.size() - 1] - timed_start[0] + 1);
     $display("%0d: longest pause between Data-Out PDUs %0d cycles", cycle, gap);
     $display("FIGURE tx_beats_per_cycle %0.3f", tx_rate);
-
-    if (rx_rate < 0.98) fail($sformatf("SG run: receive took %0.3f beats a cycle at interleaved SG offsets", rx_rate));
-    if (tx_rate < 0.98) fail($sformatf("SG run: transmit sent %0.3f beats a cycle at high SG offsets", tx_rate));
-    check_connection_row(15);
+    if (tx_rate < 0.98) miss($sformatf("transmit sent %0.3f beats a cycle at high SG offsets", tx_rate));
     check_connection_row(16);
   endtask
 
@@ -2524,7 +2604,7 @@ module isoe_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= 20000) fail("async reset run: no cycle with a transmit and a receive packet open");
+    if (waited >= 20000) fail("no cycle with a transmit and a receive packet open");
   endtask
 
   task automatic async_traffic();
@@ -2532,10 +2612,8 @@ module isoe_tb;
       submit(make_task(i % 2, (i % 3 == 0) ? KIND_READ : KIND_WRITE, 1500, random.range(1, 8), 0), 0);
   endtask
 
-  // Resets asserted away from their clock's edges while traffic runs: rst_n 300 ps after a clk
-  // edge and 20 ps before one, presetn 300 ps after a pclk edge with an access open.
-  task automatic test_review_async_reset();
-    int ticket;
+  // two connections under backpressure
+  task automatic async_setup();
     configure(0, 1, 1, 1, 0, 512, 4096, 1024, 32'd10, 32'd20, 32);
     configure(1, 0, 0, 0, 1, 256, 1024, 512, 32'd50, 32'd60, 32);
     enable_connection(0);
@@ -2548,8 +2626,11 @@ module isoe_tb;
     rx_valid_percent = 80;
     wr_ready_percent = 70;
     cpl_ready_percent = 70;
-    edge_check = 1'b1;
+  endtask
 
+  // rst_n asserted 300 ps after a clk edge and 20 ps before one, while traffic runs
+  task automatic test_async_core_reset();
+    async_setup();
     async_traffic();
     wait_traffic_open();
     @(posedge clk);
@@ -2578,6 +2659,15 @@ module isoe_tb;
       enable_connection(i);
     end
 
+    async_traffic();
+    wait_quiet("traffic after the core resets", 30000);
+    for (int i = 0; i < 2; i++) check_connection_row(i);
+  endtask
+
+  // presetn asserted 300 ps after a pclk edge with an access open, while traffic runs
+  task automatic test_async_apb_reset();
+    int ticket;
+    async_setup();
     async_traffic();
     wait_traffic_open();
     ticket = apb_post(1'b0, REG_ERR_TX, 32'd0);
@@ -2590,7 +2680,7 @@ module isoe_tb;
     #0.3;
     presetn = 1'b1;
     apb_write(REG_IRQ_ENABLE, 32'h3);
-    wait_quiet("traffic across the resets", 30000);
+    wait_quiet("traffic across the APB reset", 30000);
     for (int i = 0; i < 2; i++) check_connection_row(i);
   endtask
 
@@ -2609,25 +2699,15 @@ module isoe_tb;
     rx_pdu = new();
     crc32c_self_test();
     if (!(test_name inside {"workload", "read_sg", "write_r2t", "core_reset", "apb_reset", "errors", "nop",
-                            "back_to_back", "cmdsn_window", "sweep", "random", "review_digest_status",
-                            "review_error_free", "review_disable", "review_core_reset_open", "review_sg_resume",
-                            "review_async_reset"}))
+                            "back_to_back", "cmdsn_window", "sweep", "random"}))
       fail($sformatf("unknown run %s", test_name));
+    port_defaults();
     bring_up();
+    edge_check = 1'b1;
     run_go = 1'b1;
     wait (run_done || failed);
-    wait_quiet("end of run", 20000);
-    check_errors(3'b000);
-
-    // every connection is logged out, and a sweep of a quiet connection must finish
-    for (int conn = 0; conn < 64; conn++)
-      if (model.conns[conn].enabled && !failed) begin
-        disable_connection(conn);
-        sweep_connection(conn);
-      end
-    wait_quiet("logout", 4000);
-    check_errors(3'b000);
-    check_enables();
+    log_out("end of run");
+    fail_on_misses();
     if (!failed) begin
       $display("%0d: %s: %0d commands, %0d Data-Out, %0d NOP-Out, %0d completions, %0d host write beats", cycle,
                test_name, model.command_pdus, model.data_out_pdus, model.nop_out_pdus, model.completions, model.write_beats);
@@ -2639,6 +2719,7 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "workload") begin
+      begin_phase("workload");
       test_workload();
       run_done = 1'b1;
     end
@@ -2647,7 +2728,12 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "read_sg") begin
+      begin_phase("read_sg");
       test_read_sg();
+      next_phase("sg_resume_rx");
+      test_sg_resume_rx();
+      next_phase("sg_resume_tx");
+      test_sg_resume_tx();
       run_done = 1'b1;
     end
   end
@@ -2655,6 +2741,7 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "write_r2t") begin
+      begin_phase("write_r2t");
       test_write_r2t();
       run_done = 1'b1;
     end
@@ -2663,7 +2750,12 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "core_reset") begin
+      begin_phase("core_reset");
       test_core_reset();
+      next_phase("open_transfers");
+      test_open_transfers();
+      next_phase("async_reset");
+      test_async_core_reset();
       run_done = 1'b1;
     end
   end
@@ -2671,7 +2763,10 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "apb_reset") begin
+      begin_phase("apb_reset");
       test_apb_reset();
+      next_phase("async_reset");
+      test_async_apb_reset();
       run_done = 1'b1;
     end
   end
@@ -2679,7 +2774,12 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "errors") begin
+      begin_phase("errors");
       test_errors();
+      next_phase("digest_status");
+      test_digest_status();
+      next_phase("error_free");
+      test_error_free();
       run_done = 1'b1;
     end
   end
@@ -2687,6 +2787,7 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "nop") begin
+      begin_phase("nop");
       test_nop();
       run_done = 1'b1;
     end
@@ -2695,6 +2796,7 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "back_to_back") begin
+      begin_phase("back_to_back");
       test_back_to_back();
       run_done = 1'b1;
     end
@@ -2703,6 +2805,7 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "cmdsn_window") begin
+      begin_phase("cmdsn_window");
       test_cmdsn_window();
       run_done = 1'b1;
     end
@@ -2711,7 +2814,10 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "sweep") begin
+      begin_phase("sweep");
       test_sweep();
+      next_phase("disable");
+      test_disable();
       run_done = 1'b1;
     end
   end
@@ -2719,55 +2825,8 @@ module isoe_tb;
   initial begin
     wait (run_go);
     if (test_name == "random") begin
+      begin_phase("random");
       test_random();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "review_digest_status") begin
-      test_review_digest_status();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "review_error_free") begin
-      test_review_error_free();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "review_disable") begin
-      test_review_disable();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "review_core_reset_open") begin
-      test_review_core_reset_open();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "review_sg_resume") begin
-      test_review_sg_resume();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "review_async_reset") begin
-      test_review_async_reset();
       run_done = 1'b1;
     end
   end
