@@ -70,17 +70,26 @@ module isoe
   localparam int S_CLIENTS = S_BUILDER + BUILDERS;
 
   // resets
+  logic core_reset_sync;
   logic rst;
   logic rst_port;
+  logic apb_reset_sync;
   logic prst;
   logic prst_port;
 
-  isoe_reset_sync #(
+  isoe_reset_sync u_core_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .q(core_reset_sync)
+  );
+
+  isoe_reset_stage #(
     .PORT_COPY(1'b1)
-  ) u_core_reset (
+  ) u_core_reset_stage (
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
+    .d(core_reset_sync),
     .rst(rst),
     .rst_port(rst_port)
   );
@@ -88,7 +97,14 @@ module isoe
   isoe_reset_sync u_apb_reset (
     .clk(pclk),
     .rst_n(presetn),
+    .q(apb_reset_sync)
+  );
+
+  isoe_reset_stage u_apb_reset_stage (
+    .clk(pclk),
+    .rst_n(presetn),
     .scan_mode(scan_mode),
+    .d(apb_reset_sync),
     .rst(prst),
     .rst_port(prst_port)
   );

@@ -1,11 +1,7 @@
-module isoe_reset_sync #(
-  parameter bit PORT_COPY = 1'b0
-) (
+module isoe_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_mode,
-  output logic rst,
-  output logic rst_port
+  output logic q
 );
 
   logic stage1;
@@ -22,26 +18,6 @@ module isoe_reset_sync #(
     end
   end
 
-  // in scan mode the reset port drives the logic directly, so reset is controllable
-  assign rst = scan_mode ? ~rst_n : stage2;
-
-  // The port gating has a third stage of its own behind stage2, away from the reset tree that
-  // reaches every register. Stage1 must load only stage2, and the ports then open one edge after
-  // the logic leaves reset, never before. The stage sits in its own module so that synthesis
-  // keeps it.
-  if (PORT_COPY) begin : g_port_copy
-    logic stage3;
-
-    isoe_reset_stage u_port_stage (
-      .clk(clk),
-      .rst_n(rst_n),
-      .d(stage2),
-      .q(stage3)
-    );
-
-    assign rst_port = scan_mode ? ~rst_n : stage3;
-  end else begin : g_no_port_copy
-    assign rst_port = rst;
-  end
+  assign q = stage2;
 
 endmodule

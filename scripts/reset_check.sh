@@ -53,7 +53,7 @@ if [ $status -eq 124 ]; then
 elif [ $status -ne 0 ]; then
   verdict="FAIL vvp exit $status, last line '$last'"
 elif grep -q '^FAIL' "$build/run.log"; then
-  verdict="FAIL control outputs unknown or active during reset"
+  verdict="FAIL control outputs unknown, active during reset or changed between clock edges"
 elif [[ $last != "PASS isoe_reset_tb:"* ]]; then
   verdict="FAIL no summary line, last line '$last'"
 else

@@ -6,13 +6,17 @@ module isoe_reset_tb;
   localparam real CLK_PERIOD = 0.943;
   localparam real PCLK_PERIOD = 5.0;
   // A reset is held for 8 pclk cycles (about 42 clk cycles). Outputs are checked from the
-  // fourth pclk cycle on, once both two-stage reset synchronizers have passed it.
+  // fourth pclk cycle on, once the reset has passed both synchronizers and the flops behind them.
   localparam int RESET_CYCLES = 8;
   localparam int SETTLE_CYCLES = 4;
   // 200 pclk cycles after release cover 200 cycles of either clock.
   localparam int RUN_CYCLES = 200;
-  localparam int CONTROLS = 15;
+  localparam int CONTROLS = 16;
   localparam int CORE_HANDSHAKES = 8;
+  localparam int CORE_CONTROLS = 13;
+  // The core port gating is seen by edge 3 after rst_n falls, the APB outputs by edge 4 after
+  // presetn falls.
+  localparam int CORE_GATE_EDGES = 3;
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -58,6 +62,7 @@ module isoe_reset_tb;
   wire          dma_wr_valid;
   wire          dma_wr_last;
   wire [127:0]  dma_wr_data;
+  wire          cmd_flush;
   wire          dma_flush;
   wire          tcp_tx_tvalid;
   wire          tcp_tx_tlast;
@@ -81,6 +86,7 @@ module isoe_reset_tb;
     .cmd_ready(cmd_ready),
     .cmd_last(cmd_last),
     .cmd_data(cmd_data),
+    .cmd_flush(cmd_flush),
     .cpl_valid(cpl_valid),
     .cpl_ready(cpl_ready),
     .cpl_data(cpl_data),
@@ -134,25 +140,29 @@ module isoe_reset_tb;
   always #(PCLK_PERIOD / 2) pclk = ~pclk;
 
   // Control outputs
-  // The first eight are the core-side handshakes, which must be 0 while rst_n is low.
+  // The first eight are the core-side handshakes, which must be 0 while rst_n is low, and
+  // indices 10 to 12 the flushes, which must be 1. The first thirteen belong to clk, the last
+  // three to pclk.
   wire [CONTROLS-1:0] control = {
-    apb_irq, apb_pslverr, apb_pready, tcp_flush, dma_flush, tcp_tx_tlast, dma_wr_last,
+    apb_irq, apb_pslverr, apb_pready, cmd_flush, tcp_flush, dma_flush, tcp_tx_tlast, dma_wr_last,
     tcp_rx_tready, tcp_tx_tvalid, dma_wr_valid, dma_wr_req_valid, dma_rd_ready,
     dma_rd_req_valid, cpl_valid, cmd_ready
   };
   string names [CONTROLS] = '{
     "cmd_ready", "cpl_valid", "dma_rd_req_valid", "dma_rd_ready", "dma_wr_req_valid",
     "dma_wr_valid", "tcp_tx_tvalid", "tcp_rx_tready", "dma_wr_last", "tcp_tx_tlast",
-    "dma_flush", "tcp_flush", "apb_pready", "apb_pslverr", "apb_irq"
+    "dma_flush", "tcp_flush", "cmd_flush", "apb_pready", "apb_pslverr", "apb_irq"
   };
 
   string phase = "power-on";
   logic  checking = 1'b0;
   logic  core_held = 1'b0;
+  logic  apb_held = 1'b0;
   int    samples = 0;
   int    violations = 0;
   int    unknown_count [CONTROLS];
   int    reset_count [CONTROLS];
+  int    edge_count [CONTROLS + 3];
 
   // Each output is reported at its first violation in a phase, and its count at the end.
   task automatic report_unknown(input int index);
@@ -164,13 +174,80 @@ module isoe_reset_tb;
   endtask
 
   task automatic report_active(input int index);
+    string pin;
+    pin = "presetn";
+    if (index < CORE_CONTROLS) begin
+      pin = "rst_n";
+    end
     if (reset_count[index] == 0) begin
-      $display("FAIL %s: %s is %b while rst_n is low at %0.3f ns", phase, names[index],
-               control[index], $realtime);
+      $display("FAIL %s: %s is %b while %s is low at %0.3f ns", phase, names[index],
+               control[index], pin, $realtime);
     end
     reset_count[index]++;
     violations++;
   endtask
+
+  // Synchronous assertion
+  // Every control output and every synchronized reset must change at a rising edge of its own
+  // clock only. A change at the time of a reset pin would reach the partners and the reset tree
+  // inside their setup window, which zero-delay simulation otherwise hides.
+  realtime clk_edge = -1.0;
+  realtime pclk_edge = -1.0;
+  logic    edge_checking = 1'b0;
+
+  always @(posedge clk) begin
+    clk_edge = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge = $realtime;
+  end
+
+  function automatic string edge_name(input int index);
+    case (index)
+      CONTROLS: return "rst";
+      CONTROLS + 1: return "rst_port";
+      CONTROLS + 2: return "prst";
+      default: return names[index];
+    endcase
+  endfunction
+
+  task automatic check_edge(input int index, input logic core);
+    realtime last_edge;
+    string clock;
+    last_edge = pclk_edge;
+    clock = "pclk";
+    if (core) begin
+      last_edge = clk_edge;
+      clock = "clk";
+    end
+    if (edge_checking && ($realtime != last_edge)) begin
+      if (edge_count[index] == 0) begin
+        $display("FAIL %s: %s changed at %0.3f ns, %0.3f ns after a rising edge of %s", phase,
+                 edge_name(index), $realtime, $realtime - last_edge, clock);
+      end
+      edge_count[index]++;
+      violations++;
+    end
+  endtask
+
+  for (genvar index = 0; index < CONTROLS; index++) begin : g_edge
+    always @(control[index]) begin
+      check_edge(index, index < CORE_CONTROLS);
+    end
+  end
+
+  always @(dut.rst) begin
+    check_edge(CONTROLS, 1'b1);
+  end
+
+  always @(dut.rst_port) begin
+    check_edge(CONTROLS + 1, 1'b1);
+  end
+
+  always @(dut.prst) begin
+    check_edge(CONTROLS + 2, 1'b0);
+  end
 
   task automatic sample;
     samples++;
@@ -187,8 +264,15 @@ module isoe_reset_tb;
           report_active(index);
         end
       end
-      for (int index = 10; index <= 11; index++) begin
+      for (int index = 10; index <= 12; index++) begin
         if (control[index] !== 1'b1) begin
+          report_active(index);
+        end
+      end
+    end
+    if (apb_held) begin
+      for (int index = CORE_CONTROLS; index < CONTROLS; index++) begin
+        if (control[index] !== 1'b0) begin
           report_active(index);
         end
       end
@@ -212,6 +296,13 @@ module isoe_reset_tb;
       unknown_count[index] = 0;
       reset_count[index] = 0;
     end
+    for (int index = 0; index < CONTROLS + 3; index++) begin
+      if (edge_count[index] > 1) begin
+        $display("FAIL %s: %s changed %0d times between clock edges", phase, edge_name(index),
+                 edge_count[index]);
+      end
+      edge_count[index] = 0;
+    end
   endtask
 
   // Reset sequence
@@ -226,16 +317,19 @@ module isoe_reset_tb;
       presetn = 1'b0;
     end
     if (core) begin
-      @(posedge clk);
+      repeat (CORE_GATE_EDGES) @(posedge clk);
       core_held = 1'b1;
     end
     repeat (SETTLE_CYCLES) @(posedge pclk);
     checking = 1'b1;
+    edge_checking = 1'b1;
+    apb_held = apb;
     repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge pclk);
     #1.234;
     close_phase();
     phase = {name, " released"};
     core_held = 1'b0;
+    apb_held = 1'b0;
     rst_n = 1'b1;
     presetn = 1'b1;
 `ifdef RESET_CHECK_BROKEN
@@ -251,12 +345,16 @@ module isoe_reset_tb;
       unknown_count[index] = 0;
       reset_count[index] = 0;
     end
+    for (int index = 0; index < CONTROLS + 3; index++) begin
+      edge_count[index] = 0;
+    end
     apply_reset("both resets", 1'b1, 1'b1);
     apply_reset("rst_n alone", 1'b1, 1'b0);
     apply_reset("presetn alone", 1'b0, 1'b1);
     apply_reset("both resets again", 1'b1, 1'b1);
     if (violations == 0) begin
-      $display("PASS isoe_reset_tb: %0d samples, no control output unknown", samples);
+      $display("PASS isoe_reset_tb: %0d samples, no control output unknown, every change on a clock edge",
+               samples);
     end else begin
       $display("FAIL isoe_reset_tb: %0d violations in %0d samples", violations, samples);
     end
