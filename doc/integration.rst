@@ -21,11 +21,18 @@ Clocks and resets
    * - ``pclk``
      - 200 MHz (5.0 ns), asynchronous to ``clk``
    * - ``rst_n``
-     - Active low, may be asserted and released at any time
+     - Active low, may be asserted and released at any time, low across at least one rising edge
+       of ``clk``
    * - ``presetn``
-     - Active low, may be asserted and released at any time, together with the APB master's reset
+     - Active low, may be asserted and released at any time, together with the APB master's reset,
+       low across at least one rising edge of ``pclk``
 
 Both resets are synchronized inside the block, so they need no timing relation to their clocks.
+Each reset is asserted inside the block at a clock edge, two or three edges after its pin falls, so
+its clock must keep running while the pin is low, and a pulse must span a rising edge to be taken
+whole. At power-up the port gating and the flushes are unknown until ``clk`` has run for two edges
+with ``rst_n`` low, and the APB outputs until ``pclk`` has run for three edges with ``presetn``
+low.
 The block's partners on the ``clk`` interfaces must share ``clk`` itself, or its phase at the
 boundary, because all ports are timed as a synchronous interface. Each reset may be applied alone.
 A core reset keeps the APB side answering, and an APB reset leaves core traffic running. The APB
@@ -49,7 +56,9 @@ these rules, or stale data from before the reset will be taken as new.
      - Rule while the flush is high
    * - Host DMA engine (``dma_flush``)
      - Drop all outstanding reads of this engine, including beats not yet returned. Discard a
-       write request whose beats are incomplete.
+       taken write request whose beats are incomplete, and write beats taken ahead of a request
+       that was not taken. Perform only writes whose request and every beat were taken before the
+       flush rose, so that the first write after the flush starts at a request of its own.
    * - TOE (``tcp_flush``)
      - Abort an open transmit packet. Discard the rest of an open receive packet and offer the next
        receive beat as the start of a packet. Close the engine's TCP connections.

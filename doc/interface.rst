@@ -582,7 +582,7 @@ beats are taken and dropped. Each rejected command gets one completion and one c
 with its code, in command order.
 
 A core reset abandons a command of which some beats have been taken. ``cmd_flush`` is high while
-the core is in reset and until edge 4 or 5 after ``rst_n`` rises (section Resets), and after an
+the core is in reset and until edge 6 or 7 after ``rst_n`` rises (section Resets), and after an
 edge at which it is high the next beat offered must be a header beat. Without it the queue manager
 could not tell that the engine had lost the open command, and the engine would take the next SG
 beat as the start of a command.
@@ -740,9 +740,15 @@ The engine posts a completion only after the host has taken every earlier write 
 It relies on the host DMA engine to make those writes visible to the host first, as set out in
 *Guanaco-ISOE integration notes*, section Write visibility.
 
-``dma_flush`` is high while the core is in reset and until edge 4 or 5 after ``rst_n`` rises
+``dma_flush`` is high while the core is in reset and until edge 6 or 7 after ``rst_n`` rises
 (section Resets). While it is high the host DMA engine follows the flush rules in *Guanaco-ISOE
 integration notes*. Read data offered after it falls must belong to requests made after the reset.
+
+Because a write request and its beats are taken independently, a core reset can cut a write after
+its request was taken and before all of its beats were, or after some beats were taken ahead of
+their request. The engine forgets every write at the reset, so the first write request and the first
+write beat that it offers after the flush start a new write, and the host DMA engine discards the
+cut write as the flush rules say.
 
 TOE stream rules
 ================
@@ -801,7 +807,7 @@ On ``tcp_rx_`` the engine accepts Data-In, R2T, SCSI Response, NOP-In and Reject
 0xFFFFFFFF is answered by one NOP-Out, in arrival order. Any other PDU, or a PDU that fails a check,
 is handled as in Completion format, section Exceptions.
 
-``tcp_flush`` is high while the core is in reset and until edge 4 or 5 after ``rst_n`` rises
+``tcp_flush`` is high while the core is in reset and until edge 6 or 7 after ``rst_n`` rises
 (section Resets). While it is high the TOE follows the flush rules in *Guanaco-ISOE integration
 notes*.
 
@@ -979,10 +985,18 @@ ERR_RX goes up by two and stores the parser's code.
 Resets
 ======
 
-Each reset is released through a synchronizer in its own domain. The table counts rising edges of
-``clk`` after ``rst_n`` rises. The first figure of each row holds when the first synchronizer stage
-settles at edge 1, and the second when it settles one edge late. The rows always move together, so
-the ports never open before the logic behind them leaves reset.
+Each reset pin drives a synchronizer and then two flops in its own domain, so the reset reaches
+the logic, the port gating and the flushes at a rising edge of the domain's clock, on assertion as
+well as on release. The tables count rising edges of ``clk`` after ``rst_n`` falls or rises, and a
+value set at edge N is the one that a partner samples at edge N+1. The first figure of each row
+holds when edge 1 already sees the change of ``rst_n``, and the second when the change comes too
+close to edge 1 and is seen one edge late. The rows of a table always move together.
+
+The synchronized core reset rises at edge 2 or 3 after ``rst_n`` falls, and the core registers
+take their reset values at the next edge. At that same edge every ready and valid output is forced
+low and ``cmd_flush``, ``dma_flush`` and ``tcp_flush`` rise. Up to and including that edge the
+ports work normally, so a transfer at that edge is still taken, and it is the last one. Release
+follows the table below.
 
 .. list-table::
    :header-rows: 1
@@ -990,20 +1004,29 @@ the ports never open before the logic behind them leaves reset.
 
    * - Edge
      - Core reset release
-   * - 2 or 3
+   * - 4 or 5
      - The synchronized core reset falls, and the core registers run from the next edge. Every
        ready and valid output is still low, and the three flushes are high.
-   * - 3 or 4
+   * - 5 or 6
      - The gating of the core ports is released. Ready and valid outputs may rise from this edge
        on, so the first transfer can be taken at the next edge.
-   * - 4 or 5
+   * - 6 or 7
      - ``cmd_flush``, ``dma_flush`` and ``tcp_flush`` fall.
 
-The valid outputs stay low until the flushes have fallen, because the engine has nothing to send
-before it has taken a command or a PDU. In the last cycle of the flushes only ``cmd_ready``,
+The ports therefore close at the same edge at which the core reset rises, and open exactly one
+edge after it falls, so no port takes a transfer while the logic behind it is in reset. The valid
+outputs stay low until the flushes have fallen, because the engine has nothing to send before it
+has taken a command or a PDU. In the last cycle of the flushes only ``cmd_ready``,
 ``dma_rd_ready`` and ``tcp_rx_tready`` can be high, and a beat that the TOE offers then is taken as
-the start of a packet. The APB reset ends on the second or third rising edge of ``pclk`` after
-``presetn`` rises.
+the start of a packet. Every ``rst_n`` pulse that spans a rising edge of ``clk``, as *Guanaco-ISOE
+integration notes* require, gives this whole sequence, and the synchronized reset is then high for
+at least two edges.
+
+The APB reset counts rising edges of ``pclk`` in the same way. Its synchronized reset rises at edge
+2 or 3 after ``presetn`` falls, so ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are low from edge
+3 or 4. It falls at edge 4 or 5 after ``presetn`` rises, which is where the APB reset ends, and the
+APB registers run from the next edge. In ``scan_mode`` both reset pins drive the synchronized resets
+and the port gating directly, and none of these edges apply.
 
 .. list-table::
    :header-rows: 1
@@ -1012,13 +1035,14 @@ the start of a packet. The APB reset ends on the second or third rising edge of 
    * - Case
      - Outcome
    * - Core reset in mid-traffic
-     - From the edge at which the reset is seen, ``cmd_ready``, ``cpl_valid``, both request valids,
-       ``dma_rd_ready``, ``dma_wr_valid``, ``tcp_tx_tvalid`` and ``tcp_rx_tready`` are low, and
-       ``dma_flush`` and ``tcp_flush`` are high. No core port takes a transfer. All tasks and
-       queued completions are lost, all connections are disabled, and the core registers
-       return to their reset values. The APB side keeps running.
+     - Up to edge 2 or 3 after ``rst_n`` falls, as tabled above, the core ports work normally. From
+       that edge ``cmd_ready``, ``cpl_valid``, both request valids, ``dma_rd_ready``,
+       ``dma_wr_valid``, ``tcp_tx_tvalid`` and ``tcp_rx_tready`` are low, and ``cmd_flush``,
+       ``dma_flush`` and ``tcp_flush`` are high. No core port takes a later transfer. All tasks and
+       queued completions are lost, all connections are disabled, and the core registers return
+       to their reset values. The APB side keeps running.
    * - First cycle after the core reset ends at the ports
-     - Ready and valid outputs may rise from edge 3 or 4, as tabled above. The first command beat
+     - Ready and valid outputs may rise from edge 5 or 6, as tabled above. The first command beat
        taken is a header beat, and the first ``tcp_rx_`` beat taken starts a PDU. Commands are
        rejected with code 12 until a connection is enabled again.
    * - APB access to a ``clk`` register while the core is in reset
@@ -1035,9 +1059,9 @@ the start of a packet. The APB reset ends on the second or third rising edge of 
        Software polls STATUS until bit 0 reads 0.
    * - APB reset
      - ``pclk`` registers return to their reset values (IRQ_ENABLE 0, ``apb_irq`` 0) and
-       ``apb_pready`` is low from the first ``pclk`` edge at which the reset is seen (it comes
-       straight from its flop, with no gate on the asynchronous reset). An open access is dropped without an answer, so the APB master must be
-       reset with ``presetn``. The core finishes or drops the old request by itself, so a write cut
+       ``apb_pready`` is low from edge 3 or 4 after ``presetn`` falls, as tabled above. An access
+       still open at that edge is dropped without an answer, so the APB master must be reset with
+       ``presetn``. The core finishes or drops the old request by itself, so a write cut
        short this way may or may not have taken effect. Core traffic is not affected.
    * - APB access in the first ``pclk`` cycle after the APB reset ends
      - Taken. A ``pclk`` register answers at once. A ``clk`` register access waits until the core

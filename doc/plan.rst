@@ -110,12 +110,29 @@ Clocks and resets
      - ``presetn``
      - APB slave and the APB-side registers
 
-The clocks are asynchronous. Each reset is asserted asynchronously and released through a
-two-stage ``isoe_reset_sync`` in its domain, so the synchronized reset falls on the second or
-third rising edge after the reset pin rises. Only the synchronizer flops have an asynchronous
-reset. Every other flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one. Each clock-gate enable is ORed with its domain's synchronized reset, so that gated registers
-see the reset edge.
+The clocks are asynchronous. Each reset pin sets a two-stage ``isoe_reset_sync`` in its domain
+asynchronously, and the synchronizer releases synchronously. Its output then passes through two
+plain flops (``retime1`` and ``retime2`` in ``isoe_reset_stage``) before it reaches any synchronous
+reset, clock-gate enable, port gate or flush, so the reset is asserted at a clock edge as well. The
+synchronized reset (``rst`` or ``prst``) therefore rises at the second or third rising edge after
+the reset pin falls, and falls at the fourth or fifth after it rises. Only the synchronizer flops
+have an asynchronous reset. Every other flop uses a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. The two plain flops have no reset at all, since the synchronizer fills
+them with ones within two edges, and they are scan flops like the rest. Each clock-gate enable is
+ORed with its domain's synchronized reset, so that gated registers see the reset edge.
+
+We retime the assertion because the partners keep running through a core reset. If the
+synchronizer output drove the port gates and flushes directly, they would change at the moment
+``rst_n`` fell, which can be inside the setup window of the TOE's or the host DMA engine's
+registers. Two partner flops could then take different values of ``tcp_flush``, or go metastable,
+and the two sides could disagree on whether that edge moved a beat. The synchronous-reset flops of
+both domains, the APB outputs among them, would see the same kind of change on their inputs.
+``rst_n`` has no timed arrival, so static timing never checks such a path, and RTL simulation shows
+a clean edge. Behind ``retime2`` every one of these paths starts at a flop of its own clock and is
+timed like any other. ``retime1`` takes the synchronizer output, which can rise just before an edge,
+and has a whole cycle to settle before anything samples it. The price is two more cycles before the
+logic and the ports stop, which changes nothing for the partners, and a clock that must run while
+the reset pin is low.
 
 Every state that a reset must clear is kept in flops: the 256-bit task tag free map, the 256-bit
 SG free map, the R2T FIFO pointers and the 64-bit connection-enable vector. Rows in the regfiles
@@ -123,20 +140,24 @@ and SRAMs are not cleared. A connection's row is trusted only while its enable b
 the enable writes the connection's pending count as zero. A descriptor row is rewritten in full
 when its tag is allocated.
 
-A core reset alone clears all core flops and leaves the APB half running. From the edge at which the
-reset is first seen, the ready and valid outputs of the core ports are forced low after their port
+A core reset alone clears all core flops and leaves the APB half running. From the edge at which
+the core reset rises, the ready and valid outputs of the core ports are forced low after their port
 registers, so no port accepts a transfer while the logic behind it is in reset. The forcing and the
-two flushes are driven at the top by a third synchronizer stage (``u_port_stage``), which takes
-``stage2`` and loads only those few gates. It must stay off the reset tree, which reaches every
+three flushes are driven by a port copy of the reset (``port_reset`` in ``u_core_reset_stage``), a
+flop that loads only those few gates. It must stay off the reset tree, which reaches every
 register, because behind the end of that tree the handshakes missed their port budgets by up to
-248 ps (run record *First placement of the full design*). The stage releases the ports exactly one
-edge after the core registers leave reset (the edges are tabled in *Guanaco-ISOE interface*,
-section Resets). It cannot take ``stage1`` in parallel with ``stage2``, because a first stage that
-settles late could then let the ports open one edge before the logic behind them. ``dma_flush`` and
-``tcp_flush`` are high while the ports are forced and for one cycle more, and the host DMA engine
-and the TOE then drop what was open with this engine, as set out in *Guanaco-ISOE integration
-notes*. Every task is lost without a completion, and software logs in again before it enables a
-connection.
+248 ps (run record *First placement of the full design*). The copy loads ``retime1 | retime2``.
+It samples ``retime1`` at the same edge as ``retime2``, so the ports close at the edge at which the
+core reset rises, and the OR holds it one edge longer, so the ports open exactly one edge after the
+core registers leave reset. ``retime1`` falls one edge after the synchronizer output, which is
+released synchronously, so on release both flops see the same clean value. For example, when the
+first rising edge of ``clk`` after ``rst_n`` rises already sees it high, the core reset falls at
+edge 4, the core registers run from edge 5, the ports open at edge 5 and the flushes fall at edge 6.
+The full tables are in *Guanaco-ISOE interface*, section Resets. ``cmd_flush``, ``dma_flush`` and
+``tcp_flush`` are high while the ports are forced and for one cycle more, and the queue manager,
+the host DMA engine and the TOE then drop what was open with this engine, as set out in
+*Guanaco-ISOE integration notes*. Every task is lost without a completion, and software logs in
+again before it enables a connection.
 
 An APB reset alone restores the APB-side registers and drops an open APB access, while the core
 keeps running. APB accesses to core registers cross by a request level, an acknowledge level and a
