@@ -74,14 +74,14 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
-reason = "APB reset, asserted asynchronously and released through its two-stage synchronizer"
+reason = "APB reset, set asynchronously in its two-stage synchronizer and released synchronously; stage2 feeds only u_apb_reset_stage.retime1, and the APB logic takes its reset from retime2 behind it, so it is asserted at a pclk edge too"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_port_copy.u_port_stage.q"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its two-stage synchronizer; the port copy is a second last stage that gates the port handshakes"
+reason = "core reset, set asynchronously in its two-stage synchronizer and released synchronously; stage2 feeds only u_core_reset_stage.retime1, and the core logic, the port gates and the flushes take their reset from retime2 and the port copy g_port_copy.port_reset behind it, so it is asserted at a clk edge too"
 
 [[crossing]]
 scheme = "synchroniser"
