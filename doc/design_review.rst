@@ -180,6 +180,50 @@ Model runs are those of ``make model``. A check marked "not run" has no result y
      - The placed database of the full design exists (``make place``). The floorplan check
        (``scripts/check_floorplan.tcl``) and a placement picture on it have not been recorded yet.
 
+Second review
+=============
+
+A second review read the plan against the requirements and worked further cases through it. The
+rows below are those that touch the resets, numbered by their case. Bench runs named here that are
+not among the twelve above are marked "not run" until they land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 26 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S4
+     - A core reset came after the host DMA engine had taken a 256-byte write request and 4 of its
+       16 beats. The flush rules dropped reads only, so the host waited for 12 more beats, put the
+       next Data-In at the old address and stayed misaligned. A reset after the first beat of a
+       three-beat command left the queue manager offering beat 2, which the engine took as a header.
+     - serious
+     - ``cmd_flush`` makes the queue manager restart at a header beat. While ``dma_flush`` is high
+       the host discards a taken write request with beats missing and beats taken ahead of their
+       request, and performs only complete writes. The engine forgets every write at the reset, so
+       its first write after the flush starts at a request.
+     - Bench run ``review_core_reset_open``: not run. Bench run ``core_reset`` resets once with a
+       host write open and once inside a command. Four-state reset simulation (``make
+       reset-check``) holds ``cmd_flush`` high with the other flushes during each core reset:
+       passes.
+   * - S6
+     - ``rst_n`` fell a few picoseconds before a ``clk`` edge with the TOE and host DMA engine
+       running. The synchronizer output rose at once and changed the port gates and flushes inside
+       the partners' setup window, on a path that static timing does not check. The synchronous
+       resets of both domains and the APB outputs saw the same change.
+     - serious
+     - In each domain the synchronizer output passes through two plain flops before it reaches any
+       synchronous reset, clock-gate enable, port gate or flush. The port copy rises with the core
+       reset and falls one edge after it. Assertion now takes 2 or 3 edges, and release 4 or 5, with
+       the ports open from 5 or 6 and the flushes low from 6 or 7.
+     - Four-state reset simulation (``make reset-check``) fails when a control output, ``rst``,
+       ``rst_port`` or ``prst`` changes between rising edges of its clock. It found 16 such changes
+       on the design before the fix and none after it. Bench run ``review_async_reset``: not run.
+
 Model counterexamples
 =====================
 
