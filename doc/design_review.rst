@@ -185,7 +185,9 @@ Second review
 
 A second review read the plan against the requirements and worked further cases through it. The
 rows below are those that touch the resets, numbered by their case. Bench runs named here that are
-not among the twelve above are marked "not run" until they land.
+not among the twelve above are marked "not run" until they land. The reset-edge checks of the bench
+still expect the edges from before S6, so every bench run fails at its first core reset until they
+follow *Guanaco-ISOE interface*, section Resets.
 
 .. list-table::
    :header-rows: 1

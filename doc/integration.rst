@@ -29,10 +29,10 @@ Clocks and resets
 
 Both resets are synchronized inside the block, so they need no timing relation to their clocks.
 Each reset is asserted inside the block at a clock edge, two or three edges after its pin falls, so
-its clock must keep running while the pin is low, and a pulse must span a rising edge to be taken
-whole. At power-up the port gating and the flushes are unknown until ``clk`` has run for two edges
-with ``rst_n`` low, and the APB outputs until ``pclk`` has run for three edges with ``presetn``
-low.
+its clock must keep running while the pin is low. At power-up the port gating and the flushes are
+unknown until ``clk`` has run for two edges with ``rst_n`` low, and the APB outputs until ``pclk``
+has run for three edges with ``presetn`` low.
+
 The block's partners on the ``clk`` interfaces must share ``clk`` itself, or its phase at the
 boundary, because all ports are timed as a synchronous interface. Each reset may be applied alone.
 A core reset keeps the APB side answering, and an APB reset leaves core traffic running. The APB
