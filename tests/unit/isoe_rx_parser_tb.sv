@@ -389,6 +389,8 @@ module isoe_rx_parser_tb;
 
   always @(posedge clk) begin
     if (!rst && tcp_rx_tvalid && tcp_rx_tready) begin
+      if (tcp_rx_tlast)
+        digest_held <= 1'b0;
       if (!in_packet)
         header_cycle.push_back(cycle);
       in_packet <= !tcp_rx_tlast;
@@ -444,6 +446,7 @@ module isoe_rx_parser_tb;
   logic [95:0]  expect_nop [$];
   logic [127:0] expect_r2t [$];
   int           pd_beat = 0;
+  bit           digest_held = 0;
   bit           stress = 0;
   int           last_max = 9;
   int           win_count = 0;
@@ -483,6 +486,8 @@ module isoe_rx_parser_tb;
         void'(expect_data.pop_front());
       end
       pd_beat++;
+      if (pd_last && digest_held)
+        fail("last data beat offered before the data digest beat was taken");
       if (pd_last) begin
         if (expect_error.size() == 0)
           fail("place data last beat not expected");
@@ -638,6 +643,7 @@ module isoe_rx_parser_tb;
     header_t     h;
     entry_t      e;
     byte_queue_t data;
+    beat_t       held;
 
     for (int k = 0; k < 256; k++)
       dmem[k] = '0;
@@ -1123,6 +1129,70 @@ module isoe_rx_parser_tb;
     drain();
     if (!dmem[43][253])
       fail("status taken bit not set in the descriptor");
+
+    // Both digests on: a Data-In with S whose 76 bytes end at byte 128 of the packet, so its data digest
+    // comes alone in the last beat. The TOE holds that beat back, and the digest is bad. The data flows
+    // up to its last beat, which waits for the digest and then carries the error.
+    set_conn(34, 1, 1, 32'd1, 32'd9, 32'd110);
+    set_task(44, 34, 1, 76, 8'h7c);
+    h = header(OP_DATA_IN, 44);
+    h.flags = 8'h81;
+    h.statsn = 110;
+    data = random_data(76);
+    send_pdu(34, h, data, 1, 1, 0, 1);
+    held = beats.pop_back();
+    if (beats.size() != 8 || held.keep != 16'h000f)
+      fail("the data digest is not alone in the last beat");
+    e = entry(2'd1, 44, 34, 8'h7c);
+    e.len = 76;
+    e.total = 76;
+    expect_entry.push_back(e);
+    expect_place_data(data, 1);
+    expect_event.push_back(EXC_DATA_DIGEST);
+    expect_disable.push_back(6'd34);
+    digest_held = 1'b1;
+    while (beats.size() != 0)
+      @(posedge clk);
+    repeat (100)
+      @(posedge clk);
+    if (expect_data.size() != 16 || expect_entry.size() != 0)
+      fail("data before the last beat, or the status entry, did not go ahead of the digest");
+    beats.push_back(held);
+    drain();
+
+    // An earlier Data-In of a task fails its data digest, which again comes late, and a Data-In with S of
+    // the same task follows. The connection is disabled before the status is checked, so the status is
+    // dropped and never taken.
+    set_conn(35, 1, 1, 32'd1, 32'd9, 32'd120);
+    set_task(45, 35, 1, 300, 8'h7d);
+    h = header(OP_DATA_IN, 45);
+    data = random_data(76);
+    send_pdu(35, h, data, 1, 1, 0, 1);
+    held = beats.pop_back();
+    e = entry(2'd0, 45, 35, 8'h7d);
+    e.len = 76;
+    e.total = 76;
+    expect_entry.push_back(e);
+    expect_place_data(data, 1);
+    expect_event.push_back(EXC_DATA_DIGEST);
+    expect_disable.push_back(6'd35);
+    expect_event.push_back(EXC_CONN_DISABLED);
+    digest_held = 1'b1;
+    while (beats.size() != 0)
+      @(posedge clk);
+    repeat (60)
+      @(posedge clk);
+    beats.push_back(held);
+    h = header(OP_DATA_IN, 45);
+    h.flags = 8'h81;
+    h.statsn = 120;
+    h.sn = 1;
+    h.offset = 76;
+    send_pdu(35, h, random_data(76), 1, 1);
+    drain();
+    check_word("ExpStatSN after a dropped status", cmem[35][CONN_EXP_STATSN_LSB +: 32], 120);
+    if (dmem[45][DESC_STATUS_TAKEN_BIT])
+      fail("status taken behind a failed data digest");
 
     // core reset in the middle of a packet, and a PDU offered in the first cycle after it
     set_conn(31, 1, 1, 32'd1, 32'd9, 32'd20);

@@ -528,6 +528,11 @@ module isoe_rx_place_tb;
     int start;
     int held;
     int total;
+    int posted;
+    logic [127:0] held_beat;
+    logic held_last;
+    logic held_error;
+    int held_time;
     rst = 1'b1;
     free_sg_valid = 1'b0;
     free_sg = 8'd0;
@@ -620,6 +625,26 @@ module isoe_rx_place_tb;
     send(2'd0, 70, 8, 70, 40, 40, 8'd0, 1'b1, 80);
     send(2'd1, 70, 8, 70, 80, 33, 8'd0, 1'b1, 113);
     drain("data digest errors");
+
+    // The parser holds the last beat of a placed Data-In until its data digest has been checked, here
+    // for a Data-In with S whose digest comes late and is bad. The first four beats go to the host, but
+    // nothing is posted before the last beat, which turns the status into an exception with code 2.
+    set_sg(72, 64'h0000_0062_0000_0000, 1000, 0, 1'b1, 16'h7200);
+    send(2'd1, 72, 8, 72, 0, 76, 8'd0, 1'b1, 76);
+    held_beat = q_beat.pop_back();
+    held_last = q_beat_last.pop_back();
+    held_error = q_beat_error.pop_back();
+    held_time = q_beat_time.pop_back();
+    posted = cpl_count;
+    repeat (100) @(negedge clk);
+    if (cplq_valid || cpl_count != posted || host_beats != e_beats_total - 1) begin
+      fail("a completion was offered before the last data beat, or the earlier beats did not go ahead");
+    end
+    q_beat.push_back(held_beat);
+    q_beat_last.push_back(held_last);
+    q_beat_error.push_back(held_error);
+    q_beat_time.push_back(held_time);
+    drain("status held until the data digest of its own PDU");
 
     // disabled connection, exceptions of its tasks, sense data on a response
     conn_enable[9] = 1'b0;
