@@ -189,6 +189,7 @@ module isoe
   logic win_valid;
   logic [5:0] win_conn;
   logic r2t_post_valid;
+  logic [7:0] r2t_post_tag;
   logic [6:0] r2t_tail;
   logic [6:0] r2t_head;
   logic nop_valid;
@@ -218,8 +219,12 @@ module isoe
   logic parser_idle;
   logic place_idle;
   logic sched_idle;
-  logic [8*BUILDERS+39:0] flight_tags;
-  logic [BUILDERS+4:0] flight_valid;
+  logic [8*(BUILDERS+5+TX_READ_TAGS)-1:0] flight_tags;
+  logic [BUILDERS+4+TX_READ_TAGS:0] flight_valid;
+  logic [BUILDERS+4+TX_READ_TAGS:0] flight_late;
+  logic cancel_valid;
+  logic [7:0] cancel_tag;
+  logic rd_done;
   logic stream_idle;
 
   // transmit queues
@@ -328,6 +333,10 @@ module isoe
     .win_conn(win_conn),
     .r2t_tail(r2t_tail),
     .r2t_head(r2t_head),
+    .r2t_post_valid(r2t_post_valid),
+    .r2t_post_tag(r2t_post_tag),
+    .cancel_valid(cancel_valid),
+    .cancel_tag(cancel_tag),
     .nop_valid(nop_valid),
     .nop_ready(nop_ready),
     .nop_conn(nop_conn),
@@ -374,6 +383,7 @@ module isoe
     .dma_rd_req_ready(dma_rd_req_ready),
     .dma_rd_req_addr(dma_rd_req_addr),
     .dma_rd_req_len(dma_rd_req_len),
+    .rd_done(rd_done),
     .pdu_valid(pdu_valid),
     .pdu_ready(pdu_ready),
     .pdu_header(pdu_header),
@@ -393,8 +403,12 @@ module isoe
     .conn_disable_conn(tx_disable_conn),
     .flight_tags(flight_tags),
     .flight_valid(flight_valid),
+    .flight_late(flight_late),
     .tx_idle(sched_idle)
   );
+
+  // last beat of a host read, as the transmit stream takes it
+  assign rd_done = dma_rd_valid & dma_rd_ready_unit & dma_rd_last;
 
   // transmit stream
   isoe_tx_stream u_tx_stream (
@@ -487,6 +501,7 @@ module isoe
     .win_valid(win_valid),
     .win_conn(win_conn),
     .r2t_post_valid(r2t_post_valid),
+    .r2t_post_tag(r2t_post_tag),
     .r2t_tail(r2t_tail),
     .r2t_head(r2t_head),
     .nop_valid(nop_valid),
@@ -564,7 +579,7 @@ module isoe
 
   // completions
   isoe_cpl #(
-    .TX_JOBS(BUILDERS + 5)
+    .TX_JOBS(BUILDERS + 5 + TX_READ_TAGS)
   ) u_cpl (
     .clk(clk),
     .rst(rst),
@@ -588,6 +603,9 @@ module isoe
     .tag_allocated(tag_allocated),
     .flight_tags(flight_tags),
     .flight_valid(flight_valid),
+    .flight_late(flight_late),
+    .cancel_valid(cancel_valid),
+    .cancel_tag(cancel_tag),
     .desc_req_valid(d_req_valid[D_CPL]),
     .desc_req_ready(d_req_ready[D_CPL]),
     .desc_req_addr(d_req_addr[8*D_CPL +: 8]),

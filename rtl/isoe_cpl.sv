@@ -1,8 +1,9 @@
 // We post completions from placement, the transmit side and the command manager on cpl_* in the order
-// they are accepted, and queue every live task that ends for freeing. The free engine walks the task's SG
-// list, returning each SG index and then the tag. A connection sweep waits until both paths and this unit
-// are idle, then scans all allocated tags and posts an aborted completion for every task of the connection,
-// freeing each one. No new completion is accepted during a sweep, so a task is never ended twice.
+// they are accepted, and queue every live task that ends for freeing. A task's completion is accepted
+// only once no transmit job or host read names its tag, and accepting it cancels the task's stored R2Ts.
+// The free engine walks the task's SG list, returning each SG index and then the tag. A connection sweep
+// waits until both paths and this unit are idle, then scans all allocated tags and posts an aborted
+// completion for every task of the connection, freeing each one.
 module isoe_cpl
   import isoe_pkg::*;
 #(
@@ -34,6 +35,9 @@ module isoe_cpl
   input  logic [255:0] tag_allocated,
   input  logic [8*TX_JOBS-1:0] flight_tags,
   input  logic [TX_JOBS-1:0]   flight_valid,
+  input  logic [TX_JOBS-1:0]   flight_late,
+  output logic         cancel_valid,
+  output logic [7:0]   cancel_tag,
 
   output logic         desc_req_valid,
   input  logic         desc_req_ready,
@@ -83,7 +87,13 @@ module isoe_cpl
   logic         take_tx;
   logic         take_rej;
   logic         take_any;
-  logic         txexc_queued;
+  logic         place_busy;
+  logic         place_seen;
+  logic         tx_busy;
+  logic         tx_seen;
+  logic         engine_holds;
+  logic         drop_place;
+  logic         drop_tx;
   logic         abort_post;
   logic         port_load;
   logic [127:0] port_word;
@@ -143,20 +153,30 @@ module isoe_cpl
 
   assign accept_open = !cpl_valid_q && (queue_count != 2'd2) && !sweeping && !sweep_start;
 
-  // A transmit exception for a task that is already queued for freeing was ended by the receive side
-  // while its job was held in flight. We take it at once and drop it, so the task gets one completion
-  // and the held free cannot wait on a full queue behind it.
-  assign txexc_queued = (queue0_valid && (txexc_data[23:16] == queue0[17:10]))
-                     || (queue1_valid && (txexc_data[23:16] == queue1[17:10]));
+  // A completion of a task that has already ended is taken at once and dropped, so the task gets one
+  // completion and a held free cannot wait on a full queue behind it. This happens when both paths end
+  // one write task, and a transmit exception also gives way to a receive completion of its task that
+  // waits at the same time.
+  function automatic logic ended(input logic [7:0] tag);
+    return (queue0_valid && (tag == queue0[17:10]))
+        || (queue1_valid && (tag == queue1[17:10]))
+        || (engine_holds && (tag == task_tag));
+  endfunction
 
-  assign cplq_ready = !rst && accept_open;
-  assign txexc_ready = !rst && (txexc_queued || (accept_open && !cplq_valid));
-  assign rej_ready = !rst && accept_open && !cplq_valid && !txexc_valid;
+  assign drop_place = cplq_valid && !sweeping && ended(cplq_data[23:16]);
+  assign drop_tx = txexc_valid && !sweeping
+                && (ended(txexc_data[23:16]) || (cplq_valid && (cplq_data[23:16] == txexc_data[23:16])));
 
-  assign take_place = cplq_valid && cplq_ready;
-  assign take_tx = txexc_valid && txexc_ready && !txexc_queued;
-  assign take_rej = rej_valid && rej_ready;
+  // A completion is taken in the cycle after it is first offered, when the registered look-up of its
+  // tag on the transmit list is known. One that waits lets the other sources pass.
+  assign take_place = !rst && cplq_valid && place_seen && !place_busy && accept_open && !drop_place;
+  assign take_tx = !rst && txexc_valid && tx_seen && !tx_busy && accept_open && !drop_tx && !take_place;
+  assign take_rej = !rst && rej_valid && accept_open && !take_place && !take_tx;
   assign take_any = take_place || take_tx || take_rej;
+
+  assign cplq_ready = !rst && (drop_place || take_place);
+  assign txexc_ready = !rst && (drop_tx || take_tx);
+  assign rej_ready = !rst && accept_open && !take_place && !take_tx;
 
   // -------------------------------------------------------------------------------------------------
   // completion port register
@@ -167,15 +187,13 @@ module isoe_cpl
   assign abort_word = {abort_bytes, 32'd0, 8'd0, EXC_CONN_DISABLED, 8'd0, 8'd0,
                        CPL_ABORTED, sweep_conn_q, task_tag, abort_host};
 
-  // The select follows the valids alone, because the register loads only when one of them is taken
-  // and the priority is the same.
   always_comb begin
     port_word = rej_data;
     if (free_state == SWEEP_POST) begin
       port_word = abort_word;
-    end else if (cplq_valid) begin
+    end else if (take_place) begin
       port_word = cplq_data;
-    end else if (txexc_valid) begin
+    end else if (take_tx) begin
       port_word = txexc_data;
     end
   end
@@ -240,26 +258,56 @@ module isoe_cpl
   end
 
   // -------------------------------------------------------------------------------------------------
-  // hold for transmit jobs
+  // look-ups on the transmit list
 
-  // The queue head waits in FREE_HOLD while a transmit job still names its tag. The compare is
-  // registered for timing, which is safe because the head does not change before the pop, and a job
-  // of an ended task only moves between the listed stages.
+  // The compares are registered for timing. An offer and the queue head stay as they are until taken,
+  // and a job of a task only enters the list from the R2T table, whose entries of an ended task are
+  // cancelled and dropped, so a result one cycle old is safe. The queue head still waits in FREE_HOLD
+  // while such a cancelled job passes through the listed stages.
+  function automatic logic listed(input logic [7:0] tag, input logic [TX_JOBS-1:0] valid);
+    logic hit;
+    hit = 1'b0;
+    for (int job = 0; job < TX_JOBS; job++) begin
+      if (valid[job] && (flight_tags[8*job +: 8] == tag)) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_in_flight <= 1'b0;
+      place_busy <= 1'b0;
+      place_seen <= 1'b0;
+      tx_busy <= 1'b0;
+      tx_seen <= 1'b0;
     end else begin
-      head_in_flight <= 1'b0;
-      for (int job = 0; job < TX_JOBS; job++) begin
-        if (flight_valid[job] && (flight_tags[8*job +: 8] == queue_head[17:10])) begin
-          head_in_flight <= 1'b1;
-        end
-      end
+      head_in_flight <= listed(queue_head[17:10], flight_valid);
+      place_busy <= listed(cplq_data[23:16], flight_valid);
+      place_seen <= cplq_valid && !cplq_ready;
+      tx_busy <= listed(txexc_data[23:16], flight_valid & ~flight_late);
+      tx_seen <= txexc_valid && !txexc_ready;
     end
+  end
+
+  // The task's R2Ts still in the table are cancelled, so they never become jobs of a reused tag.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cancel_valid <= 1'b0;
+    end else begin
+      cancel_valid <= take_place || take_tx;
+    end
+    cancel_tag <= take_place ? cplq_data[23:16] : txexc_data[23:16];
   end
 
   // -------------------------------------------------------------------------------------------------
   // free engine and sweep
+
+  // The engine holds a task popped from the queue until its tag is freed.
+  assign engine_holds = (free_state == FREE_DESC_REQ) || (free_state == FREE_DESC_WAIT)
+                     || (free_state == FREE_SG_REQ) || (free_state == FREE_SG_WAIT)
+                     || (free_state == FREE_INDEX) || (free_state == FREE_TAG);
 
   assign desc_built = desc_rsp_data[DESC_BUILT_BIT];
   assign desc_read = desc_rsp_data[DESC_READ_BIT];

@@ -82,6 +82,7 @@ package isoe_pkg;
   localparam int R2T_OFFSET_LSB = 32;
   localparam int R2T_LENGTH_LSB = 64;
   localparam int R2T_TAG_LSB = 96;
+  localparam int R2T_CONN_LSB = 104;
 
   // SG row
   localparam int SG_ADDR_LSB = 0;
@@ -120,6 +121,10 @@ package isoe_pkg;
   localparam logic [5:0] OP_DATA_IN = 6'h25;
   localparam logic [5:0] OP_R2T = 6'h31;
   localparam logic [5:0] OP_REJECT = 6'h3f;
+
+  // Host reads whose data has not all returned, listed by task tag. The transmit side never has more
+  // than 18 of them, so the list never fills.
+  localparam int TX_READ_TAGS = 32;
 
   // CRC32C unit, cycles from the last beat to the digest
   localparam int CRC_LATENCY = 2;

@@ -76,6 +76,7 @@ module isoe_rx_parser
   output logic         win_valid,
   output logic [5:0]   win_conn,
   output logic         r2t_post_valid,
+  output logic [7:0]   r2t_post_tag,
   output logic [6:0]   r2t_tail,
   input  logic [6:0]   r2t_head,
   output logic         nop_valid,
@@ -1259,10 +1260,15 @@ module isoe_rx_parser
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (r2t_state == R2T_GRANT)
+      r2t_post_tag <= k_tag;
+  end
+
   assign r_req_valid = (r2t_state == R2T_ISSUE) & r2t_slot_free;
   assign r_req_op = DAU_WRITE;
   assign r_req_addr = r2t_tail[5:0];
-  assign r_req_data = {24'd0, k_tag, k_word44, k_offset, k_ttt};
+  assign r_req_data = {18'd0, k_conn, k_tag, k_word44, k_offset, k_ttt};
   assign r_req_mask = '1;
 
   // -------------------------------------------------------------------------------------------------

@@ -1,7 +1,8 @@
 // Host read request port and read-segment queue, builders served in job order.
 module isoe_tx_read_arbiter #(
   parameter int BUILDERS = 2,
-  parameter int SEG_DEPTH = 8
+  parameter int SEG_DEPTH = 8,
+  parameter int READ_TAGS = 32
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -12,6 +13,8 @@ module isoe_tx_read_arbiter #(
   input  logic [64*BUILDERS-1:0] rd_addr,
   input  logic [24*BUILDERS-1:0] rd_len,
   input  logic [BUILDERS-1:0]    rd_end,
+  input  logic [8*BUILDERS-1:0]  rd_tag,
+  input  logic                   rd_done,
 
   output logic                   dma_rd_req_valid,
   input  logic                   dma_rd_req_ready,
@@ -21,6 +24,9 @@ module isoe_tx_read_arbiter #(
   output logic                   seg_valid,
   input  logic                   seg_ready,
   output logic [23:0]            seg_len,
+
+  output logic [8*READ_TAGS-1:0] read_tags,
+  output logic [READ_TAGS-1:0]   read_valid,
 
   output logic                   idle
 );
@@ -37,6 +43,8 @@ module isoe_tx_read_arbiter #(
   logic                   select_end;
   logic [63:0]            select_addr;
   logic [23:0]            select_len;
+  logic [7:0]             select_tag;
+  logic                   tags_full;
   logic                   marker;
   logic                   take;
   logic                   push;
@@ -47,18 +55,20 @@ module isoe_tx_read_arbiter #(
     select_end = 1'b0;
     select_addr = '0;
     select_len = '0;
+    select_tag = '0;
     for (int k = 0; k < BUILDERS; k++) begin
       if (owner[k]) begin
         select_valid = select_valid | rd_valid[k];
         select_end = select_end | rd_end[k];
         select_addr = select_addr | rd_addr[64*k +: 64];
         select_len = select_len | rd_len[24*k +: 24];
+        select_tag = select_tag | rd_tag[8*k +: 8];
       end
     end
   end
 
   assign marker = select_len == '0;
-  assign space = ~port_valid & (seg_count != COUNT_WIDTH'(SEG_DEPTH));
+  assign space = ~port_valid & (seg_count != COUNT_WIDTH'(SEG_DEPTH)) & ~tags_full;
   assign rd_ready = owner & {BUILDERS{marker | space}};
   assign take = select_valid & (marker | space);
   assign push = take & ~marker;
@@ -144,6 +154,54 @@ module isoe_tx_read_arbiter #(
 
   assign seg_valid = seg_count != '0;
   assign seg_len = seg_entry[read_pointer];
+
+  // Tags of the reads whose data has not all come back, oldest first. The data returns in request
+  // order, so each last beat retires the oldest entry.
+  localparam int TAG_POINTER_WIDTH = $clog2(READ_TAGS);
+
+  logic                         tag_gclk;
+  logic                         tag_pop;
+  logic [7:0]                   tag_entry [READ_TAGS];
+  logic [TAG_POINTER_WIDTH-1:0] tag_write;
+  logic [TAG_POINTER_WIDTH-1:0] tag_read;
+  logic [TAG_POINTER_WIDTH:0]   tag_count;
+
+  assign tags_full = tag_count == (TAG_POINTER_WIDTH + 1)'(READ_TAGS);
+  assign tag_pop = rd_done & (tag_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_write <= '0;
+      tag_read <= '0;
+      tag_count <= '0;
+      read_valid <= '0;
+    end else begin
+      if (push) begin
+        tag_write <= tag_write + 1'b1;
+        read_valid[tag_write] <= 1'b1;
+      end
+      if (tag_pop) begin
+        tag_read <= tag_read + 1'b1;
+        read_valid[tag_read] <= 1'b0;
+      end
+      tag_count <= tag_count + (TAG_POINTER_WIDTH + 1)'(push) - (TAG_POINTER_WIDTH + 1)'(tag_pop);
+    end
+  end
+
+  isoe_clock_gate u_tag_gate (
+    .clk(clk),
+    .en(push | rst),
+    .test_en(scan_en),
+    .gclk(tag_gclk)
+  );
+
+  always_ff @(posedge tag_gclk) begin
+    tag_entry[tag_write] <= select_tag;
+  end
+
+  for (genvar k = 0; k < READ_TAGS; k++) begin : g_read_tag
+    assign read_tags[8*k +: 8] = tag_entry[k];
+  end
 
   assign idle = ~port_valid & (seg_count == '0);
 

@@ -19,6 +19,10 @@ module isoe_tx_sched
   input  logic [5:0]              win_conn,
   input  logic [6:0]              r2t_tail,
   output logic [6:0]              r2t_head,
+  input  logic                    r2t_post_valid,
+  input  logic [7:0]              r2t_post_tag,
+  input  logic                    cancel_valid,
+  input  logic [7:0]              cancel_tag,
   input  logic                    nop_valid,
   output logic                    nop_ready,
   input  logic [5:0]              nop_conn,
@@ -72,6 +76,7 @@ module isoe_tx_sched
   input  logic                    dma_rd_req_ready,
   output logic [63:0]             dma_rd_req_addr,
   output logic [23:0]             dma_rd_req_len,
+  input  logic                    rd_done,
 
   output logic                    pdu_valid,
   input  logic                    pdu_ready,
@@ -91,8 +96,9 @@ module isoe_tx_sched
   output logic [7:0]              exc_event_code,
   output logic                    conn_disable_valid,
   output logic [5:0]              conn_disable_conn,
-  output logic [8*BUILDERS+39:0]  flight_tags,
-  output logic [BUILDERS+4:0]     flight_valid,
+  output logic [8*(BUILDERS+5+TX_READ_TAGS)-1:0] flight_tags,
+  output logic [BUILDERS+4+TX_READ_TAGS:0]       flight_valid,
+  output logic [BUILDERS+4+TX_READ_TAGS:0]       flight_late,
   output logic                    tx_idle
 );
 
@@ -247,7 +253,7 @@ module isoe_tx_sched
 
       case (pop_state)
         POP_IDLE: begin
-          if (pick_valid) begin
+          if (pop_start) begin
             pop_conn <= pick_conn;
             rr_next <= pick_conn + 6'd1;
             pop_pending <= 1'b1;
@@ -532,6 +538,8 @@ module isoe_tx_sched
   logic [31:0] fetch_offset;
   logic [31:0] fetch_length;
   logic [7:0]  fetch_tag;
+  logic [5:0]  fetch_conn;
+  logic        fetch_cancel;
 
   logic        task_full;
   logic        task_pending;
@@ -543,6 +551,8 @@ module isoe_tx_sched
   logic [63:0] task_lun;
   logic [5:0]  task_conn;
   logic [7:0]  task_first_sg;
+  logic [5:0]  task_r2t_conn;
+  logic        task_cancel;
 
   logic        data_full;
   logic        data_pending;
@@ -559,6 +569,7 @@ module isoe_tx_sched
   logic        data_ddigest;
   logic [31:0] data_expstatsn;
   logic [23:0] data_mrdsl;
+  logic        data_cancel;
 
   logic fetch_move;
   logic task_move;
@@ -643,6 +654,7 @@ module isoe_tx_sched
     fetch_offset <= r_rsp_data[R2T_OFFSET_LSB +: 32];
     fetch_length <= r_rsp_data[R2T_LENGTH_LSB +: 32];
     fetch_tag <= r_rsp_data[R2T_TAG_LSB +: 8];
+    fetch_conn <= r_rsp_data[R2T_CONN_LSB +: 6];
   end
 
   isoe_clock_gate u_task_gate (
@@ -657,6 +669,7 @@ module isoe_tx_sched
     task_offset <= fetch_offset;
     task_length <= fetch_length;
     task_tag <= fetch_tag;
+    task_r2t_conn <= fetch_conn;
   end
 
   isoe_clock_gate u_task_rsp_gate (
@@ -701,6 +714,69 @@ module isoe_tx_sched
     data_ddigest <= c_rsp_data[CONN_DDIGEST_BIT];
     data_mrdsl <= c_rsp_data[CONN_MRDSL_LSB +: 24];
     data_expstatsn <= c_rsp_data[CONN_EXP_STATSN_LSB +: 32];
+  end
+
+  // An R2T whose task has ended is cancelled and later dropped at hand-out, like one of a disabled
+  // connection. The tag of every stored slot is kept here, so that a cancel from the completion unit
+  // marks the slots and stages of its task. The slot read compares the R2T's connection with the
+  // descriptor's, which catches a tag that was freed and given to another connection while the R2T
+  // waited, and the status-taken bit, which catches a status that is on its way to the completion unit.
+  logic [7:0]  slot_tag [64];
+  logic [63:0] slot_cancel;
+  logic [5:0]  post_slot;
+  logic        fetch_cancel_now;
+  logic        task_cancel_now;
+  logic        data_cancel_now;
+  logic        task_stale;
+
+  assign post_slot = r2t_tail[5:0] - 6'd1;
+  assign fetch_cancel_now = fetch_cancel | (cancel_valid & (fetch_tag == cancel_tag));
+  assign task_cancel_now = task_cancel | (cancel_valid & (task_tag == cancel_tag));
+  assign data_cancel_now = data_cancel | (cancel_valid & (data_tag == cancel_tag));
+  assign task_stale = (d_rsp_data[DESC_CONN_LSB +: 6] != task_r2t_conn) | d_rsp_data[DESC_STATUS_TAKEN_BIT];
+
+  always_ff @(posedge clk) begin
+    if (r2t_post_valid) begin
+      slot_tag[post_slot] <= r2t_post_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_cancel <= '0;
+      fetch_cancel <= 1'b0;
+      task_cancel <= 1'b0;
+      data_cancel <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < 64; slot++) begin
+        if (cancel_valid && (slot_tag[slot] == cancel_tag)) begin
+          slot_cancel[slot] <= 1'b1;
+        end
+      end
+      if (r2t_post_valid) begin
+        slot_cancel[post_slot] <= cancel_valid && (r2t_post_tag == cancel_tag);
+      end
+
+      if (r_rsp_valid) begin
+        fetch_cancel <= slot_cancel[head[5:0]] | (cancel_valid & (slot_tag[head[5:0]] == cancel_tag));
+      end else begin
+        fetch_cancel <= fetch_cancel_now;
+      end
+
+      if (fetch_move) begin
+        task_cancel <= fetch_cancel_now;
+      end else if (d_route_r2t) begin
+        task_cancel <= task_cancel_now | task_stale;
+      end else begin
+        task_cancel <= task_cancel_now;
+      end
+
+      if (task_move) begin
+        data_cancel <= task_cancel_now;
+      end else begin
+        data_cancel <= data_cancel_now;
+      end
+    end
   end
 
   // NOP-Out: the CmdSN is the head's (next CmdSN minus pending count) and is not advanced
@@ -789,9 +865,10 @@ module isoe_tx_sched
   logic                offer_data;
   logic                offer_cmd;
   logic                offer;
-  logic                offer_enabled;
+  logic                drop_nop;
+  logic                drop_data;
+  logic                drop_cmd;
   logic                job_take;
-  logic                job_drop;
   logic [5:0]          offer_conn;
   logic                nop_enabled;
   logic                data_enabled;
@@ -805,23 +882,26 @@ module isoe_tx_sched
       cmd_enabled <= 1'b0;
     end else begin
       nop_enabled <= conn_enable[nop_conn_q];
-      data_enabled <= conn_enable[data_conn] & (data_length != '0);
+      data_enabled <= conn_enable[data_conn] & (data_length != '0) & ~data_cancel_now;
       cmd_enabled <= conn_enable[cmd_conn];
     end
   end
 
-  assign offer_nop = nop_ready_job;
-  assign offer_data = ~offer_nop & data_ready;
-  assign offer_cmd = ~offer_nop & ~data_ready & (cmd_state == CMD_READY);
+  // A job that is dropped goes at once, whatever else waits for a builder, because a raised exception
+  // may wait for it and the builders for that exception.
+  assign drop_nop = nop_ready_job & ~nop_enabled;
+  assign drop_data = data_ready & ~data_enabled;
+  assign drop_cmd = (cmd_state == CMD_READY) & ~cmd_enabled;
+  assign offer_nop = nop_ready_job & nop_enabled;
+  assign offer_data = ~offer_nop & data_ready & data_enabled;
+  assign offer_cmd = ~offer_nop & ~offer_data & (cmd_state == CMD_READY) & cmd_enabled;
   assign offer = offer_nop | offer_data | offer_cmd;
-  assign offer_enabled = (offer_nop & nop_enabled) | (offer_data & data_enabled) | (offer_cmd & cmd_enabled);
   assign offer_conn = offer_nop ? nop_conn_q : (offer_data ? data_conn : cmd_conn);
-  assign job_valid = builder_turn & {BUILDERS{offer & offer_enabled}};
+  assign job_valid = builder_turn & {BUILDERS{offer}};
   assign job_take = |(job_valid & job_ready);
-  assign job_drop = offer & ~offer_enabled;
-  assign nop_take = offer_nop & (job_take | job_drop);
-  assign data_take = offer_data & (job_take | job_drop);
-  assign cmd_take = offer_cmd & (job_take | job_drop);
+  assign nop_take = (offer_nop & job_take) | drop_nop;
+  assign data_take = (offer_data & job_take) | drop_data;
+  assign cmd_take = (offer_cmd & job_take) | drop_cmd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -999,8 +1079,12 @@ module isoe_tx_sched
     .idle(merge_idle)
   );
 
+  logic [8*TX_READ_TAGS-1:0] read_tags;
+  logic [TX_READ_TAGS-1:0]   read_valid;
+
   isoe_tx_read_arbiter #(
-    .BUILDERS(BUILDERS)
+    .BUILDERS(BUILDERS),
+    .READ_TAGS(TX_READ_TAGS)
   ) u_read (
     .clk(clk),
     .rst(rst),
@@ -1010,6 +1094,8 @@ module isoe_tx_sched
     .rd_addr(builder_rd_addr),
     .rd_len(builder_rd_len),
     .rd_end(builder_rd_end),
+    .rd_tag(builder_done_tag),
+    .rd_done(rd_done),
     .dma_rd_req_valid(dma_rd_req_valid),
     .dma_rd_req_ready(dma_rd_req_ready),
     .dma_rd_req_addr(dma_rd_req_addr),
@@ -1017,6 +1103,8 @@ module isoe_tx_sched
     .seg_valid(seg_valid),
     .seg_ready(seg_ready),
     .seg_len(seg_len),
+    .read_tags(read_tags),
+    .read_valid(read_valid),
     .idle(read_idle)
   );
 
@@ -1049,10 +1137,58 @@ module isoe_tx_sched
   logic                txexc_pending;
   logic                exc_pulse;
 
+  // A builder whose task has ended, by a completion taken while the builder waited to report, reports
+  // past the done stage, which may hold a raised exception that waits for that builder. Its bytes are
+  // not added, and an SG-list end is counted and disables the connection but gives no completion.
+  logic [BUILDERS-1:0] builder_cancel;
+  logic [BUILDERS-1:0] usual_done;
+  logic [BUILDERS-1:0] cancel_pick;
+  logic                late_exc;
+  logic [5:0]          late_conn;
+  logic                cancel_exc;
+  logic [5:0]          cancel_conn;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BUILDERS; k++) begin
+      if (rst || builder_idle[k]) begin
+        builder_cancel[k] <= 1'b0;
+      end else if (cancel_valid && (builder_done_tag[8*k +: 8] == cancel_tag)) begin
+        builder_cancel[k] <= 1'b1;
+      end
+    end
+  end
+
+  assign usual_done = builder_done_valid & ~builder_cancel;
+
+  // One cancelled report a cycle, never in the cycle whose edge raises an exception pulse of the done
+  // stage, so that the error counter sees every SG-list end.
+  always_comb begin
+    cancel_pick = '0;
+    cancel_exc = 1'b0;
+    cancel_conn = '0;
+    for (int k = BUILDERS - 1; k >= 0; k--) begin
+      if (builder_done_valid[k] && builder_cancel[k] && (done_state != DONE_SUM)) begin
+        cancel_pick = '0;
+        cancel_pick[k] = 1'b1;
+        cancel_exc = builder_done_exc[k];
+        cancel_conn = builder_done_conn[6*k +: 6];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_exc <= 1'b0;
+    end else begin
+      late_exc <= cancel_exc;
+    end
+    late_conn <= cancel_conn;
+  end
+
   always_comb begin
     done_pick = '0;
     for (int k = BUILDERS - 1; k >= 0; k--) begin
-      if (builder_done_valid[k]) begin
+      if (usual_done[k]) begin
         done_pick = '0;
         done_pick[k] = 1'b1;
       end
@@ -1076,8 +1212,8 @@ module isoe_tx_sched
     end
   end
 
-  assign done_accept = (done_state == DONE_IDLE) & |builder_done_valid;
-  assign builder_done_ready = done_pick & {BUILDERS{done_state == DONE_IDLE}};
+  assign done_accept = (done_state == DONE_IDLE) & |usual_done;
+  assign builder_done_ready = (done_pick & {BUILDERS{done_state == DONE_IDLE}}) | cancel_pick;
   assign add_want_d = done_state == DONE_ADD;
 
   always_ff @(posedge clk) begin
@@ -1156,10 +1292,10 @@ module isoe_tx_sched
 
   assign txexc_valid = txexc_pending;
   assign txexc_data = {exc_total, 32'd0, 6'd0, 1'b0, 1'b0, EXC_SG_END, 8'd0, 8'd0, CPL_EXCEPTION, done_conn, done_tag, done_host_id};
-  assign exc_event_valid = exc_pulse;
+  assign exc_event_valid = exc_pulse | late_exc;
   assign exc_event_code = EXC_SG_END;
-  assign conn_disable_valid = exc_pulse;
-  assign conn_disable_conn = done_conn;
+  assign conn_disable_valid = exc_pulse | late_exc;
+  assign conn_disable_conn = exc_pulse ? done_conn : late_conn;
 
   // descriptor port, requests straight from the engines' flops
   logic [1:0] d_route [ROUTE_DEPTH];
@@ -1302,16 +1438,26 @@ module isoe_tx_sched
   assign r_req_data = '0;
   assign r_req_mask = '0;
 
-  // Tags of the jobs from the R2T and command stages to the end of their descriptor ADD. The
-  // completion unit holds the free of a tag listed here, so a job never walks the SG list or adds to
-  // word 0 of a task that was freed and allocated again.
+  // Tags of the jobs from the R2T and command stages to the end of their descriptor ADD, then of the
+  // host reads whose data is still on its way. The completion unit posts no completion of a task
+  // listed here and holds its free, so a job never walks the SG list or adds to word 0 of a task that
+  // was freed and allocated again, and the host never reuses a buffer that is still being read. A raised
+  // SG-list end is not listed, because its completion would otherwise wait for itself.
   assign flight_tags[39:0] = {done_tag, data_tag, task_tag, fetch_tag, cmd_tag};
-  assign flight_valid[4:0] = {done_state != DONE_IDLE, data_full, task_full, fetch_full, ~cmd_empty};
+  assign flight_valid[4:0] = {(done_state != DONE_IDLE) & (done_state != DONE_RAISE), data_full, task_full,
+                              fetch_full, ~cmd_empty};
 
   for (genvar k = 0; k < BUILDERS; k++) begin : g_flight
     assign flight_tags[40 + 8*k +: 8] = builder_done_tag[8*k +: 8];
     assign flight_valid[5 + k] = ~builder_idle[k];
   end
+
+  assign flight_tags[8*(BUILDERS+5) +: 8*TX_READ_TAGS] = read_tags;
+  assign flight_valid[BUILDERS+5 +: TX_READ_TAGS] = read_valid;
+
+  // A raised exception does not wait for a builder that only waits to report, because that report
+  // waits for the done stage, which holds the exception.
+  assign flight_late = {{TX_READ_TAGS{1'b0}}, builder_done_valid, 5'd0};
 
   // idle when no job is between the lists, the R2T table or a ping and the stream
   always_ff @(posedge clk) begin

@@ -25,6 +25,9 @@ module isoe_cpl_tb;
   logic [255:0] tag_allocated;
   logic [47:0]  flight_tags = '0;
   logic [5:0]   flight_valid = '0;
+  logic [5:0]   flight_late = '0;
+  logic         cancel_valid;
+  logic [7:0]   cancel_tag;
   logic         desc_req_valid;
   logic         desc_req_ready;
   logic [7:0]   desc_req_addr;
@@ -119,10 +122,14 @@ module isoe_cpl_tb;
   logic         hold_rx_idle = 1'b0;
   logic         hold_tx_idle = 1'b0;
   logic         drop_tx = 1'b0;
+  logic         drop_place = 1'b0;
+  int           cancels [$];
 
   always @(posedge clk) begin
     if (cplq_valid && cplq_ready) begin
-      expect_post.push_back(p_word[0]);
+      if (!drop_place) begin
+        expect_post.push_back(p_word[0]);
+      end
       void'(p_word.pop_front());
       void'(p_first.pop_front());
       void'(p_single.pop_front());
@@ -137,12 +144,41 @@ module isoe_cpl_tb;
       expect_post.push_back(r_word[0]);
       void'(r_word.pop_front());
     end
-    if (int'(cplq_valid && cplq_ready) + int'(txexc_valid && txexc_ready) + int'(rej_valid && rej_ready) > 1) begin
+    if (int'(cplq_valid && cplq_ready) + int'(txexc_valid && txexc_ready && !drop_tx)
+        + int'(rej_valid && rej_ready) > 1) begin
       fail("two causes accepted in one cycle");
     end
     if ((cplq_ready || txexc_ready || rej_ready) && dut.sweeping) begin
       fail("a cause could be accepted during a sweep");
     end
+    if (cancel_valid) begin
+      cancels.push_back(int'(cancel_tag));
+    end
+  end
+
+  // Every accepted completion of a task names no task that the transmit list holds, except that a
+  // transmit exception passes entries marked late. The look-up is one cycle old, so the list of the
+  // cycle before is checked.
+  logic [47:0] flight_tags_before;
+  logic [5:0]  flight_valid_before;
+  logic [5:0]  flight_late_before;
+
+  always @(posedge clk) begin
+    if (!rst && ((cplq_valid && cplq_ready && !drop_place) || (txexc_valid && txexc_ready && !drop_tx))) begin
+      int tag;
+      logic place;
+      place = cplq_valid && cplq_ready && !drop_place;
+      tag = place ? int'(cplq_data[23:16]) : int'(txexc_data[23:16]);
+      for (int job = 0; job < 6; job++) begin
+        if (flight_valid_before[job] && (place || !flight_late_before[job])
+            && (flight_tags_before[8*job +: 8] == 8'(tag))) begin
+          fail($sformatf("completion of tag %0d accepted while transmit entry %0d names it", tag, job));
+        end
+      end
+    end
+    flight_tags_before <= flight_tags;
+    flight_valid_before <= flight_valid;
+    flight_late_before <= flight_late;
   end
 
   always @(negedge clk) begin
@@ -490,10 +526,12 @@ module isoe_cpl_tb;
     end
     $display("FIGURE cpl_sweep_cycles %0d", sweep_end - sweep_start);
 
-    // A receive exception ends a task whose Data-Out job waits in the scheduler. The free waits until
-    // the job has left every listed stage, and the job's own SG end is taken and dropped.
-    make_task(120, 7, 60, 2, 16'h1200, 1'b1, 1'b1, 2048);
+    // A receive exception ends a task whose Data-Out job waits in the scheduler. Its completion waits
+    // until the job and its host reads have left the transmit list, and a reject passes it meanwhile.
+    // The job's own SG-list end, raised while the receive completion still waits, gives way to it.
+    make_task(120, 7, 60, 2, 16'h1200, 1'b0, 1'b1, 2048);
     allocated[120] = 1'b1;
+    cancels.delete();
     flight_tags[16 +: 8] = 8'd120;
     flight_valid[2] = 1'b1;
     flight_tags[8 +: 8] = 8'd121;
@@ -502,8 +540,8 @@ module isoe_cpl_tb;
     repeat (30) @(negedge clk);
     post_rej(9100);
     repeat (30) @(negedge clk);
-    if (!live[120] || expect_post.size() != 0 || dut.free_state != 1) begin
-      fail("task freed, or its completion held, while its job was in flight");
+    if (!live[120] || p_word.size() != 1 || shown[120] || r_word.size() != 0 || expect_post.size() != 0) begin
+      fail("completion taken while its job was in flight, or the reject did not pass it");
     end
     flight_tags[40 +: 8] = 8'd120;
     flight_valid[5] = 1'b1;
@@ -512,6 +550,14 @@ module isoe_cpl_tb;
     flight_valid[5] = 1'b0;
     flight_tags[32 +: 8] = 8'd120;
     flight_valid[4] = 1'b1;
+    repeat (10) @(negedge clk);
+    if (p_word.size() != 1 || shown[120]) begin
+      fail("completion taken while its job's descriptor ADD was pending");
+    end
+    // the raised SG-list end is not listed, and the last host read of the job is in entry 3
+    flight_valid[4] = 1'b0;
+    flight_tags[24 +: 8] = 8'd120;
+    flight_valid[3] = 1'b1;
     drop_tx = 1'b1;
     post_tx(120, 7);
     while (t_word.size() != 0) begin
@@ -519,15 +565,66 @@ module isoe_cpl_tb;
     end
     drop_tx = 1'b0;
     repeat (10) @(negedge clk);
-    if (!live[120]) begin
-      fail("task freed while its descriptor ADD was pending");
+    if (p_word.size() != 1 || shown[120]) begin
+      fail("completion taken while a host read of its task was outstanding");
     end
-    flight_valid[4] = 1'b0;
-    drain("free held for a transmit job in flight, its SG end dropped");
+    flight_valid[3] = 1'b0;
+    drain("completion held for a transmit job and a host read, its SG end dropped");
     if (live[120]) begin
       fail("task 120 not freed after its job left");
     end
+    if (cancels.size() != 1 || cancels[0] != 120) begin
+      fail($sformatf("%0d cancels, expected one for tag 120", cancels.size()));
+    end
+
+    // A transmit exception waits for another job of its task, and the receive exception that arrives
+    // afterwards for the same task is dropped while the task is being freed.
+    make_task(122, 8, 70, 3, 16'h1220, 1'b0, 1'b1, 4096);
+    allocated[122] = 1'b1;
+    cancels.delete();
+    flight_tags[0 +: 8] = 8'd122;
+    flight_valid[0] = 1'b1;
+    dau_ready_percent = 10;
+    post_tx(122, 8);
+    repeat (20) @(negedge clk);
+    if (t_word.size() != 1 || shown[122]) begin
+      fail("transmit exception taken while another job of its task was listed");
+    end
+    flight_valid[0] = 1'b0;
+    while (t_word.size() != 0) begin
+      @(negedge clk);
+    end
+    drop_place = 1'b1;
+    post_place(122, 8, CPL_EXCEPTION, EXC_STATSN, 1'b0);
+    while (p_word.size() != 0) begin
+      @(negedge clk);
+    end
+    drop_place = 1'b0;
+    if (!live[122]) begin
+      fail("task 122 freed before the late receive exception came");
+    end
+    dau_ready_percent = 70;
+    drain("transmit exception held, late receive exception dropped");
+    if (cancels.size() != 1 || cancels[0] != 122) begin
+      fail($sformatf("%0d cancels, expected one for tag 122", cancels.size()));
+    end
     flight_valid = '0;
+
+    // A transmit exception does not wait for a builder of its task that only waits to report, but the
+    // free still does.
+    make_task(124, 8, 80, 1, 16'h1240, 1'b0, 1'b1, 100);
+    allocated[124] = 1'b1;
+    flight_tags[40 +: 8] = 8'd124;
+    flight_valid[5] = 1'b1;
+    flight_late[5] = 1'b1;
+    post_tx(124, 8);
+    repeat (20) @(negedge clk);
+    if (t_word.size() != 0 || !live[124]) begin
+      fail("transmit exception waited for a late builder, or the task was freed under it");
+    end
+    flight_valid[5] = 1'b0;
+    flight_late[5] = 1'b0;
+    drain("transmit exception past a builder that waits to report");
 
     // reset during a free walk, then a cause in the first cycle after reset
     make_task(100, 6, 230, 4, 16'ha000, 1'b1, 1'b1, 10);

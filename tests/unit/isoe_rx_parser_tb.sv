@@ -86,6 +86,7 @@ module isoe_rx_parser_tb;
   logic         win_valid;
   logic [5:0]   win_conn;
   logic         r2t_post_valid;
+  logic [7:0]   r2t_post_tag;
   logic [6:0]   r2t_tail;
   logic [6:0]   r2t_head = '0;
   logic         nop_valid;
@@ -528,6 +529,8 @@ module isoe_rx_parser_tb;
         fail("R2T posted before its descriptor update");
       if (expect_r2t.size() == 0 || rmem[r2t_tail[5:0] - 6'd1] !== expect_r2t[0])
         fail($sformatf("R2T slot %0d holds %h", r2t_tail - 7'd1, rmem[r2t_tail[5:0] - 6'd1]));
+      if (r2t_post_tag !== rmem[r2t_tail[5:0] - 6'd1][R2T_TAG_LSB +: 8])
+        fail($sformatf("R2T post names tag %0d", r2t_post_tag));
       if (expect_r2t.size() != 0)
         void'(expect_r2t.pop_front());
     end
@@ -689,7 +692,7 @@ module isoe_rx_parser_tb;
     h.offset = 0;
     h.word44 = 4096;
     send_pdu(FAST_CONN, h, random_data(0), 1, 1);
-    expect_r2t.push_back({24'd0, 8'(WRITE_TAG), 32'd4096, 32'd0, 32'h55});
+    expect_r2t.push_back({18'd0, 6'(FAST_CONN), 8'(WRITE_TAG), 32'd4096, 32'd0, 32'h55});
 
     h = header(OP_SCSI_RSP, WRITE_TAG);
     h.flags = 8'h80;
@@ -1064,7 +1067,7 @@ module isoe_rx_parser_tb;
     h.statsn = 80;
     h.word44 = 512;
     send_pdu(28, h, random_data(0), 0, 0);
-    expect_r2t.push_back({24'd0, 8'd36, 32'd512, 32'd0, 32'h66});
+    expect_r2t.push_back({18'd0, 6'd28, 8'd36, 32'd512, 32'd0, 32'h66});
     repeat (60)
       @(negedge clk);
     if (expect_r2t.size() != 1)

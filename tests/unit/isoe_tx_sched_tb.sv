@@ -26,6 +26,11 @@ module isoe_tx_sched_tb;
   logic [5:0]   win_conn = '0;
   logic [6:0]   r2t_tail = '0;
   logic [6:0]   r2t_head;
+  logic         r2t_post_valid = 1'b0;
+  logic [7:0]   r2t_post_tag = '0;
+  logic         cancel_valid = 1'b0;
+  logic [7:0]   cancel_tag = '0;
+  logic         rd_done = 1'b0;
   logic         nop_valid = 1'b0;
   logic         nop_ready;
   logic [5:0]   nop_conn = '0;
@@ -96,8 +101,9 @@ module isoe_tx_sched_tb;
   logic [7:0]   exc_event_code;
   logic         conn_disable_valid;
   logic [5:0]   conn_disable_conn;
-  logic [8*BUILDERS+39:0] flight_tags;
-  logic [BUILDERS+4:0]    flight_valid;
+  logic [8*(BUILDERS+5+TX_READ_TAGS)-1:0] flight_tags;
+  logic [BUILDERS+4+TX_READ_TAGS:0]       flight_valid;
+  logic [BUILDERS+4+TX_READ_TAGS:0]       flight_late;
   logic         tx_idle;
 
   isoe_tx_sched #(
@@ -113,6 +119,10 @@ module isoe_tx_sched_tb;
     .win_conn(win_conn),
     .r2t_tail(r2t_tail),
     .r2t_head(r2t_head),
+    .r2t_post_valid(r2t_post_valid),
+    .r2t_post_tag(r2t_post_tag),
+    .cancel_valid(cancel_valid),
+    .cancel_tag(cancel_tag),
     .nop_valid(nop_valid),
     .nop_ready(nop_ready),
     .nop_conn(nop_conn),
@@ -159,6 +169,7 @@ module isoe_tx_sched_tb;
     .dma_rd_req_ready(dma_rd_req_ready),
     .dma_rd_req_addr(dma_rd_req_addr),
     .dma_rd_req_len(dma_rd_req_len),
+    .rd_done(rd_done),
     .pdu_valid(pdu_valid),
     .pdu_ready(pdu_ready),
     .pdu_header(pdu_header),
@@ -178,6 +189,7 @@ module isoe_tx_sched_tb;
     .conn_disable_conn(conn_disable_conn),
     .flight_tags(flight_tags),
     .flight_valid(flight_valid),
+    .flight_late(flight_late),
     .tx_idle(tx_idle)
   );
 
@@ -190,12 +202,26 @@ module isoe_tx_sched_tb;
   logic [127:0] sg_mem [256];
 
   logic         random_ready = 1'b0;
+  logic         hold_conn_reads = 1'b0;
+  logic         hold_r2t_reads = 1'b0;
+  logic         hold_returns = 1'b0;
+  logic         hold_pdus = 1'b0;
+  logic         hold_txexc = 1'b0;
   int           errors = 0;
 
   // The completion unit relies on this list to hold the free of a task with a job in flight.
   function automatic logic tag_in_flight(input logic [7:0] tag);
     for (int job = 0; job < BUILDERS + 5; job++) begin
       if (flight_valid[job] && flight_tags[8*job +: 8] == tag) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic tag_in_reads(input logic [7:0] tag);
+    for (int entry = BUILDERS + 5; entry < BUILDERS + 5 + TX_READ_TAGS; entry++) begin
+      if (flight_valid[entry] && flight_tags[8*entry +: 8] == tag) begin
         return 1'b1;
       end
     end
@@ -340,8 +366,8 @@ module isoe_tx_sched_tb;
     s_rsp_data <= (|s_pipe_valid[LATENCY - 1]) ? s_pipe[LATENCY - 1] : {4{32'hdead_beef}};
 
     d_req_ready <= !random_ready || ($urandom % 4 != 0);
-    c_req_ready <= !random_ready || ($urandom % 4 != 0);
-    r_req_ready <= !random_ready || ($urandom % 4 != 0);
+    c_req_ready <= !hold_conn_reads && (!random_ready || ($urandom % 4 != 0));
+    r_req_ready <= !hold_r2t_reads && (!random_ready || ($urandom % 4 != 0));
     pick = -1;
     if (!random_ready || ($urandom % 4 != 0)) begin
       for (int i = 1; i <= BUILDERS; i++) begin
@@ -353,8 +379,25 @@ module isoe_tx_sched_tb;
     s_req_ready <= (pick >= 0) ? BUILDERS'(1) << pick : '0;
     dma_rd_req_ready <= !random_ready || ($urandom % 3 != 0);
     seg_ready <= !random_ready || ($urandom % 3 != 0);
-    pdu_ready <= !random_ready || ($urandom % 3 != 0);
-    txexc_ready <= !random_ready || ($urandom % 2 != 0);
+    pdu_ready <= !hold_pdus && (!random_ready || ($urandom % 3 != 0));
+    txexc_ready <= !hold_txexc && (!random_ready || ($urandom % 2 != 0));
+  end
+
+  // Host read data: the last beat of each request comes back some cycles after the request.
+  int return_due [$];
+
+  always @(posedge clk) begin
+    if (!rst && dma_rd_req_valid && dma_rd_req_ready) begin
+      return_due.push_back(cycle + (random_ready ? int'($urandom_range(2, 40)) : 6));
+    end
+  end
+
+  always @(negedge clk) begin
+    rd_done <= 1'b0;
+    if (!hold_returns && return_due.size() != 0 && return_due[0] <= cycle) begin
+      rd_done <= 1'b1;
+      void'(return_due.pop_front());
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -492,10 +535,27 @@ module isoe_tx_sched_tb;
     append_valid = 1'b0;
   endtask
 
-  task automatic post_r2t(input logic [31:0] ttt, input logic [31:0] offset, input logic [31:0] length, input int tag);
+  // The row carries the connection of the task as the parser saw it, which is the descriptor's unless a
+  // test gives another.
+  task automatic post_r2t(input logic [31:0] ttt, input logic [31:0] offset, input logic [31:0] length, input int tag,
+                          input int conn = -1);
+    logic [5:0] row_conn;
+    row_conn = (conn < 0) ? desc_mem[tag][DESC_CONN_LSB +: 6] : 6'(conn);
     @(negedge clk);
-    r2t_mem[r2t_tail[5:0]] = {24'd0, 8'(tag), length, offset, ttt};
+    r2t_mem[r2t_tail[5:0]] = {18'd0, row_conn, 8'(tag), length, offset, ttt};
     r2t_tail = r2t_tail + 7'd1;
+    r2t_post_valid = 1'b1;
+    r2t_post_tag = 8'(tag);
+    @(negedge clk);
+    r2t_post_valid = 1'b0;
+  endtask
+
+  task automatic cancel(input int tag);
+    @(negedge clk);
+    cancel_valid = 1'b1;
+    cancel_tag = 8'(tag);
+    @(negedge clk);
+    cancel_valid = 1'b0;
   endtask
 
   task automatic wait_idle(input string name);
@@ -799,6 +859,143 @@ module isoe_tx_sched_tb;
     check_header("read order Data-Out 2", 2);
   endtask
 
+  // An ended task keeps no transmit work: its stored R2Ts are dropped, and its host reads stay listed
+  // until their data is back.
+  task automatic run_end_cases();
+    // R2T stored for a tag that was then freed and given to a task of another connection
+    clear_seen();
+    set_conn(11, 1'b0, 1'b0, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0011);
+    set_conn(12, 1'b0, 1'b0, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0012);
+    set_desc(110, 12, cdb, lun, 32'd4096, 1'b0, 1'b1, 3'd0, 110);
+    set_desc(111, 12, cdb, lun, 32'd4096, 1'b0, 1'b1, 3'd0, 111);
+    for (int tag = 110; tag < 112; tag++) begin
+      desc_mem[tag][127:0] = '0;
+      desc_mem[tag][DESC_BUILT_BIT] = 1'b1;
+      sg_entry(tag, 64'h0000_0110_0000_0000 + 64'(tag) * 64'h1_0000, 32'd4096, 0, 1'b1, 16'(tag));
+    end
+    post_r2t(32'h0000_0011, 32'd0, 32'd512, 110, 11);
+    wait_idle("stale R2T of a reused tag");
+    expect_count("stale R2T PDUs", seen_header.size(), 0);
+    expect_count("stale R2T reads", seen_rd_len.size(), 0);
+    expect_count("stale R2T bytes added", int'(desc_mem[110][31:0]), 0);
+
+    // R2T of a task whose status the parser has taken
+    clear_seen();
+    desc_mem[110][DESC_STATUS_TAKEN_BIT] = 1'b1;
+    post_r2t(32'h0000_0012, 32'd0, 32'd512, 110);
+    wait_idle("R2T after the status");
+    expect_count("R2T after the status PDUs", seen_header.size(), 0);
+    desc_mem[110][DESC_STATUS_TAKEN_BIT] = 1'b0;
+
+    // R2T cancelled while it waits in the table, next to one of another task
+    clear_seen();
+    hold_r2t_reads = 1'b1;
+    post_r2t(32'h0000_0013, 32'd0, 32'd512, 110);
+    post_r2t(32'h0000_0014, 32'd0, 32'd512, 111);
+    repeat (10) @(negedge clk);
+    cancel(110);
+    hold_r2t_reads = 1'b0;
+    wait_idle("R2T cancelled in the table");
+    expect_count("cancelled R2T PDUs", seen_header.size(), 1);
+    if (seen_header.size() == 1 && seen_header[0][159:152] !== 8'd111) begin
+      $display("ERROR: the R2T of the other task was not the one sent");
+      errors++;
+    end
+
+    // R2T cancelled while its stage waits for the connection row
+    clear_seen();
+    hold_conn_reads = 1'b1;
+    post_r2t(32'h0000_0015, 32'd0, 32'd512, 110);
+    repeat (30) @(negedge clk);
+    if (!dut.data_full) begin
+      $display("ERROR: the R2T did not reach the connection-read stage");
+      errors++;
+    end
+    cancel(110);
+    hold_conn_reads = 1'b0;
+    wait_idle("R2T cancelled in a stage");
+    expect_count("stage-cancelled R2T PDUs", seen_header.size(), 0);
+
+    // host reads stay on the list after the builder has let the job go, until their data is back
+    clear_seen();
+    hold_returns = 1'b1;
+    post_r2t(32'h0000_0016, 32'd0, 32'd512, 111);
+    wait_idle("reads of a finished job");
+    expect_count("listed-read PDUs", seen_header.size(), 1);
+    if (!tag_in_reads(8'd111) || tag_in_flight(8'd111)) begin
+      $display("ERROR: host reads of tag 111 not listed, or its job still listed");
+      errors++;
+    end
+    hold_returns = 1'b0;
+    repeat (20) @(negedge clk);
+    if (tag_in_reads(8'd111)) begin
+      $display("ERROR: host reads of tag 111 still listed after their data came back");
+      errors++;
+    end
+
+    // Two R2Ts of one task over an SG list that ends early. The first job raises its SG-list end, which
+    // the completion unit does not take yet, and the second waits behind it to report. That builder is
+    // marked late, so the exception need not wait for it, and once its task is cancelled it reports past
+    // the done stage: its SG-list end is counted and disables the connection, but raises nothing.
+    clear_seen();
+    set_conn(13, 1'b0, 1'b0, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0013);
+    set_desc(113, 13, cdb, lun, 32'd4096, 1'b0, 1'b1, 3'd0, 113);
+    desc_mem[113][127:0] = '0;
+    desc_mem[113][DESC_BUILT_BIT] = 1'b1;
+    sg_entry(113, 64'h0000_0113_0000_0000, 32'd100, 0, 1'b1, 16'h0113);
+    hold_txexc = 1'b1;
+    post_r2t(32'h0000_0021, 32'd0, 32'd300, 113);
+    post_r2t(32'h0000_0022, 32'd0, 32'd300, 113);
+    repeat (80) @(negedge clk);
+    if (dut.done_state != 3'd4 || !(|(flight_late & flight_valid)) || exc_events != 1) begin
+      $display("ERROR: no raised exception with a late builder behind it (state %0d, %0d events)",
+               dut.done_state, exc_events);
+      errors++;
+    end
+    cancel(113);
+    repeat (10) @(negedge clk);
+    if (!(&dut.builder_idle) || exc_events != 2 || disables != 2) begin
+      $display("ERROR: the cancelled report did not pass the held done stage (%0d events)", exc_events);
+      errors++;
+    end
+    hold_txexc = 1'b0;
+    wait_idle("late report of an ended task");
+    expect_count("late report exceptions", seen_exc.size(), 1);
+    expect_count("late report bytes added", int'(desc_mem[113][31:0]), 0);
+
+    // A job that is dropped goes at once, also while a NOP-Out waits for a builder.
+    clear_seen();
+    hold_pdus = 1'b1;
+    for (int tag = 114; tag < 120; tag++) begin
+      set_desc(tag, 12, cdb, lun, 32'd512, 1'b1, 1'b0, 3'd0, tag);
+      append(12, tag, 1'b0);
+    end
+    repeat (100) @(negedge clk);
+    nop_valid = 1'b1;
+    nop_conn = 6'd12;
+    nop_ttt = 32'h0000_0777;
+    do begin
+      @(posedge clk);
+    end while (!nop_ready);
+    @(negedge clk);
+    nop_valid = 1'b0;
+    repeat (20) @(negedge clk);
+    if (!dut.nop_ready_job || (dut.builder_turn & dut.job_ready) != '0) begin
+      $display("ERROR: set-up: the NOP-Out does not wait for a builder");
+      errors++;
+    end
+    conn_enable[13] = 1'b0;
+    post_r2t(32'h0000_0023, 32'd0, 32'd100, 113);
+    repeat (30) @(negedge clk);
+    if (!dut.nop_ready_job || dut.fetch_full || dut.task_full || dut.data_full || r2t_head !== r2t_tail) begin
+      $display("ERROR: a job to be dropped waited behind a NOP-Out for a builder");
+      errors++;
+    end
+    hold_pdus = 1'b0;
+    wait_idle("drop past a waiting NOP-Out");
+    expect_count("drop past a NOP-Out PDUs", seen_header.size(), 7);
+  endtask
+
   initial begin
     for (int i = 0; i < 256; i++) begin
       desc_mem[i] = '0;
@@ -816,6 +1013,7 @@ module isoe_tx_sched_tb;
       $display("ERROR: not idle after the directed cases");
       errors++;
     end
+    run_end_cases();
 
     // the same cases with random stalls on every handshake
     random_ready = 1'b1;
@@ -831,11 +1029,15 @@ module isoe_tx_sched_tb;
     set_conn(9, 1'b1, 1'b1, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0009);
     set_desc(90, 9, cdb, lun, 32'd65536, 1'b0, 1'b1, 3'd0, 90);
     sg_entry(90, 64'h0000_0090_0000_0000, 32'd65536, 0, 1'b1, 16'h0090);
-    @(negedge clk);
     for (int i = 0; i < 64; i++) begin
-      r2t_mem[(r2t_tail[5:0] + 6'(i)) % 64] = {24'd0, 8'd90, 32'd72, 32'(72 * i), 32'(i)};
+      @(negedge clk);
+      r2t_mem[r2t_tail[5:0]] = {18'd0, 6'd9, 8'd90, 32'd72, 32'(72 * i), 32'(i)};
+      r2t_tail = r2t_tail + 7'd1;
+      r2t_post_valid = 1'b1;
+      r2t_post_tag = 8'd90;
     end
-    r2t_tail = r2t_tail + 7'd64;
+    @(negedge clk);
+    r2t_post_valid = 1'b0;
     wait_idle("data rate");
     pdus = seen_pdu_cycle.size();
     expect_count("data rate PDUs", pdus, 64);
