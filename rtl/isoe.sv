@@ -224,6 +224,7 @@ module isoe
   logic [BUILDERS+4+TX_READ_TAGS:0] flight_late;
   logic cancel_valid;
   logic [7:0] cancel_tag;
+  logic intake_hold;
   logic rd_done;
   logic stream_idle;
 
@@ -337,6 +338,7 @@ module isoe
     .r2t_post_tag(r2t_post_tag),
     .cancel_valid(cancel_valid),
     .cancel_tag(cancel_tag),
+    .intake_hold(intake_hold),
     .nop_valid(nop_valid),
     .nop_ready(nop_ready),
     .nop_conn(nop_conn),
@@ -451,6 +453,7 @@ module isoe
     .tcp_rx_tid(tcp_rx_tid),
     .conn_enable(conn_enable),
     .tag_allocated(tag_allocated),
+    .intake_hold(intake_hold),
     .d_req_valid(d_req_valid[D_PARSER]),
     .d_req_ready(d_req_ready[D_PARSER]),
     .d_req_op(d_req_op[4*D_PARSER +: 4]),
@@ -606,6 +609,7 @@ module isoe
     .flight_late(flight_late),
     .cancel_valid(cancel_valid),
     .cancel_tag(cancel_tag),
+    .intake_hold(intake_hold),
     .desc_req_valid(d_req_valid[D_CPL]),
     .desc_req_ready(d_req_ready[D_CPL]),
     .desc_req_addr(d_req_addr[8*D_CPL +: 8]),

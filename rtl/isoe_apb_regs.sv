@@ -368,6 +368,9 @@ module isoe_apb_regs
 
   sweep_state_t sweep_state;
   logic sweep_done;
+  logic [63:0] sweep_owed;
+  logic enable_refused;
+  logic sweep_refused;
 
   // error counters
   logic [15:0] error_count [3];
@@ -391,6 +394,15 @@ module isoe_apb_regs
   logic access_error;
   logic win_command_refused;
 
+  // An enable is refused for a connection that is enabled, that owes a sweep or that is being swept,
+  // and a sweep for one that is enabled or being enabled, so that no task of a connection is lost or
+  // aborted on the next login.
+  assign enable_refused = write_data_c[8]
+                       && (conn_enable[write_data_c[5:0]] || sweep_owed[write_data_c[5:0]]
+                           || ((sweep_state != SWEEP_IDLE) && (sweep_conn == write_data_c[5:0])));
+  assign sweep_refused = (sweep_state != SWEEP_IDLE) || conn_enable[write_data_c[5:0]]
+                      || (win_busy && (win_op == WIN_ENABLE) && (win_row[5:0] == write_data_c[5:0]));
+
   always_comb begin
     read_value = 32'b0;
     access_error = 1'b0;
@@ -398,10 +410,10 @@ module isoe_apb_regs
       ADDR_IRQ_STATUS: read_value = {30'b0, irq_status};
       ADDR_CONN_ENABLE_LO: read_value = conn_enable[31:0];
       ADDR_CONN_ENABLE_HI: read_value = conn_enable[63:32];
-      ADDR_CONN_CTRL: access_error = write_c && win_busy;
+      ADDR_CONN_CTRL: access_error = write_c && (win_busy || enable_refused);
       ADDR_SWEEP: begin
         read_value = {23'b0, sweep_state != SWEEP_IDLE, 2'b0, sweep_conn};
-        access_error = write_c && ((sweep_state != SWEEP_IDLE) || conn_enable[write_data_c[5:0]]);
+        access_error = write_c && sweep_refused;
       end
       ADDR_ERR_RX: read_value = {8'b0, error_code[0], error_count[0]};
       ADDR_ERR_TX: read_value = {8'b0, error_code[1], error_count[1]};
@@ -483,7 +495,8 @@ module isoe_apb_regs
   logic [255:0] response_row;
 
   assign win_command_write = write_access && (address_c == ADDR_WIN_CMD) && !win_busy;
-  assign enable_write = write_access && (address_c == ADDR_CONN_CTRL) && !win_busy && write_data_c[8];
+  assign enable_write = write_access && (address_c == ADDR_CONN_CTRL) && !win_busy && !enable_refused
+                        && write_data_c[8];
   assign win_command_refused = (write_data_c[1:0] == WIN_ENABLE)
                                || ((write_data_c[1:0] == WIN_MASKED) && (write_data_c[5:4] == TABLE_SG))
                                || (((write_data_c[5:4] == TABLE_CONN) || (write_data_c[5:4] == TABLE_R2T))
@@ -654,6 +667,19 @@ module isoe_apb_regs
       conn_enable <= 64'b0;
     end else begin
       conn_enable <= (conn_enable | enable_set) & ~enable_clear;
+    end
+  end
+
+  // sweeps owed, one for every connection whose enable bit falls
+  logic [63:0] sweep_paid;
+
+  assign sweep_paid = {63'b0, sweep_done} << sweep_conn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_owed <= 64'b0;
+    end else begin
+      sweep_owed <= (sweep_owed | (conn_enable & enable_clear)) & ~sweep_paid;
     end
   end
 

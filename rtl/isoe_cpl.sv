@@ -2,8 +2,8 @@
 // they are accepted, and queue every live task that ends for freeing. A task's completion is accepted
 // only once no transmit job or host read names its tag, and accepting it cancels the task's stored R2Ts.
 // The free engine walks the task's SG list, returning each SG index and then the tag. A connection sweep
-// waits until both paths and this unit are idle, then scans all allocated tags and posts an aborted
-// completion for every task of the connection, freeing each one.
+// holds off new work until both paths and this unit are idle, then scans all allocated tags and posts an
+// aborted completion for every task of the connection, freeing each one.
 module isoe_cpl
   import isoe_pkg::*;
 #(
@@ -38,6 +38,7 @@ module isoe_cpl
   input  logic [TX_JOBS-1:0]   flight_late,
   output logic         cancel_valid,
   output logic [7:0]   cancel_tag,
+  output logic         intake_hold,
 
   output logic         desc_req_valid,
   input  logic         desc_req_ready,
@@ -493,6 +494,10 @@ module isoe_cpl
   end
 
   assign sweep_busy = sweep_busy_q;
+
+  // A waiting sweep stops new packets and new pops, so that both paths drain under traffic of other
+  // connections as well.
+  assign intake_hold = sweep_busy_q && !sweeping;
 
   // -------------------------------------------------------------------------------------------------
   // memory requests and free pulses

@@ -19,6 +19,7 @@ module isoe_rx_parser
 
   input  logic [63:0]  conn_enable,
   input  logic [255:0] tag_allocated,
+  input  logic         intake_hold,
 
   output logic         d_req_valid,
   input  logic         d_req_ready,
@@ -475,13 +476,14 @@ module isoe_rx_parser
 
   // A complete BHS goes to H, or waits in the hold register while H is busy, so the stream stops only at
   // the beat 0 that follows. Beat 0 and beat 1 also wait for the read requests of the PDU before to go.
+  // No new packet starts while a sweep waits for the receive path to drain.
   always_comb begin
     beat_take = 1'b0;
     if (beat_valid) begin
       if (hand_over)
-        beat_take = (position != 3'd0) | ~hold_valid;
+        beat_take = (position != 3'd0) | (~hold_valid & ~intake_hold);
       else if (position == 3'd0)
-        beat_take = ~c_read_pending & ~hold_valid;
+        beat_take = ~c_read_pending & ~hold_valid & ~intake_hold;
       else if (position == 3'd1)
         beat_take = ~d_read_pending;
       else

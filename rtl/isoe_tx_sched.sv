@@ -23,6 +23,7 @@ module isoe_tx_sched
   input  logic [7:0]              r2t_post_tag,
   input  logic                    cancel_valid,
   input  logic [7:0]              cancel_tag,
+  input  logic                    intake_hold,
   input  logic                    nop_valid,
   output logic                    nop_ready,
   input  logic [5:0]              nop_conn,
@@ -212,7 +213,8 @@ module isoe_tx_sched
   logic        answer_empty;
   logic        answer_retry;
 
-  assign pop_start = (pop_state == POP_IDLE) & pick_valid;
+  // While a sweep waits for both paths to drain, no new task is popped.
+  assign pop_start = (pop_state == POP_IDLE) & pick_valid & ~intake_hold;
   assign pop_conn_rsp = c_route_pop & (pop_state == POP_CONN);
   assign pop_desc_rsp = d_route_pop;
   assign pop_result = c_route_pop & (pop_state == POP_POP);

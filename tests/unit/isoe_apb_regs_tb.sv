@@ -327,6 +327,16 @@ module isoe_apb_regs_tb;
     return row;
   endfunction
 
+  task automatic wait_sweep();
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      read_ok(SWEEP, value);
+      polls++;
+    end while (value[8] && polls < 50);
+    check(!value[8], "sweep never finished");
+  endtask
+
   task automatic enable_connection(input int conn);
     write_ok(CONN_CTRL, 32'h100 | 32'(conn));
     wait_done();
@@ -705,6 +715,40 @@ module isoe_apb_regs_tb;
     repeat (6) @(posedge pclk);
     check(!apb_irq, "interrupt after clear");
     read_expect(IRQ_STATUS, 32'h0);
+
+    // A connection that was disabled, by software or by the engine, cannot be enabled until a sweep of
+    // it has finished, and an enabled connection cannot be enabled again. Connection 9 has just been
+    // swept, 40 was disabled by software and 63 by the parser, and 20 was never enabled.
+    write_error(CONN_CTRL, 32'h100 | 32'd40);
+    write_error(CONN_CTRL, 32'h100 | 32'd63);
+    read_expect(WIN_STATUS, 32'h2);
+    check(conn_enable == 64'h0, "a refused enable took effect");
+    enable_connection(9);
+    enable_connection(20);
+    write_error(CONN_CTRL, 32'h100 | 32'd9);
+    check(conn_enable == 64'h0000_0000_0010_0200, "enables after the refusals");
+    write_ok(SWEEP, 32'd40);
+    wait_sweep();
+    read_expect(SWEEP, 32'h028);
+    enable_connection(40);
+    check(conn_enable[40], "enable after the sweep");
+
+    // A sweep is refused while an enable of its connection is under way, and an enable while a sweep of
+    // its connection runs.
+    stall[1] = 1;
+    write_ok(CONN_CTRL, 32'h100 | 32'd12);
+    write_error(SWEEP, 32'd12);
+    stall[1] = 0;
+    wait_done();
+    write_ok(CONN_CTRL, 32'd12);
+    sweep_length = 2000;
+    write_ok(SWEEP, 32'd12);
+    write_error(CONN_CTRL, 32'h100 | 32'd12);
+    check(sweeps == 3 && sweep_busy, "the enable was not tried while the sweep ran");
+    wait_sweep();
+    enable_connection(12);
+    check(conn_enable[12], "enable after the second sweep");
+    write_ok(IRQ_STATUS, 32'h2);
 
     // error counters and the exception interrupt
     @(negedge clk);

@@ -28,6 +28,7 @@ module isoe_cpl_tb;
   logic [5:0]   flight_late = '0;
   logic         cancel_valid;
   logic [7:0]   cancel_tag;
+  logic         intake_hold;
   logic         desc_req_valid;
   logic         desc_req_ready;
   logic [7:0]   desc_req_addr;
@@ -509,10 +510,19 @@ module isoe_cpl_tb;
     if (aborts != 0 || dut.sweeping) begin
       fail("sweep started before the transmit side was idle");
     end
+    if (!intake_hold) begin
+      fail("intake not held while the sweep waits for the paths to drain");
+    end
     hold_tx_idle = 1'b0;
     cpl_ready_percent = 60;
     repeat (20) @(negedge clk);
     post_rej(9001);
+    while (!dut.sweeping) begin
+      @(negedge clk);
+    end
+    if (intake_hold) begin
+      fail("intake still held after the sweep's scan started");
+    end
     while (sweep_busy) begin
       @(negedge clk);
     end

@@ -30,6 +30,7 @@ module isoe_rx_parser_tb;
   logic [5:0]   tcp_rx_tid = '0;
   logic [63:0]  conn_enable = '0;
   logic [255:0] tag_allocated = '0;
+  logic         intake_hold = 1'b0;
 
   logic         d_req_valid;
   logic         d_req_ready = 1'b0;
@@ -647,6 +648,7 @@ module isoe_rx_parser_tb;
     entry_t      e;
     byte_queue_t data;
     beat_t       held;
+    int          taken;
 
     for (int k = 0; k < 256; k++)
       dmem[k] = '0;
@@ -1196,6 +1198,24 @@ module isoe_rx_parser_tb;
     check_word("ExpStatSN after a dropped status", cmem[35][CONN_EXP_STATSN_LSB +: 32], 120);
     if (dmem[45][DESC_STATUS_TAKEN_BIT])
       fail("status taken behind a failed data digest");
+
+    // A waiting sweep holds the intake: no packet starts until it is released.
+    set_conn(36, 0, 0, 32'd1, 32'd9, 32'd130);
+    set_task(46, 36, 1, 64, 8'h7e);
+    @(negedge clk);
+    intake_hold = 1'b1;
+    taken = beats_sent;
+    h = header(OP_SCSI_RSP, 46);
+    h.statsn = 130;
+    send_pdu(36, h, random_data(0), 0, 0);
+    expect_entry.push_back(entry(2'd2, 46, 36, 8'h7e));
+    repeat (50)
+      @(posedge clk);
+    if (expect_entry.size() != 1 || beats_sent - taken > 2)
+      fail("a packet was taken in while the intake was held");
+    @(negedge clk);
+    intake_hold = 1'b0;
+    drain();
 
     // core reset in the middle of a packet, and a PDU offered in the first cycle after it
     set_conn(31, 1, 1, 32'd1, 32'd9, 32'd20);

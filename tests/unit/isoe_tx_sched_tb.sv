@@ -30,6 +30,7 @@ module isoe_tx_sched_tb;
   logic [7:0]   r2t_post_tag = '0;
   logic         cancel_valid = 1'b0;
   logic [7:0]   cancel_tag = '0;
+  logic         intake_hold = 1'b0;
   logic         rd_done = 1'b0;
   logic         nop_valid = 1'b0;
   logic         nop_ready;
@@ -123,6 +124,7 @@ module isoe_tx_sched_tb;
     .r2t_post_tag(r2t_post_tag),
     .cancel_valid(cancel_valid),
     .cancel_tag(cancel_tag),
+    .intake_hold(intake_hold),
     .nop_valid(nop_valid),
     .nop_ready(nop_ready),
     .nop_conn(nop_conn),
@@ -994,6 +996,18 @@ module isoe_tx_sched_tb;
     hold_pdus = 1'b0;
     wait_idle("drop past a waiting NOP-Out");
     expect_count("drop past a NOP-Out PDUs", seen_header.size(), 7);
+
+    // no task is popped while a sweep holds the intake
+    clear_seen();
+    @(negedge clk);
+    intake_hold = 1'b1;
+    set_desc(112, 12, cdb, lun, 32'd512, 1'b1, 1'b0, 3'd0, 112);
+    append(12, 112, 1'b0);
+    repeat (60) @(negedge clk);
+    expect_count("held intake PDUs", seen_header.size(), 0);
+    intake_hold = 1'b0;
+    wait_idle("intake released");
+    expect_count("released intake PDUs", seen_header.size(), 1);
   endtask
 
   initial begin
