@@ -623,10 +623,11 @@ Completion format
 
 Unless a core reset intervenes, every accepted command gets exactly one completion of kind 0, 1 or
 3, provided software sweeps each connection that has been disabled, and every refused command gets
-one of kind 2. For kinds 1 and 2 only the host command id, tag, connection, kind and code are
-specified. A status completion of a write carries the bytes sent. An aborted completion carries
-code 12, a residual of 0, and the bytes received (read) or sent (write) if the SCSI Command was
-sent, else 0.
+one of kind 2. A disabled connection cannot be enabled again before its sweep (section Connections),
+so its tasks are never left without a completion. For kinds 1 and 2 only the host command id, tag,
+connection, kind and code are specified. A status completion of a write carries the bytes sent. An
+aborted completion carries code 12, a residual of 0, and the bytes received (read) or sent (write)
+if the SCSI Command was sent, else 0.
 
 Exceptions
 ----------
@@ -698,6 +699,11 @@ completion is posted otherwise, and the connection's tasks are ended later by th
 Since a task stops being live once its status has been taken, a PDU that names it after that fails
 with code 5.
 
+The data digest of a Data-In is checked before its status, and before the last beat of its data
+reaches the host. A Data-In with S whose digest fails ends its task with code 2 instead of a status.
+When an earlier Data-In of the task fails its digest, the task ends with code 2 and the later status
+is dropped with code 12.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 62 30
@@ -738,7 +744,9 @@ order within a PDU.
 
 The engine posts a completion only after the host has taken every earlier write request and beat.
 It relies on the host DMA engine to make those writes visible to the host first, as set out in
-*Guanaco-ISOE integration notes*, section Write visibility.
+*Guanaco-ISOE integration notes*, section Write visibility. A completion of a write task is posted
+only after the last data beat of every read request for the task has been taken, so the host can
+reuse the task's buffers as soon as it sees the completion.
 
 ``dma_flush`` is high while the core is in reset and until edge 4 or 5 after ``rst_n`` rises
 (section Resets). While it is high the host DMA engine follows the flush rules in *Guanaco-ISOE
@@ -960,11 +968,24 @@ ending any task. The engine clears the bit itself on every receive-side error ex
 on an SG-list end found by placement or by the transmit side. A connection disabled by the engine
 keeps its remaining tasks until software sweeps it.
 
+Every connection whose enable bit falls owes a sweep. A CONN_CTRL write with bit 8 set completes
+with ``apb_pslverr`` and no effect while the connection is enabled, owes a sweep or is being swept.
+A core reset clears every owed sweep along with the enable bits, since it ends every task. The
+login that follows an error is therefore:
+
+#. Software sees the connection's enable bit clear, or clears it with CONN_CTRL.
+#. It writes SWEEP with the connection and waits for IRQ_STATUS bit 1 (or SWEEP bit 8 to read 0).
+#. It writes the new connection row through the window and enables the connection.
+
 A sweep ends all tasks of a disabled connection. Software writes SWEEP with the connection. The
-engine waits until no command sits between acceptance and its append, then posts an aborted
-completion for each remaining task of the connection and frees it. When it has finished,
-IRQ_STATUS bit 1 is set and SWEEP bit 8 reads 0. A write to SWEEP while a sweep is busy, or for a
-connection whose enable bit is set, completes with ``apb_pslverr`` and no effect.
+engine waits until no command sits between acceptance and its append and both paths are idle. While
+it waits, no new PDU is taken from ``tcp_rx_`` and no new command is taken from a pending list, so
+the wait ends under traffic of other connections too. Every R2T stored for the connection has then been dropped. The
+engine then posts an aborted completion for each remaining task of the connection and frees it.
+When it has finished, IRQ_STATUS bit 1 is set and SWEEP bit 8 reads 0. A write to SWEEP while a
+sweep is busy, for a connection whose enable bit is set, or for one that an enable is in progress
+for, completes with ``apb_pslverr`` and no effect. A sweep of a connection that owes none is allowed
+and ends whatever tasks it has.
 
 Interrupt and error counters
 ----------------------------
@@ -1090,7 +1111,9 @@ Shared resources
    * - Completion port
      - Completions from placement, from the transmit side and for rejected commands waiting in one
        cycle
-     - Taken in that priority and posted in the order taken.
+     - Taken in that priority and posted in the order taken. A completion whose task still has a
+       transmit job or a host read waits, and the others are taken meanwhile. A completion is taken
+       no earlier than the cycle after it is first offered.
    * - Completion port
      - Completions and a sweep
      - A completion taken before the sweep's scan is posted first. No other completion is taken
@@ -1108,9 +1131,11 @@ Shared resources
      - Accepted before the disable, it is appended and later ended by its status, an exception or
        the sweep. Accepted after, it is rejected with code 12.
    * - Connection enable bit
-     - Enable of a connection that is already enabled
-     - The pending count is written as zero and the queued tasks are lost. Software must disable and
-       sweep first.
+     - Enable of a connection that is already enabled, that owes a sweep or that is being swept
+     - ``apb_pslverr``, no effect. The connection's tasks are kept until its sweep ends them.
+   * - Connection enable bit
+     - SWEEP write for a connection whose enable is in progress
+     - ``apb_pslverr``, no effect.
    * - Connection enable bit
      - Disables from the parser, placement and the transmit side in one cycle
      - All take effect. Each error is counted as in Interrupt and error counters.
@@ -1131,13 +1156,30 @@ Shared resources
      - A PDU for a task after an exception has ended it
      - Dropped and counted with code 12, because the exception disabled the connection.
    * - Task
-     - A receive-side exception for a write task whose Data-Out job is still on the transmit side
-     - The task ends with the receive-side exception. Its tag and SG entries are freed only after
-       the job has left the transmit side, so they are not reused under it. An SG-list end that the
-       job finds afterwards gives no second completion, but it is still counted in ERR_TX.
+     - A receive-side exception, or a status sent early by the target, for a write task whose
+       Data-Out job or host reads are still on the transmit side
+     - The completion is posted, and the tag and SG entries freed, only after the job has left the
+       transmit side and the last data beat of each of its host reads has been taken. An SG-list end
+       that the job finds meanwhile gives no second completion, but it is still counted in ERR_TX and
+       clears the enable bit.
+   * - Task
+     - A completion of a write task taken while R2Ts of the task wait in the R2T table
+     - The R2Ts are dropped and no Data-Out is sent for them, even after the tag is given to a new
+       task.
+   * - Task
+     - An SG-list end found by the transmit side and a receive-side exception of the same task
+     - One completion. When both wait at once, the receive-side one is posted, and otherwise the one
+       taken first, provided the other arrives before the task's free ends. A receive-side exception
+       committed in the cycles before the SG-list end clears the enable bit can arrive later and is
+       then posted for the tag's next task (see Open points).
 
 Open points
 ===========
 
 - Unsolicited Data-Out carries the task's LUN, in a field that RFC 7143 reserves. Whether it should
   carry zero is not yet fixed.
+- When the transmit side finds an SG-list end of a write task and the parser commits an exception of
+  the same task within the few cycles before the connection's enable bit falls, the receive-side
+  completion can reach the completion unit after the task's tag was freed. It is then posted with
+  that tag, which may name a new task. Closing this needs the free to wait for the receive path as
+  well, without letting the free queue wait on a completion that is queued behind it.

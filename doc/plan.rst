@@ -49,7 +49,8 @@ Units
      - Builds the 48-byte BHS of each PDU of a job, walks the SG list and issues host reads
    * - Host read arbiter
      - ``isoe_tx_read_arbiter``
-     - Passes the ``dma_rd_req_`` port between builders in job order and queues the segment lengths
+     - Passes the ``dma_rd_req_`` port between builders in job order, queues the segment lengths and
+       lists the task tag of every read until its data is back
    * - PDU merge
      - ``isoe_tx_pdu_merge``
      - Merges the builders' PDUs into one queue in job order
@@ -396,7 +397,10 @@ from the head, and both 7-bit pointers are flops cleared by a core reset.
    * - 103:96
      - 3
      - Task tag
-   * - 127:104
+   * - 109:104
+     - 3
+     - Connection id of the PDU that carried the R2T
+   * - 127:110
      - 3
      - Reserved
 
@@ -726,7 +730,9 @@ FIFO, and NOP-Out requests from the parser. NOP-Out requests go first, then R2Ts
 commands. It serves connections in round-robin order and pops each connection's tasks in CmdSN
 order inside the window. Each job (a SCSI Command with its unsolicited data, a Data-Out burst for
 one R2T, or a NOP-Out) goes to the builders in turn, and the order in which jobs are handed out is
-the job order. A job of a connection that is no longer enabled is dropped at hand-out.
+the job order. A job of a connection that is no longer enabled, or of a task that has ended (see
+Receive path), is dropped at hand-out. A dropped job leaves at once and never waits behind a job
+that waits for a builder.
 
 A builder takes one job at a time. It cuts the job's data into PDUs of at most
 MaxRecvDataSegmentLength, builds each BHS from the descriptor, connection and R2T fields and its PDU
@@ -831,21 +837,57 @@ Every completion from placement, exceptions included, carries the host command i
 SG entries and frees the task. Entries of a connection that is no longer enabled are discarded
 without a completion and left to the sweep.
 
+The data digest is checked before any status that depends on it is released. The parser's data stage
+holds the last placed beat of every Data-In until the digest of that PDU has been compared, and the
+beat then carries the result (``pd_error``). Take a Data-In with S and both digests on, whose 76
+bytes end at byte 128 of the packet: the data digest comes alone in the last beat. If the TOE pauses
+before that beat, the first four placed beats go to the host, but the fifth and with it the status
+wait, and a bad digest turns the status into an exception with code 2. A failed digest of an earlier
+Data-In of the task ends the task with code 2 and disables the connection before the next PDU leaves
+the check stage, so a later status of the task is dropped with code 12 and never taken.
+
 The completion unit posts completions from placement, the transmit side and the command manager's
 rejects in the order it accepts them, at most one every two cycles. It then frees the task by
-walking its SG list, returning each SG index and then the tag. A receive-side exception can end a
-write task while one of its Data-Out jobs is still in the scheduler or the builder, and that job
-would then walk SG entries or add to descriptor word 0 of a tag that has been freed and given to a
-new command. To avoid this, the scheduler lists the tags of its jobs from the R2T and command stages
-to the end of their descriptor update, and the completion unit holds a free while the tag is on
-that list. If such a job then ends at an SG-list end, its exception is taken and dropped, so the
-task still gets one completion.
+walking its SG list, returning each SG index and then the tag.
 
-A sweep ends all tasks of a disabled connection. Software disables the connection and writes the
-SWEEP register. The sweep waits until the command manager holds no command between acceptance and
-append, both paths are idle and no free is in progress. It then scans the allocated tags and posts
-an aborted completion for each task of the connection, freeing each. No other completion is
-accepted while the scan runs, so a task never ends twice.
+A write task can end, by an exception or by a status that the target sends early, while its
+transmit side is still at work. Its Data-Out job may sit in the scheduler or a builder, its host
+reads may still be on their way, and more of its R2Ts may wait in the R2T table. Freeing the tag then
+would let the job walk SG entries or add to descriptor word 0 of a new command, and posting the
+completion would let the host reuse a buffer that is still being read. Three rules prevent this:
+
+- The scheduler lists the tag of every job from the R2T and command stages to the end of its
+  descriptor update, and the read arbiter lists the tag of every host read until its last data beat
+  has returned. The completion unit takes a task's completion only once no listed entry names the
+  tag, and holds the free while one does. The look-up is registered, so a completion is taken in the
+  cycle after it is first offered at the earliest. While one waits, the other sources are taken.
+- Taking a completion cancels the task's R2Ts. Each R2T slot keeps its tag in a flop, and every slot
+  and scheduler stage that holds the tag is marked. The slot read also drops an R2T whose
+  connection (bits 109:104 of the row, written by the parser) differs from the descriptor's, which
+  catches a tag that was freed and given to another connection while the R2T waited, and one whose
+  descriptor has its status taken. A cancelled R2T is dropped at hand-out.
+- A raised SG-list end waits for the task's active builders and reads, but not for a builder that
+  only waits to report, because that report waits behind the exception in the scheduler's single
+  done stage. When the exception is taken, such a builder's task is cancelled and its report passes
+  the done stage: its bytes are not added, and an SG-list end in it is counted in ERR_TX and clears
+  the enable bit but raises nothing.
+
+When both paths end one task, the completion taken first is posted. The other is taken and dropped
+if it arrives while the task waits for its free or is being freed, and a transmit exception also
+gives way to a receive completion of its task that waits at the same time. A completion that
+arrives only after the free is not caught and would be posted for the tag's next task. This needs an
+SG-list end found by the transmit side and a receive-side exception committed for the same task
+within the few cycles before the connection's enable bit falls, which no bench run sets up.
+
+A sweep ends all tasks of a disabled connection. A connection whose enable bit falls, by software or
+by the engine, owes a sweep, and it cannot be enabled again until a sweep of it has finished, so the
+next login never inherits its tasks, tags, SG entries or R2T slots. Software writes the SWEEP
+register. The sweep waits until the command manager holds no command between acceptance and append,
+both paths are idle and no free is in progress. While it waits, the parser takes no new packet and
+the scheduler pops no new task, so both paths drain under traffic of other connections as well, and
+the R2T table empties. It then scans the allocated tags and posts an aborted completion for each task
+of the connection, freeing each. No other completion is accepted while the scan runs, so a task never
+ends twice.
 
 Size and builder count
 ======================
@@ -1266,3 +1308,9 @@ measures coverage on every landing.
 The routed runs 07 and 08 were built from the RTL one commit earlier, whose port stage of the
 core reset sampled the first synchronizer stage. The frozen RTL differs from it in that one
 flop's input, and its synthesized area is the same to the 0.1 um\ :sup:`2`.
+
+The fixes for findings R22 and R23 of *Guanaco-ISOE design review* change ``rtl/`` after the freeze
+rather than as an ECO. They add about 1,000 flops (the tags of the 64 R2T slots, the tag list of 32
+outstanding host reads and the 64 owed sweeps) and, as an estimate, about 4,000 cells. They have not
+been synthesized, so neither the outline nor the table in section Size and builder count includes
+them.
