@@ -237,3 +237,61 @@ exception completion or the sweep's abort. For the SG-list end of a read it prin
 ERR_TX without checking them, so the rule that placement counts it in ERR_RX is not checked. Nor
 does any run, as far as they were read, send a PDU to a connection that is already disabled, which
 the receive side drops and counts with code 12.
+
+Second review
+=============
+
+A second review of the plan against the integrated design gave six cases. The three below concern
+how tasks end. The top-level runs named here are being added to the testbench and have not been run
+yet. The unit benches passed in a full ``make unit`` run of all ten benches on this design. The
+twelve existing bench runs also pass on it, run from a copy of the testbench that declares the
+``cmd_flush`` output, which the testbench itself does not connect yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 26 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21
+     - Both digests on, a Data-In with S of 76 bytes puts its data digest alone in the last beat,
+       and the TOE pauses before that beat. The plan released status once the host had taken the
+       last write, and did not say that this write waits for the digest, so a bad digest could
+       follow a good status. (The exception list did have code 2.)
+     - serious
+     - None in the RTL, whose data stage already held the last placed beat of every Data-In until
+       its digest was compared. The specification now states the rule and the case of an earlier
+       Data-In of the task failing its digest.
+     - Unit benches ``isoe_rx_parser_tb`` (late digest beat, bad, for status and for an earlier
+       Data-In) and ``isoe_rx_place_tb`` (last beat held, no completion before it, code 2).
+       Bench run ``review_digest_status``: not run.
+   * - R22
+     - A write task ends by an exception or an early status while its Data-Out burst runs. The free
+       already waited for the scheduler and builder, but the completion went out at once, so the
+       host could reuse a buffer that outstanding reads still fetched, and R2Ts of the task still in
+       the R2T table were served after the free on the command that reused the tag.
+     - serious
+     - The completion is taken only when no scheduler stage, builder or host read names the task,
+       with the reads listed by tag until their last beat. Taking it cancels the task's stored R2Ts,
+       and an R2T whose connection or status-taken bit no longer fits its descriptor is dropped. A
+       raised SG-list end does not wait for a builder that only waits to report, whose report then
+       passes the done stage, and dropped jobs no longer wait behind a NOP-Out.
+     - Unit benches ``isoe_tx_sched_tb`` (stale, status-taken and cancelled R2Ts, reads listed until
+       they return, late report, drop past a waiting NOP-Out; all fail on the design before the fix)
+       and ``isoe_cpl_tb`` (completion held for a job and a read, late receive exception dropped).
+       Bench run ``review_error_free``: not run.
+   * - R23
+     - A connection with forty tasks is disabled by a sequence error. Software logged in again
+       without a sweep, the enable wrote the pending list empty, and the other tasks kept their
+       tags, SG entries and R2T slots until a core reset. A sweep could also wait without end while
+       other connections kept both paths busy.
+     - serious
+     - A connection whose enable bit falls owes a sweep, and its enable is refused until the sweep
+       has finished, as is the enable of an enabled connection. A waiting sweep stops new packets and
+       new pops, so both paths and the R2T table drain.
+     - Unit benches ``isoe_apb_regs_tb`` (refused enables, enable after the sweep; fails on the
+       design before the fix), ``isoe_cpl_tb``, ``isoe_rx_parser_tb`` and ``isoe_tx_sched_tb``
+       (intake held while a sweep waits). Bench run ``review_disable``: not run.
