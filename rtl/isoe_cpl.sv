@@ -92,6 +92,8 @@ module isoe_cpl
   logic         place_seen;
   logic         tx_busy;
   logic         tx_seen;
+  logic         place_ready;
+  logic         tx_ready;
   logic         engine_holds;
   logic         drop_place;
   logic         drop_tx;
@@ -169,15 +171,19 @@ module isoe_cpl
                 && (ended(txexc_data[23:16]) || (cplq_valid && (cplq_data[23:16] == txexc_data[23:16])));
 
   // A completion is taken in the cycle after it is first offered, when the registered look-up of its
-  // tag on the transmit list is known. One that waits lets the other sources pass.
-  assign take_place = !rst && cplq_valid && place_seen && !place_busy && accept_open && !drop_place;
-  assign take_tx = !rst && txexc_valid && tx_seen && !tx_busy && accept_open && !drop_tx && !take_place;
-  assign take_rej = !rst && rej_valid && accept_open && !take_place && !take_tx;
+  // tag on the transmit list is known. One that waits lets the other sources pass. The priority
+  // follows these short ready terms, so that the port register's select stays off the drop compares.
+  assign place_ready = cplq_valid && place_seen && !place_busy;
+  assign tx_ready = txexc_valid && tx_seen && !tx_busy;
+
+  assign take_place = !rst && place_ready && accept_open && !drop_place;
+  assign take_tx = !rst && tx_ready && accept_open && !drop_tx && !place_ready;
+  assign take_rej = !rst && rej_valid && accept_open && !place_ready && !tx_ready;
   assign take_any = take_place || take_tx || take_rej;
 
   assign cplq_ready = !rst && (drop_place || take_place);
   assign txexc_ready = !rst && (drop_tx || take_tx);
-  assign rej_ready = !rst && accept_open && !take_place && !take_tx;
+  assign rej_ready = !rst && accept_open && !place_ready && !tx_ready;
 
   // -------------------------------------------------------------------------------------------------
   // completion port register
@@ -192,9 +198,9 @@ module isoe_cpl
     port_word = rej_data;
     if (free_state == SWEEP_POST) begin
       port_word = abort_word;
-    end else if (take_place) begin
+    end else if (place_ready) begin
       port_word = cplq_data;
-    end else if (take_tx) begin
+    end else if (tx_ready) begin
       port_word = txexc_data;
     end
   end

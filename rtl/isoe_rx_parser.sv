@@ -448,6 +448,16 @@ module isoe_rx_parser
   logic [5:0]   recent_conn;
   logic         recent_free;
 
+  // The sweep's hold comes from across the block, so it is registered here first.
+  logic intake_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      intake_hold_q <= 1'b0;
+    else
+      intake_hold_q <= intake_hold;
+  end
+
   // port register
   isoe_rx_parser_port u_port (
     .clk(clk),
@@ -481,9 +491,9 @@ module isoe_rx_parser
     beat_take = 1'b0;
     if (beat_valid) begin
       if (hand_over)
-        beat_take = (position != 3'd0) | (~hold_valid & ~intake_hold);
+        beat_take = (position != 3'd0) | (~hold_valid & ~intake_hold_q);
       else if (position == 3'd0)
-        beat_take = ~c_read_pending & ~hold_valid & ~intake_hold;
+        beat_take = ~c_read_pending & ~hold_valid & ~intake_hold_q;
       else if (position == 3'd1)
         beat_take = ~d_read_pending;
       else

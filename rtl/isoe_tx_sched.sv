@@ -213,8 +213,24 @@ module isoe_tx_sched
   logic        answer_empty;
   logic        answer_retry;
 
-  // While a sweep waits for both paths to drain, no new task is popped.
-  assign pop_start = (pop_state == POP_IDLE) & pick_valid & ~intake_hold;
+  // While a sweep waits for both paths to drain, no new task is popped. The hold and the cancels come
+  // from the completion unit across the block, so both are registered here first.
+  logic       intake_hold_q;
+  logic       cancel_valid_q;
+  logic [7:0] cancel_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      intake_hold_q <= 1'b0;
+      cancel_valid_q <= 1'b0;
+    end else begin
+      intake_hold_q <= intake_hold;
+      cancel_valid_q <= cancel_valid;
+    end
+    cancel_tag_q <= cancel_tag;
+  end
+
+  assign pop_start = (pop_state == POP_IDLE) & pick_valid & ~intake_hold_q;
   assign pop_conn_rsp = c_route_pop & (pop_state == POP_CONN);
   assign pop_desc_rsp = d_route_pop;
   assign pop_result = c_route_pop & (pop_state == POP_POP);
@@ -732,9 +748,9 @@ module isoe_tx_sched
   logic        task_stale;
 
   assign post_slot = r2t_tail[5:0] - 6'd1;
-  assign fetch_cancel_now = fetch_cancel | (cancel_valid & (fetch_tag == cancel_tag));
-  assign task_cancel_now = task_cancel | (cancel_valid & (task_tag == cancel_tag));
-  assign data_cancel_now = data_cancel | (cancel_valid & (data_tag == cancel_tag));
+  assign fetch_cancel_now = fetch_cancel | (cancel_valid_q & (fetch_tag == cancel_tag_q));
+  assign task_cancel_now = task_cancel | (cancel_valid_q & (task_tag == cancel_tag_q));
+  assign data_cancel_now = data_cancel | (cancel_valid_q & (data_tag == cancel_tag_q));
   assign task_stale = (d_rsp_data[DESC_CONN_LSB +: 6] != task_r2t_conn) | d_rsp_data[DESC_STATUS_TAKEN_BIT];
 
   always_ff @(posedge clk) begin
@@ -751,16 +767,16 @@ module isoe_tx_sched
       data_cancel <= 1'b0;
     end else begin
       for (int slot = 0; slot < 64; slot++) begin
-        if (cancel_valid && (slot_tag[slot] == cancel_tag)) begin
+        if (cancel_valid_q && (slot_tag[slot] == cancel_tag_q)) begin
           slot_cancel[slot] <= 1'b1;
         end
       end
       if (r2t_post_valid) begin
-        slot_cancel[post_slot] <= cancel_valid && (r2t_post_tag == cancel_tag);
+        slot_cancel[post_slot] <= cancel_valid_q && (r2t_post_tag == cancel_tag_q);
       end
 
       if (r_rsp_valid) begin
-        fetch_cancel <= slot_cancel[head[5:0]] | (cancel_valid & (slot_tag[head[5:0]] == cancel_tag));
+        fetch_cancel <= slot_cancel[head[5:0]] | (cancel_valid_q & (slot_tag[head[5:0]] == cancel_tag_q));
       end else begin
         fetch_cancel <= fetch_cancel_now;
       end
@@ -1154,7 +1170,7 @@ module isoe_tx_sched
     for (int k = 0; k < BUILDERS; k++) begin
       if (rst || builder_idle[k]) begin
         builder_cancel[k] <= 1'b0;
-      end else if (cancel_valid && (builder_done_tag[8*k +: 8] == cancel_tag)) begin
+      end else if (cancel_valid_q && (builder_done_tag[8*k +: 8] == cancel_tag_q)) begin
         builder_cancel[k] <= 1'b1;
       end
     end
