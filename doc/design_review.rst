@@ -279,10 +279,10 @@ twelve existing bench runs also pass on it, run from a copy of the testbench tha
        and an R2T whose connection or status-taken bit no longer fits its descriptor is dropped. A
        raised SG-list end does not wait for a builder that only waits to report, whose report then
        passes the done stage, and dropped jobs no longer wait behind a NOP-Out.
-     - Unit benches ``isoe_tx_sched_tb`` (stale, status-taken and cancelled R2Ts, reads listed until
-       they return, late report, drop past a waiting NOP-Out; all fail on the design before the fix)
-       and ``isoe_cpl_tb`` (completion held for a job and a read, late receive exception dropped).
-       Bench run ``review_error_free``: not run.
+     - Unit benches ``isoe_tx_sched_tb`` (stale, status-taken and cancelled R2Ts and reads listed
+       until they return, each of which fails on the design before the fix, then a late report and a
+       drop past a waiting NOP-Out) and ``isoe_cpl_tb`` (completion held for a job and a read, late
+       receive exception dropped). Bench run ``review_error_free``: not run.
    * - R23
      - A connection with forty tasks is disabled by a sequence error. Software logged in again
        without a sweep, the enable wrote the pending list empty, and the other tasks kept their
@@ -292,6 +292,6 @@ twelve existing bench runs also pass on it, run from a copy of the testbench tha
      - A connection whose enable bit falls owes a sweep, and its enable is refused until the sweep
        has finished, as is the enable of an enabled connection. A waiting sweep stops new packets and
        new pops, so both paths and the R2T table drain.
-     - Unit benches ``isoe_apb_regs_tb`` (refused enables, enable after the sweep; fails on the
-       design before the fix), ``isoe_cpl_tb``, ``isoe_rx_parser_tb`` and ``isoe_tx_sched_tb``
-       (intake held while a sweep waits). Bench run ``review_disable``: not run.
+     - Unit benches ``isoe_apb_regs_tb`` (refused enables, enable after the sweep), ``isoe_cpl_tb``,
+       ``isoe_rx_parser_tb`` and ``isoe_tx_sched_tb`` (intake held while a sweep waits). The register
+       and scheduler cases fail on the design before the fix. Bench run ``review_disable``: not run.
