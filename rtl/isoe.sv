@@ -205,6 +205,7 @@ module isoe
   logic win_valid;
   logic [5:0] win_conn;
   logic r2t_post_valid;
+  logic [7:0] r2t_post_tag;
   logic [6:0] r2t_tail;
   logic [6:0] r2t_head;
   logic nop_valid;
@@ -234,8 +235,13 @@ module isoe
   logic parser_idle;
   logic place_idle;
   logic sched_idle;
-  logic [8*BUILDERS+39:0] flight_tags;
-  logic [BUILDERS+4:0] flight_valid;
+  logic [8*(BUILDERS+5+TX_READ_TAGS)-1:0] flight_tags;
+  logic [BUILDERS+4+TX_READ_TAGS:0] flight_valid;
+  logic [BUILDERS+4+TX_READ_TAGS:0] flight_late;
+  logic cancel_valid;
+  logic [7:0] cancel_tag;
+  logic intake_hold;
+  logic rd_done;
   logic stream_idle;
 
   // transmit queues
@@ -344,6 +350,11 @@ module isoe
     .win_conn(win_conn),
     .r2t_tail(r2t_tail),
     .r2t_head(r2t_head),
+    .r2t_post_valid(r2t_post_valid),
+    .r2t_post_tag(r2t_post_tag),
+    .cancel_valid(cancel_valid),
+    .cancel_tag(cancel_tag),
+    .intake_hold(intake_hold),
     .nop_valid(nop_valid),
     .nop_ready(nop_ready),
     .nop_conn(nop_conn),
@@ -390,6 +401,7 @@ module isoe
     .dma_rd_req_ready(dma_rd_req_ready),
     .dma_rd_req_addr(dma_rd_req_addr),
     .dma_rd_req_len(dma_rd_req_len),
+    .rd_done(rd_done),
     .pdu_valid(pdu_valid),
     .pdu_ready(pdu_ready),
     .pdu_header(pdu_header),
@@ -409,8 +421,12 @@ module isoe
     .conn_disable_conn(tx_disable_conn),
     .flight_tags(flight_tags),
     .flight_valid(flight_valid),
+    .flight_late(flight_late),
     .tx_idle(sched_idle)
   );
+
+  // last beat of a host read, as the transmit stream takes it
+  assign rd_done = dma_rd_valid & dma_rd_ready_unit & dma_rd_last;
 
   // transmit stream
   isoe_tx_stream u_tx_stream (
@@ -453,6 +469,7 @@ module isoe
     .tcp_rx_tid(tcp_rx_tid),
     .conn_enable(conn_enable),
     .tag_allocated(tag_allocated),
+    .intake_hold(intake_hold),
     .d_req_valid(d_req_valid[D_PARSER]),
     .d_req_ready(d_req_ready[D_PARSER]),
     .d_req_op(d_req_op[4*D_PARSER +: 4]),
@@ -503,6 +520,7 @@ module isoe
     .win_valid(win_valid),
     .win_conn(win_conn),
     .r2t_post_valid(r2t_post_valid),
+    .r2t_post_tag(r2t_post_tag),
     .r2t_tail(r2t_tail),
     .r2t_head(r2t_head),
     .nop_valid(nop_valid),
@@ -580,7 +598,7 @@ module isoe
 
   // completions
   isoe_cpl #(
-    .TX_JOBS(BUILDERS + 5)
+    .TX_JOBS(BUILDERS + 5 + TX_READ_TAGS)
   ) u_cpl (
     .clk(clk),
     .rst(rst),
@@ -604,6 +622,10 @@ module isoe
     .tag_allocated(tag_allocated),
     .flight_tags(flight_tags),
     .flight_valid(flight_valid),
+    .flight_late(flight_late),
+    .cancel_valid(cancel_valid),
+    .cancel_tag(cancel_tag),
+    .intake_hold(intake_hold),
     .desc_req_valid(d_req_valid[D_CPL]),
     .desc_req_ready(d_req_ready[D_CPL]),
     .desc_req_addr(d_req_addr[8*D_CPL +: 8]),

@@ -19,6 +19,7 @@ module isoe_rx_parser
 
   input  logic [63:0]  conn_enable,
   input  logic [255:0] tag_allocated,
+  input  logic         intake_hold,
 
   output logic         d_req_valid,
   input  logic         d_req_ready,
@@ -76,6 +77,7 @@ module isoe_rx_parser
   output logic         win_valid,
   output logic [5:0]   win_conn,
   output logic         r2t_post_valid,
+  output logic [7:0]   r2t_post_tag,
   output logic [6:0]   r2t_tail,
   input  logic [6:0]   r2t_head,
   output logic         nop_valid,
@@ -446,6 +448,16 @@ module isoe_rx_parser
   logic [5:0]   recent_conn;
   logic         recent_free;
 
+  // The sweep's hold comes from across the block, so it is registered here first.
+  logic intake_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      intake_hold_q <= 1'b0;
+    else
+      intake_hold_q <= intake_hold;
+  end
+
   // port register
   isoe_rx_parser_port u_port (
     .clk(clk),
@@ -474,13 +486,14 @@ module isoe_rx_parser
 
   // A complete BHS goes to H, or waits in the hold register while H is busy, so the stream stops only at
   // the beat 0 that follows. Beat 0 and beat 1 also wait for the read requests of the PDU before to go.
+  // No new packet starts while a sweep waits for the receive path to drain.
   always_comb begin
     beat_take = 1'b0;
     if (beat_valid) begin
       if (hand_over)
-        beat_take = (position != 3'd0) | ~hold_valid;
+        beat_take = (position != 3'd0) | (~hold_valid & ~intake_hold_q);
       else if (position == 3'd0)
-        beat_take = ~c_read_pending & ~hold_valid;
+        beat_take = ~c_read_pending & ~hold_valid & ~intake_hold_q;
       else if (position == 3'd1)
         beat_take = ~d_read_pending;
       else
@@ -1259,10 +1272,15 @@ module isoe_rx_parser
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (r2t_state == R2T_GRANT)
+      r2t_post_tag <= k_tag;
+  end
+
   assign r_req_valid = (r2t_state == R2T_ISSUE) & r2t_slot_free;
   assign r_req_op = DAU_WRITE;
   assign r_req_addr = r2t_tail[5:0];
-  assign r_req_data = {24'd0, k_tag, k_word44, k_offset, k_ttt};
+  assign r_req_data = {18'd0, k_conn, k_tag, k_word44, k_offset, k_ttt};
   assign r_req_mask = '1;
 
   // -------------------------------------------------------------------------------------------------

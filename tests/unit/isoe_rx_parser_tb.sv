@@ -30,6 +30,7 @@ module isoe_rx_parser_tb;
   logic [5:0]   tcp_rx_tid = '0;
   logic [63:0]  conn_enable = '0;
   logic [255:0] tag_allocated = '0;
+  logic         intake_hold = 1'b0;
 
   logic         d_req_valid;
   logic         d_req_ready = 1'b0;
@@ -86,6 +87,7 @@ module isoe_rx_parser_tb;
   logic         win_valid;
   logic [5:0]   win_conn;
   logic         r2t_post_valid;
+  logic [7:0]   r2t_post_tag;
   logic [6:0]   r2t_tail;
   logic [6:0]   r2t_head = '0;
   logic         nop_valid;
@@ -389,6 +391,8 @@ module isoe_rx_parser_tb;
 
   always @(posedge clk) begin
     if (!rst && tcp_rx_tvalid && tcp_rx_tready) begin
+      if (tcp_rx_tlast)
+        digest_held <= 1'b0;
       if (!in_packet)
         header_cycle.push_back(cycle);
       in_packet <= !tcp_rx_tlast;
@@ -444,6 +448,7 @@ module isoe_rx_parser_tb;
   logic [95:0]  expect_nop [$];
   logic [127:0] expect_r2t [$];
   int           pd_beat = 0;
+  bit           digest_held = 0;
   bit           stress = 0;
   int           last_max = 9;
   int           win_count = 0;
@@ -483,6 +488,8 @@ module isoe_rx_parser_tb;
         void'(expect_data.pop_front());
       end
       pd_beat++;
+      if (pd_last && digest_held)
+        fail("last data beat offered before the data digest beat was taken");
       if (pd_last) begin
         if (expect_error.size() == 0)
           fail("place data last beat not expected");
@@ -523,6 +530,8 @@ module isoe_rx_parser_tb;
         fail("R2T posted before its descriptor update");
       if (expect_r2t.size() == 0 || rmem[r2t_tail[5:0] - 6'd1] !== expect_r2t[0])
         fail($sformatf("R2T slot %0d holds %h", r2t_tail - 7'd1, rmem[r2t_tail[5:0] - 6'd1]));
+      if (r2t_post_tag !== rmem[r2t_tail[5:0] - 6'd1][R2T_TAG_LSB +: 8])
+        fail($sformatf("R2T post names tag %0d", r2t_post_tag));
       if (expect_r2t.size() != 0)
         void'(expect_r2t.pop_front());
     end
@@ -638,6 +647,8 @@ module isoe_rx_parser_tb;
     header_t     h;
     entry_t      e;
     byte_queue_t data;
+    beat_t       held;
+    int          taken;
 
     for (int k = 0; k < 256; k++)
       dmem[k] = '0;
@@ -683,7 +694,7 @@ module isoe_rx_parser_tb;
     h.offset = 0;
     h.word44 = 4096;
     send_pdu(FAST_CONN, h, random_data(0), 1, 1);
-    expect_r2t.push_back({24'd0, 8'(WRITE_TAG), 32'd4096, 32'd0, 32'h55});
+    expect_r2t.push_back({18'd0, 6'(FAST_CONN), 8'(WRITE_TAG), 32'd4096, 32'd0, 32'h55});
 
     h = header(OP_SCSI_RSP, WRITE_TAG);
     h.flags = 8'h80;
@@ -1058,7 +1069,7 @@ module isoe_rx_parser_tb;
     h.statsn = 80;
     h.word44 = 512;
     send_pdu(28, h, random_data(0), 0, 0);
-    expect_r2t.push_back({24'd0, 8'd36, 32'd512, 32'd0, 32'h66});
+    expect_r2t.push_back({18'd0, 6'd28, 8'd36, 32'd512, 32'd0, 32'h66});
     repeat (60)
       @(negedge clk);
     if (expect_r2t.size() != 1)
@@ -1123,6 +1134,88 @@ module isoe_rx_parser_tb;
     drain();
     if (!dmem[43][253])
       fail("status taken bit not set in the descriptor");
+
+    // Both digests on: a Data-In with S whose 76 bytes end at byte 128 of the packet, so its data digest
+    // comes alone in the last beat. The TOE holds that beat back, and the digest is bad. The data flows
+    // up to its last beat, which waits for the digest and then carries the error.
+    set_conn(34, 1, 1, 32'd1, 32'd9, 32'd110);
+    set_task(44, 34, 1, 76, 8'h7c);
+    h = header(OP_DATA_IN, 44);
+    h.flags = 8'h81;
+    h.statsn = 110;
+    data = random_data(76);
+    send_pdu(34, h, data, 1, 1, 0, 1);
+    held = beats.pop_back();
+    if (beats.size() != 8 || held.keep != 16'h000f)
+      fail("the data digest is not alone in the last beat");
+    e = entry(2'd1, 44, 34, 8'h7c);
+    e.len = 76;
+    e.total = 76;
+    expect_entry.push_back(e);
+    expect_place_data(data, 1);
+    expect_event.push_back(EXC_DATA_DIGEST);
+    expect_disable.push_back(6'd34);
+    digest_held = 1'b1;
+    while (beats.size() != 0)
+      @(posedge clk);
+    repeat (100)
+      @(posedge clk);
+    if (expect_data.size() != 16 || expect_entry.size() != 0)
+      fail("data before the last beat, or the status entry, did not go ahead of the digest");
+    beats.push_back(held);
+    drain();
+
+    // An earlier Data-In of a task fails its data digest, which again comes late, and a Data-In with S of
+    // the same task follows. The connection is disabled before the status is checked, so the status is
+    // dropped and never taken.
+    set_conn(35, 1, 1, 32'd1, 32'd9, 32'd120);
+    set_task(45, 35, 1, 300, 8'h7d);
+    h = header(OP_DATA_IN, 45);
+    data = random_data(76);
+    send_pdu(35, h, data, 1, 1, 0, 1);
+    held = beats.pop_back();
+    e = entry(2'd0, 45, 35, 8'h7d);
+    e.len = 76;
+    e.total = 76;
+    expect_entry.push_back(e);
+    expect_place_data(data, 1);
+    expect_event.push_back(EXC_DATA_DIGEST);
+    expect_disable.push_back(6'd35);
+    expect_event.push_back(EXC_CONN_DISABLED);
+    digest_held = 1'b1;
+    while (beats.size() != 0)
+      @(posedge clk);
+    repeat (60)
+      @(posedge clk);
+    beats.push_back(held);
+    h = header(OP_DATA_IN, 45);
+    h.flags = 8'h81;
+    h.statsn = 120;
+    h.sn = 1;
+    h.offset = 76;
+    send_pdu(35, h, random_data(76), 1, 1);
+    drain();
+    check_word("ExpStatSN after a dropped status", cmem[35][CONN_EXP_STATSN_LSB +: 32], 120);
+    if (dmem[45][DESC_STATUS_TAKEN_BIT])
+      fail("status taken behind a failed data digest");
+
+    // A waiting sweep holds the intake: no packet starts until it is released.
+    set_conn(36, 0, 0, 32'd1, 32'd9, 32'd130);
+    set_task(46, 36, 1, 64, 8'h7e);
+    @(negedge clk);
+    intake_hold = 1'b1;
+    taken = beats_sent;
+    h = header(OP_SCSI_RSP, 46);
+    h.statsn = 130;
+    send_pdu(36, h, random_data(0), 0, 0);
+    expect_entry.push_back(entry(2'd2, 46, 36, 8'h7e));
+    repeat (50)
+      @(posedge clk);
+    if (expect_entry.size() != 1 || beats_sent - taken > 2)
+      fail("a packet was taken in while the intake was held");
+    @(negedge clk);
+    intake_hold = 1'b0;
+    drain();
 
     // core reset in the middle of a packet, and a PDU offered in the first cycle after it
     set_conn(31, 1, 1, 32'd1, 32'd9, 32'd20);
