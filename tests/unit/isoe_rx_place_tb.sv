@@ -91,11 +91,13 @@ module isoe_rx_place_tb;
   logic         q_beat_error [$];
   int           q_beat_time [$];
 
-  // schedule of a paced run: PDU k's place command from cycle 8k + pace_delay, data beats from 8k + 3
+  // schedule of a paced run: PDU k's place command from cycle pace_period * k + pace_delay, its data
+  // beats from pace_period * k + 3
   logic         pace = 1'b0;
   int           pace_start = 0;
   int           pace_count = 0;
   int           pace_delay = 2;
+  int           pace_period = 8;
 
   // expected host requests, their bytes, and completions
   logic [63:0]  e_req_addr [$];
@@ -189,7 +191,7 @@ module isoe_rx_place_tb;
     logic [127:0] word;
     pdu = pdu_count;
     pdu_count++;
-    q_time.push_back(pace ? pace_start + 8 * pace_count + pace_delay : 0);
+    q_time.push_back(pace ? pace_start + pace_period * pace_count + pace_delay : 0);
     q_kind.push_back(kind);
     q_tag.push_back(8'(tag));
     q_conn.push_back(6'(conn));
@@ -210,7 +212,7 @@ module isoe_rx_place_tb;
       q_beat.push_back(data);
       q_beat_last.push_back(beat == ((length + 15) / 16) - 1);
       q_beat_error.push_back(digest_bad && (beat == ((length + 15) / 16) - 1));
-      q_beat_time.push_back(pace ? pace_start + 8 * pace_count + 3 + beat : 0);
+      q_beat_time.push_back(pace ? pace_start + pace_period * pace_count + 3 + beat : 0);
     end
     if (pace) begin
       pace_count++;
@@ -488,11 +490,13 @@ module isoe_rx_place_tb;
   // -------------------------------------------------------------------------------------------------
   // helpers
 
+  int drain_limit = 20000;
+
   task automatic drain(input string phase);
     int start;
     start = cycle;
     while ((q_kind.size() != 0 || q_beat.size() != 0 || e_req_len.size() != 0 || e_cpl_word.size() != 0
-            || !place_idle) && (cycle - start) < 20000) begin
+            || !place_idle) && (cycle - start) < drain_limit) begin
       @(posedge clk);
     end
     repeat (4) @(posedge clk);
@@ -687,6 +691,61 @@ module isoe_rx_place_tb;
       end
       $display("FIGURE place_cycles_per_pdu_%s %0.2f", name, real'(last_beat_cycle - pace_start) / 64.0);
       $display("FIGURE place_worst_data_lag_cycles_%s %0d", name, pd_lag);
+    end
+
+    // Two 64 KB reads, each with sixteen 4 KB SG entries, whose 512-byte Data-In PDUs interleave. On
+    // the stream such a PDU with both digests is 36 beats, so placement must finish one every 36
+    // cycles, also at the far end of the lists.
+    for (int i = 0; i < 16; i++) begin
+      set_sg(192 + i, 64'h0000_00d0_0000_0000 + 64'(i * 8192), 4096, 193 + i, i == 15, 16'hd0d0);
+      set_sg(208 + i, 64'h0000_00e0_0000_0010 + 64'(i * 8192), 4096, 209 + i, i == 15, 16'he0e0);
+    end
+    begin
+      int reads_before;
+      int high_start;
+      int high_reads;
+      real high_period;
+      @(negedge clk);
+      pace = 1'b1;
+      pace_start = cycle;
+      pace_count = 0;
+      pace_period = 36;
+      pace_delay = 2;
+      pd_lag = 0;
+      reads_before = sg_reads;
+      high_start = 0;
+      high_reads = 0;
+      for (int pdu = 0; pdu < 128; pdu++) begin
+        for (int read = 0; read < 2; read++) begin
+          send((pdu == 127) ? 2'd1 : 2'd0, 200 + read, 13 + read, (read == 0) ? 192 : 208, pdu * 512, 512, 8'd0,
+               1'b0, (pdu + 1) * 512);
+        end
+      end
+      pace = 1'b0;
+      pace_period = 8;
+      drain_limit = 100000;
+      fork
+        begin
+          // from the first Data-In at 32 KB that placement takes
+          do begin
+            @(posedge clk);
+          end while (!(pc_valid && pc_ready && pc_offset >= 32'd32768));
+          high_start = cycle;
+          high_reads = sg_reads;
+        end
+        drain("line rate, interleaved 64 KB reads with 4 KB SG entries");
+      join
+      drain_limit = 20000;
+      high_reads = sg_reads - high_reads;
+      high_period = real'(last_beat_cycle - high_start) / 128.0;
+      $display("FIGURE place_cycles_per_pdu_interleaved_high_offsets %0.2f", high_period);
+      $display("FIGURE place_worst_data_lag_cycles_interleaved %0d", pd_lag);
+      $display("FIGURE place_sg_reads_per_pdu_interleaved %0.2f", real'(sg_reads - reads_before) / 256.0);
+      $display("FIGURE place_sg_reads_per_pdu_interleaved_high_offsets %0.2f", real'(high_reads) / 128.0);
+      if (high_period > 36.5 || pd_lag > 36) begin
+        fail($sformatf("interleaved 512-byte Data-In at 32 KB to 64 KB take %0.2f cycles each, data up to %0d cycles late",
+                       high_period, pd_lag));
+      end
     end
 
     // reset in mid-traffic, then a transfer in the first cycle after it
