@@ -353,8 +353,22 @@ module isoe_tx_sched_tb;
     s_req_ready <= (pick >= 0) ? BUILDERS'(1) << pick : '0;
     dma_rd_req_ready <= !random_ready || ($urandom % 3 != 0);
     seg_ready <= !random_ready || ($urandom % 3 != 0);
-    pdu_ready <= !random_ready || ($urandom % 3 != 0);
+    pdu_ready <= stream_paced ? (stream_busy <= 1) : (!random_ready || ($urandom % 3 != 0));
     txexc_ready <= !random_ready || ($urandom % 2 != 0);
+  end
+
+  // Transmit stream stand-in for the rate runs: a PDU is taken only once the stream has sent the
+  // beats of the one before, one beat a cycle, with the host data always at hand.
+  logic stream_paced = 1'b0;
+  int   stream_busy = 0;
+
+  always @(posedge clk) begin
+    if (pdu_valid && pdu_ready && stream_paced) begin
+      stream_busy = (48 + (pdu_hdigest ? 4 : 0) + ((int'(pdu_data_len) + 3) / 4) * 4
+                     + ((pdu_ddigest && pdu_data_len != 0) ? 4 : 0) + 15) / 16;
+    end else if (stream_busy > 0) begin
+      stream_busy--;
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -875,38 +889,71 @@ module isoe_tx_sched_tb;
       end
     end
 
+    // Two 64 KB writes, each with sixteen 4 KB SG entries, served by R2Ts of 1 KB that alternate
+    // between them, in 512-byte PDUs of 36 beats each. The stream takes one beat a cycle, so the
+    // builders must hand over a PDU every 36 cycles, also at the far end of the lists.
+    clear_seen();
+    set_conn(11, 1'b1, 1'b1, 1'b1, 1'b0, 24'd512, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0011);
+    for (int write = 0; write < 2; write++) begin
+      set_desc(110 + write, 11, cdb, lun, 32'd65536, 1'b0, 1'b1, 3'd0, 192 + 16 * write);
+      desc_mem[110 + write][127:0] = '0;
+      desc_mem[110 + write][DESC_BUILT_BIT] = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        sg_entry(192 + 16 * write + i, 64'h0000_00b0_0000_0000 + 64'(write) * 64'h1_0000_0000 + 64'(i * 8192),
+                 32'd4096, 193 + 16 * write + i, i == 15, 16'(16'h0b00 + write));
+      end
+    end
+    stream_paced = 1'b1;
+    fork
+      for (int burst = 0; burst < 64; burst++) begin
+        for (int write = 0; write < 2; write++) begin
+          while (7'(r2t_tail - r2t_head) >= 7'd60) begin
+            @(negedge clk);
+          end
+          post_r2t(32'(16'h1100 + 2 * burst + write), 32'(1024 * burst), 32'd1024, 110 + write);
+        end
+      end
+      begin
+        repeat (20) @(posedge clk);
+        wait_idle("interleaved writes");
+      end
+    join
+    stream_paced = 1'b0;
+    pdus = seen_pdu_cycle.size();
+    expect_count("interleaved write PDUs", pdus, 256);
+    expect_count("interleaved write reads", seen_rd_len.size(), 256);
+    if (pdus == 256 && seen_rd_len.size() == 256) begin
+      for (int i = 0; i < 256; i++) begin
+        int write;
+        int offset;
+        write = (i / 2) % 2;
+        offset = 1024 * (i / 4) + 512 * (i % 2);
+        expect_read("interleaved writes", i, 64'h0000_00b0_0000_0000 + 64'(write) * 64'h1_0000_0000
+                    + 64'((offset / 4096) * 8192 + offset % 4096), 24'd512);
+      end
+      mean = real'(seen_pdu_cycle[127] - seen_pdu_cycle[0]) / 127.0;
+      $display("FIGURE tx_cycles_per_pdu_interleaved_low_offsets %0.2f", mean);
+      mean = real'(seen_pdu_cycle[255] - seen_pdu_cycle[128]) / 127.0;
+      $display("FIGURE tx_cycles_per_pdu_interleaved_high_offsets %0.2f", mean);
+      if (mean > 36.5) begin
+        $display("ERROR: interleaved 512-byte Data-Out at 32 KB to 64 KB every %0.2f cycles, above 36", mean);
+        errors++;
+      end
+    end
+    check_segments("interleaved writes");
+
     if (errors == 0) begin
-      $display("PASS isoe_tx_sched_tb");
+      $display("TEST PASSED");
     end else begin
-      $display("FAIL isoe_tx_sched_tb with %0d errors", errors);
+      $display("TEST FAILED with %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #2000000;
-    $display("FAIL isoe_tx_sched_tb timed out");
+    $display("TEST FAILED: time-out");
     $finish;
   end
-
-endmodule
-
-// Behavioural clock gate for simulation.
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
 
 endmodule

@@ -55,7 +55,7 @@ run_bench() {
   sources+=("$file")
 
   local start=$SECONDS
-  timeout "$build_limit" verilator --binary --timing -j "${UNIT_BUILD_JOBS:-2}" --timescale 1ns/1ps -Wno-fatal \
+  timeout "$build_limit" verilator --binary --timing -j "${UNIT_BUILD_JOBS:-2}" --timescale 1ns/1ps -Wno-fatal -I"$root/tests/unit" \
     --top-module "$name" -Mdir "$dir/obj" "${sources[@]}" > "$dir/build.log" 2>&1
   local status=$?
   local built=$((SECONDS - start))
