@@ -241,6 +241,8 @@ module isoe
   logic [7:0] pc_tag;
   logic [5:0] pc_conn;
   logic [7:0] pc_first_sg;
+  logic [7:0] pc_start_sg;
+  logic [31:0] pc_start_base;
   logic [31:0] pc_offset;
   logic [23:0] pc_len;
   logic [7:0] pc_response;
@@ -257,7 +259,7 @@ module isoe
   logic pd_error;
   logic hint_valid;
   logic [7:0] hint_tag;
-  logic [7:0] hint_first_sg;
+  logic [7:0] hint_start_sg;
   logic cplq_valid;
   logic cplq_ready;
   logic [127:0] cplq_data;
@@ -467,6 +469,8 @@ module isoe
     .pc_tag(pc_tag),
     .pc_conn(pc_conn),
     .pc_first_sg(pc_first_sg),
+    .pc_start_sg(pc_start_sg),
+    .pc_start_base(pc_start_base),
     .pc_offset(pc_offset),
     .pc_len(pc_len),
     .pc_response(pc_response),
@@ -483,7 +487,7 @@ module isoe
     .pd_error(pd_error),
     .hint_valid(hint_valid),
     .hint_tag(hint_tag),
-    .hint_first_sg(hint_first_sg),
+    .hint_start_sg(hint_start_sg),
     .win_valid(win_valid),
     .win_conn(win_conn),
     .r2t_post_valid(r2t_post_valid),
@@ -514,6 +518,8 @@ module isoe
     .pc_tag(pc_tag),
     .pc_conn(pc_conn),
     .pc_first_sg(pc_first_sg),
+    .pc_start_sg(pc_start_sg),
+    .pc_start_base(pc_start_base),
     .pc_offset(pc_offset),
     .pc_len(pc_len),
     .pc_response(pc_response),
@@ -530,7 +536,7 @@ module isoe
     .pd_error(pd_error),
     .hint_valid(hint_valid),
     .hint_tag(hint_tag),
-    .hint_first_sg(hint_first_sg),
+    .hint_start_sg(hint_start_sg),
     .conn_enable(conn_enable),
     .sg_req_valid(s_req_valid[S_PLACE]),
     .sg_req_ready(s_req_ready[S_PLACE]),
@@ -539,6 +545,12 @@ module isoe
     .sg_rsp_data(s_rsp_data),
     .free_sg_valid(free_sg_valid),
     .free_sg(free_sg),
+    .desc_req_valid(d_req_valid[D_PLACE]),
+    .desc_req_ready(d_req_ready[D_PLACE]),
+    .desc_req_addr(d_req_addr[8*D_PLACE +: 8]),
+    .desc_req_data(d_req_data[256*D_PLACE +: 256]),
+    .desc_req_mask(d_req_mask[256*D_PLACE +: 256]),
+    .desc_rsp_valid(d_rsp_valid[D_PLACE]),
     .dma_wr_req_valid(dma_wr_req_valid_unit),
     .dma_wr_req_ready(dma_wr_req_ready),
     .dma_wr_req_addr(dma_wr_req_addr),
@@ -557,6 +569,8 @@ module isoe
     .place_idle(place_idle)
   );
 
+  assign d_req_op[4*D_PLACE +: 4] = DAU_WRITE;
+  assign d_req_word[3*D_PLACE +: 3] = 3'd0;
   assign s_req_op[4*S_PLACE +: 4] = DAU_READ;
   assign s_req_word[3*S_PLACE +: 3] = 3'd0;
   assign s_req_data[128*S_PLACE +: 128] = '0;

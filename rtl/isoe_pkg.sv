@@ -15,7 +15,8 @@ package isoe_pkg;
   localparam int D_PARSER = 2;
   localparam int D_CPL = 3;
   localparam int D_APB = 4;
-  localparam int D_CLIENTS = 5;
+  localparam int D_PLACE = 5;
+  localparam int D_CLIENTS = 6;
 
   // connection clients
   localparam int C_CMD = 0;
@@ -43,6 +44,13 @@ package isoe_pkg;
   localparam int DESC_DATASN_LSB = 64;
   localparam int DESC_R2TSN_LSB = 96;
   localparam int DESC_R2T_COUNT_LSB = 112;
+  // SG position of the task's walk: the entry's index and the buffer offset at which the entry
+  // starts. A read keeps placement's in the words a write uses, and a write keeps the builders' in
+  // the words a read uses. A start offset of 0 means the walk starts at the first entry.
+  localparam int DESC_RECEIVE_BASE_LSB = 0;
+  localparam int DESC_RECEIVE_SG_LSB = 120;
+  localparam int DESC_TRANSMIT_BASE_LSB = 32;
+  localparam int DESC_TRANSMIT_SG_LSB = 64;
   localparam int DESC_LUN_LSB = 128;
   localparam int DESC_EXPLEN_LSB = 192;
   localparam int DESC_CONN_LSB = 224;

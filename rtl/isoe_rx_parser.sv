@@ -53,6 +53,8 @@ module isoe_rx_parser
   output logic [7:0]   pc_tag,
   output logic [5:0]   pc_conn,
   output logic [7:0]   pc_first_sg,
+  output logic [7:0]   pc_start_sg,
+  output logic [31:0]  pc_start_base,
   output logic [31:0]  pc_offset,
   output logic [23:0]  pc_len,
   output logic [7:0]   pc_response,
@@ -71,7 +73,7 @@ module isoe_rx_parser
 
   output logic         hint_valid,
   output logic [7:0]   hint_tag,
-  output logic [7:0]   hint_first_sg,
+  output logic [7:0]   hint_start_sg,
 
   output logic         win_valid,
   output logic [5:0]   win_conn,
@@ -226,7 +228,10 @@ module isoe_rx_parser
   logic         c_row_empty;
   logic         c_row_full;
   logic         d_row_push;
-  logic [161:0] d_row;
+  logic [201:0] d_row;
+  logic         d_rsp_resume;
+  logic [7:0]   d_rsp_start_sg;
+  logic [31:0]  d_rsp_start_base;
   logic         d_row_empty;
   logic         d_row_full;
 
@@ -284,6 +289,8 @@ module isoe_rx_parser
   logic         row_read;
   logic         row_write;
   logic [7:0]   row_first_sg;
+  logic [7:0]   row_start_sg;
+  logic [31:0]  row_start_base;
   logic         row_built;
   logic         row_taken;
   logic         current_hdigest;
@@ -300,12 +307,14 @@ module isoe_rx_parser
   logic         current_read;
   logic         current_write;
   logic [7:0]   current_first_sg;
+  logic [7:0]   current_start_sg;
+  logic [31:0]  current_start_base;
   logic         current_built;
   logic         current_taken;
   logic         live_task;
   logic         h_hint_valid;
   logic [7:0]   h_hint_tag;
-  logic [7:0]   h_hint_first_sg;
+  logic [7:0]   h_hint_start_sg;
   logic         k_hint;
   logic         exp_moves;
   logic         max_moves;
@@ -369,6 +378,8 @@ module isoe_rx_parser
   logic         k_row_read;
   logic         k_row_write;
   logic [7:0]   k_first_sg;
+  logic [7:0]   k_start_sg;
+  logic [31:0]  k_start_base;
   logic         k_built;
   logic         k_live;
   logic         k_taken;
@@ -741,19 +752,26 @@ module isoe_rx_parser
     .full(c_row_full)
   );
 
+  // A read task starts placement's walk at the SG position in its descriptor, any other task at its
+  // first entry. Words 1 and 2 of a write task hold the builders' SG position, so the Data-In checks
+  // take them as zero there, as they are for a task without R.
+  assign d_rsp_resume = d_rsp_data[DESC_READ_BIT] & (d_rsp_data[DESC_RECEIVE_BASE_LSB +: 32] != 32'd0);
+  assign d_rsp_start_sg = d_rsp_resume ? d_rsp_data[DESC_RECEIVE_SG_LSB +: 8] : d_rsp_data[DESC_FIRST_SG_LSB +: 8];
+  assign d_rsp_start_base = d_rsp_data[DESC_RECEIVE_BASE_LSB +: 32] & {32{d_rsp_resume}};
+
   isoe_rx_parser_fifo #(
     .DEPTH(2),
-    .WIDTH(162)
+    .WIDTH(202)
   ) u_d_rows (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .push(d_row_push),
-    .push_data({d_rsp_data[DESC_SENT_LSB +: 32], d_rsp_data[DESC_RECEIVED_LSB +: 32],
-                d_rsp_data[DESC_DATASN_LSB +: 32],
+    .push_data({d_rsp_data[DESC_SENT_LSB +: 32], d_rsp_data[DESC_RECEIVED_LSB +: 32] & {32{d_rsp_data[DESC_READ_BIT]}},
+                d_rsp_data[DESC_DATASN_LSB +: 32] & {32{d_rsp_data[DESC_READ_BIT]}},
                 d_rsp_data[DESC_R2TSN_LSB +: 16], d_rsp_data[DESC_EXPLEN_LSB +: 32], d_rsp_data[DESC_CONN_LSB +: 6],
                 d_rsp_data[DESC_READ_BIT], d_rsp_data[DESC_WRITE_BIT], d_rsp_data[DESC_FIRST_SG_LSB +: 8],
-                d_rsp_data[DESC_BUILT_BIT], d_rsp_data[DESC_STATUS_TAKEN_BIT]}),
+                d_rsp_start_sg, d_rsp_start_base, d_rsp_data[DESC_BUILT_BIT], d_rsp_data[DESC_STATUS_TAKEN_BIT]}),
     .pop(h_go & h_d_issued),
     .head(d_row),
     .empty(d_row_empty),
@@ -907,7 +925,7 @@ module isoe_rx_parser
 
   assign {row_hdigest, row_ddigest, row_expcmdsn, row_maxcmdsn, row_expstatsn} = c_row;
   assign {row_sent, row_received, row_datasn, row_r2tsn, row_explen, row_conn, row_read, row_write,
-          row_first_sg, row_built, row_taken} = d_row;
+          row_first_sg, row_start_sg, row_start_base, row_built, row_taken} = d_row;
 
   assign h_go = h_valid & (~k_valid | k_retire) & h_crc_valid
               & (~h_c_issued | ~c_row_empty) & (~h_d_issued | ~d_row_empty)
@@ -928,6 +946,8 @@ module isoe_rx_parser
   assign current_read = h_d_skip ? k_row_read : row_read;
   assign current_write = h_d_skip ? k_row_write : row_write;
   assign current_first_sg = h_d_skip ? k_first_sg : row_first_sg;
+  assign current_start_sg = h_d_skip ? k_start_sg : row_start_sg;
+  assign current_start_base = h_d_skip ? k_start_base : row_start_base;
   assign current_built = (h_d_skip & k_built) | (h_d_issued & row_built);
   assign current_taken = h_d_skip ? k_taken : row_taken;
   assign live_task = (itt[31:8] == 24'd0) & tag_allocated[tag] & current_built & ~current_taken
@@ -1001,6 +1021,8 @@ module isoe_rx_parser
     k_row_read <= current_read;
     k_row_write <= current_write;
     k_first_sg <= current_first_sg;
+    k_start_sg <= current_start_sg;
+    k_start_base <= current_start_base;
     k_built <= current_built;
     k_live <= live_task;
   end
@@ -1194,6 +1216,8 @@ module isoe_rx_parser
     pc_tag <= k_tag;
     pc_conn <= k_conn;
     pc_first_sg <= k_first_sg;
+    pc_start_sg <= k_start_sg;
+    pc_start_base <= k_start_base;
     pc_offset <= place_kind[1] ? 32'd0 : k_offset;
     pc_len <= place_kind[1] ? 24'd0 : k_dsl;
     pc_response <= (place_kind == KIND_STATUS) ? k_response_code : 8'd0;
@@ -1207,7 +1231,7 @@ module isoe_rx_parser
 
   assign pc_valid = place_valid & d_granted;
 
-  // Placement reads the first SG entry of the task ahead. H names it earlier than K, once its row is in,
+  // Placement reads the start SG entry of the task ahead. H names it earlier than K, once its row is in,
   // and only a live read task of an enabled connection is named, so that the SG entry cannot be freed
   // and rewritten behind the read.
   always_ff @(posedge clk) begin
@@ -1217,13 +1241,13 @@ module isoe_rx_parser
       h_hint_valid <= h_valid & is_data_in & (dsl != '0) & h_d_issued & ~d_row_empty & row_read & live_task
                     & ~check_disabled;
     h_hint_tag <= tag;
-    h_hint_first_sg <= row_first_sg;
+    h_hint_start_sg <= row_start_sg;
   end
 
   assign k_hint = k_valid & ~k_committed & (k_mode == MODE_PLACE) & k_enabled;
   assign hint_valid = h_hint_valid | k_hint;
   assign hint_tag = h_hint_valid ? h_hint_tag : k_tag;
-  assign hint_first_sg = h_hint_valid ? h_hint_first_sg : k_first_sg;
+  assign hint_start_sg = h_hint_valid ? h_hint_start_sg : k_start_sg;
 
   assign nop_valid = nop_pending;
   assign nop_conn = k_conn;

@@ -1,8 +1,10 @@
 // We take the place commands in PDU order, walk the task's SG list to the entry that holds the buffer
 // offset, and write the data segment to the host as one request per contiguous piece, realigned to byte 0
-// of its first beat. The walker keeps its last position and prefetches both the next entry and the first
-// entry of a new task waiting at the input, so SG reads stay off the per-PDU path. Status and exceptions
-// follow their data and go to the completion unit only after the host has accepted every earlier write.
+// of its first beat. The walker keeps its last position, and a Data-In that ends in a later entry writes
+// that position into the task's descriptor, so a task that comes back after another resumes there
+// instead of at its first entry. The start entry of a new task waiting at the input and the entry after
+// the current one are prefetched, so SG reads stay off the per-PDU path. Status and exceptions follow
+// their data and go to the completion unit only after the host has accepted every earlier write.
 module isoe_rx_place
   import isoe_pkg::*;
 (
@@ -16,6 +18,8 @@ module isoe_rx_place
   input  logic [7:0]   pc_tag,
   input  logic [5:0]   pc_conn,
   input  logic [7:0]   pc_first_sg,
+  input  logic [7:0]   pc_start_sg,
+  input  logic [31:0]  pc_start_base,
   input  logic [31:0]  pc_offset,
   input  logic [23:0]  pc_len,
   input  logic [7:0]   pc_response,
@@ -34,7 +38,7 @@ module isoe_rx_place
 
   input  logic         hint_valid,
   input  logic [7:0]   hint_tag,
-  input  logic [7:0]   hint_first_sg,
+  input  logic [7:0]   hint_start_sg,
 
   input  logic [63:0]  conn_enable,
 
@@ -46,6 +50,13 @@ module isoe_rx_place
 
   input  logic         free_sg_valid,
   input  logic [7:0]   free_sg,
+
+  output logic         desc_req_valid,
+  input  logic         desc_req_ready,
+  output logic [7:0]   desc_req_addr,
+  output logic [255:0] desc_req_data,
+  output logic [255:0] desc_req_mask,
+  input  logic         desc_rsp_valid,
 
   output logic         dma_wr_req_valid,
   input  logic         dma_wr_req_ready,
@@ -94,6 +105,8 @@ module isoe_rx_place
   logic [7:0]   entry_tag;
   logic [5:0]   entry_conn;
   logic [7:0]   entry_first_sg;
+  logic [7:0]   entry_start_sg;
+  logic [31:0]  entry_start_base;
   logic [7:0]   entry_response;
   logic [7:0]   entry_status;
   logic [7:0]   entry_exc;
@@ -123,15 +136,21 @@ module isoe_rx_place
   logic [7:0]   cur_next;
   logic         cur_last;
   logic [15:0]  cur_host;
+  logic         cur_base_set;
+  logic         cur_saved;
   logic         cur_load;
   logic         cur_clk;
 
   // entry wanted by the walker
   logic [7:0]   fetch_index;
   logic [31:0]  fetch_base;
+  logic         fetch_base_set;
+  logic         fetch_from_start;
   logic         fetch_set;
   logic [7:0]   fetch_set_index;
   logic [31:0]  fetch_set_base;
+  logic         fetch_set_start;
+  logic         start_usable;
   logic         fetch_clk;
 
   // staging entry, filled by every SG read
@@ -145,7 +164,7 @@ module isoe_rx_place
   logic         stage_hit;
   logic         stage_clk;
 
-  // first entry of the task waiting at the input
+  // start entry of the task waiting at the input
   logic         ahead_valid;
   logic [7:0]   ahead_index;
   logic [63:0]  ahead_addr;
@@ -188,7 +207,20 @@ module isoe_rx_place
   logic [31:0]  loc_offset;
   logic [23:0]  loc_avail;
   logic         loc_clk;
+  logic         cut_room;
   logic         cut_push;
+
+  // SG position writes to the descriptor
+  logic         save_wanted;
+  logic         save_issue;
+  logic         save_valid;
+  logic [2:0]   save_count;
+  logic         save_taken;
+  logic         save_clear;
+  logic [7:0]   save_tag;
+  logic [7:0]   save_sg;
+  logic [31:0]  save_base;
+  logic         save_clk;
 
   // piece queue, slot fields {type, address carry, addr, len, len >= 16, segment end, token}
   logic [93:0]  slot0;
@@ -322,6 +354,8 @@ module isoe_rx_place
     entry_tag <= pc_tag;
     entry_conn <= pc_conn;
     entry_first_sg <= pc_first_sg;
+    entry_start_sg <= pc_start_sg;
+    entry_start_base <= pc_start_base;
     entry_response <= pc_response;
     entry_status <= pc_status;
     entry_exc <= pc_exc;
@@ -340,12 +374,23 @@ module isoe_rx_place
   assign ahead_hit = ahead_valid && (ahead_index == fetch_index);
   assign fetch_hit = stage_hit || ahead_hit;
 
+  // A new task starts at the SG position its descriptor held when the parser read it, which lies at or
+  // before the offset of every later Data-In of the task. The check against the offset only guards
+  // against a position that does not.
+  assign start_usable = entry_kind[1] || (walk_offset >= entry_start_base);
+
   always_comb begin
     fetch_set = 1'b0;
     fetch_set_index = entry_first_sg;
     fetch_set_base = 32'd0;
+    fetch_set_start = 1'b0;
     if ((walk_state == WALK_IDLE) && entry_held) begin
       fetch_set = 1'b1;
+      if (start_usable) begin
+        fetch_set_index = entry_start_sg;
+        fetch_set_base = entry_start_base;
+        fetch_set_start = 1'b1;
+      end
     end
     if (walk_state == WALK_CUT) begin
       fetch_set = 1'b1;
@@ -364,6 +409,8 @@ module isoe_rx_place
   always_ff @(posedge fetch_clk) begin
     fetch_index <= fetch_set_index;
     fetch_base <= fetch_set_base;
+    fetch_base_set <= fetch_set_base != 32'd0;
+    fetch_from_start <= fetch_set_start;
   end
 
   always_ff @(posedge clk) begin
@@ -434,7 +481,7 @@ module isoe_rx_place
         end
 
         WALK_CUT: begin
-          if (loc_before || queue_space) begin
+          if (loc_before || cut_room) begin
             if (!loc_before && loc_seg_end) begin
               if (mode_post) begin
                 walk_state <= WALK_TOKEN;
@@ -472,7 +519,8 @@ module isoe_rx_place
 
   // Offset and remaining length move with every placed piece. Their sum, the end of the segment's
   // data in the buffer, does not, so it is added once at the input.
-  assign cut_push = (walk_state == WALK_CUT) && !loc_before && queue_space;
+  assign cut_room = queue_space && !(save_wanted && save_valid);
+  assign cut_push = (walk_state == WALK_CUT) && !loc_before && cut_room;
 
   isoe_clock_gate u_walk_gate (
     .clk(clk),
@@ -520,6 +568,7 @@ module isoe_rx_place
     cur_next <= fetch_next;
     cur_last <= fetch_last;
     cur_host <= fetch_host;
+    cur_base_set <= fetch_base_set;
   end
 
   // A freed SG index may be rewritten for a new task, so every copy of it is dropped at the free.
@@ -533,8 +582,69 @@ module isoe_rx_place
     end
   end
 
+  // the descriptor already holds the current position, or needs none for a first entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_saved <= 1'b0;
+    end else if (cur_load) begin
+      cur_saved <= fetch_from_start;
+    end else if (save_issue) begin
+      cur_saved <= 1'b1;
+    end
+  end
+
   // -------------------------------------------------------------------------------------------------
-  // SG reads, one outstanding: demand reads for the walker first, then the first entry of a new task
+  // SG position writes, one waiting at the port at a time. A Data-In without status that ends in an
+  // entry past the first writes the entry's index and start offset into the read task's descriptor.
+  // Completions wait until every write has been answered, so that a write never lands after the task
+  // is freed and its tag allocated again.
+
+  assign save_wanted = loc_seg_end && mode_place && (entry_kind == KIND_DATA) && cur_base_set && !cur_saved;
+  assign save_issue = cut_push && save_wanted;
+  assign save_taken = desc_req_valid && desc_req_ready;
+  assign save_clear = !save_valid && (save_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      save_valid <= 1'b0;
+      save_count <= 3'd0;
+    end else begin
+      if (save_issue) begin
+        save_valid <= 1'b1;
+      end else if (save_taken) begin
+        save_valid <= 1'b0;
+      end
+      save_count <= save_count + {2'd0, save_taken} - {2'd0, desc_rsp_valid};
+    end
+  end
+
+  isoe_clock_gate u_save_gate (
+    .clk(clk),
+    .en(save_issue || rst),
+    .test_en(scan_en),
+    .gclk(save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    save_tag <= entry_tag;
+    save_sg <= cur_index;
+    save_base <= cur_base;
+  end
+
+  assign desc_req_valid = save_valid && !rst;
+  assign desc_req_addr = save_tag;
+
+  always_comb begin
+    desc_req_data = '0;
+    desc_req_data[DESC_RECEIVE_SG_LSB +: 8] = save_sg;
+    desc_req_data[DESC_RECEIVE_BASE_LSB +: 32] = save_base;
+    desc_req_mask = '0;
+    desc_req_mask[DESC_RECEIVE_SG_LSB +: 8] = 8'hff;
+    desc_req_mask[DESC_RECEIVE_BASE_LSB +: 32] = 32'hffff_ffff;
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // SG reads, one outstanding: demand reads for the walker first, then the start entry of a new task
   // waiting at the input or still in the parser, then the entries after the current one
 
   assign read_demand = (walk_state == WALK_FETCH) && !fetch_hit;
@@ -542,8 +652,8 @@ module isoe_rx_place
                     && !(cur_valid && (cur_tag == pc_tag))
                     && !(entry_held && (entry_tag == pc_tag));
   assign pc_lookahead = pc_new_task
-                     && !(ahead_valid && (ahead_index == pc_first_sg))
-                     && !(stage_valid && (stage_index == pc_first_sg));
+                     && !(ahead_valid && (ahead_index == pc_start_sg))
+                     && !(stage_valid && (stage_index == pc_start_sg));
 
   // The parser names the task of a Data-In in its header or check stage several cycles before the entry
   // arrives, which hides the SG read at a change of task. A waiting new task keeps the ahead register.
@@ -552,8 +662,8 @@ module isoe_rx_place
                       && !(entry_held && (entry_tag == hint_tag));
   assign hint_lookahead = hint_new_task
                        && !pc_new_task
-                       && !(ahead_valid && (ahead_index == hint_first_sg))
-                       && !(stage_valid && (stage_index == hint_first_sg));
+                       && !(ahead_valid && (ahead_index == hint_start_sg))
+                       && !(stage_valid && (stage_index == hint_start_sg));
   assign read_lookahead = pc_lookahead || hint_lookahead;
   assign read_prefetch = cur_valid && !cur_last && (walk_state != WALK_FETCH)
                       && !(stage_valid && (stage_index == cur_next));
@@ -580,7 +690,7 @@ module isoe_rx_place
       end else if (read_lookahead) begin
         read_issue = 1'b1;
         read_issue_ahead = 1'b1;
-        read_issue_index = pc_lookahead ? pc_first_sg : hint_first_sg;
+        read_issue_index = pc_lookahead ? pc_start_sg : hint_start_sg;
       end else if (read_prefetch) begin
         read_issue = 1'b1;
       end else if (read_after_ahead) begin
@@ -1072,7 +1182,7 @@ module isoe_rx_place
     end
   end
 
-  assign cplq_valid = hold_valid && (hold_beats == 2'd0) && !hold_request && !rst;
+  assign cplq_valid = hold_valid && (hold_beats == 2'd0) && !hold_request && save_clear && !rst;
   assign cplq_data = hold_word;
   assign cplq_first_sg = hold_first_sg;
   assign cplq_single = hold_single;
@@ -1088,6 +1198,7 @@ module isoe_rx_place
                    && !out_valid
                    && !skid_valid
                    && !req_valid
-                   && !hold_valid;
+                   && !hold_valid
+                   && save_clear;
 
 endmodule

@@ -12,6 +12,8 @@ module isoe_rx_place_tb;
   logic [7:0]   pc_tag;
   logic [5:0]   pc_conn;
   logic [7:0]   pc_first_sg;
+  logic [7:0]   pc_start_sg;
+  logic [31:0]  pc_start_base;
   logic [31:0]  pc_offset;
   logic [23:0]  pc_len;
   logic [7:0]   pc_response;
@@ -28,7 +30,7 @@ module isoe_rx_place_tb;
   logic         pd_error;
   logic         hint_valid = 1'b0;
   logic [7:0]   hint_tag = '0;
-  logic [7:0]   hint_first_sg = '0;
+  logic [7:0]   hint_start_sg = '0;
   logic [63:0]  conn_enable;
   logic         sg_req_valid;
   logic         sg_req_ready;
@@ -37,6 +39,12 @@ module isoe_rx_place_tb;
   logic [127:0] sg_rsp_data;
   logic         free_sg_valid;
   logic [7:0]   free_sg;
+  logic         desc_req_valid;
+  logic         desc_req_ready;
+  logic [7:0]   desc_req_addr;
+  logic [255:0] desc_req_data;
+  logic [255:0] desc_req_mask;
+  logic         desc_rsp_valid;
   logic         dma_wr_req_valid;
   logic         dma_wr_req_ready;
   logic [63:0]  dma_wr_req_addr;
@@ -191,6 +199,7 @@ module isoe_rx_place_tb;
     logic [127:0] word;
     pdu = pdu_count;
     pdu_count++;
+    tag_first[tag] = first;
     q_time.push_back(pace ? pace_start + pace_period * pace_count + pace_delay : 0);
     q_kind.push_back(kind);
     q_tag.push_back(8'(tag));
@@ -259,6 +268,72 @@ module isoe_rx_place_tb;
   endtask
 
   // -------------------------------------------------------------------------------------------------
+  // descriptor stand-in: the receive SG position of each tag, written by placement, answered five
+  // cycles after the taking edge. Each write is checked against the task's SG list.
+
+  logic [7:0]   desc_sg [256];
+  logic [31:0]  desc_base [256];
+  int           tag_first [256];
+  int           desc_ready_percent = 70;
+  int           desc_due [$];
+  int           desc_open [256];
+  int           saves = 0;
+
+  function automatic logic [7:0] start_sg(input logic [7:0] tag, input logic [7:0] first);
+    return (desc_base[tag] != 32'd0) ? desc_sg[tag] : first;
+  endfunction
+
+  always @(negedge clk) begin
+    desc_req_ready <= ($urandom_range(99) < desc_ready_percent);
+    desc_rsp_valid <= 1'b0;
+    if (desc_due.size() != 0 && desc_due[0] <= cycle) begin
+      desc_rsp_valid <= 1'b1;
+      void'(desc_due.pop_front());
+    end
+  end
+
+  always @(posedge clk) begin
+    if (desc_rsp_valid) begin
+      for (int tag = 0; tag < 256; tag++) begin
+        if (desc_open[tag] != 0 && desc_open[tag] <= cycle) begin
+          desc_open[tag] = 0;
+        end
+      end
+    end
+    if (desc_req_valid && desc_req_ready && !rst) begin
+      int index;
+      longint base;
+      logic [7:0] tag;
+      logic [7:0] sg;
+      logic [31:0] offset;
+      tag = desc_req_addr;
+      sg = desc_req_data[DESC_RECEIVE_SG_LSB +: 8];
+      offset = desc_req_data[DESC_RECEIVE_BASE_LSB +: 32];
+      saves++;
+      if (desc_req_mask != ((256'hff << DESC_RECEIVE_SG_LSB) | (256'hffff_ffff << DESC_RECEIVE_BASE_LSB))) begin
+        fail($sformatf("descriptor write mask %h", desc_req_mask));
+      end
+      if (tag_first[tag] < 0 || offset == 32'd0) begin
+        fail($sformatf("SG position %0d at %0d written for tag %0d", sg, offset, tag));
+      end else begin
+        index = tag_first[tag];
+        base = 0;
+        while (index != int'(sg) && !sg_mem[index][104]) begin
+          base += longint'(sg_mem[index][95:64]);
+          index = int'(sg_mem[index][103:96]);
+        end
+        if (index != int'(sg) || base != longint'(offset)) begin
+          fail($sformatf("SG position %0d at %0d written for tag %0d, whose list does not have it", sg, offset, tag));
+        end
+      end
+      desc_sg[tag] = sg;
+      desc_base[tag] = offset;
+      desc_due.push_back(cycle + 5);
+      desc_open[tag] = cycle + 5;
+    end
+  end
+
+  // -------------------------------------------------------------------------------------------------
   // parser stand-in
 
   logic pc_taken;
@@ -295,13 +370,15 @@ module isoe_rx_place_tb;
     hint_valid <= hinting && (q_kind.size() > hint_index);
     if (q_kind.size() > hint_index) begin
       hint_tag <= q_tag[hint_index];
-      hint_first_sg <= q_first[hint_index];
+      hint_start_sg <= start_sg(q_tag[hint_index], q_first[hint_index]);
     end
     if (q_kind.size() != 0) begin
       pc_kind <= q_kind[0];
       pc_tag <= q_tag[0];
       pc_conn <= q_conn[0];
       pc_first_sg <= q_first[0];
+      pc_start_sg <= start_sg(q_tag[0], q_first[0]);
+      pc_start_base <= desc_base[q_tag[0]];
       pc_offset <= q_offset[0];
       pc_len <= q_len[0];
       pc_response <= q_response[0];
@@ -448,6 +525,9 @@ module isoe_rx_place_tb;
     end
     if (cplq_valid && cplq_ready) begin
       cpl_count++;
+      if (desc_open[cplq_data[23:16]] != 0 || (desc_req_valid && desc_req_addr == cplq_data[23:16])) begin
+        fail($sformatf("completion for tag %0d before its SG position write was answered", cplq_data[23:16]));
+      end
       if (e_cpl_word.size() == 0) begin
         fail($sformatf("unexpected completion %h", cplq_data));
       end else begin
@@ -475,7 +555,7 @@ module isoe_rx_place_tb;
   bit reset_edge = 1'b0;
 
   always @(posedge clk) begin
-    if (rst && (pc_ready || pd_ready || sg_req_valid || cplq_valid || sg_end_valid)) begin
+    if (rst && (pc_ready || pd_ready || sg_req_valid || desc_req_valid || cplq_valid || sg_end_valid)) begin
       fail("ready or valid output high during reset");
     end
 
@@ -509,8 +589,15 @@ module isoe_rx_place_tb;
     end
   endtask
 
+  // Allocation rewrites the descriptor of a reused tag, so its SG position goes back to none.
   task automatic free_list(input int first);
     int index;
+    for (int tag = 0; tag < 256; tag++) begin
+      if (tag_first[tag] == first) begin
+        desc_base[tag] = 32'd0;
+        desc_sg[tag] = 8'd0;
+      end
+    end
     index = first;
     forever begin
       @(negedge clk);
@@ -538,6 +625,10 @@ module isoe_rx_place_tb;
     conn_enable = '1;
     for (int i = 0; i < 256; i++) begin
       sg_mem[i] = '0;
+      desc_sg[i] = 8'd0;
+      desc_base[i] = 32'd0;
+      tag_first[i] = -1;
+      desc_open[i] = 0;
     end
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -748,6 +839,34 @@ module isoe_rx_place_tb;
       end
     end
 
+    // The same at 128-byte PDUs (72 bytes of data), one every 8 cycles: two reads of 64 PDUs over
+    // sixteen 288-byte SG entries each, so that every PDU changes task and every fourth crosses an entry.
+    for (int i = 0; i < 16; i++) begin
+      set_sg(224 + i, 64'h0000_00f0_0000_0000 + 64'(i * 1024), 288, 225 + i, i == 15, 16'hf0f0);
+      set_sg(240 + i, 64'h0000_00f8_0000_0008 + 64'(i * 1024), 288, 241 + i, i == 15, 16'hf8f8);
+    end
+    @(negedge clk);
+    pace = 1'b1;
+    pace_start = cycle;
+    pace_count = 0;
+    pace_delay = 2;
+    hinting = 1;
+    pd_lag = 0;
+    for (int pdu = 0; pdu < 64; pdu++) begin
+      for (int read = 0; read < 2; read++) begin
+        send((pdu == 63) ? 2'd1 : 2'd0, 210 + read, 15 + read, (read == 0) ? 224 : 240, pdu * 72, 72, 8'd0, 1'b0,
+             (pdu + 1) * 72);
+      end
+    end
+    pace = 1'b0;
+    drain("line rate, interleaved 128-byte PDUs over 288-byte SG entries");
+    hinting = 0;
+    $display("FIGURE place_cycles_per_pdu_interleaved_small %0.2f", real'(last_beat_cycle - pace_start) / 128.0);
+    $display("FIGURE place_worst_data_lag_cycles_interleaved_small %0d", pd_lag);
+    if (real'(last_beat_cycle - pace_start) / 128.0 > 8.25) begin
+      fail($sformatf("interleaved 128-byte Data-In take %0.2f cycles each", real'(last_beat_cycle - pace_start) / 128.0));
+    end
+
     // reset in mid-traffic, then a transfer in the first cycle after it
     host_ready_percent = 50;
     set_sg(120, 64'h0000_00c0_0000_0000, 5000, 0, 1'b1, 16'hc0c0);
@@ -789,6 +908,10 @@ module isoe_rx_place_tb;
     h_beat_last.delete();
     sg_pending_addr.delete();
     sg_pending_due.delete();
+    desc_due.delete();
+    for (int tag = 0; tag < 256; tag++) begin
+      desc_open[tag] = 0;
+    end
     host_beats = 0;
     host_reqs = 0;
     e_beats_total = 0;
@@ -800,7 +923,7 @@ module isoe_rx_place_tb;
     rst = 1'b0;
     drain("reset in mid-traffic, entry in the first cycle after reset");
 
-    $display("SG reads %0d", sg_reads);
+    $display("SG reads %0d, SG position writes %0d", sg_reads, saves);
     if (errors == 0) begin
       $display("TEST PASSED");
     end else begin
