@@ -136,6 +136,7 @@ module isoe_rx_place
   logic [7:0]   cur_next;
   logic         cur_last;
   logic [15:0]  cur_host;
+  logic [31:0]  cur_len;
   logic         cur_base_set;
   logic         cur_saved;
   logic         cur_load;
@@ -162,6 +163,8 @@ module isoe_rx_place
   logic         stage_last;
   logic [15:0]  stage_host;
   logic         stage_hit;
+  logic         stage_fill;
+  logic         stage_swap;
   logic         stage_clk;
 
   // start entry of the task waiting at the input
@@ -173,7 +176,11 @@ module isoe_rx_place
   logic         ahead_last;
   logic [15:0]  ahead_host;
   logic         ahead_hit;
+  logic         ahead_fill;
+  logic         ahead_swap;
   logic         ahead_clk;
+  logic         swap;
+  logic         swap_valid;
 
   // SG read port
   logic         read_busy;
@@ -568,6 +575,7 @@ module isoe_rx_place
     cur_next <= fetch_next;
     cur_last <= fetch_last;
     cur_host <= fetch_host;
+    cur_len <= stage_hit ? stage_len : ahead_len;
     cur_base_set <= fetch_base_set;
   end
 
@@ -737,36 +745,64 @@ module isoe_rx_place
   assign sg_req_valid = sg_req_valid_q && !rst;
   assign sg_req_addr = read_index;
 
+  // The register that hands a new entry to the walker takes the old current entry in exchange, so that
+  // with two tasks taking turns the entry of the other task is still at hand when it comes back. A
+  // read answered into the same register in that cycle wins.
+  assign stage_fill = sg_rsp_valid && !read_ahead;
+  assign ahead_fill = sg_rsp_valid && read_ahead;
+  assign swap = cur_load && cur_valid && (cur_index != fetch_index);
+  assign swap_valid = !(free_sg_valid && (free_sg == cur_index));
+  assign stage_swap = swap && stage_hit && !stage_fill;
+  assign ahead_swap = swap && !stage_hit && !ahead_fill;
+
   isoe_clock_gate u_stage_gate (
     .clk(clk),
-    .en((sg_rsp_valid && !read_ahead) || rst),
+    .en(stage_fill || stage_swap || rst),
     .test_en(scan_en),
     .gclk(stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_index <= read_index;
-    stage_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
-    stage_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
-    stage_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
-    stage_last <= sg_rsp_data[SG_LAST_BIT];
-    stage_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    if (stage_fill) begin
+      stage_index <= read_index;
+      stage_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
+      stage_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
+      stage_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
+      stage_last <= sg_rsp_data[SG_LAST_BIT];
+      stage_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    end else begin
+      stage_index <= cur_index;
+      stage_addr <= cur_addr;
+      stage_len <= cur_len;
+      stage_next <= cur_next;
+      stage_last <= cur_last;
+      stage_host <= cur_host;
+    end
   end
 
   isoe_clock_gate u_ahead_gate (
     .clk(clk),
-    .en((sg_rsp_valid && read_ahead) || rst),
+    .en(ahead_fill || ahead_swap || rst),
     .test_en(scan_en),
     .gclk(ahead_clk)
   );
 
   always_ff @(posedge ahead_clk) begin
-    ahead_index <= read_index;
-    ahead_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
-    ahead_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
-    ahead_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
-    ahead_last <= sg_rsp_data[SG_LAST_BIT];
-    ahead_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    if (ahead_fill) begin
+      ahead_index <= read_index;
+      ahead_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
+      ahead_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
+      ahead_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
+      ahead_last <= sg_rsp_data[SG_LAST_BIT];
+      ahead_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    end else begin
+      ahead_index <= cur_index;
+      ahead_addr <= cur_addr;
+      ahead_len <= cur_len;
+      ahead_next <= cur_next;
+      ahead_last <= cur_last;
+      ahead_host <= cur_host;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -774,13 +810,17 @@ module isoe_rx_place
       stage_valid <= 1'b0;
       ahead_valid <= 1'b0;
     end else begin
-      if (sg_rsp_valid && !read_ahead) begin
+      if (stage_fill) begin
         stage_valid <= !read_stale && !(free_sg_valid && (free_sg == read_index));
+      end else if (stage_swap) begin
+        stage_valid <= swap_valid;
       end else if (free_sg_valid && (free_sg == stage_index)) begin
         stage_valid <= 1'b0;
       end
-      if (sg_rsp_valid && read_ahead) begin
+      if (ahead_fill) begin
         ahead_valid <= !read_stale && !(free_sg_valid && (free_sg == read_index));
+      end else if (ahead_swap) begin
+        ahead_valid <= swap_valid;
       end else if (free_sg_valid && (free_sg == ahead_index)) begin
         ahead_valid <= 1'b0;
       end
