@@ -1,7 +1,8 @@
 // We take one job at a time (SCSI Command, Data-Out burst or NOP-Out), cut its data into PDUs of at
 // most MaxRecvDataSegmentLength and build each 48-byte BHS from the job fields and the PDU counters.
-// For data we walk the task's SG list from the job's buffer offset and hand host read requests, split
-// at SG entry and PDU boundaries, to the read arbiter. A PDU's reads start only after the SG list has
+// For data we walk the task's SG list from the job's start entry to the buffer offset and hand host
+// read requests, split at SG entry and PDU boundaries, to the read arbiter. The job report gives the
+// entry the walk ended in, which the scheduler keeps in the descriptor as the next job's start. A PDU's reads start only after the SG list has
 // been seen to cover all of its data, and its header is offered only after its last read was taken, so
 // a list that ends early stops the job cleanly with end markers on both queues and an exception report.
 module isoe_tx_builder
@@ -29,6 +30,7 @@ module isoe_tx_builder
   input  logic [2:0]   job_attr,
   input  logic [7:0]   job_first_sg,
   input  logic [31:0]  job_offset,
+  input  logic [31:0]  job_span,
   input  logic [23:0]  job_imm_len,
   input  logic [31:0]  job_burst_len,
   input  logic [23:0]  job_mrdsl,
@@ -62,6 +64,9 @@ module isoe_tx_builder
   output logic [5:0]   done_conn,
   output logic [31:0]  done_bytes,
   output logic [15:0]  done_host_id,
+  output logic [7:0]   done_sg,
+  output logic [31:0]  done_base,
+  output logic         done_moved,
 
   output logic         idle
 );
@@ -101,6 +106,7 @@ module isoe_tx_builder
   logic sg_pending;
   logic done_pending;
   logic done_exception;
+  logic moved;
 
   // job fields
   logic         nop_job;
@@ -132,6 +138,9 @@ module isoe_tx_builder
   logic [31:0] cursor_left;
   logic [7:0]  cursor_next;
   logic        cursor_last;
+  logic [7:0]  cursor_index;
+  logic [31:0] cursor_base;
+  logic [31:0] cursor_length;
 
   // fetched entry
   logic [63:0] entry_addr;
@@ -189,6 +198,7 @@ module isoe_tx_builder
       sg_pending <= 1'b0;
       done_pending <= 1'b0;
       done_exception <= 1'b0;
+      moved <= 1'b0;
     end else begin
       if (sg_pending & sg_req_ready) begin
         sg_pending <= 1'b0;
@@ -211,6 +221,7 @@ module isoe_tx_builder
             checked <= 1'b0;
             done_exception <= 1'b0;
             positioned <= 1'b0;
+            moved <= 1'b0;
             if (job_kind == JOB_DATA) begin
               sg_pending <= 1'b1;
               state <= PDU_SIZE;
@@ -242,6 +253,7 @@ module isoe_tx_builder
               state <= FAIL;
             end else begin
               sg_pending <= 1'b1;
+              moved <= 1'b1;
               state <= SEEK_FETCH;
             end
           end else if (pdu_len != '0) begin
@@ -321,6 +333,7 @@ module isoe_tx_builder
 
         NEXT_FETCH: begin
           if (sg_rsp_valid) begin
+            moved <= 1'b1;
             state <= ISSUE_PREP;
           end
         end
@@ -449,6 +462,28 @@ module isoe_tx_builder
     end
   end
 
+  // Index and start offset of the cursor's entry. The seek stops with the offset span bytes into the
+  // entry, and the entry after a used-up one starts where that one ended.
+  logic position_gclk;
+
+  isoe_clock_gate u_position_gate (
+    .clk(clk),
+    .en(seek_stop | next_capture | rst),
+    .test_en(scan_en),
+    .gclk(position_gclk)
+  );
+
+  always_ff @(posedge position_gclk) begin
+    cursor_index <= sg_index;
+    if (seek_stop) begin
+      cursor_base <= pdu_offset - span;
+      cursor_length <= entry_len;
+    end else begin
+      cursor_base <= cursor_base + cursor_length;
+      cursor_length <= sg_rsp_data[SG_LENGTH_LSB +: 32];
+    end
+  end
+
   // fetched entry
   logic entry_gclk;
 
@@ -471,7 +506,7 @@ module isoe_tx_builder
   always_ff @(posedge clk) begin
     if (take) begin
       sg_index <= job_first_sg;
-      span <= (job_kind == JOB_DATA) ? job_offset : '0;
+      span <= (job_kind == JOB_DATA) ? job_span : '0;
     end else if ((state == SEEK_STEP) & span_ge) begin
       sg_index <= entry_next;
       span <= span_diff[31:0];
@@ -574,6 +609,9 @@ module isoe_tx_builder
   assign done_conn = conn;
   assign done_bytes = sent;
   assign done_host_id = host_id;
+  assign done_sg = cursor_index;
+  assign done_base = cursor_base;
+  assign done_moved = moved;
 
   assign idle = (state == IDLE) & ~token_pending & ~done_pending;
 

@@ -1,8 +1,9 @@
 // We turn pending tasks, R2Ts and NOP-In pings into jobs and hand them to the builders strictly
 // round-robin. Pending tasks are popped one at a time from the connection lists (connection read, head
 // descriptor read, then a POP that checks the head, its link and the CmdSN window), R2Ts go through a
-// three-stage read pipeline, and every finished data job adds its bytes to the descriptor. The builders'
-// PDUs and host reads leave in job order through the PDU merge and the read arbiter.
+// three-stage read pipeline, and every finished data job adds its bytes to the descriptor and keeps the
+// SG entry its walk ended in there, where the task's next R2T starts its walk. The builders' PDUs and
+// host reads leave in job order through the PDU merge and the read arbiter.
 module isoe_tx_sched
   import isoe_pkg::*;
 #(
@@ -126,6 +127,7 @@ module isoe_tx_sched
   logic init_want_d;
   logic r2t_want_d;
   logic add_want_d;
+  logic save_want_d;
   logic pop_want_c;
   logic r2t_want_c;
   logic nop_want_c;
@@ -133,6 +135,7 @@ module isoe_tx_sched
   logic init_go_d;
   logic r2t_go_d;
   logic add_go_d;
+  logic save_go_d;
   logic pop_go_c;
   logic r2t_go_c;
   logic nop_go_c;
@@ -543,6 +546,11 @@ module isoe_tx_sched
   logic [63:0] task_lun;
   logic [5:0]  task_conn;
   logic [7:0]  task_first_sg;
+  logic [7:0]  task_resume_sg;
+  logic [31:0] task_resume_base;
+  logic        task_resume_set;
+  logic [32:0] task_resume_span;
+  logic        task_resume_fits;
 
   logic        data_full;
   logic        data_pending;
@@ -554,7 +562,8 @@ module isoe_tx_sched
   logic [7:0]  data_tag;
   logic [63:0] data_lun;
   logic [5:0]  data_conn;
-  logic [7:0]  data_first_sg;
+  logic [7:0]  data_start_sg;
+  logic [31:0] data_span;
   logic        data_hdigest;
   logic        data_ddigest;
   logic [31:0] data_expstatsn;
@@ -670,7 +679,15 @@ module isoe_tx_sched
     task_lun <= d_rsp_data[DESC_LUN_LSB +: 64];
     task_conn <= d_rsp_data[DESC_CONN_LSB +: 6];
     task_first_sg <= d_rsp_data[DESC_FIRST_SG_LSB +: 8];
+    task_resume_sg <= d_rsp_data[DESC_TRANSMIT_SG_LSB +: 8];
+    task_resume_base <= d_rsp_data[DESC_TRANSMIT_BASE_LSB +: 32];
+    task_resume_set <= d_rsp_data[DESC_TRANSMIT_BASE_LSB +: 32] != 32'd0;
   end
+
+  // The burst starts its walk at the SG entry where an earlier job of the task ended, when that entry
+  // starts at or before the R2T's offset, and otherwise at the first entry.
+  assign task_resume_span = {1'b0, task_offset} - {1'b0, task_resume_base};
+  assign task_resume_fits = task_resume_set & ~task_resume_span[32];
 
   isoe_clock_gate u_data_gate (
     .clk(clk),
@@ -686,7 +703,8 @@ module isoe_tx_sched
     data_tag <= task_tag;
     data_lun <= task_lun;
     data_conn <= task_conn;
-    data_first_sg <= task_first_sg;
+    data_start_sg <= task_resume_fits ? task_resume_sg : task_first_sg;
+    data_span <= task_resume_fits ? task_resume_span[31:0] : task_offset;
   end
 
   isoe_clock_gate u_data_rsp_gate (
@@ -842,6 +860,7 @@ module isoe_tx_sched
   logic [31:0]  job_expstatsn;
   logic [7:0]   job_first_sg;
   logic [31:0]  job_offset;
+  logic [31:0]  job_span;
   logic [31:0]  job_burst_len;
   logic [23:0]  job_mrdsl;
 
@@ -867,7 +886,7 @@ module isoe_tx_sched
       job_ttt = data_ttt;
       job_cmdsn = cmd_cmdsn;
       job_expstatsn = data_expstatsn;
-      job_first_sg = data_first_sg;
+      job_first_sg = data_start_sg;
       job_burst_len = data_length;
       job_mrdsl = data_mrdsl;
     end else begin
@@ -886,6 +905,7 @@ module isoe_tx_sched
   end
 
   assign job_offset = offer_data ? data_offset : '0;
+  assign job_span = offer_data ? data_span : '0;
 
   // builders, PDU merge and read arbiter
   logic [BUILDERS-1:0]     builder_rd_valid;
@@ -909,6 +929,9 @@ module isoe_tx_sched
   logic [6*BUILDERS-1:0]   builder_done_conn;
   logic [32*BUILDERS-1:0]  builder_done_bytes;
   logic [16*BUILDERS-1:0]  builder_done_host_id;
+  logic [8*BUILDERS-1:0]   builder_done_sg;
+  logic [32*BUILDERS-1:0]  builder_done_base;
+  logic [BUILDERS-1:0]     builder_done_moved;
   logic [BUILDERS-1:0]     builder_idle;
   logic                    merge_idle;
   logic                    read_idle;
@@ -936,6 +959,7 @@ module isoe_tx_sched
       .job_attr(cmd_attr),
       .job_first_sg(job_first_sg),
       .job_offset(job_offset),
+      .job_span(job_span),
       .job_imm_len(cmd_imm_len),
       .job_burst_len(job_burst_len),
       .job_mrdsl(job_mrdsl),
@@ -965,6 +989,9 @@ module isoe_tx_sched
       .done_conn(builder_done_conn[6*k +: 6]),
       .done_bytes(builder_done_bytes[32*k +: 32]),
       .done_host_id(builder_done_host_id[16*k +: 16]),
+      .done_sg(builder_done_sg[8*k +: 8]),
+      .done_base(builder_done_base[32*k +: 32]),
+      .done_moved(builder_done_moved[k]),
       .idle(builder_idle[k])
     );
 
@@ -1020,11 +1047,13 @@ module isoe_tx_sched
     .idle(read_idle)
   );
 
-  // Finished jobs add their bytes to descriptor word 0. An early end of the SG list also becomes an
-  // exception completion, which reports the old word 0 returned by the ADD plus this job's bytes.
+  // Finished jobs add their bytes to descriptor word 0, and a job whose walk moved past its start entry
+  // writes the entry it ended in, unless that is the first. An early end of the SG list becomes an
+  // exception completion instead, which reports the old word 0 returned by the ADD plus this job's bytes.
   typedef enum logic [2:0] {
     DONE_IDLE,
     DONE_ADD,
+    DONE_SAVE,
     DONE_WAIT,
     DONE_SUM,
     DONE_RAISE
@@ -1039,11 +1068,17 @@ module isoe_tx_sched
   logic [5:0]          done_conn;
   logic [31:0]         done_bytes;
   logic [15:0]         done_host_id;
+  logic [7:0]          done_sg;
+  logic [31:0]         done_base;
+  logic                done_save;
   logic [31:0]         done_select_bytes;
   logic [7:0]          done_select_tag;
   logic [5:0]          done_select_conn;
   logic [15:0]         done_select_host_id;
   logic                done_select_exc;
+  logic [7:0]          done_select_sg;
+  logic [31:0]         done_select_base;
+  logic                done_select_moved;
   logic                exc_gclk;
   logic [31:0]         exc_total;
   logic                txexc_pending;
@@ -1065,8 +1100,14 @@ module isoe_tx_sched
     done_select_conn = '0;
     done_select_host_id = '0;
     done_select_exc = 1'b0;
+    done_select_sg = '0;
+    done_select_base = '0;
+    done_select_moved = 1'b0;
     for (int k = 0; k < BUILDERS; k++) begin
       if (done_pick[k]) begin
+        done_select_sg = done_select_sg | builder_done_sg[8*k +: 8];
+        done_select_base = done_select_base | builder_done_base[32*k +: 32];
+        done_select_moved = done_select_moved | builder_done_moved[k];
         done_select_bytes = done_select_bytes | builder_done_bytes[32*k +: 32];
         done_select_tag = done_select_tag | builder_done_tag[8*k +: 8];
         done_select_conn = done_select_conn | builder_done_conn[6*k +: 6];
@@ -1079,6 +1120,7 @@ module isoe_tx_sched
   assign done_accept = (done_state == DONE_IDLE) & |builder_done_valid;
   assign builder_done_ready = done_pick & {BUILDERS{done_state == DONE_IDLE}};
   assign add_want_d = done_state == DONE_ADD;
+  assign save_want_d = done_state == DONE_SAVE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1096,7 +1138,14 @@ module isoe_tx_sched
         DONE_ADD: begin
           if (add_go_d && done_exc) begin
             done_state <= DONE_WAIT;
+          end else if (add_go_d && done_save) begin
+            done_state <= DONE_SAVE;
           end else if (add_go_d) begin
+            done_state <= DONE_IDLE;
+          end
+        end
+        DONE_SAVE: begin
+          if (save_go_d) begin
             done_state <= DONE_IDLE;
           end
         end
@@ -1136,6 +1185,9 @@ module isoe_tx_sched
     done_conn <= done_select_conn;
     done_bytes <= done_select_bytes;
     done_host_id <= done_select_host_id;
+    done_sg <= done_select_sg;
+    done_base <= done_select_base;
+    done_save <= done_select_moved & (done_select_base != 32'd0);
   end
 
   // old word 0 first, the sum one cycle later
@@ -1169,18 +1221,23 @@ module isoe_tx_sched
   logic [1:0] d_route_code;
   logic       d_take;
 
-  assign d_req_valid = (d_route_count != 3'(ROUTE_DEPTH)) & (add_want_d | init_want_d | pop_want_d | r2t_want_d);
+  assign d_req_valid = (d_route_count != 3'(ROUTE_DEPTH)) & (add_want_d | save_want_d | init_want_d | pop_want_d | r2t_want_d);
   assign d_take = d_req_valid & d_req_ready;
   assign add_go_d = d_take & add_want_d;
-  assign init_go_d = d_take & ~add_want_d & init_want_d;
-  assign pop_go_d = d_take & ~add_want_d & ~init_want_d & pop_want_d;
-  assign r2t_go_d = d_take & ~add_want_d & ~init_want_d & ~pop_want_d & r2t_want_d;
+  assign save_go_d = d_take & save_want_d;
+  assign init_go_d = d_take & ~add_want_d & ~save_want_d & init_want_d;
+  assign pop_go_d = d_take & ~add_want_d & ~save_want_d & ~init_want_d & pop_want_d;
+  assign r2t_go_d = d_take & ~add_want_d & ~save_want_d & ~init_want_d & ~pop_want_d & r2t_want_d;
 
   always_comb begin
     if (add_want_d) begin
       d_req_op = DAU_ADD;
       d_req_addr = done_tag;
       d_route_code = done_exc ? D_ROUTE_EXC : D_ROUTE_DROP;
+    end else if (save_want_d) begin
+      d_req_op = DAU_WRITE;
+      d_req_addr = done_tag;
+      d_route_code = D_ROUTE_DROP;
     end else if (init_want_d) begin
       d_req_op = DAU_WRITE;
       d_req_addr = cmd_tag;
@@ -1196,9 +1253,23 @@ module isoe_tx_sched
     end
   end
 
+  always_comb begin
+    d_req_data = BUILT_DATA;
+    d_req_mask = '0;
+    if (add_want_d) begin
+      d_req_data = {224'd0, done_bytes};
+    end else if (save_want_d) begin
+      d_req_data = '0;
+      d_req_data[DESC_TRANSMIT_SG_LSB +: 8] = done_sg;
+      d_req_data[DESC_TRANSMIT_BASE_LSB +: 32] = done_base;
+      d_req_mask[DESC_TRANSMIT_SG_LSB +: 8] = 8'hff;
+      d_req_mask[DESC_TRANSMIT_BASE_LSB +: 32] = 32'hffff_ffff;
+    end else if (init_want_d) begin
+      d_req_mask = BUILT_MASK;
+    end
+  end
+
   assign d_req_word = 3'(DESC_SENT_LSB / 32);
-  assign d_req_data = add_want_d ? {224'd0, done_bytes} : BUILT_DATA;
-  assign d_req_mask = (~add_want_d & init_want_d) ? BUILT_MASK : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1302,7 +1373,7 @@ module isoe_tx_sched
   assign r_req_data = '0;
   assign r_req_mask = '0;
 
-  // Tags of the jobs from the R2T and command stages to the end of their descriptor ADD. The
+  // Tags of the jobs from the R2T and command stages to the end of their descriptor updates. The
   // completion unit holds the free of a tag listed here, so a job never walks the SG list or adds to
   // word 0 of a task that was freed and allocated again.
   assign flight_tags[39:0] = {done_tag, data_tag, task_tag, fetch_tag, cmd_tag};

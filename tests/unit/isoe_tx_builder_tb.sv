@@ -32,6 +32,7 @@ module isoe_tx_builder_tb;
   logic [2:0]   job_attr = '0;
   logic [7:0]   job_first_sg = '0;
   logic [31:0]  job_offset = '0;
+  logic [31:0]  job_span = '0;
   logic [23:0]  job_imm_len = '0;
   logic [31:0]  job_burst_len = '0;
   logic [23:0]  job_mrdsl = '0;
@@ -65,6 +66,9 @@ module isoe_tx_builder_tb;
   logic [5:0]   done_conn;
   logic [31:0]  done_bytes;
   logic [15:0]  done_host_id;
+  logic [7:0]   done_sg;
+  logic [31:0]  done_base;
+  logic         done_moved;
   logic         idle;
 
   isoe_tx_builder dut (
@@ -89,6 +93,7 @@ module isoe_tx_builder_tb;
     .job_attr(job_attr),
     .job_first_sg(job_first_sg),
     .job_offset(job_offset),
+    .job_span(job_span),
     .job_imm_len(job_imm_len),
     .job_burst_len(job_burst_len),
     .job_mrdsl(job_mrdsl),
@@ -118,6 +123,9 @@ module isoe_tx_builder_tb;
     .done_conn(done_conn),
     .done_bytes(done_bytes),
     .done_host_id(done_host_id),
+    .done_sg(done_sg),
+    .done_base(done_base),
+    .done_moved(done_moved),
     .idle(idle)
   );
 
@@ -377,10 +385,22 @@ module isoe_tx_builder_tb;
     job_ttt = 32'hcafe_0001;
     job_first_sg = 8'd20;
     job_offset = 32'd1000;
+    job_span = 32'd1000;
     job_burst_len = 32'd3000;
     job_mrdsl = 24'd1024;
     clear_seen();
-    send_job();
+    fork
+      send_job();
+      begin
+        do begin
+          @(posedge clk);
+        end while (!(done_valid && done_ready));
+        if (done_exc || done_sg !== 8'd23 || done_base !== 32'd3000 || !done_moved) begin
+          $display("ERROR: Data-Out job ended at SG %0d offset %0d moved %0d", done_sg, done_base, done_moved);
+          errors++;
+        end
+      end
+    join
     wait_idle();
     expect_count("Data-Out PDU", seen_header.size(), 3);
     expect_count("Data-Out read", seen_rd_len.size(), 5);
@@ -400,6 +420,33 @@ module isoe_tx_builder_tb;
         $display("ERROR: Data-Out PDU flags wrong");
         errors++;
       end
+    end
+
+    // Data-Out burst that starts its walk at a later entry, as the scheduler resumes it
+    job_first_sg = 8'd21;
+    job_offset = 32'd2000;
+    job_span = 32'd500;
+    job_burst_len = 32'd900;
+    clear_seen();
+    fork
+      send_job();
+      begin
+        do begin
+          @(posedge clk);
+        end while (!(done_valid && done_ready));
+        if (done_exc || done_sg !== 8'd21 || done_base !== 32'd1500 || done_moved) begin
+          $display("ERROR: resumed job ended at SG %0d offset %0d moved %0d", done_sg, done_base, done_moved);
+          errors++;
+        end
+      end
+    join
+    wait_idle();
+    expect_count("resumed PDU", seen_header.size(), 1);
+    expect_count("resumed read", seen_rd_len.size(), 1);
+    expect_read(0, 64'h0000_0000_2000_01f4, 24'd900, 1'b1);
+    if (seen_header.size() == 1) begin
+      data_out_bytes(1'b1, 24'd900, job_lun, 8'h81, 32'hcafe_0001, 32'h5566_7788, 0, 2000);
+      check_header("resumed Data-Out", seen_header[0]);
     end
 
     // SCSI Command with immediate data followed by unsolicited Data-Out
@@ -475,6 +522,7 @@ module isoe_tx_builder_tb;
     job_tag = 8'h44;
     job_first_sg = 8'd40;
     job_offset = '0;
+    job_span = '0;
     job_burst_len = 32'd3000;
     job_mrdsl = 24'd1024;
     clear_seen();
@@ -536,6 +584,7 @@ module isoe_tx_builder_tb;
     job_valid = 1'b1;
     for (int n = 0; n < 8; n++) begin
       job_offset = 32'(72 * n);
+      job_span = 32'(72 * n);
       do begin
         @(posedge clk);
       end while (!job_ready);

@@ -226,6 +226,23 @@ module isoe_tx_sched_tb;
     end
   end
 
+  // A kept SG position must name an entry of the task's list past the first, with its start offset.
+  task automatic check_position(input logic [7:0] tag, input logic [255:0] row, input logic [7:0] sg,
+                                input logic [31:0] offset);
+    int index;
+    longint base;
+    index = int'(row[DESC_FIRST_SG_LSB +: 8]);
+    base = 0;
+    while (index != int'(sg) && !sg_mem[index][SG_LAST_BIT]) begin
+      base += longint'(sg_mem[index][SG_LENGTH_LSB +: 32]);
+      index = int'(sg_mem[index][SG_NEXT_LSB +: 8]);
+    end
+    if (index != int'(sg) || base != longint'(offset) || offset == 32'd0 || !tag_in_flight(tag)) begin
+      $display("ERROR: SG position %0d at %0d kept for tag %0d, not an entry past the first of its list", sg, offset, tag);
+      errors++;
+    end
+  endtask
+
   function automatic logic [31:0] wire32(input logic [31:0] value);
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
@@ -265,6 +282,9 @@ module isoe_tx_sched_tb;
         DAU_READ: d_ops[0]++;
         DAU_WRITE: begin
           d_ops[1]++;
+          if (d_req_mask == ((256'hff << DESC_TRANSMIT_SG_LSB) | (256'hffff_ffff << DESC_TRANSMIT_BASE_LSB))) begin
+            check_position(d_req_addr, row, d_req_data[DESC_TRANSMIT_SG_LSB +: 8], d_req_data[DESC_TRANSMIT_BASE_LSB +: 32]);
+          end
           desc_mem[d_req_addr] = (row & ~d_req_mask) | (d_req_data & d_req_mask);
         end
         DAU_ADD: begin
@@ -650,7 +670,8 @@ module isoe_tx_sched_tb;
       $display("ERROR: command PDU connection or digest flags wrong");
       errors++;
     end
-    if (desc_mem[17][127:0] !== {96'd0, 32'd800} || !desc_mem[17][DESC_BUILT_BIT]) begin
+    // bytes sent, and the entry where the walk ended (41, starting at byte 600)
+    if (desc_mem[17][127:0] !== {32'd0, 32'd41, 32'd600, 32'd800} || !desc_mem[17][DESC_BUILT_BIT]) begin
       $display("ERROR: transfer state after the command is %h", desc_mem[17][127:0]);
       errors++;
     end
@@ -786,6 +807,10 @@ module isoe_tx_sched_tb;
     set_conn(7, 1'b0, 1'b0, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0044);
     set_desc(40, 7, cdb, lun, 32'd4096, 1'b0, 1'b1, 3'd0, 70);
     set_desc(41, 7, cdb, lun, 32'd4096, 1'b0, 1'b1, 3'd0, 80);
+    for (int tag = 40; tag < 42; tag++) begin
+      desc_mem[tag][127:0] = '0;
+      desc_mem[tag][DESC_BUILT_BIT] = 1'b1;
+    end
     for (int i = 0; i < 4; i++) begin
       sg_entry(70 + i, 64'h0000_0040_0000_0000 + 64'(i) * 64'h1_0000, 32'd100, 71 + i, i == 3, 16'h0040);
       sg_entry(80 + i, 64'h0000_0050_0000_0000 + 64'(i) * 64'h1_0000, 32'd100, 81 + i, i == 3, 16'h0041);
@@ -844,6 +869,8 @@ module isoe_tx_sched_tb;
     clear_seen();
     set_conn(9, 1'b1, 1'b1, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0009);
     set_desc(90, 9, cdb, lun, 32'd65536, 1'b0, 1'b1, 3'd0, 90);
+    desc_mem[90][127:0] = '0;
+    desc_mem[90][DESC_BUILT_BIT] = 1'b1;
     sg_entry(90, 64'h0000_0090_0000_0000, 32'd65536, 0, 1'b1, 16'h0090);
     @(negedge clk);
     for (int i = 0; i < 64; i++) begin
