@@ -64,6 +64,8 @@ module isoe_rx_parser_tb;
   logic [7:0]   pc_tag;
   logic [5:0]   pc_conn;
   logic [7:0]   pc_first_sg;
+  logic [7:0]   pc_start_sg;
+  logic [31:0]  pc_start_base;
   logic [31:0]  pc_offset;
   logic [23:0]  pc_len;
   logic [7:0]   pc_response;
@@ -81,7 +83,7 @@ module isoe_rx_parser_tb;
   logic         pd_error;
   logic         hint_valid;
   logic [7:0]   hint_tag;
-  logic [7:0]   hint_first_sg;
+  logic [7:0]   hint_start_sg;
 
   logic         win_valid;
   logic [5:0]   win_conn;
@@ -425,6 +427,8 @@ module isoe_rx_parser_tb;
     logic [7:0]  tag;
     logic [5:0]  conn;
     logic [7:0]  first_sg;
+    logic [7:0]  start_sg;
+    logic [31:0] start_base;
     logic [31:0] offset;
     logic [23:0] len;
     logic [7:0]  response;
@@ -459,6 +463,9 @@ module isoe_rx_parser_tb;
         // task may have added more)
         if ((pc_kind == 2'd0 || pc_kind == 2'd1) && dmem[pc_tag][DESC_RECEIVED_LSB +: 32] < pc_total)
           fail($sformatf("place entry of tag %0d left before its descriptor update", pc_tag));
+        if (pc_start_sg !== e.start_sg || pc_start_base !== e.start_base)
+          fail($sformatf("place entry of tag %0d starts at SG %0d offset %0d, expected SG %0d offset %0d", pc_tag,
+                         pc_start_sg, pc_start_base, e.start_sg, e.start_base));
         if (pc_kind !== e.kind || pc_tag !== e.tag || pc_conn !== e.conn || pc_first_sg !== e.first_sg
             || pc_offset !== e.offset || pc_len !== e.len || pc_response !== e.response || pc_status !== e.status
             || pc_exc !== e.exc || pc_overflow !== e.overflow || pc_underflow !== e.underflow
@@ -544,6 +551,7 @@ module isoe_rx_parser_tb;
     e.tag = 8'(tag);
     e.conn = 6'(conn);
     e.first_sg = first_sg;
+    e.start_sg = first_sg;
     return e;
   endfunction
 
@@ -813,6 +821,42 @@ module isoe_rx_parser_tb;
     expect_event.push_back(EXC_DATASN);
     expect_disable.push_back(6'(PLAIN_CONN));
     drain();
+
+    // A read task's place entries start at the SG position kept in its descriptor. Words 1 and 2 of a
+    // write task hold the builders' position, and the Data-In checks take them as zero, so a Data-In
+    // for a write task with DataSN 0 at offset 0 fails the range check (code 9) and not code 7.
+    set_conn(PLAIN_CONN, 0, 0, 32'd40, 32'd50, 32'd201);
+    set_task(PLAIN_TAG, PLAIN_CONN, 1, 32'h4000, 8'h40);
+    dmem[PLAIN_TAG][DESC_RECEIVED_LSB +: 32] = 32'h2400;
+    dmem[PLAIN_TAG][DESC_DATASN_LSB +: 32] = 32'd5;
+    dmem[PLAIN_TAG][DESC_RECEIVE_BASE_LSB +: 32] = 32'h2000;
+    dmem[PLAIN_TAG][DESC_RECEIVE_SG_LSB +: 8] = 8'h47;
+    h = header(OP_DATA_IN, PLAIN_TAG);
+    h.sn = 5;
+    h.offset = 32'h2400;
+    data = random_data(64);
+    send_pdu(PLAIN_CONN, h, data, 0, 0);
+    e = entry(2'd0, PLAIN_TAG, PLAIN_CONN, 8'h40);
+    e.start_sg = 8'h47;
+    e.start_base = 32'h2000;
+    e.offset = 32'h2400;
+    e.len = 64;
+    e.total = 32'h2440;
+    expect_entry.push_back(e);
+    expect_place_data(data);
+    drain();
+    set_task(WRITE_TAG, PLAIN_CONN, 0, 4096, 8'h30);
+    dmem[WRITE_TAG][DESC_TRANSMIT_BASE_LSB +: 32] = 32'h1000;
+    dmem[WRITE_TAG][DESC_TRANSMIT_SG_LSB +: 8] = 8'h33;
+    h = header(OP_DATA_IN, WRITE_TAG);
+    send_pdu(PLAIN_CONN, h, random_data(16), 0, 0);
+    e = entry(2'd3, WRITE_TAG, PLAIN_CONN, 8'h30);
+    e.exc = EXC_RANGE;
+    expect_entry.push_back(e);
+    expect_event.push_back(EXC_RANGE);
+    expect_disable.push_back(6'(PLAIN_CONN));
+    drain();
+
     set_conn(DIGEST_CONN, 0, 0, 32'd1, 32'd9, 32'd7);
     h = header(6'h3c, 32'hffff_ffff);
     send_pdu(DIGEST_CONN, h, random_data(20), 0, 0);
