@@ -1,7 +1,7 @@
 // We take the place commands in PDU order, walk the task's SG list to the entry that holds the buffer
 // offset, and write the data segment to the host as one request per contiguous piece, realigned to byte 0
-// of its first beat. The walker keeps its last position, and a Data-In that ends in a later entry writes
-// that position into the task's descriptor, so a task that comes back after another resumes there
+// of its first beat. The walker keeps its last position, and when it leaves a task that is still open
+// it writes that position into the task's descriptor, so the task resumes there when it comes back
 // instead of at its first entry. The start entry of a new task waiting at the input and the entry after
 // the current one are prefetched, so SG reads stay off the per-PDU path. Status and exceptions follow
 // their data and go to the completion unit only after the host has accepted every earlier write.
@@ -139,6 +139,8 @@ module isoe_rx_place
   logic [31:0]  cur_len;
   logic         cur_base_set;
   logic         cur_saved;
+  logic         cur_done;
+  logic [5:0]   cur_conn;
   logic         cur_load;
   logic         cur_clk;
 
@@ -214,11 +216,11 @@ module isoe_rx_place
   logic [31:0]  loc_offset;
   logic [23:0]  loc_avail;
   logic         loc_clk;
-  logic         cut_room;
   logic         cut_push;
 
   // SG position writes to the descriptor
   logic         save_wanted;
+  logic         save_blocked;
   logic         save_issue;
   logic         save_valid;
   logic [2:0]   save_count;
@@ -441,7 +443,7 @@ module isoe_rx_place
 
       case (walk_state)
         WALK_IDLE: begin
-          if (entry_held) begin
+          if (entry_held && !save_blocked) begin
             mode_sg_end <= 1'b0;
             mode_place <= 1'b0;
             mode_post <= 1'b0;
@@ -488,7 +490,7 @@ module isoe_rx_place
         end
 
         WALK_CUT: begin
-          if (loc_before || cut_room) begin
+          if (loc_before || queue_space) begin
             if (!loc_before && loc_seg_end) begin
               if (mode_post) begin
                 walk_state <= WALK_TOKEN;
@@ -526,8 +528,7 @@ module isoe_rx_place
 
   // Offset and remaining length move with every placed piece. Their sum, the end of the segment's
   // data in the buffer, does not, so it is added once at the input.
-  assign cut_room = queue_space && !(save_wanted && save_valid);
-  assign cut_push = (walk_state == WALK_CUT) && !loc_before && cut_room;
+  assign cut_push = (walk_state == WALK_CUT) && !loc_before && queue_space;
 
   isoe_clock_gate u_walk_gate (
     .clk(clk),
@@ -568,6 +569,7 @@ module isoe_rx_place
 
   always_ff @(posedge cur_clk) begin
     cur_tag <= entry_tag;
+    cur_conn <= entry_conn;
     cur_index <= fetch_index;
     cur_base <= fetch_base;
     cur_end <= stage_hit ? stage_end : ahead_end;
@@ -601,14 +603,31 @@ module isoe_rx_place
     end
   end
 
-  // -------------------------------------------------------------------------------------------------
-  // SG position writes, one waiting at the port at a time. A Data-In without status that ends in an
-  // entry past the first writes the entry's index and start offset into the read task's descriptor.
-  // Completions wait until every write has been answered, so that a write never lands after the task
-  // is freed and its tag allocated again.
+  // The current task has ended once its status or exception has passed the walker, or a completion
+  // of it has left, and its position is then never written.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_done <= 1'b0;
+    end else if (cur_load) begin
+      cur_done <= 1'b0;
+    end else if ((token_load && !mode_cond && (entry_tag == cur_tag))
+                 || (hold_taken && (cplq_data[23:16] == cur_tag))) begin
+      cur_done <= 1'b1;
+    end
+  end
 
-  assign save_wanted = loc_seg_end && mode_place && (entry_kind == KIND_DATA) && cur_base_set && !cur_saved;
-  assign save_issue = cut_push && save_wanted;
+  // -------------------------------------------------------------------------------------------------
+  // SG position writes, one waiting at the port at a time. When an entry of another task is taken and
+  // the current position lies past the first entry of a task that is still open, the entry's index
+  // and start offset go into that task's descriptor. Tasks that run one after another therefore write
+  // nothing. Completions wait until every write has been answered, and a task whose completion has
+  // left or whose connection is disabled is not written, so a write never lands after the task is
+  // freed and its tag allocated again.
+
+  assign save_wanted = (walk_state == WALK_IDLE) && entry_held && cur_valid && (cur_tag != entry_tag)
+                    && cur_base_set && !cur_saved && !cur_done && conn_enable[cur_conn];
+  assign save_blocked = save_wanted && save_valid;
+  assign save_issue = save_wanted && !save_valid;
   assign save_taken = desc_req_valid && desc_req_ready;
   assign save_clear = !save_valid && (save_count == 3'd0);
 
@@ -634,7 +653,7 @@ module isoe_rx_place
   );
 
   always_ff @(posedge save_clk) begin
-    save_tag <= entry_tag;
+    save_tag <= cur_tag;
     save_sg <= cur_index;
     save_base <= cur_base;
   end
