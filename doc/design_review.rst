@@ -237,3 +237,33 @@ exception completion or the sweep's abort. For the SG-list end of a read it prin
 ERR_TX without checking them, so the rule that placement counts it in ERR_RX is not checked. Nor
 does any run, as far as they were read, send a PDU to a connection that is already disabled, which
 the receive side drops and counts with code 12.
+
+Second review
+=============
+
+A second review of the plan worked further cases through it. Each case that held is entered below
+under the number it had there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 26 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S5
+     - Two reads with sixteen 4 KB SG entries each return 512-byte Data-In that take turns. The
+       descriptor kept only the first SG index, so every change of task walked the list from its
+       first entry at one dependent SG read per entry. From 32 KB on a PDU took 104 cycles against
+       its 36 beats. R2T bursts that take turns between two writes sought their offset the same
+       way, 55 cycles per 36-beat Data-Out at one builder.
+     - serious
+     - A task keeps the SG entry where its last walk ended (index and start offset) in the
+       descriptor words of the direction it does not use, and placement and the builders start
+       there. Placement also keeps the previous task's entry in hand.
+     - Unit benches ``isoe_rx_place_tb`` (36.01 cycles per 512-byte PDU, and 8.03 per 128-byte
+       PDU over 288-byte entries) and ``isoe_tx_sched_one_builder_tb`` (36.00), with every kept
+       position checked against the SG list. Unit bench ``isoe_rx_parser_tb``: a write's position
+       stays out of the Data-In checks. Bench run ``review_sg_resume``: not run yet.

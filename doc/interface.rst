@@ -1076,7 +1076,8 @@ Shared resources
      - One access a cycle in grant order, and a read returns every write granted before it. The
        engine writes a task's SG rows only before the task is appended, so the engine's reads do
        not meet those writes. A window write to a live task's entry is seen by walks that read it
-       later.
+       later. A walk that resumes at the task's kept SG position does not read the entries before
+       that position again.
    * - R2T rows
      - Parser write at the tail, scheduler read at the head, window
      - The scheduler reads a slot only after its write has been granted. Window accesses as above.

@@ -66,7 +66,8 @@ Units
        NOP-Out answers
    * - Receive placement
      - ``isoe_rx_place``
-     - Walks the SG list from the buffer offset and writes Data-In to the host on ``dma_wr_``
+     - Walks the SG list to the buffer offset from the task's kept SG position and writes Data-In
+       to the host on ``dma_wr_``
    * - Completion
      - ``isoe_cpl``
      - Posts completions on ``cpl_``, frees tags and SG entries, and sweeps disabled connections
@@ -252,6 +253,14 @@ state instead, and bit 252 says which of the two the words hold. Bit 253 is set 
 accepts the task's status, so that a later PDU naming the same task fails the ITT check (see
 Receive path).
 
+A task moves data in one direction, so it needs only one byte count. The words that the other
+direction would use hold the task's SG position instead: the index of the entry in which the
+task's last walk ended and the buffer offset at which that entry starts. A read keeps placement's
+position in word 0 and bits 127:120, and a write keeps the builders' position in words 1 and 2.
+The build writes words 0 to 3 as zero, and a start offset of 0 means that no position is kept and
+the walk starts at the first entry. Bits of words 0 to 3 that the table gives to neither of a
+task's fields are not used after build.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 70
@@ -264,19 +273,31 @@ Receive path).
      - CDB bytes 0 to 15 (byte *i* at bits [8i+7:8i]), until the command PDU is built
    * - 31:0
      - 0
-     - After build: bytes sent, immediate and Data-Out together
+     - After build, write: bytes sent, immediate and Data-Out together
+   * - 31:0
+     - 0
+     - After build, read: start offset of the SG entry of placement's position
    * - 63:32
      - 1
-     - After build: Data-In bytes received
+     - After build, read: Data-In bytes received
+   * - 63:32
+     - 1
+     - After build, write: start offset of the SG entry of the builders' position
    * - 95:64
      - 2
-     - After build: next expected DataSN
+     - After build, read: next expected DataSN
+   * - 71:64
+     - 2
+     - After build, write: SG index of the builders' position
    * - 111:96
      - 3
-     - After build: next expected R2TSN
+     - After build, write: next expected R2TSN
    * - 119:112
      - 3
-     - After build: outstanding R2T count
+     - After build, write: outstanding R2T count
+   * - 127:120
+     - 3
+     - After build, read: SG index of placement's position
    * - 191:128
      - 4, 5
      - LUN
@@ -311,9 +332,9 @@ Receive path).
      - 7
      - Status taken (word 7 bit 29). Set in the update that accepts a Data-In with S or a SCSI
        Response, cleared when the tag is allocated again.
-   * - 255:254, 127:120
-     - 7, 3
-     - Reserved (bits 127:120 only after build)
+   * - 255:254
+     - 7
+     - Reserved
 
 Connection row
 --------------
@@ -545,7 +566,7 @@ order, are:
    * - Group
      - Clients
    * - D
-     - command manager, scheduler, parser, completion, APB
+     - command manager, scheduler, parser, completion, APB, placement
    * - C
      - command manager, scheduler, parser, APB
    * - R
@@ -730,8 +751,8 @@ the job order. A job of a connection that is no longer enabled is dropped at han
 
 A builder takes one job at a time. It cuts the job's data into PDUs of at most
 MaxRecvDataSegmentLength, builds each BHS from the descriptor, connection and R2T fields and its PDU
-counters, and walks the task's SG list from the job's buffer offset. Host reads are split at SG
-entry and PDU boundaries, so no read straddles two PDUs. A PDU's reads start only after the SG list
+counters, and walks the task's SG list from the job's start entry to the buffer offset. Host reads
+are split at SG entry and PDU boundaries, so no read straddles two PDUs. A PDU's reads start only after the SG list
 has been seen to cover all of its data, and its header is offered only after its last read has been
 taken, so a list that ends early stops the job cleanly. The PDUs that the list covers are sent,
 and the short PDU and those after it are not. When the short PDU is the SCSI Command itself (its
@@ -739,6 +760,20 @@ immediate data runs past the list), nothing of the task is sent. The task then e
 exception completion (``EXC_SG_END``, code 10) that carries the bytes sent so far, the error counts
 in ERR_TX, and the connection's enable bit is cleared. ExpStatSN is read from the connection row
 when the PDU is built.
+
+A command job starts its walk at the task's first SG entry. A Data-Out job for an R2T starts at the
+builders' position in the descriptor (words 1 and 2), which the R2T stage reads with the rest of
+the row, when that entry starts at or before the R2T's buffer offset, and at the first entry
+otherwise. The job hands the builder the start index and the offset into that entry
+(``job_first_sg``, ``job_span``) besides the buffer offset. When a job has finished, the scheduler
+adds its bytes to word 0 and, if the walk moved past its start entry to an entry other than the
+first, writes the index and start offset of the entry where the walk ended. A job that ends at an
+SG-list end writes no position. For example, R2Ts of 1 KB that alternate between two 64 KB writes
+with sixteen 4 KB entries each start every burst one or two entries before its offset instead of
+walking up to fifteen entries. Because the R2T stage reads the row while the builders may still run
+earlier jobs of the task, the position can be one or two jobs old, and the walk then steps over the
+entries those jobs crossed. The tag stays on the scheduler's list of job tags until the position
+write has been taken, as for the ADD, so the completion unit does not free it before.
 
 Host reads go out in job order. The builder that holds the oldest unfinished job owns the
 ``dma_rd_req_`` port until it has requested the data of every PDU of its job, and the port then
@@ -812,21 +847,41 @@ ExpCmdSN and MaxCmdSN are taken from each accepted PDU under the rule in Protoco
 change is reported to the scheduler. An R2T is written at the FIFO tail and posted to the scheduler
 once the write is granted. A NOP-In with a TTT other than 0xFFFFFFFF queues one NOP-Out answer.
 
-Placement takes the parser's entries in PDU order. It walks the task's SG list from the buffer
+Placement takes the parser's entries in PDU order. It walks the task's SG list to the buffer
 offset and writes each contiguous piece to the host as one ``dma_wr_`` request, starting the walk
 while the data still arrives. It keeps its last SG position, so a Data-In that continues where the
 previous one ended needs no SG read, and it prefetches the next entry. A new task would otherwise
 cost an SG read at the head of its first Data-In, so the parser hints it to placement as soon as it
-has the descriptor (``hint_valid``, ``hint_tag``, ``hint_first_sg``). The hint names only a live
+has the descriptor (``hint_valid``, ``hint_tag``, ``hint_start_sg``). The hint names only a live
 read task on an enabled connection, so its SG entries cannot be freed and rewritten behind the read.
-Placement reads the first entry into its look-ahead register and the entry after it into staging,
+Placement reads the start entry into its look-ahead register and the entry after it into staging,
 so the new task's walk starts with two entries in hand.
+
+When the Data-In of several tasks interleave, each one changes task, and a walk from the first
+entry would cost an SG read for every entry before the offset. Placement therefore keeps each read
+task's position in its descriptor (word 0 and bits 127:120). When the walker takes an entry of
+another task and its current position lies past the first entry of a task that is still open, it
+writes the index and start offset of that entry through placement's own descriptor client. Tasks
+that run one after another write nothing. A task is no longer open once its status or exception
+has passed the walker or a completion of it has left placement, and a task of a disabled connection
+is not written either, since the sweep may free it. The parser reads the position with the row and
+passes the start entry with every place entry and hint
+(``pc_start_sg``, ``pc_start_base``, ``hint_start_sg``), or the first entry when none is kept or the
+task is not a read. Placement starts the walk there unless the offset lies before it. The parser
+reads the row when the header arrives, which can be before placement has written the position that
+the task's previous Data-In reached, so the start can lag by the entries that Data-In crossed, and
+the walk steps on from it.
+For a write task the parser takes words 1 and 2 as zero, since they hold the builders' position.
+The register that hands the walker a new entry takes the old current entry in exchange, so with two
+tasks taking turns the other task's entry is still in hand when it comes back.
 
 Data past the end of the SG list is discarded and the task ends with ``EXC_SG_END`` (code 10). That
 error is counted in ERR_RX and clears the connection's enable bit, as for the parser's own errors.
 A data digest failure on placed data still writes the data and then ends the task with code 2.
 Status (a SCSI Response, or a Data-In with S) passes through placement behind the task's data, and
-a completion leaves placement only once the host has accepted every earlier write request and beat.
+a completion leaves placement only once the host has accepted every earlier write request and beat
+and every earlier position write has been answered. The position write therefore lands before the
+task can be freed, and never on a tag that has been allocated again.
 Every completion from placement, exceptions included, carries the host command id from the task's
 SG entries and frees the task. Entries of a connection that is no longer enabled are discarded
 without a completion and left to the sweep.
@@ -991,6 +1046,42 @@ at one builder, but it misses the locked goal of 8.0, and that miss stands as a 
 sign-off configuration with its figure. The scheduler's unit bench (``make unit``,
 ``isoe_tx_sched_tb`` at two builders) reaches 7.00 cycles between Data-Out headers, so a second
 builder, at about 5,300 more cells, is the way to meet it.
+
+The workload's tasks have one SG entry each. With longer lists, a walk from the first entry costs
+one dependent SG read, about 7 cycles, for every entry before the offset, so near the end of a
+sixteen-entry list it took over 100 cycles. Placement and the builders therefore start each walk at
+the SG position kept in the task's descriptor (see Receive path and Transmit path). The unit benches
+(``make unit``) measure tasks that take turns, with the data paced at one beat a cycle. The bar is
+the PDU's length in beats, and the figures are cycles per PDU before and after the kept positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 12 12
+
+   * - Run
+     - Bar
+     - Before
+     - After
+   * - ``isoe_rx_place_tb``: two 64 KB reads over sixteen 4 KB entries, 512-byte Data-In taking
+       turns, from 32 KB on
+     - 36
+     - 104.33
+     - 36.01
+   * - ``isoe_rx_place_tb``: two reads over sixteen 288-byte entries, 128-byte Data-In taking turns
+     - 8
+     - 72.11
+     - 8.03
+   * - ``isoe_tx_sched_one_builder_tb``: 1 KB R2Ts taking turns between two 64 KB writes over
+       sixteen 4 KB entries, 512-byte Data-Out, one builder, from 32 KB on
+     - 36
+     - 55.07
+     - 36.00
+
+The 128-byte run counts from its first place entry to its last host beat, so the figure includes
+the last PDU's latency. Its data is never more than 31 cycles behind the stream. At two builders
+the transmit run already reached 36.00 before, because one builder's seek hides behind the other's
+job. A task writes its position at most once per SG entry that it reaches on each side, and placement
+only when the task is left open for another, which adds little to the descriptor group's load.
 
 On the transmit side the workload measures Data-Out only. New commands are slower, because the
 scheduler issues the connection-row read, the head's descriptor read and the pop one after another
