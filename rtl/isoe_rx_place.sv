@@ -1,8 +1,10 @@
 // We take the place commands in PDU order, walk the task's SG list to the entry that holds the buffer
 // offset, and write the data segment to the host as one request per contiguous piece, realigned to byte 0
-// of its first beat. The walker keeps its last position and prefetches both the next entry and the first
-// entry of a new task waiting at the input, so SG reads stay off the per-PDU path. Status and exceptions
-// follow their data and go to the completion unit only after the host has accepted every earlier write.
+// of its first beat. The walker keeps its last position, and when it leaves a task that is still open
+// it writes that position into the task's descriptor, so the task resumes there when it comes back
+// instead of at its first entry. The start entry of a new task waiting at the input and the entry after
+// the current one are prefetched, so SG reads stay off the per-PDU path. Status and exceptions follow
+// their data and go to the completion unit only after the host has accepted every earlier write.
 module isoe_rx_place
   import isoe_pkg::*;
 (
@@ -16,6 +18,8 @@ module isoe_rx_place
   input  logic [7:0]   pc_tag,
   input  logic [5:0]   pc_conn,
   input  logic [7:0]   pc_first_sg,
+  input  logic [7:0]   pc_start_sg,
+  input  logic [31:0]  pc_start_base,
   input  logic [31:0]  pc_offset,
   input  logic [23:0]  pc_len,
   input  logic [7:0]   pc_response,
@@ -34,7 +38,7 @@ module isoe_rx_place
 
   input  logic         hint_valid,
   input  logic [7:0]   hint_tag,
-  input  logic [7:0]   hint_first_sg,
+  input  logic [7:0]   hint_start_sg,
 
   input  logic [63:0]  conn_enable,
 
@@ -46,6 +50,13 @@ module isoe_rx_place
 
   input  logic         free_sg_valid,
   input  logic [7:0]   free_sg,
+
+  output logic         desc_req_valid,
+  input  logic         desc_req_ready,
+  output logic [7:0]   desc_req_addr,
+  output logic [255:0] desc_req_data,
+  output logic [255:0] desc_req_mask,
+  input  logic         desc_rsp_valid,
 
   output logic         dma_wr_req_valid,
   input  logic         dma_wr_req_ready,
@@ -94,6 +105,8 @@ module isoe_rx_place
   logic [7:0]   entry_tag;
   logic [5:0]   entry_conn;
   logic [7:0]   entry_first_sg;
+  logic [7:0]   entry_start_sg;
+  logic [31:0]  entry_start_base;
   logic [7:0]   entry_response;
   logic [7:0]   entry_status;
   logic [7:0]   entry_exc;
@@ -123,15 +136,24 @@ module isoe_rx_place
   logic [7:0]   cur_next;
   logic         cur_last;
   logic [15:0]  cur_host;
+  logic [31:0]  cur_len;
+  logic         cur_base_set;
+  logic         cur_saved;
+  logic         cur_done;
+  logic [5:0]   cur_conn;
   logic         cur_load;
   logic         cur_clk;
 
   // entry wanted by the walker
   logic [7:0]   fetch_index;
   logic [31:0]  fetch_base;
+  logic         fetch_base_set;
+  logic         fetch_from_start;
   logic         fetch_set;
   logic [7:0]   fetch_set_index;
   logic [31:0]  fetch_set_base;
+  logic         fetch_set_start;
+  logic         start_usable;
   logic         fetch_clk;
 
   // staging entry, filled by every SG read
@@ -143,9 +165,11 @@ module isoe_rx_place
   logic         stage_last;
   logic [15:0]  stage_host;
   logic         stage_hit;
+  logic         stage_fill;
+  logic         stage_swap;
   logic         stage_clk;
 
-  // first entry of the task waiting at the input
+  // start entry of the task waiting at the input
   logic         ahead_valid;
   logic [7:0]   ahead_index;
   logic [63:0]  ahead_addr;
@@ -154,7 +178,11 @@ module isoe_rx_place
   logic         ahead_last;
   logic [15:0]  ahead_host;
   logic         ahead_hit;
+  logic         ahead_fill;
+  logic         ahead_swap;
   logic         ahead_clk;
+  logic         swap;
+  logic         swap_valid;
 
   // SG read port
   logic         read_busy;
@@ -189,6 +217,19 @@ module isoe_rx_place
   logic [23:0]  loc_avail;
   logic         loc_clk;
   logic         cut_push;
+
+  // SG position writes to the descriptor
+  logic         save_wanted;
+  logic         save_blocked;
+  logic         save_issue;
+  logic         save_valid;
+  logic [2:0]   save_count;
+  logic         save_taken;
+  logic         save_clear;
+  logic [7:0]   save_tag;
+  logic [7:0]   save_sg;
+  logic [31:0]  save_base;
+  logic         save_clk;
 
   // piece queue, slot fields {type, address carry, addr, len, len >= 16, segment end, token}
   logic [93:0]  slot0;
@@ -322,6 +363,8 @@ module isoe_rx_place
     entry_tag <= pc_tag;
     entry_conn <= pc_conn;
     entry_first_sg <= pc_first_sg;
+    entry_start_sg <= pc_start_sg;
+    entry_start_base <= pc_start_base;
     entry_response <= pc_response;
     entry_status <= pc_status;
     entry_exc <= pc_exc;
@@ -340,12 +383,23 @@ module isoe_rx_place
   assign ahead_hit = ahead_valid && (ahead_index == fetch_index);
   assign fetch_hit = stage_hit || ahead_hit;
 
+  // A new task starts at the SG position its descriptor held when the parser read it, which lies at or
+  // before the offset of every later Data-In of the task. The check against the offset only guards
+  // against a position that does not.
+  assign start_usable = entry_kind[1] || (walk_offset >= entry_start_base);
+
   always_comb begin
     fetch_set = 1'b0;
     fetch_set_index = entry_first_sg;
     fetch_set_base = 32'd0;
+    fetch_set_start = 1'b0;
     if ((walk_state == WALK_IDLE) && entry_held) begin
       fetch_set = 1'b1;
+      if (start_usable) begin
+        fetch_set_index = entry_start_sg;
+        fetch_set_base = entry_start_base;
+        fetch_set_start = 1'b1;
+      end
     end
     if (walk_state == WALK_CUT) begin
       fetch_set = 1'b1;
@@ -364,6 +418,8 @@ module isoe_rx_place
   always_ff @(posedge fetch_clk) begin
     fetch_index <= fetch_set_index;
     fetch_base <= fetch_set_base;
+    fetch_base_set <= fetch_set_base != 32'd0;
+    fetch_from_start <= fetch_set_start;
   end
 
   always_ff @(posedge clk) begin
@@ -387,7 +443,7 @@ module isoe_rx_place
 
       case (walk_state)
         WALK_IDLE: begin
-          if (entry_held) begin
+          if (entry_held && !save_blocked) begin
             mode_sg_end <= 1'b0;
             mode_place <= 1'b0;
             mode_post <= 1'b0;
@@ -513,6 +569,7 @@ module isoe_rx_place
 
   always_ff @(posedge cur_clk) begin
     cur_tag <= entry_tag;
+    cur_conn <= entry_conn;
     cur_index <= fetch_index;
     cur_base <= fetch_base;
     cur_end <= stage_hit ? stage_end : ahead_end;
@@ -520,6 +577,8 @@ module isoe_rx_place
     cur_next <= fetch_next;
     cur_last <= fetch_last;
     cur_host <= fetch_host;
+    cur_len <= stage_hit ? stage_len : ahead_len;
+    cur_base_set <= fetch_base_set;
   end
 
   // A freed SG index may be rewritten for a new task, so every copy of it is dropped at the free.
@@ -533,8 +592,86 @@ module isoe_rx_place
     end
   end
 
+  // the descriptor already holds the current position, or needs none for a first entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_saved <= 1'b0;
+    end else if (cur_load) begin
+      cur_saved <= fetch_from_start;
+    end else if (save_issue) begin
+      cur_saved <= 1'b1;
+    end
+  end
+
+  // The current task has ended once its status or exception has passed the walker, or a completion
+  // of it has left, and its position is then never written.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_done <= 1'b0;
+    end else if (cur_load) begin
+      cur_done <= 1'b0;
+    end else if ((token_load && !mode_cond && (entry_tag == cur_tag))
+                 || (hold_taken && (cplq_data[23:16] == cur_tag))) begin
+      cur_done <= 1'b1;
+    end
+  end
+
   // -------------------------------------------------------------------------------------------------
-  // SG reads, one outstanding: demand reads for the walker first, then the first entry of a new task
+  // SG position writes, one waiting at the port at a time. When an entry of another task is taken and
+  // the current position lies past the first entry of a task that is still open, the entry's index
+  // and start offset go into that task's descriptor. Tasks that run one after another therefore write
+  // nothing. Completions wait until every write has been answered, and a task whose completion has
+  // left or whose connection is disabled is not written, so a write never lands after the task is
+  // freed and its tag allocated again.
+
+  assign save_wanted = (walk_state == WALK_IDLE) && entry_held && cur_valid && (cur_tag != entry_tag)
+                    && cur_base_set && !cur_saved && !cur_done && conn_enable[cur_conn];
+  assign save_blocked = save_wanted && save_valid;
+  assign save_issue = save_wanted && !save_valid;
+  assign save_taken = desc_req_valid && desc_req_ready;
+  assign save_clear = !save_valid && (save_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      save_valid <= 1'b0;
+      save_count <= 3'd0;
+    end else begin
+      if (save_issue) begin
+        save_valid <= 1'b1;
+      end else if (save_taken) begin
+        save_valid <= 1'b0;
+      end
+      save_count <= save_count + {2'd0, save_taken} - {2'd0, desc_rsp_valid};
+    end
+  end
+
+  isoe_clock_gate u_save_gate (
+    .clk(clk),
+    .en(save_issue || rst),
+    .test_en(scan_en),
+    .gclk(save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    save_tag <= cur_tag;
+    save_sg <= cur_index;
+    save_base <= cur_base;
+  end
+
+  assign desc_req_valid = save_valid && !rst;
+  assign desc_req_addr = save_tag;
+
+  always_comb begin
+    desc_req_data = '0;
+    desc_req_data[DESC_RECEIVE_SG_LSB +: 8] = save_sg;
+    desc_req_data[DESC_RECEIVE_BASE_LSB +: 32] = save_base;
+    desc_req_mask = '0;
+    desc_req_mask[DESC_RECEIVE_SG_LSB +: 8] = 8'hff;
+    desc_req_mask[DESC_RECEIVE_BASE_LSB +: 32] = 32'hffff_ffff;
+  end
+
+  // -------------------------------------------------------------------------------------------------
+  // SG reads, one outstanding: demand reads for the walker first, then the start entry of a new task
   // waiting at the input or still in the parser, then the entries after the current one
 
   assign read_demand = (walk_state == WALK_FETCH) && !fetch_hit;
@@ -542,8 +679,8 @@ module isoe_rx_place
                     && !(cur_valid && (cur_tag == pc_tag))
                     && !(entry_held && (entry_tag == pc_tag));
   assign pc_lookahead = pc_new_task
-                     && !(ahead_valid && (ahead_index == pc_first_sg))
-                     && !(stage_valid && (stage_index == pc_first_sg));
+                     && !(ahead_valid && (ahead_index == pc_start_sg))
+                     && !(stage_valid && (stage_index == pc_start_sg));
 
   // The parser names the task of a Data-In in its header or check stage several cycles before the entry
   // arrives, which hides the SG read at a change of task. A waiting new task keeps the ahead register.
@@ -552,8 +689,8 @@ module isoe_rx_place
                       && !(entry_held && (entry_tag == hint_tag));
   assign hint_lookahead = hint_new_task
                        && !pc_new_task
-                       && !(ahead_valid && (ahead_index == hint_first_sg))
-                       && !(stage_valid && (stage_index == hint_first_sg));
+                       && !(ahead_valid && (ahead_index == hint_start_sg))
+                       && !(stage_valid && (stage_index == hint_start_sg));
   assign read_lookahead = pc_lookahead || hint_lookahead;
   assign read_prefetch = cur_valid && !cur_last && (walk_state != WALK_FETCH)
                       && !(stage_valid && (stage_index == cur_next));
@@ -580,7 +717,7 @@ module isoe_rx_place
       end else if (read_lookahead) begin
         read_issue = 1'b1;
         read_issue_ahead = 1'b1;
-        read_issue_index = pc_lookahead ? pc_first_sg : hint_first_sg;
+        read_issue_index = pc_lookahead ? pc_start_sg : hint_start_sg;
       end else if (read_prefetch) begin
         read_issue = 1'b1;
       end else if (read_after_ahead) begin
@@ -627,36 +764,64 @@ module isoe_rx_place
   assign sg_req_valid = sg_req_valid_q && !rst;
   assign sg_req_addr = read_index;
 
+  // The register that hands a new entry to the walker takes the old current entry in exchange, so that
+  // with two tasks taking turns the entry of the other task is still at hand when it comes back. A
+  // read answered into the same register in that cycle wins.
+  assign stage_fill = sg_rsp_valid && !read_ahead;
+  assign ahead_fill = sg_rsp_valid && read_ahead;
+  assign swap = cur_load && cur_valid && (cur_index != fetch_index);
+  assign swap_valid = !(free_sg_valid && (free_sg == cur_index));
+  assign stage_swap = swap && stage_hit && !stage_fill;
+  assign ahead_swap = swap && !stage_hit && !ahead_fill;
+
   isoe_clock_gate u_stage_gate (
     .clk(clk),
-    .en((sg_rsp_valid && !read_ahead) || rst),
+    .en(stage_fill || stage_swap || rst),
     .test_en(scan_en),
     .gclk(stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_index <= read_index;
-    stage_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
-    stage_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
-    stage_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
-    stage_last <= sg_rsp_data[SG_LAST_BIT];
-    stage_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    if (stage_fill) begin
+      stage_index <= read_index;
+      stage_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
+      stage_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
+      stage_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
+      stage_last <= sg_rsp_data[SG_LAST_BIT];
+      stage_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    end else begin
+      stage_index <= cur_index;
+      stage_addr <= cur_addr;
+      stage_len <= cur_len;
+      stage_next <= cur_next;
+      stage_last <= cur_last;
+      stage_host <= cur_host;
+    end
   end
 
   isoe_clock_gate u_ahead_gate (
     .clk(clk),
-    .en((sg_rsp_valid && read_ahead) || rst),
+    .en(ahead_fill || ahead_swap || rst),
     .test_en(scan_en),
     .gclk(ahead_clk)
   );
 
   always_ff @(posedge ahead_clk) begin
-    ahead_index <= read_index;
-    ahead_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
-    ahead_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
-    ahead_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
-    ahead_last <= sg_rsp_data[SG_LAST_BIT];
-    ahead_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    if (ahead_fill) begin
+      ahead_index <= read_index;
+      ahead_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
+      ahead_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
+      ahead_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
+      ahead_last <= sg_rsp_data[SG_LAST_BIT];
+      ahead_host <= sg_rsp_data[SG_HOST_ID_LSB +: 16];
+    end else begin
+      ahead_index <= cur_index;
+      ahead_addr <= cur_addr;
+      ahead_len <= cur_len;
+      ahead_next <= cur_next;
+      ahead_last <= cur_last;
+      ahead_host <= cur_host;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -664,13 +829,17 @@ module isoe_rx_place
       stage_valid <= 1'b0;
       ahead_valid <= 1'b0;
     end else begin
-      if (sg_rsp_valid && !read_ahead) begin
+      if (stage_fill) begin
         stage_valid <= !read_stale && !(free_sg_valid && (free_sg == read_index));
+      end else if (stage_swap) begin
+        stage_valid <= swap_valid;
       end else if (free_sg_valid && (free_sg == stage_index)) begin
         stage_valid <= 1'b0;
       end
-      if (sg_rsp_valid && read_ahead) begin
+      if (ahead_fill) begin
         ahead_valid <= !read_stale && !(free_sg_valid && (free_sg == read_index));
+      end else if (ahead_swap) begin
+        ahead_valid <= swap_valid;
       end else if (free_sg_valid && (free_sg == ahead_index)) begin
         ahead_valid <= 1'b0;
       end
@@ -1072,7 +1241,7 @@ module isoe_rx_place
     end
   end
 
-  assign cplq_valid = hold_valid && (hold_beats == 2'd0) && !hold_request && !rst;
+  assign cplq_valid = hold_valid && (hold_beats == 2'd0) && !hold_request && save_clear && !rst;
   assign cplq_data = hold_word;
   assign cplq_first_sg = hold_first_sg;
   assign cplq_single = hold_single;
@@ -1088,6 +1257,7 @@ module isoe_rx_place
                    && !out_valid
                    && !skid_valid
                    && !req_valid
-                   && !hold_valid;
+                   && !hold_valid
+                   && save_clear;
 
 endmodule

@@ -254,6 +254,23 @@ module isoe_tx_sched_tb;
     end
   end
 
+  // A kept SG position must name an entry of the task's list past the first, with its start offset.
+  task automatic check_position(input logic [7:0] tag, input logic [255:0] row, input logic [7:0] sg,
+                                input logic [31:0] offset);
+    int index;
+    longint base;
+    index = int'(row[DESC_FIRST_SG_LSB +: 8]);
+    base = 0;
+    while (index != int'(sg) && !sg_mem[index][SG_LAST_BIT]) begin
+      base += longint'(sg_mem[index][SG_LENGTH_LSB +: 32]);
+      index = int'(sg_mem[index][SG_NEXT_LSB +: 8]);
+    end
+    if (index != int'(sg) || base != longint'(offset) || offset == 32'd0 || !tag_in_flight(tag)) begin
+      $display("ERROR: SG position %0d at %0d kept for tag %0d, not an entry past the first of its list", sg, offset, tag);
+      errors++;
+    end
+  endtask
+
   function automatic logic [31:0] wire32(input logic [31:0] value);
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
@@ -293,6 +310,9 @@ module isoe_tx_sched_tb;
         DAU_READ: d_ops[0]++;
         DAU_WRITE: begin
           d_ops[1]++;
+          if (d_req_mask == ((256'hff << DESC_TRANSMIT_SG_LSB) | (256'hffff_ffff << DESC_TRANSMIT_BASE_LSB))) begin
+            check_position(d_req_addr, row, d_req_data[DESC_TRANSMIT_SG_LSB +: 8], d_req_data[DESC_TRANSMIT_BASE_LSB +: 32]);
+          end
           desc_mem[d_req_addr] = (row & ~d_req_mask) | (d_req_data & d_req_mask);
         end
         DAU_ADD: begin
@@ -381,7 +401,7 @@ module isoe_tx_sched_tb;
     s_req_ready <= (pick >= 0) ? BUILDERS'(1) << pick : '0;
     dma_rd_req_ready <= !random_ready || ($urandom % 3 != 0);
     seg_ready <= !random_ready || ($urandom % 3 != 0);
-    pdu_ready <= !hold_pdus && (!random_ready || ($urandom % 3 != 0));
+    pdu_ready <= !hold_pdus && (stream_paced ? (stream_busy <= 1) : (!random_ready || ($urandom % 3 != 0)));
     txexc_ready <= !hold_txexc && (!random_ready || ($urandom % 2 != 0));
   end
 
@@ -399,6 +419,20 @@ module isoe_tx_sched_tb;
     if (!hold_returns && return_due.size() != 0 && return_due[0] <= cycle) begin
       rd_done <= 1'b1;
       void'(return_due.pop_front());
+    end
+  end
+
+  // Transmit stream stand-in for the rate runs: a PDU is taken only once the stream has sent the
+  // beats of the one before, one beat a cycle, with the host data always at hand.
+  logic stream_paced = 1'b0;
+  int   stream_busy = 0;
+
+  always @(posedge clk) begin
+    if (pdu_valid && pdu_ready && stream_paced) begin
+      stream_busy = (48 + (pdu_hdigest ? 4 : 0) + ((int'(pdu_data_len) + 3) / 4) * 4
+                     + ((pdu_ddigest && pdu_data_len != 0) ? 4 : 0) + 15) / 16;
+    end else if (stream_busy > 0) begin
+      stream_busy--;
     end
   end
 
@@ -698,7 +732,8 @@ module isoe_tx_sched_tb;
       $display("ERROR: command PDU connection or digest flags wrong");
       errors++;
     end
-    if (desc_mem[17][127:0] !== {96'd0, 32'd800} || !desc_mem[17][DESC_BUILT_BIT]) begin
+    // bytes sent, and the entry where the walk ended (41, starting at byte 600)
+    if (desc_mem[17][127:0] !== {32'd0, 32'd41, 32'd600, 32'd800} || !desc_mem[17][DESC_BUILT_BIT]) begin
       $display("ERROR: transfer state after the command is %h", desc_mem[17][127:0]);
       errors++;
     end
@@ -834,6 +869,10 @@ module isoe_tx_sched_tb;
     set_conn(7, 1'b0, 1'b0, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0044);
     set_desc(40, 7, cdb, lun, 32'd4096, 1'b0, 1'b1, 3'd0, 70);
     set_desc(41, 7, cdb, lun, 32'd4096, 1'b0, 1'b1, 3'd0, 80);
+    for (int tag = 40; tag < 42; tag++) begin
+      desc_mem[tag][127:0] = '0;
+      desc_mem[tag][DESC_BUILT_BIT] = 1'b1;
+    end
     for (int i = 0; i < 4; i++) begin
       sg_entry(70 + i, 64'h0000_0040_0000_0000 + 64'(i) * 64'h1_0000, 32'd100, 71 + i, i == 3, 16'h0040);
       sg_entry(80 + i, 64'h0000_0050_0000_0000 + 64'(i) * 64'h1_0000, 32'd100, 81 + i, i == 3, 16'h0041);
@@ -949,7 +988,8 @@ module isoe_tx_sched_tb;
     post_r2t(32'h0000_0021, 32'd0, 32'd300, 113);
     post_r2t(32'h0000_0022, 32'd0, 32'd300, 113);
     repeat (80) @(negedge clk);
-    if (dut.done_state != 3'd4 || !(|(flight_late & flight_valid)) || exc_events != 1) begin
+    // done state 5 is DONE_RAISE
+    if (dut.done_state != 3'd5 || !(|(flight_late & flight_valid)) || exc_events != 1) begin
       $display("ERROR: no raised exception with a late builder behind it (state %0d, %0d events)",
                dut.done_state, exc_events);
       errors++;
@@ -1042,6 +1082,8 @@ module isoe_tx_sched_tb;
     clear_seen();
     set_conn(9, 1'b1, 1'b1, 1'b1, 1'b0, 24'd8192, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0009);
     set_desc(90, 9, cdb, lun, 32'd65536, 1'b0, 1'b1, 3'd0, 90);
+    desc_mem[90][127:0] = '0;
+    desc_mem[90][DESC_BUILT_BIT] = 1'b1;
     sg_entry(90, 64'h0000_0090_0000_0000, 32'd65536, 0, 1'b1, 16'h0090);
     for (int i = 0; i < 64; i++) begin
       @(negedge clk);
@@ -1091,38 +1133,71 @@ module isoe_tx_sched_tb;
       end
     end
 
+    // Two 64 KB writes, each with sixteen 4 KB SG entries, served by R2Ts of 1 KB that alternate
+    // between them, in 512-byte PDUs of 36 beats each. The stream takes one beat a cycle, so the
+    // builders must hand over a PDU every 36 cycles, also at the far end of the lists.
+    clear_seen();
+    set_conn(11, 1'b1, 1'b1, 1'b1, 1'b0, 24'd512, 24'd65536, 32'h0000_0001, 32'h0000_0100, 32'h0000_0011);
+    for (int write = 0; write < 2; write++) begin
+      set_desc(110 + write, 11, cdb, lun, 32'd65536, 1'b0, 1'b1, 3'd0, 192 + 16 * write);
+      desc_mem[110 + write][127:0] = '0;
+      desc_mem[110 + write][DESC_BUILT_BIT] = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        sg_entry(192 + 16 * write + i, 64'h0000_00b0_0000_0000 + 64'(write) * 64'h1_0000_0000 + 64'(i * 8192),
+                 32'd4096, 193 + 16 * write + i, i == 15, 16'(16'h0b00 + write));
+      end
+    end
+    stream_paced = 1'b1;
+    fork
+      for (int burst = 0; burst < 64; burst++) begin
+        for (int write = 0; write < 2; write++) begin
+          while (7'(r2t_tail - r2t_head) >= 7'd60) begin
+            @(negedge clk);
+          end
+          post_r2t(32'(16'h1100 + 2 * burst + write), 32'(1024 * burst), 32'd1024, 110 + write);
+        end
+      end
+      begin
+        repeat (20) @(posedge clk);
+        wait_idle("interleaved writes");
+      end
+    join
+    stream_paced = 1'b0;
+    pdus = seen_pdu_cycle.size();
+    expect_count("interleaved write PDUs", pdus, 256);
+    expect_count("interleaved write reads", seen_rd_len.size(), 256);
+    if (pdus == 256 && seen_rd_len.size() == 256) begin
+      for (int i = 0; i < 256; i++) begin
+        int write;
+        int offset;
+        write = (i / 2) % 2;
+        offset = 1024 * (i / 4) + 512 * (i % 2);
+        expect_read("interleaved writes", i, 64'h0000_00b0_0000_0000 + 64'(write) * 64'h1_0000_0000
+                    + 64'((offset / 4096) * 8192 + offset % 4096), 24'd512);
+      end
+      mean = real'(seen_pdu_cycle[127] - seen_pdu_cycle[0]) / 127.0;
+      $display("FIGURE tx_cycles_per_pdu_interleaved_low_offsets %0.2f", mean);
+      mean = real'(seen_pdu_cycle[255] - seen_pdu_cycle[128]) / 127.0;
+      $display("FIGURE tx_cycles_per_pdu_interleaved_high_offsets %0.2f", mean);
+      if (mean > 36.5) begin
+        $display("ERROR: interleaved 512-byte Data-Out at 32 KB to 64 KB every %0.2f cycles, above 36", mean);
+        errors++;
+      end
+    end
+    check_segments("interleaved writes");
+
     if (errors == 0) begin
-      $display("PASS isoe_tx_sched_tb");
+      $display("TEST PASSED");
     end else begin
-      $display("FAIL isoe_tx_sched_tb with %0d errors", errors);
+      $display("TEST FAILED with %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #2000000;
-    $display("FAIL isoe_tx_sched_tb timed out");
+    $display("TEST FAILED: time-out");
     $finish;
   end
-
-endmodule
-
-// Behavioural clock gate for simulation.
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
 
 endmodule
