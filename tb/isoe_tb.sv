@@ -196,6 +196,10 @@ module isoe_tb;
   bit scan_reset = 1'b0;
   int reset_cycles = 0;
   int run_cycles = 0;
+  int fall_edges = 0;
+  bit ready_seen_in_flush = 1'b0;
+  logic [2:0] previous_flushes = 3'b000;
+  bit flushes_low_before_fall = 1'b0;
   bit dma_flush_seen = 1'b0;
   bit tcp_flush_seen = 1'b0;
   int cmd_flush_edges = 0;
@@ -227,48 +231,77 @@ module isoe_tb;
                      tcp_tx_tvalid, tcp_rx_tready));
   endfunction
 
+  // Edges are counted as in the reset tables: a sample at edge N sees what edge N-1 left. After
+  // rst_n falls the ports work normally up to the sample at edge 3, and from the sample at edge 4
+  // they are closed and the three flushes high. After it rises the ports stay closed up to the
+  // sample at edge 5 and the flushes high up to the sample at edge 6. Edges after the fall keep
+  // counting across a rise, so a short pulse is judged by both tables.
   function automatic void check_reset_outputs();
+    bit flushes_known;
+    bit flushing;
+    logic [2:0] flushes;
+    flushes = {cmd_flush, dma_flush, tcp_flush};
     if (!rst_n) begin
       reset_cycles++;
       run_cycles = 0;
-      check_in_reset("during core reset");
-      if (reset_cycles >= 2 && released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1 || cmd_flush !== 1'b1))
-        fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b during core reset", dma_flush, tcp_flush, cmd_flush));
+      if (reset_cycles == 1) begin
+        fall_edges = 0;
+        flushes_low_before_fall = released_once && previous_flushes === 3'b000;
+      end
     end else begin
       reset_cycles = 0;
       run_cycles++;
-
-      // A sample at edge N sees what edge N-1 left. The ports may open on edge 3 and the flushes
-      // fall on edge 4 at the earliest, so the ports stay closed up to the sample at edge 3 and
-      // the flushes high up to the sample at edge 4.
-      if (!scan_reset) begin
-        if (run_cycles <= 3) check_in_reset($sformatf("at edge %0d after rst_n rose", run_cycles));
-        if (run_cycles <= 4 && (dma_flush !== 1'b1 || tcp_flush !== 1'b1 || cmd_flush !== 1'b1))
-          fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b at edge %0d after rst_n rose", dma_flush, tcp_flush,
-                         cmd_flush, run_cycles));
-
-        // no valid while a flush is high
-        if ((dma_flush === 1'b1 || tcp_flush === 1'b1 || cmd_flush === 1'b1) &&
-            (cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_wr_req_valid !== 1'b0 || dma_wr_valid !== 1'b0 ||
-             tcp_tx_tvalid !== 1'b0))
-          fail($sformatf("valid high with a flush high at edge %0d after rst_n rose: cpl_valid %b rd_req %b wr_req %b wr %b tx %b",
-                         run_cycles, cpl_valid, dma_rd_req_valid, dma_wr_req_valid, dma_wr_valid, tcp_tx_tvalid));
-      end
-      if (run_cycles == 2 && scan_reset && (dma_flush !== 1'b0 || tcp_flush !== 1'b0 || cmd_flush !== 1'b0))
-        fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b at edge 2 after rst_n rose in test mode", dma_flush,
-                       tcp_flush, cmd_flush));
-      if (run_cycles > 8) begin
-        released_once = 1'b1;
-        if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
-                        tcp_tx_tvalid, tcp_rx_tready, dma_flush, tcp_flush, cmd_flush}))
-          fail("control output unknown after reset");
-        if (dma_flush !== 1'b0 || tcp_flush !== 1'b0 || cmd_flush !== 1'b0)
-          fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b 8 cycles after core reset", dma_flush, tcp_flush,
-                         cmd_flush));
-        if ((dma_wr_valid && $isunknown(dma_wr_last)) || (tcp_tx_tvalid && $isunknown({tcp_tx_tlast, tcp_tx_tkeep, tcp_tx_tid})))
-          fail("stream control unknown with valid high");
-      end
     end
+    if (fall_edges < 1000) fall_edges++;
+
+    // at power-up the gating and the flushes are known from the sample at edge 3
+    flushes_known = released_once || fall_edges >= 3;
+    if (flushes_known && flushes !== 3'b000 && flushes !== 3'b111)
+      fail($sformatf("cmd_flush %b dma_flush %b tcp_flush %b differ", cmd_flush, dma_flush, tcp_flush));
+    flushing = flushes_known && flushes !== 3'b000;
+
+    if (scan_reset) begin
+      // In test mode rst_n drives the gating directly and the flushes fall one edge after it rises.
+      if (!rst_n) begin
+        check_in_reset("during core reset in test mode");
+        if (flushes !== 3'b111) fail($sformatf("flushes %b during core reset in test mode", flushes));
+      end
+      if (run_cycles == 2 && flushes !== 3'b000)
+        fail($sformatf("flushes %b at edge 2 after rst_n rose in test mode", flushes));
+    end else begin
+      if (!rst_n && reset_cycles <= 2 && flushes_low_before_fall && flushes !== 3'b000)
+        fail($sformatf("flushes %b at edge %0d after rst_n fell", flushes, reset_cycles));
+      if (!rst_n && flushing) check_in_reset($sformatf("with the flushes high at edge %0d after rst_n fell", reset_cycles));
+      if (fall_edges >= 4 && (!rst_n || run_cycles <= 5))
+        check_in_reset(rst_n ? $sformatf("at edge %0d after rst_n rose", run_cycles)
+                             : $sformatf("at edge %0d after rst_n fell", reset_cycles));
+      if (fall_edges >= 4 && (!rst_n || run_cycles <= 6) && flushes !== 3'b111)
+        fail($sformatf("flushes %b at edge %0d after rst_n %0s", flushes, rst_n ? run_cycles : reset_cycles,
+                       rst_n ? "rose" : "fell"));
+      if (rst_n && run_cycles >= 8 && fall_edges >= 8 && flushes !== 3'b000)
+        fail($sformatf("flushes %b at edge %0d after rst_n rose", flushes, run_cycles));
+
+      // the flushes fall one edge after the gating is released, so one edge after a ready is seen
+      if (ready_seen_in_flush && flushes !== 3'b000)
+        fail($sformatf("flushes %b one edge after a ready rose at the release", flushes));
+      ready_seen_in_flush = rst_n && flushing && (cmd_ready === 1'b1 || dma_rd_ready === 1'b1 || tcp_rx_tready === 1'b1);
+    end
+
+    // no valid while a flush is high
+    if (flushing && (cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_wr_req_valid !== 1'b0 ||
+                     dma_wr_valid !== 1'b0 || tcp_tx_tvalid !== 1'b0))
+      fail($sformatf("valid high with the flushes high: cpl_valid %b rd_req %b wr_req %b wr %b tx %b", cpl_valid,
+                     dma_rd_req_valid, dma_wr_req_valid, dma_wr_valid, tcp_tx_tvalid));
+
+    if (rst_n && run_cycles > 8) begin
+      released_once = 1'b1;
+      if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
+                      tcp_tx_tvalid, tcp_rx_tready, dma_flush, tcp_flush, cmd_flush}))
+        fail("control output unknown after reset");
+      if ((dma_wr_valid && $isunknown(dma_wr_last)) || (tcp_tx_tvalid && $isunknown({tcp_tx_tlast, tcp_tx_tkeep, tcp_tx_tid})))
+        fail("stream control unknown with valid high");
+    end
+    previous_flushes = flushes;
   endfunction
 
   // the queue manager sees the flush at the first of these edges, before a beat can be taken
@@ -281,7 +314,7 @@ module isoe_tb;
 
   // a valid that was not taken stays up with the same payload
   function automatic void check_hold();
-    if (previous_ok && rst_n && run_cycles > 1) begin
+    if (previous_ok && cmd_flush === 1'b0) begin
       if (previous_cpl_wait && (cpl_valid !== 1'b1 || cpl_data !== previous_cpl_data))
         fail("cpl_valid dropped or cpl_data changed before cpl_ready");
       if (previous_rd_req_wait && (dma_rd_req_valid !== 1'b1 || {dma_rd_req_addr, dma_rd_req_len} !== previous_rd_req))
@@ -293,7 +326,7 @@ module isoe_tb;
       if (previous_tx_wait && (tcp_tx_tvalid !== 1'b1 || {tcp_tx_tlast, tcp_tx_tid, tcp_tx_tkeep, tcp_tx_tdata} !== previous_tx))
         fail("tcp_tx beat dropped or changed before tcp_tx_tready");
     end
-    previous_ok = rst_n;
+    previous_ok = cmd_flush === 1'b0 && (released_once || rst_n);
     previous_cpl_wait = cpl_valid && !cpl_ready;
     previous_cpl_data = cpl_data;
     previous_rd_req_wait = dma_rd_req_valid && !dma_rd_req_ready;
@@ -405,9 +438,10 @@ module isoe_tb;
     if (cpl_valid && cpl_ready) model.completion(cpl_data);
   endfunction
 
-  // flush rules: the partners drop what the engine had open when the flush rises
+  // Flush rules: the partners drop what the engine had open when the flush rises. Transfers up to
+  // that edge were still taken, so the model forgets its tasks only here.
   function automatic void obey_flush();
-    if (!rst_n && reset_cycles == 1) begin
+    if (dma_flush === 1'b1 && !dma_flush_seen) begin
       model.core_reset();
       if (!keep_commands_at_reset) begin
         cmd_queue.delete();
@@ -451,7 +485,7 @@ module isoe_tb;
       check_reset_outputs();
       check_cmd_flush();
       check_hold();
-      if (rst_n) begin
+      if (rst_n || released_once) begin
         monitor_rx();
         monitor_tx();
         monitor_cmd();
@@ -540,17 +574,29 @@ module isoe_tb;
     end
   end
 
-  // APB checks in the pclk domain
+  // APB checks in the pclk domain, with edges counted as for the core. The APB outputs are low from
+  // the sample at edge 5 after presetn falls up to the sample at edge 5 after it rises, and the APB
+  // reset ends at edge 4 after the rise, since the bench moves presetn away from pclk edges.
   int apb_reset_cycles = 0;
+  int apb_run_cycles = 1000;
+  int apb_fall_edges = 1000;
   always @(posedge pclk) begin
     if (started && !failed) begin
       if (!presetn) begin
         apb_reset_cycles++;
-        if (apb_reset_cycles >= 2 && (apb_pready !== 1'b0 || apb_irq !== 1'b0))
-          fail($sformatf("apb_pready %b apb_irq %b during APB reset", apb_pready, apb_irq));
+        apb_run_cycles = 0;
+        if (apb_reset_cycles == 1) apb_fall_edges = 0;
       end else begin
         apb_reset_cycles = 0;
-        if (released_once && $isunknown({apb_pready, apb_irq})) fail("APB control output unknown after reset");
+        if (apb_run_cycles < 1000) apb_run_cycles++;
+      end
+      if (apb_fall_edges < 1000) apb_fall_edges++;
+      if (apb_fall_edges >= 5 && (!presetn || apb_run_cycles <= 5) &&
+          (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_irq !== 1'b0))
+        fail($sformatf("apb_pready %b apb_pslverr %b apb_irq %b at edge %0d after presetn %0s", apb_pready, apb_pslverr,
+                       apb_irq, presetn ? apb_run_cycles : apb_reset_cycles, presetn ? "rose" : "fell"));
+      if (presetn) begin
+        if (released_once && apb_run_cycles > 5 && $isunknown({apb_pready, apb_irq})) fail("APB control output unknown after reset");
         if (apb_psel && apb_penable && apb_pready && $isunknown(apb_pslverr)) fail("apb_pslverr unknown");
       end
     end
@@ -630,8 +676,8 @@ module isoe_tb;
   always @(apb_irq) output_changed("apb_irq", 1'b1);
 
   // APB master: requests queue here and are served one at a time. A request queued during an APB
-  // reset enters its setup phase at the release itself, so the first cycle after the reset is its
-  // setup cycle.
+  // reset has its setup cycle in the first cycle after the reset ends, sampled at edge 5 after
+  // presetn rises.
   bit apb_request_write[$];
   logic [11:0] apb_request_address[$];
   logic [31:0] apb_request_data[$];
@@ -645,7 +691,7 @@ module isoe_tb;
   always @(negedge pclk) begin
     if (started && !failed) begin
       case (apb_state)
-        0: if (apb_request_write.size() != 0 && presetn) begin
+        0: if (apb_request_write.size() != 0 && presetn && apb_run_cycles >= 4) begin
           apb_psel = 1'b1;
           apb_penable = 1'b0;
           apb_pwrite = apb_request_write[0];
@@ -676,17 +722,6 @@ module isoe_tb;
     if (started && !failed && (apb_state == 1 || apb_state == 2)) begin
       apb_result[apb_served + 1] = APB_ABORTED;
       apb_state = 3;
-    end
-  end
-
-  always @(posedge presetn) begin
-    if (started && !failed && apb_state == 0 && apb_request_write.size() != 0) begin
-      apb_psel = 1'b1;
-      apb_penable = 1'b0;
-      apb_pwrite = apb_request_write[0];
-      apb_paddr = apb_request_address[0];
-      apb_pwdata = apb_request_data[0];
-      apb_state = 1;
     end
   end
 
@@ -1097,12 +1132,13 @@ module isoe_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     started = 1'b1;
+    // the outputs are known once each clock has run three edges with its reset pin low
     repeat (8) @(negedge clk);
+    repeat (4) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (4) @(negedge pclk);
     apb_check(REG_ID, 32'h4953_4F45, 32'hffff_ffff, "ID");
     polls = 0;
     do begin
@@ -1403,8 +1439,9 @@ module isoe_tb;
     check_connection_row(0);
 
     // In test mode rst_n drives the synchronized reset directly, so the core leaves reset as rst_n
-    // rises and the flushes are low by the second edge. scan_mode returns to 0 only once the
-    // synchronizer has flushed its ones out.
+    // rises and the flushes are low by the second edge. The synchronizer and the two flops behind it
+    // still fill with ones, and the port copy clears only at edge 5 or 6 after rst_n rises, so
+    // scan_mode returns to 0 after edge 6. Earlier it would close the ports again.
     @(negedge clk);
     scan_mode = 1'b1;
     scan_reset = 1'b1;
@@ -1413,7 +1450,7 @@ module isoe_tb;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (6) @(negedge clk);
     scan_mode_fall = $realtime;
     scan_mode = 1'b0;
     scan_reset = 1'b0;
