@@ -299,6 +299,7 @@ package isoe_model;
 
     bit enabled;
     bit dead;
+    bit owes_sweep;
     int login;
     bit [31:0] next_cmdsn;
     bit [31:0] sent_cmdsn;
@@ -327,6 +328,7 @@ package isoe_model;
       first_statsn = 32'd1;
       enabled = 1'b0;
       dead = 1'b0;
+      owes_sweep = 1'b0;
       login = 0;
     endfunction
 
@@ -578,6 +580,7 @@ package isoe_model;
     function void enable(int conn);
       isoe_connection c;
       c = conns[conn];
+      if (c.enabled || c.owes_sweep) fail($sformatf("bench enables conn %0d, which is enabled or owes a sweep", conn));
       c.enabled = 1'b1;
       c.dead = 1'b0;
       c.login++;
@@ -594,9 +597,11 @@ package isoe_model;
       c.nop_statsn_floor.delete();
     endfunction
 
+    // every fall of an enable bit, by software or by the engine, owes a sweep
     function void disable_conn(int conn);
       conns[conn].enabled = 1'b0;
       conns[conn].dead = 1'b1;
+      conns[conn].owes_sweep = 1'b1;
     endfunction
 
     function void count_error(int source, int code);
@@ -621,6 +626,7 @@ package isoe_model;
       for (int i = 0; i < 64; i++) begin
         conns[i].enabled = 1'b0;
         conns[i].dead = 1'b0;
+        conns[i].owes_sweep = 1'b0;
         conns[i].pending.delete();
         conns[i].nop_ttt.delete();
         conns[i].nop_lun.delete();
@@ -1086,6 +1092,7 @@ package isoe_model;
             expect_exception(t, EXC_SG_END, 1'b1);
             t.cpl_allowed = 1'b1;
             c.dead = 1'b1;
+            c.owes_sweep = 1'b1;
             return;
           end
           predict_writes(t, p, 1'b0);
@@ -1149,6 +1156,7 @@ package isoe_model;
       note($sformatf("injected error %0d on conn %0d, opcode %02x", p.error, c.id, p.header[0]));
       count_error(SOURCE_RX, p.error);
       c.dead = 1'b1;
+      c.owes_sweep = 1'b1;
       // a Reject names the task in the header that it carries
       if (p.error == EXC_REJECT_PDU && p.data.size() >= 20) begin
         bit [31:0] rejected_itt;
@@ -1342,6 +1350,7 @@ package isoe_model;
       foreach (by_host[id])
         if (by_host[id].conn == conn && !by_host[id].rejected)
           fail($sformatf("sweep of conn %0d ended with %s still live", conn, by_host[id].name()));
+      c.owes_sweep = 1'b0;
       c.pending.delete();
       c.nop_ttt.delete();
       c.nop_lun.delete();

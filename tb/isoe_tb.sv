@@ -1202,8 +1202,8 @@ module isoe_tb;
     wait_quiet(what, 20000);
     check_errors(3'b000);
     for (int conn = 0; conn < 64; conn++)
-      if (model.conns[conn].enabled && !failed) begin
-        disable_connection(conn);
+      if ((model.conns[conn].enabled || model.conns[conn].owes_sweep) && !failed) begin
+        if (model.conns[conn].enabled) disable_connection(conn);
         sweep_connection(conn);
       end
     wait_quiet("logout", 4000);
@@ -1908,9 +1908,14 @@ module isoe_tb;
     isoe_task bad;
     isoe_task slow;
     logic [31:0] value;
+    logic [255:0] row;
     int waited;
     int conn;
     conn = 3;
+
+    // a sweep of a connection that owes none is taken and ends nothing
+    sweep_connection(50);
+
     configure(conn, 1, 1, 1, 0, 512, 2048, 512, 32'd100, 32'd200, 5);
     configure(0, 0, 0, 1, 0, 512, 2048, 512, 32'd1, 32'd1, 16);
     enable_connection(conn);
@@ -1924,7 +1929,16 @@ module isoe_tb;
     wait_commands_seen(5, 4000);
     wait_cycles(300);
     apb_expect_error(1'b1, REG_SWEEP, conn, "sweep of an enabled connection");
+
+    // An enable of an enabled connection is refused and keeps its pending list. Once disabled, the
+    // connection owes a sweep and its enable is refused until then.
+    enable_refused(conn, "enable of an enabled connection");
+    window_read(TABLE_C, conn, row);
+    if (row[248:240] != model.conns[conn].pending.size())
+      fail($sformatf("pending count %0d after a refused enable, expected %0d", row[248:240],
+                     model.conns[conn].pending.size()));
     disable_connection(conn);
+    enable_refused(conn, "enable of a connection that owes a sweep");
 
     // commands the engine must reject
     submit(make_task(conn, KIND_READ, 100, 1, 0), 0);
@@ -2292,40 +2306,25 @@ module isoe_tb;
     apb_write(REG_SWEEP, conn);
   endtask
 
-  // The specification does not say what an enable does while the connection's sweep is busy, so
-  // both answers are taken: refused with no effect, or taken with the new login's tasks left alone.
-  task automatic enable_in_sweep(input int conn, output bit taken);
+  // an enable while the connection's sweep runs is refused with no effect
+  task automatic enable_in_sweep(input int conn);
     logic [31:0] value;
-    taken = 1'b0;
     apb_read(REG_SWEEP, value);
     if (!value[8]) fail("the sweep was over before the enable was tried");
     next_login(conn);
     window_write(TABLE_C, conn, model.conns[conn].row());
-    apb_access(1'b1, REG_CONN_CTRL, conn | 32'h100);
-    if (apb_result_last == APB_ERROR) begin
-      apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
-      if (value[conn % 32]) fail("an enable refused during the sweep enabled the connection");
-      $display("%0d: enable of conn %0d during its sweep refused", cycle, conn);
-    end else if (apb_result_last == APB_OKAY) begin
-      taken = 1'b1;
-      $display("%0d: enable of conn %0d during its sweep taken", cycle, conn);
-    end else fail("enable during the sweep dropped");
+    apb_expect_error(1'b1, REG_CONN_CTRL, conn | 32'h100, "enable during the connection's sweep");
+    apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
+    if (value[conn % 32]) fail("an enable refused during the sweep enabled the connection");
   endtask
 
-  task automatic enable_done(input int conn);
-    logic [31:0] value;
-    int polls;
-    polls = 0;
-    do begin
-      apb_read(REG_WIN_STATUS, value);
-      polls++;
-      if (polls > 200) fail($sformatf("enable of conn %0d never done", conn));
-    end while (value[0] && !failed);
-    model.enable(conn);
-    target.login(conn);
+  // an enable refused for a connection that is enabled or owes a sweep leaves the enable bits alone
+  task automatic enable_refused(input int conn, input string what);
+    apb_expect_error(1'b1, REG_CONN_CTRL, conn | 32'h100, what);
+    check_enables();
   endtask
 
-  task automatic finish_sweep(input int conn, input bit enabled);
+  task automatic finish_sweep(input int conn);
     logic [31:0] value;
     int polls;
     int waited;
@@ -2342,7 +2341,7 @@ module isoe_tb;
       waited++;
     end
     if (earlier_login_live(conn)) fail($sformatf("tasks of conn %0d live after its sweep: %s", conn, model.owed()));
-    if (!enabled) model.sweep_done(conn);
+    model.sweep_done(conn);
   endtask
 
   // Fills the engine with tasks of a silent target: one more than fit is offered and must wait.
@@ -2371,30 +2370,52 @@ module isoe_tb;
     $display("%0d: %0d tasks with %0d SG entries each allocated at once", cycle, count, entries);
     disable_connection(conn);
     start_sweep(conn);
-    finish_sweep(conn, 1'b0);
+    finish_sweep(conn);
     wait_quiet("sweep of a full engine", 20000);
     check_errors(3'b000);
     target.conns[conn].silent = 1'b0;
   endtask
 
+  // A SWEEP write right behind the enable of its connection is refused with no effect. Two APB
+  // accesses reach the core at least seven core cycles apart at any clock ratio, because each
+  // level of the handshake crosses a synchronizer, and an enable that meets no other row access
+  // takes six. So the write normally finds the connection enabled, which is refused the same way.
+  task automatic sweep_after_enable(input int conn);
+    logic [31:0] status;
+    int polls;
+    next_login(conn);
+    window_write(TABLE_C, conn, model.conns[conn].row());
+    apb_write(REG_CONN_CTRL, conn | 32'h100);
+    apb_expect_error(1'b1, REG_SWEEP, conn, "SWEEP write right behind the enable");
+    polls = 0;
+    do begin
+      apb_read(REG_WIN_STATUS, status);
+      polls++;
+      if (polls > 50) fail($sformatf("enable of conn %0d never done", conn));
+    end while (status[0] && !failed);
+    model.enable(conn);
+    target.login(conn);
+    apb_check(REG_IRQ_STATUS, 32'h0, 32'h2, "IRQ_STATUS after a refused SWEEP write");
+    check_enables();
+    disable_connection(conn);
+    sweep_connection(conn);
+  endtask
+
   // Eight rounds in which a connection with 40 tasks, some sent and some pending, gets a sequence
-  // error and is swept, with its R2Ts held in the engine by a TOE that takes nothing.
+  // error and is swept, with its R2Ts held in the engine by a TOE that takes nothing. Every other
+  // round tries to enable the connection while its sweep runs.
   task automatic test_disable();
     int conn;
     int codes[3] = '{EXC_DATASN, EXC_R2TSN, EXC_STATSN};
     int skips[3] = '{12, 6, 5};
     longint unsigned sent;
     int waited;
-    bit enabled;
     conn = 13;
-    model.strict_task_end = 1'b1;
     configure(conn, 1, 1, 1, 0, 512, 2048, 512, 32'd7, 32'd3, 30);
 
     for (int round = 0; round < 8; round++) begin
-      if (!model.conns[conn].enabled) begin
-        next_login(conn);
-        enable_connection(conn);
-      end
+      next_login(conn);
+      enable_connection(conn);
       target.conns[conn].data_in_min = 200;
       target.conns[conn].data_in_max = 700;
       target.conns[conn].status_in_data_percent = 50;
@@ -2420,30 +2441,21 @@ module isoe_tb;
       tx_ready_percent = 0;
       target.release_held();
       wait_engine_disable(conn);
+      enable_refused(conn, "enable of a connection that owes a sweep");
       cpl_ready_percent = 20;
       start_sweep(conn);
-      enabled = 1'b0;
-      if (round % 2 == 1) enable_in_sweep(conn, enabled);
+      if (round % 2 == 1) enable_in_sweep(conn);
       wait_cycles(300);
       tx_ready_percent = 100;
-
-      // tasks of the new login go in while the sweep runs
-      if (enabled) begin
-        enable_done(conn);
-        for (int i = 0; i < 4; i++) submit(make_task(conn, i % 3, 800, 3, 0), 0);
-      end
-      finish_sweep(conn, enabled);
+      finish_sweep(conn);
       cpl_ready_percent = 100;
-      wait_quiet("tasks of the new login", 20000);
+      wait_quiet("the swept connection", 20000);
       check_errors(3'b000);
       $display("%0d: round %0d: exception code %0d, sweep done, %0d completions so far", cycle, round, codes[round % 3],
                model.completions);
     end
-    if (model.conns[conn].enabled) begin
-      disable_connection(conn);
-      start_sweep(conn);
-      finish_sweep(conn, 1'b0);
-    end
+
+    sweep_after_enable(conn);
 
     // every tag and SG entry is free again: 241 one-entry tasks, the most that the reserve of
     // 16 SG entries lets in, and then sixteen tasks of sixteen entries
@@ -2476,6 +2488,13 @@ module isoe_tb;
     enable_connection(0);
     target.conns[0].data_in_min = 100;
     target.conns[0].data_in_max = 300;
+
+    // a core reset clears the sweep that a disabled connection owes
+    disable_connection(0);
+    enable_refused(0, "enable of a connection that owes a sweep");
+    pulse_core_reset(4);
+    next_login(0);
+    enable_connection(0);
     keep_commands_at_reset = 1'b1;
 
     // reset after the first of three beats: offered again from its header as the port opens, and
