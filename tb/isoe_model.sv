@@ -48,6 +48,12 @@ package isoe_model;
   localparam int SOURCE_TX = 1;
   localparam int SOURCE_CMD = 2;
 
+  // where an expected completion comes from; placement keeps PDU order, the others may overtake it
+  localparam int FROM_PLACEMENT = 0;
+  localparam int FROM_TRANSMIT = 1;
+  localparam int FROM_COMMAND = 2;
+  localparam int FROM_SWEEP = 3;
+
   longint unsigned cycle = 0;
   bit failed = 1'b0;
   int verbose = 0;
@@ -398,8 +404,11 @@ package isoe_model;
     bit [127:0] cpl_value[$];
     bit [127:0] cpl_mask[$];
     int cpl_kind[$];
+    int cpl_source[$];
     bit cpl_allowed;
+    bit cpl_offered;
     bit exception_mandatory;
+    bit tx_sg_end;
     bit status_seen;
 
     function new();
@@ -436,7 +445,9 @@ package isoe_model;
       next_datasn = 32'd0;
       next_r2tsn = 32'd0;
       cpl_allowed = 1'b0;
+      cpl_offered = 1'b0;
       exception_mandatory = 1'b0;
+      tx_sg_end = 1'b0;
       status_seen = 1'b0;
       statsn_floor = 32'd0;
       status_statsn = 32'd0;
@@ -444,6 +455,7 @@ package isoe_model;
       cpl_value.delete();
       cpl_mask.delete();
       cpl_kind.delete();
+      cpl_source.delete();
     endfunction
 
     function int sg_total();
@@ -543,10 +555,11 @@ package isoe_model;
     isoe_task by_tag[int];
     isoe_task ended[int];
     isoe_read_request reads[$];
+    isoe_read_request reads_out[$];
     isoe_expected_write writes[$];
     longint unsigned addresses_scratch[$];
     int lengths_scratch[$];
-    int status_order[$];
+    int placement_order[$];
     int err_count[3];
     int err_code[3];
     longint unsigned command_pdus;
@@ -554,10 +567,8 @@ package isoe_model;
     longint unsigned nop_out_pdus;
     longint unsigned completions;
     longint unsigned write_beats;
+    longint unsigned late_data_out_pdus;
 
-    // Strict task end: once a task's completion is posted, the engine neither sends a PDU for it nor
-    // reads its buffers, and a connection enabled again serves nothing of its earlier login.
-    bit strict_task_end;
     isoe_task finished[$];
 
     function new(isoe_host_memory host_memory);
@@ -572,7 +583,7 @@ package isoe_model;
       nop_out_pdus = 0;
       completions = 0;
       write_beats = 0;
-      strict_task_end = 1'b0;
+      late_data_out_pdus = 0;
     endfunction
 
     // configuration seen by the engine
@@ -620,8 +631,9 @@ package isoe_model;
       by_tag.delete();
       ended.delete();
       reads.delete();
+      reads_out.delete();
       writes.delete();
-      status_order.delete();
+      placement_order.delete();
       finished.delete();
       for (int i = 0; i < 64; i++) begin
         conns[i].enabled = 1'b0;
@@ -667,20 +679,29 @@ package isoe_model;
       return mask;
     endfunction
 
-    function void expect_completion(isoe_task t, bit [127:0] value, bit [127:0] mask, int kind);
+    function void expect_completion(isoe_task t, bit [127:0] value, bit [127:0] mask, int kind, int source);
       t.cpl_value.push_back(value);
       t.cpl_mask.push_back(mask);
       t.cpl_kind.push_back(kind);
+      t.cpl_source.push_back(source);
     endfunction
 
-    function void expect_exception(isoe_task t, int code, bit mandatory);
+    // A mandatory exception replaces what was expected before. When both paths end one write task,
+    // the transmit side's SG-list end and the receive side's exception are both allowed.
+    function void expect_exception(isoe_task t, int code, bit mandatory, int source);
       if (mandatory) begin
-        t.cpl_value.delete();
-        t.cpl_mask.delete();
-        t.cpl_kind.delete();
+        for (int i = t.cpl_value.size() - 1; i >= 0; i--)
+          if (!(t.tx_sg_end && t.cpl_source[i] == FROM_TRANSMIT)) begin
+            t.cpl_value.delete(i);
+            t.cpl_mask.delete(i);
+            t.cpl_kind.delete(i);
+            t.cpl_source.delete(i);
+          end
         t.exception_mandatory = 1'b1;
+        if (source == FROM_PLACEMENT) placement_order.push_back(t.host_id);
       end
-      expect_completion(t, cpl_word(t, KIND_EXCEPTION, 0, 0, code, 0, 0, 0, 0), error_mask(t.tag >= 0), KIND_EXCEPTION);
+      expect_completion(t, cpl_word(t, KIND_EXCEPTION, 0, 0, code, 0, 0, 0, 0), error_mask(t.tag >= 0), KIND_EXCEPTION,
+                        source);
     endfunction
 
     // host command port
@@ -700,7 +721,8 @@ package isoe_model;
         code = bad ? EXC_BAD_COMMAND : EXC_CONN_DISABLED;
         t.rejected = 1'b1;
         t.cpl_allowed = 1'b1;
-        expect_completion(t, cpl_word(t, KIND_REJECTED, 0, 0, code, 0, 0, 0, 0), error_mask(1'b1), KIND_REJECTED);
+        expect_completion(t, cpl_word(t, KIND_REJECTED, 0, 0, code, 0, 0, 0, 0), error_mask(1'b1), KIND_REJECTED,
+                          FROM_COMMAND);
         count_error(SOURCE_CMD, code);
         note($sformatf("command host_id %0d rejected, code %0d", t.host_id, code));
         return;
@@ -727,7 +749,8 @@ package isoe_model;
       if (t.write && t.sg_total() < t.edtl) begin
         // the SG walk runs out: the transmit side ends the task
         t.cpl_allowed = 1'b1;
-        expect_exception(t, EXC_SG_END, 1'b1);
+        t.tx_sg_end = 1'b1;
+        expect_exception(t, EXC_SG_END, 1'b1, FROM_TRANSMIT);
         count_error(SOURCE_TX, EXC_SG_END);
       end
       note($sformatf("command host_id %0d accepted on conn %0d, CmdSN %0d", t.host_id, t.conn, t.cmdsn));
@@ -735,6 +758,7 @@ package isoe_model;
 
     // host reads
 
+    // Every read is for a live task whose completion has not been offered yet.
     function void read_request(longint unsigned address, int length);
       isoe_read_request r;
       if (length < 1 || length > 24'hffffff) fail($sformatf("host read of length %0d", length));
@@ -743,26 +767,27 @@ package isoe_model;
       r.length = length;
       r.owner = null;
       foreach (by_host[id]) if (r.owner == null && by_host[id].holds(address)) r.owner = by_host[id];
-      if (strict_task_end && r.owner == null)
+      if (r.owner == null) begin
         foreach (finished[i])
           if (finished[i].holds(address)) begin
             fail($sformatf("host read of %h, %0d bytes, for %s after its completion", address, length,
                            finished[i].name()));
-            break;
+            return;
           end
+        fail($sformatf("host read of %h, %0d bytes, for no live task", address, length));
+        return;
+      end
+      if (r.owner.cpl_offered)
+        fail($sformatf("host read of %h, %0d bytes, for %s after its completion was offered", address, length,
+                       r.owner.name()));
       reads.push_back(r);
+      reads_out.push_back(r);
     endfunction
 
-    // a task that an exception, a disable or a new login ends, whose PDUs may be dropped
-    function bit ending(isoe_task t);
-      if (t == null) return 1'b0;
-      return t.completed || t.exception_mandatory || conns[t.conn].dead || t.login != conns[t.conn].login;
-    endfunction
-
-    // Reads of a task that ended while they were out have no PDU to match.
-    function void drop_orphan_reads();
-      for (int i = reads.size() - 1; i >= 0; i--)
-        if (reads[i].owner != null && reads[i].owner.completed) reads.delete(i);
+    // the last data beat of the oldest read was taken
+    function void read_returned();
+      if (reads_out.size() == 0) fail("host read data with no read outstanding");
+      else void'(reads_out.pop_front());
     endfunction
 
     // the reads behind the data of one transmitted PDU, in request order
@@ -770,8 +795,6 @@ package isoe_model;
       longint unsigned addresses[$];
       int lengths[$];
       void'(t.pieces(offset, length, addresses, lengths));
-      if (strict_task_end)
-        while (reads.size() != 0 && reads[0].owner != t && ending(reads[0].owner)) void'(reads.pop_front());
       foreach (addresses[i]) begin
         isoe_read_request r;
         if (reads.size() == 0) begin
@@ -934,22 +957,20 @@ package isoe_model;
 
       itt = p.field(16);
       ttt = p.field(20);
-      // a task ended by an exception may still have PDUs in flight until its tag is reused, unless the
-      // task end is strict
+      // Data-Out of a burst under way can follow a status or exception completion, but only with data
+      // whose host reads were all made before the completion was offered (read_request checks that).
       if (itt <= 255 && by_tag.exists(int'(itt))) t = by_tag[int'(itt)];
       else if (itt <= 255 && ended.exists(int'(itt))) begin
         t = ended[int'(itt)];
-        if (strict_task_end) begin
-          fail($sformatf("Data-Out on conn %0d for %s after its exception completion", c.id, t.name()));
-          return;
-        end
+        $display("%0d: Data-Out on conn %0d for %s after its completion", cycle, c.id, t.name());
+        late_data_out_pdus++;
       end else begin
         fail($sformatf("Data-Out on conn %0d for ITT %h, which is no live task", c.id, itt));
         return;
       end
       what = $sformatf("Data-Out for %s TTT %h offset %0d", t.name(), ttt, p.field(40));
       if (t.conn != c.id) fail($sformatf("%s sent on conn %0d", what, c.id));
-      if (strict_task_end && t.login != c.login)
+      if (t.login != c.login)
         fail($sformatf("%s from login %0d sent after conn %0d was enabled again", what, t.login, c.id));
       if (t.sequences.size() == 0) begin
         fail($sformatf("%s with no data solicited", what));
@@ -1089,7 +1110,7 @@ package isoe_model;
           if (!t.pieces(p.field(40), p.data.size(), addresses, lengths)) begin
             // the SG list ends before this PDU, which starts on an entry boundary
             count_error(SOURCE_RX, EXC_SG_END);
-            expect_exception(t, EXC_SG_END, 1'b1);
+            expect_exception(t, EXC_SG_END, 1'b1, FROM_PLACEMENT);
             t.cpl_allowed = 1'b1;
             c.dead = 1'b1;
             c.owes_sweep = 1'b1;
@@ -1144,11 +1165,12 @@ package isoe_model;
       t.cpl_value.delete();
       t.cpl_mask.delete();
       t.cpl_kind.delete();
+      t.cpl_source.delete();
       expect_completion(t, cpl_word(t, KIND_STATUS, response, p.header[3], 0, flags[2], flags[1], p.field(44), bytes),
-                        '1, KIND_STATUS);
+                        '1, KIND_STATUS, FROM_PLACEMENT);
       t.status_seen = 1'b1;
       t.status_statsn = p.field(24);
-      status_order.push_back(t.host_id);
+      placement_order.push_back(t.host_id);
       c.exp_statsn++;
     endfunction
 
@@ -1168,7 +1190,7 @@ package isoe_model;
         EXC_HEADER_DIGEST, EXC_REJECT_PDU: begin
           // Neither a header that failed its digest nor a Reject names the task in a trusted field,
           // so the engine may leave the task to the sweep.
-          expect_exception(t, p.error, 1'b0);
+          expect_exception(t, p.error, 1'b0, FROM_PLACEMENT);
           t.cpl_allowed = 1'b1;
         end
         EXC_DATA_DIGEST: begin
@@ -1177,15 +1199,15 @@ package isoe_model;
             predict_writes(t, p, 1'b0, p.trim > 0 ? p.data.size() - p.trim : p.data.size());
             t.bytes_received += p.data.size();
           end
-          expect_exception(t, p.error, 1'b1);
+          expect_exception(t, p.error, 1'b1, FROM_PLACEMENT);
         end
         EXC_DATASN: begin
           predict_writes(t, p, 1'b1);
-          expect_exception(t, p.error, 1'b1);
+          expect_exception(t, p.error, 1'b1, FROM_PLACEMENT);
           t.cpl_allowed = 1'b1;
         end
         default: begin
-          expect_exception(t, p.error, 1'b1);
+          expect_exception(t, p.error, 1'b1, FROM_PLACEMENT);
           t.cpl_allowed = 1'b1;
         end
       endcase
@@ -1267,11 +1289,27 @@ package isoe_model;
 
     // completions
 
+    // A completion is first offered on cpl_ before it is taken. By then every host read of a write
+    // task has returned its last beat, and no new read may follow.
+    function void completion_offered(bit [127:0] word);
+      isoe_task t;
+      if (!by_host.exists(int'(word[15:0]))) return;
+      t = by_host[int'(word[15:0])];
+      t.cpl_offered = 1'b1;
+      foreach (reads_out[i])
+        if (reads_out[i].owner == t) begin
+          fail($sformatf("completion %h offered for %s with its host read of %h, %0d bytes, not returned", word,
+                         t.name(), reads_out[i].address, reads_out[i].length));
+          break;
+        end
+    endfunction
+
     function void completion(bit [127:0] word);
       isoe_task t;
       int host_id;
       int kind;
       int match;
+      int position;
       host_id = word[15:0];
       kind = word[31:30];
       completions++;
@@ -1294,24 +1332,31 @@ package isoe_model;
         fail($sformatf("completion %h for %s before its PDU was received", word, t.name()));
       if (t.writes_open != 0)
         fail($sformatf("completion %h for %s with %0d host writes still open", word, t.name(), t.writes_open));
-      if (kind == KIND_STATUS) begin
-        conns[t.conn].statsn_floor = serial_max(conns[t.conn].statsn_floor, t.status_statsn + 1);
-        if (status_order.size() == 0 || status_order[0] != host_id)
-          fail($sformatf("status completion for %s out of PDU order", t.name()));
-        void'(status_order.pop_front());
-      end else begin
-        int position;
-        position = -1;
-        foreach (status_order[i]) if (status_order[i] == host_id) position = i;
-        if (position >= 0) status_order.delete(position);
-      end
+
+      // Placement posts in PDU order. An earlier entry may only be missing when its connection was
+      // disabled, because placement then discards it and the sweep ends its task.
+      position = -1;
+      foreach (placement_order[i]) if (position < 0 && placement_order[i] == host_id) position = i;
+      if (position >= 0 && t.cpl_source[match] == FROM_PLACEMENT)
+        for (int i = 0; i < position; i++) begin
+          isoe_task earlier;
+          earlier = by_host.exists(placement_order[i]) ? by_host[placement_order[i]] : null;
+          if (earlier != null && conns[earlier.conn].enabled && !conns[earlier.conn].dead) begin
+            fail($sformatf("completion %h for %s overtook the placement completion of %s", word, t.name(),
+                           earlier.name()));
+            break;
+          end
+        end
+      if (position >= 0) placement_order.delete(position);
+      if (kind == KIND_STATUS) conns[t.conn].statsn_floor = serial_max(conns[t.conn].statsn_floor, t.status_statsn + 1);
+
       // an aborted task whose command was never sent shows its tag here for the first time
       if (t.tag < 0 && kind != KIND_REJECTED && by_tag.exists(int'(word[23:16])))
         fail($sformatf("completion %h gives %s the tag of live %s", word, t.name(), by_tag[int'(word[23:16])].name()));
       retire(t);
       t.completed = 1'b1;
-      if (strict_task_end) finished.push_back(t);
-      if (kind == KIND_EXCEPTION && t.tag >= 0) ended[t.tag] = t;
+      finished.push_back(t);
+      if ((kind == KIND_STATUS || kind == KIND_EXCEPTION) && t.tag >= 0) ended[t.tag] = t;
       note($sformatf("completion %h", word));
     endfunction
 
@@ -1334,7 +1379,7 @@ package isoe_model;
         t = by_host[id];
         if (t.conn == conn && !t.rejected && !t.exception_mandatory) begin
           expect_completion(t, cpl_word(t, KIND_ABORTED, 0, 0, EXC_CONN_DISABLED, 0, 0, 0, 0), error_mask(t.tag >= 0),
-                            KIND_ABORTED);
+                            KIND_ABORTED, FROM_SWEEP);
           // writes of a dropped PDU are no longer owed
           foreach (writes[i]) if (writes[i].owner == t && !writes[i].optional_write) begin
             writes[i].optional_write = 1'b1;
@@ -1360,8 +1405,7 @@ package isoe_model;
 
     // nothing owed on any port
     function bit idle();
-      if (strict_task_end) drop_orphan_reads();
-      if (by_host.size() != 0 || reads.size() != 0) return 1'b0;
+      if (by_host.size() != 0 || reads.size() != 0 || reads_out.size() != 0) return 1'b0;
       foreach (writes[i]) if (!writes[i].optional_write || writes[i].requested || writes[i].beats_done != 0) return 1'b0;
       for (int i = 0; i < 64; i++) if (conns[i].enabled && conns[i].nop_ttt.size() != 0) return 1'b0;
       return 1'b1;

@@ -61,6 +61,7 @@ package isoe_target_pkg;
     isoe_target_task tasks[int];
     isoe_pdu out[$];
     isoe_pdu held[$];
+    isoe_pdu r2ts[bit [31:0]];
     bit hold;
     bit [31:0] next_ttt;
     int commands_seen;
@@ -287,6 +288,7 @@ package isoe_target_pkg;
           p.error = EXC_RANGE;
         end
         apply_header_injections(p);
+        if (p.error == 0) r2ts[p.field(20)] = p;
         t.r2tsn++;
         t.solicit_next += length;
         emit(p);

@@ -418,6 +418,7 @@ module isoe_tb;
     if (dma_rd_valid && dma_rd_ready) begin
       rd_offered = 1'b0;
       if (dma_rd_last) begin
+        model.read_returned();
         void'(rd_address.pop_front());
         void'(rd_length.pop_front());
         void'(rd_ready_at.pop_front());
@@ -432,6 +433,14 @@ module isoe_tb;
       model.write_beat(dma_wr_data, dma_wr_last);
       if (wr_beat_budget > 0) wr_beat_budget--;
     end
+  endfunction
+
+  // A completion is checked when it is first offered as well as when it is taken.
+  bit cpl_offer_seen = 1'b0;
+
+  function automatic void monitor_offers();
+    if (cpl_valid === 1'b1 && !cpl_offer_seen) model.completion_offered(cpl_data);
+    cpl_offer_seen = cpl_valid === 1'b1 && cpl_ready !== 1'b1;
   endfunction
 
   function automatic void monitor_completions();
@@ -486,6 +495,7 @@ module isoe_tb;
       check_cmd_flush();
       check_hold();
       if (rst_n || released_once) begin
+        monitor_offers();
         monitor_rx();
         monitor_tx();
         monitor_cmd();
@@ -1372,9 +1382,30 @@ module isoe_tb;
     wait_commands_seen(seen + 1, 4000);
     tx_ready_percent = 0;
     wait_cycles(800);
+    check_r2t_rows();
     tx_ready_percent = 70;
     wait_quiet("more R2Ts than the table holds", 30000);
     check_connection_row(10);
+  endtask
+
+  // Every fourth R2T row, each compared with the R2T whose TTT it holds. Rows from earlier R2Ts keep
+  // what the parser wrote, so every row with a TTT that the target sent is checked.
+  task automatic check_r2t_rows();
+    logic [255:0] row;
+    int checked;
+    checked = 0;
+    for (int slot = 0; slot < 64; slot += 4) begin
+      isoe_pdu p;
+      window_read(TABLE_R, slot, row);
+      if (!target.r2ts.exists(row[31:0])) continue;
+      p = target.r2ts[row[31:0]];
+      if (row[63:32] != p.field(40) || row[95:64] != p.field(44) || row[103:96] != p.field(16) || row[109:104] != p.conn)
+        fail($sformatf("R2T row %0d reads %h, expected offset %0d length %0d tag %0d conn %0d", slot, row[127:0],
+                       p.field(40), p.field(44), p.field(16), p.conn));
+      checked++;
+    end
+    $display("%0d: %0d of 16 R2T rows checked against their R2Ts", cycle, checked);
+    if (checked == 0) fail("no R2T row holds an R2T that the target sent");
   endtask
 
   task automatic test_core_reset();
@@ -2239,7 +2270,6 @@ module isoe_tb;
     configure(12, 1, 1, 1, 0, 512, 2048, 512, 32'd600, 32'd6000, 32);
     enable_connection(11);
     enable_connection(12);
-    model.strict_task_end = 1'b1;
     target.conns[11].r2t_burst = 2048;
     target.conns[12].r2t_burst = 2048;
     rd_latency_min = 80;
@@ -2765,8 +2795,9 @@ module isoe_tb;
     log_out("end of run");
     fail_on_misses();
     if (!failed) begin
-      $display("%0d: %s: %0d commands, %0d Data-Out, %0d NOP-Out, %0d completions, %0d host write beats", cycle,
-               test_name, model.command_pdus, model.data_out_pdus, model.nop_out_pdus, model.completions, model.write_beats);
+      $display("%0d: %s: %0d commands, %0d Data-Out (%0d after their task's completion), %0d NOP-Out, %0d completions, %0d host write beats",
+               cycle, test_name, model.command_pdus, model.data_out_pdus, model.late_data_out_pdus, model.nop_out_pdus,
+               model.completions, model.write_beats);
       $display("BENCH PASS");
     end
     $finish;
