@@ -208,8 +208,8 @@ follow *Guanaco-ISOE interface*, section Resets.
        the host discards a taken write request with beats missing and beats taken ahead of their
        request, and performs only complete writes. The engine forgets every write at the reset, so
        its first write after the flush starts at a request.
-     - Bench run ``review_core_reset_open``: not run. Bench run ``core_reset`` resets once with a
-       host write open and once inside a command. Four-state reset simulation (``make
+     - Bench run ``core_reset``, phase ``open_transfers``: passes. Bench run ``core_reset`` resets
+       once with a host write open and once inside a command. Four-state reset simulation (``make
        reset-check``) holds ``cmd_flush`` high with the other flushes during each core reset:
        passes.
    * - S6
@@ -224,7 +224,8 @@ follow *Guanaco-ISOE interface*, section Resets.
        the ports open from 5 or 6 and the flushes low from 6 or 7.
      - Four-state reset simulation (``make reset-check``) fails when a control output, ``rst``,
        ``rst_port`` or ``prst`` changes between rising edges of its clock. It found 16 such changes
-       on the design before the fix and none after it. Bench run ``review_async_reset``: not run.
+       on the design before the fix and none after it. Bench run ``core_reset``, phase
+       ``async_reset``: passes. Bench run ``apb_reset``, phase ``async_reset``: passes.
 
 Model counterexamples
 =====================
@@ -313,7 +314,7 @@ twelve existing bench runs also pass on it, run from a copy of the testbench tha
        Data-In of the task failing its digest.
      - Unit benches ``isoe_rx_parser_tb`` (late digest beat, bad, for status and for an earlier
        Data-In) and ``isoe_rx_place_tb`` (last beat held, no completion before it, code 2).
-       Bench run ``review_digest_status``: not run.
+       Bench run ``errors``, phase ``digest_status``: passes.
    * - R22
      - A write task ends by an exception or an early status while its Data-Out burst runs. The free
        already waited for the scheduler and builder, but the completion went out at once, so the
@@ -328,7 +329,7 @@ twelve existing bench runs also pass on it, run from a copy of the testbench tha
      - Unit benches ``isoe_tx_sched_tb`` (stale, status-taken and cancelled R2Ts and reads listed
        until they return, each of which fails on the design before the fix, then a late report and a
        drop past a waiting NOP-Out) and ``isoe_cpl_tb`` (completion held for a job and a read, late
-       receive exception dropped). Bench run ``review_error_free``: not run.
+       receive exception dropped). Bench run ``errors``, phase ``error_free``: passes.
    * - R23
      - A connection with forty tasks is disabled by a sequence error. Software logged in again
        without a sweep, the enable wrote the pending list empty, and the other tasks kept their
@@ -340,4 +341,5 @@ twelve existing bench runs also pass on it, run from a copy of the testbench tha
        new pops, so both paths and the R2T table drain.
      - Unit benches ``isoe_apb_regs_tb`` (refused enables, enable after the sweep), ``isoe_cpl_tb``,
        ``isoe_rx_parser_tb`` and ``isoe_tx_sched_tb`` (intake held while a sweep waits). The register
-       and scheduler cases fail on the design before the fix. Bench run ``review_disable``: not run.
+       and scheduler cases fail on the design before the fix. Bench run ``sweep``, phase ``disable``:
+       passes.
