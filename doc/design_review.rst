@@ -183,11 +183,11 @@ Model runs are those of ``make model``. A check marked "not run" has no result y
 Second review
 =============
 
-A second review read the plan against the requirements and worked further cases through it. The
-rows below are those that touch the resets, numbered by their case. Bench runs named here that are
-not among the twelve above are marked "not run" until they land. The reset-edge checks of the bench
-still expect the edges from before S6, so every bench run fails at its first core reset until they
-follow *Guanaco-ISOE interface*, section Resets.
+A second review read the plan against the requirements and the integrated design, and worked six
+further cases through it. Each case held, and each row below carries the number of its case. Cases
+1 and 4 needed no RTL change but a rule in the specification. The fixes for cases 2, 3, 5 and 6
+changed the RTL after the first RTL freeze (see the specification, section RTL freeze). The bench
+runs named here are those of the twelve above, with the phase that sets the case up.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +198,46 @@ follow *Guanaco-ISOE interface*, section Resets.
      - Severity
      - Fix, or reason for none
      - Covered by
+   * - S1
+     - Both digests on, a Data-In with S of 76 bytes puts its data digest alone in the last beat,
+       and the TOE pauses before that beat. The plan released status once the host had taken the
+       last write, and did not say that this write waits for the digest, so a bad digest could
+       follow a good status. (The exception list did have code 2.)
+     - serious
+     - None in the RTL, whose data stage already held the last placed beat of every Data-In until
+       its digest was compared. The specification now states the rule and the case of an earlier
+       Data-In of the task failing its digest.
+     - Unit benches ``isoe_rx_parser_tb`` (late digest beat, bad, for status and for an earlier
+       Data-In) and ``isoe_rx_place_tb`` (last beat held, no completion before it, code 2).
+       Bench run ``errors``, phase ``digest_status``: passes.
+   * - S2
+     - A write task ends by an exception or an early status while its Data-Out burst runs. The free
+       already waited for the scheduler and builder, but the completion went out at once, so the
+       host could reuse a buffer that outstanding reads still fetched, and R2Ts of the task still in
+       the R2T table were served after the free on the command that reused the tag.
+     - serious
+     - The completion is taken only when no scheduler stage, builder or host read names the task,
+       with the reads listed by tag until their last beat. Taking it cancels the task's stored R2Ts,
+       and an R2T whose connection or status-taken bit no longer fits its descriptor is dropped. A
+       raised SG-list end does not wait for a builder that only waits to report, whose report then
+       passes the done stage, and dropped jobs no longer wait behind a NOP-Out.
+     - Unit benches ``isoe_tx_sched_tb`` (stale, status-taken and cancelled R2Ts and reads listed
+       until they return, each of which fails on the design before the fix, then a late report and a
+       drop past a waiting NOP-Out) and ``isoe_cpl_tb`` (completion held for a job and a read, late
+       receive exception dropped). Bench run ``errors``, phase ``error_free``: passes.
+   * - S3
+     - A connection with forty tasks is disabled by a sequence error. Software logged in again
+       without a sweep, the enable wrote the pending list empty, and the other tasks kept their
+       tags, SG entries and R2T slots until a core reset. A sweep could also wait without end while
+       other connections kept both paths busy.
+     - serious
+     - A connection whose enable bit falls owes a sweep, and its enable is refused until the sweep
+       has finished, as is the enable of an enabled connection. A waiting sweep stops new packets and
+       new pops, so both paths and the R2T table drain.
+     - Unit benches ``isoe_apb_regs_tb`` (refused enables, enable after the sweep), ``isoe_cpl_tb``,
+       ``isoe_rx_parser_tb`` and ``isoe_tx_sched_tb`` (intake held while a sweep waits). The register
+       and scheduler cases fail on the design before the fix. Bench run ``sweep``, phase ``disable``:
+       passes.
    * - S4
      - A core reset came after the host DMA engine had taken a 256-byte write request and 4 of its
        16 beats. The flush rules dropped reads only, so the host waited for 12 more beats, put the
@@ -208,10 +248,24 @@ follow *Guanaco-ISOE interface*, section Resets.
        the host discards a taken write request with beats missing and beats taken ahead of their
        request, and performs only complete writes. The engine forgets every write at the reset, so
        its first write after the flush starts at a request.
-     - Bench run ``review_core_reset_open``: not run. Bench run ``core_reset`` resets once with a
-       host write open and once inside a command. Four-state reset simulation (``make
+     - Bench run ``core_reset``, phase ``open_transfers``: passes. Bench run ``core_reset`` resets
+       once with a host write open and once inside a command. Four-state reset simulation (``make
        reset-check``) holds ``cmd_flush`` high with the other flushes during each core reset:
        passes.
+   * - S5
+     - Two reads with sixteen 4 KB SG entries each return 512-byte Data-In that take turns. The
+       descriptor kept only the first SG index, so every change of task walked the list from its
+       first entry at one dependent SG read per entry. From 32 KB on a PDU took 104 cycles against
+       its 36 beats. R2T bursts that take turns between two writes sought their offset the same
+       way, 55 cycles per 36-beat Data-Out at one builder.
+     - serious
+     - A task keeps the SG entry where its last walk ended (index and start offset) in the
+       descriptor words of the direction it does not use, and placement and the builders start
+       there. Placement also keeps the previous task's entry in hand.
+     - Unit benches ``isoe_rx_place_tb`` (36.01 cycles per 512-byte PDU, and 8.03 per 128-byte
+       PDU over 288-byte entries) and ``isoe_tx_sched_one_builder_tb`` (36.00), with every kept
+       position checked against the SG list. Unit bench ``isoe_rx_parser_tb``: a write's position
+       stays out of the Data-In checks. Bench run ``review_sg_resume``: not run yet.
    * - S6
      - ``rst_n`` fell a few picoseconds before a ``clk`` edge with the TOE and host DMA engine
        running. The synchronizer output rose at once and changed the port gates and flushes inside
@@ -224,7 +278,8 @@ follow *Guanaco-ISOE interface*, section Resets.
        the ports open from 5 or 6 and the flushes low from 6 or 7.
      - Four-state reset simulation (``make reset-check``) fails when a control output, ``rst``,
        ``rst_port`` or ``prst`` changes between rising edges of its clock. It found 16 such changes
-       on the design before the fix and none after it. Bench run ``review_async_reset``: not run.
+       on the design before the fix and none after it. Bench run ``core_reset``, phase
+       ``async_reset``: passes. Bench run ``apb_reset``, phase ``async_reset``: passes.
 
 Model counterexamples
 =====================
@@ -283,77 +338,3 @@ exception completion or the sweep's abort. For the SG-list end of a read it prin
 ERR_TX without checking them, so the rule that placement counts it in ERR_RX is not checked. Nor
 does any run, as far as they were read, send a PDU to a connection that is already disabled, which
 the receive side drops and counts with code 12.
-
-Second review
-=============
-
-A second review of the plan against the integrated design gave six cases. The three below concern
-how tasks end. The top-level runs named here are being added to the testbench and have not been run
-yet. The unit benches passed in a full ``make unit`` run of all ten benches on this design. The
-twelve existing bench runs also pass on it, run from a copy of the testbench that declares the
-``cmd_flush`` output, which the testbench itself does not connect yet.
-A second review of the plan worked further cases through it. Each case that held is entered below
-under the number it had there.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 27 7 26 35
-
-   * - ID
-     - Failing case
-     - Severity
-     - Fix, or reason for none
-     - Covered by
-   * - R21
-     - Both digests on, a Data-In with S of 76 bytes puts its data digest alone in the last beat,
-       and the TOE pauses before that beat. The plan released status once the host had taken the
-       last write, and did not say that this write waits for the digest, so a bad digest could
-       follow a good status. (The exception list did have code 2.)
-     - serious
-     - None in the RTL, whose data stage already held the last placed beat of every Data-In until
-       its digest was compared. The specification now states the rule and the case of an earlier
-       Data-In of the task failing its digest.
-     - Unit benches ``isoe_rx_parser_tb`` (late digest beat, bad, for status and for an earlier
-       Data-In) and ``isoe_rx_place_tb`` (last beat held, no completion before it, code 2).
-       Bench run ``review_digest_status``: not run.
-   * - R22
-     - A write task ends by an exception or an early status while its Data-Out burst runs. The free
-       already waited for the scheduler and builder, but the completion went out at once, so the
-       host could reuse a buffer that outstanding reads still fetched, and R2Ts of the task still in
-       the R2T table were served after the free on the command that reused the tag.
-     - serious
-     - The completion is taken only when no scheduler stage, builder or host read names the task,
-       with the reads listed by tag until their last beat. Taking it cancels the task's stored R2Ts,
-       and an R2T whose connection or status-taken bit no longer fits its descriptor is dropped. A
-       raised SG-list end does not wait for a builder that only waits to report, whose report then
-       passes the done stage, and dropped jobs no longer wait behind a NOP-Out.
-     - Unit benches ``isoe_tx_sched_tb`` (stale, status-taken and cancelled R2Ts and reads listed
-       until they return, each of which fails on the design before the fix, then a late report and a
-       drop past a waiting NOP-Out) and ``isoe_cpl_tb`` (completion held for a job and a read, late
-       receive exception dropped). Bench run ``review_error_free``: not run.
-   * - R23
-     - A connection with forty tasks is disabled by a sequence error. Software logged in again
-       without a sweep, the enable wrote the pending list empty, and the other tasks kept their
-       tags, SG entries and R2T slots until a core reset. A sweep could also wait without end while
-       other connections kept both paths busy.
-     - serious
-     - A connection whose enable bit falls owes a sweep, and its enable is refused until the sweep
-       has finished, as is the enable of an enabled connection. A waiting sweep stops new packets and
-       new pops, so both paths and the R2T table drain.
-     - Unit benches ``isoe_apb_regs_tb`` (refused enables, enable after the sweep), ``isoe_cpl_tb``,
-       ``isoe_rx_parser_tb`` and ``isoe_tx_sched_tb`` (intake held while a sweep waits). The register
-       and scheduler cases fail on the design before the fix. Bench run ``review_disable``: not run.
-   * - S5
-     - Two reads with sixteen 4 KB SG entries each return 512-byte Data-In that take turns. The
-       descriptor kept only the first SG index, so every change of task walked the list from its
-       first entry at one dependent SG read per entry. From 32 KB on a PDU took 104 cycles against
-       its 36 beats. R2T bursts that take turns between two writes sought their offset the same
-       way, 55 cycles per 36-beat Data-Out at one builder.
-     - serious
-     - A task keeps the SG entry where its last walk ended (index and start offset) in the
-       descriptor words of the direction it does not use, and placement and the builders start
-       there. Placement also keeps the previous task's entry in hand.
-     - Unit benches ``isoe_rx_place_tb`` (36.01 cycles per 512-byte PDU, and 8.03 per 128-byte
-       PDU over 288-byte entries) and ``isoe_tx_sched_one_builder_tb`` (36.00), with every kept
-       position checked against the SG list. Unit bench ``isoe_rx_parser_tb``: a write's position
-       stays out of the Data-In checks. Bench run ``review_sg_resume``: not run yet.

@@ -196,6 +196,10 @@ module isoe_tb;
   bit scan_reset = 1'b0;
   int reset_cycles = 0;
   int run_cycles = 0;
+  int fall_edges = 0;
+  bit ready_seen_in_flush = 1'b0;
+  logic [2:0] previous_flushes = 3'b000;
+  bit flushes_low_before_fall = 1'b0;
   bit dma_flush_seen = 1'b0;
   bit tcp_flush_seen = 1'b0;
   int cmd_flush_edges = 0;
@@ -227,48 +231,77 @@ module isoe_tb;
                      tcp_tx_tvalid, tcp_rx_tready));
   endfunction
 
+  // Edges are counted as in the reset tables: a sample at edge N sees what edge N-1 left. After
+  // rst_n falls the ports work normally up to the sample at edge 3, and from the sample at edge 4
+  // they are closed and the three flushes high. After it rises the ports stay closed up to the
+  // sample at edge 5 and the flushes high up to the sample at edge 6. Edges after the fall keep
+  // counting across a rise, so a short pulse is judged by both tables.
   function automatic void check_reset_outputs();
+    bit flushes_known;
+    bit flushing;
+    logic [2:0] flushes;
+    flushes = {cmd_flush, dma_flush, tcp_flush};
     if (!rst_n) begin
       reset_cycles++;
       run_cycles = 0;
-      check_in_reset("during core reset");
-      if (reset_cycles >= 2 && released_once && (dma_flush !== 1'b1 || tcp_flush !== 1'b1 || cmd_flush !== 1'b1))
-        fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b during core reset", dma_flush, tcp_flush, cmd_flush));
+      if (reset_cycles == 1) begin
+        fall_edges = 0;
+        flushes_low_before_fall = released_once && previous_flushes === 3'b000;
+      end
     end else begin
       reset_cycles = 0;
       run_cycles++;
-
-      // A sample at edge N sees what edge N-1 left. The ports may open on edge 3 and the flushes
-      // fall on edge 4 at the earliest, so the ports stay closed up to the sample at edge 3 and
-      // the flushes high up to the sample at edge 4.
-      if (!scan_reset) begin
-        if (run_cycles <= 3) check_in_reset($sformatf("at edge %0d after rst_n rose", run_cycles));
-        if (run_cycles <= 4 && (dma_flush !== 1'b1 || tcp_flush !== 1'b1 || cmd_flush !== 1'b1))
-          fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b at edge %0d after rst_n rose", dma_flush, tcp_flush,
-                         cmd_flush, run_cycles));
-
-        // no valid while a flush is high
-        if ((dma_flush === 1'b1 || tcp_flush === 1'b1 || cmd_flush === 1'b1) &&
-            (cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_wr_req_valid !== 1'b0 || dma_wr_valid !== 1'b0 ||
-             tcp_tx_tvalid !== 1'b0))
-          fail($sformatf("valid high with a flush high at edge %0d after rst_n rose: cpl_valid %b rd_req %b wr_req %b wr %b tx %b",
-                         run_cycles, cpl_valid, dma_rd_req_valid, dma_wr_req_valid, dma_wr_valid, tcp_tx_tvalid));
-      end
-      if (run_cycles == 2 && scan_reset && (dma_flush !== 1'b0 || tcp_flush !== 1'b0 || cmd_flush !== 1'b0))
-        fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b at edge 2 after rst_n rose in test mode", dma_flush,
-                       tcp_flush, cmd_flush));
-      if (run_cycles > 8) begin
-        released_once = 1'b1;
-        if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
-                        tcp_tx_tvalid, tcp_rx_tready, dma_flush, tcp_flush, cmd_flush}))
-          fail("control output unknown after reset");
-        if (dma_flush !== 1'b0 || tcp_flush !== 1'b0 || cmd_flush !== 1'b0)
-          fail($sformatf("dma_flush %b tcp_flush %b cmd_flush %b 8 cycles after core reset", dma_flush, tcp_flush,
-                         cmd_flush));
-        if ((dma_wr_valid && $isunknown(dma_wr_last)) || (tcp_tx_tvalid && $isunknown({tcp_tx_tlast, tcp_tx_tkeep, tcp_tx_tid})))
-          fail("stream control unknown with valid high");
-      end
     end
+    if (fall_edges < 1000) fall_edges++;
+
+    // at power-up the gating and the flushes are known from the sample at edge 3
+    flushes_known = released_once || fall_edges >= 3;
+    if (flushes_known && flushes !== 3'b000 && flushes !== 3'b111)
+      fail($sformatf("cmd_flush %b dma_flush %b tcp_flush %b differ", cmd_flush, dma_flush, tcp_flush));
+    flushing = flushes_known && flushes !== 3'b000;
+
+    if (scan_reset) begin
+      // In test mode rst_n drives the gating directly and the flushes fall one edge after it rises.
+      if (!rst_n) begin
+        check_in_reset("during core reset in test mode");
+        if (flushes !== 3'b111) fail($sformatf("flushes %b during core reset in test mode", flushes));
+      end
+      if (run_cycles == 2 && flushes !== 3'b000)
+        fail($sformatf("flushes %b at edge 2 after rst_n rose in test mode", flushes));
+    end else begin
+      if (!rst_n && reset_cycles <= 2 && flushes_low_before_fall && flushes !== 3'b000)
+        fail($sformatf("flushes %b at edge %0d after rst_n fell", flushes, reset_cycles));
+      if (!rst_n && flushing) check_in_reset($sformatf("with the flushes high at edge %0d after rst_n fell", reset_cycles));
+      if (fall_edges >= 4 && (!rst_n || run_cycles <= 5))
+        check_in_reset(rst_n ? $sformatf("at edge %0d after rst_n rose", run_cycles)
+                             : $sformatf("at edge %0d after rst_n fell", reset_cycles));
+      if (fall_edges >= 4 && (!rst_n || run_cycles <= 6) && flushes !== 3'b111)
+        fail($sformatf("flushes %b at edge %0d after rst_n %0s", flushes, rst_n ? run_cycles : reset_cycles,
+                       rst_n ? "rose" : "fell"));
+      if (rst_n && run_cycles >= 8 && fall_edges >= 8 && flushes !== 3'b000)
+        fail($sformatf("flushes %b at edge %0d after rst_n rose", flushes, run_cycles));
+
+      // the flushes fall one edge after the gating is released, so one edge after a ready is seen
+      if (ready_seen_in_flush && flushes !== 3'b000)
+        fail($sformatf("flushes %b one edge after a ready rose at the release", flushes));
+      ready_seen_in_flush = rst_n && flushing && (cmd_ready === 1'b1 || dma_rd_ready === 1'b1 || tcp_rx_tready === 1'b1);
+    end
+
+    // no valid while a flush is high
+    if (flushing && (cpl_valid !== 1'b0 || dma_rd_req_valid !== 1'b0 || dma_wr_req_valid !== 1'b0 ||
+                     dma_wr_valid !== 1'b0 || tcp_tx_tvalid !== 1'b0))
+      fail($sformatf("valid high with the flushes high: cpl_valid %b rd_req %b wr_req %b wr %b tx %b", cpl_valid,
+                     dma_rd_req_valid, dma_wr_req_valid, dma_wr_valid, tcp_tx_tvalid));
+
+    if (rst_n && run_cycles > 8) begin
+      released_once = 1'b1;
+      if ($isunknown({cmd_ready, cpl_valid, dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid, dma_wr_valid,
+                      tcp_tx_tvalid, tcp_rx_tready, dma_flush, tcp_flush, cmd_flush}))
+        fail("control output unknown after reset");
+      if ((dma_wr_valid && $isunknown(dma_wr_last)) || (tcp_tx_tvalid && $isunknown({tcp_tx_tlast, tcp_tx_tkeep, tcp_tx_tid})))
+        fail("stream control unknown with valid high");
+    end
+    previous_flushes = flushes;
   endfunction
 
   // the queue manager sees the flush at the first of these edges, before a beat can be taken
@@ -281,7 +314,7 @@ module isoe_tb;
 
   // a valid that was not taken stays up with the same payload
   function automatic void check_hold();
-    if (previous_ok && rst_n && run_cycles > 1) begin
+    if (previous_ok && cmd_flush === 1'b0) begin
       if (previous_cpl_wait && (cpl_valid !== 1'b1 || cpl_data !== previous_cpl_data))
         fail("cpl_valid dropped or cpl_data changed before cpl_ready");
       if (previous_rd_req_wait && (dma_rd_req_valid !== 1'b1 || {dma_rd_req_addr, dma_rd_req_len} !== previous_rd_req))
@@ -293,7 +326,7 @@ module isoe_tb;
       if (previous_tx_wait && (tcp_tx_tvalid !== 1'b1 || {tcp_tx_tlast, tcp_tx_tid, tcp_tx_tkeep, tcp_tx_tdata} !== previous_tx))
         fail("tcp_tx beat dropped or changed before tcp_tx_tready");
     end
-    previous_ok = rst_n;
+    previous_ok = cmd_flush === 1'b0 && (released_once || rst_n);
     previous_cpl_wait = cpl_valid && !cpl_ready;
     previous_cpl_data = cpl_data;
     previous_rd_req_wait = dma_rd_req_valid && !dma_rd_req_ready;
@@ -385,6 +418,7 @@ module isoe_tb;
     if (dma_rd_valid && dma_rd_ready) begin
       rd_offered = 1'b0;
       if (dma_rd_last) begin
+        model.read_returned();
         void'(rd_address.pop_front());
         void'(rd_length.pop_front());
         void'(rd_ready_at.pop_front());
@@ -401,13 +435,22 @@ module isoe_tb;
     end
   endfunction
 
+  // A completion is checked when it is first offered as well as when it is taken.
+  bit cpl_offer_seen = 1'b0;
+
+  function automatic void monitor_offers();
+    if (cpl_valid === 1'b1 && !cpl_offer_seen) model.completion_offered(cpl_data);
+    cpl_offer_seen = cpl_valid === 1'b1 && cpl_ready !== 1'b1;
+  endfunction
+
   function automatic void monitor_completions();
     if (cpl_valid && cpl_ready) model.completion(cpl_data);
   endfunction
 
-  // flush rules: the partners drop what the engine had open when the flush rises
+  // Flush rules: the partners drop what the engine had open when the flush rises. Transfers up to
+  // that edge were still taken, so the model forgets its tasks only here.
   function automatic void obey_flush();
-    if (!rst_n && reset_cycles == 1) begin
+    if (dma_flush === 1'b1 && !dma_flush_seen) begin
       model.core_reset();
       if (!keep_commands_at_reset) begin
         cmd_queue.delete();
@@ -451,7 +494,8 @@ module isoe_tb;
       check_reset_outputs();
       check_cmd_flush();
       check_hold();
-      if (rst_n) begin
+      if (rst_n || released_once) begin
+        monitor_offers();
         monitor_rx();
         monitor_tx();
         monitor_cmd();
@@ -540,17 +584,29 @@ module isoe_tb;
     end
   end
 
-  // APB checks in the pclk domain
+  // APB checks in the pclk domain, with edges counted as for the core. The APB outputs are low from
+  // the sample at edge 5 after presetn falls up to the sample at edge 5 after it rises, and the APB
+  // reset ends at edge 4 after the rise, since the bench moves presetn away from pclk edges.
   int apb_reset_cycles = 0;
+  int apb_run_cycles = 1000;
+  int apb_fall_edges = 1000;
   always @(posedge pclk) begin
     if (started && !failed) begin
       if (!presetn) begin
         apb_reset_cycles++;
-        if (apb_reset_cycles >= 2 && (apb_pready !== 1'b0 || apb_irq !== 1'b0))
-          fail($sformatf("apb_pready %b apb_irq %b during APB reset", apb_pready, apb_irq));
+        apb_run_cycles = 0;
+        if (apb_reset_cycles == 1) apb_fall_edges = 0;
       end else begin
         apb_reset_cycles = 0;
-        if (released_once && $isunknown({apb_pready, apb_irq})) fail("APB control output unknown after reset");
+        if (apb_run_cycles < 1000) apb_run_cycles++;
+      end
+      if (apb_fall_edges < 1000) apb_fall_edges++;
+      if (apb_fall_edges >= 5 && (!presetn || apb_run_cycles <= 5) &&
+          (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_irq !== 1'b0))
+        fail($sformatf("apb_pready %b apb_pslverr %b apb_irq %b at edge %0d after presetn %0s", apb_pready, apb_pslverr,
+                       apb_irq, presetn ? apb_run_cycles : apb_reset_cycles, presetn ? "rose" : "fell"));
+      if (presetn) begin
+        if (released_once && apb_run_cycles > 5 && $isunknown({apb_pready, apb_irq})) fail("APB control output unknown after reset");
         if (apb_psel && apb_penable && apb_pready && $isunknown(apb_pslverr)) fail("apb_pslverr unknown");
       end
     end
@@ -630,8 +686,8 @@ module isoe_tb;
   always @(apb_irq) output_changed("apb_irq", 1'b1);
 
   // APB master: requests queue here and are served one at a time. A request queued during an APB
-  // reset enters its setup phase at the release itself, so the first cycle after the reset is its
-  // setup cycle.
+  // reset has its setup cycle in the first cycle after the reset ends, sampled at edge 5 after
+  // presetn rises.
   bit apb_request_write[$];
   logic [11:0] apb_request_address[$];
   logic [31:0] apb_request_data[$];
@@ -645,7 +701,7 @@ module isoe_tb;
   always @(negedge pclk) begin
     if (started && !failed) begin
       case (apb_state)
-        0: if (apb_request_write.size() != 0 && presetn) begin
+        0: if (apb_request_write.size() != 0 && presetn && apb_run_cycles >= 4) begin
           apb_psel = 1'b1;
           apb_penable = 1'b0;
           apb_pwrite = apb_request_write[0];
@@ -676,17 +732,6 @@ module isoe_tb;
     if (started && !failed && (apb_state == 1 || apb_state == 2)) begin
       apb_result[apb_served + 1] = APB_ABORTED;
       apb_state = 3;
-    end
-  end
-
-  always @(posedge presetn) begin
-    if (started && !failed && apb_state == 0 && apb_request_write.size() != 0) begin
-      apb_psel = 1'b1;
-      apb_penable = 1'b0;
-      apb_pwrite = apb_request_write[0];
-      apb_paddr = apb_request_address[0];
-      apb_pwdata = apb_request_data[0];
-      apb_state = 1;
     end
   end
 
@@ -1097,12 +1142,13 @@ module isoe_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     started = 1'b1;
+    // the outputs are known once each clock has run three edges with its reset pin low
     repeat (8) @(negedge clk);
+    repeat (4) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (4) @(negedge pclk);
     apb_check(REG_ID, 32'h4953_4F45, 32'hffff_ffff, "ID");
     polls = 0;
     do begin
@@ -1166,8 +1212,8 @@ module isoe_tb;
     wait_quiet(what, 20000);
     check_errors(3'b000);
     for (int conn = 0; conn < 64; conn++)
-      if (model.conns[conn].enabled && !failed) begin
-        disable_connection(conn);
+      if ((model.conns[conn].enabled || model.conns[conn].owes_sweep) && !failed) begin
+        if (model.conns[conn].enabled) disable_connection(conn);
         sweep_connection(conn);
       end
     wait_quiet("logout", 4000);
@@ -1336,9 +1382,30 @@ module isoe_tb;
     wait_commands_seen(seen + 1, 4000);
     tx_ready_percent = 0;
     wait_cycles(800);
+    check_r2t_rows();
     tx_ready_percent = 70;
     wait_quiet("more R2Ts than the table holds", 30000);
     check_connection_row(10);
+  endtask
+
+  // Every fourth R2T row, each compared with the R2T whose TTT it holds. Rows from earlier R2Ts keep
+  // what the parser wrote, so every row with a TTT that the target sent is checked.
+  task automatic check_r2t_rows();
+    logic [255:0] row;
+    int checked;
+    checked = 0;
+    for (int slot = 0; slot < 64; slot += 4) begin
+      isoe_pdu p;
+      window_read(TABLE_R, slot, row);
+      if (!target.r2ts.exists(row[31:0])) continue;
+      p = target.r2ts[row[31:0]];
+      if (row[63:32] != p.field(40) || row[95:64] != p.field(44) || row[103:96] != p.field(16) || row[109:104] != p.conn)
+        fail($sformatf("R2T row %0d reads %h, expected offset %0d length %0d tag %0d conn %0d", slot, row[127:0],
+                       p.field(40), p.field(44), p.field(16), p.conn));
+      checked++;
+    end
+    $display("%0d: %0d of 16 R2T rows checked against their R2Ts", cycle, checked);
+    if (checked == 0) fail("no R2T row holds an R2T that the target sent");
   endtask
 
   task automatic test_core_reset();
@@ -1403,8 +1470,9 @@ module isoe_tb;
     check_connection_row(0);
 
     // In test mode rst_n drives the synchronized reset directly, so the core leaves reset as rst_n
-    // rises and the flushes are low by the second edge. scan_mode returns to 0 only once the
-    // synchronizer has flushed its ones out.
+    // rises and the flushes are low by the second edge. The synchronizer and the two flops behind it
+    // still fill with ones, and the port copy clears only at edge 5 or 6 after rst_n rises, so
+    // scan_mode returns to 0 after edge 6. Earlier it would close the ports again.
     @(negedge clk);
     scan_mode = 1'b1;
     scan_reset = 1'b1;
@@ -1413,7 +1481,7 @@ module isoe_tb;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (6) @(negedge clk);
     scan_mode_fall = $realtime;
     scan_mode = 1'b0;
     scan_reset = 1'b0;
@@ -1871,9 +1939,14 @@ module isoe_tb;
     isoe_task bad;
     isoe_task slow;
     logic [31:0] value;
+    logic [255:0] row;
     int waited;
     int conn;
     conn = 3;
+
+    // a sweep of a connection that owes none is taken and ends nothing
+    sweep_connection(50);
+
     configure(conn, 1, 1, 1, 0, 512, 2048, 512, 32'd100, 32'd200, 5);
     configure(0, 0, 0, 1, 0, 512, 2048, 512, 32'd1, 32'd1, 16);
     enable_connection(conn);
@@ -1887,7 +1960,16 @@ module isoe_tb;
     wait_commands_seen(5, 4000);
     wait_cycles(300);
     apb_expect_error(1'b1, REG_SWEEP, conn, "sweep of an enabled connection");
+
+    // An enable of an enabled connection is refused and keeps its pending list. Once disabled, the
+    // connection owes a sweep and its enable is refused until then.
+    enable_refused(conn, "enable of an enabled connection");
+    window_read(TABLE_C, conn, row);
+    if (row[248:240] != model.conns[conn].pending.size())
+      fail($sformatf("pending count %0d after a refused enable, expected %0d", row[248:240],
+                     model.conns[conn].pending.size()));
     disable_connection(conn);
+    enable_refused(conn, "enable of a connection that owes a sweep");
 
     // commands the engine must reject
     submit(make_task(conn, KIND_READ, 100, 1, 0), 0);
@@ -2188,7 +2270,6 @@ module isoe_tb;
     configure(12, 1, 1, 1, 0, 512, 2048, 512, 32'd600, 32'd6000, 32);
     enable_connection(11);
     enable_connection(12);
-    model.strict_task_end = 1'b1;
     target.conns[11].r2t_burst = 2048;
     target.conns[12].r2t_burst = 2048;
     rd_latency_min = 80;
@@ -2255,40 +2336,25 @@ module isoe_tb;
     apb_write(REG_SWEEP, conn);
   endtask
 
-  // The specification does not say what an enable does while the connection's sweep is busy, so
-  // both answers are taken: refused with no effect, or taken with the new login's tasks left alone.
-  task automatic enable_in_sweep(input int conn, output bit taken);
+  // an enable while the connection's sweep runs is refused with no effect
+  task automatic enable_in_sweep(input int conn);
     logic [31:0] value;
-    taken = 1'b0;
     apb_read(REG_SWEEP, value);
     if (!value[8]) fail("the sweep was over before the enable was tried");
     next_login(conn);
     window_write(TABLE_C, conn, model.conns[conn].row());
-    apb_access(1'b1, REG_CONN_CTRL, conn | 32'h100);
-    if (apb_result_last == APB_ERROR) begin
-      apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
-      if (value[conn % 32]) fail("an enable refused during the sweep enabled the connection");
-      $display("%0d: enable of conn %0d during its sweep refused", cycle, conn);
-    end else if (apb_result_last == APB_OKAY) begin
-      taken = 1'b1;
-      $display("%0d: enable of conn %0d during its sweep taken", cycle, conn);
-    end else fail("enable during the sweep dropped");
+    apb_expect_error(1'b1, REG_CONN_CTRL, conn | 32'h100, "enable during the connection's sweep");
+    apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
+    if (value[conn % 32]) fail("an enable refused during the sweep enabled the connection");
   endtask
 
-  task automatic enable_done(input int conn);
-    logic [31:0] value;
-    int polls;
-    polls = 0;
-    do begin
-      apb_read(REG_WIN_STATUS, value);
-      polls++;
-      if (polls > 200) fail($sformatf("enable of conn %0d never done", conn));
-    end while (value[0] && !failed);
-    model.enable(conn);
-    target.login(conn);
+  // an enable refused for a connection that is enabled or owes a sweep leaves the enable bits alone
+  task automatic enable_refused(input int conn, input string what);
+    apb_expect_error(1'b1, REG_CONN_CTRL, conn | 32'h100, what);
+    check_enables();
   endtask
 
-  task automatic finish_sweep(input int conn, input bit enabled);
+  task automatic finish_sweep(input int conn);
     logic [31:0] value;
     int polls;
     int waited;
@@ -2305,7 +2371,7 @@ module isoe_tb;
       waited++;
     end
     if (earlier_login_live(conn)) fail($sformatf("tasks of conn %0d live after its sweep: %s", conn, model.owed()));
-    if (!enabled) model.sweep_done(conn);
+    model.sweep_done(conn);
   endtask
 
   // Fills the engine with tasks of a silent target: one more than fit is offered and must wait.
@@ -2334,30 +2400,52 @@ module isoe_tb;
     $display("%0d: %0d tasks with %0d SG entries each allocated at once", cycle, count, entries);
     disable_connection(conn);
     start_sweep(conn);
-    finish_sweep(conn, 1'b0);
+    finish_sweep(conn);
     wait_quiet("sweep of a full engine", 20000);
     check_errors(3'b000);
     target.conns[conn].silent = 1'b0;
   endtask
 
+  // A SWEEP write right behind the enable of its connection is refused with no effect. Two APB
+  // accesses reach the core at least seven core cycles apart at any clock ratio, because each
+  // level of the handshake crosses a synchronizer, and an enable that meets no other row access
+  // takes six. So the write normally finds the connection enabled, which is refused the same way.
+  task automatic sweep_after_enable(input int conn);
+    logic [31:0] status;
+    int polls;
+    next_login(conn);
+    window_write(TABLE_C, conn, model.conns[conn].row());
+    apb_write(REG_CONN_CTRL, conn | 32'h100);
+    apb_expect_error(1'b1, REG_SWEEP, conn, "SWEEP write right behind the enable");
+    polls = 0;
+    do begin
+      apb_read(REG_WIN_STATUS, status);
+      polls++;
+      if (polls > 50) fail($sformatf("enable of conn %0d never done", conn));
+    end while (status[0] && !failed);
+    model.enable(conn);
+    target.login(conn);
+    apb_check(REG_IRQ_STATUS, 32'h0, 32'h2, "IRQ_STATUS after a refused SWEEP write");
+    check_enables();
+    disable_connection(conn);
+    sweep_connection(conn);
+  endtask
+
   // Eight rounds in which a connection with 40 tasks, some sent and some pending, gets a sequence
-  // error and is swept, with its R2Ts held in the engine by a TOE that takes nothing.
+  // error and is swept, with its R2Ts held in the engine by a TOE that takes nothing. Every other
+  // round tries to enable the connection while its sweep runs.
   task automatic test_disable();
     int conn;
     int codes[3] = '{EXC_DATASN, EXC_R2TSN, EXC_STATSN};
     int skips[3] = '{12, 6, 5};
     longint unsigned sent;
     int waited;
-    bit enabled;
     conn = 13;
-    model.strict_task_end = 1'b1;
     configure(conn, 1, 1, 1, 0, 512, 2048, 512, 32'd7, 32'd3, 30);
 
     for (int round = 0; round < 8; round++) begin
-      if (!model.conns[conn].enabled) begin
-        next_login(conn);
-        enable_connection(conn);
-      end
+      next_login(conn);
+      enable_connection(conn);
       target.conns[conn].data_in_min = 200;
       target.conns[conn].data_in_max = 700;
       target.conns[conn].status_in_data_percent = 50;
@@ -2383,30 +2471,21 @@ module isoe_tb;
       tx_ready_percent = 0;
       target.release_held();
       wait_engine_disable(conn);
+      enable_refused(conn, "enable of a connection that owes a sweep");
       cpl_ready_percent = 20;
       start_sweep(conn);
-      enabled = 1'b0;
-      if (round % 2 == 1) enable_in_sweep(conn, enabled);
+      if (round % 2 == 1) enable_in_sweep(conn);
       wait_cycles(300);
       tx_ready_percent = 100;
-
-      // tasks of the new login go in while the sweep runs
-      if (enabled) begin
-        enable_done(conn);
-        for (int i = 0; i < 4; i++) submit(make_task(conn, i % 3, 800, 3, 0), 0);
-      end
-      finish_sweep(conn, enabled);
+      finish_sweep(conn);
       cpl_ready_percent = 100;
-      wait_quiet("tasks of the new login", 20000);
+      wait_quiet("the swept connection", 20000);
       check_errors(3'b000);
       $display("%0d: round %0d: exception code %0d, sweep done, %0d completions so far", cycle, round, codes[round % 3],
                model.completions);
     end
-    if (model.conns[conn].enabled) begin
-      disable_connection(conn);
-      start_sweep(conn);
-      finish_sweep(conn, 1'b0);
-    end
+
+    sweep_after_enable(conn);
 
     // every tag and SG entry is free again: 241 one-entry tasks, the most that the reserve of
     // 16 SG entries lets in, and then sixteen tasks of sixteen entries
@@ -2439,6 +2518,13 @@ module isoe_tb;
     enable_connection(0);
     target.conns[0].data_in_min = 100;
     target.conns[0].data_in_max = 300;
+
+    // a core reset clears the sweep that a disabled connection owes
+    disable_connection(0);
+    enable_refused(0, "enable of a connection that owes a sweep");
+    pulse_core_reset(4);
+    next_login(0);
+    enable_connection(0);
     keep_commands_at_reset = 1'b1;
 
     // reset after the first of three beats: offered again from its header as the port opens, and
@@ -2709,8 +2795,9 @@ module isoe_tb;
     log_out("end of run");
     fail_on_misses();
     if (!failed) begin
-      $display("%0d: %s: %0d commands, %0d Data-Out, %0d NOP-Out, %0d completions, %0d host write beats", cycle,
-               test_name, model.command_pdus, model.data_out_pdus, model.nop_out_pdus, model.completions, model.write_beats);
+      $display("%0d: %s: %0d commands, %0d Data-Out (%0d after their task's completion), %0d NOP-Out, %0d completions, %0d host write beats",
+               cycle, test_name, model.command_pdus, model.data_out_pdus, model.late_data_out_pdus, model.nop_out_pdus,
+               model.completions, model.write_beats);
       $display("BENCH PASS");
     end
     $finish;
