@@ -1183,8 +1183,10 @@ Shared resources
    * - Task
      - A receive-side exception, or a status sent early by the target, for a write task whose
        Data-Out job or host reads are still on the transmit side
-     - The completion is posted, and the tag and SG entries freed, only after the job has left the
-       transmit side and the last data beat of each of its host reads has been taken. An SG-list end
+     - The completion is posted, and the tag and SG entries freed, only after the builder has
+       finished the job's descriptor update and the last data beat of each of its host reads has
+       been taken. PDUs that the job built before then can still leave on ``tcp_tx_`` after the
+       completion (see Open points). An SG-list end
        that the job finds meanwhile gives no second completion, but it is still counted in ERR_TX and
        clears the enable bit.
    * - Task
@@ -1203,6 +1205,11 @@ Open points
 
 - Unsolicited Data-Out carries the task's LUN, in a field that RFC 7143 reserves. Whether it should
   carry zero is not yet fixed.
+- Data-Out PDUs built for a task before its completion was taken can leave on ``tcp_tx_`` after
+  the completion is posted, because the completion waits for the builder and the host reads but
+  not for the transmit stream. No host buffer is read after the completion, so the data sent is
+  the task's own, but the target can receive Data-Out of a task that the host already saw end. The
+  bench run ``errors`` sees it twice (phases ``errors``, a short SG list, and ``error_free``).
 - When the transmit side finds an SG-list end of a write task and the parser commits an exception of
   the same task within the few cycles before the connection's enable bit falls, the receive-side
   completion can reach the completion unit after the task's tag was freed. It is then posted with

@@ -187,7 +187,10 @@ hold path with almost no data delay, and the first tree showed that stitching by
 costs about 20,000 of them (runs/06-first-clock-tree.rst). No chain
 crosses a domain, so no lockup latch is needed. Clock gates are ``ICGx*_ASAP7_75t_L`` behind
 ``isoe_clock_gate`` with their test enable on ``scan_en``. In ``scan_mode`` the reset pins drive
-the synchronized resets directly, so that reset is controllable from the tester.
+the synchronized resets directly, so that reset is controllable from the tester. When a test leaves
+``scan_mode`` after a core reset, it must hold ``scan_mode`` high until edge 6 after ``rst_n``
+rises, when the two retiming flops and the port copy have emptied. Dropping it earlier closes the
+ports again for a cycle and raises the flushes between clock edges.
 The scan shift simulation through every chain (``make scan-flush``) has not yet been run on the
 placed netlist of the full design.
 
