@@ -107,6 +107,13 @@ module isoe_rx_place_tb;
   int           pace_delay = 2;
   int           pace_period = 8;
 
+  // In handover mode a PDU's entry is offered from the second cycle after the previous PDU's last beat
+  // was taken and its first beat from the third, and each last beat from the second cycle after the
+  // beat before it, as the parser's check and data stages hand them over.
+  bit handover = 1'b0;
+  int handover_sent = 0;
+  int last_taken [$];
+
   // expected host requests, their bytes, and completions
   logic [63:0]  e_req_addr [$];
   int           e_req_len [$];
@@ -197,10 +204,12 @@ module isoe_rx_place_tb;
     logic placed;
     logic post;
     logic [127:0] word;
+    int handover_hold;
     pdu = pdu_count;
     pdu_count++;
     tag_first[tag] = first;
-    q_time.push_back(pace ? pace_start + pace_period * pace_count + pace_delay : 0);
+    handover_hold = (handover && handover_sent != 0) ? 32'h7fff_ffff : 0;
+    q_time.push_back(pace ? pace_start + pace_period * pace_count + pace_delay : handover_hold);
     q_kind.push_back(kind);
     q_tag.push_back(8'(tag));
     q_conn.push_back(6'(conn));
@@ -221,10 +230,19 @@ module isoe_rx_place_tb;
       q_beat.push_back(data);
       q_beat_last.push_back(beat == ((length + 15) / 16) - 1);
       q_beat_error.push_back(digest_bad && (beat == ((length + 15) / 16) - 1));
-      q_beat_time.push_back(pace ? pace_start + pace_period * pace_count + 3 + beat : 0);
+      if (pace) begin
+        q_beat_time.push_back(pace_start + pace_period * pace_count + 3 + beat);
+      end else if (handover && beat == ((length + 15) / 16) - 1) begin
+        q_beat_time.push_back(32'h7fff_ffff);
+      end else begin
+        q_beat_time.push_back((beat == 0) ? handover_hold : 0);
+      end
     end
     if (pace) begin
       pace_count++;
+    end
+    if (handover) begin
+      handover_sent++;
     end
 
     enabled = conn_enable[conn];
@@ -338,10 +356,12 @@ module isoe_rx_place_tb;
 
   logic pc_taken;
   logic pd_taken;
+  logic taken_last;
 
   always @(posedge clk) begin
     pc_taken <= pc_valid && pc_ready;
     pd_taken <= pd_valid && pd_ready;
+    taken_last <= pd_last;
   end
 
   bit hinting = 0;
@@ -395,6 +415,19 @@ module isoe_rx_place_tb;
       void'(q_beat_last.pop_front());
       void'(q_beat_error.pop_front());
       void'(q_beat_time.pop_front());
+    end
+    if (pd_taken && handover) begin
+      if (taken_last) begin
+        last_taken.push_back(cycle);
+        if (q_time.size() != 0) begin
+          q_time[0] = cycle + 1;
+        end
+        if (q_beat_time.size() != 0) begin
+          q_beat_time[0] = cycle + 2;
+        end
+      end else if (q_beat.size() != 0 && q_beat_last[0]) begin
+        q_beat_time[0] = cycle + 1;
+      end
     end
     pd_valid <= (q_beat.size() != 0) && (q_beat_time[0] <= cycle);
     if (q_beat.size() != 0) begin
@@ -890,6 +923,53 @@ module isoe_rx_place_tb;
     $display("FIGURE place_worst_data_lag_cycles_interleaved_small %0d", pd_lag);
     if (real'(last_beat_cycle - pace_start) / 128.0 > 8.25) begin
       fail($sformatf("interleaved 128-byte Data-In take %0.2f cycles each", real'(last_beat_cycle - pace_start) / 128.0));
+    end
+
+    // The 512-byte reads again, handed over as the parser does it. A PDU's place entry leaves the
+    // check stage only after the previous PDU's data result, so the entry comes two cycles after the
+    // last beat of the previous PDU and the first beat one cycle later, and the last beat of each PDU
+    // waits one cycle for its digest. On the wire the PDU is 36 beats, so placement must take each
+    // one within 36 cycles on this loop, at every change of task and every entry boundary. The lists
+    // are written anew, with buffers off 16-byte alignment and the two tasks' entries interleaved.
+    free_list(192);
+    free_list(208);
+    for (int i = 0; i < 16; i++) begin
+      set_sg(192 + 2 * i, 64'h0000_00d4_0000_0003 + 64'(i * 8192), 4096, 194 + 2 * i, i == 15, 16'hd4d4);
+      set_sg(193 + 2 * i, 64'h0000_00e4_0000_001d + 64'(i * 8192), 4096, 195 + 2 * i, i == 15, 16'he4e4);
+    end
+    begin
+      real loop_mean;
+      int loop_worst;
+      @(negedge clk);
+      handover = 1'b1;
+      hinting = 1;
+      last_taken.delete();
+      for (int pdu = 0; pdu < 128; pdu++) begin
+        for (int read = 0; read < 2; read++) begin
+          send((pdu == 127) ? 2'd1 : 2'd0, 220 + read, 17 + read, 192 + read, pdu * 512, 512, 8'd0, 1'b0,
+               (pdu + 1) * 512);
+        end
+      end
+      drain_limit = 100000;
+      drain("parser handover, interleaved 64 KB reads with 4 KB SG entries");
+      drain_limit = 20000;
+      handover = 1'b0;
+      hinting = 0;
+
+      // from the first Data-In at 32 KB, the cycles from each PDU's last beat to the next one's
+      loop_worst = 0;
+      for (int pdu = 128; pdu < 256; pdu++) begin
+        if (last_taken[pdu] - last_taken[pdu - 1] > loop_worst) begin
+          loop_worst = last_taken[pdu] - last_taken[pdu - 1];
+        end
+      end
+      loop_mean = real'(last_taken[255] - last_taken[127]) / 128.0;
+      $display("FIGURE place_cycles_per_pdu_interleaved_handover %0.2f", loop_mean);
+      $display("FIGURE place_worst_cycles_per_pdu_interleaved_handover %0d", loop_worst);
+      if (loop_worst > 36) begin
+        fail($sformatf("interleaved 512-byte Data-In handed over as by the parser take %0.2f cycles each, up to %0d",
+                       loop_mean, loop_worst));
+      end
     end
 
     // reset in mid-traffic, then a transfer in the first cycle after it
