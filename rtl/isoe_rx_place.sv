@@ -2,8 +2,10 @@
 // offset, and write the data segment to the host as one request per contiguous piece, realigned to byte 0
 // of its first beat. The walker keeps its last position, and when it leaves a task that is still open
 // it writes that position into the task's descriptor, so the task resumes there when it comes back
-// instead of at its first entry. The start entry of a new task waiting at the input and the entry after
-// the current one are prefetched, so SG reads stay off the per-PDU path. Status and exceptions follow
+// instead of at its first entry. The position of the task it left stays in hand as well, so two tasks
+// taking turns change over as fast as one task runs on. The start entry of a new task waiting at the
+// input and the entry after the current one are prefetched, and a walk that used up its entry steps
+// into the next one while idle, so SG reads stay off the per-PDU path. Status and exceptions follow
 // their data and go to the completion unit only after the host has accepted every earlier write.
 module isoe_rx_place
   import isoe_pkg::*;
@@ -115,6 +117,8 @@ module isoe_rx_place
   logic [31:0]  entry_residual;
   logic [31:0]  entry_total;
   logic         entry_clk;
+  logic         entry_ahead;
+  logic         ahead_freed;
 
   // walk position
   logic [31:0]  walk_offset;
@@ -141,8 +145,15 @@ module isoe_rx_place
   logic         cur_saved;
   logic         cur_done;
   logic [5:0]   cur_conn;
+  logic         cur_spent;
+  logic         cur_same;
+  logic         cur_step;
   logic         cur_load;
   logic         cur_clk;
+  logic         resume;
+  logic         load_idle;
+  logic         load_stage;
+  logic [7:0]   load_index;
 
   // entry wanted by the walker
   logic [7:0]   fetch_index;
@@ -153,6 +164,9 @@ module isoe_rx_place
   logic [7:0]   fetch_set_index;
   logic [31:0]  fetch_set_base;
   logic         fetch_set_start;
+  logic         fetch_set_next;
+  logic         fetch_next;
+  logic         step_wanted;
   logic         start_usable;
   logic         fetch_clk;
 
@@ -181,6 +195,12 @@ module isoe_rx_place
   logic         ahead_fill;
   logic         ahead_swap;
   logic         ahead_clk;
+  logic         ahead_kept;
+  logic         ahead_position;
+  logic         ahead_saved;
+  logic [7:0]   ahead_tag;
+  logic [31:0]  ahead_base;
+  logic [32:0]  ahead_end;
   logic         swap;
   logic         swap_valid;
 
@@ -188,7 +208,9 @@ module isoe_rx_place
   logic         read_busy;
   logic         read_stale;
   logic         read_ahead;
+  logic         read_spare;
   logic [7:0]   read_index;
+  logic [7:0]   read_tag;
   logic         sg_req_valid_q;
   logic         read_demand;
   logic         read_lookahead;
@@ -201,18 +223,24 @@ module isoe_rx_place
   logic         read_prefetch;
   logic         read_issue;
   logic         read_issue_ahead;
+  logic         read_issue_spare;
   logic [7:0]   read_issue_index;
+  logic [7:0]   read_issue_tag;
   logic         fetch_hit;
   logic [63:0]  fetch_addr;
-  logic [7:0]   fetch_next;
+  logic [7:0]   fetch_link;
   logic         fetch_last;
   logic [15:0]  fetch_host;
-  logic [32:0]  stage_end;
-  logic [32:0]  ahead_end;
+  logic [32:0]  stage_fetch_end;
+  logic [32:0]  ahead_fetch_end;
 
   // locate and cut
   logic         loc_before;
   logic         loc_seg_end;
+  logic         loc_exact;
+  logic         loc_from_ahead;
+  logic [32:0]  loc_end;
+  logic [31:0]  loc_base;
   logic [31:0]  loc_offset;
   logic [23:0]  loc_avail;
   logic         loc_clk;
@@ -374,6 +402,21 @@ module isoe_rx_place
     entry_total <= pc_total;
   end
 
+  // Whether the ahead register holds the position from which the new entry's data resumes is judged when
+  // the entry is taken, so the walker needs no compare before it loads the entry. The ahead register
+  // cannot take a swap in that cycle, since the walker takes no entry while it fetches or resumes. The
+  // flag is dropped when a read or a free changes the register, and once the walker leaves the idle state.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_ahead <= 1'b0;
+    end else if (take_entry) begin
+      entry_ahead <= ahead_kept && (ahead_tag == pc_tag) && !pc_kind[1] && (pc_len != 24'd0)
+                  && (pc_offset >= ahead_base) && !ahead_fill && !ahead_freed && !(cur_valid && (cur_tag == pc_tag));
+    end else if (ahead_fill || ahead_freed || (walk_state != WALK_IDLE)) begin
+      entry_ahead <= 1'b0;
+    end
+  end
+
   // -------------------------------------------------------------------------------------------------
   // walker
 
@@ -388,11 +431,25 @@ module isoe_rx_place
   // against a position that does not.
   assign start_usable = entry_kind[1] || (walk_offset >= entry_start_base);
 
+  // A walk whose last piece ended exactly at the end of its entry has used the entry up. While the walker
+  // is idle it then takes the next entry from staging, so that the task's next Data-In, and the position
+  // kept when the walker leaves the task, start in the entry that holds their offset.
+  assign step_wanted = (walk_state == WALK_IDLE) && !entry_held && cur_spent && cur_valid && !cur_last && !cur_done
+                    && conn_enable[cur_conn];
+  assign cur_step = step_wanted && fetch_next && stage_hit;
+
   always_comb begin
     fetch_set = 1'b0;
     fetch_set_index = entry_first_sg;
     fetch_set_base = 32'd0;
     fetch_set_start = 1'b0;
+    fetch_set_next = 1'b0;
+    if (step_wanted && !fetch_next) begin
+      fetch_set = 1'b1;
+      fetch_set_index = cur_next;
+      fetch_set_base = cur_end[31:0];
+      fetch_set_next = 1'b1;
+    end
     if ((walk_state == WALK_IDLE) && entry_held) begin
       fetch_set = 1'b1;
       if (start_usable) begin
@@ -405,6 +462,7 @@ module isoe_rx_place
       fetch_set = 1'b1;
       fetch_set_index = cur_next;
       fetch_set_base = cur_end[31:0];
+      fetch_set_next = 1'b1;
     end
   end
 
@@ -420,6 +478,7 @@ module isoe_rx_place
     fetch_base <= fetch_set_base;
     fetch_base_set <= fetch_set_base != 32'd0;
     fetch_from_start <= fetch_set_start;
+    fetch_next <= fetch_set_next;
   end
 
   always_ff @(posedge clk) begin
@@ -462,7 +521,7 @@ module isoe_rx_place
                 mode_place <= 1'b1;
                 mode_post <= 1'b1;
                 mode_cond <= (entry_kind == KIND_DATA);
-                if (cur_valid && (cur_tag == entry_tag) && (walk_offset >= cur_base)) begin
+                if (entry_ahead || (cur_same && (walk_offset >= cur_base))) begin
                   walk_state <= WALK_CUT;
                 end else begin
                   walk_state <= WALK_FETCH;
@@ -551,14 +610,24 @@ module isoe_rx_place
     end
   end
 
-  // current entry
-  assign cur_load = (walk_state == WALK_FETCH) && fetch_hit;
-  assign fetch_addr = stage_hit ? stage_addr : ahead_addr;
-  assign stage_end = {1'b0, fetch_base} + {1'b0, stage_len};
-  assign ahead_end = {1'b0, fetch_base} + {1'b0, ahead_len};
-  assign fetch_next = stage_hit ? stage_next : ahead_next;
-  assign fetch_last = stage_hit ? stage_last : ahead_last;
-  assign fetch_host = stage_hit ? stage_host : ahead_host;
+  // Current entry, loaded by a fetch, by a task that resumes from the ahead register, or by a step. A
+  // resume does not wait for the connection check, because loading an entry of a disabled connection
+  // moves no data and writes no position.
+  assign cur_same = cur_valid && (cur_tag == entry_tag);
+  assign resume = (walk_state == WALK_IDLE) && entry_held && entry_ahead && !save_blocked;
+  assign cur_load = ((walk_state == WALK_FETCH) && fetch_hit) || resume || cur_step;
+
+  // In the idle state an entry held means a resume from ahead and none a step from staging, so the source
+  // follows from registered state alone.
+  assign load_idle = (walk_state == WALK_IDLE) && entry_held;
+  assign load_stage = (walk_state == WALK_IDLE) ? !entry_held : stage_hit;
+  assign load_index = load_idle ? ahead_index : fetch_index;
+  assign fetch_addr = load_stage ? stage_addr : ahead_addr;
+  assign stage_fetch_end = {1'b0, fetch_base} + {1'b0, stage_len};
+  assign ahead_fetch_end = {1'b0, fetch_base} + {1'b0, ahead_len};
+  assign fetch_link = load_stage ? stage_next : ahead_next;
+  assign fetch_last = load_stage ? stage_last : ahead_last;
+  assign fetch_host = load_stage ? stage_host : ahead_host;
 
   isoe_clock_gate u_cur_gate (
     .clk(clk),
@@ -568,17 +637,25 @@ module isoe_rx_place
   );
 
   always_ff @(posedge cur_clk) begin
-    cur_tag <= entry_tag;
-    cur_conn <= entry_conn;
-    cur_index <= fetch_index;
-    cur_base <= fetch_base;
-    cur_end <= stage_hit ? stage_end : ahead_end;
+    if (!cur_step) begin
+      cur_tag <= entry_tag;
+      cur_conn <= entry_conn;
+    end
+    cur_index <= load_index;
+    if (load_idle) begin
+      cur_base <= ahead_base;
+      cur_end <= ahead_end;
+      cur_base_set <= ahead_base != 32'd0;
+    end else begin
+      cur_base <= fetch_base;
+      cur_end <= load_stage ? stage_fetch_end : ahead_fetch_end;
+      cur_base_set <= fetch_base_set;
+    end
     cur_addr <= fetch_addr;
-    cur_next <= fetch_next;
+    cur_next <= fetch_link;
     cur_last <= fetch_last;
     cur_host <= fetch_host;
-    cur_len <= stage_hit ? stage_len : ahead_len;
-    cur_base_set <= fetch_base_set;
+    cur_len <= load_stage ? stage_len : ahead_len;
   end
 
   // A freed SG index may be rewritten for a new task, so every copy of it is dropped at the free.
@@ -586,7 +663,7 @@ module isoe_rx_place
     if (rst) begin
       cur_valid <= 1'b0;
     end else if (cur_load) begin
-      cur_valid <= 1'b1;
+      cur_valid <= !(free_sg_valid && (free_sg == load_index));
     end else if (free_sg_valid && (free_sg == cur_index)) begin
       cur_valid <= 1'b0;
     end
@@ -597,9 +674,20 @@ module isoe_rx_place
     if (rst) begin
       cur_saved <= 1'b0;
     end else if (cur_load) begin
-      cur_saved <= fetch_from_start;
+      cur_saved <= load_idle ? ahead_saved : fetch_from_start;
     end else if (save_issue) begin
       cur_saved <= 1'b1;
+    end
+  end
+
+  // the last piece cut from the current entry ended exactly at its end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_spent <= 1'b0;
+    end else if (cur_load) begin
+      cur_spent <= 1'b0;
+    end else if (cut_push) begin
+      cur_spent <= loc_seg_end && loc_exact;
     end
   end
 
@@ -675,9 +763,11 @@ module isoe_rx_place
   // waiting at the input or still in the parser, then the entries after the current one
 
   assign read_demand = (walk_state == WALK_FETCH) && !fetch_hit;
+  assign ahead_kept = ahead_valid && ahead_position;
   assign pc_new_task = pc_valid
                     && !(cur_valid && (cur_tag == pc_tag))
-                    && !(entry_held && (entry_tag == pc_tag));
+                    && !(entry_held && (entry_tag == pc_tag))
+                    && !(ahead_kept && (ahead_tag == pc_tag));
   assign pc_lookahead = pc_new_task
                      && !(ahead_valid && (ahead_index == pc_start_sg))
                      && !(stage_valid && (stage_index == pc_start_sg));
@@ -686,7 +776,8 @@ module isoe_rx_place
   // arrives, which hides the SG read at a change of task. A waiting new task keeps the ahead register.
   assign hint_new_task = hint_valid
                       && !(cur_valid && (cur_tag == hint_tag))
-                      && !(entry_held && (entry_tag == hint_tag));
+                      && !(entry_held && (entry_tag == hint_tag))
+                      && !(ahead_kept && (ahead_tag == hint_tag));
   assign hint_lookahead = hint_new_task
                        && !pc_new_task
                        && !(ahead_valid && (ahead_index == hint_start_sg))
@@ -701,31 +792,37 @@ module isoe_rx_place
                          && !(stage_valid && (stage_index == ahead_next));
 
   // With no new task waiting, the ahead register takes the entry after the staged one, so that a short
-  // entry does not stall the walk.
+  // entry does not stall the walk. It does so only while the ahead register holds nothing of another task.
   assign read_beyond = cur_valid && !cur_last && stage_valid && (stage_index == cur_next) && !stage_last
-                    && !pc_new_task && !hint_new_task
+                    && !pc_new_task && !hint_new_task && !(ahead_valid && (ahead_tag != cur_tag))
                     && !(ahead_valid && (ahead_index == stage_next));
 
   always_comb begin
     read_issue = 1'b0;
     read_issue_ahead = 1'b0;
+    read_issue_spare = 1'b0;
     read_issue_index = cur_next;
+    read_issue_tag = cur_tag;
     if (!read_busy) begin
       if (read_demand) begin
         read_issue = 1'b1;
         read_issue_index = fetch_index;
+        read_issue_tag = entry_tag;
       end else if (read_lookahead) begin
         read_issue = 1'b1;
         read_issue_ahead = 1'b1;
         read_issue_index = pc_lookahead ? pc_start_sg : hint_start_sg;
+        read_issue_tag = pc_lookahead ? pc_tag : hint_tag;
       end else if (read_prefetch) begin
         read_issue = 1'b1;
       end else if (read_after_ahead) begin
         read_issue = 1'b1;
         read_issue_index = ahead_next;
+        read_issue_tag = ahead_tag;
       end else if (read_beyond) begin
         read_issue = 1'b1;
         read_issue_ahead = 1'b1;
+        read_issue_spare = 1'b1;
         read_issue_index = stage_next;
       end
     end
@@ -758,6 +855,8 @@ module isoe_rx_place
     if (read_issue) begin
       read_index <= read_issue_index;
       read_ahead <= read_issue_ahead;
+      read_spare <= read_issue_spare;
+      read_tag <= read_issue_tag;
     end
   end
 
@@ -765,14 +864,17 @@ module isoe_rx_place
   assign sg_req_addr = read_index;
 
   // The register that hands a new entry to the walker takes the old current entry in exchange, so that
-  // with two tasks taking turns the entry of the other task is still at hand when it comes back. A
-  // read answered into the same register in that cycle wins.
+  // with two tasks taking turns the entry of the other task is still at hand when it comes back. When
+  // the ahead register takes the entry of a task the walker leaves, it also keeps that task's tag, start
+  // offset and end, from which the task resumes without a fetch. A read answered into the same register
+  // in that cycle wins.
   assign stage_fill = sg_rsp_valid && !read_ahead;
-  assign ahead_fill = sg_rsp_valid && read_ahead;
-  assign swap = cur_load && cur_valid && (cur_index != fetch_index);
+  assign ahead_fill = sg_rsp_valid && read_ahead && !(read_spare && ahead_kept && (ahead_tag != cur_tag));
+  assign swap = cur_load && cur_valid && (cur_index != load_index);
   assign swap_valid = !(free_sg_valid && (free_sg == cur_index));
-  assign stage_swap = swap && stage_hit && !stage_fill;
-  assign ahead_swap = swap && !stage_hit && !ahead_fill;
+  assign stage_swap = swap && load_stage && !stage_fill;
+  assign ahead_swap = swap && !load_stage && !ahead_fill;
+  assign ahead_freed = free_sg_valid && (free_sg == ahead_index);
 
   isoe_clock_gate u_stage_gate (
     .clk(clk),
@@ -809,6 +911,7 @@ module isoe_rx_place
   always_ff @(posedge ahead_clk) begin
     if (ahead_fill) begin
       ahead_index <= read_index;
+      ahead_tag <= read_tag;
       ahead_addr <= sg_rsp_data[SG_ADDR_LSB +: 64];
       ahead_len <= sg_rsp_data[SG_LENGTH_LSB +: 32];
       ahead_next <= sg_rsp_data[SG_NEXT_LSB +: 8];
@@ -821,7 +924,17 @@ module isoe_rx_place
       ahead_next <= cur_next;
       ahead_last <= cur_last;
       ahead_host <= cur_host;
+      ahead_tag <= cur_tag;
+      ahead_base <= cur_base;
+      ahead_end <= cur_end;
+      ahead_saved <= cur_saved || save_issue;
     end
+  end
+
+  // A position is kept only for an open task that the walker leaves for another one. The flag is
+  // qualified by ahead_valid, which has a reset.
+  always_ff @(posedge ahead_clk) begin
+    ahead_position <= !ahead_fill && (cur_tag != entry_tag) && !cur_done;
   end
 
   always_ff @(posedge clk) begin
@@ -857,11 +970,16 @@ module isoe_rx_place
     .gclk(loc_clk)
   );
 
+  assign loc_from_ahead = (walk_state == WALK_IDLE) && entry_ahead;
+  assign loc_end = loc_from_ahead ? ahead_end : cur_end;
+  assign loc_base = loc_from_ahead ? ahead_base : cur_base;
+
   always_ff @(posedge loc_clk) begin
-    loc_before <= {1'b0, walk_offset} >= cur_end;
-    loc_seg_end <= walk_end <= cur_end;
-    loc_offset <= walk_offset - cur_base;
-    loc_avail <= cur_end[23:0] - walk_offset[23:0];
+    loc_before <= {1'b0, walk_offset} >= loc_end;
+    loc_seg_end <= walk_end <= loc_end;
+    loc_exact <= walk_end == loc_end;
+    loc_offset <= walk_offset - loc_base;
+    loc_avail <= loc_end[23:0] - walk_offset[23:0];
   end
 
   // -------------------------------------------------------------------------------------------------
