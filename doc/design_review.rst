@@ -261,11 +261,19 @@ runs named here are those of the twelve above, with the phase that sets the case
      - serious
      - A task keeps the SG entry where its last walk ended (index and start offset) in the
        descriptor words of the direction it does not use, and placement and the builders start
-       there. Placement also keeps the previous task's entry in hand.
-     - Unit benches ``isoe_rx_place_tb`` (36.01 cycles per 512-byte PDU, and 8.03 per 128-byte
-       PDU over 288-byte entries) and ``isoe_tx_sched_one_builder_tb`` (36.00), with every kept
-       position checked against the SG list. Unit bench ``isoe_rx_parser_tb``: a write's position
-       stays out of the Data-In checks. Bench run ``review_sg_resume``: not run yet.
+       there. That alone still cost placement a fetch and a locate cycle at every change of task
+       and a demand SG read at each entry boundary, which the parser's handover does not leave
+       room for. Placement therefore also keeps the left task's entry with its tag, start offset
+       and end, resumes from it without a fetch, and steps into the next entry once a Data-In has
+       used its entry up.
+     - Unit benches ``isoe_rx_place_tb`` (35.99 cycles per paced 512-byte PDU, 35.00 per
+       512-byte PDU handed over as by the parser, and 8.02 per 128-byte PDU over 288-byte
+       entries) and ``isoe_tx_sched_one_builder_tb`` (36.00), with every kept position
+       checked against the SG list. The handover case fails at 38.52 cycles on the design with
+       the descriptor position alone. Unit bench ``isoe_rx_parser_tb``: a write's position stays
+       out of the Data-In checks. Bench run ``read_sg``, phase ``sg_resume_rx``: passes at 1.000
+       beats a cycle (0.929 with the descriptor position alone), and phase ``sg_resume_tx``:
+       passes at 1.000.
    * - S6
      - ``rst_n`` fell a few picoseconds before a ``clk`` edge with the TOE and host DMA engine
        running. The synchronizer output rose at once and changed the port gates and flushes inside

@@ -899,8 +899,29 @@ reads the row when the header arrives, which can be before placement has written
 the task's previous Data-In reached, so the start can lag by the entries that Data-In crossed, and
 the walk steps on from it.
 For a write task the parser takes words 1 and 2 as zero, since they hold the builders' position.
-The register that hands the walker a new entry takes the old current entry in exchange, so with two
-tasks taking turns the other task's entry is still in hand when it comes back.
+
+The walker holds three SG entries: the current one, a staging register for the entry after it, and
+a look-ahead register for another task. The register that hands the walker a new entry takes the
+old current entry in exchange. When the walker leaves a task that is still open for an entry of
+another task, the look-ahead register takes the left task's entry together with its tag, start
+offset and end. A later Data-In of that task whose offset lies at or past that start then resumes
+from the register without a fetch. Placement decides this when it takes the entry and cuts the first
+piece in the next cycle, as it does for a Data-In that continues its task. A Data-In whose last piece
+ends exactly at the end of its entry has used the entry up. Once the walker is idle and staging holds
+the next entry, the walker steps into it, so that the task's next Data-In, and the position written
+when the walker leaves the task, start in the entry that holds their offset. With two reads over
+4 KB entries that take turns at 512 bytes, for example, every eighth Data-In of a task ends at an
+entry boundary, and the step moves the task to its next entry while the other task's Data-In
+arrives.
+
+SG reads go out one at a time, in this order: the entry the walker waits for, the start entry of a
+new task at the input or named by a hint, the entry after the current one into staging, the second
+entry of a waiting task once the current list has no entry left, and the entry after the staged one
+into the look-ahead register. That last read is made only while the look-ahead register holds no
+entry of another task, and its answer is dropped if the register has meanwhile taken the kept
+position of another task. No start entry is read for a task whose position the look-ahead register
+keeps. Two tasks that take turns therefore cost one SG read per Data-In, the next entry of the task
+that has just resumed.
 
 Data past the end of the SG list is discarded and the task ends with ``EXC_SG_END`` (code 10). That
 error is counted in ERR_RX and clears the connection's enable bit, as for the parser's own errors.
@@ -1113,38 +1134,85 @@ builder, at about 5,300 more cells, is the way to meet it.
 The workload's tasks have one SG entry each. With longer lists, a walk from the first entry costs
 one dependent SG read, about 7 cycles, for every entry before the offset, so near the end of a
 sixteen-entry list it took over 100 cycles. Placement and the builders therefore start each walk at
-the SG position kept in the task's descriptor (see Receive path and Transmit path). The unit benches
-(``make unit``) measure tasks that take turns, with the data paced at one beat a cycle. The bar is
-the PDU's length in beats, and the figures are cycles per PDU before and after the kept positions.
+the SG position kept in the task's descriptor (see Receive path and Transmit path), and placement
+also keeps the position of the task it left in hand. The unit benches (``make unit``) measure tasks
+that take turns. The bar is the PDU's length in beats, and the figures are cycles per PDU with a walk
+from the first entry, with the kept positions, and with the left task's position in hand as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 10 12 12
+   :widths: 46 8 14 14 14
 
    * - Run
      - Bar
-     - Before
-     - After
+     - From the first entry
+     - Kept position
+     - Position in hand
    * - ``isoe_rx_place_tb``: two 64 KB reads over sixteen 4 KB entries, 512-byte Data-In taking
-       turns, from 32 KB on
+       turns, paced at 36 cycles, from 32 KB on
      - 36
      - 104.33
      - 36.01
+     - 35.99
+   * - ``isoe_rx_place_tb``: the same reads handed over as by the parser, from 32 KB on (worst PDU)
+     - 36
+     - not run
+     - 38.52 (52)
+     - 35.00 (35)
    * - ``isoe_rx_place_tb``: two reads over sixteen 288-byte entries, 128-byte Data-In taking turns
      - 8
      - 72.11
      - 8.03
+     - 8.02
    * - ``isoe_tx_sched_one_builder_tb``: 1 KB R2Ts taking turns between two 64 KB writes over
        sixteen 4 KB entries, 512-byte Data-Out, one builder, from 32 KB on
      - 36
      - 55.07
      - 36.00
+     - 36.00
 
-The 128-byte run counts from its first place entry to its last host beat, so the figure includes
-the last PDU's latency. Its data is never more than 31 cycles behind the stream. At two builders
-the transmit run already reached 36.00 before, because one builder's seek hides behind the other's
-job. A task writes its position at most once per SG entry that it reaches on each side, and placement
-only when the task is left open for another, which adds little to the descriptor group's load.
+The paced runs offer each PDU's 32 data beats in a slot of 36 cycles, with the place entry one cycle
+ahead of the first beat, so a walker that needs four cycles for a change of task still keeps up. The
+top-level stream gives placement less room. On the wire a 512-byte Data-In with both digests is 36
+beats, and the parser spends three of the four spare cycles itself: it holds the last placed beat one
+cycle for its digest, and it releases the next PDU's entry two cycles after that beat and its beats a
+cycle later, because the check stage waits for the previous PDU's data result. The handover run
+models this loop, offering each entry two cycles after the previous PDU's last beat has been taken.
+A walker that fetches the entry and locates the offset in separate cycles then takes 37 cycles per
+PDU, and at the 16 entry boundaries from 32 KB on, where the next entry is not in hand, 40 to 52. In the top-level bench the
+parser's beat FIFO filled and ``tcp_rx_tready`` fell for one cycle in each PDU and for up to 15
+cycles at each entry boundary. With the position in hand and the step into the next entry, the
+walker cuts the first piece in the cycle after it takes the entry, as for a task that continues,
+and each PDU takes 35 cycles on this loop.
+
+The top-level testbench measures the same cases in run ``read_sg`` (``signoff run --only
+design,bench``): two reads, or two writes with an R2T of 4 KB at each entry, over sixteen 4 KB
+entries, with 512-byte PDUs of the two tasks in turn and both digests on. The bar is 0.98 beats a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Phase
+     - Figure
+     - Kept position
+     - Position in hand
+   * - ``sg_resume_rx``
+     - ``rx_beats_per_cycle``, Data-In 32 to 224
+     - 0.929
+     - 1.000
+   * - ``sg_resume_tx``
+     - ``tx_beats_per_cycle``, Data-Out from 32 KB on
+     - 1.000
+     - 1.000
+
+The 128-byte unit run counts from its first place entry to its last host beat, so the figure
+includes the last PDU's latency. Its data is never more than 16 cycles behind the stream. At two
+builders the transmit run already reached 36.00 before, because one builder's seek hides behind the
+other's job. A task writes its position at most once per SG entry that it reaches on each side, and
+placement only when the task is left open for another, which adds little to the descriptor group's
+load.
 
 On the transmit side the workload measures Data-Out only. New commands are slower, because the
 scheduler issues the connection-row read, the head's descriptor read and the pop one after another
@@ -1426,3 +1494,11 @@ rather than as an ECO. They add about 1,000 flops (the tags of the 64 R2T slots,
 outstanding host reads and the 64 owed sweeps) and, as an estimate, about 4,000 cells. They have not
 been synthesized, so neither the outline nor the table in section Size and builder count includes
 them.
+
+Keeping the left task's position in placement's look-ahead register (case S5 of *Guanaco-ISOE design
+review*, see Receive path) adds 89 flops to ``isoe_rx_place``: the register's tag, start offset and
+end, the flags that go with them, and the tag of the SG read in flight. As an estimate the change
+adds under 1,000 cells. It has not been synthesized either. Counted from the RTL, the longest new
+paths run from the ``conn_enable`` lookup of the save check to the current entry's clock-gate
+enable and its swap into the look-ahead register, about 13 gate levels, as deep as the walker's
+existing decision in its idle state. No synthesis or timing run has checked them.
