@@ -20,8 +20,8 @@ memory with base-plus-offset addressing, the pending-command, R2T and scatter-ga
 on-the-fly CRC32C, at 128-bit width.
 
 The block is flat, with top module ``isoe``, in ASAP7 at 1.06 GHz. It was sized at about 50,000
-standard cells and 16 macros, and it synthesizes to 123,120 cells with the one builder that the
-sizing rule chose (see Size and builder count). There is one level and no hardened partition, because a block of
+standard cells and 16 macros, and it synthesizes to 135,723 cells at RTL freeze with the one
+builder that the sizing rule chose (see Size and builder count, which tables the first synthesis). There is one level and no hardened partition, because a block of
 this size still routes flat in less time than a partition would save. Ports, formats and registers
 are specified in *Guanaco-ISOE interface*, and the chip-level rules in *Guanaco-ISOE integration
 notes*.
@@ -1248,18 +1248,18 @@ netlist, and at RTL freeze the size works out as follows.
    * - Macros
      - 5,056 um\ :sup:`2`
    * - Standard cells
-     - 17,530 um\ :sup:`2`
-   * - Core area, (17,530 + 5,056) / 0.52
-     - 43,435 um\ :sup:`2`
-   * - Width, sqrt(43,435 / 1.6)
-     - 164.76 um
-   * - Height, 1.6 x 164.76
-     - 263.62 um
+     - 19,284 um\ :sup:`2`
+   * - Core area, (19,284 + 5,056) / 0.52
+     - 46,808 um\ :sup:`2`
+   * - Width, sqrt(46,808 / 1.6)
+     - 171.04 um
+   * - Height, 1.6 x 171.04
+     - 273.67 um
 
 ``flow/floorplan.tcl`` then rounds the height to whole 2.16 um steps (eight rows, so that macros
 flush with the top or bottom edge have their M4 pins on tracks) and the width to whole 0.432 um
 steps. Of the nearby pairs it takes the one whose worse error, counted against one point of
-utilization or 1% of aspect, is smallest. That is 122 steps of height and 381 of width:
+utilization or 1% of aspect, is smallest. That is 127 steps of height and 396 of width:
 
 .. list-table::
    :header-rows: 1
@@ -1267,15 +1267,15 @@ utilization or 1% of aspect, is smallest. That is 122 steps of height and 381 of
    * - Item
      - Value
    * - Core
-     - 164.592 x 263.520 um, at (2.16, 2.16)
+     - 171.072 x 274.320 um, at (2.16, 2.16)
    * - Die, 2.16 um margin on each side
-     - 168.912 x 267.840 um
-   * - Utilization, 22,586 / 43,373
-     - 52.07%
-   * - Aspect, 263.520 / 164.592
-     - 1.601
+     - 175.392 x 278.640 um
+   * - Utilization, 24,340 / 46,928
+     - 51.87%
+   * - Aspect, 274.320 / 171.072
+     - 1.604
 
-This outline is fixed at RTL freeze (see RTL freeze).
+This outline is fixed at RTL freeze (see RTL freeze), and the floorplan script holds it.
 
 Macro rows
 ----------
@@ -1482,26 +1482,36 @@ placement in run 05 and 14.1% after global route in run 07 (19,853 of 140,820 ce
 RTL freeze
 ==========
 
-The RTL is frozen at commit 29f1817, the last commit that changes ``rtl/``. Its synthesized
-netlist has 17,530 um\ :sup:`2` of standard cells and 5,056 um\ :sup:`2` of macros, which at 52%
-and 1.6:1 give the outline in section Outline: core 164.592 x 263.520 um, die 168.912 x
-267.840 um. From here on, a change of function is made as an ECO on the frozen design, and CI
-measures coverage on every landing.
+The RTL was first frozen at commit 29f1817, with 17,530 um\ :sup:`2` of standard cells and
+5,056 um\ :sup:`2` of macros (core 164.592 x 263.520 um). The second design review (*Guanaco-ISOE
+design review*, section Second review) then found faults that only a change of function could fix.
+No routed database of the first freeze had been handed over, so the fixes went into ``rtl/`` rather
+than into an ECO, and the RTL is frozen again at the commit that lands them, the one that gives the
+outline below. It differs from the first freeze in these parts:
 
-The routed runs 07 and 08 were built from the RTL one commit earlier, whose port stage of the
-core reset sampled the first synchronizer stage. The frozen RTL differs from it in that one
-flop's input, and its synthesized area is the same to the 0.1 um\ :sup:`2`.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
 
-The fixes for findings R22 and R23 of *Guanaco-ISOE design review* change ``rtl/`` after the freeze
-rather than as an ECO. They add about 1,000 flops (the tags of the 64 R2T slots, the tag list of 32
-outstanding host reads and the 64 owed sweeps) and, as an estimate, about 4,000 cells. They have not
-been synthesized, so neither the outline nor the table in section Size and builder count includes
-them.
+   * - Case
+     - RTL change
+   * - S4
+     - Output ``cmd_flush``, driven like ``dma_flush``
+   * - S6
+     - Two retiming flops and the port copy behind each reset synchronizer
+   * - S2, S3
+     - Tags of the 64 R2T slots and of 32 outstanding host reads, 64 owed sweeps, completions held
+       while a task is in use, refused enables
+   * - S5
+     - SG position kept in the descriptor, the left task's entry kept in placement's look-ahead
+       register, and the read order of placement's SG reads
 
-Keeping the left task's position in placement's look-ahead register (case S5 of *Guanaco-ISOE design
-review*, see Receive path) adds 89 flops to ``isoe_rx_place``: the register's tag, start offset and
-end, the flags that go with them, and the tag of the SG read in flight. As an estimate the change
-adds under 1,000 cells. It has not been synthesized either. Counted from the RTL, the longest new
-paths run from the ``conn_enable`` lookup of the save check to the current entry's clock-gate
-enable and its swap into the look-ahead register, about 13 gate levels, as deep as the walker's
-existing decision in its idle state. No synthesis or timing run has checked them.
+Synthesis of the frozen RTL (``make floorplan``) gives 19,284.2 um\ :sup:`2` of standard cells and
+5,056.1 um\ :sup:`2` of macros, 9.5% more cell area than the first freeze. At 52% and 1.6:1 the
+derivation in section Outline gives a core of 171.072 x 274.320 um (51.87%, aspect 1.604) and a
+die of 175.392 x 278.640 um. ``flow/floorplan.tcl`` now holds that core as a fixed size, and a
+later synthesis only prints the size it would have derived. CI measures coverage on every landing,
+and from here on a change of function is made as an ECO on the frozen design.
+
+The first full pass to GDS (run 09) was built from the first freeze, with the clock trunk rule of
+commit a4b82dc, because it had started before the review's fixes landed.

@@ -53,8 +53,8 @@ foreach height_step {-1 0 1} {
 # Frozen outline
 # The outline was fixed at RTL freeze from the derivation above, on that commit's synthesis. It
 # stays fixed for integration, so a later synthesis only reports what it would have derived.
-set frozen_width 170.208
-set frozen_height 272.160
+set frozen_width 171.072
+set frozen_height 274.320
 puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
   $core_width $core_height $frozen_width $frozen_height]
 set core_width $frozen_width
