@@ -38,7 +38,7 @@ BACK_ENV := TMPDIR=/tmp $(BACK_SETTINGS)
 # The settings above go into each stamp as text, so edits elsewhere in this file rerun nothing.
 BACK_INPUTS := $(STAGE_INPUTS)
 
-.PHONY: cts groute droute final margins views check-final
+.PHONY: cts groute droute eco final margins views check-final
 
 # Content stamps, as for the stages up to placement
 define back_stamp
@@ -81,11 +81,20 @@ $(FLOW_DIR)/droute.sha256: $(FLOW_DIR)/groute.odb FORCE
 $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sha256
 	$(call back_stage,droute)
 
+# Post-route ECO
+eco: $(FLOW_DIR)/eco.odb
+
+$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/droute.odb FORCE
+	$(call back_stamp,$(FLOW_DIR)/droute.odb flow/eco.tcl $(BACK_INPUTS))
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha256
+	$(call back_stage,eco)
+
 # Extraction, final timing and views
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
 
-$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/droute.odb FORCE
-	$(call back_stamp,$(FLOW_DIR)/droute.odb flow/final.tcl constraints/isoe_func.sdc $(BACK_INPUTS))
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/eco.odb FORCE
+	$(call back_stamp,$(FLOW_DIR)/eco.odb flow/final.tcl constraints/isoe_func.sdc $(BACK_INPUTS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 	$(call back_stage,final)

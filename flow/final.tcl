@@ -17,12 +17,12 @@ if {[info exists ::env(FINAL_PICTURE)]} {
   }
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -area $area -resolution [expr {([lindex $area 3] - [lindex $area 1]) / 800.0}] \
+  save_image -area $area -resolution [expr {([lindex $area 3] - [lindex $area 1]) / 400.0}] \
     $::env(FINAL_PICTURE)
   exit
 }
 
-set design_input $flow_dir/droute.odb
+set design_input $flow_dir/eco.odb
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $::env(THREADS)
 

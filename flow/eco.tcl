@@ -1,0 +1,100 @@
+# Post-route ECO of isoe on the routed database
+
+set flow_dir $::env(FLOW_DIR)
+set design_input $flow_dir/droute.odb
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/isoe_flow.sdc
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$::env(MAX_SIGNAL_LAYER) 0.15
+
+remove_fillers
+global_route -start_incremental
+
+# Unchanged cells stay put
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Constants
+# Run 09 was placed before the placement stage gave every constant input its own tie cell, and
+# one TIELO there fed 1,451 DAU mask bits through buffers with a 16.7 ns slew. The buffers go,
+# each constant input gets a tie cell next to it, and the old tie nets lose their wires. On a
+# database placed with that fix, nothing here changes.
+set removed 0
+set old_ties {}
+foreach tie $tie_cells {
+  lassign [split $tie /] tie_master tie_pin
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set tie_net [[$inst findITerm $tie_pin] getNet]
+    if {$tie_net eq "NULL" || [llength [$tie_net getITerms]] <= 2} continue
+    lappend old_ties [$tie_net getName]
+    foreach load [$tie_net getITerms] {
+      set buffer [$load getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [$output getBTerms]]} continue
+      foreach sink [$output getITerms] {
+        if {[$sink isOutputSignal]} continue
+        $sink disconnect
+        $sink connect $tie_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  repair_tie_fanout -separation 0.5 $tie
+}
+foreach name $old_ties {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $removed buffers on tie nets removed, [llength $old_ties] tie nets split"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route
+# Only nets without wires are routed again, along new guides.
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
+if {![design_is_routed -verbose]} {
+  error "eco: nets are left unrouted"
+}
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+write_db $flow_dir/eco.odb
+write_def $flow_dir/eco.def
+
+drt::check_drc -output_file $flow_dir/eco_check.rpt
+set markers 0
+set stream [open $flow_dir/eco_check.rpt]
+while {[gets $stream line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $stream
+puts "eco: $markers DRC markers from the router's checker"
+write_sdc $flow_dir/eco.sdc
