@@ -187,6 +187,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Constants
+# Synthesis leaves one tie cell per module and fans its net out through buffers, up to 1,451
+# constant mask bits of the DAU requests from one TIELO. Repair leaves tie nets alone, so run 09
+# signed off with a 16.7 ns slew on that net. The buffers go, and each constant input then gets
+# a tie cell of its own next to it.
+foreach tie $tie_cells {
+  lassign [split $tie /] tie_master tie_pin
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set tie_net [[$inst findITerm $tie_pin] getNet]
+    foreach load [$tie_net getITerms] {
+      set buffer [$load getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [$output getBTerms]]} continue
+      foreach sink [$output getITerms] {
+        if {[$sink isOutputSignal]} continue
+        $sink disconnect
+        $sink connect $tie_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  repair_tie_fanout -separation 0.5 $tie
+}
+
 # Repair
 buffer_ports -inputs -outputs
 repair_design
