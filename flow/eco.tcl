@@ -73,6 +73,54 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Neighbours of new cells
+# A new cell can take the access point of a pin beside it that the router has already used,
+# and detailed route then stops with DRT-1231 on a net that was not touched. Every net on a
+# cell that abuts a new one loses its wires, so that its pins get access points again.
+set dbu [$block getDefUnits]
+proc bucket_key {y x} {
+  return "$y,[expr {int($x / (2 * $::dbu))}]"
+}
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  for {set edge [$box xMin]} {$edge <= [$box xMax] + 2 * $dbu} {incr edge [expr {2 * $dbu}]} {
+    dict lappend buckets [bucket_key $y $edge] $inst
+  }
+}
+set unlocked [dict create]
+foreach inst $locked {
+  dict set unlocked [$inst getName] 1
+}
+set rewired [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $unlocked [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set near {}
+  foreach edge [list [$box xMin] [$box xMax]] {
+    if {[dict exists $buckets [bucket_key $y $edge]]} {
+      lappend near {*}[dict get $buckets [bucket_key $y $edge]]
+    }
+  }
+  foreach other $near {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - 10 || [$other_box xMin] > [$box xMax] + 10} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set rewired [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $rewired] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $rewired] nets beside new cells lose their wires"
+
 # Route
 # Only nets without wires are routed again, along new guides.
 global_route -end_incremental
