@@ -67,7 +67,11 @@ foreach name $old_ties {
 }
 puts "eco: $removed buffers on tie nets removed, [llength $old_ties] tie nets split"
 
+# A new tie cell keeps one site clear on each side. Abutting a scan flop, it left the flop's SE
+# pin without an access point (DRT-1231 in the first ECO of run 09).
+set_placement_padding -masters [lmap tie $tie_cells {lindex [split $tie /] 0}] -left 1 -right 1
 detailed_placement
+set_placement_padding -masters [lmap tie $tie_cells {lindex [split $tie /] 0}] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
