@@ -9,10 +9,10 @@ failing case. Every finding was checked against the plan, and the plan was fixed
 Bench runs are the twelve runs of the top-level testbench, selected with ``+test=NAME``:
 ``workload``, ``read_sg``, ``write_r2t``, ``core_reset``, ``apb_reset``, ``errors``, ``nop``,
 ``back_to_back``, ``cmdsn_window``, ``sweep``, and ``random`` with seeds 1 and 2. All twelve pass
-under ``signoff run --only design,bench`` on the integrated RTL at one builder, which also gives
-``bench_tx_header_cycles`` 9.51 and ``bench_rx_header_cycles`` 8.0. Unit benches are in
-``tests/unit`` and run with ``make unit``. Every unit bench named below passed in the last full
-``make unit`` run, which predates the latest changes to the completion unit and the scheduler.
+under ``signoff run --only design,bench`` on the frozen RTL at one builder, which also gives
+``bench_tx_header_cycles`` 9.7 and ``bench_rx_header_cycles`` 8.0. Unit benches are in
+``tests/unit`` and run with ``make unit``. Every unit bench named below passed in a full
+``make unit`` run on the frozen RTL.
 Model runs are those of ``make model``. A check marked "not run" has no result yet.
 
 .. list-table::
@@ -170,7 +170,7 @@ Model runs are those of ``make model``. A check marked "not run" has no result y
      - minor
      - The bar is 16/``BUILDERS`` cycles, with the builder period counted from one job to the
        next.
-     - Bench run ``workload``: 9.51 cycles for transmit and 8.0 for receive, against a bar of 16 at
+     - Bench run ``workload``: 9.7 cycles for transmit and 8.0 for receive, against a bar of 16 at
        one builder. The locked goal of 8.0, set for two builders, is missed on transmit and stands
        as a pending item.
    * - R20

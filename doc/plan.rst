@@ -1119,8 +1119,8 @@ direction, a figure set for two builders.
    * - ``bench_tx_header_cycles``
      - 16
      - 8.0
-     - 9.51
-     - 114 Gb/s
+     - 9.7
+     - 112 Gb/s
    * - ``bench_rx_header_cycles``
      - 16
      - 8.0

@@ -88,3 +88,25 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 192 router markers (Rect Only, M4 and M5)
      - 146,538 instances
      - 08-first-detailed-route.rst
+   * - 09
+     - sign-off of the first-freeze RTL (``make signoff`` from an empty build folder)
+     - +8.0 (sign-off, extracted)
+     - 0
+     - +0.3 at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC and routing pass
+     - 122,110 at synthesis; 151,429 instances after global route
+     - 09-first-signoff.rst
+   * - 10
+     - placement of the frozen RTL
+     - -33.5
+     - -80.7
+     - not run
+     - n/a
+     - n/a
+     - 135,723 at synthesis
+     - 10-frozen-rtl.rst
+
+The pictures are made by the flow and scaled down for this folder: ``place.png`` from
+``build/flow/place.png`` of run 10 and ``final.png`` from ``build/flow/final.png`` of run 09, each
+with ``convert -resize 50% -colors 64``.

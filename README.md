@@ -8,32 +8,35 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Placement density of isoe with the macros and the M7 bands, run 07](runs/place.png)
+![Routed isoe, run 09: cells, macros and signal routing on M1 to M7](runs/final.png)
 
-The block is **not signed off**. The RTL is frozen at commit 29f1817 (see the specification,
-section RTL freeze) and its top-level testbench passes. The flow has taken the design through
-the clock tree and global route with every register path meeting setup at SS and hold at both
-corners (run 07). Detailed routing of that run had not finished when this record was written
-(runs/08-first-detailed-route.rst), so extraction, GDS, the full `signoff` run, power and IR
-drop, the stage margins and the RC fit have not been run on the block yet.
+The block is **not signed off**. The RTL is frozen after the second design review (see the
+specification, section RTL freeze). Run 09 took the first-freeze RTL from an empty build folder to
+GDS and through `make signoff`: `SIGNOFF FAIL`, with 22 checks passed (setup and hold in both modes
+at every corner, DRC, LVS, routing, gate simulation, equivalence among them) and five failed:
+`rtl`, `ir`, `clocks`, `electrical` and `record` (runs/09-first-signoff.rst). Each miss stands in
+`signoff/pending` with its figure. The frozen RTL has been synthesized and placed, but not yet
+routed.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | placement WNS +41.7 ps; after global route every register path meets, and the only misses (-179.8 ps) are `scan_en` into the `pclk` registers, a flow-SDC bound corrected since; not yet extracted | runs/07-clock-tree-and-global-route.rst |
-| Hold | at FF | +9.1 ps at FF and +18.6 ps at SS after global route | runs/07-clock-tree-and-global-route.rst |
-| Transmit header rate | 8.0 cycles or less (16 at one builder) | 9.51 cycles | bench workload, runs/03-first-bench.rst |
-| Receive header rate | 8.0 cycles or less | 8.00 cycles | bench workload, runs/03-first-bench.rst |
-| Size | about 50,000 cells, 16 macros | 123,120 cells at synthesis, 16 macros; 146,538 instances after global route, taps, clock tree and hold buffers included | runs/01-first-synthesis.rst, runs/07-clock-tree-and-global-route.rst |
-| Outline | 1.6:1 at 52% | core 164.592 x 263.520 um, 1.601, 52.07%, fixed at RTL freeze | runs/07-clock-tree-and-global-route.rst |
-| Pin edges | host, command, completion west; TOE east; APB, scan south | west 832, east 307, south 122 | runs/07-clock-tree-and-global-route.rst |
-| M7 reservation | a third of the tracks | 864 of 2,572 tracks (33.6%) | runs/07-clock-tree-and-global-route.rst |
-| SLVT share | 35% or less | 14.1% of cells after global route | runs/07-clock-tree-and-global-route.rst |
-| Static IR drop | 2.5% per rail | not yet run | |
-| Scan | 16 chains in clk and one in pclk, balanced | 16 x 1,844 or 1,845 flops and 89, restitched by clock leaf after the tree; all 17 shift in simulation on the placed netlist | runs/07-clock-tree-and-global-route.rst |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | runs/08-first-detailed-route.rst |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | runs/04-mutants.rst |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | run 09 (first-freeze RTL): sign-off setup slack +8.0 ps, every setup and hold item in both modes passed; frozen RTL: placement WNS -33.5 ps, on the port gate of the core reset | runs/09-first-signoff.rst, runs/10-frozen-rtl.rst |
+| Hold | at FF | run 09: sign-off hold slack +0.3 ps | runs/09-first-signoff.rst |
+| Transmit header rate | 8.0 cycles or less (16 at one builder) | 9.7 cycles (frozen RTL) | runs/10-frozen-rtl.rst |
+| Receive header rate | 8.0 cycles or less | 8.0 cycles (frozen RTL) | runs/10-frozen-rtl.rst |
+| One beat a cycle at long SG lists | one beat a cycle each way | 1.000 receive and 1.000 transmit beats a cycle (frozen RTL, bench run `read_sg`) | runs/10-frozen-rtl.rst |
+| Size | about 50,000 cells, 16 macros | frozen RTL: 135,723 cells at synthesis, 16 macros; run 09: 122,110 at synthesis | runs/10-frozen-rtl.rst, runs/09-first-signoff.rst |
+| Outline | 1.6:1 at 52% | core 171.072 x 274.320 um, aspect 1.604, 51.87%, fixed at RTL freeze | runs/10-frozen-rtl.rst |
+| Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122 | runs/10-frozen-rtl.rst |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | runs/10-frozen-rtl.rst |
+| SLVT share | 35% or less | 14.2% of cells at placement of the frozen RTL | runs/10-frozen-rtl.rst |
+| Static IR drop | 2.5% per rail | run 09: 8.78% on VDD, 8.42% on VSS (miss) | runs/09-first-signoff.rst |
+| Power | from the sustained workload | run 09: 156.5 mW at TT, macros at the specification's figures (estimate) | runs/09-first-signoff.rst |
+| Scan | 16 chains in clk and one in pclk, balanced | frozen RTL: 16 x 1,975 or 1,976 flops and 91; run 09: all 17 chains shift in simulation of the final netlist | runs/10-frozen-rtl.rst, runs/09-first-signoff.rst |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (frozen RTL) | runs/10-frozen-rtl.rst |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (frozen RTL) | runs/10-frozen-rtl.rst |
 | Setup margins and RC fit | by stage, within 10% on 90% of nets | not yet run on the block | |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
@@ -76,7 +79,7 @@ must fail) and `signoff run --early` on the placed database. Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
-| `make cts`, `make groute`, `make droute` | clock tree with the scan restitch, global route, detailed route with fill |
+| `make cts`, `make groute`, `make droute`, `make eco` | clock tree with the scan restitch, global route, detailed route with fill, and the post-route ECO on the routed database |
 | `make final` | extraction, final timing, netlist, DEF and GDS, and a picture of the routed block |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
