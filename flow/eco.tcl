@@ -16,6 +16,28 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$::env(MAX_SIGNAL_LAYER) 0.15
 
+# Nothing to do
+# A database placed with one tie cell per constant input has no tie net with more than one load,
+# and is passed on as it stands.
+set shared_ties 0
+foreach tie $tie_cells {
+  lassign [split $tie /] tie_master tie_pin
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set tie_net [[$inst findITerm $tie_pin] getNet]
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] > 2} {
+      incr shared_ties
+    }
+  }
+}
+if {$shared_ties == 0} {
+  puts "eco: no tie net has more than one load, the database is passed on unchanged"
+  write_db $flow_dir/eco.odb
+  write_def $flow_dir/eco.def
+  write_sdc $flow_dir/eco.sdc
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -80,7 +102,9 @@ check_placement -verbose
 # Neighbours of new cells
 # A new cell can take the access point of a pin beside it that the router has already used,
 # and detailed route then stops with DRT-1231 on a net that was not touched. Every net on a
-# cell that abuts a new one loses its wires, so that its pins get access points again.
+# cell that abuts a new one loses its wires, so that its pins get access points again. On run
+# 09 the route still stopped with DRT-1231 on one scan-enable pin, with and without this and
+# the padding above, so the stage does not yet complete on that database.
 set dbu [$block getDefUnits]
 proc bucket_key {y x} {
   return "$y,[expr {int($x / (2 * $::dbu))}]"
