@@ -84,4 +84,64 @@ rtl
 record
   ``runs/signoff.csv`` did not exist yet.
 
-The project's own checks followed in the same ``make signoff`` run (below).
+Post-route ECO
+--------------
+
+The electrical miss was to be fixed on the routed database by the new ECO stage
+(``flow/eco.tcl``): remove the 2,909 buffers on the 20 shared tie nets, give each constant input a
+tie cell of its own, legalize only the new cells and route the changed nets again. It did not
+complete. Three attempts stopped at the first iteration of detailed route, about 15 minutes in::
+
+  [ERROR DRT-1231] Pin u_dau/u_desc/lane\[3\].u_lane/prev_mask\[42\]$_DFF_P_/SE does not have access point
+
+The pin is on a flop that the ECO did not touch. The second attempt also took the wires off the
+3,980 nets of every cell beside a new tie cell, and the third kept one site clear on each side of
+the tie cells (1,442 nets rewired); both stopped on the same pin. The cause is not found. The fix
+stands in the placement stage instead, which run 10 exercised (4,898 tie cells, one per constant
+input), and the ECO stage now passes such a database on unchanged.
+
+Own checks
+----------
+
+The scan flush through every chain of the final netlist passed in the ``make signoff`` run::
+
+  PASS chain 16 pclk length 89 as reported, arrives inverted, 0 inverters on the path
+  17 chains passed, 0 failed
+
+That run was stopped during ``scan-flush-broken`` to try the ECO, so the other own checks were run
+afterwards on the same final database, each with its own make target.
+
+=================================  ======================================================
+Own check                          Result on run 09's final database
+=================================  ======================================================
+``make reset-check``               passed; ``reset-check-broken`` failed as it must
+``make scan-flush-broken``         both damaged copies (cut, swapped) failed as they must
+``make check-final``               clean: utilization 52.07% at floorplan, aspect 1.601, pins
+                                   west 832, east 307, south 122, M7 864 of 2,572 tracks
+                                   (33.6%), SLVT 13.6% (19,867 of 145,711 cells), chains of
+                                   1,844 or 1,845 flops and 89, signals up to M7
+``make margins``                   see below
+``make rc-fit``                    failed: 11.6% of 36,571 arcs above 20 ps within 10%
+                                   (bar 90%; the kit's figures give 7.9%)
+=================================  ======================================================
+
+Stage margins (``scripts/stage_margins.py``, slow corner, against the extracted final slack)::
+
+  stage   endpoints  unmatched  margin_ps  needed_ps  dependent  worst_endpoint                                    final_slack_ps  its_loss_ps  flow_margin
+  place   58526      30261      655        0          0          u_dau/u_desc/lane[2].u_lane/r_mask[17]$_DFF_P_/D  8.0             231.2        none
+  cts     58526      30261      108        11         4          u_dau/u_desc/lane[2].u_lane/r_mask[17]$_DFF_P_/D  8.0             68.6         20 covers
+  groute  58526      30261      70         1          2          u_dau/u_desc/lane[2].u_lane/r_mask[17]$_DFF_P_/D  8.0             24.9         10 covers
+
+The largest loss at placement (655 ps) is on scan inputs whose chain neighbour changed with the
+restitch after the tree, and those endpoints keep a large slack. The margins that the flow gives
+(20 ps at the tree, 10 at global route) cover the loss of every endpoint that depends on them, but
+not the loss of the worst final endpoint itself (68.6 and 24.9 ps), and placement has no margin of
+its own while that endpoint lost 231.2 ps from it, mostly clock skew that placement does not see.
+Which of the two readings the requirement's margin means is not settled yet, so the margins stay
+open. The 30,261 unmatched endpoints are the scan inputs and hold-buffered pins whose names change
+between stages.
+
+The RC fit misses its bar by far. Per-layer resistance and capacitance alone place only 11.6% of
+arcs within 10%, so the estimate's error is not in the per-layer figures; that needs reading before
+another fit.
+
