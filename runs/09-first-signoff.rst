@@ -123,6 +123,8 @@ Own check                          Result on run 09's final database
 ``make margins``                   see below
 ``make rc-fit``                    failed: 11.6% of 36,571 arcs above 20 ps within 10%
                                    (bar 90%; the kit's figures give 7.9%)
+``make views``                     GDS, LEF, Liberty for SS and FF (each corner in its own
+                                   session), netlist, SPEF and SDC written
 =================================  ======================================================
 
 Stage margins (``scripts/stage_margins.py``, slow corner, against the extracted final slack)::
