@@ -1408,6 +1408,196 @@ module isoe_tb;
     if (checked == 0) fail("no R2T row holds an R2T that the target sent");
   endtask
 
+  // R2T rows under window reads. Each R2T of one write task is held at the target and released at
+  // an offset from a window read of R2T row 63 that steps by one cycle per R2T, so that the window
+  // request meets the parser's write of the slot and the scheduler's read of it at every spacing.
+  // WIN_DATA, which goes out with the window request, holds the complement of the task's tag.
+  task automatic test_r2t_window();
+    int seen;
+    int ticket;
+    int offset;
+    int polls;
+    logic [31:0] status;
+    bit [31:0] itt;
+    configure(12, 0, 0, 1, 0, 64, 64, 64, 32'd4000, 32'd600, 8);
+    enable_connection(12);
+    target.conns[12].r2t_all_at_once = 1'b0;
+    target.conns[12].r2t_burst = 64;
+    rd_latency_min = 2;
+    rd_latency_max = 2;
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    submit(make_task(12, KIND_WRITE, 64 * 72, 4, 0), 0);
+    wait_commands_seen(seen + 1, 4000);
+    for (int i = 0; i < 72 && !failed; i++) begin
+      polls = 0;
+      while (target.held.size() == 0 && !failed) begin
+        @(posedge clk);
+        polls++;
+        if (polls > 4000) fail($sformatf("no R2T followed the Data-Out of R2T %0d of the window sweep in 4000 cycles", i - 1));
+      end
+      if (failed) break;
+      itt = target.held[0].field(16);
+      apb_write(REG_WIN_DATA + 12'd12, ~itt);
+      offset = i % 24 - 12;
+      @(negedge clk);
+      if (offset < 0) begin
+        target.release_held();
+        target.hold = 1'b1;
+        wait_cycles(-offset);
+        ticket = apb_post(1'b1, REG_WIN_CMD, 32'h0000_3f20);
+      end else begin
+        ticket = apb_post(1'b1, REG_WIN_CMD, 32'h0000_3f20);
+        wait_cycles(offset);
+        target.release_held();
+        target.hold = 1'b1;
+      end
+      apb_collect(ticket);
+      polls = 0;
+      do begin
+        apb_read(REG_WIN_STATUS, status);
+        polls++;
+        if (polls > 50) fail("window read of R2T row 63 never done");
+      end while (status[0] && !failed);
+    end
+    target.hold = 1'b0;
+    target.release_held();
+    wait_quiet("R2Ts against window reads", 8000);
+    check_connection_row(12);
+  endtask
+
+  // a NOP-In that the target had queued, taken out so that the bench decides when it is sent
+  function automatic isoe_pdu detached_ping(int conn);
+    bit hold;
+    hold = target.hold;
+    target.hold = 1'b1;
+    target.ping(conn, RESERVED_TAG, 64'd0);
+    target.hold = hold;
+    return target.held.pop_back();
+  endfunction
+
+  function automatic isoe_pdu two_beat_packet(int conn);
+    isoe_pdu p;
+    p = new();
+    p.conn = conn;
+    p.header[0] = OP_NOP_IN;
+    p.header[1] = 8'h80;
+    p.set(16, RESERVED_TAG);
+    p.set(20, RESERVED_TAG);
+    p.trim = 16;
+    p.error = EXC_CONN_DISABLED;
+    return p;
+  endfunction
+
+  // A NOP-In that raises MaxCmdSN, then two 32-byte packets of two disabled connections back to
+  // back, at every gap after the NOP-In, while a command is offered at a stepped offset. When the
+  // NOP-In's update waits behind the command's append, the first packet's connection row read is
+  // still waiting in the parser as the second packet arrives, and the second packet must be held
+  // off until the read has left. Each packet is dropped and counted with code 12.
+  task automatic test_row_read_wait();
+    int trials;
+    int waited;
+    configure(7, 0, 0, 1, 0, 1024, 4096, 1024, 32'd700, 32'd70, 64);
+    configure(8, 0, 0, 1, 0, 1024, 4096, 1024, 32'd800, 32'd80, 250);
+    enable_connection(7);
+    enable_connection(8);
+    for (int conn = 40; conn <= 41; conn++) begin
+      model.conns[conn].header_digest = 1'b0;
+      model.conns[conn].data_digest = 1'b0;
+    end
+    target.conns[7].hold_window = 1'b1;
+    target.hold = 1'b1;
+    trials = 0;
+    for (int offset = 0; offset < 24; offset++)
+      for (int gap = 0; gap < 12 && !failed; gap++) begin
+        // the held responses free their tags every 32 trials
+        if (trials % 32 == 31) begin
+          target.release_held();
+          wait_quiet("responses to the stepped commands", 4000);
+          target.hold = 1'b1;
+        end
+        trials++;
+        waited = 0;
+        while ((rx_busy || rx_raw.size() != 0 || cmd_queue.size() != 0) && !failed) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 2000) fail($sformatf("receive stalled for 2000 cycles at command offset %0d, gap %0d", offset, gap));
+        end
+        wait_cycles(30);
+        @(negedge clk);
+        submit(make_task(8, KIND_NONE, 0, 1, 0), offset);
+        target.conns[7].max_cmdsn += 1;
+        rx_raw.push_back(detached_ping(7));
+        @(posedge clk);
+        while ((rx_busy || rx_raw.size() != 0) && !failed) @(posedge clk);
+        wait_cycles(gap);
+        rx_raw.push_back(two_beat_packet(40));
+        rx_raw.push_back(two_beat_packet(41));
+      end
+    target.release_held();
+    wait_quiet("two-beat packets behind NOP-In updates", 20000);
+    check_connection_row(7);
+    check_connection_row(8);
+  endtask
+
+  // Back-to-back 532-byte Data-In PDUs (476 data bytes and both digests) while the command port
+  // takes a burst of commands for another connection, whose responses the target holds back until
+  // the reads are done. The command manager then keeps the descriptor group busy beside the parser,
+  // but well below one grant a cycle, so with every client served in turn the receive must still
+  // take at least 0.98 beats a cycle.
+  task automatic test_receive_with_commands();
+    real rx_rate;
+    int beats;
+    int gap;
+    configure(0, 1, 1, 1, 0, 8192, 65536, 65536, 32'd100, 32'd500, 128);
+    configure(1, 0, 0, 1, 0, 1024, 4096, 1024, 32'd300, 32'd30, 250);
+    enable_connection(0);
+    enable_connection(1);
+    target.conns[0].data_in_min = 476;
+    target.conns[0].data_in_max = 476;
+    target.conns[0].status_in_data_percent = 100;
+    target.hold = 1'b1;
+    target.commands_seen = 0;
+    for (int i = 0; i < 4; i++) submit(make_task(0, KIND_READ, 8 * 476, 3, 0), 0);
+    wait_commands_seen(4, 4000);
+    for (int i = 0; i < 192; i++) submit(make_task(1, KIND_NONE, 0, 1, 0), 0);
+    rx_header_cycles.delete();
+    rx_header_beats.delete();
+    measure_rx = 1'b1;
+    target.release_held();
+    target.hold = 1'b1;
+    wait_quiet_rx("reads beside a command burst", 8000);
+    measure_rx = 1'b0;
+    if (rx_header_cycles.size() != 32) fail($sformatf("%0d Data-In PDUs measured, expected 32", rx_header_cycles.size()));
+    beats = 0;
+    gap = 0;
+    for (int i = 0; i < rx_header_cycles.size() - 1; i++) begin
+      beats += rx_header_beats[i];
+      if (int'(rx_header_cycles[i + 1] - rx_header_cycles[i]) - rx_header_beats[i] > gap)
+        gap = int'(rx_header_cycles[i + 1] - rx_header_cycles[i]) - rx_header_beats[i];
+    end
+    rx_rate = real'(beats) / real'(rx_header_cycles[$] - rx_header_cycles[0]);
+    $display("%0d: %0.3f beats a cycle beside a command burst, longest pause %0d cycles, %0d commands still queued",
+             cycle, rx_rate, gap, cmd_queue.size());
+    if (rx_rate < 0.98) fail($sformatf("receive took %0.3f beats a cycle beside a command burst", rx_rate));
+    target.hold = 1'b0;
+    target.release_held();
+    wait_quiet("responses to the command burst", 20000);
+    check_connection_row(0);
+    check_connection_row(1);
+  endtask
+
+  // the target has nothing left to send and the receive port is idle
+  task automatic wait_quiet_rx(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (!(target.out.size() == 0 && rx_raw.size() == 0 && !rx_busy) && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("watchdog: %s not received after %0d cycles", what, limit));
+    end
+  endtask
+
   task automatic test_core_reset();
     int waited;
     bit found;
@@ -2830,6 +3020,8 @@ module isoe_tb;
     if (test_name == "write_r2t") begin
       begin_phase("write_r2t");
       test_write_r2t();
+      next_phase("r2t_window");
+      test_r2t_window();
       run_done = 1'b1;
     end
   end
@@ -2876,6 +3068,8 @@ module isoe_tb;
     if (test_name == "nop") begin
       begin_phase("nop");
       test_nop();
+      next_phase("row_read_wait");
+      test_row_read_wait();
       run_done = 1'b1;
     end
   end
@@ -2885,6 +3079,8 @@ module isoe_tb;
     if (test_name == "back_to_back") begin
       begin_phase("back_to_back");
       test_back_to_back();
+      next_phase("receive_with_commands");
+      test_receive_with_commands();
       run_done = 1'b1;
     end
   end
