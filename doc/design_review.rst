@@ -34,8 +34,10 @@ Model runs are those of ``make model``. A check marked "not run" has no result y
      - DAU model: passes, and fails with ``R1_FORWARD_BUG`` (counterexamples
        ``DAU_R1_MAXSN_READ_3`` and ``DAU_R1_MAXSN_POP_3``). Unit bench ``isoe_dau_tb``: same-row
        read-modify-write pairs granted 1 to 6 cycles apart, ``DAU_MAXSN`` among them. Bench run
-       ``back_to_back``: appends at spacings of 2 to 7 cycles. No bench sets up a pop exactly three
-       cycles after a ``DAU_MAXSN``.
+       ``back_to_back``: appends at spacings of 2 to 7 cycles. Bench run ``write_r2t``, phase
+       ``r2t_window``: the scheduler reads an R2T slot three cycles after the parser's write of it,
+       with a window read granted between them. No bench sets up a pop exactly three cycles after
+       a ``DAU_MAXSN``.
    * - R2
      - A SCSI Response overtook placement while ``dma_wr_`` was held off. The completion freed the
        tag and SG entries, a new command reused them, and the old data landed in the new buffer.

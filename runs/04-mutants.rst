@@ -84,3 +84,93 @@ Five survivors remain. What each needs:
 * ``isoe_dau_arbiter`` rotate constant and ``isoe_tx_stream`` port register reloading while
   ``tcp_tx_tvalid`` is low: each changes only what the specification leaves free (grant order
   among clients, ``tcp_tx_tdata`` while not valid), so no port-level test can tell.
+
+Survivors on the frozen RTL
+---------------------------
+
+On the RTL frozen with the review fixes,
+``signoff run signoff/isoe.toml --only design,bench,coverage,mutants -j 2`` caught 27 of 30 and 19
+of 20 (905 s). Four mutants survived, each in a place that no run drove into the case that shows
+it:
+
+* ``isoe_dau_lane`` line 88, the W-source condition stuck at 1 for bit 37 of R2T lane 1 (bit 101
+  of the row, bit 5 of the tag). R then forwards the W register's data where the write of the
+  previous edge should win. It shows when the scheduler reads an R2T slot three cycles after the
+  parser's write of it, which it does whenever it is idle, and another R2T request is granted in
+  between with a different bit 101. Only the APB window can be that request.
+* ``isoe_rx_parser`` line 507, ``~c_read_pending`` stuck at 1 in the beat-0 take. The next packet
+  then starts while the connection row read of the one before still waits for the port, the read
+  is lost, the earlier PDU is checked against the later one's row and the later one waits for a
+  row that never comes. It needs a two-beat packet followed at once by another, while a parser
+  update ahead of the first packet's read loses one grant.
+* ``isoe_dau_arbiter`` line 18, bit 0 of ``CLIENTS'(1)`` inverted in the ``ahead`` term. A grant
+  to a client with requests waiting above it is followed by an empty cycle and then a grant to the
+  lowest client, so the descriptor group turns into fixed priority with a gap after most grants.
+  No run loaded that group from the command manager and the parser at once.
+* ``isoe_rx_parser`` line 708, ``~d_req_ready`` inverted in ``d_ungranted`` (see below).
+
+We applied each by hand to a copy of the RTL under ``build/`` (never to ``rtl/``) and built the
+bench against it with the Verilator command that sign-off uses, then ran all twelve runs. Three
+phases were added to existing runs, so the bench still has twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run, phase
+     - Stimulus and check
+     - Result on the mutant
+   * - ``write_r2t``, ``r2t_window``
+     - One write task solicited 64 bytes at a time. Each R2T is held at the target and released
+       at an offset of -12 to +11 cycles from a window read of R2T row 63, with WIN_DATA holding
+       the complement of the tag. The model checks every Data-Out against its R2T.
+     - No Data-Out answers R2T 13, whose slot the scheduler read with tag bit 5 flipped
+   * - ``nop``, ``row_read_wait``
+     - A NOP-In raising MaxCmdSN, then two 32-byte packets of disabled connections back to back,
+       at gaps of 0 to 11 cycles, while a command is offered at offsets of 0 to 23 cycles. Every
+       packet is counted with code 12 and the receive path must drain.
+     - Receive stalls, the held responses never finish
+   * - ``back_to_back``, ``receive_with_commands``
+     - 32 back-to-back 532-byte Data-In PDUs while 192 commands for another connection are
+       taken. The receive path must keep 0.98 beats a cycle.
+     - 0.802 beats a cycle
+
+On the RTL the new phases pass with three window reads landing between the parser's write and the
+scheduler's read, two packet pairs meeting a pending row read, and 0.992 beats a cycle (longest
+pause 2 cycles) beside the burst, during which the command manager holds the descriptor group's
+grant in about a third of the cycles. All twelve runs take 14.4 s of simulation together, against
+13.6 s before.
+
+``signoff run signoff/isoe.toml --only design,bench,coverage,mutants --out build/mut -j 2``:
+
+=============================================  ==================  ==================  =====
+Draw                                           Before the phases   With the phases     Bar
+=============================================  ==================  ==================  =====
+30 over all modules (two proved equal)         27 of 30            30 of 30            85%
+20 more in control logic (one proved equal)    19 of 20            19 of 20            70%
+Lines covered                                  98.94%              98.94%              90%
+Branches covered                               98.26%              98.26%              90%
+=============================================  ==================  ==================  =====
+
+The descriptor-side parser mutant (``~d_req_ready`` inverted in ``d_ungranted``) still survives,
+and we found no port-level test for it. The flop says that the parser's last descriptor request
+has not been granted. The mutant clears it after one cycle without a grant, so ``d_granted`` goes
+high while the request still waits in its port register. Three things read it: the place entry
+(``pc_valid``), the commit of a NOP-In or R2T, and ``rx_idle`` for the sweep. Each can then move
+up to the number of cycles the request waits, at most five by the round-robin order and at most two
+in any run. What they release touches other fields or comes much later. Placement keeps the receive
+SG position in words the parser's update does not write. The scheduler does not read the R2T count
+or R2TSN of the descriptor. A sweep starts only after a SWEEP write that must follow the
+connection's disable, which is many cycles later than the last update of that connection. The
+earliest reallocation of a tag after its place entry left was 18 cycles (``back_to_back``). We ran
+all twelve runs on the RTL and on the mutant with every port transfer logged:
+
+* ``workload``, ``read_sg``, ``write_r2t``, ``errors``, ``nop``, ``cmdsn_window`` and ``random``
+  seed 2 give the same transfers in the same cycles, although ``d_granted`` differs in 0 to 16
+  cycles of each.
+* ``core_reset``, ``apb_reset``, ``back_to_back``, ``sweep`` and ``random`` seed 1 move some
+  transfers by a few cycles, and after that tags are allocated in another order. The model
+  accepts every transfer of both.
+
+The mutant therefore changes only timing that the specification leaves free. It stays listed as a
+survivor, since the check does not prove it equal.

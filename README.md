@@ -33,7 +33,7 @@ drop, the stage margins and the RC fit have not been run on the block yet.
 | Static IR drop | 2.5% per rail | not yet run | |
 | Scan | 16 chains in clk and one in pclk, balanced | 16 x 1,844 or 1,845 flops and 89, restitched by clock leaf after the tree; all 17 shift in simulation on the placed netlist | runs/07-clock-tree-and-global-route.rst |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | runs/08-first-detailed-route.rst |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | runs/04-mutants.rst |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | runs/04-mutants.rst |
 | Setup margins and RC fit | by stage, within 10% on 90% of nets | not yet run on the block | |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
