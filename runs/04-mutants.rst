@@ -138,8 +138,12 @@ phases were added to existing runs, so the bench still has twelve:
 On the RTL the new phases pass with three window reads landing between the parser's write and the
 scheduler's read, two packet pairs meeting a pending row read, and 0.992 beats a cycle (longest
 pause 2 cycles) beside the burst, during which the command manager holds the descriptor group's
-grant in about a third of the cycles. All twelve runs take 14.4 s of simulation together, against
-13.6 s before.
+grant in about a third of the cycles. The phase first used the workload's 128-byte Data-In beside
+128 commands, and the RTL then gave 8.02 cycles a header, one header taking 9 cycles after the
+parser's data FIFO filled. The receive rate of the specification is therefore met with the command
+port quiet but not always beside a burst of commands, which the descriptor group's load estimate
+(about 7 of 8 grants at 128-byte PDUs) leaves little room for. All twelve runs take 14.4 s of
+simulation together, against 13.6 s before.
 
 ``signoff run signoff/isoe.toml --only design,bench,coverage,mutants --out build/mut -j 2``:
 
