@@ -141,9 +141,8 @@ pause 2 cycles) beside the burst, during which the command manager holds the des
 grant in about a third of the cycles. The phase first used the workload's 128-byte Data-In beside
 128 commands, and the RTL then gave 8.02 cycles a header, one header taking 9 cycles after the
 parser's data FIFO filled. The receive rate of the specification is therefore met with the command
-port quiet but not always beside a burst of commands, which the descriptor group's load estimate
-(about 7 of 8 grants at 128-byte PDUs) leaves little room for. All twelve runs take 14.4 s of
-simulation together, against 13.6 s before.
+port quiet but not always beside a burst of commands. Which group held the parser up there was not
+traced. All twelve runs take 14.4 s of simulation together, against 13.6 s before.
 
 ``signoff run signoff/isoe.toml --only design,bench,coverage,mutants --out build/mut -j 2``:
 
