@@ -36,7 +36,7 @@ routed.
 | Power | from the sustained workload | run 09: 156.5 mW at TT, macros at the specification's figures (estimate) | runs/09-first-signoff.rst |
 | Scan | 16 chains in clk and one in pclk, balanced | frozen RTL: 16 x 1,975 or 1,976 flops and 91; run 09: all 17 chains shift in simulation of the final netlist | runs/10-frozen-rtl.rst, runs/09-first-signoff.rst |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches (frozen RTL) | runs/10-frozen-rtl.rst |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (frozen RTL) | runs/10-frozen-rtl.rst |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (frozen RTL, with the bench phases for three survivors) | runs/04-mutants.rst |
 | Setup margins and RC fit | by stage, within 10% on 90% of nets | not yet run on the block | |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
