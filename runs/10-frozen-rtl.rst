@@ -32,15 +32,17 @@ Receive, long SG lists      not measured    1.000 beats a cycle
 Transmit, long SG lists     not measured    1.000 beats a cycle
 Lines covered               99.4%           98.9%
 Branches covered            98.5%           98.3%
-Mutants, all modules        27 of 30        27 of 30
+Mutants, all modules        27 of 30        30 of 30
 Mutants, control logic      18 of 20        19 of 20
 ==========================  ==============  =============
 
 The transmit figure moved because the bench now holds ``presetn`` low for longer at power-up, which
 shifts its random host-read latencies; with the old power-up the bench gives 9.51 on the frozen
 RTL as well. The
-survivors are in ``isoe_dau_lane`` (a forwarding condition), ``isoe_rx_parser`` (two) and the
-descriptor group's arbiter. They have no better test yet.
+survivors were in ``isoe_dau_lane`` (a forwarding condition), ``isoe_rx_parser`` (two) and the
+descriptor group's arbiter. Three bench phases then caught three of them, giving 30 of 30 and 19
+of 20; the one left changes only timing that the specification leaves free, as far as was found
+(runs/04-mutants.rst).
 
 Synthesis and outline
 ---------------------
