@@ -1486,7 +1486,7 @@ The RTL was first frozen at commit 29f1817, with 17,530 um\ :sup:`2` of standard
 5,056 um\ :sup:`2` of macros (core 164.592 x 263.520 um). The second design review (*Guanaco-ISOE
 design review*, section Second review) then found faults that only a change of function could fix.
 No routed database of the first freeze had been handed over, so the fixes went into ``rtl/`` rather
-than into an ECO, and the RTL is frozen again at commit 6b11d29, the merge that lands the last of
+than into an ECO, and the RTL is frozen again at commit 259a1ea, the merge that lands the last of
 them. It differs from the first freeze in these parts:
 
 .. list-table::

@@ -4,7 +4,7 @@ First full pass to GDS and sign-off
 Run 09 took the first-freeze RTL from synthesis to GDS and through ``make signoff`` in a fresh
 clone with an empty build folder, at ``THREADS=8``. The clone was at commit a4b82dc, which differs
 from the first freeze only in the clock trunk rule (double spacing, default width). The post-route
-ECO stage (commit a3e789f) was added to that clone after the first verdict, and is described
+ECO stage (commit 92edc77) was added to that clone after the first verdict, and is described
 below. The review fixes and the second RTL freeze landed in main while the run went on, so none of
 the figures here are of the frozen RTL.
 

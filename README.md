@@ -10,7 +10,7 @@ an APB register interface on its own clock.
 
 ![Routed isoe, run 09: cells, macros and signal routing on M1 to M7](runs/final.png)
 
-The block is **not signed off**. The RTL is frozen at commit 6b11d29, after the second design review (see
+The block is **not signed off**. The RTL is frozen at commit 259a1ea, after the second design review (see
 the specification, section RTL freeze). Run 09 took the first-freeze RTL from an empty build folder to
 GDS and through `make signoff`: `SIGNOFF FAIL`, with 22 checks passed (setup and hold in both modes
 at every corner, DRC, LVS, routing, gate simulation, equivalence among them) and five failed:
