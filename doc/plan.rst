@@ -145,10 +145,14 @@ when its tag is allocated.
 A core reset alone clears all core flops and leaves the APB half running. From the edge at which
 the core reset rises, the ready and valid outputs of the core ports are forced low after their port
 registers, so no port accepts a transfer while the logic behind it is in reset. The forcing and the
-three flushes are driven by a port copy of the reset (``port_reset`` in ``u_core_reset_stage``), a
-flop that loads only those few gates. It must stay off the reset tree, which reaches every
-register, because behind the end of that tree the handshakes missed their port budgets by up to
-248 ps (run record *First placement of the full design*). The copy loads ``retime1 | retime2``.
+three flushes are driven by three port copies of the reset (``g_copy[i].port_reset`` in
+``u_core_reset_stage``), one for each pin group: command and completion, host DMA, and TCP. Each
+copy loads only the gates of its own group, so it is placed at those pins. The copies must stay off
+the reset tree, which reaches every register, because behind the end of that tree the handshakes
+missed their port budgets by up to 248 ps (run record *First placement of the full design*), and a
+single copy that served both die edges still missed by 33.5 ps (run record *The frozen RTL: review fixes,
+bench, synthesis and placement*). Synthesis would merge the equal copies, so they carry the keep attribute. Each copy
+loads ``retime1 | retime2``.
 It samples ``retime1`` at the same edge as ``retime2``, so the ports close at the edge at which the
 core reset rises, and the OR holds it one edge longer, so the ports open exactly one edge after the
 core registers leave reset. ``retime1`` falls one edge after the synchronizer output, which is

@@ -72,7 +72,7 @@ module isoe
   // resets
   logic core_reset_sync;
   logic rst;
-  logic rst_port;
+  logic [2:0] rst_port;
   logic apb_reset_sync;
   logic prst;
   logic prst_port;
@@ -83,8 +83,13 @@ module isoe
     .q(core_reset_sync)
   );
 
+  // port copies: 0 command and completion, 1 host DMA, 2 TCP
+  localparam int PORT_CMD = 0;
+  localparam int PORT_DMA = 1;
+  localparam int PORT_TCP = 2;
+
   isoe_reset_stage #(
-    .PORT_COPY(1'b1)
+    .PORT_COPIES(3)
   ) u_core_reset_stage (
     .clk(clk),
     .rst_n(rst_n),
@@ -110,15 +115,15 @@ module isoe
   );
 
   // partner flush, held one cycle past the release
-  logic flush_q;
+  logic [2:0] flush_q;
 
   always_ff @(posedge clk) begin
     flush_q <= rst_port;
   end
 
-  assign cmd_flush = rst_port | flush_q;
-  assign dma_flush = rst_port | flush_q;
-  assign tcp_flush = rst_port | flush_q;
+  assign cmd_flush = rst_port[PORT_CMD] | flush_q[PORT_CMD];
+  assign dma_flush = rst_port[PORT_DMA] | flush_q[PORT_DMA];
+  assign tcp_flush = rst_port[PORT_TCP] | flush_q[PORT_TCP];
 
   // port handshakes from the units, forced low while the core is in reset
   logic cmd_ready_unit;
@@ -130,14 +135,14 @@ module isoe
   logic tcp_tx_tvalid_unit;
   logic tcp_rx_tready_unit;
 
-  assign cmd_ready = cmd_ready_unit & ~rst_port;
-  assign cpl_valid = cpl_valid_unit & ~rst_port;
-  assign dma_rd_req_valid = dma_rd_req_valid_unit & ~rst_port;
-  assign dma_rd_ready = dma_rd_ready_unit & ~rst_port;
-  assign dma_wr_req_valid = dma_wr_req_valid_unit & ~rst_port;
-  assign dma_wr_valid = dma_wr_valid_unit & ~rst_port;
-  assign tcp_tx_tvalid = tcp_tx_tvalid_unit & ~rst_port;
-  assign tcp_rx_tready = tcp_rx_tready_unit & ~rst_port;
+  assign cmd_ready = cmd_ready_unit & ~rst_port[PORT_CMD];
+  assign cpl_valid = cpl_valid_unit & ~rst_port[PORT_CMD];
+  assign dma_rd_req_valid = dma_rd_req_valid_unit & ~rst_port[PORT_DMA];
+  assign dma_rd_ready = dma_rd_ready_unit & ~rst_port[PORT_DMA];
+  assign dma_wr_req_valid = dma_wr_req_valid_unit & ~rst_port[PORT_DMA];
+  assign dma_wr_valid = dma_wr_valid_unit & ~rst_port[PORT_DMA];
+  assign tcp_tx_tvalid = tcp_tx_tvalid_unit & ~rst_port[PORT_TCP];
+  assign tcp_rx_tready = tcp_rx_tready_unit & ~rst_port[PORT_TCP];
 
   // scan chains are stitched after placement
   assign scan_out = '0;

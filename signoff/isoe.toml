@@ -81,7 +81,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "core reset, set asynchronously in its two-stage synchronizer and released synchronously; stage2 feeds only u_core_reset_stage.retime1, and the core logic, the port gates and the flushes take their reset from retime2 and the port copy g_port_copy.port_reset behind it, so it is asserted at a clk edge too"
+reason = "core reset, set asynchronously in its two-stage synchronizer and released synchronously; stage2 feeds only u_core_reset_stage.retime1, and the core logic, the port gates and the flushes take their reset from retime2 and the three port copies g_port_copy.g_copy[i].port_reset behind it, so it is asserted at a clk edge too"
 
 [[crossing]]
 scheme = "synchroniser"
