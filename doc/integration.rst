@@ -82,7 +82,7 @@ once it sees the completion.
 Outline, pins and routing
 =========================
 
-The die is 168.912 by 267.840 um, with the core 2.16 um inside each edge. The outline was fixed
+The die is 175.392 by 278.640 um, with the core 2.16 um inside each edge. The outline was fixed
 at RTL freeze from the synthesized area of the frozen RTL (see *Guanaco-ISOE specification*,
 section RTL freeze).
 
@@ -95,7 +95,7 @@ section RTL freeze).
      - Layers
    * - West, upper half
      - ``cmd_``, ``cpl_``
-     - 389
+     - 390
      - M4 and M6
    * - West, lower half
      - ``dma_``, ``dma_flush``
@@ -111,12 +111,15 @@ section RTL freeze).
      - M5
 
 The north edge has no pins. Pins are kept clear of the spans beside the corner macros, so on the
-west edge they sit between 46.3 and 229.9 um from the bottom. Exact positions will be in the LEF.
+west edge they sit between 46.4 and 240.6 um from the bottom, on the east edge between 32.7 and
+240.4 um, and on the south edge between 21.3 and 162.4 um from the west corner. These figures
+are printed by the floorplan stage, and the floorplan check compares the die and the pin counts
+above with the database. Exact positions are in the LEF.
 
 The block routes signals on M1 to M7. A third of its M7 tracks is kept free for chip buses that
 cross it, as eight vertical obstruction bands, evenly spaced across the width and running the full
-height. Each band is 108 tracks (6.912 um) wide and the bands repeat every 20.628 um, so they take
-864 of the core's 2,579 M7 tracks (33.5%). Chip buses may cross on M7 inside the bands only.
+height. Each band is 112 tracks (7.168 um) wide and the bands repeat every 21.38 um, so they take
+896 of the core's 2,673 M7 tracks (33.5%). Chip buses may cross on M7 inside the bands only.
 Between the bands M7 carries the block's power pairs and signals. M8 and M9 inside the block carry
 only power.
 
@@ -127,10 +130,11 @@ with the partners' registers at the far end. They assume each input driven by a 
 Power
 =====
 
-The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide, one pair in each 20.628 um
-band period across the width. The chip grid must land on them. The M8 and M9 mesh inside the block
-feeds sparse M7 pairs between the reserved bands, and from there the M6 and M5 straps and the M1
-and M2 rails. Macros are fed by M5 straps over their M4 supply bars.
+The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide and running the full core
+height. There are nine pairs: one in each of the seven gaps between the reserved M7 bands (about
+21.38 um apart) and one near each side edge, about 4.9 um inside the core. The chip grid must land
+on them. The M8 and M9 mesh inside the block feeds M7 pairs under the M9 pairs, and from there the
+M6 and M5 straps and the M1 and M2 rails. Macros are fed by M5 straps over their M4 supply bars.
 
 The specification limits static IR drop to 2.5% on each rail, and in a hierarchy that limit is
 shared between the levels because their drops add. The block is one level and is signed off with the

@@ -1326,7 +1326,7 @@ Pins
      - Layers
    * - West, upper half
      - ``cmd_``, ``cpl_``
-     - 389
+     - 390
      - M4 and M6, alternating
    * - West, lower half
      - ``dma_`` and ``dma_flush``
@@ -1343,20 +1343,20 @@ Pins
 
 Pins are spread evenly over the free spans of each edge in interface and bit order, and spans
 beside a macro and its halo are left free. The north edge has none. The lower west half is the
-tightest. It has 87.6 um free between the SG macros' halo (46.32 um) and the middle of the edge
-(133.92 um), or one pin every 0.198 um, so pins on one layer are 0.396 um (about eight M4 tracks)
-apart. The upper west half has 96 um free below the descriptor row for 389 pins, one every
-0.247 um, and the east edge 197.6 um for 307 pins. The counts are those of the floorplan stage on
-the full netlist.
+tightest. It has 93.0 um free between the SG macros' halo and the middle of the edge
+(139.32 um), or one pin every 0.210 um, so pins on one layer are 0.420 um (about nine M4 tracks)
+apart. The upper west half has 101.4 um free below the descriptor row for 390 pins, one every
+0.260 um, and the east edge 208.4 um for 307 pins. The counts and spans are those that the
+floorplan stage prints for the frozen RTL.
 
 Routing layers
 --------------
 
 Signals route on M1 to M7, and M8 and M9 carry only power. A third of the M7 tracks is reserved for
 chip buses crossing the block, as eight vertical obstruction bands of whole tracks, evenly spaced
-and running the full die height. The core has 2,579 M7 tracks (0.064 um pitch). Each band is
-ceil(2,579 / 3 / 8) = 108 tracks (6.912 um) wide, centred in its eighth of the core width, so the
-band period is 20.628 um and the bands take 864 tracks (33.5%). The CRC32C cones
+and running the full die height. The core has 2,673 M7 tracks (0.064 um pitch). Each band is
+ceil(2,673 / 3 / 8) = 112 tracks (7.168 um) wide, centred in its eighth of the core width, so the
+band period is about 21.38 um and the bands take 896 tracks (33.5%). The CRC32C cones
 are wide XOR trees fed by streams that cross the block under the reserved tracks, so M5 and M6 carry
 unusual congestion in the middle band.
 
@@ -1380,26 +1380,52 @@ Power grid
      - 5.4 um
    * - M5 over macros
      - Straps across the macros' M4 supply bars
-     - 0.12 um
+     - 0.312 um
      - 2.16 um
    * - M6
      - Core straps
      - 0.288 um
-     - 5.4 um
+     - 2.7 um
    * - M7
-     - One VDD and VSS pair in each gap between reserved bands
+     - One VDD and VSS pair in each gap between reserved bands, and one in the half gap at each
+       core edge
      - 0.544 um
      - band period
    * - M8
      - Mesh
      - 1.6 um
-     - two band periods
+     - half a band period
    * - M9
-     - Mesh, the block's supply pins
+     - Mesh, the block's supply pins, one pair over each M7 pair
      - 1.6 um
      - band period
 
 The M7 pairs stay out of the reserved bands, and the M8 and M9 mesh lands its vias on them only.
+
+The grid is sized for the drop at sign-off, where each regfile draws the specification's 3 mW on
+top of the 5.8 mW that its Liberty view gives for its two clock pins (8.8 mW), and each SRAM 7.0 mW.
+The macros then take 138 of the block's 157 mW (run 09), all of it in the two macro rows. The first
+grid had M8 every two band periods, M6 every 5.4 um, 0.12 um macro straps and no M7 or M9 pair
+between the outer bands and the core edges. It dropped 8.8% on VDD at the macro-row corners, and
+every cell row beside a macro was over 2.5% (the voltage map of run 09). Each change above was
+judged on run 09's routed database with its sign-off power, by the same solver, sources and
+layer resistances as sign-off's, VDD alone unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop
+   * - First grid
+     - 8.78% (3.04% with the macros at 3 and 4 mW alone)
+   * - M7 and M9 pairs at both core edges, M8 every half band period
+     - 3.21% (1.10% with the macros at 3 and 4 mW alone, 1.29% with M8 every band period)
+   * - and M5 straps over the macros 0.312 um wide
+     - 2.95%
+   * - and M6 every 2.7 um
+     - 1.93%
+   * - the same, as ``flow/pdn.tcl`` builds it
+     - 1.95% on VDD, 1.82% on VSS
 
 Clock trees
 -----------

@@ -292,6 +292,8 @@ proc place_edge {edge names from to layers} {
     set used($layer) {}
   }
   set index 0
+  set lowest {}
+  set highest {}
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set position [expr {($index + 0.5) * $step}]
@@ -312,6 +314,12 @@ proc place_edge {edge names from to layers} {
       error "floorplan: no free $layer track for pin $name on the $edge edge"
     }
     lappend used($layer) $best
+    if {$lowest eq {} || $best < $lowest} {
+      set lowest $best
+    }
+    if {$highest eq {} || $best > $highest} {
+      set highest $best
+    }
     set width [um [[$::tech findLayer $layer] getWidth]]
     switch $edge {
       left {place_pin -pin_name $name -layer $layer -location [list 0 $best] -pin_size [list 0.24 $width]}
@@ -320,8 +328,8 @@ proc place_edge {edge names from to layers} {
     }
     incr index
   }
-  puts [format "floorplan: %d pins on the %s edge from %.3f to %.3f um, %.3f um apart" \
-    [llength $names] $edge $from $to $step]
+  puts [format "floorplan: %d pins on the %s edge between %.3f and %.3f um, in %.3f um free of %.3f to %.3f um, %.3f um apart" \
+    [llength $names] $edge $lowest $highest $length $from $to $step]
 }
 
 set die_middle [expr {$die_height / 2}]

@@ -99,6 +99,7 @@ check-floorplan-damaged: $(FLOW_DIR)/place.odb
 	grep '^check_floorplan: FAIL\|violations$$' $(FLOW_DIR)/check_floorplan_damaged.log
 	grep -q '^check_floorplan: FAIL pin cmd_data\[0\] is on the east edge' $(FLOW_DIR)/check_floorplan_damaged.log
 	grep -q '^check_floorplan: FAIL macro .* is in R180' $(FLOW_DIR)/check_floorplan_damaged.log
+	grep -q '^check_floorplan: FAIL integration notes give a die of 168.912 x 267.840 um' $(FLOW_DIR)/check_floorplan_damaged.log
 
 early: $(FLOW_DIR)/place.odb
 	signoff run signoff/isoe.toml --early $(FLOW_DIR)/place.odb --out $(FLOW_DIR)/early

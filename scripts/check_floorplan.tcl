@@ -78,6 +78,67 @@ if {abs($aspect / 1.6 - 1) > 0.02} {
   pass [format "core %.3f x %.3f um, aspect %.4f" $core_width $core_height $aspect]
 }
 
+# Documented outline and pin counts
+# Chip integration plans with the die and the pin counts in the integration notes, so they must
+# be the ones built. The damaged run reads a copy that still gives the first freeze's die.
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set notes $project_dir/doc/integration.rst
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE)} {
+  set stream [open $notes]
+  set text [string map {"175.392 by 278.640 um" "168.912 by 267.840 um"} [read $stream]]
+  close $stream
+  set notes $flow_dir/integration_damaged.rst
+  set stream [open $notes w]
+  puts -nonewline $stream $text
+  close $stream
+}
+set stream [open $notes]
+set text [read $stream]
+close $stream
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {![regexp {The die is ([0-9.]+) by ([0-9.]+) um} $text -> noted_width noted_height]} {
+  violation "no die size found in $notes"
+} elseif {abs($noted_width - $die_width) > 0.0005 || abs($noted_height - $die_height) > 0.0005} {
+  violation [format "integration notes give a die of %s x %s um, the database has %.3f x %.3f um" \
+    $noted_width $noted_height $die_width $die_height]
+} else {
+  pass [format "die %.3f x %.3f um as in the integration notes" $die_width $die_height]
+}
+set noted_pins {}
+foreach {row count} [regexp -all -inline {\* - (West, upper half|West, lower half|East|South)\n\s+- [^\n]*\n\s+- ([0-9]+)} $text] {
+  dict set noted_pins $row $count
+}
+set built_pins {"West, upper half" 0 "West, lower half" 0 East 0 South 0}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    if {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]} {
+      dict incr built_pins "West, upper half"
+    } else {
+      dict incr built_pins "West, lower half"
+    }
+  } elseif {[$box xMax] == [$die xMax]} {
+    dict incr built_pins East
+  } elseif {[$box yMin] == [$die yMin]} {
+    dict incr built_pins South
+  }
+}
+set pin_rows_differ 0
+dict for {row count} $built_pins {
+  if {![dict exists $noted_pins $row]} {
+    violation "the integration notes' pin table has no row $row"
+    incr pin_rows_differ
+  } elseif {[dict get $noted_pins $row] != $count} {
+    violation "the integration notes give [dict get $noted_pins $row] pins for $row, the database has $count"
+    incr pin_rows_differ
+  }
+}
+if {!$pin_rows_differ} {
+  pass "pin counts as in the integration notes: $built_pins"
+}
+
 # Pin edges
 # cmd_ and cpl_ in the upper half of the west edge, dma_ in the lower half, tcp_ on the east
 # edge, and APB, scan, clocks and resets on the south edge.
