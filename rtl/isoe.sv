@@ -198,6 +198,7 @@ module isoe
   // unit to unit
   logic [63:0] conn_enable;
   logic [255:0] tag_allocated;
+  logic [255:0] tag_generation;
   logic append_valid;
   logic [5:0] append_conn;
   logic free_tag_valid;
@@ -221,6 +222,7 @@ module isoe
   logic txexc_valid;
   logic txexc_ready;
   logic [127:0] txexc_data;
+  logic txexc_generation;
   logic rx_disable_valid;
   logic [5:0] rx_disable_conn;
   logic tx_disable_valid;
@@ -240,9 +242,12 @@ module isoe
   logic parser_idle;
   logic place_idle;
   logic sched_idle;
-  logic [8*(BUILDERS+5+TX_READ_TAGS)-1:0] flight_tags;
-  logic [BUILDERS+4+TX_READ_TAGS:0] flight_valid;
-  logic [BUILDERS+4+TX_READ_TAGS:0] flight_late;
+  localparam int FLIGHT = tx_flight_entries(BUILDERS);
+  logic [8*FLIGHT-1:0] flight_tags;
+  logic [FLIGHT-1:0] flight_valid;
+  logic [FLIGHT-1:0] flight_late;
+  logic [15:0] stream_tags;
+  logic [1:0] stream_valid;
   logic cancel_valid;
   logic [7:0] cancel_tag;
   logic intake_hold;
@@ -257,6 +262,8 @@ module isoe
   logic pdu_hdigest;
   logic pdu_ddigest;
   logic [23:0] pdu_data_len;
+  logic [7:0] pdu_tag;
+  logic pdu_task;
   logic seg_valid;
   logic seg_ready;
   logic [23:0] seg_len;
@@ -279,6 +286,8 @@ module isoe
   logic pc_underflow;
   logic [31:0] pc_residual;
   logic [31:0] pc_total;
+  logic pc_write;
+  logic pc_generation;
   logic pd_valid;
   logic pd_ready;
   logic [127:0] pd_data;
@@ -292,6 +301,8 @@ module isoe
   logic [127:0] cplq_data;
   logic [7:0] cplq_first_sg;
   logic cplq_single;
+  logic cplq_write;
+  logic cplq_generation;
 
   // command manager
   isoe_cmd_mgr u_cmd_mgr (
@@ -310,6 +321,7 @@ module isoe
     .free_sg_valid(free_sg_valid),
     .free_sg(free_sg),
     .tag_allocated(tag_allocated),
+    .tag_generation(tag_generation),
     .rej_valid(rej_valid),
     .rej_ready(rej_ready),
     .rej_data(rej_data),
@@ -416,19 +428,22 @@ module isoe
     .pdu_hdigest(pdu_hdigest),
     .pdu_ddigest(pdu_ddigest),
     .pdu_data_len(pdu_data_len),
+    .pdu_tag(pdu_tag),
+    .pdu_task(pdu_task),
     .seg_valid(seg_valid),
     .seg_ready(seg_ready),
     .seg_len(seg_len),
     .txexc_valid(txexc_valid),
     .txexc_ready(txexc_ready),
     .txexc_data(txexc_data),
+    .txexc_generation(txexc_generation),
     .exc_event_valid(tx_event_valid),
     .exc_event_code(tx_event_code),
     .conn_disable_valid(tx_disable_valid),
     .conn_disable_conn(tx_disable_conn),
-    .flight_tags(flight_tags),
-    .flight_valid(flight_valid),
-    .flight_late(flight_late),
+    .flight_tags(flight_tags[8*(FLIGHT-2)-1:0]),
+    .flight_valid(flight_valid[FLIGHT-3:0]),
+    .flight_late(flight_late[FLIGHT-3:0]),
     .tx_idle(sched_idle)
   );
 
@@ -447,6 +462,8 @@ module isoe
     .pdu_hdigest(pdu_hdigest),
     .pdu_ddigest(pdu_ddigest),
     .pdu_data_len(pdu_data_len),
+    .pdu_tag(pdu_tag),
+    .pdu_task(pdu_task),
     .seg_valid(seg_valid),
     .seg_ready(seg_ready),
     .seg_len(seg_len),
@@ -460,8 +477,15 @@ module isoe
     .tcp_tx_tkeep(tcp_tx_tkeep),
     .tcp_tx_tlast(tcp_tx_tlast),
     .tcp_tx_tid(tcp_tx_tid),
+    .listed_tags(stream_tags),
+    .listed_valid(stream_valid),
     .stream_idle(stream_idle)
   );
+
+  // PDUs in the stream are listed until their tlast leaves, so no Data-Out follows a completion
+  assign flight_tags[8*(FLIGHT-2) +: 16] = stream_tags;
+  assign flight_valid[FLIGHT-2 +: 2] = stream_valid;
+  assign flight_late[FLIGHT-2 +: 2] = 2'd0;
 
   // receive parser
   isoe_rx_parser u_rx_parser (
@@ -518,6 +542,8 @@ module isoe
     .pc_underflow(pc_underflow),
     .pc_residual(pc_residual),
     .pc_total(pc_total),
+    .pc_write(pc_write),
+    .pc_generation(pc_generation),
     .pd_valid(pd_valid),
     .pd_ready(pd_ready),
     .pd_data(pd_data),
@@ -568,6 +594,8 @@ module isoe
     .pc_underflow(pc_underflow),
     .pc_residual(pc_residual),
     .pc_total(pc_total),
+    .pc_write(pc_write),
+    .pc_generation(pc_generation),
     .pd_valid(pd_valid),
     .pd_ready(pd_ready),
     .pd_data(pd_data),
@@ -603,6 +631,8 @@ module isoe
     .cplq_data(cplq_data),
     .cplq_first_sg(cplq_first_sg),
     .cplq_single(cplq_single),
+    .cplq_write(cplq_write),
+    .cplq_generation(cplq_generation),
     .sg_end_valid(sg_end_valid),
     .sg_end_conn(sg_end_conn),
     .place_idle(place_idle)
@@ -617,7 +647,7 @@ module isoe
 
   // completions
   isoe_cpl #(
-    .TX_JOBS(BUILDERS + 5 + TX_READ_TAGS)
+    .TX_JOBS(FLIGHT)
   ) u_cpl (
     .clk(clk),
     .rst(rst),
@@ -627,9 +657,12 @@ module isoe
     .cplq_data(cplq_data),
     .cplq_first_sg(cplq_first_sg),
     .cplq_single(cplq_single),
+    .cplq_write(cplq_write),
+    .cplq_generation(cplq_generation),
     .txexc_valid(txexc_valid),
     .txexc_ready(txexc_ready),
     .txexc_data(txexc_data),
+    .txexc_generation(txexc_generation),
     .rej_valid(rej_valid),
     .rej_ready(rej_ready),
     .rej_data(rej_data),
@@ -639,6 +672,7 @@ module isoe
     .rx_idle(parser_idle & place_idle),
     .tx_idle(sched_idle & stream_idle),
     .tag_allocated(tag_allocated),
+    .tag_generation(tag_generation),
     .flight_tags(flight_tags),
     .flight_valid(flight_valid),
     .flight_late(flight_late),

@@ -24,6 +24,7 @@ module isoe_cmd_mgr
   input  logic free_sg_valid,
   input  logic [7:0] free_sg,
   output logic [255:0] tag_allocated,
+  output logic [255:0] tag_generation,
 
   output logic rej_valid,
   input  logic rej_ready,
@@ -275,7 +276,7 @@ module isoe_cmd_mgr
       d_req_mask = LINK_MASK;
     end else begin
       d_req_addr = tag_candidate;
-      d_req_data = {5'b0, 8'b0, sg_low, beat[236:232], beat[229:0]};
+      d_req_data = {1'b0, ~tag_generation[tag_candidate], 3'b0, 8'b0, sg_low, beat[236:232], beat[229:0]};
       d_req_mask = {256{1'b1}};
     end
   end
@@ -539,6 +540,15 @@ module isoe_cmd_mgr
       sg_used <= (sg_used & ~sg_clear) | sg_set;
       tag_free_count <= tag_free_count + 9'(free_tag_valid) + 9'(rollback_tag) - 9'(tag_allocate);
       sg_free_count <= sg_free_count + 9'(free_sg_valid) + 9'(rollback_free) - 9'(sg_allocate);
+    end
+  end
+
+  // generation of each tag, flipped at every allocation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_generation <= '0;
+    end else if (tag_allocate) begin
+      tag_generation[tag_candidate] <= ~tag_generation[tag_candidate];
     end
   end
 

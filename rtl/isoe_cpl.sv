@@ -18,10 +18,13 @@ module isoe_cpl
   input  logic [127:0] cplq_data,
   input  logic [7:0]   cplq_first_sg,
   input  logic         cplq_single,
+  input  logic         cplq_write,
+  input  logic         cplq_generation,
 
   input  logic         txexc_valid,
   output logic         txexc_ready,
   input  logic [127:0] txexc_data,
+  input  logic         txexc_generation,
 
   input  logic         rej_valid,
   output logic         rej_ready,
@@ -33,6 +36,7 @@ module isoe_cpl
   input  logic         rx_idle,
   input  logic         tx_idle,
   input  logic [255:0] tag_allocated,
+  input  logic [255:0] tag_generation,
   input  logic [8*TX_JOBS-1:0] flight_tags,
   input  logic [TX_JOBS-1:0]   flight_valid,
   input  logic [TX_JOBS-1:0]   flight_late,
@@ -66,6 +70,13 @@ module isoe_cpl
   // sweep scan starts no earlier, so a task freed just before a sweep is not found again.
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
+  typedef enum logic [1:0] {
+    BYTES_IDLE,
+    BYTES_REQ,
+    BYTES_WAIT,
+    BYTES_HAVE
+  } bytes_state_t;
+
   typedef enum logic [3:0] {
     FREE_IDLE,
     FREE_HOLD,
@@ -81,6 +92,7 @@ module isoe_cpl
   } free_state_t;
 
   free_state_t free_state;
+  bytes_state_t bytes_state;
 
   // acceptance
   logic         accept_open;
@@ -90,8 +102,10 @@ module isoe_cpl
   logic         take_any;
   logic         place_busy;
   logic         place_seen;
+  logic         place_stale;
   logic         tx_busy;
   logic         tx_seen;
+  logic         tx_stale;
   logic         place_ready;
   logic         tx_ready;
   logic         engine_holds;
@@ -102,6 +116,14 @@ module isoe_cpl
   logic [127:0] port_word;
   logic         port_clk;
   logic         cpl_valid_q;
+
+  // bytes sent, read for a write task's completion once its hold has ended
+  logic         bytes_start;
+  logic         bytes_void;
+  logic         bytes_leave;
+  logic [31:0]  bytes_value;
+  logic         desc_free_go;
+  logic         desc_bytes_go;
 
   // free queue, fields {tag, first SG index, index known, single entry}
   logic [17:0]  queue0;
@@ -130,6 +152,7 @@ module isoe_cpl
   logic         sweep_start;
   logic [5:0]   sweep_conn_q;
   logic [7:0]   scan_index;
+  logic         scan_generation;
   logic [1:0]   settle;
   logic [31:0]  abort_bytes;
   logic [15:0]  abort_host;
@@ -141,6 +164,7 @@ module isoe_cpl
   logic         free_sg_valid_q;
   logic [7:0]   free_sg_q;
   logic         free_tag_valid_q;
+  logic         free_tag_late;
   logic [7:0]   free_tag_q;
 
   // -------------------------------------------------------------------------------------------------
@@ -159,21 +183,25 @@ module isoe_cpl
   // A completion of a task that has already ended is taken at once and dropped, so the task gets one
   // completion and a held free cannot wait on a full queue behind it. This happens when both paths end
   // one write task, and a transmit exception also gives way to a receive completion of its task that
-  // waits at the same time.
+  // waits at the same time. A task is found ended while it waits for its free or is being freed, for
+  // two cycles after its tag is freed, until tag_allocated has fallen, and after that by the registered
+  // generation look-up, however late its completion comes.
   function automatic logic ended(input logic [7:0] tag);
     return (queue0_valid && (tag == queue0[17:10]))
         || (queue1_valid && (tag == queue1[17:10]))
-        || (engine_holds && (tag == task_tag));
+        || (engine_holds && (tag == task_tag))
+        || ((free_tag_valid_q || free_tag_late) && (tag == free_tag_q));
   endfunction
 
-  assign drop_place = cplq_valid && !sweeping && ended(cplq_data[23:16]);
+  assign drop_place = cplq_valid && !sweeping && (ended(cplq_data[23:16]) || (place_seen && place_stale));
   assign drop_tx = txexc_valid && !sweeping
-                && (ended(txexc_data[23:16]) || (cplq_valid && (cplq_data[23:16] == txexc_data[23:16])));
+                && (ended(txexc_data[23:16]) || (tx_seen && tx_stale)
+                    || (cplq_valid && (cplq_data[23:16] == txexc_data[23:16]) && (cplq_generation == txexc_generation)));
 
   // A completion is taken in the cycle after it is first offered, when the registered look-up of its
   // tag on the transmit list is known. One that waits lets the other sources pass. The priority
   // follows these short ready terms, so that the port register's select stays off the drop compares.
-  assign place_ready = cplq_valid && place_seen && !place_busy;
+  assign place_ready = cplq_valid && place_seen && !place_busy && (!cplq_write || (bytes_state == BYTES_HAVE));
   assign tx_ready = txexc_valid && tx_seen && !tx_busy;
 
   assign take_place = !rst && place_ready && accept_open && !drop_place;
@@ -200,6 +228,9 @@ module isoe_cpl
       port_word = abort_word;
     end else if (place_ready) begin
       port_word = cplq_data;
+      if (cplq_write) begin
+        port_word[127:96] = bytes_value;
+      end
     end else if (tx_ready) begin
       port_word = txexc_data;
     end
@@ -298,6 +329,63 @@ module isoe_cpl
     end
   end
 
+  // A request whose tag is free, or whose generation is not the tag's, belongs to a task that has ended.
+  // The look-up is registered like the one above. A task that ends meanwhile is caught by ended().
+  always_ff @(posedge clk) begin
+    place_stale <= !tag_allocated[cplq_data[23:16]] || (tag_generation[cplq_data[23:16]] != cplq_generation);
+    tx_stale <= !tag_allocated[txexc_data[23:16]] || (tag_generation[txexc_data[23:16]] != txexc_generation);
+  end
+
+  // Bytes sent are read after the hold, because the transmit side adds a job's bytes only when the job
+  // ends. The value is dropped when the request leaves or the hold comes back, and read again.
+  assign bytes_start = cplq_valid && cplq_write && place_seen && !place_busy;
+  assign bytes_leave = cplq_ready || place_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bytes_state <= BYTES_IDLE;
+      bytes_void <= 1'b0;
+    end else begin
+      case (bytes_state)
+        BYTES_IDLE: begin
+          if (bytes_start) begin
+            bytes_state <= BYTES_REQ;
+          end
+        end
+
+        BYTES_REQ: begin
+          if (desc_bytes_go && desc_req_ready) begin
+            bytes_void <= bytes_leave;
+            bytes_state <= BYTES_WAIT;
+          end else if (bytes_leave) begin
+            bytes_state <= BYTES_IDLE;
+          end
+        end
+
+        BYTES_WAIT: begin
+          if (desc_rsp_valid) begin
+            bytes_void <= 1'b0;
+            bytes_state <= (bytes_void || bytes_leave) ? BYTES_IDLE : BYTES_HAVE;
+          end else if (bytes_leave) begin
+            bytes_void <= 1'b1;
+          end
+        end
+
+        default: begin
+          if (bytes_leave) begin
+            bytes_state <= BYTES_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((bytes_state == BYTES_WAIT) && desc_rsp_valid) begin
+      bytes_value <= desc_rsp_data[DESC_SENT_LSB +: 32];
+    end
+  end
+
   // The task's R2Ts still in the table are cancelled, so they never become jobs of a reused tag.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -328,10 +416,12 @@ module isoe_cpl
       task_abort <= 1'b0;
       free_sg_valid_q <= 1'b0;
       free_tag_valid_q <= 1'b0;
+      free_tag_late <= 1'b0;
       settle <= 2'd0;
     end else begin
       free_sg_valid_q <= 1'b0;
       free_tag_valid_q <= 1'b0;
+      free_tag_late <= free_tag_valid_q;
       if (settle != SETTLE_CYCLES) begin
         settle <= settle + 2'd1;
       end
@@ -362,7 +452,7 @@ module isoe_cpl
         end
 
         FREE_DESC_REQ: begin
-          if (desc_req_ready) begin
+          if (desc_free_go && desc_req_ready) begin
             free_state <= FREE_DESC_WAIT;
           end
         end
@@ -371,7 +461,8 @@ module isoe_cpl
           if (desc_rsp_valid) begin
             if (!sweeping) begin
               free_state <= FREE_SG_REQ;
-            end else if (desc_rsp_data[DESC_CONN_LSB +: 6] == sweep_conn_q) begin
+            end else if ((desc_rsp_data[DESC_CONN_LSB +: 6] == sweep_conn_q)
+                         && (desc_rsp_data[DESC_GENERATION_BIT] == scan_generation)) begin
               task_abort <= 1'b1;
               free_state <= FREE_SG_REQ;
             end else begin
@@ -454,6 +545,7 @@ module isoe_cpl
     end
     if ((free_state == SWEEP_SCAN) && tag_allocated[scan_index]) begin
       task_tag <= scan_index;
+      scan_generation <= tag_generation[scan_index];
     end
     if ((free_state == FREE_DESC_WAIT) && desc_rsp_valid) begin
       task_sg <= desc_rsp_data[DESC_FIRST_SG_LSB +: 8];
@@ -508,8 +600,12 @@ module isoe_cpl
   // -------------------------------------------------------------------------------------------------
   // memory requests and free pulses
 
-  assign desc_req_valid = (free_state == FREE_DESC_REQ) && !rst;
-  assign desc_req_addr = task_tag;
+  // One descriptor read at a time, so each response goes to the one that waits for it. The free
+  // engine goes first.
+  assign desc_free_go = (free_state == FREE_DESC_REQ) && (bytes_state != BYTES_WAIT);
+  assign desc_bytes_go = (bytes_state == BYTES_REQ) && (free_state != FREE_DESC_REQ) && (free_state != FREE_DESC_WAIT);
+  assign desc_req_valid = (desc_free_go || desc_bytes_go) && !rst;
+  assign desc_req_addr = desc_bytes_go ? cplq_data[23:16] : task_tag;
   assign sg_req_valid = (free_state == FREE_SG_REQ) && !rst;
   assign sg_req_addr = task_sg;
 

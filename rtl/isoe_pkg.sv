@@ -64,6 +64,9 @@ package isoe_pkg;
   // Set once a status is accepted, so that a later PDU naming the task cannot end it again.
   // Allocation rewrites the row and clears it.
   localparam int DESC_STATUS_TAKEN_BIT = 253;
+  // Allocation flips the tag's generation and writes the new value here. Completion requests carry
+  // it, so one of a task that has already ended can be told from one of the tag's next task.
+  localparam int DESC_GENERATION_BIT = 254;
 
   // connection row
   localparam int CONN_HDIGEST_BIT = 0;
@@ -133,6 +136,13 @@ package isoe_pkg;
   // Host reads whose data has not all returned, listed by task tag. The transmit side never has more
   // than 18 of them, so the list never fills.
   localparam int TX_READ_TAGS = 32;
+
+  // Tags that the completion unit looks up before it takes a completion: the scheduler's five stages,
+  // one per builder, the host reads, the descriptor update not yet granted, the PDU merge and the two
+  // PDUs in the transmit stream.
+  function automatic int tx_flight_entries(input int builders);
+    return builders + TX_READ_TAGS + 9;
+  endfunction
 
   // CRC32C unit, cycles from the last beat to the digest
   localparam int CRC_LATENCY = 2;

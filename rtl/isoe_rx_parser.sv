@@ -65,6 +65,8 @@ module isoe_rx_parser
   output logic         pc_underflow,
   output logic [31:0]  pc_residual,
   output logic [31:0]  pc_total,
+  output logic         pc_write,
+  output logic         pc_generation,
 
   output logic         pd_valid,
   input  logic         pd_ready,
@@ -230,7 +232,7 @@ module isoe_rx_parser
   logic         c_row_empty;
   logic         c_row_full;
   logic         d_row_push;
-  logic [201:0] d_row;
+  logic [202:0] d_row;
   logic         d_rsp_resume;
   logic [7:0]   d_rsp_start_sg;
   logic [31:0]  d_rsp_start_base;
@@ -295,6 +297,7 @@ module isoe_rx_parser
   logic [31:0]  row_start_base;
   logic         row_built;
   logic         row_taken;
+  logic         row_generation;
   logic         current_hdigest;
   logic         current_ddigest;
   logic [31:0]  current_expcmdsn;
@@ -313,6 +316,7 @@ module isoe_rx_parser
   logic [31:0]  current_start_base;
   logic         current_built;
   logic         current_taken;
+  logic         current_generation;
   logic         live_task;
   logic         h_hint_valid;
   logic [7:0]   h_hint_tag;
@@ -385,6 +389,7 @@ module isoe_rx_parser
   logic         k_built;
   logic         k_live;
   logic         k_taken;
+  logic         k_generation;
   logic [31:0]  k_sent;
   logic [31:0]  k_expcmdsn;
   logic [31:0]  k_maxcmdsn;
@@ -774,7 +779,7 @@ module isoe_rx_parser
 
   isoe_rx_parser_fifo #(
     .DEPTH(2),
-    .WIDTH(202)
+    .WIDTH(203)
   ) u_d_rows (
     .clk(clk),
     .rst(rst),
@@ -784,7 +789,8 @@ module isoe_rx_parser
                 d_rsp_data[DESC_DATASN_LSB +: 32] & {32{d_rsp_data[DESC_READ_BIT]}},
                 d_rsp_data[DESC_R2TSN_LSB +: 16], d_rsp_data[DESC_EXPLEN_LSB +: 32], d_rsp_data[DESC_CONN_LSB +: 6],
                 d_rsp_data[DESC_READ_BIT], d_rsp_data[DESC_WRITE_BIT], d_rsp_data[DESC_FIRST_SG_LSB +: 8],
-                d_rsp_start_sg, d_rsp_start_base, d_rsp_data[DESC_BUILT_BIT], d_rsp_data[DESC_STATUS_TAKEN_BIT]}),
+                d_rsp_start_sg, d_rsp_start_base, d_rsp_data[DESC_BUILT_BIT], d_rsp_data[DESC_STATUS_TAKEN_BIT],
+                d_rsp_data[DESC_GENERATION_BIT]}),
     .pop(h_go & h_d_issued),
     .head(d_row),
     .empty(d_row_empty),
@@ -938,7 +944,7 @@ module isoe_rx_parser
 
   assign {row_hdigest, row_ddigest, row_expcmdsn, row_maxcmdsn, row_expstatsn} = c_row;
   assign {row_sent, row_received, row_datasn, row_r2tsn, row_explen, row_conn, row_read, row_write,
-          row_first_sg, row_start_sg, row_start_base, row_built, row_taken} = d_row;
+          row_first_sg, row_start_sg, row_start_base, row_built, row_taken, row_generation} = d_row;
 
   assign h_go = h_valid & (~k_valid | k_retire) & h_crc_valid
               & (~h_c_issued | ~c_row_empty) & (~h_d_issued | ~d_row_empty)
@@ -963,6 +969,7 @@ module isoe_rx_parser
   assign current_start_base = h_d_skip ? k_start_base : row_start_base;
   assign current_built = (h_d_skip & k_built) | (h_d_issued & row_built);
   assign current_taken = h_d_skip ? k_taken : row_taken;
+  assign current_generation = h_d_skip ? k_generation : row_generation;
   assign live_task = (itt[31:8] == 24'd0) & tag_allocated[tag] & current_built & ~current_taken
                    & (current_conn == h_conn);
   assign ddigest_present = current_ddigest & (dsl != '0);
@@ -1037,6 +1044,7 @@ module isoe_rx_parser
     k_start_sg <= current_start_sg;
     k_start_base <= current_start_base;
     k_built <= current_built;
+    k_generation <= current_generation;
     k_live <= live_task;
   end
 
@@ -1240,6 +1248,8 @@ module isoe_rx_parser
     pc_underflow <= place_status & k_underflow;
     pc_residual <= place_status ? k_word44 : 32'd0;
     pc_total <= k_row_write ? k_sent : k_received;
+    pc_write <= k_row_write;
+    pc_generation <= k_generation;
   end
 
   assign pc_valid = place_valid & d_granted;

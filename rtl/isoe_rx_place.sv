@@ -31,6 +31,8 @@ module isoe_rx_place
   input  logic         pc_underflow,
   input  logic [31:0]  pc_residual,
   input  logic [31:0]  pc_total,
+  input  logic         pc_write,
+  input  logic         pc_generation,
 
   input  logic         pd_valid,
   output logic         pd_ready,
@@ -74,6 +76,8 @@ module isoe_rx_place
   output logic [127:0] cplq_data,
   output logic [7:0]   cplq_first_sg,
   output logic         cplq_single,
+  output logic         cplq_write,
+  output logic         cplq_generation,
 
   output logic         sg_end_valid,
   output logic [5:0]   sg_end_conn,
@@ -116,6 +120,8 @@ module isoe_rx_place
   logic         entry_underflow;
   logic [31:0]  entry_residual;
   logic [31:0]  entry_total;
+  logic         entry_write;
+  logic         entry_generation;
   logic         entry_clk;
   logic         entry_ahead;
   logic         ahead_freed;
@@ -285,6 +291,8 @@ module isoe_rx_place
   logic [127:0] token_word;
   logic [7:0]   token_first_sg;
   logic         token_single;
+  logic         token_write;
+  logic         token_generation;
   logic         token_cond;
   logic         token_load;
   logic         token_clk;
@@ -362,6 +370,8 @@ module isoe_rx_place
   logic [127:0] hold_word;
   logic [7:0]   hold_first_sg;
   logic         hold_single;
+  logic         hold_write;
+  logic         hold_generation;
   logic [1:0]   hold_beats;
   logic         hold_request;
   logic         hold_clk;
@@ -400,6 +410,8 @@ module isoe_rx_place
     entry_underflow <= pc_underflow;
     entry_residual <= pc_residual;
     entry_total <= pc_total;
+    entry_write <= pc_write;
+    entry_generation <= pc_generation;
   end
 
   // Whether the ahead register holds the position from which the new entry's data resumes is judged when
@@ -1088,6 +1100,8 @@ module isoe_rx_place
     token_word <= token_build;
     token_first_sg <= entry_first_sg;
     token_single <= cur_valid && (cur_index == entry_first_sg) && cur_last;
+    token_write <= entry_write;
+    token_generation <= entry_generation;
     token_cond <= mode_cond;
   end
 
@@ -1333,6 +1347,8 @@ module isoe_rx_place
     end
     hold_first_sg <= token_first_sg;
     hold_single <= token_single;
+    hold_write <= token_write;
+    hold_generation <= token_generation;
   end
 
   assign hold_taken = cplq_valid && cplq_ready;
@@ -1363,6 +1379,8 @@ module isoe_rx_place
   assign cplq_data = hold_word;
   assign cplq_first_sg = hold_first_sg;
   assign cplq_single = hold_single;
+  assign cplq_write = hold_write;
+  assign cplq_generation = hold_generation;
 
   // -------------------------------------------------------------------------------------------------
   // idle, the placement part of rx_idle

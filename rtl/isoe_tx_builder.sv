@@ -19,6 +19,7 @@ module isoe_tx_builder
   input  logic         job_hdigest,
   input  logic         job_ddigest,
   input  logic [7:0]   job_tag,
+  input  logic         job_generation,
   input  logic [63:0]  job_lun,
   input  logic [31:0]  job_explen,
   input  logic [31:0]  job_ttt,
@@ -56,11 +57,14 @@ module isoe_tx_builder
   output logic [23:0]  pdu_data_len,
   output logic         pdu_last,
   output logic         pdu_empty,
+  output logic [7:0]   pdu_tag,
+  output logic         pdu_task,
 
   output logic         done_valid,
   input  logic         done_ready,
   output logic         done_exc,
   output logic [7:0]   done_tag,
+  output logic         done_generation,
   output logic [5:0]   done_conn,
   output logic [31:0]  done_bytes,
   output logic [15:0]  done_host_id,
@@ -115,6 +119,7 @@ module isoe_tx_builder
   logic         hdigest;
   logic         ddigest;
   logic [7:0]   tag;
+  logic         generation;
   logic [63:0]  lun;
   logic [31:0]  word20;
   logic [31:0]  cmdsn;
@@ -383,6 +388,7 @@ module isoe_tx_builder
     hdigest <= job_hdigest;
     ddigest <= job_ddigest;
     tag <= job_tag;
+    generation <= job_generation;
     lun <= job_lun;
     word20 <= (job_kind == JOB_COMMAND) ? job_explen : job_ttt;
     cmdsn <= job_cmdsn;
@@ -561,14 +567,19 @@ module isoe_tx_builder
   logic [383:0] header;
   logic         nop_pdu;
   logic [31:0]  transfer_tag;
+  logic [63:0]  header_lun;
 
   assign nop_pdu = nop_job;
   assign transfer_tag = command_job ? 32'hffff_ffff : word20;
 
+  // RFC 7143 reserves the LUN of a Data-Out without a Target Transfer Tag, so unsolicited
+  // Data-Out sends zero there.
+  assign header_lun = (command_job & ~command_pdu) ? 64'd0 : lun;
+
   always_comb begin
     header = '0;
     header[63:40] = {pdu_len[7:0], pdu_len[15:8], pdu_len[23:16]};
-    header[127:64] = {wire32(lun[31:0]), wire32(lun[63:32])};
+    header[127:64] = {wire32(header_lun[31:0]), wire32(header_lun[63:32])};
     header[255:224] = wire32(expstatsn);
     if (nop_pdu) begin
       header[7:0] = {2'b01, OP_NOP_OUT};
@@ -601,11 +612,14 @@ module isoe_tx_builder
   assign pdu_data_len = pdu_len;
   assign pdu_last = last_pdu | (state == FAIL);
   assign pdu_empty = state == FAIL;
+  assign pdu_tag = tag;
+  assign pdu_task = ~nop_job;
 
   // job report
   assign done_valid = done_pending;
   assign done_exc = done_exception;
   assign done_tag = tag;
+  assign done_generation = generation;
   assign done_conn = conn;
   assign done_bytes = sent;
   assign done_host_id = host_id;

@@ -15,6 +15,8 @@ module isoe_tx_pdu_merge #(
   input  logic [24*BUILDERS-1:0]  in_data_len,
   input  logic [BUILDERS-1:0]     in_last,
   input  logic [BUILDERS-1:0]     in_empty,
+  input  logic [8*BUILDERS-1:0]   in_tag,
+  input  logic [BUILDERS-1:0]     in_task,
 
   output logic                    pdu_valid,
   input  logic                    pdu_ready,
@@ -23,6 +25,8 @@ module isoe_tx_pdu_merge #(
   output logic                    pdu_hdigest,
   output logic                    pdu_ddigest,
   output logic [23:0]             pdu_data_len,
+  output logic [7:0]              pdu_tag,
+  output logic                    pdu_task,
 
   output logic                    idle
 );
@@ -38,6 +42,8 @@ module isoe_tx_pdu_merge #(
   logic                select_hdigest;
   logic                select_ddigest;
   logic [23:0]         select_data_len;
+  logic [7:0]          select_tag;
+  logic                select_task;
 
   assign in_ready = turn & {BUILDERS{~out_valid}};
   assign take = |(in_valid & in_ready);
@@ -49,6 +55,8 @@ module isoe_tx_pdu_merge #(
     select_hdigest = 1'b0;
     select_ddigest = 1'b0;
     select_data_len = '0;
+    select_tag = '0;
+    select_task = 1'b0;
     for (int k = 0; k < BUILDERS; k++) begin
       if (turn[k]) begin
         select_header = select_header | in_header[384*k +: 384];
@@ -56,6 +64,8 @@ module isoe_tx_pdu_merge #(
         select_hdigest = select_hdigest | in_hdigest[k];
         select_ddigest = select_ddigest | in_ddigest[k];
         select_data_len = select_data_len | in_data_len[24*k +: 24];
+        select_tag = select_tag | in_tag[8*k +: 8];
+        select_task = select_task | in_task[k];
       end
     end
   end
@@ -92,6 +102,8 @@ module isoe_tx_pdu_merge #(
     pdu_hdigest <= select_hdigest;
     pdu_ddigest <= select_ddigest;
     pdu_data_len <= select_data_len;
+    pdu_tag <= select_tag;
+    pdu_task <= select_task;
   end
 
   assign pdu_valid = out_valid;

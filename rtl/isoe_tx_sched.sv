@@ -87,6 +87,8 @@ module isoe_tx_sched
   output logic                    pdu_hdigest,
   output logic                    pdu_ddigest,
   output logic [23:0]             pdu_data_len,
+  output logic [7:0]              pdu_tag,
+  output logic                    pdu_task,
   output logic                    seg_valid,
   input  logic                    seg_ready,
   output logic [23:0]             seg_len,
@@ -94,13 +96,14 @@ module isoe_tx_sched
   output logic                    txexc_valid,
   input  logic                    txexc_ready,
   output logic [127:0]            txexc_data,
+  output logic                    txexc_generation,
   output logic                    exc_event_valid,
   output logic [7:0]              exc_event_code,
   output logic                    conn_disable_valid,
   output logic [5:0]              conn_disable_conn,
-  output logic [8*(BUILDERS+5+TX_READ_TAGS)-1:0] flight_tags,
-  output logic [BUILDERS+4+TX_READ_TAGS:0]       flight_valid,
-  output logic [BUILDERS+4+TX_READ_TAGS:0]       flight_late,
+  output logic [8*(BUILDERS+7+TX_READ_TAGS)-1:0] flight_tags,
+  output logic [BUILDERS+6+TX_READ_TAGS:0]       flight_valid,
+  output logic [BUILDERS+6+TX_READ_TAGS:0]       flight_late,
   output logic                    tx_idle
 );
 
@@ -407,6 +410,7 @@ module isoe_tx_sched
   logic         cmd_write;
   logic [2:0]   cmd_attr;
   logic [7:0]   cmd_first_sg;
+  logic         cmd_generation;
   logic         cmd_hdigest;
   logic         cmd_ddigest;
   logic         cmd_initial_r2t;
@@ -486,6 +490,7 @@ module isoe_tx_sched
     cmd_write <= d_rsp_data[DESC_WRITE_BIT];
     cmd_attr <= d_rsp_data[DESC_ATTR_LSB +: 3];
     cmd_first_sg <= d_rsp_data[DESC_FIRST_SG_LSB +: 8];
+    cmd_generation <= d_rsp_data[DESC_GENERATION_BIT];
   end
 
   isoe_clock_gate u_cmd_conn_gate (
@@ -572,6 +577,7 @@ module isoe_tx_sched
   logic [63:0] task_lun;
   logic [5:0]  task_conn;
   logic [7:0]  task_first_sg;
+  logic        task_generation;
   logic [5:0]  task_r2t_conn;
   logic        task_cancel;
   logic [7:0]  task_resume_sg;
@@ -591,6 +597,7 @@ module isoe_tx_sched
   logic [63:0] data_lun;
   logic [5:0]  data_conn;
   logic [7:0]  data_start_sg;
+  logic        data_generation;
   logic [31:0] data_span;
   logic        data_hdigest;
   logic        data_ddigest;
@@ -710,6 +717,7 @@ module isoe_tx_sched
     task_lun <= d_rsp_data[DESC_LUN_LSB +: 64];
     task_conn <= d_rsp_data[DESC_CONN_LSB +: 6];
     task_first_sg <= d_rsp_data[DESC_FIRST_SG_LSB +: 8];
+    task_generation <= d_rsp_data[DESC_GENERATION_BIT];
     task_resume_sg <= d_rsp_data[DESC_TRANSMIT_SG_LSB +: 8];
     task_resume_base <= d_rsp_data[DESC_TRANSMIT_BASE_LSB +: 32];
     task_resume_set <= d_rsp_data[DESC_TRANSMIT_BASE_LSB +: 32] != 32'd0;
@@ -735,6 +743,7 @@ module isoe_tx_sched
     data_lun <= task_lun;
     data_conn <= task_conn;
     data_start_sg <= task_resume_fits ? task_resume_sg : task_first_sg;
+    data_generation <= task_generation;
     data_span <= task_resume_fits ? task_resume_span[31:0] : task_offset;
   end
 
@@ -952,6 +961,7 @@ module isoe_tx_sched
   logic         job_hdigest;
   logic         job_ddigest;
   logic [7:0]   job_tag;
+  logic         job_generation;
   logic [63:0]  job_lun;
   logic [31:0]  job_ttt;
   logic [31:0]  job_cmdsn;
@@ -968,6 +978,7 @@ module isoe_tx_sched
       job_hdigest = nop_hdigest;
       job_ddigest = nop_ddigest;
       job_tag = cmd_tag;
+      job_generation = cmd_generation;
       job_lun = nop_lun_q;
       job_ttt = nop_ttt_q;
       job_cmdsn = nop_cmdsn;
@@ -980,6 +991,7 @@ module isoe_tx_sched
       job_hdigest = data_hdigest;
       job_ddigest = data_ddigest;
       job_tag = data_tag;
+      job_generation = data_generation;
       job_lun = data_lun;
       job_ttt = data_ttt;
       job_cmdsn = cmd_cmdsn;
@@ -992,6 +1004,7 @@ module isoe_tx_sched
       job_hdigest = cmd_hdigest;
       job_ddigest = cmd_ddigest;
       job_tag = cmd_tag;
+      job_generation = cmd_generation;
       job_lun = cmd_lun;
       job_ttt = data_ttt;
       job_cmdsn = cmd_cmdsn;
@@ -1020,10 +1033,13 @@ module isoe_tx_sched
   logic [24*BUILDERS-1:0]  builder_pdu_data_len;
   logic [BUILDERS-1:0]     builder_pdu_last;
   logic [BUILDERS-1:0]     builder_pdu_empty;
+  logic [8*BUILDERS-1:0]   builder_pdu_tag;
+  logic [BUILDERS-1:0]     builder_pdu_task;
   logic [BUILDERS-1:0]     builder_done_valid;
   logic [BUILDERS-1:0]     builder_done_ready;
   logic [BUILDERS-1:0]     builder_done_exc;
   logic [8*BUILDERS-1:0]   builder_done_tag;
+  logic [BUILDERS-1:0]     builder_done_generation;
   logic [6*BUILDERS-1:0]   builder_done_conn;
   logic [32*BUILDERS-1:0]  builder_done_bytes;
   logic [16*BUILDERS-1:0]  builder_done_host_id;
@@ -1046,6 +1062,7 @@ module isoe_tx_sched
       .job_hdigest(job_hdigest),
       .job_ddigest(job_ddigest),
       .job_tag(job_tag),
+      .job_generation(job_generation),
       .job_lun(job_lun),
       .job_explen(cmd_explen),
       .job_ttt(job_ttt),
@@ -1080,10 +1097,13 @@ module isoe_tx_sched
       .pdu_data_len(builder_pdu_data_len[24*k +: 24]),
       .pdu_last(builder_pdu_last[k]),
       .pdu_empty(builder_pdu_empty[k]),
+      .pdu_tag(builder_pdu_tag[8*k +: 8]),
+      .pdu_task(builder_pdu_task[k]),
       .done_valid(builder_done_valid[k]),
       .done_ready(builder_done_ready[k]),
       .done_exc(builder_done_exc[k]),
       .done_tag(builder_done_tag[8*k +: 8]),
+      .done_generation(builder_done_generation[k]),
       .done_conn(builder_done_conn[6*k +: 6]),
       .done_bytes(builder_done_bytes[32*k +: 32]),
       .done_host_id(builder_done_host_id[16*k +: 16]),
@@ -1114,6 +1134,8 @@ module isoe_tx_sched
     .in_data_len(builder_pdu_data_len),
     .in_last(builder_pdu_last),
     .in_empty(builder_pdu_empty),
+    .in_tag(builder_pdu_tag),
+    .in_task(builder_pdu_task),
     .pdu_valid(pdu_valid),
     .pdu_ready(pdu_ready),
     .pdu_header(pdu_header),
@@ -1121,6 +1143,8 @@ module isoe_tx_sched
     .pdu_hdigest(pdu_hdigest),
     .pdu_ddigest(pdu_ddigest),
     .pdu_data_len(pdu_data_len),
+    .pdu_tag(pdu_tag),
+    .pdu_task(pdu_task),
     .idle(merge_idle)
   );
 
@@ -1171,6 +1195,7 @@ module isoe_tx_sched
   logic                done_gclk;
   logic                done_exc;
   logic [7:0]          done_tag;
+  logic                done_generation;
   logic [5:0]          done_conn;
   logic [31:0]         done_bytes;
   logic [15:0]         done_host_id;
@@ -1179,6 +1204,7 @@ module isoe_tx_sched
   logic                done_save;
   logic [31:0]         done_select_bytes;
   logic [7:0]          done_select_tag;
+  logic                done_select_generation;
   logic [5:0]          done_select_conn;
   logic [15:0]         done_select_host_id;
   logic                done_select_exc;
@@ -1251,6 +1277,7 @@ module isoe_tx_sched
   always_comb begin
     done_select_bytes = '0;
     done_select_tag = '0;
+    done_select_generation = 1'b0;
     done_select_conn = '0;
     done_select_host_id = '0;
     done_select_exc = 1'b0;
@@ -1264,6 +1291,7 @@ module isoe_tx_sched
         done_select_moved = done_select_moved | builder_done_moved[k];
         done_select_bytes = done_select_bytes | builder_done_bytes[32*k +: 32];
         done_select_tag = done_select_tag | builder_done_tag[8*k +: 8];
+        done_select_generation = done_select_generation | builder_done_generation[k];
         done_select_conn = done_select_conn | builder_done_conn[6*k +: 6];
         done_select_host_id = done_select_host_id | builder_done_host_id[16*k +: 16];
         done_select_exc = done_select_exc | builder_done_exc[k];
@@ -1336,6 +1364,7 @@ module isoe_tx_sched
   always_ff @(posedge done_gclk) begin
     done_exc <= done_select_exc;
     done_tag <= done_select_tag;
+    done_generation <= done_select_generation;
     done_conn <= done_select_conn;
     done_bytes <= done_select_bytes;
     done_host_id <= done_select_host_id;
@@ -1362,6 +1391,7 @@ module isoe_tx_sched
 
   assign txexc_valid = txexc_pending;
   assign txexc_data = {exc_total, 32'd0, 6'd0, 1'b0, 1'b0, EXC_SG_END, 8'd0, 8'd0, CPL_EXCEPTION, done_conn, done_tag, done_host_id};
+  assign txexc_generation = done_generation;
   assign exc_event_valid = exc_pulse | late_exc;
   assign exc_event_code = EXC_SG_END;
   assign conn_disable_valid = exc_pulse | late_exc;
@@ -1544,9 +1574,29 @@ module isoe_tx_sched
   assign flight_tags[8*(BUILDERS+5) +: 8*TX_READ_TAGS] = read_tags;
   assign flight_valid[BUILDERS+5 +: TX_READ_TAGS] = read_valid;
 
+  // An ADD or position write stays listed until the DAU grants it, so that a descriptor read that
+  // the completion unit issues after its hold returns the final bytes sent.
+  logic       update_waiting;
+  logic [7:0] update_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_waiting <= 1'b0;
+    end else begin
+      update_waiting <= add_go_d | save_go_d | (update_waiting & ~d_req_ready);
+    end
+    if (add_go_d | save_go_d) begin
+      update_tag <= done_tag;
+    end
+  end
+
+  // PDUs waiting in the merge register stay listed until the transmit stream has sent them.
+  assign flight_tags[8*(BUILDERS+5+TX_READ_TAGS) +: 16] = {pdu_tag, update_tag};
+  assign flight_valid[BUILDERS+5+TX_READ_TAGS +: 2] = {pdu_valid & pdu_task, update_waiting};
+
   // A raised exception does not wait for a builder that only waits to report, because that report
   // waits for the done stage, which holds the exception.
-  assign flight_late = {{TX_READ_TAGS{1'b0}}, builder_done_valid, 5'd0};
+  assign flight_late = {2'd0, {TX_READ_TAGS{1'b0}}, builder_done_valid, 5'd0};
 
   // idle when no job is between the lists, the R2T table or a ping and the stream
   always_ff @(posedge clk) begin

@@ -15,6 +15,8 @@ module isoe_tx_stream (
   input  logic         pdu_hdigest,
   input  logic         pdu_ddigest,
   input  logic [23:0]  pdu_data_len,
+  input  logic [7:0]   pdu_tag,
+  input  logic         pdu_task,
 
   input  logic         seg_valid,
   output logic         seg_ready,
@@ -31,6 +33,9 @@ module isoe_tx_stream (
   output logic [15:0]  tcp_tx_tkeep,
   output logic         tcp_tx_tlast,
   output logic [5:0]   tcp_tx_tid,
+
+  output logic [15:0]  listed_tags,
+  output logic [1:0]   listed_valid,
 
   output logic         stream_idle
 );
@@ -390,6 +395,45 @@ module isoe_tx_stream (
   assign tcp_tx_tkeep = out_keep;
   assign tcp_tx_tlast = out_last;
   assign tcp_tx_tid = out_tid;
+
+  // Task tags of the PDUs taken from the merge whose tlast the TOE has not taken yet, for the completion
+  // unit. Two slots are enough: the header register holds one PDU, and a PDU ahead of it still owes at most
+  // its last beats, which the port and skid registers hold, since the next BHS cannot pass them.
+  logic [7:0] slot_tag [2];
+  logic [1:0] slot_held;
+  logic [1:0] slot_task;
+  logic       slot_write;
+  logic       slot_read;
+  logic       packet_end;
+
+  assign packet_end = out_valid & tcp_tx_tready & out_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_held <= '0;
+      slot_write <= 1'b0;
+      slot_read <= 1'b0;
+    end else begin
+      if (accept) begin
+        slot_held[slot_write] <= 1'b1;
+        slot_write <= ~slot_write;
+      end
+      if (packet_end) begin
+        slot_held[slot_read] <= 1'b0;
+        slot_read <= ~slot_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slot_tag[slot_write] <= pdu_tag;
+      slot_task[slot_write] <= pdu_task;
+    end
+  end
+
+  assign listed_tags = {slot_tag[1], slot_tag[0]};
+  assign listed_valid = slot_held & slot_task;
 
   assign stream_idle = align_idle & fifo_empty & ~header_valid & (phase == OUT_IDLE) & ~out_valid & ~skid_valid;
 
