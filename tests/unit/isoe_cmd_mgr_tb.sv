@@ -21,6 +21,7 @@ module isoe_cmd_mgr_tb;
   logic free_sg_valid = 1'b0;
   logic [7:0] free_sg = '0;
   logic [255:0] tag_allocated;
+  logic [255:0] tag_generation;
   logic rej_valid;
   logic rej_ready = 1'b0;
   logic [127:0] rej_data;
@@ -62,6 +63,7 @@ module isoe_cmd_mgr_tb;
     .free_sg_valid(free_sg_valid),
     .free_sg(free_sg),
     .tag_allocated(tag_allocated),
+    .tag_generation(tag_generation),
     .rej_valid(rej_valid),
     .rej_ready(rej_ready),
     .rej_data(rej_data),
@@ -101,6 +103,26 @@ module isoe_cmd_mgr_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Each allocation writes the row with the tag's generation flipped, and the vector follows.
+  logic       row_written = 1'b0;
+  logic [7:0] row_tag;
+  logic       row_generation;
+
+  always @(posedge clk) begin
+    if (row_written && !rst) begin
+      check(tag_generation[row_tag] == row_generation,
+            $sformatf("tag %0d generation %0d after allocation, row has %0d", row_tag, tag_generation[row_tag],
+                      row_generation));
+    end
+    row_written <= req_valid[0] && req_ready[0] && (req_mask[0] == '1) && !rst;
+    row_tag <= req_addr[0];
+    row_generation <= req_data[0][DESC_GENERATION_BIT];
+    if (req_valid[0] && req_ready[0] && (req_mask[0] == '1) && !rst) begin
+      check(req_data[0][DESC_GENERATION_BIT] != tag_generation[req_addr[0]],
+            $sformatf("tag %0d allocated without flipping its generation", req_addr[0]));
+    end
   end
 
   // commands
@@ -290,7 +312,8 @@ module isoe_cmd_mgr_tb;
     check(row[229:224] == command.conn && row[DESC_READ_BIT] == command.read
           && row[DESC_WRITE_BIT] == command.write && row[234:232] == command.attr,
           $sformatf("tag %0d connection and flags", tag));
-    check((row[DESC_LINK_VALID_BIT] == 1'b0 || !at_append) && row[DESC_BUILT_BIT] == 1'b0 && row[255:253] == 3'b0,
+    check((row[DESC_LINK_VALID_BIT] == 1'b0 || !at_append) && row[DESC_BUILT_BIT] == 1'b0 && row[255] == 1'b0
+          && row[DESC_STATUS_TAKEN_BIT] == 1'b0,
           $sformatf("tag %0d link valid or built bit set at append", tag));
     index = row[DESC_FIRST_SG_LSB +: 8];
     tag_sg[tag].delete();

@@ -11,9 +11,12 @@ module isoe_cpl_tb;
   logic [127:0] cplq_data;
   logic [7:0]   cplq_first_sg;
   logic         cplq_single;
+  logic         cplq_write;
+  logic         cplq_generation;
   logic         txexc_valid;
   logic         txexc_ready;
   logic [127:0] txexc_data;
+  logic         txexc_generation;
   logic         rej_valid;
   logic         rej_ready;
   logic [127:0] rej_data;
@@ -23,6 +26,7 @@ module isoe_cpl_tb;
   logic         rx_idle;
   logic         tx_idle;
   logic [255:0] tag_allocated;
+  logic [255:0] tag_generation;
   logic [47:0]  flight_tags = '0;
   logic [5:0]   flight_valid = '0;
   logic [5:0]   flight_late = '0;
@@ -71,6 +75,7 @@ module isoe_cpl_tb;
   logic         live [256];
   int           ended [256];
   logic         shown [256];
+  logic [255:0] generation = '0;
   int           sweep_target = -1;
 
   // a task with a chain of SG entries from first, count entries long
@@ -86,6 +91,8 @@ module isoe_cpl_tb;
     row[DESC_WRITE_BIT] = !read;
     row[DESC_FIRST_SG_LSB +: 8] = 8'(first);
     row[DESC_BUILT_BIT] = built;
+    generation[tag] = !generation[tag];
+    row[DESC_GENERATION_BIT] = generation[tag];
     desc_mem[tag] = row;
     for (int i = 0; i < count; i++) begin
       sg_mem[first + i] = {host, 7'd0, i == count - 1, 8'(first + i + 1), 32'(100 + i), 64'(i)};
@@ -115,9 +122,13 @@ module isoe_cpl_tb;
   // sources: placement, transmit side, command manager rejects
 
   logic [127:0] p_word [$];
+  logic [127:0] p_want [$];
   logic [7:0]   p_first [$];
   logic         p_single [$];
+  logic         p_write [$];
+  logic         p_generation [$];
   logic [127:0] t_word [$];
+  logic         t_generation [$];
   logic [127:0] r_word [$];
   logic [127:0] expect_post [$];
   logic         hold_rx_idle = 1'b0;
@@ -129,17 +140,26 @@ module isoe_cpl_tb;
   always @(posedge clk) begin
     if (cplq_valid && cplq_ready) begin
       if (!drop_place) begin
-        expect_post.push_back(p_word[0]);
+        logic [127:0] want;
+        want = p_want[0];
+        if (p_write[0]) begin
+          want[127:96] = desc_mem[p_word[0][23:16]][DESC_SENT_LSB +: 32];
+        end
+        expect_post.push_back(want);
       end
       void'(p_word.pop_front());
+      void'(p_want.pop_front());
       void'(p_first.pop_front());
       void'(p_single.pop_front());
+      void'(p_write.pop_front());
+      void'(p_generation.pop_front());
     end
     if (txexc_valid && txexc_ready) begin
       if (!drop_tx) begin
         expect_post.push_back(t_word[0]);
       end
       void'(t_word.pop_front());
+      void'(t_generation.pop_front());
     end
     if (rej_valid && rej_ready) begin
       expect_post.push_back(r_word[0]);
@@ -188,10 +208,13 @@ module isoe_cpl_tb;
       cplq_data <= p_word[0];
       cplq_first_sg <= p_first[0];
       cplq_single <= p_single[0];
+      cplq_write <= p_write[0];
+      cplq_generation <= p_generation[0];
     end
     txexc_valid <= (t_word.size() != 0);
     if (t_word.size() != 0) begin
       txexc_data <= t_word[0];
+      txexc_generation <= t_generation[0];
     end
     rej_valid <= (r_word.size() != 0);
     if (r_word.size() != 0) begin
@@ -256,6 +279,7 @@ module isoe_cpl_tb;
       void'(clear_due.pop_front());
     end
     tag_allocated <= allocated;
+    tag_generation <= generation;
   end
 
   always @(posedge clk) begin
@@ -390,16 +414,35 @@ module isoe_cpl_tb;
   // -------------------------------------------------------------------------------------------------
   // helpers
 
-  task automatic post_place(input int tag, input int conn, input logic [1:0] kind, input logic [7:0] code,
-                            input logic single);
-    p_word.push_back(word(tag, conn, kind, code, sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]));
+  // A write task's completion is posted with the bytes sent that the descriptor holds when it is taken,
+  // which the acceptance check above fills in.
+  task automatic post_place_as(input int tag, input int conn, input logic [1:0] kind, input logic [7:0] code,
+                               input logic single, input logic task_generation);
+    logic [127:0] w;
+    logic         write;
+    w = word(tag, conn, kind, code, sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]);
+    write = desc_mem[tag][DESC_WRITE_BIT];
+    p_word.push_back(w);
+    p_want.push_back(w);
     p_first.push_back(desc_mem[tag][DESC_FIRST_SG_LSB +: 8]);
     p_single.push_back(single);
+    p_write.push_back(write);
+    p_generation.push_back(task_generation);
+  endtask
+
+  task automatic post_place(input int tag, input int conn, input logic [1:0] kind, input logic [7:0] code,
+                            input logic single);
+    post_place_as(tag, conn, kind, code, single, generation[tag]);
+  endtask
+
+  task automatic post_tx_as(input int tag, input int conn, input logic task_generation);
+    t_word.push_back(word(tag, conn, CPL_EXCEPTION, EXC_SG_END,
+                          sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]));
+    t_generation.push_back(task_generation);
   endtask
 
   task automatic post_tx(input int tag, input int conn);
-    t_word.push_back(word(tag, conn, CPL_EXCEPTION, EXC_SG_END,
-                          sg_mem[desc_mem[tag][DESC_FIRST_SG_LSB +: 8]][127:112]));
+    post_tx_as(tag, conn, generation[tag]);
   endtask
 
   task automatic post_rej(input int id);
@@ -635,6 +678,101 @@ module isoe_cpl_tb;
     flight_valid[5] = 1'b0;
     flight_late[5] = 1'b0;
     drain("transmit exception past a builder that waits to report");
+
+    // A write task's status waits for a job of its task. The job's ADD lands in the descriptor before
+    // the job leaves the list, and the completion carries the bytes sent from then, not from the header.
+    make_task(130, 10, 90, 2, 16'h1300, 1'b0, 1'b1, 1000);
+    allocated[130] = 1'b1;
+    flight_tags[0 +: 8] = 8'd130;
+    flight_valid[0] = 1'b1;
+    post_place(130, 10, CPL_STATUS, 8'd0, 1'b0);
+    repeat (20) @(negedge clk);
+    if (shown[130] || p_word.size() != 1) begin
+      fail("write status taken while its job was listed");
+    end
+    desc_mem[130][DESC_SENT_LSB +: 32] = 32'd131072;
+    flight_valid[0] = 1'b0;
+    drain("write status carries the bytes sent after its hold");
+
+    // A transmit exception ends task 132 and its tag is allocated again. A receive exception of the old
+    // task that comes after that is dropped without a free or a cancel, and the new task completes once.
+    // A transmit exception of the new task offered beside a stale receive request does not give way to it.
+    make_task(132, 11, 94, 1, 16'h1320, 1'b0, 1'b1, 64);
+    allocated[132] = 1'b1;
+    post_tx(132, 11);
+    drain("transmit exception of the first task on tag 132");
+    while (allocated[132]) begin
+      @(negedge clk);
+    end
+    make_task(132, 12, 96, 2, 16'h1321, 1'b1, 1'b1, 128);
+    allocated[132] = 1'b1;
+    cancels.delete();
+    frees = 0;
+    drop_place = 1'b1;
+    post_place_as(132, 11, CPL_EXCEPTION, EXC_R2TSN, 1'b0, !generation[132]);
+    while (p_word.size() != 0) begin
+      @(negedge clk);
+    end
+    drop_place = 1'b0;
+    repeat (10) @(negedge clk);
+    if (cancels.size() != 0 || frees != 0 || !live[132] || shown[132]) begin
+      fail("a receive exception of an ended task was posted, freed a tag or cancelled R2Ts");
+    end
+    drop_place = 1'b1;
+    post_place_as(132, 11, CPL_EXCEPTION, EXC_STATSN, 1'b0, !generation[132]);
+    post_tx(132, 12);
+    while (p_word.size() != 0) begin
+      @(negedge clk);
+    end
+    drop_place = 1'b0;
+    drain("stale receive exceptions dropped, the new task's exception posted");
+    if (live[132] || frees != 1) begin
+      fail("the new task on tag 132 was not freed exactly once");
+    end
+
+    // a stale request for a tag that is free is dropped as well
+    while (allocated[132]) begin
+      @(negedge clk);
+    end
+    frees = 0;
+    drop_tx = 1'b1;
+    post_tx_as(132, 12, generation[132]);
+    while (t_word.size() != 0) begin
+      @(negedge clk);
+    end
+    drop_tx = 1'b0;
+    drain("transmit exception for a free tag dropped");
+    if (frees != 0) begin
+      fail("a free tag was freed again");
+    end
+
+    // Sweep of connection 13. Tag 141 has just been allocated to a task of another connection, but its
+    // row still holds the old task of connection 13, as when the scan's read is granted ahead of the
+    // allocation's write. Only tag 140 is aborted.
+    make_task(140, 13, 110, 2, 16'h1400, 1'b1, 1'b1, 256);
+    make_task(141, 13, 114, 1, 16'h1410, 1'b0, 1'b1, 512);
+    allocated[140] = 1'b1;
+    allocated[141] = 1'b1;
+    generation[141] = !generation[141];
+    begin
+      int aborts_before;
+      aborts_before = aborts;
+      sweep_target = 13;
+      sweep_conn = 6'd13;
+      sweep_req = 1'b1;
+      @(negedge clk);
+      sweep_req = 1'b0;
+      while (!sweep_busy) begin
+        @(negedge clk);
+      end
+      while (sweep_busy) begin
+        @(negedge clk);
+      end
+      drain("sweep past a tag whose row is older than its allocation");
+      if (aborts - aborts_before != 1 || live[140] || !live[141]) begin
+        fail($sformatf("sweep aborted %0d tasks, expected only tag 140", aborts - aborts_before));
+      end
+    end
 
     // reset during a free walk, then a cause in the first cycle after reset
     make_task(100, 6, 230, 4, 16'ha000, 1'b1, 1'b1, 10);

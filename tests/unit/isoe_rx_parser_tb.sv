@@ -76,6 +76,8 @@ module isoe_rx_parser_tb;
   logic         pc_underflow;
   logic [31:0]  pc_residual;
   logic [31:0]  pc_total;
+  logic         pc_write;
+  logic         pc_generation;
 
   logic         pd_valid;
   logic         pd_ready = 1'b1;

@@ -23,6 +23,8 @@ module isoe_rx_place_tb;
   logic         pc_underflow;
   logic [31:0]  pc_residual;
   logic [31:0]  pc_total;
+  logic         pc_write;
+  logic         pc_generation;
   logic         pd_valid;
   logic         pd_ready;
   logic [127:0] pd_data;
@@ -58,6 +60,8 @@ module isoe_rx_place_tb;
   logic [127:0] cplq_data;
   logic [7:0]   cplq_first_sg;
   logic         cplq_single;
+  logic         cplq_write;
+  logic         cplq_generation;
   logic         sg_end_valid;
   logic [5:0]   sg_end_conn;
   logic         place_idle;
@@ -408,6 +412,8 @@ module isoe_rx_place_tb;
       pc_underflow <= q_flags[0][1];
       pc_residual <= q_residual[0];
       pc_total <= q_total[0];
+      pc_write <= q_tag[0][1];
+      pc_generation <= q_tag[0][0];
     end
 
     if (pd_taken) begin
@@ -566,6 +572,11 @@ module isoe_rx_place_tb;
       end else begin
         if (cplq_data != e_cpl_word[0]) begin
           fail($sformatf("completion %h, expected %h", cplq_data, e_cpl_word[0]));
+        end
+        // the bench gives a task its tag bits 1 and 0 as write flag and generation
+        if (cplq_write != cplq_data[17] || cplq_generation != cplq_data[16]) begin
+          fail($sformatf("completion write %b generation %b, expected %b %b", cplq_write, cplq_generation,
+                         cplq_data[17], cplq_data[16]));
         end
         if (cplq_first_sg != e_cpl_first[0] || cplq_single != e_cpl_single[0]) begin
           fail($sformatf("completion first %0d single %b, expected %0d %b", cplq_first_sg, cplq_single,

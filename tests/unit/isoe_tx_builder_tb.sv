@@ -69,6 +69,9 @@ module isoe_tx_builder_tb;
   logic [7:0]   done_sg;
   logic [31:0]  done_base;
   logic         done_moved;
+  logic [7:0]   pdu_tag;
+  logic         pdu_task;
+  logic         done_generation;
   logic         idle;
 
   isoe_tx_builder dut (
@@ -82,6 +85,7 @@ module isoe_tx_builder_tb;
     .job_hdigest(job_hdigest),
     .job_ddigest(job_ddigest),
     .job_tag(job_tag),
+    .job_generation(1'b1),
     .job_lun(job_lun),
     .job_explen(job_explen),
     .job_ttt(job_ttt),
@@ -116,10 +120,13 @@ module isoe_tx_builder_tb;
     .pdu_data_len(pdu_data_len),
     .pdu_last(pdu_last),
     .pdu_empty(pdu_empty),
+    .pdu_tag(pdu_tag),
+    .pdu_task(pdu_task),
     .done_valid(done_valid),
     .done_ready(done_ready),
     .done_exc(done_exc),
     .done_tag(done_tag),
+    .done_generation(done_generation),
     .done_conn(done_conn),
     .done_bytes(done_bytes),
     .done_host_id(done_host_id),
@@ -484,9 +491,10 @@ module isoe_tx_builder_tb;
         expect_byte[32 + i] = cdb[8 * i +: 8];
       end
       check_header("command with unsolicited data", seen_header[0]);
-      data_out_bytes(1'b0, 24'd512, job_lun, 8'h02, 32'hffff_ffff, 32'h5566_7788, 0, 512);
+      // unsolicited Data-Out has no Target Transfer Tag, so its LUN field is reserved and zero
+      data_out_bytes(1'b0, 24'd512, 64'd0, 8'h02, 32'hffff_ffff, 32'h5566_7788, 0, 512);
       check_header("unsolicited Data-Out 0", seen_header[1]);
-      data_out_bytes(1'b1, 24'd488, job_lun, 8'h02, 32'hffff_ffff, 32'h5566_7788, 1, 1024);
+      data_out_bytes(1'b1, 24'd488, 64'd0, 8'h02, 32'hffff_ffff, 32'h5566_7788, 1, 1024);
       check_header("unsolicited Data-Out 1", seen_header[2]);
     end
 

@@ -102,9 +102,12 @@ module isoe_tx_sched_tb;
   logic [7:0]   exc_event_code;
   logic         conn_disable_valid;
   logic [5:0]   conn_disable_conn;
-  logic [8*(BUILDERS+5+TX_READ_TAGS)-1:0] flight_tags;
-  logic [BUILDERS+4+TX_READ_TAGS:0]       flight_valid;
-  logic [BUILDERS+4+TX_READ_TAGS:0]       flight_late;
+  logic [8*(BUILDERS+7+TX_READ_TAGS)-1:0] flight_tags;
+  logic [BUILDERS+6+TX_READ_TAGS:0]       flight_valid;
+  logic [BUILDERS+6+TX_READ_TAGS:0]       flight_late;
+  logic [7:0]   pdu_tag;
+  logic         pdu_task;
+  logic         txexc_generation;
   logic         tx_idle;
 
   isoe_tx_sched #(
@@ -179,12 +182,15 @@ module isoe_tx_sched_tb;
     .pdu_hdigest(pdu_hdigest),
     .pdu_ddigest(pdu_ddigest),
     .pdu_data_len(pdu_data_len),
+    .pdu_tag(pdu_tag),
+    .pdu_task(pdu_task),
     .seg_valid(seg_valid),
     .seg_ready(seg_ready),
     .seg_len(seg_len),
     .txexc_valid(txexc_valid),
     .txexc_ready(txexc_ready),
     .txexc_data(txexc_data),
+    .txexc_generation(txexc_generation),
     .exc_event_valid(exc_event_valid),
     .exc_event_code(exc_event_code),
     .conn_disable_valid(conn_disable_valid),
@@ -721,7 +727,7 @@ module isoe_tx_sched_tb;
     expect_count("command PDUs", seen_header.size(), 2);
     expect_command(1'b0, 1'b0, 1'b1, 3'd1, 24'd512, lun, 17, 32'd800, 32'h0000_0100, 32'h0000_7000, cdb);
     check_header("command", 0);
-    expect_data_out(1'b1, 24'd288, lun, 17, 32'hffff_ffff, 32'h0000_7000, 0, 512);
+    expect_data_out(1'b1, 24'd288, 64'd0, 17, 32'hffff_ffff, 32'h0000_7000, 0, 512);
     check_header("unsolicited Data-Out", 1);
     expect_count("command reads", seen_rd_len.size(), 3);
     expect_read("command", 0, 64'h0000_0010_0000_0000, 24'd512);

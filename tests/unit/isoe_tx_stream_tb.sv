@@ -31,6 +31,11 @@ module isoe_tx_stream_tb;
   logic         tcp_tx_tlast;
   logic [5:0]   tcp_tx_tid;
   logic         stream_idle;
+  logic [7:0]   pdu_tag = '0;
+  logic         pdu_task = 1'b0;
+  logic [15:0]  listed_tags;
+  logic [1:0]   listed_valid;
+  int           offered_count = 0;
 
   always #0.5 clk = ~clk;
 
@@ -58,6 +63,10 @@ module isoe_tx_stream_tb;
     .tcp_tx_tkeep(tcp_tx_tkeep),
     .tcp_tx_tlast(tcp_tx_tlast),
     .tcp_tx_tid(tcp_tx_tid),
+    .pdu_tag(pdu_tag),
+    .pdu_task(pdu_task),
+    .listed_tags(listed_tags),
+    .listed_valid(listed_valid),
     .stream_idle(stream_idle)
   );
 
@@ -291,6 +300,9 @@ module isoe_tx_stream_tb;
         pdu_hdigest = offered.hdigest;
         pdu_ddigest = offered.ddigest;
         pdu_data_len = 24'(offered.length);
+        pdu_tag = 8'(offered_count);
+        pdu_task = (offered_count % 3) != 0;
+        offered_count++;
         pdu_hold = 1'b1;
       end
       pdu_valid = pdu_hold;
@@ -314,6 +326,38 @@ module isoe_tx_stream_tb;
   int         count_to = -1;
   int         idle_cycles = 0;
   bit         reset_edge = 1'b0;
+
+  // Every task PDU taken is listed by its tag until its tlast beat is taken, and nothing else is.
+  int         listed_model [$];
+  bit         listed_bad = 1'b0;
+
+  always @(posedge clk) begin
+    int dut_tags [$];
+    int model_tags [$];
+    if (rst) begin
+      listed_model = {};
+    end else begin
+      for (int slot = 0; slot < 2; slot++)
+        if (listed_valid[slot])
+          dut_tags.push_back(int'(listed_tags[8*slot +: 8]));
+      foreach (listed_model[i])
+        if (listed_model[i] >= 0)
+          model_tags.push_back(listed_model[i]);
+      dut_tags.sort();
+      model_tags.sort();
+      if (dut_tags != model_tags) begin
+        listed_bad = 1'b1;
+        $display("FAIL listed tags %p, expected %p at cycle %0d", dut_tags, model_tags, cycle);
+      end
+      if (pdu_valid && pdu_ready)
+        listed_model.push_back(pdu_task ? int'(pdu_tag) : -1);
+      if (tcp_tx_tvalid && tcp_tx_tready && tcp_tx_tlast) begin
+        check(!listed_bad && listed_model.size() != 0, $sformatf("tag listed until tlast, packet %0d", packets_done));
+        listed_bad = 1'b0;
+        void'(listed_model.pop_front());
+      end
+    end
+  end
 
   always @(posedge clk) begin
     Pdu pdu;
