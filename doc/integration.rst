@@ -79,6 +79,11 @@ that is posted after it. The engine posts a task's completion only after the hos
 taken every earlier write request and beat, and relies on this rule for the host to read the data
 once it sees the completion.
 
+In the other direction, every host read of a write task has returned and every PDU of the task has
+been taken by the TOE (its ``tcp_tx_tlast`` beat) before the task's completion is posted. Host
+software may therefore reuse the task's buffers as soon as it sees the completion, and the TOE never
+carries a PDU of that task after it.
+
 Outline, pins and routing
 =========================
 

@@ -625,9 +625,11 @@ Unless a core reset intervenes, every accepted command gets exactly one completi
 3, provided software sweeps each connection that has been disabled, and every refused command gets
 one of kind 2. A disabled connection cannot be enabled again before its sweep (section Connections),
 so its tasks are never left without a completion. For kinds 1 and 2 only the host command id, tag,
-connection, kind and code are specified. A status completion of a write carries the bytes sent. An
-aborted completion carries code 12, a residual of 0, and the bytes received (read) or sent (write)
-if the SCSI Command was sent, else 0.
+connection, kind and code are specified. A status completion of a write carries in bits 127:96 the
+number of data bytes that the task's SCSI Command (immediate data) and Data-Out PDUs carried on
+``tcp_tx_``. No PDU of a task leaves after its completion is posted, so this is the task's whole
+count. An aborted completion carries code 12, a residual of 0, and the bytes received (read) or sent
+(write) if the SCSI Command was sent, else 0.
 
 Exceptions
 ----------
@@ -797,8 +799,10 @@ value when the PDU is built.
        (0 to 255), expected length, CmdSN and ExpStatSN.
    * - Data-Out
      - Byte 0 0x05. F on the last PDU of a sequence. DataSegmentLength at most
-       MaxRecvDataSegmentLength. LUN of the task, ITT, TTT (the R2T's, or 0xFFFFFFFF for
-       unsolicited data), ExpStatSN, DataSN from 0 in each sequence and buffer offset.
+       MaxRecvDataSegmentLength. ITT, TTT (the R2T's, or 0xFFFFFFFF for unsolicited data),
+       ExpStatSN, DataSN from 0 in each sequence and buffer offset. The LUN is the task's when the
+       PDU answers an R2T and 0 for unsolicited data, since RFC 7143 reserves the field when no
+       Target Transfer Tag is provided.
    * - NOP-Out
      - Byte 0 0x40 (immediate). Byte 1 0x80. LUN and TTT of the NOP-In, ITT 0xFFFFFFFF, CmdSN of
        the head of the pending list (next CmdSN minus count), ExpStatSN. No data.
@@ -1137,14 +1141,17 @@ Shared resources
      - Completions from placement, from the transmit side and for rejected commands waiting in one
        cycle
      - Taken in that priority and posted in the order taken. A completion whose task still has a
-       transmit job or a host read waits, and the others are taken meanwhile. A completion is taken
-       no earlier than the cycle after it is first offered.
+       transmit job, a host read, or a PDU that has not left on ``tcp_tx_`` waits, and so does a
+       write task's completion from placement until its bytes sent have been read. The others are
+       taken meanwhile. A completion is taken no earlier than the cycle after it is first offered.
    * - Completion port
      - Completions and a sweep
      - A completion taken before the sweep's scan is posted first. No other completion is taken
        during the scan. Each task gets one completion, status, exception or aborted. Data or status
        that reaches placement for a disabled connection is dropped and its task is aborted by the
-       sweep.
+       sweep. The scan aborts exactly the tasks of the swept connection that were allocated when it
+       began, and never a task of another connection, even one allocated during the scan to a tag
+       whose previous task was of the swept connection.
    * - Connection enable bit
      - The end of a CONN_CTRL enable and a disable by the engine in the same cycle
      - The disable wins and the connection stays disabled, while WIN_STATUS still reads done.
@@ -1183,12 +1190,15 @@ Shared resources
    * - Task
      - A receive-side exception, or a status sent early by the target, for a write task whose
        Data-Out job or host reads are still on the transmit side
-     - The completion is posted, and the tag and SG entries freed, only after the builder has
-       finished the job's descriptor update and the last data beat of each of its host reads has
-       been taken. PDUs that the job built before then can still leave on ``tcp_tx_`` after the
-       completion (see Open points). An SG-list end
-       that the job finds meanwhile gives no second completion, but it is still counted in ERR_TX and
-       clears the enable bit.
+     - The completion is posted, and the tag and SG entries freed, only after the job's descriptor
+       update has been granted, the last data beat of each of its host reads has been taken and the
+       tlast beat of every PDU that it built has been taken on ``tcp_tx_``. An SG-list end that the
+       job finds meanwhile gives no second completion, but it is still counted in ERR_TX and clears
+       the enable bit.
+   * - Task
+     - A completion, and SCSI Command or Data-Out PDUs of the task built before it was taken
+     - Every such PDU leaves on ``tcp_tx_`` before the completion is posted, and none follows it. The
+       next ``tcp_tx_`` PDU with the same Initiator Task Tag is the SCSI Command of a new task.
    * - Task
      - A completion of a write task taken while R2Ts of the task wait in the R2T table
      - The R2Ts are dropped and no Data-Out is sent for them, even after the tag is given to a new
@@ -1196,22 +1206,10 @@ Shared resources
    * - Task
      - An SG-list end found by the transmit side and a receive-side exception of the same task
      - One completion. When both wait at once, the receive-side one is posted, and otherwise the one
-       taken first, provided the other arrives before the task's free ends. A receive-side exception
-       committed in the cycles before the SG-list end clears the enable bit can arrive later and is
-       then posted for the tag's next task (see Open points).
-
-Open points
-===========
-
-- Unsolicited Data-Out carries the task's LUN, in a field that RFC 7143 reserves. Whether it should
-  carry zero is not yet fixed.
-- Data-Out PDUs built for a task before its completion was taken can leave on ``tcp_tx_`` after
-  the completion is posted, because the completion waits for the builder and the host reads but
-  not for the transmit stream. No host buffer is read after the completion, so the data sent is
-  the task's own, but the target can receive Data-Out of a task that the host already saw end. The
-  bench run ``errors`` sees it twice (phases ``errors``, a short SG list, and ``error_free``).
-- When the transmit side finds an SG-list end of a write task and the parser commits an exception of
-  the same task within the few cycles before the connection's enable bit falls, the receive-side
-  completion can reach the completion unit after the task's tag was freed. It is then posted with
-  that tag, which may name a new task. Closing this needs the free to wait for the receive path as
-  well, without letting the free queue wait on a completion that is queued behind it.
+       taken first. The other is dropped however late it arrives.
+   * - Task
+     - A completion request of a task that has already ended, such as a receive-side exception that
+       waited in placement behind held host writes while the task ended on the transmit side and its
+       tag was given to a new command
+     - Dropped at once. It is not posted, frees no tag or SG entry, cancels no R2T and is not counted
+       again. The tag's new task is not affected and gets its own single completion.

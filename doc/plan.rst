@@ -361,7 +361,10 @@ task's fields are not used after build.
      - 7
      - Status taken (word 7 bit 29). Set in the update that accepts a Data-In with S or a SCSI
        Response, cleared when the tag is allocated again.
-   * - 255:254
+   * - 254
+     - 7
+     - Generation (word 7 bit 30), see Tag reuse
+   * - 255
      - 7
      - Reserved
 
@@ -673,6 +676,17 @@ task is never followed, and an append to an empty list writes no link at all. Wi
 link written into a stale tail, possibly a tag now used on another connection, would duplicate one
 task and lose another.
 
+Each tag also has a generation bit, a flop in the command manager (``tag_generation``). Allocation
+flips it and writes the new value into descriptor bit 254. The parser takes the bit with the row
+that it reads for a PDU, the scheduler with the head descriptor of a command and with the row that
+its R2T stage reads, and both pass it on with every completion request they make, through
+placement and the builders. A request therefore names its task by tag and generation, and the
+completion unit can tell a late request of an ended task from one of the tag's next task. Take a
+write whose SG-list end is found by the transmit side while a receive exception of the same task
+waits in placement behind held host writes. The transmit exception is posted and the tag freed and
+given to a new command, which flips the generation. When the receive exception reaches the
+completion unit, its generation differs from the tag's, so it is dropped.
+
 Protocol models
 ===============
 
@@ -806,8 +820,9 @@ SG-list end writes no position. For example, R2Ts of 1 KB that alternate between
 with sixteen 4 KB entries each start every burst one or two entries before its offset instead of
 walking up to fifteen entries. Because the R2T stage reads the row while the builders may still run
 earlier jobs of the task, the position can be one or two jobs old, and the walk then steps over the
-entries those jobs crossed. The tag stays on the scheduler's list of job tags until the position
-write has been taken, as for the ADD, so the completion unit does not free it before.
+entries those jobs crossed. The tag stays on the scheduler's list of job tags until the DAU has
+granted the position write, as for the ADD, so the completion unit does not free the task before and
+a descriptor read that it makes afterwards sees both.
 
 Host reads go out in job order. The builder that holds the oldest unfinished job owns the
 ``dma_rd_req_`` port until it has requested the data of every PDU of its job, and the port then
@@ -835,11 +850,11 @@ PDU.
        min(MaxRecvDataSegmentLength, FirstBurstLength, expected length) bytes
    * - Unsolicited Data-Out
      - With InitialR2T No, exactly min(FirstBurstLength, expected length) bytes go unsolicited,
-       immediate data included, in Data-Out PDUs with TTT 0xFFFFFFFF, DataSN from 0 and F on the
-       last
+       immediate data included, in Data-Out PDUs with TTT 0xFFFFFFFF, LUN 0, DataSN from 0 and F on
+       the last. RFC 7143 reserves the LUN field when no Target Transfer Tag is provided.
    * - Solicited Data-Out
      - Each R2T gives one burst from its buffer offset for its desired length, in PDUs of at most
-       MaxRecvDataSegmentLength with the R2T's TTT, DataSN from 0 and F on the last
+       MaxRecvDataSegmentLength with the R2T's TTT, the task's LUN, DataSN from 0 and F on the last
    * - NOP-Out
      - Immediate (I bit), F set, ITT 0xFFFFFFFF, TTT and LUN of the NOP-In, CmdSN of the list head
        (next CmdSN minus count) without advancing it, no data
@@ -954,17 +969,29 @@ The completion unit posts completions from placement, the transmit side and the 
 rejects in the order it accepts them, at most one every two cycles. It then frees the task by
 walking its SG list, returning each SG index and then the tag.
 
+A write task's bytes sent reach descriptor word 0 only as each of its jobs ends, so the copy that the
+parser reads with the header of a SCSI Response can be short. Take write tag 7 with InitialR2T Yes
+and one R2T for 1 MB, which makes one Data-Out job of 128 PDUs. If the target answers with CHECK
+CONDITION after PDU 10, the parser reads word 0 as 0. The completion unit therefore reads word 0
+again for every completion of a write task from placement, once the task's hold (below) has ended,
+and posts that value in bits 127:96. The read takes about six cycles, and the other sources are
+taken meanwhile.
+
 A write task can end, by an exception or by a status that the target sends early, while its
 transmit side is still at work. Its Data-Out job may sit in the scheduler or a builder, its host
 reads may still be on their way, and more of its R2Ts may wait in the R2T table. Freeing the tag then
 would let the job walk SG entries or add to descriptor word 0 of a new command, and posting the
 completion would let the host reuse a buffer that is still being read. Three rules prevent this:
 
-- The scheduler lists the tag of every job from the R2T and command stages to the end of its
-  descriptor update, and the read arbiter lists the tag of every host read until its last data beat
-  has returned. The completion unit takes a task's completion only once no listed entry names the
-  tag, and holds the free while one does. The look-up is registered, so a completion is taken in the
-  cycle after it is first offered at the earliest. While one waits, the other sources are taken.
+- The scheduler lists the tag of every job from the R2T and command stages until the DAU has granted
+  its descriptor update, and the read arbiter lists the tag of every host read until its last data
+  beat has returned. The PDU merge lists the tag of the SCSI Command or Data-Out PDU in its register,
+  and the transmit stream the tags of the two PDUs it can hold, until the PDU's tlast beat has been
+  taken on ``tcp_tx_``. The completion unit takes a task's completion only once no listed entry names
+  the tag, and holds the free while one does. The look-up is registered, so a completion is taken in
+  the cycle after it is first offered at the earliest. While one waits, the other sources are taken.
+  The stream waits only on ``tcp_tx_tready`` and host read data, never on a completion, so the wait
+  always ends.
 - Taking a completion cancels the task's R2Ts. Each R2T slot keeps its tag in a flop, and every slot
   and scheduler stage that holds the tag is marked. The slot read also drops an R2T whose
   connection (bits 109:104 of the row, written by the parser) differs from the descriptor's, which
@@ -976,12 +1003,15 @@ completion would let the host reuse a buffer that is still being read. Three rul
   the done stage: its bytes are not added, and an SG-list end in it is counted in ERR_TX and clears
   the enable bit but raises nothing.
 
-When both paths end one task, the completion taken first is posted. The other is taken and dropped
-if it arrives while the task waits for its free or is being freed, and a transmit exception also
-gives way to a receive completion of its task that waits at the same time. A completion that
-arrives only after the free is not caught and would be posted for the tag's next task. This needs an
-SG-list end found by the transmit side and a receive-side exception committed for the same task
-within the few cycles before the connection's enable bit falls, which no bench run sets up.
+When both paths end one task, the completion taken first is posted, and a transmit exception gives
+way to a receive completion of the same task and generation that waits at the same time. The other
+completion is taken and dropped however late it comes. While the task waits for its free or is being
+freed, and for two cycles after its tag is freed, the tag is found in the completion unit itself.
+After that the registered look-up of ``tag_allocated`` and ``tag_generation`` finds the tag free or
+of another generation (see Tag reuse). A receive exception can wait in placement behind held host
+writes for any time, so this covers every case. A drop is made at once, even while the port
+register is full, and it posts, frees, cancels and counts nothing, so it never waits on the free
+queue. The error behind the request was counted when it was found.
 
 A sweep ends all tasks of a disabled connection. A connection whose enable bit falls, by software or
 by the engine, owes a sweep, and it cannot be enabled again until a sweep of it has finished, so the
@@ -991,7 +1021,12 @@ both paths are idle and no free is in progress. While it waits, the parser takes
 the scheduler pops no new task, so both paths drain under traffic of other connections as well, and
 the R2T table empties. It then scans the allocated tags and posts an aborted completion for each task
 of the connection, freeing each. No other completion is accepted while the scan runs, so a task never
-ends twice.
+ends twice. The command manager goes on allocating tags to commands of other connections during the
+scan, and the scan's read of a tag allocated just before can be granted ahead of the allocation's
+row write. It then returns the row of the tag's previous task, which may name the swept connection.
+The scan therefore aborts a row only when its generation bit equals the tag's, captured as the scan
+reaches the tag. A sweep aborts exactly the tasks of the swept connection that were allocated when
+its scan began, and never a task of another connection.
 
 Size and builder count
 ======================

@@ -1,9 +1,10 @@
 // We post completions from placement, the transmit side and the command manager on cpl_* in the order
 // they are accepted, and queue every live task that ends for freeing. A task's completion is accepted
-// only once no transmit job or host read names its tag, and accepting it cancels the task's stored R2Ts.
-// The free engine walks the task's SG list, returning each SG index and then the tag. A connection sweep
-// holds off new work until both paths and this unit are idle, then scans all allocated tags and posts an
-// aborted completion for every task of the connection, freeing each one.
+// only once no transmit job, host read or unsent PDU names its tag, and accepting it cancels the task's
+// stored R2Ts. A request whose tag is free or of another generation belongs to a task that has ended
+// and is dropped. The free engine walks the task's SG list, returning each SG index and then the tag.
+// A connection sweep holds off new work until both paths and this unit are idle, then scans all
+// allocated tags and posts an aborted completion for every current task of the connection.
 module isoe_cpl
   import isoe_pkg::*;
 #(
@@ -365,7 +366,11 @@ module isoe_cpl
         BYTES_WAIT: begin
           if (desc_rsp_valid) begin
             bytes_void <= 1'b0;
-            bytes_state <= (bytes_void || bytes_leave) ? BYTES_IDLE : BYTES_HAVE;
+            if (bytes_void || bytes_leave) begin
+              bytes_state <= BYTES_IDLE;
+            end else begin
+              bytes_state <= BYTES_HAVE;
+            end
           end else if (bytes_leave) begin
             bytes_void <= 1'b1;
           end

@@ -1557,11 +1557,12 @@ module isoe_tx_sched
   assign r_req_data = '0;
   assign r_req_mask = '0;
 
-  // Tags of the jobs from the R2T and command stages to the end of their descriptor updates, then of
-  // the host reads whose data is still on its way. The completion unit posts no completion of a task
-  // listed here and holds its free, so a job never walks the SG list or adds to word 0 of a task that
-  // was freed and allocated again, and the host never reuses a buffer that is still being read. A
-  // raised SG-list end is not listed, because its completion would otherwise wait for itself.
+  // Tags of the jobs from the R2T and command stages to the end of their descriptor updates, of the
+  // host reads whose data is still on its way and of the PDUs in the merge register. The completion
+  // unit posts no completion of a task listed here and holds its free, so a job never walks the SG list
+  // or adds to word 0 of a task that was freed and allocated again, and the host never reuses a buffer
+  // that is still being read. A raised SG-list end is not listed, because its completion would
+  // otherwise wait for itself.
   assign flight_tags[39:0] = {done_tag, data_tag, task_tag, fetch_tag, cmd_tag};
   assign flight_valid[4:0] = {(done_state != DONE_IDLE) & (done_state != DONE_RAISE), data_full, task_full,
                               fetch_full, ~cmd_empty};
@@ -1590,7 +1591,7 @@ module isoe_tx_sched
     end
   end
 
-  // PDUs waiting in the merge register stay listed until the transmit stream has sent them.
+  // merge register, which the transmit stream's own list takes over
   assign flight_tags[8*(BUILDERS+5+TX_READ_TAGS) +: 16] = {pdu_tag, update_tag};
   assign flight_valid[BUILDERS+5+TX_READ_TAGS +: 2] = {pdu_valid & pdu_task, update_waiting};
 
