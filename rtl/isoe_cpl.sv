@@ -376,7 +376,7 @@ module isoe_cpl
           end
         end
 
-        default: begin
+        BYTES_HAVE: begin
           if (bytes_leave) begin
             bytes_state <= BYTES_IDLE;
           end
