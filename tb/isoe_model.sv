@@ -71,6 +71,23 @@ package isoe_model;
     $finish;
   endfunction
 
+  // A miss leaves the engine and the models in step, so it is only recorded and fails the run at
+  // its end. The phases behind it still run and report.
+  int miss_count = 0;
+  string first_miss = "";
+  string miss_phases = "";
+  string last_miss_phase = "";
+
+  function automatic void miss(string reason);
+    miss_count++;
+    if (miss_count == 1) first_miss = {"phase ", phase_name, ": ", reason};
+    if (miss_count == 1 || phase_name != last_miss_phase) begin
+      $display("%0d: MISS phase %s: %s", cycle, phase_name, reason);
+      miss_phases = (miss_phases == "") ? phase_name : {miss_phases, ", ", phase_name};
+      last_miss_phase = phase_name;
+    end
+  endfunction
+
   function automatic void note(string text);
     if (verbose != 0) $display("%0d: %s", cycle, text);
   endfunction
@@ -410,6 +427,7 @@ package isoe_model;
     bit exception_mandatory;
     bit tx_sg_end;
     bit status_seen;
+    int bytes_at_status;
 
     function new();
       host_id = 0;
@@ -449,6 +467,7 @@ package isoe_model;
       exception_mandatory = 1'b0;
       tx_sg_end = 1'b0;
       status_seen = 1'b0;
+      bytes_at_status = 0;
       statsn_floor = 32'd0;
       status_statsn = 32'd0;
       sequences.delete();
@@ -554,6 +573,7 @@ package isoe_model;
     isoe_task by_host[int];
     isoe_task by_tag[int];
     isoe_task ended[int];
+    bit [127:0] posted[int];
     isoe_read_request reads[$];
     isoe_read_request reads_out[$];
     isoe_expected_write writes[$];
@@ -630,6 +650,7 @@ package isoe_model;
       by_host.delete();
       by_tag.delete();
       ended.delete();
+      posted.delete();
       reads.delete();
       reads_out.delete();
       writes.delete();
@@ -853,6 +874,7 @@ package isoe_model;
       int padded;
       bit [31:0] crc;
       bit [31:0] got;
+      bit [31:0] itt;
 
       c = conns[conn];
       p = new();
@@ -882,6 +904,14 @@ package isoe_model;
       end
       if (!c.enabled && !c.dead)
         fail($sformatf("PDU opcode %02x sent on conn %0d, which is not enabled", p.opcode(), conn));
+
+      // once a task's completion is posted, its ITT comes back only in the SCSI Command of a new task
+      itt = p.field(16);
+      if (itt <= 255 && posted.exists(int'(itt))) begin
+        if (p.header[0] == OP_SCSI_CMD) posted.delete(int'(itt));
+        else miss($sformatf("opcode %02x PDU with ITT %0d left on conn %0d after completion %h of its task was posted",
+                            p.header[0], itt, conn, posted[int'(itt)]));
+      end
 
       case (p.header[0])
         OP_SCSI_CMD: tx_command(c, p);
@@ -952,17 +982,17 @@ package isoe_model;
       bit [31:0] itt;
       bit [31:0] ttt;
       bit [47:0] care;
+      bit [63:0] lun;
       int length;
       string what;
 
       itt = p.field(16);
       ttt = p.field(20);
-      // Data-Out of a burst under way can follow a status or exception completion, but only with data
-      // whose host reads were all made before the completion was offered (read_request checks that).
+      // A Data-Out that follows its task's completion is a miss (see tx_packet), and its data is still
+      // checked against the ended task.
       if (itt <= 255 && by_tag.exists(int'(itt))) t = by_tag[int'(itt)];
       else if (itt <= 255 && ended.exists(int'(itt))) begin
         t = ended[int'(itt)];
-        $display("%0d: Data-Out on conn %0d for %s after its completion", cycle, c.id, t.name());
         late_data_out_pdus++;
       end else begin
         fail($sformatf("Data-Out on conn %0d for ITT %h, which is no live task", c.id, itt));
@@ -987,15 +1017,18 @@ package isoe_model;
       expected[0] = OP_DATA_OUT;
       expected[1] = (s.next_offset + length == s.end_offset) ? 8'h80 : 8'h00;
       put24(expected, 5, length[23:0]);
-      put64(expected, 8, t.lun);
       put32(expected, 16, itt);
       put32(expected, 20, s.ttt);
       put32(expected, 36, s.datasn);
       put32(expected, 40, s.next_offset);
-      care = 48'hffff_0fff_ffff;
-      // unsolicited data carries no TTT, and its LUN field is reserved, so zero is accepted too
-      if (s.ttt == RESERVED_TAG && get32(p.header, 8) == 0 && get32(p.header, 12) == 0) care[15:8] = 8'h00;
+      care = 48'hffff_0fff_00ff;
       compare_header(p, expected, care, what);
+
+      // Unsolicited data names no TTT, so its LUN field is reserved and must be zero (RFC 7143, SCSI
+      // Data-Out). A wrong LUN leaves the models in step, so it is a miss.
+      lun = (s.ttt == RESERVED_TAG) ? 64'd0 : t.lun;
+      if ({p.field(8), p.field(12)} != lun)
+        miss($sformatf("%s carries LUN %h, expected %h", what, {p.field(8), p.field(12)}, lun));
       check_expstatsn(c, p, s.statsn_floor, what);
       check_reads(t, s.next_offset, length, what);
       check_data(t, p, s.next_offset, what);
@@ -1159,16 +1192,22 @@ package isoe_model;
       bit [7:0] flags;
       int response;
       bit [31:0] bytes;
+      bit [127:0] mask;
       flags = p.header[1];
       response = (p.opcode() == OP_SCSI_RSP) ? p.header[2] : 0;
-      bytes = t.read ? t.bytes_received : t.bytes_sent;
+      bytes = t.read ? t.bytes_received : 0;
+      // Data-Out of a write can still leave after its status arrives, so the bytes sent are checked
+      // when the completion is offered (completion_offered).
+      mask = '1;
+      if (t.write) mask[127:96] = '0;
       t.cpl_value.delete();
       t.cpl_mask.delete();
       t.cpl_kind.delete();
       t.cpl_source.delete();
       expect_completion(t, cpl_word(t, KIND_STATUS, response, p.header[3], 0, flags[2], flags[1], p.field(44), bytes),
-                        '1, KIND_STATUS, FROM_PLACEMENT);
+                        mask, KIND_STATUS, FROM_PLACEMENT);
       t.status_seen = 1'b1;
+      t.bytes_at_status = t.bytes_sent;
       t.status_statsn = p.field(24);
       placement_order.push_back(t.host_id);
       c.exp_statsn++;
@@ -1293,9 +1332,13 @@ package isoe_model;
     // task has returned its last beat, and no new read may follow.
     function void completion_offered(bit [127:0] word);
       isoe_task t;
+      if (word[31:30] != KIND_REJECTED) posted[int'(word[23:16])] = word;
       if (!by_host.exists(int'(word[15:0]))) return;
       t = by_host[int'(word[15:0])];
       t.cpl_offered = 1'b1;
+      if (t.write && t.status_seen && word[31:30] == KIND_STATUS && word[127:96] != t.bytes_sent)
+        miss($sformatf("status completion %h of %s carries %0d bytes sent, but %0d bytes of its data left on tcp_tx_",
+                       word, t.name(), word[127:96], t.bytes_sent));
       foreach (reads_out[i])
         if (reads_out[i].owner == t) begin
           fail($sformatf("completion %h offered for %s with its host read of %h, %0d bytes, not returned", word,
@@ -1314,10 +1357,17 @@ package isoe_model;
       kind = word[31:30];
       completions++;
       if (!by_host.exists(host_id)) begin
+        for (int i = finished.size() - 1; i >= 0; i--)
+          if (finished[i].host_id == host_id) begin
+            fail($sformatf("completion %h for %s, which has already ended", word, finished[i].name()));
+            return;
+          end
         fail($sformatf("completion %h for host_id %0d, which has no live command", word, host_id));
         return;
       end
       t = by_host[host_id];
+      if (kind == KIND_ABORTED && word[29:24] != t.conn)
+        fail($sformatf("the sweep of conn %0d aborted %s: completion %h", word[29:24], t.name(), word));
       match = -1;
       foreach (t.cpl_value[i])
         if (match < 0 && ((word ^ t.cpl_value[i]) & t.cpl_mask[i]) == 0) match = i;

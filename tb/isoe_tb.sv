@@ -612,23 +612,7 @@ module isoe_tb;
     end
   end
 
-  // A miss leaves the engine and the models in step, so it is only recorded and fails the run at
-  // its end. The phases behind it still run and report.
-  int miss_count = 0;
-  string first_miss = "";
-  string miss_phases = "";
-  string last_miss_phase = "";
-
-  function automatic void miss(string reason);
-    miss_count++;
-    if (miss_count == 1) first_miss = {"phase ", phase_name, ": ", reason};
-    if (miss_count == 1 || phase_name != last_miss_phase) begin
-      $display("%0d: MISS phase %s: %s", cycle, phase_name, reason);
-      miss_phases = (miss_phases == "") ? phase_name : {miss_phases, ", ", phase_name};
-      last_miss_phase = phase_name;
-    end
-  endfunction
-
+  // misses are recorded by the model package and fail the run at its end
   function automatic void fail_on_misses();
     if (miss_count == 0) return;
     phase_name = "";
