@@ -10,6 +10,7 @@ package isoe_target_pkg;
     bit [63:0] lun;
     int edtl;
     int received;
+    int data_outs;
     int solicit_next;
     bit [31:0] r2tsn;
     bit done;
@@ -34,6 +35,7 @@ package isoe_target_pkg;
     int inject_skip;
     bit keep_open_on_error;
     bit errored;
+    int status_after;
 
     function new();
       open = 1'b0;
@@ -51,6 +53,7 @@ package isoe_target_pkg;
       inject_skip = 0;
       keep_open_on_error = 1'b0;
       errored = 1'b0;
+      status_after = 0;
     endfunction
   endclass
 
@@ -86,6 +89,7 @@ package isoe_target_pkg;
       c.window = int'(c.max_cmdsn - c.exp_cmdsn) + 1;
       c.inject_code = 0;
       c.errored = 1'b0;
+      c.status_after = 0;
       foreach (tasks[key]) if (tasks[key].conn == conn) tasks.delete(key);
     endfunction
 
@@ -255,7 +259,9 @@ package isoe_target_pkg;
       t = tasks[int'(itt)];
       if (t.done || conns[t.conn].silent) return;
       t.received += p.data.size();
-      if (t.received >= t.edtl) send_response(t, 8'h00);
+      t.data_outs++;
+      if (conns[t.conn].status_after != 0 && t.data_outs == conns[t.conn].status_after) send_check_condition(t);
+      else if (t.received >= t.edtl) send_response(t, 8'h00);
       else if (p.header[1][7] && p.field(20) != RESERVED_TAG && !conns[t.conn].r2t_all_at_once) solicit(t);
     endfunction
 
@@ -410,6 +416,21 @@ package isoe_target_pkg;
       p.data.push_back(8'h70);
       for (int i = 1; i < 18; i++) p.data.push_back(byte'(random.next()));
       set_length(p, p.data.size());
+    endfunction
+
+    // CHECK CONDITION before all the data has arrived, with the rest as an underflow residual
+    function void send_check_condition(isoe_target_task t);
+      isoe_pdu p;
+      isoe_target_conn c;
+      c = conns[t.conn];
+      p = new_pdu(t.conn, OP_SCSI_RSP, t.itt);
+      p.header[1] |= 8'h02;
+      p.set(44, t.edtl - t.received);
+      p.set(24, c.statsn);
+      c.statsn++;
+      add_sense(p);
+      t.done = 1'b1;
+      emit(p);
     endfunction
 
     // SCSI Response with an underflow residual
