@@ -1450,6 +1450,26 @@ module isoe_tb;
     check_connection_row(12);
   endtask
 
+  // A 32 KB write under one R2T, sent in 128 Data-Out PDUs of 256 bytes, which the target ends with
+  // CHECK CONDITION after the tenth while the burst goes on. The completion must carry every byte of
+  // the task that left on tcp_tx_ (completion_offered checks it).
+  task automatic test_early_status();
+    isoe_task t;
+    configure(14, 1, 1, 1, 0, 256, 32768, 256, 32'd70, 32'd700, 16);
+    enable_connection(14);
+    target.conns[14].r2t_burst = 32768;
+    target.conns[14].status_after = 10;
+    t = make_task(14, KIND_WRITE, 32768, 8, 0);
+    submit(t, 0);
+    wait_quiet("write ended by CHECK CONDITION during its burst", 20000);
+    $display("%0d: %s: status after %0d bytes, completion with %0d bytes sent", cycle, t.name(), t.bytes_at_status,
+             t.bytes_sent);
+    if (t.bytes_at_status == 0 || t.bytes_at_status >= t.edtl)
+      fail($sformatf("the status of %s did not arrive during its burst (%0d bytes sent by then)", t.name(),
+                     t.bytes_at_status));
+    check_connection_row(14);
+  endtask
+
   // a NOP-In that the target had queued, taken out so that the bench decides when it is sent
   function automatic isoe_pdu detached_ping(int conn);
     bit hold;
@@ -2495,6 +2515,128 @@ module isoe_tb;
     check_errors(3'b000);
   endtask
 
+  // A write whose first R2T asks for one 64-byte Data-Out PDU, built while the TOE takes nothing, is
+  // ended by a second R2T with a wrong R2TSN. Its exception completion must wait until both PDUs have
+  // left on tcp_tx_, and no PDU with its ITT may follow it (tx_packet checks that in every run).
+  task automatic test_late_data_out();
+    isoe_task t;
+    int seen;
+    int waited;
+    configure(19, 1, 1, 1, 0, 64, 512, 128, 32'd90, 32'd900, 16);
+    enable_connection(19);
+    target.conns[19].r2t_burst = 64;
+    target.conns[19].inject_code = EXC_R2TSN;
+    target.conns[19].inject_skip = 1;
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    t = make_task(19, KIND_WRITE, 128, 2, 0);
+    submit(t, 0);
+    wait_commands_seen(seen + 1, 4000);
+    if (target.held.size() != 2) fail($sformatf("%0d R2Ts held, expected 2", target.held.size()));
+
+    tx_ready_percent = 0;
+    target.out.push_back(target.held.pop_front());
+    wait_cycles(300);
+    target.release_held();
+    target.hold = 1'b0;
+    waited = 0;
+    while (!t.cpl_offered && waited < 300 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("%0d: %s: completion %0s with tcp_tx_tready held low and %0d bytes sent", cycle, t.name(),
+             t.cpl_offered ? "offered" : "not offered", t.bytes_sent);
+    if (t.bytes_sent != 0) fail("a Data-Out left while tcp_tx_tready was held low");
+    tx_ready_percent = 100;
+    wait_engine_disable(19);
+    sweep_connection(19);
+    wait_quiet("write ended with Data-Out in the transmit stream", 4000);
+    check_errors(3'b000);
+  endtask
+
+  // A receive exception of write W waits in placement behind the held host writes of a read on
+  // another connection. W's burst then runs into the end of its SG list, whose exception is posted
+  // and frees W's tag, and a write on a third connection takes the tag, with R2Ts stored. The late
+  // receive exception must be dropped: W gets one completion and the new write runs to its status.
+  task automatic test_stale_exception();
+    isoe_task victim;
+    isoe_task reader;
+    isoe_task next;
+    isoe_pdu held[$];
+    int seen;
+    int waited;
+    configure(20, 0, 0, 1, 0, 256, 8192, 256, 32'd10, 32'd100, 16);
+    configure(21, 0, 0, 1, 0, 8192, 65536, 65536, 32'd20, 32'd200, 16);
+    configure(22, 0, 0, 1, 0, 256, 1024, 256, 32'd30, 32'd300, 16);
+    for (int conn = 20; conn <= 22; conn++) enable_connection(conn);
+    target.conns[20].r2t_burst = 8192;
+    target.conns[20].inject_code = EXC_R2TSN;
+    target.conns[20].inject_skip = 1;
+    target.conns[21].data_in_min = 64;
+    target.conns[21].data_in_max = 64;
+    target.conns[21].status_in_data_percent = 100;
+    target.conns[22].r2t_burst = 256;
+
+    // W: 16 KB asked for over 6 KB of SG entries, so the first burst ends at the list end
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    victim = even_task(20, KIND_WRITE, 3, 2048);
+    victim.edtl = 16384;
+    reader = make_task(21, KIND_READ, 64, 1, 0);
+    submit(victim, 0);
+    wait_commands_seen(seen + 1, 4000);
+    submit(reader, 0);
+    wait_commands_seen(seen + 2, 4000);
+    if (target.held.size() != 3) fail($sformatf("%0d PDUs held, expected two R2Ts and a Data-In", target.held.size()));
+    foreach (target.held[i]) held.push_back(target.held[i]);
+    target.held.delete();
+
+    // the read's Data-In waits in placement for the host writes
+    wr_hold = 1'b1;
+    target.out.push_back(held[2]);
+    wait_quiet_rx("Data-In behind held host writes", 2000);
+
+    // W's first burst stops in the transmit stream, and then its bad R2T is taken
+    tx_ready_percent = 0;
+    target.out.push_back(held[0]);
+    wait_cycles(200);
+    target.out.push_back(held[1]);
+    wait_engine_disable(20);
+    if (reader.completed) fail("the read completed with its host writes held");
+
+    // the burst runs on to the SG-list end, and the transmit exception frees W's tag
+    tx_ready_percent = 100;
+    waited = 0;
+    while (!victim.completed && waited < 6000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!victim.completed) fail($sformatf("%s got no completion while the host writes were held", victim.name()));
+    $display("%0d: %s ended with %0d bytes sent, host writes still held", cycle, victim.name(), victim.bytes_sent);
+    wait_cycles(50);
+
+    // a write on conn 22 takes the tag, and its R2Ts wait while the TOE takes nothing
+    next = make_task(22, KIND_WRITE, 1024, 2, 0);
+    submit(next, 0);
+    wait_commands_seen(seen + 3, 4000);
+    if (next.tag != victim.tag)
+      fail($sformatf("the new write got tag %0d, not the freed tag %0d", next.tag, victim.tag));
+    tx_ready_percent = 0;
+    target.release_held();
+    target.hold = 1'b0;
+    wait_quiet_rx("R2Ts of the new write", 2000);
+    wait_cycles(100);
+
+    // placement lets the late receive exception go, and then the TOE runs again
+    wr_hold = 1'b0;
+    wait_cycles(200);
+    tx_ready_percent = 100;
+    wait_quiet("new write on the reused tag", 8000);
+    if (!next.completed) fail($sformatf("%s did not complete", next.name()));
+    sweep_connection(20);
+    check_errors(3'b000);
+  endtask
+
   function automatic bit earlier_login_live(int conn);
     foreach (model.by_host[id]) begin
       isoe_task t;
@@ -2672,6 +2814,73 @@ module isoe_tb;
     for (int i = 0; i < 8; i++) submit(make_task(conn, i % 3, 900, 4, 0), 0);
     wait_quiet("traffic after the fills", 20000);
     check_connection_row(conn);
+  endtask
+
+  // SWEEP of conn 3 while conn 5 takes a new command on a tag whose descriptor row still names conn 3.
+  // The host leaves the status of that tag's last task in the completion port, so the scan stops to
+  // post the abort at the tag below. It resumes a fixed number of cycles after cpl_ready rises, and
+  // the new command is offered at an offset from that edge which steps by one cycle per round, while
+  // R2Ts of a write on conn 5 keep the descriptor memory busy. The new task must end with its own
+  // status, and the unanswered task of conn 3 with one aborted completion.
+  task automatic test_sweep_race();
+    isoe_task writer;
+    isoe_task silent;
+    isoe_task answered;
+    isoe_task fresh;
+    int seen;
+    int waited;
+    configure(3, 0, 0, 1, 0, 512, 2048, 512, 32'd10, 32'd10, 64);
+    configure(5, 0, 0, 1, 0, 64, 2048, 64, 32'd20, 32'd20, 250);
+    enable_connection(5);
+    target.conns[5].r2t_burst = 16;
+    for (int round = 0; round < 16 && !failed; round++) begin
+      next_login(3);
+      enable_connection(3);
+
+      // tags in order: a write on conn 5 with its 32 R2Ts held, a task of conn 3 left unanswered,
+      // and one of conn 3 whose status stays in the completion port
+      target.hold = 1'b1;
+      seen = target.commands_seen;
+      writer = make_task(5, KIND_WRITE, 512, 2, 0);
+      submit(writer, 0);
+      wait_commands_seen(seen + 1, 4000);
+      target.conns[3].silent = 1'b1;
+      silent = make_task(3, KIND_NONE, 0, 1, 0);
+      submit(silent, 0);
+      wait_commands_seen(seen + 2, 4000);
+      target.conns[3].silent = 1'b0;
+      answered = make_task(3, KIND_NONE, 0, 1, 0);
+      submit(answered, 0);
+      wait_commands_seen(seen + 3, 4000);
+      cpl_ready_percent = 0;
+      target.out.push_back(target.held.pop_back());
+      waited = 0;
+      while (!answered.cpl_offered && waited < 4000 && !failed) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!answered.cpl_offered) fail("the status of conn 3 was never offered");
+      disable_connection(3);
+
+      // the scan stops at the unanswered task, and the R2Ts of the write start a while before the
+      // new command
+      start_sweep(3);
+      wait_cycles(100);
+      target.release_held();
+      target.hold = 1'b0;
+      wait_cycles(8 + 6 * (round / 4));
+
+      @(negedge clk);
+      fresh = make_task(5, KIND_NONE, 0, 1, 0);
+      submit(fresh, round % 4);
+      cpl_ready_percent = 100;
+      finish_sweep(3);
+      wait_quiet("commands of conn 5 during the sweep of conn 3", 8000);
+      $display("%0d: round %0d: tags %0d, %0d and %0d, new task on tag %0d", cycle, round, writer.tag, silent.tag,
+               answered.tag, fresh.tag);
+    end
+    check_errors(3'b000);
+    check_connection_row(5);
   endtask
 
   task automatic wait_header_taken(input isoe_task t);
@@ -3006,6 +3215,8 @@ module isoe_tb;
       test_write_r2t();
       next_phase("r2t_window");
       test_r2t_window();
+      next_phase("early_status");
+      test_early_status();
       run_done = 1'b1;
     end
   end
@@ -3043,6 +3254,10 @@ module isoe_tb;
       test_digest_status();
       next_phase("error_free");
       test_error_free();
+      next_phase("late_data_out");
+      test_late_data_out();
+      next_phase("stale_exception");
+      test_stale_exception();
       run_done = 1'b1;
     end
   end
@@ -3085,6 +3300,8 @@ module isoe_tb;
       test_sweep();
       next_phase("disable");
       test_disable();
+      next_phase("sweep_race");
+      test_sweep_race();
       run_done = 1'b1;
     end
   end
