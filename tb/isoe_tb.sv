@@ -2516,7 +2516,7 @@ module isoe_tb;
   endtask
 
   // A write whose first R2T asks for one 64-byte Data-Out PDU, built while the TOE takes nothing, is
-  // ended by a second R2T with a wrong R2TSN. Its exception completion must wait until both PDUs have
+  // ended by a second R2T with a wrong R2TSN. Its exception completion must wait until that PDU has
   // left on tcp_tx_, and no PDU with its ITT may follow it (tx_packet checks that in every run).
   task automatic test_late_data_out();
     isoe_task t;
