@@ -47,7 +47,7 @@ $(TECH_DIR)/views.tcl: $(TECH_DIR)/inputs.sha256
 ORFS_WORK := $(SYNTH_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/isoe/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/isoe/base
-SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_MAKEFILE) $(SYNTH_CONFIG) $(FLOW_SDC) $(TECH_DIR)/dont_use.txt $(TECH_DIR)/rc.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_MAKEFILE) $(SYNTH_CONFIG) flow/synth/canonicalize.tcl $(FLOW_SDC) $(TECH_DIR)/dont_use.txt $(TECH_DIR)/rc.tcl
 
 synth: $(SYNTH_DIR)/isoe.v
 

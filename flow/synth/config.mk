@@ -34,5 +34,8 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# State machines keep the RTL's encoding
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth/canonicalize.tcl
+
 # Estimation RC for the database step
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/build/tech/rc.tcl
