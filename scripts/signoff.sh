@@ -25,8 +25,13 @@ step() {
 }
 
 step build make final THREADS="$threads"
-# SIGNOFF OPEN (every miss listed in signoff/pending) exits 0.
-step signoff signoff run signoff/isoe.toml -j "$threads" --out build/signoff/isoe
+# SIGNOFF OPEN (every miss listed in signoff/pending) exits 0. RECORD=1 renews runs/signoff.csv,
+# which is then committed with the run's record.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff signoff run signoff/isoe.toml -j "$threads" "${record[@]}" --out build/signoff/isoe
 step scan-flush make scan-flush SCAN_NETLIST=build/flow/final.v
 step scan-flush-broken make scan-flush-broken SCAN_NETLIST=build/flow/final.v
 step reset-check make reset-check

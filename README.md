@@ -81,7 +81,7 @@ must fail) and `signoff run --early` on the placed database. Other targets:
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
 | `make cts`, `make groute`, `make droute`, `make eco` | clock tree with the scan restitch, global route, detailed route with fill, and the post-route ECO on the routed database |
 | `make final` | extraction, final timing, netlist, DEF and GDS, and a picture of the routed block |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views) |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
 | `make rc-fit`, `make margins` | the per-layer RC fit against extraction, and the setup margin of each stage |
 | `make unit` | every unit testbench |
