@@ -472,10 +472,11 @@ estimate_parasitics -placement
 # Clock gate balance
 # The builder balances a gated subtree only coarsely against the free leaves: on the frozen RTL
 # the register means of the 170 gated groups spread from 401 to 516 ps at the slow corner, while
-# the ungated registers sat at 454 to 495 ps. Each gate whose registers' mean lies more than
-# 10 ps from the ungated mean is fed instead from the ungated tree net, with a load within 40 um
-# of the gate, whose arrival plus the gate's own insertion comes nearest that mean. Three
-# rounds, since moved gates load their new nets.
+# the ungated registers sat at 454 to 495 ps. A gate whose registers' mean lies more than 10 ps
+# before the ungated registers' mean gets a clock buffer in front of its clock pin, placed at the
+# gate, one more in each round while it stays early. The gate's old net sees the same single load,
+# so nothing else moves. Feeding early gates from later tree nets instead was tried first, and the
+# spread did not shrink, because the moved gates loaded the leaves.
 proc register_arrivals {net} {
   set arrivals {}
   set pending [list $net]
@@ -498,6 +499,7 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+set delay_master [[ord::get_db] findMaster [lsearch -inline -regexp $clock_buffers {^BUFx4_}]]
 set clk_net [[$block findBTerm clk] getNet]
 set gates {}
 foreach inst [$block getInsts] {
@@ -505,56 +507,39 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-for {set round 0} {$round < 3} {incr round} {
+set delay_buffers 0
+for {set round 0} {$round < 5} {incr round} {
   lassign [tree_nets $clk_net] trunk leaves
-  set free_nets {}
-  set load_points {}
-  foreach net [concat $trunk $leaves] {
-    if {[string match clknet_macro_* [$net getName]]} continue
-    lappend free_nets $net
-    foreach load [loads_of $net] {
-      lappend load_points [concat [list $net $load] [centre $load]]
-    }
-  }
   set target [mean [concat {*}[lmap leaf $leaves {register_arrivals $leaf}]]]
   set spread {}
-  set moved 0
+  set early {}
   foreach gate $gates {
-    set input [$gate findITerm CLK]
-    if {[$input getNet] eq "NULL" || [$input getNet] ni $free_nets} continue
     set registers [register_arrivals [[$gate findITerm GCLK] getNet]]
     if {![llength $registers]} continue
     set lateness [expr {[mean $registers] - $target}]
     lappend spread $lateness
-    if {abs($lateness) <= 10} continue
-    set insertion [expr {[mean $registers] - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
-    lassign [centre $gate] x y
-    set nearest {}
-    foreach point $load_points {
-      lassign $point net load load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$distance > 40 || $load eq $input} continue
-      if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 1]} {
-        dict set nearest $net [list $load $distance]
-      }
+    if {$lateness < -10} {
+      lappend early $gate
     }
-    set best {}
-    dict for {net entry} $nearest {
-      set arrival [get_property [sta::find_pin [[lindex $entry 0] getName]] arrival_max_rise]
-      set miss [expr {abs($arrival + $insertion - $target)}]
-      if {$best eq {} || $miss < [lindex $best 1]} {
-        set best [list $net $miss]
-      }
-    }
-    if {$best eq {} || [lindex $best 0] eq [$input getNet] || [lindex $best 1] > abs($lateness) - 5} continue
-    $input connect [lindex $best 0]
-    incr moved
   }
-  puts [format "cts: gate balance round %d, gated register means %.1f to %.1f ps from the ungated mean %.1f ps, %d gates moved" \
-    $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target $moved]
-  if {!$moved} break
+  puts [format "cts: gate balance round %d, gated register means %.1f to %.1f ps from the ungated mean %.1f ps, %d gates early" \
+    $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target [llength $early]]
+  if {![llength $early]} break
+  foreach gate $early {
+    set input [$gate findITerm CLK]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_gate_$delay_buffers]
+    set net [odb::dbNet_create $block clknet_gate_$delay_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr delay_buffers
+  }
   estimate_parasitics -placement
 }
+puts "cts: $delay_buffers clock buffers in front of early clock gates"
 
 # Macro clock balance
 # A macro's clock can still come early or late, by the level of its feed and the wire to its

@@ -5,7 +5,7 @@ set flow_dir $::env(FLOW_DIR)
 # Picture
 # As for placement, save_image needs a GUI session, so the stage reruns this file offscreen
 # with FINAL_PICTURE set. It shows the cells, the macros and the signal routing, without the
-# M8 and M9 mesh that would cover them.
+# supply wires and the M8 and M9 mesh that would cover them.
 if {[info exists ::env(FINAL_PICTURE)]} {
   read_db $flow_dir/final.odb
   set block [ord::get_db_block]
@@ -15,6 +15,8 @@ if {[info exists ::env(FINAL_PICTURE)]} {
   foreach layer {M8 V8 M9 V7} {
     gui::set_display_controls "Layers/$layer" visible false
   }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -area $area -resolution [expr {([lindex $area 3] - [lindex $area 1]) / 400.0}] \
