@@ -151,26 +151,41 @@ again at the smaller share.
 Hand-off views
 ==============
 
-The views are to be written from the final routed and extracted database. The flow reaches
-placement so far, and the make target that builds the views has not been written, so none of them
-exists yet.
+``make views`` writes the views into ``build/views`` from the final routed and extracted
+database. Each Liberty view is written in an OpenROAD session of its own, with only that corner
+loaded, because with both corners loaded the fast view takes the slow clock-to-output and hides
+hold misses at the chip level. The views are written without the ports' driving cell, so the chip
+applies its own drivers.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``final.gds``
      - Layout of the block. The regfile and SRAM macros are abstract in the kit and appear as empty
        cells where the kit has no layout for them.
    * - LEF
+     - ``isoe.lef``
      - Abstract with pins, the M7 reservation bands as obstructions, and the power pins on M9
    * - Liberty
-     - Timing model of the block at the sign-off corners. It rests on typical-only macro models, so
-       its figures are estimates.
+     - ``isoe_slow.lib``, ``isoe_fast.lib``
+     - Timing model of the block at SS and FF. Arcs through the regfiles and the SRAM rest on their
+       typical-only models with a 10% derate, so they are estimates, and each file says so in its
+       first lines.
    * - Netlist
+     - ``final.v``
      - Verilog of the final block, with scan inserted
    * - SPEF
-     - Parasitics from OpenRCX extraction of the routed block
+     - ``final_slow.spef``, ``final_fast.spef``
+     - Parasitics from OpenRCX extraction of the routed block, per corner
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - ``isoe_func.sdc``, ``isoe_shift.sdc``, ``final.sdc``
+     - Constraints for the ``func`` and ``shift`` modes, and the flow's constraints as the last
+       stage read them
+
+Which figures are estimates: every timing figure that passes through a macro (the regfiles and
+the SRAM have typical-only views), the macro power (the specification's 3 and 4 mW on top of the
+kit's placeholder Liberty power), and therefore the IR drop.

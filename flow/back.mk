@@ -38,7 +38,7 @@ BACK_ENV := TMPDIR=/tmp $(BACK_SETTINGS)
 # The settings above go into each stamp as text, so edits elsewhere in this file rerun nothing.
 BACK_INPUTS := $(STAGE_INPUTS)
 
-.PHONY: cts groute droute eco final margins views check-final
+.PHONY: cts groute droute eco final margins views check-final clock-skew clock-skew-damaged
 
 # Content stamps, as for the stages up to placement
 define back_stamp
@@ -105,6 +105,17 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb
 	$(BACK_ENV) FINAL_PICTURE=$@ QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui -exit \
 	  flow/final.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
 	test -s $@
+
+# Clock skew between clk registers, by clock-gate group, on the extracted database
+clock-skew: $(FLOW_DIR)/final.odb
+	$(BACK_ENV) openroad -no_init -exit scripts/clock_skew.tcl > $(FLOW_DIR)/clock_skew.log 2>&1 \
+	  || { grep '^clock_skew:' $(FLOW_DIR)/clock_skew.log; exit 1; }
+	grep '^clock_skew:' $(FLOW_DIR)/clock_skew.log
+
+clock-skew-damaged: $(FLOW_DIR)/final.odb
+	if $(BACK_ENV) DAMAGE=1 openroad -no_init -exit scripts/clock_skew.tcl > $(FLOW_DIR)/clock_skew_damaged.log 2>&1; then \
+	  echo "clock-skew-damaged: the check passed a damaged copy"; exit 1; fi
+	grep '^clock_skew: FAIL' $(FLOW_DIR)/clock_skew_damaged.log
 
 # Stage margins
 # Setup margins of placement, clock tree and global route against extracted timing

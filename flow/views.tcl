@@ -37,7 +37,19 @@ set_propagated_clock [all_clocks]
 read_spef $flow_dir/final_$corner.spef
 
 write_timing_model -library_name isoe_$corner $views_dir/isoe_$corner.lib
-puts "views: isoe_$corner.lib written"
+
+# Estimate note
+# The regfiles and the SRAM have a typical view only, so every arc through them is an estimate
+# at this corner, and the view says so in its first lines.
+set stream [open $views_dir/isoe_$corner.lib]
+set text [read $stream]
+close $stream
+set stream [open $views_dir/isoe_$corner.lib w]
+puts $stream "/* isoe at the $corner corner. Arcs through the fakeregfile and fakeram macros rest on their"
+puts $stream "   typical-only views with a 10% derate, so they are estimates. */"
+puts -nonewline $stream $text
+close $stream
+puts "views: isoe_$corner.lib written, marked as resting on typical-only macro views"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/isoe.lef
   puts "views: isoe.lef written"
