@@ -38,6 +38,8 @@ step reset-check make reset-check
 step reset-check-broken make reset-check-broken
 step check-final make check-final THREADS="$threads"
 step margins make margins
+step clock-skew make clock-skew THREADS="$threads"
+step clock-skew-damaged make clock-skew-damaged THREADS="$threads"
 step views make views
 
 grep -h '^SIGNOFF' build/signoff/isoe/report.txt 2>/dev/null || echo "signoff: no verdict"
