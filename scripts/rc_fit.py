@@ -174,6 +174,28 @@ def within(model, actual):
     return sum(abs(m - a) <= TOLERANCE * a for m, a in pairs) / len(pairs)
 
 
+def best_scale(pairs):
+    """Number of (estimate, target) pairs within the tolerance at the best common scale, and that scale."""
+    events = []
+    for estimate, target in pairs:
+        if estimate > 0:
+            events.append((target * (1 - TOLERANCE) / estimate, 0))
+            events.append((target * (1 + TOLERANCE) / estimate, 1))
+    events.sort()
+    count = best = 0
+    low = high = 0.0
+    for index, (value, end) in enumerate(events):
+        if end:
+            count -= 1
+            continue
+        count += 1
+        if count > best:
+            best = count
+            low = value
+            high = events[index + 1][0]
+    return best, (low + high) / 2
+
+
 # Fit
 
 def fit(arguments):
@@ -267,11 +289,11 @@ def fit(arguments):
         sample["model_c"] = sum(l * rc[1] for l, rc in zip(sample["lengths"], layer_rc))
         sample["model_c"] += sample["pins"] * pin_capacitance
 
-    # Wire figures for estimation
+    # Wire capacitance for estimation
     # Placement sees only a Steiner tree, so its figures per um take in the layer mix and the
-    # detour of routed nets. They are fitted, horizontal and vertical apart, to the layer model
-    # of the nets that carry a wire delay near or above the threshold, since those are the
-    # nets whose estimate matters.
+    # detour of routed nets. Capacitance is fitted, horizontal and vertical apart, to the layer
+    # model of the nets that carry a wire delay near or above the threshold, so that drivers see
+    # their extracted load.
     slow_nets = {plain(row["net"]) for row in delays if float(row["delay_ps"]) >= arguments.threshold / 2}
     wire_rc = {}
     wire_basis = {}
@@ -291,7 +313,50 @@ def fit(arguments):
         h_r, v_r = nnls(rows, [s["model_r"] for s in chosen], 2)
         h_c, v_c = nnls(rows, [s["model_c"] for s in chosen], 2)
         wire_rc[kind] = (h_r, v_r, h_c, v_c)
-        wire_basis[kind] = f"{basis}, {len(chosen)} nets"
+        wire_basis[kind] = f"fitted to the {basis}, {len(chosen)} nets"
+
+    # Signal wire resistance from the arc delays
+    # Most arcs above the threshold are on nets of 16 loads or more, routed on M2 and M3 as a
+    # staircase with a via at every turn, so the path to a load has about twice the resistance
+    # of its wire alone and runs longer than the Steiner path. Net totals do not show that, so
+    # the resistance is fitted to the wire delays themselves. The estimator's delay is close to
+    # linear in each direction's resistance at a given capacitance, and six estimates with one
+    # figure at a time set give each arc's delay for any figures.
+    model_share = None
+    if arguments.basis and wire_rc["signal"] is not None:
+        _, _, h_c, v_c = wire_rc["signal"]
+        reference = {}
+        for row in delays:
+            if row["kind"] == "signal" and float(row["delay_ps"]) > arguments.threshold:
+                reference[(row["driver"], row["load"])] = float(row["delay_ps"])
+        runs = {}
+        for name in ("h", "hh", "hv", "v", "vh", "vv"):
+            runs[name] = read_delays(Path(arguments.basis) / f"basis_{name}.tsv")
+        resistance = arguments.basis_resistance
+        capacitance = arguments.basis_capacitance
+        terms = []
+        for item, delay in reference.items():
+            if any(item not in runs[name] for name in runs):
+                continue
+            bare_h, bare_v = runs["h"][item][1], runs["v"][item][1]
+            per_h = bare_h + (h_c * (runs["hh"][item][1] - bare_h) + v_c * (runs["hv"][item][1] - bare_h)) / capacitance
+            per_v = bare_v + (h_c * (runs["vh"][item][1] - bare_v) + v_c * (runs["vv"][item][1] - bare_v)) / capacitance
+            terms.append((per_h / resistance, per_v / resistance, delay))
+        if not terms:
+            raise InputError(f"{arguments.basis}: no signal arc above the threshold in the basis estimates")
+        best = (-1, 0.0, 0.0)
+        for step in range(81):
+            ratio = 4.0 ** (step / 40 - 1)
+            hits, scale = best_scale([(h + ratio * v, delay) for h, v, delay in terms])
+            if hits > best[0]:
+                best = (hits, scale, ratio)
+        hits, scale, ratio = best
+        wire_rc["signal"] = (scale, scale * ratio, h_c, v_c)
+        model_share = hits / len(terms)
+        wire_basis["signal"] = (
+            f"capacitance {wire_basis['signal']}, resistance fitted to {len(terms)} signal arcs"
+            f" above {arguments.threshold:g} ps ({model_share:.1%} within {TOLERANCE:.0%} in the linear model)"
+        )
 
     factor = DAMAGE_FACTOR if arguments.damage else 1.0
 
@@ -315,6 +380,13 @@ def fit(arguments):
             continue
         note = "" if i in fitted_cuts else "  ;# too few vias to fit, kit figure"
         lines.append(f"set_layer_rc -via {cut} -resistance {r:.5e}{note}")
+    lines += [
+        "",
+        "# Steiner trees",
+        "# The figures below hold for minimum-length trees, which the router builds too. The default",
+        "# mix with shortest paths gives dense nets driver-to-load paths far shorter than routed.",
+        "set_routing_alpha 0",
+    ]
     lines += ["", "# wires"]
     for kind in ("signal", "clock"):
         if wire_rc[kind] is None:
@@ -364,8 +436,9 @@ def fit(arguments):
             h_r, v_r, h_c, v_c = wire_rc[kind]
             summary.append(
                 f"{kind} wires: h {h_r:.3e} kohm/um {h_c:.3e} fF/um, v {v_r:.3e} kohm/um {v_c:.3e} fF/um,"
-                f" from the {wire_basis[kind]} (kit {stock_wires[kind][0]:.3e} kohm/um {stock_wires[kind][1]:.3e} fF/um)"
+                f" kit {stock_wires[kind][0]:.3e} kohm/um {stock_wires[kind][1]:.3e} fF/um"
             )
+            summary.append(f"  {wire_basis[kind]}")
     if arguments.damage:
         summary.append(f"DAMAGED: capacitance multiplied by {DAMAGE_FACTOR:g} in the table")
     Path(arguments.summary).write_text("\n".join(summary) + "\n")
@@ -402,6 +475,8 @@ def compare(extracted, estimated, kind, threshold):
         "median": percentile(ratios, 0.5),
         "low": percentile(ratios, 0.05),
         "high": percentile(ratios, 0.95),
+        "error": percentile([abs(ratio - 1) for ratio in ratios], 0.5),
+        "error_high": percentile([abs(ratio - 1) for ratio in ratios], 0.9),
     }
 
 
@@ -420,7 +495,7 @@ def report(arguments):
         f"the estimate is within {TOLERANCE:.0%} of the extracted delay. The bar is {BAR:.0%} of signal arcs.",
         "The rows by net take each net's largest wire delay over its loads instead.",
         "",
-        f"{'nets':<7} {'by':<4} {'figures':<7} {'count':>6} {'within':>7} {'share':>7} {'median':>7} {'p5':>6} {'p95':>6}",
+        f"{'nets':<7} {'by':<4} {'figures':<7} {'count':>6} {'within':>7} {'share':>7} {'median':>7} {'p5':>6} {'p95':>6} {'err50':>6} {'err90':>6}",
     ]
     results = {}
     for kind in ("signal", "clock"):
@@ -431,14 +506,18 @@ def report(arguments):
                 results[(kind, unit, name)] = result
                 share = "-" if result["arcs"] == 0 else f"{result['share']:.1%}"
                 if result["arcs"]:
-                    ratios = f"{result['median']:>7.3f} {result['low']:>6.3f} {result['high']:>6.3f}"
+                    ratios = (
+                        f"{result['median']:>7.3f} {result['low']:>6.3f} {result['high']:>6.3f}"
+                        f" {result['error']:>6.1%} {result['error_high']:>6.1%}"
+                    )
                 else:
-                    ratios = f"{'-':>7} {'-':>6} {'-':>6}"
+                    ratios = f"{'-':>7} {'-':>6} {'-':>6} {'-':>6} {'-':>6}"
                 lines.append(
                     f"{kind:<7} {unit:<4} {name:<7} {result['arcs']:>6} {result['within']:>7} {share:>7} {ratios}"
                 )
     lines.append("")
-    lines.append("Ratios are estimated over extracted wire delay. Clock nets are shown but not held to the bar.")
+    lines.append("Ratios are estimated over extracted wire delay, and err50 and err90 are the median and the 90th")
+    lines.append("percentile of the error |ratio - 1|. Clock nets are shown but not held to the bar.")
     lines.append("")
     if arguments.fit:
         lines += Path(arguments.fit).read_text().splitlines()
@@ -480,6 +559,9 @@ def main():
     fit_parser.add_argument("--table", required=True, help="fitted table to write")
     fit_parser.add_argument("--summary", required=True, help="fit summary to write")
     fit_parser.add_argument("--threshold", type=float, default=THRESHOLD_PS, help="wire delay threshold in ps")
+    fit_parser.add_argument("--basis", help="folder of the six basis estimates, from rc_fit.tcl")
+    fit_parser.add_argument("--basis-resistance", type=float, default=0.05, help="resistance set in a basis estimate, kohm/um")
+    fit_parser.add_argument("--basis-capacitance", type=float, default=0.18, help="capacitance set in a basis estimate, fF/um")
     fit_parser.add_argument("--damage", action="store_true", help="double every capacitance in the table")
 
     report_parser = commands.add_parser("report", help="compare estimated and extracted wire delays")

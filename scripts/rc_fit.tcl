@@ -140,7 +140,11 @@ write_wire_delays $work_dir/stock.tsv
 
 # Steiner length of each net by direction
 # The estimate is run once with 1 fF/um on horizontal wires only and once on vertical wires
-# only, so that each net's wire capacitance reads as its length in um.
+# only, so that each net's wire capacitance reads as its length in um. From here on the trees
+# are of minimum length, as in the fitted table.
+set_routing_alpha 0
+suppress_message EST 10
+suppress_message EST 11
 suppress_message EST 12
 suppress_message EST 13
 foreach direction {h v} {
@@ -154,6 +158,28 @@ foreach direction {h v} {
     set steiner($net_name,$direction) [expr {[sta::Net_wire_capacitance [$pin net] slow max] * 1e15}]
   }
 }
+
+# Basis estimates
+# Each sets one direction's resistance and at most one direction's capacitance on signal wires,
+# with the rest near zero, for the fit of resistance to the arc delays. Clock wires keep the
+# kit figures.
+source $tech_dir/rc.tcl
+set basis_resistance 0.05
+set basis_capacitance 0.18
+set small 1e-7
+foreach {run h_r v_r h_c v_c} [list \
+    h $basis_resistance $small $small $small \
+    hh $basis_resistance $small $basis_capacitance $small \
+    hv $basis_resistance $small $small $basis_capacitance \
+    v $small $basis_resistance $small $small \
+    vh $small $basis_resistance $basis_capacitance $small \
+    vv $small $basis_resistance $small $basis_capacitance] {
+  set_wire_rc -signal -h_resistance $h_r -v_resistance $v_r -h_capacitance $h_c -v_capacitance $v_c
+  estimate_parasitics -placement
+  write_wire_delays $work_dir/basis_$run.tsv
+}
+unsuppress_message EST 10
+unsuppress_message EST 11
 unsuppress_message EST 12
 unsuppress_message EST 13
 
@@ -174,7 +200,8 @@ if {$damaged} {
 set python [file join $project_dir scripts rc_fit.py]
 set fit_status [catch {exec python3 $python fit --nets $work_dir/nets.tsv --spef $flow_dir/final_slow.spef \
   --extracted $work_dir/extracted.tsv --stock $tech_dir/rc.tcl --table $work_dir/rc_fit.tcl \
-  --summary $work_dir/fit.txt {*}$options 2>@ stderr} output]
+  --summary $work_dir/fit.txt --basis $work_dir --basis-resistance $basis_resistance \
+  --basis-capacitance $basis_capacitance {*}$options 2>@ stderr} output]
 puts $output
 if {$fit_status} {
   puts "rc_fit: FAIL the fit did not finish"
