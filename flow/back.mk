@@ -139,15 +139,17 @@ check-final: $(FLOW_DIR)/final.odb
 
 # RC fit
 # Layer and wire RC fitted to the extraction of the routed block, and the share of wire delays
-# that placement estimates with it to within 10%. A passing table is copied to flow/tech, from
-# where the estimation stages can source it after rc.tcl.
+# that placement estimates with it to within 10%. The table goes to flow/tech whenever the fit
+# finishes, since placement sources it from there, and the target still fails when the share
+# misses the bar.
 .PHONY: rc-fit rc-fit-damaged
 
 rc-fit: $(FLOW_DIR)/final.odb
-	$(BACK_ENV) openroad -no_init -exit scripts/rc_fit.tcl > $(FLOW_DIR)/rc_fit.log 2>&1 \
-	  || { grep '^rc_fit:' $(FLOW_DIR)/rc_fit.log | tail -20; exit 1; }
-	grep '^rc_fit:' $(FLOW_DIR)/rc_fit.log
-	cp $(FLOW_DIR)/rc_fit/rc_fit.tcl flow/tech/rc_fit.tcl
+	rm -f $(FLOW_DIR)/rc_fit/rc_fit.tcl
+	status=0; $(BACK_ENV) openroad -no_init -exit scripts/rc_fit.tcl > $(FLOW_DIR)/rc_fit.log 2>&1 || status=$$?; \
+	  grep '^rc_fit:' $(FLOW_DIR)/rc_fit.log | tail -20; \
+	  if [ -s $(FLOW_DIR)/rc_fit/rc_fit.tcl ]; then cp $(FLOW_DIR)/rc_fit/rc_fit.tcl flow/tech/rc_fit.tcl; fi; \
+	  exit $$status
 
 # The check must fail with every fitted capacitance doubled.
 rc-fit-damaged: $(FLOW_DIR)/final.odb
