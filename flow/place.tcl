@@ -28,6 +28,9 @@ source [file join [file dirname [info script]] common.tcl]
 set_thread_count $::env(THREADS)
 read_sdc $project_dir/constraints/isoe_flow.sdc
 
+# Estimation RC fitted to extraction
+source $project_dir/flow/tech/rc_fit.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
