@@ -1464,6 +1464,47 @@ The command and completion ports are the tightest because the queue manager sits
 Their pins share the upper west edge with the command manager and completion unit, so their port
 registers are placed next to the pins. Port timing has not been run in sign-off yet.
 
+Estimation RC
+=============
+
+Placement times the design on Steiner trees, with one resistance and one capacitance per um in
+each direction for signal wires and another pair for clock wires. The kit's figures for these come
+from M2 and M3 wire alone. ``make rc-fit`` fits them to the OpenRCX extraction of a routed
+database and writes ``flow/tech/rc_fit.tcl``, which placement sources after the kit set-up. The
+table holds per-layer and per-via figures fitted to the extracted net totals, and the wire figures
+that placement uses. The wire capacitance is fitted to the extracted totals of the nets that carry
+a wire delay above 10 ps, so that drivers see their routed load. The wire resistance is fitted to
+the wire delays themselves, because most delay above 20 ps is on nets of 16 loads or more. The
+router builds those on M2 and M3 as a staircase with a via at every turn, so a load's path is
+about twice as resistive as its wire alone. The estimate builds minimum-length trees
+(``set_routing_alpha 0``), as the router does.
+
+The requirement is met when placement's wire delay, from a driver pin to a load pin at the slow
+corner, is within 10% of the extracted one on 90% of the signal arcs above 20 ps, both read with
+the same delay calculator on the same database. The check ``rc-fit`` fails below that, and
+``rc-fit-damaged`` makes sure that a table with its capacitance doubled fails as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Within 10%
+     - Median ratio
+     - 90th percentile error
+   * - Kit
+     - 7.9%
+     - 0.545
+     - 72.3%
+   * - Fitted table
+     - 27.7%
+     - 0.953
+     - 56.8%
+
+Both rows are of run 09's routed database (first-freeze RTL), as *RC fit against the extraction
+of run 09* in the run records describes. The fitted table is 3.5 times as good as the kit's figures
+but far from the bar. The rest of the error follows pin density and the routed shape of each
+net, which one figure per um cannot follow, so the requirement stays open.
+
 IR drop
 =======
 
