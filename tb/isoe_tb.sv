@@ -2816,33 +2816,55 @@ module isoe_tb;
     check_connection_row(conn);
   endtask
 
-  // SWEEP of conn 3 while conn 5 takes a new command on a tag whose descriptor row still names conn 3.
-  // The host leaves the status of that tag's last task in the completion port, so the scan stops to
-  // post the abort at the tag below. It resumes a fixed number of cycles after cpl_ready rises, and
-  // the new command is offered at an offset from that edge which steps by one cycle per round, while
-  // R2Ts of a write on conn 5 keep the descriptor memory busy. The new task must end with its own
-  // status, and the unanswered task of conn 3 with one aborted completion.
+  // SWEEP of conn 3 while conn 5 takes a new command on the tag just past the scan's stop, whose
+  // descriptor row still names conn 3. The scan stops at the tag below to post the abort of an
+  // unanswered task, because the host leaves the status of the tag's last task in the completion
+  // port, and it reaches the tag a fixed number of cycles after cpl_ready rises.
+  //
+  // The scan's read of the row is granted ahead of the new task's row write only if the descriptor
+  // arbiter last granted the command manager and then grants the scheduler and the parser in the two
+  // cycles after the header is taken. Conn 5 has a closed CmdSN window, so its second waiting command
+  // appends behind the first with a link write, the last descriptor access before the new header. A
+  // NOP-In opens the window, and the scheduler's first pop reads a descriptor, while a held SCSI
+  // Response of conn 7 reads one in the parser. The new command must end with its own status, and
+  // the unanswered task of conn 3 with one aborted completion. The three stimuli move together by a
+  // cycle from round to round against the header, which is taken only on every other cycle.
   task automatic test_sweep_race();
-    isoe_task writer;
+    isoe_task waiting;
+    isoe_task appended;
+    isoe_task answered_late;
     isoe_task silent;
     isoe_task answered;
     isoe_task fresh;
+    isoe_pdu response;
+    bit [31:0] max_cmdsn;
     int seen;
     int waited;
+    int ping_at;
+    int response_at;
+    int resume_at;
     configure(3, 0, 0, 1, 0, 512, 2048, 512, 32'd10, 32'd10, 64);
-    configure(5, 0, 0, 1, 0, 64, 2048, 64, 32'd20, 32'd20, 250);
+    configure(5, 0, 0, 1, 0, 512, 2048, 512, 32'd20, 32'd20, 0);
+    configure(7, 0, 0, 1, 0, 512, 2048, 512, 32'd30, 32'd30, 64);
+    next_login(5);
+    next_login(7);
     enable_connection(5);
-    target.conns[5].r2t_burst = 16;
-    for (int round = 0; round < 16 && !failed; round++) begin
+    enable_connection(7);
+    max_cmdsn = model.conns[5].first_max_cmdsn;
+    target.set_window(5, max_cmdsn, 1'b0);
+
+    for (int round = 0; round < 12 && !failed; round++) begin
       next_login(3);
       enable_connection(3);
 
-      // tags in order: a write on conn 5 with its 32 R2Ts held, a task of conn 3 left unanswered,
-      // and one of conn 3 whose status stays in the completion port
+      // tags in order: a waiting command of conn 5, a task of conn 7 whose status is held, a task
+      // of conn 3 left unanswered, and one whose status stays in the completion port
+      waiting = make_task(5, KIND_NONE, 0, 1, 0);
+      submit(waiting, 0);
       target.hold = 1'b1;
       seen = target.commands_seen;
-      writer = make_task(5, KIND_WRITE, 512, 2, 0);
-      submit(writer, 0);
+      answered_late = make_task(7, KIND_NONE, 0, 1, 0);
+      submit(answered_late, 0);
       wait_commands_seen(seen + 1, 4000);
       target.conns[3].silent = 1'b1;
       silent = make_task(3, KIND_NONE, 0, 1, 0);
@@ -2852,8 +2874,22 @@ module isoe_tb;
       answered = make_task(3, KIND_NONE, 0, 1, 0);
       submit(answered, 0);
       wait_commands_seen(seen + 3, 4000);
+
+      // a second command of conn 5 gets its tag now and its SG beat during the scan
+      appended = make_task(5, KIND_NONE, 0, 1, 0);
+      appended.beat_gap = 1 << 30;
+      submit(appended, 0);
+      waited = 0;
+      while (!(cmd_beat == 1 && cmd_queue.size() != 0 && cmd_queue[0] == appended) && waited < 4000 && !failed) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 4000) fail("sweep race: the header of the second waiting command was not taken");
+
+      // the status of conn 3 waits in the completion port, and the scan stops at the task below it
+      response = target.held.pop_front();
       cpl_ready_percent = 0;
-      target.out.push_back(target.held.pop_back());
+      target.release_held();
       waited = 0;
       while (!answered.cpl_offered && waited < 4000 && !failed) begin
         @(posedge clk);
@@ -2861,26 +2897,35 @@ module isoe_tb;
       end
       if (!answered.cpl_offered) fail("the status of conn 3 was never offered");
       disable_connection(3);
-
-      // the scan stops at the unanswered task, and the R2Ts of the write start a while before the
-      // new command
       start_sweep(3);
       wait_cycles(100);
-      target.release_held();
-      target.hold = 1'b0;
-      wait_cycles(8 + 6 * (round / 4));
+      appended.beat_gap = 0;
+      wait_cycles(60);
 
-      @(negedge clk);
+      // the timed part, counted from one rising edge
+      resume_at = 24 + round % 3;
+      response_at = resume_at + 1;
+      ping_at = resume_at - 21;
       fresh = make_task(5, KIND_NONE, 0, 1, 0);
-      submit(fresh, round % 4);
-      cpl_ready_percent = 100;
+      for (int step = 0; step <= 40 && !failed; step++) begin
+        if (step == 27) submit(fresh, 0);
+        if (step == ping_at) begin
+          max_cmdsn += 3;
+          target.set_window(5, max_cmdsn, 1'b1);
+        end
+        if (step == response_at) target.out.push_back(response);
+        if (step == resume_at) cpl_ready_percent = 100;
+        @(posedge clk);
+      end
+
       finish_sweep(3);
-      wait_quiet("commands of conn 5 during the sweep of conn 3", 8000);
-      $display("%0d: round %0d: tags %0d, %0d and %0d, new task on tag %0d", cycle, round, writer.tag, silent.tag,
-               answered.tag, fresh.tag);
+      wait_quiet("commands of conn 5 and 7 during the sweep of conn 3", 8000);
+      $display("%0d: round %0d: tags %0d, %0d, %0d and %0d, new task on tag %0d", cycle, round, waiting.tag,
+               answered_late.tag, silent.tag, appended.tag, fresh.tag);
     end
     check_errors(3'b000);
     check_connection_row(5);
+    check_connection_row(7);
   endtask
 
   task automatic wait_header_taken(input isoe_task t);
