@@ -1367,7 +1367,8 @@ package isoe_model;
       end
       t = by_host[host_id];
       if (kind == KIND_ABORTED && word[29:24] != t.conn)
-        fail($sformatf("the sweep of conn %0d aborted %s: completion %h", word[29:24], t.name(), word));
+        fail($sformatf("the sweep of conn %0d aborted live task host_id %0d of conn %0d on tag %0d: completion %h",
+                       word[29:24], t.host_id, t.conn, word[23:16], word));
       match = -1;
       foreach (t.cpl_value[i])
         if (match < 0 && ((word ^ t.cpl_value[i]) & t.cpl_mask[i]) == 0) match = i;
