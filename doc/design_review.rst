@@ -291,6 +291,104 @@ runs named here are those of the twelve above, with the phase that sets the case
        on the design before the fix and none after it. Bench run ``core_reset``, phase
        ``async_reset``: passes. Bench run ``apb_reset``, phase ``async_reset``: passes.
 
+Third review
+============
+
+A third review read the specification as it stood after the second RTL freeze, without running
+anything, and reported three cases (T1 to T3). It also took up the two open points that the
+interface then listed (T4 and T5), the LUN field of unsolicited Data-Out, and the port copy of the
+core reset, which missed its port budget at placement. These changes were made after the second
+freeze because each answers a review case. Each bench phase below was run on the design before the
+fix, where it failed, and after it, where it passes (``signoff run signoff/isoe.toml --only
+design,bench``, 16 of 16 items after the fixes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 26 35
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - A write with one long Data-Out job ends by CHECK CONDITION after PDU 10. The parser read
+       descriptor word 0 at the status header, before the job added its bytes, and the completion
+       unit posted that stale count (0) once the hold ended.
+     - serious
+     - For a write task the completion unit reads the descriptor once the hold has ended and puts
+       word 0 into bits 127:96. The scheduler keeps the job's byte update listed until the DAU
+       grants it, so the read sees it. The count is specified as the bytes that the task's SCSI
+       Command and Data-Out PDUs carried on ``tcp_tx_``.
+     - Bench run ``write_r2t``, phase ``early_status``: before, "carries 0 bytes sent, but 32512
+       bytes of its data left on tcp_tx\_"; after, passes.
+   * - T2
+     - SWEEP of connection 3 while connection 5 allocates tag 100, which last held a connection 3
+       task. The scan's read of row 100 is granted ahead of the new row's write, returns the old
+       row, and the scan aborts and frees the live task.
+     - serious
+     - The command manager keeps a generation bit per tag, flipped at each allocation and written
+       into descriptor bit 254. The scan aborts a row only when its connection matches and its
+       generation equals the tag's current one, so a stale row is passed over. A snapshot of the
+       allocated tags, the fix that the review suggested, would still abort a task allocated just
+       before the snapshot whose row write was not yet granted.
+     - Bench run ``sweep``, phase ``sweep_race``: before, "the sweep of conn 3 aborted live task
+       host_id 633 of conn 5 on tag 3" in round 1; after, passes. The stimulus hits the race only
+       at fixed cycle offsets: the command manager's link write must be the last grant, then the
+       scheduler's and the parser's reads must come one cycle apart as the scan reaches the tag. A
+       probe inside the design, which is not part of the bench, saw the race in 4 of the 12 rounds
+       on the fixed design. A later change of one cycle in a latency can move the phase off the
+       race without any failure, so the phase must be re-aimed after such a change.
+   * - T3
+     - The integration notes gave the first freeze's die (168.912 x 267.840 um) and pin spans, and
+       both they and the specification counted 389 upper-west pins where ``cmd_flush`` makes 390.
+     - serious
+     - The floorplan stage prints each pin group's count and span, the documents take their
+       figures from it, and the floorplan check compares the die and pin counts in the integration
+       notes with the database.
+     - ``make check-floorplan`` (clean) and ``make check-floorplan-damaged``, whose copy of the
+       notes gives the old die and fails. T3_RESULT
+   * - T4
+     - A receive exception of write task W waits in placement behind held host writes while W's
+       Data-Out job meets its SG-list end. The transmit exception is posted, the tag is freed and
+       reused, and the receive exception is then posted too, freeing the new task's tag and
+       cancelling its stored R2Ts.
+     - serious
+     - The parser, placement, the scheduler and the builders carry the tag's generation with each
+       completion request. The completion unit drops at once, without posting, freeing, cancelling
+       or counting, a request whose tag is free or of another generation. A drop never waits, so
+       it adds no dependency to the free queue.
+     - Bench run ``errors``, phase ``stale_exception``: before, a second completion for W after its
+       transmit exception; after, passes.
+   * - T5
+     - Data-Out built before an error completion left on ``tcp_tx_`` after it, so a target could
+       take it for the next task with the same Initiator Task Tag.
+     - serious
+     - Each PDU's tag is listed in the PDU merge register and in a two-entry list in the transmit
+       stream until its ``tlast`` beat is taken, and the completion unit's look-up includes these
+       entries. The stream waits only on ``tcp_tx_tready`` and host data, so no cycle results.
+     - A check in every bench run: after a task's completion is posted, the next PDU with its
+       Initiator Task Tag must be a SCSI Command. Before, it failed in run ``errors`` (phases
+       ``errors``, ``error_free``, ``late_data_out`` and ``stale_exception``); after, it passes in
+       all twelve runs.
+   * - T6
+     - Unsolicited Data-Out carried the task's LUN, in a field that RFC 7143 (section SCSI
+       Data-Out and SCSI Data-In, Target Transfer Tag and LUN) reserves when no Target Transfer Tag
+       is given.
+     - minor
+     - Unsolicited Data-Out (Target Transfer Tag 0xFFFFFFFF) carries LUN 0, and Data-Out that
+       answers an R2T carries the task's LUN.
+     - The model's check of every Data-Out header: before, it failed in six runs (for example
+       ``write_r2t``); after, it passes.
+   * - T7
+     - The core reset's single port copy drove the ready and valid gates on both side edges and
+       the three flushes, and missed the 415 ps left to ``cmd_ready``, ``cpl_valid`` and
+       ``cmd_flush`` by 33.5 ps at placement (run 10).
+     - serious
+     - One kept copy for each pin group (command and completion, host DMA, TCP), each loading only
+       its own gates, so each is placed at its pins.
+     - Placement of the final RTL. T7_RESULT
+
 Model counterexamples
 =====================
 
