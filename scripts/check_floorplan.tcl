@@ -106,23 +106,27 @@ if {![regexp {The die is ([0-9.]+) by ([0-9.]+) um} $text -> noted_width noted_h
   pass [format "die %.3f x %.3f um as in the integration notes" $die_width $die_height]
 }
 set noted_pins {}
-foreach {row count} [regexp -all -inline {\* - (West, upper half|West, lower half|East|South)\n\s+- [^\n]*\n\s+- ([0-9]+)} $text] {
+foreach {match row count} [regexp -all -inline {\* - (West, upper half|West, lower half|East|South)\n\s+- [^\n]*\n\s+- ([0-9]+)} $text] {
   dict set noted_pins $row $count
 }
 set built_pins {"West, upper half" 0 "West, lower half" 0 East 0 South 0}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set box [$bterm getBBox]
-  if {[$box xMin] == [$die xMin]} {
-    if {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]} {
-      dict incr built_pins "West, upper half"
-    } else {
-      dict incr built_pins "West, lower half"
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  switch [lindex [lsort -stride 2 -index 1 -integer $distances] 0] {
+    west {
+      if {2 * $y > [$die yMin] + [$die yMax]} {
+        dict incr built_pins "West, upper half"
+      } else {
+        dict incr built_pins "West, lower half"
+      }
     }
-  } elseif {[$box xMax] == [$die xMax]} {
-    dict incr built_pins East
-  } elseif {[$box yMin] == [$die yMin]} {
-    dict incr built_pins South
+    east {dict incr built_pins East}
+    south {dict incr built_pins South}
   }
 }
 set pin_rows_differ 0
