@@ -346,8 +346,10 @@ design,bench``, 16 of 16 items after the fixes).
      - The floorplan stage prints each pin group's count and span, the documents take their
        figures from it, and the floorplan check compares the die and pin counts in the integration
        notes with the database.
-     - ``make check-floorplan`` (clean) and ``make check-floorplan-damaged``, whose copy of the
-       notes gives the old die and fails. T3_RESULT
+     - ``make check-floorplan`` and ``make check-floorplan-damaged``, whose copy of the notes gives
+       the old die. On the final RTL's placement (run 13) the check is clean, with die and pin
+       counts as documented, and the damaged copy fails with "integration notes give a die of
+       168.912 x 267.840 um, the database has 175.392 x 278.640 um".
    * - T4
      - A receive exception of write task W waits in placement behind held host writes while W's
        Data-Out job meets its SG-list end. The transmit exception is posted, the tag is freed and
@@ -387,7 +389,8 @@ design,bench``, 16 of 16 items after the fixes).
      - serious
      - One kept copy for each pin group (command and completion, host DMA, TCP), each loading only
        its own gates, so each is placed at its pins.
-     - Placement of the final RTL. T7_RESULT
+     - Placement of the final RTL (run 13): no path from a port copy is among the 20 worst of
+       ``clk``, whose worst slack is +44.6 ps, where run 10 had -33.5 ps on ``cmd_ready``.
 
 Model counterexamples
 =====================
