@@ -5,10 +5,3 @@
 # The state registers then keep the RTL's encoding and names, which the RTL comparison at
 # sign-off pairs directly. A recoded one-hot register has no reset of its own and no RTL name.
 setattr -set fsm_encoding {"none"} w:*
-
-# Register arrays
-# The small arrays are mapped to flip-flops here, before synth can merge the registered read
-# address into the read port. That merge moves the register to the data side under a generated
-# name, which no RTL register matches.
-yosys proc
-yosys memory -nordff
