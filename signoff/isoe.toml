@@ -30,10 +30,10 @@ name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "SDF*/SE" = 0, "SDF*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped and stitched after placement, and the RTL ties scan_out low; SE and SI of every scan flop are held too, since with the chain wired and only scan_en held the rtl comparison loses its register pairing"
 
 # Unreachable case arms. Each state register is loaded with values of its own enum only, so no
 # input reaches the default arm of a case that lists every value.
