@@ -6,9 +6,10 @@
 # sign-off pairs directly. A recoded one-hot register has no reset of its own and no RTL name.
 setattr -set fsm_encoding {"none"} w:*
 
-# Register arrays
-# The small arrays are mapped to flip-flops here, before synth can merge the registered read
-# address into the read port. That merge moves the register to the data side under a generated
-# name, which no RTL register matches.
+# Registers
+# Each flip-flop is kept, so that synth never merges two that hold the same value (r_bank[1]
+# and r_address[7] of the descriptor group, say) and every RTL register keeps a flop of its own
+# name. The sign-off comparison pairs a merged register only by its behaviour in random runs,
+# and runs from the ports seldom reach states such as task tags from 128 up.
 yosys proc
-yosys memory -nordff
+setattr -set keep 1 {t:$*dff*}
