@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 HEADER = ["endpoint", "slack_ps"]
+NEAR_PS = 50.0
 
 
 class SlackFileError(Exception):
@@ -75,58 +76,59 @@ def main():
         print(f"stage_margins: {error}", file=sys.stderr)
         return 1
 
-    # A stage's loss at an endpoint is its slack there minus the final slack. The margin covers
-    # the largest loss. The worst endpoint is the one with the least final slack.
-    # The needed margin counts only the endpoints that depend on it: those whose own slack at
-    # the stage does not cover their loss, and those that the stage's repair left within 1 ps
-    # of the margin it was given, since their slack without it is unknown.
+    # A stage's loss at an endpoint is its slack there minus the final slack. The margin that a
+    # stage needs is the loss of the endpoint with the least final slack, or the largest loss
+    # among the endpoints within 50 ps of that slack, whichever is larger, rounded up.
     rows = []
+    short = []
     for name, slack in stages:
         common = sorted(set(slack) & set(final))
         if not common:
             print(f"stage_margins: {name} shares no endpoint with the final timing", file=sys.stderr)
             return 1
         losses = {endpoint: slack[endpoint] - final[endpoint] for endpoint in common}
-        largest = max(common, key=lambda endpoint: (losses[endpoint], endpoint))
         worst = min(common, key=lambda endpoint: (final[endpoint], endpoint))
-        held = settings.get(name, -math.inf) + 1
-        dependent = [e for e in common if slack[e] < losses[e] or slack[e] <= held]
-        needed = max([losses[e] for e in dependent] + [0])
+        near = [e for e in common if final[e] <= final[worst] + NEAR_PS]
+        near_largest = max(near, key=lambda endpoint: (losses[endpoint], endpoint))
+        needed = max(0, math.ceil(max(losses[worst], losses[near_largest])))
+        setting = settings.get(name)
+        if setting is None or setting < needed:
+            short.append(name)
         rows.append(
             [
                 name,
                 str(len(common)),
-                str(len(slack) - len(common)),
-                f"{max(0, math.ceil(losses[largest]))}",
-                f"{math.ceil(needed)}",
-                str(len(dependent)),
-                f"{losses[largest]:.1f}",
-                largest,
                 worst,
                 f"{final[worst]:.1f}",
                 f"{losses[worst]:.1f}",
-                covered(settings.get(name), needed),
+                str(len(near)),
+                f"{losses[near_largest]:.1f}",
+                near_largest,
+                str(needed),
+                covered(setting, needed),
             ]
         )
 
     titles = [
         "stage",
         "endpoints",
-        "unmatched",
-        "margin_ps",
-        "needed_ps",
-        "dependent",
-        "largest_loss_ps",
-        "at",
         "worst_endpoint",
         "final_slack_ps",
         "its_loss_ps",
+        "near_endpoints",
+        "near_largest_loss_ps",
+        "at",
+        "margin_needed_ps",
         "flow_margin",
     ]
     widths = [max(len(row[column]) for row in rows + [titles]) for column in range(len(titles))]
     for row in [titles] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(f"final endpoints: {len(final)}")
+    print(f"final endpoints: {len(final)}, near endpoints: final slack within {NEAR_PS:g} ps of the worst")
+    if short:
+        print(f"stage_margins: FAIL the flow's margin does not cover the loss at {', '.join(short)}")
+        return 1
+    print("stage_margins: every stage's margin covers its loss")
     return 0
 
 

@@ -63,7 +63,7 @@ causes.
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` is
 signed off. It also uses OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout for the GDS and, outside CI, Rumur for
-`make model`.
+`make model` (Debian package `rumur`, which the machine image may lack).
 
 ## Building
 
