@@ -1616,8 +1616,37 @@ Synthesis of the frozen RTL (``make floorplan``) gives 19,284.2 um\ :sup:`2` of 
 5,056.1 um\ :sup:`2` of macros, 9.5% more cell area than the first freeze. At 52% and 1.6:1 the
 derivation in section Outline gives a core of 171.072 x 274.320 um (51.87%, aspect 1.604) and a
 die of 175.392 x 278.640 um. ``flow/floorplan.tcl`` now holds that core as a fixed size, and a
-later synthesis only prints the size it would have derived. CI measures coverage on every landing,
-and from here on a change of function is made as an ECO on the frozen design.
+later synthesis only prints the size it would have derived. CI measures coverage on every landing.
+
+The third review (*Guanaco-ISOE design review*, section Third review) and the task-end model then
+found faults of function in the frozen RTL. No block had been handed over, so the fixes went into
+``rtl/`` with the outline unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Case
+     - RTL change
+   * - T1
+     - A write task's completion reads its bytes sent from the descriptor after the hold
+   * - T2, T4
+     - One generation bit per tag (descriptor bit 254), carried with every completion request and
+       checked by the completion unit and the sweep's scan
+   * - T5
+     - Tags of PDUs in the merge register and the transmit stream join the completion unit's
+       look-up
+   * - T6
+     - Unsolicited Data-Out carries LUN 0
+   * - T7
+     - One kept port copy of the core reset for each pin group
+   * - Model
+     - No tag is allocated again while a receive-side completion request names it
+
+Run 13 synthesized the RTL with all but the last row: 140,293 cells and 24,736.2 um\ :sup:`2` with
+the macros, 52.93% of the frozen core. The floorplan check holds the 52% target against the
+area of the second freeze, for which the outline was sized, and reports the current figure beside
+it.
 
 The first full pass to GDS (run 09) was built from the first freeze, with the clock trunk rule of
 commit a4b82dc, because it had started before the review's fixes landed.

@@ -62,7 +62,13 @@ set average [expr {$cell_area / $row_area}]
 set density [expr {max(0.60, $average + 0.10)}]
 puts [format "place: cells %.1f um2 over %.1f um2 of rows, average %.3f, target density %.2f" \
   $cell_area $row_area $average $density]
-global_placement -timing_driven -routability_driven -density $density
+# CI's placement leaves out the timing-driven mode, whose virtual repair takes most of the stage,
+# since its checks look at constraints, edges, keep-outs and chains, not at slack.
+if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
+  global_placement -routability_driven -density $density
+} else {
+  global_placement -timing_driven -routability_driven -density $density
+}
 
 # Scan stitch
 # The clk flops are cut into 16 vertical strips of equal count, west to east, and each strip
@@ -188,6 +194,17 @@ foreach inst [$block getInsts] {
       $pin connect $scan_en
     }
   }
+}
+
+# Landing checks
+# CI takes the flow only through global placement, so with PLACE_UNTIL=global the stitched
+# placement is legalized, so that the keep-outs can be checked, and written, and the stage ends
+# here.
+if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
+  detailed_placement
+  write_db $flow_dir/place_global.odb
+  puts "place: stopped after global placement and the scan stitch"
+  exit
 }
 
 # Constants

@@ -23,7 +23,7 @@ STAGE_INPUTS := $(STAGES_MAKEFILE) flow/common.tcl $(FLOW_SDC) $(TECH_DIR)/views
   $(addprefix $(TECH_DIR)/,dont_use.txt clock_buffers.txt clock_inverters.txt hold_cells.txt \
   tie_cells.txt filler_cells.txt tap_cell.txt)
 
-.PHONY: floorplan scan_swap pdn place check-floorplan check-floorplan-damaged check-constraints check-constraints-damaged early
+.PHONY: floorplan scan_swap pdn place place-global check-floorplan check-floorplan-damaged check-constraints check-constraints-damaged early
 
 # Content stamps
 # As in synthesis, a stage reruns only when the content of its inputs, its settings or the
@@ -77,6 +77,18 @@ $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	$(call run_stage,place)
 
+# Global placement alone, for the landing checks
+place-global: $(FLOW_DIR)/place_global.odb
+
+$(FLOW_DIR)/place_global.sha256: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stage_stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(STAGE_INPUTS))
+
+$(FLOW_DIR)/place_global.odb: $(FLOW_DIR)/place_global.sha256
+	rm -f $@
+	$(STAGE_ENV) PLACE_UNTIL=global openroad -no_init -exit flow/place.tcl > $(FLOW_DIR)/place_global.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/place_global.log; exit 1; }
+	grep '^place:' $(FLOW_DIR)/place_global.log
+
 # The GUI draws offscreen, since the machine has no display. A script error would leave the
 # GUI waiting, hence the time limit.
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb
@@ -86,14 +98,17 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb
 	test -s $@
 
 # Checks
-check-floorplan: $(FLOW_DIR)/place.odb
-	$(STAGE_ENV) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+# They read the placed database, or CHECK_DB, which CI points at the global placement.
+CHECK_DB ?= $(FLOW_DIR)/place.odb
+
+check-floorplan: $(CHECK_DB)
+	$(STAGE_ENV) DATABASE=$(CHECK_DB) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
 	  || { grep -v '^check_floorplan: pass' $(FLOW_DIR)/check_floorplan.log | tail -40; exit 1; }
 	grep '^check_floorplan:' $(FLOW_DIR)/check_floorplan.log
 
 # The check must fail on a copy with one pin on the wrong edge and one macro turned.
-check-floorplan-damaged: $(FLOW_DIR)/place.odb
-	if $(STAGE_ENV) DAMAGE=1 openroad -no_init -exit scripts/check_floorplan.tcl \
+check-floorplan-damaged: $(CHECK_DB)
+	if $(STAGE_ENV) DATABASE=$(CHECK_DB) DAMAGE=1 openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_floorplan_damaged.log 2>&1; then \
 	  echo "check-floorplan-damaged: the check passed a damaged copy"; exit 1; fi
 	grep '^check_floorplan: FAIL\|violations$$' $(FLOW_DIR)/check_floorplan_damaged.log
@@ -101,17 +116,17 @@ check-floorplan-damaged: $(FLOW_DIR)/place.odb
 	grep -q '^check_floorplan: FAIL macro .* is in R180' $(FLOW_DIR)/check_floorplan_damaged.log
 	grep -q '^check_floorplan: FAIL integration notes give a die of 168.912 x 267.840 um' $(FLOW_DIR)/check_floorplan_damaged.log
 
-early: $(FLOW_DIR)/place.odb
-	signoff run signoff/isoe.toml --early $(FLOW_DIR)/place.odb --out $(FLOW_DIR)/early
+early: $(CHECK_DB)
+	signoff run signoff/isoe.toml --early $(CHECK_DB) --out $(FLOW_DIR)/early
 
 # Flow constraints on the placed database: names that match nothing and untimed endpoints fail
-check-constraints: $(FLOW_DIR)/place.odb
-	$(STAGE_ENV) openroad -no_init -exit scripts/check_constraints.tcl > $(FLOW_DIR)/check_constraints.log 2>&1 \
+check-constraints: $(CHECK_DB)
+	$(STAGE_ENV) DATABASE=$(CHECK_DB) openroad -no_init -exit scripts/check_constraints.tcl > $(FLOW_DIR)/check_constraints.log 2>&1 \
 	  || { grep '^check_constraints:' $(FLOW_DIR)/check_constraints.log | tail -40; exit 1; }
 	grep '^check_constraints:' $(FLOW_DIR)/check_constraints.log
 
-check-constraints-damaged: $(FLOW_DIR)/place.odb
-	if $(STAGE_ENV) DAMAGE=1 openroad -no_init -exit scripts/check_constraints.tcl \
+check-constraints-damaged: $(CHECK_DB)
+	if $(STAGE_ENV) DATABASE=$(CHECK_DB) DAMAGE=1 openroad -no_init -exit scripts/check_constraints.tcl \
 	  > $(FLOW_DIR)/check_constraints_damaged.log 2>&1; then \
 	  echo "check-constraints-damaged: the check passed a damaged copy"; exit 1; fi
 	grep -q "^check_constraints: FAIL constraint message: .*cmd_no_such_port' not found" $(FLOW_DIR)/check_constraints_damaged.log

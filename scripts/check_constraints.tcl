@@ -1,7 +1,11 @@
 # Flow constraints against the placed isoe database: every name matches and every endpoint is timed
 
 set flow_dir $::env(FLOW_DIR)
-set design_input $flow_dir/place.odb
+if {[info exists ::env(DATABASE)]} {
+  set design_input $::env(DATABASE)
+} else {
+  set design_input $flow_dir/place.odb
+}
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 # read the constraints, keeping every warning
