@@ -59,6 +59,6 @@ for name in function place check-constraints check-constraints-damaged check-flo
   fi
 done
 
-grep -h '^SIGNOFF' build/ci/function/report.txt build/ci/early/report.txt 2>/dev/null || true
+grep -h '^SIGNOFF' build/ci/function.log build/ci/early.log 2>/dev/null || true
 echo "$passed passed, $failed failed, $(( SECONDS - start )) s"
 [ "$failed" -eq 0 ]

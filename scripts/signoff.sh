@@ -42,7 +42,7 @@ step clock-skew make clock-skew THREADS="$threads"
 step clock-skew-damaged make clock-skew-damaged THREADS="$threads"
 step views make views
 
-grep -h '^SIGNOFF' build/signoff/isoe/report.txt 2>/dev/null || echo "signoff: no verdict"
+grep -h '^SIGNOFF' build/signoff-steps/signoff.log 2>/dev/null || echo "signoff: no verdict"
 grep -h '^check_floorplan: \(clean\|.*violations\)' build/flow/check_final.log 2>/dev/null || true
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
