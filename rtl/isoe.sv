@@ -303,6 +303,9 @@ module isoe
   logic cplq_single;
   logic cplq_write;
   logic cplq_generation;
+  logic pc_held;
+  logic [23:0] place_tags;
+  logic [2:0] place_tags_valid;
 
   // command manager
   isoe_cmd_mgr u_cmd_mgr (
@@ -322,6 +325,8 @@ module isoe
     .free_sg(free_sg),
     .tag_allocated(tag_allocated),
     .tag_generation(tag_generation),
+    .named_tags({place_tags, pc_tag}),
+    .named_valid({place_tags_valid, pc_held}),
     .rej_valid(rej_valid),
     .rej_ready(rej_ready),
     .rej_data(rej_data),
@@ -544,6 +549,7 @@ module isoe
     .pc_total(pc_total),
     .pc_write(pc_write),
     .pc_generation(pc_generation),
+    .pc_held(pc_held),
     .pd_valid(pd_valid),
     .pd_ready(pd_ready),
     .pd_data(pd_data),
@@ -633,6 +639,8 @@ module isoe
     .cplq_single(cplq_single),
     .cplq_write(cplq_write),
     .cplq_generation(cplq_generation),
+    .listed_tags(place_tags),
+    .listed_valid(place_tags_valid),
     .sg_end_valid(sg_end_valid),
     .sg_end_conn(sg_end_conn),
     .place_idle(place_idle)

@@ -25,6 +25,8 @@ module isoe_cmd_mgr
   input  logic [7:0] free_sg,
   output logic [255:0] tag_allocated,
   output logic [255:0] tag_generation,
+  input  logic [31:0] named_tags,
+  input  logic [3:0] named_valid,
 
   output logic rej_valid,
   input  logic rej_ready,
@@ -153,9 +155,10 @@ module isoe_cmd_mgr
 
   // free maps and their candidates
   logic [255:0] tag_used;
+  logic [255:0] tag_named;
   logic [255:0] sg_used;
-  logic [8:0] tag_free_count;
   logic [8:0] sg_free_count;
+  logic tag_open;
   logic [7:0] tag_candidate;
   logic [7:0] sg_low;
   logic [7:0] sg_high;
@@ -163,13 +166,35 @@ module isoe_cmd_mgr
   logic resources;
 
   assign tag_allocated = tag_used;
-  assign resources = (tag_free_count != 9'd0) && (sg_free_count >= 9'(SG_RESERVE));
+  assign resources = tag_open && (sg_free_count >= 9'(SG_RESERVE));
+
+  // tags named by late receive requests
+  // A free tag is kept from allocation while a receive completion request names it, so that its
+  // generation bit cannot come round to the request's value again. A request is only made for an
+  // allocated tag, whose free comes several cycles later, so the mask may lag the list by a cycle.
+  logic [255:0] named_next;
+
+  always_comb begin
+    named_next = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (named_valid[entry]) begin
+        named_next[named_tags[8*entry +: 8]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_named <= named_next;
+  end
 
   // The candidates lag the maps by one cycle. Allocations are at least two cycles apart, and one
   // beat takes the lowest and the highest free index together, so a candidate is never stale.
+  // tag_open lags the same way, which is safe because a header that takes a tag is followed by an SG
+  // beat.
   always_ff @(posedge clk) begin
+    tag_open <= |(~(tag_used | tag_named));
     if (!candidate_hold) begin
-      tag_candidate <= lowest_of_256(~tag_used);
+      tag_candidate <= lowest_of_256(~(tag_used | tag_named));
       sg_low <= lowest_of_256(~sg_used);
       sg_high <= highest_of_256(~sg_used);
     end
@@ -533,12 +558,10 @@ module isoe_cmd_mgr
     if (rst) begin
       tag_used <= '0;
       sg_used <= '0;
-      tag_free_count <= 9'd256;
       sg_free_count <= 9'd256;
     end else begin
       tag_used <= (tag_used & ~tag_clear) | tag_set;
       sg_used <= (sg_used & ~sg_clear) | sg_set;
-      tag_free_count <= tag_free_count + 9'(free_tag_valid) + 9'(rollback_tag) - 9'(tag_allocate);
       sg_free_count <= sg_free_count + 9'(free_sg_valid) + 9'(rollback_free) - 9'(sg_allocate);
     end
   end

@@ -67,6 +67,7 @@ module isoe_rx_parser
   output logic [31:0]  pc_total,
   output logic         pc_write,
   output logic         pc_generation,
+  output logic         pc_held,
 
   output logic         pd_valid,
   input  logic         pd_ready,
@@ -1253,6 +1254,7 @@ module isoe_rx_parser
   end
 
   assign pc_valid = place_valid & d_granted;
+  assign pc_held = place_valid;
 
   // Placement reads the start SG entry of the task ahead. H names it earlier than K, once its row is in,
   // and only a live read task of an enabled connection is named, so that the SG entry cannot be freed

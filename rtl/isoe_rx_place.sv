@@ -79,6 +79,9 @@ module isoe_rx_place
   output logic         cplq_write,
   output logic         cplq_generation,
 
+  output logic [23:0]  listed_tags,
+  output logic [2:0]   listed_valid,
+
   output logic         sg_end_valid,
   output logic [5:0]   sg_end_conn,
 
@@ -1381,6 +1384,11 @@ module isoe_rx_place
   assign cplq_single = hold_single;
   assign cplq_write = hold_write;
   assign cplq_generation = hold_generation;
+
+  // Every entry, token and hold names a task whose completion request may still reach the completion
+  // unit, so the command manager keeps these tags from allocation.
+  assign listed_tags = {hold_word[23:16], token_word[23:16], entry_tag};
+  assign listed_valid = {hold_valid, token_valid, entry_held};
 
   // -------------------------------------------------------------------------------------------------
   // idle, the placement part of rx_idle
