@@ -22,6 +22,8 @@ module isoe_cmd_mgr_tb;
   logic [7:0] free_sg = '0;
   logic [255:0] tag_allocated;
   logic [255:0] tag_generation;
+  logic [31:0] named_tags = '0;
+  logic [3:0] named_valid = '0;
   logic rej_valid;
   logic rej_ready = 1'b0;
   logic [127:0] rej_data;
@@ -64,6 +66,8 @@ module isoe_cmd_mgr_tb;
     .free_sg(free_sg),
     .tag_allocated(tag_allocated),
     .tag_generation(tag_generation),
+    .named_tags(named_tags),
+    .named_valid(named_valid),
     .rej_valid(rej_valid),
     .rej_ready(rej_ready),
     .rej_data(rej_data),
@@ -122,6 +126,26 @@ module isoe_cmd_mgr_tb;
     if (req_valid[0] && req_ready[0] && (req_mask[0] == '1) && !rst) begin
       check(req_data[0][DESC_GENERATION_BIT] != tag_generation[req_addr[0]],
             $sformatf("tag %0d allocated without flipping its generation", req_addr[0]));
+    end
+  end
+
+  // A tag named for three cycles running must not be allocated. The bench names tags only while no
+  // header waits, so no candidate older than that can be in use.
+  int named_age [256];
+
+  always @(posedge clk) begin
+    for (int t = 0; t < 256; t++) begin
+      logic named;
+      named = 1'b0;
+      for (int entry = 0; entry < 4; entry++) begin
+        if (named_valid[entry] && (named_tags[8*entry +: 8] == 8'(t))) begin
+          named = 1'b1;
+        end
+      end
+      named_age[t] = named ? named_age[t] + 1 : 0;
+    end
+    if (req_valid[0] && req_ready[0] && (req_mask[0] == '1) && !rst) begin
+      check(named_age[req_addr[0]] < 3, $sformatf("tag %0d allocated while named by a receive request", req_addr[0]));
     end
   end
 
@@ -777,6 +801,42 @@ module isoe_cmd_mgr_tb;
     check(dut.sg_free_count < 16, $sformatf("SG free count %0d with headers waiting", dut.sg_free_count));
     check(!cmd_ready, "cmd_ready high with too few SG indices");
     popping = 1'b1;
+    wait_idle(20000);
+
+    // tags named by receive requests are skipped, and a header waits when every free tag is named
+    hold_tags = 1'b1;
+    @(negedge clk);
+    named_tags = {8'd3, 8'd2, 8'd1, 8'd0};
+    named_valid = 4'hf;
+    repeat (4) @(negedge clk);
+    for (int i = 0; i < 254; i++) begin
+      send(good_command(6'($urandom_range(24, 27)), 1));
+    end
+    repeat (3000) @(posedge clk);
+    check(live_tags == 252, $sformatf("%0d tags live with four named, expected 252", live_tags));
+    check(tag_allocated[3:0] == 4'd0, "a named tag was allocated");
+    begin
+      bit ready_seen;
+      ready_seen = 1'b0;
+      repeat (50) begin
+        @(posedge clk);
+        ready_seen |= cmd_ready;
+      end
+      check(!ready_seen, "cmd_ready high while every free tag is named");
+    end
+    @(negedge clk);
+    named_valid[2] = 1'b0;
+    repeat (200) @(posedge clk);
+    check(live_tags == 253 && tag_allocated[2] && (tag_allocated[1:0] == 2'd0) && !tag_allocated[3],
+          "the tag whose name was dropped should be the only one of the four allocated");
+    @(negedge clk);
+    named_valid = 4'h0;
+    repeat (200) @(posedge clk);
+    check(live_tags == 254 && tag_allocated[0], "tag 0 not allocated once its name was dropped");
+    hold_tags = 1'b0;
+    while (held_tags.size() > 0) begin
+      tag_free_queue.push_back(held_tags.pop_front());
+    end
     wait_idle(20000);
 
     // core reset in mid traffic, then a command in the first cycle after it
