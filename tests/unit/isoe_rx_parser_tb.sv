@@ -78,6 +78,7 @@ module isoe_rx_parser_tb;
   logic [31:0]  pc_total;
   logic         pc_write;
   logic         pc_generation;
+  logic         pc_held;
 
   logic         pd_valid;
   logic         pd_ready = 1'b1;
@@ -423,6 +424,23 @@ module isoe_rx_parser_tb;
       tcp_rx_tlast = beats[0].last;
       tcp_rx_tid = beats[0].conn;
     end
+  end
+
+  // The place register stays listed with its tag from the commit until placement takes it.
+  logic       held_before = 1'b0;
+  logic [7:0] held_tag;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (pc_valid && !pc_held) begin
+        fail("pc_valid without pc_held");
+      end
+      if (held_before && (!pc_held || pc_tag != held_tag)) begin
+        fail($sformatf("place register of tag %0d left its list before it was taken", held_tag));
+      end
+    end
+    held_before <= !rst && pc_held && !(pc_valid && pc_ready);
+    held_tag <= pc_tag;
   end
 
   // -------------------------------------------------------------------------------------------------

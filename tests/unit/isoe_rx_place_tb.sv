@@ -62,6 +62,8 @@ module isoe_rx_place_tb;
   logic         cplq_single;
   logic         cplq_write;
   logic         cplq_generation;
+  logic [23:0]  listed_tags;
+  logic [2:0]   listed_valid;
   logic         sg_end_valid;
   logic [5:0]   sg_end_conn;
   logic         place_idle;
@@ -593,6 +595,23 @@ module isoe_rx_place_tb;
         void'(e_cpl_reqs.pop_front());
       end
     end
+  end
+
+  // A request is listed in the entry the cycle after placement takes it and in the hold while offered.
+  logic       entry_expected = 1'b0;
+  logic [7:0] entry_expected_tag;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (entry_expected && !(listed_valid[0] && listed_tags[7:0] == entry_expected_tag)) begin
+        fail($sformatf("place entry of tag %0d is not listed", entry_expected_tag));
+      end
+      if (cplq_valid && !(listed_valid[2] && listed_tags[23:16] == cplq_data[23:16])) begin
+        fail($sformatf("completion request of tag %0d is not listed", cplq_data[23:16]));
+      end
+    end
+    entry_expected <= !rst && pc_valid && pc_ready;
+    entry_expected_tag <= pc_tag;
   end
 
   // reset behaviour of every ready and valid output
