@@ -554,8 +554,9 @@ lengths add up to less than the expected length, the command is accepted and the
 an exception (code 10) when its SG walk runs out.
 
 The command port takes at most one beat every two cycles, because ``cmd_ready`` is never high in
-two cycles running. Before a header beat the engine also waits until a task tag and 16 SG entries
-are free.
+two cycles running. Before a header beat the engine also waits until 16 SG entries are free and a
+task tag is free that no receive-side completion request still names (see Task tag in Shared
+resources).
 
 The engine answers these commands with a rejected completion (kind 2) and does not send them:
 
@@ -1180,7 +1181,10 @@ Shared resources
    * - Task tag
      - A new command and a tag just completed
      - A tag is reused only after its completion has been posted and its last descriptor update is
-       done.
+       done. A tag is not allocated again while a receive-side completion request that names it is
+       still on its way to the completion unit, such as an exception that waits in placement behind
+       held host writes. Another free tag is taken meanwhile, and a header waits only when every
+       free tag is named.
    * - Task
      - A status taken for a task, and a later PDU naming the same task
      - The later PDU fails with code 5 and the task gets no second completion.

@@ -687,6 +687,33 @@ waits in placement behind held host writes. The transmit exception is posted and
 given to a new command, which flips the generation. When the receive exception reaches the
 completion unit, its generation differs from the tag's, so it is dropped.
 
+One bit is enough only with a second rule: a tag is not allocated again while a receive-side
+completion request that names it is still on its way to the completion unit. Without it the bit
+can come round. Take a write on connection 0 whose code 8 exception waits in placement behind a
+connection-2 Data-In that the host holds off. Its tag ends on the transmit side and goes to a
+write on connection 1, which ends the same way, and then to a command on connection 2 with the
+first generation again. When the host lets the data through, the old exception passes the check
+and ends connection 2's task while its command goes on. More bits would only need more
+connections, because placement can hold a request for any time.
+
+A request is on its way from the parser's commit until the completion unit takes or drops it, and
+it sits in one of four registers: the parser's place register (``pc_held``) or placement's entry,
+token and hold registers (``listed_valid``). Each register lists its tag, and the command manager
+decodes the four into a 256-bit mask (``tag_named``), registered because the look-up is wide. The
+tag candidate and the flag that lets a header in (``tag_open``) are both taken from the free tags
+outside the mask, so allocation takes another free tag and waits only when every free tag is
+named. The tag's completion and free go ahead as before, only its reuse waits, and the receive
+path never waits on the command manager, so no cycle of waits can form. When the late request
+reaches the completion unit, its tag is either still held by the request's own task, or free, or
+given to a task of the other generation, and in the last two cases the request is dropped.
+
+The mask lags the four registers by one cycle. A request is only made while its task still holds
+the tag, because a task that ends first either disables its connection, so that the parser
+discards the PDU at its commit, or has its status taken, so that the PDU fails the ITT check. The
+free comes several cycles after the completion unit takes the task's completion. So at most one
+allocation can come in through the mask's delay, in the rare case that the free lands in the
+commit's cycle, and that allocation flips the generation away from the request's value.
+
 Protocol models
 ===============
 
@@ -1008,10 +1035,11 @@ way to a receive completion of the same task and generation that waits at the sa
 completion is taken and dropped however late it comes. While the task waits for its free or is being
 freed, and for two cycles after its tag is freed, the tag is found in the completion unit itself.
 After that the registered look-up of ``tag_allocated`` and ``tag_generation`` finds the tag free or
-of another generation (see Tag reuse). A receive exception can wait in placement behind held host
-writes for any time, so this covers every case. A drop is made at once, even while the port
-register is full, and it posts, frees, cancels and counts nothing, so it never waits on the free
-queue. The error behind the request was counted when it was found.
+of another generation. A receive exception can wait in placement behind held host writes for any
+time, and its tag is not allocated again meanwhile (see Tag reuse), so this covers every case. A
+drop is made at once, even while the port register is full, and it posts, frees, cancels and counts
+nothing, so it never waits on the free queue. The error behind the request was counted when it was
+found.
 
 A sweep ends all tasks of a disabled connection. A connection whose enable bit falls, by software or
 by the engine, owes a sweep, and it cannot be enabled again until a sweep of it has finished, so the
