@@ -338,8 +338,10 @@ module isoe_cpl
   end
 
   // Bytes sent are read after the hold, because the transmit side adds a job's bytes only when the job
-  // ends. The value is dropped when the request leaves or the hold comes back, and read again.
-  assign bytes_start = cplq_valid && cplq_write && place_seen && !place_busy;
+  // ends. The value is dropped when the request leaves or the hold comes back, and read again. A stale
+  // request is dropped in the cycle that would start its read, so no read starts then, or the next
+  // write request from placement would be posted with the dropped task's count.
+  assign bytes_start = cplq_valid && cplq_write && place_seen && !place_busy && !cplq_ready;
   assign bytes_leave = cplq_ready || place_busy;
 
   always_ff @(posedge clk) begin

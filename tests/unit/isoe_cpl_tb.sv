@@ -746,6 +746,28 @@ module isoe_cpl_tb;
       fail("a free tag was freed again");
     end
 
+    // A stale write request is dropped in the cycle that would start its bytes read. The next write
+    // request comes after a gap, while the port still shows the old tag, and is posted with its own
+    // task's bytes sent, not with the dropped task's.
+    desc_mem[132][DESC_WRITE_BIT] = 1'b1;
+    desc_mem[132][DESC_READ_BIT] = 1'b0;
+    desc_mem[132][DESC_SENT_LSB +: 32] = 32'h0005_5555;
+    make_task(150, 14, 120, 1, 16'h1500, 1'b0, 1'b1, 700);
+    allocated[150] = 1'b1;
+    frees = 0;
+    drop_place = 1'b1;
+    post_place_as(132, 12, CPL_EXCEPTION, EXC_R2TSN, 1'b0, generation[132]);
+    while (p_word.size() != 0) begin
+      @(negedge clk);
+    end
+    drop_place = 1'b0;
+    repeat (20) @(negedge clk);
+    post_place(150, 14, CPL_STATUS, 8'd0, 1'b1);
+    drain("write status after a dropped stale write request");
+    if (frees != 1 || live[150]) begin
+      fail("the write task on tag 150 was not freed exactly once");
+    end
+
     // Sweep of connection 13. Tag 141 has just been allocated to a task of another connection, but its
     // row still holds the old task of connection 13, as when the scan's read is granted ahead of the
     // allocation's write. Only tag 140 is aborted.
