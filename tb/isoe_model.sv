@@ -1372,6 +1372,10 @@ package isoe_model;
       match = -1;
       foreach (t.cpl_value[i])
         if (match < 0 && ((word ^ t.cpl_value[i]) & t.cpl_mask[i]) == 0) match = i;
+      if (match < 0 && t.cpl_value.size() == 0) begin
+        fail($sformatf("completion %h for %s, which is owed none yet", word, t.name()));
+        return;
+      end
       if (match < 0) begin
         string options;
         options = "";
