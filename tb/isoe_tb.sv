@@ -2637,6 +2637,177 @@ module isoe_tb;
     check_errors(3'b000);
   endtask
 
+  task automatic wait_ended(input isoe_task t, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!t.completed && waited < limit && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!t.completed) fail($sformatf("%s: %s got no completion in %0d cycles", what, t.name(), limit));
+  endtask
+
+  function automatic bit reading(isoe_task t);
+    foreach (model.reads[i]) if (model.reads[i].owner == t) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The engine gives each command the lowest free tag. Holding every tag but one is not possible,
+  // because a header waits for 16 free SG entries, so both phases below rely on that order to hand
+  // the same tag T to each new command.
+  //
+  // Steps shared by both phases. The Data-In of a read on conn 2 waits in placement for the held
+  // host writes. A write on conn 0 takes T, and its target asks in one R2T for more than the SG
+  // list covers. The TOE takes nothing, and an R2T with a wrong R2TSN follows once the burst has
+  // asked for host data, so the parser commits code 8 for T behind the read long before the burst
+  // reaches the list end. An R2T still in the table when the enable bit falls would never be
+  // handed out. The burst then runs on, and the transmit exception ends the write and frees T.
+  task automatic wrap_start(input bit [31:0] base, output isoe_task reader, output isoe_task first);
+    int seen;
+    int waited;
+    configure(0, 0, 0, 1, 0, 256, 8192, 256, base + 32'd10, base + 32'd100, 16);
+    configure(1, 0, 0, 1, 0, 256, 1024, 256, base + 32'd20, base + 32'd200, 16);
+    configure(2, 0, 0, 1, 0, 8192, 65536, 65536, base + 32'd30, base + 32'd300, 16);
+    for (int conn = 0; conn <= 2; conn++) begin
+      enable_connection(conn);
+      target.conns[conn].r2t_all_at_once = 1'b1;
+    end
+    target.conns[0].r2t_burst = 8192;
+    target.conns[0].inject_code = EXC_R2TSN;
+    target.conns[0].inject_skip = 1;
+    target.conns[1].r2t_burst = 1024;
+    target.conns[2].data_in_min = 64;
+    target.conns[2].data_in_max = 64;
+    target.conns[2].status_in_data_percent = 100;
+
+    // read on conn 2, held in placement
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    reader = make_task(2, KIND_READ, 64, 1, 0);
+    submit(reader, 0);
+    wait_commands_seen(seen + 1, 4000);
+    wr_hold = 1'b1;
+    target.release_held();
+    wait_quiet_rx("Data-In behind held host writes", 2000);
+
+    // write on conn 0: 16 KB asked for over 6 KB of SG entries
+    target.hold = 1'b1;
+    first = even_task(0, KIND_WRITE, 3, 2048);
+    first.edtl = 16384;
+    submit(first, 0);
+    wait_commands_seen(seen + 2, 4000);
+    if (target.held.size() != 2) fail($sformatf("%0d R2Ts held, expected 2", target.held.size()));
+    tx_ready_percent = 0;
+    target.out.push_back(target.held.pop_front());
+    waited = 0;
+    while (!reading(first) && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!reading(first)) fail($sformatf("%s: no host read for its first burst", first.name()));
+    target.release_held();
+    wait_engine_disable(0);
+    if (first.completed) fail($sformatf("%s completed with its burst stopped", first.name()));
+
+    // transmit exception of conn 0 frees T
+    tx_ready_percent = 100;
+    wait_ended(first, 6000, "write on conn 0");
+    $display("%0d: %s ended with %0d bytes sent, code 8 still held in placement", cycle, first.name(),
+             first.bytes_sent);
+    wait_cycles(50);
+  endtask
+
+  // T goes to a write on conn 1, which ends at its own SG-list end, and then to a read on conn 2,
+  // which brings T back to the generation of the exception held in placement. When the host writes
+  // resume, that exception must be dropped. The read must then keep its tag and SG entries: a new
+  // read is sent with another ITT, and the first read's data lands in its own buffer.
+  task automatic test_generation_wrap();
+    isoe_task reader;
+    isoe_task first;
+    isoe_task second;
+    isoe_task last;
+    isoe_task probe;
+    int seen;
+    wrap_start(32'd0, reader, first);
+
+    second = even_task(1, KIND_WRITE, 1, 256);
+    second.edtl = 1024;
+    submit(second, 0);
+    wait_ended(second, 6000, "write on conn 1");
+    wait_engine_disable(1);
+    wait_cycles(50);
+
+    // read on conn 2, answer held at the target
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    last = make_task(2, KIND_READ, 64, 1, 0);
+    submit(last, 0);
+    wait_commands_seen(seen + 1, 4000);
+    $display("%0d: tags: read %0d, conn 0 write %0d, conn 1 write %0d, conn 2 read %0d", cycle, reader.tag,
+             first.tag, second.tag, last.tag);
+
+    // host writes resume
+    wr_hold = 1'b0;
+    wait_ended(reader, 2000, "read behind held host writes");
+    wait_cycles(200);
+
+    probe = make_task(2, KIND_READ, 64, 1, 0);
+    submit(probe, 0);
+    wait_commands_seen(seen + 2, 4000);
+    target.release_held();
+    wait_quiet("reads on conn 2 after the late exception", 4000);
+    $display("%0d: %s and %s ended with their own status", cycle, last.name(), probe.name());
+    check_errors(3'b000);
+  endtask
+
+  // After the shared steps the host takes no completion. A command on the disabled conn 0 is
+  // rejected and its completion fills the port, so the transmit exception of a write on conn 1,
+  // which takes T and ends at its SG-list end, waits at the completion unit. The host writes then
+  // resume, and one completion is let out, so the read's status enters the port and the stale
+  // code-8 request of T comes up behind it while the exception still waits. The exception must be
+  // posted for conn 1 with code 10, and the stale request dropped.
+  task automatic test_give_way_stale();
+    isoe_task reader;
+    isoe_task first;
+    isoe_task filler;
+    isoe_task second;
+    wrap_start(32'd1000, reader, first);
+
+    cpl_ready_percent = 0;
+    filler = make_task(0, KIND_NONE, 0, 1, 0);
+    submit(filler, 0);
+    wait_cycles(200);
+    if (!filler.cpl_offered) fail("the command on disabled conn 0 got no rejected completion");
+
+    second = even_task(1, KIND_WRITE, 1, 256);
+    second.edtl = 1024;
+    submit(second, 0);
+    wait_engine_disable(1);
+    wait_cycles(50);
+    if (second.cpl_offered) fail($sformatf("%s: completion offered with the port full", second.name()));
+    $display("%0d: tags: read %0d, conn 0 write %0d, conn 1 write %0d", cycle, reader.tag, first.tag, second.tag);
+
+    // host writes resume, and the read's status waits for the port
+    wr_hold = 1'b0;
+    wait_cycles(300);
+    if (reader.writes_open != 0) fail($sformatf("%s: %0d host writes open after the release", reader.name(),
+                                                reader.writes_open));
+
+    // one completion leaves, then the port stays full again
+    cpl_ready_percent = 100;
+    wait_ended(filler, 200, "rejected command");
+    cpl_ready_percent = 0;
+    wait_cycles(50);
+    if (!reader.cpl_offered || reader.completed || second.cpl_offered)
+      $display("%0d: note: the read's status is not the one waiting in the port (read offered %0d, taken %0d, conn 1 offered %0d)",
+               cycle, reader.cpl_offered, reader.completed, second.cpl_offered);
+
+    cpl_ready_percent = 100;
+    wait_ended(second, 2000, "write on conn 1");
+    wait_quiet("give-way of a transmit exception", 4000);
+    check_errors(3'b000);
+  endtask
+
   function automatic bit earlier_login_live(int conn);
     foreach (model.by_host[id]) begin
       isoe_task t;
@@ -3303,6 +3474,10 @@ module isoe_tb;
       test_late_data_out();
       next_phase("stale_exception");
       test_stale_exception();
+      next_phase("give_way_stale");
+      test_give_way_stale();
+      next_phase("generation_wrap");
+      test_generation_wrap();
       run_done = 1'b1;
     end
   end
