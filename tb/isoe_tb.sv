@@ -3198,6 +3198,39 @@ module isoe_tb;
     for (int i = 0; i < 2; i++) check_connection_row(i);
   endtask
 
+  // A write of two PDUs, a core reset, then one read alone. Both tasks take the first free tag, so
+  // the read reuses the tag of the Data-Out that was the last PDU before the reset, and no later PDU
+  // follows it on tcp_tx_. The read must still get its completion.
+  task automatic test_tag_after_reset();
+    isoe_task t;
+    longint unsigned commands;
+    longint unsigned data_outs;
+    longint unsigned nop_outs;
+
+    pulse_core_reset(4);
+    configure(2, 0, 0, 1, 0, 1024, 4096, 1024, 32'd500, 32'd600, 16);
+    enable_connection(2);
+    commands = model.command_pdus;
+    data_outs = model.data_out_pdus;
+    nop_outs = model.nop_out_pdus;
+    t = make_task(2, KIND_WRITE, 512, 1, 0);
+    submit(t, 0);
+    wait_quiet("write before the core reset", 4000);
+    if (model.command_pdus - commands != 1 || model.data_out_pdus - data_outs != 1 || model.nop_out_pdus != nop_outs)
+      fail($sformatf("%s left as %0d commands, %0d Data-Out and %0d NOP-Out PDUs, expected one command and one Data-Out",
+                     t.name(), model.command_pdus - commands, model.data_out_pdus - data_outs,
+                     model.nop_out_pdus - nop_outs));
+
+    pulse_core_reset(4);
+    next_login(2);
+    enable_connection(2);
+    t = make_task(2, KIND_READ, 256, 1, 0);
+    submit(t, 0);
+    wait_quiet("read alone after the core reset", 4000);
+    if (!failed) $display("%0d: %s completed after the core reset", cycle, t.name());
+    check_connection_row(2);
+  endtask
+
   // run selection: each run is its own process, which keeps every generated coroutine small
   bit run_go = 1'b0;
   bit run_done = 1'b0;
@@ -3275,6 +3308,8 @@ module isoe_tb;
       test_open_transfers();
       next_phase("async_reset");
       test_async_core_reset();
+      next_phase("tag_after_reset");
+      test_tag_after_reset();
       run_done = 1'b1;
     end
   end
