@@ -1,7 +1,8 @@
--- Task ends, tag reuse and connection sweeps on two connections
+-- Task ends, tag reuse and connection sweeps
 
 const
-  -- Fault switches, 0 for the design as specified. Each one removes one rule.
+  -- Fault switches, 0 for the design as specified. FAULT_GIVE_WAY makes a
+  -- transmit exception give way to any request of its tag, stale or not.
   FAULT_GENERATION: 0;
   FAULT_SNAPSHOT: 0;
   FAULT_STREAM: 0;
@@ -10,6 +11,9 @@ const
   FAULT_SWEEP: 0;
   FAULT_GIVE_WAY: 0;
 
+  -- Three connections are the fewest on which one tag can be given out twice
+  -- while placement holds a receive exception of its first task. GENERATIONS
+  -- is 2 for the one generation bit of the design.
   CONNS: 3;
   TAGS: 1;
   R2TS: 2;
@@ -185,11 +189,24 @@ begin
   return desc[ref.tag].posted;
 end;
 
+procedure forget_target(c: Conn);
+begin
+  undefine wire[c];
+  wire[c].valid := false;
+  for t: Tag do
+    undefine target[c][t];
+    target[c][t].live := false;
+  endfor;
+end;
+
+-- The parser drops every PDU of a disabled connection, so its target and
+-- TCP stream are cleared here rather than drained.
 procedure disable(c: Conn);
 begin
   if enabled[c] then
     enabled[c] := false;
     owes_sweep[c] := true;
+    forget_target(c);
   endif;
 end;
 
@@ -366,7 +383,6 @@ begin
   sweep_conn := c;
 end;
 
--- The login that follows brings a new TCP connection and a new target.
 rule "software enables connection"
   !enabled[c]
   & (FAULT_SWEEP = 1 | !owes_sweep[c])
@@ -379,12 +395,6 @@ begin
     endif;
   endfor;
   enabled[c] := true;
-  undefine wire[c];
-  wire[c].valid := false;
-  for t: Tag do
-    undefine target[c][t];
-    target[c][t].live := false;
-  endfor;
 end;
 endruleset;
 
@@ -581,7 +591,7 @@ begin
       error "SCSI Command of an ended task sent";
     endif;
   endif;
-  if pdu.op = COMMAND then
+  if pdu.op = COMMAND & enabled[pdu.ref.conn] then
     alias t: target[pdu.ref.conn][pdu.ref.tag] do
       if t.live then error "tag reused while the target holds its task"; endif;
       t.live := true;
