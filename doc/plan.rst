@@ -676,7 +676,7 @@ task and lose another.
 Protocol models
 ===============
 
-Two Murphi models check the protocols. ``make model`` runs them with Rumur (C compiled with ``-O2
+Three Murphi models check the protocols. ``make model`` runs them with Rumur (C compiled with ``-O2
 -mcx16``, four threads, five-minute limit) outside CI.
 
 ``model/iscsi_exchange.m`` covers the iSCSI exchange between the engine and a free target on one
@@ -686,8 +686,7 @@ ImmediateData settings, TCP queues of depth two each way, two builders, and R2T,
 queues of depth two. The target may send R2Ts of one or two units, Data-In with or without status,
 SCSI Response, NOP-In with or without a ping, and window openings. Any PDU that the engine does not
 expect in its state is an error. The model checks data placement, task and tag ownership, CmdSN and
-StatSN order, the window, and liveness. Its recorded run passed with 5,001,418 states in 141 s on
-four threads.
+StatSN order, the window, and liveness.
 
 ``model/dau_pipeline.m`` covers the DAU cycle by cycle, one rule firing per clock edge, with all
 four groups, two rows per table, two tags and two connections. It holds the three forwarding
@@ -698,15 +697,71 @@ sees the writes granted before it, that a tag is on at most one list and only wh
 no task is lost, that rows match the append order, and that pops return tasks in append order with
 consecutive CmdSN. In place of a liveness property it checks that a listed task always has the
 scheduler's attention or a notice on its way, and that a parked connection always has a window
-update on its way. Its recorded run under ``make model`` passed with 10,709,635 states in 201 s on
-four threads, with state packing off.
+update on its way.
 
-Both models keep a switch for the fault of an earlier plan. In the DAU model, ``R1_FORWARD_BUG``
+``model/task_end.m`` covers how a task ends and how its tag is given out again: the completion
+unit with its two-entry free queue and the sweep, the scheduler stage, one builder with the done
+stage, a one-PDU transmit stream with its host read, the R2T table (two slots), the parser's check
+and data stages, and placement. One tag is shared in turn by tasks of three connections. A write
+target sends up to two R2Ts, which need not wait for their data, and a SCSI Response at any time. A
+read target sends one Data-In, with status or followed by a SCSI Response. Any R2T may fail its
+checks, any Data-In its digest, and any Data-Out job may find an SG-list end. Software may disable
+a connection at any time, sweep a connection that owes a sweep, and enable it again. Every unit may
+wait for any time, so a completion that placement holds behind host writes is covered as well. The
+model checks that every task gets exactly one completion and never one of another task, that no R2T
+is served, no SG list walked, no host read outstanding, no descriptor updated and no Data-In placed
+for a task after its completion, that no Data-Out of a task is sent after its completion, that no
+status is posted for data that failed its digest, that a sweep ends only tasks of its own
+connection, that no connection is enabled while a task of its last login is allocated, and that from
+every state all tasks can end and every sweep can finish.
+
+The figures below are from one ``make model`` run, and the two other task-end runs were made with
+the constant changed in a copy (for example ``sed 's/^  CONNS: 3;/  CONNS: 2;/' model/task_end.m >
+build/model/task_end_two.m`` and ``bash model/run.sh build/model/task_end_two.m``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Model
+     - Result
+     - States
+     - Time (4 threads)
+   * - ``dau_pipeline``
+     - pass
+     - 10,709,635
+     - 116 s
+   * - ``iscsi_exchange``
+     - pass
+     - 5,001,418
+     - 93 s
+   * - ``task_end``, three connections, one generation bit
+     - fail, ``TE_GENERATION_WRAP``
+     - 125,320 (to the error)
+     - 1 s
+   * - ``task_end``, two connections, one generation bit
+     - pass
+     - 68,691
+     - 1 s
+   * - ``task_end``, three connections, two generation bits (``GENERATIONS: 4``)
+     - pass
+     - 586,386
+     - 12 s
+
+So ``make model`` fails on the task-end model as this specification stands. One generation bit
+tells a request from the tag's next task but not from the one after it, and placement can hold a
+receive exception for as long as the host withholds an earlier write. With two bits the same model
+passes, and so does the one-bit design on two connections, where the tag cannot be given out twice
+while placement holds the exception, because the two tasks that end in between disable both
+connections and no sweep can start before placement has drained.
+
+Every model keeps switches for the faults of earlier plans. In the DAU model, ``R1_FORWARD_BUG``
 removes the third forwarding source. The model then fails after 256 states with "read misses a
 granted write", and with ``CHECK_READS`` also off it fails after 1,504 states because a pop result
-no longer matches the lists. The two counterexamples below came out of these runs, and the benches
-that cover them are named in *Guanaco-ISOE design review*, together with those of the exchange
-model.
+no longer matches the lists. The task-end model has one switch for each rule it checks, and each
+fails within the first 32,000 states on two connections. The counterexamples below came out of
+these runs. The benches that cover the DAU and exchange ones are named in *Guanaco-ISOE design
+review*, and the task-end ones have no bench phase yet.
 
 .. list-table::
    :header-rows: 1
@@ -720,6 +775,66 @@ model.
    * - ``DAU_R1_MAXSN_POP_3``
      - A pop granted three cycles after a ``DAU_MAXSN`` of the same row fails on the old window and
        writes the old row back, which erases the update
+   * - ``TE_GENERATION_WRAP``
+     - The design as specified. A receive exception held in placement is posted for the tag's
+       second task after it, on a third connection (steps below)
+   * - ``TE_GIVE_WAY_STALE`` (``FAULT_GIVE_WAY``)
+     - A transmit exception gives way to a stale receive exception of the tag's last task, which
+       the generation check then drops, so the task is left to the sweep (steps below)
+   * - ``TE_LATE_REQUEST`` (``FAULT_GENERATION``)
+     - A write's Data-Out job finds an SG-list end while an early SCSI Response of the task is
+       taken. The status is posted and the tag freed, and the transmit exception, taken after the
+       free, is posted for a free tag. The design drops a request at once while its task waits for
+       the free, and the late receive exception in *Guanaco-ISOE interface*, section Open
+       points, takes the same path
+   * - ``TE_SCAN_LIVE_MAP`` (``FAULT_SNAPSHOT``)
+     - A sweep that scans the live allocation map finds a tag that another connection has just
+       allocated, reads the old row, which still names the swept connection, and aborts the new task
+   * - ``TE_DATA_OUT_AFTER_COMPLETION`` (``FAULT_STREAM``)
+     - A receive exception of a write (a second R2T that fails its checks) is posted while the
+       task's Data-Out waits in the transmit stream with its data, and the Data-Out is sent
+       afterwards
+   * - ``TE_R2T_NOT_CANCELLED`` (``FAULT_CANCEL``)
+     - An R2T waits in the table while an early SCSI Response ends its write. The tag is given to
+       a new task of the same connection, whose row passes the slot check, and the R2T is served
+   * - ``TE_STATUS_BEFORE_DIGEST`` (``FAULT_DIGEST``)
+     - A Data-In with status passes its status to placement before its digest is compared, and the
+       status is posted for data whose digest then fails
+   * - ``TE_ENABLE_WITHOUT_SWEEP`` (``FAULT_SWEEP``)
+     - A connection disabled with a task still allocated is enabled again without a sweep
+
+``TE_GENERATION_WRAP`` breaks the rule that every task gets exactly one completion. A bench can
+drive it as follows, with every tag but one (T) kept busy by reads of connection 2, so that each new
+command gets T:
+
+#. Enable connections 0, 1 and 2. Start a Data-In of a connection-2 read and hold ``dma_wr_ready``
+   low, so that placement holds every later completion behind that write.
+#. A write on connection 0 gets T. Its target sends an R2T whose burst runs past the task's SG
+   list, and right behind it a second R2T with a wrong R2TSN. The builder raises an SG-list end,
+   and the parser commits an exception with code 8 for T before connection 0's enable bit falls.
+#. The completion unit posts the transmit exception and frees T. Placement holds the receive
+   exception, which carries T's first generation.
+#. A write on connection 1 gets T with the other generation. Its R2T also runs past its SG list,
+   and its exception is posted and T freed again.
+#. A command on connection 2 gets T with the first generation again.
+#. Raise ``dma_wr_ready``. Placement offers connection 0's exception, which passes the generation
+   check and is posted with code 8 for connection 2's task, whose tag and SG entries are then freed
+   while its command goes on.
+
+``TE_GIVE_WAY_STALE`` follows the first three steps, with ``cpl_ready`` held low from step 4:
+
+4. A write on connection 1 gets T with the other generation. Its R2T runs past its SG list, so
+   its transmit exception is raised and connection 1 is disabled, and the exception waits for the
+   completion port.
+5. Raise ``dma_wr_ready`` and then ``cpl_ready``. A transmit exception that gives way to any
+   request of its tag is dropped for connection 0's exception, which the generation check then
+   drops as well. Connection 1's task gets no exception completion and is aborted by the sweep
+   (kind 3, code 12) where the specification gives kind 1 with code 10.
+
+The give-way rule must therefore compare the generation as well as the tag, as the model does. For
+``TE_GENERATION_WRAP`` more generation bits only need more connections. The free of a tag would
+have to wait until no receive exception in the parser or placement names it, as it waits for the
+transmit side, and that is not yet specified.
 
 .. list-table::
    :header-rows: 1
@@ -738,6 +853,16 @@ model.
        the completion unit's descriptor reads and placement's SG reads, more than one builder,
        ``DAU_MERGE``, more than one outstanding R2T and a full R2T
        FIFO, SG lists of more than one entry, resets, connection enable and sweeps
+   * - Task end
+     - More than one tag at a time, so the free queue never holds two tasks and a sweep scans one
+       tag, and the scan order is left free. A run with two tags on two connections (``TAGS: 2``)
+       explored about 23.5 million states in 88 s without an error and with every cover hit, but
+       its liveness proof had not finished at the five-minute limit. Also left out: more than one builder, the
+       look-up's one-cycle delay (a request is judged in the state at which it is taken), cycle
+       timing, rejected commands, immediate and unsolicited data, placement's own SG-list end,
+       NOP-In and NOP-Out, sequence numbers, APB timing of enable and sweep writes, resets, and the
+       PDUs of a disabled connection, which the parser drops and which the model clears at the
+       disable. A new login starts with an empty TCP stream.
 
 The exchange model forced these decisions:
 
@@ -771,6 +896,16 @@ bits (see Pending list). It also settled these points:
 - The SG group has no forwarding. A read granted one cycle after a write of the same row sees it,
   because both use the port in stage A.
 
+The task-end model settled these points:
+
+- A transmit exception gives way only to a receive request of its own task, same tag and same
+  generation. A request that fails the generation check has no effect at all.
+- Cancelling the stored R2Ts cannot be left to the R2T stage's check of the row. After an early
+  status the tag can go to a new task of the same connection, whose row has the status-taken bit
+  clear.
+- A sweep takes its snapshot of the allocated tags only when its wait ends, and a tag allocated
+  during the scan is not in it, because its row still names the connection of its last task until
+  the command manager writes it.
 Transmit path
 =============
 
