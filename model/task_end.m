@@ -3,6 +3,7 @@
 const
   -- Fault switches, 0 for the design as specified. FAULT_GIVE_WAY makes a
   -- transmit exception give way to any request of its tag, stale or not.
+  -- FAULT_REUSE lets a tag be allocated while a receive request names it.
   FAULT_GENERATION: 0;
   FAULT_SNAPSHOT: 0;
   FAULT_STREAM: 0;
@@ -10,10 +11,11 @@ const
   FAULT_DIGEST: 0;
   FAULT_SWEEP: 0;
   FAULT_GIVE_WAY: 0;
+  FAULT_REUSE: 0;
 
-  -- Three connections are the fewest on which one tag can be given out twice
-  -- while placement holds a receive exception of its first task. GENERATIONS
-  -- is 2 for the one generation bit of the design.
+  -- Three connections are the fewest on which FAULT_REUSE can give one tag out
+  -- twice while placement holds a receive exception of its first task.
+  -- GENERATIONS is 2 for the one generation bit of the design.
   CONNS: 3;
   TAGS: 1;
   R2TS: 2;
@@ -257,6 +259,22 @@ begin
   return false;
 end;
 
+-- A Data-In counts while it waits for its digest, since a bad digest turns
+-- it into an exception.
+function named_on_receive(tag: Tag): boolean;
+begin
+  if parse.valid then
+    if parse.ref.tag = tag then return true; endif;
+  endif;
+  if place.valid then
+    if place.ref.tag = tag & place.op != PLACE_DATA then return true; endif;
+  endif;
+  if request.valid then
+    if request.ref.tag = tag then return true; endif;
+  endif;
+  return false;
+end;
+
 function queued_for_free(tag: Tag): boolean;
 begin
   for i: 0..FREE_DEPTH - 1 do
@@ -400,9 +418,14 @@ endruleset;
 
 -- command manager
 
+-- A freed tag waits while a receive request still names it, so the request
+-- finds it free and is dropped. Only allocation waits on the receive side.
 ruleset c: Conn; t: Tag; kind: Kind do
 rule "command manager allocates tag"
-  enabled[c] & !command.valid & !desc[t].allocated
+  enabled[c]
+  & !command.valid
+  & !desc[t].allocated
+  & (FAULT_REUSE = 1 | !named_on_receive(t))
 ==>
 begin
   age_items(t);
@@ -897,8 +920,6 @@ cover "late receive request dropped"
 
 cover "tag allocated again while an item of its last task is in flight"
   (sched.valid & sched.ref.age > 0)
-  | (place.valid & place.ref.age > 0)
-  | (request.valid & request.ref.age > 0)
   | exists i: 0..R2T_DEPTH - 1 do i < r2t_count & r2t[i].ref.age > 0 endexists;
 
 cover "sweep scans while another connection allocates"
@@ -907,9 +928,8 @@ cover "sweep scans while another connection allocates"
 cover "transmit exception waits for a listed tag"
   done.state = DONE_RAISE & listed(done.ref.tag, false);
 
-cover "transmit exception meets a request of an earlier task of its tag"
-  done.state = DONE_RAISE & request.valid & request.ref.tag = done.ref.tag
-  & request.ref.age > done.ref.age;
+cover "free tag held for a receive request"
+  exists t: Tag do !desc[t].allocated & named_on_receive(t) endexists;
 
 cover "status waits for its digest"
   parse.valid & parse.op = DATA_IN_STATUS & !parse.failed;
