@@ -702,7 +702,8 @@ update on its way.
 ``model/task_end.m`` covers how a task ends and how its tag is given out again: the completion
 unit with its two-entry free queue and the sweep, the scheduler stage, one builder with the done
 stage, a one-PDU transmit stream with its host read, the R2T table (two slots), the parser's check
-and data stages, and placement. One tag is shared in turn by tasks of three connections. A write
+and data stages, and placement. One tag is shared in turn by tasks of three connections, and the
+command manager gives it out only when no receive request names it. A write
 target sends up to two R2Ts, which need not wait for their data, and a SCSI Response at any time. A
 read target sends one Data-In, with status or followed by a SCSI Response. Any R2T may fail its
 checks, any Data-In its digest, and any Data-Out job may find an SG-list end. Software may disable
@@ -715,9 +716,11 @@ status is posted for data that failed its digest, that a sweep ends only tasks o
 connection, that no connection is enabled while a task of its last login is allocated, and that from
 every state all tasks can end and every sweep can finish.
 
-The figures below are from one ``make model`` run, and the two other task-end runs were made with
-the constant changed in a copy (for example ``sed 's/^  CONNS: 3;/  CONNS: 2;/' model/task_end.m >
-build/model/task_end_two.m`` and ``bash model/run.sh build/model/task_end_two.m``).
+The first three rows below are from one ``make model`` run. The other task-end rows were run on
+copies with constants changed, for example ``sed 's/^  FAULT_REUSE: 0;/  FAULT_REUSE: 1;/'
+model/task_end.m > build/model/task_end_reuse.m`` and ``bash model/run.sh
+build/model/task_end_reuse.m``. A failing run stops at its first error, and the state count at that
+point changes a little from run to run with the order in which the threads work.
 
 .. list-table::
    :header-rows: 1
@@ -730,30 +733,36 @@ build/model/task_end_two.m`` and ``bash model/run.sh build/model/task_end_two.m`
    * - ``dau_pipeline``
      - pass
      - 10,709,635
-     - 116 s
+     - 124 s
    * - ``iscsi_exchange``
      - pass
      - 5,001,418
-     - 93 s
+     - 96 s
    * - ``task_end``, three connections, one generation bit
+     - pass
+     - 205,190
+     - 4 s
+   * - ``task_end`` with ``FAULT_REUSE``
      - fail, ``TE_GENERATION_WRAP``
-     - 125,320 (to the error)
-     - 1 s
-   * - ``task_end``, two connections, one generation bit
+     - 78,888 (to the error)
+     - under 1 s
+   * - ``task_end`` with ``FAULT_REUSE``, two connections
      - pass
      - 68,691
      - 1 s
-   * - ``task_end``, three connections, two generation bits (``GENERATIONS: 4``)
-     - pass
-     - 586,386
-     - 12 s
+   * - ``task_end`` without the generation bit (``GENERATIONS: 1``)
+     - fail, ``TE_NO_GENERATION``
+     - 12,431 (to the error)
+     - under 1 s
 
-So ``make model`` fails on the task-end model as this specification stands. One generation bit
-tells a request from the tag's next task but not from the one after it, and placement can hold a
-receive exception for as long as the host withholds an earlier write. With two bits the same model
-passes, and so does the one-bit design on two connections, where the tag cannot be given out twice
-while placement holds the exception, because the two tasks that end in between disable both
-connections and no sweep can start before placement has drained.
+The task-end model passes with one generation bit because a freed tag is not given out again while a
+receive request still names it. ``FAULT_REUSE`` removes that rule, and the model then fails on three
+connections. One generation bit tells a request from the tag's next task but not from the one after
+it, and placement can hold a receive exception for as long as the host holds off an earlier write.
+More bits would only need more connections to wrap. On two connections the fault does not show,
+because the two tasks that end in between disable both connections and no sweep can start before
+placement has drained. The generation bit is still needed on the transmit side, as
+``TE_NO_GENERATION`` shows.
 
 Every model keeps switches for the faults of earlier plans. In the DAU model, ``R1_FORWARD_BUG``
 removes the third forwarding source. The model then fails after 256 states with "read misses a
