@@ -767,10 +767,13 @@ placement has drained. The generation bit is still needed on the transmit side, 
 Every model keeps switches for the faults of earlier plans. In the DAU model, ``R1_FORWARD_BUG``
 removes the third forwarding source. The model then fails after 256 states with "read misses a
 granted write", and with ``CHECK_READS`` also off it fails after 1,504 states because a pop result
-no longer matches the lists. The task-end model has one switch for each rule it checks, and each
-fails within the first 32,000 states on two connections. The counterexamples below came out of
-these runs. The benches that cover the DAU and exchange ones are named in *Guanaco-ISOE design
-review*, and the task-end ones have no bench phase yet.
+no longer matches the lists. The task-end model has one switch for each rule it checks.
+``FAULT_GENERATION``, ``FAULT_SNAPSHOT``, ``FAULT_STREAM``, ``FAULT_CANCEL``, ``FAULT_DIGEST`` and
+``FAULT_SWEEP`` each fail within 6,200 states on two connections, and ``FAULT_REUSE`` fails on three
+connections as above. ``FAULT_GIVE_WAY`` no longer fails (62,720 states on two connections, 205,190
+on three), because its case needs a tag given out again while a receive exception of its last task
+waits. The counterexamples below came out of these runs. The benches that cover the DAU and exchange
+ones are named in *Guanaco-ISOE design review*, and the task-end ones have no bench phase yet.
 
 .. list-table::
    :header-rows: 1
@@ -784,18 +787,23 @@ review*, and the task-end ones have no bench phase yet.
    * - ``DAU_R1_MAXSN_POP_3``
      - A pop granted three cycles after a ``DAU_MAXSN`` of the same row fails on the old window and
        writes the old row back, which erases the update
-   * - ``TE_GENERATION_WRAP``
-     - The design as specified. A receive exception held in placement is posted for the tag's
-       second task after it, on a third connection (steps below)
+   * - ``TE_GENERATION_WRAP`` (``FAULT_REUSE``)
+     - A tag is given out twice while placement holds a receive exception of its first task, and
+       the exception is posted for the second of those tasks, on a third connection (steps below)
+   * - ``TE_NO_GENERATION`` (``GENERATIONS: 1``)
+     - A write's transmit exception waits in the done stage while the receive exception of the
+       same task is posted and the tag freed. The tag goes to a read of another connection, and
+       the transmit exception is then posted for the read
    * - ``TE_GIVE_WAY_STALE`` (``FAULT_GIVE_WAY``)
      - A transmit exception gives way to a stale receive exception of the tag's last task, which
-       the generation check then drops, so the task is left to the sweep (steps below)
+       the generation check then drops, so the task is left to the sweep. The allocation rule
+       keeps the tag from being given out while that exception waits, so this no longer occurs
    * - ``TE_LATE_REQUEST`` (``FAULT_GENERATION``)
      - A write's Data-Out job finds an SG-list end while an early SCSI Response of the task is
        taken. The status is posted and the tag freed, and the transmit exception, taken after the
        free, is posted for a free tag. The design drops a request at once while its task waits for
-       the free, and the late receive exception in *Guanaco-ISOE interface*, section Open
-       points, takes the same path
+       the free, and a late receive exception, which under the allocation rule always finds its
+       tag free, takes the same path
    * - ``TE_SCAN_LIVE_MAP`` (``FAULT_SNAPSHOT``)
      - A sweep that scans the live allocation map finds a tag that another connection has just
        allocated, reads the old row, which still names the swept connection, and aborts the new task
@@ -814,7 +822,7 @@ review*, and the task-end ones have no bench phase yet.
 
 ``TE_GENERATION_WRAP`` breaks the rule that every task gets exactly one completion. A bench can
 drive it as follows, with every tag but one (T) kept busy by reads of connection 2, so that each new
-command gets T:
+command can only get T:
 
 #. Enable connections 0, 1 and 2. Start a Data-In of a connection-2 read and hold ``dma_wr_ready``
    low, so that placement holds every later completion behind that write.
@@ -823,27 +831,18 @@ command gets T:
    and the parser commits an exception with code 8 for T before connection 0's enable bit falls.
 #. The completion unit posts the transmit exception and frees T. Placement holds the receive
    exception, which carries T's first generation.
-#. A write on connection 1 gets T with the other generation. Its R2T also runs past its SG list,
-   and its exception is posted and T freed again.
-#. A command on connection 2 gets T with the first generation again.
-#. Raise ``dma_wr_ready``. Placement offers connection 0's exception, which passes the generation
-   check and is posted with code 8 for connection 2's task, whose tag and SG entries are then freed
-   while its command goes on.
+#. Send a write on connection 1 and then a command on connection 2. Without the allocation rule
+   the write gets T with the other generation, its R2T also runs past its SG list, and its
+   exception is posted and T freed again. The command on connection 2 then gets T with the first
+   generation again.
+#. Raise ``dma_wr_ready``. Without the rule, placement offers connection 0's exception, which
+   passes the generation check and is posted with code 8 for connection 2's task, whose tag and SG
+   entries are then freed while its command goes on.
 
-``TE_GIVE_WAY_STALE`` follows the first three steps, with ``cpl_ready`` held low from step 4:
-
-4. A write on connection 1 gets T with the other generation. Its R2T runs past its SG list, so
-   its transmit exception is raised and connection 1 is disabled, and the exception waits for the
-   completion port.
-5. Raise ``dma_wr_ready`` and then ``cpl_ready``. A transmit exception that gives way to any
-   request of its tag is dropped for connection 0's exception, which the generation check then
-   drops as well. Connection 1's task gets no exception completion and is aborted by the sweep
-   (kind 3, code 12) where the specification gives kind 1 with code 10.
-
-The give-way rule must therefore compare the generation as well as the tag, as the model does. For
-``TE_GENERATION_WRAP`` more generation bits only need more connections. The free of a tag would
-have to wait until no receive exception in the parser or placement names it, as it waits for the
-transmit side, and that is not yet specified.
+With the rule, the write of step 4 gets no tag while placement holds the exception. The bench
+checks that connection 0's write gets exactly one completion (kind 1, code 10), that no completion
+with code 8 is posted, and that the write on connection 1 gets T only after the exception has
+reached the completion unit and been dropped.
 
 .. list-table::
    :header-rows: 1
