@@ -862,15 +862,17 @@ reached the completion unit and been dropped.
        ``DAU_MERGE``, more than one outstanding R2T and a full R2T
        FIFO, SG lists of more than one entry, resets, connection enable and sweeps
    * - Task end
-     - More than one tag at a time, so the free queue never holds two tasks and a sweep scans one
-       tag, and the scan order is left free. A run with two tags on two connections (``TAGS: 2``)
-       explored about 23.5 million states in 88 s without an error and with every cover hit, but
-       its liveness proof had not finished at the five-minute limit. Also left out: more than one builder, the
-       look-up's one-cycle delay (a request is judged in the state at which it is taken), cycle
-       timing, rejected commands, immediate and unsolicited data, placement's own SG-list end,
-       NOP-In and NOP-Out, sequence numbers, APB timing of enable and sweep writes, resets, and the
-       PDUs of a disabled connection, which the parser drops and which the model clears at the
-       disable. A new login starts with an empty TCP stream.
+     - More than one tag at a time, so the free queue never holds two tasks, a sweep scans one
+       tag and allocation never has another free tag to take. The scan order is left free. A run
+       with two tags on two connections (``TAGS: 2``, two threads) explored about 20.8 million
+       states in about 150 s without an error and with every cover hit, but its liveness proof had
+       not finished at the five-minute limit. Also left out: more than one builder, the look-ups'
+       one-cycle delay (a request is judged in the state at which it is taken, and an allocation
+       sees every receive request committed before it), more than one entry in the parser and in
+       placement, cycle timing, rejected commands, immediate and unsolicited data, placement's own
+       SG-list end, NOP-In and NOP-Out, sequence numbers, APB timing of enable and sweep writes,
+       resets, and the PDUs of a disabled connection, which the parser drops and which the model
+       clears at the disable. A new login starts with an empty TCP stream.
 
 The exchange model forced these decisions:
 
@@ -906,14 +908,25 @@ bits (see Pending list). It also settled these points:
 
 The task-end model settled these points:
 
-- A transmit exception gives way only to a receive request of its own task, same tag and same
-  generation. A request that fails the generation check has no effect at all.
+- A tag is not allocated again while a receive-side completion request that names it is still on
+  its way to the completion unit. That covers the parser's queues from the commit of the request,
+  placement's entries and hold registers, and the port register into the completion unit. A Data-In
+  counts while it waits for its digest, because a bad digest turns it into an exception. A copy of
+  the model that leaves Data-In out passes as well, since a read ends only through its own receive
+  path, but counting it keeps the check the same for every parser entry. The task's completion and
+  free go ahead, and only the reuse waits, so the late request finds its tag free and is dropped.
+  Allocation takes another free tag and waits only when every free tag is named. The receive path
+  never waits on the command manager, so the wait cannot close a loop.
+- A request that the completion unit drops has no effect at all. The generation bit is still
+  needed, because a transmit exception can wait in the done stage after the tag was freed and given
+  out again (``TE_NO_GENERATION``).
 - Cancelling the stored R2Ts cannot be left to the R2T stage's check of the row. After an early
   status the tag can go to a new task of the same connection, whose row has the status-taken bit
   clear.
 - A sweep takes its snapshot of the allocated tags only when its wait ends, and a tag allocated
   during the scan is not in it, because its row still names the connection of its last task until
   the command manager writes it.
+
 Transmit path
 =============
 
