@@ -699,22 +699,22 @@ consecutive CmdSN. In place of a liveness property it checks that a listed task 
 scheduler's attention or a notice on its way, and that a parked connection always has a window
 update on its way.
 
-``model/task_end.m`` covers how a task ends and how its tag is given out again: the completion
-unit with its two-entry free queue and the sweep, the scheduler stage, one builder with the done
-stage, a one-PDU transmit stream with its host read, the R2T table (two slots), the parser's check
-and data stages, and placement. One tag is shared in turn by tasks of three connections, and the
-command manager gives it out only when no receive request names it. A write
-target sends up to two R2Ts, which need not wait for their data, and a SCSI Response at any time. A
-read target sends one Data-In, with status or followed by a SCSI Response. Any R2T may fail its
-checks, any Data-In its digest, and any Data-Out job may find an SG-list end. Software may disable
-a connection at any time, sweep a connection that owes a sweep, and enable it again. Every unit may
-wait for any time, so a completion that placement holds behind host writes is covered as well. The
-model checks that every task gets exactly one completion and never one of another task, that no R2T
-is served, no SG list walked, no host read outstanding, no descriptor updated and no Data-In placed
-for a task after its completion, that no Data-Out of a task is sent after its completion, that no
-status is posted for data that failed its digest, that a sweep ends only tasks of its own
-connection, that no connection is enabled while a task of its last login is allocated, and that from
-every state all tasks can end and every sweep can finish.
+``model/task_end.m`` covers how a task ends and how its tag is given out again: the completion unit
+with its two-entry free queue and the sweep, the scheduler stage, one builder with the done stage, a
+one-PDU transmit stream with its host read, the R2T table (two slots), the parser's check and data
+stages, and placement. One tag is shared in turn by tasks of three connections, and the command
+manager gives it out only when no receive request names it. A write target sends up to two R2Ts,
+which need not wait for their data, and a SCSI Response at any time. A read target sends one
+Data-In, with status or followed by a SCSI Response. Any R2T may fail its checks, any Data-In its
+digest, and any Data-Out job may find an SG-list end. Software may disable a connection at any time,
+sweep a connection that owes a sweep, and enable it again. Every unit may wait for any time, so a
+completion that placement holds behind host writes is covered as well. The model checks that every
+task gets exactly one completion and never one of another task, that no R2T is served, no SG list
+walked, no host read outstanding, no descriptor updated and no Data-In placed for a task after its
+completion, that no Data-Out of a task is sent after its completion, that no status is posted for
+data that failed its digest, that a sweep ends only tasks of its own connection, that no connection
+is enabled while a task of its last login is allocated, and that from every state all tasks can end
+and every sweep can finish.
 
 The first three rows below are from one ``make model`` run. The other task-end rows were run on
 copies with constants changed, for example ``sed 's/^  FAULT_REUSE: 0;/  FAULT_REUSE: 1;/'
