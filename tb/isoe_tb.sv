@@ -2556,12 +2556,15 @@ module isoe_tb;
 
   // A receive exception of write W waits in placement behind the held host writes of a read on
   // another connection. W's burst then runs into the end of its SG list, whose exception is posted
-  // and frees W's tag, and a write on a third connection takes the tag, with R2Ts stored. The late
-  // receive exception must be dropped: W gets one completion and the new write runs to its status.
+  // and frees W's tag. A write on a third connection must get another tag while the receive
+  // exception still names W's tag, and its R2Ts are stored while the TOE takes nothing. The late
+  // exception must be dropped: W gets one completion, the new write runs to its own status, and
+  // W's tag is given out again once nothing names it.
   task automatic test_stale_exception();
     isoe_task victim;
     isoe_task reader;
     isoe_task next;
+    isoe_task probe;
     isoe_pdu held[$];
     int seen;
     int waited;
@@ -2615,12 +2618,15 @@ module isoe_tb;
     $display("%0d: %s ended with %0d bytes sent, host writes still held", cycle, victim.name(), victim.bytes_sent);
     wait_cycles(50);
 
-    // a write on conn 22 takes the tag, and its R2Ts wait while the TOE takes nothing
+    // a write on conn 22 gets another tag, and its R2Ts wait while the TOE takes nothing
     next = make_task(22, KIND_WRITE, 1024, 2, 0);
     submit(next, 0);
     wait_commands_seen(seen + 3, 4000);
-    if (next.tag != victim.tag)
-      fail($sformatf("the new write got tag %0d, not the freed tag %0d", next.tag, victim.tag));
+    if (next.tag == victim.tag)
+      fail($sformatf("the new write got tag %0d while the receive exception of %s still names it", next.tag,
+                     victim.name()));
+    $display("%0d: tags: %s %0d, %s %0d, %s %0d", cycle, victim.name(), victim.tag, reader.name(), reader.tag,
+             next.name(), next.tag);
     tx_ready_percent = 0;
     target.release_held();
     target.hold = 1'b0;
@@ -2631,8 +2637,17 @@ module isoe_tb;
     wr_hold = 1'b0;
     wait_cycles(200);
     tx_ready_percent = 100;
-    wait_quiet("new write on the reused tag", 8000);
+    wait_quiet("new write after the late exception", 8000);
     if (!next.completed) fail($sformatf("%s did not complete", next.name()));
+
+    // nothing names W's tag now, so the lowest free tag is W's again
+    probe = make_task(22, KIND_NONE, 0, 1, 0);
+    submit(probe, 0);
+    wait_quiet("command after the late exception", 4000);
+    if (!probe.completed) fail($sformatf("%s did not complete", probe.name()));
+    if (probe.tag != victim.tag)
+      fail($sformatf("%s got tag %0d, not the tag %0d of %s, which nothing names any more", probe.name(), probe.tag,
+                     victim.tag, victim.name()));
     sweep_connection(20);
     check_errors(3'b000);
   endtask
