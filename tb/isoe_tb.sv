@@ -2625,8 +2625,7 @@ module isoe_tb;
     if (next.tag == victim.tag)
       fail($sformatf("the new write got tag %0d while the receive exception of %s still names it", next.tag,
                      victim.name()));
-    $display("%0d: tags: %s %0d, %s %0d, %s %0d", cycle, victim.name(), victim.tag, reader.name(), reader.tag,
-             next.name(), next.tag);
+    $display("%0d: tags: %s, %s, %s", cycle, victim.name(), reader.name(), next.name());
     tx_ready_percent = 0;
     target.release_held();
     target.hold = 1'b0;
@@ -2668,8 +2667,10 @@ module isoe_tb;
   endfunction
 
   // The engine gives each command the lowest free tag. Holding every tag but one is not possible,
-  // because a header waits for 16 free SG entries, so both phases below rely on that order to hand
-  // the same tag T to each new command.
+  // because a header waits for 16 free SG entries, so both phases below rely on that order. After
+  // the shared steps T is the lowest free tag, and the allocation rule must skip it for as long as
+  // the code-8 exception names it. Neither phase can therefore give T to a later task while that
+  // exception waits, which is the case each was written for.
   //
   // Steps shared by both phases. The Data-In of a read on conn 2 waits in placement for the held
   // host writes. A write on conn 0 takes T, and its target asks in one R2T for more than the SG
@@ -2732,16 +2733,17 @@ module isoe_tb;
     wait_cycles(50);
   endtask
 
-  // T goes to a write on conn 1, which ends at its own SG-list end, and then to a read on conn 2,
-  // which brings T back to the generation of the exception held in placement. When the host writes
-  // resume, that exception must be dropped. The read must then keep its tag and SG entries: a new
-  // read is sent with another ITT, and the first read's data lands in its own buffer.
+  // Before the allocation rule, T went to a write on conn 1, which ends at its own SG-list end, and
+  // then to a read on conn 2 with the generation of the exception held in placement. Now both must
+  // get other tags, so the generation cannot come round. When the host writes resume, the exception
+  // must be dropped, the read on conn 2 must end with its own status, and T must be given out again.
   task automatic test_generation_wrap();
     isoe_task reader;
     isoe_task first;
     isoe_task second;
     isoe_task last;
     isoe_task probe;
+    isoe_task reuse;
     int seen;
     wrap_start(32'd0, reader, first);
 
@@ -2750,6 +2752,9 @@ module isoe_tb;
     submit(second, 0);
     wait_ended(second, 6000, "write on conn 1");
     wait_engine_disable(1);
+    if (second.tag == first.tag)
+      fail($sformatf("%s got tag %0d while the code-8 exception of %s names it", second.name(), second.tag,
+                     first.name()));
     wait_cycles(50);
 
     // read on conn 2, answer held at the target
@@ -2760,27 +2765,39 @@ module isoe_tb;
     wait_commands_seen(seen + 1, 4000);
     $display("%0d: tags: read %0d, conn 0 write %0d, conn 1 write %0d, conn 2 read %0d", cycle, reader.tag,
              first.tag, second.tag, last.tag);
+    if (last.tag == first.tag)
+      fail($sformatf("%s got tag %0d while the code-8 exception of %s names it", last.name(), last.tag,
+                     first.name()));
 
     // host writes resume
     wr_hold = 1'b0;
     wait_ended(reader, 2000, "read behind held host writes");
     wait_cycles(200);
 
+    // two reads take the two lowest free tags, the first read's and T
     probe = make_task(2, KIND_READ, 64, 1, 0);
     submit(probe, 0);
-    wait_commands_seen(seen + 2, 4000);
+    reuse = make_task(2, KIND_READ, 64, 1, 0);
+    submit(reuse, 0);
+    wait_commands_seen(seen + 3, 4000);
     target.release_held();
     wait_quiet("reads on conn 2 after the late exception", 4000);
-    $display("%0d: %s and %s ended with their own status", cycle, last.name(), probe.name());
+    if (probe.tag != first.tag && reuse.tag != first.tag)
+      fail($sformatf("tag %0d was not given out again after the late exception: %s, %s", first.tag, probe.name(),
+                     reuse.name()));
+    $display("%0d: %s, %s and %s ended with their own status", cycle, last.name(), probe.name(), reuse.name());
     check_errors(3'b000);
   endtask
 
   // After the shared steps the host takes no completion. A command on the disabled conn 0 is
   // rejected and its completion fills the port, so the transmit exception of a write on conn 1,
-  // which takes T and ends at its SG-list end, waits at the completion unit. The host writes then
-  // resume, and one completion is let out, so the read's status enters the port and the stale
-  // code-8 request of T comes up behind it while the exception still waits. The exception must be
-  // posted for conn 1 with code 10, and the stale request dropped.
+  // which ends at its SG-list end, waits at the completion unit. The host writes then resume, and
+  // one completion is let out, so the read's status enters the port and the stale code-8 request
+  // of T comes up behind it while the exception still waits. The exception must be posted for
+  // conn 1 with code 10, and the stale request dropped. Before the allocation rule the write on
+  // conn 1 took T, so the give-way of its exception met the stale request on one tag. Now it must
+  // get another tag, and the phase checks only that a stale request of another tag is dropped
+  // without losing the waiting exception.
   task automatic test_give_way_stale();
     isoe_task reader;
     isoe_task first;
@@ -2801,6 +2818,9 @@ module isoe_tb;
     wait_cycles(50);
     if (second.cpl_offered) fail($sformatf("%s: completion offered with the port full", second.name()));
     $display("%0d: tags: read %0d, conn 0 write %0d, conn 1 write %0d", cycle, reader.tag, first.tag, second.tag);
+    if (second.tag == first.tag)
+      fail($sformatf("%s got tag %0d while the code-8 exception of %s names it", second.name(), second.tag,
+                     first.name()));
 
     // host writes resume, and the read's status waits for the port
     wr_hold = 1'b0;
