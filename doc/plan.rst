@@ -687,10 +687,37 @@ waits in placement behind held host writes. The transmit exception is posted and
 given to a new command, which flips the generation. When the receive exception reaches the
 completion unit, its generation differs from the tag's, so it is dropped.
 
+One bit is enough only with a second rule: a tag is not allocated again while a receive-side
+completion request that names it is still on its way to the completion unit. Without it the bit
+can come round. Take a write on connection 0 whose code 8 exception waits in placement behind a
+connection-2 Data-In that the host holds off. Its tag ends on the transmit side and goes to a
+write on connection 1, which ends the same way, and then to a command on connection 2 with the
+first generation again. When the host lets the data through, the old exception passes the check
+and ends connection 2's task while its command goes on. More bits would only need more
+connections, because placement can hold a request for any time.
+
+A request is on its way from the parser's commit until the completion unit takes or drops it, and
+it sits in one of four registers: the parser's place register (``pc_held``) or placement's entry,
+token and hold registers (``listed_valid``). Each register lists its tag, and the command manager
+decodes the four into a 256-bit mask (``tag_named``), registered because the look-up is wide. The
+tag candidate and the flag that lets a header in (``tag_open``) are both taken from the free tags
+outside the mask, so allocation takes another free tag and waits only when every free tag is
+named. The tag's completion and free go ahead as before, only its reuse waits, and the receive
+path never waits on the command manager, so no cycle of waits can form. When the late request
+reaches the completion unit, its tag is either still held by the request's own task, or free, or
+given to a task of the other generation, and in the last two cases the request is dropped.
+
+The mask lags the four registers by one cycle. A request is only made while its task still holds
+the tag, because a task that ends first either disables its connection, so that the parser
+discards the PDU at its commit, or has its status taken, so that the PDU fails the ITT check. The
+free comes several cycles after the completion unit takes the task's completion. So at most one
+allocation can come in through the mask's delay, in the rare case that the free lands in the
+commit's cycle, and that allocation flips the generation away from the request's value.
+
 Protocol models
 ===============
 
-Two Murphi models check the protocols. ``make model`` runs them with Rumur (C compiled with ``-O2
+Three Murphi models check the protocols. ``make model`` runs them with Rumur (C compiled with ``-O2
 -mcx16``, four threads, five-minute limit) outside CI.
 
 ``model/iscsi_exchange.m`` covers the iSCSI exchange between the engine and a free target on one
@@ -700,8 +727,7 @@ ImmediateData settings, TCP queues of depth two each way, two builders, and R2T,
 queues of depth two. The target may send R2Ts of one or two units, Data-In with or without status,
 SCSI Response, NOP-In with or without a ping, and window openings. Any PDU that the engine does not
 expect in its state is an error. The model checks data placement, task and tag ownership, CmdSN and
-StatSN order, the window, and liveness. Its recorded run passed with 5,001,418 states in 141 s on
-four threads.
+StatSN order, the window, and liveness.
 
 ``model/dau_pipeline.m`` covers the DAU cycle by cycle, one rule firing per clock edge, with all
 four groups, two rows per table, two tags and two connections. It holds the three forwarding
@@ -712,15 +738,83 @@ sees the writes granted before it, that a tag is on at most one list and only wh
 no task is lost, that rows match the append order, and that pops return tasks in append order with
 consecutive CmdSN. In place of a liveness property it checks that a listed task always has the
 scheduler's attention or a notice on its way, and that a parked connection always has a window
-update on its way. Its recorded run under ``make model`` passed with 10,709,635 states in 201 s on
-four threads, with state packing off.
+update on its way.
 
-Both models keep a switch for the fault of an earlier plan. In the DAU model, ``R1_FORWARD_BUG``
+``model/task_end.m`` covers how a task ends and how its tag is given out again: the completion unit
+with its two-entry free queue and the sweep, the scheduler stage, one builder with the done stage, a
+one-PDU transmit stream with its host read, the R2T table (two slots), the parser's check and data
+stages, and placement. One tag is shared in turn by tasks of three connections, and the command
+manager gives it out only when no receive request names it. A write target sends up to two R2Ts,
+which need not wait for their data, and a SCSI Response at any time. A read target sends one
+Data-In, with status or followed by a SCSI Response. Any R2T may fail its checks, any Data-In its
+digest, and any Data-Out job may find an SG-list end. Software may disable a connection at any time,
+sweep a connection that owes a sweep, and enable it again. Every unit may wait for any time, so a
+completion that placement holds behind host writes is covered as well. The model checks that every
+task gets exactly one completion and never one of another task, that no R2T is served, no SG list
+walked, no host read outstanding, no descriptor updated and no Data-In placed for a task after its
+completion, that no Data-Out of a task is sent after its completion, that no status is posted for
+data that failed its digest, that a sweep ends only tasks of its own connection, that no connection
+is enabled while a task of its last login is allocated, and that from every state all tasks can end
+and every sweep can finish.
+
+The first three rows below are from one ``make model`` run. The other task-end rows were run on
+copies with constants changed, for example ``sed 's/^  FAULT_REUSE: 0;/  FAULT_REUSE: 1;/'
+model/task_end.m > build/model/task_end_reuse.m`` and ``bash model/run.sh
+build/model/task_end_reuse.m``. A failing run stops at its first error, and the state count at that
+point changes a little from run to run with the order in which the threads work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Model
+     - Result
+     - States
+     - Time (4 threads)
+   * - ``dau_pipeline``
+     - pass
+     - 10,709,635
+     - 124 s
+   * - ``iscsi_exchange``
+     - pass
+     - 5,001,418
+     - 96 s
+   * - ``task_end``, three connections, one generation bit
+     - pass
+     - 205,190
+     - 4 s
+   * - ``task_end`` with ``FAULT_REUSE``
+     - fail, ``TE_GENERATION_WRAP``
+     - 78,888 (to the error)
+     - under 1 s
+   * - ``task_end`` with ``FAULT_REUSE``, two connections
+     - pass
+     - 68,691
+     - 1 s
+   * - ``task_end`` without the generation bit (``GENERATIONS: 1``)
+     - fail, ``TE_NO_GENERATION``
+     - 12,431 (to the error)
+     - under 1 s
+
+The task-end model passes with one generation bit because a freed tag is not given out again while a
+receive request still names it. ``FAULT_REUSE`` removes that rule, and the model then fails on three
+connections. One generation bit tells a request from the tag's next task but not from the one after
+it, and placement can hold a receive exception for as long as the host holds off an earlier write.
+More bits would only need more connections to wrap. On two connections the fault does not show,
+because the two tasks that end in between disable both connections and no sweep can start before
+placement has drained. The generation bit is still needed on the transmit side, as
+``TE_NO_GENERATION`` shows.
+
+Every model keeps switches for the faults of earlier plans. In the DAU model, ``R1_FORWARD_BUG``
 removes the third forwarding source. The model then fails after 256 states with "read misses a
 granted write", and with ``CHECK_READS`` also off it fails after 1,504 states because a pop result
-no longer matches the lists. The two counterexamples below came out of these runs, and the benches
-that cover them are named in *Guanaco-ISOE design review*, together with those of the exchange
-model.
+no longer matches the lists. The task-end model has one switch for each rule it checks.
+``FAULT_GENERATION``, ``FAULT_SNAPSHOT``, ``FAULT_STREAM``, ``FAULT_CANCEL``, ``FAULT_DIGEST`` and
+``FAULT_SWEEP`` each fail within 6,200 states on two connections, and ``FAULT_REUSE`` fails on three
+connections as above. ``FAULT_GIVE_WAY`` no longer fails (62,720 states on two connections, 205,190
+on three), because its case needs a tag given out again while a receive exception of its last task
+waits. The counterexamples below came out of these runs. The benches that cover the DAU and exchange
+ones are named in *Guanaco-ISOE design review*, and the task-end ones have no bench phase yet.
 
 .. list-table::
    :header-rows: 1
@@ -734,6 +828,62 @@ model.
    * - ``DAU_R1_MAXSN_POP_3``
      - A pop granted three cycles after a ``DAU_MAXSN`` of the same row fails on the old window and
        writes the old row back, which erases the update
+   * - ``TE_GENERATION_WRAP`` (``FAULT_REUSE``)
+     - A tag is given out twice while placement holds a receive exception of its first task, and
+       the exception is posted for the second of those tasks, on a third connection (steps below)
+   * - ``TE_NO_GENERATION`` (``GENERATIONS: 1``)
+     - A write's transmit exception waits in the done stage while the receive exception of the
+       same task is posted and the tag freed. The tag goes to a read of another connection, and
+       the transmit exception is then posted for the read
+   * - ``TE_GIVE_WAY_STALE`` (``FAULT_GIVE_WAY``)
+     - A transmit exception gives way to a stale receive exception of the tag's last task, which
+       the generation check then drops, so the task is left to the sweep. The allocation rule
+       keeps the tag from being given out while that exception waits, so this no longer occurs
+   * - ``TE_LATE_REQUEST`` (``FAULT_GENERATION``)
+     - A write's Data-Out job finds an SG-list end while an early SCSI Response of the task is
+       taken. The status is posted and the tag freed, and the transmit exception, taken after the
+       free, is posted for a free tag. The design drops a request at once while its task waits for
+       the free, and a late receive exception, which under the allocation rule always finds its
+       tag free, takes the same path
+   * - ``TE_SCAN_LIVE_MAP`` (``FAULT_SNAPSHOT``)
+     - A sweep that scans the live allocation map finds a tag that another connection has just
+       allocated, reads the old row, which still names the swept connection, and aborts the new task
+   * - ``TE_DATA_OUT_AFTER_COMPLETION`` (``FAULT_STREAM``)
+     - A receive exception of a write (a second R2T that fails its checks) is posted while the
+       task's Data-Out waits in the transmit stream with its data, and the Data-Out is sent
+       afterwards
+   * - ``TE_R2T_NOT_CANCELLED`` (``FAULT_CANCEL``)
+     - An R2T waits in the table while an early SCSI Response ends its write. The tag is given to
+       a new task of the same connection, whose row passes the slot check, and the R2T is served
+   * - ``TE_STATUS_BEFORE_DIGEST`` (``FAULT_DIGEST``)
+     - A Data-In with status passes its status to placement before its digest is compared, and the
+       status is posted for data whose digest then fails
+   * - ``TE_ENABLE_WITHOUT_SWEEP`` (``FAULT_SWEEP``)
+     - A connection disabled with a task still allocated is enabled again without a sweep
+
+``TE_GENERATION_WRAP`` breaks the rule that every task gets exactly one completion. A bench can
+drive it as follows, with every tag but one (T) kept busy by reads of connection 2, so that each new
+command can only get T:
+
+#. Enable connections 0, 1 and 2. Start a Data-In of a connection-2 read and hold ``dma_wr_ready``
+   low, so that placement holds every later completion behind that write.
+#. A write on connection 0 gets T. Its target sends an R2T whose burst runs past the task's SG
+   list, and right behind it a second R2T with a wrong R2TSN. The builder raises an SG-list end,
+   and the parser commits an exception with code 8 for T before connection 0's enable bit falls.
+#. The completion unit posts the transmit exception and frees T. Placement holds the receive
+   exception, which carries T's first generation.
+#. Send a write on connection 1 and then a command on connection 2. Without the allocation rule
+   the write gets T with the other generation, its R2T also runs past its SG list, and its
+   exception is posted and T freed again. The command on connection 2 then gets T with the first
+   generation again.
+#. Raise ``dma_wr_ready``. Without the rule, placement offers connection 0's exception, which
+   passes the generation check and is posted with code 8 for connection 2's task, whose tag and SG
+   entries are then freed while its command goes on.
+
+With the rule, the write of step 4 gets no tag while placement holds the exception. The bench
+checks that connection 0's write gets exactly one completion (kind 1, code 10), that no completion
+with code 8 is posted, and that the write on connection 1 gets T only after the exception has
+reached the completion unit and been dropped.
 
 .. list-table::
    :header-rows: 1
@@ -752,6 +902,18 @@ model.
        the completion unit's descriptor reads and placement's SG reads, more than one builder,
        ``DAU_MERGE``, more than one outstanding R2T and a full R2T
        FIFO, SG lists of more than one entry, resets, connection enable and sweeps
+   * - Task end
+     - More than one tag at a time, so the free queue never holds two tasks, a sweep scans one
+       tag and allocation never has another free tag to take. The scan order is left free. A run
+       with two tags on two connections (``TAGS: 2``, two threads) explored about 20.8 million
+       states in about 150 s without an error and with every cover hit, but its liveness proof had
+       not finished at the five-minute limit. Also left out: more than one builder, the look-ups'
+       one-cycle delay (a request is judged in the state at which it is taken, and an allocation
+       sees every receive request committed before it), more than one entry in the parser and in
+       placement, cycle timing, rejected commands, immediate and unsolicited data, placement's own
+       SG-list end, NOP-In and NOP-Out, sequence numbers, APB timing of enable and sweep writes,
+       resets, and the PDUs of a disabled connection, which the parser drops and which the model
+       clears at the disable. A new login starts with an empty TCP stream.
 
 The exchange model forced these decisions:
 
@@ -784,6 +946,27 @@ bits (see Pending list). It also settled these points:
   port register.
 - The SG group has no forwarding. A read granted one cycle after a write of the same row sees it,
   because both use the port in stage A.
+
+The task-end model settled these points:
+
+- A tag is not allocated again while a receive-side completion request that names it is still on
+  its way to the completion unit. That covers the parser's queues from the commit of the request,
+  placement's entries and hold registers, and the port register into the completion unit. A Data-In
+  counts while it waits for its digest, because a bad digest turns it into an exception. A copy of
+  the model that leaves Data-In out passes as well, since a read ends only through its own receive
+  path, but counting it keeps the check the same for every parser entry. The task's completion and
+  free go ahead, and only the reuse waits, so the late request finds its tag free and is dropped.
+  Allocation takes another free tag and waits only when every free tag is named. The receive path
+  never waits on the command manager, so the wait cannot close a loop.
+- A request that the completion unit drops has no effect at all. The generation bit is still
+  needed, because a transmit exception can wait in the done stage after the tag was freed and given
+  out again (``TE_NO_GENERATION``).
+- Cancelling the stored R2Ts cannot be left to the R2T stage's check of the row. After an early
+  status the tag can go to a new task of the same connection, whose row has the status-taken bit
+  clear.
+- A sweep takes its snapshot of the allocated tags only when its wait ends, and a tag allocated
+  during the scan is not in it, because its row still names the connection of its last task until
+  the command manager writes it.
 
 Transmit path
 =============
@@ -1008,10 +1191,11 @@ way to a receive completion of the same task and generation that waits at the sa
 completion is taken and dropped however late it comes. While the task waits for its free or is being
 freed, and for two cycles after its tag is freed, the tag is found in the completion unit itself.
 After that the registered look-up of ``tag_allocated`` and ``tag_generation`` finds the tag free or
-of another generation (see Tag reuse). A receive exception can wait in placement behind held host
-writes for any time, so this covers every case. A drop is made at once, even while the port
-register is full, and it posts, frees, cancels and counts nothing, so it never waits on the free
-queue. The error behind the request was counted when it was found.
+of another generation. A receive exception can wait in placement behind held host writes for any
+time, and its tag is not allocated again meanwhile (see Tag reuse), so this covers every case. A
+drop is made at once, even while the port register is full, and it posts, frees, cancels and counts
+nothing, so it never waits on the free queue. The error behind the request was counted when it was
+found.
 
 A sweep ends all tasks of a disabled connection. A connection whose enable bit falls, by software or
 by the engine, owes a sweep, and it cannot be enabled again until a sweep of it has finished, so the

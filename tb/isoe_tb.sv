@@ -2556,12 +2556,15 @@ module isoe_tb;
 
   // A receive exception of write W waits in placement behind the held host writes of a read on
   // another connection. W's burst then runs into the end of its SG list, whose exception is posted
-  // and frees W's tag, and a write on a third connection takes the tag, with R2Ts stored. The late
-  // receive exception must be dropped: W gets one completion and the new write runs to its status.
+  // and frees W's tag. A write on a third connection must get another tag while the receive
+  // exception still names W's tag, and its R2Ts are stored while the TOE takes nothing. The late
+  // exception must be dropped: W gets one completion, the new write runs to its own status, and
+  // W's tag is given out again once nothing names it.
   task automatic test_stale_exception();
     isoe_task victim;
     isoe_task reader;
     isoe_task next;
+    isoe_task probe;
     isoe_pdu held[$];
     int seen;
     int waited;
@@ -2615,12 +2618,14 @@ module isoe_tb;
     $display("%0d: %s ended with %0d bytes sent, host writes still held", cycle, victim.name(), victim.bytes_sent);
     wait_cycles(50);
 
-    // a write on conn 22 takes the tag, and its R2Ts wait while the TOE takes nothing
+    // a write on conn 22 gets another tag, and its R2Ts wait while the TOE takes nothing
     next = make_task(22, KIND_WRITE, 1024, 2, 0);
     submit(next, 0);
     wait_commands_seen(seen + 3, 4000);
-    if (next.tag != victim.tag)
-      fail($sformatf("the new write got tag %0d, not the freed tag %0d", next.tag, victim.tag));
+    if (next.tag == victim.tag)
+      fail($sformatf("the new write got tag %0d while the receive exception of %s still names it", next.tag,
+                     victim.name()));
+    $display("%0d: tags: %s, %s, %s", cycle, victim.name(), reader.name(), next.name());
     tx_ready_percent = 0;
     target.release_held();
     target.hold = 1'b0;
@@ -2631,9 +2636,210 @@ module isoe_tb;
     wr_hold = 1'b0;
     wait_cycles(200);
     tx_ready_percent = 100;
-    wait_quiet("new write on the reused tag", 8000);
+    wait_quiet("new write after the late exception", 8000);
     if (!next.completed) fail($sformatf("%s did not complete", next.name()));
+
+    // nothing names W's tag now, so the lowest free tag is W's again
+    probe = make_task(22, KIND_NONE, 0, 1, 0);
+    submit(probe, 0);
+    wait_quiet("command after the late exception", 4000);
+    if (!probe.completed) fail($sformatf("%s did not complete", probe.name()));
+    if (probe.tag != victim.tag)
+      fail($sformatf("%s got tag %0d, not the tag %0d of %s, which nothing names any more", probe.name(), probe.tag,
+                     victim.tag, victim.name()));
     sweep_connection(20);
+    check_errors(3'b000);
+  endtask
+
+  task automatic wait_ended(input isoe_task t, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!t.completed && waited < limit && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!t.completed) fail($sformatf("%s: %s got no completion in %0d cycles", what, t.name(), limit));
+  endtask
+
+  function automatic bit reading(isoe_task t);
+    foreach (model.reads[i]) if (model.reads[i].owner == t) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The engine gives each command the lowest free tag. Holding every tag but one is not possible,
+  // because a header waits for 16 free SG entries, so both phases below rely on that order. After
+  // the shared steps T is the lowest free tag, and the allocation rule must skip it for as long as
+  // the code-8 exception names it. Neither phase can therefore give T to a later task while that
+  // exception waits, which is the case each was written for.
+  //
+  // Steps shared by both phases. The Data-In of a read on conn 2 waits in placement for the held
+  // host writes. A write on conn 0 takes T, and its target asks in one R2T for more than the SG
+  // list covers. The TOE takes nothing, and an R2T with a wrong R2TSN follows once the burst has
+  // asked for host data, so the parser commits code 8 for T behind the read long before the burst
+  // reaches the list end. An R2T still in the table when the enable bit falls would never be
+  // handed out. The burst then runs on, and the transmit exception ends the write and frees T.
+  task automatic wrap_start(input bit [31:0] base, output isoe_task reader, output isoe_task first);
+    int seen;
+    int waited;
+    configure(0, 0, 0, 1, 0, 256, 8192, 256, base + 32'd10, base + 32'd100, 16);
+    configure(1, 0, 0, 1, 0, 256, 1024, 256, base + 32'd20, base + 32'd200, 16);
+    configure(2, 0, 0, 1, 0, 8192, 65536, 65536, base + 32'd30, base + 32'd300, 16);
+    for (int conn = 0; conn <= 2; conn++) begin
+      enable_connection(conn);
+      target.conns[conn].r2t_all_at_once = 1'b1;
+    end
+    target.conns[0].r2t_burst = 8192;
+    target.conns[0].inject_code = EXC_R2TSN;
+    target.conns[0].inject_skip = 1;
+    target.conns[1].r2t_burst = 1024;
+    target.conns[2].data_in_min = 64;
+    target.conns[2].data_in_max = 64;
+    target.conns[2].status_in_data_percent = 100;
+
+    // read on conn 2, held in placement
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    reader = make_task(2, KIND_READ, 64, 1, 0);
+    submit(reader, 0);
+    wait_commands_seen(seen + 1, 4000);
+    wr_hold = 1'b1;
+    target.release_held();
+    wait_quiet_rx("Data-In behind held host writes", 2000);
+
+    // write on conn 0: 16 KB asked for over 6 KB of SG entries
+    target.hold = 1'b1;
+    first = even_task(0, KIND_WRITE, 3, 2048);
+    first.edtl = 16384;
+    submit(first, 0);
+    wait_commands_seen(seen + 2, 4000);
+    if (target.held.size() != 2) fail($sformatf("%0d R2Ts held, expected 2", target.held.size()));
+    tx_ready_percent = 0;
+    target.out.push_back(target.held.pop_front());
+    waited = 0;
+    while (!reading(first) && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!reading(first)) fail($sformatf("%s: no host read for its first burst", first.name()));
+    target.release_held();
+    wait_engine_disable(0);
+    if (first.completed) fail($sformatf("%s completed with its burst stopped", first.name()));
+
+    // transmit exception of conn 0 frees T
+    tx_ready_percent = 100;
+    wait_ended(first, 6000, "write on conn 0");
+    $display("%0d: %s ended with %0d bytes sent, code 8 still held in placement", cycle, first.name(),
+             first.bytes_sent);
+    wait_cycles(50);
+  endtask
+
+  // Before the allocation rule, T went to a write on conn 1, which ends at its own SG-list end, and
+  // then to a read on conn 2 with the generation of the exception held in placement. Now both must
+  // get other tags, so the generation cannot come round. When the host writes resume, the exception
+  // must be dropped, the read on conn 2 must end with its own status, and T must be given out again.
+  task automatic test_generation_wrap();
+    isoe_task reader;
+    isoe_task first;
+    isoe_task second;
+    isoe_task last;
+    isoe_task probe;
+    isoe_task reuse;
+    int seen;
+    wrap_start(32'd0, reader, first);
+
+    second = even_task(1, KIND_WRITE, 1, 256);
+    second.edtl = 1024;
+    submit(second, 0);
+    wait_ended(second, 6000, "write on conn 1");
+    wait_engine_disable(1);
+    if (second.tag == first.tag)
+      fail($sformatf("%s got tag %0d while the code-8 exception of %s names it", second.name(), second.tag,
+                     first.name()));
+    wait_cycles(50);
+
+    // read on conn 2, answer held at the target
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    last = make_task(2, KIND_READ, 64, 1, 0);
+    submit(last, 0);
+    wait_commands_seen(seen + 1, 4000);
+    $display("%0d: tags: read %0d, conn 0 write %0d, conn 1 write %0d, conn 2 read %0d", cycle, reader.tag,
+             first.tag, second.tag, last.tag);
+    if (last.tag == first.tag)
+      fail($sformatf("%s got tag %0d while the code-8 exception of %s names it", last.name(), last.tag,
+                     first.name()));
+
+    // host writes resume
+    wr_hold = 1'b0;
+    wait_ended(reader, 2000, "read behind held host writes");
+    wait_cycles(200);
+
+    // two reads take the two lowest free tags, the first read's and T
+    probe = make_task(2, KIND_READ, 64, 1, 0);
+    submit(probe, 0);
+    reuse = make_task(2, KIND_READ, 64, 1, 0);
+    submit(reuse, 0);
+    wait_commands_seen(seen + 3, 4000);
+    target.release_held();
+    wait_quiet("reads on conn 2 after the late exception", 4000);
+    if (probe.tag != first.tag && reuse.tag != first.tag)
+      fail($sformatf("tag %0d was not given out again after the late exception: %s, %s", first.tag, probe.name(),
+                     reuse.name()));
+    $display("%0d: %s, %s and %s ended with their own status", cycle, last.name(), probe.name(), reuse.name());
+    check_errors(3'b000);
+  endtask
+
+  // After the shared steps the host takes no completion. A command on the disabled conn 0 is
+  // rejected and its completion fills the port, so the transmit exception of a write on conn 1,
+  // which ends at its SG-list end, waits at the completion unit. The host writes then resume, and
+  // one completion is let out, so the read's status enters the port and the stale code-8 request
+  // of T comes up behind it while the exception still waits. The exception must be posted for
+  // conn 1 with code 10, and the stale request dropped. Before the allocation rule the write on
+  // conn 1 took T, so the give-way of its exception met the stale request on one tag. Now it must
+  // get another tag, and the phase checks only that a stale request of another tag is dropped
+  // without losing the waiting exception.
+  task automatic test_give_way_stale();
+    isoe_task reader;
+    isoe_task first;
+    isoe_task filler;
+    isoe_task second;
+    wrap_start(32'd1000, reader, first);
+
+    cpl_ready_percent = 0;
+    filler = make_task(0, KIND_NONE, 0, 1, 0);
+    submit(filler, 0);
+    wait_cycles(200);
+    if (!filler.cpl_offered) fail("the command on disabled conn 0 got no rejected completion");
+
+    second = even_task(1, KIND_WRITE, 1, 256);
+    second.edtl = 1024;
+    submit(second, 0);
+    wait_engine_disable(1);
+    wait_cycles(50);
+    if (second.cpl_offered) fail($sformatf("%s: completion offered with the port full", second.name()));
+    $display("%0d: tags: read %0d, conn 0 write %0d, conn 1 write %0d", cycle, reader.tag, first.tag, second.tag);
+    if (second.tag == first.tag)
+      fail($sformatf("%s got tag %0d while the code-8 exception of %s names it", second.name(), second.tag,
+                     first.name()));
+
+    // host writes resume, and the read's status waits for the port
+    wr_hold = 1'b0;
+    wait_cycles(300);
+    if (reader.writes_open != 0) fail($sformatf("%s: %0d host writes open after the release", reader.name(),
+                                                reader.writes_open));
+
+    // one completion leaves, then the port stays full again
+    cpl_ready_percent = 100;
+    wait_ended(filler, 200, "rejected command");
+    cpl_ready_percent = 0;
+    wait_cycles(50);
+    if (!reader.cpl_offered || reader.completed || second.cpl_offered)
+      $display("%0d: note: the read's status is not the one waiting in the port (read offered %0d, taken %0d, conn 1 offered %0d)",
+               cycle, reader.cpl_offered, reader.completed, second.cpl_offered);
+
+    cpl_ready_percent = 100;
+    wait_ended(second, 2000, "write on conn 1");
+    wait_quiet("give-way of a transmit exception", 4000);
     check_errors(3'b000);
   endtask
 
@@ -3198,6 +3404,39 @@ module isoe_tb;
     for (int i = 0; i < 2; i++) check_connection_row(i);
   endtask
 
+  // A write of two PDUs, a core reset, then one read alone. Both tasks take the first free tag, so
+  // the read reuses the tag of the Data-Out that was the last PDU before the reset, and no later PDU
+  // follows it on tcp_tx_. The read must still get its completion.
+  task automatic test_tag_after_reset();
+    isoe_task t;
+    longint unsigned commands;
+    longint unsigned data_outs;
+    longint unsigned nop_outs;
+
+    pulse_core_reset(4);
+    configure(2, 0, 0, 1, 0, 1024, 4096, 1024, 32'd500, 32'd600, 16);
+    enable_connection(2);
+    commands = model.command_pdus;
+    data_outs = model.data_out_pdus;
+    nop_outs = model.nop_out_pdus;
+    t = make_task(2, KIND_WRITE, 512, 1, 0);
+    submit(t, 0);
+    wait_quiet("write before the core reset", 4000);
+    if (model.command_pdus - commands != 1 || model.data_out_pdus - data_outs != 1 || model.nop_out_pdus != nop_outs)
+      fail($sformatf("%s left as %0d commands, %0d Data-Out and %0d NOP-Out PDUs, expected one command and one Data-Out",
+                     t.name(), model.command_pdus - commands, model.data_out_pdus - data_outs,
+                     model.nop_out_pdus - nop_outs));
+
+    pulse_core_reset(4);
+    next_login(2);
+    enable_connection(2);
+    t = make_task(2, KIND_READ, 256, 1, 0);
+    submit(t, 0);
+    wait_quiet("read alone after the core reset", 4000);
+    if (!failed) $display("%0d: %s completed after the core reset", cycle, t.name());
+    check_connection_row(2);
+  endtask
+
   // run selection: each run is its own process, which keeps every generated coroutine small
   bit run_go = 1'b0;
   bit run_done = 1'b0;
@@ -3275,6 +3514,8 @@ module isoe_tb;
       test_open_transfers();
       next_phase("async_reset");
       test_async_core_reset();
+      next_phase("tag_after_reset");
+      test_tag_after_reset();
       run_done = 1'b1;
     end
   end
@@ -3303,6 +3544,10 @@ module isoe_tb;
       test_late_data_out();
       next_phase("stale_exception");
       test_stale_exception();
+      next_phase("give_way_stale");
+      test_give_way_stale();
+      next_phase("generation_wrap");
+      test_generation_wrap();
       run_done = 1'b1;
     end
   end
