@@ -814,7 +814,9 @@ no longer matches the lists. The task-end model has one switch for each rule it 
 connections as above. ``FAULT_GIVE_WAY`` no longer fails (62,720 states on two connections, 205,190
 on three), because its case needs a tag given out again while a receive exception of its last task
 waits. The counterexamples below came out of these runs. The benches that cover the DAU and exchange
-ones are named in *Guanaco-ISOE design review*, and the task-end ones have no bench phase yet.
+ones are named in *Guanaco-ISOE design review*. Of the task-end ones, ``TE_GENERATION_WRAP`` and
+``TE_GIVE_WAY_STALE`` have bench phases (``generation_wrap`` and ``give_way_stale`` in run
+``errors``), and the rest are covered by the review phases named in the same document.
 
 .. list-table::
    :header-rows: 1
@@ -880,10 +882,15 @@ command can only get T:
    passes the generation check and is posted with code 8 for connection 2's task, whose tag and SG
    entries are then freed while its command goes on.
 
-With the rule, the write of step 4 gets no tag while placement holds the exception. The bench
-checks that connection 0's write gets exactly one completion (kind 1, code 10), that no completion
-with code 8 is posted, and that the write on connection 1 gets T only after the exception has
-reached the completion unit and been dropped.
+Every tag but one cannot be kept busy from the ports, because a header waits for 16 free SG
+entries and every command takes at least one, so at most 241 tasks are live. The bench phase
+``generation_wrap`` relies instead on the command manager giving out the lowest free tag, which
+the interface does not promise. With the rule, the write of step 4 and the command of step 5 get
+other tags while placement holds the exception. The phase checks that connection 0's write gets
+exactly one completion (kind 1, code 10), that no completion with code 8 is posted, that neither
+later task gets T while the exception names it, and that T is given out again once the exception
+has reached the completion unit and been dropped. On the design before the rule the phase failed
+with "completion ... for task host_id 50 (tag 1, conn 0), which has already ended".
 
 .. list-table::
    :header-rows: 1
