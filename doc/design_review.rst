@@ -296,8 +296,9 @@ Third review
 
 A third review read the specification as it stood after the second RTL freeze, without running
 anything, and reported three cases (T1 to T3). It also took up the two open points that the
-interface then listed (T4 and T5), the LUN field of unsolicited Data-Out, and the port copy of the
-core reset, which missed its port budget at placement. These changes were made after the second
+interface then listed (T4 and T5), the LUN field of unsolicited Data-Out (T6), and the port copy
+of the core reset, which missed its port budget at placement (T7). The task-end Murphi model,
+written for these rules, then found T8. These changes were made after the second
 freeze because each answers a review case. Each bench phase below was run on the design before the
 fix, where it failed, and after it, where it passes (``signoff run signoff/isoe.toml --only
 design,bench``, 16 of 16 items after the fixes).
@@ -347,7 +348,7 @@ design,bench``, 16 of 16 items after the fixes).
        figures from it, and the floorplan check compares the die and pin counts in the integration
        notes with the database.
      - ``make check-floorplan`` and ``make check-floorplan-damaged``, whose copy of the notes gives
-       the old die. On the final RTL's placement (run 13) the check is clean, with die and pin
+       the old die. On run 13's placement the check is clean, with die and pin
        counts as documented, and the damaged copy fails with "integration notes give a die of
        168.912 x 267.840 um, the database has 175.392 x 278.640 um".
    * - T4
@@ -389,8 +390,25 @@ design,bench``, 16 of 16 items after the fixes).
      - serious
      - One kept copy for each pin group (command and completion, host DMA, TCP), each loading only
        its own gates, so each is placed at its pins.
-     - Placement of the final RTL (run 13): no path from a port copy is among the 20 worst of
+     - Placement in run 13: no path from a port copy is among the 20 worst of
        ``clk``, whose worst slack is +44.6 ps, where run 10 had -33.5 ps on ``cmd_ready``.
+
+   * - T8
+     - Found by the task-end model (``TE_GENERATION_WRAP``), not by a reviewer. With T4's one-bit
+       generation, placement holds a receive exception of task W behind held host writes while W's
+       tag is freed and given out twice, the second time with W's generation. The exception then
+       passes the check and is posted for the third task, whose tag and SG entries are freed.
+     - serious
+     - A tag is not allocated again while a receive-side completion request names it, from the
+       parser's commit until the completion unit takes or drops it. The parser and placement list
+       these tags, and the command manager skips them; only reuse waits, and the receive path
+       never waits on the command manager. The completion unit also no longer starts a bytes-sent
+       read for a request that it drops in the same cycle (found when the stale tag stopped being
+       reused).
+     - Bench run ``errors``, phase ``generation_wrap``: before, "completion ... for task host_id 50
+       (tag 1, conn 0), which has already ended"; after, passes. ``make model``: the task-end model
+       passes (205,190 states) and fails with ``FAULT_REUSE``. Unit bench ``isoe_cmd_mgr_tb``.
+       Not in run 13, whose synthesis came before the fix.
 
 Model counterexamples
 =====================
