@@ -413,9 +413,11 @@ design,bench``, 16 of 16 items after the fixes).
 Model counterexamples
 =====================
 
-Each fault switch of the two models reproduces a failure of an earlier plan. The sign-off bench
-check allows at most twelve runs, so no bench run carries a counterexample's name, and each is
-covered inside the run named here.
+Each fault switch of the DAU and exchange models reproduces a failure of an earlier plan, and
+each switch of the task-end model removes one task-end rule (*Guanaco-ISOE specification*, section
+Protocol models, lists them with their counterexamples). The sign-off bench check allows at most
+twelve runs, so no bench run carries a counterexample's name, and each is covered inside the run
+named here or in the third review's table.
 
 .. list-table::
    :header-rows: 1
