@@ -72,16 +72,16 @@ reason = "reserved bits 231:230 and 239:237 of the command beat are specified as
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+to = ["u_apb_reset.stage1", "u_apb_reset.q"]
 modes = ["func"]
-reason = "APB reset, set asynchronously in its two-stage synchronizer and released synchronously; stage2 feeds only u_apb_reset_stage.retime1, and the APB logic takes its reset from retime2 behind it, so it is asserted at a pclk edge too"
+reason = "APB reset, set asynchronously in its two-stage synchronizer and released synchronously; the second stage (stage2 in the RTL, named after the output q by synthesis) feeds only u_apb_reset_stage.retime1, and the APB logic takes its reset from retime2 behind it, so it is asserted at a pclk edge too"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.q"]
 modes = ["func"]
-reason = "core reset, set asynchronously in its two-stage synchronizer and released synchronously; stage2 feeds only u_core_reset_stage.retime1, and the core logic, the port gates and the flushes take their reset from retime2 and the three port copies g_port_copy.g_copy[i].port_reset behind it, so it is asserted at a clk edge too"
+reason = "core reset, set asynchronously in its two-stage synchronizer and released synchronously; the second stage (stage2 in the RTL, named after the output q by synthesis) feeds only u_core_reset_stage.retime1, and the core logic, the port gates and the flushes take their reset from retime2 and the three port copies g_port_copy.g_copy[i].port_reset behind it, so it is asserted at a clk edge too"
 
 [[crossing]]
 scheme = "synchroniser"
