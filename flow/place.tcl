@@ -30,6 +30,10 @@ read_sdc $project_dir/constraints/isoe_flow.sdc
 
 # Estimation RC fitted to extraction
 source $project_dir/flow/tech/rc_fit.tcl
+# The fit's minimum-length trees (alpha 0) turned the scan_en net, with its 32,000 loads, into
+# a chain of 178 buffers in repair (10.1 ns from the port, run 15), so placement keeps the tools'
+# default tree shape and takes only the fitted per-um figures.
+set_routing_alpha 0.3
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
