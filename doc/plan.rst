@@ -1729,7 +1729,10 @@ a wire delay above 10 ps, so that drivers see their routed load. The wire resist
 the wire delays themselves, because most delay above 20 ps is on nets of 16 loads or more. The
 router builds those on M2 and M3 as a staircase with a via at every turn, so a load's path is
 about twice as resistive as its wire alone. The estimate builds minimum-length trees
-(``set_routing_alpha 0``), as the router does.
+(``set_routing_alpha 0``), as the router does. Placement itself takes the fitted per-um figures
+but keeps the default tree shape (alpha 0.3): with alpha 0, repair buffered ``scan_en``, with its
+32,000 loads, as a chain of 178 buffers 10.1 ns long (run 15), because a minimum-length tree of
+a net that large is a long path. The fit's figures were not measured at alpha 0.3.
 
 The requirement is met when placement's wire delay, from a driver pin to a load pin at the slow
 corner, is within 10% of the extracted one on 90% of the signal arcs above 20 ps, both read with
@@ -1756,6 +1759,50 @@ Both rows are of run 09's routed database (first-freeze RTL), as *RC fit against
 of run 09* in the run records describes. The fitted table is 3.5 times as good as the kit's figures
 but far from the bar. The rest of the error follows pin density and the routed shape of each
 net, which one figure per um cannot follow, so the requirement stays open.
+
+Stage setup margins
+===================
+
+Each stage's setup margin must cover the worst endpoint's loss from that stage to extracted
+sign-off timing. We read the loss at an endpoint as its slack at the stage minus its sign-off
+slack, at SS, and take the larger of two figures: the loss of the endpoint with the worst
+sign-off slack, and the largest loss among the endpoints within 50 ps of that slack. The margin is
+that figure, rounded up. ``make margins`` (``scripts/stage_margins.py``) computes it from the
+per-endpoint slack files that placement, the tree and global route write, and fails when the
+flow's margin falls short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst endpoint's loss
+     - Largest loss within 50 ps
+     - Margin
+     - Applied as
+   * - Placement
+     - 37.7 ps
+     - 309.6 ps at a clock-gate enable, 105.8 ps at a register
+     - 310 ps
+     - not applied
+   * - Clock tree
+     - 52.0 ps
+     - 68.5 ps
+     - 69 ps
+     - ``CTS_SETUP_MARGIN``, the target of setup repair after the tree
+   * - Global route
+     - 20.3 ps
+     - 38.2 ps
+     - 39 ps
+     - ``GROUTE_SETUP_MARGIN``, the target of setup repair after global route
+
+The figures are run 13's, whose worst sign-off endpoint was
+``u_apb_regs/g_word[3].data_q[1]`` at -8.6 ps with 119 endpoints within 50 ps of it. Run 09 gave
+251, 76 and 40 ps. Placement times with ideal clocks, so its loss is the clock tree's: a clock
+gate's clock pin arrives 150 to 300 ps before the registers that launch its enable, and register
+pairs lose up to about 100 ps of skew. Placement runs no setup repair, and a margin of 310 ps on
+every path would not be met, so its margin stays unapplied and ``stage_margins`` stays open in
+the pending list. The tree and global-route margins take effect from the next run, which is to
+check them.
 
 IR drop
 =======

@@ -11,10 +11,11 @@ endif
 BACK_THREADS := 8
 # The clock tree is estimated on M5 and routed from M4 up.
 MIN_CLOCK_LAYER := M4
-# Setup margins in ps for repair at the tree and at global route. Each is to cover the worst
-# endpoint's loss from its stage to extracted timing, which scripts/stage_margins.py reports.
-CTS_SETUP_MARGIN := 20
-GROUTE_SETUP_MARGIN := 10
+# Setup margins in ps for repair at the tree and at global route. Each covers the worst
+# endpoint's loss from its stage to extracted timing in run 13, as scripts/stage_margins.py
+# reports it (specification, section Stage setup margins).
+CTS_SETUP_MARGIN := 69
+GROUTE_SETUP_MARGIN := 39
 # Hold margin in ps, since flat timing at the chip level reads hold a few ps worse than the
 # block alone.
 HOLD_MARGIN := 10
@@ -85,7 +86,7 @@ $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sha256
 eco: $(FLOW_DIR)/eco.odb
 
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/droute.odb FORCE
-	$(call back_stamp,$(FLOW_DIR)/droute.odb flow/eco.tcl $(BACK_INPUTS))
+	$(call back_stamp,$(FLOW_DIR)/droute.odb flow/eco.tcl flow/eco_extract.tcl $(BACK_INPUTS))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha256
 	$(call back_stage,eco)
