@@ -106,7 +106,55 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - n/a
      - 135,723 at synthesis
      - 10-frozen-rtl.rst
+   * - 11
+     - RC fit on run 09's extracted database, three attempts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - run 09's
+     - 11-rc-fit.rst
+   * - 12
+     - power grid and clock tree studies on run 09's and run 10's databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - run 09's and run 10's
+     - 12-grid-and-clock-studies.rst
+   * - 13
+     - sign-off of the third review's RTL (``make signoff`` from an empty build folder)
+     - -8.6 (sign-off, extracted)
+     - -121.7
+     - -1.6 at SS, -0.9 at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC and routing pass
+     - 140,277 at synthesis; 168,937 instances after global route
+     - 13-final-rtl.rst
+   * - 14
+     - CI, twice, from an empty build folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14-ci-time.rst
+   * - 15
+     - placement of the final RTL, with the fitted table's alpha 0 and then with alpha 0.3
+     - -729.0, then +3.0
+     - -210,502.2, then 0
+     - not run
+     - n/a
+     - n/a
+     - 141,847 at synthesis
+     - 15-final-rtl-placement.rst
 
-The pictures are made by the flow and scaled down for this folder: ``place.png`` from
-``build/flow/place.png`` of run 10 and ``final.png`` from ``build/flow/final.png`` of run 09, each
-with ``convert -resize 50% -colors 64``.
+The pictures are made by the flow and reduced for this folder: ``place.png`` from
+``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
+``final.png`` from ``build/flow/final.png`` of run 13 with ``convert -colors 64``. The voltage maps
+``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 13's
+figures, written by ``signoff run --record``.
