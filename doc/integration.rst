@@ -142,11 +142,12 @@ on them. The M8 and M9 mesh inside the block feeds M7 pairs under the M9 pairs, 
 M6 and M5 straps and the M1 and M2 rails. Macros are fed by M5 straps over their M4 supply bars.
 
 The specification limits static IR drop to 2.5% on each rail, and in a hierarchy that limit is
-shared between the levels because their drops add. The block is one level and is signed off with the
-whole 2.5% measured from its M9 pins, with the macro power given in *Guanaco-ISOE specification*,
-section IR drop. The drop in the chip's grid up to those pins comes on top, so the chip must take
-its share out of its total, and if that leaves the block less than 2.5% the block must be signed off
-again at the smaller share.
+shared between the levels because their drops add. Measured from the block's M9 pins, with every
+regfile at 8.8 mW and each SRAM at 7.0 mW (the specification's 3 and 4 mW on top of their
+placeholder Liberty power), the block drops 2.06% on VDD and 1.93% on VSS at 160.8 mW (run 13).
+That leaves the chip's grid up to those pins 0.44% of the supply (3.1 mV) on VDD and 0.57% on VSS.
+If the chip needs a larger share, the block must be signed off again at the smaller one. The drop
+figures rest on the macros' assumed power and are estimates.
 
 Hand-off views
 ==============
