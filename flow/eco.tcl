@@ -16,9 +16,38 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$::env(MAX_SIGNAL_LAYER) 0.15
 
+# Extracted timing
+# The routed database is extracted in a session of its own, and its slack decides whether
+# timing needs repair here. Each corner reads the same SPEF, since ASAP7's rules hold one model.
+# The constraints set port loads, so the SPEF is read again after them.
+exec openroad -no_init -exit [file join [file dirname [info script]] eco_extract.tcl] \
+  > $flow_dir/eco_extract.log 2>@ stderr
+proc read_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_dir/eco_input.spef
+  }
+}
+read_parasitics
+read_sdc $project_dir/constraints/isoe_flow.sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: $label %-4s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %6.1f ps, TNS %8.1f ps" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+report_slack "routed,"
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $slew_misses pins over their slew limit"
+set setup_miss [expr {[sta::worst_slack -max -corner slow] < 0}]
+set hold_miss [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) < 0}]
+
 # Nothing to do
 # A database placed with one tie cell per constant input has no tie net with more than one load,
-# and is passed on as it stands.
+# and one that meets timing after extraction is passed on as it stands.
 set shared_ties 0
 foreach tie $tie_cells {
   lassign [split $tie /] tie_master tie_pin
@@ -30,8 +59,8 @@ foreach tie $tie_cells {
     }
   }
 }
-if {$shared_ties == 0} {
-  puts "eco: no tie net has more than one load, the database is passed on unchanged"
+if {$shared_ties == 0 && !$setup_miss && !$hold_miss && $slew_misses == 0} {
+  puts "eco: no tie net has more than one load and timing is met, the database is passed on unchanged"
   write_db $flow_dir/eco.odb
   write_def $flow_dir/eco.def
   write_sdc $flow_dir/eco.sdc
@@ -79,7 +108,11 @@ foreach tie $tie_cells {
       incr removed
     }
   }
-  repair_tie_fanout -separation 0.5 $tie
+  # repair_tie_fanout replaces every tie cell of its master, so it runs only where a tie net is
+  # shared, or a clean database would get thousands of new tie cells.
+  if {$shared_ties > 0} {
+    repair_tie_fanout -separation 0.5 $tie
+  }
 }
 foreach name $old_ties {
   set net [$block findNet $name]
@@ -88,6 +121,62 @@ foreach name $old_ties {
   }
 }
 puts "eco: $removed buffers on tie nets removed, [llength $old_ties] tie nets split"
+
+# Timing
+# Setup and hold misses left by the route are repaired against the extracted parasitics, with
+# small margins so that few cells change: setup to 5 ps, hold to 2 ps with the hold buffers alone.
+# Cells that are resized or added, and their nets, are routed again below.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set locked_names [lmap inst $locked {$inst getName}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# Slew and capacitance first: run 13 left 59 pins over the 320 ps slew limit at SS after the
+# route, on high-fanout nets that placement estimates had kept inside it.
+repair_design -verbose
+# Pin swaps, cloning and buffer removal would move loads between nets whose wires stay, so the
+# repair only resizes and inserts buffers.
+if {$setup_miss} {
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
+if {$hold_miss} {
+  set barred {}
+  foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {[$cell is_buffer] && $name ni $hold_cells} {
+      lappend barred $name
+    }
+  }
+  set_dont_use $barred
+  repair_timing -hold -hold_margin 2 -verbose
+  unset_dont_use $barred
+}
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+set kept {}
+foreach name $locked_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+set locked $kept
+puts "eco: timing repair changed or added $changed_cells cells on [dict size $changed_nets] nets"
 
 # A new tie cell keeps one site clear on each side. Abutting a scan flop, it left the flop's SE
 # pin without an access point (DRT-1231 in the first ECO of run 09).
@@ -142,7 +231,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $rewired] {
+foreach net [concat [dict values $rewired] [dict values $changed_nets]] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -150,7 +239,11 @@ foreach net [dict values $rewired] {
 puts "eco: [dict size $rewired] nets beside new cells lose their wires"
 
 # Route
-# Only nets without wires are routed again, along new guides.
+# Only nets without wires are routed again, along new guides. On run 13 this stopped three times
+# with DRT-1231 on the SE pin of u_rx_parser/h_bhs[230], a flop that the repair did not touch,
+# whether or not the neighbours' large nets kept their wires and whether or not the repaired
+# cells kept a site clear. The cause is not found yet, so the stage does not yet complete on that
+# database.
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {

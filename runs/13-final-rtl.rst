@@ -97,5 +97,35 @@ Floorplan, pin, M7, SLVT       clean on the routed database: die and pin counts 
 Post-route ECO
 --------------
 
-ECO_BODY
+The ECO stage of run 13 passed the routed database on unchanged, since it then handled only
+shared tie nets. It was rewritten to repair timing and slew on the routed database and run again
+by hand on a copy of run 13's ``droute.odb`` (``flow/eco.tcl`` of main, 10 threads). It first
+extracts the database in a session of its own (``flow/eco_extract.tcl``), since extraction drops
+the router's patches from the database that it runs on. The extracted slack equalled the final
+stage's::
+
+  eco: routed, slow setup WNS    -8.6 ps, TNS    -121.7 ps, hold WNS   -2.7 ps, TNS     -2.7 ps
+  eco: routed, fast setup WNS   182.6 ps, TNS       0.0 ps, hold WNS   -1.3 ps, TNS     -2.1 ps
+  eco: 59 pins over their slew limit
+
+``repair_design`` then inserted 13 buffers in 9 nets, setup repair resized 6 cells (+5.9 ps
+estimated) and hold repair inserted 16 buffers (+2.2 ps). Pin swaps, cloning and buffer removal
+are left out, because they move loads between nets whose wires stay.
+
+The first attempt also ran ``repair_tie_fanout`` on a database with no shared tie net, which
+replaces every tie cell (4,966 new ones), and stopped on a stale instance handle; the call now
+runs only where a tie net is shared. The second and third attempts reached detailed route and
+stopped there on the same untouched pin::
+
+  [ERROR DRT-1231] Pin u_rx_parser/h_bhs\[230\]$_DFF_P_/SE does not have access point
+
+That flop's scan enable is net12492, a 38-pin branch of ``scan_en``, and the flop is not among
+the cells that the repair changed. A fourth attempt gave every added or resized cell one clear
+site on each side during legalization, as the stage does for new tie cells, and stopped on the
+same pin. Keeping the wires of nets with more than eight pins among the new cells' neighbours
+made no difference either. Both trial changes were taken out again, since neither helped. The
+cause is not found. The remedies that have served elsewhere, removing the wires of the failing
+pin's nets and routing again, or routing every net again along the kept guides, were not tried
+for lack of time. So run 13's setup and hold misses stand, and the stage does not yet complete on
+a routed database that needs repair.
 

@@ -1,7 +1,7 @@
 Run 15: the final RTL to placement
 ==================================
 
-Run 15 placed the RTL with the allocation rule of review row T8 (commit 0b6353b and later), in
+Run 15 placed the RTL with the allocation rule of review row T8 (merged at commit 8799022), in
 this machine's build folder with four threads, to time the new paths before a full run. Synthesis
 gave 141,847 cells and 20,001.7 um2 of cells, 53.40% of the frozen core, whose 52% target holds
 for the second freeze's area (51.87%).
