@@ -245,7 +245,17 @@ puts "eco: [dict size $rewired] nets beside new cells lose their wires"
 # cells kept a site clear. The cause is not found yet, so the stage does not yet complete on that
 # database.
 global_route -end_incremental
-detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
+if {[catch {
+  detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
+} message]} {
+  # The repaired database cannot be routed, so the routed database goes on to extraction and
+  # sign-off unrepaired, where its misses show.
+  puts "eco: FAILED to route the repair ($message), the routed database is passed on unrepaired"
+  file copy -force $flow_dir/droute.odb $flow_dir/eco.odb
+  file copy -force $flow_dir/droute.def $flow_dir/eco.def
+  file copy -force $flow_dir/droute.sdc $flow_dir/eco.sdc
+  exit
+}
 if {![design_is_routed -verbose]} {
   error "eco: nets are left unrouted"
 }

@@ -126,6 +126,6 @@ same pin. Keeping the wires of nets with more than eight pins among the new cell
 made no difference either. Both trial changes were taken out again, since neither helped. The
 cause is not found. The remedies that have served elsewhere, removing the wires of the failing
 pin's nets and routing again, or routing every net again along the kept guides, were not tried
-for lack of time. So run 13's setup and hold misses stand, and the stage does not yet complete on
-a routed database that needs repair.
+for lack of time. So run 13's setup and hold misses stand. When its route fails, the stage now
+passes the routed database on unrepaired, says so in its log, and sign-off then shows the misses.
 
