@@ -242,8 +242,7 @@ puts "eco: [dict size $rewired] nets beside new cells lose their wires"
 # Only nets without wires are routed again, along new guides. On run 13 this stopped three times
 # with DRT-1231 on the SE pin of u_rx_parser/h_bhs[230], a flop that the repair did not touch,
 # whether or not the neighbours' large nets kept their wires and whether or not the repaired
-# cells kept a site clear. The cause is not found yet, so the stage does not yet complete on that
-# database.
+# cells kept a site clear. The cause is not found yet.
 global_route -end_incremental
 if {[catch {
   detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
