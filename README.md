@@ -30,21 +30,21 @@ Open items stand in `signoff/pending` with their figures.
 |---|---|---|---|
 | Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | run 13: -8.6 ps at sign-off, 25 endpoints behind the core reset's write enables of the APB window words; the post-route ECO repaired it in estimation (+5.9 ps) but could not route | run 13, a801619 |
 | Hold | at FF | run 13: -1.6 ps at sign-off on `scan_in[0]`; the ECO's hold repair (16 buffers) did not reach a routed database either | run 13, a801619 |
-| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 13 bench; main bench after the T8 fix |
-| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 13 bench; main bench after the T8 fix |
-| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 13 bench |
+| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 13; commit 8799022 |
+| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 13; commit 8799022 |
+| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 13; commit 8799022 |
 | Size | about 50,000 cells, 16 macros | 140,277 cells at synthesis (run 13); 141,847 with the T8 fix (run 15, placement only), 16 macros | run 13, run 15 |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the current netlist fills 53.40% | runs 10, 13, 15 |
 | Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 13 |
 | M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 13 |
-| SLVT share | 35% or less | 14.6% of cells at placement | run 13 |
+| SLVT share | 35% or less | 13.4% of cells on the routed database | run 13 |
 | Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS at 160.8 mW (run 09: 8.78% and 8.42%) | run 13; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
 | Power | from the sustained workload | 160.8 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 13 |
 | Clock skew between `clk` registers | aim 60 ps at SS | 70.7 ps at sign-off extraction (424.0 to 494.7 ps), from 87.6 ps in run 09; 88 clock buffers in front of early clock gates; the aim is missed and listed as `clock_skew` | run 13 |
 | Hold buffers | as few as the tree allows | 13,656 (run 09: 15,633) | run 13 |
 | Scan | 16 chains in clk and one in pclk, balanced | 16 chains of 1,995 or 1,996 flops in clk and 89 in pclk; all 17 shift in simulation of the final netlist | run 13 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | main, after the T8 fix |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | main, after the T8 fix |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | commit 8799022, `signoff run --only design,bench,coverage,mutants` |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | commit 8799022, `signoff run --only design,bench,coverage,mutants` |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
 | Stage margins | cover each stage's loss to sign-off | needed 310, 69 and 39 ps at placement, tree and global route; the tree and global-route margins are set to 69 and 39 from the next run, placement has none; listed as `stage_margins` | run 13 |
 
