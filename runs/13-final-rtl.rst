@@ -11,8 +11,8 @@ and ``flow/final.tcl`` from the same commit (the layout picture without supply w
 a801619.
 
 It is not a run of the final RTL. While it ran, the task-end model found a late receive exception
-that a one-bit generation cannot stop (*Guanaco-ISOE design review*, section Model
-counterexamples), and the fix, a tag that is not allocated again while a receive request names
+that a one-bit generation cannot stop (*Guanaco-ISOE design review*, section Third review, row
+T8), and the fix, a tag that is not allocated again while a receive request names
 it, came after this run's synthesis. Its synthesis also still mapped the small register arrays
 early, which a later commit reverted for the rtl check.
 
@@ -22,7 +22,7 @@ Stages
 ===================  ==============================  =====================================
 Stage                Run 09 (first-freeze RTL)       Run 13
 ===================  ==============================  =====================================
-Synthesis            122,110 cells                   140,293 cells, 24,736.2 um2 with macros
+Synthesis            122,110 cells                   140,277 cells, 24,736.2 um2 with macros
 Utilization          52.07% at floorplan             52.93% of the frozen outline
 Placement WNS        +43.6 ps                        +12.9 ps (path group), +44.6 ps (clk)
 Tree, before repair  setup -190.4 ps, hold TNS       setup -104.9 ps, hold TNS -33,620 ps
@@ -32,12 +32,14 @@ Clock gate balance   none                            88 buffers, gate groups -9.
                                                      from the ungated mean
 Global route         WNS +9.8 ps, no overflow        WNS +10.1 ps, hold +9.3 ps (FF), no
                                                      overflow, M6 at 10.2%
-Detailed route       0 markers, 6 iterations             0 markers (50,978 / 7,210 / 5,335 / ... / 0),
-                                                     675 from a fresh checker run, which sign-off's
-                                                     routing check leaves out
-Final, extracted     setup +8.0 ps, hold +0.3 ps (FF)    setup -8.6 ps (SS), hold -1.3 ps (FF)
-clk register skew    87.6 ps (385.5 to 473.1)            70.7 ps (424.0 to 494.7), 1st to 99th
-                                                     percentile 52.6 ps
+Detailed route       0 markers, 6 iterations         0 markers after 50,978, 7,210, 5,335
+                                                     and so on; a fresh checker run prints
+                                                     675, which sign-off's routing check
+                                                     leaves out
+Final, extracted     setup +8.0 ps, hold +0.3 ps     setup -8.6 ps (SS), hold -1.3 ps (FF)
+                     (FF)
+clk register skew    87.6 ps (385.5 to 473.1)        70.7 ps (424.0 to 494.7), 1st to
+                                                     99th percentile 52.6 ps
 ===================  ==============================  =====================================
 
 Sign-off
@@ -89,8 +91,8 @@ Scan shift, every chain         17 of 17 chains pass; both damaged copies fail
 Clock skew between registers    fails its 60 ps aim at 70.7 ps; gated groups -25.9 to
                                 +32.3 ps from the register mean, macros -74.1 to -18.8
 Stage margins                   fail: 310, 69 and 39 ps needed against none, 20 and 10
-Four-state reset check        passes, 5,235 samples; the damaged copy fails
-Floorplan, pin, M7, SLVT       clean on the routed database: die and pin counts as
+Four-state reset check          passes, 5,235 samples; the damaged copy fails
+Floorplan, pin, M7, SLVT        clean on the routed database: die and pin counts as
                                 documented, 896 of 2,673 M7 tracks, SLVT 13.4%
 ==============================  ====================================================
 
