@@ -1670,11 +1670,16 @@ width and spacing. Each macro then gets a BUFx24 of its own just outside its pin
 ungated tree net nearby whose arrival brings the macro nearest the registers' mean. A gated net is
 never used, because a macro's clock must not stop.
 
-In run 07 the ``clk`` tree had latencies of 323 to 474 ps at SS around a register mean of 411 ps
-(102 ps of skew at FF), and the macros' clocks arrived 21 ps before to 43 ps after that mean. The
-``pclk`` tree had 26 ps of skew at SS. Registers behind a clock gate arrive a little earlier than
-the rest (median 441 against 446 ps before repair), and the spread inside each group is what hold repair pays
-for: 12,055 hold buffers at 6,797 endpoints.
+The builder balances the 170 gated subtrees only coarsely against the ungated registers: on the
+frozen RTL the gate groups' register means spread from 401 to 516 ps at SS while the ungated
+registers lay at 454 to 495 ps, and inside a group the registers lay within 4 to 24 ps. So after
+the tree, every clock gate whose registers' mean lies more than 10 ps before the ungated mean gets
+a BUFx4 in front of its clock pin, placed at the gate, one more a round while it stays early. The
+gate's old net keeps its single load, so nothing else moves. Late groups are left as they are. In
+run 13 this took 88 buffers, and at sign-off extraction the ``clk`` registers arrived within 70.7 ps
+(424.0 to 494.7 ps), against 87.6 ps in run 09 and an aim of 60 ps, which ``make clock-skew``
+checks. The run records *Power grid and clock tree studies on runs 09 and 10* and run 13 give the
+breakdown by group.
 
 Port budgets
 ============
