@@ -1666,7 +1666,8 @@ The tree builder would give the 16 macros a tree of their own, balanced apart fr
 that exchange data with them, so their clock pins are taken off before the tree is built. The
 register trees use BUFx12 below a BUFx24 root. They are sized for wires on M5 (19 ohm/um, where
 the platform assumes 51) because clock nets route on M4 and above, and the trunk nets get double
-width and spacing. Each macro then gets a BUFx24 of its own just outside its pin edge, fed from the
+spacing at the default width (a double-width trunk left Rect Only markers where it met default
+vias, run 08). Each macro then gets a BUFx24 of its own just outside its pin edge, fed from the
 ungated tree net nearby whose arrival brings the macro nearest the registers' mean. A gated net is
 never used, because a macro's clock must not stop.
 
