@@ -59,7 +59,7 @@ causes.
 | `macros/` | simulation models of the regfile and SRAM macros |
 | `tb/` | top-level testbench and the transaction-level reference model |
 | `tests/unit/` | unit testbenches; `tests/reset/`, `tests/scan/` the reset and scan checks |
-| `model/` | Murphi models of the DAU pipeline and the iSCSI exchange |
+| `model/` | Murphi models of the DAU pipeline, the iSCSI exchange and the task-end rules |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | technology set-up, ORFS synthesis and the project's Tcl stages |
 | `scripts/` | the project's own checks and the CI script |
