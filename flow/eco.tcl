@@ -253,6 +253,10 @@ if {[catch {
   file copy -force $flow_dir/droute.odb $flow_dir/eco.odb
   file copy -force $flow_dir/droute.def $flow_dir/eco.def
   file copy -force $flow_dir/droute.sdc $flow_dir/eco.sdc
+  # The copies keep the route's dates, which make would take for a stale stage.
+  foreach name {eco.odb eco.def eco.sdc} {
+    file mtime $flow_dir/$name [clock seconds]
+  }
   exit
 }
 if {![design_is_routed -verbose]} {
