@@ -86,7 +86,7 @@ $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sha256
 eco: $(FLOW_DIR)/eco.odb
 
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/droute.odb FORCE
-	$(call back_stamp,$(FLOW_DIR)/droute.odb flow/eco.tcl flow/eco_extract.tcl $(BACK_INPUTS))
+	$(call back_stamp,$(FLOW_DIR)/droute.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_swap.tcl $(BACK_INPUTS))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha256
 	$(call back_stage,eco)

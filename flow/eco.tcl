@@ -39,11 +39,14 @@ proc report_slack {label} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
-report_slack "routed,"
-set slew_misses [sta::max_slew_violation_count]
-puts "eco: $slew_misses pins over their slew limit"
-set setup_miss [expr {[sta::worst_slack -max -corner slow] < 0}]
-set hold_miss [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) < 0}]
+proc find_misses {label} {
+  report_slack $label
+  set ::slew_misses [sta::max_slew_violation_count]
+  puts "eco: $::slew_misses pins over their slew limit"
+  set ::setup_miss [expr {[sta::worst_slack -max -corner slow] < 0}]
+  set ::hold_miss [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) < 0}]
+}
+find_misses "routed,"
 
 # Nothing to do
 # A database placed with one tie cell per constant input has no tie net with more than one load,
@@ -65,6 +68,36 @@ if {$shared_ties == 0 && !$setup_miss && !$hold_miss && $slew_misses == 0} {
   write_def $flow_dir/eco.def
   write_sdc $flow_dir/eco.sdc
   exit
+}
+
+# Swaps in place
+# The swaps need no route. STA's worst-slack figures went stale after swapMaster on run 13's
+# database (-626 ps against +5.9 ps in report_checks), so the SPEF is read again before they
+# are taken.
+
+# Buffering after the swaps stays off while its route stops with DRT-1231 (see Route below).
+set buffering_allowed 0
+if {$shared_ties == 0} {
+  source [file join [file dirname [info script]] eco_swap.tcl]
+  read_parasitics
+  find_misses "after swaps,"
+  write_db $flow_dir/eco_swapped.odb
+  write_def $flow_dir/eco_swapped.def
+  write_sdc $flow_dir/eco_swapped.sdc
+  set buffering [expr {$buffering_allowed && ($setup_miss || $hold_miss || $slew_misses > 0)}]
+  if {!$buffering} {
+    if {$setup_miss || $hold_miss || $slew_misses > 0} {
+      puts "eco: buffering is off, so the misses above stand"
+    }
+    foreach name {odb def sdc} {
+      file rename -force $flow_dir/eco_swapped.$name $flow_dir/eco.$name
+    }
+    exit
+  }
+} else {
+  write_db $flow_dir/eco_swapped.odb
+  write_def $flow_dir/eco_swapped.def
+  write_sdc $flow_dir/eco_swapped.sdc
 }
 
 remove_fillers
@@ -239,23 +272,20 @@ foreach net [concat [dict values $rewired] [dict values $changed_nets]] {
 puts "eco: [dict size $rewired] nets beside new cells lose their wires"
 
 # Route
-# Only nets without wires are routed again, along new guides. On run 13 this stopped three times
-# with DRT-1231 on the SE pin of u_rx_parser/h_bhs[230], a flop that the repair did not touch,
-# whether or not the neighbours' large nets kept their wires and whether or not the repaired
-# cells kept a site clear. The cause is not found yet.
+# Only nets without wires are routed again, along new guides. On run 13 this stopped five times
+# with DRT-1231 on the SE pin of u_rx_parser/h_bhs[230], a flop whose neighbours and nets the
+# repair left as they were, with and without padding, kept wires or fill put back before the
+# route. The same net routed again on the unchanged database had its access point, so the
+# cause lies in the repaired database and is not found yet.
 global_route -end_incremental
 if {[catch {
   detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
 } message]} {
-  # The repaired database cannot be routed, so the routed database goes on to extraction and
-  # sign-off unrepaired, where its misses show.
-  puts "eco: FAILED to route the repair ($message), the routed database is passed on unrepaired"
-  file copy -force $flow_dir/droute.odb $flow_dir/eco.odb
-  file copy -force $flow_dir/droute.def $flow_dir/eco.def
-  file copy -force $flow_dir/droute.sdc $flow_dir/eco.sdc
-  # The copies keep the route's dates, which make would take for a stale stage.
-  foreach name {eco.odb eco.def eco.sdc} {
-    file mtime $flow_dir/$name [clock seconds]
+  # The repaired database cannot be routed, so the database with the swaps alone goes on to
+  # extraction and sign-off, where the misses show.
+  puts "eco: FAILED to route the repair ($message), the routed database is passed on with the swaps alone"
+  foreach name {odb def sdc} {
+    file rename -force $flow_dir/eco_swapped.$name $flow_dir/eco.$name
   }
   exit
 }
@@ -268,6 +298,7 @@ global_connect
 
 write_db $flow_dir/eco.odb
 write_def $flow_dir/eco.def
+file delete $flow_dir/eco_swapped.odb $flow_dir/eco_swapped.def $flow_dir/eco_swapped.sdc
 
 drt::check_drc -output_file $flow_dir/eco_check.rpt
 set markers 0

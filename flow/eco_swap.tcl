@@ -1,0 +1,116 @@
+# Threshold-voltage swaps in place, sourced by eco.tcl with extracted parasitics loaded
+# An L cell and its SL twin share footprint, pins and metal in the kit's LEF and differ only in
+# the implant layer, so a swap leaves every wire valid and the SPEF still describes the nets.
+# dbInst swapMaster is used rather than replace_cell, which would drop the nets' parasitics.
+
+set swap_setup_target 5.0
+set swap_hold_target 2.0
+set swap_setup_guard 20.0
+set swap_hold_guard 5.0
+
+# The cell lists bar some twins, such as the scan flops that only scan insertion places.
+proc twin_master {master from to} {
+  if {![string match *_ASAP7_75t_$from $master]} {
+    return NULL
+  }
+  set twin [regsub "_$from\$" $master "_$to"]
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $twin]} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+# Output pins of the cells on a path, launching register left out. Everything is read out of
+# the path ends before any other query, which frees them.
+proc path_cells {path_ends} {
+  set paths {}
+  foreach path_end $path_ends {
+    set cells {}
+    set first 1
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[sta::pin_direction $pin] ne "output"} continue
+      if {$first} {
+        set first 0
+        continue
+      }
+      lappend cells [get_full_name $pin]
+    }
+    lappend paths $cells
+  }
+  return $paths
+}
+
+proc swap_cell {pin_name from to guard_property guard} {
+  set pin [get_pins $pin_name]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set twin [twin_master [[$inst getMaster] getName] $from $to]
+  if {$twin eq "NULL" || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set slack [get_property $pin $guard_property]
+  if {$slack ne "" && $slack < $guard} {
+    return 0
+  }
+  $inst swapMaster $twin
+  return 1
+}
+
+# Setup: cells on failing paths go from L to SL while hold keeps its guard.
+set setup_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [path_cells [find_timing_paths -path_delay max -corner slow -slack_max $swap_setup_target \
+    -group_path_count 200 -endpoint_path_count 1]]
+  set swapped 0
+  foreach cells $paths {
+    foreach pin_name $cells {
+      incr swapped [swap_cell $pin_name L SL slack_min $swap_hold_guard]
+    }
+  }
+  incr setup_swaps $swapped
+  if {$swapped == 0} break
+}
+
+# Hold: cells on failing paths go from SL to L while setup keeps its guard.
+set hold_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set paths {}
+  foreach corner {slow fast} {
+    lappend paths {*}[path_cells [find_timing_paths -path_delay min -corner $corner \
+      -slack_max $swap_hold_target -group_path_count 200 -endpoint_path_count 1]]
+  }
+  set swapped 0
+  foreach cells $paths {
+    foreach pin_name $cells {
+      incr swapped [swap_cell $pin_name SL L slack_max $swap_setup_guard]
+    }
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} break
+}
+
+# Slew: an L driver of a net with a pin over its limit goes to SL.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_swaps 0
+foreach line [split $slew_report \n] {
+  set words [regexp -inline -all {\S+} $line]
+  if {[llength $words] < 4 || ![string is double -strict [lindex $words 1]]} continue
+  set pins [get_pins -quiet [lindex $words 0]]
+  if {![llength $pins]} continue
+  set net [[sta::sta_to_db_pin $pins] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set twin [twin_master [[$driver getMaster] getName] L SL]
+    if {$twin ne "NULL"} {
+      $driver swapMaster $twin
+      incr slew_swaps
+    }
+  }
+}
+puts "eco: threshold-voltage swaps in place, $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew"
