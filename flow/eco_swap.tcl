@@ -1,7 +1,6 @@
 # Threshold-voltage swaps in place, sourced by eco.tcl with extracted parasitics loaded
 # An L cell and its SL twin share footprint, pins and metal in the kit's LEF and differ only in
 # the implant layer, so a swap leaves every wire valid and the SPEF still describes the nets.
-# dbInst swapMaster is used rather than replace_cell, which would drop the nets' parasitics.
 
 set swap_setup_target 5.0
 set swap_hold_target 2.0
