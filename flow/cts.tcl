@@ -288,7 +288,9 @@ proc trace_chain {index} {
   }
 }
 
-# From scan_out[index] back across buffers to the input that a flop's QN net feeds
+# From scan_out[index] back across buffers to the input that a flop's QN net feeds. A buffer
+# is crossed only while the net it drives goes nowhere else, because the tail is reconnected
+# below and would take any logic behind a shared repair buffer with it.
 proc trace_tail {index} {
   set bterm [$::block findBTerm "scan_out\[$index\]"]
   set net [$bterm getNet]
@@ -304,7 +306,7 @@ proc trace_tail {index} {
       error "cts: scan_out\[$index\] has no driver"
     }
     set inst [$driver getInst]
-    if {![is_buffer $inst]} {
+    if {![is_buffer $inst] || [llength [loads_of $net]] + [llength [$net getBTerms]] > 1} {
       return $tail
     }
     set tail [$inst findITerm A]
