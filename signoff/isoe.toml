@@ -62,12 +62,6 @@ module = "isoe_tx_stream"
 text = ["default: begin"]
 reason = "phase case lists all five phases; the register never holds another code"
 
-# Reserved fields of the command beat, which the interface specifies as 0
-[[allow]]
-what = "unread_input"
-names = ["cmd_data[230]", "cmd_data[231]", "cmd_data[237]", "cmd_data[238]", "cmd_data[239]"]
-reason = "reserved bits 231:230 and 239:237 of the command beat are specified as 0 and not read"
-
 # Clock and reset crossings
 [[crossing]]
 scheme = "reset"

@@ -306,6 +306,12 @@ module isoe_tb;
 
   // the queue manager sees the flush at the first of these edges, before a beat can be taken
   function automatic void check_cmd_flush();
+    // At power-up the flush and the ports are judged from the sample at edge 4, when reset has
+    // reached the ports. Before that a netlist started from random state may show any level.
+    if (!released_once && fall_edges < 4) begin
+      cmd_flush_edges = 0;
+      return;
+    end
     if (cmd_flush === 1'b1) cmd_flush_edges++;
     else cmd_flush_edges = 0;
     if (cmd_flush_edges >= 1 && cmd_flush_edges <= 2 && cmd_ready !== 1'b0)
