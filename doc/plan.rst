@@ -188,15 +188,18 @@ stitched after placement in vertical strips that start and end near the scan pin
 edge, and cut again from the same flops once the clock tree stands, leaf by leaf, so that two
 neighbours in a chain share a clock leaf except where a leaf ends. A step between leaves is a
 hold path with almost no data delay, and the first tree showed that stitching by location alone
-costs about 20,000 of them (runs/06-first-clock-tree.rst). No chain
+costs about 20,000 of them (runs/06-first-clock-tree.rst). At each chain's end the cut crosses
+only buffers that serve the chain alone. A repair buffer whose output also feeds logic stays
+where it is, because moving its input moves the logic with it, as happened to one carry input
+of builder 0 in run 16 (runs/16-final-rtl-signoff.rst). No chain
 crosses a domain, so no lockup latch is needed. Clock gates are ``ICGx*_ASAP7_75t_L`` behind
 ``isoe_clock_gate`` with their test enable on ``scan_en``. In ``scan_mode`` the reset pins drive
 the synchronized resets directly, so that reset is controllable from the tester. When a test leaves
 ``scan_mode`` after a core reset, it must hold ``scan_mode`` high until edge 6 after ``rst_n``
 rises, when the two retiming flops and the port copy have emptied. Dropping it earlier closes the
 ports again for a cycle and raises the flushes between clock edges.
-The scan shift simulation through every chain (``make scan-flush``) has not yet been run on the
-placed netlist of the full design.
+The scan shift simulation through every chain (``make scan-flush``) runs on the final netlist in
+``make signoff``. In run 16 all 17 chains shift, and both damaged copies fail.
 
 Timing exceptions
 -----------------
@@ -1807,8 +1810,39 @@ The figures are run 13's, whose worst sign-off endpoint was
 gate's clock pin arrives 150 to 300 ps before the registers that launch its enable, and register
 pairs lose up to about 100 ps of skew. Placement runs no setup repair, and a margin of 310 ps on
 every path would not be met, so its margin stays unapplied and ``stage_margins`` stays open in
-the pending list. The tree and global-route margins take effect from the next run, which is to
-check them.
+the pending list.
+
+Run 16 is the first run with the tree and global-route margins applied. Its worst sign-off
+endpoint was ``u_dau/u_r2t/client_port[1].u_gate/u_icg/ENA`` at +22.3 ps, with 68 endpoints within
+50 ps of it, and the losses were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst endpoint's loss
+     - Largest loss within 50 ps
+     - Margin needed
+     - Flow's margin
+   * - Placement
+     - 228.5 ps
+     - 281.5 ps
+     - 282 ps
+     - none
+   * - Clock tree
+     - 44.4 ps
+     - 55.2 ps
+     - 56 ps
+     - 69 ps
+   * - Global route
+     - 19.3 ps
+     - 32.3 ps
+     - 33 ps
+     - 39 ps
+
+The tree and global-route margins cover run 16's losses. The tree's repair stopped at +14.2 ps
+against its 69 ps target, so the margin there is a target that setup repair does not always
+reach, and global route repaired the rest.
 
 IR drop
 =======

@@ -151,10 +151,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - n/a
      - 141,847 at synthesis
      - 15-final-rtl-placement.rst
+   * - 16
+     - sign-off of the final RTL (``make signoff`` from an empty build folder)
+     - +22.3 (sign-off, extracted)
+     - 0
+     - +0.5 at FF, +4.2 at SS (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC and routing pass
+     - 141,847 at synthesis; 172,532 instances after global route
+     - 16-final-rtl-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 13 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 16 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 13's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 16's
 figures, written by ``signoff run --record``.
