@@ -8,6 +8,9 @@ margins of 69 and 39 ps, and the fitted RC table at placement. While detailed ro
 clone was moved to commit 8070cfb, whose only changes are the post-route ECO's scripts
 (``flow/eco.tcl``, the new ``flow/eco_swap.tcl``, and the ECO stamp in ``flow/back.mk``), so the
 ECO stage and everything after it ran as in 8070cfb and the earlier stages as in both commits.
+The own checks' first ``make`` then found the ECO stamp's new input list and ran the ECO and
+final stages again. They wrote the same ``final.odb`` and ``final.gds``, byte for byte, as the
+ones that sign-off had read (sha256 f8876c1c and 1417f33a in its report).
 
 Stages
 ------
@@ -96,7 +99,10 @@ The new failures, each read to its cause:
   nothing, since the flops that synthesis now keeps read those bits. The entry is gone and
   ``--only structure`` passes 6 of 6.
 - ``clocks``: the leaf of the APB window's capture clock in the core domain reaches 69.1 ps at
-  ``u_apb_regs/address_c[4]/CLK``. Its load and wire are not read yet.
+  ``u_apb_regs/address_c[4]/CLK``. That leaf buffer (``clkbuf_2_2_0``) drives 11 sinks from 5 to
+  98 um north of the core edge: placement pulled ``address_c[1]`` and ``address_c[4]`` toward
+  their decode loads in the middle of the die, while the other address flops sit by the APB pins.
+  The tree does not bound a leaf's span yet.
 - ``electrical``: 41 of the 44 slew misses lie in the APB registers, on the fanout of the window
   address flops (``address_c``), which placement repair buffered against estimated wires.
 
@@ -110,9 +116,14 @@ Scan shift, every chain         17 of 17 chains pass; both damaged copies fail
 Stage margins                   fail at placement: 282 ps needed and none applied;
                                 the tree needs 56 and global route 33, which the
                                 flow's 69 and 39 cover
-CLOCK_SKEW_ROW
-RESET_ROW
-FLOORPLAN_ROW
+Clock skew between registers    fails its 60 ps aim at 84.3 ps (410.4 to 494.7 ps);
+                                one register (``u_tx_sched/data_ttt[0]``) arrives 25
+                                ps before any other, and without it the span is 58.8
+                                ps; gated groups -17.5 to +25.6 ps from the register
+                                mean, macros -88.1 to +8.1
+Four-state reset check          passes, 5,235 samples; the damaged copy fails
+Floorplan, pin, M7, SLVT        clean on the routed database: die and pin counts as
+                                documented, 896 of 2,673 M7 tracks, SLVT 13.0%
 ==============================  ====================================================
 
 Post-route ECO

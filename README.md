@@ -33,12 +33,12 @@ the slew limit. Open items stand in `signoff/pending` with their figures.
 | One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 16, 19f854b |
 | Size | about 50,000 cells, 16 macros | 141,847 cells at synthesis, 16 macros | run 16 |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 16 |
-| Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 13 |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 13 |
-| SLVT share | 35% or less | 13.4% of cells on the routed database | run 13 |
+| Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 16 |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 16 |
+| SLVT share | 35% or less | 13.0% of cells on the routed database | run 16 |
 | Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS at 161.6 mW (run 09: 8.78% and 8.42%) | run 16; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
 | Power | from the sustained workload | 161.6 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 16 |
-| Clock skew between `clk` registers | aim 60 ps at SS | 70.7 ps at sign-off extraction (424.0 to 494.7 ps), from 87.6 ps in run 09; 88 clock buffers in front of early clock gates; the aim is missed and listed as `clock_skew` | run 13 |
+| Clock skew between `clk` registers | aim 60 ps at SS | 84.3 ps at sign-off extraction (410.4 to 494.7 ps; run 13: 70.7 ps), set by one early register, without which it is 58.8 ps; 153 clock buffers in front of early clock gates; the aim is missed and listed as `clock_skew` | run 16 |
 | Hold buffers | as few as the tree allows | 14,381 at the tree and 1,813 at global route (run 13: 13,656; run 09: 15,633) | run 16 |
 | Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 16 |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 16, 19f854b |
