@@ -391,7 +391,8 @@ design,bench``, 16 of 16 items after the fixes).
      - One kept copy for each pin group (command and completion, host DMA, TCP), each loading only
        its own gates, so each is placed at its pins.
      - Placement in run 13: no path from a port copy is among the 20 worst of
-       ``clk``, whose worst slack is +44.6 ps, where run 10 had -33.5 ps on ``cmd_ready``.
+       ``clk``, whose worst slack is +44.6 ps, where run 10 had -33.5 ps on ``cmd_ready``. Sign-off
+       of run 16: the worst output path meets setup by 114 ps (``cpl_valid``) at SS.
 
    * - T8
      - Found by the task-end model (``TE_GENERATION_WRAP``), not by a reviewer. With T4's one-bit
@@ -408,7 +409,8 @@ design,bench``, 16 of 16 items after the fixes).
      - Bench run ``errors``, phase ``generation_wrap``: before, "completion ... for task host_id 50
        (tag 1, conn 0), which has already ended"; after, passes. ``make model``: the task-end model
        passes (205,190 states) and fails with ``FAULT_REUSE``. Unit bench ``isoe_cmd_mgr_tb``.
-       Not in run 13, whose synthesis came before the fix.
+       Not in run 13, whose synthesis came before the fix. Run 16 carries it, and the bench
+       passes there on the final netlist in gate-level simulation.
 
 Model counterexamples
 =====================
