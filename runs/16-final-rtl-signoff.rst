@@ -109,6 +109,9 @@ The new failures, each read to its cause:
 Own checks
 ----------
 
+``scripts/signoff.sh`` ends with ``8 passed, 3 failed``: sign-off, stage margins and clock skew
+failed.
+
 ==============================  ====================================================
 Check                           Result
 ==============================  ====================================================
@@ -124,6 +127,8 @@ Clock skew between registers    fails its 60 ps aim at 84.3 ps (410.4 to 494.7 p
 Four-state reset check          passes, 5,235 samples; the damaged copy fails
 Floorplan, pin, M7, SLVT        clean on the routed database: die and pin counts as
                                 documented, 896 of 2,673 M7 tracks, SLVT 13.0%
+Hand-off views                  written: GDS, LEF, Liberty for SS and FF (each in a
+                                session of its own), netlist, SPEF and both modes' SDC
 ==============================  ====================================================
 
 Post-route ECO
