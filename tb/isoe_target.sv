@@ -12,6 +12,7 @@ package isoe_target_pkg;
     int received;
     int data_outs;
     int solicit_next;
+    int skipped;
     bit [31:0] r2tsn;
     bit done;
   endclass
@@ -36,6 +37,7 @@ package isoe_target_pkg;
     bit keep_open_on_error;
     bit errored;
     int status_after;
+    int solicit_from;
 
     function new();
       open = 1'b0;
@@ -54,6 +56,7 @@ package isoe_target_pkg;
       keep_open_on_error = 1'b0;
       errored = 1'b0;
       status_after = 0;
+      solicit_from = 0;
     endfunction
   endclass
 
@@ -237,6 +240,13 @@ package isoe_target_pkg;
       unsolicited = p.data.size();
       if (t.write && !settings.initial_r2t) unsolicited = (t.edtl < settings.first_burst) ? t.edtl : settings.first_burst;
       t.solicit_next = unsolicited;
+      t.skipped = 0;
+
+      // the bytes below solicit_from are never asked for, and the status reports them as a residual
+      if (t.write && c.solicit_from > t.solicit_next && c.solicit_from < t.edtl) begin
+        t.skipped = c.solicit_from - t.solicit_next;
+        t.solicit_next = c.solicit_from;
+      end
       tasks[int'(t.itt)] = t;
       if (c.silent) return;
       if (take_injection(p.conn, EXC_REJECT_PDU)) begin
@@ -261,7 +271,7 @@ package isoe_target_pkg;
       t.received += p.data.size();
       t.data_outs++;
       if (conns[t.conn].status_after != 0 && t.data_outs == conns[t.conn].status_after) send_check_condition(t);
-      else if (t.received >= t.edtl) send_response(t, 8'h00);
+      else if (t.received + t.skipped >= t.edtl) send_response(t, t.skipped);
       else if (p.header[1][7] && p.field(20) != RESERVED_TAG && !conns[t.conn].r2t_all_at_once) solicit(t);
     endfunction
 

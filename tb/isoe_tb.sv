@@ -304,9 +304,11 @@ module isoe_tb;
     previous_flushes = flushes;
   endfunction
 
-  // the queue manager sees the flush at the first of these edges, before a beat can be taken
+  // The queue manager sees the flush at the first of these edges, before a beat can be taken. At
+  // power-up the count starts at edge 4, because a gate-level start leaves both pins at random values
+  // until the reset has reached them.
   function automatic void check_cmd_flush();
-    if (cmd_flush === 1'b1) cmd_flush_edges++;
+    if (cmd_flush === 1'b1 && (released_once || fall_edges >= 4)) cmd_flush_edges++;
     else cmd_flush_edges = 0;
     if (cmd_flush_edges >= 1 && cmd_flush_edges <= 2 && cmd_ready !== 1'b0)
       fail($sformatf("cmd_ready high at edge %0d after cmd_flush rose", cmd_flush_edges));
@@ -3316,6 +3318,63 @@ module isoe_tb;
     check_connection_row(16);
   endtask
 
+  // a write over one long SG entry and a short one behind it, with data only where its R2T reads
+  function automatic isoe_task long_entry_task(int conn, int entry_length, int offset, int length);
+    isoe_task t;
+    int tail;
+    longint unsigned address;
+    t = make_task(conn, KIND_NONE, 0, 1, 0);
+    t.write = 1'b1;
+    t.edtl = offset + length;
+    t.sg_address.delete();
+    t.sg_length.delete();
+    tail = offset + length - entry_length;
+
+    address = next_buffer + longint'(random.range(0, 15));
+    next_buffer += (longint'(entry_length) + 96) / 64 * 64;
+    t.sg_address.push_back(address);
+    t.sg_length.push_back(entry_length);
+    for (int k = offset; k < entry_length; k++) memory.write(address + longint'(k), byte'(random.next()));
+
+    address = next_buffer + longint'(random.range(0, 15));
+    next_buffer += longint'((tail + 32 + 96) / 64 * 64);
+    t.sg_address.push_back(address);
+    t.sg_length.push_back(tail + 32);
+    for (int k = 0; k < tail; k++) memory.write(address + longint'(k), byte'(random.next()));
+    return t;
+  endfunction
+
+  // Each case is a pair of writes whose one R2T starts a few hundred bytes before the end of a first
+  // SG entry of 0x1800_0020 to 0x6800_0100 bytes and runs on into the second entry. The builder seeks
+  // into the first entry and takes the bytes left there from a 32-bit subtraction (entry length minus
+  // offset), so a wrong borrow into bits 27 to 30 moves the host read split by 2^27 bytes or more. The
+  // two R2Ts are released together, which gives one job to each builder. The cases set and clear bit
+  // 27 of the entry length, borrow through the high bits or not, and leave a different segment length
+  // in the builders before each seek.
+  task automatic test_long_sg_entry();
+    int entry_lengths[6] = '{32'h2800_0100, 32'h2800_0040, 32'h4000_0080, 32'h3000_00c0, 32'h1800_0020, 32'h6800_0100};
+    int left[6] = '{256, 320, 256, 64, 96, 200};
+    int lengths[6] = '{512, 700, 384, 1000, 200, 520};
+    int seen;
+    configure(21, 1, 1, 1, 0, 1024, 4096, 1024, 32'd9000, 32'd900, 16);
+    enable_connection(21);
+    target.conns[21].r2t_burst = 4096;
+    foreach (entry_lengths[i]) begin
+      int offset;
+      offset = entry_lengths[i] - left[i];
+      target.conns[21].solicit_from = offset;
+      target.hold = 1'b1;
+      seen = target.commands_seen;
+      for (int k = 0; k < 2; k++) submit(long_entry_task(21, entry_lengths[i], offset, lengths[i]), 0);
+      wait_commands_seen(seen + 2, 4000);
+      target.release_held();
+      wait_quiet($sformatf("R2T of %0d bytes at offset %h of a %h-byte SG entry", lengths[i], offset, entry_lengths[i]),
+                 6000);
+    end
+    target.conns[21].solicit_from = 0;
+    check_connection_row(21);
+  endtask
+
   // traffic open on every stream, for a reset to land in
   task automatic wait_traffic_open();
     int waited;
@@ -3501,6 +3560,8 @@ module isoe_tb;
       test_r2t_window();
       next_phase("early_status");
       test_early_status();
+      next_phase("long_sg_entry");
+      test_long_sg_entry();
       run_done = 1'b1;
     end
   end
