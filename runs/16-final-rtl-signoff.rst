@@ -84,8 +84,17 @@ The new failures, each read to its cause:
   ``segment_len[22]``, so after a seek the bytes left in a large SG entry can be off by 2^29. The
   walk now stops at a buffer whose net has other loads. Only chain 3's tail changes on run 16's
   placement (``wire19932/A`` instead of ``load_slew19933/A``). The testbench did not see the
-  fault in gate-level simulation of the final netlist, since no run seeks near the end of an SG
-  entry with high length bits.
+  fault in gate-level simulation of the final netlist, since no run sought near the end of an SG
+  entry with high length bits. A new phase of run ``write_r2t`` (``long_sg_entry``) sends R2Ts
+  that start a few hundred bytes before the end of SG entries of 0x1800_0020 to 0x6800_0100
+  bytes and continue into the next entry. It passes on the RTL and fails on run 16's final
+  netlist in all four starts, on the 0x2800_0040 case::
+
+    host read address 000000027802198b length 700, expected ... length 320
+
+  The miswired gate shows only when bit 27 of the entry length is set, bit 27 of the offset is
+  clear and ``segment_len[22]`` is 0, and no run reaches ``segment_len[22]`` = 1, which needs a
+  segment of 4 MiB.
 - ``gatesim`` failed every test on the synthesized netlist from its second random start, at
   the first edge::
 
