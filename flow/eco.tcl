@@ -272,11 +272,12 @@ foreach net [concat [dict values $rewired] [dict values $changed_nets]] {
 puts "eco: [dict size $rewired] nets beside new cells lose their wires"
 
 # Route
-# Only nets without wires are routed again, along new guides. On run 13 this stopped five times
+# Only nets without wires are routed again, along new guides. On run 13 this stopped six times
 # with DRT-1231 on the SE pin of u_rx_parser/h_bhs[230], a flop whose neighbours and nets the
 # repair left as they were, with and without padding, kept wires or fill put back before the
-# route. The same net routed again on the unchanged database had its access point, so the
-# cause lies in the repaired database and is not found yet.
+# route, and once in a fresh session that read the repaired database. The same net routed again on
+# the unchanged database had its access point, so the cause lies in the repaired database and is
+# not found yet.
 global_route -end_incremental
 if {[catch {
   detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1

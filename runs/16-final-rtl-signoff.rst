@@ -155,8 +155,10 @@ the slew misses from 59 to 44 (9 swaps), with no route. They did nothing for hol
 failing hold paths there run from a flop straight into an SI pin or through LVT cells only. In
 run 16 the stage found no setup or hold miss and made 7 swaps for slew.
 
-Two more attempts read DRT-1231 on run 13's database. Routing the failing pin's net again on the
-unchanged database succeeded at that pin, so the pin has an access point there. Putting fill
-back before the ECO's route, as the routing stage does, stopped on the same pin as before. The
-flop's neighbours within 2 um and its scan-enable net are the same before and after the repair,
-apart from fill. The cause is still not found.
+Three more probes of DRT-1231 ran on run 13's database. Routing the failing pin's net again on
+the unchanged database succeeded at that pin, so the pin has an access point there. Putting fill
+back before the ECO's route, as the routing stage does, stopped on the same pin as before. So did
+a fresh OpenROAD session that read the repaired database, written just before the route, placed
+fill and routed it, so the cause lies in the repaired database and not in the session's state.
+The flop's neighbours within 2 um and its scan-enable net are the same before and after the
+repair, apart from fill. The cause is still not found.
