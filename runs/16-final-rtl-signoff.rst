@@ -129,10 +129,11 @@ Stage margins                   fail at placement: 282 ps needed and none applie
                                 the tree needs 56 and global route 33, which the
                                 flow's 69 and 39 cover
 Clock skew between registers    fails its 60 ps aim at 84.3 ps (410.4 to 494.7 ps);
-                                one register (``u_tx_sched/data_ttt[0]``) arrives 25
-                                ps before any other, and without it the span is 58.8
-                                ps; gated groups -17.5 to +25.6 ps from the register
-                                mean, macros -88.1 to +8.1
+                                one register (``u_tx_sched/data_ttt[0]``) hangs on a
+                                trunk net of its gated tree beside 14 leaf buffers and
+                                arrives 25 ps before any other, and without it the
+                                span is 58.8 ps; gated groups -17.5 to +25.6 ps from
+                                the register mean, macros -88.1 to +8.1
 Four-state reset check          passes, 5,235 samples; the damaged copy fails
 Floorplan, pin, M7, SLVT        clean on the routed database: die and pin counts as
                                 documented, 896 of 2,673 M7 tracks, SLVT 13.0%
