@@ -83,7 +83,9 @@ The new failures, each read to its cause:
   Reconnecting the chain's tail moved that logic input from ``entry_len[27]`` to
   ``segment_len[22]``, so after a seek the bytes left in a large SG entry can be off by 2^29. The
   walk now stops at a buffer whose net has other loads. Only chain 3's tail changes on run 16's
-  placement (``wire19932/A`` instead of ``load_slew19933/A``). The testbench did not see the
+  placement (``wire19932/A`` instead of ``load_slew19933/A``). ``make cts`` on run 16's placement
+  with the fixed script leaves ``load_slew19933/A`` on ``entry_len[27]``, and its timing lines
+  equal run 16's (setup +14.2 ps at SS, hold -11.1 ps at FF before global route). The testbench did not see the
   fault in gate-level simulation of the final netlist, since no run sought near the end of an SG
   entry with high length bits. A new phase of run ``write_r2t`` (``long_sg_entry``) sends R2Ts
   that start a few hundred bytes before the end of SG entries of 0x1800_0020 to 0x6800_0100
