@@ -1844,13 +1844,22 @@ The tree and global-route margins cover run 16's losses. The tree's repair stopp
 against its 69 ps target, so the margin there is a target that setup repair does not always
 reach, and global route repaired the rest.
 
+Run 17 differs from run 16 only after the scan restitch. Its worst sign-off endpoint was the same
+clock-gate enable, at +24.2 ps, and it lost 226.7, 42.6 and 15.5 ps from placement, the tree and
+global route, which the tree's and global route's margins cover. Among the 75 endpoints within
+50 ps of it, though, the APB read-data capture ``u_apb_regs/read_data_c[11]`` lost 73.5 ps from
+the tree and 50.7 ps from global route, so run 17 needs 279, 74 and 51 ps, and the tree's and
+global route's margins fall short by 5 and 12 ps. That endpoint sits at the end of the descriptor
+response nets that run from the north row to the APB registers, whose routed slew global route
+underestimated (runs/17-restitch-fix-signoff.rst).
+
 IR drop
 =======
 
 Static IR drop must stay within 2.5% on each rail, 17.5 mV of the 0.7 V typical supply, from the M9
 pins to any cell. At full rate each regfile takes 3 mW and each SG SRAM 4 mW, 50 mW for the 16
-macros. Cell power comes from the ``workload`` run's activity. Power and IR drop have not been run
-yet, so there is no figure. In a
+macros. Cell power comes from the ``workload`` run's activity. In run 17 the block drew 161.6 mW at TT
+and dropped 2.06% on VDD and 1.93% on VSS, worst at the connection regfile of lane 2. In a
 hierarchy the limit is shared out between the levels because their drops add. This block has one
 level, so the whole 2.5% belongs to the block, measured from its M9 pins, and the chip's drop to
 those pins must come out of the chip's share (see *Guanaco-ISOE integration notes*).
