@@ -1674,6 +1674,14 @@ vias, run 08). Each macro then gets a BUFx24 of its own just outside its pin edg
 ungated tree net nearby whose arrival brings the macro nearest the registers' mean. A gated net is
 never used, because a macro's clock must not stop.
 
+Two faults of the builder are repaired before the levels are read. A register that hangs on a net
+which otherwise drives leaf buffers sits one level above its neighbours (in run 16,
+``u_tx_sched/data_ttt[0]`` arrived 25 ps before any other register), so it is moved to the leaf of
+the nearest of those buffers. A leaf whose registers span more than 70 um in x or y is cut at its
+widest gap, and each part gets a buffer of the leaf's size at its centre, fed from the same net.
+In run 16 two leaves of the APB window's capture clock spanned 93 and 96 um and broke the 60 ps
+clock slew limit at TT, while every other leaf spanned 63 um or less and met it.
+
 The builder balances the 170 gated subtrees only coarsely against the ungated registers: on the
 frozen RTL the gate groups' register means spread from 401 to 516 ps at SS while the ungated
 registers lay at 454 to 495 ps, and inside a group the registers lay within 4 to 24 ps. So after

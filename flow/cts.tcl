@@ -144,6 +144,128 @@ proc tree_nets {net} {
   list $trunk $leaves
 }
 
+# Leaf repair
+# Two faults of the builder are repaired before the levels are read. It can hang a register on
+# a net that otherwise feeds leaf buffers, one level above its neighbours: in run 16,
+# u_tx_sched/data_ttt[0] sat beside 14 leaf buffers and arrived 25 ps before any other register.
+# Such a register moves to the leaf of the nearest of those buffers. A leaf of a small gated
+# tree can also take registers from both ends of its region: one leaf of the APB window's
+# capture clock drove 11 registers spread over 93 um, with 69 ps of slew at TT, and the scan
+# restitch then ran a 96 um wire from a weak scan output. Every other leaf of run 16 spanned
+# 63 um or less and met the slew limit, so a leaf whose registers span more than 70 um in x or y
+# is cut at the widest gap along that side. Each part gets its own buffer of the leaf's size at
+# its centre, fed from the leaf buffer's input net, so the depth stays the same.
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]] &&
+        ![$inst isBlock]}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc register_loads {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+set moved_registers 0
+foreach net [$block getNets] {
+  set registers [register_loads $net]
+  if {![llength $registers]} continue
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $buffer_masters} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [register_loads $output]]} {
+      lappend children [list $inst $output]
+    }
+  }
+  if {[llength $registers] >= [llength $children]} continue
+  foreach iterm $registers {
+    lassign [centre [$iterm getInst]] x y
+    set best {}
+    foreach child $children {
+      lassign [centre [lindex $child 0]] child_x child_y
+      set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list [lindex $child 1] $distance]
+      }
+    }
+    $iterm connect [lindex $best 0]
+    puts [format "cts: %s moved from trunk net %s to leaf %s, %.1f um from its buffer" \
+      [[$iterm getInst] getName] [$net getName] [[lindex $best 0] getName] [lindex $best 1]]
+    incr moved_registers
+  }
+}
+puts "cts: $moved_registers registers moved from trunk nets to leaves"
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[llength [register_loads $net]]} {
+    lappend leaf_nets $net
+  }
+}
+set split_leaves 0
+while {[llength $leaf_nets]} {
+  set leaf_nets [lassign $leaf_nets net]
+  set located [lmap iterm [register_loads $net] {concat $iterm [centre [$iterm getInst]]}]
+  set spans {}
+  foreach index {1 2} {
+    set values [lmap item $located {lindex $item $index}]
+    lappend spans [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  set index [expr {[lindex $spans 0] >= [lindex $spans 1] ? 1 : 2}]
+  if {[lindex $spans [expr {$index - 1}]] <= 70} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ni $buffer_masters} {
+    puts "cts: leaf [$net getName] spans [format %.1f [lindex $spans [expr {$index - 1}]]] um and has no buffer to copy"
+    continue
+  }
+  set located [lsort -real -index $index $located]
+  set cut 0
+  set widest 0
+  for {set position 1} {$position < [llength $located]} {incr position} {
+    set gap [expr {[lindex $located $position $index] - [lindex $located [expr {$position - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $position
+    }
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_leaves]
+  set new_net [odb::dbNet_create $block clknet_split_$split_leaves]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  foreach item [lrange $located $cut end] {
+    [lindex $item 0] connect $new_net
+  }
+  foreach inst [list $driver $buffer] part [list [lrange $located 0 [expr {$cut - 1}]] [lrange $located $cut end]] {
+    set x [mean [lmap item $part {lindex $item 1}]]
+    set y [mean [lmap item $part {lindex $item 2}]]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "cts: leaf %s spanned %.1f um, %d registers moved to %s" [$net getName] \
+    [lindex $spans [expr {$index - 1}]] [expr {[llength $located] - $cut}] [$new_net getName]]
+  lappend leaf_nets $net $new_net
+  incr split_leaves
+}
+puts "cts: $split_leaves leaves split"
+
 # Trunk rule
 # Trunk nets are long and few, so they get double spacing on every layer they can use,
 # against coupling. They keep the default width: M2 to M7 accept only plain rectangles, and a
@@ -495,10 +617,6 @@ proc register_arrivals {net} {
     }
   }
   return $arrivals
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 set delay_master [[ord::get_db] findMaster [lsearch -inline -regexp $clock_buffers {^BUFx4_}]]

@@ -89,9 +89,11 @@ report_slack "groute: before repair,"
 
 # Incremental repair
 # Slew and timing are repaired on global-route parasitics. Moved and new cells are then
-# legalized and only their nets routed again.
+# legalized and only their nets routed again. Slew is repaired to 25% below its limit, because
+# on run 16's 44 pins over the limit after extraction the routed slew was 11 to 30% above the
+# global-route figure.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_EFFORT) -verbose
 set barred [bar_buffers_except $hold_cells]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
