@@ -1859,7 +1859,8 @@ global route, which the tree's and global route's margins cover. Among the 75 en
 the tree and 50.7 ps from global route, so run 17 needs 279, 74 and 51 ps, and the tree's and
 global route's margins fall short by 5 and 12 ps. That endpoint sits at the end of the descriptor
 response nets that run from the north row to the APB registers, whose routed slew global route
-underestimated (runs/17-restitch-fix-signoff.rst).
+underestimated (runs/17-restitch-fix-signoff.rst). The flow's margins are now run 17's, 74 ps at
+the tree and 51 ps at global route, and the next complete run checks them.
 
 IR drop
 =======

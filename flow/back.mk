@@ -12,10 +12,10 @@ BACK_THREADS := 8
 # The clock tree is estimated on M5 and routed from M4 up.
 MIN_CLOCK_LAYER := M4
 # Setup margins in ps for repair at the tree and at global route. Each covers the worst
-# endpoint's loss from its stage to extracted timing in run 13, as scripts/stage_margins.py
+# endpoint's loss from its stage to extracted timing in run 17, as scripts/stage_margins.py
 # reports it (specification, section Stage setup margins).
-CTS_SETUP_MARGIN := 69
-GROUTE_SETUP_MARGIN := 39
+CTS_SETUP_MARGIN := 74
+GROUTE_SETUP_MARGIN := 51
 # Hold margin in ps, since flat timing at the chip level reads hold a few ps worse than the
 # block alone.
 HOLD_MARGIN := 10

@@ -46,7 +46,7 @@ on run 16's placement and wait for the next complete run.
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 17, 4ef715f |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 17, 4ef715f |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 17 needs 279, 74 and 51 ps at placement, tree and global route; the flow applies 69 and 39 ps at the tree and global route and none at placement; listed as `stage_margins` | run 13 set them, run 17 checked them |
+| Stage margins | cover each stage's loss to sign-off | run 17 needs 279, 74 and 51 ps at placement, tree and global route; run 17 applied 69 and 39 ps at the tree and global route and none at placement; the flow now applies 74 and 51 ps; listed as `stage_margins` | run 13 set the margins of run 17, which checked them and set the new ones |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
