@@ -118,5 +118,15 @@ hangs on a trunk net to the nearest leaf below it, and splits a leaf whose regis
 than 70 um. Global route repairs slew to 25% below the limit. On run 16's placement the tree
 with these changes gave a register skew of 52.5 ps against 71.0 ps (both on placement
 parasitics), with setup and hold at the tree as before, and global route kept no overflow at
-+36.3 ps after 64 slew buffers in 38 nets (run 16: 21 in 13). Neither change has been through
-detailed route and sign-off in a complete run.
++36.3 ps after 64 slew buffers in 38 nets (run 16: 21 in 13). That trial, still with the tree and
+global-route margins of 69 and 39 ps, went on through detailed route (0 markers after 6
+iterations: 51,790, 7,976, 5,994, 231, 10, 0) to the post-route ECO's extraction::
+
+  eco: routed, slow setup WNS    34.7 ps, TNS       0.0 ps, hold WNS    2.7 ps, TNS      0.0 ps
+  eco: routed, fast setup WNS   207.9 ps, TNS       0.0 ps, hold WNS   -1.1 ps, TNS     -2.1 ps
+  eco: 0 pins over their slew limit
+
+Against run 17's 58 pins at the same point, no pin is over the slew limit in the flow's view, and
+setup gains 10.5 ps. Hold at FF misses by 1.1 ps, which the in-place swaps did not fix. The
+trial has not been through the final stage or sign-off, so its clock slew at TT and its skew
+after extraction are not measured.
