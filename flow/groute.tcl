@@ -103,6 +103,21 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt
 
+# Hold again on the legalized route
+# Legalizing 1,801 hold buffers and routing their nets took run 18's worst hold slack at FF from
+# the 10 ps target to 4.9 ps, on SG macro write data among others. A second pass repairs
+# against the new route, where few cells move.
+estimate_parasitics -global_routing
+report_slack "groute: after the first repair,"
+global_route -start_incremental
+set barred [bar_buffers_except $hold_cells]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_use $barred
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt
+
 # Antennas
 # The kit's technology LEF states no antenna rule, so this is expected to find nothing. It
 # stays for the macros' inputs and for a kit update.
