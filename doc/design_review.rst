@@ -15,6 +15,12 @@ under ``signoff run --only design,bench`` on the frozen RTL at one builder, whic
 ``make unit`` run on the frozen RTL.
 Model runs are those of ``make model``. A check marked "not run" has no result yet.
 
+Release 1.0 rests on run 18 (commit c392ec9, whose RTL, bench and models the release commit
+keeps unchanged). There the twelve bench runs passed in sign-off's bench check and again in
+gate-level simulation of the synthesized and the final netlists (24 of 24), with 30 of 30 and 18 of
+20 mutants caught. ``make unit`` and ``make model`` are not part of ``make signoff`` and were not
+run on that commit, so their results below are those of the runs named with them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 27 7 26 35

@@ -1860,14 +1860,47 @@ the tree and 50.7 ps from global route, so run 17 needs 279, 74 and 51 ps, and t
 global route's margins fall short by 5 and 12 ps. That endpoint sits at the end of the descriptor
 response nets that run from the north row to the APB registers, whose routed slew global route
 underestimated (runs/17-restitch-fix-signoff.rst). The flow's margins are now run 17's, 74 ps at
-the tree and 51 ps at global route, and the next complete run checks them.
+the tree and 51 ps at global route.
+
+Run 18 is the first run with those margins, and it checks them. Its worst sign-off endpoint was
+again ``u_dau/u_r2t/client_port[1].u_gate/u_icg/ENA``, at +45.4 ps, with 244 endpoints within 50 ps
+of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst endpoint's loss
+     - Largest loss within 50 ps
+     - Margin needed
+     - Flow's margin
+   * - Placement
+     - 205.5 ps
+     - 283.4 ps
+     - 284 ps
+     - none
+   * - Clock tree
+     - 30.1 ps
+     - 62.5 ps
+     - 63 ps
+     - 74 ps
+   * - Global route
+     - 9.2 ps
+     - 33.3 ps
+     - 34 ps
+     - 51 ps
+
+The tree's and global route's margins cover run 18's losses (largest at
+``u_tx_stream/u_header_crc/window[99]`` and ``u_cpl/place_stale``). Placement's loss is still
+the clock tree's skew under ideal clocks, at the clock-gate enable
+``u_dau/u_desc/client_port[1].u_gate/u_icg/ENA``, so its margin stays unapplied.
 
 IR drop
 =======
 
 Static IR drop must stay within 2.5% on each rail, 17.5 mV of the 0.7 V typical supply, from the M9
 pins to any cell. At full rate each regfile takes 3 mW and each SG SRAM 4 mW, 50 mW for the 16
-macros. Cell power comes from the ``workload`` run's activity. In run 17 the block drew 161.6 mW at TT
+macros. Cell power comes from the ``workload`` run's activity. In run 18 the block drew 161.6 mW at TT
 and dropped 2.06% on VDD and 1.93% on VSS, worst at the connection regfile of lane 2. In a
 hierarchy the limit is shared out between the levels because their drops add. This block has one
 level, so the whole 2.5% belongs to the block, measured from its M9 pins, and the chip's drop to

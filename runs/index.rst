@@ -169,10 +169,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers; sign-off DRC and routing pass
      - 141,847 at synthesis; 172,540 instances after global route
      - 17-restitch-fix-signoff.rst
+   * - 18
+     - sign-off with the clock tree's leaf repair and global route's slew margin (``make signoff`` from an empty build folder); release 1.0
+     - +45.4 (sign-off, extracted)
+     - 0
+     - +0.1 at FF, +3.3 at SS (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC and routing pass
+     - 141,847 at synthesis; 172,490 instances after global route
+     - 18-leaf-repair-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 17 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 18 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 17's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 18's
 figures, written by ``signoff run --record``.

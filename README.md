@@ -8,45 +8,47 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 17: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 18: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The block is **not signed off**, and release 1.0 is not tagged yet. The latest complete run, run
-17 (runs/17-restitch-fix-signoff.rst), took the final RTL from an empty build folder through
-`make signoff` at commit 4ef715f: `SIGNOFF FAIL`, 23 checks passed. Setup (+24.2 ps at SS) and
-hold (+1.3 ps at FF) pass in both modes, and so do the goals, gate-level simulation, IR drop,
-DRC, LVS and routing. The final netlist now equals the RTL and the synthesized netlist. `equiv`
-and `rtl` failed only because their pending rows had nothing left to cover, and those rows are
-gone. The misses are the clock slew of two APB capture-clock pins (62.9 ps at TT against 60), 37
-pins over the slew limit at SS, the clock skew between registers (85.5 ps against an aim of 60),
-the stage margins and the RC fit. Each stands in `signoff/pending` with its figure and cause.
-Changes to the clock tree and to global route's slew repair, aimed at the first three, are tried
-on run 16's placement and wait for the next complete run.
+The block is **not signed off**. Release 1.0 rests on run 18 (runs/18-leaf-repair-signoff.rst),
+which took the final RTL from an empty build folder through `make signoff` at commit c392ec9:
+`SIGNOFF FAIL`. The command found no miss in the design. Its two failed checks, `electrical` and
+`clocks`, failed only because their pending rows for slew and clock slew had nothing left to
+cover, and the command asks for such a row to be removed. The release commit removes them and
+differs from c392ec9 only in documents, run records, the picture and the pending list, so it
+builds the same database. A full sign-off of the release commit has not been run. From it, a
+sign-off of `electrical` alone on run 18's database passed 13 of 13 items. Setup
+(+45.4 ps at SS) and hold (+0.1 ps at FF) pass in both modes, and so do slew, clock slew,
+gate-level simulation, equivalence, the RTL comparison, IR drop, DRC, LVS and routing. What stays
+open is the project's own: the RC fit (three attempts), placement's stage margin, and the clock
+skew aim (60.7 ps against 60). The project's scan, reset, floorplan, pin, M7 and SLVT checks
+pass, and the hand-off views were written. Each open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +24.2 ps at sign-off in both modes (run 16: +22.3 ps) | run 17, 4ef715f |
-| Hold | at FF | +1.3 ps at FF and +3.0 ps at SS in both modes | run 17, 4ef715f |
-| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 17, 4ef715f |
-| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 17, 4ef715f |
-| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 17, 4ef715f |
-| Size | about 50,000 cells, 16 macros | 141,847 cells at synthesis, 16 macros | run 17, 4ef715f |
-| Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 17 |
-| Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 17, 4ef715f |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 17, 4ef715f |
-| SLVT share | 35% or less | 13.0% of cells on the routed database | run 17, 4ef715f |
-| Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS at 161.6 mW (run 09: 8.78% and 8.42%) | run 17, 4ef715f; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.6 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 17, 4ef715f |
-| Slew | at most 0.32 ns (sign-off limit) | 37 pins over at SS, worst 0.338 ns (run 16: 44, 0.396 ns); listed as pending | run 17, 4ef715f |
-| Clock slew | at most 60 ps (sign-off limit) | 62.9 ps at TT on 2 pins of the APB capture clock (run 16: 69.1 ps); listed as pending | run 17, 4ef715f |
-| Clock skew between `clk` registers | aim 60 ps at SS | 85.5 ps at sign-off extraction (411.9 to 497.4 ps; run 16: 84.3 ps), set by one early register, without which it is 60.6 ps; 153 clock buffers in front of early clock gates; listed as `clock_skew` | run 17, 4ef715f |
-| Hold buffers | as few as the tree allows | 14,381 at the tree and 1,820 at global route (run 13: 13,656; run 09: 15,633) | run 17, 4ef715f |
-| Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 17, 4ef715f |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 17, 4ef715f |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 17, 4ef715f |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +45.4 ps at sign-off in both modes (run 17: +24.2 ps) | run 18, c392ec9 |
+| Hold | at FF | +0.1 ps at FF and +3.3 ps at SS in both modes (run 17: +1.3 and +3.0 ps) | run 18, c392ec9 |
+| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 18, c392ec9 |
+| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 18, c392ec9 |
+| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 18, c392ec9 |
+| Size | about 50,000 cells, 16 macros | 141,847 cells at synthesis, 16 macros | run 18, c392ec9 |
+| Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 18 |
+| Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 18, c392ec9 |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 18, c392ec9 |
+| SLVT share | 35% or less | 13.0% of cells on the routed database | run 18, c392ec9 |
+| Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS at 161.6 mW (run 09: 8.78% and 8.42%) | run 18, c392ec9; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
+| Power | from the sustained workload | 161.6 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 18, c392ec9 |
+| Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner (run 17: 37 pins at SS, worst 0.338 ns) | run 18, c392ec9 |
+| Clock slew | at most 60 ps (sign-off limit) | met at every corner (run 17: 62.9 ps at TT on 2 pins of the APB capture clock) | run 18, c392ec9 |
+| Clock skew between `clk` registers | aim 60 ps at SS | 60.7 ps at sign-off extraction (435.6 to 496.3 ps; run 17: 85.5 ps), set by one late register, without which it is 55.3 ps; listed as `clock_skew` | run 18, c392ec9 |
+| Hold buffers | as few as the tree allows | 14,304 at the tree and 1,801 at global route (run 13: 13,656; run 09: 15,633) | run 18, c392ec9 |
+| Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 18, c392ec9 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 18, c392ec9 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 18, c392ec9 |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 17 needs 279, 74 and 51 ps at placement, tree and global route; run 17 applied 69 and 39 ps at the tree and global route and none at placement; the flow now applies 74 and 51 ps; listed as `stage_margins` | run 13 set the margins of run 17, which checked them and set the new ones |
+| Stage margins | cover each stage's loss to sign-off | run 18 needs 284, 63 and 34 ps at placement, tree and global route; the flow's 74 and 51 ps at the tree and global route cover theirs, and placement applies none; listed as `stage_margins` | run 17 set the margins of run 18, which checked them |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
