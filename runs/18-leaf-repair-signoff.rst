@@ -156,8 +156,12 @@ Not run or not checked
 
 - Sign-off has not been run on the release commit, which removes the two slew rows. From that
   commit, ``signoff run --only clocks,electrical -j 6`` ran on run 18's build folder, beside the
-  run's own checks: ``electrical`` passed 13 of 13 items. ``clocks`` had not finished when this
-  record was written.
+  run's own checks: ``electrical`` passed 13 of 13 items and ``clocks`` 16 of 16, the latter
+  after release 1.0 was tagged::
+
+    PASS  electrical   13 of 13 items passed, 1052 s
+    PASS  clocks       16 of 16 items passed, 3549 s
+    SIGNOFF PARTIAL isoe (not signed off): 2 passed; not run: lock, design, bench, ...
 
 - DRT-1231, which keeps the ECO's buffering off, is still unexplained. Pin access on run 18's
   placement before and after an ECO-like change (2,980 hold buffers and a new legalization) found

@@ -17,7 +17,8 @@ which took the final RTL from an empty build folder through `make signoff` at co
 cover, and the command asks for such a row to be removed. The release commit removes them and
 differs from c392ec9 only in documents, run records, the picture and the pending list, so it
 builds the same database. A full sign-off of the release commit has not been run. From it, a
-sign-off of `electrical` alone on run 18's database passed 13 of 13 items. Setup
+sign-off of `electrical` and `clocks` alone on run 18's database passed 13 of 13 and 16 of 16
+items. Setup
 (+45.4 ps at SS) and hold (+0.1 ps at FF) pass in both modes, and so do slew, clock slew,
 gate-level simulation, equivalence, the RTL comparison, IR drop, DRC, LVS and routing. What stays
 open is the project's own: the RC fit (three attempts), placement's stage margin, and the clock
