@@ -1,7 +1,7 @@
 #!/bin/bash
 # Full sign-off: the design rebuilt to GDS, the signoff command in every mode, then the
-# project's own checks on the final database and netlist. Each step runs even when an
-# earlier one failed, and the verdict lines are collected at the end.
+# project's own checks on the final database and netlist, beside the signoff command. Each
+# step runs even when an earlier one failed, and the verdict lines are collected at the end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,16 +31,38 @@ record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
+
+# The own checks read only the final database and netlist, so they run beside the signoff
+# command, with half the threads, in a subshell whose counts are read back from a file.
+# The thread count changes no result of these checks.
+own_threads=$(( threads > 1 ? threads / 2 : 1 ))
+own_checks() {
+  passed=0
+  failed=0
+  step scan-flush make scan-flush SCAN_NETLIST=build/flow/final.v
+  step scan-flush-broken make scan-flush-broken SCAN_NETLIST=build/flow/final.v
+  step reset-check make reset-check
+  step reset-check-broken make reset-check-broken
+  step check-final make check-final THREADS="$own_threads"
+  step margins make margins
+  step clock-skew make clock-skew THREADS="$own_threads"
+  step clock-skew-damaged make clock-skew-damaged THREADS="$own_threads"
+  step views make views
+  echo "$passed $failed" > build/signoff-steps/own-checks.count
+}
+rm -f build/signoff-steps/own-checks.count
+own_checks > build/signoff-steps/own-checks.out 2>&1 &
+own_pid=$!
 step signoff signoff run signoff/isoe.toml -j "$threads" "${record[@]}" --out build/signoff/isoe
-step scan-flush make scan-flush SCAN_NETLIST=build/flow/final.v
-step scan-flush-broken make scan-flush-broken SCAN_NETLIST=build/flow/final.v
-step reset-check make reset-check
-step reset-check-broken make reset-check-broken
-step check-final make check-final THREADS="$threads"
-step margins make margins
-step clock-skew make clock-skew THREADS="$threads"
-step clock-skew-damaged make clock-skew-damaged THREADS="$threads"
-step views make views
+wait "$own_pid"
+cat build/signoff-steps/own-checks.out
+if read -r own_passed own_failed < build/signoff-steps/own-checks.count; then
+  passed=$((passed + own_passed))
+  failed=$((failed + own_failed))
+else
+  echo "signoff: the own checks left no count"
+  failed=$((failed + 1))
+fi
 
 grep -h '^SIGNOFF' build/signoff-steps/signoff.log 2>/dev/null || echo "signoff: no verdict"
 grep -h '^check_floorplan: \(clean\|.*violations\)' build/flow/check_final.log 2>/dev/null || true
