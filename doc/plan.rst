@@ -1674,21 +1674,28 @@ vias, run 08). Each macro then gets a BUFx24 of its own just outside its pin edg
 ungated tree net nearby whose arrival brings the macro nearest the registers' mean. A gated net is
 never used, because a macro's clock must not stop.
 
-Two faults of the builder are repaired before the levels are read. A register that hangs on a net
+Three faults of the builder are repaired before the levels are read. A register that hangs on a net
 which otherwise drives leaf buffers sits one level above its neighbours (in run 16,
 ``u_tx_sched/data_ttt[0]`` arrived 25 ps before any other register), so it is moved to the leaf of
 the nearest of those buffers. A leaf whose registers span more than 70 um in x or y is cut at its
 widest gap, and each part gets a buffer of the leaf's size at its centre, fed from the same net.
 In run 16 two leaves of the APB window's capture clock spanned 93 and 96 um and broke the 60 ps
-clock slew limit at TT, while every other leaf spanned 63 um or less and met it.
+clock slew limit at TT, while every other leaf spanned 63 um or less and met it. Last, a register
+can be left far from its leaf buffer while a leaf buffer of the same depth stands beside it. In
+run 18, ``u_dau/u_desc/client_port[1].data[121]`` sat 50 um from its leaf buffer and 5.5 um from a
+cousin's, and it was the latest register at sign-off, 5.4 ps after the next. A register more than
+20 um from its leaf buffer moves to the nearest leaf below the same grandparent net, if that leaf's
+buffer is within half the distance. On run 18's placement this moves 83 registers.
 
 The builder balances the 170 gated subtrees only coarsely against the ungated registers: on the
 frozen RTL the gate groups' register means spread from 401 to 516 ps at SS while the ungated
 registers lay at 454 to 495 ps, and inside a group the registers lay within 4 to 24 ps. So after
 the tree, every clock gate whose registers' mean lies more than 10 ps before the ungated mean gets
 a BUFx4 in front of its clock pin, placed at the gate, one more a round while it stays early. The
-gate's old net keeps its single load, so nothing else moves. Late groups are left as they are. In
-run 13 this took 88 buffers, and at sign-off extraction the ``clk`` registers arrived within 70.7 ps
+gate's old net keeps its single load, so nothing else moves. A gate whose registers' mean lies
+more than 20 ps after the ungated mean is fed once from the input net of the buffer that drives
+it, one level up, which is worth about one leaf buffer's delay. In run 13 the early gates took 88
+buffers, and at sign-off extraction the ``clk`` registers arrived within 70.7 ps
 (424.0 to 494.7 ps), against 87.6 ps in run 09 and an aim of 60 ps, which ``make clock-skew``
 checks. The run records *Power grid and clock tree studies on runs 09 and 10* and run 13 give the
 breakdown by group.

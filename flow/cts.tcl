@@ -145,7 +145,7 @@ proc tree_nets {net} {
 }
 
 # Leaf repair
-# Two faults of the builder are repaired before the levels are read. It can hang a register on
+# Faults of the builder are repaired before the levels are read. It can hang a register on
 # a net that otherwise feeds leaf buffers, one level above its neighbours: in run 16,
 # u_tx_sched/data_ttt[0] sat beside 14 leaf buffers and arrived 25 ps before any other register.
 # Such a register moves to the leaf of the nearest of those buffers. A leaf of a small gated
@@ -155,6 +155,15 @@ proc tree_nets {net} {
 # 63 um or less and met the slew limit, so a leaf whose registers span more than 70 um in x or y
 # is cut at the widest gap along that side. Each part gets its own buffer of the leaf's size at
 # its centre, fed from the leaf buffer's input net, so the depth stays the same.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc is_register_clock {iterm} {
   set inst [$iterm getInst]
   expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]] &&
@@ -266,6 +275,68 @@ while {[llength $leaf_nets]} {
 }
 puts "cts: $split_leaves leaves split"
 
+# Stray registers
+# The builder can also leave a register far from its leaf buffer with another leaf buffer of
+# the same depth beside it. In run 18, u_dau/u_desc/client_port[1].data[121] sat 50 um from its
+# leaf buffer and 5.5 um from a cousin's, and at sign-off it was the latest register, 5.4 ps
+# after the next. A register more than 20 um from its leaf buffer moves to the nearest leaf
+# whose buffer hangs below the same grandparent net, if that buffer is within half the distance.
+proc leaf_cousins {driver} {
+  set cousins {}
+  set parent [driver_of [[$driver findITerm A] getNet]]
+  if {$parent eq "NULL" || [[$parent getMaster] getName] ni $::buffer_masters} {
+    return {}
+  }
+  foreach uncle_input [[[$parent findITerm A] getNet] getITerms] {
+    set uncle [$uncle_input getInst]
+    if {![$uncle_input isInputSignal] || [[$uncle getMaster] getName] ni $::buffer_masters} continue
+    set uncle_net [[$uncle findITerm Y] getNet]
+    if {$uncle_net eq "NULL"} continue
+    foreach input [$uncle_net getITerms] {
+      set cousin [$input getInst]
+      if {![$input isInputSignal] || $cousin eq $driver || [[$cousin getMaster] getName] ni $::buffer_masters} continue
+      set cousin_net [[$cousin findITerm Y] getNet]
+      if {$cousin_net ne "NULL" && [llength [register_loads $cousin_net]]} {
+        lappend cousins $cousin
+      }
+    }
+  }
+  return $cousins
+}
+
+set stray_registers 0
+foreach net [$block getNets] {
+  set registers [register_loads $net]
+  if {![llength $registers]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ni $buffer_masters} continue
+  lassign [centre $driver] driver_x driver_y
+  set cousins {}
+  foreach iterm $registers {
+    lassign [centre [$iterm getInst]] x y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance <= 20} continue
+    if {![llength $cousins]} {
+      set cousins [leaf_cousins $driver]
+    }
+    set best {}
+    foreach cousin $cousins {
+      lassign [centre $cousin] cousin_x cousin_y
+      set cousin_distance [expr {abs($cousin_x - $x) + abs($cousin_y - $y)}]
+      if {$best eq {} || $cousin_distance < [lindex $best 1]} {
+        set best [list $cousin $cousin_distance]
+      }
+    }
+    if {$best eq {} || [lindex $best 1] > $distance / 2} continue
+    set target [[[lindex $best 0] findITerm Y] getNet]
+    $iterm connect $target
+    puts [format "cts: %s moved from leaf %s, %.1f um from its buffer, to leaf %s, %.1f um" \
+      [[$iterm getInst] getName] [$net getName] $distance [$target getName] [lindex $best 1]]
+    incr stray_registers
+  }
+}
+puts "cts: $stray_registers stray registers moved to a nearer leaf"
+
 # Trunk rule
 # Trunk nets are long and few, so they get double spacing on every layer they can use,
 # against coupling. They keep the default width: M2 to M7 accept only plain rectangles, and a
@@ -289,15 +360,6 @@ foreach clock [all_clocks] {
 # stands. Each macro gets a buffer of its own just outside its pin edge, driven from the
 # nearest net that feeds leaf buffers, so its clock passes as many buffers as the registers'
 # clock does. The buffer drives about twice a leaf's load, so it takes the root's size.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 set macros {}
 set macro_buffers {}
 set macro_feeds {}
@@ -601,6 +663,11 @@ estimate_parasitics -placement
 # gate, one more in each round while it stays early. The gate's old net sees the same single load,
 # so nothing else moves. Feeding early gates from later tree nets instead was tried first, and the
 # spread did not shrink, because the moved gates loaded the leaves.
+# A gate whose registers come more than 20 ps after that mean is fed instead from the input net
+# of the tree buffer that drives it, one level up, once. In run 18 the latest gated groups came
+# up to 35 ps after the mean at this point and 25 ps after it at sign-off, and one tree buffer at
+# the leaf level is worth about as much. A gate pin loads a net far less than a leaf buffer does,
+# so the net above hardly slows.
 proc register_arrivals {net} {
   set arrivals {}
   set pending [list $net]
@@ -628,23 +695,42 @@ foreach inst [$block getInsts] {
   }
 }
 set delay_buffers 0
+set raised_gates 0
+set raised [dict create]
+set lateness_of [dict create]
 for {set round 0} {$round < 5} {incr round} {
   lassign [tree_nets $clk_net] trunk leaves
   set target [mean [concat {*}[lmap leaf $leaves {register_arrivals $leaf}]]]
   set spread {}
   set early {}
+  set late {}
   foreach gate $gates {
     set registers [register_arrivals [[$gate findITerm GCLK] getNet]]
     if {![llength $registers]} continue
     set lateness [expr {[mean $registers] - $target}]
+    dict set lateness_of [$gate getName] $lateness
     lappend spread $lateness
     if {$lateness < -10} {
       lappend early $gate
+    } elseif {$lateness > 20 && ![dict exists $raised [$gate getName]]} {
+      lappend late $gate
     }
   }
-  puts [format "cts: gate balance round %d, gated register means %.1f to %.1f ps from the ungated mean %.1f ps, %d gates early" \
-    $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target [llength $early]]
-  if {![llength $early]} break
+  puts [format "cts: gate balance round %d, gated register means %.1f to %.1f ps from the ungated mean %.1f ps, %d gates early, %d late" \
+    $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target [llength $early] [llength $late]]
+  if {![llength $early] && ![llength $late]} break
+  foreach gate $late {
+    dict set raised [$gate getName] 1
+    set input [$gate findITerm CLK]
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "NULL" || ![is_buffer $driver] || [string match clkbuf_gate_* [$driver getName]]} continue
+    set above [[$driver findITerm A] getNet]
+    if {$above eq "NULL"} continue
+    $input connect $above
+    puts [format "cts: gate %s %.1f ps late, fed from %s" [$gate getName] \
+      [dict get $lateness_of [$gate getName]] [$above getName]]
+    incr raised_gates
+  }
   foreach gate $early {
     set input [$gate findITerm CLK]
     set buffer [odb::dbInst_create $block $delay_master clkbuf_gate_$delay_buffers]
@@ -659,7 +745,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "cts: $delay_buffers clock buffers in front of early clock gates"
+puts "cts: $delay_buffers clock buffers in front of early clock gates, $raised_gates late gates fed one level up"
 
 # Macro clock balance
 # A macro's clock can still come early or late, by the level of its feed and the wire to its
