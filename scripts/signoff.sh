@@ -33,21 +33,21 @@ if [ "${RECORD:-0}" = 1 ]; then
 fi
 
 # The own checks read only the final database and netlist, so they run beside the signoff
-# command, with half the threads, in a subshell whose counts are read back from a file.
-# The thread count changes no result of these checks.
-own_threads=$(( threads > 1 ? threads / 2 : 1 ))
+# command, in a subshell whose counts are read back from a file. Each make call takes the
+# build's thread count, which the stamps of the early stages carry: with another count, run 19's
+# check-final rebuilt the floorplan and deleted the placed database.
 own_checks() {
   passed=0
   failed=0
-  step scan-flush make scan-flush SCAN_NETLIST=build/flow/final.v
-  step scan-flush-broken make scan-flush-broken SCAN_NETLIST=build/flow/final.v
+  step scan-flush make scan-flush THREADS="$threads" SCAN_NETLIST=build/flow/final.v
+  step scan-flush-broken make scan-flush-broken THREADS="$threads" SCAN_NETLIST=build/flow/final.v
   step reset-check make reset-check
   step reset-check-broken make reset-check-broken
-  step check-final make check-final THREADS="$own_threads"
-  step margins make margins
-  step clock-skew make clock-skew THREADS="$own_threads"
-  step clock-skew-damaged make clock-skew-damaged THREADS="$own_threads"
-  step views make views
+  step check-final make check-final THREADS="$threads"
+  step margins make margins THREADS="$threads"
+  step clock-skew make clock-skew THREADS="$threads"
+  step clock-skew-damaged make clock-skew-damaged THREADS="$threads"
+  step views make views THREADS="$threads"
   echo "$passed $failed" > build/signoff-steps/own-checks.count
 }
 rm -f build/signoff-steps/own-checks.count
