@@ -144,7 +144,7 @@ M6 and M5 straps and the M1 and M2 rails. Macros are fed by M5 straps over their
 The specification limits static IR drop to 2.5% on each rail, and in a hierarchy that limit is
 shared between the levels because their drops add. Measured from the block's M9 pins, with every
 regfile at 8.8 mW and each SRAM at 7.0 mW (the specification's 3 and 4 mW on top of their
-placeholder Liberty power), the block drops 2.06% on VDD and 1.93% on VSS at 161.6 mW (runs 16 to 18, as in run 13).
+placeholder Liberty power), the block drops 2.06% on VDD and 1.93% on VSS at 161.6 mW (runs 16 to 19, as in run 13).
 That leaves the chip's grid up to those pins 0.44% of the supply (3.1 mV) on VDD and 0.57% on VSS.
 If the chip needs a larger share, the block must be signed off again at the smaller one. The drop
 figures rest on the macros' assumed power and are estimates.

@@ -1895,13 +1895,23 @@ The tree's and global route's margins cover run 18's losses (largest at
 the clock tree's skew under ideal clocks, at the clock-gate enable
 ``u_dau/u_desc/client_port[1].u_gate/u_icg/ENA``, so its margin stays unapplied.
 
+Run 19 checks them again. Its worst sign-off endpoint was ``u_rx_place/u_ahead_gate/u_icg/ENA`` at
++30.4 ps, with 149 endpoints within 50 ps of it. It lost 175.5, 44.4 and 27.5 ps from placement,
+the tree and global route, and the largest losses within 50 ps were 272.9 ps (the clock-gate enable
+``u_dau/u_desc/client_port[0].u_gate/u_icg/ENA``), 69.1 ps and 31.6 ps. So run 19 needs 273, 70
+and 32 ps, and the tree's 74 ps and global route's 51 ps cover their stages again.
+
+Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
+at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
+to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.
+
 IR drop
 =======
 
 Static IR drop must stay within 2.5% on each rail, 17.5 mV of the 0.7 V typical supply, from the M9
 pins to any cell. At full rate each regfile takes 3 mW and each SG SRAM 4 mW, 50 mW for the 16
 macros. Cell power comes from the ``workload`` run's activity. In run 18 the block drew 161.6 mW at TT
-and dropped 2.06% on VDD and 1.93% on VSS, worst at the connection regfile of lane 2. In a
+and dropped 2.06% on VDD and 1.93% on VSS (run 19 gave the same drops), worst at the connection regfile of lane 2. In a
 hierarchy the limit is shared out between the levels because their drops add. This block has one
 level, so the whole 2.5% belongs to the block, measured from its M9 pins, and the chip's drop to
 those pins must come out of the chip's share (see *Guanaco-ISOE integration notes*).

@@ -178,10 +178,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers; sign-off DRC and routing pass
      - 141,847 at synthesis; 172,490 instances after global route
      - 18-leaf-repair-signoff.rst
+   * - 19
+     - sign-off with global route's second hold pass (``make signoff`` from an empty build folder)
+     - +30.4 (final stage, extracted)
+     - 0
+     - -0.02 at FF (one scan path), +2.1 at SS (final stage)
+     - 0
+     - 0 router markers
+     - 141,831 standard cells and 16 macros at synthesis; 172,525 instances after global route
+     - 19-hold-second-pass-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 18 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 19 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 18's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 19's
 figures, written by ``signoff run --record``.

@@ -8,48 +8,47 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 18: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 19: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The block is **not signed off**. Release 1.0 rests on run 18 (runs/18-leaf-repair-signoff.rst),
-which took the final RTL from an empty build folder through `make signoff` at commit c392ec9:
-`SIGNOFF FAIL`. The command found no miss in the design. Its two failed checks, `electrical` and
-`clocks`, failed only because their pending rows for slew and clock slew had nothing left to
-cover, and the command asks for such a row to be removed. The release commit removes them and
-differs from c392ec9 only in documents, run records, the picture and the pending list, so it
-builds the same database. A full sign-off of the release commit has not been run. From it, a
-sign-off of `electrical` and `clocks` alone on run 18's database passed 13 of 13 and 16 of 16
-items. Setup
-(+45.4 ps at SS) and hold (+0.1 ps at FF) pass in both modes, and so do slew, clock slew,
-gate-level simulation, equivalence, the RTL comparison, IR drop, DRC, LVS and routing. What stays
-open is the project's own: the RC fit (three attempts), placement's stage margin, and the clock
-skew aim (60.7 ps against 60). The project's scan, reset, floorplan, pin, M7 and SLVT checks
-pass, and the hand-off views were written. Each open item stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**. The latest complete run, run 19
+(runs/19-hold-second-pass-signoff.rst), took commit b50e100 from an empty build folder through
+`make signoff`: `SIGNOFF FAIL` on one check, `slack`, where one scan path
+(`u_rx_place/hold_valid` to `u_dau/u_sg/client_port[0].address[5]/SI`) misses hold at FF by
+0.018 ps in both modes. It is listed in `signoff/pending`. Every other check of the command
+passes, with setup at +30.4 ps. Global route's hold target of 10 ps did not cover the hold lost
+to detailed route and extraction (up to 14 ps in run 19), and the post-route ECO's buffering, which
+would repair such a miss, stays off while its route stops with DRT-1231. What else stays open is
+the project's own: the RC fit (three attempts), placement's stage margin, and the clock skew aim.
+
+Release 1.0 (tag v1.0) rests on run 18 (runs/18-leaf-repair-signoff.rst), commit c392ec9, whose
+`make signoff` gave `SIGNOFF FAIL` only on two stale pending rows, which the release commit
+removes. A full sign-off of the release commit itself has not been run.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +45.4 ps at sign-off in both modes (run 17: +24.2 ps) | run 18, c392ec9 |
-| Hold | at FF | +0.1 ps at FF and +3.3 ps at SS in both modes (run 17: +1.3 and +3.0 ps) | run 18, c392ec9 |
-| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 18, c392ec9 |
-| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 18, c392ec9 |
-| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 18, c392ec9 |
-| Size | about 50,000 cells, 16 macros | 141,847 cells at synthesis, 16 macros | run 18, c392ec9 |
-| Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 18 |
-| Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 18, c392ec9 |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 18, c392ec9 |
-| SLVT share | 35% or less | 13.0% of cells on the routed database | run 18, c392ec9 |
-| Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS at 161.6 mW (run 09: 8.78% and 8.42%) | run 18, c392ec9; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.6 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 18, c392ec9 |
-| Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner (run 17: 37 pins at SS, worst 0.338 ns) | run 18, c392ec9 |
-| Clock slew | at most 60 ps (sign-off limit) | met at every corner (run 17: 62.9 ps at TT on 2 pins of the APB capture clock) | run 18, c392ec9 |
-| Clock skew between `clk` registers | aim 60 ps at SS | 60.7 ps at sign-off extraction (435.6 to 496.3 ps; run 17: 85.5 ps), set by one late register, without which it is 55.3 ps; listed as `clock_skew` | run 18, c392ec9 |
-| Hold buffers | as few as the tree allows | 14,304 at the tree and 1,801 at global route (run 13: 13,656; run 09: 15,633) | run 18, c392ec9 |
-| Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 18, c392ec9 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 18, c392ec9 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 18, c392ec9 |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +30.4 ps at sign-off in `func`, +648.8 ps in `shift` (run 18: +45.4 ps) | run 19, b50e100 |
+| Hold | at FF | misses by 0.018 ps at FF on one scan path in both modes, listed in `signoff/pending`; +2.8 ps at SS (run 18: +0.1 ps at FF, +3.3 ps at SS) | run 19, b50e100 |
+| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 19, b50e100 |
+| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 19, b50e100 |
+| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 19, b50e100 |
+| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 19, b50e100 |
+| Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 19 |
+| Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 19, b50e100 |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 19, b50e100 |
+| SLVT share | 35% or less | 13.0% of cells on the routed database (21,085 of 161,709) | run 19, b50e100 |
+| Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS (run 09: 8.78% and 8.42%) | run 19, b50e100; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
+| Power | from the sustained workload | 161.6 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 19, b50e100 |
+| Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.305 ns at SS (run 18: 0.288 ns) | run 19, b50e100 |
+| Clock slew | at most 60 ps (sign-off limit) | 44.8 ps at TT, met at every corner | run 19, b50e100 |
+| Clock skew between `clk` registers | aim 60 ps at SS | 60.2 ps at sign-off extraction (434.1 to 494.3 ps; run 18: 60.7 ps); listed as `clock_skew` | run 19, b50e100 |
+| Hold buffers | as few as the tree allows | 14,318 at the tree and 1,832 at global route (run 18: 14,304 and 1,801) | run 19, b50e100 |
+| Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 19, b50e100 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 19, b50e100 |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 18 needs 284, 63 and 34 ps at placement, tree and global route; the flow's 74 and 51 ps at the tree and global route cover theirs, and placement applies none; listed as `stage_margins` | run 17 set the margins of run 18, which checked them |
+| Stage margins | cover each stage's loss to sign-off | run 19 needs 273, 70 and 32 ps at placement, tree and global route; the flow's 74 and 51 ps at the tree and global route cover theirs, and placement applies none; listed as `stage_margins` | run 17 set the margins, runs 18 and 19 checked them |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
@@ -94,7 +93,7 @@ each step's time (906 s on this machine, run 14). Other targets:
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
 | `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold and slew; its buffering tier is off while its route stops with DRT-1231 |
 | `make final` | extraction, final timing, netlist, DEF and GDS, and a picture of the routed block |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
 | `make rc-fit`, `make margins`, `make clock-skew` | the RC fit against extraction, the setup margin of each stage, and the clock skew between `clk` registers by clock-gate group |
 | `make unit` | every unit testbench |
