@@ -90,6 +90,115 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$swapped == 0} break
 }
 
+# Hold: capture clock
+# An LVT path can't be slowed in place, so the clock buffer above its capture register goes to SL
+# and clocks it a few ps earlier. Every sink under that buffer then captures and launches earlier,
+# so each keeps the setup guard on its inputs and the hold guard on its outputs. When a buffer is
+# already SL or fails a guard, the one above it is tried, three levels up at most.
+proc clock_driver {inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc clock_sinks {driver} {
+  set ::clock_nets [dict create]
+  set sinks {}
+  set pending [list $driver]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      dict set ::clock_nets [[$output getNet] getName] 1
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_inst [$load getInst]
+        set master [[$load_inst getMaster] getName]
+        if {[string match ICG* $master] || [string match BUF* $master] || [string match CKINV* $master]} {
+          lappend pending $load_inst
+        } else {
+          lappend sinks $load_inst
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_swap_allowed {driver} {
+  foreach sink [clock_sinks $driver] {
+    foreach iterm [$sink getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $::clock_nets [$net getName]]} continue
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "eco: no timing pin for [$iterm getName]"
+      }
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property $pin slack_min]
+        set guard $::swap_hold_guard
+      } elseif {[$iterm isInputSignal]} {
+        set slack [get_property $pin slack_max]
+        set guard $::swap_setup_guard
+      } else {
+        continue
+      }
+      if {$slack ne "" && $slack < $guard} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set clock_swaps 0
+set clock_tried [dict create]
+for {set round 1} {$round <= 5} {incr round} {
+  set captures {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $swap_hold_target \
+      -group_path_count 200 -endpoint_path_count 1] {
+      lappend captures [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    }
+  }
+  set swapped 0
+  foreach iterm $captures {
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set clock_pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : ""}]
+    if {$clock_pin eq ""} continue
+    set driver [clock_driver $inst $clock_pin]
+    for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
+      set name [$driver getName]
+      set twin [twin_master [[$driver getMaster] getName] L SL]
+      if {$twin ne "NULL" && ![$driver isDoNotTouch] && ![dict exists $clock_tried $name]} {
+        dict set clock_tried $name 1
+        if {[clock_swap_allowed $driver]} {
+          puts "eco: clock buffer $name goes to [$twin getName] for hold at [$iterm getName]"
+          $driver swapMaster $twin
+          incr swapped
+          break
+        }
+      }
+      set driver [clock_driver $driver [clock_input $driver]]
+    }
+  }
+  incr clock_swaps $swapped
+  if {$swapped == 0} break
+}
+
 # Slew: an L driver of a net with a pin over its limit goes to SL.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -112,4 +221,4 @@ foreach line [split $slew_report \n] {
     }
   }
 }
-puts "eco: threshold-voltage swaps in place, $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew"
+puts "eco: threshold-voltage swaps in place, $setup_swaps for setup, $hold_swaps for hold, $clock_swaps clock buffers for hold, $slew_swaps for slew"
