@@ -1912,6 +1912,14 @@ Hold has a loss of its own from global route to extraction. In run 19, global ro
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
 to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.
 
+The post-route ECO takes up such a miss. A hold path of LVT cells can't be slowed in place, so the
+ECO moves the clock buffer above the capture register from LVT to SLVT, which clocks that register
+a few picoseconds earlier. It does so only where every sink under the buffer keeps 20 ps of setup
+slack on its inputs and 5 ps of hold slack on its outputs, and it walks up to three buffers up the
+tree. On run 19's final database with its extracted parasitics and the flow's constraints, this
+swapped 11 clock buffers and took hold at FF from -0.02 to +2.03 ps, with setup at SS unchanged at
++30.4 ps. No route is needed, since the two flavours share footprint and pins.
+
 IR drop
 =======
 

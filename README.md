@@ -91,7 +91,7 @@ each step's time (906 s on this machine, run 14). Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
-| `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold and slew; its buffering tier is off while its route stops with DRT-1231 |
+| `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold (data cells, and the clock buffer above a capture register) and slew; its buffering tier is off while its route stops with DRT-1231 |
 | `make final` | extraction, final timing, netlist, DEF and GDS, and a picture of the routed block |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
