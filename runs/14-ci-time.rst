@@ -40,3 +40,29 @@ section RTL freeze).
 CI's time is now set by the function groups, whose mutant step takes most of it. On the CI
 machine, with twelve threads by default, both halves should run faster than here; that has not
 been measured yet.
+
+Measured again at commit bcf5e04
+--------------------------------
+
+CI on the CI machine took 884 s, 1,610 s and 2,079 s at three later landings. ``make ci THREADS=6`` from an empty build folder at commit bcf5e04, beside a global
+route on eight threads, took 1,825 s here:
+
+=============================  ===========================
+Step                           Time
+=============================  ===========================
+function groups (2 threads)    1,334 s
+synthesis to placement         1,341 s (4 threads): synthesis 536 s, floorplan to power
+                               grid 258 s, global placement 522 s
+check-constraints              57 s
+check-constraints-damaged      52 s
+check-floorplan                25 s
+check-floorplan-damaged        21 s
+early                          329 s
+whole CI                       1,825 s
+=============================  ===========================
+
+Both halves took about twice their earlier time with the same thread counts. The bench has
+gained phases since, which lengthens the function groups, but the flow half's inputs changed
+little, so much of the growth is likely the load beside it, which differed between the two
+measurements. The placed-design checks still run one after another, 484 s behind placement. No
+change followed from this measurement, and CI stays above its 20-minute aim.
