@@ -64,5 +64,13 @@ whole CI                       1,825 s
 Both halves took about twice their earlier time with the same thread counts. The bench has
 gained phases since, which lengthens the function groups, but the flow half's inputs changed
 little, so much of the growth is likely the load beside it, which differed between the two
-measurements. The placed-design checks still run one after another, 484 s behind placement. No
-change followed from this measurement, and CI stays above its 20-minute aim.
+measurements.
+
+The placed-design checks ran one after another, 484 s behind placement. They only read the placed
+database, so they now run side by side, and make is told to leave that database and its stamp
+alone (``make -o``), which the parallel calls would otherwise all rewrite. In a second ``make ci
+THREADS=6`` on the same build folder, beside a detailed route on eight threads, the four checks
+took 59, 62, 30 and 32 s and ``early`` 314 s, all at once, so the checks now end 314 s after
+placement instead of 484 s. That run found placement up to date (2 s), and its function groups
+took 1,269 s. From an empty build folder CI should therefore take about 1,655 s here, set by
+synthesis and placement, against 1,825 s, which is still above the 20-minute aim.

@@ -33,12 +33,14 @@ function_pid=$!
 
 check_db=build/flow/place_global.odb
 run_step place make place-global THREADS="$flow_threads"
-run_step check-constraints make check-constraints THREADS="$flow_threads" CHECK_DB=$check_db
-run_step check-constraints-damaged make check-constraints-damaged THREADS="$flow_threads" CHECK_DB=$check_db
-run_step check-floorplan make check-floorplan THREADS="$flow_threads" CHECK_DB=$check_db
-run_step check-floorplan-damaged make check-floorplan-damaged THREADS="$flow_threads" CHECK_DB=$check_db
-run_step early signoff run signoff/isoe.toml --early $check_db -j "$flow_threads" --out build/ci/early
-wait $function_pid
+# The placed-design checks only read the placed database, so they run side by side. With -o,
+# make leaves that database and its stamp alone, which the parallel calls would otherwise all
+# rewrite.
+for name in check-constraints check-constraints-damaged check-floorplan check-floorplan-damaged; do
+  run_step $name make -o $check_db $name THREADS="$flow_threads" CHECK_DB=$check_db &
+done
+run_step early signoff run signoff/isoe.toml --early $check_db -j "$flow_threads" --out build/ci/early &
+wait
 
 passed=0
 failed=0
