@@ -8,7 +8,7 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 19: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 20: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
 The block is **not signed off**. The latest complete run, run 19
 (runs/19-hold-second-pass-signoff.rst), took commit b50e100 from an empty build folder through
