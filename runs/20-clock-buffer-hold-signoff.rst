@@ -85,14 +85,40 @@ The final stage's own extraction gives the same figures, with setup at +41.7 ps 
 Sign-off
 --------
 
-The sign-off step (``signoff run signoff/isoe.toml -j 8 --record``, both modes) and the own checks
-beside it were still running when this record was written. Their results are not part of it
-yet.
+``signoff run signoff/isoe.toml -j 8 --record``, both modes, with the own checks beside it::
+
+  PASS  slack        39 of 39 items passed, 1825 s
+  SIGNOFF PASS isoe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the command passes, hold included (``hold_slack_ns=0.000751``, setup
+``setup_slack_ns=0.041702``, power 161.58 mW). ``lock`` is not applicable in the clone, which has
+no lock folder beside it.
 
 Own checks
 ----------
 
-Not yet finished when this record was written (see Sign-off).
+==============================  ====================================================
+Check                           Result
+==============================  ====================================================
+Scan shift, every chain         17 of 17 chains pass; the damaged copy fails
+Four-state reset check          passes, 5,235 samples; the damaged copy fails
+Floorplan, pin, M7, SLVT        clean: M7 896 of 2,673 tracks (33.5%), SLVT 13.1%
+                                (21,100 of 161,596 cells)
+Clock skew between registers    passes at 53.6 ps (434.6 to 488.3 ps; run 19: 60.2);
+                                the damaged copy fails as it must
+Stage margins                   fail: placement needs 289 ps and applies none; the
+                                tree needs 84 against 74, global route 57 against 51
+Hand-off views                  written
+==============================  ====================================================
+
+The stage margins::
+
+  place   worst u_dau/u_r2t/client_port[1].u_gate/u_icg/ENA  loss 209.2  near 288.0 at u_dau/u_desc/client_port[1].u_gate/u_icg/ENA  needed 289  none
+  cts     worst u_dau/u_r2t/client_port[1].u_gate/u_icg/ENA  loss  33.8  near  83.0 at u_cmd_mgr/sg_used[157]                          needed  84  74 short
+  groute  worst u_dau/u_r2t/client_port[1].u_gate/u_icg/ENA  loss  11.3  near  56.9 at u_apb_regs/read_data_c[12]                      needed  57  51 short
+
+(columns of ``scripts/stage_margins.py`` shortened). The worst endpoint itself lost only 33.8 and
+11.3 ps from the tree and global route; the shortfalls are at endpoints within 50 ps of it.
 
 DRT-1231
 --------
@@ -116,9 +142,7 @@ need no route.
 Not run or not checked
 ----------------------
 
-- The signoff command's verdict and the own checks of this run (scan shift, reset check,
-  floorplan, stage margins, clock skew at extraction, views) were not finished when this record
-  was written.
-- The 0.8 ps of hold at FF after the ECO is thin. Sign-off extracts afresh, and a difference of
-  that size between the flow's extraction and sign-off's would show as a miss.
+- The stage margins check fails, so the design is not signed off by the project's own checks,
+  and ``stage_margins`` stays in the pending list with run 20's figures. ``rc_fit`` stays too.
+- Hold at sign-off is +0.75 ps, a thin margin.
 - DRT-1231 is not explained, and the ECO's buffering stays off.

@@ -188,12 +188,12 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 141,831 standard cells and 16 macros at synthesis; 172,525 instances after global route
      - 19-hold-second-pass-signoff.rst
    * - 20
-     - sign-off with the tree's stray-register move and the ECO's clock-buffer hold swaps (``make signoff`` from an empty build folder); sign-off still running at this record
-     - +41.7 (final stage, extracted)
+     - sign-off with the tree's stray-register move and the ECO's clock-buffer hold swaps (``make signoff`` from an empty build folder); SIGNOFF PASS, own stage margins fail
+     - +41.7 (sign-off, extracted)
      - 0
-     - +0.8 at FF, +7.0 at SS after 27 ECO swaps (final stage)
+     - +0.75 (sign-off); +0.8 at FF, +7.0 at SS after 27 ECO swaps (final stage)
      - 0
-     - 0 router markers
+     - 0 router markers; sign-off DRC and routing pass
      - 141,831 standard cells and 16 macros at synthesis; 172,412 instances after global route
      - 20-clock-buffer-hold-signoff.rst
 
@@ -201,5 +201,5 @@ The pictures are made by the flow and reduced for this folder: ``place.png`` fro
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
 ``final.png`` from ``build/flow/final.png`` of run 20 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 19's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 20's
 figures, written by ``signoff run --record``.

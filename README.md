@@ -10,17 +10,14 @@ an APB register interface on its own clock.
 
 ![Routed isoe, run 20: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The block is **not signed off**. The latest complete run, run 19
-(runs/19-hold-second-pass-signoff.rst), took commit b50e100 from an empty build folder through
-`make signoff`: `SIGNOFF FAIL` on one check, `slack`, where one scan path
-(`u_rx_place/hold_valid` to `u_dau/u_sg/client_port[0].address[5]/SI`) misses hold at FF by
-0.018 ps in both modes. Every other check of the command passes, with setup at +30.4 ps. Global
-route's hold target of 10 ps did not cover the hold lost to detailed route and extraction (up to
-14 ps in run 19), and the post-route ECO's buffering stays off while its route stops with DRT-1231.
-The ECO now swaps the clock buffer above such a capture register to SLVT instead, which on run 19's
-final database took hold at FF to +2.03 ps, so the hold rows are off the pending list and run 20
-judges them. What else stays open is the project's own: the RC fit (three attempts), placement's
-stage margin, and the clock skew aim.
+The signoff command passes: run 20 (runs/20-clock-buffer-hold-signoff.rst) took commit 87eb7f1,
+brought to bcf5e04 before its ECO stage (a change to the ECO script, the pending list and the
+documents only), from an empty build folder through `make signoff` and gave `SIGNOFF PASS` in
+both modes, with setup +41.7 ps and hold +0.75 ps. The block is still **not signed off**, because
+one of the project's own checks fails: the stage margins (placement applies none, and the tree
+and global route fall 10 and 6 ps short of run 20's losses). The RC fit (three attempts) also
+stays open. Both stand in `signoff/pending`. Figures in the table below that name run 19 have not
+yet been updated from run 20.
 
 Release 1.0 (tag v1.0) rests on run 18 (runs/18-leaf-repair-signoff.rst), commit c392ec9, whose
 `make signoff` gave `SIGNOFF FAIL` only on two stale pending rows, which the release commit
@@ -30,8 +27,8 @@ removes. A full sign-off of the release commit itself has not been run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +30.4 ps at sign-off in `func`, +648.8 ps in `shift` (run 18: +45.4 ps) | run 19, b50e100 |
-| Hold | at FF | misses by 0.018 ps at FF on one scan path in both modes, +2.03 ps with the ECO's clock-buffer swaps on the same database; +2.8 ps at SS (run 18: +0.1 ps at FF, +3.3 ps at SS) | run 19, b50e100 |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +41.7 ps at sign-off in `func` (run 19: +30.4 ps) | run 20, bcf5e04 |
+| Hold | at FF | +0.75 ps at sign-off after the ECO's 20 clock-buffer and 7 data-cell swaps (run 19: -0.018 ps at FF) | run 20, bcf5e04 |
 | Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 19, b50e100 |
 | Receive header rate | 8.0 cycles or less | 8.0 cycles | run 19, b50e100 |
 | One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 19, b50e100 |
@@ -44,13 +41,13 @@ removes. A full sign-off of the release commit itself has not been run.
 | Power | from the sustained workload | 161.6 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 19, b50e100 |
 | Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.305 ns at SS (run 18: 0.288 ns) | run 19, b50e100 |
 | Clock slew | at most 60 ps (sign-off limit) | 44.8 ps at TT, met at every corner | run 19, b50e100 |
-| Clock skew between `clk` registers | aim 60 ps at SS | 60.2 ps at sign-off extraction (434.1 to 494.3 ps; run 18: 60.7 ps); listed as `clock_skew` | run 19, b50e100 |
+| Clock skew between `clk` registers | aim 60 ps at SS | 53.6 ps at extraction (434.6 to 488.3 ps; run 19: 60.2 ps) | run 20, bcf5e04 |
 | Hold buffers | as few as the tree allows | 14,318 at the tree and 1,832 at global route (run 18: 14,304 and 1,801) | run 19, b50e100 |
 | Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 19, b50e100 |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 19, b50e100 |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 19 needs 273, 70 and 32 ps at placement, tree and global route; the flow's 74 and 51 ps at the tree and global route cover theirs, and placement applies none; listed as `stage_margins` | run 17 set the margins, runs 18 and 19 checked them |
+| Stage margins | cover each stage's loss to sign-off | run 20 needs 289, 84 and 57 ps at placement, tree and global route; the flow's 74 and 51 ps fall short, and placement applies none; listed as `stage_margins` | run 17 set the margins, runs 18 to 20 checked them |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
