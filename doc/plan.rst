@@ -1908,6 +1908,40 @@ the tree and global route, and the largest losses within 50 ps were 272.9 ps (th
 ``u_dau/u_desc/client_port[0].u_gate/u_icg/ENA``), 69.1 ps and 31.6 ps. So run 19 needs 273, 70
 and 32 ps, and the tree's 74 ps and global route's 51 ps cover their stages again.
 
+Run 20 checks them a third time. Its worst sign-off endpoint was
+``u_dau/u_r2t/client_port[1].u_gate/u_icg/ENA`` at +41.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst endpoint's loss
+     - Largest loss within 50 ps
+     - Margin needed
+     - Flow's margin
+   * - Placement
+     - 209.2 ps
+     - 288.0 ps (``u_dau/u_desc/client_port[1].u_gate/u_icg/ENA``)
+     - 289 ps
+     - none
+   * - Clock tree
+     - 33.8 ps
+     - 83.0 ps (``u_cmd_mgr/sg_used[157]``)
+     - 84 ps
+     - 74 ps, short
+   * - Global route
+     - 11.3 ps
+     - 56.9 ps (``u_apb_regs/read_data_c[12]``)
+     - 57 ps
+     - 51 ps, short
+
+The tree's and global route's margins fell short by 10 and 6 ps at endpoints within 50 ps of the
+worst, while the worst endpoint itself lost far less. Over runs 16 to 20 the needed figure moved
+between 56 and 84 ps at the tree and between 32 and 57 ps at global route, on designs that differ
+only in the flow's steps after placement. The flow's margins are now 90 ps at the tree and 60 ps at
+global route: above the largest figure of the five runs, with room for a spread of that size.
+No complete run has checked them yet.
+
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
 to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.
