@@ -16,8 +16,9 @@ documents only), from an empty build folder through `make signoff` and gave `SIG
 both modes, with setup +41.7 ps and hold +0.75 ps. The block is still **not signed off**, because
 one of the project's own checks fails: the stage margins (placement applies none, and the tree
 and global route fall 10 and 6 ps short of run 20's losses). The RC fit (three attempts) also
-stays open. Both stand in `signoff/pending`. Figures in the table below that name run 19 have not
-yet been updated from run 20.
+stays open. Both stand in `signoff/pending`. Figures in the table below that name run 19 are the
+last that a run record gives: run 20's sign-off passed those checks too, but its record kept no
+figures for them, and its build folder is gone.
 
 Release 1.0 (tag v1.0) rests on run 18 (runs/18-leaf-repair-signoff.rst), commit c392ec9, whose
 `make signoff` gave `SIGNOFF FAIL` only on two stale pending rows, which the release commit
@@ -32,17 +33,17 @@ removes. A full sign-off of the release commit itself has not been run.
 | Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 19, b50e100 |
 | Receive header rate | 8.0 cycles or less | 8.0 cycles | run 19, b50e100 |
 | One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 19, b50e100 |
-| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 19, b50e100 |
+| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 20, bcf5e04 |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 19 |
 | Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 19, b50e100 |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 19, b50e100 |
-| SLVT share | 35% or less | 13.0% of cells on the routed database (21,085 of 161,709) | run 19, b50e100 |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 20, bcf5e04 |
+| SLVT share | 35% or less | 13.1% of cells on the routed database (21,100 of 161,596; run 19: 13.0%) | run 20, bcf5e04 |
 | Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS (run 09: 8.78% and 8.42%) | run 19, b50e100; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.6 mW at TT, macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 19, b50e100 |
+| Power | from the sustained workload | 161.6 mW at TT (161.58 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 20, bcf5e04 |
 | Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.305 ns at SS (run 18: 0.288 ns) | run 19, b50e100 |
 | Clock slew | at most 60 ps (sign-off limit) | 44.8 ps at TT, met at every corner | run 19, b50e100 |
 | Clock skew between `clk` registers | aim 60 ps at SS | 53.6 ps at extraction (434.6 to 488.3 ps; run 19: 60.2 ps) | run 20, bcf5e04 |
-| Hold buffers | as few as the tree allows | 14,318 at the tree and 1,832 at global route (run 18: 14,304 and 1,801) | run 19, b50e100 |
+| Hold buffers | as few as the tree allows | 14,312 at the tree and 1,711 at global route (1,692 and 19 in its two passes; run 19: 14,318 and 1,832) | run 20, bcf5e04 |
 | Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 19, b50e100 |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 19, b50e100 |
