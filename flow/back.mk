@@ -61,7 +61,7 @@ endef
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.odb FORCE
-	$(call back_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(BACK_INPUTS))
+	$(call back_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(GATE_LATENCY_INPUTS) $(BACK_INPUTS))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
 	$(call back_stage,cts)
@@ -125,7 +125,7 @@ clock-skew-damaged: $(FLOW_DIR)/final.odb
 margins: $(FLOW_DIR)/final.odb
 	python3 scripts/stage_margins.py --final $(FLOW_DIR)/final_slack.tsv \
 	  $(addprefix $(FLOW_DIR)/,place_slack.tsv cts_slack.tsv groute_slack.tsv) \
-	  --set cts=$(CTS_SETUP_MARGIN) --set groute=$(GROUTE_SETUP_MARGIN) | tee $(FLOW_DIR)/stage_margins.txt
+	  --set place=$(PLACE_SETUP_MARGIN) --set cts=$(CTS_SETUP_MARGIN) --set groute=$(GROUTE_SETUP_MARGIN) | tee $(FLOW_DIR)/stage_margins.txt
 
 # Hand-off views
 # GDS, netlist, SPEF and the flattened SDC come from the final stage; LEF and Liberty are
@@ -170,3 +170,19 @@ rc-fit-damaged: $(FLOW_DIR)/final.odb
 	if $(BACK_ENV) DAMAGE=1 openroad -no_init -exit scripts/rc_fit.tcl > $(FLOW_DIR)/rc_fit_damaged.log 2>&1; then \
 	  echo "rc-fit-damaged: the check passed a damaged table"; exit 1; fi
 	grep '^rc_fit: FAIL .* signal arcs above' $(FLOW_DIR)/rc_fit_damaged.log
+
+# Clock-gate latency model
+# The insertion delay below every clock gate, measured on the extracted final database (or on
+# GATE_STAGE's database, such as cts, with placement's estimate), and its fit against the
+# register count, which placement and the placement slack of the stage margins use.
+.PHONY: gate-latency
+GATE_STAGE ?= final
+GATE_SOURCE ?= the $(GATE_STAGE) database of a make signoff run
+
+gate-latency: $(FLOW_DIR)/$(GATE_STAGE).odb
+	$(BACK_ENV) GATE_STAGE=$(GATE_STAGE) GATE_TABLE=$(FLOW_DIR)/gate_latency.tsv \
+	  openroad -no_init -exit scripts/gate_latency.tcl > $(FLOW_DIR)/gate_latency.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/gate_latency.log; exit 1; }
+	grep '^gate_latency:' $(FLOW_DIR)/gate_latency.log | tail -5
+	python3 scripts/gate_latency_fit.py $(FLOW_DIR)/gate_latency.tsv --source "$(GATE_SOURCE)" \
+	  --out flow/gate_latency_fit.tcl

@@ -68,8 +68,11 @@ proc write_endpoint_slack {file_name} {
 # Placement slack
 # The placed database's slack with ideal clocks, as placement saw it, is kept for the stage
 # margins before the tree changes anything.
+source $project_dir/flow/gate_latency.tcl
+set gate_pins [set_gate_latency "cts: placement's"]
 estimate_parasitics -placement
 write_endpoint_slack $flow_dir/place_slack.tsv
+unset_gate_latency $gate_pins
 
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)

@@ -42,6 +42,13 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
+# Clock-gate latency
+# Each clock gate's clock pin arrives before its registers by the insertion delay of its gated
+# subtree, as the tree will build it, so that timing-driven placement and the repair below see
+# the enable paths into the gates as the tree will time them.
+source $project_dir/flow/gate_latency.tcl
+set gate_pins [set_gate_latency "place:"]
+
 # Layers
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
   -clock $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
@@ -239,8 +246,13 @@ foreach tie $tie_cells {
 }
 
 # Repair
+# Setup is repaired to the stage's margin above zero, with ideal clocks and the clock-gate
+# latency model, so that the loss from placement to extracted timing is covered here as it is at
+# the tree and at global route.
 buffer_ports -inputs -outputs
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # Legalization
 detailed_placement

@@ -15,10 +15,16 @@ MIN_SIGNAL_LAYER := M2
 MAX_SIGNAL_LAYER := M7
 # Keep-out around each macro in um, eight rows
 MACRO_HALO := 2.16
+# Setup margin in ps for repair at placement, which times with ideal clocks and the clock-gate
+# latency model of flow/gate_latency.tcl (Guanaco-ISOE specification, section Stage setup
+# margins).
+PLACE_SETUP_MARGIN := 120
 
 STAGE_SETTINGS := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) THREADS=$(THREADS) \
-  MIN_SIGNAL_LAYER=$(MIN_SIGNAL_LAYER) MAX_SIGNAL_LAYER=$(MAX_SIGNAL_LAYER) MACRO_HALO=$(MACRO_HALO)
+  MIN_SIGNAL_LAYER=$(MIN_SIGNAL_LAYER) MAX_SIGNAL_LAYER=$(MAX_SIGNAL_LAYER) MACRO_HALO=$(MACRO_HALO) \
+  PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 STAGE_ENV := TMPDIR=/tmp $(STAGE_SETTINGS)
+GATE_LATENCY_INPUTS := flow/gate_latency.tcl flow/gate_latency_fit.tcl
 STAGE_INPUTS := $(STAGES_MAKEFILE) flow/common.tcl $(FLOW_SDC) $(TECH_DIR)/views.tcl $(TECH_DIR)/rc.tcl \
   $(addprefix $(TECH_DIR)/,dont_use.txt clock_buffers.txt clock_inverters.txt hold_cells.txt \
   tie_cells.txt filler_cells.txt tap_cell.txt)
@@ -72,7 +78,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha256
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.odb FORCE
-	$(call stage_stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(STAGE_INPUTS))
+	$(call stage_stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(GATE_LATENCY_INPUTS) $(STAGE_INPUTS))
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	$(call run_stage,place)
@@ -81,7 +87,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 place-global: $(FLOW_DIR)/place_global.odb
 
 $(FLOW_DIR)/place_global.sha256: $(FLOW_DIR)/pdn.odb FORCE
-	$(call stage_stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(STAGE_INPUTS))
+	$(call stage_stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(GATE_LATENCY_INPUTS) $(STAGE_INPUTS))
 
 $(FLOW_DIR)/place_global.odb: $(FLOW_DIR)/place_global.sha256
 	rm -f $@
