@@ -1,9 +1,9 @@
 # Clock-gate latency model for timing with ideal clocks
 # With ideal clocks a clock gate's clock pin arrives with the registers, but on the built tree it
 # arrives earlier by the gate's delay and the gated subtree below it, because the tree balances
-# every gated group's registers against the ungated ones. The enable path into the gate then loses
-# that insertion delay at the tree: 209 to 288 ps at the worst gates of run 20, where placement
-# saw none of it. Placement therefore gives each gate's clock pin a latency of minus the
+# every gated group's registers against the ungated ones, 88 to 175 ps on run 21's tree. The
+# enable path into the gate loses that delay at the tree, and placement saw none of it: the
+# clock-gate enables of run 20 lost up to 288 ps from placement to sign-off. Placement therefore gives each gate's clock pin a latency of minus the
 # insertion delay that the model predicts from the count of registers below the gate, and its
 # gated clock output a latency of zero, so that the registers below it stay with the others.
 # The model's figures are in flow/gate_latency_fit.tcl, which make gate-latency writes.
