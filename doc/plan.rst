@@ -1942,6 +1942,56 @@ only in the flow's steps after placement. The flow's margins are now 90 ps at th
 global route: above the largest figure of the five runs, with room for a spread of that size.
 No complete run has checked them yet.
 
+Placement's loss is mostly the clock gates' insertion delay. With ideal clocks a gate's clock pin
+arrives with the registers, but the tree balances each gated group's registers against the
+ungated ones, so the gate's clock pin arrives earlier by the gate's delay and the subtree below
+it, and the enable path into the gate loses that much. On run 21's tree (``scripts/gate_latency.tcl``
+on the tree database, placement parasitics) this insertion delay was 88 to 175 ps over the 170
+gates, and it grows with the number of registers below the gate: 7.7 ps + 15.9 ps per doubling,
+with a median error of 8.9 ps and at most 24.6 ps (``make gate-latency``, which writes
+``flow/gate_latency_fit.tcl``). Placement now gives each gate's clock pin that latency before its
+registers (``flow/gate_latency.tcl``), and the stage-margin check reads placement's slack with the
+same model. Placement then repairs setup to ``PLACE_SETUP_MARGIN``, 120 ps above zero.
+
+On run 21's placement, which was timed without the model, the model takes the largest loss from
+placement to global route among the endpoints within 50 ps of global route's worst from 260.4 ps
+(a clock-gate enable) to 109.5 ps (a register fed from the ``dma_`` inputs). A trial of the model
+through the tree (placement on four threads, so its placement differs from run 21's for that
+reason too) gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the tree
+     - Run 21, no model
+     - Trial, model and 120 ps repair at placement
+   * - Placement WNS, placement's own report
+     - +3.0 ps
+     - +76.6 ps (with the model; 5 endpoints left under 120 ps, the worst ``cpl_valid``)
+   * - Setup before the tree's repair (SS)
+     - -111.4 ps, 615 endpoints under 90 ps
+     - -10.2 ps, 89 endpoints under 90 ps
+   * - Setup after repair (SS)
+     - +26.2 ps
+     - +23.1 ps
+   * - Hold after repair (FF)
+     - -2.6 ps
+     - +5.9 ps
+   * - Hold buffers at the tree
+     - 14,326
+     - 10,814
+   * - Largest loss, placement to tree, within 50 ps of the tree's worst
+     - 228.4 ps
+     - 169.5 ps (``u_rx_place/u_skid_gate/u_icg/ENA``)
+
+The placement margin of 120 ps does not yet cover placement's loss: the trial alone loses 169.5 ps
+from placement to the tree at one gate, before the tree-to-sign-off loss is added. What is left
+at the gates is the fit's error, the 5% derate on the clock paths, which ideal clocks don't carry,
+and the tree's own spread. At the ports, the tree's hold buffers on inputs and the registers'
+distance from the mean arrival that the port budgets count from are not modelled. So
+``stage_margins`` stays in the pending list until a complete run measures placement's loss with
+the model.
+
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
 to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.

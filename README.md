@@ -48,7 +48,7 @@ removes. A full sign-off of the release commit itself has not been run.
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 19, b50e100 |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 20 needs 289, 84 and 57 ps at placement, tree and global route; the flow's 74 and 51 ps fell short, and placement applies none; listed as `stage_margins`. The flow now applies 90 and 60 ps, which no complete run has checked yet | run 20 (commit bcf5e04); margins set from runs 16 to 20 |
+| Stage margins | cover each stage's loss to sign-off | run 20 needs 289, 84 and 57 ps at placement, tree and global route; the flow's 74 and 51 ps fell short, and placement applied none; listed as `stage_margins`. The flow now applies 120, 90 and 60 ps, placement's with a clock-gate latency model that a trial took through the tree (placement's loss to the tree 169.5 ps, against 228.4 ps without it); no complete run has checked them yet | run 20 (commit bcf5e04); margins set from runs 16 to 20 |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
@@ -96,6 +96,7 @@ each step's time (906 s on this machine, run 14). Other targets:
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
 | `make rc-fit`, `make margins`, `make clock-skew` | the RC fit against extraction, the setup margin of each stage, and the clock skew between `clk` registers by clock-gate group |
+| `make gate-latency` | the insertion delay below each clock gate on the final database (or `GATE_STAGE=cts`), fitted against its register count into `flow/gate_latency_fit.tcl`, which placement uses |
 | `make unit` | every unit testbench |
 | `make model` | the three Murphi models (DAU pipeline, iSCSI exchange, task end), about five minutes |
 
