@@ -1940,7 +1940,7 @@ worst, while the worst endpoint itself lost far less. Over runs 16 to 20 the nee
 between 56 and 84 ps at the tree and between 32 and 57 ps at global route, on designs that differ
 only in the flow's steps after placement. The flow's margins are now 90 ps at the tree and 60 ps at
 global route: above the largest figure of the five runs, with room for a spread of that size.
-No complete run has checked them yet.
+Run 21 checks them below.
 
 Placement's loss is mostly the clock gates' insertion delay. With ideal clocks a gate's clock pin
 arrives with the registers, but the tree balances each gated group's registers against the
@@ -1950,8 +1950,16 @@ on the tree database, placement parasitics) this insertion delay was 88 to 175 p
 gates, and it grows with the number of registers below the gate: 7.7 ps + 15.9 ps per doubling,
 with a median error of 8.9 ps and at most 24.6 ps (``make gate-latency``, which writes
 ``flow/gate_latency_fit.tcl``). Placement now gives each gate's clock pin that latency before its
-registers (``flow/gate_latency.tcl``), and the stage-margin check reads placement's slack with the
-same model. Placement then repairs setup to ``PLACE_SETUP_MARGIN``, 120 ps above zero.
+registers (``flow/gate_latency.tcl``), repairs setup to ``PLACE_SETUP_MARGIN``, 120 ps above
+zero, and writes its own slack for the stage-margin check, with the model and its own estimation
+RC. Until then the tree stage wrote placement's slack, with the kit's RC where placement uses the
+fitted table.
+
+Run 21 measured the tree's and global route's new margins: it needed 83 ps at the tree and 56 ps
+at global route (largest losses at ``u_cmd_mgr/sg_used[100]`` and ``u_apb_regs/read_data_c[4]``),
+which 90 and 60 ps cover, and 274 ps at placement without the model. Read with the model and
+placement's RC on run 21's placement, placement needed 105 ps, which 120 ps covers; with the
+model and the kit's RC it needed 153 ps (at ``u_apb_regs/read_data_c[14]``).
 
 On run 21's placement, which was timed without the model, the model takes the largest loss from
 placement to global route among the endpoints within 50 ps of global route's worst from 260.4 ps
@@ -1984,8 +1992,9 @@ reason too) gave these figures.
      - 228.4 ps
      - 169.5 ps (``u_rx_place/u_skid_gate/u_icg/ENA``)
 
-The placement margin of 120 ps does not yet cover placement's loss: the trial alone loses 169.5 ps
-from placement to the tree at one gate, before the tree-to-sign-off loss is added. What is left
+On the trial's own placement, read with the kit's RC as the tree stage then did, the loss from
+placement to the tree alone reached 169.5 ps at one gate, so 120 ps may not cover a placement made
+under the model. What is left
 at the gates is the fit's error, the 5% derate on the clock paths, which ideal clocks don't carry,
 and the tree's own spread. At the ports, the tree's hold buffers on inputs and the registers'
 distance from the mean arrival that the port budgets count from are not modelled. So

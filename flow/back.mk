@@ -61,7 +61,7 @@ endef
 cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.odb FORCE
-	$(call back_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(GATE_LATENCY_INPUTS) $(BACK_INPUTS))
+	$(call back_stamp,$(FLOW_DIR)/place.odb flow/cts.tcl $(BACK_INPUTS))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
 	$(call back_stage,cts)

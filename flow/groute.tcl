@@ -62,29 +62,6 @@ proc report_slack {label} {
   }
 }
 
-# Slack of every endpoint at the slow corner, the worst over its path groups, for the stage
-# margins.
-proc write_endpoint_slack {file_name} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -corner slow -format end -group_path_count 1000000 -endpoint_path_count 1
-  set text [sta::redirect_string_end]
-  set slack {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((MET|VIOLATED)\)$} $line -> pin value]} {
-      if {![dict exists $slack $pin] || $value < [dict get $slack $pin]} {
-        dict set slack $pin $value
-      }
-    }
-  }
-  set stream [open $file_name w]
-  puts $stream "endpoint\tslack_ps"
-  dict for {pin value} $slack {
-    puts $stream "$pin\t$value"
-  }
-  close $stream
-  puts "[file rootname [file tail $file_name]]: [dict size $slack] endpoints"
-}
-
 report_slack "groute: before repair,"
 
 # Incremental repair

@@ -268,6 +268,9 @@ puts [format "place: slow corner WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $flow_dir/place_paths.rpt
+# Placement's slack with ideal clocks, the clock-gate latency model and its own estimation RC,
+# as its repair saw it, for the stage margins
+write_endpoint_slack $flow_dir/place_slack.tsv
 
 write_db $flow_dir/place.odb
 write_sdc $flow_dir/place.sdc

@@ -31,7 +31,24 @@ Detailed route       0 markers after 8 iterations        0 markers after 7 itera
 
 Neither repair reached its target: the tree's stopped at +26.2 ps against 90 ps and global
 route's at +36.3 ps against 60 ps, as in earlier runs. The ECO, the final stage and sign-off had
-not ended when this record was written.
+not ended when this record was written. The post-route ECO made 16 clock-buffer swaps and took
+routed hold at FF from -2.5 to +2.1 ps, and the final stage's extracted timing gave setup +50.6 ps
+at SS (run 20: +41.7 ps) and hold +2.1 ps at FF (run 20: +0.8 ps)::
+
+  eco: routed, fast setup WNS   219.1 ps, TNS       0.0 ps, hold WNS   -2.5 ps, TNS     -4.2 ps
+  eco: threshold-voltage swaps in place, 0 for setup, 0 for hold, 16 clock buffers for hold, 0 for slew
+  final: slow setup WNS    50.6 ps, TNS        0.0 ps, hold WNS    2.5 ps, TNS      0.0 ps
+  final: fast setup WNS   219.1 ps, TNS        0.0 ps, hold WNS    2.1 ps, TNS      0.0 ps
+
+``scripts/stage_margins.py`` on the final stage's extracted slack (the same files that
+``make margins`` reads) gives::
+
+  place   worst u_rx_parser/h_hint_valid  loss 107.7  near 273.1 at u_dau/u_desc/client_port[1].u_gate/u_icg/ENA  needed 274  none
+  cts     worst u_rx_parser/h_hint_valid  loss  42.6  near  82.0 at u_cmd_mgr/sg_used[100]                          needed  83  90 covers
+  groute  worst u_rx_parser/h_hint_valid  loss  15.7  near  55.6 at u_apb_regs/read_data_c[4]                       needed  56  60 covers
+
+(columns shortened; 319 endpoints within 50 ps of the worst). The renewed margins of the tree and
+of global route cover run 21's losses, and placement still applies none.
 
 Placement's loss
 ----------------
@@ -59,13 +76,24 @@ field that is not a number and on a table of fewer than 10 gates; both were trie
 and its gated output a latency of zero, so that the registers below it stay where ideal clocks
 put them. A small netlist confirmed that OpenSTA carries a pin latency down to the registers
 below that pin, which is why the gated output gets its own zero. Placement sets the model before
-global placement, and the tree stage sets it again while it writes placement's slack for the
-stage margins, then removes it before it builds the tree.
+global placement and keeps it to its end, where it now writes its own slack for the stage margins
+with its own estimation RC. Until this change the tree stage wrote placement's slack, with the
+kit's RC where placement uses the fitted table, so earlier runs' placement losses were read on a
+slightly different estimate from the one that placement saw.
 
 On run 21's placed database, timed with the model (a probe, not a flow stage), the largest loss
 from placement to global route among the 118 endpoints within 50 ps of global route's worst went
 from 260.4 ps (``u_dau/u_desc/client_port[0].u_gate/u_icg/ENA``) to 109.5 ps
-(``u_tx_sched/u_read/tag_read[0]``, a register fed from the ``dma_`` inputs).
+(``u_tx_sched/u_read/tag_read[0]``, a register fed from the ``dma_`` inputs). Against run 21's
+extracted final slack, the same probe gives placement's needed margin as follows::
+
+  placement's RC, with the model   loss 77.9   near 104.8 at u_dau/u_desc/client_port[1].u_gate/u_icg/ENA  needed 105  120 covers
+  kit RC, with the model           loss 107.7  near 152.5 at u_apb_regs/read_data_c[14]                     needed 153  120 short
+  kit RC, no model (the flow's)    loss 107.7  near 273.1 at u_dau/u_desc/client_port[1].u_gate/u_icg/ENA  needed 274  none
+
+So on run 21's own placement, a margin of 120 ps read with placement's own estimate covers the loss
+to sign-off. That placement was made without the model; a placement made with it is another
+placement, which the next complete run measures.
 
 Trial through the tree
 ----------------------
@@ -102,9 +130,10 @@ placement that four threads give; only a complete run on the flow's eight thread
 What is left
 ------------
 
-- Placement's margin of 120 ps does not yet cover its loss: the trial lost 169.5 ps from
-  placement to the tree at the skid gate's enable alone, before any loss from the tree to
-  sign-off. What the model leaves out is its own error (up to 24.6 ps), the 5% derate on the clock
+- Placement's margin of 120 ps covers run 21's placement read with the model and placement's
+  RC (105 ps needed), but the trial, with a placement made under the model, lost 169.5 ps from
+  placement to the tree at the skid gate's enable (read with the kit's RC, as the tree stage then
+  wrote placement's slack), so it may not cover a placement made with the model. What the model leaves out is its own error (up to 24.6 ps), the 5% derate on the clock
   paths, which ideal clocks don't carry, the tree's spread, and at the ports the tree's hold
   buffers on inputs and the registers' distance from the mean arrival that the port budgets
   count from. ``stage_margins`` stays in the pending list.

@@ -48,7 +48,7 @@ removes. A full sign-off of the release commit itself has not been run.
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 19, b50e100 |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 20 needs 289, 84 and 57 ps at placement, tree and global route; the flow's 74 and 51 ps fell short, and placement applied none; listed as `stage_margins`. The flow now applies 120, 90 and 60 ps, placement's with a clock-gate latency model that a trial took through the tree (placement's loss to the tree 169.5 ps, against 228.4 ps without it); no complete run has checked them yet | run 20 (commit bcf5e04); margins set from runs 16 to 20 |
+| Stage margins | cover each stage's loss to sign-off | run 20 needs 289, 84 and 57 ps at placement, tree and global route; the flow's 74 and 51 ps fell short, and placement applied none; listed as `stage_margins`. Run 21 needs 83 and 56 ps at the tree and global route, which the flow's new 90 and 60 ps cover, and 274 ps at placement. Placement now applies 120 ps with a clock-gate latency model; read that way, run 21's placement needs 105 ps, but no placement made with the model has been through a complete run | runs 20 (bcf5e04) and 21 (0e11ebd, final stage); margins set from runs 16 to 20 |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
