@@ -1940,7 +1940,66 @@ worst, while the worst endpoint itself lost far less. Over runs 16 to 20 the nee
 between 56 and 84 ps at the tree and between 32 and 57 ps at global route, on designs that differ
 only in the flow's steps after placement. The flow's margins are now 90 ps at the tree and 60 ps at
 global route: above the largest figure of the five runs, with room for a spread of that size.
-No complete run has checked them yet.
+Run 21 checks them below.
+
+Placement's loss is mostly the clock gates' insertion delay. With ideal clocks a gate's clock pin
+arrives with the registers, but the tree balances each gated group's registers against the
+ungated ones, so the gate's clock pin arrives earlier by the gate's delay and the subtree below
+it, and the enable path into the gate loses that much. On run 21's tree (``scripts/gate_latency.tcl``
+on the tree database, placement parasitics) this insertion delay was 88 to 175 ps over the 170
+gates, and it grows with the number of registers below the gate: 7.7 ps + 15.9 ps per doubling,
+with a median error of 8.9 ps and at most 24.6 ps (``make gate-latency``, which writes
+``flow/gate_latency_fit.tcl``). Placement now gives each gate's clock pin that latency before its
+registers (``flow/gate_latency.tcl``), repairs setup to ``PLACE_SETUP_MARGIN``, 120 ps above
+zero, and writes its own slack for the stage-margin check, with the model and its own estimation
+RC. Until then the tree stage wrote placement's slack, with the kit's RC where placement uses the
+fitted table.
+
+Run 21 measured the tree's and global route's new margins: it needed 83 ps at the tree and 56 ps
+at global route (largest losses at ``u_cmd_mgr/sg_used[100]`` and ``u_apb_regs/read_data_c[4]``),
+which 90 and 60 ps cover, and 274 ps at placement without the model. Read with the model and
+placement's RC on run 21's placement, placement needed 105 ps, which 120 ps covers; with the
+model and the kit's RC it needed 153 ps (at ``u_apb_regs/read_data_c[14]``).
+
+On run 21's placement, which was timed without the model, the model takes the largest loss from
+placement to global route among the endpoints within 50 ps of global route's worst from 260.4 ps
+(a clock-gate enable) to 109.5 ps (a register fed from the ``dma_`` inputs). A trial of the model
+through the tree (placement on four threads, so its placement differs from run 21's for that
+reason too) gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the tree
+     - Run 21, no model
+     - Trial, model and 120 ps repair at placement
+   * - Placement WNS, placement's own report
+     - +3.0 ps
+     - +76.6 ps (with the model; 5 endpoints left under 120 ps, the worst ``cpl_valid``)
+   * - Setup before the tree's repair (SS)
+     - -111.4 ps, 615 endpoints under 90 ps
+     - -10.2 ps, 89 endpoints under 90 ps
+   * - Setup after repair (SS)
+     - +26.2 ps
+     - +23.1 ps
+   * - Hold after repair (FF)
+     - -2.6 ps
+     - +5.9 ps
+   * - Hold buffers at the tree
+     - 14,326
+     - 10,814
+   * - Largest loss, placement to tree, within 50 ps of the tree's worst
+     - 228.4 ps
+     - 169.5 ps (``u_rx_place/u_skid_gate/u_icg/ENA``)
+
+On the trial's own placement, read with the kit's RC as the tree stage then did, the loss from
+placement to the tree alone reached 169.5 ps at one gate, so 120 ps may not cover a placement made
+under the model. What is left
+at the gates is the fit's error, the 5% derate on the clock paths, which ideal clocks don't carry,
+and the tree's own spread. At the ports, the tree's hold buffers on inputs and the registers'
+distance from the mean arrival that the port budgets count from are not modelled. So
+``stage_margins`` stays in the pending list until a complete run measures placement's loss with
+the model.
 
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up

@@ -42,6 +42,13 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
+# Clock-gate latency
+# Each clock gate's clock pin arrives before its registers by the insertion delay of its gated
+# subtree, as the tree will build it, so that timing-driven placement and the repair below see
+# the enable paths into the gates as the tree will time them.
+source $project_dir/flow/gate_latency.tcl
+set gate_pins [set_gate_latency "place:"]
+
 # Layers
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
   -clock $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
@@ -239,8 +246,13 @@ foreach tie $tie_cells {
 }
 
 # Repair
+# Setup is repaired to the stage's margin above zero, with ideal clocks and the clock-gate
+# latency model, so that the loss from placement to extracted timing is covered here as it is at
+# the tree and at global route.
 buffer_ports -inputs -outputs
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # Legalization
 detailed_placement
@@ -256,6 +268,9 @@ puts [format "place: slow corner WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $flow_dir/place_paths.rpt
+# Placement's slack with ideal clocks, the clock-gate latency model and its own estimation RC,
+# as its repair saw it, for the stage margins
+write_endpoint_slack $flow_dir/place_slack.tsv
 
 write_db $flow_dir/place.odb
 write_sdc $flow_dir/place.sdc
