@@ -15,8 +15,12 @@ brought to bcf5e04 before its ECO stage (a change to the ECO script, the pending
 documents only), from an empty build folder through `make signoff` and gave `SIGNOFF PASS` in
 both modes, with setup +41.7 ps and hold +0.75 ps. The block is still **not signed off**, because
 one of the project's own checks fails: the stage margins (placement applies none, and the tree
-and global route fall 10 and 6 ps short of run 20's losses). The RC fit (three attempts) also
-stays open. Both stand in `signoff/pending`. Figures in the table below that name run 19 are the
+and global route fall 10 and 6 ps short of run 20's losses). Run 21 (runs/21-gate-latency-model.rst,
+commit 0e11ebd, sign-off still running when this was written) raised the tree's and global
+route's margins to 90 and 60 ps, which cover its losses of 83 and 56 ps, and its final stage gave
+setup +50.6 ps and hold +2.1 ps; placement still applied none there. The flow has since gained
+a clock-gate latency model and a 120 ps repair target at placement, which no complete run has
+used yet. The RC fit (three attempts) also stays open. Both stand in `signoff/pending`. Figures in the table below that name run 19 are the
 last that a run record gives: run 20's sign-off passed those checks too, but its record kept no
 figures for them, and its build folder is gone.
 
