@@ -4,8 +4,8 @@ Run 21: renewed tree and global-route margins, and placement's clock-gate latenc
 Run 21 is ``make signoff THREADS=8 RECORD=1`` in a fresh clone of commit 0e11ebd with an empty
 build folder. Against run 20 it changes only the setup repair targets of the tree and of global
 route, from 74 and 51 ps to 90 and 60 ps (``flow/back.mk``), which cover run 20's needed 84 and
-57 ps. This record was written while run 21 was still in its post-route stages; it gives the
-stages that had ended and a study of placement's loss made on run 21's databases.
+57 ps. It also gives a study of placement's loss made on run 21's databases. The clone sat beside
+the project's lock folder, so the ``lock`` check ran and passed.
 
 Stages of run 21
 ----------------
@@ -30,8 +30,7 @@ Detailed route       0 markers after 8 iterations        0 markers after 7 itera
 ===================  ==================================  =================================
 
 Neither repair reached its target: the tree's stopped at +26.2 ps against 90 ps and global
-route's at +36.3 ps against 60 ps, as in earlier runs. The ECO, the final stage and sign-off had
-not ended when this record was written. The post-route ECO made 16 clock-buffer swaps and took
+route's at +36.3 ps against 60 ps, as in earlier runs. The post-route ECO made 16 clock-buffer swaps and took
 routed hold at FF from -2.5 to +2.1 ps, and the final stage's extracted timing gave setup +50.6 ps
 at SS (run 20: +41.7 ps) and hold +2.1 ps at FF (run 20: +0.8 ps)::
 
@@ -49,6 +48,36 @@ at SS (run 20: +41.7 ps) and hold +2.1 ps at FF (run 20: +0.8 ps)::
 
 (columns shortened; 319 endpoints within 50 ps of the worst). The renewed margins of the tree and
 of global route cover run 21's losses, and placement still applies none.
+
+Sign-off
+--------
+
+``signoff run signoff/isoe.toml -j 8 --record``, both modes, with the own checks beside it::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        39 of 39 items passed, 1229 s
+  SIGNOFF PASS isoe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup ``setup_slack_ns=0.050633``, hold ``hold_slack_ns=0.0021``, power 161.59 mW
+(``runs/signoff.csv``).
+
+==============================  ====================================================
+Own check                       Result
+==============================  ====================================================
+Scan shift, every chain         17 chains passed, 0 failed; the damaged copy fails
+Four-state reset check          passes, 5,235 samples; the damaged copy fails
+Floorplan, pin, M7, SLVT        clean: M7 896 of 2,673 tracks (33.5%), SLVT 13.1%
+                                (21,193 of 161,499 cells)
+Clock skew between registers    passes at 54.3 ps (ungated registers 434.6 to
+                                465.5 ps, 170 gated groups -17.9 to +24.4 ps from
+                                the mean); the damaged copy fails
+Stage margins                   fail at placement only: 274 ps needed, none applied;
+                                the tree 83 against 90, global route 56 against 60
+Hand-off views                  written
+==============================  ====================================================
+
+``make signoff`` ends with ``10 passed, 1 failed``, so the block is not signed off by the
+project's own checks. The one miss is placement's margin, which this run's flow did not apply.
 
 Placement's loss
 ----------------
@@ -130,6 +159,11 @@ placement that four threads give; only a complete run on the flow's eight thread
 What is left
 ------------
 
+- The enable of ``u_rx_place/u_skid_gate`` comes from the ``dma_wr_ready`` input. On the trial's
+  tree its path carries two hold buffers that the tree's hold repair put on that input (about
+  63 ps), launches from the reference register of the port budgets, 35 ps after the clk register
+  mean, and meets the gate's clock pin 153 ps before the mean, against the model's 119.5 ps.
+  Placement models none of the first two.
 - Placement's margin of 120 ps covers run 21's placement read with the model and placement's
   RC (105 ps needed), but the trial, with a placement made under the model, lost 169.5 ps from
   placement to the tree at the skid gate's enable (read with the kit's RC, as the tree stage then

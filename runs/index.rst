@@ -197,18 +197,18 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 141,831 standard cells and 16 macros at synthesis; 172,412 instances after global route
      - 20-clock-buffer-hold-signoff.rst
    * - 21
-     - ``make signoff`` with the tree and global-route margins at 90 and 60 ps, through detailed route when recorded; with it, the clock-gate latency model at placement, measured on its tree and tried through the tree
-     - +36.3 (global route); trial at the tree +23.1
+     - sign-off with the tree and global-route margins at 90 and 60 ps (``make signoff`` from an empty build folder); SIGNOFF PASS, own stage margin fails at placement only; with it, the clock-gate latency model at placement, measured on its tree and tried through the tree
+     - +50.6 (sign-off, extracted); trial at the tree +23.1
      - 0
-     - +10.0 at FF (global route); trial at the tree +5.9 at FF
+     - +2.1 (sign-off); trial at the tree +5.9 at FF
      - 0
-     - 0 router markers after 7 iterations
+     - 0 router markers after 7 iterations; sign-off DRC and routing pass
      - 141,831 standard cells and 16 macros at synthesis; 172,315 instances after global route; trial 10,814 hold buffers at the tree against 14,326
      - 21-gate-latency-model.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 20 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 21 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 20's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 21's
 figures, written by ``signoff run --record``.

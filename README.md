@@ -8,21 +8,18 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 20: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 21: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The signoff command passes: run 20 (runs/20-clock-buffer-hold-signoff.rst) took commit 87eb7f1,
-brought to bcf5e04 before its ECO stage (a change to the ECO script, the pending list and the
-documents only), from an empty build folder through `make signoff` and gave `SIGNOFF PASS` in
-both modes, with setup +41.7 ps and hold +0.75 ps. The block is still **not signed off**, because
-one of the project's own checks fails: the stage margins (placement applies none, and the tree
-and global route fall 10 and 6 ps short of run 20's losses). Run 21 (runs/21-gate-latency-model.rst,
-commit 0e11ebd, sign-off still running when this was written) raised the tree's and global
-route's margins to 90 and 60 ps, which cover its losses of 83 and 56 ps, and its final stage gave
-setup +50.6 ps and hold +2.1 ps; placement still applied none there. The flow has since gained
-a clock-gate latency model and a 120 ps repair target at placement, which no complete run has
-used yet. The RC fit (three attempts) also stays open. Both stand in `signoff/pending`. Figures in the table below that name run 19 are the
-last that a run record gives: run 20's sign-off passed those checks too, but its record kept no
-figures for them, and its build folder is gone.
+The signoff command passes: run 21 (runs/21-gate-latency-model.rst) took commit 0e11ebd from an
+empty build folder through `make signoff` and gave `SIGNOFF PASS` in both modes (28 checks, the
+lock included), with setup +50.6 ps and hold +2.1 ps. The block is still **not signed off**,
+because one of the project's own checks fails: the stage margins at placement, which needed
+274 ps where run 21's flow applied none (the tree's and global route's 90 and 60 ps cover their
+83 and 56 ps). The flow has since gained a clock-gate latency model and a 120 ps repair target at
+placement; read with the model, run 21's placement needs 105 ps, but no complete run has used the
+model yet. The RC fit (three attempts) also stays open. Both stand in `signoff/pending`. Figures
+in the table below that name run 19 are the last that a run record gives: runs 20 and 21 passed
+those checks too, but their records kept no figures for them.
 
 Release 1.0 (tag v1.0) rests on run 18 (runs/18-leaf-repair-signoff.rst), commit c392ec9, whose
 `make signoff` gave `SIGNOFF FAIL` only on two stale pending rows, which the release commit
@@ -32,27 +29,27 @@ removes. A full sign-off of the release commit itself has not been run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +41.7 ps at sign-off in `func` (run 19: +30.4 ps) | run 20, bcf5e04 |
-| Hold | at FF | +0.75 ps at sign-off after the ECO's 20 clock-buffer and 7 data-cell swaps (run 19: -0.018 ps at FF) | run 20, bcf5e04 |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +50.6 ps at sign-off in `func` (run 20: +41.7 ps) | run 21, 0e11ebd |
+| Hold | at FF | +2.1 ps at sign-off after the ECO's 16 clock-buffer swaps (run 20: +0.75 ps) | run 21, 0e11ebd |
 | Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 19, b50e100 |
 | Receive header rate | 8.0 cycles or less | 8.0 cycles | run 19, b50e100 |
 | One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 19, b50e100 |
-| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 20, bcf5e04 |
+| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 21, 0e11ebd |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 19 |
 | Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 19, b50e100 |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 20, bcf5e04 |
-| SLVT share | 35% or less | 13.1% of cells on the routed database (21,100 of 161,596; run 19: 13.0%) | run 20, bcf5e04 |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 21, 0e11ebd |
+| SLVT share | 35% or less | 13.1% of cells on the routed database (21,193 of 161,499) | run 21, 0e11ebd |
 | Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS (run 09: 8.78% and 8.42%) | run 19, b50e100; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.6 mW at TT (161.58 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 20, bcf5e04 |
+| Power | from the sustained workload | 161.6 mW at TT (161.59 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 21, 0e11ebd |
 | Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.305 ns at SS (run 18: 0.288 ns) | run 19, b50e100 |
 | Clock slew | at most 60 ps (sign-off limit) | 44.8 ps at TT, met at every corner | run 19, b50e100 |
-| Clock skew between `clk` registers | aim 60 ps at SS | 53.6 ps at extraction (434.6 to 488.3 ps; run 19: 60.2 ps) | run 20, bcf5e04 |
-| Hold buffers | as few as the tree allows | 14,312 at the tree and 1,711 at global route (1,692 and 19 in its two passes; run 19: 14,318 and 1,832) | run 20, bcf5e04 |
+| Clock skew between `clk` registers | aim 60 ps at SS | 54.3 ps at extraction (run 20: 53.6 ps) | run 21, 0e11ebd |
+| Hold buffers | as few as the tree allows | 14,326 at the tree and 1,577 at global route (1,567 and 10 in its two passes; run 20: 14,312 and 1,711) | run 21, 0e11ebd |
 | Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 19, b50e100 |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 19, b50e100 |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 20 needs 289, 84 and 57 ps at placement, tree and global route; the flow's 74 and 51 ps fell short, and placement applied none; listed as `stage_margins`. Run 21 needs 83 and 56 ps at the tree and global route, which the flow's new 90 and 60 ps cover, and 274 ps at placement. Placement now applies 120 ps with a clock-gate latency model; read that way, run 21's placement needs 105 ps, but no placement made with the model has been through a complete run | runs 20 (bcf5e04) and 21 (0e11ebd, final stage); margins set from runs 16 to 20 |
+| Stage margins | cover each stage's loss to sign-off | run 21 needs 274, 83 and 56 ps at placement, tree and global route; the flow's 90 and 60 ps cover the tree and global route, and placement applied none; listed as `stage_margins`. Placement now applies 120 ps with a clock-gate latency model; read that way, run 21's placement needs 105 ps, but no placement made with the model has been through a complete run | run 21, 0e11ebd; margins set from runs 16 to 20 |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
