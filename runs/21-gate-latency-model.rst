@@ -153,8 +153,10 @@ within 50 ps of the tree's worst         (skid gate enable)   (``u_rx_place/u_sk
 =======================================  ===================  ===========================
 
 The tree starts far closer to its target and adds a quarter fewer hold buffers. Setup after the
-tree's repair is about the same. The hold-buffer figure may owe part of its drop to the different
-placement that four threads give; only a complete run on the flow's eight threads can say.
+tree's repair is about the same. Run 22, the first complete run with the model (``make signoff``
+on eight threads in a fresh clone of ea56ae4), gave exactly the trial's figures through the tree
+(placement WNS +76.6 ps; tree -10.2 ps before repair, +23.1 ps and +5.9 ps at FF after it, 10,814
+hold buffers), so the drop comes from the model and not from the thread count.
 
 What is left
 ------------
