@@ -125,26 +125,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $flow_dir/final_hold_paths.rpt
 
-# Slack of every endpoint at the slow corner, the worst over its path groups, for the stage
-# margins.
-sta::redirect_string_begin
-report_checks -path_delay max -corner slow -format end -group_path_count 1000000 -endpoint_path_count 1
-set text [sta::redirect_string_end]
-set slack {}
-foreach line [split $text \n] {
-  if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((MET|VIOLATED)\)$} $line -> pin value]} {
-    if {![dict exists $slack $pin] || $value < [dict get $slack $pin]} {
-      dict set slack $pin $value
-    }
-  }
-}
-set stream [open $flow_dir/final_slack.tsv w]
-puts $stream "endpoint\tslack_ps"
-dict for {pin value} $slack {
-  puts $stream "$pin\t$value"
-}
-close $stream
-puts "final_slack: [dict size $slack] endpoints"
+# Endpoint slack for the stage margins
+write_endpoint_slack $flow_dir/final_slack.tsv
 
 report_design_area
 write_sdc $flow_dir/final.sdc

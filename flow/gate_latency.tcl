@@ -10,10 +10,10 @@
 
 source [file join [file dirname [info script]] gate_latency_fit.tcl]
 
-# Registers and macros below a gated clock net, through buffers and inverters, down to the next
-# gate
-proc gate_register_count {net} {
-  set count 0
+# Register and macro clock pins below a gated clock net, through buffers and inverters, down to
+# the next gate
+proc gated_loads {net} {
+  set loads {}
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
@@ -30,11 +30,15 @@ proc gate_register_count {net} {
           }
         }
       } else {
-        incr count
+        lappend loads $iterm
       }
     }
   }
-  return $count
+  return $loads
+}
+
+proc gate_register_count {net} {
+  llength [gated_loads $net]
 }
 
 # Sets the model's latencies and returns the gates' clock pins and GCLK pins that carry one

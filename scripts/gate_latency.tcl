@@ -30,54 +30,20 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
+source $project_dir/flow/gate_latency.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tree_masters [concat $clock_buffers $clock_inverters]
-
-proc is_tree_cell {inst} {
-  set master [[$inst getMaster] getName]
-  expr {$master in $::tree_masters || [string match BUF* $master] || [string match INV* $master]}
-}
-
-proc is_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
 
 proc pin_arrival {iterm} {
   get_property [sta::find_pin [$iterm getName]] arrival_max_rise
-}
-
-# Registers (and macros) below a gated clock net, through tree buffers and inverters, down to
-# the next gate
-proc gated_loads {net} {
-  set loads {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_gate $inst]} continue
-      if {![$inst isBlock] && [is_tree_cell $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend pending [$output getNet]
-          }
-        }
-      } else {
-        lappend loads $iterm
-      }
-    }
-  }
-  return $loads
 }
 
 set table [open $::env(GATE_TABLE) w]
 puts $table "gate\tregisters\thpwl_um\tclock_pin_ps\tregister_mean_ps\tinsertion_ps"
 set count 0
 foreach inst [$block getInsts] {
-  if {![is_gate $inst]} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
   set loads [gated_loads [[$inst findITerm GCLK] getNet]]
   if {![llength $loads]} {
     puts "gate_latency: [$inst getName] drives no register, left out"
