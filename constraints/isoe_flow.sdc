@@ -32,28 +32,39 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
+# Placement's port model
+# With ideal clocks a core port path sees nothing of the tree, which starts an input path at the
+# reference register's late arrival, ends it at a register's early one and pads it against hold,
+# and does the reverse to an output path. Placement sources flow/gate_latency.tcl before these
+# constraints, and the measured figures are added to the core budgets until the tree is built.
+set input_model 0
+set output_model 0
+if {[info exists ::port_latency_fit] && ![info exists ::clock_tree_built]} {
+  lassign $::port_latency_fit input_model output_model
+}
+
 # command queue and completions
 set inputs [get_ports -filter "direction == input" {cmd_* cpl_*}]
 set outputs [get_ports -filter "direction == output" {cmd_* cpl_*}]
-set_input_delay {*}$core_clock -max 500 $inputs
+set_input_delay {*}$core_clock -max [expr {500 + $input_model}] $inputs
 set_input_delay {*}$core_clock -min 0 $inputs
-set_output_delay {*}$core_clock -max 500 $outputs
+set_output_delay {*}$core_clock -max [expr {500 + $output_model}] $outputs
 set_output_delay {*}$core_clock -min 0 $outputs
 
 # host DMA
 set inputs [get_ports -filter "direction == input" dma_*]
 set outputs [get_ports -filter "direction == output" dma_*]
-set_input_delay {*}$core_clock -max 425 $inputs
+set_input_delay {*}$core_clock -max [expr {425 + $input_model}] $inputs
 set_input_delay {*}$core_clock -min 0 $inputs
-set_output_delay {*}$core_clock -max 425 $outputs
+set_output_delay {*}$core_clock -max [expr {425 + $output_model}] $outputs
 set_output_delay {*}$core_clock -min 0 $outputs
 
 # TOE streams
 set inputs [get_ports -filter "direction == input" tcp_*]
 set outputs [get_ports -filter "direction == output" tcp_*]
-set_input_delay {*}$core_clock -max 380 $inputs
+set_input_delay {*}$core_clock -max [expr {380 + $input_model}] $inputs
 set_input_delay {*}$core_clock -min 0 $inputs
-set_output_delay {*}$core_clock -max 380 $outputs
+set_output_delay {*}$core_clock -max [expr {380 + $output_model}] $outputs
 set_output_delay {*}$core_clock -min 0 $outputs
 
 # APB

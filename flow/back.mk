@@ -181,8 +181,10 @@ GATE_SOURCE ?= the $(GATE_STAGE) database of a make signoff run
 
 gate-latency: $(FLOW_DIR)/$(GATE_STAGE).odb
 	$(BACK_ENV) GATE_STAGE=$(GATE_STAGE) GATE_TABLE=$(FLOW_DIR)/gate_latency.tsv \
+	  PORT_TABLE=$(FLOW_DIR)/port_latency.tsv CLOCK_TABLE=$(FLOW_DIR)/clock_latency.tsv \
 	  openroad -no_init -exit scripts/gate_latency.tcl > $(FLOW_DIR)/gate_latency.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/gate_latency.log; exit 1; }
 	grep '^gate_latency:' $(FLOW_DIR)/gate_latency.log | tail -5
-	python3 scripts/gate_latency_fit.py $(FLOW_DIR)/gate_latency.tsv --source "$(GATE_SOURCE)" \
+	python3 scripts/gate_latency_fit.py $(FLOW_DIR)/gate_latency.tsv --ports $(FLOW_DIR)/port_latency.tsv \
+	  --clocks $(FLOW_DIR)/clock_latency.tsv --source "$(GATE_SOURCE)" \
 	  --out flow/gate_latency_fit.tcl

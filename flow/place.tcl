@@ -26,6 +26,10 @@ if {[info exists ::env(PLACE_PICTURE)]} {
 set design_input $flow_dir/pdn.odb
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $::env(THREADS)
+
+# Clock-gate and port models
+# The constraints add the port model to the core budgets when its figures are loaded.
+source $project_dir/flow/gate_latency.tcl
 read_sdc $project_dir/constraints/isoe_flow.sdc
 
 # Estimation RC fitted to extraction
@@ -46,8 +50,9 @@ proc um {value} {
 # Each clock gate's clock pin arrives before its registers by the insertion delay of its gated
 # subtree, as the tree will build it, so that timing-driven placement and the repair below see
 # the enable paths into the gates as the tree will time them.
-source $project_dir/flow/gate_latency.tcl
 set gate_pins [set_gate_latency "place:"]
+puts [format "place: port model adds %.1f ps to the core input budgets and %.1f ps to the output budgets" \
+  {*}$port_latency_fit]
 
 # Layers
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \

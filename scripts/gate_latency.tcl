@@ -5,11 +5,12 @@
 # tree balances each gated group's registers against the ungated ones. This script measures that
 # insertion delay on a database with a tree, at the slow corner, and fits it against what
 # placement can see of each gate: the count of registers that its gated clock net drives, and the
-# half-perimeter of their bounding box. scripts/gate_latency_fit.py turns the table into
+# half-perimeter of their bounding box. It also measures what the tree adds to the core port
+# paths, which placement's port model takes. scripts/gate_latency_fit.py turns the tables into
 # flow/gate_latency_fit.tcl.
 #
 # Environment: FLOW_DIR, THREADS, GATE_STAGE (cts, groute or final; final reads the extracted
-# slow SPEF) and GATE_TABLE, the table to write.
+# slow SPEF), GATE_TABLE, PORT_TABLE and CLOCK_TABLE, the tables to write.
 
 set flow_dir $::env(FLOW_DIR)
 set stage $::env(GATE_STAGE)
@@ -71,3 +72,76 @@ if {!$count} {
   error "gate_latency: no clock gate with registers found"
 }
 puts "gate_latency: $count clock gates measured on the $stage database"
+
+# Clock arrival at the slow corner
+# The port budgets count from a reference register near the mean arrival, so an input path
+# starts at its late arrival and ends at a register's early one, and an output path the other way.
+proc slow_arrival {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  set found {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^} [$path tag]]} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    error "gate_latency: no slow-corner clk arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+set reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+if {$reference eq ""} {
+  error "gate_latency: the port budgets name no reference register for clk"
+}
+set early {}
+set late {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  if {[string match ICG* [[[$pin instance] cell] name]]} continue
+  lappend early [slow_arrival $pin min]
+  lappend late [slow_arrival $pin max]
+}
+set table [open $::env(CLOCK_TABLE) w]
+puts $table "reference\treference_early_ps\treference_late_ps\tregisters\tregister_early_ps\tregister_late_ps"
+puts $table [format "%s\t%.1f\t%.1f\t%d\t%.1f\t%.1f" [get_full_name $reference] [slow_arrival $reference min] \
+  [slow_arrival $reference max] [llength $early] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
+  [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+close $table
+
+# Hold buffers on the input paths
+# The tree's hold repair pads each input, and an input that also feeds logic carries that delay
+# on its setup path. Each input's worst setup path gives the padding and its count of logic cells.
+set table [open $::env(PORT_TABLE) w]
+puts $table "port\tlogic_cells\thold_ps\tslack_ps"
+set count 0
+foreach port [get_ports -filter "direction == input" {cmd_* cpl_* dma_* tcp_*}] {
+  set path [find_timing_paths -from $port -path_delay max -corner slow]
+  if {$path eq ""} continue
+  set logic 0
+  set hold 0.0
+  set previous 0.0
+  foreach point [get_property $path points] {
+    set time [get_property $point arrival]
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port]} {
+      set master [[[$pin instance] cell] name]
+      if {[regexp {(^|/)hold\d+/Y$} [get_full_name $pin]]} {
+        set hold [expr {$hold + $time - $previous}]
+      }
+      if {[$pin is_driver] && ![string match BUF* $master] && ![string match INV* $master]} {
+        incr logic
+      }
+    }
+    set previous $time
+  }
+  puts $table [format "%s\t%d\t%.1f\t%.1f" [get_full_name $port] $logic $hold [get_property $path slack]]
+  incr count
+}
+close $table
+if {!$count} {
+  error "gate_latency: no timed core input port found"
+}
+puts "gate_latency: $count core input ports measured"
