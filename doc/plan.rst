@@ -2001,6 +2001,25 @@ distance from the mean arrival that the port budgets count from are not modelled
 ``stage_margins`` stays in the pending list until a complete run measures placement's loss with
 the model.
 
+The ports have a loss of their own at the tree, which the gate model leaves out. The port budgets
+count from a reference register near the mean clock arrival, so on the built tree an input path
+starts at that register's late arrival and ends at its capture register's early one, and an output
+path the reverse. With ideal clocks both arrivals are zero. The tree's hold repair also pads each
+input against the registers that arrive after the reference, and an input that feeds logic as well
+as its port register carries that padding on its setup path. On run 23's tree
+(``scripts/gate_latency.tcl``, slow corner, placement parasitics, the same reading that renewed
+the gate fit to 9.2 ps + 15.75 ps per doubling over 170 gates, median error 9.9 ps and at most
+27.1 ps) the reference register
+arrived at 412.7 ps early and 476.5 ps late, against register means of 404.1 ps early and
+464.8 ps late. Of the ten inputs whose worst path passes through logic, the hold padding was 0 to
+99.1 ps with a median of 25.7 ps (61.4 ps on ``dma_wr_ready`` and 68.9 ps on ``dma_rd_last``).
+Placement's port model adds 476.5 - 404.1 + 25.7 = 98.1 ps to every core input budget and
+464.8 - 412.7 = 52.1 ps to every core output budget (``constraints/isoe_flow.sdc``, only while
+``flow/gate_latency.tcl`` is loaded and the tree is not built). ``make gate-latency`` measures both
+figures with the gate fit and writes them to ``flow/gate_latency_fit.tcl``. The padding depends on
+each input's shortest paths, which placement can't see, so the model takes the median and the
+placement margin covers the rest.
+
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
 to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.

@@ -1,12 +1,13 @@
 # Clock-gate latency model for timing with ideal clocks
 # With ideal clocks a clock gate's clock pin arrives with the registers, but on the built tree it
 # arrives earlier by the gate's delay and the gated subtree below it, because the tree balances
-# every gated group's registers against the ungated ones, 88 to 175 ps on run 21's tree. The
+# every gated group's registers against the ungated ones, 89 to 179 ps on run 23's tree. The
 # enable path into the gate loses that delay at the tree, and placement saw none of it: the
 # clock-gate enables of run 20 lost up to 288 ps from placement to sign-off. Placement therefore gives each gate's clock pin a latency of minus the
 # insertion delay that the model predicts from the count of registers below the gate, and its
 # gated clock output a latency of zero, so that the registers below it stay with the others.
-# The model's figures are in flow/gate_latency_fit.tcl, which make gate-latency writes.
+# The model's figures are in flow/gate_latency_fit.tcl, which make gate-latency writes. That file
+# also holds the port model's figures, which the flow's constraints add to the core port budgets.
 
 source [file join [file dirname [info script]] gate_latency_fit.tcl]
 
