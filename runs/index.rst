@@ -205,6 +205,15 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers after 7 iterations; sign-off DRC and routing pass
      - 141,831 standard cells and 16 macros at synthesis; 172,315 instances after global route; trial 10,814 hold buffers at the tree against 14,326
      - 21-gate-latency-model.rst
+   * - 23
+     - detailed route, cut off in its second iteration when the machine was shut down (``make signoff`` from an empty build folder, with placement's clock-gate model); with it, placement's port model, measured on its tree and tried through global route
+     - +10.8 (global route); trial +19.5
+     - 0
+     - +10.0 at FF (global route)
+     - 0
+     - not reached
+     - 141,831 standard cells and 16 macros at synthesis; 170,424 instances after global route; trial 12,809 hold buffers at the tree against 10,812
+     - 23-port-model.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and

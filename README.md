@@ -16,8 +16,10 @@ lock included), with setup +50.6 ps and hold +2.1 ps. The block is still **not s
 because one of the project's own checks fails: the stage margins at placement, which needed
 274 ps where run 21's flow applied none (the tree's and global route's 90 and 60 ps cover their
 83 and 56 ps). The flow has since gained a clock-gate latency model and a 120 ps repair target at
-placement; read with the model, run 21's placement needs 105 ps, but no complete run has used the
-model yet. The RC fit (three attempts) also stays open. Both stand in `signoff/pending`. Figures
+placement, and then a port model (runs/23-port-model.rst). Run 23, the first complete run with the
+gate model, stopped in detailed route when its machine was shut down, and its placement had lost
+up to 167.3 ps to the tree at gates fed by the host ports. With the port model, a trial lost at
+most 65.8 ps to the tree. No complete run has used both models yet. The RC fit (three attempts) also stays open. Both stand in `signoff/pending`. Figures
 in the table below that name run 19 are the last that a run record gives: runs 20 and 21 passed
 those checks too, but their records kept no figures for them.
 
