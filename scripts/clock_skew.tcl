@@ -141,7 +141,9 @@ if {[llength $macros]} {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
-set stream [open $flow_dir/clock_skew_$stage.tsv w]
+# The damaged copy writes a table of its own, so that the real one stays for reading.
+set table $flow_dir/clock_skew_$stage[expr {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ? "_damaged" : ""}].tsv
+set stream [open $table w]
 puts $stream "register\tgate\tarrival_ps"
 foreach item $registers {
   puts $stream [join $item \t]
