@@ -2020,6 +2020,42 @@ figures with the gate fit and writes them to ``flow/gate_latency_fit.tcl``. The 
 each input's shortest paths, which placement can't see, so the model takes the median and the
 placement margin covers the rest.
 
+Run 24 is the first complete run with both models. Its worst sign-off endpoint was
+``u_rx_parser/u_data/u_queue/u_head_gate/u_icg/ENA`` at +36.5 ps, with 291 endpoints within 50 ps
+of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst endpoint's loss
+     - Largest loss within 50 ps
+     - Margin needed
+     - Flow's margin
+   * - Placement
+     - 52.8 ps
+     - 161.7 ps (``u_dau/u_desc/client_port[3].u_gate/u_icg/ENA``)
+     - 162 ps
+     - 120 ps, short
+   * - Clock tree
+     - -12.9 ps
+     - 67.6 ps (``u_rx_parser/k_received[18]``)
+     - 68 ps
+     - 90 ps
+   * - Global route
+     - -17.1 ps
+     - 49.7 ps (``u_apb_regs/read_data_c[13]``)
+     - 50 ps
+     - 60 ps
+
+The models took placement's need from 274 to 162 ps. What is left is at clock-gate enables again,
+for a reason that neither model covers: the tree builder moves every clock gate to the centre of
+the bounding box of its registers (169 of 170 gates moved by more than 5 um in run 24, up to
+71.9 um). The enable net that placement timed and repaired short then becomes long. At
+``u_dau/u_desc/client_port[3]`` it grew from 0.5 to 13.5 fF, and its last gate, an ``AO21x1``, went
+from 21.7 to 86.3 ps. That net accounts for most of the 102.9 ps that the data path lost, and the
+clock for 51.8 ps more.
+
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
 to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.

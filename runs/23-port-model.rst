@@ -16,18 +16,18 @@ the complete flow with the port model that this record derives.
 Stages of run 23
 ----------------
 
-===================  =================================  =================================
-Stage                Run 21 (no model)                  Run 23 (gate model, 120 ps)
-===================  =================================  =================================
-Placement            WNS +3.0 ps                        WNS +76.6 ps with the model, worst
-                                                        ``cpl_valid``
-Tree, before repair  setup -111.4 ps (SS)               setup -10.2 ps (SS)
-Tree, after repair   setup +26.2 ps, hold -2.6 ps (FF), setup +23.1 ps, hold +5.9 ps (FF),
-                     14,326 hold buffers                10,812 hold buffers
-Global route         setup +36.3 ps, hold +10.0 ps      setup +10.8 ps, hold +10.0 ps
-                     (FF), 1,567 and 10 hold buffers,   (FF), 2,986 and 17 hold buffers,
-                     172,315 instances, no overflow     170,424 instances, no overflow
-===================  =================================  =================================
+====================  ====================================  ====================================
+Stage                 Run 21 (no model)                     Run 23 (gate model, 120 ps)
+====================  ====================================  ====================================
+Placement             WNS +3.0 ps                           WNS +76.6 ps with the model, worst
+                                                            ``cpl_valid``
+Tree, before repair   setup -111.4 ps (SS)                  setup -10.2 ps (SS)
+Tree, after repair    setup +26.2 ps, hold -2.6 ps (FF),    setup +23.1 ps, hold +5.9 ps (FF),
+                      14,326 hold buffers                   10,812 hold buffers
+Global route          setup +36.3 ps, hold +10.0 ps (FF),   setup +10.8 ps, hold +10.0 ps (FF),
+                      1,567 and 10 hold buffers,            2,986 and 17 hold buffers,
+                      172,315 instances, no overflow        170,424 instances, no overflow
+====================  ====================================  ====================================
 
 Global route's worst paths run from ``u_rx_place/queue_read_ptr`` to the clock-gate enables of the
 receive data queue (``u_rx_parser/u_data/u_queue``), at +10.8, +18.0 and +21.9 ps. They lost

@@ -214,10 +214,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - not reached
      - 141,831 standard cells and 16 macros at synthesis; 170,424 instances after global route; trial 12,809 hold buffers at the tree against 10,812
      - 23-port-model.rst
+   * - 24
+     - sign-off with placement's clock-gate and port models (``make signoff`` from an empty build folder); SIGNOFF PASS, own checks fail at placement's stage margin (162 ps needed against 120) and clock skew (65.4 ps against 60)
+     - +36.6 (sign-off, extracted)
+     - 0
+     - +0.29 (sign-off); +0.4 at FF (final stage)
+     - 0
+     - 0 router markers after 8 iterations; sign-off DRC and routing pass
+     - 141,831 standard cells and 16 macros at synthesis; 171,259 instances after global route; 12,809 hold buffers at the tree
+     - 24-port-model-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 21 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 24 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 21's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 24's
 figures, written by ``signoff run --record``.

@@ -8,20 +8,19 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 21: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 24: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The signoff command passes: run 21 (runs/21-gate-latency-model.rst) took commit 0e11ebd from an
+The signoff command passes: run 24 (runs/24-port-model-signoff.rst) took commit c6a4e54 from an
 empty build folder through `make signoff` and gave `SIGNOFF PASS` in both modes (28 checks, the
-lock included), with setup +50.6 ps and hold +2.1 ps. The block is still **not signed off**,
-because one of the project's own checks fails: the stage margins at placement, which needed
-274 ps where run 21's flow applied none (the tree's and global route's 90 and 60 ps cover their
-83 and 56 ps). The flow has since gained a clock-gate latency model and a 120 ps repair target at
-placement, and then a port model (runs/23-port-model.rst). Run 23, the first complete run with the
-gate model, stopped in detailed route when its machine was shut down, and its placement had lost
-up to 167.3 ps to the tree at gates fed by the host ports. With the port model, a trial lost at
-most 65.8 ps to the tree. No complete run has used both models yet. The RC fit (three attempts) also stays open. Both stand in `signoff/pending`. Figures
-in the table below that name run 19 are the last that a run record gives: runs 20 and 21 passed
-those checks too, but their records kept no figures for them.
+lock included), with setup +36.6 ps and hold +0.29 ps. The block is still **not signed off**,
+because two of the project's own checks fail. Placement's stage margin needs 162 ps against the
+120 ps that the flow applies: placement's clock-gate and port models took the need down from run
+21's 274 ps, and what is left is at clock-gate enables, since the tree builder moves every gate to
+the centre of its registers after placement has timed the enable net. The clock skew between
+`clk` registers is 65.4 ps against the 60 ps aim (run 21: 54.3 ps). The RC fit (three attempts)
+also stays open. All three stand in `signoff/pending`. Figures in the table below that name run 19
+are the last that a run record gives: later runs passed those checks too, but their records kept
+no figures for them.
 
 Release 1.0 (tag v1.0) rests on run 18 (runs/18-leaf-repair-signoff.rst), commit c392ec9, whose
 `make signoff` gave `SIGNOFF FAIL` only on two stale pending rows, which the release commit
@@ -31,27 +30,27 @@ removes. A full sign-off of the release commit itself has not been run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +50.6 ps at sign-off in `func` (run 20: +41.7 ps) | run 21, 0e11ebd |
-| Hold | at FF | +2.1 ps at sign-off after the ECO's 16 clock-buffer swaps (run 20: +0.75 ps) | run 21, 0e11ebd |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +36.6 ps at sign-off in `func` (run 21: +50.6 ps) | run 24, c6a4e54 |
+| Hold | at FF | +0.29 ps at sign-off, with nothing for the ECO to repair (run 21: +2.1 ps after 16 clock-buffer swaps) | run 24, c6a4e54 |
 | Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 19, b50e100 |
 | Receive header rate | 8.0 cycles or less | 8.0 cycles | run 19, b50e100 |
 | One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 19, b50e100 |
-| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 21, 0e11ebd |
+| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 24, c6a4e54 |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 19 |
 | Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 19, b50e100 |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 21, 0e11ebd |
-| SLVT share | 35% or less | 13.1% of cells on the routed database (21,193 of 161,499) | run 21, 0e11ebd |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 24, c6a4e54 |
+| SLVT share | 35% or less | 13.4% of cells on the routed database (21,474 of 160,443) | run 24, c6a4e54 |
 | Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS (run 09: 8.78% and 8.42%) | run 19, b50e100; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.6 mW at TT (161.59 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 21, 0e11ebd |
+| Power | from the sustained workload | 161.5 mW at TT (161.47 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 24, c6a4e54 |
 | Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.305 ns at SS (run 18: 0.288 ns) | run 19, b50e100 |
 | Clock slew | at most 60 ps (sign-off limit) | 44.8 ps at TT, met at every corner | run 19, b50e100 |
-| Clock skew between `clk` registers | aim 60 ps at SS | 54.3 ps at extraction (run 20: 53.6 ps) | run 21, 0e11ebd |
-| Hold buffers | as few as the tree allows | 14,326 at the tree and 1,577 at global route (1,567 and 10 in its two passes; run 20: 14,312 and 1,711) | run 21, 0e11ebd |
+| Clock skew between `clk` registers | aim 60 ps at SS | 65.4 ps at extraction, over the aim and listed as `clock_skew` (run 21: 54.3 ps) | run 24, c6a4e54 |
+| Hold buffers | as few as the tree allows | 12,809 at the tree and 1,973 at global route (1,963 and 10 in its two passes; run 21: 14,326 and 1,577) | run 24, c6a4e54 |
 | Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 19, b50e100 |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 19, b50e100 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 24, c6a4e54 |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 21 needs 274, 83 and 56 ps at placement, tree and global route; the flow's 90 and 60 ps cover the tree and global route, and placement applied none; listed as `stage_margins`. Placement now applies 120 ps with a clock-gate latency model; read that way, run 21's placement needs 105 ps, but no placement made with the model has been through a complete run | run 21, 0e11ebd; margins set from runs 16 to 20 |
+| Stage margins | cover each stage's loss to sign-off | run 24 needs 162, 68 and 50 ps at placement, tree and global route against the flow's 120, 90 and 60 ps, so placement falls short; listed as `stage_margins` (run 21, without placement's models: 274, 83 and 56 ps) | run 24, c6a4e54; tree and global-route margins set from runs 16 to 20 |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes.
