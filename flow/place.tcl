@@ -250,6 +250,38 @@ foreach tie $tie_cells {
   repair_tie_fanout -separation 0.5 $tie
 }
 
+# Clock gates at their registers
+# The tree builder moves each clock gate to the centre of the bounding box of its registers, up
+# to 72 um from where global placement left it (run 24), and the enable net into the gate grows
+# by that much after placement has timed and repaired it. The gates go there now, before the
+# repair, and legalization below gives them a site. Macro clock pins leave the gated nets before
+# the tree is built, so they do not count here either.
+set moved_gates 0
+set largest_move 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [gated_loads [[$inst findITerm GCLK] getNet]] {
+    if {[[$iterm getInst] isBlock]} continue
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [centre $inst] old_x old_y
+  set move [expr {abs($x - $old_x) + abs($y - $old_y)}]
+  $inst setLocation [expr {round(($x - [um [$master getWidth]] / 2) * $dbu)}] \
+    [expr {round(($y - [um [$master getHeight]] / 2) * $dbu)}]
+  set largest_move [expr {max($largest_move, $move)}]
+  incr moved_gates
+}
+puts [format "place: %d clock gates moved to the centre of their registers, up to %.1f um" \
+  $moved_gates $largest_move]
+
 # Repair
 # Setup is repaired to the stage's margin above zero, with ideal clocks and the clock-gate
 # latency model, so that the loss from placement to extracted timing is covered here as it is at
