@@ -2056,6 +2056,15 @@ the bounding box of its registers (169 of 170 gates moved by more than 5 um in r
 from 21.7 to 86.3 ps. That net accounts for most of the 102.9 ps that the data path lost, and the
 clock for 51.8 ps more.
 
+Placement therefore moves each clock gate to the centre of its registers' bounding box after
+global placement, before its repair, so that the repair sees the enable net at its later length.
+Legalization then finds the gate a site, and the tree builder moves it by a few microns at most. In
+a trial from run 24's synthesis through the final stage, the largest loss from placement to global route
+among the endpoints within 50 ps of global route's worst fell from 110.1 to 71.6 ps, and at
+``u_dau/u_desc/client_port[3]`` from 151.8 to 55.7 ps. Against the trial's extracted final slack placement needed 127 ps,
+against 162 ps in run 24, so it is still 7 ps short of its 120 ps margin, now at the parser's
+``h_end`` registers rather than at a gate enable. The trial had no sign-off run.
+
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
 to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.

@@ -110,6 +110,48 @@ within 1 um of that centre), so the enable net that placement timed and repaired
 527 registers, the launch register 24 ps after the register mean), and the slower enable added
 15.5 ps of setup time.
 
+Trial: clock gates at their registers at placement
+--------------------------------------------------
+
+Placement now moves each clock gate to the centre of the bounding box of its registers, as the
+tree builder would, after global placement and before its repair (``flow/place.tcl``, branch
+``gate-place``, commit 1f6aea1). The repair then times each enable net at the length that it will
+have, and legalization gives the gate a site. A trial took this from run 24's synthesis through
+the final stage, with four threads for placement and eight for the stages after it::
+
+  place: 170 clock gates moved to the centre of their registers, up to 70.7 um
+  place: slow corner WNS 28.1 ps, TNS 0.0 ps
+  cts: before repair, slow setup WNS    12.4 ps, TNS        0.0 ps, hold WNS  -48.6 ps, TNS -29308.1 ps
+  cts: slow setup WNS    25.5 ps, TNS        0.0 ps, hold WNS   15.1 ps, TNS      0.0 ps
+  groute: slow setup WNS    19.9 ps, TNS        0.0 ps, hold WNS   15.7 ps, TNS      0.0 ps
+  groute: routed with no overflow, 171711 instances
+
+Placement's repair started from 1,010 endpoints under its 120 ps target, worst -89.3 ps against
+it at a receive-queue gate enable, and resized 627 cells and inserted 54 buffers.
+
+===========================================  ======================  ======================
+                                             Run 24                  Trial, gates moved
+===========================================  ======================  ======================
+Tree, setup before repair (SS)               +1.7 ps                 +12.4 ps
+Tree, setup after repair (SS)                +23.6 ps                +25.5 ps
+Hold buffers, tree and global route          12,809, 1,963 and 10    13,381, 1,859 and 4
+Global route, setup (SS)                     +19.5 ps                +19.9 ps
+Largest loss, placement to global route,     110.1 ps (69            71.6 ps (19
+within 50 ps of global route's worst         endpoints)              endpoints)
+``u_dau/u_desc/client_port[3]`` enable,      151.8 ps                55.7 ps
+loss from placement to global route
+Final stage, setup (SS) and hold (FF)        +36.6 ps, +0.4 ps       +41.6 ps, +0.6 ps
+Placement's needed margin, against the       162 ps, at              127 ps, at
+final stage's extracted slack                ``client_port[3]``      ``u_rx_parser/h_end[27]``
+===========================================  ======================  ======================
+
+Against the final stage's extracted slack (``scripts/stage_margins.py``, 412 endpoints within
+50 ps of the worst, +41.5 ps at ``u_rx_parser/u_data/u_queue/g_entry[0].u_gate/u_icg/ENA``),
+the trial needs 127, 66 and 21 ps at placement, the tree and global route. So the gate move takes
+placement's need from 162 to 127 ps, 7 ps short of the 120 ps margin. The largest losses are no
+longer at clock-gate enables but at the parser's ``h_end`` registers (126.5, 125.5 and 122.2 ps),
+which have not been read yet. The trial had no sign-off run and no own checks beyond this reading.
+
 Clock skew
 ----------
 

@@ -16,7 +16,9 @@ lock included), with setup +36.6 ps and hold +0.29 ps. The block is still **not 
 because two of the project's own checks fail. Placement's stage margin needs 162 ps against the
 120 ps that the flow applies: placement's clock-gate and port models took the need down from run
 21's 274 ps, and what is left is at clock-gate enables, since the tree builder moves every gate to
-the centre of its registers after placement has timed the enable net. The clock skew between
+the centre of its registers after placement has timed the enable net. Placement now moves the
+gates there itself, and a trial of that change through the final stage took the need to 127 ps,
+still 7 ps short, with no sign-off run yet. The clock skew between
 `clk` registers is 65.4 ps against the 60 ps aim (run 21: 54.3 ps). The RC fit (three attempts)
 also stays open. All three stand in `signoff/pending`. Figures in the table below that name run 19
 are the last that a run record gives: later runs passed those checks too, but their records kept
