@@ -150,7 +150,9 @@ Against the final stage's extracted slack (``scripts/stage_margins.py``, 412 end
 the trial needs 127, 66 and 21 ps at placement, the tree and global route. So the gate move takes
 placement's need from 162 to 127 ps, 7 ps short of the 120 ps margin. The largest losses are no
 longer at clock-gate enables but at the parser's ``h_end`` registers (126.5, 125.5 and 122.2 ps),
-which have not been read yet. The trial had no sign-off run and no own checks beyond this reading.
+which have not been read yet. ``make clock-skew`` on the trial's final database passed at
+59.0 ps (427.8 to 486.8 ps, gated group means -17.8 to +20.2 ps from the register mean), 1 ps
+inside the aim. The trial had no sign-off run and no other own check.
 
 Clock skew
 ----------

@@ -19,7 +19,7 @@ because two of the project's own checks fail. Placement's stage margin needs 162
 the centre of its registers after placement has timed the enable net. Placement now moves the
 gates there itself, and a trial of that change through the final stage took the need to 127 ps,
 still 7 ps short, with no sign-off run yet. The clock skew between
-`clk` registers is 65.4 ps against the 60 ps aim (run 21: 54.3 ps). The RC fit (three attempts)
+`clk` registers is 65.4 ps against the 60 ps aim (run 21: 54.3 ps), and 59.0 ps in that trial. The RC fit (three attempts)
 also stays open. All three stand in `signoff/pending`. Figures in the table below that name run 19
 are the last that a run record gives: later runs passed those checks too, but their records kept
 no figures for them.
