@@ -1950,8 +1950,8 @@ on the tree database, placement parasitics) this insertion delay was 88 to 175 p
 gates, and it grows with the number of registers below the gate: 7.7 ps + 15.9 ps per doubling,
 with a median error of 8.9 ps and at most 24.6 ps (``make gate-latency``, which writes
 ``flow/gate_latency_fit.tcl``). Placement now gives each gate's clock pin that latency before its
-registers (``flow/gate_latency.tcl``), repairs setup to ``PLACE_SETUP_MARGIN``, 120 ps above
-zero, and writes its own slack for the stage-margin check, with the model and its own estimation
+registers (``flow/gate_latency.tcl``), repairs setup to ``PLACE_SETUP_MARGIN`` above
+zero (120 ps until the trial below, 140 ps since), and writes its own slack for the stage-margin check, with the model and its own estimation
 RC. Until then the tree stage wrote placement's slack, with the kit's RC where placement uses the
 fitted table.
 
@@ -2064,6 +2064,53 @@ among the endpoints within 50 ps of global route's worst fell from 110.1 to 71.6
 ``u_dau/u_desc/client_port[3]`` from 151.8 to 55.7 ps. Against the trial's extracted final slack placement needed 127 ps,
 against 162 ps in run 24, so it is still 7 ps short of its 120 ps margin, now at the parser's
 ``h_end`` registers rather than at a gate enable. The trial had no sign-off run.
+
+That endpoint, ``u_rx_parser/h_end[27]``, was read on the trial's databases at the slow corner:
+placement with its own model and RC, the tree with placement parasitics, and the final stage with
+extracted parasitics. Its path starts at ``u_rx_parser/h_bhs[3]``, a register below the gate
+``u_rx_parser/u_h_gate``, and ends at an ungated register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Placement
+     - Tree
+     - Final
+   * - Launch clock arrival
+     - 0.0 ps
+     - 471.9 ps
+     - 473.6 ps
+   * - Capture clock arrival, less reconvergence credit
+     - 0.0 ps
+     - 393.8 ps
+     - 400.2 ps
+   * - Data path
+     - 671.9 ps
+     - 678.3 ps
+     - 729.1 ps
+   * - Setup time
+     - 29.1 ps
+     - 25.0 ps
+     - 25.0 ps
+   * - Slack
+     - 214.0 ps
+     - 152.6 ps
+     - 87.5 ps
+
+Of the 126.5 ps lost, 73.4 ps is clock. The two clock paths part at the first buffer after the
+``clk`` pin, so the reconvergence credit is only 8.6 ps, and the 5% derate on the rest of the launch
+path (451 ps before derate) and of the capture path (412 ps) costs 43.2 ps. Less the credit that is
+34.6 ps, and the skew between the two registers is the other 38.8 ps. The data path lost 57.2 ps,
+and 40.2 ps of it is one wire: ``u_rx_parser/place10139``, a ``BUFx5`` with 48 loads and 42.7 fF,
+reaches the ``E`` pin of ``u_rx_parser/_09389_`` 2.5 ps after its output at placement and 42.7 ps
+after it once routed. Setup time gave back 4.1 ps.
+
+None of the three parts is out of the ordinary. The derate follows from the tree's latency, the
+skew stays inside the 60 ps aim, and the wire is the estimation error of the fitted table on a long
+net with many loads (section Estimation RC). Together, each at its largest, they come to
+35 + 60 + 43 = 138 ps, so the placement margin is now 140 ps. That covers the trial's 127 ps with
+13 ps to spare for the spread of that loss from run to run.
 
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up

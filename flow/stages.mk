@@ -16,9 +16,10 @@ MAX_SIGNAL_LAYER := M7
 # Keep-out around each macro in um, eight rows
 MACRO_HALO := 2.16
 # Setup margin in ps for repair at placement, which times with ideal clocks and the clock-gate
-# latency model of flow/gate_latency.tcl (Guanaco-ISOE specification, section Stage setup
-# margins).
-PLACE_SETUP_MARGIN := 120
+# latency model of flow/gate_latency.tcl. It covers the clock derate that ideal clocks leave out,
+# the skew aim and the estimation error of a long high-fanout net (Guanaco-ISOE specification,
+# section Stage setup margins).
+PLACE_SETUP_MARGIN := 140
 
 STAGE_SETTINGS := FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) THREADS=$(THREADS) \
   MIN_SIGNAL_LAYER=$(MIN_SIGNAL_LAYER) MAX_SIGNAL_LAYER=$(MAX_SIGNAL_LAYER) MACRO_HALO=$(MACRO_HALO) \
