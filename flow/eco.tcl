@@ -39,12 +39,43 @@ proc report_slack {label} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
+
+# Clock arrival at each clk register at the slow corner, macros and clock gates left out
+proc clk_register_arrivals {} {
+  set arrivals {}
+  foreach inst [$::block getInsts] {
+    if {[$inst isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "eco: no timing pin for [$iterm getName]"
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} continue
+    lappend arrivals [list $inst [get_property $pin arrival_max_rise]]
+  }
+  if {![llength $arrivals]} {
+    error "eco: no clk registers found"
+  }
+  return $arrivals
+}
+
+# Skew aim with 5 ps kept for the final extraction
+set skew_limit 55.0
+
 proc find_misses {label} {
   report_slack $label
   set ::slew_misses [sta::max_slew_violation_count]
   puts "eco: $::slew_misses pins over their slew limit"
   set ::setup_miss [expr {[sta::worst_slack -max -corner slow] < 0}]
   set ::hold_miss [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast]) < 0}]
+  set arrivals [lmap item [clk_register_arrivals] {lindex $item 1}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set ::skew_miss [expr {$latest - $earliest > $::skew_limit}]
+  puts [format "eco: $label clk registers at %.1f to %.1f ps, skew %.1f ps against %.0f ps" \
+    $earliest $latest [expr {$latest - $earliest}] $::skew_limit]
 }
 find_misses "routed,"
 
@@ -62,8 +93,8 @@ foreach tie $tie_cells {
     }
   }
 }
-if {$shared_ties == 0 && !$setup_miss && !$hold_miss && $slew_misses == 0} {
-  puts "eco: no tie net has more than one load and timing is met, the database is passed on unchanged"
+if {$shared_ties == 0 && !$setup_miss && !$hold_miss && $slew_misses == 0 && !$skew_miss} {
+  puts "eco: no tie net has more than one load, timing is met and the skew is within its aim, the database is passed on unchanged"
   write_db $flow_dir/eco.odb
   write_def $flow_dir/eco.def
   write_sdc $flow_dir/eco.sdc
@@ -88,6 +119,9 @@ if {$shared_ties == 0} {
   if {!$buffering} {
     if {$setup_miss || $hold_miss || $slew_misses > 0} {
       puts "eco: buffering is off, so the misses above stand"
+    }
+    if {$skew_miss} {
+      puts "eco: the skew stays above its limit"
     }
     foreach name {odb def sdc} {
       file rename -force $flow_dir/eco_swapped.$name $flow_dir/eco.$name

@@ -199,6 +199,37 @@ for {set round 1} {$round <= 5} {incr round} {
   if {$swapped == 0} break
 }
 
+# Clock skew
+# The tree balances the gated groups with placement parasitics, and routing moves their means by
+# up to 10 ps, so the clk registers can end more than 60 ps apart (65.4 ps in run 24). The clock
+# buffer that drives each register more than the skew limit after the earliest one goes to SL,
+# under the guards of the hold swaps above, and clocks its registers a few ps earlier. The
+# parasitics are read again after each round, so that the arrivals are fresh.
+set skew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [clk_register_arrivals]
+  set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 1}]]
+  set swapped 0
+  foreach item $arrivals {
+    lassign $item inst arrival
+    if {$arrival <= $earliest + $skew_limit} continue
+    set driver [clock_driver $inst CLK]
+    if {$driver eq "NULL"} continue
+    set name [$driver getName]
+    if {[dict exists $clock_tried $name]} continue
+    dict set clock_tried $name 1
+    set twin [twin_master [[$driver getMaster] getName] L SL]
+    if {$twin eq "NULL" || [$driver isDoNotTouch] || ![clock_swap_allowed $driver]} continue
+    puts [format "eco: clock buffer %s goes to %s for skew, %.1f ps after the earliest register" \
+      $name [$twin getName] [expr {$arrival - $earliest}]]
+    $driver swapMaster $twin
+    incr swapped
+  }
+  incr skew_swaps $swapped
+  if {$swapped == 0} break
+  read_parasitics
+}
+
 # Slew: an L driver of a net with a pin over its limit goes to SL.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -221,4 +252,4 @@ foreach line [split $slew_report \n] {
     }
   }
 }
-puts "eco: threshold-voltage swaps in place, $setup_swaps for setup, $hold_swaps for hold, $clock_swaps clock buffers for hold, $slew_swaps for slew"
+puts "eco: threshold-voltage swaps in place, $setup_swaps for setup, $hold_swaps for hold, $clock_swaps clock buffers for hold, $skew_swaps for skew, $slew_swaps for slew"
