@@ -1700,6 +1700,18 @@ buffers, and at sign-off extraction the ``clk`` registers arrived within 70.7 ps
 checks. The run records *Power grid and clock tree studies on runs 09 and 10* and run 13 give the
 breakdown by group.
 
+The balance works with placement parasitics, and routing moves each group's mean by up to about
+10 ps, which the window above has no room for: run 24's registers ended 65.4 ps apart at sign-off.
+The post-route ECO therefore measures the ``clk`` registers' arrivals on the extracted database,
+and where a register comes more than 55 ps after the earliest, the clock buffer that drives it
+goes from LVT to SLVT, under the same guards as the clock swaps for hold below (20 ps of setup
+slack on every input of its sinks, 5 ps of hold slack on every output). The 5 ps below the aim is
+kept for the final extraction. The two flavours share footprint and pins, so no wire changes. On run
+24's routed database this swapped the last 7 leaf buffers of
+``u_dau/u_conn/client_port[0]`` and took the skew from 65.4 to 56.3 ps (427.5 to 483.8 ps), with
+setup at SS unchanged at +36.6 ps. Since a skew above 55 ps now starts the ECO's swaps, its hold
+swaps run too, and 7 clock buffers went to SLVT for hold, taking hold at FF from +0.4 to +2.2 ps.
+
 Port budgets
 ============
 
