@@ -1707,7 +1707,7 @@ and where a register comes more than 55 ps after the earliest, the clock buffer 
 goes from LVT to SLVT, under the same guards as the clock swaps for hold below (20 ps of setup
 slack on every input of its sinks, 5 ps of hold slack on every output). The 5 ps below the aim is
 kept for the final extraction. The two flavours share footprint and pins, so no wire changes. On run
-24's routed database this swapped the last 7 leaf buffers of
+24's routed database this swapped 6 leaf buffers of
 ``u_dau/u_conn/client_port[0]`` and took the skew from 65.4 to 56.3 ps (427.5 to 483.8 ps), with
 setup at SS unchanged at +36.6 ps. Since a skew above 55 ps now starts the ECO's swaps, its hold
 swaps run too, and 7 clock buffers went to SLVT for hold, taking hold at FF from +0.4 to +2.2 ps.
