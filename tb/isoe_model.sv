@@ -413,6 +413,8 @@ package isoe_model;
     isoe_sequence sequences[$];
     int bytes_sent;
     int bytes_received;
+    int received_sums[$];
+    int received_floor;
     int writes_open;
     bit [31:0] next_datasn;
     bit [31:0] next_r2tsn;
@@ -459,6 +461,8 @@ package isoe_model;
       unsolicited_end = 0;
       bytes_sent = 0;
       bytes_received = 0;
+      received_sums.delete();
+      received_floor = 0;
       writes_open = 0;
       next_datasn = 32'd0;
       next_r2tsn = 32'd0;
@@ -555,6 +559,7 @@ package isoe_model;
     bytes_t data;
     bit unknown[$];
     isoe_task owner;
+    int received_through;
     bit optional_write;
     bit requested;
     int beats_done;
@@ -1071,13 +1076,22 @@ package isoe_model;
 
     // receive stream: a target PDU whose first beat was just accepted
 
+    // Data-In that the engine may count in the task's bytes received, as running sums in arrival
+    // order. The engine counts them in that order and stops at a disable, so an aborted task reports
+    // one of these sums, and at least the sum of the last Data-In whose data reached the host.
+    function void count_received(isoe_task t, int length);
+      t.received_sums.push_back(((t.received_sums.size() != 0) ? t.received_sums[$] : 0) + length);
+    endfunction
+
     // Bytes from data position "known" on were cut from the packet, so their value is not checked.
     function void predict_writes(isoe_task t, isoe_pdu p, input bit optional_write, input int known = -1);
       longint unsigned addresses[$];
       int lengths[$];
       int position;
       int offset;
+      int received_through;
       if (known < 0) known = p.data.size();
+      received_through = (t.received_sums.size() != 0) ? t.received_sums[$] : 0;
       offset = p.field(40);
       if (!t.pieces(offset, p.data.size(), addresses, lengths))
         fail($sformatf("bench sent Data-In past the SG list of %s", t.name()));
@@ -1092,6 +1106,7 @@ package isoe_model;
           w.unknown.push_back(position + k >= known);
         end
         w.owner = t;
+        w.received_through = received_through;
         w.optional_write = optional_write;
         w.requested = 1'b0;
         w.beats_done = 0;
@@ -1127,8 +1142,10 @@ package isoe_model;
       // The engine may drop a PDU behind an error or still check it before the disable lands, so its
       // data may be written but its status never counts.
       if (p.after_error) begin
-        if (t != null && p.opcode() == OP_DATA_IN && t.pieces(p.field(40), p.data.size(), addresses_scratch, lengths_scratch))
+        if (t != null && p.opcode() == OP_DATA_IN && t.pieces(p.field(40), p.data.size(), addresses_scratch, lengths_scratch)) begin
+          count_received(t, p.data.size());
           predict_writes(t, p, 1'b1);
+        end
         return;
       end
 
@@ -1149,6 +1166,7 @@ package isoe_model;
             c.owes_sweep = 1'b1;
             return;
           end
+          count_received(t, p.data.size());
           predict_writes(t, p, 1'b0);
           t.bytes_received += p.data.size();
           t.next_datasn++;
@@ -1235,6 +1253,7 @@ package isoe_model;
         EXC_DATA_DIGEST: begin
           // only a Data-In segment goes to the host, sense data does not
           if (p.opcode() == OP_DATA_IN) begin
+            count_received(t, p.data.size());
             predict_writes(t, p, 1'b0, p.trim > 0 ? p.data.size() - p.trim : p.data.size());
             t.bytes_received += p.data.size();
           end
@@ -1285,6 +1304,7 @@ package isoe_model;
         fail($sformatf("host write to %h of %0d bytes, expected %h of %0d bytes for %s", address, length,
                        w.address, w.length, w.owner.name()));
       w.requested = 1'b1;
+      if (w.received_through > w.owner.received_floor) w.owner.received_floor = w.received_through;
       write_retire();
     endfunction
 
@@ -1310,6 +1330,7 @@ package isoe_model;
       end
       w.beats_done++;
       write_beats++;
+      if (w.received_through > w.owner.received_floor) w.owner.received_floor = w.received_through;
       if (last != (w.beats_done == beats))
         fail($sformatf("host write to %h of %0d bytes: last flag %0d on beat %0d", w.address, w.length, last,
                        w.beats_done));
@@ -1345,6 +1366,29 @@ package isoe_model;
                          t.name(), reads_out[i].address, reads_out[i].length));
           break;
         end
+    endfunction
+
+    // An aborted completion has no residual, flags, status or response, and it carries the bytes
+    // received or sent once the SCSI Command has left. The sweep waits for the transmit side to be
+    // idle, so every Data-Out of the task has left and been added by then.
+    function void check_aborted(isoe_task t, bit [127:0] word);
+      bit [31:0] bytes;
+      bit allowed;
+      string sums;
+      bytes = word[127:96];
+      if (word[95:56] != '0 || word[47:32] != '0)
+        fail($sformatf("aborted completion %h of %s has residual, flag, status or response bits set", word, t.name()));
+      if (!t.command_sent || !(t.read || t.write)) allowed = bytes == 0;
+      else if (t.write) allowed = bytes == t.bytes_sent;
+      else begin
+        allowed = bytes == 0 && t.received_floor == 0;
+        foreach (t.received_sums[i]) allowed |= bytes == t.received_sums[i] && bytes >= t.received_floor;
+      end
+      if (allowed) return;
+      sums = "";
+      foreach (t.received_sums[i]) sums = {sums, $sformatf(" %0d", t.received_sums[i])};
+      fail($sformatf("aborted completion %h of %s carries %0d bytes; sent %0d, received sums%s from %0d", word, t.name(),
+                     bytes, t.bytes_sent, sums, t.received_floor));
     endfunction
 
     function void completion(bit [127:0] word);
@@ -1383,6 +1427,7 @@ package isoe_model;
         fail($sformatf("completion %h for %s, expected one of:%s", word, t.name(), options));
         return;
       end
+      if (t.cpl_kind[match] == KIND_ABORTED) check_aborted(t, word);
       if (t.cpl_kind[match] != KIND_ABORTED && !t.cpl_allowed)
         fail($sformatf("completion %h for %s before its PDU was received", word, t.name()));
       if (t.writes_open != 0)
