@@ -1098,6 +1098,14 @@ module isoe_tb;
            rd_address.size() == 0;
   endfunction
 
+  // quiet but for live tasks of one connection whose data has all been written
+  function automatic bit quiet_but(int conn);
+    foreach (model.by_host[id]) if (model.by_host[id].conn != conn || model.by_host[id].writes_open != 0) return 1'b0;
+    for (int i = 0; i < 64; i++) if (model.conns[i].enabled && model.conns[i].nop_ttt.size() != 0) return 1'b0;
+    return model.reads.size() == 0 && model.reads_out.size() == 0 && target.quiet() && cmd_queue.size() == 0 &&
+           rx_raw.size() == 0 && !rx_busy && !tx_open && rd_address.size() == 0;
+  endfunction
+
   task automatic wait_quiet(input string what, input int limit);
     int waited;
     waited = 0;
@@ -2133,6 +2141,105 @@ module isoe_tb;
     for (int i = 0; i < 10; i++) submit(make_task(conn, i % 3, 150, 2, 0), 0);
     wait_quiet("window of one", 20000);
     check_connection_row(conn);
+  endtask
+
+  // descriptor window reader
+  bit window_reads_on = 1'b0;
+  bit window_reader_busy = 1'b0;
+  int window_reads = 0;
+
+  task automatic start_window_reads();
+    window_reads_on = 1'b1;
+    window_reader_busy = 1'b1;
+    window_reads = 0;
+    fork
+      begin
+        while (window_reads_on && !failed) begin
+          logic [31:0] status;
+          apb_write(REG_WIN_CMD, 32'(TABLE_D << 4) | 32'(random.range(0, 40) << 8));
+          do apb_read(REG_WIN_STATUS, status); while (status[0] && !failed);
+          window_reads++;
+        end
+        window_reader_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_window_reads();
+    window_reads_on = 1'b0;
+    while (window_reader_busy && !failed) @(posedge clk);
+  endtask
+
+  // Reads answered by short Data-In with status, writes solicited 64 bytes at a time, NOP-Ins and
+  // commands without data on three connections, while the APB window reads descriptor rows of live
+  // tasks. Every client of the descriptor group then issues at once, so the parser's updates wait
+  // for their grant behind the others. The read connection is then disabled and swept, first while
+  // its Data-In still arrives and then with the last Data-In of every read held back, so that each
+  // aborted read carries the bytes of the Data-In before it.
+  task automatic test_descriptor_contention();
+    isoe_pdu kept[$];
+    int seen;
+    int waited;
+    configure(31, 1, 0, 1, 0, 64, 256, 64, 32'd60, 32'd600, 64);
+    configure(32, 0, 0, 1, 0, 1024, 4096, 1024, 32'd70, 32'd700, 250);
+    enable_connection(31);
+    enable_connection(32);
+    target.conns[31].r2t_all_at_once = 1'b0;
+    target.conns[31].r2t_burst = 64;
+
+    for (int round = 0; round < 2; round++) begin
+      configure(30, 0, 1, 1, 0, 1024, 65536, 65536, 32'd50 + 32'(1000 * round), 32'd500 + 32'(1000 * round), 64);
+      enable_connection(30);
+      target.conns[30].data_in_min = 16;
+      target.conns[30].data_in_max = 48;
+      target.conns[30].status_in_data_percent = 100;
+      start_window_reads();
+      target.hold = (round == 1);
+      seen = target.commands_seen;
+      for (int i = 0; i < 24; i++) begin
+        submit(make_task(30, KIND_READ, random.range(64, 600), random.range(1, 4), 0), 0);
+        submit(make_task(31, KIND_WRITE, random.range(64, 700), random.range(1, 4), 0), 0);
+        submit(make_task(32, KIND_NONE, 0, 1, 0), 0);
+        if (i % 4 == 0) target.ping(31, random.next() & 32'h7fff_ffff, {random.next(), random.next()});
+        if (i % 4 == 2) target.ping(30, random.next() & 32'h7fff_ffff, {random.next(), random.next()});
+      end
+
+      if (round == 0) begin
+        // The model takes the disable when the APB write completes, so no header may be taken meanwhile.
+        wait_commands_seen(seen + 30, 20000);
+        cmd_hold = 1'b1;
+        wait_cycles(4);
+        disable_connection(30);
+        cmd_hold = 1'b0;
+      end else begin
+        // the last Data-In of each read, which carries its status, stays at the target
+        wait_commands_seen(seen + 72, 20000);
+        kept.delete();
+        foreach (target.held[k])
+          if (target.held[k].conn == 30 && target.held[k].opcode() == OP_DATA_IN && target.held[k].header[1][0])
+            kept.push_back(target.held[k]);
+          else target.out.push_back(target.held[k]);
+        target.held.delete();
+        target.hold = 1'b0;
+        waited = 0;
+        while (!quiet_but(30) && !failed) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 40000) fail($sformatf("watchdog: traffic beside the held reads not finished: %s", model.owed()));
+        end
+        disable_connection(30);
+      end
+      sweep_connection(30);
+      wait_quiet("descriptor group contention", 40000);
+      stop_window_reads();
+
+      // Data-In that arrives after the disable is dropped and counted, in a number that the race sets.
+      check_errors((round == 0) ? 3'b001 : 3'b000);
+      $display("%0d: round %0d: %0d descriptor window reads beside the traffic, %0d Data-In with status held back", cycle,
+               round, window_reads, kept.size());
+    end
+    check_connection_row(31);
+    check_connection_row(32);
   endtask
 
   task automatic test_sweep();
@@ -3644,6 +3751,8 @@ module isoe_tb;
     if (test_name == "cmdsn_window") begin
       begin_phase("cmdsn_window");
       test_cmdsn_window();
+      next_phase("descriptor_contention");
+      test_descriptor_contention();
       run_done = 1'b1;
     end
   end
