@@ -1484,6 +1484,53 @@ module isoe_tb;
     check_connection_row(14);
   endtask
 
+  // Write A gets two R2Ts of one PDU each and write B one R2T of 32 PDUs, released as A1, B, A2, and
+  // the target answers A's first Data-Out with CHECK CONDITION. A's completion then waits through B's
+  // slow burst, and A2's Data-Out is built behind B's last PDUs while the stream still holds them.
+  // A's completion must carry both Data-Out and may only be posted once the second has left.
+  task automatic test_status_behind_burst();
+    isoe_task a;
+    isoe_task b;
+    isoe_pdu first;
+    isoe_pdu second;
+    isoe_pdu burst;
+    int seen;
+    configure(34, 0, 1, 1, 0, 256, 256, 256, 32'd40, 32'd400, 16);
+    configure(35, 1, 0, 1, 0, 256, 8192, 256, 32'd50, 32'd500, 16);
+    enable_connection(34);
+    enable_connection(35);
+    target.conns[34].r2t_burst = 256;
+    target.conns[34].status_after = 1;
+    target.conns[35].r2t_burst = 8192;
+    rd_latency_min = 40;
+    rd_latency_max = 80;
+    tx_ready_percent = 25;
+
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    a = make_task(34, KIND_WRITE, 512, 3, 0);
+    b = make_task(35, KIND_WRITE, 8192, 12, 0);
+    submit(a, 0);
+    submit(b, 0);
+    wait_commands_seen(seen + 2, 4000);
+    if (target.held.size() != 3) fail($sformatf("%0d R2Ts held, expected 3", target.held.size()));
+    foreach (target.held[k])
+      if (target.held[k].conn == 35) burst = target.held[k];
+      else if (first == null) first = target.held[k];
+      else second = target.held[k];
+    target.held.delete();
+    target.out.push_back(first);
+    target.out.push_back(burst);
+    target.out.push_back(second);
+    target.hold = 1'b0;
+    wait_quiet("status of a write behind another task's burst", 20000);
+    $display("%0d: %s: completion with %0d bytes sent", cycle, a.name(), a.bytes_sent);
+    if (a.bytes_sent != 512) fail($sformatf("%s ended with %0d bytes sent, so its second R2T was not built behind the burst",
+                                            a.name(), a.bytes_sent));
+    check_connection_row(34);
+    check_connection_row(35);
+  endtask
+
   // a NOP-In that the target had queued, taken out so that the bench decides when it is sent
   function automatic isoe_pdu detached_ping(int conn);
     bit hold;
@@ -3671,6 +3718,8 @@ module isoe_tb;
       test_r2t_window();
       next_phase("early_status");
       test_early_status();
+      next_phase("status_behind_burst");
+      test_status_behind_burst();
       next_phase("long_sg_entry");
       test_long_sg_entry();
       run_done = 1'b1;
