@@ -177,3 +177,109 @@ all twelve runs on the RTL and on the mutant with every port transfer logged:
 
 The mutant therefore changes only timing that the specification leaves free. It stays listed as a
 survivor, since the check does not prove it equal.
+
+Survivors of run 24
+-------------------
+
+Run 24's check left two survivors in the control draw: 103, the ``d_ungranted`` mutant above (now
+at line 714), and 106, ``rd_done`` inverted where ``isoe`` feeds the read arbiter's list of
+host-read tags. We applied both by hand to copies of the RTL under ``build/``, built the bench with
+the sign-off Verilator command and bound probe modules into the copies to count the internal cases
+that each argument rests on. The probes stay out of the bench, which reads only ports.
+
+With mutant 103 the flop holds only in the cycle after a take, so ``d_granted`` rises two cycles
+after every take even while the request still waits for its grant. Three readers use fields that
+the parser writes: the parser itself, through the same port register, the completion unit's sweep
+read of the bytes received, and the scheduler's R2T stage, which reads the status-taken bit. The
+completion unit is the client right after the parser in the group's round-robin order, so once the
+parser has lost one grant the arbiter comes back to the parser first. The scheduler can be granted
+ahead of it, but it reads the row for an R2T at least ten cycles after the R2T's commit, and a
+waiting request loses at most five grants, one to each other client. Tag reuse is further off
+still.
+
+With mutant 106 the list empties one entry a cycle. A read is listed by the builder that owns the
+port, which stays busy with the read's task until it has handed over every PDU of the job. The PDU
+merge register lists the PDU it holds, and the transmit stream lists each PDU from acceptance to its
+``tlast`` beat and takes read data only for PDUs it has accepted. Some other entry therefore names
+the task of every listed read in every cycle, and the list never fills, so removing it changes no
+look-up.
+
+Figures from the probes over the twelve runs, new phases included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - RTL
+   * - Parser descriptor requests
+     - 8,682
+   * - Of them not yet granted two or more cycles after the take
+     - 371, at most 3 cycles
+   * - Cycles in which mutant 103 raises ``d_granted`` early
+     - 383
+   * - Of them with a place entry, or a NOP-In or R2T commit, waiting on it
+     - 38 and 83
+   * - Requests to the same row granted ahead of a waiting parser request and taken after it
+     - 0 (11 taken in the same cycle or before)
+   * - Earliest reallocation of a tag after its last place entry left the parser
+     - 16 cycles
+   * - Read-list entries checked against the other look-up entries, cycle by cycle
+     - 216,100 in 73,037 cycles
+   * - Of them named by no other entry
+     - 0
+   * - Peak occupancy of the read list and of the segment queue
+     - 15 of 32 and 8 of 8
+
+The bench gained three checks for the cases these arguments rest on. The model now checks every
+aborted completion in full, including the bytes received of a read, which must be one of the running
+sums of its Data-In and at least the sum up to the last one whose data reached the host. The
+``cmdsn_window`` run gained ``descriptor_contention``, in which all six descriptor clients issue at
+once beside APB window reads of descriptor rows, and the read connection is swept once while its
+Data-In arrives and once with each read's last Data-In held back (24 aborted reads with data). The
+``write_r2t`` run gained ``status_behind_burst``, in which a write's last Data-Out waits in the merge
+register behind another task's burst while the write's early CHECK CONDITION waits for it. Results
+on hand-made copies of the RTL, all twelve runs each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Copy
+     - Bench before
+     - Bench after
+   * - Aborted read reports descriptor word 0 as its bytes
+     - passes
+     - ``errors``, ``sweep``, ``cmdsn_window`` fail
+   * - Aborted write reports 0 bytes
+     - passes
+     - ``sweep`` fails
+   * - Read list and merge register entry both off the look-up
+     - passes
+     - ``write_r2t`` fails
+   * - Merge register entry alone off the look-up
+     - passes
+     - passes
+   * - Mutant 103, mutant 106
+     - pass
+     - pass
+
+The merge register's entry is covered by the read list in the same way, because a PDU in the merge
+register has had none of its read data taken yet. Each of the two guards is therefore redundant
+while the other is there, and only both together can be caught.
+
+On the branch, ``signoff run signoff/isoe.toml --only design,bench -j 4`` passed all twelve runs
+with 13.6 s of simulation together, against 13.9 s before. The machine was shared, so we timed the
+two changed runs five times each: ``cmdsn_window`` went from 0.24 to 0.71 s and ``write_r2t`` from
+1.36 to 1.49 s. ``--only mutants -j 4`` then gave the same draw in 383 s:
+
+=============================================  ==========  =====
+Draw                                           Caught      Bar
+=============================================  ==========  =====
+30 over all modules (two proved equal)         30 of 30    85%
+20 more in control logic (one proved equal)    18 of 20    70%
+=============================================  ==========  =====
+
+Mutants 103 and 106 still survive. Neither changes a port value under any input we found, and
+103 moves only timing that the specification leaves free. ``--only coverage -j 4`` gave 98.86% of
+lines and 98.24% of branches (run 24: 98.80% and 98.05%). The gate-level runs were not repeated.
