@@ -15,11 +15,14 @@ under ``signoff run --only design,bench`` on the frozen RTL at one builder, whic
 ``make unit`` run on the frozen RTL.
 Model runs are those of ``make model``. A check marked "not run" has no result yet.
 
-Release 1.0 rests on run 18 (commit c392ec9, whose RTL, bench and models the release commit
+Release 1.1 rests on run 26 (commit 699949f, whose RTL, bench and models the release commit
 keeps unchanged). There the twelve bench runs passed in sign-off's bench check and again in
 gate-level simulation of the synthesized and the final netlists (24 of 24), with 30 of 30 and 18 of
-20 mutants caught. ``make unit`` and ``make model`` are not part of ``make signoff`` and were not
-run on that commit, so their results below are those of the runs named with them.
+20 mutants caught. Against release 1.0 (run 18, commit c392ec9) the RTL and models are unchanged,
+and the bench checks every aborted completion in full and has two more phases
+(``descriptor_contention`` in ``cmdsn_window`` and ``status_behind_burst`` in ``write_r2t``).
+``make unit`` and ``make model`` are not part of ``make signoff`` and were not run on either
+commit, so their results below are those of the runs named with them.
 
 .. list-table::
    :header-rows: 1

@@ -1711,6 +1711,9 @@ kept for the final extraction. The two flavours share footprint and pins, so no 
 ``u_dau/u_conn/client_port[0]`` and took the skew from 65.4 to 56.3 ps (427.5 to 483.8 ps), with
 setup at SS unchanged at +36.6 ps. Since a skew above 55 ps now starts the ECO's swaps, its hold
 swaps run too, and 7 clock buffers went to SLVT for hold, taking hold at FF from +0.4 to +2.2 ps.
+In run 26 the routed registers lay 56.9 ps apart. One leaf buffer went to SLVT for skew and the
+registers ended 53.7 ps apart at sign-off extraction (428.7 to 482.4 ps), with the gated groups'
+means at -18.9 to +21.1 ps from the register mean.
 
 Port budgets
 ============
@@ -2123,6 +2126,38 @@ skew stays inside the 60 ps aim, and the wire is the estimation error of the fit
 net with many loads (section Estimation RC). Together, each at its largest, they come to
 35 + 60 + 43 = 138 ps, so the placement margin is now 140 ps. That covers the trial's 127 ps with
 13 ps to spare for the spread of that loss from run to run.
+
+Run 26 is the first complete run with the gate move and the 140 ps margin, and it checks all three
+margins. Its worst sign-off endpoint was ``u_rx_parser/u_data/u_queue/g_entry[1].u_gate/u_icg/ENA``
+at +48.7 ps, with 338 endpoints within 50 ps of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst endpoint's loss
+     - Largest loss within 50 ps
+     - Margin needed
+     - Flow's margin
+   * - Placement
+     - -10.2 ps
+     - 92.4 ps (``u_rx_parser/k_received[18]``)
+     - 93 ps
+     - 140 ps
+   * - Clock tree
+     - -24.8 ps
+     - 84.0 ps (``u_rx_parser/k_received[18]``)
+     - 84 ps
+     - 90 ps
+   * - Global route
+     - -23.1 ps
+     - 26.2 ps (``u_apb_regs/g_word[6].data_q[13]``)
+     - 27 ps
+     - 60 ps
+
+Every stage's margin covers its loss, so the flow's margins stand as run 26 checked them: 140 ps at
+placement (derived above from the trial), 90 ps at the tree and 60 ps at global route (runs 16 to
+20). The tree's is the closest, 6 ps above its need.
 
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up

@@ -223,10 +223,28 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers after 8 iterations; sign-off DRC and routing pass
      - 141,831 standard cells and 16 macros at synthesis; 171,259 instances after global route; 12,809 hold buffers at the tree
      - 24-port-model-signoff.rst
+   * - 25
+     - placement (``make signoff`` from an empty build folder, with the clock-gate move); stopped in the tree stage, since its placement matched the trial of run 24's record exactly
+     - +28.1 (placement)
+     - 0
+     - not reached
+     - n/a
+     - not reached
+     - 141,831 standard cells and 16 macros at synthesis
+     - 26-margin-and-skew-signoff.rst
+   * - 26
+     - sign-off with the clock-gate move, a 140 ps placement margin and the ECO's skew swaps; SIGNOFF PASS and all 11 own checks pass (clock skew 53.7 ps, stage margins 93, 84 and 27 ps needed against 140, 90 and 60); the block is signed off
+     - +48.7 (sign-off, extracted)
+     - 0
+     - +2.1 (sign-off); -0.3 at FF before the ECO
+     - 0
+     - 0 router markers after 8 iterations; sign-off DRC and routing pass
+     - 141,831 standard cells and 16 macros at synthesis; 171,826 instances after global route; 13,381 hold buffers at the tree
+     - 26-margin-and-skew-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 24 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 26 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 24's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 26's
 figures, written by ``signoff run --record``.

@@ -8,54 +8,54 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 24: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 26: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The signoff command passes: run 24 (runs/24-port-model-signoff.rst) took commit c6a4e54 from an
-empty build folder through `make signoff` and gave `SIGNOFF PASS` in both modes (28 checks, the
-lock included), with setup +36.6 ps and hold +0.29 ps. The block is still **not signed off**,
-because two of the project's own checks fail. Placement's stage margin needs 162 ps against the
-120 ps that the flow applies: placement's clock-gate and port models took the need down from run
-21's 274 ps, and what is left is at clock-gate enables, since the tree builder moves every gate to
-the centre of its registers after placement has timed the enable net. Placement now moves the
-gates there itself, and a trial of that change through the final stage took the need to 127 ps,
-still 7 ps short, with no sign-off run yet. The clock skew between
-`clk` registers is 65.4 ps against the 60 ps aim (run 21: 54.3 ps), and 59.0 ps in that trial. The RC fit (three attempts)
-also stays open. All three stand in `signoff/pending`. Figures in the table below that name run 19
-are the last that a run record gives: later runs passed those checks too, but their records kept
-no figures for them.
+The block is **signed off**. Run 26 (runs/26-margin-and-skew-signoff.rst) took commit 699949f
+through `make signoff` and gave `SIGNOFF PASS` in both modes (28 checks, the lock included), with
+setup +48.7 ps and hold +2.1 ps, and every one of the project's own checks passed (11 of 11: scan
+shift, the reset check, the floorplan targets, the stage margins, the clock skew, the views and the
+damaged copies). Its build folder was empty when the run began with `make groute` on ec1fca6. The
+clone then moved to 699949f, whose changes touch no input of the stages up to global route, before
+`make signoff` went on from detailed route.
 
-Release 1.0 (tag v1.0) rests on run 18 (runs/18-leaf-repair-signoff.rst), commit c392ec9, whose
-`make signoff` gave `SIGNOFF FAIL` only on two stale pending rows, which the release commit
-removes. A full sign-off of the release commit itself has not been run.
+The RC fit stays open in `signoff/pending` after three attempts: 27.7% of arcs within 10% of
+extraction against 90% (runs/11-rc-fit.rst). The requirements let a target that three
+well-founded attempts have missed stand with its best figure, so it does not hold up the sign-off.
+
+Release 1.1 (tag v1.1) is the commit that adds run 26's record to 699949f and changes nothing but
+documents, runs/ and the pending list. A `make signoff` of the tagged commit itself from an empty
+build folder had not finished when it was tagged. Release 1.0 (tag v1.0) rests on run 18.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +36.6 ps at sign-off in `func` (run 21: +50.6 ps) | run 24, c6a4e54 |
-| Hold | at FF | +0.29 ps at sign-off, with nothing for the ECO to repair (run 21: +2.1 ps after 16 clock-buffer swaps) | run 24, c6a4e54 |
-| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 19, b50e100 |
-| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 19, b50e100 |
-| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 19, b50e100 |
-| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 24, c6a4e54 |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +48.7 ps at sign-off in `func` (run 24: +36.6 ps) | run 26, 699949f |
+| Hold | at FF | +2.1 ps at sign-off, after the ECO's swaps of 1 cell and 9 clock buffers to SLVT (-0.3 ps before them; run 24: +0.29 ps) | run 26, 699949f |
+| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 26, 699949f |
+| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 26, 699949f |
+| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 26, 699949f |
+| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 26, 699949f |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 19 |
 | Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 19, b50e100 |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 24, c6a4e54 |
-| SLVT share | 35% or less | 13.4% of cells on the routed database (21,474 of 160,443) | run 24, c6a4e54 |
-| Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS (run 09: 8.78% and 8.42%) | run 19, b50e100; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.5 mW at TT (161.47 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 24, c6a4e54 |
-| Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.305 ns at SS (run 18: 0.288 ns) | run 19, b50e100 |
-| Clock slew | at most 60 ps (sign-off limit) | 44.8 ps at TT, met at every corner | run 19, b50e100 |
-| Clock skew between `clk` registers | aim 60 ps at SS | 65.4 ps at extraction, over the aim and listed as `clock_skew` (run 21: 54.3 ps) | run 24, c6a4e54 |
-| Hold buffers | as few as the tree allows | 12,809 at the tree and 1,973 at global route (1,963 and 10 in its two passes; run 21: 14,326 and 1,577) | run 24, c6a4e54 |
-| Scan | 16 chains in clk and one in pclk, balanced | 14 chains of 2,015 and 2 of 2,014 flops in clk, 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 19, b50e100 |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.05% of branches | run 19, b50e100 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | run 24, c6a4e54 |
+| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 26, 699949f |
+| SLVT share | 35% or less | 13.5% of cells on the routed database (21,722 of 161,010) | run 26, 699949f |
+| Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS (run 09: 8.78% and 8.42%) | run 26, 699949f; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
+| Power | from the sustained workload | 161.5 mW at TT (161.51 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 26, 699949f |
+| Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.280 ns at SS | run 26, 699949f |
+| Clock slew | at most 60 ps (sign-off limit) | 45.3 ps at TT, met at every corner | run 26, 699949f |
+| Clock skew between `clk` registers | aim 60 ps at SS | 53.7 ps at extraction (428.7 to 482.4 ps; run 24: 65.4 ps) | run 26, 699949f |
+| Hold buffers | as few as the tree allows | 13,381 at the tree and 1,948 at global route (1,942 and 6 in its two passes; run 24: 12,809 and 1,973) | run 26, 699949f |
+| Scan | 16 chains in clk and one in pclk, balanced | chains of 2,014 to 2,015 flops in clk and 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 26, 699949f |
+| Coverage | 90% of lines and branches | 98.86% of lines, 98.24% of branches | run 26, 699949f |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; survivors 103 and 106 are argued in runs/04-mutants.rst, not caught | run 26, 699949f |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | run 24 needs 162, 68 and 50 ps at placement, tree and global route against the flow's 120, 90 and 60 ps, so placement falls short; listed as `stage_margins` (run 21, without placement's models: 274, 83 and 56 ps) | run 24, c6a4e54; tree and global-route margins set from runs 16 to 20 |
+| Stage margins | cover each stage's loss to sign-off | 93, 84 and 27 ps needed at placement, tree and global route against the flow's 140, 90 and 60 ps (run 24: 162, 68 and 50 against 120, 90 and 60) | run 26, 699949f; placement's margin derived from the trial in runs/24-port-model-signoff.rst, the tree's and global route's from runs 16 to 20 |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
-causes.
+causes. Known weaknesses: hold at FF is met by 2.1 ps, the tree's margin covers its loss by 6 ps,
+the ECO's buffering stays off while its route stops with DRT-1231, mutants 103 and 106 survive, and
+about 20 register bits are never read.
 
 ## Layout of the repository
 
@@ -95,9 +95,9 @@ each step's time (906 s on this machine, run 14). Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
-| `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold (data cells, and the clock buffer above a capture register) and slew; its buffering tier is off while its route stops with DRT-1231 |
+| `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold (data cells, and the clock buffer above a capture register), clock skew (the clock buffer above the latest `clk` registers) and slew; its buffering tier is off while its route stops with DRT-1231 |
 | `make final` | extraction, final timing, netlist, DEF and GDS, and a picture of the routed block |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, clock skew, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
 | `make rc-fit`, `make margins`, `make clock-skew` | the RC fit against extraction, the setup margin of each stage, and the clock skew between `clk` registers by clock-gate group |
 | `make gate-latency` | the insertion delay below each clock gate on the final database (or `GATE_STAGE=cts`), fitted against its register count, and what the tree adds to the core port paths, written into `flow/gate_latency_fit.tcl`, which placement uses |
