@@ -1,5 +1,5 @@
 The frozen RTL: review fixes, bench, synthesis and placement
-===========================================================
+============================================================
 
 The second design review gave six cases (*Guanaco-ISOE design review*, section Second review,
 rows S1 to S6). Cases 1 and 4 held only for the plan and needed rules in the specification, with
