@@ -16,7 +16,7 @@ under ``signoff run --only design,bench`` on the frozen RTL at one builder, whic
 Model runs are those of ``make model``. A check marked "not run" has no result yet.
 
 Release 1.1 rests on run 26 (commit 699949f, whose RTL, bench and models the release commit
-keeps unchanged). There the twelve bench runs passed in sign-off's bench check and again in
+keeps unchanged), and run 27 of the release commit itself gave the same results. There the twelve bench runs passed in sign-off's bench check and again in
 gate-level simulation of the synthesized and the final netlists (24 of 24), with 30 of 30 and 18 of
 20 mutants caught. Against release 1.0 (run 18, commit c392ec9) the RTL and models are unchanged,
 and the bench checks every aborted completion in full and has two more phases

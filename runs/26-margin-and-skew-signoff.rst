@@ -1,5 +1,5 @@
-Runs 25 and 26: the block signed off
-====================================
+Runs 25 to 27: the block signed off
+===================================
 
 Run 26 is the first run in which the signoff command and every one of the project's own checks
 pass: ``SIGNOFF PASS`` in both modes with the lock checked, and ``11 passed, 0 failed`` from
@@ -120,6 +120,24 @@ that needed 127 ps in the trial end more than 50 ps above the worst here, so the
 The tree's margin is the tightest: 84 ps needed against 90 ps, at an endpoint that lost 67.6 ps
 from the tree in run 24 as well.
 
+Run 27: the release commit
+--------------------------
+
+Run 27 is ``make signoff THREADS=8 RECORD=1`` in a fresh clone of the tag v1.1 (f551848), which
+adds only documents, records and the pending list to 699949f, with an empty build folder and the
+lock beside it, in one call. Its placement, tree and global-route slack files and the router's
+marker counts matched run 26's, and it ended with the same figures::
+
+  eco: threshold-voltage swaps in place, 0 for setup, 1 for hold, 8 clock buffers for hold, 1 for skew, 0 for slew
+  final: slow setup WNS    48.7 ps, TNS        0.0 ps, hold WNS   10.9 ps, TNS      0.0 ps
+  final: fast setup WNS   252.4 ps, TNS        0.0 ps, hold WNS    2.1 ps, TNS      0.0 ps
+  clock_skew: pass, skew 53.7 ps within 60 ps
+  stage_margins: every stage's margin covers its loss
+  SIGNOFF PASS isoe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  11 passed, 0 failed
+
+The ``runs/signoff.csv`` that it wrote is identical to run 26's, so the file stays as committed.
+
 What stays open
 ---------------
 
@@ -127,5 +145,3 @@ What stays open
 * Hold at FF is met by 2.1 ps, and the ECO acts only on a miss or a skew above 55 ps.
 * The ECO's buffering stays off while its route stops with DRT-1231, which was not probed here.
 * The tree's margin covers its loss by 6 ps only.
-* The tagged release commit differs from 699949f in documents alone. Its own ``make signoff``
-  has not finished in this record.

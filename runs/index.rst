@@ -241,6 +241,15 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers after 8 iterations; sign-off DRC and routing pass
      - 141,831 standard cells and 16 macros at synthesis; 171,826 instances after global route; 13,381 hold buffers at the tree
      - 26-margin-and-skew-signoff.rst
+   * - 27
+     - sign-off of the release commit v1.1 (``make signoff`` from an empty build folder); SIGNOFF PASS and all 11 own checks pass, with run 26's figures
+     - +48.7 (sign-off, extracted)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC and routing pass
+     - as run 26
+     - 26-margin-and-skew-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and

@@ -23,8 +23,9 @@ extraction against 90% (runs/11-rc-fit.rst). The requirements let a target that 
 well-founded attempts have missed stand with its best figure, so it does not hold up the sign-off.
 
 Release 1.1 (tag v1.1) is the commit that adds run 26's record to 699949f and changes nothing but
-documents, runs/ and the pending list. A `make signoff` of the tagged commit itself from an empty
-build folder had not finished when it was tagged. Release 1.0 (tag v1.0) rests on run 18.
+documents, runs/ and the pending list. Run 27 took the tagged commit from an empty build folder
+through `make signoff` in one call and gave run 26's figures: `SIGNOFF PASS`, 11 of 11 own checks,
+and the same `runs/signoff.csv`. Release 1.0 (tag v1.0) rests on run 18.
 
 ## Targets and measured results
 
