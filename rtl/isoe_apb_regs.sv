@@ -362,6 +362,7 @@ module isoe_apb_regs
   // sweep state
   typedef enum logic [1:0] {
     SWEEP_IDLE,
+    SWEEP_SETTLE,
     SWEEP_WAIT,
     SWEEP_RUN
   } sweep_state_t;
@@ -700,8 +701,14 @@ module isoe_apb_regs
         SWEEP_IDLE: begin
           if (sweep_write) begin
             sweep_conn <= write_data_c[5:0];
-            sweep_state <= SWEEP_WAIT;
+            sweep_state <= SWEEP_SETTLE;
           end
+        end
+
+        // The command manager registers cmd_busy against sweep_conn, so for one cycle after the write
+        // it still describes the connection swept before. It is read only from the cycle after that.
+        SWEEP_SETTLE: begin
+          sweep_state <= SWEEP_WAIT;
         end
 
         // no command of this connection may be on its way to the list
