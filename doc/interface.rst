@@ -1148,9 +1148,9 @@ Shared resources
    * - Completion port
      - Completions and a sweep
      - A completion taken before the sweep's scan is posted first. No other completion is taken
-       during the scan. Each task gets one completion, status, exception or aborted. Data or status
-       that reaches placement for a disabled connection is dropped and its task is aborted by the
-       sweep. The scan aborts exactly the tasks of the swept connection that were allocated when it
+       during the scan. Each task gets one completion, status, exception or aborted. Data and status
+       of a PDU taken while its connection was enabled are written and posted before the scan, even
+       if the connection has been disabled since. The scan aborts exactly the tasks of the swept connection that were allocated when it
        began, and never a task of another connection, even one allocated during the scan to a tag
        whose previous task was of the swept connection.
    * - Connection enable bit

@@ -1385,8 +1385,10 @@ module isoe_rx_parser
       recent_conn <= event_conn;
   end
 
-  // Nothing of a connection that is no longer enabled is held here or waits for a grant.
-  assign rx_idle = ~(k_valid & ~k_enabled) & ~c_ungranted & ~d_ungranted & ~(event_pending & event_disable);
+  // Nothing of a connection that is no longer enabled is held here or waits for a grant, and no place
+  // entry waits for placement, which places and posts every entry it is given.
+  assign rx_idle = ~(k_valid & ~k_enabled) & ~c_ungranted & ~d_ungranted & ~(event_pending & event_disable)
+                 & ~place_valid;
 
   // -------------------------------------------------------------------------------------------------
   // data stage

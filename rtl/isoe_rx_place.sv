@@ -302,7 +302,6 @@ module isoe_rx_place
   logic [127:0] token_build;
   logic         walk_done;
   logic         tail_piece;
-  logic         enabled;
 
   // data input window
   logic [1:0]   in_count;
@@ -435,7 +434,6 @@ module isoe_rx_place
   // -------------------------------------------------------------------------------------------------
   // walker
 
-  assign enabled = conn_enable[entry_conn];
   assign tail_piece = (walk_remain != 24'd0) || mode_post;
   assign stage_hit = stage_valid && (stage_index == fetch_index);
   assign ahead_hit = ahead_valid && (ahead_index == fetch_index);
@@ -524,14 +522,15 @@ module isoe_rx_place
             mode_cond <= 1'b0;
             walk_state <= WALK_TAIL;
 
-            // Data of a disabled connection is dropped and its status is left to the sweep. An exception
-            // always names a live task and is posted, because it disabled the connection itself.
+            // The parser makes an entry only for a PDU that it took while the connection was enabled,
+            // and the sweep waits for every entry, so an entry is placed and posted even when the
+            // connection has been disabled since, for example by the data digest of this very PDU.
             if (entry_kind == KIND_EXCEPTION) begin
               mode_post <= 1'b1;
               if (!(cur_valid && (cur_tag == entry_tag))) begin
                 walk_state <= WALK_FETCH;
               end
-            end else if (enabled) begin
+            end else begin
               if ((entry_kind != KIND_STATUS) && (walk_remain != 24'd0)) begin
                 mode_place <= 1'b1;
                 mode_post <= 1'b1;

@@ -206,7 +206,6 @@ module isoe_rx_place_tb;
                       input int total);
     int pdu;
     int dropped;
-    logic enabled;
     logic placed;
     logic post;
     logic [127:0] word;
@@ -251,13 +250,13 @@ module isoe_rx_place_tb;
       handover_sent++;
     end
 
-    enabled = conn_enable[conn];
-    placed = enabled && (kind != 2'd2) && (kind != 2'd3) && (length != 0);
+    // Every entry is placed and posted, also after its connection has been disabled.
+    placed = (kind != 2'd2) && (kind != 2'd3) && (length != 0);
     dropped = 0;
     if (placed) begin
       expect_pieces(pdu, first, offset, length, dropped);
     end
-    post = (kind == 2'd3) || (enabled && (kind != 2'd0)) || (placed && (digest_bad || dropped != 0));
+    post = (kind != 2'd0) || (placed && (digest_bad || dropped != 0));
     if (placed && dropped != 0) begin
       e_sg_end++;
     end
@@ -804,7 +803,8 @@ module isoe_rx_place_tb;
     q_beat_time.push_back(held_time);
     drain("status held until the data digest of its own PDU");
 
-    // disabled connection, exceptions of its tasks, sense data on a response
+    // connection disabled after its entries were made, exceptions of its tasks, sense data on a
+    // response
     conn_enable[9] = 1'b0;
     set_sg(80, 64'h0000_0070_0000_0000, 1000, 0, 1'b1, 16'h8000);
     set_sg(81, 64'h0000_0071_0000_0000, 1000, 0, 1'b1, 16'h8100);
@@ -815,7 +815,7 @@ module isoe_rx_place_tb;
     send(2'd2, 70, 8, 70, 0, 18, 8'd0, 1'b0, 113);
     drain("disabled connection and exceptions");
     if (host_beats != e_beats_total) begin
-      fail("data of a disabled connection reached the host");
+      fail("data of a connection disabled after its entries was not written in full");
     end
 
     // sustained rate: 64 back-to-back Data-In segments of 72 bytes, host always ready
