@@ -172,7 +172,7 @@ module isoe_rx_parser
   logic         hold_d_issued;
   logic         hold_c_skip;
   logic         hold_d_skip;
-  logic [31:0]  hold_hdigest;
+  logic [32:0]  hold_hdigest;
   logic         hold_hdigest_valid;
   logic [31:0]  hold_crc;
   logic         hold_crc_valid;
@@ -251,7 +251,7 @@ module isoe_rx_parser
   logic         h_d_issued;
   logic         h_c_skip;
   logic         h_d_skip;
-  logic [31:0]  h_hdigest;
+  logic [32:0]  h_hdigest;
   logic         h_hdigest_valid;
   logic [31:0]  h_crc;
   logic         h_crc_valid;
@@ -861,7 +861,7 @@ module isoe_rx_parser
     if (header_crc_valid)
       hold_crc <= header_crc;
     if (data_head)
-      hold_hdigest <= beat_data[31:0];
+      hold_hdigest <= {beat_keep[3], beat_data[31:0]};
   end
 
   // header wait stage
@@ -910,7 +910,7 @@ module isoe_rx_parser
     else if (h_from_hold)
       h_crc <= hold_crc;
     if (h_load ? (h_from_hold & ~hold_hdigest_valid) : (data_head & ~hold_valid))
-      h_hdigest <= beat_data[31:0];
+      h_hdigest <= {beat_keep[3], beat_data[31:0]};
     else if (h_from_hold)
       h_hdigest <= hold_hdigest;
   end
@@ -980,7 +980,9 @@ module isoe_rx_parser
   // checks in priority order of their exception codes
   assign check_disabled = ~conn_enable[h_conn] | (recent_valid & (recent_conn == h_conn));
   assign check_ahs = h_bhs[39:32] != 8'd0;
-  assign check_hdigest = current_hdigest & (~h_hdigest_valid | (h_hdigest != h_crc));
+  // The digest's top bit says that the beat kept all four of its bytes, so a packet of 49 to 51
+  // bytes fails as a missing digest whatever the bytes past tkeep hold.
+  assign check_hdigest = current_hdigest & (~h_hdigest_valid | (h_hdigest != {1'b1, h_crc}));
   assign check_unknown = ~task_pdu & ~is_nop & ~is_reject;
   assign check_itt = (task_pdu & ~live_task) | (is_nop & (itt != 32'hffff_ffff));
   assign check_statsn = (is_response | (is_data_in & h_bhs[8]) | is_r2t | is_nop) & (statsn != current_expstatsn);

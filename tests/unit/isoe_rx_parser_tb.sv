@@ -322,7 +322,8 @@ module isoe_rx_parser_tb;
   endfunction
 
   task automatic send_pdu(input int conn, input header_t h, input byte unsigned data [$], input bit hdigest,
-                          input bit ddigest, input bit bad_hdigest = 0, input bit bad_ddigest = 0);
+                          input bit ddigest, input bit bad_hdigest = 0, input bit bad_ddigest = 0,
+                          input int kept = 0);
     byte unsigned packet [$];
     byte unsigned span [$];
     logic [31:0] digest;
@@ -371,7 +372,10 @@ module isoe_rx_parser_tb;
         packet.push_back(digest[8*k +: 8]);
     end
 
+    // A packet cut to fewer bytes keeps the rest of its last beat's data with tkeep low.
     count = (packet.size() + 15) / 16;
+    if (kept != 0)
+      count = (kept + 15) / 16;
     for (int b = 0; b < count; b++) begin
       beat_t beat;
       beat.data = '0;
@@ -379,7 +383,7 @@ module isoe_rx_parser_tb;
       for (int k = 0; k < 16; k++) begin
         if (16*b + k < packet.size()) begin
           beat.data[8*k +: 8] = packet[16*b + k];
-          beat.keep[k] = 1'b1;
+          beat.keep[k] = (kept == 0) || (16*b + k < kept);
         end
       end
       beat.last = b == count - 1;
@@ -829,6 +833,19 @@ module isoe_rx_parser_tb;
     send_pdu(FAST_CONN, h, random_data(0), 1, 1);
     expect_event.push_back(EXC_CONN_DISABLED);
     drain();
+
+    // NOP-In of 49 to 51 bytes on a connection with header digests: the digest is missing, even when
+    // the bytes past tkeep hold the right one
+    for (int kept = 49; kept <= 51; kept++) begin
+      set_conn(FAST_CONN, 1, 1, 32'd1, 32'd9, 32'd0);
+      h = header(OP_NOP_IN, 32'hffff_ffff);
+      h.ttt = 32'hffff_ffff;
+      h.statsn = 0;
+      send_pdu(FAST_CONN, h, random_data(0), 1, 1, 0, 0, kept);
+      expect_event.push_back(EXC_HEADER_DIGEST);
+      expect_disable.push_back(6'(FAST_CONN));
+      drain();
+    end
 
     // a bad Data-In for a task whose status was taken names no live task, so it ends nothing
     set_conn(PLAIN_CONN, 0, 0, 32'd40, 32'd50, 32'd201);
