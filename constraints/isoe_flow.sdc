@@ -88,15 +88,16 @@ set_output_delay {*}$apb_clock -max 500 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[16]}]
 
 # scan_en changes only between shift cycles of the 100 MHz scan clock, and the sign-off shift
-# mode times it against that period. Here it gets ten core cycles for setup (9.43 ns, inside the
-# 10 ns shift period) and keeps its hold check at the launch edge, so repair sizes its tree
-# without chasing a one-cycle budget that no mode has.
+# mode times it from the tester's 4 ns launch against that period. Here it gets the same 4 ns
+# input delay and ten core cycles for setup (9.43 ns), which leaves its tree 5.43 ns, inside
+# the 5.9 ns that the shift mode allows. Its hold check stays at the launch edge.
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 # hold stays at the launch edge
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 # scan_en also reaches the SE pins of the pclk registers. That is no data crossing, since it
 # changes only between shift cycles, so it gets the same ten core cycles there in place of the
-# crossing bound below, which its input delay alone would exceed.
+# crossing bound below, which its input delay alone exceeds.
 set_max_delay 9430 -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Resets

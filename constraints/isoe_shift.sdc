@@ -17,8 +17,8 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # Scan controls
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the SE pins and the clock gates' test enables are
+# timed from the tester's 4 ns launch (port budgets below) within the 10 ns shift period.
 # Shift mode: the reset ports drive the logic directly, bypassing the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 # The tester holds the core reset inactive while the chains shift.
@@ -52,6 +52,12 @@ set_input_delay {*}$apb_clock -max 4000 $inputs
 set_input_delay {*}$apb_clock -min 0 $inputs
 set_output_delay {*}$apb_clock -max 4000 $outputs
 set_output_delay {*}$apb_clock -min 0 $outputs
+
+# scan_en to the pclk registers
+# The tester launches scan_en with the clk channel, and it also reaches the SE pins and clock
+# gates of the pclk registers. It changes only between shift cycles, so those paths get the
+# shift period, as in the clk domain, in place of the crossing bound below.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Clock crossings
 # clk and pclk come from separate tester channels and stay asynchronous. No chain crosses, so

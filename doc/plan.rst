@@ -178,9 +178,9 @@ Modes and scan
 
 Two modes are signed off. In ``func``, ``clk`` runs at 0.943 ns and ``pclk`` at 5.0 ns with
 ``scan_en`` and ``scan_mode`` held at 0. In ``shift``, both clocks run at 10.0 ns with
-``scan_en``, ``scan_mode``, ``rst_n`` and ``presetn`` held at 1. The flow's constraints leave
-``scan_en`` and ``scan_mode`` free, so that repair sees the shift paths through the clock gates,
-and only the sign-off modes fix them by case analysis.
+``scan_mode``, ``rst_n`` and ``presetn`` held at 1, and ``scan_en`` is timed from the tester's
+4 ns launch to every SE pin of the scan flops and clock gates. The flow's constraints leave
+``scan_en`` and ``scan_mode`` free, so that repair sees the shift paths through the clock gates.
 
 Every flop is a scan flop except the stages of ``isoe_sync`` and ``isoe_reset_sync``. Sixteen
 chains run in ``clk`` and one (chain 16) in ``pclk``, balanced to within 10%. They are first
@@ -204,14 +204,15 @@ The scan shift simulation through every chain (``make scan-flush``) runs on the 
 Timing exceptions
 -----------------
 
-Because the flow's constraints time ``scan_en`` against ``clk``, a plain one-cycle check would ask
-for its whole tree, which reaches every scan flop and clock gate, in one 0.943 ns cycle after a
-500 ps input delay, a budget that no mode has. ``scan_en`` only changes between shift cycles, and
-the sign-off ``shift`` mode times it against the 10 ns shift clock. The flow's constraints
-therefore give paths from ``scan_en`` a setup multicycle of 10 core cycles (9.43 ns, inside the
-shift period) and a hold multicycle of 9, which keeps the hold check at the launch edge. The
-sign-off constraints have no such exception. Every timing exception is listed below with its
-reason.
+``scan_en`` only changes between shift cycles. The sign-off ``shift`` mode times it from its 4 ns
+input delay against the 10 ns shift clock, which leaves its tree, to every scan flop and clock
+gate, about 5.9 ns after the 28 ps uncertainty and the SE setup time. The flow's constraints time
+it against ``clk``, where a plain one-cycle check would ask for the whole tree in 0.943 ns, a
+budget that no mode has. They give it the same 4 ns input delay and a setup multicycle of 10 core
+cycles (9.43 ns), so the tree gets 5.43 ns in the flow, less than in sign-off, and a hold
+multicycle of 9, which keeps the hold check at the launch edge. ``make check-scan-enable`` loads
+the ``shift`` constraints and fails unless every SE pin has a setup check from ``scan_en``.
+Every timing exception is listed below with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,12 @@ reason.
    * - Setup multicycle 10 and hold multicycle 9 from ``scan_en``
      - flow only
      - As above
+   * - Maximum delay from ``scan_en`` to the ``pclk`` registers, 9.43 ns in the flow and 10 ns in
+       ``shift``, in place of the crossing bound
+     - flow, ``shift``
+     - ``scan_en`` is launched with the ``clk`` channel and changes only between shift cycles, so its
+       paths to the SE pins of the ``pclk`` registers are no data crossing and get the shift period
+       as in the ``clk`` domain
    * - False path from ``scan_mode`` to the outputs
      - flow only
      - ``scan_mode`` is static in both sign-off modes, and its path through the reset bypass to an
@@ -1146,8 +1153,10 @@ a completion leaves placement only once the host has accepted every earlier writ
 and every earlier position write has been answered. The position write therefore lands before the
 task can be freed, and never on a tag that has been allocated again.
 Every completion from placement, exceptions included, carries the host command id from the task's
-SG entries and frees the task. Entries of a connection that is no longer enabled are discarded
-without a completion and left to the sweep.
+SG entries and frees the task. The parser gives placement an entry only for a PDU that it took
+while the connection was enabled, and placement places and posts every entry, even when the
+connection has been disabled since (for example by that PDU's own data digest). The sweep
+therefore waits until the parser's place register and placement are empty.
 
 The data digest is checked before any status that depends on it is released. The parser's data stage
 holds the last placed beat of every Data-In until the digest of that PDU has been compared, and the

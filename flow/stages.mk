@@ -30,7 +30,7 @@ STAGE_INPUTS := $(STAGES_MAKEFILE) flow/common.tcl $(FLOW_SDC) $(TECH_DIR)/views
   $(addprefix $(TECH_DIR)/,dont_use.txt clock_buffers.txt clock_inverters.txt hold_cells.txt \
   tie_cells.txt filler_cells.txt tap_cell.txt)
 
-.PHONY: floorplan scan_swap pdn place place-global check-floorplan check-floorplan-damaged check-constraints check-constraints-damaged early
+.PHONY: floorplan scan_swap pdn place place-global check-floorplan check-floorplan-damaged check-constraints check-constraints-damaged check-scan-enable check-scan-enable-damaged early
 
 # Content stamps
 # As in synthesis, a stage reruns only when the content of its inputs, its settings or the
@@ -125,6 +125,19 @@ check-floorplan-damaged: $(CHECK_DB)
 
 early: $(CHECK_DB)
 	signoff run signoff/isoe.toml --early $(CHECK_DB) --out $(FLOW_DIR)/early
+
+# Shift-mode constraints on the placed database: every SE pin must be timed from scan_en
+check-scan-enable: $(CHECK_DB)
+	$(STAGE_ENV) DATABASE=$(CHECK_DB) openroad -no_init -exit scripts/check_scan_enable.tcl > $(FLOW_DIR)/check_scan_enable.log 2>&1 \
+	  || { grep '^check_scan_enable:' $(FLOW_DIR)/check_scan_enable.log | tail -20; exit 1; }
+	grep '^check_scan_enable:' $(FLOW_DIR)/check_scan_enable.log
+
+# The check must fail with scan_en held at 1.
+check-scan-enable-damaged: $(CHECK_DB)
+	if $(STAGE_ENV) DATABASE=$(CHECK_DB) DAMAGE=1 openroad -no_init -exit scripts/check_scan_enable.tcl \
+	  > $(FLOW_DIR)/check_scan_enable_damaged.log 2>&1; then \
+	  echo "check-scan-enable-damaged: the check passed a damaged copy"; exit 1; fi
+	grep '^check_scan_enable: FAIL .* not timed in shift mode$$' $(FLOW_DIR)/check_scan_enable_damaged.log
 
 # Flow constraints on the placed database: names that match nothing and untimed endpoints fail
 check-constraints: $(CHECK_DB)

@@ -36,7 +36,8 @@ run_step place make place-global THREADS="$flow_threads"
 # The placed-design checks only read the placed database, so they run side by side. With -o,
 # make leaves that database and its stamp alone, which the parallel calls would otherwise all
 # rewrite.
-for name in check-constraints check-constraints-damaged check-floorplan check-floorplan-damaged; do
+for name in check-constraints check-constraints-damaged check-scan-enable check-scan-enable-damaged \
+    check-floorplan check-floorplan-damaged; do
   run_step $name make -o $check_db $name THREADS="$flow_threads" CHECK_DB=$check_db &
 done
 run_step early signoff run signoff/isoe.toml --early $check_db -j "$flow_threads" --out build/ci/early &
@@ -44,8 +45,8 @@ wait
 
 passed=0
 failed=0
-for name in function place check-constraints check-constraints-damaged check-floorplan \
-    check-floorplan-damaged early; do
+for name in function place check-constraints check-constraints-damaged check-scan-enable \
+    check-scan-enable-damaged check-floorplan check-floorplan-damaged early; do
   if [ ! -f "build/ci/$name.status" ]; then
     echo "ci: $name FAILED (no result)"
     failed=$((failed + 1))

@@ -44,6 +44,8 @@ own_checks() {
   step reset-check make reset-check
   step reset-check-broken make reset-check-broken
   step check-final make check-final THREADS="$threads"
+  step check-scan-enable make check-scan-enable THREADS="$threads" CHECK_DB=build/flow/final.odb
+  step check-scan-enable-damaged make check-scan-enable-damaged THREADS="$threads" CHECK_DB=build/flow/final.odb
   step margins make margins THREADS="$threads"
   step clock-skew make clock-skew THREADS="$threads"
   step clock-skew-damaged make clock-skew-damaged THREADS="$threads"

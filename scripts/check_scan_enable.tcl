@@ -1,0 +1,79 @@
+# Shift-mode timing of scan_en at every scan flop and clock gate of an isoe database
+
+set flow_dir $::env(FLOW_DIR)
+if {[info exists ::env(DATABASE)]} {
+  set design_input $::env(DATABASE)
+} else {
+  set design_input $flow_dir/place.odb
+}
+source [file join [file dirname [info script]] .. flow common.tcl]
+set_thread_count $::env(THREADS)
+
+# A routed database is timed on its extracted parasitics with the built tree, any other on the
+# placement estimate with ideal clocks.
+set spef [file rootname $design_input]_slow.spef
+set routed [expr {[file tail $design_input] eq "final.odb"}]
+if {$routed && ![file readable $spef]} {
+  puts "check_scan_enable: FAIL $spef is missing"
+  exit 1
+}
+read_sdc $project_dir/constraints/isoe_shift.sdc
+
+# Damage
+# With DAMAGE=1 scan_en is held at 1 again, in this session only, so that the check can be seen
+# to fail.
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE)} {
+  set_case_analysis 1 [get_ports scan_en]
+  puts "check_scan_enable: damaged copy, scan_en held at 1"
+}
+
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# SE pins
+# Every scan flop (SDF*) and every clock gate (ICG*) has an SE pin, the scan enable and the test
+# enable, and scan_en drives all of them.
+set expected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match ICG* $master]} {
+    incr expected
+  }
+}
+set cells [get_cells -filter "ref_name =~ SDF* || ref_name =~ ICG*" *]
+set pins [get_pins -of_objects $cells -filter "name == SE"]
+
+# Each SE pin must have a setup check from scan_en. Slack and arrival are in ps, and a pin without
+# a check reads INF or a huge value.
+set untimed 0
+set worst_slack 1e9
+set latest 0.0
+foreach pin $pins {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e9} {
+    incr untimed
+    if {$untimed <= 10} {
+      puts "check_scan_enable: FAIL [get_full_name $pin] is not timed in shift mode (slack $slack)"
+    }
+    continue
+  }
+  set worst_slack [expr {min($worst_slack, $slack)}]
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+}
+
+set found [llength $pins]
+if {$expected == 0 || $found != $expected || $untimed} {
+  puts "check_scan_enable: FAIL $found SE pins of $expected instances, $untimed not timed in shift mode"
+  exit 1
+}
+puts [format "check_scan_enable: %d SE pins, all timed in shift mode, worst slack %.1f ps, latest arrival %.1f ps after the 4000 ps launch" \
+  $found $worst_slack [expr {$latest - 4000.0}]]
