@@ -65,8 +65,9 @@ these rules, or stale data from before the reset will be taken as new.
    * - Command queue manager (``cmd_flush``)
      - Abandon a command of which some beats have been taken. After a clock edge at which the flush
        is high, the next beat offered must be a header beat, of that command restarted or of the
-       next one. ``cmd_ready`` stays low for at least two edges after the flush rises, so the queue
-       manager sees the flush before any beat can be taken.
+       next one. A header beat taken at the last edge at which the flush is high starts a command,
+       and its SG beats follow. ``cmd_ready`` stays low for at least two edges after the flush
+       rises, so the queue manager sees the flush before any beat can be taken.
 
 Every task is lost at a core reset without a completion, and host software logs in again before it
 enables a connection.

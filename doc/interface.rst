@@ -586,7 +586,8 @@ A core reset abandons a command of which some beats have been taken. ``cmd_flush
 the core is in reset and until edge 6 or 7 after ``rst_n`` rises (section Resets), and after an
 edge at which it is high the next beat offered must be a header beat. Without it the queue manager
 could not tell that the engine had lost the open command, and the engine would take the next SG
-beat as the start of a command.
+beat as the start of a command. A header beat taken at the last edge at which ``cmd_flush`` is high
+starts a command, and its SG beats follow.
 
 Completion format
 =================
@@ -629,7 +630,9 @@ so its tasks are never left without a completion. For kinds 1 and 2 only the hos
 connection, kind and code are specified. A status completion of a write carries in bits 127:96 the
 number of data bytes that the task's SCSI Command (immediate data) and Data-Out PDUs carried on
 ``tcp_tx_``. No PDU of a task leaves after its completion is posted, so this is the task's whole
-count. An aborted completion carries code 12, a residual of 0, and the bytes received (read) or sent
+count. A Data-In with S is the task's status even when fewer bytes than the expected length have
+come, and the completion carries its U bit and residual count. An aborted completion carries code
+12, 0 in the response, status, O, U and residual fields, and the bytes received (read) or sent
 (write) if the SCSI Command was sent, else 0.
 
 Exceptions
@@ -829,10 +832,11 @@ Registers
 
 The APB slave is APB3 with 12-bit byte addresses. ``apb_pprot`` and ``apb_pstrb`` do not exist.
 Registers in the ``pclk`` column answer with one wait state. Registers in the ``clk`` column live in
-the core and are reached through a request and acknowledge handshake, which takes about 6 to 8
-``pclk`` cycles at the nominal clocks and works at any clock ratio. An access with
-``apb_paddr[1:0]`` not zero, or to an address not in the table, completes with ``apb_pslverr`` and
-no effect. A write to a read-only register is ignored and completes without error.
+the core and are reached through a request and acknowledge handshake, which takes 6 to 8 ``pclk``
+cycles from the setup phase to ``apb_pready`` at the nominal clocks and works at any clock ratio. An
+access with ``apb_paddr[1:0]`` not zero, or to an address not in the table, completes with
+``apb_pslverr`` and no effect. A write to a read-only register is ignored and completes without
+error.
 
 .. list-table::
    :header-rows: 1
@@ -989,14 +993,14 @@ login that follows an error is therefore:
 #. It writes the new connection row through the window and enables the connection.
 
 A sweep ends all tasks of a disabled connection. Software writes SWEEP with the connection. The
-engine waits until no command sits between acceptance and its append and both paths are idle. While
-it waits, no new PDU is taken from ``tcp_rx_`` and no new command is taken from a pending list, so
-the wait ends under traffic of other connections too. Every R2T stored for the connection has then been dropped. The
-engine then posts an aborted completion for each remaining task of the connection and frees it.
-When it has finished, IRQ_STATUS bit 1 is set and SWEEP bit 8 reads 0. A write to SWEEP while a
-sweep is busy, for a connection whose enable bit is set, or for one that an enable is in progress
-for, completes with ``apb_pslverr`` and no effect. A sweep of a connection that owes none is allowed
-and ends whatever tasks it has.
+engine waits until no command of the swept connection sits between acceptance and its append and
+both paths are idle. While it waits, no new PDU is taken from ``tcp_rx_`` and no new command is
+taken from a pending list, so the wait ends under traffic of other connections too. Every R2T stored
+for the connection has then been dropped. The engine then posts an aborted completion for each
+remaining task of the connection and frees it. When it has finished, IRQ_STATUS bit 1 is set and
+SWEEP bit 8 reads 0. A write to SWEEP while a sweep is busy, for a connection whose enable bit is
+set, or for one that an enable is in progress for, completes with ``apb_pslverr`` and no effect. A
+sweep of a connection that owes none is allowed and ends whatever tasks it has.
 
 Interrupt and error counters
 ----------------------------
@@ -1180,11 +1184,12 @@ Shared resources
      - Count 1, with the new code.
    * - Task tag
      - A new command and a tag just completed
-     - A tag is reused only after its completion has been posted and its last descriptor update is
-       done. A tag is not allocated again while a receive-side completion request that names it is
-       still on its way to the completion unit, such as an exception that waits in placement behind
-       held host writes. Another free tag is taken meanwhile, and a header waits only when every
-       free tag is named.
+     - A tag is reused only after its completion has been posted (first offered on ``cpl_valid``)
+       and its last descriptor update is done. It can go to a new command before ``cpl_ready`` takes
+       the completion. A tag is not allocated again while a receive-side completion request that
+       names it is still on its way to the completion unit, such as an exception that waits in
+       placement behind held host writes. Another free tag is taken meanwhile, and a header waits
+       only when every free tag is named.
    * - Task
      - A status taken for a task, and a later PDU naming the same task
      - The later PDU fails with code 5 and the task gets no second completion.
