@@ -660,7 +660,7 @@ DataSegmentLength, pad and data digest) counts as a data digest error.
      - TotalAHSLength not zero
      - If live
    * - 1
-     - Header digest mismatch, when HeaderDigest is CRC32C
+     - Header digest mismatch or missing (a packet of 48 to 51 bytes), when HeaderDigest is CRC32C
      - No
    * - 11
      - A Reject PDU

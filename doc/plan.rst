@@ -1347,15 +1347,15 @@ groups are loaded as follows (an estimate):
 
 The testbench's ``workload`` run measures the mean cycles between headers over 64 back-to-back
 128-byte PDUs in each direction (eight writes and then eight reads of 576 bytes, with both digests
-on) and prints ``FIGURE tx_header_cycles`` and ``FIGURE rx_header_cycles``. The bar is
-16/``BUILDERS`` cycles, so 16 at one builder. The locked sign-off goals are 16.0 cycles for
-transmit, at one builder, and 8.0 for receive.
+on) and prints ``FIGURE tx_header_cycles`` and ``FIGURE rx_header_cycles``. The transmit bar is
+16/``BUILDERS`` cycles, so 16 at one builder, and the receive bar is the 128-byte PDU's 8 beats.
+The locked sign-off goals are 16.0 cycles for transmit, at one builder, and 8.0 for receive.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Bar at one builder
+     - Bar
      - Locked goal
      - Measured
      - PDU traffic at 128 bytes
@@ -1365,7 +1365,7 @@ transmit, at one builder, and 8.0 for receive.
      - 9.7
      - 112 Gb/s
    * - ``bench_rx_header_cycles``
-     - 16
+     - 8
      - 8.0
      - 8.0
      - 136 Gb/s
@@ -1847,8 +1847,7 @@ The figures are run 13's, whose worst sign-off endpoint was
 251, 76 and 40 ps. Placement times with ideal clocks, so its loss is the clock tree's: a clock
 gate's clock pin arrives 150 to 300 ps before the registers that launch its enable, and register
 pairs lose up to about 100 ps of skew. Placement runs no setup repair, and a margin of 310 ps on
-every path would not be met, so its margin stays unapplied and ``stage_margins`` stays open in
-the pending list.
+every path would not be met, so run 13 left it unapplied.
 
 Run 16 is the first run with the tree and global-route margins applied. Its worst sign-off
 endpoint was ``u_dau/u_r2t/client_port[1].u_gate/u_icg/ENA`` at +22.3 ps, with 68 endpoints within
@@ -2020,9 +2019,8 @@ placement to the tree alone reached 169.5 ps at one gate, so 120 ps may not cove
 under the model. What is left
 at the gates is the fit's error, the 5% derate on the clock paths, which ideal clocks don't carry,
 and the tree's own spread. At the ports, the tree's hold buffers on inputs and the registers'
-distance from the mean arrival that the port budgets count from are not modelled. So
-``stage_margins`` stays in the pending list until a complete run measures placement's loss with
-the model.
+distance from the mean arrival that the port budgets count from are not modelled. Run 24, below,
+was the first complete run to measure placement's loss with the model.
 
 The ports have a loss of their own at the tree, which the gate model leaves out. The port budgets
 count from a reference register near the mean clock arrival, so on the built tree an input path
