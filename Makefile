@@ -59,3 +59,20 @@ clean:
 include flow/synth.mk
 include flow/stages.mk
 include flow/back.mk
+
+# Hand-off abstract against the M7 bands and metal of the database it was written from
+.PHONY: check-lef check-lef-damaged
+LEF_DATABASE ?= $(FLOW_DIR)/final.odb
+
+check-lef: $(LEF_DATABASE)
+	$(STAGE_ENV) DATABASE=$(LEF_DATABASE) LEF=$(VIEWS_DIR)/isoe.lef openroad -no_init -exit scripts/check_lef.tcl \
+	  > $(FLOW_DIR)/check_lef.log 2>&1 || { grep '^check_lef:' $(FLOW_DIR)/check_lef.log | grep -v '^check_lef: pass' | tail -20; exit 1; }
+	grep '^check_lef:' $(FLOW_DIR)/check_lef.log
+
+# The check must fail on an abstract written with -bloat_occupied_layers alone.
+check-lef-damaged: $(LEF_DATABASE)
+	if $(STAGE_ENV) DATABASE=$(LEF_DATABASE) LEF=$(VIEWS_DIR)/isoe.lef DAMAGE=1 openroad -no_init -exit scripts/check_lef.tcl \
+	  > $(FLOW_DIR)/check_lef_damaged.log 2>&1; then \
+	  echo "check-lef-damaged: the check passed a damaged abstract"; exit 1; fi
+	grep '^check_lef: FAIL\|violations$$' $(FLOW_DIR)/check_lef_damaged.log
+	grep -q '^check_lef: FAIL M7 OBS .* of band 0 at' $(FLOW_DIR)/check_lef_damaged.log

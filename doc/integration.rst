@@ -122,9 +122,9 @@ are printed by the floorplan stage, and the floorplan check compares the die and
 above with the database. Exact positions are in the LEF.
 
 The block routes signals on M1 to M7. A third of its M7 tracks is kept free for chip buses that
-cross it, as eight vertical obstruction bands, evenly spaced across the width and running the full
-height. Each band is 112 tracks (7.168 um) wide and the bands repeat every 21.38 um, so they take
-896 of the core's 2,673 M7 tracks (33.5%). Chip buses may cross on M7 inside the bands only.
+cross it, in eight vertical bands, evenly spaced across the width and running the full height.
+Each band is 112 tracks (7.168 um) wide and the bands repeat every 21.38 um, so they take 896 of
+the core's 2,673 M7 tracks (33.5%). Chip buses may cross on M7 inside the bands only.
 Between the bands M7 carries the block's power pairs and signals. M8 and M9 inside the block carry
 only power.
 
@@ -170,7 +170,10 @@ applies its own drivers.
        cells where the kit has no layout for them.
    * - LEF
      - ``isoe.lef``
-     - Abstract with pins, the M7 reservation bands as obstructions, and the power pins on M9
+     - Abstract with the signal pins and the power pins on M9. Every layer that the block uses is
+       obstructed over the whole outline, except M7, where the eight reservation bands are left
+       free and the rest is obstructed. ``make check-lef`` compares the M7 obstructions with the
+       bands and the M7 metal of the final database.
    * - Liberty
      - ``isoe_slow.lib``, ``isoe_fast.lib``
      - Timing model of the block at SS and FF. Arcs through the regfiles and the SRAM rest on their

@@ -48,6 +48,8 @@ own_checks() {
   step clock-skew make clock-skew THREADS="$threads"
   step clock-skew-damaged make clock-skew-damaged THREADS="$threads"
   step views make views THREADS="$threads"
+  step check-lef make check-lef THREADS="$threads"
+  step check-lef-damaged make check-lef-damaged THREADS="$threads"
   echo "$passed $failed" > build/signoff-steps/own-checks.count
 }
 rm -f build/signoff-steps/own-checks.count
