@@ -5,7 +5,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci signoff lint unit unit-broken reset-check reset-check-broken scan-flush scan-flush-broken model signoff-function clean
+.PHONY: all ci signoff lint unit unit-broken bench-builders reset-check reset-check-broken scan-flush scan-flush-broken model signoff-function clean
 
 all: place
 
@@ -23,6 +23,10 @@ unit:
 
 unit-broken:
 	bash tests/unit/run_all.sh --broken
+
+# top-level testbench's Data-Out header rate at one, two and three builders
+bench-builders:
+	THREADS=$(THREADS) bash scripts/bench_builders.sh
 
 # four-state reset simulation of the RTL in Icarus
 reset-check:

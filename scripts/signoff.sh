@@ -43,6 +43,7 @@ own_checks() {
   step scan-flush-broken make scan-flush-broken THREADS="$threads" SCAN_NETLIST=build/flow/final.v
   step reset-check make reset-check
   step reset-check-broken make reset-check-broken
+  step bench-builders make bench-builders THREADS="$threads"
   step check-final make check-final THREADS="$threads"
   step margins make margins THREADS="$threads"
   step clock-skew make clock-skew THREADS="$threads"

@@ -94,7 +94,15 @@ module isoe_tb;
   logic [16:0] scan_in = '0;
   logic [16:0] scan_out;
 
+  // The builder-count runner (make bench-builders) builds the bench with ISOE_BUILDERS set. Without
+  // it the design stands with its own parameters, and the bench does not know the builder count.
+`ifdef ISOE_BUILDERS
+  localparam int BUILDERS = `ISOE_BUILDERS;
+  isoe #(.BUILDERS(BUILDERS)) dut (.*);
+`else
+  localparam int BUILDERS = 0;
   isoe dut (.*);
+`endif
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
@@ -445,8 +453,23 @@ module isoe_tb;
   bit cpl_offer_seen = 1'b0;
 
   function automatic void monitor_offers();
-    if (cpl_valid === 1'b1 && !cpl_offer_seen) model.completion_offered(cpl_data);
+    if (cpl_valid === 1'b1 && !cpl_offer_seen) begin
+      check_abort_after_append(cpl_data);
+      model.completion_offered(cpl_data);
+    end
     cpl_offer_seen = cpl_valid === 1'b1 && cpl_ready !== 1'b1;
+  endfunction
+
+  // A sweep's scan starts only once no accepted command of its connection is left between its
+  // header and its append. A command whose last beat has not been taken is not appended yet, so no
+  // abort of its connection may be offered meanwhile.
+  function automatic void check_abort_after_append(bit [127:0] word);
+    isoe_task open;
+    if (word[31:30] != KIND_ABORTED || cmd_beat == 0 || cmd_queue.size() == 0) return;
+    open = cmd_queue[0];
+    if (open.accepted && !open.rejected && open.conn == int'(word[29:24]))
+      fail($sformatf("aborted completion %h offered for conn %0d while %s has %0d of its %0d beats taken, so the sweep's scan started before the command was appended",
+                     word, open.conn, open.name(), cmd_beat, open.sg_beats() + 1));
   endfunction
 
   function automatic void monitor_completions();
@@ -3003,6 +3026,136 @@ module isoe_tb;
     check_errors(3'b000);
   endtask
 
+  // Data-In of a read at offset 0 with DataSN 0, as the target would send it first. With status it
+  // carries S and the rest of the read as an underflow residual.
+  function automatic isoe_pdu first_data_in(isoe_task t, int length, bit status);
+    isoe_pdu p;
+    p = target.new_pdu(t.conn, OP_DATA_IN, t.tag);
+    p.header[1] = 8'h00;
+    p.set(20, RESERVED_TAG);
+    p.set(36, 0);
+    p.set(40, 0);
+    target.set_data(p, length);
+    if (status) begin
+      p.header[1] = 8'h83;
+      p.set(44, t.edtl - length);
+      p.set(24, target.conns[t.conn].statsn);
+      target.conns[t.conn].statsn++;
+    end
+    return p;
+  endfunction
+
+  // One case: a task of kind "front_kind" on conn "front_conn" is answered, and its SCSI Response
+  // is followed, "gap" idle cycles later, by an 8-byte Data-In of a 1000-byte read on conn 1 (data
+  // digest on) that fails with code 2. A "cut" of 0 gives a wrong data digest, a positive one cuts
+  // that many bytes off the packet and a negative one appends zero bytes. With "hold_writes" the host
+  // takes no write until the Data-In is in, so placement is still busy with the read in front. The
+  // read on conn 1 must end with its exception after its data has been written, without a sweep,
+  // and the task in front with its own status.
+  task automatic digest_behind_response(input int front_kind, input int front_conn, input int cut, input bit status,
+                                        input int gap, input bit hold_writes);
+    isoe_task front;
+    isoe_task read;
+    isoe_pdu bad;
+    isoe_pdu response;
+    isoe_pdu front_pdus[$];
+    string what;
+    int seen;
+    int waited;
+
+    next_login(1);
+    enable_connection(1);
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    front = make_task(front_conn, front_kind, (front_kind == KIND_READ) ? 64 : 0, 1, 0);
+    submit(front, 0);
+    wait_commands_seen(seen + 1, 4000);
+
+    // the target answers the read through the bench alone
+    target.conns[1].silent = 1'b1;
+    read = make_task(1, KIND_READ, 1000, 2, 0);
+    submit(read, 0);
+    wait_commands_seen(seen + 2, 4000);
+    target.conns[1].silent = 1'b0;
+    foreach (target.held[i]) front_pdus.push_back(target.held[i]);
+    target.held.delete();
+    target.hold = 1'b0;
+    if (front_pdus.size() == 0 || front_pdus[$].opcode() != OP_SCSI_RSP)
+      fail($sformatf("digest behind a response: the target did not answer %s with a SCSI Response", front.name()));
+    response = front_pdus.pop_back();
+
+    bad = first_data_in(read, 8, status);
+    bad.error = EXC_DATA_DIGEST;
+    if (cut == 0) bad.data_digest_bad = 1'b1;
+    else bad.trim = cut;
+    if (cut == 0) what = "Data-In with a bad data digest";
+    else what = $sformatf("Data-In of %0d bytes for a 60-byte PDU", 60 - cut);
+    if (status) what = {what, " and S"};
+    what = {what, $sformatf(" of %s, %0d cycles behind the SCSI Response of the ", read.name(), gap)};
+    if (front_kind == KIND_READ) what = {what, "read "};
+    else if (front_kind == KIND_WRITE) what = {what, "write "};
+    else what = {what, "no-data "};
+    what = {what, front.name()};
+    if (hold_writes) what = {what, ", host writes held"};
+    $display("%0d: %s", cycle, what);
+
+    // the Data-In of a read in front lands first, unless the host holds it
+    wr_hold = hold_writes;
+    foreach (front_pdus[i]) rx_raw.push_back(front_pdus[i]);
+    waited = 0;
+    while ((rx_busy || rx_raw.size() != 0 || (!hold_writes && front.writes_open != 0)) && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+
+    // the two PDUs back to back, or apart by the gap
+    rx_raw.push_back(response);
+    if (gap != 0) begin
+      while ((rx_busy || rx_raw.size() != 0) && !failed) @(posedge clk);
+      wait_cycles(gap);
+    end
+    rx_raw.push_back(bad);
+    if (hold_writes) begin
+      while ((rx_busy || rx_raw.size() != 0) && !failed) @(posedge clk);
+      wait_cycles(100);
+      wr_hold = 1'b0;
+    end
+
+    wait_engine_disable(1);
+    wait_ended(front, 3000, what);
+    waited = 0;
+    while (!read.completed && waited < 3000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!read.completed)
+      fail($sformatf("%s: the read got no completion in 3000 cycles, and %0d of its host writes are still owed", what,
+                     read.writes_open));
+    check_errors(3'b000);
+    sweep_connection(1);
+    wait_quiet(what, 4000);
+  endtask
+
+  task automatic test_digest_behind_response();
+    int front_kinds[16] = '{KIND_WRITE, KIND_WRITE, KIND_WRITE, KIND_WRITE, KIND_WRITE, KIND_WRITE, KIND_READ, KIND_NONE,
+                            KIND_READ, KIND_NONE, KIND_WRITE, KIND_WRITE, KIND_READ, KIND_READ, KIND_READ, KIND_WRITE};
+    int front_conns[16] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 1, 0, 0};
+    int cuts[16] = '{0, 1, 2, 3, -4, 0, 0, 0, 0, 2, 0, 0, 0, -4, 0, 0};
+    bit statuses[16] = '{0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0};
+    int gaps[16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 4, 20, 60, 150, 150};
+    bit holds[16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0};
+    configure(0, 0, 0, 1, 0, 8192, 65536, 65536, 32'd300, 32'd30, 32);
+    configure(1, 0, 1, 1, 0, 8192, 65536, 65536, 32'd500, 32'd50, 32);
+    enable_connection(0);
+    for (int conn = 0; conn <= 1; conn++) begin
+      target.conns[conn].data_in_min = 64;
+      target.conns[conn].data_in_max = 64;
+      target.conns[conn].status_in_data_percent = 0;
+    end
+    foreach (gaps[i]) digest_behind_response(front_kinds[i], front_conns[i], cuts[i], statuses[i], gaps[i], holds[i]);
+  endtask
+
   function automatic bit earlier_login_live(int conn);
     foreach (model.by_host[id]) begin
       isoe_task t;
@@ -3294,6 +3447,75 @@ module isoe_tb;
     check_connection_row(7);
   endtask
 
+  // One round: SWEEP is last written with conn "previous", then conn "conn" is logged in with its
+  // CmdSN window closed. Three reads are appended and held by the window, and the header of a fourth
+  // with sixteen SG entries is taken before the queue manager pauses it. The connection is disabled
+  // and swept, and the other eight beats come "pause" cycles after the SWEEP write. The scan must
+  // wait for the append (check_abort_after_append) and then abort all four tasks, each once under
+  // its own host command id.
+  task automatic sweep_behind_open_command(input int previous, input int conn, input int pause, input bit login_previous);
+    isoe_task reads[3];
+    isoe_task open;
+    int waited;
+
+    // SWEEP last written with another connection
+    if (login_previous) begin
+      next_login(previous);
+      enable_connection(previous);
+      disable_connection(previous);
+    end
+    sweep_connection(previous);
+
+    next_login(conn);
+    model.conns[conn].first_max_cmdsn = model.conns[conn].first_exp_cmdsn - 1;
+    enable_connection(conn);
+    for (int i = 0; i < 3; i++) begin
+      reads[i] = make_task(conn, KIND_READ, 512, 2, 0);
+      submit(reads[i], 0);
+    end
+    waited = 0;
+    while (cmd_queue.size() != 0 && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(50);
+    if (cmd_queue.size() != 0) fail("sweep behind an open command: the three reads were not taken");
+
+    // header of the fourth, then a pause between its beats
+    open = make_task(conn, KIND_READ, 4096, 16, 0);
+    open.beat_gap = 1 << 30;
+    submit(open, 0);
+    waited = 0;
+    while (!(cmd_beat == 1 && cmd_queue.size() != 0 && cmd_queue[0] == open) && waited < 2000 && !failed) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000) fail($sformatf("sweep behind an open command: the header of %s was not taken", open.name()));
+    disable_connection(conn);
+    start_sweep(conn);
+    wait_cycles(pause);
+    open.beat_gap = 0;
+    finish_sweep(conn);
+    wait_quiet("sweep behind an open command", 6000);
+    foreach (reads[i])
+      if (!reads[i].completed) fail($sformatf("sweep behind an open command: %s got no completion", reads[i].name()));
+    if (!open.completed) fail($sformatf("sweep behind an open command: %s got no completion", open.name()));
+    check_errors(3'b000);
+    $display("%0d: sweep of conn %0d after one of conn %0d, %0d cycles between the SWEEP write and the rest of %s", cycle,
+             conn, previous, pause, open.name());
+  endtask
+
+  task automatic test_sweep_open_command();
+    int previous[6] = '{0, 0, 3, 63, 17, 40};
+    int conns[6] = '{3, 3, 17, 1, 62, 41};
+    int pauses[6] = '{200, 2000, 700, 2000, 200, 1200};
+    foreach (conns[i]) configure(conns[i], 0, 0, 1, 0, 512, 2048, 512, 32'(100 * i + 10), 32'(100 * i + 20), 16);
+    configure(0, 0, 0, 1, 0, 512, 2048, 512, 32'd900, 32'd90, 16);
+    configure(63, 1, 1, 1, 0, 512, 2048, 512, 32'd630, 32'd63, 16);
+    configure(40, 0, 0, 1, 0, 512, 2048, 512, 32'd400, 32'd40, 16);
+    foreach (conns[i]) sweep_behind_open_command(previous[i], conns[i], pauses[i], previous[i] != 3 && previous[i] != 17);
+  endtask
+
   task automatic wait_header_taken(input isoe_task t);
     int waited;
     waited = 0;
@@ -3474,6 +3696,62 @@ module isoe_tb;
     $display("FIGURE tx_beats_per_cycle %0.3f", tx_rate);
     if (tx_rate < 0.98) miss($sformatf("transmit sent %0.3f beats a cycle at high SG offsets", tx_rate));
     check_connection_row(16);
+  endtask
+
+  // Six writes of 80 bytes whose 60 R2Ts each ask for one 8-byte Data-Out PDU, 64 bytes with both
+  // digests. No rate is specified for R2Ts on tcp_rx_, so the TOE takes nothing until every R2T is
+  // stored, and from then on tcp_tx_tready stays high. The mean time between Data-Out headers leaves
+  // out the first ten, whose PDUs were built meanwhile, and it must stay within 16/BUILDERS cycles.
+  task automatic r2t_rate_case(input int spread, input int latency);
+    real mean;
+    real bar;
+    int seen;
+    string where;
+    rd_latency_min = latency;
+    rd_latency_max = latency;
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    for (int i = 0; i < 6; i++) submit(make_task(24 + i % spread, KIND_WRITE, 80, 1, 0), 0);
+    wait_commands_seen(seen + 6, 4000);
+    if (target.held.size() != 60) fail($sformatf("%0d R2Ts held for six writes, expected 60", target.held.size()));
+
+    // R2T table filled, then the TOE runs
+    tx_ready_percent = 0;
+    target.release_held();
+    wait_quiet_rx("60 one-PDU R2Ts", 4000);
+    wait_cycles(50);
+    tx_header_cycles.delete();
+    measure_tx = 1'b1;
+    tx_ready_percent = 100;
+    wait_quiet("Data-Out PDUs of 60 one-PDU R2Ts", 8000);
+    measure_tx = 1'b0;
+    if (tx_header_cycles.size() != 60) fail($sformatf("%0d Data-Out PDUs measured, expected 60", tx_header_cycles.size()));
+
+    mean = real'(tx_header_cycles[59] - tx_header_cycles[10]) / 49.0;
+    bar = 16.0 / real'(BUILDERS);
+    where = $sformatf("BUILDERS = %0d, six writes on conn 24", BUILDERS);
+    if (spread != 1) where = {where, $sformatf(" to %0d", 23 + spread)};
+    where = {where, $sformatf(", host read latency %0d", latency)};
+    $display("%0d: %s: a Data-Out header every %0.2f cycles, bar %0.2f", cycle, where, mean, bar);
+    if (mean > bar) miss($sformatf("%s: a Data-Out header every %0.2f cycles, above 16/BUILDERS = %0.2f", where, mean, bar));
+  endtask
+
+  task automatic test_r2t_rate();
+    int spreads[2] = '{1, 3};
+    int latencies[3] = '{0, 1, 6};
+    if (BUILDERS == 0) fail("the r2t_rate run needs the bench built with ISOE_BUILDERS, the builder count that it measures");
+    for (int conn = 24; conn <= 26; conn++) configure(conn, 1, 1, 1, 0, 8192, 65536, 65536, 32'(1000 * conn), 32'(100 * conn), 32);
+    foreach (spreads[k]) begin
+      for (int conn = 24; conn < 24 + spreads[k]; conn++) begin
+        next_login(conn);
+        enable_connection(conn);
+        target.conns[conn].r2t_burst = 8;
+        target.conns[conn].r2t_all_at_once = 1'b1;
+      end
+      foreach (latencies[i]) r2t_rate_case(spreads[k], latencies[i]);
+      for (int conn = 24; conn < 24 + spreads[k]; conn++) check_connection_row(conn);
+      log_out("one-PDU R2Ts");
+    end
   endtask
 
   // a write over one long SG entry and a short one behind it, with data only where its R2T reads
@@ -3669,7 +3947,7 @@ module isoe_tb;
     rx_pdu = new();
     crc32c_self_test();
     if (!(test_name inside {"workload", "read_sg", "write_r2t", "core_reset", "apb_reset", "errors", "nop",
-                            "back_to_back", "cmdsn_window", "sweep", "random"}))
+                            "back_to_back", "cmdsn_window", "sweep", "random", "r2t_rate"}))
       fail($sformatf("unknown run %s", test_name));
     port_defaults();
     bring_up();
@@ -3769,6 +4047,8 @@ module isoe_tb;
       test_give_way_stale();
       next_phase("generation_wrap");
       test_generation_wrap();
+      next_phase("digest_behind_response");
+      test_digest_behind_response();
       run_done = 1'b1;
     end
   end
@@ -3815,6 +4095,18 @@ module isoe_tb;
       test_disable();
       next_phase("sweep_race");
       test_sweep_race();
+      next_phase("sweep_open_command");
+      test_sweep_open_command();
+      run_done = 1'b1;
+    end
+  end
+
+  // not among the sign-off runs, since it needs a builder count (make bench-builders)
+  initial begin
+    wait (run_go);
+    if (test_name == "r2t_rate") begin
+      begin_phase("r2t_rate");
+      test_r2t_rate();
       run_done = 1'b1;
     end
   end
