@@ -7,26 +7,31 @@ threads=${THREADS:-4}
 build_root=build/bench-builders
 run_limit=${BUILDERS_RUN_LIMIT:-300}
 
-# The package goes first, because every module imports it.
-rtl=(rtl/isoe_pkg.sv)
-for file in rtl/*.sv; do
-  if [ "$file" != rtl/isoe_pkg.sv ]; then
-    rtl+=("$file")
-  fi
-done
-
-# The bench takes the builder count from ISOE_BUILDERS and passes it to the design. The build
-# follows the signoff command's bench build, with the unit benches' clock-gate model.
+# Each build takes a copy of the top with the builder count as its default, so the bench stays
+# as the signoff command builds it. The build follows that bench build, with the unit benches'
+# clock-gate model. The package goes first, because every module imports it.
 passed=0
 failed=0
 for builders in 1 2 3; do
   dir=$build_root/builders$builders
   rm -rf "$dir"
   mkdir -p "$dir"
+  sed "s/^  parameter int BUILDERS = [0-9]*$/  parameter int BUILDERS = $builders/" rtl/isoe.sv > "$dir/isoe.sv"
+  if ! grep -q "^  parameter int BUILDERS = $builders$" "$dir/isoe.sv"; then
+    echo "FAIL BUILDERS=$builders: no BUILDERS default found in rtl/isoe.sv"
+    failed=$((failed + 1))
+    continue
+  fi
+  rtl=(rtl/isoe_pkg.sv "$dir/isoe.sv")
+  for file in rtl/*.sv; do
+    if [ "$file" != rtl/isoe_pkg.sv ] && [ "$file" != rtl/isoe.sv ]; then
+      rtl+=("$file")
+    fi
+  done
   start=$SECONDS
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$threads" \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module isoe_tb -DISOE_BUILDERS="$builders" \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module isoe_tb \
     -Mdir "$dir/obj" -o bench "${rtl[@]}" macros/*.v tests/unit/icg_model.v \
     tb/isoe_model.sv tb/isoe_target.sv tb/isoe_tb.sv > "$dir/build.log" 2>&1
   status=$?

@@ -94,15 +94,7 @@ module isoe_tb;
   logic [16:0] scan_in = '0;
   logic [16:0] scan_out;
 
-  // The builder-count runner (make bench-builders) builds the bench with ISOE_BUILDERS set. Without
-  // it the design stands with its own parameters, and the bench does not know the builder count.
-`ifdef ISOE_BUILDERS
-  localparam int BUILDERS = `ISOE_BUILDERS;
-  isoe #(.BUILDERS(BUILDERS)) dut (.*);
-`else
-  localparam int BUILDERS = 0;
   isoe dut (.*);
-`endif
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
@@ -3728,8 +3720,8 @@ module isoe_tb;
     if (tx_header_cycles.size() != 60) fail($sformatf("%0d Data-Out PDUs measured, expected 60", tx_header_cycles.size()));
 
     mean = real'(tx_header_cycles[59] - tx_header_cycles[10]) / 49.0;
-    bar = 16.0 / real'(BUILDERS);
-    where = $sformatf("BUILDERS = %0d, six writes on conn 24", BUILDERS);
+    bar = 16.0 / real'(dut.BUILDERS);
+    where = $sformatf("BUILDERS = %0d, six writes on conn 24", dut.BUILDERS);
     if (spread != 1) where = {where, $sformatf(" to %0d", 23 + spread)};
     where = {where, $sformatf(", host read latency %0d", latency)};
     $display("%0d: %s: a Data-Out header every %0.2f cycles, bar %0.2f", cycle, where, mean, bar);
@@ -3739,7 +3731,6 @@ module isoe_tb;
   task automatic test_r2t_rate();
     int spreads[2] = '{1, 3};
     int latencies[3] = '{0, 1, 6};
-    if (BUILDERS == 0) fail("the r2t_rate run needs the bench built with ISOE_BUILDERS, the builder count that it measures");
     for (int conn = 24; conn <= 26; conn++) configure(conn, 1, 1, 1, 0, 8192, 65536, 65536, 32'(1000 * conn), 32'(100 * conn), 32);
     foreach (spreads[k]) begin
       for (int conn = 24; conn < 24 + spreads[k]; conn++) begin
