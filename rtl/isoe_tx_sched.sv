@@ -1,9 +1,11 @@
 // We turn pending tasks, R2Ts and NOP-In pings into jobs and hand them to the builders strictly
 // round-robin. Pending tasks are popped one at a time from the connection lists (connection read, head
-// descriptor read, then a POP that checks the head, its link and the CmdSN window), R2Ts go through a
-// three-stage read pipeline, and every finished data job adds its bytes to the descriptor and keeps the
-// SG entry its walk ended in there, where the task's next R2T starts its walk. The builders' PDUs and
-// host reads leave in job order through the PDU merge and the read arbiter.
+// descriptor read, then a POP that checks the head, its link and the CmdSN window). Each R2T takes one
+// of two or three entries, which reads its slot and then its descriptor and connection rows at once,
+// so several R2Ts are read in parallel and still leave in table order. Every finished data job adds
+// its bytes to the descriptor and keeps the SG entry its walk ended in there, where the task's next R2T
+// starts its walk. The builders' PDUs and host reads leave in job order through the PDU merge and the
+// read arbiter.
 module isoe_tx_sched
   import isoe_pkg::*;
 #(
@@ -556,229 +558,331 @@ module isoe_tx_sched
     end
   end
 
-  // R2T pipeline: slot read, descriptor read, connection read
-  logic [6:0]  head;
-  logic        fetch_full;
-  logic        fetch_busy;
-  logic [31:0] fetch_ttt;
-  logic [31:0] fetch_offset;
-  logic [31:0] fetch_length;
-  logic [7:0]  fetch_tag;
-  logic [5:0]  fetch_conn;
-  logic        fetch_cancel;
+  // R2T entries
+  // An R2T holds its entry for 13 to 16 cycles, from its slot read to its hand-out, so two entries keep
+  // up with one or two builders and three with three. The job list has room for three.
+  localparam int R2T_ENTRIES = (BUILDERS > 2) ? 3 : 2;
 
-  logic        task_full;
-  logic        task_pending;
-  logic        task_have;
-  logic [31:0] task_ttt;
-  logic [31:0] task_offset;
-  logic [31:0] task_length;
+  logic [6:0]              head;
+  logic [6:0]              fetch_slot;
+  logic [R2T_ENTRIES-1:0]  fetch_busy;
+  logic [R2T_ENTRIES-1:0]  fetch_full;
+  logic [R2T_ENTRIES-1:0]  task_pending;
+  logic [R2T_ENTRIES-1:0]  task_full;
+  logic [R2T_ENTRIES-1:0]  data_pending;
+  logic [R2T_ENTRIES-1:0]  data_full;
+  logic [R2T_ENTRIES-1:0]  r2t_cancel;
+  logic [R2T_ENTRIES-1:0]  r2t_cancel_now;
+  logic [R2T_ENTRIES-1:0]  r2t_complete;
+
+  // one-hot entry pointers: request and response of each read, and the hand-out
+  logic [R2T_ENTRIES-1:0]  fetch_ask;
+  logic [R2T_ENTRIES-1:0]  fetch_fill;
+  logic [R2T_ENTRIES-1:0]  task_ask;
+  logic [R2T_ENTRIES-1:0]  task_fill;
+  logic [R2T_ENTRIES-1:0]  data_ask;
+  logic [R2T_ENTRIES-1:0]  data_fill;
+  logic [R2T_ENTRIES-1:0]  data_out;
+
+  // entry rows
+  logic [31:0] r2t_ttt [R2T_ENTRIES];
+  logic [31:0] r2t_offset [R2T_ENTRIES];
+  logic [31:0] r2t_length [R2T_ENTRIES];
+  logic [7:0]  r2t_tag [R2T_ENTRIES];
+  logic [5:0]  r2t_conn [R2T_ENTRIES];
+  logic [63:0] r2t_lun [R2T_ENTRIES];
+  logic [7:0]  r2t_first_sg [R2T_ENTRIES];
+  logic        r2t_generation [R2T_ENTRIES];
+  logic [7:0]  r2t_resume_sg [R2T_ENTRIES];
+  logic [31:0] r2t_resume_base [R2T_ENTRIES];
+  logic        r2t_hdigest [R2T_ENTRIES];
+  logic        r2t_ddigest [R2T_ENTRIES];
+  logic [23:0] r2t_mrdsl [R2T_ENTRIES];
+  logic [31:0] r2t_expstatsn [R2T_ENTRIES];
+
+  logic        fetch_take;
+  logic        fetch_room;
   logic [7:0]  task_tag;
-  logic [63:0] task_lun;
-  logic [5:0]  task_conn;
-  logic [7:0]  task_first_sg;
-  logic        task_generation;
   logic [5:0]  task_r2t_conn;
-  logic        task_cancel;
-  logic [7:0]  task_resume_sg;
-  logic [31:0] task_resume_base;
-  logic        task_resume_set;
-  logic [32:0] task_resume_span;
-  logic        task_resume_fits;
+  logic        task_stale;
+  logic [5:0]  data_read_conn;
 
-  logic        data_full;
-  logic        data_pending;
+  // hand-out entry
+  logic        data_complete;
+  logic        data_load;
   logic        data_ready;
   logic        data_take;
+  logic        data_cancel_now;
   logic [31:0] data_ttt;
   logic [31:0] data_offset;
   logic [31:0] data_length;
   logic [7:0]  data_tag;
   logic [63:0] data_lun;
   logic [5:0]  data_conn;
-  logic [7:0]  data_start_sg;
   logic        data_generation;
-  logic [31:0] data_span;
+  logic [7:0]  data_first_sg;
+  logic [7:0]  data_resume_sg;
+  logic [31:0] data_resume_base;
   logic        data_hdigest;
   logic        data_ddigest;
   logic [31:0] data_expstatsn;
   logic [23:0] data_mrdsl;
-  logic        data_cancel;
+  logic [32:0] data_resume_span;
+  logic        data_resume_fits;
+  logic [7:0]  data_start_sg;
+  logic [31:0] data_span;
+  logic        data_gclk;
 
-  logic fetch_move;
-  logic task_move;
+  function automatic logic [R2T_ENTRIES-1:0] next_entry(input logic [R2T_ENTRIES-1:0] entry);
+    return (entry << 1) | (entry >> (R2T_ENTRIES - 1));
+  endfunction
 
-  assign fetch_move = fetch_full & (~task_full | task_move);
-  assign task_move = task_have & (~data_full | data_take);
-  assign r2t_want_d = task_pending;
-  assign r2t_want_c = data_pending;
+  always_comb begin
+    task_tag = '0;
+    task_r2t_conn = '0;
+    data_read_conn = '0;
+    data_cancel_now = 1'b0;
+    data_ttt = '0;
+    data_offset = '0;
+    data_length = '0;
+    data_tag = '0;
+    data_lun = '0;
+    data_conn = '0;
+    data_generation = 1'b0;
+    data_first_sg = '0;
+    data_resume_sg = '0;
+    data_resume_base = '0;
+    data_hdigest = 1'b0;
+    data_ddigest = 1'b0;
+    data_expstatsn = '0;
+    data_mrdsl = '0;
+    for (int e = 0; e < R2T_ENTRIES; e++) begin
+      task_tag = task_tag | (r2t_tag[e] & {8{task_ask[e]}});
+      task_r2t_conn = task_r2t_conn | (r2t_conn[e] & {6{task_fill[e]}});
+      data_read_conn = data_read_conn | (r2t_conn[e] & {6{data_ask[e]}});
+      data_cancel_now = data_cancel_now | (r2t_cancel_now[e] & data_out[e]);
+      data_ttt = data_ttt | (r2t_ttt[e] & {32{data_out[e]}});
+      data_offset = data_offset | (r2t_offset[e] & {32{data_out[e]}});
+      data_length = data_length | (r2t_length[e] & {32{data_out[e]}});
+      data_tag = data_tag | (r2t_tag[e] & {8{data_out[e]}});
+      data_lun = data_lun | (r2t_lun[e] & {64{data_out[e]}});
+      data_conn = data_conn | (r2t_conn[e] & {6{data_out[e]}});
+      data_generation = data_generation | (r2t_generation[e] & data_out[e]);
+      data_first_sg = data_first_sg | (r2t_first_sg[e] & {8{data_out[e]}});
+      data_resume_sg = data_resume_sg | (r2t_resume_sg[e] & {8{data_out[e]}});
+      data_resume_base = data_resume_base | (r2t_resume_base[e] & {32{data_out[e]}});
+      data_hdigest = data_hdigest | (r2t_hdigest[e] & data_out[e]);
+      data_ddigest = data_ddigest | (r2t_ddigest[e] & data_out[e]);
+      data_expstatsn = data_expstatsn | (r2t_expstatsn[e] & {32{data_out[e]}});
+      data_mrdsl = data_mrdsl | (r2t_mrdsl[e] & {24{data_out[e]}});
+    end
+  end
+
+  // A slot is read only into a free entry, or into the one handed out in this cycle, so that every
+  // row has an entry to land in. The slot is freed once its row is captured.
+  assign fetch_room = |(fetch_ask & ~fetch_busy & ~fetch_full) | (data_take & |(fetch_ask & data_out));
+  assign fetch_take = r_req_valid & r_req_ready;
+  assign r2t_want_d = |(task_pending & task_ask);
+  assign r2t_want_c = |(data_pending & data_ask);
   assign r2t_head = head;
+
+  // entry flags, set and cleared by the steps of each read
+  logic [R2T_ENTRIES-1:0] fetch_landed;
+  logic [R2T_ENTRIES-1:0] fetch_sent;
+  logic [R2T_ENTRIES-1:0] data_left;
+  logic [R2T_ENTRIES-1:0] task_sent;
+  logic [R2T_ENTRIES-1:0] task_landed;
+  logic [R2T_ENTRIES-1:0] data_sent;
+  logic [R2T_ENTRIES-1:0] data_landed;
+
+  assign fetch_sent = fetch_ask & {R2T_ENTRIES{fetch_take}};
+  assign fetch_landed = fetch_fill & {R2T_ENTRIES{r_rsp_valid}};
+  assign data_left = data_out & {R2T_ENTRIES{data_take}};
+  assign task_sent = task_ask & {R2T_ENTRIES{r2t_go_d}};
+  assign task_landed = task_fill & {R2T_ENTRIES{d_route_r2t}};
+  assign data_sent = data_ask & {R2T_ENTRIES{r2t_go_c}};
+  assign data_landed = data_fill & {R2T_ENTRIES{c_route_r2t}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
-      fetch_full <= 1'b0;
-      fetch_busy <= 1'b0;
-      task_full <= 1'b0;
-      task_pending <= 1'b0;
-      task_have <= 1'b0;
-      data_full <= 1'b0;
-      data_pending <= 1'b0;
-      data_ready <= 1'b0;
+      fetch_slot <= '0;
+      fetch_busy <= '0;
+      fetch_full <= '0;
+      task_pending <= '0;
+      task_full <= '0;
+      data_pending <= '0;
+      data_full <= '0;
+      fetch_ask <= R2T_ENTRIES'(1);
+      fetch_fill <= R2T_ENTRIES'(1);
+      task_ask <= R2T_ENTRIES'(1);
+      task_fill <= R2T_ENTRIES'(1);
+      data_ask <= R2T_ENTRIES'(1);
+      data_fill <= R2T_ENTRIES'(1);
+      data_out <= R2T_ENTRIES'(1);
     end else begin
-      // one slot read at a time, the slot freed once its row is captured
-      if (r_req_valid && r_req_ready) begin
-        fetch_busy <= 1'b1;
+      fetch_busy <= (fetch_busy | fetch_sent) & ~fetch_landed;
+      fetch_full <= (fetch_full | fetch_landed) & ~data_left;
+      task_pending <= (task_pending | fetch_landed) & ~task_sent;
+      task_full <= (task_full | fetch_landed) & ~task_landed;
+      data_pending <= (data_pending | fetch_landed) & ~data_sent;
+      data_full <= (data_full | fetch_landed) & ~data_landed;
+
+      if (fetch_take) begin
+        fetch_ask <= next_entry(fetch_ask);
+        fetch_slot <= fetch_slot + 7'd1;
       end
       if (r_rsp_valid) begin
-        fetch_busy <= 1'b0;
-        fetch_full <= 1'b1;
+        fetch_fill <= next_entry(fetch_fill);
         head <= head + 7'd1;
-      end else if (fetch_move) begin
-        fetch_full <= 1'b0;
-      end
-
-      if (fetch_move) begin
-        task_full <= 1'b1;
-        task_pending <= 1'b1;
-        task_have <= 1'b0;
-      end else if (task_move) begin
-        task_full <= 1'b0;
-        task_have <= 1'b0;
       end
       if (r2t_go_d) begin
-        task_pending <= 1'b0;
+        task_ask <= next_entry(task_ask);
       end
       if (d_route_r2t) begin
-        task_have <= 1'b1;
-      end
-
-      if (task_move) begin
-        data_full <= 1'b1;
-        data_pending <= 1'b1;
-        data_ready <= 1'b0;
-      end else if (data_take) begin
-        data_full <= 1'b0;
-        data_ready <= 1'b0;
+        task_fill <= next_entry(task_fill);
       end
       if (r2t_go_c) begin
-        data_pending <= 1'b0;
+        data_ask <= next_entry(data_ask);
       end
       if (c_route_r2t) begin
-        data_ready <= 1'b1;
+        data_fill <= next_entry(data_fill);
+      end
+      if (data_take) begin
+        data_out <= next_entry(data_out);
       end
     end
   end
 
-  logic fetch_gclk;
-  logic task_gclk;
-  logic task_rsp_gclk;
-  logic data_gclk;
-  logic data_rsp_gclk;
+  for (genvar e = 0; e < R2T_ENTRIES; e++) begin : g_r2t
+    logic        row_gclk;
+    logic        descriptor_gclk;
+    logic        connection_gclk;
+    logic [31:0] ttt;
+    logic [31:0] offset;
+    logic [31:0] length;
+    logic [7:0]  tag;
+    logic [5:0]  conn;
+    logic [63:0] lun;
+    logic [7:0]  first_sg;
+    logic        generation;
+    logic [7:0]  resume_sg;
+    logic [31:0] resume_base;
+    logic        hdigest;
+    logic        ddigest;
+    logic [23:0] mrdsl;
+    logic [31:0] expstatsn;
 
-  isoe_clock_gate u_fetch_gate (
-    .clk(clk),
-    .en(r_rsp_valid | rst),
-    .test_en(scan_en),
-    .gclk(fetch_gclk)
-  );
+    isoe_clock_gate u_row_gate (
+      .clk(clk),
+      .en(fetch_landed[e] | rst),
+      .test_en(scan_en),
+      .gclk(row_gclk)
+    );
 
-  always_ff @(posedge fetch_gclk) begin
-    fetch_ttt <= r_rsp_data[R2T_TTT_LSB +: 32];
-    fetch_offset <= r_rsp_data[R2T_OFFSET_LSB +: 32];
-    fetch_length <= r_rsp_data[R2T_LENGTH_LSB +: 32];
-    fetch_tag <= r_rsp_data[R2T_TAG_LSB +: 8];
-    fetch_conn <= r_rsp_data[R2T_CONN_LSB +: 6];
+    always_ff @(posedge row_gclk) begin
+      ttt <= r_rsp_data[R2T_TTT_LSB +: 32];
+      offset <= r_rsp_data[R2T_OFFSET_LSB +: 32];
+      length <= r_rsp_data[R2T_LENGTH_LSB +: 32];
+      tag <= r_rsp_data[R2T_TAG_LSB +: 8];
+      conn <= r_rsp_data[R2T_CONN_LSB +: 6];
+    end
+
+    isoe_clock_gate u_descriptor_gate (
+      .clk(clk),
+      .en(task_landed[e] | rst),
+      .test_en(scan_en),
+      .gclk(descriptor_gclk)
+    );
+
+    always_ff @(posedge descriptor_gclk) begin
+      lun <= d_rsp_data[DESC_LUN_LSB +: 64];
+      first_sg <= d_rsp_data[DESC_FIRST_SG_LSB +: 8];
+      generation <= d_rsp_data[DESC_GENERATION_BIT];
+      resume_sg <= d_rsp_data[DESC_TRANSMIT_SG_LSB +: 8];
+      resume_base <= d_rsp_data[DESC_TRANSMIT_BASE_LSB +: 32];
+    end
+
+    isoe_clock_gate u_connection_gate (
+      .clk(clk),
+      .en(data_landed[e] | rst),
+      .test_en(scan_en),
+      .gclk(connection_gclk)
+    );
+
+    always_ff @(posedge connection_gclk) begin
+      hdigest <= c_rsp_data[CONN_HDIGEST_BIT];
+      ddigest <= c_rsp_data[CONN_DDIGEST_BIT];
+      mrdsl <= c_rsp_data[CONN_MRDSL_LSB +: 24];
+      expstatsn <= c_rsp_data[CONN_EXP_STATSN_LSB +: 32];
+    end
+
+    assign r2t_ttt[e] = ttt;
+    assign r2t_offset[e] = offset;
+    assign r2t_length[e] = length;
+    assign r2t_tag[e] = tag;
+    assign r2t_conn[e] = conn;
+    assign r2t_lun[e] = lun;
+    assign r2t_first_sg[e] = first_sg;
+    assign r2t_generation[e] = generation;
+    assign r2t_resume_sg[e] = resume_sg;
+    assign r2t_resume_base[e] = resume_base;
+    assign r2t_hdigest[e] = hdigest;
+    assign r2t_ddigest[e] = ddigest;
+    assign r2t_mrdsl[e] = mrdsl;
+    assign r2t_expstatsn[e] = expstatsn;
   end
 
-  isoe_clock_gate u_task_gate (
-    .clk(clk),
-    .en(fetch_move | rst),
-    .test_en(scan_en),
-    .gclk(task_gclk)
-  );
+  // The hand-out entry is looked at one cycle ahead: once it is complete, its walk start is sized and
+  // it is offered from the next cycle on, so an entry is handed out at most every second cycle.
+  assign r2t_complete = fetch_full & ~task_full & ~data_full;
+  assign data_complete = |(r2t_complete & data_out);
+  assign data_load = data_complete & ~data_ready;
 
-  always_ff @(posedge task_gclk) begin
-    task_ttt <= fetch_ttt;
-    task_offset <= fetch_offset;
-    task_length <= fetch_length;
-    task_tag <= fetch_tag;
-    task_r2t_conn <= fetch_conn;
-  end
-
-  isoe_clock_gate u_task_rsp_gate (
-    .clk(clk),
-    .en(d_route_r2t | rst),
-    .test_en(scan_en),
-    .gclk(task_rsp_gclk)
-  );
-
-  always_ff @(posedge task_rsp_gclk) begin
-    task_lun <= d_rsp_data[DESC_LUN_LSB +: 64];
-    task_conn <= d_rsp_data[DESC_CONN_LSB +: 6];
-    task_first_sg <= d_rsp_data[DESC_FIRST_SG_LSB +: 8];
-    task_generation <= d_rsp_data[DESC_GENERATION_BIT];
-    task_resume_sg <= d_rsp_data[DESC_TRANSMIT_SG_LSB +: 8];
-    task_resume_base <= d_rsp_data[DESC_TRANSMIT_BASE_LSB +: 32];
-    task_resume_set <= d_rsp_data[DESC_TRANSMIT_BASE_LSB +: 32] != 32'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_ready <= 1'b0;
+    end else begin
+      data_ready <= data_load | (data_ready & ~data_take);
+    end
   end
 
   // The burst starts its walk at the SG entry where an earlier job of the task ended, when that entry
   // starts at or before the R2T's offset, and otherwise at the first entry.
-  assign task_resume_span = {1'b0, task_offset} - {1'b0, task_resume_base};
-  assign task_resume_fits = task_resume_set & ~task_resume_span[32];
+  assign data_resume_span = {1'b0, data_offset} - {1'b0, data_resume_base};
+  assign data_resume_fits = (data_resume_base != 32'd0) & ~data_resume_span[32];
 
   isoe_clock_gate u_data_gate (
     .clk(clk),
-    .en(task_move | rst),
+    .en(data_load | rst),
     .test_en(scan_en),
     .gclk(data_gclk)
   );
 
   always_ff @(posedge data_gclk) begin
-    data_ttt <= task_ttt;
-    data_offset <= task_offset;
-    data_length <= task_length;
-    data_tag <= task_tag;
-    data_lun <= task_lun;
-    data_conn <= task_conn;
-    data_start_sg <= task_resume_fits ? task_resume_sg : task_first_sg;
-    data_generation <= task_generation;
-    data_span <= task_resume_fits ? task_resume_span[31:0] : task_offset;
-  end
-
-  isoe_clock_gate u_data_rsp_gate (
-    .clk(clk),
-    .en(c_route_r2t | rst),
-    .test_en(scan_en),
-    .gclk(data_rsp_gclk)
-  );
-
-  always_ff @(posedge data_rsp_gclk) begin
-    data_hdigest <= c_rsp_data[CONN_HDIGEST_BIT];
-    data_ddigest <= c_rsp_data[CONN_DDIGEST_BIT];
-    data_mrdsl <= c_rsp_data[CONN_MRDSL_LSB +: 24];
-    data_expstatsn <= c_rsp_data[CONN_EXP_STATSN_LSB +: 32];
+    data_start_sg <= data_resume_fits ? data_resume_sg : data_first_sg;
+    data_span <= data_resume_fits ? data_resume_span[31:0] : data_offset;
   end
 
   // An R2T whose task has ended is cancelled and later dropped at hand-out, like one of a disabled
   // connection. The tag of every stored slot is kept here, so that a cancel from the completion unit
-  // marks the slots and stages of its task. The slot read compares the R2T's connection with the
-  // descriptor's, which catches a tag that was freed and given to another connection while the R2T
-  // waited, and the status-taken bit, which catches a status that is on its way to the completion unit.
+  // marks the slots and entries of its task. The descriptor read compares the R2T's connection with
+  // the descriptor's, which catches a tag that was freed and given to another connection while the
+  // R2T waited, and the status-taken bit, which catches a status that is on its way to the completion
+  // unit. The connection row is read from the R2T's own connection id, at the same time as the
+  // descriptor. Every job handed out has passed that compare, so it has read its task's own row.
   logic [7:0]  slot_tag [64];
   logic [63:0] slot_cancel;
   logic [5:0]  post_slot;
-  logic        fetch_cancel_now;
-  logic        task_cancel_now;
-  logic        data_cancel_now;
-  logic        task_stale;
+  logic        slot_cancel_now;
 
   assign post_slot = r2t_tail[5:0] - 6'd1;
-  assign fetch_cancel_now = fetch_cancel | (cancel_valid_q & (fetch_tag == cancel_tag_q));
-  assign task_cancel_now = task_cancel | (cancel_valid_q & (task_tag == cancel_tag_q));
-  assign data_cancel_now = data_cancel | (cancel_valid_q & (data_tag == cancel_tag_q));
+  assign slot_cancel_now = slot_cancel[head[5:0]] | (cancel_valid_q & (slot_tag[head[5:0]] == cancel_tag_q));
   assign task_stale = (d_rsp_data[DESC_CONN_LSB +: 6] != task_r2t_conn) | d_rsp_data[DESC_STATUS_TAKEN_BIT];
+
+  for (genvar e = 0; e < R2T_ENTRIES; e++) begin : g_r2t_cancel
+    assign r2t_cancel_now[e] = r2t_cancel[e] | (cancel_valid_q & (r2t_tag[e] == cancel_tag_q));
+  end
 
   always_ff @(posedge clk) begin
     if (r2t_post_valid) begin
@@ -789,9 +893,7 @@ module isoe_tx_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_cancel <= '0;
-      fetch_cancel <= 1'b0;
-      task_cancel <= 1'b0;
-      data_cancel <= 1'b0;
+      r2t_cancel <= '0;
     end else begin
       for (int slot = 0; slot < 64; slot++) begin
         if (cancel_valid_q && (slot_tag[slot] == cancel_tag_q)) begin
@@ -802,24 +904,14 @@ module isoe_tx_sched
         slot_cancel[post_slot] <= cancel_valid_q && (r2t_post_tag == cancel_tag_q);
       end
 
-      if (r_rsp_valid) begin
-        fetch_cancel <= slot_cancel[head[5:0]] | (cancel_valid_q & (slot_tag[head[5:0]] == cancel_tag_q));
-      end else begin
-        fetch_cancel <= fetch_cancel_now;
-      end
-
-      if (fetch_move) begin
-        task_cancel <= fetch_cancel_now;
-      end else if (d_route_r2t) begin
-        task_cancel <= task_cancel_now | task_stale;
-      end else begin
-        task_cancel <= task_cancel_now;
-      end
-
-      if (task_move) begin
-        data_cancel <= task_cancel_now;
-      end else begin
-        data_cancel <= data_cancel_now;
+      for (int e = 0; e < R2T_ENTRIES; e++) begin
+        if (fetch_landed[e]) begin
+          r2t_cancel[e] <= slot_cancel_now;
+        end else if (task_landed[e]) begin
+          r2t_cancel[e] <= r2t_cancel_now[e] | task_stale;
+        end else begin
+          r2t_cancel[e] <= r2t_cancel_now[e];
+        end
       end
     end
   end
@@ -1510,7 +1602,7 @@ module isoe_tx_sched
       c_route_code = C_ROUTE_NOP;
     end else begin
       c_req_op = DAU_READ;
-      c_req_addr = data_conn;
+      c_req_addr = data_read_conn;
       c_route_code = C_ROUTE_R2T;
     end
   end
@@ -1550,9 +1642,9 @@ module isoe_tx_sched
   assign c_route_nop = c_rsp_valid & (c_route[c_route_read] == C_ROUTE_NOP);
 
   // R2T port
-  assign r_req_valid = (~fetch_full | fetch_move) & ~fetch_busy & (head != r2t_tail);
+  assign r_req_valid = fetch_room & (fetch_slot != r2t_tail);
   assign r_req_op = DAU_READ;
-  assign r_req_addr = head[5:0];
+  assign r_req_addr = fetch_slot[5:0];
   assign r_req_word = '0;
   assign r_req_data = '0;
   assign r_req_mask = '0;
@@ -1563,9 +1655,20 @@ module isoe_tx_sched
   // or adds to word 0 of a task that was freed and allocated again, and the host never reuses a buffer
   // that is still being read. A raised SG-list end is not listed, because its completion would
   // otherwise wait for itself.
-  assign flight_tags[39:0] = {done_tag, data_tag, task_tag, fetch_tag, cmd_tag};
-  assign flight_valid[4:0] = {(done_state != DONE_IDLE) & (done_state != DONE_RAISE), data_full, task_full,
-                              fetch_full, ~cmd_empty};
+  logic [23:0] r2t_listed_tags;
+  logic [2:0]  r2t_listed;
+
+  always_comb begin
+    r2t_listed_tags = '0;
+    r2t_listed = '0;
+    for (int e = 0; e < R2T_ENTRIES; e++) begin
+      r2t_listed_tags[8*e +: 8] = r2t_tag[e];
+      r2t_listed[e] = fetch_full[e];
+    end
+  end
+
+  assign flight_tags[39:0] = {done_tag, r2t_listed_tags, cmd_tag};
+  assign flight_valid[4:0] = {(done_state != DONE_IDLE) & (done_state != DONE_RAISE), r2t_listed, ~cmd_empty};
 
   for (genvar k = 0; k < BUILDERS; k++) begin : g_flight
     assign flight_tags[40 + 8*k +: 8] = builder_done_tag[8*k +: 8];
@@ -1604,8 +1707,8 @@ module isoe_tx_sched
     if (rst) begin
       tx_idle <= 1'b0;
     end else begin
-      tx_idle <= (pop_state == POP_IDLE) & cmd_empty & (head == r2t_tail) & ~fetch_full & ~fetch_busy
-               & ~task_full & ~data_full & ~nop_full & (done_state == DONE_IDLE)
+      tx_idle <= (pop_state == POP_IDLE) & cmd_empty & (head == r2t_tail) & ~|fetch_full & ~|fetch_busy
+               & ~nop_full & (done_state == DONE_IDLE)
                & (d_route_count == '0) & (c_route_count == '0)
                & (&builder_idle) & merge_idle & read_idle;
     end
