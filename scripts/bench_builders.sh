@@ -7,9 +7,10 @@ threads=${THREADS:-4}
 build_root=build/bench-builders
 run_limit=${BUILDERS_RUN_LIMIT:-300}
 
-# Each build takes a copy of the top with the builder count as its default, so the bench stays
-# as the signoff command builds it. The build follows that bench build, with the unit benches'
-# clock-gate model. The package goes first, because every module imports it.
+# Each build takes a copy of the top with the builder count as its default, and the run names the
+# count in +builders, so the bench stays as the signoff command builds it. The build follows that
+# bench build, with the unit benches' clock-gate model. The package goes first, because every
+# module imports it.
 passed=0
 failed=0
 for builders in 1 2 3; do
@@ -43,7 +44,7 @@ for builders in 1 2 3; do
   fi
 
   start=$SECONDS
-  timeout "$run_limit" "$dir/obj/bench" +test=r2t_rate +period_ns=0.943 > "$dir/run.log" 2>&1
+  timeout "$run_limit" "$dir/obj/bench" +test=r2t_rate +builders="$builders" +period_ns=0.943 > "$dir/run.log" 2>&1
   status=$?
   ran=$((SECONDS - start))
   grep -E '^[0-9]+: BUILDERS = .*, bar ' "$dir/run.log" | sed 's/^/  /'

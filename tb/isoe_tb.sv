@@ -3694,7 +3694,7 @@ module isoe_tb;
   // digests. No rate is specified for R2Ts on tcp_rx_, so the TOE takes nothing until every R2T is
   // stored, and from then on tcp_tx_tready stays high. The mean time between Data-Out headers leaves
   // out the first ten, whose PDUs were built meanwhile, and it must stay within 16/BUILDERS cycles.
-  task automatic r2t_rate_case(input int spread, input int latency);
+  task automatic r2t_rate_case(input int builders, input int spread, input int latency);
     real mean;
     real bar;
     int seen;
@@ -3720,17 +3720,21 @@ module isoe_tb;
     if (tx_header_cycles.size() != 60) fail($sformatf("%0d Data-Out PDUs measured, expected 60", tx_header_cycles.size()));
 
     mean = real'(tx_header_cycles[59] - tx_header_cycles[10]) / 49.0;
-    bar = 16.0 / real'(dut.BUILDERS);
-    where = $sformatf("BUILDERS = %0d, six writes on conn 24", dut.BUILDERS);
+    bar = 16.0 / real'(builders);
+    where = $sformatf("BUILDERS = %0d, six writes on conn 24", builders);
     if (spread != 1) where = {where, $sformatf(" to %0d", 23 + spread)};
     where = {where, $sformatf(", host read latency %0d", latency)};
     $display("%0d: %s: a Data-Out header every %0.2f cycles, bar %0.2f", cycle, where, mean, bar);
     if (mean > bar) miss($sformatf("%s: a Data-Out header every %0.2f cycles, above 16/BUILDERS = %0.2f", where, mean, bar));
   endtask
 
+  // The runner builds the design with a builder count and names it in +builders.
   task automatic test_r2t_rate();
     int spreads[2] = '{1, 3};
     int latencies[3] = '{0, 1, 6};
+    int builders;
+    if (!$value$plusargs("builders=%d", builders) || builders < 1 || builders > 3)
+      fail("the r2t_rate run needs +builders=N, the builder count that the design was built with");
     for (int conn = 24; conn <= 26; conn++) configure(conn, 1, 1, 1, 0, 8192, 65536, 65536, 32'(1000 * conn), 32'(100 * conn), 32);
     foreach (spreads[k]) begin
       for (int conn = 24; conn < 24 + spreads[k]; conn++) begin
@@ -3739,7 +3743,7 @@ module isoe_tb;
         target.conns[conn].r2t_burst = 8;
         target.conns[conn].r2t_all_at_once = 1'b1;
       end
-      foreach (latencies[i]) r2t_rate_case(spreads[k], latencies[i]);
+      foreach (latencies[i]) r2t_rate_case(builders, spreads[k], latencies[i]);
       for (int conn = 24; conn < 24 + spreads[k]; conn++) check_connection_row(conn);
       log_out("one-PDU R2Ts");
     end
