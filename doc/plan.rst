@@ -691,7 +691,7 @@ task and lose another.
 Each tag also has a generation bit, a flop in the command manager (``tag_generation``). Allocation
 flips it and writes the new value into descriptor bit 254. The parser takes the bit with the row
 that it reads for a PDU, the scheduler with the head descriptor of a command and with the row that
-its R2T stage reads, and both pass it on with every completion request they make, through
+an R2T entry reads, and both pass it on with every completion request they make, through
 placement and the builders. A request therefore names its task by tag and generation, and the
 completion unit can tell a late request of an ended task from one of the tag's next task. Take a
 write whose SG-list end is found by the transmit side while a receive exception of the same task
@@ -980,7 +980,7 @@ The task-end model settled these points:
 - A request that the completion unit drops has no effect at all. The generation bit is still
   needed, because a transmit exception can wait in the done stage after the tag was freed and given
   out again (``TE_NO_GENERATION``).
-- Cancelling the stored R2Ts cannot be left to the R2T stage's check of the row. After an early
+- Cancelling the stored R2Ts cannot be left to the R2T entry's check of the row. After an early
   status the tag can go to a new task of the same connection, whose row has the status-taken bit
   clear.
 - A sweep takes its snapshot of the allocated tags only when its wait ends, and a tag allocated
@@ -1011,7 +1011,7 @@ exception completion (``EXC_SG_END``, code 10), the error counts in ERR_TX, and 
 enable bit is cleared. ExpStatSN is read from the connection row when the PDU is built.
 
 A command job starts its walk at the task's first SG entry. A Data-Out job for an R2T starts at the
-builders' position in the descriptor (words 1 and 2), which the R2T stage reads with the rest of
+builders' position in the descriptor (words 1 and 2), which the R2T entry reads with the rest of
 the row, when that entry starts at or before the R2T's buffer offset, and at the first entry
 otherwise. The job hands the builder the start index and the offset into that entry
 (``job_first_sg``, ``job_span``) besides the buffer offset. When a job has finished, the scheduler
@@ -1019,8 +1019,8 @@ adds its bytes to word 0 and, if the walk moved past its start entry to an entry
 first, writes the index and start offset of the entry where the walk ended. A job that ends at an
 SG-list end writes no position. For example, R2Ts of 1 KB that alternate between two 64 KB writes
 with sixteen 4 KB entries each start every burst one or two entries before its offset instead of
-walking up to fifteen entries. Because the R2T stage reads the row while the builders may still run
-earlier jobs of the task, the position can be one or two jobs old, and the walk then steps over the
+walking up to fifteen entries. Because the R2T entries read the row while the builders may still run
+earlier jobs of the task, the position can be a few jobs old, and the walk then steps over the
 entries those jobs crossed. The tag stays on the scheduler's list of job tags until the DAU has
 granted the position write, as for the ADD, so the completion unit does not free the task before and
 a descriptor read that it makes afterwards sees both.
@@ -1186,7 +1186,7 @@ reads may still be on their way, and more of its R2Ts may wait in the R2T table.
 would let the job walk SG entries or add to descriptor word 0 of a new command, and posting the
 completion would let the host reuse a buffer that is still being read. Three rules prevent this:
 
-- The scheduler lists the tag of every job from the R2T and command stages until the DAU has granted
+- The scheduler lists the tag of every job from the R2T entries and the command stage until the DAU has granted
   its descriptor update, and the read arbiter lists the tag of every host read until its last data
   beat has returned. The PDU merge lists the tag of the SCSI Command or Data-Out PDU in its register,
   and the transmit stream the tags of the two PDUs it can hold, until the PDU's tlast beat has been
@@ -1196,7 +1196,7 @@ completion would let the host reuse a buffer that is still being read. Three rul
   The stream waits only on ``tcp_tx_tready`` and host read data, never on a completion, so the wait
   always ends.
 - Taking a completion cancels the task's R2Ts. Each R2T slot keeps its tag in a flop, and every slot
-  and scheduler stage that holds the tag is marked. The slot read also drops an R2T whose
+  and scheduler entry or stage that holds the tag is marked. The slot read also drops an R2T whose
   connection (bits 109:104 of the row, written by the parser) differs from the descriptor's, which
   catches a tag that was freed and given to another connection while the R2T waited, and one whose
   descriptor has its status taken. A cancelled R2T is dropped at hand-out.
@@ -1372,8 +1372,11 @@ The locked sign-off goals are 16.0 cycles for transmit, at one builder, and 8.0 
 
 The measured figures come from ``signoff run --only design,bench``, the top-level testbench's
 ``workload`` run. Both directions carry line rate at 128-byte PDUs and meet their locked goals. The
-scheduler's unit bench (``make unit``, ``isoe_tx_sched_tb`` at two builders) reaches 7.00 cycles
-between Data-Out headers.
+Data-Out jobs for queued R2Ts are read two at a time (three at three builders), so their
+hand-out keeps up with the builders. ``make bench-builders`` builds the top-level testbench at one,
+two and three builders and queues 60 R2Ts of one 64-byte PDU each before the TOE takes any beat.
+At commit 5e60133 it gave a Data-Out header every 13.00, 6.61 to 6.76 and 4.98 cycles, against
+bars of 16, 8 and 5.33.
 
 The workload's tasks have one SG entry each. With longer lists, a walk from the first entry costs
 one dependent SG read, about 7 cycles, for every entry before the offset, so near the end of a
