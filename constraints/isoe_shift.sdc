@@ -53,20 +53,12 @@ set_input_delay {*}$apb_clock -min 0 $inputs
 set_output_delay {*}$apb_clock -max 4000 $outputs
 set_output_delay {*}$apb_clock -min 0 $outputs
 
-# scan_en to the pclk registers
-# The tester launches scan_en with the clk channel, and it also reaches the SE pins and clock
-# gates of the pclk registers. It changes only between shift cycles, so those paths get the
-# shift period, as in the clk domain, in place of the crossing bound below.
-set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks pclk]
-
-# Clock crossings
-# clk and pclk come from separate tester channels and stay asynchronous. No chain crosses, so
-# only the functional crossings remain, bounded as in functional mode.
-# core to APB, bounded to one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# core to APB, no hold relation between asynchronous clocks
+# Clock relation
+# The tester pulses clk and pclk in the same 10 ns tester cycle, so the two are timed together
+# here and scan_en, launched on the clk channel, reaches the pclk registers within that cycle
+# like every other register. No chain crosses, so a path between the domains carries no shift
+# data, and the functional crossings keep no hold check, as in functional mode.
+# core to APB, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# APB to core, bounded to one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# APB to core, no hold relation between asynchronous clocks
+# APB to core, no hold check
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

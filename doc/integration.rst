@@ -38,8 +38,10 @@ boundary, because all ports are timed as a synchronous interface. Each reset may
 A core reset keeps the APB side answering, and an APB reset leaves core traffic running. The APB
 master must be reset with ``presetn``, because an access open at an APB reset gets no answer.
 
-In ``shift`` mode both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1, and the tester
-holds ``rst_n`` and ``presetn`` high. There are 17 chains, 0 to 15 in ``clk`` and 16 in ``pclk``.
+In ``shift`` mode both clocks run at 10 ns and are pulsed in the same tester cycle, ``scan_mode``
+is 1, and the tester holds ``rst_n`` and ``presetn`` high. ``scan_en`` is 1 while the chains shift,
+and it is timed from a launch 4 ns after the ``clk`` edge to every scan flop and clock gate, of
+both domains. There are 17 chains, 0 to 15 in ``clk`` and 16 in ``pclk``.
 
 Flush rules
 ===========

@@ -179,7 +179,8 @@ Modes and scan
 Two modes are signed off. In ``func``, ``clk`` runs at 0.943 ns and ``pclk`` at 5.0 ns with
 ``scan_en`` and ``scan_mode`` held at 0. In ``shift``, both clocks run at 10.0 ns with
 ``scan_mode``, ``rst_n`` and ``presetn`` held at 1, and ``scan_en`` is timed from the tester's
-4 ns launch to every SE pin of the scan flops and clock gates. The flow's constraints leave
+4 ns launch to every SE pin of the scan flops and clock gates. The tester pulses both clocks in
+the same cycle, so ``shift`` times them together. The flow's constraints leave
 ``scan_en`` and ``scan_mode`` free, so that repair sees the shift paths through the clock gates.
 
 Every flop is a scan flop except the stages of ``isoe_sync`` and ``isoe_reset_sync``. Sixteen
@@ -224,12 +225,12 @@ Every timing exception is listed below with its reason.
    * - Setup multicycle 10 and hold multicycle 9 from ``scan_en``
      - flow only
      - As above
-   * - Maximum delay from ``scan_en`` to the ``pclk`` registers, 9.43 ns in the flow and 10 ns in
-       ``shift``, in place of the crossing bound
-     - flow, ``shift``
+   * - Maximum delay of 9.43 ns from ``scan_en`` to the ``pclk`` registers, in place of the
+       crossing bound
+     - flow only
      - ``scan_en`` is launched with the ``clk`` channel and changes only between shift cycles, so its
-       paths to the SE pins of the ``pclk`` registers are no data crossing and get the shift period
-       as in the ``clk`` domain
+       paths to the SE pins of the ``pclk`` registers are no data crossing and get the same ten core
+       cycles as in the ``clk`` domain
    * - False path from ``scan_mode`` to the outputs
      - flow only
      - ``scan_mode`` is static in both sign-off modes, and its path through the reset bypass to an
@@ -240,9 +241,14 @@ Every timing exception is listed below with its reason.
        bypass within one core period. A release that misses removal at the first stage is resolved
        by the second.
    * - Maximum delay of 0.943 ns between ``clk`` and ``pclk`` each way, no hold check
-     - all
+     - flow, ``func``
      - The clocks are asynchronous and every crossing ends at an ``isoe_sync`` first stage or on
        data held stable behind one
+   * - No hold check between ``clk`` and ``pclk``
+     - ``shift``
+     - The tester pulses both clocks in the same 10 ns cycle, so ``shift`` times them together,
+       and ``scan_en`` reaches the ``pclk`` registers within that cycle. No chain crosses, so a
+       path between the domains carries no shift data
 
 Memories
 ========
