@@ -473,6 +473,14 @@ These changes have not had a review of their own. The bench runs above exercise 
 hold, which is set up only in the unit benches of the completion unit and the scheduler
 (``isoe_cpl_tb``, ``isoe_tx_sched_tb``) in cases added after the last full ``make unit`` run.
 
+After release 1.1 five more changes reached the design: the sweep waits a cycle before it reads the
+command manager's busy flag, placement places and posts every entry that the parser gives it, a
+header digest cut short by ``tkeep`` counts as missing, the scheduler reads two or three R2Ts at
+once, and the ``shift`` constraints time ``scan_en`` and the two clocks together. They have not had
+a review of their own. The bench phases ``sweep_open_command`` (run ``sweep``) and
+``digest_behind_response`` (run ``errors``), the parser's unit bench, ``make bench-builders`` and
+``make check-scan-enable`` exercise them, and each failed on the design before its change.
+
 The ``errors`` run injects each receive-side code from 1 to 11 and checks that codes 3, 4 and 6 end
 the named task. For a header digest error and a Reject it accepts either an
 exception completion or the sweep's abort. For the SG-list end of a read it prints ERR_RX and

@@ -88,8 +88,8 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/isoe.toml --only lock,design,bench,coverage,mutants` beside the
-flow through legalized global placement, then the constraint and floorplan checks (each also on a
-damaged copy, where it must fail) and `signoff run --early` on the placed database, and prints
+flow through legalized global placement, then the constraint, shift-mode `scan_en` and floorplan
+checks (each also on a damaged copy, where it must fail) and `signoff run --early` on the placed database, and prints
 each step's time (906 s on this machine, run 14). Other targets:
 
 | Target | Result |
@@ -98,11 +98,13 @@ each step's time (906 s on this machine, run 14). Other targets:
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
 | `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold (data cells, and the clock buffer above a capture register), clock skew (the clock buffer above the latest `clk` registers) and slew; its buffering tier is off while its route stops with DRT-1231 |
 | `make final` | extraction, final timing, netlist, DEF and GDS, and a picture of the routed block |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, stage margins, clock skew, hand-off views); `RECORD=1` also renews `runs/signoff.csv` |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, `scan_en` timed to every SE pin in `shift`, stage margins, clock skew, hand-off views, the LEF's M7 bands, and the Data-Out rate at one to three builders); `RECORD=1` also renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
 | `make rc-fit`, `make margins`, `make clock-skew` | the RC fit against extraction, the setup margin of each stage, and the clock skew between `clk` registers by clock-gate group |
 | `make gate-latency` | the insertion delay below each clock gate on the final database (or `GATE_STAGE=cts`), fitted against its register count, and what the tree adds to the core port paths, written into `flow/gate_latency_fit.tcl`, which placement uses |
 | `make unit` | every unit testbench |
+| `make bench-builders` | the top-level testbench built at one, two and three builders, each running 60 queued one-PDU R2Ts and failing when Data-Out headers come slower than 16/`BUILDERS` cycles |
+| `make check-scan-enable`, `make check-lef` | the `shift` constraints on a database, which must time every SE pin from `scan_en`, and the hand-off LEF, which must leave the eight M7 bands free and cover the rest of M7; each has a `-damaged` form that must fail |
 | `make model` | the three Murphi models (DAU pipeline, iSCSI exchange, task end), about five minutes |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of its inputs
