@@ -250,10 +250,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers; sign-off DRC and routing pass
      - as run 26
      - 26-margin-and-skew-signoff.rst
+   * - 28
+     - sign-off after the repairs of the sweep wait, placement's entries, the short header digest, the R2T hand-out, the LEF bands and ``scan_en`` in ``shift`` (``make signoff`` from an empty build folder); every signoff group passes but slew at FF (20 pins of one net at 0.3376 ns against 0.32), all 14 own checks pass; not signed off
+     - +47.9 (final stage, extracted)
+     - 0
+     - +2.4 (final stage); -0.3 at FF before the ECO
+     - 0
+     - 0 router markers after 8 iterations
+     - 172,256 instances after global route; 13,702 hold buffers at the tree
+     - 28-repairs-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 26 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 28 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 26's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 28's
 figures, written by ``signoff run --record``.

@@ -8,55 +8,57 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 26: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 28: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The block is **signed off**. Run 26 (runs/26-margin-and-skew-signoff.rst) took commit 699949f
-through `make signoff` and gave `SIGNOFF PASS` in both modes (28 checks, the lock included), with
-setup +48.7 ps and hold +2.1 ps, and every one of the project's own checks passed (11 of 11: scan
-shift, the reset check, the floorplan targets, the stage margins, the clock skew, the views and the
-damaged copies). Its build folder was empty when the run began with `make groute` on ec1fca6. The
-clone then moved to 699949f, whose changes touch no input of the stages up to global route, before
-`make signoff` went on from detailed route.
+The design at this commit is **not signed off**. Run 28 (runs/28-repairs-signoff.rst) took it
+through `make signoff` from an empty build folder, after repairs of three RTL faults, the hand-off
+LEF and the `shift` timing of `scan_en`. The signoff command passed every group but one, with setup
++47.9 ps and hold +2.4 ps, and all 14 of the project's own checks passed. The miss is slew at FF in
+both modes: 20 pins of one 65-load net in the APB registers reach 0.3376 ns against 0.32 ns, and
+the post-route ECO, which can only swap threshold voltages while its buffering is off, cannot split
+the net. It stands in `signoff/pending` with the RC fit (27.7% of arcs within 10% of extraction
+against 90% after three attempts, runs/11-rc-fit.rst), which the requirements let stand.
 
-The RC fit stays open in `signoff/pending` after three attempts: 27.7% of arcs within 10% of
-extraction against 90% (runs/11-rc-fit.rst). The requirements let a target that three
-well-founded attempts have missed stand with its best figure, so it does not hold up the sign-off.
-
-Release 1.1 (tag v1.1) is the commit that adds run 26's record to 699949f and changes nothing but
-documents, runs/ and the pending list. Run 27 took the tagged commit from an empty build folder
-through `make signoff` in one call and gave run 26's figures: `SIGNOFF PASS`, 11 of 11 own checks,
-and the same `runs/signoff.csv`. Release 1.0 (tag v1.0) rests on run 18.
+Release 1.1 (tag v1.1) is the last signed-off commit: run 26 (runs/26-margin-and-skew-signoff.rst)
+and run 27, which took the tagged commit from an empty build folder, gave `SIGNOFF PASS` in both
+modes and 11 of 11 own checks. It carries the faults that this commit repairs (a sweep that can
+start before an open command of its connection is appended, a lost code-2 exception behind a SCSI
+Response, a Data-Out job every 7 cycles at three builders, an LEF that closes the M7 bands, and
+`scan_en` untimed at sign-off). The repairs went through a new layout, so no ECO script or patch
+belongs to them. Release 1.0 (tag v1.0) rests on run 18.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +48.7 ps at sign-off in `func` (run 24: +36.6 ps) | run 26, 699949f |
-| Hold | at FF | +2.1 ps at sign-off, after the ECO's swaps of 1 cell and 9 clock buffers to SLVT (-0.3 ps before them; run 24: +0.29 ps) | run 26, 699949f |
-| Transmit header rate | 16 cycles or less at one builder | 9.7 cycles | run 26, 699949f |
-| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 26, 699949f |
-| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 26, 699949f |
-| Size | about 50,000 cells, 16 macros | 141,831 standard cells and 16 macros at synthesis (141,847 instances in all) | run 26, 699949f |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +47.9 ps on the extracted final database (run 26: +48.7 ps at sign-off) | run 28, f6baa6b |
+| Hold | at FF | +2.4 ps on the extracted final database, after the ECO's swaps of 5 clock buffers to SLVT (-0.3 ps before them; run 26: +2.1 ps) | run 28, f6baa6b |
+| Transmit header rate | 16 cycles or less at one builder; 16/`BUILDERS` at two and three | 9.71 cycles in the workload; with 60 queued one-PDU R2Ts 13.00, 6.61 to 6.76 and 4.98 cycles at one, two and three builders (`make bench-builders`) | run 28, f6baa6b |
+| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 28, f6baa6b |
+| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 28, f6baa6b |
+| Size | about 50,000 cells, 16 macros | 142,394 standard cells and 16 macros at synthesis | run 28, f6baa6b |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 19 |
 | Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 19, b50e100 |
-| M7 reservation | a third of the tracks | 896 of 2,673 tracks (33.5%) | run 26, 699949f |
-| SLVT share | 35% or less | 13.5% of cells on the routed database (21,722 of 161,010) | run 26, 699949f |
-| Static IR drop | 2.5% per rail | 2.06% on VDD, 1.93% on VSS (run 09: 8.78% and 8.42%) | run 26, 699949f; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.5 mW at TT (161.51 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 26, 699949f |
-| Slew | at most 0.32 ns (sign-off limit) | no pin over the limit at any corner, worst 0.280 ns at SS | run 26, 699949f |
-| Clock slew | at most 60 ps (sign-off limit) | 45.3 ps at TT, met at every corner | run 26, 699949f |
-| Clock skew between `clk` registers | aim 60 ps at SS | 53.7 ps at extraction (428.7 to 482.4 ps; run 24: 65.4 ps) | run 26, 699949f |
-| Hold buffers | as few as the tree allows | 13,381 at the tree and 1,948 at global route (1,942 and 6 in its two passes; run 24: 12,809 and 1,973) | run 26, 699949f |
-| Scan | 16 chains in clk and one in pclk, balanced | chains of 2,014 to 2,015 flops in clk and 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 26, 699949f |
-| Coverage | 90% of lines and branches | 98.86% of lines, 98.24% of branches | run 26, 699949f |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; survivors 103 and 106 are argued in runs/04-mutants.rst, not caught | run 26, 699949f |
+| M7 reservation | a third of the tracks, free to chip buses | 896 of 2,673 tracks (33.5%); the LEF leaves the eight bands free on M7 and obstructs the rest (`make check-lef`) | run 28, f6baa6b |
+| SLVT share | 35% or less | 13.8% of cells on the routed database (22,228 of 161,461) | run 28, f6baa6b |
+| Static IR drop | 2.5% per rail | 2.06% at worst (14.4 mV; run 09: 8.78% and 8.42%) | run 28, f6baa6b; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
+| Power | from the sustained workload | 161.8 mW at TT (161.76 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 28, f6baa6b |
+| Slew | at most 0.32 ns (sign-off limit) | **missed at FF**: 20 pins of one 65-load net in the APB registers at up to 0.3376 ns, in both modes; listed in `signoff/pending` (run 26: worst 0.280 ns at SS, no pin over) | run 28, f6baa6b |
+| Clock slew | at most 60 ps (sign-off limit) | 41.8 ps, met at every corner | run 28, f6baa6b |
+| Clock skew between `clk` registers | aim 60 ps at SS | 58.5 ps at extraction (424.6 to 483.1 ps; run 26: 53.7 ps) | run 28, f6baa6b |
+| Hold buffers | as few as the tree allows | 13,702 at the tree and 1,829 at global route (1,820 and 9 in its two passes; run 26: 13,381 and 1,948) | run 28, f6baa6b |
+| Scan | 16 chains in clk and one in pclk, balanced | chains of 2,015 to 2,016 flops in clk and 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 28, f6baa6b |
+| Coverage | 90% of lines and branches | 98.86% of lines, 98.30% of branches | run 28, f6baa6b |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; survivors 103 and 106 are argued in runs/04-mutants.rst, not caught | run 28, f6baa6b |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | 93, 84 and 27 ps needed at placement, tree and global route against the flow's 140, 90 and 60 ps (run 24: 162, 68 and 50 against 120, 90 and 60) | run 26, 699949f; placement's margin derived from the trial in runs/24-port-model-signoff.rst, the tree's and global route's from runs 16 to 20 |
+| Stage margins | cover each stage's loss to sign-off | 88, 39 and 22 ps needed at placement, tree and global route against the flow's 140, 90 and 60 ps (run 26: 93, 84 and 27) | run 28, f6baa6b; placement's margin derived from the trial in runs/24-port-model-signoff.rst, the tree's and global route's from runs 16 to 20 |
+| `scan_en` in `shift` | 4 ns input delay at the 10 ns shift clock | every one of 32,515 SE pins timed, worst slack +5,085.7 ps (`make check-scan-enable`) | run 28, f6baa6b |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
-causes. Known weaknesses: hold at FF is met by 2.1 ps, the tree's margin covers its loss by 6 ps,
-the ECO's buffering stays off while its route stops with DRT-1231, mutants 103 and 106 survive, and
-about 20 register bits are never read.
+causes. Known weaknesses: hold at FF is met by 2.4 ps, the clock skew by 1.5 ps, the ECO's
+buffering stays off while its route stops with DRT-1231, mutants 103 and 106 survive, about 20
+register bits are never read, and at three builders the R2T hand-out meets its 5.33 cycles by
+0.35 cycles only for R2Ts whose jobs save no SG position.
 
 ## Layout of the repository
 
