@@ -105,9 +105,6 @@ if {$shared_ties == 0 && !$setup_miss && !$hold_miss && $slew_misses == 0 && !$s
 # The swaps need no route. STA's worst-slack figures went stale after swapMaster on run 13's
 # database (-626 ps against +5.9 ps in report_checks), so the SPEF is read again before they
 # are taken.
-
-# Buffering after the swaps stays off while its route stops with DRT-1231 (see Route below).
-set buffering_allowed 0
 if {$shared_ties == 0} {
   source [file join [file dirname [info script]] eco_swap.tcl]
   read_parasitics
@@ -115,11 +112,8 @@ if {$shared_ties == 0} {
   write_db $flow_dir/eco_swapped.odb
   write_def $flow_dir/eco_swapped.def
   write_sdc $flow_dir/eco_swapped.sdc
-  set buffering [expr {$buffering_allowed && ($setup_miss || $hold_miss || $slew_misses > 0)}]
+  set buffering [expr {$setup_miss || $hold_miss || $slew_misses > 0}]
   if {!$buffering} {
-    if {$setup_miss || $hold_miss || $slew_misses > 0} {
-      puts "eco: buffering is off, so the misses above stand"
-    }
     if {$skew_miss} {
       puts "eco: the skew stays above its limit"
     }
@@ -201,9 +195,54 @@ set locked_names [lmap inst $locked {$inst getName}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# Slew and capacitance first: run 13 left 59 pins over the 320 ps slew limit at SS after the
-# route, on high-fanout nets that placement estimates had kept inside it.
-repair_design -verbose
+# Slew
+# repair_design sees no extracted parasitics here, only wire loads, so it misses the resistive
+# branches that put routed loads over the slew limit (20 loads of one 65-load net on run 28).
+# The loads over the limit therefore move to a new buffer at their centre, which the old net
+# drives. Where a driver pin is over the limit, the farther half of its loads move.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_loads [dict create]
+foreach line [split $slew_report \n] {
+  set words [regexp -inline -all {\S+} $line]
+  if {[llength $words] < 4 || ![string is double -strict [lindex $words 1]]} continue
+  set iterm [sta::sta_to_db_pin [get_pins [lindex $words 0]]]
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal]} {
+    dict set slow_loads [$net getName] [$iterm getName] 1
+    continue
+  }
+  lassign [$iterm getAvgXY] found drive_x drive_y
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    lappend loads [list [$load getName] [expr {abs($x - $drive_x) + abs($y - $drive_y)}]]
+  }
+  set loads [lsort -real -index 1 $loads]
+  foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+    dict set slow_loads [$net getName] [lindex $load 0] 1
+  }
+}
+set slew_buffer BUFx6f_ASAP7_75t_L
+dict for {net_name pins} $slow_loads {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin_name [dict keys $pins] {
+    lassign [[$block findITerm $pin_name] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [dict size $pins]
+  set location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
+    [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+  insert_buffer -buffer_cell $slew_buffer -net [get_nets $net_name] \
+    -load_pins [get_pins [dict keys $pins]] -location $location \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net
+  puts "eco: $count loads of $net_name over the slew limit move to a $slew_buffer at $location"
+}
+
 # Pin swaps, cloning and buffer removal would move loads between nets whose wires stay, so the
 # repair only resizes and inserts buffers.
 if {$setup_miss} {
@@ -258,9 +297,7 @@ check_placement -verbose
 # Neighbours of new cells
 # A new cell can take the access point of a pin beside it that the router has already used,
 # and detailed route then stops with DRT-1231 on a net that was not touched. Every net on a
-# cell that abuts a new one loses its wires, so that its pins get access points again. On run
-# 09 the route still stopped with DRT-1231 on one scan-enable pin, with and without this and
-# the padding above, so the stage does not yet complete on that database.
+# cell that abuts a new one loses its wires, so that its pins get access points again.
 set dbu [$block getDefUnits]
 proc bucket_key {y x} {
   return "$y,[expr {int($x / (2 * $::dbu))}]"
@@ -306,23 +343,42 @@ foreach net [concat [dict values $rewired] [dict values $changed_nets]] {
 puts "eco: [dict size $rewired] nets beside new cells lose their wires"
 
 # Route
-# Only nets without wires are routed again, along new guides. On run 13 this stopped six times
-# with DRT-1231 on the SE pin of u_rx_parser/h_bhs[230], a flop whose neighbours and nets the
-# repair left as they were, with and without padding, kept wires or fill put back before the
-# route, and once in a fresh session that read the repaired database. The same net routed again on
-# the unchanged database had its access point, so the cause lies in the repaired database and is
-# not found yet.
+# Only nets without wires are routed again, along new guides. The route can still stop with
+# DRT-1231 on a pin of an untouched net that has lost its access point. That net then loses its
+# wires too and the route runs again.
 global_route -end_incremental
-if {[catch {
-  detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
-} message]} {
-  # The repaired database cannot be routed, so the database with the swaps alone goes on to
-  # extraction and sign-off, where the misses show.
-  puts "eco: FAILED to route the repair ($message), the routed database is passed on with the swaps alone"
-  foreach name {odb def sdc} {
-    file rename -force $flow_dir/eco_swapped.$name $flow_dir/eco.$name
+
+set route_attempts 4
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $flow_dir/eco_drc.rpt -verbose 1
+  } message]} {
+    break
   }
-  exit
+  puts "eco: route attempt $attempt stopped: $message"
+  if {$attempt >= $route_attempts || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    # The repaired database cannot be routed, so the database with the swaps alone goes on to
+    # extraction and sign-off, where the misses show.
+    puts "eco: FAILED to route the repair, the routed database is passed on with the swaps alone"
+    foreach name {odb def sdc} {
+      file rename -force $flow_dir/eco_swapped.$name $flow_dir/eco.$name
+    }
+    exit
+  }
+  set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin_name]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net found for pin $pin_name"
+  }
+  set net [$iterm getNet]
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  puts "eco: [$net getName] loses its wires for pin $pin_name"
 }
 if {![design_is_routed -verbose]} {
   error "eco: nets are left unrouted"
