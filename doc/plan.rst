@@ -2186,6 +2186,17 @@ tree. On run 19's final database with its extracted parasitics and the flow's co
 swapped 11 clock buffers and took hold at FF from -0.02 to +2.03 ps, with setup at SS unchanged at
 +30.4 ps. No route is needed, since the two flavours share footprint and pins.
 
+Slew can also be lost after placement. Placement repairs slew on estimated wires, but on run 28's
+routed block the 20 farthest loads of a select net in the APB registers (``u_apb_regs/net10589``,
+64 OAI21 inputs behind a BUFx24) sat at the end of a resistive branch and reached 0.3376 ns at FF
+against the 0.32 ns limit. The driver's own output slew was 24 ps, and the net's wire capacitance
+only 12.6 fF. In the ECO, ``repair_design`` sees wire loads rather than the extracted parasitics, so
+it misses such a branch. The ECO therefore takes the loads that the extracted timing puts over the
+limit, moves them to a new BUFx6f placed at their centre and driven from the old net, and routes
+both nets again. A driver pin over the limit would move the farther half of its loads instead.
+In run 29 this moved the 20 loads to one buffer, and sign-off found no pin over the limit in either
+mode, the worst at 0.289 ns at SS and 0.262 ns at FF.
+
 IR drop
 =======
 

@@ -259,10 +259,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers after 8 iterations
      - 172,256 instances after global route; 13,702 hold buffers at the tree
      - 28-repairs-signoff.rst
+   * - 29
+     - sign-off with the ECO moving the 20 slow loads of run 28's net to a new buffer (``make signoff`` from an empty build folder); every slew item passes (worst 0.289 ns), electrical fails only on the two stale pending rows, all 14 own checks pass; the rows are removed and the signoff command runs again on the same build
+     - +47.9 (sign-off, extracted)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0 router markers after 8 iterations and after the ECO's 2; sign-off DRC and routing pass
+     - 172,256 instances after global route, one more after the ECO; 13,702 hold buffers at the tree
+     - 29-slew-split-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 28 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 29 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 28's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 29's
 figures, written by ``signoff run --record``.

@@ -8,16 +8,17 @@ lists, checks CRC32C header and data digests at 16 bytes a cycle, and posts 128-
 It is one flat block, top module `isoe`, in ASAP7 at 1.06 GHz (0.943 ns), with 16 SRAM macros and
 an APB register interface on its own clock.
 
-![Routed isoe, run 28: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
+![Routed isoe, run 29: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The design at this commit is **not signed off**. Run 28 (runs/28-repairs-signoff.rst) took it
-through `make signoff` from an empty build folder, after repairs of three RTL faults, the hand-off
-LEF and the `shift` timing of `scan_en`. The signoff command passed every group but one, with setup
-+47.9 ps and hold +2.4 ps, and all 14 of the project's own checks passed. The miss is slew at FF in
-both modes: 20 pins of one 65-load net in the APB registers reach 0.3376 ns against 0.32 ns, and
-the post-route ECO, which can only swap threshold voltages while its buffering is off, cannot split
-the net. It stands in `signoff/pending` with the RC fit (27.7% of arcs within 10% of extraction
-against 90% after three attempts, runs/11-rc-fit.rst), which the requirements let stand.
+The design at this commit is **not yet shown signed off** by one complete run. Run 29
+(runs/29-slew-split-signoff.rst) took it through `make signoff` from an empty build folder, with a
+post-route ECO that now moves the loads of a net over the slew limit to a new buffer. The signoff
+command passed every check, slew at FF included (worst 0.289 ns against 0.32 ns), with setup
++47.9 ps and hold +2.4 ps, and all 14 of the project's own checks passed. Its electrical group
+still failed, because `signoff/pending` held two slew rows under which nothing failed any more.
+Those rows are removed at this commit, and the signoff command is running again on run 29's build.
+`signoff/pending` keeps only the RC fit (27.7% of arcs within 10% of extraction against 90% after
+three attempts, runs/11-rc-fit.rst), which the requirements let stand.
 
 Release 1.1 (tag v1.1) is the last signed-off commit: run 26 (runs/26-margin-and-skew-signoff.rst)
 and run 27, which took the tagged commit from an empty build folder, gave `SIGNOFF PASS` in both
@@ -31,32 +32,32 @@ belongs to them. Release 1.0 (tag v1.0) rests on run 18.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +47.9 ps on the extracted final database (run 26: +48.7 ps at sign-off) | run 28, f6baa6b |
-| Hold | at FF | +2.4 ps on the extracted final database, after the ECO's swaps of 5 clock buffers to SLVT (-0.3 ps before them; run 26: +2.1 ps) | run 28, f6baa6b |
-| Transmit header rate | 16 cycles or less at one builder; 16/`BUILDERS` at two and three | 9.71 cycles in the workload; with 60 queued one-PDU R2Ts 13.00, 6.61 to 6.76 and 4.98 cycles at one, two and three builders (`make bench-builders`) | run 28, f6baa6b |
-| Receive header rate | 8.0 cycles or less | 8.0 cycles | run 28, f6baa6b |
-| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | run 28, f6baa6b |
-| Size | about 50,000 cells, 16 macros | 142,394 standard cells and 16 macros at synthesis | run 28, f6baa6b |
+| Core clock, setup | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV | +47.9 ps at sign-off (0.047868 ns) and on the extracted final database (run 26: +48.7 ps) | runs 28 and 29 (f6baa6b, d97de1d) |
+| Hold | at FF | +2.4 ps at sign-off (0.002376 ns) and on the extracted final database, after the ECO's swaps of 5 clock buffers to SLVT (-0.3 ps before them; run 26: +2.1 ps) | runs 28 and 29 (f6baa6b, d97de1d) |
+| Transmit header rate | 16 cycles or less at one builder; 16/`BUILDERS` at two and three | 9.71 cycles in the workload; with 60 queued one-PDU R2Ts 13.00, 6.61 to 6.76 and 4.98 cycles at one, two and three builders (`make bench-builders`) | runs 28 and 29 (f6baa6b, d97de1d) |
+| Receive header rate | 8.0 cycles or less | 8.0 cycles | runs 28 and 29 (f6baa6b, d97de1d) |
+| One beat a cycle | each way | 1.000 receive and 1.000 transmit beats a cycle | runs 28 and 29 (f6baa6b, d97de1d) |
+| Size | about 50,000 cells, 16 macros | 142,394 standard cells and 16 macros at synthesis | runs 28 and 29 (f6baa6b, d97de1d) |
 | Outline | 1.6:1 at 52%, fixed at RTL freeze | die 175.392 x 278.640 um (48,871 um2), core aspect 1.604, 51.87% of the freeze's area; the final netlist fills 53.40% | runs 10, 19 |
 | Pin edges | host, command, completion west; TOE east; APB, scan south | west 833, east 307, south 122, as the integration notes give them | run 19, b50e100 |
-| M7 reservation | a third of the tracks, free to chip buses | 896 of 2,673 tracks (33.5%); the LEF leaves the eight bands free on M7 and obstructs the rest (`make check-lef`) | run 28, f6baa6b |
-| SLVT share | 35% or less | 13.8% of cells on the routed database (22,228 of 161,461) | run 28, f6baa6b |
-| Static IR drop | 2.5% per rail | 2.06% at worst (14.4 mV; run 09: 8.78% and 8.42%) | run 28, f6baa6b; voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
-| Power | from the sustained workload | 161.8 mW at TT (161.76 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | run 28, f6baa6b |
-| Slew | at most 0.32 ns (sign-off limit) | **missed at FF**: 20 pins of one 65-load net in the APB registers at up to 0.3376 ns, in both modes; listed in `signoff/pending` (run 26: worst 0.280 ns at SS, no pin over) | run 28, f6baa6b |
-| Clock slew | at most 60 ps (sign-off limit) | 41.8 ps, met at every corner | run 28, f6baa6b |
-| Clock skew between `clk` registers | aim 60 ps at SS | 58.5 ps at extraction (424.6 to 483.1 ps; run 26: 53.7 ps) | run 28, f6baa6b |
-| Hold buffers | as few as the tree allows | 13,702 at the tree and 1,829 at global route (1,820 and 9 in its two passes; run 26: 13,381 and 1,948) | run 28, f6baa6b |
-| Scan | 16 chains in clk and one in pclk, balanced | chains of 2,015 to 2,016 flops in clk and 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | run 28, f6baa6b |
-| Coverage | 90% of lines and branches | 98.86% of lines, 98.30% of branches | run 28, f6baa6b |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; survivors 103 and 106 are argued in runs/04-mutants.rst, not caught | run 28, f6baa6b |
+| M7 reservation | a third of the tracks, free to chip buses | 896 of 2,673 tracks (33.5%); the LEF leaves the eight bands free on M7 and obstructs the rest (`make check-lef`) | runs 28 and 29 (f6baa6b, d97de1d) |
+| SLVT share | 35% or less | 13.8% of cells on the routed database (22,228 of 161,461) | runs 28 and 29 (f6baa6b, d97de1d) |
+| Static IR drop | 2.5% per rail | 2.06% at worst (14.4 mV; run 09: 8.78% and 8.42%) | runs 28 and 29 (f6baa6b, d97de1d); voltage maps `runs/ir-run13.png`, `runs/ir-run09.png` |
+| Power | from the sustained workload | 161.8 mW at TT (161.76 mW), macros at the specification's figures on top of their placeholder Liberty power (estimate) | runs 28 and 29 (f6baa6b, d97de1d) |
+| Slew | at most 0.32 ns (sign-off limit) | 0.289 ns at worst (SS), 0.262 ns at FF, in both modes, after the ECO moved 20 loads of one 65-load net to a new buffer (run 28: 0.3376 ns at FF) | run 29, d97de1d |
+| Clock slew | at most 60 ps (sign-off limit) | 41.8 ps, met at every corner | runs 28 and 29 (f6baa6b, d97de1d) |
+| Clock skew between `clk` registers | aim 60 ps at SS | 58.5 ps at extraction (424.6 to 483.1 ps; run 26: 53.7 ps) | runs 28 and 29 (f6baa6b, d97de1d) |
+| Hold buffers | as few as the tree allows | 13,702 at the tree and 1,829 at global route (1,820 and 9 in its two passes; run 26: 13,381 and 1,948) | runs 28 and 29 (f6baa6b, d97de1d) |
+| Scan | 16 chains in clk and one in pclk, balanced | chains of 2,015 to 2,016 flops in clk and 89 in pclk; all 17 shift in simulation of the final netlist, and both damaged copies fail | runs 28 and 29 (f6baa6b, d97de1d) |
+| Coverage | 90% of lines and branches | 98.86% of lines, 98.30% of branches | runs 28 and 29 (f6baa6b, d97de1d) |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; survivors 103 and 106 are argued in runs/04-mutants.rst, not caught | runs 28 and 29 (f6baa6b, d97de1d) |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
-| Stage margins | cover each stage's loss to sign-off | 88, 39 and 22 ps needed at placement, tree and global route against the flow's 140, 90 and 60 ps (run 26: 93, 84 and 27) | run 28, f6baa6b; placement's margin derived from the trial in runs/24-port-model-signoff.rst, the tree's and global route's from runs 16 to 20 |
-| `scan_en` in `shift` | 4 ns input delay at the 10 ns shift clock | every one of 32,515 SE pins timed, worst slack +5,085.7 ps (`make check-scan-enable`) | run 28, f6baa6b |
+| Stage margins | cover each stage's loss to sign-off | 88, 39 and 22 ps needed at placement, tree and global route against the flow's 140, 90 and 60 ps (run 26: 93, 84 and 27) | runs 28 and 29 (f6baa6b, d97de1d); placement's margin derived from the trial in runs/24-port-model-signoff.rst, the tree's and global route's from runs 16 to 20 |
+| `scan_en` in `shift` | 4 ns input delay at the 10 ns shift clock | every one of 32,515 SE pins timed, worst slack +5,085.7 ps (`make check-scan-enable`) | runs 28 and 29 (f6baa6b, d97de1d) |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes. Known weaknesses: hold at FF is met by 2.4 ps, the clock skew by 1.5 ps, the ECO's
-buffering stays off while its route stops with DRT-1231, mutants 103 and 106 survive, about 20
+rerun of a route that stops with DRT-1231 has never run, mutants 103 and 106 survive, about 20
 register bits are never read, and at three builders the R2T hand-out meets its 5.33 cycles by
 0.35 cycles only for R2Ts whose jobs save no SG position.
 
@@ -98,7 +99,7 @@ each step's time (906 s on this machine, run 14). Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make place` | floorplan, scan swap, power grid and placement in `build/flow/` |
-| `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold (data cells, and the clock buffer above a capture register), clock skew (the clock buffer above the latest `clk` registers) and slew; its buffering tier is off while its route stops with DRT-1231 |
+| `make cts`, `make groute`, `make droute`, `make eco` | clock tree with its leaf repair, the scan restitch and clock-gate balance, global route, detailed route with fill, and the post-route ECO, which extracts the routed database and swaps cells between LVT and SLVT in place for setup, hold (data cells, and the clock buffer above a capture register), clock skew (the clock buffer above the latest `clk` registers) and slew, then moves loads over the slew limit to a new buffer and routes the changed nets again |
 | `make final` | extraction, final timing, netlist, DEF and GDS, and a picture of the routed block |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/isoe.toml` in both modes and, beside it, the project's own checks on the final database (scan shift through every chain, the four-state reset simulation, floorplan, pin, M7 and SLVT targets, `scan_en` timed to every SE pin in `shift`, stage margins, clock skew, hand-off views, the LEF's M7 bands, and the Data-Out rate at one to three builders); `RECORD=1` also renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC |
