@@ -78,7 +78,10 @@ The sign-off run of ``make signoff`` still read run 28's two slew rows in ``sign
 and the electrical group failed only on them (``nothing fails under the pending row
 isoe:electrical:slew/func/FF: remove the row``), with every slew item passing. The rows were
 removed (d8fb540), and ``signoff run signoff/isoe.toml -j 4 --record`` ran again on the same build
-from a clone of that commit.
+from a clone of that commit. It passed the 23 groups that it finished, electrical with 13 of 13
+items, and was stopped unfinished after 72 minutes, with drc, mutants, rtl and routing not
+reported (all four passed in the first run). So no run has yet given ``SIGNOFF PASS`` at d8fb540
+or later, and the next step is one more run of the signoff command on a build of this commit.
 
 .. list-table::
    :header-rows: 1

@@ -260,7 +260,7 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 172,256 instances after global route; 13,702 hold buffers at the tree
      - 28-repairs-signoff.rst
    * - 29
-     - sign-off with the ECO moving the 20 slow loads of run 28's net to a new buffer (``make signoff`` from an empty build folder); every slew item passes (worst 0.289 ns), electrical fails only on the two stale pending rows, all 14 own checks pass; the rows are removed and the signoff command runs again on the same build
+     - sign-off with the ECO moving the 20 slow loads of run 28's net to a new buffer (``make signoff`` from an empty build folder); every slew item passes (worst 0.289 ns), electrical fails only on the two stale pending rows, all 14 own checks pass; the rows are removed, and a second signoff run on the same build passed the 23 groups it finished before it was stopped
      - +47.9 (sign-off, extracted)
      - 0
      - +2.4 (sign-off)

@@ -16,7 +16,10 @@ post-route ECO that now moves the loads of a net over the slew limit to a new bu
 command passed every check, slew at FF included (worst 0.289 ns against 0.32 ns), with setup
 +47.9 ps and hold +2.4 ps, and all 14 of the project's own checks passed. Its electrical group
 still failed, because `signoff/pending` held two slew rows under which nothing failed any more.
-Those rows are removed at this commit, and the signoff command is running again on run 29's build.
+Those rows are removed at this commit. The signoff command then ran again on run 29's build and
+passed all 23 groups that it finished, electrical with 13 of 13 items among them, before it was
+stopped unfinished with drc, mutants, rtl and routing still open (those four passed in run 29's
+own sign-off). No single run has yet given `SIGNOFF PASS` at this commit.
 `signoff/pending` keeps only the RC fit (27.7% of arcs within 10% of extraction against 90% after
 three attempts, runs/11-rc-fit.rst), which the requirements let stand.
 
