@@ -651,7 +651,7 @@ DataSegmentLength, pad and data digest) counts as a data digest error.
      - Failing PDU
      - Task ended
    * - 12
-     - Any PDU for a connection whose enable bit is clear. It is dropped.
+     - Any PDU for a connection whose enable bit is clear when the parser judges it. It is dropped.
      - No
    * - 1
      - A packet shorter than 48 bytes
@@ -1153,9 +1153,12 @@ Shared resources
      - Completions and a sweep
      - A completion taken before the sweep's scan is posted first. No other completion is taken
        during the scan. Each task gets one completion, status, exception or aborted. Data and status
-       of a PDU taken while its connection was enabled are written and posted before the scan, even
-       if the connection has been disabled since. The scan aborts exactly the tasks of the swept connection that were allocated when it
-       began, and never a task of another connection, even one allocated during the scan to a tag
+       of a PDU that has passed the parser's checks are written and posted before the scan, even if
+       the connection has been disabled since. The parser judges a PDU against the enable bit when
+       the PDU leaves its check stage, in stream order, and a PDU can wait there while placement
+       waits on the host write port. A PDU taken before a CONN_CTRL disable can therefore still be
+       dropped and counted with code 12, and its task is left to the sweep. The scan aborts exactly
+       the tasks of the swept connection that were allocated when it began, and never a task of another connection, even one allocated during the scan to a tag
        whose previous task was of the swept connection.
    * - Connection enable bit
      - The end of a CONN_CTRL enable and a disable by the engine in the same cycle

@@ -1160,10 +1160,12 @@ a completion leaves placement only once the host has accepted every earlier writ
 and every earlier position write has been answered. The position write therefore lands before the
 task can be freed, and never on a tag that has been allocated again.
 Every completion from placement, exceptions included, carries the host command id from the task's
-SG entries and frees the task. The parser gives placement an entry only for a PDU that it took
-while the connection was enabled, and placement places and posts every entry, even when the
-connection has been disabled since (for example by that PDU's own data digest). The sweep
-therefore waits until the parser's place register and placement are empty.
+SG entries and frees the task. The parser gives placement an entry only for a PDU whose enable bit
+was set when the PDU left the parser's check stage, in stream order, and placement places and posts
+every entry, even when the connection has been disabled since (for example by that PDU's own data
+digest). The sweep therefore waits until the parser's place register and placement are empty. A
+PDU can wait in the check stage while placement waits on the host write port, so a PDU taken before
+a CONN_CTRL disable can still be dropped with code 12.
 
 The data digest is checked before any status that depends on it is released. The parser's data stage
 holds the last placed beat of every Data-In until the digest of that PDU has been compared, and the
@@ -1308,10 +1310,11 @@ Throughput
 ==========
 
 The stream moves one 16-byte beat a cycle in each direction, 135.7 Gb/s at 1.0604 GHz. A builder
-takes at most 16 cycles from taking one job to taking the next, so the engine emits a header every
-16/``BUILDERS`` cycles at worst. A 128-byte PDU (48-byte BHS, 4-byte header digest, 72 bytes of
-data and a 4-byte data digest) is eight beats, so one such PDU every 8 cycles fills the stream with
-135 Gb/s of PDU traffic, above the 100 Gb/s line rate. The smallest PDU that still carries
+takes at most 16 cycles from taking one job to taking the next when the data of each PDU lies in one
+SG entry, so the engine then emits a header every 16/``BUILDERS`` cycles at worst. Each further entry
+that a PDU's data reaches adds about 16 cycles. A 128-byte PDU (48-byte BHS, 4-byte header digest,
+72 bytes of data and a 4-byte data digest) is eight beats, so one such PDU every 8 cycles fills the
+stream with 135 Gb/s of PDU traffic, above the 100 Gb/s line rate. The smallest PDU that still carries
 100 Gb/s follows from the header period *T* as 100 Gb/s x *T* x 0.943 ns, rounded up to whole
 beats.
 
@@ -1319,7 +1322,7 @@ beats.
    :header-rows: 1
 
    * - ``BUILDERS``
-     - Cycles per header, worst case
+     - Cycles per header, worst case, each PDU's data in one SG entry
      - Smallest PDU for 100 Gb/s
    * - 1 (as built)
      - 16
