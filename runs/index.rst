@@ -268,10 +268,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers after 8 iterations and after the ECO's 2; sign-off DRC and routing pass
      - 172,256 instances after global route, one more after the ECO; 13,702 hold buffers at the tree
      - 29-slew-split-signoff.rst
+   * - 30
+     - ``make signoff`` on run 29's build, every stage current, after the stale pending rows were removed; ``SIGNOFF PASS`` with 28 groups, all 16 steps pass
+     - +47.9 (sign-off, extracted)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC and routing pass
+     - as run 29
+     - 30-signoff-pass.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
 ``final.png`` from ``build/flow/final.png`` of run 29 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds run 29's
-figures, written by ``signoff run --record``.
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds the figures
+that ``signoff run --record`` wrote in run 30, the same as run 29's.

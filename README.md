@@ -10,25 +10,25 @@ an APB register interface on its own clock.
 
 ![Routed isoe, run 29: macros in the north and south rows, signal routing on M1 to M7, the grey bands are the M7 tracks kept for chip buses; supply wires are left out](runs/final.png)
 
-The design at this commit is **not yet shown signed off** by one complete run. Run 29
-(runs/29-slew-split-signoff.rst) took it through `make signoff` from an empty build folder, with a
-post-route ECO that now moves the loads of a net over the slew limit to a new buffer. The signoff
-command passed every check, slew at FF included (worst 0.289 ns against 0.32 ns), with setup
-+47.9 ps and hold +2.4 ps, and all 14 of the project's own checks passed. Its electrical group
-still failed, because `signoff/pending` held two slew rows under which nothing failed any more.
-Those rows are removed at this commit. The signoff command then ran again on run 29's build and
-passed all 23 groups that it finished, electrical with 13 of 13 items among them, before it was
-stopped unfinished with drc, mutants, rtl and routing still open (those four passed in run 29's
-own sign-off). No single run has yet given `SIGNOFF PASS` at this commit.
-`signoff/pending` keeps only the RC fit (27.7% of arcs within 10% of extraction against 90% after
-three attempts, runs/11-rc-fit.rst), which the requirements let stand.
+The signoff command gives `SIGNOFF PASS` for this commit in both modes, and every one of the
+project's own checks passes, but the block is **not signed off in full**, because the RC fit
+target stays missed. Run 29 (runs/29-slew-split-signoff.rst) took the design through
+`make signoff` from an empty build folder, with a post-route ECO that moves the loads of a net over
+the slew limit to a new buffer, and every check passed there except two stale rows in
+`signoff/pending`. With those rows removed, run 30 (runs/30-signoff-pass.rst) ran `make signoff`
+again on run 29's build, in which every stage was current, and gave `SIGNOFF PASS isoe: 28
+passed`, with setup +47.9 ps, hold +2.4 ps and slew 0.289 ns at worst against 0.32 ns.
+`signoff/pending` keeps the RC fit (27.7% of arcs within 10% of extraction against 90% after three
+attempts, runs/11-rc-fit.rst). The requirements keep a target that three well-founded attempts
+have missed listed with its best figure, and the hand-off and the release go on from run 29's
+routed database.
 
-Release 1.1 (tag v1.1) is the last signed-off commit: run 26 (runs/26-margin-and-skew-signoff.rst)
-and run 27, which took the tagged commit from an empty build folder, gave `SIGNOFF PASS` in both
-modes and 11 of 11 own checks. It carries the faults that this commit repairs (a sweep that can
-start before an open command of its connection is appended, a lost code-2 exception behind a SCSI
-Response, a Data-Out job every 7 cycles at three builders, an LEF that closes the M7 bands, and
-`scan_en` untimed at sign-off). The repairs went through a new layout, so no ECO script or patch
+Release 1.2 (tag v1.2) rests on runs 29 and 30. Release 1.1 (tag v1.1) rests on run 26
+(runs/26-margin-and-skew-signoff.rst) and run 27, which took the tagged commit from an empty build
+folder and gave `SIGNOFF PASS` in both modes and 11 of 11 own checks. It carries the faults that
+release 1.2 repairs (a sweep that can start before an open command of its connection is appended, a
+lost code-2 exception behind a SCSI Response, a Data-Out job every 7 cycles at three builders, an
+LEF that closes the M7 bands, and `scan_en` untimed at sign-off). The repairs went through a new layout, so no ECO script or patch
 belongs to them. Release 1.0 (tag v1.0) rests on run 18.
 
 ## Targets and measured results
