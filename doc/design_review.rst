@@ -476,8 +476,8 @@ hold, which is set up only in the unit benches of the completion unit and the sc
 After release 1.1 five more changes reached the design: the sweep waits a cycle before it reads the
 command manager's busy flag, placement places and posts every entry that the parser gives it, a
 header digest cut short by ``tkeep`` counts as missing, the scheduler reads two or three R2Ts at
-once, and the ``shift`` constraints time ``scan_en`` and the two clocks together. They have not had
-a review of their own. The bench phases ``sweep_open_command`` (run ``sweep``) and
+once, and the ``shift`` constraints time ``scan_en`` and the two clocks together. The fourth review
+below read them. The bench phases ``sweep_open_command`` (run ``sweep``) and
 ``digest_behind_response`` (run ``errors``), the parser's unit bench, ``make bench-builders`` and
 ``make check-scan-enable`` exercise them, and each failed on the design before its change.
 
@@ -487,3 +487,38 @@ exception completion or the sweep's abort. For the SG-list end of a read it prin
 ERR_TX without checking them, so the rule that placement counts it in ERR_RX is not checked. Nor
 does any run, as far as they were read, send a PDU to a connection that is already disabled, which
 the receive side drops and counts with code 12.
+
+Fourth review
+=============
+
+A fourth review read the five changes after release 1.1 against the requirements, the
+specification and the RTL of the six modules that they touch, and ran one timing query on a
+placed database with the ``shift`` constraints. It ran no bench. It worked the sweep wait cycle by
+cycle with a command header taken in the write cycle, held, or held back by a link write, and
+looked for other registered flags judged against a register written the cycle before. It worked
+placement's entries taken before and after an SG-list end and a data digest failure, short header
+digests of 48 to 52 bytes, and the R2T entries at two and three builders through cancels, slot
+reuse, back-pressure and reset. It found one fault, which is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - In ``shift``, ``scan_en`` has its input delay against ``clk``, and the hold false path from
+       ``clk`` to ``pclk`` then removes its hold check at every SE pin of the ``pclk`` chain. A
+       minimum-delay query from ``scan_en`` to those pins finds no path, and the same query to a
+       ``clk`` register finds one. The flow's SDC has the same false path, so hold repair never
+       sees these paths. The tester changes ``scan_en`` 4 ns after the edge, so no hold miss is
+       expected, but the written reason does not cover ``scan_en``.
+     - minor
+     - Not fixed yet. The hold false paths between the clocks should start at registers only, so
+       that the check from the ``scan_en`` port stays, and the reason in the plan's exception table
+       should say so.
+     - None yet. ``make check-scan-enable`` would also require a hold check at every SE pin, and it
+       would fail on the present constraints at the 89 SE pins of the ``pclk`` chain.

@@ -56,13 +56,15 @@ belongs to them. Release 1.0 (tag v1.0) rests on run 18.
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; survivors 103 and 106 are argued in runs/04-mutants.rst, not caught | runs 28 and 29 (f6baa6b, d97de1d) |
 | RC fit | placement delay within 10% of extraction on 90% of arcs above 20 ps | 27.7% after three attempts (kit figures 7.9%), listed as `rc_fit` | run 11 |
 | Stage margins | cover each stage's loss to sign-off | 88, 39 and 22 ps needed at placement, tree and global route against the flow's 140, 90 and 60 ps (run 26: 93, 84 and 27) | runs 28 and 29 (f6baa6b, d97de1d); placement's margin derived from the trial in runs/24-port-model-signoff.rst, the tree's and global route's from runs 16 to 20 |
-| `scan_en` in `shift` | 4 ns input delay at the 10 ns shift clock | every one of 32,515 SE pins timed, worst slack +5,085.7 ps (`make check-scan-enable`) | runs 28 and 29 (f6baa6b, d97de1d) |
+| `scan_en` in `shift` | 4 ns input delay at the 10 ns shift clock | every one of 32,515 SE pins timed for setup, worst slack +5,085.7 ps (`make check-scan-enable`); hold is not checked at the 89 SE pins of the `pclk` chain (finding F1) | runs 28 and 29 (f6baa6b, d97de1d) |
 
 Open items stand in `signoff/pending` with their figures, and the run records in `runs/` give the
 causes. Known weaknesses: hold at FF is met by 2.4 ps, the clock skew by 1.5 ps, the ECO's
 rerun of a route that stops with DRT-1231 has never run, mutants 103 and 106 survive, about 20
 register bits are never read, and at three builders the R2T hand-out meets its 5.33 cycles by
-0.35 cycles.
+0.35 cycles. In `shift` the hold false path from `clk` to `pclk` also removes the hold check from
+`scan_en` to the 89 SE pins of the `pclk` chain, so those pins are timed for setup only (finding
+F1 of the fourth review in doc/design_review.rst, open).
 
 ## Layout of the repository
 
