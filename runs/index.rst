@@ -277,6 +277,15 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers; sign-off DRC and routing pass
      - as run 29
      - 30-signoff-pass.rst
+   * - 31
+     - ``make signoff`` from an empty build folder at de08130; every stage as run 29 and the same final netlist; stopped at the landing with 21 signoff groups and all 14 own checks passed and none failed, before a verdict
+     - +47.9 (final stage, extracted)
+     - 0
+     - +2.4 (final stage)
+     - 0
+     - 0 router markers after 8 iterations and after the ECO's 2; sign-off DRC passes
+     - as run 29
+     - 31-release-rebuild.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and

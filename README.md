@@ -23,7 +23,9 @@ attempts, runs/11-rc-fit.rst). The requirements keep a target that three well-fo
 have missed listed with its best figure, and the hand-off and the release go on from run 29's
 routed database.
 
-Release 1.2 (tag v1.2) rests on runs 29 and 30. Release 1.1 (tag v1.1) rests on run 26
+Release 1.2 (tag v1.2) rests on runs 29 and 30. Run 31 (runs/31-release-rebuild.rst) rebuilt the
+design from an empty build folder at de08130 and gave run 29's final netlist byte for byte; its
+signoff run had passed 21 groups with no failure when it was stopped unfinished. Release 1.1 (tag v1.1) rests on run 26
 (runs/26-margin-and-skew-signoff.rst) and run 27, which took the tagged commit from an empty build
 folder and gave `SIGNOFF PASS` in both modes and 11 of 11 own checks. It carries the faults that
 release 1.2 repairs (a sweep that can start before an open command of its connection is appended, a
