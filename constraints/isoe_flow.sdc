@@ -99,6 +99,8 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 # changes only between shift cycles, so it gets the same ten core cycles there in place of the
 # crossing bound below, which its input delay alone exceeds.
 set_max_delay 9430 -from [get_ports scan_en] -to [get_clocks pclk]
+# Its hold check there stays at the launch edge, as at the core registers.
+set_min_delay 0 -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Resets
 # rst_n and presetn are asserted asynchronously and released through the reset synchronizers,
@@ -119,8 +121,9 @@ set_false_path -from [get_ports scan_mode]
 # held stable behind one. Each direction is bounded to the faster period, with no hold check.
 # core to APB, bounded to one core period
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# core to APB, no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# core to APB, no hold relation between asynchronous clocks. It starts at the core registers, so
+# that scan_en, whose input delay is against clk, keeps a hold check at the pclk SE pins.
+set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
 # APB to core, bounded to one core period
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # APB to core, no hold relation between asynchronous clocks

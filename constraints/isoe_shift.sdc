@@ -58,7 +58,8 @@ set_output_delay {*}$apb_clock -min 0 $outputs
 # here and scan_en, launched on the clk channel, reaches the pclk registers within that cycle
 # like every other register. No chain crosses, so a path between the domains carries no shift
 # data, and the functional crossings keep no hold check, as in functional mode.
-# core to APB, no hold check
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# core to APB, no hold check. It starts at the core registers, so that scan_en keeps its hold
+# check at the SE pins of the pclk chain.
+set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
 # APB to core, no hold check
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -132,12 +132,17 @@ check-scan-enable: $(CHECK_DB)
 	  || { grep '^check_scan_enable:' $(FLOW_DIR)/check_scan_enable.log | tail -20; exit 1; }
 	grep '^check_scan_enable:' $(FLOW_DIR)/check_scan_enable.log
 
-# The check must fail with scan_en held at 1.
+# The check must fail with scan_en held at 1, and with the hold exception between the clocks
+# starting at clk.
 check-scan-enable-damaged: $(CHECK_DB)
 	if $(STAGE_ENV) DATABASE=$(CHECK_DB) DAMAGE=1 openroad -no_init -exit scripts/check_scan_enable.tcl \
 	  > $(FLOW_DIR)/check_scan_enable_damaged.log 2>&1; then \
 	  echo "check-scan-enable-damaged: the check passed a damaged copy"; exit 1; fi
-	grep '^check_scan_enable: FAIL .* not timed in shift mode$$' $(FLOW_DIR)/check_scan_enable_damaged.log
+	grep '^check_scan_enable: FAIL .* not timed and .* in shift mode$$' $(FLOW_DIR)/check_scan_enable_damaged.log
+	if $(STAGE_ENV) DATABASE=$(CHECK_DB) DAMAGE=hold openroad -no_init -exit scripts/check_scan_enable.tcl \
+	  > $(FLOW_DIR)/check_scan_enable_hold.log 2>&1; then \
+	  echo "check-scan-enable-damaged: the check passed a copy without the pclk hold checks"; exit 1; fi
+	grep '^check_scan_enable: FAIL .* has no hold check in shift mode' $(FLOW_DIR)/check_scan_enable_hold.log
 
 # Flow constraints on the placed database: names that match nothing and untimed endpoints fail
 check-constraints: $(CHECK_DB)

@@ -304,6 +304,7 @@ module isoe
   logic cplq_write;
   logic cplq_generation;
   logic pc_held;
+  logic pc_granted;
   logic [23:0] place_tags;
   logic [2:0] place_tags_valid;
 
@@ -550,6 +551,7 @@ module isoe
     .pc_write(pc_write),
     .pc_generation(pc_generation),
     .pc_held(pc_held),
+    .pc_granted(pc_granted),
     .pd_valid(pd_valid),
     .pd_ready(pd_ready),
     .pd_data(pd_data),
@@ -584,6 +586,7 @@ module isoe
     .rst(rst),
     .scan_en(scan_en),
     .pc_valid(pc_valid),
+    .pc_granted(pc_granted),
     .pc_ready(pc_ready),
     .pc_kind(pc_kind),
     .pc_tag(pc_tag),

@@ -68,6 +68,7 @@ module isoe_rx_parser
   output logic         pc_write,
   output logic         pc_generation,
   output logic         pc_held,
+  output logic         pc_granted,
 
   output logic         pd_valid,
   input  logic         pd_ready,
@@ -404,6 +405,9 @@ module isoe_rx_parser
   logic         k_result_ok;
   logic [2:0]   k_c_ops;
   logic [2:0]   k_d_ops;
+  logic [2:0]   k_c_left;
+  logic [2:0]   k_d_left;
+  logic         k_updated;
   logic         k_c_busy;
   logic         k_d_busy;
   logic         k_c_update;
@@ -421,6 +425,10 @@ module isoe_rx_parser
   logic         k_send;
   logic         k_commit;
   logic         k_enabled;
+  logic         k_leaving;
+  logic         k_judged;
+  logic         k_kept;
+  logic         k_pass;
   logic         k_discard;
   logic         k_check_failed;
   logic         k_retire;
@@ -650,10 +658,10 @@ module isoe_rx_parser
     end
   end
 
-  // A read waits while an older PDU sits in H and K still has updates to issue, so that it sees the
+  // A read of the row that K has yet to update waits while an older PDU sits in H, so that it sees the
   // updates of every PDU but the one just before, whose row it does not read.
-  assign c_read_allowed = ~(h_valid & ~c_read_owner_h & k_c_busy);
-  assign d_read_allowed = ~(h_valid & ~d_read_owner_h & k_d_busy);
+  assign c_read_allowed = ~(h_valid & ~c_read_owner_h & k_c_busy & (c_read_conn == k_conn));
+  assign d_read_allowed = ~(h_valid & ~d_read_owner_h & k_d_busy & (d_read_tag == k_tag));
   assign c_pick_read = c_read_pending & c_read_allowed;
   assign d_pick_read = d_read_pending & d_read_allowed;
 
@@ -670,7 +678,10 @@ module isoe_rx_parser
     end
   end
 
-  assign k_c_update = k_decided & (k_c_ops != '0);
+  // ExpCmdSN and MaxCmdSN go out at the decision, since two more updates as the PDU leaves would cost
+  // the receive path two cycles a task. They are the target's command window, which a PDU dropped with
+  // code 12 may still have moved, and that connection's row is written again before it is enabled.
+  assign k_c_update = k_decided & (k_c_ops[C_EXP] | k_c_ops[C_MAX] | (k_leaving & k_pass & k_c_ops[C_STATSN]));
   assign c_req_valid = (c_pick_read | k_c_update) & (c_kind_count != 4'd8);
   assign c_req_op = c_pick_read ? DAU_READ : c_update_op;
   assign c_req_addr = c_pick_read ? c_read_conn : k_conn;
@@ -693,7 +704,7 @@ module isoe_rx_parser
       d_update_op = DAU_ADD;
   end
 
-  assign k_d_update = k_decided & (k_d_ops != '0);
+  assign k_d_update = k_leaving & k_pass & (k_d_ops != '0);
   assign d_req_valid = (d_pick_read | k_d_update) & (d_kind_count != 4'd8);
   assign d_req_op = d_pick_read ? DAU_READ : d_update_op;
   assign d_req_addr = d_pick_read ? d_read_tag : k_tag;
@@ -1125,6 +1136,7 @@ module isoe_rx_parser
       k_result_done <= 1'b0;
       k_c_ops <= '0;
       k_d_ops <= '0;
+      k_judged <= 1'b0;
     end else begin
       if (h_go) begin
         k_valid <= 1'b1;
@@ -1144,11 +1156,12 @@ module isoe_rx_parser
         k_d_ops[D_TRANSFER] <= decide_accept & (k_data_in | k_status_pdu);
         k_d_ops[D_R2TSN] <= decide_accept & k_r2t;
         k_d_ops[D_COUNT] <= decide_accept & k_r2t;
+      end else if (k_leaving & ~k_pass) begin
+        k_c_ops <= '0;
+        k_d_ops <= '0;
       end else begin
-        if (k_c_taken)
-          k_c_ops <= k_c_ops & (k_c_ops - 3'd1);
-        if (k_d_taken)
-          k_d_ops <= k_d_ops & (k_d_ops - 3'd1);
+        k_c_ops <= k_c_left;
+        k_d_ops <= k_d_left;
       end
 
       if (job_valid & job_ready)
@@ -1157,7 +1170,16 @@ module isoe_rx_parser
         k_result_done <= 1'b1;
       if (k_commit)
         k_committed <= 1'b1;
+      if (h_go)
+        k_judged <= 1'b0;
+      else if (k_leaving)
+        k_judged <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (k_leaving & ~k_judged)
+      k_kept <= k_enabled;
   end
 
   assign k_c_busy = k_valid & (~k_decided | (k_c_ops != '0));
@@ -1176,17 +1198,22 @@ module isoe_rx_parser
       k_result_ok <= result_ok;
   end
 
-  // A PDU leaves K once every earlier PDU has its data result. Its place entry then waits in the place
-  // register until its descriptor update has left the DAU port register, so the task cannot be freed
-  // and reused before that update is granted.
+  // A PDU leaves K once every earlier PDU has its data result. It is judged against the enable bit in
+  // the first cycle that it could leave, and only then are its descriptor updates and ExpStatSN issued,
+  // so that a PDU dropped for a connection disabled while it waited counts no bytes and takes no status
+  // or sequence number. The verdict is kept while the updates go out.
   assign k_enabled = conn_enable[k_conn] & ~(recent_valid & (recent_conn == k_conn));
-  assign k_discard = k_disabled | ~k_enabled;
+  assign k_leaving = k_valid & k_decided & ~k_committed & k_job_done & ~owed_valid
+                   & ((k_mode != MODE_CHECK) | k_result_done) & ~event_pending & ~place_valid;
+  assign k_pass = k_judged ? k_kept : k_enabled;
+  assign k_discard = k_disabled | ~k_pass;
   assign k_check_failed = (k_mode == MODE_CHECK) & ~k_result_ok;
   assign c_granted = ~c_ungranted | c_req_ready;
   assign d_granted = ~d_ungranted | d_req_ready;
-  assign k_commit = k_valid & k_decided & ~k_committed & (k_c_ops == '0) & (k_d_ops == '0) & k_job_done
-                  & ~owed_valid & ((k_mode != MODE_CHECK) | k_result_done) & ~event_pending & ~place_valid
-                  & (~(k_nop | k_r2t) | (c_granted & d_granted));
+  assign k_c_left = k_c_taken ? (k_c_ops & (k_c_ops - 3'd1)) : k_c_ops;
+  assign k_d_left = k_d_taken ? (k_d_ops & (k_d_ops - 3'd1)) : k_d_ops;
+  assign k_updated = (k_nop | k_r2t) ? ((k_c_ops == '0) & (k_d_ops == '0)) : ((k_c_left == '0) & (k_d_left == '0));
+  assign k_commit = k_leaving & (~k_pass | k_updated) & (~(k_nop | k_r2t) | (c_granted & d_granted));
   assign k_retire = k_valid & k_committed & ~nop_pending & (r2t_state == R2T_IDLE) & ~release_pending;
 
   always_ff @(posedge clk) begin
@@ -1255,8 +1282,13 @@ module isoe_rx_parser
     pc_generation <= k_generation;
   end
 
-  assign pc_valid = place_valid & d_granted;
+  assign pc_valid = place_valid;
   assign pc_held = place_valid;
+
+  // The descriptor update of a PDU is taken as the PDU leaves K, so it can still wait in the DAU port
+  // register after the place entry has gone. Placement holds a completion until every request taken
+  // here has been granted, so the task cannot be freed and reused before its update lands.
+  assign pc_granted = ~d_ungranted;
 
   // Placement reads the start SG entry of the task ahead. H names it earlier than K, once its row is in,
   // and only a live read task of an enabled connection is named, so that the SG entry cannot be freed

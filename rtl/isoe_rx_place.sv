@@ -15,6 +15,7 @@ module isoe_rx_place
   input  logic         scan_en,
 
   input  logic         pc_valid,
+  input  logic         pc_granted,
   output logic         pc_ready,
   input  logic [1:0]   pc_kind,
   input  logic [7:0]   pc_tag,
@@ -522,7 +523,7 @@ module isoe_rx_place
             mode_cond <= 1'b0;
             walk_state <= WALK_TAIL;
 
-            // The parser makes an entry only for a PDU that it took while the connection was enabled,
+            // The parser makes an entry only for a PDU whose enable bit was set as it left the check stage,
             // and the sweep waits for every entry, so an entry is placed and posted even when the
             // connection has been disabled since, for example by the data digest of this very PDU.
             if (entry_kind == KIND_EXCEPTION) begin
@@ -1377,7 +1378,7 @@ module isoe_rx_place
     end
   end
 
-  assign cplq_valid = hold_valid && (hold_beats == 2'd0) && !hold_request && save_clear && !rst;
+  assign cplq_valid = hold_valid && (hold_beats == 2'd0) && !hold_request && save_clear && pc_granted && !rst;
   assign cplq_data = hold_word;
   assign cplq_first_sg = hold_first_sg;
   assign cplq_single = hold_single;

@@ -22,7 +22,12 @@ read_sdc $project_dir/constraints/isoe_shift.sdc
 # Damage
 # With DAMAGE=1 scan_en is held at 1 again, in this session only, so that the check can be seen
 # to fail.
-if {[info exists ::env(DAMAGE)] && $::env(DAMAGE)} {
+# With DAMAGE=hold the hold exception between the clocks starts at clk again, which drops the hold
+# check of scan_en at the pclk chain.
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) eq "hold"} {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  puts "check_scan_enable: damaged copy, hold false path from clk to pclk"
+} elseif {[info exists ::env(DAMAGE)] && $::env(DAMAGE)} {
   set_case_analysis 1 [get_ports scan_en]
   puts "check_scan_enable: damaged copy, scan_en held at 1"
 }
@@ -47,12 +52,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 set cells [get_cells -filter "ref_name =~ SDF* || ref_name =~ ICG*" *]
 set pins [get_pins -of_objects $cells -filter "name == SE"]
 
-# Each SE pin must have a setup check from scan_en. Slack and arrival are in ps, and a pin without
-# a check reads INF or a huge value.
+# Each SE pin must have a setup and a hold check from scan_en. Slack and arrival are in ps, and a
+# pin without a check reads INF or a huge value.
 set untimed 0
+set unheld 0
 set worst_slack 1e9
+set worst_hold 1e9
 set latest 0.0
 foreach pin $pins {
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $hold] || abs($hold) > 1e9} {
+    incr unheld
+    if {$unheld <= 10} {
+      puts "check_scan_enable: FAIL [get_full_name $pin] has no hold check in shift mode (slack $hold)"
+    }
+  } else {
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack] || abs($slack) > 1e9} {
     incr untimed
@@ -71,9 +87,9 @@ foreach pin $pins {
 }
 
 set found [llength $pins]
-if {$expected == 0 || $found != $expected || $untimed} {
-  puts "check_scan_enable: FAIL $found SE pins of $expected instances, $untimed not timed in shift mode"
+if {$expected == 0 || $found != $expected || $untimed || $unheld} {
+  puts "check_scan_enable: FAIL $found SE pins of $expected instances, $untimed not timed and $unheld without a hold check in shift mode"
   exit 1
 }
-puts [format "check_scan_enable: %d SE pins, all timed in shift mode, worst slack %.1f ps, latest arrival %.1f ps after the 4000 ps launch" \
-  $found $worst_slack [expr {$latest - 4000.0}]]
+puts [format "check_scan_enable: %d SE pins, all timed in shift mode, worst slack %.1f ps, worst hold slack %.1f ps, latest arrival %.1f ps after the 4000 ps launch" \
+  $found $worst_slack $worst_hold [expr {$latest - 4000.0}]]

@@ -79,6 +79,7 @@ module isoe_rx_parser_tb;
   logic         pc_write;
   logic         pc_generation;
   logic         pc_held;
+  logic         pc_granted;
 
   logic         pd_valid;
   logic         pd_ready = 1'b1;
@@ -481,17 +482,29 @@ module isoe_rx_parser_tb;
   int           last_max = 9;
   int           win_count = 0;
 
+  // A data entry can leave while its descriptor update still waits in the DAU port, but the update
+  // has been applied (a later PDU of the task may have added more) once pc_granted is high.
+  logic [7:0]  ungranted_tag [$];
+  logic [31:0] ungranted_total [$];
+
   always @(posedge clk) begin
+    if (!rst && pc_granted) begin
+      foreach (ungranted_tag[i])
+        if (dmem[ungranted_tag[i]][DESC_RECEIVED_LSB +: 32] < ungranted_total[i])
+          fail($sformatf("pc_granted high before the descriptor update of tag %0d", ungranted_tag[i]));
+      ungranted_tag.delete();
+      ungranted_total.delete();
+    end
     if (!rst && pc_valid && pc_ready) begin
       entry_t e;
       if (expect_entry.size() == 0) begin
         fail($sformatf("unexpected place entry kind %0d tag %0d exc %0d", pc_kind, pc_tag, pc_exc));
       end else begin
         e = expect_entry.pop_front();
-        // the descriptor update of a data entry is granted before the entry leaves (a later PDU of the
-        // task may have added more)
-        if ((pc_kind == 2'd0 || pc_kind == 2'd1) && dmem[pc_tag][DESC_RECEIVED_LSB +: 32] < pc_total)
-          fail($sformatf("place entry of tag %0d left before its descriptor update", pc_tag));
+        if (pc_kind == 2'd0 || pc_kind == 2'd1) begin
+          ungranted_tag.push_back(pc_tag);
+          ungranted_total.push_back(pc_total);
+        end
         if (pc_start_sg !== e.start_sg || pc_start_base !== e.start_base)
           fail($sformatf("place entry of tag %0d starts at SG %0d offset %0d, expected SG %0d offset %0d", pc_tag,
                          pc_start_sg, pc_start_base, e.start_sg, e.start_base));

@@ -56,6 +56,7 @@ module isoe_rx_place_tb;
   logic [127:0] dma_wr_data;
   logic         dma_wr_last;
   logic         cplq_valid;
+  logic         pc_granted;
   logic         cplq_ready;
   logic [127:0] cplq_data;
   logic [7:0]   cplq_first_sg;
@@ -557,11 +558,15 @@ module isoe_rx_place_tb;
 
   always @(negedge clk) begin
     cplq_ready <= ($urandom_range(99) < cpl_ready_percent);
+    pc_granted <= ($urandom_range(99) < 80);
   end
 
   always @(posedge clk) begin
     if (sg_end_valid) begin
       sg_end_count++;
+    end
+    if (cplq_valid && !pc_granted) begin
+      fail($sformatf("completion for tag %0d offered while a parser update waits for its grant", cplq_data[23:16]));
     end
     if (cplq_valid && cplq_ready) begin
       cpl_count++;
