@@ -413,6 +413,7 @@ package isoe_model;
     isoe_sequence sequences[$];
     int bytes_sent;
     int bytes_received;
+    int bytes_written;
     int received_sums[$];
     int received_floor;
     int writes_open;
@@ -430,6 +431,7 @@ package isoe_model;
     bit tx_sg_end;
     bit status_seen;
     int bytes_at_status;
+    int ended_kind;
 
     function new();
       host_id = 0;
@@ -461,6 +463,7 @@ package isoe_model;
       unsolicited_end = 0;
       bytes_sent = 0;
       bytes_received = 0;
+      bytes_written = 0;
       received_sums.delete();
       received_floor = 0;
       writes_open = 0;
@@ -472,6 +475,7 @@ package isoe_model;
       tx_sg_end = 1'b0;
       status_seen = 1'b0;
       bytes_at_status = 0;
+      ended_kind = -1;
       statsn_floor = 32'd0;
       status_statsn = 32'd0;
       sequences.delete();
@@ -1126,6 +1130,13 @@ package isoe_model;
         if (p.error == EXC_CONN_DISABLED) count_error(SOURCE_RX, EXC_CONN_DISABLED);
         return;
       end
+
+      // The bench marks a PDU with code 12 when an earlier error has already disabled the
+      // connection by the time the PDU leaves the check stage. It writes nothing and counts once.
+      if (p.error == EXC_CONN_DISABLED) begin
+        count_error(SOURCE_RX, EXC_CONN_DISABLED);
+        return;
+      end
       itt = p.field(16);
       t = null;
       if (itt <= 255 && by_tag.exists(int'(itt))) t = by_tag[int'(itt)];
@@ -1343,6 +1354,7 @@ package isoe_model;
         isoe_expected_write w;
         w = writes.pop_front();
         for (int i = 0; i < w.length; i++) memory.write(w.address + longint'(i), w.data[i]);
+        w.owner.bytes_written += w.length;
         if (!w.optional_write) w.owner.writes_open--;
       end
     endfunction
@@ -1370,7 +1382,9 @@ package isoe_model;
 
     // An aborted completion has no residual, flags, status or response, and it carries the bytes
     // received or sent once the SCSI Command has left. The sweep waits for the transmit side to be
-    // idle, so every Data-Out of the task has left and been added by then.
+    // idle, so every Data-Out of the task has left and been added by then. A read must carry exactly
+    // the bytes written to the host, because a Data-In dropped for a disabled connection adds nothing
+    // even when it was taken before the disable.
     function void check_aborted(isoe_task t, bit [127:0] word);
       bit [31:0] bytes;
       bit allowed;
@@ -1383,12 +1397,13 @@ package isoe_model;
       else begin
         allowed = bytes == 0 && t.received_floor == 0;
         foreach (t.received_sums[i]) allowed |= bytes == t.received_sums[i] && bytes >= t.received_floor;
+        allowed &= bytes == t.bytes_written;
       end
       if (allowed) return;
       sums = "";
       foreach (t.received_sums[i]) sums = {sums, $sformatf(" %0d", t.received_sums[i])};
-      fail($sformatf("aborted completion %h of %s carries %0d bytes; sent %0d, received sums%s from %0d", word, t.name(),
-                     bytes, t.bytes_sent, sums, t.received_floor));
+      fail($sformatf("aborted completion %h of %s carries %0d bytes; sent %0d, received sums%s from %0d, written to the host %0d",
+                     word, t.name(), bytes, t.bytes_sent, sums, t.received_floor, t.bytes_written));
     endfunction
 
     function void completion(bit [127:0] word);
@@ -1455,6 +1470,7 @@ package isoe_model;
         fail($sformatf("completion %h gives %s the tag of live %s", word, t.name(), by_tag[int'(word[23:16])].name()));
       retire(t);
       t.completed = 1'b1;
+      t.ended_kind = kind;
       finished.push_back(t);
       if ((kind == KIND_STATUS || kind == KIND_EXCEPTION) && t.tag >= 0) ended[t.tag] = t;
       note($sformatf("completion %h", word));

@@ -3148,6 +3148,86 @@ module isoe_tb;
     foreach (gaps[i]) digest_behind_response(front_kinds[i], front_conns[i], cuts[i], statuses[i], gaps[i], holds[i]);
   endtask
 
+  // Data-In of a read at any offset. With S it carries status GOOD and any shortfall as an
+  // underflow residual.
+  function automatic isoe_pdu read_data_in(isoe_task t, int datasn, int offset, int length, bit status);
+    isoe_pdu p;
+    p = target.new_pdu(t.conn, OP_DATA_IN, t.tag);
+    p.header[1] = 8'h00;
+    p.set(20, RESERVED_TAG);
+    p.set(36, datasn);
+    p.set(40, offset);
+    target.set_data(p, length);
+    if (status) begin
+      p.header[1] = 8'h81;
+      if (offset + length < t.edtl) begin
+        p.header[1] |= 8'h02;
+        p.set(44, t.edtl - offset - length);
+      end
+      p.set(24, target.conns[t.conn].statsn);
+      target.conns[t.conn].statsn++;
+    end
+    return p;
+  endfunction
+
+  // Two 64-byte reads on conn 0 with both digests on. The first read's Data-In fails its data
+  // digest and the second read's Data-In follows it back to back. The digest error disables the
+  // connection before the second PDU leaves the check stage, so that PDU is dropped with code 12
+  // and the sweep aborts its read with 0 bytes.
+  task automatic digest_drop(input int bad_length, input int dropped_length, input bit status);
+    isoe_task first;
+    isoe_task second;
+    isoe_pdu bad;
+    isoe_pdu dropped;
+    string what;
+    string flag;
+    int seen;
+
+    next_login(0);
+    enable_connection(0);
+    target.conns[0].silent = 1'b1;
+    seen = target.commands_seen;
+    first = make_task(0, KIND_READ, 64, 1, 0);
+    second = make_task(0, KIND_READ, 64, 1, 0);
+    submit(first, 0);
+    submit(second, 0);
+    wait_commands_seen(seen + 2, 4000);
+    flag = status ? " with S" : "";
+    what = $sformatf("%0d-byte Data-In with a bad data digest for %s, then %0d bytes%s for %s", bad_length,
+                     first.name(), dropped_length, flag, second.name());
+    $display("%0d: %s", cycle, what);
+
+    bad = read_data_in(first, 0, 0, bad_length, 1'b0);
+    bad.data_digest_bad = 1'b1;
+    bad.error = EXC_DATA_DIGEST;
+    dropped = read_data_in(second, 0, 0, dropped_length, status);
+    dropped.error = EXC_CONN_DISABLED;
+    rx_raw.push_back(bad);
+    rx_raw.push_back(dropped);
+
+    // the sweep follows the first read's exception
+    wait_ended(first, 3000, what);
+    wait_engine_disable(0);
+    sweep_connection(0);
+    wait_quiet(what, 4000);
+    check_connection_row(0);
+    if (first.ended_kind != KIND_EXCEPTION || first.bytes_written != bad_length)
+      fail($sformatf("%s: %s ended with kind %0d after %0d bytes were written", what, first.name(), first.ended_kind,
+                     first.bytes_written));
+    if (second.ended_kind != KIND_ABORTED || second.bytes_written != 0)
+      fail($sformatf("%s: %s ended with kind %0d after %0d bytes were written", what, second.name(), second.ended_kind,
+                     second.bytes_written));
+    check_errors(3'b000);
+    target.conns[0].silent = 1'b0;
+  endtask
+
+  task automatic test_digest_drop();
+    int bad_lengths[8] = '{20, 4, 64, 8, 36, 60, 12, 48};
+    int dropped_lengths[8] = '{40, 64, 4, 16, 52, 28, 12, 44};
+    configure(0, 1, 1, 1, 0, 8192, 65536, 65536, 32'd700, 32'd70, 16);
+    foreach (bad_lengths[i]) digest_drop(bad_lengths[i], dropped_lengths[i], i % 2 == 1);
+  endtask
+
   function automatic bit earlier_login_live(int conn);
     foreach (model.by_host[id]) begin
       isoe_task t;
@@ -3506,6 +3586,153 @@ module isoe_tb;
     configure(63, 1, 1, 1, 0, 512, 2048, 512, 32'd630, 32'd63, 16);
     configure(40, 0, 0, 1, 0, 512, 2048, 512, 32'd400, 32'd40, 16);
     foreach (conns[i]) sweep_behind_open_command(previous[i], conns[i], pauses[i], previous[i] != 3 && previous[i] != 17);
+  endtask
+
+  // Reads on conn 0 whose Data-In all arrive back to back while the host takes no write, so they
+  // wait in the parser and placement. CONN_CTRL then disables the connection and SWEEP is written
+  // before the host takes writes again. Each PDU is placed with its data and status or dropped with
+  // code 12, in stream order, and an aborted read carries exactly the bytes written to the host.
+  // The PDU list gives each Data-In its read and length, and the last one of a read carries S.
+  task automatic disable_behind_held_writes(input int owners[$], input int lengths[$]);
+    isoe_task reads[$];
+    isoe_pdu pdus[$];
+    int ends[$];
+    int totals[$];
+    int datasn[$];
+    bit placed[$];
+    logic [31:0] value;
+    string what;
+    int seen;
+    int waited;
+    int taken;
+    int dropped;
+
+    // one read per owner, sized to its PDUs
+    foreach (owners[k]) begin
+      while (totals.size() <= owners[k]) totals.push_back(0);
+      totals[owners[k]] += lengths[k];
+    end
+    next_login(0);
+    enable_connection(0);
+    target.conns[0].silent = 1'b1;
+    seen = target.commands_seen;
+    what = "Data-In";
+    foreach (owners[k]) what = {what, $sformatf(" %0d", lengths[k])};
+    what = {what, " bytes for reads of"};
+    foreach (totals[i]) begin
+      reads.push_back(make_task(0, KIND_READ, totals[i], 1, 0));
+      submit(reads[i], 0);
+      datasn.push_back(0);
+      what = {what, $sformatf(" %0d", totals[i])};
+    end
+    what = {what, " bytes, disabled behind held host writes"};
+    wait_commands_seen(seen + totals.size(), 4000);
+    $display("%0d: %s", cycle, what);
+
+    // every Data-In offered back to back, with the host write port closed
+    wr_hold = 1'b1;
+    wr_req_hold = 1'b1;
+    foreach (owners[k]) begin
+      int offset;
+      bit status;
+      offset = 0;
+      status = 1'b1;
+      for (int j = 0; j < k; j++) if (owners[j] == owners[k]) offset += lengths[j];
+      for (int j = k + 1; j < owners.size(); j++) if (owners[j] == owners[k]) status = 1'b0;
+      pdus.push_back(read_data_in(reads[owners[k]], datasn[owners[k]], offset, lengths[k], status));
+      datasn[owners[k]]++;
+      ends.push_back(offset + lengths[k]);
+      rx_raw.push_back(pdus[k]);
+    end
+    waited = 0;
+    while ((rx_busy || rx_raw.size() != 0) && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    taken = pdus.size() - rx_raw.size() - (rx_busy ? 1 : 0);
+    wait_cycles(50);
+
+    // disable and sweep, then let the host take writes
+    disable_connection(0);
+    start_sweep(0);
+    wait_cycles(300);
+    apb_read(REG_SWEEP, value);
+    $display("%0d: %0d of %0d PDUs taken before the disable, SWEEP reads %08x with host writes held", cycle, taken,
+             pdus.size(), value);
+    wr_hold = 1'b0;
+    wr_req_hold = 1'b0;
+    finish_sweep(0);
+    wait_quiet(what, 6000);
+
+    // A PDU counts as placed when its read's bytes written reach its end. Placed PDUs come first
+    // in stream order, and a read ends with its status only when its last PDU was placed.
+    dropped = 0;
+    foreach (pdus[k]) begin
+      placed.push_back(reads[owners[k]].bytes_written >= ends[k]);
+      if (!placed[k]) dropped++;
+      if (k > 0 && placed[k] && !placed[k - 1])
+        fail($sformatf("%s: PDU %0d was placed behind dropped PDU %0d", what, k, k - 1));
+    end
+    foreach (reads[i]) begin
+      int expected_bytes;
+      int last;
+      expected_bytes = 0;
+      last = -1;
+      foreach (pdus[k]) if (owners[k] == i) begin
+        if (placed[k]) expected_bytes = ends[k];
+        last = k;
+      end
+      if (reads[i].bytes_written != expected_bytes)
+        fail($sformatf("%s: %0d bytes of %s written, which ends inside a PDU", what, reads[i].bytes_written,
+                       reads[i].name()));
+      if (reads[i].ended_kind != (placed[last] ? KIND_STATUS : KIND_ABORTED))
+        fail($sformatf("%s: %s ended with kind %0d after %0d of its %0d bytes were written", what, reads[i].name(),
+                       reads[i].ended_kind, reads[i].bytes_written, reads[i].edtl));
+      $display("%0d: %s ended with kind %0d, %0d of %0d bytes written", cycle, reads[i].name(), reads[i].ended_kind,
+               reads[i].bytes_written, reads[i].edtl);
+    end
+
+    // ExpStatSN moved only for the statuses that were placed
+    model.conns[0].exp_statsn = model.conns[0].first_statsn;
+    foreach (reads[i]) if (reads[i].ended_kind == KIND_STATUS) model.conns[0].exp_statsn++;
+    check_connection_row(0);
+
+    // each dropped PDU counted once with code 12
+    wait_cycles(100);
+    apb_read(REG_ERR_RX, value);
+    if (value != ((dropped == 0) ? 32'd0 : {8'd0, 8'(EXC_CONN_DISABLED), 16'(dropped)}))
+      fail($sformatf("%s: ERR_RX reads %08x with %0d PDUs dropped", what, value, dropped));
+    if (value != 0) begin
+      apb_write(REG_ERR_RX, 32'd0);
+      apb_write(REG_IRQ_STATUS, 32'h1);
+    end
+    check_errors(3'b000);
+    target.conns[0].silent = 1'b0;
+  endtask
+
+  task automatic test_disable_held_writes();
+    int fronts[3] = '{112, 160, 256};
+    int owners[$];
+    int lengths[$];
+    configure(0, 0, 0, 1, 0, 8192, 65536, 65536, 32'd900, 32'd90, 16);
+
+    // 256 and 16 bytes
+    owners = '{0, 1};
+    lengths = '{256, 16};
+    disable_behind_held_writes(owners, lengths);
+
+    // 93 bytes in two PDUs behind reads of three sizes, which moves where the two PDUs wait when
+    // the enable bit falls
+    foreach (fronts[i]) begin
+      owners = '{0, 1, 1};
+      lengths = '{fronts[i], 16, 77};
+      disable_behind_held_writes(owners, lengths);
+    end
+
+    // two reads interleaved, with a short PDU in front
+    owners = '{0, 1, 0};
+    lengths = '{16, 256, 40};
+    disable_behind_held_writes(owners, lengths);
   endtask
 
   task automatic wait_header_taken(input isoe_task t);
@@ -4044,6 +4271,8 @@ module isoe_tb;
       test_generation_wrap();
       next_phase("digest_behind_response");
       test_digest_behind_response();
+      next_phase("digest_drop");
+      test_digest_drop();
       run_done = 1'b1;
     end
   end
@@ -4092,6 +4321,8 @@ module isoe_tb;
       test_sweep_race();
       next_phase("sweep_open_command");
       test_sweep_open_command();
+      next_phase("disable_held_writes");
+      test_disable_held_writes();
       run_done = 1'b1;
     end
   end
