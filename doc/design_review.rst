@@ -498,7 +498,7 @@ cycle with a command header taken in the write cycle, held, or held back by a li
 looked for other registered flags judged against a register written the cycle before. It worked
 placement's entries taken before and after an SG-list end and a data digest failure, short header
 digests of 48 to 52 bytes, and the R2T entries at two and three builders through cancels, slot
-reuse, back-pressure and reset. It found one fault, which is open.
+reuse, back-pressure and reset. It found one fault, which is now fixed.
 
 .. list-table::
    :header-rows: 1
@@ -517,8 +517,63 @@ reuse, back-pressure and reset. It found one fault, which is open.
        sees these paths. The tester changes ``scan_en`` 4 ns after the edge, so no hold miss is
        expected, but the written reason does not cover ``scan_en``.
      - minor
-     - Not fixed yet. The hold false paths between the clocks should start at registers only, so
-       that the check from the ``scan_en`` port stays, and the reason in the plan's exception table
-       should say so.
-     - None yet. ``make check-scan-enable`` would also require a hold check at every SE pin, and it
-       would fail on the present constraints at the 89 SE pins of the ``pclk`` chain.
+     - Fixed in d6895ec. The hold false path from ``clk`` to ``pclk`` starts at the ``clk``
+       registers in the ``shift`` and flow constraints, the flow bounds ``scan_en``'s hold at the
+       ``pclk`` SE pins at the launch edge, and the plan's exception table says so. On run 31's
+       routed database, which was built without these checks, the ``pclk`` chain's SE pins show
+       -345.5 ps of hold at the slow corner under the ``shift`` constraints.
+     - ``make check-scan-enable`` requires a setup and a hold check at every SE pin, and its
+       damaged form restores the old false path and must fail (run 32).
+
+Fifth review
+============
+
+A fifth review read the change to the parser's check stage in d6895ec (row updates issued only
+after the enable bit is judged, completions held by ``pc_granted``, row reads waiting only on the
+row that K has yet to update) and the new hold exception between the clocks. It worked the cases
+cycle by cycle from the RTL, ran the twelve top-level bench runs and the two touched unit benches on
+d6895ec with a monitor on ``pc_granted``, ran one scratch bench case on d6895ec and its parent, and
+timed the new constraints on a placed database. It ran no flow, mutants or coverage. Across the
+bench runs ``pc_granted`` was never low for more than 8 cycles in a row, and it held completions
+back by up to 43 cycles (in ``cmdsn_window``). No ``clk`` to ``pclk`` path other than those from
+``scan_en`` to the 89 SE pins of the ``pclk`` chain gains a hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Older than d6895ec, shown on it and on its parent by a scratch bench case. A read on
+       connection 30, no digests. The TOE hands over beats 0 and 1 of its 256-byte Data-In and
+       pauses, so the parser has read the rows. ``rx_idle`` looks only at K, the grants, the event
+       and the place register, so software can disable the connection, sweep it (the read is
+       aborted), write a new row, enable it, and give the tag to a new read. When the TOE resumes,
+       the old PDU is judged with the connection enabled against the old rows, passes, and its 256
+       bytes are written to the new read's buffer.
+     - serious
+     - Not fixed, since it needs a new layout. The sweep should also wait for a PDU of a disabled
+       connection that is being assembled, in the hold register or in H.
+     - None yet. The scratch case should join the bench with the fix.
+   * - G2
+     - A write task's transmit exception waits in the completion unit while the task's SCSI
+       Response completion stands complete in placement's hold register, and the parser has just
+       taken a descriptor read of another task, so ``pc_granted`` is low. The transmit exception is
+       posted and the status is dropped, where the interface posts the receive-side completion when
+       both wait. Before d6895ec the same race turned on the same port, one stage earlier, at the
+       place register.
+     - minor
+     - Not fixed, since it needs a new layout. ``pc_granted`` should follow the parser's
+       descriptor updates only, and the completion unit's give-way should see a completion held
+       by ``pc_granted``.
+     - None. Worked from the RTL, not simulated.
+   * - G3
+     - The plan's Protocol models still said that the parser holds each place entry until its
+       descriptor update has left the port register.
+     - minor
+     - Fixed with this review's record.
+     - Reading

@@ -633,7 +633,9 @@ number of data bytes that the task's SCSI Command (immediate data) and Data-Out 
 count. A Data-In with S is the task's status even when fewer bytes than the expected length have
 come, and the completion carries its U bit and residual count. An aborted completion carries code
 12, 0 in the response, status, O, U and residual fields, and the bytes received (read) or sent
-(write) if the SCSI Command was sent, else 0.
+(write) if the SCSI Command was sent, else 0. The bytes received are those of the Data-In PDUs that
+passed the parser, all of which have been written to the host by then. A Data-In dropped with code
+12 adds nothing, even when it was taken from the stream before the enable bit fell.
 
 Exceptions
 ----------
@@ -651,7 +653,9 @@ DataSegmentLength, pad and data digest) counts as a data digest error.
      - Failing PDU
      - Task ended
    * - 12
-     - Any PDU for a connection whose enable bit is clear when the parser judges it. It is dropped.
+     - Any PDU for a connection whose enable bit is clear when the parser judges it. It is
+       dropped, and changes no count, sequence number or status of its task. Only its ExpCmdSN and
+       MaxCmdSN may have reached the connection row.
      - No
    * - 1
      - A packet shorter than 48 bytes

@@ -212,7 +212,8 @@ it against ``clk``, where a plain one-cycle check would ask for the whole tree i
 budget that no mode has. They give it the same 4 ns input delay and a setup multicycle of 10 core
 cycles (9.43 ns), so the tree gets 5.43 ns in the flow, less than in sign-off, and a hold
 multicycle of 9, which keeps the hold check at the launch edge. ``make check-scan-enable`` loads
-the ``shift`` constraints and fails unless every SE pin has a setup check from ``scan_en``.
+the ``shift`` constraints and fails unless every SE pin has a setup and a hold check from
+``scan_en``.
 Every timing exception is listed below with its reason.
 
 .. list-table::
@@ -225,12 +226,12 @@ Every timing exception is listed below with its reason.
    * - Setup multicycle 10 and hold multicycle 9 from ``scan_en``
      - flow only
      - As above
-   * - Maximum delay of 9.43 ns from ``scan_en`` to the ``pclk`` registers, in place of the
-       crossing bound
+   * - Maximum delay of 9.43 ns and minimum delay of 0 from ``scan_en`` to the ``pclk``
+       registers, in place of the crossing bound
      - flow only
      - ``scan_en`` is launched with the ``clk`` channel and changes only between shift cycles, so its
        paths to the SE pins of the ``pclk`` registers are no data crossing and get the same ten core
-       cycles as in the ``clk`` domain
+       cycles as in the ``clk`` domain, with the hold check at the launch edge
    * - False path from ``scan_mode`` to the outputs
      - flow only
      - ``scan_mode`` is static in both sign-off modes, and its path through the reset bypass to an
@@ -243,12 +244,15 @@ Every timing exception is listed below with its reason.
    * - Maximum delay of 0.943 ns between ``clk`` and ``pclk`` each way, no hold check
      - flow, ``func``
      - The clocks are asynchronous and every crossing ends at an ``isoe_sync`` first stage or on
-       data held stable behind one
-   * - No hold check between ``clk`` and ``pclk``
+       data held stable behind one. In the flow the hold exception from ``clk`` starts at its
+       registers, so that ``scan_en``, whose input delay is against ``clk``, keeps its hold check
+       at the ``pclk`` SE pins
+   * - No hold check from the ``clk`` registers to ``pclk``, nor from ``pclk`` to ``clk``
      - ``shift``
      - The tester pulses both clocks in the same 10 ns cycle, so ``shift`` times them together,
        and ``scan_en`` reaches the ``pclk`` registers within that cycle. No chain crosses, so a
-       path between the domains carries no shift data
+       path between the domains carries no shift data. The exception starts at the ``clk``
+       registers, so that the ``scan_en`` port keeps its hold check at the ``pclk`` chain
 
 Memories
 ========
@@ -967,8 +971,8 @@ bits (see Pending list). It also settled these points:
 - Pops and appends to one row at any spacing give the result of their grant order, and the link
   write always lands on a task that is still on its list. No pop needed more than three retries.
 - A tag is freed only after its last descriptor update has left its port register. The model takes
-  this as given, and the parser holds each place entry until its descriptor update has left the
-  port register.
+  this as given, and placement holds each completion until every descriptor request that the
+  parser has taken has been granted (``pc_granted``).
 - The SG group has no forwarding. A read granted one cycle after a write of the same row sees it,
   because both use the port in stage A.
 
@@ -1102,6 +1106,19 @@ Either is reported as a failed data digest (code 2).
 ExpCmdSN and MaxCmdSN are taken from each accepted PDU under the rule in Protocol models, and a
 change is reported to the scheduler. An R2T is written at the FIFO tail and posted to the scheduler
 once the write is granted. A NOP-In with a TTT other than 0xFFFFFFFF queues one NOP-Out answer.
+
+The check stage decides a PDU's row updates as soon as the header has been compared, but it issues
+the task's received count, DataSN, status-taken bit and R2TSN, and the connection's ExpStatSN, only
+after the PDU has been judged against the enable bit as it leaves the stage. A PDU dropped with code
+12 therefore changes none of them, and the bytes of an aborted read are exactly those of the Data-In
+PDUs given to placement, which are all written before the sweep posts the completion. ExpCmdSN and
+MaxCmdSN go out at the decision, because two more updates as the PDU leaves would cost the receive
+path two cycles at the first Data-In of every task. A dropped PDU may have moved them, and software
+writes the row again before it enables the connection. Since the descriptor update now goes out as
+the PDU leaves, it can still wait in the DAU port register after the place entry has gone.
+Placement therefore holds each completion until every descriptor request that the parser has taken
+has been granted (``pc_granted``), so the tag cannot be freed and given out before its last update
+lands.
 
 Placement takes the parser's entries in PDU order. It walks the task's SG list to the buffer
 offset and writes each contiguous piece to the host as one ``dma_wr_`` request, starting the walk
