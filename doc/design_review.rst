@@ -520,8 +520,11 @@ reuse, back-pressure and reset. It found one fault, which is now fixed.
      - Fixed in d6895ec. The hold false path from ``clk`` to ``pclk`` starts at the ``clk``
        registers in the ``shift`` and flow constraints, the flow bounds ``scan_en``'s hold at the
        ``pclk`` SE pins at the launch edge, and the plan's exception table says so. On run 31's
-       routed database, which was built without these checks, the ``pclk`` chain's SE pins show
-       -345.5 ps of hold at the slow corner under the ``shift`` constraints.
+       routed database, read with the new ``shift`` constraints, the worst hold slack at any SE pin
+       is +19.2 ps over both corners, so no miss was hidden there. (The -345.5 ps in d6895ec's
+       message came from ``make check-scan-enable`` reading the constraints before the tree was
+       marked built, which launched ``scan_en`` a whole clock latency early for hold. The check
+       now reads the parasitics and marks the tree first.)
      - ``make check-scan-enable`` requires a setup and a hold check at every SE pin, and its
        damaged form restores the old false path and must fail (run 32).
 

@@ -9,13 +9,21 @@ if {[info exists ::env(DATABASE)]} {
 source [file join [file dirname [info script]] .. flow common.tcl]
 set_thread_count $::env(THREADS)
 
-# A routed database is timed on its extracted parasitics with the built tree, any other on the
-# placement estimate with ideal clocks.
-set spef [file rootname $design_input]_slow.spef
+# A routed database is timed on its extracted parasitics at both corners with the built tree, any
+# other on the placement estimate with ideal clocks. The parasitics and the built tree come before
+# the constraints, because the port budgets count from the mean clock arrival measured as the SDC
+# is read, and without the tree the input would launch a whole clock latency early for hold.
 set routed [expr {[file tail $design_input] eq "final.odb"}]
-if {$routed && ![file readable $spef]} {
-  puts "check_scan_enable: FAIL $spef is missing"
-  exit 1
+if {$routed} {
+  foreach corner {slow fast} {
+    set spef [file rootname $design_input]_$corner.spef
+    if {![file readable $spef]} {
+      puts "check_scan_enable: FAIL $spef is missing"
+      exit 1
+    }
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
 }
 read_sdc $project_dir/constraints/isoe_shift.sdc
 
@@ -32,10 +40,7 @@ if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) eq "hold"} {
   puts "check_scan_enable: damaged copy, scan_en held at 1"
 }
 
-if {$routed} {
-  set_propagated_clock [all_clocks]
-  read_spef -corner slow $spef
-} else {
+if {!$routed} {
   estimate_parasitics -placement
 }
 
