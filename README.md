@@ -64,9 +64,13 @@ Open items stand in `signoff/pending` with their figures, and the run records in
 causes. Known weaknesses: hold at FF is met by 2.4 ps, the clock skew by 1.5 ps, the ECO's
 rerun of a route that stops with DRT-1231 has never run, mutants 103 and 106 survive, about 20
 register bits are never read, and at three builders the R2T hand-out meets its 5.33 cycles by
-0.35 cycles. In `shift` the hold false path from `clk` to `pclk` also removes the hold check from
-`scan_en` to the 89 SE pins of the `pclk` chain, so those pins are timed for setup only (finding
-F1 of the fourth review in doc/design_review.rst, open).
+0.35 cycles. The fifth review in doc/design_review.rst found two faults that need a new layout and
+are open. A PDU of a connection that is disabled, swept and enabled again while the TOE has paused
+inside that PDU's packet is still judged against the rows read before the sweep, and its data can
+be written into the buffer of a new task on the same tag (G1, serious, older than the present RTL,
+shown by a scratch bench case). The give-way between a write's transmit exception and its SCSI
+Response completion turns on whether the parser's descriptor port has a request ungranted (G2,
+minor, not simulated).
 
 ## Layout of the repository
 
