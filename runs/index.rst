@@ -286,10 +286,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 0 router markers after 8 iterations and after the ECO's 2; sign-off DRC passes
      - as run 29
      - 31-release-rebuild.rst
+   * - 32
+     - ``make final`` from an empty build folder at d6895ec (the parser's updates wait for the enable verdict, hold exception from the ``clk`` registers), then ``make signoff`` at 37483eb; ``SIGNOFF PASS`` with 28 groups, 15 of 16 steps (stage margins short at the tree)
+     - +38.5 (sign-off, extracted)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 702 router markers after detailed route, none new from the ECO; sign-off DRC and routing pass
+     - 173,450 instances after global route; 142,382 cells at synthesis
+     - 32-parser-updates-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 29 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 32 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds the figures
-that ``signoff run --record`` wrote in run 30, the same as run 29's.
+that ``signoff run --record`` wrote in run 32.

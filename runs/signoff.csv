@@ -3,17 +3,17 @@ isoe,bench_rx_beats_per_cycle,1
 isoe,bench_rx_header_cycles,8
 isoe,bench_tx_beats_per_cycle,1
 isoe,bench_tx_header_cycles,9.71
-isoe,cell_area_um2,25171.3
+isoe,cell_area_um2,25640.9
 isoe,core_area_um2,46928.5
 isoe,core_aspect,1.60354
 isoe,die_area_um2,48871.2
-isoe,excepted_endpoints,347
+isoe,excepted_endpoints,258
 isoe,exceptions,13
-isoe,hold_slack_ns,0.002376
+isoe,hold_slack_ns,0.00208
 isoe,max_delays_ns,0.943
 isoe,period_ns,0.943
-isoe,power_mw,161.756
-isoe,setup_slack_ns,0.047868
-isoe,synth_cells,142394
-isoe,timed_endpoints,159710
-isoe,wire_length_um,1.25142e+06
+isoe,power_mw,161.324
+isoe,setup_slack_ns,0.038533
+isoe,synth_cells,142382
+isoe,timed_endpoints,159696
+isoe,wire_length_um,1.28064e+06
