@@ -12,11 +12,11 @@ BACK_THREADS := 8
 # The clock tree is estimated on M5 and routed from M4 up.
 MIN_CLOCK_LAYER := M4
 # Setup margins in ps for repair at the tree and at global route. Each covers the largest loss
-# from its stage to extracted timing that scripts/stage_margins.py reported in runs 16 to 20
-# (84 ps at the tree and 57 ps at global route, both run 20), with a few ps above it, since the
-# figure moved by up to 23 ps between runs of nearly the same design (Guanaco-ISOE
-# specification, section Stage setup margins, which derives them).
-CTS_SETUP_MARGIN := 90
+# from its stage to extracted timing that scripts/stage_margins.py has reported (106 ps at the
+# tree in run 32, 57 ps at global route in run 20), with room for the 23 ps by which the figure
+# moved between runs of nearly the same design (Guanaco-ISOE specification, section Stage setup
+# margins, which derives them).
+CTS_SETUP_MARGIN := 130
 GROUTE_SETUP_MARGIN := 60
 # Hold margin in ps, since flat timing at the chip level reads hold a few ps worse than the
 # block alone.

@@ -146,6 +146,8 @@ module isoe_rx_parser
   logic [127:0] beat0;
   logic [127:0] beat1;
   logic [5:0]   beat0_conn;
+  logic         beat_stale;
+  logic         beat0_stale;
   logic         beat0_row;
   logic         beat0_clock;
   logic         beat1_clock;
@@ -158,6 +160,7 @@ module isoe_rx_parser
   logic         h_from_hold;
   logic         data_head;
   logic [5:0]   hand_conn;
+  logic         hand_stale;
   logic         hand_runt;
   logic         hand_c_issued;
   logic         hand_d_issued;
@@ -167,6 +170,7 @@ module isoe_rx_parser
   logic         hold_clock;
   logic [127:0] hold_beat2;
   logic [5:0]   hold_conn;
+  logic         hold_stale;
   logic         hold_runt;
   logic         hold_ended;
   logic         hold_c_issued;
@@ -246,6 +250,7 @@ module isoe_rx_parser
   logic         h_clock;
   logic [383:0] h_bhs;
   logic [5:0]   h_conn;
+  logic         h_stale;
   logic         h_runt;
   logic         h_ended;
   logic         h_c_issued;
@@ -546,9 +551,14 @@ module isoe_rx_parser
     .gclk(beat0_clock)
   );
 
+  // A packet that begins while its connection is disabled is dropped even if the connection is
+  // enabled again before the packet reaches the check stage, since it belongs to the old login.
+  assign beat_stale = ~conn_enable[beat_conn] | (recent_valid & (recent_conn == beat_conn));
+
   always_ff @(posedge beat0_clock) begin
     beat0 <= beat_data;
     beat0_conn <= beat_conn;
+    beat0_stale <= beat_stale;
     beat0_row <= row_opcode(beat_data[5:0]);
   end
 
@@ -821,6 +831,7 @@ module isoe_rx_parser
   // header wait stage
 
   assign hand_conn = (position == 3'd0) ? beat_conn : beat0_conn;
+  assign hand_stale = (position == 3'd0) ? beat_stale : beat0_stale;
   assign hand_runt = (position != 3'd2) | ~&beat_keep;
   assign hand_c_issued = (position != 3'd0) & ~beat0_c_skip;
   assign hand_d_issued = (position == 3'd2) & beat0_row & ~beat1_d_skip;
@@ -838,6 +849,7 @@ module isoe_rx_parser
   always_ff @(posedge hold_clock) begin
     hold_beat2 <= beat_data;
     hold_conn <= hand_conn;
+    hold_stale <= hand_stale;
     hold_runt <= hand_runt;
     hold_ended <= beat_last;
     hold_c_issued <= hand_c_issued;
@@ -886,6 +898,7 @@ module isoe_rx_parser
   always_ff @(posedge h_clock) begin
     h_bhs <= {h_from_hold ? hold_beat2 : beat_data, beat1, beat0};
     h_conn <= h_from_hold ? hold_conn : hand_conn;
+    h_stale <= h_from_hold ? hold_stale : hand_stale;
     h_runt <= h_from_hold ? hold_runt : hand_runt;
     h_ended <= h_from_hold ? hold_ended : beat_last;
     h_c_issued <= h_from_hold ? hold_c_issued : hand_c_issued;
@@ -989,7 +1002,7 @@ module isoe_rx_parser
   assign max_moves = ~serial_le(maxcmdsn, current_maxcmdsn);
 
   // checks in priority order of their exception codes
-  assign check_disabled = ~conn_enable[h_conn] | (recent_valid & (recent_conn == h_conn));
+  assign check_disabled = h_stale | ~conn_enable[h_conn] | (recent_valid & (recent_conn == h_conn));
   assign check_ahs = h_bhs[39:32] != 8'd0;
   // The digest's top bit says that the beat kept all four of its bytes, so a packet of 49 to 51
   // bytes fails as a missing digest whatever the bytes past tkeep hold.
@@ -1419,9 +1432,13 @@ module isoe_rx_parser
       recent_conn <= event_conn;
   end
 
-  // Nothing of a connection that is no longer enabled is held here or waits for a grant, and no place
-  // entry waits for placement, which places and posts every entry it is given.
-  assign rx_idle = ~(k_valid & ~k_enabled) & ~c_ungranted & ~d_ungranted & ~(event_pending & event_disable)
+  // No packet is open, about to open or waiting ahead of the check stage, nothing of a connection that
+  // is no longer enabled is held here or waits for a grant, and no place entry waits for placement,
+  // which places and posts every entry it is given. A packet that began while its connection was
+  // enabled is judged again only in the check stage, so the sweep must not end while one is still on
+  // its way there. The beat 0 term covers the cycle before the registered intake hold takes effect.
+  assign rx_idle = (position == 3'd0) & ~(beat_valid & ~intake_hold_q) & ~hold_valid & ~h_valid
+                 & ~(k_valid & ~k_enabled) & ~c_ungranted & ~d_ungranted & ~(event_pending & event_disable)
                  & ~place_valid;
 
   // -------------------------------------------------------------------------------------------------
