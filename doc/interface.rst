@@ -653,9 +653,9 @@ DataSegmentLength, pad and data digest) counts as a data digest error.
      - Failing PDU
      - Task ended
    * - 12
-     - Any PDU for a connection whose enable bit is clear when the parser judges it. It is
-       dropped, and changes no count, sequence number or status of its task. Only its ExpCmdSN and
-       MaxCmdSN may have reached the connection row.
+     - Any PDU for a connection whose enable bit is clear when its packet begins or when the
+       parser judges it. It is dropped, and changes no count, sequence number or status of its
+       task. Only its ExpCmdSN and MaxCmdSN may have reached the connection row.
      - No
    * - 1
      - A packet shorter than 48 bytes
@@ -998,8 +998,10 @@ login that follows an error is therefore:
 
 A sweep ends all tasks of a disabled connection. Software writes SWEEP with the connection. The
 engine waits until no command of the swept connection sits between acceptance and its append and
-both paths are idle. While it waits, no new PDU is taken from ``tcp_rx_`` and no new command is
-taken from a pending list, so the wait ends under traffic of other connections too. Every R2T stored
+both paths are idle. The receive path is idle only when no packet is open on ``tcp_rx_``, so a
+TOE that holds ``tcp_rx_tvalid`` low inside a packet holds the sweep until it sends the packet's last
+beat. While it waits, no new PDU is taken from ``tcp_rx_`` and no new command is taken from a
+pending list, so the wait ends under traffic of other connections too. Every R2T stored
 for the connection has then been dropped. The engine then posts an aborted completion for each
 remaining task of the connection and frees it. When it has finished, IRQ_STATUS bit 1 is set and
 SWEEP bit 8 reads 0. A write to SWEEP while a sweep is busy, for a connection whose enable bit is
@@ -1159,10 +1161,11 @@ Shared resources
        during the scan. Each task gets one completion, status, exception or aborted. Data and status
        of a PDU that has passed the parser's checks are written and posted before the scan, even if
        the connection has been disabled since. The parser judges a PDU against the enable bit when
-       the PDU leaves its check stage, in stream order, and a PDU can wait there while placement
-       waits on the host write port. A PDU taken before a CONN_CTRL disable can therefore still be
-       dropped and counted with code 12, and its task is left to the sweep. The scan aborts exactly
-       the tasks of the swept connection that were allocated when it began, and never a task of another connection, even one allocated during the scan to a tag
+       its packet begins and again when the PDU leaves its check stage, in stream order, and a PDU
+       can wait there while placement waits on the host write port. A PDU taken before a CONN_CTRL
+       disable can therefore still be dropped and counted with code 12, and its task is left to the
+       sweep. The scan aborts exactly the tasks of the swept connection that were allocated when it
+       began, and never a task of another connection, even one allocated during the scan to a tag
        whose previous task was of the swept connection.
    * - Connection enable bit
      - The end of a CONN_CTRL enable and a disable by the engine in the same cycle

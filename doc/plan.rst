@@ -1096,8 +1096,12 @@ after an ITT error it names no live task. No task is ended then, and the sweep a
 connection's tasks later. After any other failure, the task named by the ITT is ended with an
 exception completion if it is live. A Reject is judged by the ITT in its own header, not by the
 refused PDU's ITT in its data segment. Targets put 0xFFFFFFFF in that header field, so a Reject
-normally leaves its task to the sweep. A PDU that arrives
-for a connection that is not enabled is dropped and counted (code 12).
+normally leaves its task to the sweep. A PDU for a connection that is not enabled is dropped and
+counted (code 12). The parser judges the enable bit twice, when the packet's first beat is taken and
+when the PDU leaves the check stage. The first judgement matters when the TOE pauses inside a
+packet. A packet that began while its connection was disabled belongs to the old login, and it is
+dropped even if software has swept and enabled the connection again before the packet reaches the
+check stage.
 
 The data stage takes exactly the beats of the length given by the header. A short packet is padded
 with zero beats, and a long one is drained to ``tlast``, so one bad packet never shifts the next.
@@ -1246,9 +1250,13 @@ A sweep ends all tasks of a disabled connection. A connection whose enable bit f
 by the engine, owes a sweep, and it cannot be enabled again until a sweep of it has finished, so the
 next login never inherits its tasks, tags, SG entries or R2T slots. Software writes the SWEEP
 register. The sweep waits until the command manager holds no command of the swept connection between
-acceptance and append, both paths are idle and no free is in progress. While it waits, the parser
-takes no new packet and the scheduler pops no new task, so both paths drain under traffic of other
-connections as well, and the R2T table empties. It then scans the allocated tags and posts an
+acceptance and append, both paths are idle and no free is in progress. The receive path counts as
+idle only when no packet is open, no header waits in the hold register or H, and nothing of a
+disabled connection is left in the check stage, the grant waits, the place register or placement.
+A packet that began before the sweep is therefore judged against the cleared enable bit before the
+sweep can end, however long the TOE pauses inside it. While it waits, the parser takes no new packet
+and the scheduler pops no new task, so both paths drain under traffic of other connections as well,
+and the R2T table empties. It then scans the allocated tags and posts an
 aborted completion for each task of the connection, freeing each. No other completion is accepted
 while the scan runs, so a task never ends twice. The command manager goes on allocating tags to
 commands of other connections during the scan, and the scan's read of a tag allocated just before
@@ -1989,9 +1997,9 @@ Run 20 checks them a third time. Its worst sign-off endpoint was
 The tree's and global route's margins fell short by 10 and 6 ps at endpoints within 50 ps of the
 worst, while the worst endpoint itself lost far less. Over runs 16 to 20 the needed figure moved
 between 56 and 84 ps at the tree and between 32 and 57 ps at global route, on designs that differ
-only in the flow's steps after placement. The flow's margins are now 90 ps at the tree and 60 ps at
-global route: above the largest figure of the five runs, with room for a spread of that size.
-Run 21 checks them below.
+only in the flow's steps after placement. The flow's margins were then set to 90 ps at the tree and
+60 ps at global route: above the largest figure of the five runs, with room for a spread of that
+size. Run 21 checks them below, and run 32 raised the tree's further.
 
 Placement's loss is mostly the clock gates' insertion delay. With ideal clocks a gate's clock pin
 arrives with the registers, but the tree balances each gated group's registers against the
@@ -2190,9 +2198,16 @@ at +48.7 ps, with 338 endpoints within 50 ps of it.
      - 27 ps
      - 60 ps
 
-Every stage's margin covers its loss, so the flow's margins stand as run 26 checked them: 140 ps at
+Every stage's margin covers its loss, so the flow's margins stood as run 26 checked them: 140 ps at
 placement (derived above from the trial), 90 ps at the tree and 60 ps at global route (runs 16 to
-20). The tree's is the closest, 6 ps above its need.
+20). The tree's was the closest, 6 ps above its need.
+
+Run 32 broke the tree's margin. ``u_tx_stream/u_header_crc/window[72]`` read +179.0 ps after the
+tree on the placement estimate and +73.5 ps extracted, a loss of 105.4 ps, within 50 ps of the
+worst final slack (+38.5 ps). Placement's 140 ps covered the same endpoint's 106 ps and global
+route's 60 ps its 41 ps. The tree is timed on the same estimate as placement, so its loss can be as
+large. The tree's margin is now 130 ps, which is the 106 ps of run 32 plus the 23 ps by which the
+figure has moved between runs.
 
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
