@@ -136,6 +136,10 @@ module isoe_tb;
   int tx_ready_percent;
   int rx_valid_percent;
 
+  // The TOE holds tcp_rx_tvalid low inside this one packet once this many bytes have been taken.
+  isoe_pdu rx_pause_pdu = null;
+  int rx_pause_at = -1;
+
   // each phase of a run starts from these
   function automatic void port_defaults();
     cpl_ready_percent = 100;
@@ -153,6 +157,7 @@ module isoe_tb;
     keep_commands_at_reset = 1'b0;
     tx_ready_percent = 100;
     rx_valid_percent = 100;
+    rx_pause_at = -1;
   endfunction
 
   // host command queue
@@ -191,6 +196,10 @@ module isoe_tb;
   bit measure_rx = 1'b0;
   longint unsigned rx_header_cycles[$];
   int rx_header_beats[$];
+  longint unsigned rx_began_at = 0;
+
+  // cycle at which SWEEP was last written for each connection
+  longint unsigned sweep_written_at[64];
 
   // reset tracking
   bit scan_reset = 1'b0;
@@ -354,6 +363,7 @@ module isoe_tb;
     rx_offered = 1'b0;
     if (rx_position == 0) begin
       model.rx_started(rx_pdu);
+      rx_began_at = cycle;
       if (measure_rx && rx_pdu.opcode() == OP_DATA_IN) begin
         rx_header_cycles.push_back(cycle);
         rx_header_beats.push_back((rx_bytes.size() + 15) / 16);
@@ -447,6 +457,7 @@ module isoe_tb;
   function automatic void monitor_offers();
     if (cpl_valid === 1'b1 && !cpl_offer_seen) begin
       check_abort_after_append(cpl_data);
+      check_abort_behind_packet(cpl_data);
       model.completion_offered(cpl_data);
     end
     cpl_offer_seen = cpl_valid === 1'b1 && cpl_ready !== 1'b1;
@@ -462,6 +473,16 @@ module isoe_tb;
     if (open.accepted && !open.rejected && open.conn == int'(word[29:24]))
       fail($sformatf("aborted completion %h offered for conn %0d while %s has %0d of its %0d beats taken, so the sweep's scan started before the command was appended",
                      word, open.conn, open.name(), cmd_beat, open.sg_beats() + 1));
+  endfunction
+
+  // A sweep's wait ends only when no packet is open on tcp_rx_, so no abort may be offered while a
+  // packet that began before the SWEEP write is still open, whatever its connection.
+  function automatic void check_abort_behind_packet(bit [127:0] word);
+    int conn;
+    conn = word[29:24];
+    if (word[31:30] != KIND_ABORTED || !rx_busy || rx_position == 0 || rx_began_at >= sweep_written_at[conn]) return;
+    fail($sformatf("aborted completion %h offered for conn %0d while a packet of conn %0d, begun at cycle %0d before SWEEP was written at cycle %0d, is open with %0d of its %0d bytes taken",
+                   word, conn, rx_pdu.conn, rx_began_at, sweep_written_at[conn], rx_position, rx_bytes.size()));
   endfunction
 
   function automatic void monitor_completions();
@@ -576,6 +597,7 @@ module isoe_tb;
       rx_position = 0;
       rx_busy = 1'b1;
     end
+    if (rx_pdu == rx_pause_pdu && rx_position == rx_pause_at) return;
     if (rx_position + 16 >= rx_bytes.size() && rx_pdu.pause_last > 0) begin
       rx_pdu.pause_last--;
       return;
@@ -906,6 +928,7 @@ module isoe_tb;
     int polls;
     // aborts are allowed from the moment the write can reach the core
     model.sweep_started(conn);
+    sweep_written_at[conn] = cycle;
     apb_write(REG_SWEEP, conn);
     polls = 0;
     do begin
@@ -3240,6 +3263,7 @@ module isoe_tb;
 
   task automatic start_sweep(input int conn);
     model.sweep_started(conn);
+    sweep_written_at[conn] = cycle;
     apb_write(REG_SWEEP, conn);
   endtask
 
@@ -3733,6 +3757,195 @@ module isoe_tb;
     owners = '{0, 1, 0};
     lengths = '{16, 256, 40};
     disable_behind_held_writes(owners, lengths);
+  endtask
+
+  // A read of 256 bytes whose Data-In the bench sends itself, with its SCSI Command sent. It waits
+  // first for the tag of the task just completed to be freed, so that the read gets the lowest tag.
+  task automatic bench_read(input int conn, output isoe_task t);
+    int seen;
+    wait_cycles(100);
+    target.conns[conn].silent = 1'b1;
+    seen = target.commands_seen;
+    t = make_task(conn, KIND_READ, 256, 1, 0);
+    submit(t, 0);
+    wait_commands_seen(seen + 1, 4000);
+    target.conns[conn].silent = 1'b0;
+  endtask
+
+  task automatic offer_and_pause(input isoe_pdu p, input int beats);
+    int waited;
+    rx_pause_pdu = p;
+    rx_pause_at = 16 * beats;
+    rx_raw.push_back(p);
+    waited = 0;
+    while (!(rx_busy && rx_pdu == p && rx_position == rx_pause_at) && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) fail($sformatf("open packet: the first %0d beats of a Data-In were not taken", beats));
+  endtask
+
+  task automatic resume_packet();
+    int waited;
+    rx_pause_at = -1;
+    waited = 0;
+    while (rx_busy && rx_pdu == rx_pause_pdu && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) fail("open packet: the rest of the Data-In was not taken");
+    rx_pause_pdu = null;
+  endtask
+
+  task automatic log_in_with_digests(input int conn, input bit header_digest, input bit data_digest);
+    model.conns[conn].header_digest = header_digest;
+    model.conns[conn].data_digest = data_digest;
+    next_login(conn);
+    enable_connection(conn);
+  endtask
+
+  // a read of the next login, answered by the target, ends with its own data and status
+  task automatic check_own_read(input isoe_task t, input string what);
+    if (t.ended_kind != KIND_STATUS || t.bytes_written != t.edtl)
+      fail($sformatf("%s: %s of the next login ended with kind %0d and %0d of its %0d bytes written", what, t.name(),
+                     t.ended_kind, t.bytes_written, t.edtl));
+  endtask
+
+  // The TOE stops a read's Data-In after some beats, and the connection is disabled and swept while
+  // the packet is open. The sweep must wait for its last beat. A packet stopped inside the BHS, or
+  // ahead of its header digest, is judged after the disable and dropped with code 12. A whole BHS
+  // without a header digest is judged while the connection is still enabled, so its data is placed
+  // and the abort carries it. The connection comes in enabled and is left enabled by its next login,
+  // which takes the digests given.
+  task automatic sweep_behind_paused_packet(input int conn, input int beats, input bit next_header_digest,
+                                            input bit next_data_digest);
+    isoe_task first;
+    isoe_task second;
+    isoe_pdu p;
+    longint unsigned beats_before;
+    string what;
+    bit placed;
+
+    bench_read(conn, first);
+    placed = beats >= 3 && !model.conns[conn].header_digest;
+    p = read_data_in(first, 0, 0, 256, 1'b0);
+    if (!placed) p.error = EXC_CONN_DISABLED;
+    what = $sformatf("Data-In of %s stopped after %0d beats, header digest %0d, data digest %0d", first.name(), beats,
+                     model.conns[conn].header_digest, model.conns[conn].data_digest);
+    $display("%0d: %s", cycle, what);
+    beats_before = model.write_beats;
+    offer_and_pause(p, beats);
+
+    // disable and sweep with the packet open
+    disable_connection(conn);
+    start_sweep(conn);
+    for (int i = 0; i < 2; i++) begin
+      wait_cycles(150);
+      apb_check(REG_SWEEP, 32'h100 | conn, 32'h0000_013f, {what, ": SWEEP with the packet open"});
+    end
+    if (first.cpl_offered) fail($sformatf("%s: completion offered with the packet open", what));
+    if (model.write_beats != beats_before) fail($sformatf("%s: host write beat taken with the packet open", what));
+
+    // the last beat ends the wait
+    resume_packet();
+    finish_sweep(conn);
+    apb_check(REG_SWEEP, conn, 32'h0000_013f, {what, ": SWEEP after the sweep"});
+    wait_quiet(what, 4000);
+    if (first.ended_kind != KIND_ABORTED || first.bytes_written != (placed ? first.edtl : 0))
+      fail($sformatf("%s: the read ended with kind %0d and %0d bytes written, expected an abort with %0d", what,
+                     first.ended_kind, first.bytes_written, placed ? first.edtl : 0));
+    if (!placed && model.write_beats != beats_before)
+      fail($sformatf("%s: %0d host write beats for a dropped PDU", what, model.write_beats - beats_before));
+    check_errors(3'b000);
+
+    log_in_with_digests(conn, next_header_digest, next_data_digest);
+    second = make_task(conn, KIND_READ, 256, 1, 0);
+    submit(second, 0);
+    wait_quiet({what, ", next login"}, 4000);
+    check_own_read(second, what);
+    $display("%0d: %s %s, then tag %0d on the next login", cycle, placed ? "placed" : "dropped", what, second.tag);
+  endtask
+
+  // The Data-In of a swept read begins after the sweep's wait has ended, during its scan or after
+  // it, while the connection is still disabled. It stops there until the next login has given a new
+  // read the same tag, and must then be dropped with code 12 and leave the new read alone. To hold
+  // the scan, the host takes no completion and four tasks on later tags wait for their aborts.
+  task automatic packet_across_login(input int conn, input int beats, input bit in_scan, input bit next_header_digest,
+                                     input bit next_data_digest);
+    isoe_task first;
+    isoe_task second;
+    isoe_pdu p;
+    logic [31:0] value;
+    string what;
+    int seen;
+    int waited;
+
+    bench_read(conn, first);
+    if (in_scan) begin
+      target.conns[conn].silent = 1'b1;
+      seen = target.commands_seen;
+      for (int i = 0; i < 4; i++) submit(make_task(conn, KIND_NONE, 0, 1, 0), 0);
+      wait_commands_seen(seen + 4, 4000);
+      target.conns[conn].silent = 1'b0;
+    end
+    p = read_data_in(first, 0, 0, 256, 1'b0);
+    p.error = EXC_CONN_DISABLED;
+    what = $sformatf("Data-In of %s begun %s, stopped after %0d beats, header digest %0d, data digest %0d", first.name(),
+                     in_scan ? "during the scan" : "after the sweep", beats, model.conns[conn].header_digest,
+                     model.conns[conn].data_digest);
+    $display("%0d: %s", cycle, what);
+    disable_connection(conn);
+
+    // the packet begins once the wait is over
+    if (in_scan) begin
+      cpl_ready_percent = 0;
+      start_sweep(conn);
+      waited = 0;
+      while (!(cpl_valid === 1'b1 && cpl_data[31:30] == KIND_ABORTED) && waited < 4000 && !failed) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 4000) fail($sformatf("%s: no abort offered", what));
+      offer_and_pause(p, beats);
+      apb_read(REG_SWEEP, value);
+      if (!value[8]) fail($sformatf("%s: the scan was over before the packet began", what));
+      cpl_ready_percent = 100;
+      finish_sweep(conn);
+    end else begin
+      sweep_connection(conn);
+      offer_and_pause(p, beats);
+    end
+
+    // next login, with the tag given again
+    log_in_with_digests(conn, next_header_digest, next_data_digest);
+    seen = target.commands_seen;
+    second = make_task(conn, KIND_READ, 256, 1, 0);
+    submit(second, 0);
+    wait_commands_seen(seen + 1, 4000);
+    if (second.tag != first.tag)
+      fail($sformatf("%s: the next read got tag %0d, so the case does not reuse tag %0d", what, second.tag, first.tag));
+    wait_cycles(100);
+    resume_packet();
+    wait_quiet({what, ", next login"}, 4000);
+    if (first.ended_kind != KIND_ABORTED || first.bytes_written != 0)
+      fail($sformatf("%s: the read ended with kind %0d and %0d bytes written", what, first.ended_kind,
+                     first.bytes_written));
+    check_own_read(second, what);
+    check_errors(3'b000);
+    check_connection_row(conn);
+    $display("%0d: dropped %s, tag %0d on the next login", cycle, what, second.tag);
+  endtask
+
+  // Each round leaves conn 22 logged in with the digests of the next round.
+  task automatic test_sweep_open_packet();
+    int header_digests[9] = '{0, 0, 0, 0, 0, 1, 1, 0, 0};
+    int data_digests[9] = '{1, 1, 1, 0, 0, 1, 1, 1, 0};
+    int pauses[7] = '{1, 2, 3, 1, 3, 2, 3};
+    configure(22, header_digests[0], data_digests[0], 1, 0, 8192, 65536, 65536, 32'd2200, 32'd220, 16);
+    enable_connection(22);
+    foreach (pauses[i]) sweep_behind_paused_packet(22, pauses[i], header_digests[i + 1], data_digests[i + 1]);
+    packet_across_login(22, 1, 1'b1, header_digests[8], data_digests[8]);
+    packet_across_login(22, 2, 1'b0, 1'b1, 1'b1);
   endtask
 
   task automatic wait_header_taken(input isoe_task t);
@@ -4323,6 +4536,8 @@ module isoe_tb;
       test_sweep_open_command();
       next_phase("disable_held_writes");
       test_disable_held_writes();
+      next_phase("sweep_open_packet");
+      test_sweep_open_packet();
       run_done = 1'b1;
     end
   end
