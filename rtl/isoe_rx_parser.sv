@@ -199,6 +199,7 @@ module isoe_rx_parser
   logic         previous_d_row;
   logic [5:0]   previous_conn;
   logic [7:0]   previous_tag;
+  logic         previous_stale;
   logic         c_skip;
   logic         d_skip;
   logic         beat0_c_skip;
@@ -616,16 +617,20 @@ module isoe_rx_parser
   // row reads
 
   // The connection row is read from beat 0 and the descriptor row from beat 1, so both arrive while the
-  // PDU waits in H. When the PDU just before is still in H or K and has the same connection or task, the
-  // read is skipped and the check takes the row as K leaves it, because that PDU's updates may still be
-  // on their way to the DAU. The task cannot have been freed and reused while that PDU is in flight.
+  // PDU waits in H. When the PDU just before is still in H or K and has the same connection, or the same
+  // connection and task, the read is skipped and the check takes the row as K leaves it, because that
+  // PDU's updates may still be on their way to the DAU. A PDU that began on a disabled connection may
+  // hold the rows of an earlier login, and one judged disabled updates nothing, so no read is skipped
+  // behind either.
   assign previous_valid = h_valid | k_valid;
   assign previous_c_row = h_valid ? (h_c_issued | h_c_skip) : k_c_row;
   assign previous_d_row = h_valid ? (h_d_issued | h_d_skip) : k_d_row;
   assign previous_conn = h_valid ? h_conn : k_conn;
   assign previous_tag = h_valid ? h_bhs[159:152] : k_tag;
-  assign c_skip = previous_valid & previous_c_row & (previous_conn == beat_conn);
-  assign d_skip = previous_valid & previous_d_row & (previous_tag == beat_data[31:24]);
+  assign previous_stale = h_valid ? h_stale : k_disabled;
+  assign c_skip = previous_valid & previous_c_row & ~previous_stale & (previous_conn == beat_conn);
+  assign d_skip = previous_valid & previous_d_row & ~previous_stale & (previous_conn == beat0_conn)
+                & (previous_tag == beat_data[31:24]);
 
   // A read request waits in a register, which keeps the skip decision off the paths to the DAU.
   assign c_read_new = beat_take & (position == 3'd0) & ~beat_last & ~c_skip;
