@@ -559,9 +559,11 @@ back by up to 43 cycles (in ``cmdsn_window``). No ``clk`` to ``pclk`` path other
        the old PDU is judged with the connection enabled against the old rows, passes, and its 256
        bytes are written to the new read's buffer.
      - serious
-     - Not fixed, since it needs a new layout. The sweep should also wait for a PDU of a disabled
-       connection that is being assembled, in the hold register or in H.
-     - None yet. The scratch case should join the bench with the fix.
+     - Fixed in 2029599. The sweep waits until no packet is open and the hold register and H are
+       empty. A packet that begins while its connection is disabled, for example during the
+       sweep's scan or after it, is dropped with code 12 even if the connection is enabled again
+       before it reaches the check stage.
+     - Bench run ``sweep``, phase ``sweep_open_packet``, which fails on f5ce1b2
    * - G2
      - A write task's transmit exception waits in the completion unit while the task's SCSI
        Response completion stands complete in placement's hold register, and the parser has just
@@ -577,6 +579,56 @@ back by up to 43 cycles (in ``cmdsn_window``). No ``clk`` to ``pclk`` path other
    * - G3
      - The plan's Protocol models still said that the parser holds each place entry until its
        descriptor update has left the port register.
+     - minor
+     - Fixed with this review's record.
+     - Reading
+
+Sixth review
+============
+
+A sixth review read the fix of G1 in 2029599. It worked the cases cycle by cycle from the RTL, ran
+the eleven top-level bench runs on 2029599 and on two scratch fixes, and ran two scratch bench cases
+on 2029599 and on f5ce1b2. It ran no synthesis, timing, unit benches, models or sign-off. It found no
+way for the sweep to end while a packet that began before it is open, no deadlock of the wait, no
+PDU that the stale bit drops against the interface, and no change in the receive rate (8.00 cycles
+a header, with the same cycle counts as before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Shown on 2029599 and on f5ce1b2 by two scratch bench cases. A NOP-In that begins while its
+       connection is disabled reads the old login's row and pauses inside its BHS. Software writes
+       a new row (ExpStatSN 2000) and enables the connection, and the target's next NOP-In follows
+       at once. That PDU skips its connection-row read behind the dropped one, is judged against
+       ExpStatSN 1000, fails with code 6 and disables the connection. In the second case a
+       Data-In with S on a reused tag skips its descriptor read behind a dropped Data-In of the
+       old task, and its status is taken under the old generation, so the new read never
+       completes.
+     - serious
+     - Fixed in 5e4c236. No row read is skipped behind a PDU that began on a disabled connection
+       or that has been judged disabled.
+     - Not yet in the bench
+   * - H2
+     - Found by reading, not simulated. A write's R2T waits in H while the host holds the write
+       port. The task's Data-Out job meets an SG-list end, the transmit exception frees the tag,
+       and the tag goes to a command on another connection, whose target answers right behind the
+       R2T. The descriptor read is skipped on the tag alone, so the PDU is judged against the old
+       row, fails with code 5 and disables the other connection.
+     - serious
+     - Fixed in 5e4c236. The descriptor read is skipped only behind the same connection and tag.
+     - Not yet in the bench
+   * - H3
+     - The plan's sweep paragraph said the receive path waits only for PDUs of a disabled
+       connection in the grant waits, the place register and placement, where it waits for those
+       of every connection. The task-end model's list of what it leaves out did not say that it
+       cannot show a packet held open across a login.
      - minor
      - Fixed with this review's record.
      - Reading

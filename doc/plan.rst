@@ -942,7 +942,9 @@ with "completion ... for task host_id 50 (tag 1, conn 0), which has already ende
        placement, cycle timing, rejected commands, immediate and unsolicited data, placement's own
        SG-list end, NOP-In and NOP-Out, sequence numbers, APB timing of enable and sweep writes,
        resets, and the PDUs of a disabled connection, which the parser drops and which the model
-       clears at the disable. A new login starts with an empty TCP stream.
+       clears at the disable. A new login starts with an empty TCP stream, so the model cannot show a
+       packet that the TOE holds open across a sweep and the next login. The parser's own rules for
+       that case (section Receive path) are covered by the top-level bench.
 
 The exchange model forced these decisions:
 
@@ -1084,7 +1086,15 @@ The parser reads the descriptor named by the ITT for every PDU except a NOP-In, 
 one test whether the PDU names a live task. The task is live when ITT bits 31:8 are zero, the tag is
 allocated, its SCSI Command PDU has been built (bit 252), it belongs to the PDU's connection, and no
 status has been taken for it yet (bit 253). A Data-In, R2T or SCSI Response that fails this test is
-an ITT error. The status-taken bit closes the gap between an accepted status and the free of the
+an ITT error.
+
+When the PDU just before is still in H or the check stage and has the same connection, the parser
+does not read the connection row but takes it as the check stage leaves it, since that PDU's updates
+may not have reached the DAU. The descriptor row is skipped in the same way behind a PDU of the same
+connection and tag, which keeps back-to-back Data-In of one task at one header every 8 cycles. No
+read is skipped behind a PDU that began while its connection was disabled or that has been judged
+disabled. Such a PDU may hold the rows of an earlier login, which the next login's first PDU must
+not inherit. The status-taken bit closes the gap between an accepted status and the free of the
 tag. Without it, a Data-In arriving while the completion waits for the host's writes would pass
 the test and be placed for a task whose status has already been taken.
 
@@ -1251,8 +1261,9 @@ by the engine, owes a sweep, and it cannot be enabled again until a sweep of it 
 next login never inherits its tasks, tags, SG entries or R2T slots. Software writes the SWEEP
 register. The sweep waits until the command manager holds no command of the swept connection between
 acceptance and append, both paths are idle and no free is in progress. The receive path counts as
-idle only when no packet is open, no header waits in the hold register or H, and nothing of a
-disabled connection is left in the check stage, the grant waits, the place register or placement.
+idle only when no packet is open, no header waits in the hold register or H, no PDU of a disabled
+connection is left in the check stage, and no parser request waits for its grant and the place
+register and placement are empty, whatever their connection.
 A packet that began before the sweep is therefore judged against the cleared enable bit before the
 sweep can end, however long the TOE pauses inside it. While it waits, the parser takes no new packet
 and the scheduler pops no new task, so both paths drain under traffic of other connections as well,
