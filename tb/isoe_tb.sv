@@ -3782,7 +3782,7 @@ module isoe_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= 2000) fail($sformatf("open packet: the first %0d beats of a Data-In were not taken", beats));
+    if (waited >= 2000) fail($sformatf("open packet: the first %0d beats were not taken", beats));
   endtask
 
   task automatic resume_packet();
@@ -3793,7 +3793,7 @@ module isoe_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= 2000) fail("open packet: the rest of the Data-In was not taken");
+    if (waited >= 2000) fail("open packet: the rest of the packet was not taken");
     rx_pause_pdu = null;
   endtask
 
@@ -3946,6 +3946,233 @@ module isoe_tb;
     foreach (pauses[i]) sweep_behind_paused_packet(22, pauses[i], header_digests[i + 1], data_digests[i + 1]);
     packet_across_login(22, 1, 1'b1, header_digests[8], data_digests[8]);
     packet_across_login(22, 2, 1'b0, 1'b1, 1'b1);
+  endtask
+
+  // enable bit of one connection as CONN_ENABLE reads it
+  task automatic read_enable(input int conn, output bit enabled);
+    logic [31:0] value;
+    apb_read(conn < 32 ? REG_CONN_ENABLE_LO : REG_CONN_ENABLE_HI, value);
+    enabled = value[conn % 32];
+  endtask
+
+  // A task that the target answers must end, and otherwise the failure shows how the engine took it.
+  task automatic expect_ended(input isoe_task t, input int limit, input string what);
+    logic [31:0] errors;
+    bit enabled;
+    int waited;
+    waited = 0;
+    while (!t.completed && waited < limit && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (t.completed || failed) return;
+    apb_read(REG_ERR_RX, errors);
+    read_enable(t.conn, enabled);
+    fail($sformatf("%s: %s got no completion in %0d cycles, ERR_RX reads %08x and the enable bit %0d", what, t.name(),
+                   limit, errors, enabled));
+  endtask
+
+  // The old login's last NOP-In begins after the sweep and stops before its last beat. The next
+  // login is enabled meanwhile with ExpStatSN 1000 higher, and its own NOP-In follows the held beat
+  // at once. That one reaches the row reads while the dropped one still waits in the header or check
+  // stage, and must be judged against the new row, not the rows read for the old packet.
+  task automatic ping_across_login(input int conn, input bit header_digest);
+    isoe_pdu stale;
+    logic [31:0] errors;
+    bit enabled;
+    string what;
+    longint unsigned answers;
+    int waited;
+
+    what = $sformatf("NOP-In of conn %0d behind one of its old login, header digest %0d, then %0d", conn,
+                     model.conns[conn].header_digest, header_digest);
+    $display("%0d: %s", cycle, what);
+    disable_connection(conn);
+    sweep_connection(conn);
+    check_errors(3'b000);
+
+    // last NOP-In of the old login, held before its last beat
+    stale = target.new_pdu(conn, OP_NOP_IN, RESERVED_TAG);
+    stale.set(8, 32'h0000_0009);
+    stale.set(12, 32'(conn));
+    stale.set(20, 32'h0700_0000 | conn);
+    stale.set(24, target.conns[conn].statsn);
+    stale.error = EXC_CONN_DISABLED;
+    offer_and_pause(stale, 2);
+
+    // next login, then its ping right behind the held packet
+    log_in_with_digests(conn, header_digest, 1'b0);
+    answers = model.nop_out_pdus;
+    target.ping(conn, 32'h0800_0000 | conn, {32'd8, 32'(conn)});
+    resume_packet();
+
+    waited = 0;
+    while (model.nop_out_pdus == answers && waited < 2000 && !failed) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.nop_out_pdus == answers) begin
+      apb_read(REG_ERR_RX, errors);
+      read_enable(conn, enabled);
+      fail($sformatf("%s: no NOP-Out for the new login's NOP-In after 2000 cycles, ERR_RX reads %08x and the enable bit %0d",
+                     what, errors, enabled));
+    end
+    wait_quiet(what, 4000);
+    check_errors(3'b000);
+    check_enables();
+    check_connection_row(conn);
+  endtask
+
+  // Each round logs conn 9 in again, with a header digest from the list.
+  task automatic test_ping_across_login();
+    bit header_digests[3] = '{0, 1, 0};
+    configure(9, 0, 0, 1, 0, 512, 4096, 1024, 32'd100, 32'd1000, 16);
+    enable_connection(9);
+    foreach (header_digests[i]) ping_across_login(9, header_digests[i]);
+  endtask
+
+  // A read is swept, and its status, a Data-In with S and no data, begins on the disabled connection
+  // and stops inside its BHS. The next login's first read gets the tag again, and the target answers
+  // it with one Data-In with S, which follows the held packet at once. The stale status must be
+  // dropped with code 12 and the new read end with its own data and status.
+  task automatic status_across_login(input int conn, input bit digests);
+    isoe_task first;
+    isoe_task second;
+    isoe_pdu stale;
+    string what;
+    int seen;
+
+    bench_read(conn, first);
+    what = $sformatf("status of %s behind the next login, digests %0d, then %0d", first.name(),
+                     model.conns[conn].header_digest, digests);
+    $display("%0d: %s", cycle, what);
+    disable_connection(conn);
+    sweep_connection(conn);
+    stale = read_data_in(first, 0, 0, 0, 1'b1);
+    stale.error = EXC_CONN_DISABLED;
+    offer_and_pause(stale, 2);
+
+    // The next login carries on with the old ExpStatSN, so the stale status and the new one both fit
+    // the row and only the generation tells them apart.
+    model.conns[conn].first_statsn = model.conns[conn].exp_statsn;
+    model.conns[conn].header_digest = digests;
+    model.conns[conn].data_digest = digests;
+    enable_connection(conn);
+    target.conns[conn].status_in_data_percent = 100;
+    target.conns[conn].data_in_min = first.edtl;
+    target.conns[conn].data_in_max = first.edtl;
+    seen = target.commands_seen;
+    second = make_task(conn, KIND_READ, first.edtl, 2, 0);
+    submit(second, 0);
+    wait_commands_seen(seen + 1, 4000);
+    if (second.tag != first.tag)
+      fail($sformatf("%s: the next read got tag %0d, so the case does not reuse tag %0d", what, second.tag, first.tag));
+    wait_cycles(50);
+    resume_packet();
+
+    expect_ended(second, 3000, what);
+    wait_quiet(what, 4000);
+    check_own_read(second, what);
+    if (first.ended_kind != KIND_ABORTED || first.bytes_written != 0)
+      fail($sformatf("%s: the swept read ended with kind %0d and %0d bytes written", what, first.ended_kind,
+                     first.bytes_written));
+    check_errors(3'b000);
+    check_enables();
+    check_connection_row(conn);
+    target.conns[conn].status_in_data_percent = 0;
+  endtask
+
+  // Each round logs conn 11 in again, with both digests on or off as listed.
+  task automatic test_status_across_login();
+    bit digests[3] = '{0, 1, 0};
+    configure(11, 0, 0, 1, 0, 8192, 65536, 65536, 32'd110, 32'd1100, 16);
+    enable_connection(11);
+    foreach (digests[i]) status_across_login(11, digests[i]);
+  endtask
+
+  // Write W on conn 24 is asked for 16 KB in two R2Ts over 6 KB of SG entries. Its first burst runs
+  // into the end of the list while the second R2T waits in the parser's header stage, behind Data-In
+  // of a read on conn 25 that wait in placement and the check stage for held host writes. The
+  // transmit exception disables conn 24 and frees W's tag, and a command on conn 26 gets the tag.
+  // The target's SCSI Response for it follows the waiting R2T, so it reaches the descriptor read
+  // while that R2T, with the same tag, still holds the row of W. The R2T must be dropped with code
+  // 12 and the response judged against the tag's new row.
+  task automatic test_tag_behind_r2t();
+    isoe_task victim;
+    isoe_task reader;
+    isoe_task next;
+    isoe_pdu r2ts[$];
+    isoe_pdu data_ins[$];
+    isoe_pdu response;
+    string what;
+    int seen;
+    configure(24, 0, 0, 1, 0, 256, 8192, 256, 32'd40, 32'd400, 16);
+    configure(25, 0, 0, 1, 0, 8192, 65536, 65536, 32'd50, 32'd500, 16);
+    configure(26, 0, 0, 1, 0, 256, 1024, 256, 32'd60, 32'd600, 16);
+    for (int conn = 24; conn <= 26; conn++) enable_connection(conn);
+    target.conns[24].r2t_burst = 8192;
+    target.conns[25].data_in_min = 64;
+    target.conns[25].data_in_max = 64;
+
+    // W first, so that its tag is the lowest free one once it ends
+    target.hold = 1'b1;
+    seen = target.commands_seen;
+    victim = even_task(24, KIND_WRITE, 3, 2048);
+    victim.edtl = 16384;
+    submit(victim, 0);
+    wait_commands_seen(seen + 1, 4000);
+    reader = make_task(25, KIND_READ, 192, 1, 0);
+    submit(reader, 0);
+    wait_commands_seen(seen + 2, 4000);
+    foreach (target.held[i])
+      if (target.held[i].opcode() == OP_R2T) r2ts.push_back(target.held[i]);
+      else if (target.held[i].opcode() == OP_DATA_IN) data_ins.push_back(target.held[i]);
+      else response = target.held[i];
+    target.held.delete();
+    if (r2ts.size() != 2 || data_ins.size() != 3 || response == null)
+      fail($sformatf("%0d R2Ts and %0d Data-In held, expected 2 and 3 and a SCSI Response", r2ts.size(), data_ins.size()));
+    what = $sformatf("SCSI Response on the tag of %s behind its R2T", victim.name());
+    $display("%0d: %s", cycle, what);
+
+    // the first burst stops in the transmit stream
+    tx_ready_percent = 0;
+    target.out.push_back(r2ts[0]);
+    wait_cycles(200);
+
+    // the second R2T waits behind the read's Data-In
+    wr_hold = 1'b1;
+    foreach (data_ins[i]) target.out.push_back(data_ins[i]);
+    r2ts[1].error = EXC_CONN_DISABLED;
+    target.out.push_back(r2ts[1]);
+    wait_quiet_rx("second R2T behind held host writes", 2000);
+
+    // the burst runs on to the list end, and the transmit exception frees the tag
+    tx_ready_percent = 100;
+    wait_ended(victim, 6000, what);
+    wait_engine_disable(24);
+    if (reader.completed) fail($sformatf("%s: the read completed with its host writes held", what));
+
+    // a command on conn 26 takes the tag, and the target answers it at once
+    target.hold = 1'b0;
+    next = make_task(26, KIND_NONE, 0, 1, 0);
+    submit(next, 0);
+    wait_commands_seen(seen + 3, 4000);
+    if (next.tag != victim.tag)
+      fail($sformatf("%s: %s got another tag, so the case does not reuse tag %0d", what, next.name(), victim.tag));
+    wait_cycles(100);
+    if (next.completed) fail($sformatf("%s: %s completed with the host writes held", what, next.name()));
+
+    wr_hold = 1'b0;
+    expect_ended(next, 3000, what);
+    target.out.push_back(response);
+    wait_quiet(what, 4000);
+    if (next.ended_kind != KIND_STATUS)
+      fail($sformatf("%s: %s ended with kind %0d", what, next.name(), next.ended_kind));
+    sweep_connection(24);
+    check_errors(3'b000);
+    check_enables();
+    check_connection_row(25);
+    check_connection_row(26);
   endtask
 
   task automatic wait_header_taken(input isoe_task t);
@@ -4435,6 +4662,8 @@ module isoe_tb;
       test_status_behind_burst();
       next_phase("long_sg_entry");
       test_long_sg_entry();
+      next_phase("tag_behind_r2t");
+      test_tag_behind_r2t();
       run_done = 1'b1;
     end
   end
@@ -4497,6 +4726,10 @@ module isoe_tb;
       test_nop();
       next_phase("row_read_wait");
       test_row_read_wait();
+      next_phase("ping_across_login");
+      test_ping_across_login();
+      next_phase("status_across_login");
+      test_status_across_login();
       run_done = 1'b1;
     end
   end
