@@ -613,8 +613,9 @@ a header, with the same cycle counts as before).
        completes.
      - serious
      - Fixed in 5e4c236. No row read is skipped behind a PDU that began on a disabled connection
-       or that has been judged disabled.
-     - Not yet in the bench
+       or that was judged disabled as it entered the check stage.
+     - Bench run ``nop``, phases ``ping_across_login`` and ``status_across_login``, which fail on
+       82c0968
    * - H2
      - Found by reading, not simulated. A write's R2T waits in H while the host holds the write
        port. The task's Data-Out job meets an SG-list end, the transmit exception frees the tag,
@@ -623,7 +624,7 @@ a header, with the same cycle counts as before).
        row, fails with code 5 and disables the other connection.
      - serious
      - Fixed in 5e4c236. The descriptor read is skipped only behind the same connection and tag.
-     - Not yet in the bench
+     - Bench run ``write_r2t``, phase ``tag_behind_r2t``, which fails on 82c0968
    * - H3
      - The plan's sweep paragraph said the receive path waits only for PDUs of a disabled
        connection in the grant waits, the place register and placement, where it waits for those
@@ -632,3 +633,52 @@ a header, with the same cycle counts as before).
      - minor
      - Fixed with this review's record.
      - Reading
+
+Seventh review
+==============
+
+A seventh review read 2029599 and 5e4c236 together. It worked the read issue, the row FIFOs and the
+check stage's updates cycle by cycle, ran the eleven top-level bench runs on 5e4c236 with a scratch
+monitor of read order, read addresses and skips, ran the sixth review's two cases on 5e4c236 and
+82c0968, and ran a scratch stress of the parser's unit bench (30 seeds of 4,000 PDUs, with short
+packets, disables, sweeps, new logins and DAU contention). It ran no synthesis, timing, gate-level
+simulation, models, mutants or coverage. It found no read that misses an update it must see, no
+PDU of a new login judged against an older login's rows, and a receive rate of 8.00 cycles a header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - Older than 2029599, shown on 5e4c236 by the scratch stress (seeds 2, 22, 23 and 24). An R2T
+       of connection 1 is in H and its descriptor read still waits for the DAU port register. A
+       packet of two beats on connection 2 follows, and its last beat is taken at position 1 while
+       the read is pending, which loads the short packet's tag into ``d_read_tag``. The R2T's read
+       goes out with tag 6 of connection 2, the R2T fails with code 5 and connection 1 is
+       disabled. A one-beat packet does the same to the connection-row read. If the short packet
+       named a live read of the R2T's own connection, a Data-In could be placed with that task's
+       SG list.
+     - serious
+     - Not fixed, since it needs a new layout and is not part of this change. ``c_read_conn`` and
+       ``d_read_tag`` should load only with a new read (``c_read_new``, ``d_read_new``).
+     - None yet
+   * - I2
+     - The plan said no read is skipped behind any PDU judged disabled, where the RTL still skips
+       behind a PDU dropped only as it leaves the check stage (harmless, since the follower is
+       dropped too), and said the bench covered the skip rule before it did.
+     - minor
+     - Fixed with this review's record.
+     - Reading
+   * - I3
+     - Found while the bench phase ``tag_behind_r2t`` was written. The interface said every
+       completion waits until the host has taken every earlier write request and beat, but a
+       transmit-side exception was posted while a read of another task still had a write waiting,
+       as the bench phase ``stale_exception`` already requires.
+     - minor
+     - The interface and the integration notes now say which completions wait for earlier writes.
+     - Bench runs ``write_r2t`` and ``errors``

@@ -78,9 +78,10 @@ Write visibility
 ================
 
 An accepted write (the request and all its beats) must be visible to the host before any completion
-that is posted after it. The engine posts a task's completion only after the host DMA engine has
-taken every earlier write request and beat, and relies on this rule for the host to read the data
-once it sees the completion.
+that is posted after it. The engine posts the completion of a task that can have written to the
+host (from placement, or an aborted completion of a sweep) only after the host DMA engine has taken
+every earlier write request and beat, and relies on this rule for the host to read the data once it
+sees the completion.
 
 In the other direction, every host read of a write task has returned and every PDU of the task has
 been taken by the TOE (its ``tcp_tx_tlast`` beat) before the task's completion is posted. Host

@@ -752,9 +752,12 @@ its beats in separate cycles. Each request is one contiguous piece
 of a Data-In segment between SG entry boundaries, and requests go out in PDU order and in offset
 order within a PDU.
 
-The engine posts a completion only after the host has taken every earlier write request and beat.
-It relies on the host DMA engine to make those writes visible to the host first, as set out in
-*Guanaco-ISOE integration notes*, section Write visibility. A completion of a write task is posted
+A completion from placement, and every aborted completion of a sweep, is posted only after the host
+has taken every earlier write request and beat. The engine relies on the host DMA engine to make
+those writes visible to the host first, as set out in *Guanaco-ISOE integration notes*, section
+Write visibility. A transmit-side exception and the completion of a refused command can be posted
+before earlier writes of other tasks have been taken, since their own tasks have written nothing to
+the host. A completion of a write task is posted
 only after the last data beat of every read request for the task has been taken, so the host can
 reuse the task's buffers as soon as it sees the completion.
 

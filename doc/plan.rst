@@ -943,8 +943,9 @@ with "completion ... for task host_id 50 (tag 1, conn 0), which has already ende
        SG-list end, NOP-In and NOP-Out, sequence numbers, APB timing of enable and sweep writes,
        resets, and the PDUs of a disabled connection, which the parser drops and which the model
        clears at the disable. A new login starts with an empty TCP stream, so the model cannot show a
-       packet that the TOE holds open across a sweep and the next login. The parser's own rules for
-       that case (section Receive path) are covered by the top-level bench.
+       packet that the TOE holds open across a sweep and the next login. The top-level bench covers
+       that case in the phases ``sweep_open_packet``, ``ping_across_login`` and
+       ``status_across_login``.
 
 The exchange model forced these decisions:
 
@@ -1092,9 +1093,11 @@ When the PDU just before is still in H or the check stage and has the same conne
 does not read the connection row but takes it as the check stage leaves it, since that PDU's updates
 may not have reached the DAU. The descriptor row is skipped in the same way behind a PDU of the same
 connection and tag, which keeps back-to-back Data-In of one task at one header every 8 cycles. No
-read is skipped behind a PDU that began while its connection was disabled or that has been judged
-disabled. Such a PDU may hold the rows of an earlier login, which the next login's first PDU must
-not inherit. The status-taken bit closes the gap between an accepted status and the free of the
+read is skipped behind a PDU that began while its connection was disabled or that was judged
+disabled as it entered the check stage. Such a PDU may hold the rows of an earlier login, which the
+next login's first PDU must not inherit. A PDU that is dropped only as it leaves the check stage
+can still be skipped behind, because the connection is then disabled and the follower is dropped
+too. The status-taken bit closes the gap between an accepted status and the free of the
 tag. Without it, a Data-In arriving while the completion waits for the host's writes would pass
 the test and be placed for a task whose status has already been taken.
 
