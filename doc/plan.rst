@@ -2223,6 +2223,13 @@ route's 60 ps its 41 ps. The tree is timed on the same estimate as placement, so
 large. The tree's margin is now 130 ps, which is the 106 ps of run 32 plus the 23 ps by which the
 figure has moved between runs.
 
+Run 33 checked it. The tree's 130 ps covered its 45 ps, but placement's 140 ps fell short of the
+186 ps lost at ``u_cmd_mgr/beat[125]``, a ``cmd_`` port register. The tree's hold repair put
+seven buffers (226 ps) between ``cmd_data[125]`` and its register, whose clock arrives 64 ps
+before the mean arrival from which inputs are launched, while placement's port model allows a
+median of 52.1 ps of hold padding on such an input. The margin stays open in the pending list
+until the port model is fitted on a current tree or that padding is reduced.
+
 Hold has a loss of its own from global route to extraction. In run 19, global route repaired hold
 at FF to its 10 ps target, and the 586 endpoints that ended within 10 ps of a hold miss had lost up
 to 14.0 ps (99th percentile 11.1 ps, median 4.4 ps). One of them missed by 0.018 ps at sign-off.

@@ -295,10 +295,19 @@ flow SDC. Hold, overflow and DRC stay empty until a run reaches those stages.
      - 702 router markers after detailed route, none new from the ECO; sign-off DRC and routing pass
      - 173,450 instances after global route; 142,382 cells at synthesis
      - 32-parser-updates-signoff.rst
+   * - 33
+     - ``make final`` from an empty build folder at 5e4c236 (the sweep waits for open receive packets, a packet begun on a disabled connection is dropped, no row read skipped behind it, tree margin 130 ps), then ``make signoff`` at bc234c2; ``SIGNOFF PASS`` with 28 groups, 15 of 16 steps (stage margins short at placement)
+     - +63.7 (sign-off, extracted)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 631 router markers after detailed route, none new from the ECO; sign-off DRC and routing pass
+     - 171,963 instances after global route; 142,536 cells at synthesis
+     - 33-open-packet-sweep-signoff.rst
 
 The pictures are made by the flow and reduced for this folder: ``place.png`` from
 ``build/flow/place.png`` of run 15 (alpha 0.3) with ``convert -resize 50% -colors 64``, and
-``final.png`` from ``build/flow/final.png`` of run 32 with ``convert -colors 64``. The voltage maps
+``final.png`` from ``build/flow/final.png`` of run 33 with ``convert -colors 64``. The voltage maps
 ``ir-run09.png`` and ``ir-run13.png`` are drawn by ``scripts/ir_map.py`` from sign-off's
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of those runs. ``signoff.csv`` holds the figures
-that ``signoff run --record`` wrote in run 32.
+that ``signoff run --record`` wrote in run 33.
